@@ -146,6 +146,20 @@ same clock resources. nextpnr honoured BEL attributes on all four kinds of
 cell in the smoke run. The DCCA sites are to be taken from a full run of the
 shell and then fixed in the RTL.
 
+nextpnr-ecp5 0.11.1 hands out the 16 global lines in one pass over its DCCA
+cells, and a clock that feeds any pin other than a flip-flop clock, a
+distributed RAM write clock or an I/O register clock (a block RAM clock, for
+example) may use only lines 0 to 7. A clock that finds none of those left is
+routed on general wires without a message. The pass meets the buffers that
+nextpnr adds itself before the ones in the netlist. The seven clocks that
+feed block RAM (``clk_core``, ``clk_sdram``, ``clk_tx`` and the four RXCs)
+are therefore left to nextpnr, and the shell instantiates the buffers of the
+others: both SCLKs, ``clk_sdram_fwd``, and the two link pad clocks, whose
+buffered copies clock only the clock monitors and the link reset
+synchronizers. The first full runs, without these buffers, gave
+``clk_core``, ``clk_sdram`` and ``clk_tx`` no global line, and neither
+router could route them (``runs/pnr_second.rst``).
+
 Link clocking
 -------------
 
@@ -333,11 +347,13 @@ the specification.
 Clock-loss detection
 --------------------
 
-Each monitored clock (the four RXCs and the two link SCLKs) runs a 3-bit
-counter whose top bit toggles every four cycles, which makes a square wave
-at one eighth of the clock (15.6 MHz for RXC, 18.75 MHz for SCLK). Each level
-of it lasts at least 26.7 ns, more than two ``clk_core`` periods, so the
-two-flop synchronizer in ``clk_core`` sees every edge. The counter is reset by
+Each monitored clock (the four RXCs and the two 300 MHz link pad clocks)
+runs a free-running counter whose bit 3 changes every eight cycles, so each
+level lasts 64 ns for an RXC and 26.7 ns for a link pad clock, more than two
+``clk_core`` periods, and the two-flop synchronizer in ``clk_core`` sees
+every edge. The link monitors take the pad clock rather than SCLK, because
+a lost clock holds CLKDIVF in reset, and a monitor on SCLK would then never
+see the clock return. The counter is reset by
 the device reset only, so it restarts by itself when the clock returns.
 
 In ``clk_core`` a watchdog reloads on every edge of the synchronized bit. The

@@ -64,13 +64,14 @@ $(LINK_BUILD)/model/%.fail: $(LINK_BUILD)/model/%.verifier tests/cases/link/trac
 
 # unit testbench: lanes with per-lane and per-side skew, training, Ready,
 # Credit, data frames of every tail length with payload stalls, completion,
-# Close, Abort and Abort done, command, CRC errors, marker loss and the Slots
-# time-out
+# Close, Abort and Abort done, command, CRC errors, marker loss, the Slots
+# time-out, frames held behind a stalled router up to an overflow, and the
+# TXB blocks of one port running out
 LINK_RTL := rtl/common/nvmetcp_pkg.sv rtl/shell/link_pkg.sv rtl/common/crc32_64.sv \
   rtl/common/cdc_fifo.sv rtl/common/cdc_fifo_reset.sv rtl/common/reset_sync.sv \
   rtl/common/sync_bit.sv rtl/shell/link_lane.sv rtl/shell/link_side.sv rtl/shell/link_train.sv \
   rtl/shell/link_framer.sv rtl/shell/link_credit.sv rtl/shell/link_return_tx.sv rtl/shell/link_rx.sv
-LINK_PRIMITIVES := IDDRX2F ODDRX2F ECLKSYNCB CLKDIVF DELAYF
+LINK_PRIMITIVES := IDDRX2F ODDRX2F ECLKSYNCB CLKDIVF DCCA DELAYF
 LINK_SIM_MODELS := $(addprefix sim/ecp5/,$(addsuffix .v,$(LINK_PRIMITIVES)))
 LINK_TB := tests/unit/link/link_array_model.sv tests/unit/link/tb_link_rx.sv
 

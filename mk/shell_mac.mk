@@ -11,7 +11,7 @@ MAC_RTL := \
 	rtl/shell/rgmii_tx.sv \
 	rtl/shell/rgmii_mac.sv
 MAC_CLOCK_RTL := rtl/shell/clock_monitor.sv rtl/shell/clk_rst.sv
-MAC_MODELS := sim/ecp5/EHXPLLL.v sim/ecp5/IDDRX1F.v sim/ecp5/ODDRX1F.v sim/ecp5/DELAYG.v
+MAC_MODELS := sim/ecp5/EHXPLLL.v sim/ecp5/DCCA.v sim/ecp5/IDDRX1F.v sim/ecp5/ODDRX1F.v sim/ecp5/DELAYG.v
 ECP5_MODELS := $(sort $(wildcard sim/ecp5/*.v))
 
 MAC_LINT := verilator --lint-only -Wall -Wno-PROCASSINIT -Wno-PINCONNECTEMPTY \
@@ -38,7 +38,7 @@ mac-test: mac-lint mac-models mac-cdc mac-mdio mac-loopback mac-loopback-seeds
 mac-lint:
 	$(MAC_LINT) $(MAC_RTL) $(MAC_MODELS) --top-module rgmii_mac
 	$(MAC_LINT) $(MAC_RTL) $(MAC_MODELS) -GTXC_CLOCK90=1 -GIO_CELLS=0 --top-module rgmii_mac
-	$(MAC_LINT) rtl/common/sync_bit.sv rtl/common/reset_sync.sv $(MAC_CLOCK_RTL) sim/ecp5/EHXPLLL.v \
+	$(MAC_LINT) rtl/common/sync_bit.sv rtl/common/reset_sync.sv $(MAC_CLOCK_RTL) sim/ecp5/EHXPLLL.v sim/ecp5/DCCA.v \
 	  --top-module clk_rst
 	$(MAC_LINT) rtl/common/sync_bit.sv rtl/shell/mdio_master.sv --top-module mdio_master
 	$(MAC_LINT) rtl/common/cdc_fifo.sv rtl/common/cdc_fifo_reset.sv -GCOMMIT=1 --top-module cdc_fifo

@@ -251,3 +251,153 @@ Not run
 * The rest of the top-level suites and variant B were not run.
 * The source gap that the crossing covers after the fix was not measured,
   and no test sends a gap longer than 12 cycles.
+
+Frame buffer of 8 KiB, lanes, delay lines and TXB counters
+==========================================================
+
+The link receiver took 11 EBR against the specification's 8, because the
+16 KiB frame buffer alone took 8. The buffer is now 1,024 words (4 EBR). The
+drain-rate arithmetic that allows it is in the link receiver chapter
+(Framing and the frame buffer): a frame is released faster than the link
+delivers the next one, so store and forward holds 514 words at most, and a
+stopped router loses lock after 766 words instead of 1,790.
+
+Three structural changes took LUT4 out. Each lane built its byte with a 4:1
+select of all eight bits from the last 12 received bits. It now selects only
+the newer nibble and keeps the previous selection in a register as the older
+one, which is the same bits one cycle later (56 to 44 LUT4 a lane in a
+synthesis that keeps the hierarchy, 58 to 42 for the lane alone). The
+free-block counter of each TXB port added three terms, a reservation, a
+give-back and a release, each with its own gate. Reservation and give-back
+come from the one engine and never in the same cycle, so they are now one
+signed adjustment (``link_credit`` 802 to 748 LUT4, 81 to 86 CCU2C). The
+four-byte delay lines of the deskew were shift registers read through a
+four-way select of every byte (about 94 LUT4 a side). They are now
+distributed RAM written in turn and read as many places behind the write as
+the lane's marker was (``link_side`` alone, with the new lanes, 346 to 268
+LUT4 and 8 to 16 DPR16X4, 120 fewer FF). A byte select split into two
+one-bit steps was tried first in the lane and gave 58 LUT4, the same as
+before, so it was dropped.
+
+Tests
+-----
+
+``tb_link_rx`` now stops its router stub, sends seven frames of 960 bytes
+on seven connections of ports 1 to 3 (each behind a marker, so that the
+marker interval of the testbench holds), checks that no retrain follows,
+lets the router go and checks that all seven are released intact. It then
+stops the router again and sends eight, which must end in an overflow loss
+with only the frame already offered to the router released. Built with the
+old buffer of 2,048 words, the step fails::
+
+  FAIL 328576000: 8 frames behind a stalled router gave 0 retrains, cause 10100000011
+  FAIL 330799000: 1 frames of the old epoch released after the overflow
+
+The first version of the step expected no frame at all after the overflow.
+The frame whose header is already offered (``frame_valid`` waiting for
+``frame_ready``) is finished by design, so the expectation and the chapter's
+sentence on retrains were corrected to say so.
+
+No step of the testbench checked the TXB block count. A copy of
+``link_credit`` in which a grant added its blocks instead of subtracting
+them passed the whole testbench. A last step now announces three frames of
+2,048 bytes (9 blocks each) on port 3, which has 24 blocks free at that
+point, and expects two Credits and no third within 3,000 cycles. The same
+copy now fails (its counter wraps to zero, and the second Credit never
+comes)::
+
+  FAIL tb_link_rx: time-out
+
+With the final RTL ``make link-test`` passes (lint, the scenario and the
+planted bad Ready)::
+
+  stalled router: 7 frames held, one more overflows
+  TXB blocks: two frames granted, the third waits
+  PASS tb_link_rx
+
+Figures
+-------
+
+Size from ``synth_ecp5 -nowidelut`` of ``link_rx`` flattened (yosys 0.69),
+timing from ``make link-pnr`` (seed 1). The "before" column is the tree this
+round started from, with the return-pair change above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - LUT4
+     - 3,105
+     - 2,836
+   * - CCU2C
+     - 211
+     - 216
+   * - DPR16X4
+     - 30
+     - 46
+   * - LUT4 + 2 CCU2C + 2 DPR16X4 (budget 2,500)
+     - 3,587
+     - 3,360
+   * - LUT4 + 2 CCU2C + 6 DPR16X4 (the nextpnr count)
+     - 3,707
+     - 3,544
+   * - FF
+     - 2,572
+     - 2,350
+   * - EBR (budget 8)
+     - 11
+     - 7
+   * - Fmax SCLK right (MHz, floor 200), seeds 1 / 2 / 3 / 4
+     - 219.01 / not run
+     - 225.73 / 215.15 / 214.92 / 225.02
+   * - Fmax SCLK left (MHz, floor 200), seeds 1 / 2 / 3 / 4
+     - 227.38 / not run
+     - 210.84 / 239.12 / 211.28 / 212.72
+   * - Fmax ``clk_core`` (MHz, floor 120), seeds 1 / 2 / 3 / 4
+     - 132.29 / not run
+     - 137.65 / 139.02 / 135.21 / 135.41
+
+Lines from the reports (seed 1 through ``make link-pnr``, seed 2 by hand on
+the same netlist and checked with the same script, seeds 3 and 4 likewise
+and not copied here)::
+
+  PASS link.left.sclk: 210.84 MHz, floor 200 MHz
+  PASS link.sclk_right: 225.73 MHz, floor 200 MHz
+  PASS clk_core: 137.65 MHz, floor 120 MHz
+  PASS link.left.sclk: 239.12 MHz, floor 200 MHz
+  PASS link.sclk_right: 215.15 MHz, floor 200 MHz
+  PASS clk_core: 139.02 MHz, floor 120 MHz
+
+On seed 1 the left SCLK path runs inside a lane, from the received bits
+through the marker search into ``found`` (six LUT4, 4.74 ns), and not through
+the new delay lines. Intermediate seed-1 runs gave 224.47 / 228.78 / 136.67
+MHz (lane change alone) and 242.13 / 224.72 / 134.25 MHz (with the counter
+change) for the left SCLK, right SCLK and ``clk_core``.
+
+Where the rest goes
+-------------------
+
+Measured by synthesizing changed copies of a unit alone: the byte-serial
+tail of the framer's CRC costs about 190 LUT4 (1,091 against 898 with its
+two steps replaced by plain registers), the four constant compares of the
+word classes about 40, the four-byte delay lines of each side's deskew about
+94 before the change above, and the four free-block counters of
+``link_credit`` still about 64 (748 against 684 with the counters
+replaced by plain registers). A tail that takes its first step a cycle
+later would drop the state multiplexer in front of the byte step, but it
+would end five cycles after the last word, which the next frame's tail can
+reach.
+
+Not run or not met in this round
+--------------------------------
+
+* The LUT budget of 2,500 is still missed, by 336 LUT4, and by 860 when
+  carry and distributed RAM cells are counted as two LUTs each. In the
+  nextpnr count, with six LUT4 for each DPR16X4, the delay lines save
+  nothing.
+* ``make model`` was not run, because the protocol model holds neither the
+  frame buffer nor the block counters.
+* The top-level testbench was not run with these changes. The slack of 252
+  words beyond the router's normal pace was derived, not measured.

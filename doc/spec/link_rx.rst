@@ -3,7 +3,7 @@ Link receiver
 
 ``link_rx`` terminates the storage link in the image. It captures the eight
 lanes, trains and checks lock, checks every item's CRC, holds data frames in
-a 16 KiB frame buffer until their payload CRC has passed, grants credits,
+an 8 KiB frame buffer until their payload CRC has passed, grants credits,
 and sends Command, Credit, Abort and Retrain messages on the return pair.
 The encodings and rules are those of the storage link chapter. This chapter
 describes the structure, the ports and the behaviour that the ports show.
@@ -45,17 +45,25 @@ Each lane passes through ``DELAYF`` (fixed tap count, parameter
 The lane keeps the last 12 bits and looks for 0xF8 at bit offsets 0 to 3,
 which together with the choice of SCLK cycle covers all eight positions. The
 first marker sets the boundary and the marker 16 bytes later, in the next
-training block, confirms it. A lane stays aligned until the core asks for a
-new search. Once aligned, a lane delivers exactly one byte every second SCLK
-cycle, with a flag that tells whether the byte is 0xF8.
+training block, confirms it. The byte is put together from two nibbles of
+the stream shifted by the boundary: the newer nibble is selected from the
+last 12 bits, and the older one is the same selection one cycle earlier,
+held in a register. The first byte after the boundary is set therefore
+carries a stale older nibble, which is harmless, because only the marker 16
+bytes later is looked at during the confirmation. A lane stays aligned until
+the core asks for a new search. Once aligned, a lane delivers exactly one
+byte every second SCLK cycle, with a flag that tells whether the byte is
+0xF8.
 
-Each lane shifts its bytes into a four-byte delay line. Until the side is
-deskewed, a lane counts its newest marker and the bytes that followed it, and
-gives the marker up once four bytes are held. The side is deskewed when every
-lane holds a marker, and from then on each lane is read at the place of that
-marker. All lanes of a side run on one clock and shift once every second
-cycle, so the places stay fixed and the side reads one 32-bit half word every
-second SCLK cycle into its FIFO without any decision across the lanes. This
+Each lane writes its bytes in turn into a delay line of four bytes in
+distributed RAM (two DPR16X4). Until the side is deskewed, a lane counts its
+newest marker and the bytes that followed it, and gives the marker up once
+four bytes are held. The side is deskewed when every lane holds a marker,
+and from then on each lane is read as many places behind its write as its
+marker was, which costs less than a four-way select of every byte. All lanes
+of a side run on one clock and write once every second cycle, so the places
+stay fixed and the side reads one 32-bit half word every second SCLK cycle
+into its FIFO without any decision across the lanes. This
 covers a skew of three byte times (40 ns) between lanes of a side. A half
 word lost to a full FIFO drops the side's lock.
 
@@ -118,7 +126,7 @@ frame's CRC word is compared with the tail's result once both are present,
 and items that complete meanwhile are published together with the frame.
 
 Data frames, Completions, Abort done and Close are written into the frame
-buffer (2,048 words of 64 bits) with their header word, and are published
+buffer (1,024 words of 64 bits, 4 EBR) with their header word, and are published
 only after their last CRC has passed, in link order. A failed CRC rewinds the write pointer.
 A new item is taken only while the buffer has room for the longest item (257
 words), which is checked a cycle ahead to keep the length arithmetic off the
@@ -131,9 +139,22 @@ drives nothing but that register. Ready items go to the
 credit manager and Slots to the training state machine, once their CRC has
 passed. A Receive error item causes loss of lock.
 
-At a retrain the partial item is dropped. A frame whose payload is already
-passing to the router is finished, and then the buffer is emptied, so no
-frame of the old epoch reaches the router afterwards.
+At a retrain the partial item is dropped. A frame whose header has already
+been offered to the router is finished, and then the buffer is emptied, so
+no other frame of the old epoch reaches the router afterwards.
+
+The buffer is sized by the rate at which it drains. Credits reserve TXB
+blocks before a frame is sent, so the router never waits on a port, and it
+takes a frame of 2,048 bytes in 260 ``clk_core`` cycles (2.89 us) when
+nothing stalls it, while the link needs 259 words (3.45 us) to deliver it.
+Store and forward therefore holds at most the frame being received and the
+frame being released, 514 words. Because 257 words are kept free for the
+next item, a header finds room while at most 766 words are stored. That
+leaves 252 words (3.4 us of link traffic) for stalls of the router, the
+builders or ``capsule_queue`` beyond that pace, and a router that stops
+altogether loses lock once 766 words (10.2 us) have piled up. The unit
+testbench holds seven frames of 960 bytes (847 words) behind a stopped
+router and expects an overflow loss at the eighth.
 
 Credit manager
 ~~~~~~~~~~~~~~
@@ -145,10 +166,13 @@ entries) holds connections that have an announced frame and Aborts to send.
 Ready and delivered events wait for the engine in two queues of 16 events
 each, in distributed RAM. A connection's announced and granted frames are
 separate fields of its entry, so the order between the two queues does not
-matter. One engine serves, in this order, flush, Abort done, Abort requests,
-window events, delivered events, Ready events and the work queue. The
-``grant`` and ``cancel`` payloads are one register each for all four ports,
-because only one request of each kind is out at a time.
+matter. A grant's reservation and a give-back never fall in one cycle, so
+the free-block counter of each port takes them as one signed adjustment
+beside the port's ``release``. One engine serves, in this order, flush,
+Abort done, Abort requests, window events, delivered events, Ready events
+and the work queue. The ``grant`` and ``cancel`` payloads are one register
+each for all four ports, because only one request of each kind is out at a
+time.
 
 A scheduled connection is granted its oldest announced frame when the
 port's TXB has the frame's blocks free and, for a second granted frame, at
@@ -368,10 +392,10 @@ the figures below (run record: Link receiver out-of-context).
      - DPR16X4
      - EBR
    * - ``link_side`` with four ``link_lane`` and its FIFO (each of two)
-     - 385
+     - 268
      - 9
-     - 458
-     - 8
+     - 366
+     - 16
      - 0
    * - ``link_train``
      - 116
@@ -380,48 +404,48 @@ the figures below (run record: Link receiver out-of-context).
      - 0
      - 0
    * - ``link_framer`` with its ``crc32_64``
-     - 1,095
+     - 1,093
      - 66
-     - 709
+     - 702
      - 0
-     - 8
+     - 4
    * - ``link_credit``
-     - 802
-     - 81
-     - 524
+     - 748
+     - 86
+     - 517
      - 12
      - 3
    * - ``link_return_tx`` with its FIFO
-     - 338
+     - 341
      - 20
-     - 202
+     - 266
      - 2
      - 0
    * - ``link_rx``, flattened
-     - 3,049
-     - 213
-     - 2,484
-     - 30
-     - 11
+     - 2,836
+     - 216
+     - 2,350
+     - 46
+     - 7
 
-The specification's budget for the link receiver is 2,500 LUTs and 8 EBR.
-Both are missed: the LUT4 count by 549, and by about 730 when each DPR16X4
-is counted as the six LUT4 sites that it occupies.
+The ``link_side`` row comes from a synthesis of the side alone, and the
+other part rows from one of the whole unit that keeps the hierarchy, which
+maps a little differently. The specification's budget for the link receiver
+is 2,500 LUTs and 8 EBR. The EBR budget is met. The LUT4 count misses it by
+336, and by 860 when each carry and distributed RAM cell is counted as two
+LUTs.
 
-The frame buffer takes 8 EBR, the credit table 2 and the work queue 1. The
+The frame buffer takes 4 EBR, the credit table 2 and the work queue 1. The
 credit table holds 512 entries of 55 bits (28,160 bits) and the work queue
 1,024 entries of 10 bits (10,240 bits). In distributed RAM, where one
 DPR16X4 holds 64 bits in six LUT4 sites, the table would take 440 DPR16X4
 (2,640 LUT4 sites) and a 32-way read multiplexer of 55 bits (about 600
 LUT4), and the work queue 160 DPR16X4 (960 sites) and a 64-way multiplexer
 of 10 bits (about 210 LUT4). That is about 4,400 LUT4 for 3 EBR, more than
-the whole budget of the unit, so both stay in EBR and ``link_rx`` takes 11
-EBR. The 3 EBR above the unit's budget are 1.4% of the device's 208 and must
-come out of the design's total of 114 (A) or 138 (B). The budget of 8 could
-be met only with a frame buffer of 8 KiB (1,024 words, 4 EBR, 7 in all).
-That buffer still holds the longest item while 766 words (10 us of link
-traffic) wait behind a stalled router, but it changes the plan's 16 KiB
-figure and is not taken here.
+the whole budget of the unit, so both stay in EBR. The specification's
+budget of 8 EBR is met with a frame buffer of 8 KiB (1,024 words, 4 EBR, 7
+in all), which the drain rate above allows, in place of a buffer of
+16 KiB.
 
 Timing
 ------

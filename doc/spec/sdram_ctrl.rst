@@ -121,21 +121,22 @@ writes need 44.5 % of the peak (see below).
 Efficiency
 ----------
 
-A full segment of 1,460 bytes is 183 or 184 SDRAM words. A write job costs 13
-cycles beyond its words when its row misses: the header, the stage register
-after the FIFO, the row check, PRECHARGE one cycle after the miss is known,
-tRP, ACTIVATE, tRCD and the job end. A segment crosses a row boundary with
-probability 183/512, which costs a second miss of about 9 cycles. A refresh
-costs about 23 cycles every 1,024. The controller therefore reaches
+A full segment of 1,460 bytes is 183 or 184 SDRAM words. A write job costs 15
+cycles beyond its words when its row misses: the take of the header, the
+header, the stage register after the FIFO, the row check (two cycles),
+PRECHARGE one cycle after the miss is known, tRP, ACTIVATE, tRCD and the job
+end. A segment crosses a row boundary with probability 183/512, which costs
+a second miss of about 10 cycles. A refresh costs about 23 cycles every
+1,024. The controller therefore reaches
 
-    183 / (183 + 13 + 0.36 x 9) x (1 - 23 / 1,024) = 90 %
+    183 / (183 + 15 + 0.36 x 10) x (1 - 23 / 1,024) = 88.7 %
 
 on full segments with every row a miss, against the 70 % of the plan. The
-1,460 and 620 byte segment pair comes to 87.5 %, and a lone 32-byte
-CapsuleResp segment to about 23 %. Retention writes need 474.6 MB/s at line
-rate, 44.5 % of the 1,066.7 MB/s peak, and 49 % of the cycles at 90 %.
+1,460 and 620 byte segment pair comes to 86 %, and a lone 32-byte
+CapsuleResp segment to about 21 %. Retention writes need 474.6 MB/s at line
+rate, 44.5 % of the 1,066.7 MB/s peak, and 50 % of the cycles at 88.7 %.
 
-The testbench measured 90.6 % of cycles with a column command, and 964 MB/s
+The testbench measured 89.7 % of cycles with a column command, and 964 MB/s
 of retention writes, with four ports writing full segments back to back to
 random connections (run ``sdram_fabric`` of ``make sdram-test``). The write
 figure counts whole segments in a fixed window of 6,000 core cycles, so it
@@ -330,19 +331,35 @@ Resources
 
 The four write FIFOs take the 8 EBR of the budget. The request FIFO (4 x 44
 bits), the return FIFO (16 x 71 bits) and four read descriptors sit in
-distributed RAM. The engine holds the rest in flops: a stage register after
-the FIFO heads, the write queue in front of the pins (a head and a spare
-entry, so that the stream decision reads the head's row and bank from
-flops), and the descriptor of the oldest read. The return realigner derives
-the last word of a read from its descriptor (offset and one extra word)
-instead of counting words out.
+distributed RAM. A request crosses with its span in SDRAM words, which the
+core side computes from the offset and length, so the read generator loads
+it without an adder. The engine holds the rest in flops: a stage register
+after the FIFO heads, the write queue in front of the pins, and the
+descriptor of the oldest read. The write queue keeps the word address and
+row-start bit of its two entries as a head and a spare entry, so that the
+stream decision reads them from flops, and their data and byte enables in
+two slots filled and emptied in turn, so that the funnel output is loaded
+without a multiplexer. The return realigner derives the last word of a read
+from its descriptor (offset and one extra word) instead of counting words
+out.
+
+The funnel takes the bytes that start funnel_step + 1 bytes into the pair
+of the new word and the held one. A step of 7 passes the new word through,
+so the funnel needs no bypass. A write sets the step to 7 less its offset,
+and a read takes its step, its offset less one modulo 8, from its
+descriptor.
 
 Every column command is decided from registered flags alone: the stream
 phase, the owed refresh, the head's valid and row-start bits, the row check,
 the read-to-write turn and the return credit. PRECHARGE and ACTIVATE are
 issued from flops set one cycle earlier, when their rules are seen to hold
 in the next cycle, and the bank and address pins follow the phase without
-waiting for the decision, because a NOP ignores them. The out-of-context
+waiting for the decision, because a NOP ignores them. The row check runs in
+two stages, the row compare of every bank and then the bank select, and it
+is used once the front has been valid for two cycles in the check phase. A
+new read and a new write are both taken from a flop set one cycle after the
+idle engine saw them. A refresh that falls due in the cycle of a write take
+runs first, and the write job follows it. The out-of-context
 figures are in the run record Out-of-context runs of the SDRAM controller
 and register bus.
 

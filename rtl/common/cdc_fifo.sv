@@ -26,11 +26,11 @@ module cdc_fifo #(
     return value ^ (value >> 1);
   endfunction
 
+  // each bit as its own reduction, because the ripple form maps to a chain of LUTs
   function automatic logic [AW:0] from_gray(input logic [AW:0] value);
     logic [AW:0] result;
-    result[AW] = value[AW];
-    for (int i = AW - 1; i >= 0; i--)
-      result[i] = result[i + 1] ^ value[i];
+    for (int i = 0; i <= AW; i++)
+      result[i] = ^(value >> i);
     return result;
   endfunction
 

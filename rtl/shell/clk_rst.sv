@@ -60,6 +60,7 @@ module clk_rst #(
   logic tx_lock;
   logic core_lock;
   logic sdram_lock;
+  logic sdram_fwd_pll;
 
   // PLLs
   (* BEL = "X2/Y94/EHXPLL_LL" *)
@@ -150,8 +151,14 @@ module clk_rst #(
     .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0),
     .PHASELOADREG(1'b0), .PLLWAKESYNC(1'b0),
     .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
-    .CLKOP(clk_sdram), .CLKOS(clk_sdram_fwd), .CLKOS2(), .CLKOS3(),
+    .CLKOP(clk_sdram), .CLKOS(sdram_fwd_pll), .CLKOS2(), .CLKOS3(),
     .LOCK(sdram_lock), .INTLOCK(), .REFCLK(), .CLKINTFB()
+  );
+
+  DCCA sdram_fwd_buffer (
+    .CLKI(sdram_fwd_pll),
+    .CE(1'b1),
+    .CLKO(clk_sdram_fwd)
   );
 
   // core domain housekeeping, reset only by the board and the core PLL
@@ -192,6 +199,16 @@ module clk_rst #(
       end
   end
 
+  // The link pad clocks reach their ECLKSYNCB on edge clock wires, and the
+  // monitor and reset flops take them through their own buffers. The global
+  // router gives lines to automatic buffers before instantiated ones, so the
+  // clocks that feed block RAM, which can use only 8 of the 16, come first.
+  logic link_l_global;
+  logic link_r_global;
+
+  DCCA link_l_buffer (.CLKI(clk_link_l), .CE(1'b1), .CLKO(link_l_global));
+  DCCA link_r_buffer (.CLKI(clk_link_r), .CE(1'b1), .CLKO(link_r_global));
+
   // clock monitors
   logic [3:0] rx_lost;
   logic link_l_lost;
@@ -204,11 +221,11 @@ module clk_rst #(
   end
 
   clock_monitor #(.CLOCK_KHZ(LINK_KHZ), .CORE_KHZ(CORE_KHZ)) link_l_monitor (
-    .clk_monitored(clk_link_l), .clk(clk_core), .rst(core_base_reset), .lost(link_l_lost)
+    .clk_monitored(link_l_global), .clk(clk_core), .rst(core_base_reset), .lost(link_l_lost)
   );
 
   clock_monitor #(.CLOCK_KHZ(LINK_KHZ), .CORE_KHZ(CORE_KHZ)) link_r_monitor (
-    .clk_monitored(clk_link_r), .clk(clk_core), .rst(core_base_reset), .lost(link_r_lost)
+    .clk_monitored(link_r_global), .clk(clk_core), .rst(core_base_reset), .lost(link_r_lost)
   );
 
   assign rx_clock_lost = rx_lost;
@@ -236,11 +253,11 @@ module clk_rst #(
   end
 
   reset_sync link_l_sync (
-    .clk(clk_link_l), .rst_in(board_reset || link_l_lost || soft_active[7]), .rst_out(rst_link_l)
+    .clk(link_l_global), .rst_in(board_reset || link_l_lost || soft_active[7]), .rst_out(rst_link_l)
   );
 
   reset_sync link_r_sync (
-    .clk(clk_link_r), .rst_in(board_reset || link_r_lost || soft_active[8]), .rst_out(rst_link_r)
+    .clk(link_r_global), .rst_in(board_reset || link_r_lost || soft_active[8]), .rst_out(rst_link_r)
   );
 
 endmodule

@@ -142,10 +142,10 @@ module link_credit
 
   // TXB free blocks of each port
   logic [5:0] free [PORTS];
-  logic [PORTS-1:0] reserve;
-  logic [PORTS-1:0] give_back;
-  logic [4:0] reserve_blocks;
-  logic [5:0] give_back_blocks;
+  // a grant and a give-back never fall in one cycle, so they share one
+  // signed adjustment
+  logic [PORTS-1:0] adjust;
+  logic [5:0] adjust_blocks;
 
   assign release_ready = '1;
 
@@ -154,8 +154,7 @@ module link_credit
       if (rst)
         free[p] <= 6'(TXB_BLOCKS);
       else
-        free[p] <= free[p] - (reserve[p] ? 6'(reserve_blocks) : 6'd0)
-                 + (give_back[p] ? give_back_blocks : 6'd0)
+        free[p] <= free[p] + (adjust[p] ? adjust_blocks : 6'd0)
                  + (release_valid[p] ? 6'(release_blocks[p].blocks) : 6'd0);
   end
 
@@ -279,17 +278,14 @@ module link_credit
       cancel_payload <= '0;
       request_valid <= 1'b0;
       request <= '0;
-      reserve <= '0;
-      reserve_blocks <= '0;
-      give_back <= '0;
-      give_back_blocks <= '0;
+      adjust <= '0;
+      adjust_blocks <= '0;
       cancel_second <= 1'b0;
       loss <= '0;
     end else begin
       table_write <= 1'b0;
       work_push <= 1'b0;
-      reserve <= '0;
-      give_back <= '0;
+      adjust <= '0;
       loss <= '0;
       loss[LOSS_OVERFLOW] <= event_overflow && !flush;
       if (work_push)
@@ -421,8 +417,8 @@ module link_credit
               next = '0;
               next.queued = entry.queued;
               if (entry.granted != '0) begin
-                give_back[port] <= 1'b1;
-                give_back_blocks <= granted_blocks;
+                adjust[port] <= 1'b1;
+                adjust_blocks <= granted_blocks;
                 cancel_valid[port] <= 1'b1;
                 cancel_payload <= '{conn: conn[6:0], length: entry.granted_first};
                 cancel_second <= entry.granted == 2'd2;
@@ -466,8 +462,8 @@ module link_credit
           if (answer_valid[port]) begin
             next = entry;
             if (answer[port].granted) begin
-              reserve[port] <= 1'b1;
-              reserve_blocks <= 5'(first_blocks);
+              adjust[port] <= 1'b1;
+              adjust_blocks <= 6'd0 - 6'(first_blocks);
               if (entry.granted == 2'd0)
                 next.granted_first = entry.announced_first;
               else
@@ -541,8 +537,8 @@ module link_credit
             resend_count <= resend_count + 1'b1;
           end
           if (!clearing && entry.granted != '0) begin
-            give_back[port] <= 1'b1;
-            give_back_blocks <= granted_blocks;
+            adjust[port] <= 1'b1;
+            adjust_blocks <= granted_blocks;
             cancel_valid[port] <= 1'b1;
             cancel_payload <= '{conn: conn[6:0], length: entry.granted_first};
             cancel_second <= entry.granted == 2'd2;

@@ -2,7 +2,7 @@ module link_framer
   import nvmetcp_pkg::*;
   import link_pkg::*;
 #(
-  parameter int BUFFER_WORDS = 2048
+  parameter int BUFFER_WORDS = 1024
 ) (
   input  logic        clk,
   input  logic        rst,

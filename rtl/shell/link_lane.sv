@@ -73,7 +73,19 @@ module link_lane #(
   logic found;
   logic [1:0] found_offset;
 
-  assign current = history[{2'b00, offset} +: 8];
+  // The byte is built from two nibbles of the stream shifted by the offset.
+  // Only the newer nibble is selected here, and the older one is the same
+  // selection a cycle earlier, held in a register. Right after the offset is
+  // set the held nibble is stale for one byte, which falls in the
+  // confirmation, where only the marker 16 bytes later is looked at.
+  logic [3:0] nibble_new;
+  logic [3:0] nibble_old;
+
+  assign nibble_new = history[{2'b00, offset} + 4'd4 +: 4];
+  assign current = {nibble_new, nibble_old};
+
+  always_ff @(posedge sclk)
+    nibble_old <= nibble_new;
   assign aligned = state == LANE_ALIGNED;
 
   // The byte compares are registered before they reach the state, so a match

@@ -5,7 +5,7 @@ module link_rx
   parameter int DELAY_TAPS [8] = '{0, 0, 0, 0, 0, 0, 0, 0},
   parameter int MARKER_WORDS = MARKER_INTERVAL,
   parameter int SLOTS_TIMEOUT = 5760,
-  parameter int BUFFER_WORDS = 2048
+  parameter int BUFFER_WORDS = 1024
 ) (
   // link pins after their input and output buffers
   input  logic        link_l_clock,

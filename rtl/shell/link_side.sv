@@ -25,13 +25,23 @@ module link_side #(
     .ECLKO(eclk)
   );
 
+  logic sclk_divided;
+
   CLKDIVF #(
     .DIV("2.0")
   ) divider (
     .CLKI(eclk),
     .RST(side_reset),
     .ALIGNWD(1'b0),
-    .CDIVX(sclk)
+    .CDIVX(sclk_divided)
+  );
+
+  // own buffer, so that nextpnr hands the global lines to the clocks that
+  // also feed block RAM first
+  DCCA sclk_buffer (
+    .CLKI(sclk_divided),
+    .CE(1'b1),
+    .CLKO(sclk)
   );
 
   reset_sync sclk_reset (
@@ -71,27 +81,39 @@ module link_side #(
     );
   end
 
-  // Byte deskew: each lane shifts its bytes into a four-byte delay line.
+  // Byte deskew: each lane writes its bytes into a four-byte delay line.
   // Until the side is deskewed a lane counts its newest marker and the bytes
   // after it, and gives the marker up once four bytes are held. The side is
   // deskewed when every lane holds a marker, and each lane is read from then
-  // on at the place of its marker. Every lane shifts exactly once every
+  // on at the place of its marker. Every lane writes exactly once every
   // second cycle, so a half word is read every second cycle with no decision
   // across the lanes.
-  logic [7:0] line [4][4];
+  logic [7:0] tap [4];
   logic [2:0] level [4];
   // level != 0, kept as a register of its own for the four-lane decision
   logic [3:0] holding;
   logic deskewed;
   logic read_phase;
 
-  always_ff @(posedge sclk)
-    for (int i = 0; i < 4; i++)
-      if (lane_valid[i]) begin
-        for (int j = 3; j > 0; j--)
-          line[i][j] <= line[i][j - 1];
-        line[i][0] <= lane_byte[i];
-      end
+  // The delay lines sit in distributed RAM, written in turn and read
+  // level places behind the write, which costs less than a four-way select
+  // of every byte.
+  for (genvar i = 0; i < 4; i++) begin : g_line
+    (* ram_style = "distributed" *) logic [7:0] line [4];
+    logic [1:0] place;
+
+    always_ff @(posedge sclk)
+      if (lane_valid[i])
+        line[place] <= lane_byte[i];
+
+    always_ff @(posedge sclk)
+      if (sclk_rst)
+        place <= '0;
+      else if (lane_valid[i])
+        place <= place + 1'b1;
+
+    assign tap[i] = line[2'(place - level[i][1:0])];
+  end
 
   always_ff @(posedge sclk)
     if (sclk_rst || search_sclk || lane_aligned != 4'hF) begin
@@ -122,7 +144,7 @@ module link_side #(
   always_ff @(posedge sclk) begin
     write_valid <= deskewed && read_phase;
     for (int i = 0; i < 4; i++)
-      write_data[8 * i +: 8] <= line[i][2'(level[i] - 3'd1)];
+      write_data[8 * i +: 8] <= tap[i];
   end
 
   cdc_fifo #(

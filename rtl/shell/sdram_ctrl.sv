@@ -162,8 +162,14 @@ module sdram_ctrl
   assign request_bad = request_length[request_pointer] == 13'd0
                     || request_length[request_pointer] > 13'd4096;
   assign request_fifo_valid = request_take && !request_bad;
-  assign request_fifo_data = {request_pointer, request_conn[request_pointer],
-                              request_address[request_pointer], request_length[request_pointer]};
+  // the SDRAM side gets the span in words, so its read generator loads
+  // without an adder
+  logic [9:0] request_words;
+
+  assign request_words = 10'((13'(request_address[request_pointer][2:0]) + request_length[request_pointer]
+                              + 13'd7) >> 3);
+  assign request_fifo_data = {request_pointer, request_conn[request_pointer], request_address[request_pointer],
+                              request_words, request_length[request_pointer][2:0]};
 
   cdc_fifo #(.WIDTH(44), .DEPTH(4)) request_fifo (
     .wr_clk(clk_core), .wr_rst(rst_core),

@@ -23,7 +23,7 @@ module sdram_ctrl_engine #(
   input  logic [3:0]        write_valid,
   output logic [3:0]        write_ready,
 
-  // read request FIFO head, {port, conn, address, length}
+  // read request FIFO head, {port, conn, address, words, length[2:0]}
   input  logic [43:0]       request_data,
   input  logic              request_valid,
   output logic              request_ready,
@@ -160,14 +160,28 @@ module sdram_ctrl_engine #(
   // write front queue, a head and one spare entry in flops
   typedef struct packed {
     logic [23:0] word;
-    logic [63:0] data;
-    logic [7:0] enable;
     logic row_start;
   } front_t;
 
+  typedef struct packed {
+    logic [23:0] word;
+    logic [63:0] data;
+    logic [7:0] enable;
+    logic row_start;
+  } entry_t;
+
   front_t head;
   front_t spare;
-  front_t queue_in;
+  entry_t queue_in;
+  front_t queue_front;
+
+  assign queue_front.word = queue_in.word;
+  assign queue_front.row_start = queue_in.row_start;
+
+  logic [1:0][63:0] slot_data;
+  logic [1:0][7:0] slot_enable;
+  logic slot_write;
+  logic slot_read;
   logic head_valid;
   logic spare_valid;
   logic queue_push;
@@ -185,11 +199,12 @@ module sdram_ctrl_engine #(
   logic stage_valid;
   logic stage_take;
   logic stage_eof;
-  logic [3:0] stage_count;
   logic stage_spill;
   logic [7:0] stage_keep;
+  logic [7:0] source_keep;
   logic [63:0] stage_payload;
   logic take_write;
+  logic take_next;
   logic write_end;
   logic [71:0] source_data;
   logic [63:0] source_payload;
@@ -207,15 +222,15 @@ module sdram_ctrl_engine #(
   assign source_eof = source_data[70];
   assign source_header = source_data[28:0];
   always_comb
-    case (stage_count)
-      4'd1: stage_keep = 8'h01;
-      4'd2: stage_keep = 8'h03;
-      4'd3: stage_keep = 8'h07;
-      4'd4: stage_keep = 8'h0f;
-      4'd5: stage_keep = 8'h1f;
-      4'd6: stage_keep = 8'h3f;
-      4'd7: stage_keep = 8'h7f;
-      default: stage_keep = 8'hff;
+    case (source_count)
+      4'd1: source_keep = 8'h01;
+      4'd2: source_keep = 8'h03;
+      4'd3: source_keep = 8'h07;
+      4'd4: source_keep = 8'h0f;
+      4'd5: source_keep = 8'h1f;
+      4'd6: source_keep = 8'h3f;
+      4'd7: source_keep = 8'h7f;
+      default: source_keep = 8'hff;
     endcase
 
   // read generator
@@ -237,8 +252,12 @@ module sdram_ctrl_engine #(
   logic [23:0] front_word;
   logic front_row_start;
   logic front_checked;
+  logic check_early;
   logic check_ready;
   logic check_hit;
+  logic check_open;
+  logic [3:0] match_held;
+  logic [1:0] check_bank;
   logic [1:0] front_bank;
   logic [12:0] front_row;
 
@@ -260,6 +279,7 @@ module sdram_ctrl_engine #(
   typedef struct packed {
     logic [1:0] port;
     logic [2:0] offset;
+    logic [2:0] step;
     logic [2:0] last_bytes;
     logic extra;
   } descriptor_t;
@@ -315,16 +335,15 @@ module sdram_ctrl_engine #(
   logic [1:0] request_port;
   logic [8:0] request_conn;
   logic [19:0] request_address;
-  logic [12:0] request_length;
-  logic [13:0] request_span;
+  logic [9:0] request_words;
+  logic [2:0] request_length;
 
   assign request_fields = request_data;
-  assign {request_port, request_conn, request_address, request_length} = request_fields;
-  assign request_span = 14'(request_address[2:0]) + 14'(request_length) + 14'd7;
+  assign {request_port, request_conn, request_address, request_words, request_length} = request_fields;
 
   logic [2:0] request_last;
 
-  assign request_last = request_length[2:0] - 3'd1;
+  assign request_last = request_length - 3'd1;
 
   // Column commands take only registered flags, so the stream decision is
   // a few levels deep. The bank and address pins follow the phase alone and
@@ -339,7 +358,6 @@ module sdram_ctrl_engine #(
     issue_precharge = 1'b0;
     precharge_all = 1'b0;
     refresh_issue = 1'b0;
-    take_write = 1'b0;
     job_end = 1'b0;
     give_way = 1'b0;
     write_end = 1'b0;
@@ -354,12 +372,6 @@ module sdram_ctrl_engine #(
       S_INIT_MODE:
         if (wait_zero)
           command = CMD_MODE;
-      S_IDLE:
-        if (wait_zero && !refresh_pending) begin
-          // a write waits for read data in flight, because it shares the funnel
-          if (source_held)
-            take_write = reads_drained && next_source_valid;
-        end
       S_REFRESH:
         case (refresh_step)
           R_PRECHARGE:
@@ -424,7 +436,20 @@ module sdram_ctrl_engine #(
     endcase
   end
 
-  assign job_source_next = take_write || job_write && !write_end ? job_source : chosen_source;
+  // A write is taken one cycle after the idle engine saw it, so the take is
+  // a flop. The choice stays put meanwhile, and its head cannot go away
+  // before it is taken. A refresh that falls due in that cycle runs first
+  // and the job follows it. A write waits for read data in flight, because
+  // it shares the funnel.
+  assign take_next = state == S_IDLE && wait_zero && !refresh_pending && source_held && reads_drained
+                  && next_source_valid && !take_write;
+  assign job_source_next = take_next || take_write || job_write && !write_end ? job_source : chosen_source;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      take_write <= 1'b0;
+    else
+      take_write <= take_next;
 
   // state machine
   always_ff @(posedge clk or posedge rst)
@@ -445,8 +470,12 @@ module sdram_ctrl_engine #(
       source_held <= 1'b0;
       source_pointer <= '0;
       front_checked <= 1'b0;
+      check_early <= 1'b0;
       check_ready <= 1'b0;
       check_hit <= 1'b0;
+      check_open <= 1'b0;
+      match_held <= '0;
+      check_bank <= '0;
     end else begin
       if (!init_zero) begin
         init_count <= init_count - 1'b1;
@@ -457,9 +486,16 @@ module sdram_ctrl_engine #(
         wait_zero <= wait_count == 4'd1;
       end
 
-      // row compare, one cycle ahead of its use
-      check_hit <= bank_open[front_bank] && row_match[front_bank];
-      check_ready <= state == S_JOB && phase == P_CHECK && front_valid;
+      // Row compare in two stages, the compares of every bank and then the
+      // bank select. The front and the open rows stay as they are while the
+      // engine is in P_CHECK, so a front seen valid in two cycles running
+      // has its result ready in the third.
+      match_held <= row_match;
+      check_bank <= front_bank;
+      check_early <= state == S_JOB && phase == P_CHECK && front_valid;
+      check_ready <= check_early && state == S_JOB && phase == P_CHECK && front_valid;
+      check_hit <= bank_open[check_bank] && match_held[check_bank];
+      check_open <= bank_open[check_bank];
 
       if (job_write ? queue_pop : issue_read)
         front_checked <= 1'b0;
@@ -468,7 +504,7 @@ module sdram_ctrl_engine #(
       funnel_read <= funnel_read_next;
       if (take_write)
         source_held <= 1'b0;
-      else if (!job_write || write_end)
+      else if (!take_next && (!job_write || write_end))
         source_held <= chosen_valid;
 
       case (state)
@@ -496,7 +532,11 @@ module sdram_ctrl_engine #(
             state <= S_IDLE;
             init_done <= 1'b1;
           end
-        S_IDLE:
+        S_IDLE: begin
+          if (take_write) begin
+            job_write <= 1'b1;
+            source_pointer <= job_source + 1'b1;
+          end
           if (wait_zero) begin
             if (refresh_pending) begin
               state <= S_REFRESH;
@@ -504,14 +544,13 @@ module sdram_ctrl_engine #(
             end else if (take_write) begin
               state <= S_JOB;
               phase <= P_CHECK;
-              job_write <= 1'b1;
-              source_pointer <= job_source + 1'b1;
             end else if (!source_held && (start_read || read_active && credit_ok)) begin
               state <= S_JOB;
               phase <= P_CHECK;
               job_write <= 1'b0;
             end
           end
+        end
         S_REFRESH:
           case (refresh_step)
             R_PRECHARGE:
@@ -554,7 +593,7 @@ module sdram_ctrl_engine #(
                   phase <= P_STREAM;
                   streaming <= 1'b1;
                   front_checked <= 1'b1;
-                end else if (bank_open[front_bank])
+                end else if (check_open)
                   phase <= P_PRECHARGE;
                 else
                   phase <= P_ACTIVATE;
@@ -686,9 +725,9 @@ module sdram_ctrl_engine #(
       {cs_n, ras_n, cas_n, we_n} <= command;
       ba <= command_bank;
       a <= command_address;
-      dq_out <= head.data;
+      dq_out <= slot_data[slot_read];
       dq_oe <= issue_write;
-      dqm <= issue_write ? ~head.enable : 8'h00;
+      dqm <= issue_write ? ~slot_enable[slot_read] : 8'h00;
     end
 
   // shared funnel; writes and reads never use it in the same cycle, because
@@ -697,22 +736,21 @@ module sdram_ctrl_engine #(
   logic arrive_first;
   logic arrive_last;
   logic read_flush;
-  logic [63:0] held;
-  logic [2:0] funnel_shift;
-  logic funnel_through;
+  logic [63:8] held;
+  logic [2:0] funnel_step;
   logic [63:0] funnel_upper;
-  logic [63:0] funnel_lower;
   logic [63:0] funnel_out;
 
-  // bytes above the last valid byte of a flush word are masked, so the
-  // upper word is not cleared for it
+  // The output starts funnel_step + 1 bytes into {upper, held}, so a step of
+  // 7 passes the upper word through and byte 0 of the held word is never
+  // used. Bytes above the last valid byte of a flush word are masked, so
+  // the upper word is not cleared for it.
   assign funnel_upper = funnel_read ? dq_in : stage_payload;
-  assign funnel_lower = funnel_through ? funnel_upper : held;
-  assign funnel_out = funnel(funnel_upper, funnel_lower, funnel_shift);
+  assign funnel_out = funnel({8'h00, funnel_upper[63:8]}, {funnel_upper[7:0], held[63:8]}, funnel_step);
 
   always_ff @(posedge clk)
     if (stage_take || arrive)
-      held <= funnel_upper;
+      held <= funnel_upper[63:8];
 
   // write front queue
   assign queue_pop = issue_write;
@@ -725,11 +763,15 @@ module sdram_ctrl_engine #(
   always_ff @(posedge clk)
     if (write_fetch) begin
       stage_payload <= source_payload;
-      stage_count <= source_count;
-      // the last word's bytes run into one more SDRAM word
-      stage_spill <= (source_count == 4'd0 || source_count > 4'd8 ? 4'd8 : source_count) + 4'(write_offset) > 4'd8;
       stage_eof <= source_eof;
     end
+
+  // the last word's bytes run into one more SDRAM word
+  assign stage_spill = |((16'(stage_keep) << write_offset) >> 8);
+
+  always_ff @(posedge clk)
+    if (write_fetch)
+      stage_keep <= source_keep;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -748,15 +790,14 @@ module sdram_ctrl_engine #(
 
   // A FIFO ignores its ready while it has no head, so the ready leaves out
   // the head's valid and stays two levels from the flops.
-  logic take_open;
   logic fetch_open;
 
-  assign take_open = state == S_IDLE && wait_zero && !refresh_pending && source_held && reads_drained;
   assign fetch_open = job_write && !fetch_done && (!stage_valid || !spare_valid);
 
   always_comb
     for (int p = 0; p < 4; p++)
-      write_ready[p] = job_source == 2'(p) && (take_open || fetch_open);
+      write_ready[p] = job_source == 2'(p) && (take_write || fetch_open);
+
 
   logic [7:0] keep_upper;
 
@@ -773,10 +814,31 @@ module sdram_ctrl_engine #(
   // entry whenever it is empty or popped
   always_ff @(posedge clk) begin
     if (queue_push)
-      spare <= queue_in;
+      spare <= queue_front;
     if (queue_pop || !head_valid)
-      head <= spare_valid ? spare : queue_in;
+      head <= spare_valid ? spare : queue_front;
   end
+
+  // The data and byte enables of the two entries sit in two slots taken in
+  // turn, so the funnel output is loaded without the head's multiplexer,
+  // which is placed after the slots on the way to the pins.
+
+  always_ff @(posedge clk)
+    if (queue_push) begin
+      slot_data[slot_write] <= queue_in.data;
+      slot_enable[slot_write] <= queue_in.enable;
+    end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      slot_write <= 1'b0;
+      slot_read <= 1'b0;
+    end else begin
+      if (queue_push)
+        slot_write <= !slot_write;
+      if (queue_pop)
+        slot_read <= !slot_read;
+    end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -843,7 +905,8 @@ module sdram_ctrl_engine #(
   always_comb begin
     descriptor_in.port = request_port;
     descriptor_in.offset = request_address[2:0];
-    descriptor_in.last_bytes = request_length[2:0];
+    descriptor_in.step = request_address[2:0] - 3'd1;
+    descriptor_in.last_bytes = request_length;
     // one word more than the answer when the offset and the bytes of the
     // last word run past eight
     descriptor_in.extra = {1'b0, request_address[2:0]} + {1'b0, request_last} >= 4'd8;
@@ -861,8 +924,8 @@ module sdram_ctrl_engine #(
       read_refetch <= 1'b0;
     end else if (request_ready) begin
       read_word <= word_address(request_conn, request_address);
-      read_left <= 10'(request_span >> 3);
-      read_final <= (request_span >> 3) == 14'd1;
+      read_left <= request_words;
+      read_final <= request_words == 10'd1;
       read_first <= 1'b1;
       read_active <= 1'b1;
       read_row_start <= 1'b1;
@@ -926,7 +989,6 @@ module sdram_ctrl_engine #(
   // last arrival, unless an unaligned read still holds the bytes of one
   // more word, which leave in a flush cycle.
   descriptor_t current;
-  logic [2:0] next_offset;
   logic current_valid;
   logic descriptor_load;
   logic emit;
@@ -943,24 +1005,21 @@ module sdram_ctrl_engine #(
   assign emit = read_flush || arrive && (current.offset == 3'd0 || !arrive_first);
   assign descriptor_pop = read_flush || arrive && arrive_last && (current.offset == 3'd0 || current.extra);
   assign descriptor_load = descriptor_write != descriptor_read && (!current_valid || descriptor_pop);
-  assign next_offset = descriptor_load ? descriptor_head.offset : current.offset;
 
   always_ff @(posedge clk)
     if (descriptor_push)
       descriptors[descriptor_write[1:0]] <= descriptor_in;
 
-  // the funnel shift follows the oldest read, or a write job's offset
+  // the funnel step follows a write job's offset, or the oldest read
+  logic [2:0] write_step;
+
   always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      funnel_shift <= '0;
-      funnel_through <= 1'b1;
-    end else if (take_write) begin
-      funnel_shift <= 3'd0 - source_header[2:0];
-      funnel_through <= source_header[2:0] == 3'd0;
-    end else if (!job_write || write_end) begin
-      funnel_shift <= next_offset;
-      funnel_through <= next_offset == 3'd0;
-    end
+    if (rst)
+      write_step <= 3'd7;
+    else if (take_write)
+      write_step <= ~source_header[2:0];
+
+  assign funnel_step = job_write ? write_step : current.step;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin

@@ -7,6 +7,8 @@ module tb_link_rx;
   localparam int MARKER_WORDS = 128;
   localparam int LANE_SKEW [8] = '{0, 3, 9, 14, 5, 0, 11, 2};
   localparam real SIDE_SKEW = 23.0;
+  // frames of 960 bytes that the frame buffer holds behind a stalled router
+  localparam int BUFFER_FRAMES = 7;
 
   // clocks and reset
   logic clk = 1'b0;
@@ -355,13 +357,16 @@ module tb_link_rx;
       end
   end
 
-  // the router stub stalls the payload on about one cycle in four
+  // the router stub stalls the payload on about one cycle in four, and takes
+  // no frame at all while router_hold is set
   logic in_payload = 1'b0;
+  logic router_hold = 1'b0;
+  conn_t tag_conn [tag_t];
 
   always @(posedge clk) begin
     logic more;
     more = in_payload;
-    frame_ready <= frame_valid && !frame_ready && !in_payload;
+    frame_ready <= frame_valid && !frame_ready && !in_payload && !router_hold;
     delivered_valid <= 1'b0;
     if (frame_valid && frame_ready) begin
       taken_tag = frame_tag;
@@ -369,7 +374,7 @@ module tb_link_rx;
       taken_words = 0;
       more = 1'b1;
       delivered_valid <= 1'b1;
-      delivered_conn <= 9'd5;
+      delivered_conn <= tag_conn.exists(frame_tag) ? tag_conn[frame_tag] : 9'd5;
       delivered_bytes <= frame_length;
     end
     if (payload_valid && payload_ready) begin
@@ -714,6 +719,87 @@ module tb_link_rx;
     if (link_epoch != 8'd6)
       fail($sformatf("epoch %0d after the Slots time-out", link_epoch));
     $display("trained again after the Slots time-out, epoch %0d", link_epoch);
+
+    // Router stalled. The frame buffer holds seven frames of 960 bytes, as
+    // it keeps room for the longest item, and the eighth is an overflow loss.
+    // Each frame has its own connection on ports 1 to 3 and a marker ahead of
+    // it, because the markers must keep their interval.
+    keep_markers = 1'b1;
+    for (int round = 0; round < 2; round++) begin
+      int count;
+      count = round == 0 ? BUFFER_FRAMES : BUFFER_FRAMES + 1;
+      retrains_before = retrains;
+      frames_before = frames_seen;
+      router_hold = 1'b1;
+      for (int k = 0; k < count; k++) begin
+        tag_t tag;
+        conn_t conn;
+        tag = 8'(100 + 10 * round + k);
+        conn = {2'(1 + (10 * round + k) % 3), 7'(20 + 10 * round + k)};
+        tag_conn[tag] = conn;
+        send_ready(conn, 12'd960, 1'b0);
+        read_message(words);
+        if (words[0] != {MSG_CREDIT, link_epoch, 11'd0, conn, 16'd0, 12'd960})
+          fail($sformatf("stalled router: expected Credit for connection %0d, got %h", conn, words[0]));
+      end
+      keep_markers = 1'b0;
+      for (int k = 0; k < count; k++) begin
+        send_marker();
+        send_frame(8'(100 + 10 * round + k), 24'd0, 12'd960, 1'b1, 1'b0);
+      end
+      while (array_end.pending() != 0)
+        @(posedge clk);
+      keep_markers = 1'b1;
+      idle(50);
+      if (round == 0) begin
+        if (retrains != retrains_before)
+          fail($sformatf("%0d frames behind a stalled router gave a retrain, cause %b", count,
+                         loss_cause));
+        router_hold = 1'b0;
+        idle(2500);
+        if (frames_seen != frames_before + count)
+          fail($sformatf("%0d of %0d held frames released", frames_seen - frames_before, count));
+      end else begin
+        if (retrains != retrains_before + 1 || !loss_cause[LOSS_OVERFLOW])
+          fail($sformatf("%0d frames behind a stalled router gave %0d retrains, cause %b", count,
+                         retrains - retrains_before, loss_cause));
+        // the frame already offered to the router is finished, the rest are dropped
+        router_hold = 1'b0;
+        idle(400);
+        if (frames_seen != frames_before + 1)
+          fail($sformatf("%0d frames of the old epoch released after the overflow, expected 1",
+                         frames_seen - frames_before));
+      end
+    end
+    $display("stalled router: %0d frames held, one more overflows", BUFFER_FRAMES);
+    keep_markers = 1'b0;
+    array_train(64);
+    wait_up();
+    if (link_epoch != 8'd7)
+      fail($sformatf("epoch %0d after the overflow", link_epoch));
+
+    // TXB blocks of port 3: 24 of its 32 are free after the frames above
+    // (two of 960 bytes delivered, three granted and given back by the
+    // retrain), so two frames of 2,048 bytes (9 blocks each) are granted and
+    // a third is not
+    keep_markers = 1'b1;
+    for (int k = 0; k < 3; k++)
+      send_ready({2'd3, 7'(60 + k)}, 12'd2048, 1'b0);
+    for (int k = 0; k < 2; k++) begin
+      read_message(words);
+      if (words[0] != {MSG_CREDIT, link_epoch, 11'd0, 2'd3, 7'(60 + k), 16'd0, 12'd2048})
+        fail($sformatf("TXB blocks: expected Credit %0d, got %h", k, words[0]));
+    end
+    for (int i = 0; i < 3000; i++) begin
+      @(posedge clk);
+      while (array_end.return_words.size() != 0) begin
+        logic [63:0] word;
+        word = array_end.return_words.pop_front();
+        if (word != WORD_IDLE && word != WORD_MARKER)
+          fail($sformatf("TXB blocks: a third frame was granted (%h)", word));
+      end
+    end
+    $display("TXB blocks: two frames granted, the third waits");
 
     if (errors == 0)
       $display("PASS tb_link_rx");
