@@ -1,6 +1,6 @@
 SCHEDULER_BUILD := $(BUILD)/builder/scheduler
 SCHEDULER_SOURCES := rtl/common/nvmetcp_pkg.sv rtl/core/conn_state_pkg.sv rtl/core/tx_scheduler_pkg.sv \
-  rtl/common/pdu_gearbox.sv rtl/common/csum16_64.sv rtl/core/tx_scheduler_arbiter.sv \
+  rtl/core/tx_scheduler_checksum.sv rtl/core/tx_scheduler_gearbox.sv rtl/core/tx_scheduler_arbiter.sv \
   rtl/core/tx_scheduler_headers.sv rtl/core/tx_scheduler.sv
 
 TEST_TARGETS += scheduler-test

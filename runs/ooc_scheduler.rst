@@ -303,3 +303,294 @@ takes 783 cycles against 777 before. The check that no ``ready`` is high in
 reset or in the sweep was seen to fail once with ``pdu_ready`` forced high in
 reset. Not run: seeds 3 and 4, the arbiter alone after these changes (it is
 unchanged), and the unit in the full design.
+
+Size reduction
+--------------
+
+The unit was synthesized again as it stood after the timing runs above
+(``synth_ecp5 -nowidelut``, variant A) and every LUT4 and CCU2C of the
+netlist was charged to the flip-flops, RAM write ports and output ports that
+its output reaches through other logic, split evenly where it reaches more
+than one. A CCU2C counts as two LUTs, as in the project's LUT equivalents
+(LUT4 + 2 per CCU2C + 2 per DPR16X4). The unit then came to 4,369 LUT
+equivalents in variant A (3,527 LUT4, 315 CCU2C, 106 DPR16X4), grouped as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part (registers fed)
+     - LUT equivalents, A
+   * - job decision (``job_next``), of which the sequence number 186, the
+       remote MAC 96 and IP 64
+     - 466
+   * - header words into the checksum input and the word path (``sum_data``,
+       ``issued_word``)
+     - 440
+   * - ``pdu_gearbox``
+     - 548
+   * - reader counts (``left_clip``, ``pdu_left``, ``pdu_clip``,
+       ``read_left``, ``read_length``, ``read_position``)
+     - 375
+   * - front end window arithmetic and the resend PSH test
+     - 330
+   * - queue manager (``op_held``, request vector, record write data)
+     - 265
+   * - checksum adder
+     - 232
+   * - word source select (``landed_data``)
+     - 192
+   * - transmit event queue, logic and 26 DPR16X4
+     - 186
+   * - released frame length
+     - 62
+
+The changes were these.
+
+* Transmit events leave from one register in place of a two-entry queue in
+  LUT RAM. The register is loaded in every cycle in which it is free, so no
+  push decision drives its enables.
+* The job's sequence number is an OR of holders that are zero unless they
+  belong to the decision (request, reset request, retransmission slot, and
+  ``SND.NXT`` of the context, which equals ``SND.MAX`` whenever new data is
+  decided). The remote MAC and IP are formed the same way from the context,
+  the ARP request and the reset request. New data and the resend of rule 1
+  share one compare chain, the eligibility test and the segment length come
+  from one compare, the wanted length is 11 bits and the resend PSH test 21.
+* The released frame length is one subtraction of 24 plus 4 a digest.
+* The connection records of variant A are in block RAM, as in variant B.
+  The record RAM and the staging buffer carry ``no_rw_check``: yosys had
+  built read-old-data logic for them (about 140 flip-flops and 64 LUT4),
+  which their access pattern never needs.
+* The unit has its own gearbox, ``tx_scheduler_gearbox``. It loads its
+  working word straight from the word queue, takes each word whole, ends a
+  run at a word marked last instead of counting a cut length, and zeroes
+  the lanes past the end of a run. The word queue carries each word's first
+  lane and byte count in place of a byte mask.
+* The header is built as pieces, each from lane 0, and the gearbox packs
+  them. An ARP reply reuses the address pieces of the IPv4 frame. The
+  checksum pass sends its pieces through the word queue and the gearbox
+  like the transmit pass, so the checksum adder needs neither an input
+  select nor byte masks. The unit has its own checksum adder,
+  ``tx_scheduler_checksum``, with a 26-bit total and uncomplemented sums.
+* The header word and the staging buffer output are zero when not selected
+  (the staging read port uses the block RAM output reset), so the word
+  source select is an OR with the gated TXB data.
+* The request bits are rows of eight in LUT RAM inside the arbiter, with a
+  live bit a group in flip-flops, written a cycle after their record. This
+  removes the 128-bit request vector, its write decoder and the two group
+  selects of the arbiter.
+* The transmit pass re-reads the record head instead of keeping copies of
+  the reader state from the start of the checksum pass. The next PDU's
+  block, length and extra-block bit are read into registers a cycle after
+  the PDU starts. The descriptor table is read at the PDU being read in
+  place of at the record head and at the finished PDU, which saves one of
+  its three read ports. The bytes left in the segment and in the PDU each come from
+  one subtraction, the PDU count loaded with the PDU length and reduced by
+  the start position in the settle cycle.
+* The gearbox's ready, which reaches the word queue in the same cycle, is
+  formed from flip-flop copies of the executor state, the job kind and the
+  retention gate.
+
+One attempt gave nothing and was undone: forming the rest of every arbiter
+group before picking the last one (350 LUT4 before and after).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step, variant A (synthesis only)
+     - LUT4
+     - CCU2C
+     - DPR16X4
+     - DP16KD
+     - LUT equivalents
+   * - before
+     - 3,527
+     - 315
+     - 106
+     - 2
+     - 4,369
+   * - event register, sequence register, shared compares, frame length
+     - 3,292
+     - 284
+     - 80
+     - 2
+     - 4,020
+   * - records in block RAM
+     - 3,263
+     - 277
+     - 64
+     - 3
+     - 3,945
+   * - own gearbox, header words through it, word source as an OR
+     - 2,986
+     - 290
+     - 64
+     - 3
+     - 3,694
+   * - request rows, one compare for eligibility and length
+     - 2,950
+     - 290
+     - 64
+     - 3
+     - 3,658
+   * - header pieces, head re-read, zero-gated address sources
+     - 2,677
+     - 276
+     - 56
+     - 3
+     - 3,341
+   * - run-end marks, next PDU registers, no read-during-write logic
+     - 2,576
+     - 257
+     - 64
+     - 3
+     - 3,218
+   * - reader and window trims, own checksum adder
+     - 2,404
+     - 203
+     - 64
+     - 3
+     - 2,938
+   * - header pieces as an OR, lane and byte count in the queue
+     - 2,358
+     - 198
+     - 64
+     - 3
+     - 2,882
+   * - one descriptor read port at the current PDU
+     - 2,363
+     - 192
+     - 56
+     - 3
+     - 2,859
+   * - ready from flip-flop copies, unused declarations removed (last)
+     - 2,369
+     - 198
+     - 56
+     - 3
+     - 2,877
+
+Five place-and-route runs on the way failed at 120 MHz and were fixed
+before going on.
+
+* With the head re-read, variant A seed 1 reached 107.35 MHz. The path ran
+  from the record operation stage through the PDU-end release into the
+  clock enables of the whole transmit event register. The register is now
+  loaded in every free cycle.
+* Variant A then reached 111.19 and 110.23 MHz on a path from a reader step
+  through the chained LUT RAM reads of the next PDU (``next_mem``, then
+  ``info_mem``) into ``pdu_clip``. The next PDU's figures are now registered.
+* Variant B with one subtraction for the segment count reached 117.92 and
+  112.78 MHz, from a reader step through the step's byte count and that
+  subtraction into ``left_clip``. The byte count no longer waits for the
+  segment-end compare, since the count is unused once the segment ends.
+* Variant B then reached 118.51 MHz on seed 1 (124.56 on seed 2) from
+  the gearbox's ready, through the queue's keep and its lane decode into the
+  gearbox's working lane. The queue now carries the lane and byte count.
+* Removing an unused register from variant A changed its synthesis by 32
+  LUT equivalents, and seed 2 fell from 128.07 to 119.10 MHz on a path from
+  ``check_words`` through the retention gate and the gearbox's ready into
+  the word queue count. The ready now starts from flip-flop copies.
+
+The last state was placed and routed in both variants with ``make
+scheduler-ooc-A`` and ``make scheduler-ooc-B`` (port ring, seeds 1 and 2,
+120 MHz), and the arbiter for 128 connections alone with the command of
+the ``scheduler-ooc`` target after the request rows were added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - LUT4
+     - CCU2C
+     - DPR16X4
+     - DP16KD
+     - LUT equivalents
+     - Fmax seed 1, MHz
+     - Fmax seed 2, MHz
+   * - A, before
+     - 3,526
+     - 301
+     - 106
+     - 2
+     - 4,340
+     - 121.86
+     - 131.61
+   * - A, last
+     - 2,369
+     - 198
+     - 56
+     - 3
+     - 2,877
+     - 126.90
+     - 121.67
+   * - B, before
+     - 3,901
+     - 310
+     - 90
+     - 3
+     - 4,701
+     - 120.88
+     - 125.72
+   * - B, last
+     - 2,439
+     - 194
+     - 62
+     - 3
+     - 2,951
+     - 135.57
+     - 131.93
+   * - arbiter, 128 connections, before
+     - 350
+     - 0
+     - 0
+     - 0
+     - 350
+     - 184.71
+     -
+   * - arbiter, 128 connections, last
+     - 164
+     - 0
+     - 6
+     - 0
+     - 176
+     - 201.49
+     - 191.83
+
+Excerpts of the last runs::
+
+  tx_scheduler_a synth CCU2C=198 DP16KD=3 LUT4=2369 TRELLIS_DPR16X4=56 TRELLIS_FF=2533
+  tx_scheduler_a worst fmax 121.67 MHz against 120.00 MHz PASS
+  tx_scheduler_b synth CCU2C=194 DP16KD=3 LUT4=2439 TRELLIS_DPR16X4=62 TRELLIS_FF=2541
+  tx_scheduler_b worst fmax 131.93 MHz against 120.00 MHz PASS
+  tx_scheduler_arbiter128 synth LUT4=164 TRELLIS_DPR16X4=6 TRELLIS_FF=60
+  tx_scheduler_arbiter128 worst fmax 191.83 MHz against 120.00 MHz PASS
+
+The worst path of variant A (seed 2, 8.22 ns, 5.28 ns of it routing) runs
+from ``read_position`` through the step's byte count and the segment count
+subtraction into ``left_clip``, and so does that of variant B (seed 2, 7.58
+ns). The variant A path is 0.1 ns inside the target, and the runs above
+show that a small change of the netlist can move a seed by several MHz.
+
+The unit still misses its budget of about 2,000 LUT equivalents a port, by
+about 880 in variant A and 950 in variant B. In the last netlist of variant
+A, charged as above, the header piece select takes about 280, the job
+decision with its sequence holders about 370, the gearbox about 360 (most
+of it the 64-bit byte rotation and its two merges), the checksum adder
+about 180, the queue manager about 250 and the reader with its release
+logic about 460. The front end, the arbiter, the retransmission slots, the
+event register and the word source take the remaining 980 or so, and the
+LUT RAM 112. The header select and the job decision are near the number of
+variable source bits they carry. Reaching the budget needs a narrower word
+path (32 bits a cycle would halve the rotation and the adder at a cost in
+checksum-pass time), which was not attempted here.
+
+``make scheduler-lint`` and the unit tests passed after the last change (15
+tests with 32 connections, 4 with 128, 791 cycles per full segment against
+783 before), and every planted input was caught, including that of the new
+test ``no_stale_request_after_reset``. That test was also seen to fail on a
+copy of the unit whose record sweep left the request rows alone (the stale
+connections 21 with 32 connections and 69 with 128 were queried). The
+pdu_builder tests were run with the builder unchanged. Not run: seeds 3 and
+4, and the unit in the full design.

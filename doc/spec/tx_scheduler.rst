@@ -21,11 +21,12 @@ from the staging buffer for a retransmission, once in each pass. The front
 end decides the next segment while the executor sends the current one.
 
 The front end registers its window arithmetic in three steps before the
-decision (flight and gap, then the wanted and eligible lengths, then the
-resend length), so every decision takes three cycles more than its context
-query. In the transmit pass the header words enter the same word queue as
-the payload, ahead of it, and the payload is read only once the last header
-word is queued.
+decision (flight, gap and the resend PSH test, then the wanted length, then
+eligibility and the segment length), so every decision takes three cycles
+more than its context query. New data and the resend of rule 1 below share
+one compare chain, because only one of them applies to a decision. Every
+difference of sequence numbers in it is below 2\ :sup:`21`, so it works on
+21 bits.
 
 The checksum pass reads the payload a second time instead of buffering the
 frame. A frame buffer with the checksum patched before release would need
@@ -33,6 +34,91 @@ two EBR for a double-buffered 1,514-byte frame at 64 bits, and the block
 budget of the unit (four per port) then leaves none for the per-connection
 records. The TXB read port has 720 MB/s against at most 118.7 MB/s of stream
 per port, so the second read costs no rate (see Timing below).
+
+Header pieces
+-------------
+
+The header builder produces one piece a cycle, each from lane 0, and the
+gearbox behind the word queue packs the bytes of every word in frame order.
+Each word enters the queue with its first lane, its byte count and a mark
+for the last word of a run, so neither the reader nor the gearbox decodes a
+byte mask. The pieces enter the word queue ahead of the payload, and the
+payload is read only once the last piece is queued.
+An ARP reply issues the address pieces of the IPv4 frame a second time
+instead of having pieces of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Piece
+     - Bytes
+     - Frame offset
+     - Content
+   * - ``PIECE_REMOTE_MAC``
+     - 6
+     - 0
+     - destination MAC, or the ARP target hardware address
+   * - ``PIECE_PORT_MAC``
+     - 6
+     - 6
+     - source MAC, or the ARP sender hardware address
+   * - ``PIECE_TYPE``
+     - 8
+     - 12
+     - EtherType, version, TOS, total length and identification, or the ARP
+       hardware and protocol types and sizes
+   * - ``PIECE_FRAGMENT``
+     - 6 (ARP 2)
+     - 20
+     - flags, TTL, protocol and header checksum, or the ARP opcode
+   * - ``PIECE_PORT_IP``
+     - 4
+     - 26
+     - source IP, or the ARP sender IP
+   * - ``PIECE_REMOTE_IP``
+     - 4
+     - 30
+     - destination IP, or the ARP target IP
+   * - ``PIECE_PORTS``
+     - 8
+     - 34
+     - ports and sequence number
+   * - ``PIECE_ACK``
+     - 8
+     - 42
+     - acknowledgement, data offset, flags and window
+   * - ``PIECE_CHECKSUM``
+     - 4 or 8
+     - 50
+     - TCP checksum, urgent pointer and the MSS option
+   * - ``PIECE_SCALE``
+     - 4
+     - 58
+     - NOP and window scale 0
+   * - ``PIECE_PSEUDO``
+     - 4
+     -
+     - pseudo header tail (zero, protocol, TCP length)
+
+The transmit pass issues the pieces in table order up to
+``PIECE_CHECKSUM``, or up to ``PIECE_SCALE`` for a SYN-ACK with window
+scale. An ARP reply issues remote MAC, port MAC, type, fragment, port MAC,
+port IP, remote MAC and remote IP. The checksum pass issues type (without
+the EtherType), fragment, port IP and remote IP, which are the 20 bytes of
+the IPv4 header, and then pseudo, port IP, remote IP, ports, acknowledgement,
+checksum and, with window scale, scale. Both checksum fields are zero in the
+checksum pass. The checksum adder keeps a 26-bit total, enough for 190 words
+of four 16-bit lanes, and both sums are kept uncomplemented until the header
+builder writes them.
+
+A run of the gearbox ends with the input word marked last. That is the
+fourth piece of a checksum pass, and the last payload word of a segment or
+its last piece when it carries no payload. The gearbox sets the lanes past
+the last byte of a run to zero, so the checksum adder takes both runs of the
+checksum pass straight from the gearbox without a mask. The first seven
+words of a checksum pass are header (three for the IPv4 run and four for
+the 32 bytes ahead of the payload of a segment without options), and only
+the words after them go to the retention ring.
 
 Segment rule
 ------------
@@ -97,16 +183,19 @@ LUT RAM, indexed by the first block:
      - 3
      - CapsuleResp, HDGSTF and DDGSTF, taken from the PDU's first word
 
-Each connection has a 30-bit record in one block RAM: head and tail of its
-PDU list, the unsent byte count *Q* (14 bits), a listed bit, and five flags
-(dead, blocked, FIN pending, resend, split). One queue manager reads,
-updates and writes records for the builder (enqueue), the front end, the
-executor (dequeue, progress), wakes and the retry sweep. An operation is accepted, reads its record, holds it
-and then updates and writes it back, so the manager takes one operation
-every four cycles. A connection may hold any number of the 32 PDUs, so the
-queue is never full. ``pdu_ready`` is low only while the queue manager is
-busy with another operation or with the sweep that clears every record after
-reset (four cycles a connection).
+Each connection has a 30-bit record in one block RAM in both variants: head
+and tail of its PDU list, the unsent byte count *Q* (14 bits), a listed bit,
+and five flags (dead, blocked, FIN pending, resend, split). One queue
+manager reads, updates and writes records for the builder (enqueue), the
+front end, the executor (dequeue, progress), wakes and the retry sweep. An
+operation is accepted, reads its record, holds it and then updates and
+writes it back, so the manager takes one operation every four cycles. A
+connection may hold any number of the 32 PDUs, so the queue is never full.
+``pdu_ready`` is low only while the queue manager is busy with another
+operation or with the sweep that clears every record after reset (four
+cycles a connection). The record RAM is built without read-during-write
+logic, because an operation reads its record two cycles after the one before
+it has written.
 
 A connection requests service while it has unsent bytes, a resend or a FIN
 pending and is not blocked, or while it is dead and still has bytes, which
@@ -115,31 +204,56 @@ are then discarded.
 Ordering arbiter
 ----------------
 
-The request bits of all connections form one vector. The arbiter splits it
-into groups of eight (4 in variant A, 16 in variant B) and finds the next
-requesting connection after the last winner in three registered stages: an
-OR of each group and of the rest of the last winner's group, the choice of
-the group, and the priority encoder inside the group. The order is exact
-round robin over connection numbers. After each winner the arbiter waits
-three cycles for the stages to see it, which costs nothing because a
-decision waits longer than that for its context query alone.
+The request bits of all connections are kept in groups of eight (4 in
+variant A, 16 in variant B), one row of eight bits a group in LUT RAM, and
+one live bit a group in flip-flops that is the OR of its row. A request bit
+is written a cycle after its record, as a read-modify-write of its row, and
+the queue manager writes at most one record in four cycles. The arbiter
+finds the next requesting connection after the last winner in three
+registered stages: the live bits and the rest of the last winner's row, the
+choice of the group, and the priority encoder inside the chosen row. The
+order is exact round robin over connection numbers. After each winner the
+arbiter waits three cycles for the stages to see it, which costs nothing
+because a decision waits longer than that for its context query alone.
+
+Reset clears the live bits but not the rows. The record sweep after reset
+writes the request bit of every connection, so every row is zero when
+``busy`` falls, and no row is offered before that because the front end
+starts only after the sweep.
 
 Timing
 ------
 
-The unit test ``full_segment_rate`` measures 783 core cycles per full
+The unit test ``full_segment_rate`` measures 791 core cycles per full
 1,460-byte segment, with the MAC taking one word in three cycles as
 ``rgmii_mac`` does. The frame takes 1,538 bytes of wire time, 1,107 cycles
-at 125 MB/s, so the port stays at line rate with 29 % margin. By word
+at 125 MB/s, so the port stays at line rate with 28 % margin. By word
 count, the checksum pass takes about 200 cycles of it and the transmit pass
 about 570.
+
+The transmit pass of new data reads the connection's record again for the
+head of its PDU list, and the head's position, while its header pieces are
+queued. Both are unchanged since the checksum pass, because only the
+transmit pass dequeues PDUs or records progress. A pass over TXB reads the
+descriptor of the PDU at the reader's position a cycle after the record
+read, and the bytes left in that PDU a cycle later. The reader keeps the
+next PDU's first block, length and extra-block bit in registers read a
+cycle after the current PDU starts. A PDU holds at least 24 bytes, so a
+reader step never reaches the next PDU before these are current. The
+descriptor table therefore has two read ports, one at the current PDU and
+one at the next.
+
+Transmit events to ``conn_state`` leave from one register, so a report or
+release waits until the previous event has been taken.
 
 Retransmission
 --------------
 
 The 4 KiB staging buffer (512 words, two EBR) is used as two slots of 2 KiB,
-each holding one resent segment of up to 1,460 bytes. A slot is taken by a
-``CONTROL_RETRANSMIT`` request (at most 1,460 bytes are read) or by rule 1
+each holding one resent segment of up to 1,460 bytes. It is built without
+read-during-write logic, because the slot being filled is never the slot
+being read. A slot is taken by a ``CONTROL_RETRANSMIT`` request (at most
+1,460 bytes are read) or by rule 1
 above, and the read goes to ``sdram_ctrl`` with the slot number as its id.
 Slots are read and sent in the order taken, so a read of the next
 retransmission overlaps the sending of the current one. A control request
@@ -360,11 +474,11 @@ Sizes
      - Variant A
      - Variant B
    * - connection records (30 bits)
-     - 32, in LUT RAM
+     - 32, one EBR
      - 128, one EBR
-   * - request vector, arbiter groups
-     - 32 bits, 4 groups
-     - 128 bits, 16 groups
+   * - request rows in LUT RAM, arbiter groups
+     - 4 of 8 bits
+     - 16 of 8 bits
    * - PDU descriptors (44 bits)
      - 32, in LUT RAM
      - 32, in LUT RAM
@@ -372,7 +486,7 @@ Sizes
      - 4 KiB, two EBR
      - 4 KiB, two EBR
    * - EBR per port, budget 4
-     - 2
+     - 3
      - 3
 
 Resources
@@ -381,9 +495,11 @@ Resources
 The budget of the requirements is 8,000 LUTs and 16 EBR for four
 instances, about 2,000 LUTs and 4 EBR a port. Out of context, with its ports
 registered, the unit reaches its 120 MHz target in both variants on seeds 1
-and 2, meets its EBR budget and does not meet its LUT budget.
-The figures come from the last runs in the run record "Out-of-context runs
-of tx_scheduler", which also breaks the LUTs down by part.
+and 2, meets its EBR budget and does not meet its LUT budget (2,877 LUT
+equivalents in variant A and 2,951 in variant B, counting two a CCU2C and
+two a DPR16X4). The figures come from the last runs in the run record
+"Out-of-context runs of tx_scheduler", which also breaks the LUTs down by
+part.
 
 .. list-table::
    :header-rows: 1
@@ -396,19 +512,19 @@ of tx_scheduler", which also breaks the LUTs down by part.
      - Fmax seed 1, MHz
      - Fmax seed 2, MHz
    * - A
-     - 3,526
-     - 301
-     - 106
-     - 2
-     - 121.86
-     - 131.61
-   * - B
-     - 3,901
-     - 310
-     - 90
+     - 2,369
+     - 198
+     - 56
      - 3
-     - 120.88
-     - 125.72
+     - 126.90
+     - 121.67
+   * - B
+     - 2,439
+     - 194
+     - 62
+     - 3
+     - 135.57
+     - 131.93
 
 Verification
 ------------
@@ -472,8 +588,15 @@ makes it fail, and ``make scheduler-test`` runs both sets.
        sweep, every valid low in reset, a PDU offered from the first cycle
        after reset sent from its start
      - the resumed second segment expected
+   * - ``no_stale_request_after_reset``
+     - after a reset with connections waiting their turn, a new PDU on a
+       connection in a stale connection's group and two retry sweeps, only
+       the new connection is queried, both variants
+     - the stale connection's query expected
 
 The testbench also checks, in every test, that no ``ready`` is high while
-``busy`` is. Not tested at this level: the retry sweep, back-pressure from
+``busy`` is. Not tested at this level: a blocked connection tried again by
+the retry sweep (the sweeps run in ``no_stale_request_after_reset``, which
+checks only that they wake no stale connection), back-pressure from
 ``credit_release_ready`` and ``fetch_ready``, and two retransmission slots in
 use at once.

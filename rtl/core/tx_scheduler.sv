@@ -96,24 +96,10 @@ module tx_scheduler
 
   typedef logic [INDEX_BITS-1:0] index_t;
 
-  function automatic window_t window_min(input window_t a, input window_t b);
-    return (a < b) ? a : b;
-  endfunction
-
   function automatic logic [15:0] fold_sum(input logic [15:0] sum, input logic add_psh);
     logic [16:0] total;
     total = 17'(sum) + (add_psh ? 17'd8 : 17'd0);
     return total[15:0] + 16'(total[16]);
-  endfunction
-
-  function automatic logic [11:0] header_length_bytes(input job_t j);
-    if (j.kind == JOB_ARP)
-      return 12'd42;
-    case (j.options)
-      OPTIONS_MSS: return 12'd58;
-      OPTIONS_SCALE: return 12'd62;
-      default: return 12'd54;
-    endcase
   endfunction
 
   function automatic logic [5:0] tcp_header_bytes(input options_t options);
@@ -138,11 +124,16 @@ module tx_scheduler
 
   // queue manager, records in block RAM and PDU descriptors by first block
 
+  // an operation reads two cycles after the write of the one before, so
+  // the read and write ports never meet and need no collision logic
+  (* ram_style = "block", no_rw_check *)
   record_t records [N];
   record_t record_read;
   record_t record_held;
   record_t record_next;
-  logic [N-1:0] request;
+  logic request_write;
+  index_t request_index;
+  logic request_value;
 
   logic [18:0] info_mem [32];
   logic [4:0] next_mem [32];
@@ -215,7 +206,7 @@ module tx_scheduler
   always_ff @(posedge clk) begin
     if (rst) begin
       op_stage <= 2'd0;
-      request <= '0;
+      request_write <= 1'b0;
     end else begin
       case (op_stage)
         2'd0: if (op_accept) op_stage <= 2'd1;
@@ -223,9 +214,11 @@ module tx_scheduler
         2'd2: op_stage <= 2'd3;
         default: op_stage <= 2'd0;
       endcase
-      if (op_write)
-        request[op_held.conn[INDEX_BITS-1:0]] <= request_bit(record_next);
+      request_write <= op_write;
     end
+    // the request bit follows its record a cycle later, off the record path
+    request_index <= op_held.conn[INDEX_BITS-1:0];
+    request_value <= request_bit(record_next);
     // loaded in every idle cycle, and used only once accepted
     if (op_stage == 2'd0)
       op_held <= op_in;
@@ -341,6 +334,8 @@ module tx_scheduler
   logic allocate_pointer, issue_pointer, fill_pointer, take_pointer;
   logic [7:0] fill_word;
 
+  // the slot being filled is never the one being read
+  (* no_rw_check *)
   logic [63:0] staging [512];
   logic [8:0] staging_read_address;
   logic staging_read_enable;
@@ -373,6 +368,8 @@ module tx_scheduler
       staging[{fill_pointer, fill_word}] <= return_word.data;
     if (staging_read_enable)
       staging_read_data <= staging[staging_read_address];
+    else
+      staging_read_data <= '0;
   end
 
   always_ff @(posedge clk) begin
@@ -433,17 +430,16 @@ module tx_scheduler
 
   tx_scheduler_arbiter #(.CONNECTIONS(N)) round_robin (
     .clk, .rst,
-    .request(request),
+    .write_valid(request_write),
+    .write_index(request_index),
+    .write_bit(request_value),
     .take(winner_take),
     .winner_valid,
     .winner
   );
 
-  // transmit event queue to conn_state
+  // transmit event register to conn_state
 
-  tx_event_t tx_entries [2];
-  logic [1:0] tx_count;
-  logic tx_head;
   logic tx_push_exec, tx_push_front;
   tx_event_t tx_push_exec_data, tx_push_front_data;
   logic tx_push;
@@ -451,23 +447,21 @@ module tx_scheduler
   logic tx_room;
   logic tx_select_exec;
 
-  assign tx_valid = tx_count != 2'd0;
-  assign tx_event = tx_entries[tx_head];
-  assign tx_room = tx_count != 2'd2;
+  assign tx_room = !tx_valid;
   assign tx_push = tx_push_exec || tx_push_front;
   assign tx_push_data = tx_select_exec ? tx_push_exec_data : tx_push_front_data;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      tx_count <= '0;
-      tx_head <= 1'b0;
-    end else begin
-      if (tx_valid && tx_ready)
-        tx_head <= !tx_head;
-      tx_count <= tx_count + 2'(tx_push) - 2'(tx_valid && tx_ready);
-    end
-    if (tx_push)
-      tx_entries[tx_head ^ tx_count[0]] <= tx_push_data;
+    if (rst)
+      tx_valid <= 1'b0;
+    else if (tx_push)
+      tx_valid <= 1'b1;
+    else if (tx_ready)
+      tx_valid <= 1'b0;
+    // loaded in every free cycle, so that no push decision drives the
+    // enables of the whole event
+    if (!tx_valid)
+      tx_event <= tx_push_data;
   end
 
   // front end
@@ -508,10 +502,21 @@ module tx_scheduler
   // window figures of the decision, registered in three steps
   logic [1:0] prepare_count;
   logic flight_zero, usable_zero, gap_zero, slot_psh;
-  window_t gap, want, resend_want;
-  logic eligible, resend_eligible;
-  logic [13:0] data_length;
-  logic [11:0] resend_length, control_length;
+  window_t gap;
+  logic [10:0] want, send_length;
+  logic eligible;
+  logic [11:0] control_length;
+
+  // sequence number of the job, from the request or the context. every
+  // holder is zero unless it belongs to the decision, and new data leaves at
+  // SND.MAX only when it equals SND.NXT
+  logic [31:0] front_seq;
+  logic [31:0] slot_seq_held;
+  logic use_next;
+
+  always_ff @(posedge clk)
+    front_seq <= request_held.seq | reset_held.seq | slot_seq_held |
+                 (use_next ? front_context.snd_nxt : 32'd0);
 
   // decision outcome
   logic apply_update, apply_event, apply_fetch, apply_job, apply_error, apply_free;
@@ -587,21 +592,31 @@ module tx_scheduler
     end
   end
 
+  // one compare chain serves new data and the resend of rule 1, because
+  // only one of them applies. every difference of sequence numbers here is
+  // below 2**21, so 21 bits decide it.
+  // the wanted length is at most the MSS, so 11 bits hold it
+  logic usable_fits;
+  logic want_large;
+  logic [10:0] want_low;
+
+  assign want_large = gap_zero ? |front_record.bytes[13:11] : |gap[WINDOW_BITS-1:11];
+  assign want_low = gap_zero ? front_record.bytes[10:0] : gap[10:0];
+  assign usable_fits = |front_context.usable[WINDOW_BITS-1:11] || front_context.usable[10:0] >= want;
+
   always_ff @(posedge clk) begin
     flight_zero <= front_context.snd_nxt[WINDOW_BITS-1:0] == front_context.snd_una[WINDOW_BITS-1:0];
     usable_zero <= front_context.usable == '0;
     gap <= window_t'(front_context.snd_max - front_context.snd_nxt);
     gap_zero <= front_context.snd_max[WINDOW_BITS-1:0] == front_context.snd_nxt[WINDOW_BITS-1:0];
-    want <= window_min(window_t'(front_context.mss), window_t'(front_record.bytes));
-    slot_psh <= slot_seq[front_slot] + 32'(slot_length[front_slot]) == front_context.snd_max;
-    control_length <= (request_held.length > 32'(MSS_LIMIT)) ? MSS_LIMIT : request_held.length[11:0];
+    slot_psh <= window_t'(front_context.snd_max - front_seq) == window_t'(slot_length[front_slot]);
+    control_length <= (|request_held.length[31:11] || request_held.length[10:0] > MSS_LIMIT[10:0]) ?
+                      MSS_LIMIT : request_held.length[11:0];
 
-    resend_want <= window_min(window_t'(front_context.mss), gap);
-    eligible <= front_context.usable >= want || (flight_zero && !usable_zero);
-    data_length <= 14'(window_min(want, front_context.usable));
+    want <= (want_large || want_low > front_context.mss) ? front_context.mss : want_low;
 
-    resend_eligible <= front_context.usable >= resend_want || (flight_zero && !usable_zero);
-    resend_length <= 12'(window_min(resend_want, front_context.usable));
+    eligible <= usable_fits || (flight_zero && !usable_zero);
+    send_length <= usable_fits ? want : front_context.usable[10:0];
   end
 
   // decision
@@ -616,8 +631,10 @@ module tx_scheduler
     base = '0;
     base.kind = JOB_CONTROL;
     base.conn = front_conn;
-    base.mac = front_context.remote_mac;
-    base.ip = front_context.remote_ip;
+    // each address source is zero unless it is this decision's own
+    base.mac = front_context.remote_mac | arp_held.mac | reset_held.remote_mac;
+    base.ip = front_context.remote_ip | arp_held.ip | reset_held.remote_ip;
+    base.seq = front_seq;
     base.local_port = listen_port;
     base.remote_port = front_context.remote_port;
     base.ack = front_context.rcv_nxt;
@@ -635,7 +652,7 @@ module tx_scheduler
     decide_op.code = OP_UPDATE;
     decide_op.conn = front_conn;
     decide_job_data = base;
-    decide_fetch_seq = request_held.seq;
+    decide_fetch_seq = front_seq;
     decide_fetch_length = control_length;
     psh = 1'b0;
 
@@ -650,7 +667,6 @@ module tx_scheduler
             decide_op.clear[FLAG_RESEND] = 1'b1;
             decide_job = !request_held.quiet && exists;
             decide_job_data.flags = FLAG_RST | FLAG_ACK;
-            decide_job_data.seq = request_held.seq;
             decide_job_data.window = '0;
             decide_job_data.report = 1'b0;
           end
@@ -659,7 +675,6 @@ module tx_scheduler
             decide_op.clear = '1;
             decide_job = exists;
             decide_job_data.flags = FLAG_SYN | FLAG_ACK;
-            decide_job_data.seq = request_held.seq;
             decide_job_data.options = front_context.wscale_ok ? OPTIONS_SCALE : OPTIONS_MSS;
           end
           CONTROL_FIN: begin
@@ -669,19 +684,16 @@ module tx_scheduler
             end else begin
               decide_job = exists;
               decide_job_data.flags = FLAG_FIN | FLAG_ACK;
-              decide_job_data.seq = request_held.seq;
             end
           end
           CONTROL_PROBE: begin
             decide_job = exists;
-            decide_job_data.seq = request_held.seq;
           end
           CONTROL_RETRANSMIT: begin
             decide_fetch = request_held.length != 32'd0;
           end
           default: begin
             decide_job = exists;
-            decide_job_data.seq = front_context.snd_nxt;
           end
         endcase
       end
@@ -689,8 +701,6 @@ module tx_scheduler
       SOURCE_ARP: begin
         decide_job = 1'b1;
         decide_job_data.kind = JOB_ARP;
-        decide_job_data.mac = arp_held.mac;
-        decide_job_data.ip = arp_held.ip;
       end
 
       SOURCE_RESET: begin
@@ -698,11 +708,8 @@ module tx_scheduler
         decide_job_data.kind = JOB_CONTROL;
         decide_job_data.window = '0;
         decide_job_data.report = 1'b0;
-        decide_job_data.mac = reset_held.remote_mac;
-        decide_job_data.ip = reset_held.remote_ip;
         decide_job_data.local_port = reset_held.local_port;
         decide_job_data.remote_port = reset_held.remote_port;
-        decide_job_data.seq = reset_held.seq;
         decide_job_data.ack = reset_held.ack_flag ? reset_held.ack : 32'd0;
         decide_job_data.flags = FLAG_RST | (reset_held.ack_flag ? FLAG_ACK : 8'h00);
       end
@@ -717,7 +724,6 @@ module tx_scheduler
         end else if (synchronized) begin
           decide_job = 1'b1;
           decide_job_data.kind = JOB_RESEND;
-          decide_job_data.seq = slot_seq[front_slot];
           decide_job_data.length = 14'(slot_length[front_slot]);
           decide_job_data.flags = FLAG_ACK | (psh ? FLAG_PSH : 8'h00);
           decide_job_data.slot = front_slot;
@@ -739,12 +745,11 @@ module tx_scheduler
           decide_op.set[FLAG_BLOCKED] = 1'b1;
         end else if (!gap_zero) begin
           // go back to SND.NXT: resend from the retention ring first
-          if (fetch_conn_busy || !resend_eligible) begin
+          if (fetch_conn_busy || !eligible) begin
             decide_op.set[FLAG_BLOCKED] = 1'b1;
           end else if (slot_free_now) begin
             decide_fetch = 1'b1;
-            decide_fetch_seq = front_context.snd_nxt;
-            decide_fetch_length = resend_length;
+            decide_fetch_length = 12'(send_length);
             decide_op.clear[FLAG_RESEND] = 1'b1;
           end
         end else if (front_record.bytes != 14'd0) begin
@@ -752,9 +757,8 @@ module tx_scheduler
           if (eligible) begin
             decide_job = 1'b1;
             decide_job_data.kind = JOB_DATA;
-            decide_job_data.seq = front_context.snd_max;
-            decide_job_data.length = data_length;
-            decide_op.subtract = data_length;
+            decide_job_data.length = 14'(send_length);
+            decide_op.subtract = 14'(send_length);
           end else begin
             decide_op.set[FLAG_BLOCKED] = 1'b1;
             decide_event = 1'b1;
@@ -764,7 +768,6 @@ module tx_scheduler
           decide_op.clear[FLAG_RESEND] = 1'b1;
           decide_job = 1'b1;
           decide_job_data.flags = FLAG_FIN | FLAG_ACK;
-          decide_job_data.seq = front_context.snd_max;
         end else begin
           decide_op.clear[FLAG_RESEND] = 1'b1;
         end
@@ -793,9 +796,17 @@ module tx_scheduler
           if (front_start) begin
             need_query <= 1'b1;
             front_record <= '0;
+            request_held <= '0;
+            arp_held <= '0;
+            reset_held <= '0;
+            slot_seq_held <= '0;
+            use_next <= 1'b0;
+            front_context.remote_mac <= '0;
+            front_context.remote_ip <= '0;
             if (control_usable) begin
               source <= SOURCE_CONTROL;
               request_held <= control;
+              use_next <= control.kind == CONTROL_ACK || control.kind > CONTROL_RETRANSMIT;
               front_conn <= control.conn;
               need_query <= !(control.kind == CONTROL_RST && control.quiet) &&
                             control.kind != CONTROL_RETRANSMIT;
@@ -813,12 +824,14 @@ module tx_scheduler
             end else if (slot_ready_now) begin
               source <= SOURCE_SLOT;
               front_slot <= take_pointer;
+              slot_seq_held <= slot_seq[take_pointer];
               front_conn <= slot_conn[take_pointer];
               need_query <= !slot_error[take_pointer];
               front_state <= slot_error[take_pointer] ? FRONT_PREPARE : FRONT_READ;
             end else if (winner_valid) begin
               source <= SOURCE_ARBITER;
               front_conn <= local_t'(winner);
+              use_next <= 1'b1;
               front_state <= FRONT_READ;
             end
           end
@@ -920,15 +933,16 @@ module tx_scheduler
   logic [15:0] job_ip_length;
   logic head_pending;
   logic [3:0] header_step;
-  logic [3:0] header_select;
-  run_t header_run;
-  logic [3:0] tcp_last;
+  piece_t header_piece;
+  logic header_checking;
+  logic [3:0] header_last;
   logic header_done;
   logic [63:0] header_word;
-  logic [7:0] header_keep;
-  logic [2:0] frame_words;
-  logic [15:0] ip_checksum;
-  logic [15:0] tcp_checksum;
+  logic [2:0] header_lane;
+  logic [3:0] header_count;
+  // sums kept uncomplemented, all ones (a zero field) in the checksum pass
+  logic [15:0] ip_sum;
+  logic [15:0] tcp_total;
   logic [15:0] tcp_sum;
   logic [1:0] sums_seen;
   logic psh_seen;
@@ -944,47 +958,63 @@ module tx_scheduler
     .port_mac,
     .port_ip,
     .psh(psh_seen),
-    .ip_checksum,
-    .tcp_checksum,
+    .ip_sum,
+    .tcp_sum(tcp_total),
     .tcp_length(job_tcp_length),
     .ip_length(job_ip_length),
-    .select(header_select),
-    .run(header_run),
+    .piece(header_piece),
+    .checking(header_checking),
     .word(header_word),
-    .keep(header_keep),
-    .frame_words
+    .lane(header_lane),
+    .count(header_count)
   );
 
-  // checksum pass order: IPv4 header in frame words 1 to 4, then the pseudo
-  // header tail and the TCP header in frame words 3 to 7. the select is
-  // registered with the step.
-  function automatic logic [3:0] select_of(input logic [3:0] step, input logic checking);
-    if (!checking)
-      return step;
-    if (step < 4'd4)
-      return step + 4'd1;
-    if (step == 4'd4)
-      return 4'd8;
-    return step - 4'd2;
+  // header pieces of each step. the checksum pass sends the IPv4 header
+  // (20 bytes), then the pseudo header tail, the addresses and the TCP
+  // header. the piece is registered with the step.
+  function automatic piece_t piece_of(input logic [3:0] step, input logic checking, input logic reply);
+    if (checking) begin
+      case (step)
+        4'd0: return PIECE_TYPE;
+        4'd1: return PIECE_FRAGMENT;
+        4'd2, 4'd5: return PIECE_PORT_IP;
+        4'd3, 4'd6: return PIECE_REMOTE_IP;
+        4'd4: return PIECE_PSEUDO;
+        4'd7: return PIECE_PORTS;
+        4'd8: return PIECE_ACK;
+        4'd9: return PIECE_CHECKSUM;
+        default: return PIECE_SCALE;
+      endcase
+    end
+    if (reply) begin
+      case (step)
+        4'd0, 4'd6: return PIECE_REMOTE_MAC;
+        4'd1, 4'd4: return PIECE_PORT_MAC;
+        4'd2: return PIECE_TYPE;
+        4'd3: return PIECE_FRAGMENT;
+        4'd5: return PIECE_PORT_IP;
+        default: return PIECE_REMOTE_IP;
+      endcase
+    end
+    return piece_t'(step);
   endfunction
 
-  function automatic run_t run_of(input logic [3:0] step, input logic checking);
-    if (!checking)
-      return RUN_FRAME;
-    return (step < 4'd4) ? RUN_IPV4 : RUN_TCP;
-  endfunction
-
-  assign tcp_last = (job.options == OPTIONS_NONE) ? 4'd8 : 4'd9;
+  always_comb begin
+    if (job.kind == JOB_ARP)
+      header_last = 4'd7;
+    else
+      header_last = 4'(header_checking) + ((job.options == OPTIONS_SCALE) ? 4'd9 : 4'd8);
+  end
 
   // payload reader over TXB or the staging buffer
   logic read_active;
   logic read_hold;
+  logic head_fetch;
   logic head_settle;
   logic read_commit;
   logic read_staging;
   logic read_sink;
   logic [4:0] read_pdu;
-  logic [11:0] read_length;
   logic [11:0] read_position;
   logic [4:0] read_block;
   logic [4:0] read_next;
@@ -999,20 +1029,15 @@ module tx_scheduler
   logic [3:0] left_clip;
   logic [3:0] pdu_clip;
 
-  logic [4:0] start_pdu;
-  logic [11:0] start_length;
-  logic [11:0] start_position;
-  logic [4:0] start_block;
-  logic start_extra;
-  logic [11:0] start_pdu_left;
-  logic [3:0] start_pdu_clip;
+  // the transmit pass of new data reads the record head again
+  logic reread;
 
   logic [3:0] lane_room;
   logic segment_first;
   logic pdu_first;
   logic left_fills;
   logic pdu_fills;
-  logic [7:0] step_keep;
+  logic [3:0] step_count;
   logic step_segment_end;
   logic step_pdu_end;
   logic step_cross;
@@ -1022,16 +1047,22 @@ module tx_scheduler
   logic [3:0] left_clip_next;
   logic [3:0] pdu_clip_next;
 
-  // the next PDU of the chain and its figures
+  // the next PDU of the chain and its figures, registered. a crossing
+  // comes three or more steps after the PDU starts, because every PDU holds
+  // at least 24 bytes, and the next PDU was listed before the segment was
+  // decided, so the copies are current when used.
   logic [4:0] next_pdu;
   logic [11:0] next_length;
   logic next_extra;
+  logic [3:0] next_clip;
 
   // read data, one cycle after the step, or a header word
   logic issued;
-  logic issued_header;
-  logic [7:0] issued_keep;
-  logic issued_staging;
+  logic [2:0] issued_lane;
+  logic [3:0] issued_count;
+  logic issued_last;
+  logic header_run_end;
+  logic issued_txb;
   logic issued_capture;
   logic [4:0] issued_pdu;
   logic [63:0] issued_word;
@@ -1041,9 +1072,13 @@ module tx_scheduler
   // word queue ahead of the gearbox
   logic landed;
   logic [63:0] landed_data;
-  logic [7:0] landed_keep;
+  logic [2:0] landed_lane;
+  logic [3:0] landed_count;
+  logic landed_last;
   logic [63:0] queue_data [4];
-  logic [7:0] queue_keep [4];
+  logic [2:0] queue_lane [4];
+  logic [3:0] queue_bytes [4];
+  logic queue_last [4];
   logic [2:0] queue_count;
   logic [1:0] queue_head;
   logic queue_pop;
@@ -1065,9 +1100,12 @@ module tx_scheduler
     return info[18] ? 4'd15 : info[8:5];
   endfunction
 
-  assign next_pdu = next_mem[read_pdu];
-  assign next_length = info_mem[next_pdu][16:5];
-  assign next_extra = extra_of(info_mem[next_pdu]);
+  always_ff @(posedge clk) begin
+    next_pdu <= next_mem[read_pdu];
+    next_length <= info_mem[next_mem[read_pdu]][16:5];
+    next_extra <= extra_of(info_mem[next_mem[read_pdu]]);
+    next_clip <= length_clip(info_mem[next_mem[read_pdu]]);
+  end
 
   assign lane_room = 4'd8 - {1'b0, read_position[2:0]};
   assign segment_first = left_clip <= lane_room && left_clip <= pdu_clip;
@@ -1075,36 +1113,38 @@ module tx_scheduler
   assign left_fills = left_clip >= lane_room;
   assign pdu_fills = pdu_clip > lane_room;
 
-  // each figure below is needed only where the step leaves it in use, so it
-  // is formed from registers alone: the PDU count while the PDU goes on, the
-  // segment count while the segment goes on
+  // the PDU count is needed only while the PDU goes on, so it is formed from
+  // registers alone. the segment count takes the bytes of the step through
+  // one subtraction.
   logic word_fills;
   logic [3:0] end_bytes;
   logic [2:0] end_lane;
   logic [8:0] word_next;
-  logic [13:0] left_after_pdu, left_after_word;
+  logic [3:0] step_bytes;
+  logic [13:0] left_after_step;
   logic [11:0] pdu_after_word;
 
   always_comb begin
-    for (int i = 0; i < 8; i++)
-      step_keep[i] = 3'(i) >= read_position[2:0] && 4'(3'(i) - read_position[2:0]) < left_clip &&
-                     4'(3'(i) - read_position[2:0]) < pdu_clip;
+    end_bytes = (left_clip < pdu_clip) ? left_clip : pdu_clip;
+    step_count = (end_bytes < lane_room) ? end_bytes : lane_room;
     step_segment_end = segment_first;
     step_pdu_end = pdu_first;
     step_cross = !read_staging && read_position[7:3] == 5'h1f && left_fills && pdu_fills;
 
     word_fills = left_fills && pdu_clip >= lane_room;
-    end_bytes = (left_clip < pdu_clip) ? left_clip : pdu_clip;
     end_lane = read_position[2:0] + end_bytes[2:0];
     word_next = read_position[11:3] + 9'd1;
     step_position = word_fills ? {word_next, 3'd0} : {read_position[11:3], end_lane};
 
-    left_after_pdu = read_left - 14'(pdu_clip);
-    left_after_word = read_left - 14'(lane_room);
-    pdu_after_word = pdu_left - 12'(lane_room);
+    // the segment count is of no use once the segment ends, so the step
+    // takes the PDU's bytes whenever they end within the word
+    step_bytes = (pdu_clip <= lane_room) ? pdu_clip : lane_room;
+    left_after_step = read_left - 14'(step_bytes);
+    // the head load leaves the PDU length here, less its position a cycle later
+    pdu_after_word = pdu_left - (head_settle ? read_position : 12'(lane_room));
   end
 
-  assign left_clip_next = pdu_first ? clip(left_after_pdu) : clip(left_after_word);
+  assign left_clip_next = clip(left_after_step);
   assign pdu_clip_next = clip(14'(pdu_after_word));
 
   logic cross_free;
@@ -1124,18 +1164,20 @@ module tx_scheduler
   logic finish_credited;
   logic finish_response;
   logic [3:0] finish_blocks;
+  logic [11:0] finish_length;
   logic [11:0] frame_length;
+
+  // the descriptor of the PDU being read, the only read port of the info
+  // table besides that of the next PDU
+  logic [18:0] current_info;
+
+  assign current_info = info_mem[read_pdu];
 
   // ready at the earliest a cycle after the capture, as finish_room is
   always_ff @(posedge clk) begin
-    finish_credited <= info_mem[finish_pdu][0];
-    finish_blocks <= info_mem[finish_pdu][4:1];
     finish_response <= kind_mem[finish_pdu][2];
-    case (kind_mem[finish_pdu][1:0])
-      2'b00: frame_length <= info_mem[finish_pdu][16:5] - 12'd24;
-      2'b11: frame_length <= info_mem[finish_pdu][16:5] - 12'd32;
-      default: frame_length <= info_mem[finish_pdu][16:5] - 12'd28;
-    endcase
+    frame_length <= finish_length -
+                    {6'd0, 4'd6 + 4'(kind_mem[finish_pdu][1]) + 4'(kind_mem[finish_pdu][0]), 2'd0};
   end
 
   // every condition here only relaxes while a PDU waits, because the other
@@ -1197,10 +1239,10 @@ module tx_scheduler
     if (rst) begin
       read_active <= 1'b0;
       read_hold <= 1'b0;
+      head_fetch <= 1'b0;
       head_settle <= 1'b0;
       chain_age <= 2'd0;
       issued <= 1'b0;
-      issued_header <= 1'b0;
       issued_capture <= 1'b0;
       finish_pending <= 1'b0;
       cross_pending <= 1'b0;
@@ -1213,10 +1255,11 @@ module tx_scheduler
         read_next <= txb_chain_next;
 
       issued <= (step && !read_sink) || header_issue;
-      issued_header <= header_issue;
       issued_capture <= step && !read_staging && read_position == 12'd0;
-      issued_keep <= header_issue ? header_keep : step_keep;
-      issued_staging <= read_staging;
+      issued_lane <= header_issue ? header_lane : read_position[2:0];
+      issued_count <= header_issue ? header_count : step_count;
+      issued_last <= header_issue ? header_run_end : step_segment_end;
+      issued_txb <= !header_issue && !read_staging;
       issued_pdu <= read_pdu;
 
       if (finish_go)
@@ -1228,75 +1271,74 @@ module tx_scheduler
         finish_next <= read_next;
         finish_extra <= read_extra;
         finish_sink <= read_sink;
+        finish_credited <= current_info[0];
+        finish_blocks <= current_info[4:1];
+        finish_length <= current_info[16:5];
       end
 
-      // start or restart a pass
-      if (exec_state == EXEC_HEAD && head_pending && op_done) begin
+      // start a pass over TXB
+      if (head_pending && op_done) begin
         read_pdu <= record_held.head;
-        read_length <= info_mem[record_held.head][16:5];
-        read_extra <= extra_of(info_mem[record_held.head]);
         read_position <= position_mem[record_held.head][16:5];
         read_block <= position_mem[record_held.head][4:0];
-        start_pdu <= record_held.head;
-        start_length <= info_mem[record_held.head][16:5];
-        start_extra <= extra_of(info_mem[record_held.head]);
-        start_position <= position_mem[record_held.head][16:5];
-        start_block <= position_mem[record_held.head][4:0];
         read_left <= job.length;
         left_clip <= clip(job.length);
         read_staging <= 1'b0;
         read_sink <= job.kind == JOB_DISCARD;
-        read_commit <= job.kind == JOB_DISCARD;
-        head_settle <= 1'b1;
+        read_commit <= job.kind == JOB_DISCARD || reread;
+        read_hold <= job.kind != JOB_DISCARD;
+        head_fetch <= 1'b1;
         chain_age <= 2'd0;
       end
 
-      // the bytes left in the PDU a cycle after the loads
+      // the PDU length a cycle after the loads, less the position a cycle later
+      if (head_fetch) begin
+        pdu_left <= current_info[16:5];
+        read_extra <= extra_of(current_info);
+        head_fetch <= 1'b0;
+        head_settle <= 1'b1;
+      end
       if (head_settle) begin
-        pdu_left <= read_length - read_position;
-        pdu_clip <= clip(14'(read_length - read_position));
-        start_pdu_left <= read_length - read_position;
-        start_pdu_clip <= clip(14'(read_length - read_position));
+        pdu_left <= pdu_after_word;
+        pdu_clip <= pdu_clip_next;
         head_settle <= 1'b0;
         read_active <= 1'b1;
       end
-      if (job_take && job_next.kind == JOB_RESEND) begin
+      // a resend reads the staging buffer from the first cycle of its
+      // checksum pass, which always starts with header step 0
+      if (exec_state == EXEC_CHECK && header_checking && header_step == 4'd0 && job.kind == JOB_RESEND &&
+          !read_active) begin
         read_staging <= 1'b1;
         read_sink <= 1'b0;
         read_commit <= 1'b0;
         read_position <= '0;
-        read_left <= job_next.length;
-        left_clip <= clip(job_next.length);
+        read_left <= job.length;
+        left_clip <= clip(job.length);
         pdu_clip <= 4'd15;
         read_active <= 1'b1;
+        read_hold <= 1'b1;
       end
 
+      // A discard leaves the sink set, and a control job that follows without
+      // a data job between would never pass its header words to the gearbox.
+      if (exec_state == EXEC_DISCARD && !read_active && !head_fetch && !head_settle)
+        read_sink <= 1'b0;
+
       // the transmit pass reads once its header words are queued
-      if (exec_state == EXEC_SUM && sums_seen == 2'd2 && job.length != 14'd0) begin
+      if (exec_state == EXEC_SUM && sums_seen == 2'd2 && job.length != 14'd0 && read_staging) begin
         read_active <= 1'b1;
         read_hold <= 1'b1;
         read_left <= job.length;
         left_clip <= clip(job.length);
-        read_commit <= job.kind == JOB_DATA;
-        if (read_staging) begin
-          read_position <= '0;
-        end else begin
-          read_pdu <= start_pdu;
-          read_length <= start_length;
-          read_extra <= start_extra;
-          read_position <= start_position;
-          read_block <= start_block;
-          pdu_left <= start_pdu_left;
-          pdu_clip <= start_pdu_clip;
-          chain_age <= 2'd0;
-        end
+        read_commit <= 1'b0;
+        read_position <= '0;
       end
-      if (exec_state == EXEC_SEND && header_done)
+      if ((exec_state == EXEC_CHECK || exec_state == EXEC_SEND) && header_done)
         read_hold <= 1'b0;
 
       // a step never meets a start, and comes last as the latest select
       if (step) begin
-        read_left <= pdu_first ? left_after_pdu : left_after_word;
+        read_left <= left_after_step;
         left_clip <= left_clip_next;
         if (step_segment_end) begin
           read_active <= 1'b0;
@@ -1305,10 +1347,9 @@ module tx_scheduler
         if (step_pdu_end && !step_segment_end) begin
           read_pdu <= next_pdu;
           read_block <= next_pdu;
-          read_length <= next_length;
           read_extra <= next_extra;
           pdu_left <= next_length;
-          pdu_clip <= length_clip(info_mem[next_pdu]);
+          pdu_clip <= next_clip;
           read_position <= '0;
           chain_age <= 2'd0;
         end else begin
@@ -1332,12 +1373,13 @@ module tx_scheduler
       kind_mem[issued_pdu] <= {txb_read_data[7:0] == PDU_CAPSULE_RESP, txb_read_data[8], txb_read_data[9]};
   end
 
-  always_ff @(posedge clk) begin
-    if (header_issue)
-      issued_word <= header_word;
-  end
+  // the header word and the staging output are zero when not in use, so
+  // the three sources meet in one LUT a bit
+  always_ff @(posedge clk)
+    issued_word <= header_issue ? header_word : '0;
 
-  assign issued_data = issued_header ? issued_word : issued_staging ? staging_read_data : txb_read_data;
+  assign issued_data = issued_word | staging_read_data |
+                       (issued_txb ? txb_read_data : 64'd0);
 
   // one register between the block RAM outputs and the queue
 
@@ -1353,50 +1395,48 @@ module tx_scheduler
       queue_count <= queue_count - 3'(queue_pop) + 3'(landed);
     end
     landed_data <= issued_data;
-    landed_keep <= issued_keep;
+    landed_lane <= issued_lane;
+    landed_count <= issued_count;
+    landed_last <= issued_last;
     if (landed) begin
       queue_data[queue_head + queue_count[1:0]] <= landed_data;
-      queue_keep[queue_head + queue_count[1:0]] <= landed_keep;
+      queue_lane[queue_head + queue_count[1:0]] <= landed_lane;
+      queue_bytes[queue_head + queue_count[1:0]] <= landed_count;
+      queue_last[queue_head + queue_count[1:0]] <= landed_last;
     end
   end
 
-  // gearbox input from the queue, header words first in the transmit pass
+  // gearbox input from the queue, header words first in both passes
   logic gear_in_valid, gear_in_ready;
-  logic gear_cut_valid, gear_cut_ready;
-  logic [11:0] gear_cut_length;
   logic gear_out_valid, gear_out_ready;
   logic [63:0] gear_out_data;
   logic [7:0] gear_out_keep;
   logic gear_out_first, gear_out_last;
-  logic cut_sent;
+  logic [3:0] check_words;
+  logic retain_open;
 
-  assign header_issue = exec_state == EXEC_SEND && !header_done && queue_room;
+  // copies of exec_state == EXEC_CHECK and EXEC_SEND, of job.kind == JOB_DATA
+  // and of retain_open, kept as flip-flops so that the gearbox's ready, which
+  // reaches the word queue in the same cycle, starts from registers
+  logic in_check, in_send, job_is_data, retain_open_held;
+
+  assign header_issue = (exec_state == EXEC_CHECK || exec_state == EXEC_SEND) && !header_done && queue_room;
   assign gear_in_valid = queue_count != 3'd0 && !read_sink;
   assign queue_pop = gear_in_valid && gear_in_ready;
 
-  always_comb begin
-    gear_cut_valid = 1'b0;
-    gear_cut_length = job.length[11:0];
-    if (!cut_sent) begin
-      if (exec_state == EXEC_CHECK && job.length != 14'd0)
-        gear_cut_valid = 1'b1;
-      if (exec_state == EXEC_SEND) begin
-        gear_cut_valid = 1'b1;
-        gear_cut_length = header_length_bytes(job) + job.length[11:0];
-      end
-    end
-  end
+  // a run ends with the IPv4 header of the checksum pass, or with the last
+  // header piece of a segment without payload, or with its last payload word
+  assign header_run_end = header_checking && header_step == 4'd3 ||
+                          header_step == header_last && job.length == 14'd0;
 
-  pdu_gearbox #(.LENGTH_WIDTH(12)) gearbox (
+  tx_scheduler_gearbox gearbox (
     .clk, .rst,
     .in_valid(gear_in_valid),
     .in_ready(gear_in_ready),
     .in_data(queue_data[queue_head]),
-    .in_keep(queue_keep[queue_head]),
-    .cut_valid(gear_cut_valid),
-    .cut_ready(gear_cut_ready),
-    .cut_length(gear_cut_length),
-    .flush(1'b0),
+    .in_lane(queue_lane[queue_head]),
+    .in_count(queue_bytes[queue_head]),
+    .in_last(queue_last[queue_head]),
     .out_valid(gear_out_valid),
     .out_ready(gear_out_ready),
     .out_data(gear_out_data),
@@ -1405,70 +1445,43 @@ module tx_scheduler
     .out_last(gear_out_last)
   );
 
-  // checksum pass: IPv4 header, pseudo header and TCP header straight
-  // into the adder, the payload through the gearbox
-  logic sum_in_valid, sum_in_start, sum_in_last;
-  logic [63:0] sum_in_data;
-  logic [7:0] sum_in_keep;
+  // both checksum runs leave the gearbox with the masked bytes dropped and
+  // the lanes past the end zero, so the adder takes no mask
   logic sum_valid, sum_start, sum_last;
   logic [63:0] sum_data;
-  logic [7:0] sum_keep;
   logic sum_out_valid;
-  logic [15:0] sum_out_sum, sum_out_checksum;
-  logic header_to_sum;
+  logic [15:0] sum_out_sum;
 
-  assign header_to_sum = exec_state == EXEC_CHECK && !header_done;
-  assign gear_out_ready = (exec_state == EXEC_CHECK && header_done &&
-                           (job.kind != JOB_DATA || retain_ready)) ||
-                          (exec_state == EXEC_SEND && mac_ready);
-
-  always_comb begin
-    sum_in_valid = 1'b0;
-    sum_in_start = 1'b0;
-    sum_in_last = 1'b0;
-    sum_in_data = header_word;
-    sum_in_keep = header_keep;
-    if (header_to_sum) begin
-      sum_in_valid = 1'b1;
-      sum_in_start = header_step == 4'd0 || header_step == 4'd4;
-      sum_in_last = header_step == 4'd3 || header_step == tcp_last && job.length == 14'd0;
-    end else if (exec_state == EXEC_CHECK && gear_out_valid && gear_out_ready) begin
-      sum_in_valid = 1'b1;
-      sum_in_last = gear_out_last;
-      sum_in_data = gear_out_data;
-      sum_in_keep = gear_out_keep;
-    end
-  end
+  // the first seven words of a checksum pass are header, the rest of new
+  // data also goes to the retention ring
+  assign retain_open = check_words[3] || check_words == 4'd7;
+  assign gear_out_ready = in_check && (!(job_is_data && retain_open_held) || retain_ready) ||
+                          in_send && mac_ready;
 
   // one register ahead of the adder
   always_ff @(posedge clk) begin
     if (rst)
       sum_valid <= 1'b0;
     else
-      sum_valid <= sum_in_valid;
-    sum_start <= sum_in_start;
-    sum_last <= sum_in_last;
-    sum_data <= sum_in_data;
-    sum_keep <= sum_in_keep;
+      sum_valid <= exec_state == EXEC_CHECK && gear_out_valid && gear_out_ready;
+    sum_start <= gear_out_first;
+    sum_last <= gear_out_last;
+    sum_data <= gear_out_data;
   end
 
-  csum16_64 checksum (
+  tx_scheduler_checksum checksum (
     .clk, .rst,
     .in_valid(sum_valid),
     .in_start(sum_start),
     .in_last(sum_last),
-    .in_odd(1'b0),
     .in_data(sum_data),
-    .in_keep(sum_keep),
-    .in_seed(32'd0),
     .out_valid(sum_out_valid),
-    .out_sum(sum_out_sum),
-    .out_checksum(sum_out_checksum)
+    .out_sum(sum_out_sum)
   );
 
   // retention writes leave with the checksum pass of new data
-  assign retain_valid = exec_state == EXEC_CHECK && header_done && job.kind == JOB_DATA && gear_out_valid;
-  assign retain_word = '{data: gear_out_data, keep: gear_out_keep, sof: gear_out_first, eof: gear_out_last};
+  assign retain_valid = exec_state == EXEC_CHECK && retain_open && job.kind == JOB_DATA && gear_out_valid;
+  assign retain_word = '{data: gear_out_data, keep: gear_out_keep, sof: check_words == 4'd7, eof: gear_out_last};
   assign retain_conn = {PORT, job.conn};
   assign retain_address = job.seq[19:0];
 
@@ -1481,7 +1494,7 @@ module tx_scheduler
 
   // record operations of the executor, a finished PDU first
   assign exec_op_valid = finish_ready ||
-                         (exec_state == EXEC_HEAD && !head_pending) ||
+                         ((exec_state == EXEC_HEAD || reread) && !head_pending) ||
                          (exec_state == EXEC_END && end_pending && !finish_pending);
 
   always_comb begin
@@ -1490,7 +1503,7 @@ module tx_scheduler
     exec_op.code = OP_DEQUEUE;
     if (finish_pending) begin
       exec_op.code = OP_DEQUEUE;
-    end else if (exec_state == EXEC_HEAD) begin
+    end else if (exec_state == EXEC_HEAD || reread) begin
       exec_op.code = OP_READ;
     end else if (exec_state == EXEC_END) begin
       if (job.kind == JOB_RESEND) begin
@@ -1554,21 +1567,34 @@ module tx_scheduler
       exec_state <= EXEC_IDLE;
       exec_reported <= 1'b0;
       head_pending <= 1'b0;
+      reread <= 1'b0;
       header_done <= 1'b0;
-      cut_sent <= 1'b0;
       sums_seen <= '0;
       psh_seen <= 1'b0;
       payload_done <= 1'b0;
       end_pending <= 1'b0;
       exec_slot_free <= 1'b0;
+      in_check <= 1'b0;
+      in_send <= 1'b0;
     end else begin
       exec_slot_free <= 1'b0;
-      if (gear_cut_valid && gear_cut_ready)
-        cut_sent <= 1'b1;
+      if (reread) begin
+        if (exec_op_grant)
+          head_pending <= 1'b1;
+        if (head_pending && op_done) begin
+          head_pending <= 1'b0;
+          reread <= 1'b0;
+        end
+      end
+      if (exec_state == EXEC_CHECK && gear_out_valid && gear_out_ready && !check_words[3]) begin
+        check_words <= check_words + 4'd1;
+        if (check_words == 4'd6)
+          retain_open_held <= 1'b1;
+      end
       if (sum_out_valid) begin
         sums_seen <= sums_seen + 2'd1;
         if (sums_seen == 2'd0)
-          ip_checksum <= sum_out_checksum;
+          ip_sum <= sum_out_sum;
         else
           tcp_sum <= sum_out_sum;
       end
@@ -1582,22 +1608,28 @@ module tx_scheduler
             job_ip_length <= 16'(tcp_header_bytes(job_next.options)) + 16'(job_next.length) + 16'd20;
             exec_reported <= 1'b0;
             header_done <= 1'b0;
-            cut_sent <= 1'b0;
+            check_words <= '0;
+            retain_open_held <= 1'b0;
+            job_is_data <= job_next.kind == JOB_DATA;
             sums_seen <= '0;
             psh_seen <= 1'b0;
             payload_done <= 1'b0;
-            ip_checksum <= '0;
-            tcp_checksum <= '0;
+            ip_sum <= '1;
+            tcp_total <= '1;
             header_step <= 4'd0;
-            header_select <= select_of(4'd0, job_next.kind != JOB_ARP);
-            header_run <= run_of(4'd0, job_next.kind != JOB_ARP);
+            header_checking <= job_next.kind != JOB_ARP;
+            header_piece <= piece_of(4'd0, job_next.kind != JOB_ARP, job_next.kind == JOB_ARP);
             case (job_next.kind)
               JOB_DATA, JOB_DISCARD: exec_state <= EXEC_HEAD;
               JOB_ARP: begin
                 exec_reported <= 1'b1;
                 exec_state <= EXEC_SEND;
+                in_send <= 1'b1;
               end
-              default: exec_state <= EXEC_CHECK;
+              default: begin
+                exec_state <= EXEC_CHECK;
+                in_check <= 1'b1;
+              end
             endcase
           end
         end
@@ -1608,33 +1640,35 @@ module tx_scheduler
           if (head_pending && op_done) begin
             head_pending <= 1'b0;
             exec_state <= (job.kind == JOB_DISCARD) ? EXEC_DISCARD : EXEC_CHECK;
+            in_check <= job.kind != JOB_DISCARD;
           end
         end
 
         EXEC_CHECK: begin
-          if (header_to_sum) begin
+          if (header_issue) begin
             header_step <= header_step + 4'd1;
-            header_select <= select_of(header_step + 4'd1, 1'b1);
-            header_run <= run_of(header_step + 4'd1, 1'b1);
-            if (header_step == tcp_last)
+            header_piece <= piece_of(header_step + 4'd1, 1'b1, 1'b0);
+            if (header_step == header_last)
               header_done <= 1'b1;
           end
-          if (gear_out_valid && gear_out_ready && gear_out_last)
+          // the IPv4 run always ends in the third word
+          if (gear_out_valid && gear_out_ready && gear_out_last && check_words >= 4'd3)
             payload_done <= 1'b1;
-          if (header_done && (job.length == 14'd0 || payload_done)) begin
+          if (payload_done) begin
             exec_state <= EXEC_SUM;
+            in_check <= 1'b0;
             psh_seen <= job.kind == JOB_DATA && read_end_at_pdu;
           end
         end
 
         EXEC_SUM: begin
           if (sums_seen == 2'd2) begin
-            tcp_checksum <= ~fold_sum(tcp_sum, psh_seen);
+            reread <= job.kind == JOB_DATA && job.length != 14'd0;
+            tcp_total <= fold_sum(tcp_sum, psh_seen);
             header_done <= 1'b0;
-            cut_sent <= 1'b0;
             header_step <= 4'd0;
-            header_select <= 4'd0;
-            header_run <= RUN_FRAME;
+            header_checking <= 1'b0;
+            header_piece <= piece_of(4'd0, 1'b0, 1'b0);
             payload_done <= 1'b0;
             exec_state <= EXEC_REPORT;
           end
@@ -1644,24 +1678,26 @@ module tx_scheduler
           if (tx_room && !finish_pending) begin
             exec_reported <= 1'b1;
             exec_state <= EXEC_SEND;
+            in_send <= 1'b1;
           end
         end
 
         EXEC_SEND: begin
           if (header_issue) begin
             header_step <= header_step + 4'd1;
-            header_select <= header_step + 4'd1;
-            if (header_step == {1'b0, frame_words})
+            header_piece <= piece_of(header_step + 4'd1, 1'b0, job.kind == JOB_ARP);
+            if (header_step == header_last)
               header_done <= 1'b1;
           end
           if (mac_valid && mac_ready && gear_out_last) begin
             end_pending <= job.kind == JOB_DATA || job.kind == JOB_RESEND;
             exec_state <= EXEC_END;
+            in_send <= 1'b0;
           end
         end
 
         EXEC_DISCARD: begin
-          if (!read_active && !head_settle) begin
+          if (!read_active && !head_fetch && !head_settle) begin
             end_pending <= 1'b1;
             exec_state <= EXEC_END;
           end

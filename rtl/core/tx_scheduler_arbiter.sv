@@ -4,7 +4,11 @@ module tx_scheduler_arbiter #(
   input  logic clk,
   input  logic rst,
 
-  input  logic [CONNECTIONS-1:0] request,
+  // one request bit written at a time
+  input  logic write_valid,
+  input  logic [$clog2(CONNECTIONS)-1:0] write_index,
+  input  logic write_bit,
+
   input  logic take,
   output logic winner_valid,
   output logic [$clog2(CONNECTIONS)-1:0] winner
@@ -33,14 +37,35 @@ module tx_scheduler_arbiter #(
   logic [2:0] last_member;
   logic [1:0] settle;
 
+  // request bits in LUT RAM, a row of eight a group, with a live bit a
+  // group in flip-flops. rows hold garbage after reset until the record
+  // sweep has written every connection, and the live bits are cleared by
+  // reset, so nothing is offered from a row that has not been written.
+  logic [GROUP-1:0] rows [GROUPS];
+  logic [GROUPS-1:0] group_live;
+  logic [GROUP-1:0] row_written;
+
+  always_comb begin
+    row_written = rows[write_index[INDEX_BITS-1:3]];
+    row_written[write_index[2:0]] = write_bit;
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_valid)
+      rows[write_index[INDEX_BITS-1:3]] <= row_written;
+    if (rst)
+      group_live <= '0;
+    else if (write_valid)
+      group_live[write_index[INDEX_BITS-1:3]] <= |row_written;
+  end
+
   // stage 1: group summaries and the rest of the last group
   logic [GROUPS-1:0] group_any;
   logic last_rest;
 
   always_ff @(posedge clk) begin
-    for (int g = 0; g < GROUPS; g++)
-      group_any[g] <= |request[g * GROUP +: GROUP];
-    last_rest <= |(request[last_group * GROUP +: GROUP] & after_member(last_member));
+    group_any <= group_live;
+    last_rest <= group_live[last_group] && |(rows[last_group] & after_member(last_member));
   end
 
   // stage 2: group, searched from the one after the last winner
@@ -80,8 +105,7 @@ module tx_scheduler_arbiter #(
   logic [2:0] member_first;
 
   always_comb begin
-    members = request[chosen_group * GROUP +: GROUP] &
-              (chosen_masked ? after_member(last_member) : {GROUP{1'b1}});
+    members = rows[chosen_group] & (chosen_masked ? after_member(last_member) : {GROUP{1'b1}});
     member_first = '0;
     for (int i = GROUP - 1; i >= 0; i--)
       if (members[i])

@@ -26,12 +26,21 @@ package tx_scheduler_pkg;
     OPTIONS_SCALE = 2'd2
   } options_t;
 
-  // byte masks applied to the frame words
-  typedef enum logic [1:0] {
-    RUN_FRAME = 2'd0,
-    RUN_IPV4 = 2'd1,
-    RUN_TCP = 2'd2
-  } run_t;
+  // header pieces, each from lane 0 and packed by the gearbox; an ARP reply
+  // uses the same pieces for its repeated addresses
+  typedef enum logic [3:0] {
+    PIECE_REMOTE_MAC = 4'd0,
+    PIECE_PORT_MAC = 4'd1,
+    PIECE_TYPE = 4'd2,
+    PIECE_FRAGMENT = 4'd3,
+    PIECE_PORT_IP = 4'd4,
+    PIECE_REMOTE_IP = 4'd5,
+    PIECE_PORTS = 4'd6,
+    PIECE_ACK = 4'd7,
+    PIECE_CHECKSUM = 4'd8,
+    PIECE_SCALE = 4'd9,
+    PIECE_PSEUDO = 4'd10
+  } piece_t;
 
   typedef struct packed {
     job_kind_t kind;

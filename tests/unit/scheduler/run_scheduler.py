@@ -13,8 +13,8 @@ SOURCES = [
     "rtl/common/nvmetcp_pkg.sv",
     "rtl/core/conn_state_pkg.sv",
     "rtl/core/tx_scheduler_pkg.sv",
-    "rtl/common/pdu_gearbox.sv",
-    "rtl/common/csum16_64.sv",
+    "rtl/core/tx_scheduler_gearbox.sv",
+    "rtl/core/tx_scheduler_checksum.sv",
     "rtl/core/tx_scheduler_arbiter.sv",
     "rtl/core/tx_scheduler_headers.sv",
     "rtl/core/tx_scheduler.sv",
@@ -26,10 +26,12 @@ TESTS = [
     "partial_segment_when_nothing_in_flight", "round_robin_fairness", "control_segments",
     "retransmission_from_ring", "go_back_to_snd_nxt", "arp_reply", "reset_without_connection",
     "abort_discards_pdus", "full_segment_rate", "back_pressure", "reset_mid_segment",
+    "no_stale_request_after_reset",
 ]
 
 # the 128-connection build runs the tests that depend on the connection count
-WIDE_TESTS = ["round_robin_fairness", "segments_of_one_pdu", "pdus_span_segments"]
+WIDE_TESTS = ["round_robin_fairness", "segments_of_one_pdu", "pdus_span_segments",
+              "no_stale_request_after_reset"]
 
 # each planted input breaks one test, which must then fail
 PLANTS = {
@@ -47,6 +49,7 @@ PLANTS = {
     "rate": ("full_segment_rate", 32),
     "backpressure": ("back_pressure", 32),
     "midreset": ("reset_mid_segment", 32),
+    "stale": ("no_stale_request_after_reset", 128),
 }
 
 

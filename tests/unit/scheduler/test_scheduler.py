@@ -2,6 +2,7 @@
 import os
 
 import cocotb
+from cocotb.triggers import RisingEdge
 
 from harness import (PORT, PORT_IP, PORT_MAC, Harness, capsule_resp, c2h_data, check_frame, eth,
                      frame_blocks, tcp_frame)
@@ -9,6 +10,7 @@ from harness import (PORT, PORT_IP, PORT_MAC, Harness, capsule_resp, c2h_data, c
 PLANT = os.environ.get("SCHEDULER_PLANT", "")
 CONNECTIONS = int(os.environ.get("SCHEDULER_CONNECTIONS", "32"))
 ACK, FIN, SYN, RST, PSH = eth.ACK, eth.FIN, eth.SYN, eth.RST, eth.PSH
+RETRY_CYCLES = 4096
 
 
 def planted(name):
@@ -360,4 +362,34 @@ async def reset_mid_segment(dut):
     await h.idle()
     assert not h.frames, f"{len(h.frames)} extra frames"
     check_releases(h, [pdu])
+    h.check_clean()
+
+
+@cocotb.test()
+async def no_stale_request_after_reset(dut):
+    """Connections that wait their turn when the unit is reset are not served afterwards. The
+    record sweep clears every request bit, so after the reset, a new PDU and two retry sweeps
+    (which rewrite every request bit) only the connection given new work is asked for its
+    context."""
+    h = await setup(dut)
+    step = h.connections // 4
+    conns = [1, step + 2, 2 * step + 5, 4 * step - 1]
+    for conn in conns:
+        h.tcb(conn)
+        h.queue(c2h_data(conn, 1000, fill=conn))
+    await h.until(lambda: len(h.handed) == len(conns) and h.frame is not None and len(h.frame) > 400,
+                  what="every PDU queued and a frame in progress")
+    await h.reset()
+    h.queries.clear()
+    h.frames.clear()
+    fresh = conns[3] - 1
+    tcb = h.tcb(fresh)
+    pdu = h.queue(c2h_data(fresh, 1000, fill=0x44))
+    frames = await h.frames_out(1)
+    check_frame(frames[0], tcp_frame(tcb, tcb.snd_una, ACK | PSH, pdu.data), "segment after the reset")
+    for _ in range(2 * RETRY_CYCLES):
+        await RisingEdge(dut.clk)
+    want = {fresh, conns[3]} if planted("stale") else {fresh}
+    assert set(h.queries) == want, f"queries after the reset {h.queries}"
+    assert not h.frames, f"{len(h.frames)} extra frames after the reset"
     h.check_clean()
