@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 """Draw a routed nextpnr JSON's placement as a small PNG, one colour a unit."""
 import argparse
+import importlib.util
 import json
+import os
 import re
 import struct
 import sys
@@ -23,6 +25,8 @@ UNITS = [
 ]
 OTHER = (90, 90, 90)
 BACKGROUND = (16, 16, 24)
+OUTLINE = (250, 250, 250)
+CORRIDOR = (120, 230, 120)
 
 
 def write_png(path, width, height, pixels):
@@ -46,11 +50,31 @@ def colour(name):
     return OTHER
 
 
+def floorplan_rectangles():
+    path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "floorplan.py")
+    spec = importlib.util.spec_from_file_location("floorplan", path)
+    floorplan = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(floorplan)
+    shell = [r for rects in floorplan.SHELL_REGIONS.values() for r in rects]
+    corridors = [r for rects in floorplan.CORRIDORS.values() for r in rects]
+    return [(r, OUTLINE) for r in shell] + [(r, CORRIDOR) for r in corridors]
+
+
+def draw_outline(pixels, rectangle, rgb, scale):
+    x0, y0, x1, y1 = rectangle
+    left, top, right, bottom = x0 * scale, y0 * scale, (x1 + 1) * scale - 1, (y1 + 1) * scale - 1
+    for x in range(left, right + 1):
+        pixels[top][x] = pixels[bottom][x] = rgb
+    for y in range(top, bottom + 1):
+        pixels[y][left] = pixels[y][right] = rgb
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("routed")
     parser.add_argument("png")
     parser.add_argument("--scale", type=int, default=4)
+    parser.add_argument("--floorplan", action="store_true", help="outline the regions of flow/floorplan.py")
     args = parser.parse_args()
     with open(args.routed) as f:
         design = json.load(f)
@@ -74,6 +98,9 @@ def main():
         print("placement_png: no placed cells (NEXTPNR_BEL) in the JSON")
         return 1
 
+    if args.floorplan:
+        # the regions are drawn on the whole LFE5U-85F grid
+        width, height = max(width, 127), max(height, 96)
     scale = args.scale
     pixels = [[BACKGROUND] * (width * scale) for _ in range(height * scale)]
     for (x, y), colours in placed.items():
@@ -81,6 +108,9 @@ def main():
         for dy in range(scale - 1):
             for dx in range(scale - 1):
                 pixels[y * scale + dy][x * scale + dx] = rgb
+    if args.floorplan:
+        for rectangle, rgb in floorplan_rectangles():
+            draw_outline(pixels, rectangle, rgb, scale)
     write_png(args.png, width * scale, height * scale, pixels)
     print(f"placement_png: {len(cells)} cells, {len(placed)} tiles, {width}x{height} grid -> {args.png}")
     return 0

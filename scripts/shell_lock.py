@@ -1,0 +1,198 @@
+#!/usr/bin/env python3
+"""Write the shell placement of a placed design, or compare the shell placement of two."""
+import argparse
+import importlib.util
+import json
+import os
+import re
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+spec = importlib.util.spec_from_file_location("floorplan", os.path.join(HERE, "..", "flow", "floorplan.py"))
+floorplan = importlib.util.module_from_spec(spec)
+spec.loader.exec_module(floorplan)
+
+
+class LockError(Exception):
+    pass
+
+
+class Design:
+    """Cells of a placed nextpnr JSON with the drivers and users of every net bit."""
+
+    def __init__(self, path):
+        with open(path) as f:
+            design = json.load(f)
+        modules = design.get("modules", {})
+        if len(modules) != 1:
+            raise LockError(f"{path}: expected one top module, found {len(modules)}")
+        self.path = path
+        self.cells = next(iter(modules.values()))["cells"]
+        self.drivers, self.users = {}, {}
+        for name, cell in self.cells.items():
+            for port, bits in cell.get("connections", {}).items():
+                direction = cell.get("port_directions", {}).get(port)
+                for bit in bits:
+                    if direction == "output":
+                        self.drivers[bit] = name
+                    else:
+                        self.users.setdefault(bit, []).append((name, port))
+
+    def driver(self, name, port):
+        bits = self.cells[name].get("connections", {}).get(port, [])
+        return self.drivers.get(bits[0]) if bits else None
+
+    def carry_next(self, name, port):
+        bits = self.cells[name].get("connections", {}).get(port, [])
+        if not bits:
+            return None
+        if port == "FCI":
+            return self.drivers.get(bits[0])
+        for user, user_port in self.users.get(bits[0], []):
+            if user_port == "FCI":
+                return user
+        return None
+
+    def key_of(self, name):
+        if not floorplan.FEED.search(name):
+            return name
+        for port, step in (("FCO", -1), ("FCI", 1)):
+            offset, current = 0, name
+            for _ in range(8):
+                current = self.carry_next(current, port)
+                if current is None:
+                    break
+                offset += step
+                if not floorplan.FEED.search(current):
+                    return f"{current}@{offset}"
+        return None
+
+    def site(self, name):
+        return self.cells[name].get("attributes", {}).get("NEXTPNR_BEL")
+
+
+def shell_placement(path):
+    """Shell cells of a placed nextpnr JSON as {key: (type, site)}."""
+    design = Design(path)
+    placement = {}
+    unplaced = []
+    for name, cell in design.cells.items():
+        key = design.key_of(name)
+        if key is None or not floorplan.is_shell_cell(key.split("@")[0]):
+            continue
+        site = design.site(name)
+        if not site:
+            unplaced.append(name)
+            continue
+        placement[key] = (cell["type"], site)
+    if unplaced:
+        raise LockError(f"{path}: {len(unplaced)} shell cells not placed, first {unplaced[0]}")
+    if not placement:
+        raise LockError(f"{path}: no shell cells found")
+    return placement
+
+
+def regions(args):
+    """Count the cells that sit outside the region the floorplan gives them."""
+    design = Design(args.placed)
+    stages = {}
+    for name, cell in design.cells.items():
+        if not floorplan.COMMAND_PINS.match(name):
+            continue
+        side = "left" if int(re.match(r"X(\d+)", design.site(name)).group(1)) < 63 else "right"
+        last = design.driver(name, "TXDATA0")
+        if last is None or design.cells[last]["type"] != "TRELLIS_FF":
+            raise LockError(f"{args.placed}: no register drives {name}")
+        stages[last] = f"command_{side}"
+        first = design.driver(last, "M") or design.driver(last, "DI")
+        if first is not None and design.cells[first]["type"] == "TRELLIS_FF":
+            stages[first] = f"command_mid_{side}"
+    corridors = [r for rects in floorplan.CORRIDORS.values() for r in rects]
+    outside = {}
+    counted = 0
+    for name, cell in design.cells.items():
+        if cell["type"] not in floorplan.LOGIC_TYPES:
+            continue
+        site = design.site(name)
+        if not site:
+            raise LockError(f"{args.placed}: {name} is not placed")
+        x, y = (int(v) for v in re.match(r"X(\d+)/Y(\d+)/", site).groups())
+        key = design.key_of(name)
+        if key is None:
+            raise LockError(f"{args.placed}: carry cell {name} has no named cell in its chain")
+        owner = key.split("@")[0]
+        region = stages.get(owner) or floorplan.shell_region(owner) or floorplan.CORE
+        counted += 1
+        if region == floorplan.CORE:
+            shell = any(floorplan.inside(floorplan.region_rectangles(r), x, y) for r in floorplan.SHELL_REGIONS)
+            wrong = shell or floorplan.inside(corridors, x, y)
+        else:
+            wrong = not floorplan.inside(floorplan.region_rectangles(region), x, y)
+        if wrong:
+            outside.setdefault(region, []).append(f"{name} {site}")
+    for region, names in sorted(outside.items()):
+        print(f"{region}: {len(names)} cells outside, first {names[0]}")
+    total = sum(len(names) for names in outside.values())
+    print(f"shell_lock: {counted} constrained cells, {total} outside their region")
+    return 1 if total else 0
+
+
+def write(args):
+    placement = shell_placement(args.placed)
+    with open(args.lock, "w") as f:
+        for key in sorted(placement):
+            kind, site = placement[key]
+            f.write(f"{key} {kind} {site}\n")
+    print(f"shell_lock: {len(placement)} shell cells of {args.placed} written to {args.lock}")
+    return 0
+
+
+def compare(args):
+    first = shell_placement(args.first)
+    second = shell_placement(args.second)
+    differences = []
+    for key in sorted(set(first) | set(second)):
+        if key not in second:
+            differences.append(f"only in {args.first}: {key} {first[key][0]} {first[key][1]}")
+        elif key not in first:
+            differences.append(f"only in {args.second}: {key} {second[key][0]} {second[key][1]}")
+        elif first[key] != second[key]:
+            differences.append(f"moved: {key} {first[key][1]} -> {second[key][1]}")
+    for line in differences[:args.show]:
+        print(line)
+    if len(differences) > args.show:
+        print(f"... and {len(differences) - args.show} more")
+    same = sum(1 for key in first if second.get(key) == first[key])
+    print(f"shell_lock: {len(first)} and {len(second)} shell cells, {same} on the same site, "
+          f"{len(differences)} differences")
+    return 1 if differences else 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+    writer = commands.add_parser("write")
+    writer.add_argument("placed")
+    writer.add_argument("lock")
+    checker = commands.add_parser("compare")
+    checker.add_argument("first")
+    checker.add_argument("second")
+    checker.add_argument("--show", type=int, default=20)
+    checker.add_argument("--expect-fail", action="store_true")
+    inspector = commands.add_parser("regions")
+    inspector.add_argument("placed")
+    inspector.add_argument("--expect-fail", action="store_true")
+    args = parser.parse_args()
+    try:
+        result = {"write": write, "compare": compare, "regions": regions}[args.command](args)
+    except (LockError, OSError, ValueError, KeyError) as error:
+        print(f"shell_lock: cannot check: {error}")
+        return 1
+    if args.command != "write" and args.expect_fail:
+        print("shell_lock: bad input rejected" if result else "shell_lock: bad input was accepted")
+        return 0 if result else 1
+    return result
+
+
+if __name__ == "__main__":
+    sys.exit(main())
