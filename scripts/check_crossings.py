@@ -14,8 +14,8 @@ CLOCK_NAMES = [
     (r"^(\$glbnet\$)?rgmii_rxc\[(?P<port>\d)\]", "rgmii_rxc[{port}]"),
     (r"^(\$glbnet\$)?(link\.left\.sclk|clk_link_l)$", "clk_link_l"),
     (r"^(\$glbnet\$)?(link\.sclk_right|link\.right\.sclk|clk_link_r)$", "clk_link_r"),
-    (r"^(\$glbnet\$)?link_l_clk", "eclk_link_l"),
-    (r"^(\$glbnet\$)?link_r_clk", "eclk_link_r"),
+    (r"^(\$glbnet\$)?(link_l_clk|clocks\.link_l_global$)", "eclk_link_l"),
+    (r"^(\$glbnet\$)?(link_r_clk|clocks\.link_r_global$)", "eclk_link_r"),
 ]
 
 # synchronizer kinds of the plan and the source files of their cells
@@ -179,7 +179,12 @@ def structure(routed, rows):
             if kind == "TRELLIS_FF":
                 found.add((clock(name), name, False, False))
             elif kind == "DP16KD":
-                found.add((clock(name, "CLKB" if port.startswith("DOB") else "CLKA"), name, False, False))
+                # in the 36-bit pseudo dual-port mode both halves of the read
+                # data leave on DOA and DOB and port B's clock reads them
+                read_port = "CLKB" if port.startswith("DOB") else "CLKA"
+                if not cell.get("connections", {}).get(read_port):
+                    read_port = "CLKA" if read_port == "CLKB" else "CLKB"
+                found.add((clock(name, read_port), name, False, False))
             elif kind in ("IOLOGIC", "SIOLOGIC"):
                 found.add((clock(name), name, False, False))
             elif kind == "TRELLIS_COMB" and depth < 64:
