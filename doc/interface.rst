@@ -430,6 +430,19 @@ These come from the chapters named, which give the rules in full.
        Completions)
    * - Completion for a connection being aborted
      - the tag is freed and no CapsuleResp is sent (capsule_queue, Aborts)
+   * - host FIN while capsules of the connection are queued or forwarded
+     - they are forwarded and answered as usual, and the connection is
+       reported drained, so that the image sends its own FIN, only after its
+       last CapsuleResp request has been taken (capsule_queue, Closing)
+   * - a repeated FIN report, or one for a connection being aborted
+     - no second drained report, or ignored (capsule_queue, Closing)
+   * - several connections waiting for shared chunks of the capsule pool
+     - served in the order in which they asked, and each one's window stays
+       at the bytes that its chunks back until it is served (capsule_queue,
+       Capsule pool)
+   * - array Close item and a C2HTermReq teardown of one connection
+     - the Close resets at once with RST, the C2HTermReq teardown resets
+       only once the C2HTermReq is acknowledged (conn_state, Ports)
    * - Abort and a data frame of that connection in flight
      - the array drops the connection's data, a frame still arriving is
        accepted or rejected by the router as usual, and the connection's

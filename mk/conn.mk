@@ -1,23 +1,24 @@
 MODEL_TARGETS += model-conn
 TEST_TARGETS += conn-test
-FULL_TARGETS += conn-plants conn-ooc
+FULL_TARGETS += conn-test-b conn-plants conn-ooc
 
 CONN_MODEL := formal/murphi/conn_pipeline.m
 CONN_MODEL_DIR := $(BUILD)/conn/model
 CONN_SOURCES := rtl/common/nvmetcp_pkg.sv rtl/core/conn_state_pkg.sv rtl/core/conn_state.sv
 PARSER_SOURCES := rtl/common/nvmetcp_pkg.sv rtl/core/conn_state_pkg.sv rtl/common/csum16_64.sv rtl/core/rx_parser.sv
 
-.PHONY: model-conn conn-test conn-plants conn-ooc
+.PHONY: model-conn conn-test conn-test-b conn-plants conn-ooc
 
 # interlock 2 is the design and must pass; 0, 1 and 3 weaken it and must each
-# end in a lost update, not in a time-out or a crash
+# end in a lost update, not in a time-out or a crash. The clock rule is always
+# enabled, so only a state with no rule at all counts as a deadlock.
 model-conn:
 	@mkdir -p $(CONN_MODEL_DIR)
 	@for variant in 2 0 1 3; do \
 	  model=$(CONN_MODEL_DIR)/interlock_$$variant; \
 	  sed "s/^  INTERLOCK: 2;/  INTERLOCK: $$variant;/" $(CONN_MODEL) > $$model.m; \
 	  grep -q "^  INTERLOCK: $$variant;" $$model.m || { echo "model-conn: no INTERLOCK constant"; exit 1; }; \
-	  rumur --threads 2 --output $$model.c $$model.m || exit 1; \
+	  rumur --threads 2 --deadlock-detection stuck --output $$model.c $$model.m || exit 1; \
 	  cc -O2 -mcx16 -o $$model $$model.c -lpthread || exit 1; \
 	  timeout 300 $$model > $$model.log 2>&1; status=$$?; \
 	  tail -n 3 $$model.log; \
@@ -29,11 +30,16 @@ model-conn:
 	  fi; \
 	done
 
-# the two interlock faults are the model's counterexamples; conn-plants runs
-# every planted fault, one per test
+# the program timing rules are checked on the table itself; the two pick
+# interlock faults are the model's counterexamples, replayed by
+# interlock_replay
 conn-test:
+	$(PYTHON) tests/unit/conn/check_program.py rtl/core/conn_state.sv
 	cd tests/unit/conn && timeout 900 $(PYTHON) run_conn.py --build $(abspath $(BUILD))
-	cd tests/unit/conn && timeout 900 $(PYTHON) run_conn.py --build $(abspath $(BUILD)) --plants --only interlock_newer,interlock_older
+	cd tests/unit/conn && timeout 900 $(PYTHON) run_conn.py --build $(abspath $(BUILD)) --plants --only interlock_busy,interlock_epilogue
+
+conn-test-b:
+	cd tests/unit/conn && timeout 1500 $(PYTHON) run_conn.py --build $(abspath $(BUILD)) --tcbs 128
 
 conn-plants:
 	cd tests/unit/conn && timeout 900 $(PYTHON) run_conn.py --build $(abspath $(BUILD)) --plants

@@ -6,14 +6,24 @@ Both units are run through flow/ooc/run_ooc.sh (yosys ``synth_ecp5
 --speed 8 --out-of-context --placer static --freq 120``), which ``make
 conn-ooc`` repeats. run_ooc.sh places a unit with its default parameter, so
 the target places conn_state variant B from a copy of rtl/core/conn_state.sv
-under the build directory whose ``CONNECTIONS_PER_PORT`` default is 128.
+under the build directory whose ``CONNECTIONS_PER_PORT`` default is 128. The
+runs below used the same script and commands on the same source.
 
 conn_state
 ----------
 
-The first cut read and wrote a TCB as two rows of 288 bits and did the whole
-update in one cycle. Its figures, from seed 1 of variant A and from
-synthesis alone of variant B, were these:
+The pipelined unit read a whole TCB (four words of 144 bits), updated every
+field in four registered cycles and wrote the TCB back. It met the clock
+(124 MHz) but took 3,890 LUT4 + 707 CCU2C + 36 DPR16X4, 5,376 LUT
+equivalents against 1,500, because most of its logic selected the new value
+of every field among the results of all event kinds.
+
+The unit is now a sequential engine (conn_state chapter). One event at a
+time steps a 32-bit adder through a program of 7 to 73 cycles, reading and
+writing one 32-bit field per cycle. The TCB is 32 words of 32 bits in block
+RAM, the microprogram (323 instructions) sits in two more EBR, and the
+new-value selection is gone: a field is written only by the instruction
+that computes it.
 
 .. list-table::
    :header-rows: 1
@@ -22,110 +32,218 @@ synthesis alone of variant B, were these:
      - LUT4
      - CCU2C
      - DPR16X4
-     - FF
+     - LUT equivalents
      - EBR
-     - Logic cells placed
      - Fmax, seed 1
      - Fmax, seed 2
-   * - A, two rows
-     - 4,094
-     - 733
-     - 41
-     - 3,282
-     - 8
-     - 5,967
-     - 67.93 MHz
-     - not run
-   * - B, two rows (synthesis only)
-     - 3,920
-     - 736
-     - 53
-     - 3,290
-     - 8
-     -
-     -
-     -
-   * - A, four words
+   * - A, pipelined (before)
      - 3,890
      - 707
      - 36
-     - 4,830
+     - 5,376
      - 4
-     - 5,810
      - 124.21 MHz
      - 123.95 MHz
-   * - B, four words
+   * - B, pipelined (before)
      - 3,954
      - 711
      - 48
-     - 4,838
+     - 5,472
      - 4
-     - 5,954
      - 123.02 MHz
      - 125.02 MHz
+   * - A, sequential
+     - 1,431
+     - 68
+     - 50
+     - 1,667
+     - 4
+     - 127.23 MHz
+     - 132.98 MHz
+   * - B, sequential
+     - 1,422
+     - 70
+     - 50
+     - 1,662
+     - 10
+     - 129.97 MHz
+     - 121.76 MHz
 
-The target is 120 MHz out of context and, per port, 1,500 LUTs and 4 EBR
-(A) or 10 (B). Fmax and EBR are met in both variants on both seeds. The LUT
-budget is not met: the unit still uses about 2.6 times its budget in LUT4
-alone, and 707 CCU2C on top.
+The sequential rows are from ``make conn-ooc`` on the source before the
+changes of the last section below. The
+clock and the EBR budgets (4 for A, 10 for B) are met. The LUT budget is
+not: the unit is 11 % over it in both variants.
 
-Three changes made the difference. A row of 288 bits took eight EBR,
-because an EBR is at most 36 bits wide. A TCB is now four words of 144 bits,
-which take four EBR in 512 x 36 mode in both variants (variant B fills all
-512 addresses, 128 TCBs x 4 words x 144 bits = 73,728 bits = 4 x 18,432).
-Reading and writing four words gives a beat of four cycles, and the update
-now has four registered cycles instead of two: differences and compares,
-window arithmetic and ACK classes, field select, and the checks on the
-updated TCB. The segment ACK path and the timer expiry were lifted out of
-the per-kind case, so their fields no longer wait for the kind and state
-decode. Finally the arbiter, whose head select, free-list allocation and
-interlock compare took 12.5 ns once the update was fast enough, picks one
-cycle ahead of the issue and compares every input register with stages A
-and B in parallel. The model was changed for the early pick before the RTL
-(run record Model check of the conn_state pipeline).
+The first sequential version decoded its microprogram from the program
+counter in LUTs and came to 2,498 LUT4 + 160 CCU2C. Moving the program into
+EBR took 630 LUT4 off. Writing every arithmetic operation through one adder
+(the per-operation ``case`` had built several), a register file of four
+temporaries in distributed RAM, per-source operand inputs instead of
+multiplexers by event kind, and the MSS clamp on the adder brought it to
+1,400 LUT4 + 60 CCU2C before the timing work.
 
-The worst path of variant A, seed 1, now runs from the event kind of stage
-B through the field select of the third cycle into a set/reset input of the
-update register::
+Timing then took eight placements of variant A, each on seeds 1 and 2.
 
-  Info: clk-to-q 0.40 0.40 Source unit.b_event_TRELLIS_FF_Q_223.Q
-  Info: setup 0.29 8.05 Source unit.update_TRELLIS_FF_Q_60.LSR
-  Info: 2.12 ns logic, 5.93 ns routing
-  Info: Max frequency for clock 'clk': 124.21 MHz (PASS at 120.00 MHz)
+.. list-table::
+   :header-rows: 1
 
-Sharing by operand placement (the sent sequence number in the received ACK
-field, one length field, one frame-length field) and direct wiring of the
-segment-only operands saved little, because the yosys netlist shows where
-the LUTs are: about 1,660 LUT4 select the new TCB fields, 430 form the
-four-to-one word select of the write port, 400 and 280 sit in the second
-and first cycles of stage B (with 200 and 350 CCU2C), and 210 keep the age
-matrix of the arbiter. A trial that zeroed the fields of a new TCB in the
-write path instead of in the update changed the count by less than 1% and
-was dropped. Meeting 1,500 LUTs needs a different structure, for example an
-update that works on one word at a time or fewer event kinds, not more
-sharing.
+   * - Change
+     - Worse seed
+     - Worst path before the next change
+   * - first sequential version
+     - 72.79 MHz
+     - held segment fields through the decisions into the branch select
+       and the next program counter
+   * - decisions registered
+     - 96.21 MHz
+     - temporary, five-level Y select, adder, result mask
+   * - one-hot operand selects, no result mask (32-bit tick count)
+     - 102.47 MHz
+     - sign and zero of S through the condition select into the enables
+   * - S conditions and state compares through pre-decoded select bits
+     - 102.91 MHz
+     - end of event through the select resets
+   * - end of event pre-decoded, held operands selected a cycle ahead
+     - 112.41 MHz
+     - enable through the latch decode into the clock enables
+   * - latch selects pre-decoded
+     - 105.23 MHz
+     - event kind through the decision logic, nine levels
+   * - decisions in two registered stages
+     - 118.93 MHz
+     - microprogram EBR through the pair-select decode
+   * - pair select decoded from its own field
+     - 121.61 MHz
+     - microprogram EBR through the RAM read address into R
+   * - TCB RAM without read-during-write logic (``no_rw_check``)
+     - 127.23 MHz
+     - instruction register or arbiter through the next program counter
+       into the microprogram address
+
+Each step added registers and up to about 40 LUT4, except the last, which
+took 51 LUT4 off. yosys had emulated a read-first TCB RAM with an address
+compare and a bypass multiplexer in front of R, which no program needs
+because none reads a word at the edge where it is written. The first ``make
+conn-ooc`` of the committed source still had that logic and missed in
+variant B, seed 1 (119.29 MHz, the same path). The worst paths are now
+short in logic and long in routing::
+
+  Info:   clk-to-q  0.40  0.40 Source unit.u.Q
+  Info:      setup  0.17  7.86 Source unit.microcode.0.1.ADB11
+  Info: 1.83 ns logic, 6.03 ns routing
+  Info: Max frequency for clock 'clk': 127.23 MHz (PASS at 120.00 MHz)
+
+  Info:   clk-to-q  0.40  0.40 Source unit.oldest.Q
+  Info:      setup  0.17  8.21 Source unit.microcode.0.1.ADB13
+  Info: 1.83 ns logic, 6.38 ns routing
+  Info: Max frequency for clock 'clk': 121.76 MHz (PASS at 120.00 MHz)
+
+The first is variant A, seed 1, the second variant B, seed 2.
+
+The probes that found the logic replaced parts of the unit and synthesized
+it again. Cutting the Y operand select to three inputs removed about 520
+LUT4 (before the register file and per-source inputs), its eleven rarely
+used inputs about 160, the decision logic without its selects about 60. The
+remaining LUTs are spread over the Y operand select (about 30 inputs), the
+output FIFOs, the condition selects, the counters and the source registers.
+Meeting 1,500 needs fewer or narrower operands (for example the remote
+address written by a path of its own) or a smaller output stage.
 
 Not run: timing of conn_state together with rx_parser or the rest of the
-core, and the conn_state unit tests in variant B (the testbench's tick of
-256 cycles is shorter than a variant B timer scan).
+core, the top-level testbench with the new unit, and seeds other than 1 and
+2.
+
+Teardown reset, late sent segments and the FIN report
+-----------------------------------------------------
+
+Three changes came from the top-level testbench. A teardown now carries
+``teardown_reset``, and with it a synchronized connection is aborted at
+once (an idle connection closed by the array had never sent its RST). A
+sent event on an ended TCB moves ``SND.MAX``, which takes a seventh
+pre-decoded branch at the start of the sent-event program. For a lookup hit
+the verdict's ``deliver`` now also covers an accepted FIN, from which
+rx_parser makes its FIN report.
+
+The first ``make conn-ooc`` after these changes missed in variant B, seed 1
+(116.32 MHz, seed 2 122.76 MHz). The path ran from the arrival register
+through the source priority, the request kind select, the event kind and the
+entry decode into the microprogram address::
+
+  Source unit.pick_onehot_LUT4_Z_4.F
+  Source unit.request_kind_LUT4_C.F
+  Source unit.pick_kind_LUT4_Z.F
+  Source unit.pc_next_LUT4_Z_7.F
+  setup  0.17  8.60 Source unit.microcode.0.1.ADB10
+  2.01 ns logic, 6.59 ns routing
+
+The program entry is now an OR of constants selected by the one-hot source,
+with the scan's entry registered when the scan source loads, so neither kind
+select is on that path. ``make conn-ooc`` then passed in both variants.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - LUT4
+     - CCU2C
+     - DPR16X4
+     - LUT equivalents
+     - Fmax, seed 1
+     - Fmax, seed 2
+   * - A, before
+     - 1,431
+     - 68
+     - 50
+     - 1,667
+     - 127.23 MHz
+     - 132.98 MHz
+   * - A, after
+     - 1,451
+     - 68
+     - 50
+     - 1,687
+     - 130.58 MHz
+     - 127.28 MHz
+   * - B, before
+     - 1,422
+     - 70
+     - 50
+     - 1,662
+     - 129.97 MHz
+     - 121.76 MHz
+   * - B, first try
+     - 1,430
+     - 70
+     - 50
+     - 1,670
+     - 116.32 MHz
+     - 122.76 MHz
+   * - B, after
+     - 1,441
+     - 70
+     - 50
+     - 1,681
+     - 127.86 MHz
+     - 130.86 MHz
+
+The worst path of variant A now ends in the temporaries (seed 2, 2.65 ns
+logic and 5.21 ns routing into ``temps_y`` write data). The unit grew by 20
+LUT4 in A and 19 in B and stays 12 % over its LUT budget.
 
 rx_parser
 ---------
 
-Seed 1 gave 4,690 LUT4, 353 CCU2C, 2,171 FF, 2 EBR and 5,614 logic cells
-placed, at 82.66 MHz against 120 MHz. Its budget is 1,800 LUTs and 2 EBR per
-port, so only the EBR are met.
+The parser was rebuilt as a streaming parse, and the run record
+Out-of-context runs of rx_parser gives both versions. The ``make conn-ooc``
+above placed the current one again with the same result: 1,231 LUT4, 254
+CCU2C, 1,372 FF and 2 EBR, at 137.87 MHz (seed 1) and 129.48 MHz (seed 2)
+against 120 MHz. With the FIN report it takes 1,239 LUT4, 254 CCU2C and
+1,374 FF, at 137.93 MHz (seed 1) and 138.91 MHz (seed 2), from the parser
+line of ``make conn-ooc`` run alone on the final source. The full ``make
+conn-ooc`` before it had a first version of the report, which kept the FIN
+segment's buffer words while the report waited (1,247 LUT4, 141.98 and
+130.45 MHz). The earlier version, which captured the whole header,
+took 4,690 LUT4 and 353 CCU2C and reached 82.66 MHz, with its worst path in
+the SYN option walk.
 
-The critical path is in the SYN option walk: the option index selects a byte
-of the 96-byte captured header, and its length is added back to the index in
-the same cycle::
-
-  Source unit.option_index_TRELLIS_FF_Q_1.Q
-  ... option_index ... CCU2C ... header byte select ...
-
-The captured header (12 words) and its byte selects are also most of the
-LUTs. Reading the options from the frame buffer, one word at a time, would
-remove both.
-
-Not run: seeds other than 1, variant B placement, and timing with the parser
-and conn_state together.
+Not run: timing with the parser and conn_state together.

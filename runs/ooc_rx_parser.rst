@@ -91,6 +91,11 @@ the decision control::
   seed 1: Source unit.decide_idle_TRELLIS_FF_Q.Q ... setup 7.25 in_ready_TRELLIS_FF_Q.DI
   seed 2: Source unit.probe_entry_TRELLIS_FF_Q_44.Q ... setup 7.72 probe_found_TRELLIS_FF_Q.LSR
 
+The FIN report (a decision state that waits for the delivery and the
+output register, and the ``fin_*`` port) added 8 LUT4 and 2 FF. The parser
+line of ``make conn-ooc`` placed it at 137.93 MHz (seed 1) and 138.91 MHz
+(seed 2).
+
 Not run
 -------
 

@@ -29,14 +29,14 @@ The engine holds the stream in a window of two words, the older word
 (``low``) and the newer one (``high``), with a byte position and a count of
 the bytes still to be taken. A byte funnel takes eight bytes from any
 position of the window, so each section of a PDU leaves the engine starting
-at byte 0 of a chunk. The sections of a PDU are the common header (8 bytes),
+at byte 0 of a piece. The sections of a PDU are the common header (8 bytes),
 the rest of the header, the header digest, the padding up to PDO, the data
-and the data digest. A section is handed on in chunks of eight bytes, or of
+and the data digest. A section is handed on in pieces of eight bytes, or of
 the section's remaining bytes at its end. A word of the segment is taken
 while the bytes left in the window end exactly at the start of ``high``, and
 ``high`` moves to ``low`` when ``low`` has been used up.
 
-Bytes that do not fill a chunk at the end of a segment (never more than 7)
+Bytes that do not fill a piece at the end of a segment (never more than 7)
 are saved in the context so that they end at byte 7 of a word. On the next
 segment of the connection they are loaded into ``high`` at that place, so
 the new segment's first word follows them without a shift. When the held
@@ -44,7 +44,7 @@ bytes lie wholly in ``low``, ``low`` is first copied to ``high``, which lets
 the one funnel serve both cases. A segment therefore costs about four
 cycles beyond its words (idle, load, park and save).
 
-The common header is decoded from a registered copy of the chunk, and the
+The common header is decoded from a registered copy of the piece, and the
 results are registered again, so a common header is taken three cycles after
 it is complete. This costs three cycles per PDU and keeps the length
 arithmetic out of the take path. The checks of the NVMe/TCP chapter are applied in
@@ -61,10 +61,10 @@ they arrive. The header digest covers the common header and the SQE and is
 compared with the received digest, and the data digest covers the data
 without padding. Both are CRC32C with the running value kept in the context,
 so that a digest may span segments. The CRC step has an eight-byte and a
-one-byte form only, each a flat XOR over a constant matrix. A chunk is
+one-byte form only, each a flat XOR over a constant matrix. A piece is
 folded into the running value in the cycle after it is taken, from a
 registered copy, so that the byte funnel and the matrix lie in separate
-cycles. A digest compare and a context save use the value with that chunk
+cycles. A digest compare and a context save use the value with that piece
 folded in. The last bytes
 of the data of a capsule whose data digest is checked are therefore taken
 one a cycle (at most seven cycles), after the last pool word has been written
@@ -72,10 +72,15 @@ whole. A received digest is compared in the cycle after it is taken, and
 nothing is taken in that cycle. The data of a capsule with more than 1,024
 bytes of it is read and dropped.
 
+When the common header of a capsule that is stored is taken, its chunk count
+goes to the queue engine as a header event. After each segment the engine
+reports the bytes of the segment and the bytes still to come of the current
+PDU, which the queue engine uses to move the window (Receive window below).
+
 Receive context
 ~~~~~~~~~~~~~~~
 
-The context table has 512 entries of 177 bits, addressed by the connection
+The context table has 512 entries of 180 bits, addressed by the connection
 number, and sits in 5 EBR. An entry whose mode is fresh or dead keeps no
 other field, so the queue engine resets a context by writing its mode only.
 
@@ -94,7 +99,7 @@ other field, so the queue engine resets a context by writing its mode only.
      - header and data digest enables from the ICReq
    * - held, held count
      - 56, 3
-     - bytes of an unfinished chunk
+     - bytes of an unfinished piece
    * - section, remaining
      - 3, 14
      - current section and its bytes still to come
@@ -104,15 +109,15 @@ other field, so the queue engine resets a context by writing its mode only.
    * - CRC
      - 32
      - running CRC32C of the current digest
-   * - first cell, cell, word, cell full
-     - 8, 8, 4, 1
+   * - first chunk, chunk, word, chunk full
+     - 10, 10, 3, 1
      - where the capsule is being written in the pool
-   * - cells written
-     - 4
-     - cells of the capsule taken from the free list so far
-   * - drop, oversize
-     - 1, 1
-     - the capsule is not stored, and why
+   * - chunks written
+     - 5
+     - chunks of the capsule taken from the free list so far
+   * - drop
+     - 1
+     - the capsule has more than 1,024 bytes of data and is not stored
    * - CID
      - 16
      - command identifier, for an answer that the unit makes itself
@@ -120,92 +125,127 @@ other field, so the queue engine resets a context by writing its mode only.
 Capsule pool
 ------------
 
-The pool is 32 KiB of 64-bit words in 16 EBR, split into 256 cells of 16
-words. A capsule takes ceil((8 + ceil(D / 8)) / 16) cells for D bytes of
-in-capsule data, so a capsule without data takes one cell and a Fabrics
-Connect takes nine. The cells of a capsule are linked in a chain table, and
-free cells are kept in a free list, both in one EBR each. A capsule's first
-cell names it, and a metadata table (one EBR) holds its data length, the
-bytes of receive window still to return, its digest settings, and the first
-cell of the next capsule in its connection's queue.
+The pool is 48 KiB of data in 72-bit words, split into 768 chunks of 64
+bytes (8 words), as the resources chapter sizes it. The 8 bits of a word
+beyond its data are the ninth bits of the EBR bytes. A capsule takes
+1 + ceil(D / 64) chunks for D bytes of in-capsule data (one for the SQE and
+the rest for the data), so a capsule without data takes one chunk and a
+Fabrics Connect takes 17. The chunks of a capsule are linked in a chain
+table. The free chunks form a stack linked through the same table, in which
+the entry of a free chunk names the free chunk below it. The capsules of a
+connection's queue form one chain too, because the entry of a capsule's last
+chunk, which its own chain does not use, names the first chunk of the next
+capsule. A capsule's data length and digest settings are written with the
+SQE into the ninth bits of pool words 0 (data length bits 7 to 0) and 4
+(bits 2 to 0 the data length bits 10 to 8, bit 3 the data digest, bit 4 the
+header digest), and its chunk count follows from the data length.
 
-The pool is split into four port shares of 64 cells. The cells of a capsule
-are reserved from its port's share when the common header arrives and are
-returned to the share as the Command streamer reads them, or when the capsule
-is dropped. The share counter takes a reservation one cycle after the common
-header is taken. The next reservation cannot be decided earlier than five
-cycles later, so the late count is never seen.
+The reassembly engine pops a chunk from the free list when it writes the
+first word of the chunk, and the pool never runs short because every byte
+that the window admits is backed as described below. The queue engine counts
+which chunks each connection holds. A connection owns a reservation of 4
+chunks in variant A and 1 chunk in variant B, and it may hold up to 32 chunks
+of the shared part (768 less the reservations of the 128 or 512 connection
+numbers, 256 chunks in both variants).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Event
+     - Chunk count
+   * - common header of a capsule with at most 1,024 bytes of data
+     - all its chunks are charged to the shared part if no connection waits
+       for the shared part, the shared part has them and the connection holds
+       at most 32 shared chunks with them. Otherwise they are charged to the
+       free part of the reservation if it is large enough. Otherwise the free
+       part of the reservation is charged, the connection waits for the rest,
+       and it joins the queue of shared requests once.
+   * - head of the request queue
+     - served when the shared part has the chunks still wanted and the
+       connection then holds at most 36 (A) or 33 (B) chunks in all, in the
+       order in which the requests were made. A request of a connection that
+       no longer waits is dropped.
+   * - capsule streamed to the array, rejected for a bad data digest, or
+       answered with SGL Descriptor Type Invalid
+     - its chunks go back to the reservation first, so that the window can
+       open, and the rest to the shared part
+   * - Abort done
+     - every chunk still counted for the connection goes back
+
+A chunk count is kept per connection, not per capsule, because any chunk of
+the pool serves any capsule. The count of a capsule given back therefore
+need not be the one it was charged, only the sum is kept. A request queue of
+512 entries never overflows, because a connection has at most one entry in
+it (the entry's flag stays set through an abort and a reuse of the number).
+
+The streamer gives the chunks of a forwarded capsule back after its last
+word has been read, and an Abort done waits until the streamer is idle, so
+the count never runs ahead of the chunks on the free list.
+
+The chain table has two ports. The reassembly engine writes its links through
+one. The other port serves, in this order of priority, a link read by the
+streamer or by a walk, a chunk given back (a push), the link from a queue's
+tail capsule to a new capsule, and the refill of the top of the stack
+(``free_chunk``), which reads the entry of the next free chunk after a pop.
+A forward and a flush wait until the link of the last capsule has been
+written. A push is made one or more cycles after
+the chunk's link has been read, in a cycle in which no link is read and no
+refill is under way. The walk steps only while no push waits, and the
+streamer gives back at most one chunk every three cycles, so at most two
+pushes wait at once. After a reset the stack is filled by a count of its
+own, one chunk a cycle, before the engine's init ends.
 
 Receive window
 ~~~~~~~~~~~~~~
 
-The unit returns receive window to ``conn_state`` (``receive_space_t``) only
-for bytes that the reassembly engine has taken, and never ahead of them. The
-window that the host sees therefore never grows beyond the window of the
-SYN-ACK (144 bytes in variant A, 72 bytes in variant B), whatever the PDUs
-are. Over the life of a PDU exactly its length is returned, except on a
-connection that has ended.
+The unit returns receive window to ``conn_state`` (``receive_space_t``) so
+that every byte inside the window is backed by chunks that the connection
+holds or by the free part of its reservation, and so that the window never
+extends more than its cap beyond the last byte received. The cap is two
+header parts in variant A (144 bytes, 152 with the header digest) and one in
+variant B (72 or 76 bytes). The window offered in the SYN-ACK is the cap
+without the header digest, and the connection table starts every connection
+number with that window.
 
-Every byte taken is returned after the segment in which it was taken, except
-the SQE of a capsule that is stored. The SQE is returned when the capsule
-leaves the pool.
+After each segment the reassembly engine reports the bytes received and the
+bytes still to come of the current PDU (negative, down to -7, when the held
+bytes are the start of the next common header, and limited to 255). The queue
+engine keeps both in the connection table and moves the right edge to
 
-.. list-table::
-   :header-rows: 1
-   :widths: 50 50
+  received + min(cap, rest + allowance)
 
-   * - Bytes taken
-     - Window returned
-   * - ICReq, H2CTermReq, common header, header digest, padding, data
-       digest
-     - after the segment
-   * - in-capsule data, stored or dropped
-     - after the segment
-   * - SQE of a dropped capsule (share short, data over 1,024 bytes)
-     - after the segment
-   * - SQE of a stored capsule (64 bytes)
-     - when the capsule is forwarded, answered with SGL Descriptor Type
-       Invalid, or rejected for a bad data digest
-   * - any byte of a connection that is dead when its segment ends
-     - never
+where the allowance is what the free part of the reservation backs beyond
+the end of the current PDU: two header parts when all 4 chunks of variant A
+are free, one header part when at least one chunk is free, and nothing
+otherwise. These are the worst cases of the resources chapter's backing
+table. While a capsule waits for shared chunks the edge does not move. The
+edge is moved again when chunks come back and when a request is served, and
+it never moves left. Note that the edge is measured from the bytes that the
+unit has received, which never run ahead of ``RCV.NXT``, so the window that
+``conn_state`` offers never exceeds the cap.
 
-In-capsule data is returned as it is read although its words stay in the
-pool, because its cells are reserved when the common header arrives and do
-not depend on the window. Holding the data in the window would close it for
-good on any capsule longer than the window, such as a Fabrics Connect with
-1,024 bytes of data (1,104 bytes with both digests).
+In normal operation the shared part has room, so every capsule is charged to
+it, the reservation stays free and the window returns to the cap after every
+segment. A Fabrics Connect with 1,024 bytes of data then arrives in pieces of
+the cap (about 8 segments in variant A and 15 in variant B), and a host that
+waits for a full window is never held inside a capsule. The test
+``icreq_through_small_window`` sends an ICReq, a Connect and a read in
+variant B and checks both.
 
-The bytes taken in a segment and not kept are counted one cycle after each
-take, and the sum goes into a one-entry return register when the context is
-saved. The register is handed to the queue engine as a space event once the
-event register is free, and the engine passes it to the port's
-``receive_space`` output unless the connection is aborting. The next segment
-is not loaded while the register is full, but a control request from the
-queue engine may pass it, and one for the same connection cancels it.
-
-Bytes not yet returned are the SQEs of the waiting capsules, the SQE being
-written, and at most 7 bytes held over in the context. A connection can
-therefore hold at most two complete capsules in the pool in variant A
-(144 / 64) and one in variant B (72 / 64), and a window of 72 bytes always
-leaves room for the bytes that complete a chunk. A header part with the
-header digest (76 bytes) never fits a window of 72 bytes, so in variant B it
-arrives in at least two segments, and the 8 bytes of its common header
-returned after the first make room for the digest. The ICReq (128 bytes)
-likewise arrives in two segments in variant B.
-
-A capsule whose cells cannot be reserved is read and dropped, and is answered
-with status Command Interrupted (21h, DNR clear), so that the host retries
-it. The NVMe/TCP chapter does not list this case, because the resources chapter backs every byte of the window with a reservation. See Departures
-below.
+Because every byte of the window is backed, no capsule is dropped for want of
+chunks. A capsule with more than 1,024 bytes of data is read and dropped
+without taking a chunk, as the Reassembly section says.
 
 Forwarding
 ----------
 
 A connection with a queued capsule, an open send window and fewer forwarded
 commands than ``command_cap`` sits in its port's ring, a FIFO of local
-connection numbers in one EBR. The queue engine serves the ports round robin
+connection numbers. The queue engine serves the ports round robin
 and takes the head of the chosen port's ring, so connections within a port
-are also served round robin. A port is eligible while the link is up and no
+are also served round robin. The port is chosen in one idle cycle and taken
+in the next, so that the counts changed by the last job have settled. A port is eligible while the link is up and no
 retrain is being settled, it has a free tag, an array command slot and a
 completion descriptor, and its forwarding count is below ``forward_budget``.
 The budget compare is made for one port a cycle. A port's result is cleared
@@ -214,22 +254,22 @@ result can only delay a command. A port's slot count is capped at 64, its
 number of tags, which changes nothing because a port never holds more
 commands than tags.
 
-Window and closed reports from ``conn_state`` are served round robin over
-the ports. Reassembly events are served ahead of Abort done, Close and closed
-reports, so that the cells of a capsule cut off by an abort are returned
-before the connection number is cleared.
+Window and closed reports from ``conn_state`` and FIN reports from
+``rx_parser`` are served round robin over the ports. Reassembly events are served ahead of Abort done, Close and
+closed reports, so that the chunks of a capsule cut off by an abort are
+returned before the connection number is cleared.
 
-For the connection at the head of the ring the engine reads the capsule's
-metadata and SQE words 0 and 4 from the pool, and decides by the rules of the
-NVMe/TCP chapter. A command with host-to-controller data whose SGL descriptor
+For the connection at the head of the ring the engine reads SQE words 0, 4
+and 5 of the head capsule from the pool, follows the capsule's chain to the
+entry of its last chunk, which names the next capsule, and decides by the
+rules of the NVMe/TCP chapter. A command with host-to-controller data whose SGL descriptor
 1 is not a Data Block descriptor with the Offset subtype (identifier 01h) is
-not forwarded. It is answered with SGL Descriptor Type Invalid, and its cells
+not forwarded. It is answered with SGL Descriptor Type Invalid, and its chunks
 are freed. Any other command takes a tag from the port's free tags, a slot
 and a descriptor, and its read length (SGL descriptor 1 Length for
 controller-to-host commands, limited to 16,777,215, else 0) is added to the
 port's count and to the connection's undelivered bytes. The tag entry is
-written, the 64 bytes of window of the SQE are returned, and the Command
-streamer is started. The connection goes back to the tail of the ring while it is
+written and the Command streamer is started. The connection goes back to the tail of the ring while it is
 still eligible.
 
 For a Fabrics Connect the QID of the command (bytes 42 and 43 of the SQE) is
@@ -239,7 +279,7 @@ a CQE made before the array's first completion carries it.
 The streamer sends the Command message on the return-pair port: the header
 word (type 80h, epoch, tag, connection, in-capsule length), the 8 SQE words,
 and the data words, with the last data word padded with zero bytes. It
-follows the capsule's cell chain and frees each cell after its last word.
+follows the capsule's chunk chain and frees each chunk after its last word.
 ``link_rx`` appends the CRC word. A new command is not decided until the
 streamer is idle, so Command messages go out one at a time at the rate that
 the return pair takes them.
@@ -254,7 +294,7 @@ Outstanding command table
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The table has one entry per tag in 3 EBR. Tags are {port, index}, 64 per
-port, and each port's free tags are a FIFO in one EBR.
+port, and each port's free tags are a FIFO.
 
 .. list-table::
    :header-rows: 1
@@ -292,7 +332,9 @@ it and its own buffer is empty.
 Connection table
 ~~~~~~~~~~~~~~~~
 
-The connection table has 512 entries of 63 bits in 2 EBR.
+The connection table has 512 entries of 104 bits in 3 EBR. Reset and Abort
+done leave an entry with every field zero except its window (the SYN-ACK
+window) and, after Abort done, its ring and request flags.
 
 .. list-table::
    :header-rows: 1
@@ -310,9 +352,15 @@ The connection table has 512 entries of 63 bits in 2 EBR.
    * - in ring
      - 1
      - the connection is in its port's ring
+   * - FIN, drained
+     - 1, 1
+     - FIN reported, drained report made
+   * - header digest
+     - 1
+     - from the ICReq, sets the window cap
    * - head, tail
-     - 8, 8
-     - first cells of the oldest and newest queued capsule
+     - 10, 10
+     - first chunk of the oldest queued capsule, last chunk of the newest
    * - queued
      - 7
      - capsules in the queue
@@ -322,6 +370,19 @@ The connection table has 512 entries of 63 bits in 2 EBR.
    * - undelivered
      - 30
      - read bytes forwarded and not yet delivered
+   * - offered
+     - 8
+     - receive window beyond the last byte received
+   * - rest
+     - 9
+     - bytes still to come of the current PDU, signed
+   * - reserved, shared
+     - 3, 6
+     - chunks counted to the reservation and to the shared part
+   * - waiting, requested, need
+     - 1, 1, 5
+     - a capsule waits for shared chunks, the connection has an entry in
+       the request queue, and the chunks still wanted
 
 CQE dword 2 table
 ~~~~~~~~~~~~~~~~~
@@ -369,21 +430,35 @@ Aborts
 
 An abort starts on a closed report from ``conn_state``, a Close item from the
 array, or a C2HTermReq or H2CTermReq of the connection. The engine marks the
-connection aborting, frees every queued capsule, marks the receive context
+connection aborting, frees every queued capsule (a walk of the queue's chain
+from its head to the tail's last chunk), marks the receive context
 dead, and hands an Abort request for the connection to ``link_rx``. When the
 reassembly engine finds a capsule of that connection half written, it
-returns the capsule's written cells to the free list and its reserved cells
-to the share. A Close
-item also asks ``conn_state`` to reset the connection, and a termination asks
-it to reset the connection after the C2HTermReq has been acknowledged
-(``teardown``). Completions of an aborting connection free their tags but are
+returns the capsule's written chunks to the free list. The chunk counts of
+the connection are settled at Abort done, which waits until the streamer is
+idle, because the streamer may still be reading a capsule of the connection. A Close
+item and the end of an H2CTermReq ask ``conn_state`` to reset the connection
+at once, and a C2HTermReq asks it to reset the connection after the
+C2HTermReq has been acknowledged. The ``reset`` bit of ``teardown`` tells the
+two apart (1 at once, 0 after the acknowledgement), because an idle
+connection sends no segment that could carry the acknowledgement. Completions of an aborting connection free their tags but are
 not answered, and their descriptors are returned at once.
+
+The reassembly engine takes a control request (mark dead, mark fresh) only
+between segments, and inside a segment it waits for the queue engine to take
+each event that it raises. The queue engine therefore never waits for a
+control request to be taken while it holds an event. A closed report, a
+Close item or an Abort done is started only when no control request is
+pending, and an abort that comes from an event answers the event before it
+waits to send its own request. The ``reuse`` report of an Abort done waits
+until its fresh mark has been taken, without holding the engine.
 
 At Abort done the engine walks the port's 64 tags and frees every valid tag of
 the connection, returning its slot and descriptor and its remaining read bytes
 (the walk is skipped when the connection has no forwarded command). It then
-clears the connection entry, its dword 2 entry and the receive context, and
-tells ``conn_state`` that the number may be reused (``reuse``). An Abort done
+clears the connection entry (keeping its ring and request flags and setting
+its window to the SYN-ACK window), gives its chunks back, clears its dword 2
+entry and the receive context, and tells ``conn_state`` that the number may be reused (``reuse``). An Abort done
 for a connection that is not aborting is ignored.
 
 After a reset every connection number of the variant (local numbers below
@@ -394,11 +469,33 @@ other job. A number is used again only after its Abort done, as for any other
 abort. ``conn_state`` must therefore not open a connection on a number before
 the unit has released it with ``reuse``.
 
+Closing
+-------
+
+A host closes its connection with a FIN, after which it still receives. The
+FIN report from ``rx_parser`` (``fin_*``) marks the connection closing.
+Capsules already received stay queued and are forwarded in turn, and
+forwarded commands complete as usual. Once a closing connection has no
+queued capsule, no forwarded command, no capsule being reassembled and no
+capsule waiting for chunks, the unit reports it drained (``drained_*``), and
+``conn_state`` then asks for its FIN. The report is made once per connection
+number between two Abort dones, and only after the port's last CapsuleResp
+request has been taken by ``pdu_builder``, so every PDU of the connection
+has been handed to the builder before the image's FIN is asked for.
+
+``rx_parser`` makes the FIN report only after every payload byte before the
+FIN has been taken on ``rx_word``. The unit relies on this, because it cannot
+tell a report that overtakes the last segment from a late segment, and it
+would then report the connection drained with a capsule still to come. The closed report keeps its meaning: the
+connection has ended, normally after the image's FIN has been acknowledged,
+and the unit aborts it.
+
 Ports
 -----
 
 The parameters are ``CONNECTIONS_PER_PORT`` (32 or 128, default 32),
-``TAGS_PER_PORT`` (64) and ``DESCRIPTORS_PER_PORT`` (64).
+``TAGS_PER_PORT`` (64), ``DESCRIPTORS_PER_PORT`` (64) and ``POOL_CHUNKS``
+(768).
 
 Every valid/ready pair transfers when both are high at a clock edge. Outputs
 hold their value until taken. A ready that the unit drives is a one-cycle
@@ -443,11 +540,21 @@ pulse. Arrays marked [4] have one element per port.
    * - ``teardown_valid``, ``teardown`` [4], ``teardown_ready``
      - out
      - ``teardown_t``
-     - reset the connection (after a C2HTermReq, once it is acknowledged)
+     - reset the connection, at once (``reset`` 1) or once the C2HTermReq is acknowledged (0)
    * - ``reuse_valid``, ``reuse_conn`` [4], ``reuse_ready``
      - out
      - ``local_t``
      - Abort done received, the TCB may be reused
+   * - ``fin_valid``, ``fin_conn`` [4], ``fin_ready``
+     - in
+     - ``local_t``
+     - the host's FIN has arrived in order, after its last payload byte was
+       taken on ``rx_word``, from ``rx_parser``
+   * - ``drained_valid``, ``drained_conn`` [4], ``drained_ready``
+     - out
+     - ``local_t``
+     - a closing connection has no command left and every PDU of it has
+       been handed to ``pdu_builder``
    * - ``response_valid``, ``response`` [4], ``response_ready``
      - out
      - ``response_request_t``
@@ -526,29 +633,34 @@ Resources
      - EBR
      - Size
    * - capsule pool
-     - 16
-     - 4,096 x 64
+     - 24
+     - 6,144 x 72
    * - receive context
      - 5
-     - 512 x 177
+     - 512 x 180
    * - outstanding command table
      - 3
      - 256 x 76
    * - connection table
-     - 2
-     - 512 x 63
+     - 3
+     - 512 x 103
    * - CQE dword 2
      - 1
      - 512 x 32
-   * - cell chain, free cells, capsule metadata
-     - 3
-     - 256 x 8, 256 x 8, 256 x 32
-   * - port rings, free tags
-     - 2
-     - 512 x 7, 256 x 6
+   * - chunk chain and free chunks (two ports)
+     - 1
+     - 768 x 10
+   * - port rings, shared requests and free tags (two ports)
+     - 1
+     - 2,048 x 9 (512 x 7, 512 x 9 and 256 x 6)
    * - total
-     - 32
+     - 38
      - budget 32
+
+The pool takes the 2,048 x 9 mode (8 EBR per 2,048 words), so its ninth bits
+come free. The receive context, the command table and the connection table
+take the 512 x 36 mode, and the two tables with two ports take the 1,024 x 18
+and 2,048 x 9 modes, in which each port of a DP16KD reads or writes.
 
 Every table is synthesized with the data of a read that meets a write of the
 same address in the same cycle left undefined (yosys ``no_rw_check``). This
@@ -567,51 +679,54 @@ see a break of the rule.
    * - receive context
      - written only in the init, control and save phases and read for use
        only in the idle phase
-   * - connection table, CQE dword 2, capsule metadata
+   * - connection table, CQE dword 2
      - written in the cycle after the state that decides the write, and every
        state that uses a read follows a state that decides none
-   * - capsule pool, cell chain
-     - a read that is used is of a cell held by the queue engine (a queued
-       or forwarded capsule, or cells being freed), which the reassembly
-       engine does not write
-   * - free cells, port rings, free tags
-     - a read that is used is of the head of a FIFO that is not empty. The
-       write goes to the tail, which shares the head's address only when the
-       FIFO is full and nothing more can be written.
+   * - capsule pool, chunk chain
+     - a read that is used is of a chunk held by the queue engine (a queued
+       or forwarded capsule, or chunks being freed), which the reassembly
+       engine does not write. The reassembly engine's words and links reach
+       the tables a cycle after the take, and no capsule is read before its
+       event. A push writes the entry of a chunk whose link has already been
+       read, and the refill reads the entry of a free chunk in a cycle
+       without a push.
+   * - port rings, shared requests, free tags
+     - a port does not read in a cycle in which it writes, the two ports serve
+       different parts of the memory, and a read that is used is of the head
+       of a FIFO that is not empty. The write goes to the tail, which shares
+       the head's address only when the FIFO is full and nothing more can be
+       written.
    * - outstanding command table
      - the router reads and writes for one frame at a time, and the engine's
        reads and writes wait as described under Outstanding command table
 
-The logic of ``capsule_queue`` and ``frame_router`` together is 4,121 LUT4
-and 344 CCU2C against a budget of 3,000 for this unit, and it reaches
-83.87 MHz (seed 1) and 87.66 MHz (seed 2) out of context against the 120 MHz
-target (run 7 of the run record Out-of-context runs of capsule_queue, where
-earlier steps of the same run reached 97 MHz on both seeds). Neither the LUT
-budget nor the timing target is met. Of the LUT4, about 390 are in the CRC
-step, 1,480 in the rest of the reassembly engine and 2,220 in the queue
-engine.
+The logic of ``capsule_queue`` and ``frame_router`` together is 4,930 LUT4,
+464 CCU2C and 38 EBR in variant A (4,903 LUT4, 462 CCU2C and 38 EBR in
+variant B) against a budget of 3,000 LUT4 and 32 EBR for this unit, and
+variant A reaches 100.44 MHz (seed 1) and 104.23 MHz (seed 2) out of context
+against the 120 MHz target (run 10i of the run record Out-of-context runs of
+capsule_queue). Neither budget nor the timing target is met.
 
 Departures from the resources chapter
---------------------------------------------
+-------------------------------------
 
-The resources chapter was written after this unit, and the unit does
-not yet follow it in these points:
+The unit follows the resources chapter's pool sizes, reservations, shared
+part and window caps, and departs from it in its memories:
 
-* The pool is 256 cells of 128 bytes in 16 EBR with separate chain and
-  free-list tables, not 768 chunks of 64 bytes in 24 EBR with the links in
-  the ninth bits.
-* There is no per-connection reservation and no shared part. Cells come from
-  four port shares of 64, and a capsule that finds its share short is answered
-  with Command Interrupted instead of holding the window at its header part.
-* The window is held back by the SQEs of stored capsules, not by the chunks
-  of an unknown region. Because space is returned only for bytes taken, the
-  window never grows beyond the SYN-ACK window of 144 or 72 bytes, so the caps
-  of 152 and 76 bytes for a connection with header digests are never offered.
-  A 76-byte header part cannot lie wholly inside a 72-byte window, so in
-  variant B the window cannot stay at the end of a header part as the
-  resources chapter describes.
-* The FIN handshake of the TCP chapter (a report that a closing connection has
-  no command left, ``drained``) has no port. The unit is not told when the
-  host's FIN arrives, and a FIN report taken outside the byte stream could
-  overtake the stream's last capsule, so the report needs a FIN marker in
-  stream order from ``rx_parser`` or ``conn_state`` first.
+* The ninth bits of the pool words hold each capsule's data length and
+  digest flags, not the chunk links. A link is known only when the next
+  chunk is taken, after the words of the chunk have been written, and a
+  DP16KD in its 2,048 x 9 mode writes a ninth bit only together with its
+  data byte. The links, the free chunks and the order of the queued
+  capsules therefore share one table with two ports (1 EBR).
+* The chapter leaves 8 EBR for the receive context, the outstanding command
+  table and the connection accounting. The unit needs 11 for these (a
+  180-bit context, a 76-bit tag entry and a 103-bit connection entry) and 2
+  more for tables that the chapter does not count: the CQE dword 2 table
+  (512 x 32 bits, more than the 18,432 bits of one EBR can hold with any
+  other table) and the memory of the port rings, the shared request queue
+  and the free tags.
+
+With the pool at 24 EBR the unit uses 38 EBR, which is what the device's
+114 (A) and 138 (B) EBR leave for this unit beside the others, and 6 more
+than the unit's budget of 32.

@@ -7,98 +7,187 @@ by ``CONNECTIONS_PER_PORT`` (32 in variant A, 128 in variant B), and a local
 index of 7 bits names a TCB. The TCP chapter gives the behaviour, this
 chapter the structure that implements it.
 
-Every event, whatever its source, passes through one read-modify-write
-pipeline over the TCB table. The pipeline issues at most one event every
-four cycles, so a port can apply 22.5 million events a second against the
-roughly 6 million that a port at line rate produces (segments received and
-sent, queries, grants and timer visits). Events on one TCB can follow each
-other every twelve cycles, which is still 7.5 million a second.
+The unit is a small sequential engine. It takes one event at a time, steps a
+32-bit datapath through a short program for the event's kind, and reads and
+writes the TCB one field at a time in block RAM. A program reads the fields
+that the event needs, compares them with the event's operands, decides, and
+writes back only the fields that change.
 
-Pipeline
---------
+Event rate
+----------
 
-A TCB is two rows of 288 bits, stored as four words of 144 bits at
-addresses {index, word} of one block RAM with one read and one write port
-(the TCB layout below gives the words). The cycles of a beat are numbered 0
-to 3 by a free-running counter. An event is picked in cycle 3 and issued in
-cycle 0, and each stage lasts one beat:
+A minimum Ethernet frame takes 84 bytes of wire time (64 bytes, preamble
+and gap), which is 672 ns at 1 Gb/s or 60.5 cycles of the 90 MHz core. Each
+frame in either direction causes these events:
 
 .. list-table::
    :header-rows: 1
 
-   * - Cycle after issue
-     - Stage
-     - Work
-   * - -1
-     - pick
-     - oldest waiting event, interlock compares, output FIFO room and the
-       free-list head for an opening SYN, registered
-   * - 0
-     - issue
-     - word 0 address to the RAM
-   * - 1 to 3
-     - A
-     - word *n* - 1 registered, word *n* address to the RAM
-   * - 4
-     - A
-     - word 3 arrives, event and both rows move to B
-   * - 5
-     - B, first cycle
-     - sequence differences and comparisons registered
-   * - 6
-     - B, second cycle
-     - window, timer and RTT arithmetic and the ACK classes registered
-   * - 7
-     - B, third cycle
-     - update of both rows and of the request fields registered
-   * - 8
-     - B, fourth cycle
-     - persist timer, FIN and reset requests, ACK, abort and free
-       overrides, verdict, grant answer and query context registered into C
-   * - 9
-     - C
-     - word 0 written, verdict, answer or context out, output FIFOs pushed
-   * - 10
-     - C
-     - word 1 written, window-open sum registered
-   * - 11
-     - C
-     - word 2 written, window-open compare registered
-   * - 12
-     - C
-     - word 3 written with the window-open flag applied, window-open event
-       pushed
+   * - Cause
+     - Events
+     - Cycles, pick to end
+     - Limit checked
+   * - segment received
+     - one segment event
+     - 36 to 73
+     - 75
+   * - capsule received
+     - one space return when the capsule queue frees its bytes
+     - 19
+     - 21
+   * - segment sent (data or control)
+     - one query before it, one sent event after it
+     - 18, and 28 to 33
+     - 20, 35
+   * - credited link frame (2 KiB)
+     - one grant check
+     - 25
+     - 28
+   * - timer tick
+     - one visit per TCB
+     - 7 for a free or ended TCB
+     - 9
+   * - opening SYN
+     - one segment event
+     - 51
+     - 55
 
-An event issued at cycle *t* reads word *n* at the end of cycle *t* + *n*
-and writes it at the end of *t* + 9 + *n*. A later event on the same TCB
-must therefore issue at *t* + 12 or later, and the pick holds back an event
-whose TCB is in stage A or stage B (the two older beats). Stages A and B
-keep their events across the edge between pick and issue, so the compares
-made at the pick hold for the issue. There is no bypass. Word *n* is read
-in cycle *n* of a beat and written in cycle *n* + 1, so a read and a write
-never address the same word in one cycle and the undefined read-during-write
-data of the block RAM is never seen. The model of this pipeline
-(formal/murphi/conn_pipeline.m) checks both facts and shows that either
-compare alone loses updates.
+The unit test ``event_cycles`` measures these spans in variant A and fails
+when one of them exceeds its limit. A timer visit that expires and backs off
+takes about 60 cycles. Between two events the engine is idle for one or two
+cycles while the next one is picked.
 
-The update needs every field of the TCB, so it starts only once word 3 has
-arrived. Its four cycles are split so that each has at most one carry chain
-and a few LUT levels: the first computes the sequence differences, the
-second the window arithmetic and the classes of a segment (acceptable ACK,
-new ACK, duplicate ACK) and of a timer visit (timer run out), the third
-selects the new fields and the fourth applies the checks that look at the
-updated TCB.
+With read traffic a port sends full frames. A frame of 1,538 bytes of wire
+time is 1,107 cycles, and it costs one query and one sent event, about 50
+cycles. The host answers with at most one ACK per segment and one command
+capsule per read. A 512-byte read at line rate carries about 640 bytes of
+wire time (data PDU, CapsuleResp and their headers), 460 cycles, and needs a
+capsule segment, a space return, a grant, two queries and two sent events
+and half an ACK, about 230 cycles, so the engine is busy half the time. A 4
+KiB read needs about 420 cycles of events in 3,100 cycles of wire time. A
+timer visit to a live TCB whose timer does not expire runs 12 instructions
+and the 9 of the epilogue, so a scan of variant B with every TCB live takes
+about 3,000 cycles, under 4 % of a tick.
+
+Minimum frames in both directions at once are not sustained. They need a
+segment event, a query and a sent event every 60.5 cycles, about 110 cycles
+of work. The segment input then fills, ``segment_ready`` stays low and the
+receive parser holds its frames, so the receive FIFO backs up to the MAC.
+Sent segments are never lost this way, because the scheduler waits for its
+query.
+
+Engine
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Contents
+   * - TCB RAM
+     - 32 words of 32 bits per TCB at addresses {index, field}, one read
+       and one write port. Variant A uses 1,024 words in two EBR, variant B
+       4,096 words in eight.
+   * - microprogram
+     - 323 instructions in a 512-word ROM of two EBR, fetched with the next
+       program counter
+   * - operand register R
+     - the RAM word read two instructions earlier
+   * - temporaries
+     - four words in distributed RAM, one copy for each operand
+   * - adder
+     - X + Y or X - Y with a carry in, one per cycle, into the result
+       register S
+   * - comparison pairs
+     - the sign and zero of S, latched by name for the decisions
+   * - flag word
+     - the small fields of the TCB, read at the start of every event and
+       written back once
+
+Each instruction names the field that it reads (the RAM read leaves two
+cycles ahead of use), the X operand (zero, R, a temporary or the tick
+count), the Y operand (R, a temporary, a right shift of either, an operand
+of the event, a register value or a constant), the operation, a temporary
+to load, a field to write with S, a latch, a condition and a branch. The
+condition gates the loads, the write and the latch of the instruction.
+Programs branch with one delay slot: the instruction after a taken branch
+still executes.
+
+Decisions are made by logic that reads the flag word, the latched
+comparison pairs and the event's flags, and they are registered. A decision
+that depends on a comparison latched by instruction *k* can steer
+instruction *k* + 2 at the earliest. The sign and zero of S and the state
+compares of the flag word are not registered, so an instruction can load a
+temporary on the sign of the previous result.
+
+A program must keep three rules, which tests/unit/conn/check_program.py
+checks on every path of the program table:
+
+- A field written by instruction *k* is an operand of instruction *k* + 3
+  or later. The write and a read started at the same clock edge reach the
+  same RAM word, and the word read is then not defined (the RAM is mapped
+  without read-during-write logic).
+- The first instruction after a pick or a taken branch does not use R,
+  because the read for it left for the instruction that would have followed
+  in sequence.
+- The same instruction does not use an operand that the unit selects a
+  cycle ahead (an event operand, a register value or a constant), because
+  that selection also follows the sequence.
+
+Programs
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Program
+   * - segment, lookup hit
+     - flag word, then by state: synchronized connections compare the
+       sequence and ACK numbers, apply the window, the new ACK (RTT sample,
+       congestion window, retransmission timer) or the duplicate ACK (fast
+       retransmit), then the data; SYN-RECEIVED checks the handshake ACK;
+       other states drop the segment
+   * - segment, lookup miss
+     - takes the free-list head, writes every field of the new TCB
+   * - sent or blocked
+     - moves ``SND.NXT`` and ``SND.MAX``, starts the RTT timing and the
+       retransmission timer, releases a frame's reservation. On an ended
+       TCB a sent segment moves ``SND.MAX`` only.
+   * - query
+     - reads the context fields and computes the usable window
+   * - grant, cancel
+     - window check of the frame and reservation, or its release
+   * - space
+     - returns receive window, saturated at 65,535
+   * - teardown, drained, reuse, sweeps
+     - flag word only. A teardown with ``teardown_reset`` aborts a
+       synchronized connection at once.
+   * - timer visit
+     - counts the timer down, recomputes the RTO when a sample is pending,
+       and on expiry backs off and retransmits or probes
+
+Every event that writes ends in a common epilogue. It reads ``SND.UNA``,
+``SND.MAX`` and ``SND.NXT`` as updated, latches the flight (zero, one,
+more), writes the flag word, and picks the sequence number of the control
+request (``SND.UNA``, ``SND.UNA`` - 1 for a probe, ``SND.NXT`` for an ACK,
+``SND.MAX`` for a FIN or RST). Only events that need it go on to the
+retransmission length, the window-open check, the persist timer fields,
+the lookup removal and the free list. A new ACK decides the flight from the
+updated numbers, which is the same as ``ACK`` = ``SND.MAX`` before the
+update.
 
 Sources and ordering
 --------------------
 
 Each source has a one-entry input register with ready equal to "register
-empty". The arbiter picks the oldest waiting event, and events that arrived
-in the same cycle are ordered by source number. A stalled oldest event
-blocks the others, so events on one TCB are applied in arrival order. The
-pick is made from the registers as they are in cycle 3, so an event taken in
-cycle 3 waits for the next beat. The oldest waiting event issues within
-eleven cycles (the model checks this bound, and fails with ten).
+empty", and the register is emptied when its event ends. Every cycle in
+which one or more registers load puts the set of them into an arrival FIFO.
+The engine takes the oldest set and serves its sources lowest number first,
+so events are applied in arrival order, events of one cycle by source
+number. An event is picked only while the engine is idle and every output
+FIFO has room for one entry. The oldest waiting event is picked within two
+cycles of the end of the running one.
 
 .. list-table::
    :header-rows: 1
@@ -131,160 +220,113 @@ eleven cycles (the model checks this bound, and fails with ten).
      - internal walker
      - init sweep, PHY-loss sweep, ring-loss sweep, timer scan
 
-An opening SYN (lookup miss) takes the TCB at the head of a free list of
-local indices at the pick, so the interlock compares the index that it will
-use. The free list is popped at issue and pushed in cycle 9, never in cycle
-3, so the head does not move between pick and issue. Every input register
-is compared with stages A and B in parallel, and the arbiter only selects
-the result, to keep the compare out of the arbiter's path. With the free list empty the event is issued without a TCB and
-refused. The free list is filled by the init sweep after reset and by reuse.
+One event at a time is the only interlock. The model of the engine
+(formal/murphi/conn_pipeline.m) shows that a pick while an event runs, a
+pick once the running event has reached its epilogue, and a read two
+instructions after a write each lose an update.
+
+The free list of local indices is kept in the TCB RAM, one slot word per
+position. An opening SYN reads the slot at the list head and takes that TCB,
+and an event that frees a TCB writes its index into the slot at the tail.
+With the list empty the SYN is refused. The init sweep after reset writes
+every TCB as FREE and fills the list in index order.
 
 Outputs that have no ready (verdict, grant answer, query context) are
-single-cycle pulses in cycle 9. Control requests, window events, closed
-reports and lookup removals go through FIFOs of eight entries, and an event
-is picked only while every FIFO holds four or fewer. Each event pushes at
-most one entry into each FIFO, and at the pick at most four events can still
-push (the one in stage C with a reopened window, those in A and B, and the
-picked one). A retransmission is at most one MSS long, so the control FIFO
-keeps 11 bits of its length. Every field of a query context is taken from
-the TCB as read, whatever the event, and only ``context_valid`` marks an
-answer.
+single-cycle pulses in the cycle after the event ends. Control requests,
+window events, closed reports and lookup removals go through FIFOs of eight
+entries, and each event pushes at most one entry into each. A
+retransmission is at most one MSS long, so the control FIFO keeps 11 bits of
+its length. The fields of ``context_out`` are loaded while events run, and
+only ``context_valid`` marks an answer.
 
-The operands of every event kind are carried in one record, placed so that
-the kinds share the subtractors and comparators of the first cycle of
-stage B. The sequence number of a sent segment sits where the ACK field of
-a received segment does and its ACK field where the sequence number does,
-the sent length, the payload length and the returned space share one
-field, and the released frame length shares one with the grant length.
-Operands that only a received segment carries come straight from its input
-register. The initial sequence number is the free-running cycle counter
-with bit 0 cleared, so that ``SND.NXT`` = ISS + 1 needs no adder.
+The initial sequence number is the 32-bit count of timer ticks.
 
 TCB layout
 ----------
 
-Row 0 bits 287:144 are word 0 and bits 143:0 word 1, row 1 bits 287:144 are
-word 2 and bits 143:0 word 3. Row 0 holds the sequence and window state.
+Every field is one word, at the word number below. Wider fields than the
+word's bits are never written.
 
 .. list-table::
    :header-rows: 1
 
-   * - Bits
+   * - Word
      - Field
-   * - 287:283
-     - spare
-   * - 282:280
+   * - 0
+     - flag word
+   * - 1, 2, 3
+     - ``SND.UNA``, ``SND.NXT``, ``SND.MAX``
+   * - 4, 5
+     - ``RCV.NXT``, ``recover``
+   * - 6, 7, 8
+     - send window (limited to the retention ring), ``cwnd``, ``ssthresh``,
+       bytes
+   * - 9
+     - bytes acknowledged towards the next congestion-avoidance step
+   * - 10
+     - receive window, bytes
+   * - 11, 12, 13
+     - SRTT in eighths of a tick, RTTVAR in quarters, RTO in ticks
+   * - 14, 15
+     - sequence number whose acknowledgement ends the timed segment, tick at
+       which it was sent
+   * - 16, 17
+     - timer, ticks left; persist interval, ticks
+   * - 18, 19
+     - length of the refused frame; bytes of granted frames not yet sent
+   * - 20, 21, 22
+     - remote IP address; remote TCP port and MAC address bits 47:32; MAC
+       address bits 31:0
+   * - 23
+     - send MSS
+   * - 31
+     - free-list slot (the word of TCB *n* holds list position *n*)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flag word bits
+     - Field
+   * - 2:0
      - state (0 FREE, 1 SYN-RECEIVED, 2 ESTABLISHED, 3 CLOSE-WAIT, 4 LAST-ACK,
        5 ENDED)
-   * - 279
-     - window scale option received
-   * - 278
-     - in recovery
-   * - 277
-     - partial ACK seen in this recovery
-   * - 276:275
-     - duplicate ACK count
-   * - 274:271
-     - send window shift
-   * - 270:260
-     - send MSS
-   * - 259:228
-     - ``SND.UNA``
-   * - 227:196
-     - ``SND.NXT``
-   * - 195:164
-     - ``SND.MAX``
-   * - 163:132
-     - ``RCV.NXT``
-   * - 131:100
-     - ``recover``
-   * - 99:79
-     - send window, bytes, limited to the retention ring
-   * - 78:58
-     - ``cwnd``, bytes
-   * - 57:37
-     - ``ssthresh``, bytes
-   * - 36:16
-     - bytes acknowledged towards the next congestion-avoidance step
-   * - 15:0
-     - receive window, bytes
-
-Row 1 holds the addresses, the timers and the flags.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Bits
-     - Field
-   * - 287:273
-     - spare
-   * - 272:225
-     - remote MAC address
-   * - 224:193
-     - remote IP address
-   * - 192:177
-     - remote TCP port
-   * - 176:158
-     - SRTT, eighths of a tick
-   * - 157:140
-     - RTTVAR, quarters of a tick
-   * - 139:124
-     - RTO, ticks
-   * - 123
-     - an RTT sample has been taken
-   * - 122
-     - RTO to be recomputed at the next tick
-   * - 121
-     - a segment is being timed
-   * - 120:89
-     - sequence number whose acknowledgement ends the timed segment
-   * - 88:73
-     - tick at which the timed segment was sent
-   * - 72:71
+   * - 3, 4, 5
+     - window scale option received, in recovery, partial ACK seen in this
+       recovery
+   * - 7:6, 11:8
+     - duplicate ACK count, send window shift
+   * - 12, 13, 14
+     - an RTT sample has been taken, RTO to be recomputed at the next tick,
+       a segment is being timed
+   * - 16:15
      - timer kind (0 off, 1 retransmission, 2 persist)
-   * - 70:55
-     - timer, ticks left
-   * - 54:39
-     - persist interval, ticks
-   * - 38:35
-     - retransmissions without progress
-   * - 34:31
-     - delayed-ACK timer, ticks left
-   * - 30
-     - window closed by a refused grant
-   * - 29
-     - scheduler reported a PDU that the window does not admit
-   * - 28
-     - capsule queue reported the connection drained
-   * - 27
-     - FIN requested from the scheduler
-   * - 26
-     - reset wanted after a C2HTermReq
-   * - 25
-     - a segment has been sent since the reset was wanted
-   * - 24:13
-     - length of the refused frame
-   * - 12:0
-     - bytes of granted frames not yet sent
+   * - 17, 18
+     - window closed by a refused grant, scheduler reported a PDU that the
+       window does not admit
+   * - 19, 20
+     - capsule queue reported the connection drained, FIN requested from the
+       scheduler
+   * - 21, 22
+     - reset wanted after a C2HTermReq, a segment has been sent since
+   * - 26:23, 30:27
+     - retransmissions without progress, delayed-ACK timer in ticks
 
 Timers
 ------
 
 The tick counter divides the core clock by ``TCP_TICK_CYCLES``. Each tick
-starts a scan that issues one timer event for every TCB in index order, so
-a scan takes at least 128 cycles in variant A and 512 in variant B, well
-under the 90,000 cycles of a tick. The resolution of every timer is one tick. A timer
-event counts down the delayed-ACK timer and the one shared timer, whose
-kind says whether it is the retransmission or the persist timer (they never
-run together, because persist needs nothing unacknowledged). An RTT sample
-updates SRTT and RTTVAR at once, and the RTO is recomputed from them at the
-next timer visit, so that the 16-bit clamp stays off the ACK path.
+starts a scan that visits every TCB in index order. A visit to a free or
+ended TCB takes 7 cycles, so a scan of variant B takes about 1,200 cycles
+with few live connections, well under the 90,000 cycles of a tick. The
+resolution of every timer is one tick. A timer event counts down the
+delayed-ACK timer and the single timer field, whose kind says whether it is
+the retransmission or the persist timer. An RTT sample updates SRTT and
+RTTVAR at once, and the RTO is recomputed from them at the next timer visit.
 
-Sweeps use the same walker. The init sweep after reset writes every TCB as
-FREE and fills the free list, and no input is ready until it has left the
-pipeline. A PHY-loss sweep starts on the rising edge of ``link_down``, and a
-ring-loss sweep on a ``ring_lost`` pulse. A sweep pending behind a running
-scan starts when the scan ends.
+Sweeps use the same walker. No input is ready until the init sweep has
+left the engine. A PHY-loss sweep starts on the rising edge of
+``link_down``, and a ring-loss sweep on a ``ring_lost`` pulse. A sweep
+pending behind a running scan starts when the scan ends.
 
 Interfaces
 ----------
@@ -315,8 +357,10 @@ types are those of the common package and of ``conn_state_pkg``.
      - in, out
      - ``segment_event_t``, ``segment_verdict_t``
      - segment from ``rx_parser`` and its verdict, in order. For a lookup
-       miss, ``deliver`` means that the TCB named in ``conn`` was opened and
-       the parser inserts the 4-tuple, otherwise the parser answers RST.
+       hit, ``deliver`` means that the payload and the FIN, if any, were
+       accepted. For a lookup miss, ``deliver`` means that the TCB named in
+       ``conn`` was opened and the parser inserts the 4-tuple, otherwise the
+       parser answers RST.
    * - ``remove_*``
      - out
      - ``lookup_remove_t``
@@ -354,11 +398,18 @@ types are those of the common package and of ``conn_state_pkg``.
      - out
      - local index
      - the connection has ended (normal close or abort)
-   * - ``teardown_*``, ``drained_*``, ``reuse_*``
+   * - ``teardown_valid``, ``teardown_conn``, ``teardown_reset``,
+       ``teardown_ready``
+     - in
+     - local index, 1 bit
+     - reset the connection. With ``teardown_reset`` at once (Close item,
+       end of an H2CTermReq), without it once a segment sent after the
+       request is acknowledged (C2HTermReq).
+   * - ``drained_*``, ``reuse_*``
      - in
      - local index
-     - reset after a C2HTermReq, no command left (start the FIN), TCB may be
-       reused after Abort done
+     - no command left (start the FIN), TCB may be reused after Abort
+       done
    * - ``busy``
      - out
      - level
@@ -371,10 +422,6 @@ segment that first carries the last byte of a credited PDU.
 Sizes
 -----
 
-A word of 144 bits takes four EBR in 512 x 36 mode. Variant B fills their
-512 addresses exactly (128 TCBs x 4 words x 144 bits = 73,728 bits = 4 x
-18,432), and variant A uses 128 of them.
-
 .. list-table::
    :header-rows: 1
 
@@ -384,30 +431,28 @@ A word of 144 bits takes four EBR in 512 x 36 mode. Variant B fills their
    * - TCBs per port
      - 32
      - 128
-   * - RAM words used
-     - 128
-     - 512
-   * - EBR per port (144-bit words, 36 bits per EBR)
-     - 4
-     - 4
+   * - EBR per port (TCB RAM and microprogram)
+     - 2 + 2
+     - 8 + 2
    * - EBR budget per port
      - 4
      - 10
    * - LUT4 / CCU2C / DPR16X4 per port (yosys ``synth_ecp5``)
-     - 3,890 / 707 / 36
-     - 3,954 / 711 / 48
-   * - logic cells after packing (nextpnr)
-     - 5,810
-     - 5,954
+     - 1,451 / 68 / 50
+     - 1,441 / 70 / 50
+   * - LUT equivalents (LUT4 + 2 CCU2C + 2 DPR16X4)
+     - 1,687
+     - 1,681
    * - LUT budget per port
      - 1,500
      - 1,500
    * - Fmax out of context, worse of seeds 1 and 2 (target 120 MHz)
-     - 123.95 MHz
-     - 123.02 MHz
+     - 127.28 MHz
+     - 127.86 MHz
 
 The figures come from the run record Out-of-context runs of conn_state and
-rx_parser. The clock and the EBR budget are met in both variants. The LUT
-budget is not: most of the logic selects the new TCB fields among the
-results of the event kinds, and the write port needs a four-to-one select
-of 144 bits.
+rx_parser.
+
+The clock and the EBR budget are met in both variants. The LUT budget is
+not: the operand selects of the adder (about 30 inputs of up to 32 bits),
+the four output FIFOs and the condition selects take most of the logic.

@@ -89,8 +89,9 @@ above 5, then looks up {remote IP, remote port}.
 A segment whose key is found but whose destination port is not the listen
 port counts as a miss. The verdict of ``conn_state`` arrives in event order,
 one cycle long, and exactly one event is outstanding. For a hit, ``deliver``
-passes the payload to the delivery stage (a segment without payload ends
-there), and otherwise the segment is dropped. For a miss, ``deliver``
+means that the segment was accepted in order with its FIN, if it has one.
+The payload then goes to the delivery stage (a segment without payload or
+FIN ends there), and otherwise the segment is dropped. For a miss, ``deliver``
 inserts the key with the index that the verdict names, and otherwise a RST
 and ACK answers the SYN. The insertion is written before the next frame is
 looked up, so a SYN repeated back to back finds its own entry.
@@ -149,6 +150,23 @@ register is still full is dropped and read again. Each stall of
 ``out_ready`` therefore costs two cycles of reading. Lookups and option
 walks of the next frame take the read port first, and the delivery waits
 for them.
+
+FIN report
+----------
+
+An accepted segment with FIN is reported to the capsule queue on ``fin_*``
+once its payload and the payload of every segment before it have been taken
+on ``out_*``. The decision stage waits for the delivery stage to finish and
+for the output register to empty, then raises ``fin_valid`` with the local
+index and holds it until ``fin_ready``. The next frame is decided after the
+report has been taken. From this report the capsule queue treats the
+connection as closing and reports it drained once nothing of it is queued,
+so a report ahead of the last payload word could start the image's FIN with
+a capsule still to come.
+
+A FIN is reported once per connection. A repeated FIN lies below
+``RCV.NXT``, and ``conn_state`` refuses it, as it refuses every segment with
+payload or FIN in CLOSE-WAIT and LAST-ACK.
 
 Memory and sizes
 ----------------
@@ -229,6 +247,11 @@ Ports
      - out
      - ``word_t``, ``conn_t``
      - accepted payload to ``capsule_queue``
+   * - ``fin_valid``, ``fin_conn``, ``fin_ready``
+     - out
+     - ``local_t``
+     - the host's FIN was accepted in order and every payload byte before it
+       has been taken on ``out_*``, to ``capsule_queue``
    * - ``arp_*``
      - out
      - ``arp_request_t``

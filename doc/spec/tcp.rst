@@ -307,7 +307,8 @@ Closing
 
 The image closes only passively. A FIN that arrives in order moves an
 ESTABLISHED connection to CLOSE-WAIT, is acknowledged at once, and is
-reported to the capsule queue. Commands already received stay valid.
+reported to the capsule queue after every payload byte before it. Commands
+already received stay valid.
 Forwarded commands complete, and their data and CapsuleResp PDUs are sent
 as usual, because the host still receives after its FIN. Commands still
 queued are forwarded in turn.
@@ -328,7 +329,9 @@ Aborts and resets
 
 An aborted connection sends RST with sequence number ``SND.MAX`` unless the
 table below says otherwise, and the scheduler drops every PDU still queued
-for it. An ended or aborted connection leaves the lookup table at once, so a
+for it. A segment that the scheduler had already chosen when the connection
+was aborted may still leave, and it moves ``SND.MAX`` of the ended
+connection when it is reported sent. An ended or aborted connection leaves the lookup table at once, so a
 later segment of the 4-tuple is answered as one for no connection. Its TCB
 is not reused until the capsule queue has had the array drop the
 connection's commands (Abort and Abort done on the storage link) and has
@@ -347,6 +350,9 @@ released the TCB.
      - that connection
      - no
    * - Close item from the array
+     - that connection
+     - yes
+   * - H2CTermReq received
      - that connection
      - yes
    * - capsule queue ends the connection after a C2HTermReq

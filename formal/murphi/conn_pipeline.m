@@ -1,4 +1,4 @@
--- conn_state read-modify-write pipeline, one rule firing per core clock edge
+-- conn_state sequencer, one event at a time, one rule firing per core clock edge
 
 const
   TCBS: 2;
@@ -6,11 +6,13 @@ const
   FLIGHT_MAX: 2;
   CWND_MAX: 2;
   RTO: 2;
-  WAIT_LIMIT: 11;
+  WAIT_LIMIT: 13;
   EVENTS: 5;
 
-  -- same-tcb interlock: 2 compares with both older beats, 1 with the
-  -- newer beat only, 3 with the older beat only, 0 removes it
+  -- 2 picks only an idle engine and reads a written field three steps
+  -- later (the design), 0 picks whenever an event waits, 1 picks as soon
+  -- as the running event enters its epilogue, 3 reads a written field two
+  -- steps later
   INTERLOCK: 2;
 
   SOURCES: 3;
@@ -18,11 +20,12 @@ const
   SOURCE_TX: 1;
   SOURCE_TIMER: 2;
 
-  -- a beat is four cycles; rows are read at ages 0 to 3 after issue and
-  -- written at ages 9 to 12
-  BEAT: 4;
-  WRITE_AGE: 9;
-  AGE_MAX: 12;
+  -- program steps: the four fields are read as operands at steps 3 to 6
+  -- (each read leaves two steps ahead of its use), written at steps 7 to
+  -- 10, and the epilogue uses nxt again and writes the copy of it
+  STEP_WRITE: 7;
+  STEP_EPILOGUE: 11;
+  STEP_LAST: 13;
 
 type
   tcb_t: 0..TCBS-1;
@@ -31,18 +34,20 @@ type
   timer_t: 0..RTO;
   stamp_t: 0..SOURCES-1;
   source_t: 0..SOURCES-1;
-  age_t: 1..AGE_MAX;
+  step_t: 0..STEP_LAST;
   wait_t: 0..WAIT_LIMIT;
-  row_t: 0..3;
+  field_t: 0..4;
 
   kind_t: enum { RX_ACK, TX_SENT, TIMER };
 
-  -- one field per ram row
+  -- one field per ram word; copy stands for a field that the epilogue
+  -- derives from an updated one (the control sequence number)
   block_t: record
     una: seq_t;
     nxt: seq_t;
     cwnd: cwnd_t;
     timer: timer_t;
+    copy: seq_t;
   end;
 
   event_t: record
@@ -57,12 +62,9 @@ type
     event: event_t;
   end;
 
-  slot_t: record
+  read_t: record
     valid: boolean;
-    event: event_t;
-    read: block_t;
-    expect: block_t;
-    result: block_t;
+    data: seq_t;
   end;
 
 var
@@ -70,14 +72,19 @@ var
   ghost: array [tcb_t] of block_t;
   inputs: array [source_t] of input_t;
   older: array [source_t] of array [source_t] of boolean;
-  slots: array [age_t] of slot_t;
-  phase: 0..BEAT-1;
-  picked: boolean;
-  pick: source_t;
+  active: boolean;
+  step: step_t;
+  current: event_t;
+  held: block_t;
+  result: block_t;
+  expect: block_t;
+  -- ram output and operand register
+  pending: read_t;
+  operand: read_t;
   head_wait: wait_t;
   budget: 0..EVENTS;
 
--- update rules, shared by the pipeline and the reference
+-- update rules, used by both the engine and the reference
 
 function flight(b: block_t): seq_t;
 begin
@@ -113,15 +120,7 @@ begin
       end;
     end;
   end;
-end;
-
-procedure clear_slot(var s: slot_t);
-begin
-  s.valid := false;
-  undefine s.event;
-  undefine s.read;
-  undefine s.expect;
-  undefine s.result;
+  b.copy := b.nxt;
 end;
 
 procedure clear_input(var i: input_t);
@@ -149,18 +148,40 @@ begin
   return found;
 end;
 
--- the pick is made in the cycle before the issue cycle, when stage a holds
--- the event issued one beat before the coming issue and stage b the one
--- issued two beats before it
-function interlocked(t: tcb_t): boolean;
+function may_pick(): boolean;
 begin
-  if (INTERLOCK = 1 | INTERLOCK = 2) & slots[BEAT-1].valid & slots[BEAT-1].event.tcb = t then return true; end;
-  if (INTERLOCK = 2 | INTERLOCK = 3) & slots[2*BEAT-1].valid & slots[2*BEAT-1].event.tcb = t then return true; end;
-  return false;
+  if INTERLOCK = 0 then return true; end;
+  if INTERLOCK = 1 then return !active | step >= STEP_EPILOGUE; end;
+  return !active;
 end;
 
--- the stamp counts the events of the same tcb that arrived earlier and are
--- still waiting, so the reference order is kept apart from the arbiter
+-- the epilogue uses nxt three steps after its write in the design, two in
+-- variant 3
+function reread_step(): step_t;
+begin
+  if INTERLOCK = 3 then return STEP_WRITE + 3; end;
+  return STEP_WRITE + 4;
+end;
+
+-- the field that the running event wants as an operand two steps from now
+function next_read(s: step_t): 0..5;
+begin
+  if s + 2 >= 3 & s + 2 <= 6 then return s + 2 - 3; end;
+  if s + 2 = reread_step() then return 1; end;
+  return 5;
+end;
+
+function field_value(b: block_t; f: field_t): seq_t;
+begin
+  switch f
+  case 0: return b.una;
+  case 1: return b.nxt;
+  case 2: return b.cwnd;
+  case 3: return b.timer;
+  else return b.copy;
+  end;
+end;
+
 procedure arrive(s: source_t; k: kind_t; t: tcb_t; a: seq_t);
 var
   earlier: stamp_t;
@@ -181,13 +202,6 @@ begin
   budget := budget - 1;
 end;
 
--- a read and a write of one row of one tcb at one edge give undefined data
--- in the block ram
-procedure check_read(t: tcb_t; r: row_t);
-begin
-  assert !(slots[WRITE_AGE + r].valid & slots[WRITE_AGE + r].event.tcb = t) "read during write";
-end;
-
 startstate
 begin
   for t: tcb_t do
@@ -195,16 +209,23 @@ begin
     ram[t].nxt := 0;
     ram[t].cwnd := 1;
     ram[t].timer := 0;
+    ram[t].copy := 0;
   end;
   ghost := ram;
   for i: source_t do
     clear_input(inputs[i]);
     for j: source_t do older[i][j] := false; end;
   end;
-  for a: age_t do clear_slot(slots[a]); end;
-  phase := 0;
-  picked := false;
-  undefine pick;
+  active := false;
+  step := 0;
+  undefine current;
+  undefine held;
+  undefine result;
+  undefine expect;
+  pending.valid := false;
+  undefine pending.data;
+  operand.valid := false;
+  undefine operand.data;
   head_wait := 0;
   budget := EVENTS;
 end;
@@ -219,98 +240,105 @@ rule "clock"
 ==>
 var
   h: 0..SOURCES;
-  issue: boolean;
-  fresh: event_t;
-  una: seq_t;
-  nxt: seq_t;
-  cwnd: cwnd_t;
-  timer: timer_t;
-  c: block_t;
+  pick: boolean;
+  f: 0..5;
   g: block_t;
+  write: boolean;
+  wfield: field_t;
+  wvalue: seq_t;
+  value: seq_t;
 begin
-  -- the pick registered at the last edge issues at this one; the pick is
-  -- made from the state before the edge, so an event that arrives at this
-  -- edge is not yet a candidate
   h := head();
-  issue := phase = 0 & picked;
-  if issue then
-    assert h = pick "pick is not the oldest event";
+  pick := h < SOURCES & may_pick();
+
+  -- the operand register holds the word whose read left two edges ago
+  if operand.valid then value := operand.data; end;
+
+  -- the running event: operands in, update, writes, epilogue
+  write := false;
+  if active then
+    if step >= 3 & step <= 6 then
+      switch step
+      case 3: held.una := value;
+      case 4: held.nxt := value;
+      case 5: held.cwnd := value;
+      case 6: held.timer := value;
+      end;
+    end;
+    if step = 6 then
+      result := held;
+      apply(current, result);
+    end;
+    if step >= STEP_WRITE & step <= STEP_WRITE + 3 then
+      write := true;
+      wfield := step - STEP_WRITE;
+      wvalue := field_value(result, wfield);
+    end;
+    if step = reread_step() then
+      result.copy := value;
+    end;
+    if step = STEP_LAST then
+      write := true;
+      wfield := 4;
+      wvalue := result.copy;
+      assert result = expect "lost update";
+    end;
   end;
-  if phase = BEAT-1 & h < SOURCES then
-    picked := !interlocked(inputs[h].event.tcb);
-    pick := h;
+
+  -- the read started at this edge sees the array before this edge's write,
+  -- so it returns the old word when both name the same word
+  if active then f := next_read(step); else f := 5; end;
+  operand := pending;
+  if f < 5 then
+    pending.valid := true;
+    pending.data := field_value(ram[current.tcb], f);
   else
-    picked := false;
-    undefine pick;
+    pending.valid := false;
+    undefine pending.data;
   end;
 
-  -- reads at this edge see the array before this edge's writes
-  if issue then
-    fresh := inputs[h].event;
-    una := ram[fresh.tcb].una;
-    check_read(fresh.tcb, 0);
-  end;
-  if slots[1].valid then
-    nxt := ram[slots[1].event.tcb].nxt;
-    check_read(slots[1].event.tcb, 1);
-  end;
-  if slots[2].valid then
-    cwnd := ram[slots[2].event.tcb].cwnd;
-    check_read(slots[2].event.tcb, 2);
-  end;
-  if slots[3].valid then
-    timer := ram[slots[3].event.tcb].timer;
-    check_read(slots[3].event.tcb, 3);
+  if write then
+    switch wfield
+    case 0: ram[current.tcb].una := wvalue;
+    case 1: ram[current.tcb].nxt := wvalue;
+    case 2: ram[current.tcb].cwnd := wvalue;
+    case 3: ram[current.tcb].timer := wvalue;
+    else ram[current.tcb].copy := wvalue;
+    end;
   end;
 
-  -- writes
-  if slots[WRITE_AGE].valid then ram[slots[WRITE_AGE].event.tcb].una := slots[WRITE_AGE].result.una; end;
-  if slots[WRITE_AGE + 1].valid then ram[slots[WRITE_AGE + 1].event.tcb].nxt := slots[WRITE_AGE + 1].result.nxt; end;
-  if slots[WRITE_AGE + 2].valid then ram[slots[WRITE_AGE + 2].event.tcb].cwnd := slots[WRITE_AGE + 2].result.cwnd; end;
-  if slots[WRITE_AGE + 3].valid then ram[slots[WRITE_AGE + 3].event.tcb].timer := slots[WRITE_AGE + 3].result.timer; end;
-
-  -- capture the rows read so far
-  if slots[1].valid then slots[1].read.nxt := nxt; end;
-  if slots[2].valid then slots[2].read.cwnd := cwnd; end;
-
-  -- compute once every row is held, and check against the reference
-  if slots[3].valid then
-    c := slots[3].read;
-    c.timer := timer;
-    apply(slots[3].event, c);
-    assert c = slots[3].expect "lost update";
-    slots[3].result := c;
-    undefine slots[3].read;
-    undefine slots[3].expect;
-    undefine slots[3].event.kind;
-    undefine slots[3].event.arg;
-    undefine slots[3].event.stamp;
+  -- advance or end the running event
+  if active then
+    if step = STEP_LAST then
+      active := false;
+      step := 0;
+      undefine current;
+      undefine held;
+      undefine result;
+      undefine expect;
+    else
+      step := step + 1;
+    end;
   end;
 
-  -- advance the pipeline, dropping each result row once it is written
-  for a := AGE_MAX to 2 by -1 do
-    slots[a] := slots[a-1];
-  end;
-  clear_slot(slots[1]);
-  if slots[WRITE_AGE + 1].valid then undefine slots[WRITE_AGE + 1].result.una; end;
-  if slots[WRITE_AGE + 2].valid then undefine slots[WRITE_AGE + 2].result.nxt; end;
-  if slots[WRITE_AGE + 3].valid then undefine slots[WRITE_AGE + 3].result.cwnd; end;
-
-  -- new event enters with its first row and its reference result
-  if issue then
-    assert fresh.stamp = 0 "out of order";
-    g := ghost[fresh.tcb];
-    apply(fresh, g);
-    ghost[fresh.tcb] := g;
-    slots[1].valid := true;
-    slots[1].event := fresh;
-    slots[1].read.una := una;
-    slots[1].expect := g;
+  -- a pick starts the oldest event; in the weakened variants it cuts off
+  -- the one running
+  if pick then
+    assert inputs[h].event.stamp = 0 "out of order";
+    current := inputs[h].event;
+    g := ghost[current.tcb];
+    apply(current, g);
+    ghost[current.tcb] := g;
+    expect := g;
+    undefine held;
+    undefine result;
+    active := true;
+    step := 1;
     clear_input(inputs[h]);
     for i: source_t do
       older[i][h] := false;
       older[h][i] := false;
-      if inputs[i].valid & inputs[i].event.tcb = fresh.tcb then
+      if inputs[i].valid & inputs[i].event.tcb = current.tcb then
         inputs[i].event.stamp := inputs[i].event.stamp - 1;
       end;
     end;
@@ -330,14 +358,11 @@ begin
   if tm != 0 then
     arrive(SOURCE_TIMER, TIMER, tm - 1, 0);
   end;
-
-  phase := (phase + 1) % BEAT;
 end;
 end;
 
 invariant "send window order"
   forall t: tcb_t do flight(ram[t]) <= FLIGHT_MAX & flight(ghost[t]) <= FLIGHT_MAX end;
 
-invariant "array equals reference when idle"
-  (exists a: age_t do slots[a].valid end) |
-  forall t: tcb_t do ram[t] = ghost[t] end;
+invariant "lost update: array differs from the reference when idle"
+  active | forall t: tcb_t do ram[t] = ghost[t] end;

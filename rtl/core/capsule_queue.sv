@@ -4,7 +4,8 @@ module capsule_queue
 #(
   parameter int CONNECTIONS_PER_PORT = 32,
   parameter int TAGS_PER_PORT = 64,
-  parameter int DESCRIPTORS_PER_PORT = 64
+  parameter int DESCRIPTORS_PER_PORT = 64,
+  parameter int POOL_CHUNKS = 768
 ) (
   input  logic clk,
   input  logic rst,
@@ -35,6 +36,12 @@ module capsule_queue
   output logic [PORTS-1:0] reuse_valid,
   output local_t      reuse_conn [PORTS],
   input  logic [PORTS-1:0] reuse_ready,
+  input  logic [PORTS-1:0] fin_valid,
+  input  local_t      fin_conn [PORTS],
+  output logic [PORTS-1:0] fin_ready,
+  output logic [PORTS-1:0] drained_valid,
+  output local_t      drained_conn [PORTS],
+  input  logic [PORTS-1:0] drained_ready,
 
   // pdu_builder and tx_scheduler
   output logic [PORTS-1:0] response_valid,
@@ -81,25 +88,28 @@ module capsule_queue
   output logic        ready
 );
 
-  localparam int CELLS = 1 << CELL_BITS;
-  localparam int PORT_CELLS = CELLS / PORTS;
+  localparam int CHUNKS = POOL_CHUNKS;
   localparam int TAG_INDEX_BITS = $clog2(TAGS_PER_PORT);
   localparam int LOCAL_INDEX_BITS = $clog2(CONNECTIONS_PER_PORT);
   localparam int NUMBERS = PORTS * CONNECTIONS_PER_PORT;
+  localparam int INIT_LAST = CHUNKS > 512 ? CHUNKS - 1 : 511;
+
+  // receive window. a connection's reservation backs the worst case of its
+  // window cap, two header parts in variant A and one in variant B.
+  localparam int RESERVE = CONNECTIONS_PER_PORT <= 32 ? 4 : 1;
+  localparam int CAP_PARTS = RESERVE == 4 ? 2 : 1;
+  localparam int SHARED_CHUNKS = CHUNKS - NUMBERS * RESERVE;
+  localparam int WINDOW_INIT = 72 * CAP_PARTS;
 
   // reassembly
   logic pool_write;
-  logic [CELL_BITS+3:0] pool_write_address;
-  logic [63:0] pool_write_data;
+  logic [CHUNK_BITS+2:0] pool_write_address;
+  logic [71:0] pool_write_data;
   logic chain_write;
-  logic [CELL_BITS-1:0] chain_write_cell, chain_write_next;
+  logic [CHUNK_BITS-1:0] chain_write_chunk, chain_write_next;
   logic free_valid;
-  logic [CELL_BITS-1:0] free_cell;
+  logic [CHUNK_BITS-1:0] free_chunk;
   logic free_pop;
-  logic [7:0] share_free [PORTS];
-  logic reserve_valid;
-  logic [1:0] reserve_port;
-  logic [3:0] reserve_cells;
   logic event_valid, event_ready;
   rx_event_t rx_event;
   logic control_valid, control_dead, control_ready;
@@ -112,71 +122,85 @@ module capsule_queue
     .clk, .rst,
     .in_word(rx_word), .in_conn(rx_conn), .in_valid(rx_valid), .in_ready(rx_ready),
     .pool_write, .pool_address(pool_write_address), .pool_data(pool_write_data),
-    .chain_write, .chain_cell(chain_write_cell), .chain_next(chain_write_next),
-    .free_valid, .free_cell, .free_pop,
-    .share_free, .reserve_valid, .reserve_port, .reserve_cells,
+    .chain_write, .chain_chunk(chain_write_chunk), .chain_next(chain_write_next),
+    .free_valid, .free_chunk, .free_pop,
     .event_valid, .event_ready, .event_out(rx_event),
     .control_valid, .control_conn, .control_dead, .control_ready,
     .ready(rx_ready_init)
   );
 
-  // capsule pool and cell chains. a read that meets a write of its own address
-  // is left undefined in every table here (no_rw_check), because no read whose
-  // data is used meets one. the tag table holds back its writes to make sure.
-  (* no_rw_check *) logic [63:0] pool [CELLS * CELL_WORDS];
-  logic [CELL_BITS+3:0] pool_read_address;
-  logic [63:0] pool_read_data;
+  // the reassembly engine's writes are registered once, to keep its take path
+  // off the block ram pins. nothing reads a word or link that young.
+  logic pool_store, chain_store;
+  logic [CHUNK_BITS+2:0] pool_store_address;
+  logic [71:0] pool_store_data;
+  logic [CHUNK_BITS-1:0] chain_store_chunk, chain_store_next;
 
   always_ff @(posedge clk) begin
-    if (pool_write)
-      pool[pool_write_address] <= pool_write_data;
+    if (rst) begin
+      pool_store <= 1'b0;
+      chain_store <= 1'b0;
+    end else begin
+      pool_store <= pool_write;
+      chain_store <= chain_write;
+    end
+    pool_store_address <= pool_write_address;
+    pool_store_data <= pool_write_data;
+    chain_store_chunk <= chain_write_chunk;
+    chain_store_next <= chain_write_next;
+  end
+
+  // capsule pool and chunk chains. a read that meets a write of its own address
+  // is left undefined in every table here (no_rw_check), because no read whose
+  // data is used meets one. the tag table holds back its writes to make sure.
+  (* no_rw_check *) logic [71:0] pool [CHUNKS * CHUNK_WORDS];
+  logic [CHUNK_BITS+2:0] pool_read_address;
+  logic [71:0] pool_read_data;
+
+  always_ff @(posedge clk) begin
+    if (pool_store)
+      pool[pool_store_address] <= pool_store_data;
     pool_read_data <= pool[pool_read_address];
   end
 
-  (* no_rw_check *) logic [CELL_BITS-1:0] chain [CELLS];
-  logic [CELL_BITS-1:0] chain_read_address;
-  logic [CELL_BITS-1:0] chain_read_data;
+  // free chunks form a stack linked through the chain table, so the table has
+  // two ports. the reassembly engine writes links through one. the other
+  // serves the streamer and the walk, which read links, the refill of
+  // free_chunk, and the chunks given back, which are written a cycle or more
+  // after their links were read (pending), because a port cannot read and
+  // write at once. the write port's address never waits for the take path.
+  (* no_rw_check *) logic [CHUNK_BITS-1:0] chain [CHUNKS];
+  logic [CHUNK_BITS-1:0] chain_read_address;
+  logic [CHUNK_BITS-1:0] chain_read_data;
+  logic [CHUNK_BITS-1:0] chain_push_address;
+  logic [CHUNK_BITS-1:0] chain_other_address;
+  logic chain_push;
 
-  always_ff @(posedge clk) begin
-    if (chain_write)
-      chain[chain_write_cell] <= chain_write_next;
-    chain_read_data <= chain[chain_read_address];
-  end
-
-  // free cells
-  (* no_rw_check *) logic [CELL_BITS-1:0] free_list [CELLS];
-  logic [CELL_BITS:0] free_head, free_tail;
-  logic free_push;
-  logic [CELL_BITS-1:0] free_push_cell;
-  logic [CELL_BITS-1:0] free_list_data;
-  logic free_fetched;
+  logic [CHUNK_BITS-1:0] rest_head;
+  logic [CHUNK_BITS:0] rest_count;
+  logic refill, refill_start;
+  logic stream_push_pending, walk_push_pending;
+  logic [CHUNK_BITS-1:0] stream_push_chunk, walk_push_chunk;
+  logic walk_step;
+  logic walk_keep, walk_to_tail;
+  logic link_pending, chain_link;
+  logic [CHUNK_BITS-1:0] link_chunk, link_next;
   logic init_fill;
-  logic free_list_write;
-  logic [CELL_BITS-1:0] free_list_write_address, free_list_write_data;
+  logic [CHUNK_BITS:0] fill_index;
   logic [9:0] init_index;
 
-  assign free_list_write = init_fill || free_push;
-  assign free_list_write_address = init_fill ? init_index[CELL_BITS-1:0] : free_tail[CELL_BITS-1:0];
-  assign free_list_write_data = init_fill ? init_index[CELL_BITS-1:0] : free_push_cell;
+  assign chain_push_address = init_fill ? fill_index[CHUNK_BITS-1:0] :
+                              stream_push_pending ? stream_push_chunk : walk_push_chunk;
+  assign chain_other_address = chain_push ? chain_push_address : chain_link ? link_chunk :
+                               refill_start ? rest_head : chain_read_address;
 
   always_ff @(posedge clk) begin
-    if (free_list_write)
-      free_list[free_list_write_address] <= free_list_write_data;
-    free_list_data <= free_list[free_head[CELL_BITS-1:0]];
-  end
-
-  // capsule metadata
-  (* no_rw_check *) capsule_meta_t meta [CELLS];
-  logic meta_write;
-  logic [CELL_BITS-1:0] meta_write_address;
-  capsule_meta_t meta_write_data;
-  logic [CELL_BITS-1:0] meta_read_address;
-  capsule_meta_t meta_read_data;
-
-  always_ff @(posedge clk) begin
-    if (meta_write)
-      meta[meta_write_address] <= meta_write_data;
-    meta_read_data <= meta[meta_read_address];
+    if (chain_store)
+      chain[chain_store_chunk] <= chain_store_next;
+    if (chain_push || chain_link)
+      chain[chain_other_address] <= chain_push ? rest_head : link_next;
+    else
+      chain_read_data <= chain[chain_other_address];
   end
 
   // connection table
@@ -213,32 +237,19 @@ module capsule_queue
   end
 
   // round-robin rings of connections with queued capsules, one per port
-  (* no_rw_check *) local_t ring [512];
   logic ring_write;
   logic [8:0] ring_write_address;
   local_t ring_write_data;
   logic [8:0] ring_read_address;
   local_t ring_read_data;
 
-  always_ff @(posedge clk) begin
-    if (ring_write)
-      ring[ring_write_address] <= ring_write_data;
-    ring_read_data <= ring[ring_read_address];
-  end
-
   // free tags, one ring per port
-  (* no_rw_check *) logic [TAG_INDEX_BITS-1:0] tag_free [PORTS * TAGS_PER_PORT];
   logic tag_free_write;
   logic [7:0] tag_free_write_address;
   logic [TAG_INDEX_BITS-1:0] tag_free_write_data;
   logic [7:0] tag_free_read_address;
   logic [TAG_INDEX_BITS-1:0] tag_free_read_data;
 
-  always_ff @(posedge clk) begin
-    if (tag_free_write)
-      tag_free[tag_free_write_address] <= tag_free_write_data;
-    tag_free_read_data <= tag_free[tag_free_read_address];
-  end
 
   // outstanding commands, shared with the frame router, which has priority
   (* no_rw_check *) tag_entry_t tag_table [256];
@@ -284,11 +295,10 @@ module capsule_queue
     S_DONE_TAG_WAIT,
     S_DONE_TAG_FREE,
     S_DONE_FINISH,
-    S_DONE_CONTROL,
     S_ABORT_READ,
     S_ABORT_ENTRY,
     S_FLUSH,
-    S_FLUSH_META,
+    S_FLUSH_WALK,
     S_ABORT_FINISH,
     S_ABORT_CONTROL,
     S_EVENT_READ,
@@ -306,9 +316,23 @@ module capsule_queue
     S_FORWARD_WORD0,
     S_FORWARD_WORD4,
     S_FORWARD_WORD5,
+    S_FORWARD_SEEK,
     S_FORWARD_DECIDE,
     S_WALK,
-    S_WALK_NEXT
+    S_WALK_NEXT,
+    S_FREE_READ,
+    S_FREE_ENTRY,
+    S_FREE_CLIP,
+    S_FREE_APPLY,
+    S_GRANT_READ,
+    S_GRANT_CONN,
+    S_GRANT_WAIT,
+    S_GRANT_CHECK,
+    S_GRANT_ENTRY,
+    S_FIN_READ,
+    S_FIN_ENTRY,
+    S_OPEN,
+    S_OPEN_GIVE
   } state_t;
 
   state_t state, walk_return;
@@ -321,14 +345,19 @@ module capsule_queue
   tag_t job_tag;
   tag_entry_t job_tag_entry;
   conn_entry_t job_entry;
-  capsule_meta_t job_meta;
+  logic [4:0] job_chunks;
+  logic [10:0] job_length;
+  logic job_header_digest, job_data_digest;
   logic [63:0] job_word0, job_word4, job_word5;
   logic [5:0] done_index;
-  logic [CELL_BITS-1:0] walk_cell;
-  logic [3:0] walk_count;
+  logic [CHUNK_BITS-1:0] walk_chunk;
+  logic [4:0] walk_count;
   logic retrain_pending;
-  logic [1:0] last_forward_port, last_closed_port, last_window_port;
+  logic [1:0] last_forward_port, last_closed_port, last_window_port, last_fin_port;
   logic [9:0] reset_abort_count;
+  logic reuse_wait;
+  logic [1:0] reuse_wait_port;
+  local_t reuse_wait_conn;
 
   // per-port counters. head and tail carry a wrap bit, so equal means empty
   logic [7:0] ring_head [PORTS];
@@ -339,9 +368,85 @@ module capsule_queue
   logic [7:0] descriptors [PORTS];
   logic [31:0] budget [PORTS];
 
-  logic walk_release_valid;
-  logic [1:0] walk_release_port;
-  logic [3:0] walk_release_cells;
+  // shared chunks, given out in the order asked for. a connection waiting
+  // for shared chunks is queued here once, and requested stays set while an
+  // entry of it is queued, so the queue never holds more than 512 entries.
+  logic [9:0] shared_free;
+  logic grant_check;
+  logic [9:0] request_head, request_tail;
+  logic request_write;
+  logic [8:0] request_write_address;
+  conn_t request_write_data;
+  conn_t request_read_data;
+  logic request_any;
+
+  assign request_any = request_head != request_tail;
+
+  // the rings, the request queue and the free tags share one block ram. the
+  // rings have one port, and the other port serves the request queue and the
+  // free tags, which are never written in the same cycle. a port does not read
+  // in a cycle in which it writes, and no read whose data is used falls in
+  // such a cycle. the free tag at the head is read only in S_FORWARD_ENTRY.
+  (* no_rw_check *) logic [8:0] lists [2048];
+  logic [10:0] ring_address, other_address;
+  logic other_write;
+  logic [8:0] other_read_data;
+
+  assign ring_address = {2'b00, ring_write ? ring_write_address : ring_read_address};
+  assign other_write = request_write || tag_free_write;
+
+  always_ff @(posedge clk) begin
+    if (ring_write)
+      lists[ring_address] <= 9'(ring_write_data);
+    else
+      ring_read_data <= local_t'(lists[ring_address]);
+    if (other_write)
+      lists[other_address] <= request_write ? request_write_data : 9'(tag_free_write_data);
+    else
+      other_read_data <= lists[other_address];
+  end
+
+  assign request_read_data = other_read_data;
+  assign tag_free_read_data = other_read_data[TAG_INDEX_BITS-1:0];
+
+  // chunks given back by the streamer, counted once the capsule has gone
+  logic freed_valid, freed_taken;
+  conn_t freed_conn;
+  logic [4:0] freed_chunks;
+  logic [4:0] job_free_chunks;
+  logic free_then_ack;
+  logic open_ack;
+  logic [7:0] open_target;
+  logic grant_short;
+  logic [2:0] free_reserved;
+  logic [5:0] free_shared;
+
+  // a drained report waits until the port's last response has been taken
+  logic [PORTS-1:0] drained_hold;
+  local_t drained_hold_conn [PORTS];
+
+  function automatic logic drained_now(input conn_entry_t entry);
+    return !entry.aborting && entry.fin && !entry.drained && entry.queued == 7'd0 &&
+           entry.forwarded == 7'd0 && entry.rest == 9'd0 && !entry.waiting;
+  endfunction
+
+  // window that the chunks of a connection back, limited to its cap. the
+  // region after the current pdu is backed by the free part of the
+  // reservation, which covers two header parts when whole and one otherwise.
+  function automatic logic [7:0] window_target(input conn_entry_t entry);
+    logic [8:0] part;
+    logic [9:0] cap, allowance;
+    logic [10:0] sum;
+    logic [2:0] free;
+    part = entry.header_digest ? 9'd76 : 9'd72;
+    cap = CAP_PARTS == 2 ? {part, 1'b0} : {1'b0, part};
+    free = 3'(RESERVE) - entry.reserved;
+    allowance = free == 3'd0 ? 10'd0 : (CAP_PARTS == 2 && free[2]) ? {part, 1'b0} : {1'b0, part};
+    sum = {{2{entry.rest[8]}}, entry.rest} + 11'(allowance);
+    if (entry.waiting || sum[10])
+      return entry.offered;
+    return sum > 11'(cap) ? 8'(cap) : 8'(sum);
+  endfunction
 
   logic [PORTS-1:0] response_busy, space_busy, teardown_busy, reuse_busy;
   logic [PORTS-1:0] response_load, space_load;
@@ -369,22 +474,23 @@ module capsule_queue
   } stream_t;
 
   stream_t stream;
-  logic [CELL_BITS-1:0] stream_cell;
-  logic [3:0] stream_word;
+  logic [CHUNK_BITS-1:0] stream_chunk;
+  logic [2:0] stream_word;
+  conn_t stream_conn;
   logic [8:0] stream_left;
   logic [1:0] stream_port;
   logic stream_flush;
   logic stream_advance;
-  logic stream_cell_done;
+  logic stream_chunk_done;
   logic stream_push;
   logic stream_start;
   logic [63:0] stream_header;
-  logic [CELL_BITS-1:0] stream_start_cell;
+  logic [CHUNK_BITS-1:0] stream_start_chunk;
   logic [10:0] stream_start_length;
 
   assign stream_advance = stream == STREAM_SEND && (stream_flush || link_retrain || command_ready);
-  assign stream_cell_done = stream_word == 4'd15 || stream_left == 9'd1;
-  assign stream_push = stream_advance && stream_cell_done;
+  assign stream_chunk_done = stream_word == 3'd7 || stream_left == 9'd1;
+  assign stream_push = stream_advance && stream_chunk_done;
 
   // forwarding decision
   logic [7:0] opcode, fctype, sgl_id;
@@ -425,12 +531,17 @@ module capsule_queue
   logic forward_found;
   logic [1:0] forward_port;
 
+  // the port choice is registered in an idle cycle and used in the next one,
+  // so that every count it reads has settled after the last job
+  logic forward_ready;
+  logic [1:0] forward_ready_port;
+
   always_comb begin
     for (int p = 0; p < PORTS; p++)
       port_can_forward[p] = link_up && !retrain_pending && stream == STREAM_IDLE && !stream_start &&
                             ring_head[p] != ring_tail[p] && tag_head[p] != tag_tail[p] &&
                             slots[p] != 7'd0 && descriptors[p] != 8'd0 && under_budget[p] &&
-                            !space_busy[p] && !response_busy[p];
+                            !space_busy[p] && !response_busy[p] && !drained_hold[p];
     forward_found = 1'b0;
     forward_port = last_forward_port;
     for (int i = 1; i <= PORTS; i++) begin
@@ -441,11 +552,29 @@ module capsule_queue
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      forward_ready <= 1'b0;
+      forward_ready_port <= '0;
+    end else begin
+      forward_ready <= forward_found && state == S_IDLE;
+      forward_ready_port <= forward_port;
+    end
+  end
+
   // closed and window reports, round robin over the ports
-  logic [1:0] closed_port, window_port;
-  logic closed_any, window_any;
+  logic [1:0] closed_port, window_port, fin_port;
+  logic closed_any, window_any, fin_any;
 
   always_comb begin
+    fin_any = 1'b0;
+    fin_port = last_fin_port;
+    for (int i = 1; i <= PORTS; i++) begin
+      if (!fin_any && fin_valid[2'(last_fin_port + 2'(i))]) begin
+        fin_any = 1'b1;
+        fin_port = 2'(last_fin_port + 2'(i));
+      end
+    end
     closed_any = 1'b0;
     closed_port = last_closed_port;
     window_any = 1'b0;
@@ -463,7 +592,7 @@ module capsule_queue
   end
 
   logic acknowledged;
-  assign acknowledged = |{window_ready, closed_ready, completion_ready, abort_done_ready,
+  assign acknowledged = |{window_ready, closed_ready, fin_ready, completion_ready, abort_done_ready,
                           close_ready, event_ready, delivered_ready};
 
   // read addresses follow the state
@@ -485,7 +614,7 @@ module capsule_queue
     job_remaining <= job_tag_entry.length - job_tag_entry.offset;
     count_deliver <= state == S_DELIVER_READ && settled;
     count_window <= state == S_WINDOW_READ && settled;
-    count_forward <= state == S_FORWARD_WORD5 || state == S_FORWARD_DECIDE;
+    count_forward <= walk_keep || state == S_FORWARD_DECIDE;
   end
 
   always_comb begin
@@ -512,6 +641,7 @@ module capsule_queue
       S_DELIVER_READ: conn_read_address = delivered_conn;
       S_EVENT_READ: conn_read_address = rx_event.conn;
       S_FORWARD_CONN: conn_read_address = {job_port, ring_read_data};
+      S_GRANT_CONN: conn_read_address = request_read_data;
       default: ;
     endcase
 
@@ -522,85 +652,88 @@ module capsule_queue
       default: ;
     endcase
 
-    meta_read_address = job_entry.head;
+
+    pool_read_address = {stream_chunk, stream_word};
     case (state)
-      S_EVENT_ENTRY: meta_read_address = conn_held.tail;
-      S_FORWARD_ENTRY: meta_read_address = conn_held.head;
+      S_FORWARD_ENTRY: pool_read_address = {conn_held.head, 3'd0};
+      S_FORWARD_WORD0: pool_read_address = {job_entry.head, 3'd4};
+      S_FORWARD_WORD4: pool_read_address = {job_entry.head, 3'd5};
       default: ;
     endcase
 
-    pool_read_address = {stream_cell, stream_word};
-    case (state)
-      S_FORWARD_ENTRY: pool_read_address = {conn_held.head, 4'd0};
-      S_FORWARD_WORD0: pool_read_address = {job_entry.head, 4'd4};
-      S_FORWARD_WORD4: pool_read_address = {job_entry.head, 4'd5};
-      default: ;
-    endcase
-
-    chain_read_address = stream_push ? stream_cell : walk_cell;
+    chain_read_address = stream_push ? stream_chunk : walk_chunk;
     ring_read_address = {job_port, ring_head[job_port][6:0]};
     tag_free_read_address = {job_port, tag_head[job_port][TAG_INDEX_BITS-1:0]};
-
-    free_push = 1'b0;
-    free_push_cell = stream_cell;
-    if (stream_push)
-      free_push = 1'b1;
-    else if (state == S_WALK && walk_count != 4'd0) begin
-      free_push = 1'b1;
-      free_push_cell = walk_cell;
-    end
+    other_address = {2'b10, request_head[8:0]};
+    if (request_write)
+      other_address = {2'b10, request_write_address};
+    else if (tag_free_write)
+      other_address = {3'b110, tag_free_write_address};
+    else if (state == S_FORWARD_ENTRY)
+      other_address = {3'b110, tag_free_read_address};
   end
 
-  // free list pointers, the head is read ahead into free_cell so that a pop takes effect at once
   // init stops while its last tag table write is held
   logic init_step;
   assign init_step = !tag_pending || tag_engine_write;
-  assign init_fill = state == S_INIT && init_step && init_index < 10'(CELLS);
+
+  // the stack is filled by a count of its own, which never stops and ends
+  // well before the engine's init
+  assign init_fill = fill_index != (CHUNK_BITS + 1)'(CHUNKS);
+
+  // a pending push waits for a cycle in which no link is read and no refill
+  // is under way. the walk steps only with nothing pending, and the streamer
+  // gives back at most one chunk every three cycles.
+  assign walk_step = state == S_WALK && walk_count != 5'd0 && !stream_push && !stream_push_pending && !walk_push_pending;
+  assign chain_push = init_fill || ((stream_push_pending || walk_push_pending) && !stream_push && !walk_step && !refill);
+  assign chain_link = link_pending && !chain_push && !stream_push && !walk_step && !refill;
+  assign refill_start = !free_valid && rest_count != '0 && !refill && !chain_push && !chain_link && !stream_push && !walk_step;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      free_head <= '0;
-      free_tail <= '0;
+      rest_head <= '0;
+      rest_count <= '0;
+      fill_index <= '0;
+      refill <= 1'b0;
       free_valid <= 1'b0;
-      free_fetched <= 1'b0;
-      free_cell <= '0;
+      free_chunk <= '0;
+      stream_push_pending <= 1'b0;
+      walk_push_pending <= 1'b0;
+      stream_push_chunk <= '0;
+      walk_push_chunk <= '0;
     end else begin
-      if (free_list_write)
-        free_tail <= free_tail + 1'b1;
+      if (init_fill)
+        fill_index <= fill_index + 1'b1;
+      if (chain_push) begin
+        rest_head <= chain_push_address;
+        if (!init_fill) begin
+          if (stream_push_pending)
+            stream_push_pending <= 1'b0;
+          else
+            walk_push_pending <= 1'b0;
+        end
+      end
+      if (stream_push) begin
+        stream_push_pending <= 1'b1;
+        stream_push_chunk <= stream_chunk;
+      end
+      if (walk_step && !walk_keep) begin
+        walk_push_pending <= 1'b1;
+        walk_push_chunk <= walk_chunk;
+      end
+      rest_count <= rest_count + (CHUNK_BITS + 1)'(chain_push) - (CHUNK_BITS + 1)'(refill_start);
+
       if (free_pop)
         free_valid <= 1'b0;
-      if (free_fetched) begin
-        free_fetched <= 1'b0;
+      if (refill_start) begin
         free_valid <= 1'b1;
-        free_cell <= free_list_data;
-      end else if ((!free_valid || free_pop) && free_head != free_tail && !free_fetched) begin
-        free_head <= free_head + 1'b1;
-        free_fetched <= 1'b1;
+        free_chunk <= rest_head;
+        refill <= 1'b1;
       end
-    end
-  end
-
-  // pool share counters. a reservation is counted a cycle late to keep it off
-  // the take path, and the next one is always more than a cycle away.
-  logic reserve_held;
-  logic [1:0] reserve_held_port;
-  logic [3:0] reserve_held_cells;
-
-  always_ff @(posedge clk) begin
-    reserve_held <= !rst && reserve_valid;
-    reserve_held_port <= reserve_port;
-    reserve_held_cells <= reserve_cells;
-  end
-
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < PORTS; p++) begin
-      if (rst)
-        share_free[p] <= 8'(PORT_CELLS);
-      else
-        share_free[p] <= share_free[p]
-                         - ((reserve_held && reserve_held_port == 2'(p)) ? 8'(reserve_held_cells) : 8'd0)
-                         + ((walk_release_valid && walk_release_port == 2'(p)) ? 8'(walk_release_cells) : 8'd0)
-                         + ((stream_push && stream_port == 2'(p)) ? 8'd1 : 8'd0);
+      if (refill) begin
+        refill <= 1'b0;
+        rest_head <= chain_read_data;
+      end
     end
   end
 
@@ -608,14 +741,20 @@ module capsule_queue
   always_ff @(posedge clk) begin
     if (rst) begin
       stream <= STREAM_IDLE;
-      stream_cell <= '0;
+      stream_chunk <= '0;
       stream_word <= '0;
       stream_left <= '0;
       stream_port <= '0;
+      stream_conn <= '0;
       stream_flush <= 1'b0;
+      freed_valid <= 1'b0;
+      freed_conn <= '0;
+      freed_chunks <= '0;
       command_valid <= 1'b0;
       command_word <= '0;
     end else begin
+      if (freed_taken)
+        freed_valid <= 1'b0;
       if (link_retrain && stream != STREAM_IDLE) begin
         stream_flush <= 1'b1;
         command_valid <= 1'b0;
@@ -625,10 +764,12 @@ module capsule_queue
           stream_flush <= stream_start && link_retrain;
           if (stream_start) begin
             stream <= STREAM_HEADER;
-            stream_cell <= stream_start_cell;
+            stream_chunk <= stream_start_chunk;
             stream_word <= '0;
             stream_left <= 9'd8 + 9'((stream_start_length + 11'd7) >> 3);
             stream_port <= job_port;
+            stream_conn <= job_conn;
+            freed_chunks <= capsule_chunks(stream_start_length);
             command_valid <= !link_retrain;
             command_word.data <= stream_header;
             command_word.keep <= 8'hff;
@@ -645,7 +786,7 @@ module capsule_queue
         STREAM_FETCH: stream <= STREAM_DATA;
         STREAM_DATA: begin
           command_valid <= !(stream_flush || link_retrain);
-          command_word.data <= pool_read_data;
+          command_word.data <= pool_read_data[63:0];
           command_word.sof <= 1'b0;
           command_word.eof <= stream_left == 9'd1;
           stream <= STREAM_SEND;
@@ -654,17 +795,20 @@ module capsule_queue
           if (stream_advance) begin
             command_valid <= 1'b0;
             stream_left <= stream_left - 9'd1;
-            stream_word <= stream_word + 4'd1;
-            if (stream_left == 9'd1)
+            stream_word <= stream_word + 3'd1;
+            if (stream_left == 9'd1) begin
               stream <= STREAM_IDLE;
-            else if (stream_cell_done)
+              freed_valid <= 1'b1;
+              freed_conn <= stream_conn;
+            end
+            else if (stream_chunk_done)
               stream <= STREAM_CHAIN;
             else
               stream <= STREAM_FETCH;
           end
         end
         STREAM_CHAIN: begin
-          stream_cell <= chain_read_data;
+          stream_chunk <= chain_read_data;
           stream_word <= '0;
           stream <= STREAM_FETCH;
         end
@@ -690,7 +834,11 @@ module capsule_queue
     logic give_space;
     logic [15:0] space_bytes;
     logic give_teardown;
-    logic give_reuse;
+    logic teardown_now;
+    logic give_drained;
+    logic [2:0] reserved_after;
+    logic [5:0] shared_back;
+    logic [7:0] target;
 
     if (rst) begin
       state <= S_INIT;
@@ -705,18 +853,48 @@ module capsule_queue
       job_tag <= '0;
       job_tag_entry <= '0;
       job_entry <= '0;
-      job_meta <= '0;
+      job_chunks <= '0;
+      walk_keep <= 1'b0;
+      walk_to_tail <= 1'b0;
+      link_pending <= 1'b0;
+      link_chunk <= '0;
+      link_next <= '0;
+      job_length <= '0;
+      job_header_digest <= 1'b0;
+      job_data_digest <= 1'b0;
       job_word0 <= '0;
       job_word4 <= '0;
       job_word5 <= '0;
       done_index <= '0;
-      walk_cell <= '0;
+      walk_chunk <= '0;
       walk_count <= '0;
       retrain_pending <= 1'b0;
       last_forward_port <= 2'(PORTS - 1);
       last_closed_port <= 2'(PORTS - 1);
       last_window_port <= 2'(PORTS - 1);
+      last_fin_port <= 2'(PORTS - 1);
+      shared_free <= 10'(SHARED_CHUNKS);
+      grant_check <= 1'b0;
+      request_head <= '0;
+      request_tail <= '0;
+      request_write <= 1'b0;
+      request_write_address <= '0;
+      request_write_data <= '0;
+      freed_taken <= 1'b0;
+      job_free_chunks <= '0;
+      free_then_ack <= 1'b0;
+      open_ack <= 1'b0;
+      open_target <= '0;
+      grant_short <= 1'b0;
+      free_reserved <= '0;
+      free_shared <= '0;
+      drained_hold <= '0;
+      drained_valid <= '0;
+      fin_ready <= '0;
       reset_abort_count <= '0;
+      reuse_wait <= 1'b0;
+      reuse_wait_port <= '0;
+      reuse_wait_conn <= '0;
       settled <= 1'b0;
       budget_scan <= '0;
       under_budget <= '0;
@@ -738,18 +916,12 @@ module capsule_queue
       dword_write <= 1'b0;
       dword_write_address <= '0;
       dword_write_data <= '0;
-      meta_write <= 1'b0;
-      meta_write_address <= '0;
-      meta_write_data <= '0;
       ring_write <= 1'b0;
       ring_write_address <= '0;
       ring_write_data <= '0;
       tag_free_write <= 1'b0;
       tag_free_write_address <= '0;
       tag_free_write_data <= '0;
-      walk_release_valid <= 1'b0;
-      walk_release_port <= '0;
-      walk_release_cells <= '0;
       response_valid <= '0;
       space_valid <= '0;
       response_load <= '0;
@@ -763,6 +935,8 @@ module capsule_queue
         space[p] <= '0;
         teardown[p] <= '0;
         reuse_conn[p] <= '0;
+        drained_conn[p] <= '0;
+        drained_hold_conn[p] <= '0;
       end
       abort_valid <= 1'b0;
       abort_conn <= '0;
@@ -779,7 +953,7 @@ module capsule_queue
       delivered_ready <= 1'b0;
       stream_start <= 1'b0;
       stream_header <= '0;
-      stream_start_cell <= '0;
+      stream_start_chunk <= '0;
       stream_start_length <= '0;
     end else begin
       descriptor_take = '0;
@@ -796,18 +970,23 @@ module capsule_queue
       give_space = 1'b0;
       space_bytes = 16'(rx_event.bytes);
       give_teardown = 1'b0;
-      give_reuse = 1'b0;
+      teardown_now = 1'b1;
+      give_drained = 1'b0;
+      reserved_after = '0;
+      shared_back = '0;
+      target = '0;
       budget_change = 1'b0;
       slot_change = 1'b0;
       slot_return = 1'b1;
 
       conn_write <= 1'b0;
       dword_write <= 1'b0;
-      meta_write <= 1'b0;
       ring_write <= 1'b0;
       tag_free_write <= 1'b0;
-      walk_release_valid <= 1'b0;
+      request_write <= 1'b0;
+      freed_taken <= 1'b0;
       window_ready <= '0;
+      fin_ready <= '0;
       closed_ready <= '0;
       completion_ready <= 1'b0;
       completion_reject <= 1'b0;
@@ -822,22 +1001,26 @@ module capsule_queue
       space_valid <= space_valid & ~space_ready;
       teardown_valid <= teardown_valid & ~teardown_ready;
       reuse_valid <= reuse_valid & ~reuse_ready;
+      drained_valid <= drained_valid & ~drained_ready;
       if (abort_ready)
         abort_valid <= 1'b0;
       if (control_ready)
         control_valid <= 1'b0;
       if (tag_engine_write)
         tag_pending <= 1'b0;
+      if (chain_link)
+        link_pending <= 1'b0;
 
       case (state)
         // after a reset every connection number of the variant is aborting
         // until the array has answered its Abort
         S_INIT: if (init_step) begin
-          conn_write <= 1'b1;
+          conn_write <= !init_index[9];
           conn_write_address <= init_index[8:0];
           conn_write_data <= '0;
           conn_write_data.aborting <= init_index[6:0] < 7'(CONNECTIONS_PER_PORT);
-          dword_write <= 1'b1;
+          conn_write_data.offered <= 8'(WINDOW_INIT);
+          dword_write <= !init_index[9];
           dword_write_address <= init_index[8:0];
           dword_write_data <= '0;
           if (init_index < 10'(PORTS * TAGS_PER_PORT)) begin
@@ -849,7 +1032,7 @@ module capsule_queue
             tag_pending_data.valid <= 1'b0;
           end
           init_index <= init_index + 10'd1;
-          if (init_index == 10'd511) begin
+          if (init_index == 10'(INIT_LAST)) begin
             for (int p = 0; p < PORTS; p++)
               tag_tail[p] <= (TAG_INDEX_BITS + 1)'(TAGS_PER_PORT);
             state <= S_IDLE;
@@ -860,6 +1043,13 @@ module capsule_queue
         // source's valid is not looked at again until it has dropped
         S_IDLE: begin
           if (acknowledged) begin
+          end else if (freed_valid) begin
+            freed_taken <= 1'b1;
+            job_conn <= freed_conn;
+            job_port <= freed_conn[8:7];
+            job_free_chunks <= freed_chunks;
+            free_then_ack <= 1'b0;
+            state <= S_FREE_READ;
           end else if (retrain_pending && !tag_pending) begin
             job_tag <= '0;
             job_sweep <= 1'b1;
@@ -877,32 +1067,39 @@ module capsule_queue
             job_reset <= 1'b0;
             job_event <= 1'b1;
             state <= S_EVENT_READ;
-          end else if (abort_done_valid) begin
+          end else if (abort_done_valid && stream == STREAM_IDLE && !stream_start && !control_valid && !reuse_wait) begin
             job_conn <= abort_done_conn;
             job_port <= abort_done_conn[8:7];
             state <= S_DONE_READ;
-          end else if (close_valid) begin
+          end else if (close_valid && !control_valid) begin
             job_conn <= close_conn;
             job_port <= close_conn[8:7];
             job_reset <= 1'b1;
             job_event <= 1'b0;
             state <= S_ABORT_READ;
-          end else if (closed_any) begin
+          end else if (closed_any && !control_valid) begin
             job_conn <= {closed_port, closed_conn[closed_port]};
             job_port <= closed_port;
             last_closed_port <= closed_port;
             job_reset <= 1'b0;
             job_event <= 1'b0;
             state <= S_ABORT_READ;
+          end else if (fin_any) begin
+            job_conn <= {fin_port, fin_conn[fin_port]};
+            job_port <= fin_port;
+            last_fin_port <= fin_port;
+            state <= S_FIN_READ;
           end else if (window_any) begin
             job_conn <= {window_port, window[window_port].conn};
             job_port <= window_port;
             last_window_port <= window_port;
             job_open <= window[window_port].open;
             state <= S_WINDOW_READ;
-          end else if (forward_found) begin
-            job_port <= forward_port;
-            last_forward_port <= forward_port;
+          end else if (grant_check && request_any) begin
+            state <= S_GRANT_READ;
+          end else if (forward_ready) begin
+            job_port <= forward_ready_port;
+            last_forward_port <= forward_ready_port;
             state <= S_FORWARD_RING;
           end else if (reset_abort_count != 10'(NUMBERS) && !abort_valid) begin
             abort_valid <= 1'b1;
@@ -958,7 +1155,7 @@ module capsule_queue
         // free one tag after a completion or a retrain
         S_RETIRE: begin
           entry = conn_held;
-          if (!tag_pending && !(response_busy[job_port] && !entry.aborting)) begin
+          if (!tag_pending && !(response_busy[job_port] && !entry.aborting) && !drained_hold[job_port]) begin
             tag_pending <= 1'b1;
             tag_pending_address <= job_tag;
             tag_pending_data.valid <= 1'b0;
@@ -973,6 +1170,10 @@ module capsule_queue
             if (eligible(entry) && !entry.in_ring) begin
               entry.in_ring = 1'b1;
               ring_push = 1'b1;
+            end
+            if (drained_now(entry)) begin
+              entry.drained = 1'b1;
+              give_drained = 1'b1;
             end
             conn_write <= 1'b1;
             conn_write_address <= job_conn;
@@ -1058,19 +1259,20 @@ module capsule_queue
             conn_write_address <= job_conn;
             conn_write_data <= '0;
             conn_write_data.in_ring <= job_entry.in_ring;
+            conn_write_data.requested <= job_entry.requested;
+            conn_write_data.offered <= 8'(WINDOW_INIT);
+            shared_free <= shared_free + 10'(job_entry.shared);
+            grant_check <= 1'b1;
             dword_write <= 1'b1;
             dword_write_address <= job_conn;
             dword_write_data <= '0;
             control_valid <= 1'b1;
             control_conn <= job_conn;
             control_dead <= 1'b0;
-            state <= S_DONE_CONTROL;
-          end
-        end
-        S_DONE_CONTROL: begin
-          if ((!control_valid || control_ready) && !reuse_busy[job_port]) begin
-            give_reuse = 1'b1;
             abort_done_ready <= 1'b1;
+            reuse_wait <= 1'b1;
+            reuse_wait_port <= job_port;
+            reuse_wait_conn <= job_conn[6:0];
             state <= S_IDLE;
           end
         end
@@ -1097,28 +1299,20 @@ module capsule_queue
         S_FLUSH: begin
           if (job_entry.queued == 7'd0)
             state <= S_ABORT_FINISH;
-          else
-            state <= S_FLUSH_META;
+          else if (!link_pending)
+            state <= S_FLUSH_WALK;
         end
-        S_FLUSH_META: begin
-          walk_cell <= job_entry.head;
-          walk_count <= capsule_cells(meta_read_data.data_length);
-          walk_release_valid <= 1'b1;
-          walk_release_port <= job_port;
-          walk_release_cells <= capsule_cells(meta_read_data.data_length);
-          job_entry.head <= meta_read_data.next;
-          job_entry.queued <= job_entry.queued - 7'd1;
+        // the queued capsules form one chain from head to tail
+        S_FLUSH_WALK: begin
+          walk_chunk <= job_entry.head;
+          walk_count <= 5'd1;
+          walk_to_tail <= 1'b1;
+          job_entry.queued <= '0;
           walk_return <= S_FLUSH;
           state <= S_WALK;
         end
         S_ABORT_FINISH: begin
-          if (!control_valid && !abort_valid && !(job_reset && teardown_busy[job_port])) begin
-            conn_write <= 1'b1;
-            conn_write_address <= job_conn;
-            conn_write_data <= job_entry;
-            control_valid <= 1'b1;
-            control_conn <= job_conn;
-            control_dead <= 1'b1;
+          if (!abort_valid && !(job_reset && teardown_busy[job_port])) begin
             abort_valid <= 1'b1;
             abort_conn <= job_conn;
             if (job_reset) begin
@@ -1131,9 +1325,18 @@ module capsule_queue
             state <= S_ABORT_CONTROL;
           end
         end
+        // the event is answered before the wait, so that the reassembly engine
+        // can get back to idle and take the pending control request
         S_ABORT_CONTROL: begin
-          if (!control_valid || control_ready)
+          if (!control_valid) begin
+            conn_write <= 1'b1;
+            conn_write_address <= job_conn;
+            conn_write_data <= job_entry;
+            control_valid <= 1'b1;
+            control_conn <= job_conn;
+            control_dead <= 1'b1;
             state <= S_IDLE;
+          end
         end
 
         // reassembly events
@@ -1145,14 +1348,18 @@ module capsule_queue
         S_EVENT_ENTRY: begin
           entry = conn_held;
           job_entry <= conn_held;
-          walk_cell <= rx_event.first_cell;
-          walk_count <= rx_event.cells;
+          walk_chunk <= rx_event.first_chunk;
+          walk_count <= rx_event.chunks;
           walk_return <= S_EVENT_ACK;
           case (rx_event.kind)
             EVENT_IC: begin
               if (entry.aborting)
                 state <= S_EVENT_ACK;
               else if (!response_busy[job_port]) begin
+                entry.header_digest = rx_event.header_digest;
+                conn_write <= 1'b1;
+                conn_write_address <= job_conn;
+                conn_write_data <= entry;
                 respond = 1'b1;
                 respond_kind = RESPONSE_IC;
                 respond_made = 1'b1;
@@ -1161,23 +1368,43 @@ module capsule_queue
                 state <= S_EVENT_ACK;
               end
             end
+            // a capsule takes its chunks from the shared part while no other
+            // connection waits for it, else from its reservation, and else
+            // waits for the shared part with what its reservation holds
+            EVENT_HEADER: begin
+              if (!entry.aborting) begin
+                reserved_after = 3'(RESERVE) - entry.reserved;
+                if (!request_any && shared_free >= 10'(rx_event.reserved) &&
+                    7'(entry.shared) + 7'(rx_event.reserved) <= 7'(SHARED_HELD_MAX)) begin
+                  entry.shared = entry.shared + 6'(rx_event.reserved);
+                  shared_free <= shared_free - 10'(rx_event.reserved);
+                end else if (rx_event.reserved <= 5'(reserved_after))
+                  entry.reserved = entry.reserved + 3'(rx_event.reserved);
+                else begin
+                  entry.reserved = 3'(RESERVE);
+                  entry.need = rx_event.reserved - 5'(reserved_after);
+                  entry.waiting = 1'b1;
+                  if (!entry.requested) begin
+                    entry.requested = 1'b1;
+                    request_write <= 1'b1;
+                    request_write_address <= request_tail[8:0];
+                    request_write_data <= job_conn;
+                    request_tail <= request_tail + 10'd1;
+                  end
+                end
+                conn_write <= 1'b1;
+                conn_write_address <= job_conn;
+                conn_write_data <= entry;
+              end
+              state <= S_EVENT_ACK;
+            end
             EVENT_CAPSULE: begin
-              if (entry.aborting) begin
-                walk_release_valid <= 1'b1;
-                walk_release_port <= job_port;
-                walk_release_cells <= rx_event.reserved;
+              if (entry.aborting)
                 state <= S_WALK;
-              end else begin
-                meta_write <= 1'b1;
-                meta_write_address <= rx_event.first_cell;
-                meta_write_data.data_length <= rx_event.data_length;
-                meta_write_data.pdu_length <= 11'(rx_event.bytes);
-                meta_write_data.header_digest <= rx_event.header_digest;
-                meta_write_data.data_digest <= rx_event.data_digest;
-                meta_write_data.next <= '0;
+              else begin
                 if (entry.queued == 7'd0)
-                  entry.head = rx_event.first_cell;
-                entry.tail = rx_event.first_cell;
+                  entry.head = rx_event.first_chunk;
+                entry.tail = rx_event.last_chunk;
                 entry.queued = entry.queued + 7'd1;
                 if (eligible(entry) && !entry.in_ring) begin
                   entry.in_ring = 1'b1;
@@ -1190,8 +1417,7 @@ module capsule_queue
               end
             end
             EVENT_REJECT: begin
-              if (entry.aborting || (!response_busy[job_port] && !space_busy[job_port] &&
-                                     descriptors[job_port] != 8'd0)) begin
+              if (entry.aborting || (!response_busy[job_port] && descriptors[job_port] != 8'd0)) begin
                 if (!entry.aborting) begin
                   descriptor_take[job_port] = 1'b1;
                   respond = 1'b1;
@@ -1201,22 +1427,20 @@ module capsule_queue
                   respond_cid = rx_event.cid;
                   respond_header_digest = rx_event.header_digest;
                   respond_data_digest = rx_event.data_digest;
-                  give_space = rx_event.bytes != '0;
+                  if (rx_event.reserved != 5'd0) begin
+                    job_free_chunks <= rx_event.reserved;
+                    free_then_ack <= 1'b1;
+                    walk_return <= S_FREE_READ;
+                  end
                 end
-                walk_release_valid <= 1'b1;
-                walk_release_port <= job_port;
-                walk_release_cells <= rx_event.reserved;
                 state <= S_WALK;
               end
             end
             // a termination ends the connection at once, so nothing more is answered
             EVENT_TERM, EVENT_CLOSE: begin
-              if (entry.aborting) begin
-                walk_release_valid <= 1'b1;
-                walk_release_port <= job_port;
-                walk_release_cells <= rx_event.reserved;
+              if (entry.aborting)
                 state <= S_WALK;
-              end else if (!response_busy[job_port] && !teardown_busy[job_port]) begin
+              else if (!response_busy[job_port] && !teardown_busy[job_port]) begin
                 if (rx_event.kind == EVENT_TERM) begin
                   respond = 1'b1;
                   respond_kind = RESPONSE_TERM;
@@ -1225,30 +1449,34 @@ module capsule_queue
                   respond_data_digest = 1'b0;
                 end
                 give_teardown = 1'b1;
+                teardown_now = rx_event.kind != EVENT_TERM;
                 job_entry.aborting <= 1'b1;
-                walk_release_valid <= 1'b1;
-                walk_release_port <= job_port;
-                walk_release_cells <= rx_event.reserved;
                 walk_return <= S_FLUSH;
                 state <= S_WALK;
               end
             end
+            // bytes received, and the window moved on to what is backed
             default: begin
               if (entry.aborting)
                 state <= S_EVENT_ACK;
-              else if (!space_busy[job_port]) begin
-                give_space = 1'b1;
-                state <= S_EVENT_ACK;
+              else begin
+                entry.offered = 14'(entry.offered) > rx_event.bytes ? entry.offered - 8'(rx_event.bytes) : 8'd0;
+                entry.rest = rx_event.rest;
+                job_entry <= entry;
+                open_ack <= 1'b1;
+                state <= S_OPEN;
               end
             end
           endcase
         end
+        // the last chunk of the queue's tail capsule links to the new capsule
         S_EVENT_LINK: begin
-          meta_write <= 1'b1;
-          meta_write_address <= job_entry.tail;
-          meta_write_data <= meta_read_data;
-          meta_write_data.next <= rx_event.first_cell;
-          state <= S_EVENT_ACK;
+          if (!link_pending) begin
+            link_pending <= 1'b1;
+            link_chunk <= job_entry.tail;
+            link_next <= rx_event.first_chunk;
+            state <= S_EVENT_ACK;
+          end
         end
         S_EVENT_ACK: begin
           event_ready <= 1'b1;
@@ -1320,28 +1548,38 @@ module capsule_queue
             state <= S_FORWARD_WORD0;
         end
         S_FORWARD_WORD0: begin
-          job_meta <= meta_read_data;
-          job_word0 <= pool_read_data;
+          job_length[7:0] <= pool_read_data[71:64];
+          job_word0 <= pool_read_data[63:0];
           job_tag <= {job_port, tag_free_read_data};
           state <= S_FORWARD_WORD4;
         end
         S_FORWARD_WORD4: begin
-          job_word4 <= pool_read_data;
+          job_word4 <= pool_read_data[63:0];
+          {job_header_digest, job_data_digest, job_length[10:8]} <= pool_read_data[68:64];
           state <= S_FORWARD_WORD5;
         end
         S_FORWARD_WORD5: begin
-          job_word5 <= pool_read_data;
-          state <= S_FORWARD_DECIDE;
+          job_word5 <= pool_read_data[63:0];
+          job_chunks <= capsule_chunks(job_length);
+          state <= S_FORWARD_SEEK;
+        end
+        // the chain entry of the capsule's last chunk names the next capsule
+        S_FORWARD_SEEK: begin
+          if (!link_pending) begin
+            walk_chunk <= job_entry.head;
+            walk_count <= job_chunks;
+            walk_keep <= 1'b1;
+            walk_return <= S_FORWARD_DECIDE;
+            state <= S_WALK;
+          end
         end
         S_FORWARD_DECIDE: begin
           if (retrain_pending || link_retrain || !link_up) begin
             ring_push = 1'b1;
             state <= S_IDLE;
           end else if (!tag_pending) begin
-            entry.head = job_meta.next;
+            entry.head = walk_chunk;
             entry.queued = entry.queued - 7'd1;
-            give_space = 1'b1;
-            space_bytes = 16'(job_meta.pdu_length);
             descriptor_take[job_port] = 1'b1;
             if (forward_error) begin
               respond = 1'b1;
@@ -1349,14 +1587,13 @@ module capsule_queue
               respond_made = 1'b1;
               respond_status = STATUS_SGL_TYPE;
               respond_cid = sqe_cid;
-              respond_header_digest = job_meta.header_digest;
-              respond_data_digest = job_meta.data_digest;
-              walk_cell <= job_entry.head;
-              walk_count <= capsule_cells(job_meta.data_length);
-              walk_release_valid <= 1'b1;
-              walk_release_port <= job_port;
-              walk_release_cells <= capsule_cells(job_meta.data_length);
-              walk_return <= S_IDLE;
+              respond_header_digest = job_header_digest;
+              respond_data_digest = job_data_digest;
+              walk_chunk <= job_entry.head;
+              walk_count <= job_chunks;
+              job_free_chunks <= job_chunks;
+              free_then_ack <= 1'b0;
+              walk_return <= S_FREE_READ;
               state <= S_WALK;
             end else begin
               tag_pending <= 1'b1;
@@ -1366,8 +1603,8 @@ module capsule_queue
               tag_pending_data.cid <= sqe_cid;
               tag_pending_data.length <= read_length;
               tag_pending_data.offset <= '0;
-              tag_pending_data.header_digest <= job_meta.header_digest;
-              tag_pending_data.data_digest <= job_meta.data_digest;
+              tag_pending_data.header_digest <= job_header_digest;
+              tag_pending_data.data_digest <= job_data_digest;
               tag_head[job_port] <= tag_head[job_port] + 1'b1;
               slot_change = 1'b1;
               slot_return = 1'b0;
@@ -1380,9 +1617,9 @@ module capsule_queue
                 dword_write_data <= {job_word5[31:16], 16'h0};
               end
               stream_start <= 1'b1;
-              stream_header <= {MSG_COMMAND, link_epoch, job_tag, 3'b000, job_conn, 17'd0, job_meta.data_length};
-              stream_start_cell <= job_entry.head;
-              stream_start_length <= job_meta.data_length;
+              stream_header <= {MSG_COMMAND, link_epoch, job_tag, 3'b000, job_conn, 17'd0, job_length};
+              stream_start_chunk <= job_entry.head;
+              stream_start_length <= job_length;
               state <= S_IDLE;
             end
             entry.in_ring = eligible(entry);
@@ -1393,18 +1630,162 @@ module capsule_queue
           end
         end
 
-        // return a chain of cells to the free list
+        // return a chain of chunks to the free list
         S_WALK: begin
-          if (walk_count == 4'd0)
+          if (walk_count == 5'd0) begin
+            walk_keep <= 1'b0;
+            walk_to_tail <= 1'b0;
             state <= walk_return;
-          else if (!stream_push) begin
-            walk_count <= walk_count - 4'd1;
+          end else if (walk_step) begin
+            if (!walk_to_tail || walk_chunk == job_entry.tail)
+              walk_count <= walk_count - 5'd1;
             state <= S_WALK_NEXT;
           end
         end
         S_WALK_NEXT: begin
-          walk_cell <= chain_read_data;
+          walk_chunk <= chain_read_data;
           state <= S_WALK;
+        end
+
+        // chunks given back go to the reservation first, so that the window
+        // opens, and the rest to the shared part. an aborting connection is
+        // settled at its Abort done.
+        S_FREE_READ: begin
+          settled <= !settled;
+          if (settled)
+            state <= S_FREE_ENTRY;
+        end
+        S_FREE_ENTRY: begin
+          entry = conn_held;
+          job_entry <= conn_held;
+          open_ack <= free_then_ack;
+          if (5'(entry.reserved) > job_free_chunks) begin
+            free_reserved <= entry.reserved - 3'(job_free_chunks);
+            free_shared <= '0;
+          end else begin
+            free_reserved <= '0;
+            free_shared <= 6'(job_free_chunks - 5'(entry.reserved));
+          end
+          if (entry.aborting) begin
+            if (free_then_ack)
+              event_ready <= 1'b1;
+            state <= S_IDLE;
+          end else
+            state <= S_FREE_CLIP;
+        end
+        S_FREE_CLIP: begin
+          if (job_entry.shared < free_shared)
+            free_shared <= job_entry.shared;
+          state <= S_FREE_APPLY;
+        end
+        S_FREE_APPLY: begin
+          entry.reserved = free_reserved;
+          entry.shared = entry.shared - free_shared;
+          shared_free <= shared_free + 10'(free_shared);
+          grant_check <= 1'b1;
+          job_entry <= entry;
+          state <= S_OPEN;
+        end
+
+        // the oldest request for shared chunks. an entry of a connection that
+        // no longer waits is dropped.
+        S_GRANT_READ: state <= S_GRANT_CONN;
+        S_GRANT_CONN: begin
+          job_conn <= request_read_data;
+          job_port <= request_read_data[8:7];
+          state <= S_GRANT_WAIT;
+        end
+        S_GRANT_WAIT: state <= S_GRANT_CHECK;
+        S_GRANT_CHECK: begin
+          job_entry <= conn_held;
+          grant_short <= shared_free < 10'(conn_held.need) ||
+                         7'(conn_held.reserved) + 7'(conn_held.shared) + 7'(conn_held.need) >
+                         7'(RESERVE + SHARED_HELD_MAX);
+          state <= S_GRANT_ENTRY;
+        end
+        S_GRANT_ENTRY: begin
+          if (!entry.waiting || entry.aborting) begin
+            entry.waiting = 1'b0;
+            entry.requested = 1'b0;
+            request_head <= request_head + 10'd1;
+            conn_write <= 1'b1;
+            conn_write_address <= job_conn;
+            conn_write_data <= entry;
+            state <= S_IDLE;
+          end else if (grant_short) begin
+            grant_check <= 1'b0;
+            state <= S_IDLE;
+          end else begin
+            // chunks given back while the capsule waited went to the
+            // reservation, so what passes the shared limit is charged there
+            if (7'(entry.shared) + 7'(entry.need) > 7'(SHARED_HELD_MAX)) begin
+              entry.reserved = entry.reserved + 3'(7'(entry.shared) + 7'(entry.need) - 7'(SHARED_HELD_MAX));
+              shared_free <= shared_free - 10'(6'(SHARED_HELD_MAX) - entry.shared);
+              entry.shared = 6'(SHARED_HELD_MAX);
+            end else begin
+              entry.shared = entry.shared + 6'(entry.need);
+              shared_free <= shared_free - 10'(entry.need);
+            end
+            entry.need = '0;
+            entry.waiting = 1'b0;
+            entry.requested = 1'b0;
+            request_head <= request_head + 10'd1;
+            job_entry <= entry;
+            open_ack <= 1'b0;
+            state <= S_OPEN;
+          end
+        end
+
+        // move the window to what the connection's chunks back, and report
+        // a closing connection that has nothing left
+        S_OPEN: begin
+          open_target <= window_target(entry);
+          state <= S_OPEN_GIVE;
+        end
+        S_OPEN_GIVE: begin
+          if (!space_busy[job_port] && !drained_hold[job_port]) begin
+            target = open_target;
+            space_bytes = 16'(target - entry.offered);
+            if (target > entry.offered) begin
+              give_space = 1'b1;
+              entry.offered = target;
+            end
+            if (drained_now(entry)) begin
+              entry.drained = 1'b1;
+              give_drained = 1'b1;
+            end
+            conn_write <= 1'b1;
+            conn_write_address <= job_conn;
+            conn_write_data <= entry;
+            if (open_ack)
+              event_ready <= 1'b1;
+            state <= S_IDLE;
+          end
+        end
+
+        // the host has sent its fin after its last byte
+        S_FIN_READ: begin
+          settled <= !settled;
+          if (settled)
+            state <= S_FIN_ENTRY;
+        end
+        S_FIN_ENTRY: begin
+          entry = conn_held;
+          if (entry.aborting)
+            fin_ready[job_port] <= 1'b1;
+          else if (!drained_hold[job_port]) begin
+            entry.fin = 1'b1;
+            if (drained_now(entry)) begin
+              entry.drained = 1'b1;
+              give_drained = 1'b1;
+            end
+            conn_write <= 1'b1;
+            conn_write_address <= job_conn;
+            conn_write_data <= entry;
+            fin_ready[job_port] <= 1'b1;
+          end
+          if (entry.aborting || !drained_hold[job_port])
+            state <= S_IDLE;
         end
 
         default: state <= S_IDLE;
@@ -1443,11 +1824,24 @@ module capsule_queue
       end
       if (give_teardown) begin
         teardown_valid[job_port] <= 1'b1;
-        teardown[job_port] <= '{conn: job_conn[6:0], reset: 1'b1};
+        teardown[job_port] <= '{conn: job_conn[6:0], reset: teardown_now};
       end
-      if (give_reuse) begin
-        reuse_valid[job_port] <= 1'b1;
-        reuse_conn[job_port] <= job_conn[6:0];
+      // the tcb is reused only once the context is fresh
+      if (reuse_wait && !control_valid && !reuse_busy[reuse_wait_port]) begin
+        reuse_wait <= 1'b0;
+        reuse_valid[reuse_wait_port] <= 1'b1;
+        reuse_conn[reuse_wait_port] <= reuse_wait_conn;
+      end
+      if (give_drained) begin
+        drained_hold[job_port] <= 1'b1;
+        drained_hold_conn[job_port] <= job_conn[6:0];
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        if (drained_hold[p] && !drained_valid[p] && !response_valid[p] && !response_load[p]) begin
+          drained_hold[p] <= 1'b0;
+          drained_valid[p] <= 1'b1;
+          drained_conn[p] <= drained_hold_conn[p];
+        end
       end
 
       // one adder each for the budget and the slots of the job's port

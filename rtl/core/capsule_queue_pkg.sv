@@ -2,8 +2,9 @@ package capsule_queue_pkg;
 
   import nvmetcp_pkg::*;
 
-  localparam int CELL_WORDS = 16;
-  localparam int CELL_BITS = 8;
+  localparam int CHUNK_WORDS = 8;
+  localparam int CHUNK_BITS = 10;
+  localparam int SHARED_HELD_MAX = 32;
   localparam int CAPSULE_DATA_MAX = 1024;
   localparam int CAPSULE_LENGTH_MAX = 8272;
 
@@ -34,18 +35,21 @@ package capsule_queue_pkg;
     EVENT_REJECT = 3'd2,
     EVENT_TERM = 3'd3,
     EVENT_CLOSE = 3'd4,
-    EVENT_SPACE = 3'd5
+    EVENT_SPACE = 3'd5,
+    EVENT_HEADER = 3'd6
   } rx_event_kind_t;
 
   // reassembly to the queue engine, one per pdu that needs action
   typedef struct packed {
     rx_event_kind_t kind;
     conn_t conn;
-    logic [CELL_BITS-1:0] first_cell;
-    logic [3:0] cells;
-    logic [3:0] reserved;
+    logic [CHUNK_BITS-1:0] first_chunk;
+    logic [CHUNK_BITS-1:0] last_chunk;
+    logic [4:0] chunks;
+    logic [4:0] reserved;
     logic [10:0] data_length;
     logic [13:0] bytes;
+    logic [8:0] rest;
     logic [15:0] cid;
     logic [15:0] status;
     logic [31:0] field;
@@ -84,13 +88,12 @@ package capsule_queue_pkg;
     logic [7:0] pad;
     logic [13:0] data_length;
     logic [31:0] crc;
-    logic [CELL_BITS-1:0] first_cell;
-    logic [CELL_BITS-1:0] current_cell;
-    logic [3:0] word;
-    logic cell_full;
-    logic [3:0] cells_written;
+    logic [CHUNK_BITS-1:0] first_chunk;
+    logic [CHUNK_BITS-1:0] current_chunk;
+    logic [2:0] word;
+    logic chunk_full;
+    logic [4:0] chunks_written;
     logic drop;
-    logic oversize;
     logic [15:0] cid;
   } rx_context_t;
 
@@ -105,36 +108,41 @@ package capsule_queue_pkg;
     logic data_digest;
   } tag_entry_t;
 
-  // queue and forwarding state of one connection, all zero is a fresh connection
+  // queue, forwarding and receive window state of one connection. offered is
+  // the window beyond the bytes received, rest the bytes from there to the end
+  // of the current pdu (negative inside a common header), and reserved and
+  // shared count the chunks that the connection holds.
   typedef struct packed {
     logic aborting;
     logic window_closed;
     logic in_ring;
-    logic [CELL_BITS-1:0] head;
-    logic [CELL_BITS-1:0] tail;
+    logic fin;
+    logic drained;
+    logic header_digest;
+    logic [CHUNK_BITS-1:0] head;
+    logic [CHUNK_BITS-1:0] tail;
     logic [6:0] queued;
     logic [6:0] forwarded;
     logic [29:0] undelivered;
+    logic [7:0] offered;
+    logic [8:0] rest;
+    logic [2:0] reserved;
+    logic [5:0] shared;
+    logic waiting;
+    logic requested;
+    logic [4:0] need;
   } conn_entry_t;
 
-  // capsule in the pool, kept at its first cell
-  typedef struct packed {
-    logic [10:0] data_length;
-    logic [10:0] pdu_length;
-    logic header_digest;
-    logic data_digest;
-    logic [CELL_BITS-1:0] next;
-  } capsule_meta_t;
-
-  // queue engine to conn_state
+  // queue engine to conn_state. reset is clear when the connection must wait
+  // for the acknowledgement of its C2HTermReq, and set to reset it at once.
   typedef struct packed {
     local_t conn;
     logic reset;
   } teardown_t;
 
-  // ceil((8 + ceil(length / 8)) / 16) in one sum
-  function automatic logic [3:0] capsule_cells(input logic [10:0] data_length);
-    return 4'((12'(data_length) + 12'd191) >> 7);
+  // 1 + ceil(length / 64) in one sum
+  function automatic logic [4:0] capsule_chunks(input logic [10:0] data_length);
+    return 5'((12'(data_length) + 12'd127) >> 6);
   endfunction
 
 endpackage

@@ -13,21 +13,16 @@ module capsule_queue_rx
   output logic [PORTS-1:0] in_ready,
 
   output logic        pool_write,
-  output logic [CELL_BITS+3:0] pool_address,
-  output logic [63:0] pool_data,
+  output logic [CHUNK_BITS+2:0] pool_address,
+  output logic [71:0] pool_data,
 
   output logic        chain_write,
-  output logic [CELL_BITS-1:0] chain_cell,
-  output logic [CELL_BITS-1:0] chain_next,
+  output logic [CHUNK_BITS-1:0] chain_chunk,
+  output logic [CHUNK_BITS-1:0] chain_next,
 
   input  logic        free_valid,
-  input  logic [CELL_BITS-1:0] free_cell,
+  input  logic [CHUNK_BITS-1:0] free_chunk,
   output logic        free_pop,
-
-  input  logic [7:0]  share_free [PORTS],
-  output logic        reserve_valid,
-  output logic [1:0]  reserve_port,
-  output logic [3:0]  reserve_cells,
 
   output logic        event_valid,
   input  logic        event_ready,
@@ -84,22 +79,22 @@ module capsule_queue_rx
   logic [7:0] pad;
   logic [13:0] data_length;
   logic [31:0] crc;
-  logic [CELL_BITS-1:0] first_cell, current_cell;
-  logic [3:0] word;
-  logic cell_full;
-  logic [3:0] cells_written;
+  logic [CHUNK_BITS-1:0] first_chunk, current_chunk;
+  logic [2:0] word;
+  logic chunk_full;
+  logic [4:0] chunks_written;
   logic drop;
-  logic oversize;
   logic [15:0] cid;
 
-  // receive space. bytes taken that the pool does not keep are counted over a
-  // segment and returned after it, so the window never opens ahead of the
-  // bytes read. the count is added a cycle late to keep it off the take path.
-  logic [3:0] unkept_take;
-  logic [13:0] unkept_bytes;
+  // receive window. the bytes of a segment are counted as they are accepted,
+  // a cycle late to keep the count off the take path, and reported after the
+  // segment with the bytes still to come of the current pdu
+  logic [3:0] received_word;
+  logic [13:0] received_bytes;
   logic space_pending;
   conn_t space_conn;
   logic [13:0] space_bytes;
+  logic [8:0] space_rest;
   logic space_raise;
   logic space_cancel;
 
@@ -111,13 +106,13 @@ module capsule_queue_rx
   logic [3:0] position;
   logic [4:0] available;
   logic [127:0] window;
-  logic [63:0] chunk;
+  logic [63:0] piece;
 
   assign window = {high, low};
-  assign chunk = 64'(window >> (8 * position[2:0]));
+  assign piece = 64'(window >> (8 * position[2:0]));
 
-  // chunk size
-  logic last_chunk;
+  // piece size
+  logic last_piece;
   logic bytewise;
   logic [3:0] need;
   logic [3:0] take_size;
@@ -134,9 +129,9 @@ module capsule_queue_rx
   assign bytewise = section == SECTION_DATA && data_digest && !drop && !remaining_big;
   assign need = (section == SECTION_COMMON || remaining_big) ? 4'd8 : remaining[3:0];
   assign take_size = bytewise ? 4'd1 : need;
-  assign last_chunk = section == SECTION_COMMON || (bytewise ? remaining_one : remaining_fits);
+  assign last_piece = section == SECTION_COMMON || (bytewise ? remaining_one : remaining_fits);
 
-  // header decode, three cycles behind the chunk. the head of the window stays
+  // header decode, three cycles behind the piece. the head of the window stays
   // put until the common header is taken, so the decode stays valid.
   logic [63:0] header_word;
   logic [1:0] decode_age;
@@ -162,8 +157,7 @@ module capsule_queue_rx
   logic [2:0] header_fei;
   logic header_is_capsule, header_is_ic, header_is_term;
   logic term_well_formed;
-  logic [3:0] cells_needed;
-  logic fits;
+  logic [4:0] chunks_needed;
   logic too_long;
   logic [13:0] data_length_held;
   logic [7:0] pad_held;
@@ -240,7 +234,7 @@ module capsule_queue_rx
   end
 
   always_ff @(posedge clk) begin
-    header_word <= chunk;
+    header_word <= piece;
     header_bad <= bad_now;
     header_fes <= fes_now;
     header_fei <= fei_now;
@@ -249,8 +243,7 @@ module capsule_queue_rx
     header_is_term <= is_term_now;
     term_well_formed <= term_well_formed_now;
     too_long <= too_long_now;
-    cells_needed <= capsule_cells(too_long ? 11'd0 : data_length_held[10:0]);
-    fits <= share_free[port] >= 8'(capsule_cells(too_long ? 11'd0 : data_length_held[10:0]));
+    chunks_needed <= capsule_chunks(data_length_held[10:0]);
     data_length_held <= has_data ? capsule_data_length : 14'd0;
     pad_held <= has_data ? data_offset - 8'(base_length) : 8'd0;
     skip_held <= plen - 14'd8;
@@ -260,26 +253,26 @@ module capsule_queue_rx
   logic ic_bad;
   logic [31:0] ic_fei;
 
-  assign ic_bad = remaining == 14'd120 && (chunk[15:0] != 16'd0 || chunk[23:16] != 8'd0);
-  assign ic_fei = chunk[15:0] != 16'd0 ? 32'd8 : 32'd10;
+  assign ic_bad = remaining == 14'd120 && (piece[15:0] != 16'd0 || piece[23:16] != 8'd0);
+  assign ic_fei = piece[15:0] != 16'd0 ? 32'd8 : 32'd10;
 
-  // crc step, the running value is reset whenever a digest starts. a chunk
-  // is folded in, or the value reset, in the cycle after the chunk is taken,
+  // crc step, the running value is reset whenever a digest starts. a piece
+  // is folded in, or the value reset, in the cycle after the piece is taken,
   // to keep the funnel and the xor matrix in separate cycles. crc_now is the
-  // value with the last chunk folded in.
+  // value with the last piece folded in.
   logic [31:0] crc_next, crc_now;
-  logic [63:0] crc_chunk;
+  logic [63:0] crc_piece;
   logic crc_one_byte;
   logic crc_fold, crc_restart;
 
   always_ff @(posedge clk) begin
-    crc_chunk <= chunk;
+    crc_piece <= piece;
     crc_one_byte <= bytewise;
   end
 
   capsule_queue_crc crc_step (
     .state(crc),
-    .data(crc_chunk),
+    .data(crc_piece),
     .one_byte(crc_one_byte),
     .next(crc_next)
   );
@@ -300,19 +293,19 @@ module capsule_queue_rx
   logic writes_pool;
   logic tail_written;
   logic capsule_first_word;
-  logic [CELL_BITS-1:0] write_cell;
-  logic [63:0] chunk_masked;
+  logic [CHUNK_BITS-1:0] write_chunk;
+  logic [63:0] piece_masked;
 
   assign writes_pool = (section == SECTION_SQE || section == SECTION_DATA) && !drop && !(bytewise && tail_written);
   assign capsule_first_word = section == SECTION_SQE && remaining == 14'd64;
-  assign write_cell = cell_full ? free_cell : current_cell;
+  assign write_chunk = chunk_full ? free_chunk : current_chunk;
 
   always_comb begin
     for (int i = 0; i < 8; i++)
-      chunk_masked[8*i +: 8] = (4'(i) < need) ? chunk[8*i +: 8] : 8'h00;
+      piece_masked[8*i +: 8] = (4'(i) < need) ? piece[8*i +: 8] : 8'h00;
   end
 
-  // take one chunk
+  // take one piece
   logic running;
   logic may_event;
   logic stall;
@@ -337,7 +330,7 @@ module capsule_queue_rx
   assign running = phase == PHASE_RUN;
   assign current = in_word[port];
   assign may_event = section == SECTION_COMMON || section == SECTION_IC || section == SECTION_SKIP;
-  assign stall = check_pending || (event_valid && may_event) || (writes_pool && cell_full && !free_valid);
+  assign stall = check_pending || (event_valid && may_event) || (writes_pool && chunk_full && !free_valid);
   assign enough = available >= 5'(need);
   assign emit = running && mode != MODE_DEAD && !position[3] && enough && !stall &&
                 (section != SECTION_COMMON || decoded);
@@ -370,15 +363,42 @@ module capsule_queue_rx
     in_ready[port] = accept;
   end
 
-  // only the sqe of a stored capsule stays in the pool, its space comes back
-  // when the capsule leaves the queue
   always_ff @(posedge clk) begin
-    unkept_take <= (emit && !(section == SECTION_SQE && !drop)) ? take_size : 4'd0;
+    received_word <= (accept && mode != MODE_DEAD) ? in_bytes : 4'd0;
     if (phase == PHASE_LOAD)
-      unkept_bytes <= '0;
+      received_bytes <= '0;
     else
-      unkept_bytes <= unkept_bytes + 14'(unkept_take);
+      received_bytes <= received_bytes + 14'(received_word);
   end
+
+  // bytes of the current pdu after the held ones, summed from the section and
+  // the lengths still to come in the park phase and less the held bytes in
+  // the save phase. a common header counts the held bytes of the next pdu as
+  // negative.
+  logic [13:0] rest_sections, rest_sections_held;
+  logic [14:0] rest_whole;
+  logic [14:0] rest_sum;
+  logic [8:0] rest_now;
+  logic [2:0] data_digest_tail;
+
+  assign data_digest_tail = data_digest && data_length != 14'd0 ? 3'd4 : 3'd0;
+
+  always_comb begin
+    case (section)
+      SECTION_SQE: rest_sections = (header_digest ? 14'd4 : 14'd0) + 14'(pad) + data_length + 14'(data_digest_tail);
+      SECTION_HEADER_DIGEST: rest_sections = 14'(pad) + data_length + 14'(data_digest_tail);
+      SECTION_PAD: rest_sections = data_length + 14'(data_digest_tail);
+      SECTION_DATA: rest_sections = 14'(data_digest_tail);
+      default: rest_sections = '0;
+    endcase
+    rest_sum = rest_whole - 15'(available);
+    rest_now = rest_sum[14] ? 9'(rest_sum) : rest_sum[13:8] != '0 ? 9'd255 : {1'b0, rest_sum[7:0]};
+  end
+
+  // nothing is taken in the cycle before the park phase, so the sections'
+  // sum registered there is current
+  always_ff @(posedge clk)
+    rest_sections_held <= rest_sections;
 
   // next section after the sqe and after the header digest
   section_t section_after_sqe, section_after_digest;
@@ -418,12 +438,12 @@ module capsule_queue_rx
   end
 
   // a connection ended from outside while one of its capsules was being
-  // written gives back the cells that the capsule holds
+  // written gives back the chunks that the capsule holds
   logic release_pending;
   logic release_needed;
   conn_t release_conn;
-  logic [CELL_BITS-1:0] release_first;
-  logic [3:0] release_cells, release_reserved;
+  logic [CHUNK_BITS-1:0] release_first;
+  logic [4:0] release_chunks;
 
   logic fresh;
 
@@ -449,38 +469,35 @@ module capsule_queue_rx
       table_write_data.mode = control_dead ? MODE_DEAD : MODE_FRESH;
     table_write_data.header_digest = header_digest;
     table_write_data.data_digest = data_digest;
-    table_write_data.held = chunk[63:8];
+    table_write_data.held = piece[63:8];
     table_write_data.held_count = available[2:0];
     table_write_data.section = section;
     table_write_data.remaining = remaining;
     table_write_data.pad = pad;
     table_write_data.data_length = data_length;
     table_write_data.crc = crc_now;
-    table_write_data.first_cell = first_cell;
-    table_write_data.current_cell = current_cell;
+    table_write_data.first_chunk = first_chunk;
+    table_write_data.current_chunk = current_chunk;
     table_write_data.word = word;
-    table_write_data.cell_full = cell_full;
-    table_write_data.cells_written = cells_written;
+    table_write_data.chunk_full = chunk_full;
+    table_write_data.chunks_written = chunks_written;
     table_write_data.drop = drop;
-    table_write_data.oversize = oversize;
     table_write_data.cid = cid;
   end
 
   assign pool_write = emit && writes_pool;
-  assign pool_address = {write_cell, cell_full ? 4'd0 : word};
-  assign pool_data = chunk_masked;
-  assign free_pop = pool_write && cell_full;
+  assign pool_address = {write_chunk, chunk_full ? 3'd0 : word};
+  assign pool_data[63:0] = piece_masked;
+  assign pool_data[71:64] = pool_address[2:0] == 3'd4 ? {3'b000, header_digest, data_digest, data_length[10:8]} : data_length[7:0];
+  assign free_pop = pool_write && chunk_full;
   assign chain_write = free_pop && !capsule_first_word;
-  assign chain_cell = current_cell;
-  assign chain_next = free_cell;
-  assign reserve_valid = emit && section == SECTION_COMMON && header_is_capsule && fits && !too_long;
-  assign reserve_port = port;
-  assign reserve_cells = cells_needed;
+  assign chain_chunk = current_chunk;
+  assign chain_next = free_chunk;
   assign ready = phase != PHASE_INIT;
 
   // one event register, loaded in one place so that its sources stay few
   always_ff @(posedge clk) begin
-    logic raise, raise_capsule, raise_release;
+    logic raise, raise_capsule, raise_release, raise_header;
     rx_event_kind_t raise_kind;
     logic [15:0] raise_status;
     logic [31:0] raise_field;
@@ -511,14 +528,13 @@ module capsule_queue_rx
       crc <= CRC_INIT;
       crc_fold <= 1'b0;
       crc_restart <= 1'b0;
-      first_cell <= '0;
-      current_cell <= '0;
+      first_chunk <= '0;
+      current_chunk <= '0;
       word <= '0;
-      cell_full <= 1'b0;
-      cells_written <= '0;
+      chunk_full <= 1'b0;
+      chunks_written <= '0;
       tail_written <= 1'b0;
       drop <= 1'b0;
-      oversize <= 1'b0;
       cid <= '0;
       check_pending <= 1'b0;
       check_digest <= 1'b0;
@@ -529,11 +545,12 @@ module capsule_queue_rx
       release_pending <= 1'b0;
       release_conn <= '0;
       release_first <= '0;
-      release_cells <= '0;
-      release_reserved <= '0;
+      release_chunks <= '0;
       space_pending <= 1'b0;
       space_conn <= '0;
       space_bytes <= '0;
+      space_rest <= '0;
+      rest_whole <= '0;
     end else begin
       crc <= crc_now;
       crc_fold <= 1'b0;
@@ -541,10 +558,11 @@ module capsule_queue_rx
       raise = 1'b0;
       raise_capsule = 1'b0;
       raise_release = 1'b0;
+      raise_header = 1'b0;
       raise_kind = EVENT_TERM;
       raise_status = STATUS_TRANSIENT;
       raise_field = check_received;
-      raise_bytes = drop ? 14'd0 : 14'd64;
+      raise_bytes = space_bytes;
 
       if (event_valid && event_ready)
         event_valid <= 1'b0;
@@ -569,7 +587,6 @@ module capsule_queue_rx
             space_pending <= 1'b0;
             raise = 1'b1;
             raise_kind = EVENT_SPACE;
-            raise_bytes = space_bytes;
           end
           if (space_cancel)
             space_pending <= 1'b0;
@@ -591,9 +608,8 @@ module capsule_queue_rx
           if (release_needed) begin
             release_pending <= 1'b1;
             release_conn <= conn;
-            release_first <= table_read.first_cell;
-            release_cells <= table_read.cells_written;
-            release_reserved <= capsule_cells(table_read.data_length[10:0]);
+            release_first <= table_read.first_chunk;
+            release_chunks <= table_read.chunks_written;
           end
           phase <= PHASE_IDLE;
         end
@@ -613,13 +629,12 @@ module capsule_queue_rx
           pad <= table_read.pad;
           data_length <= table_read.data_length;
           crc <= fresh ? CRC_INIT : table_read.crc;
-          first_cell <= table_read.first_cell;
-          current_cell <= table_read.current_cell;
+          first_chunk <= table_read.first_chunk;
+          current_chunk <= table_read.current_chunk;
           word <= table_read.word;
-          cell_full <= table_read.cell_full;
-          cells_written <= table_read.cells_written;
+          chunk_full <= table_read.chunk_full;
+          chunks_written <= table_read.chunks_written;
           drop <= table_read.drop;
-          oversize <= table_read.oversize;
           cid <= table_read.cid;
           phase <= PHASE_RUN;
         end
@@ -659,7 +674,7 @@ module capsule_queue_rx
               raise = 1'b1;
               raise_capsule = 1'b1;
               raise_kind = drop || check_bad ? EVENT_REJECT : EVENT_CAPSULE;
-              raise_status = !drop ? STATUS_TRANSIENT : oversize ? STATUS_SGL_LENGTH : STATUS_INTERRUPTED;
+              raise_status = drop ? STATUS_SGL_LENGTH : STATUS_TRANSIENT;
             end
           end
 
@@ -668,14 +683,14 @@ module capsule_queue_rx
               remaining <= remaining - 14'(take_size);
 
             if (pool_write) begin
-              word <= cell_full ? 4'd1 : word + 4'd1;
-              cell_full <= (cell_full ? 4'd0 : word) == 4'd15;
-              if (cell_full) begin
-                current_cell <= free_cell;
-                cells_written <= cells_written + 4'd1;
+              word <= chunk_full ? 3'd1 : word + 3'd1;
+              chunk_full <= (chunk_full ? 3'd0 : word) == 3'd7;
+              if (chunk_full) begin
+                current_chunk <= free_chunk;
+                chunks_written <= chunks_written + 5'd1;
               end
               if (capsule_first_word)
-                first_cell <= free_cell;
+                first_chunk <= free_chunk;
               if (bytewise)
                 tail_written <= 1'b1;
             end
@@ -707,24 +722,28 @@ module capsule_queue_rx
                   remaining <= 14'd64;
                   data_length <= data_length_held;
                   pad <= pad_held;
-                  drop <= too_long || !fits;
-                  oversize <= too_long;
-                  cell_full <= 1'b1;
-                  cells_written <= '0;
+                  drop <= too_long;
+                  chunk_full <= 1'b1;
+                  chunks_written <= '0;
+                  if (!too_long) begin
+                    raise = 1'b1;
+                    raise_header = 1'b1;
+                    raise_kind = EVENT_HEADER;
+                  end
                 end
               end
 
               SECTION_IC: begin
                 if (remaining == 14'd120) begin
-                  header_digest <= chunk[24];
-                  data_digest <= chunk[25];
+                  header_digest <= piece[24];
+                  data_digest <= piece[25];
                 end
                 if (ic_bad) begin
                   mode <= MODE_DEAD;
                   raise = 1'b1;
                   raise_status = FES_PARAMETER;
                   raise_field = ic_fei;
-                end else if (last_chunk) begin
+                end else if (last_piece) begin
                   section <= SECTION_COMMON;
                   mode <= MODE_RUN;
                   crc_restart <= 1'b1;
@@ -736,8 +755,8 @@ module capsule_queue_rx
 
               SECTION_SQE: begin
                 if (capsule_first_word)
-                  cid <= chunk[31:16];
-                if (last_chunk) begin
+                  cid <= piece[31:16];
+                if (last_piece) begin
                   section <= section_after_sqe;
                   remaining <= remaining_after_sqe;
                   if (!header_digest) begin
@@ -759,7 +778,7 @@ module capsule_queue_rx
                 check_header <= 1'b1;
                 check_last <= data_length == 14'd0;
                 check_crc <= crc_now;
-                check_received <= chunk[31:0];
+                check_received <= piece[31:0];
                 crc_restart <= 1'b1;
                 crc_fold <= 1'b0;
                 if (data_length == 14'd0)
@@ -771,14 +790,14 @@ module capsule_queue_rx
               end
 
               SECTION_PAD: begin
-                if (last_chunk) begin
+                if (last_piece) begin
                   section <= SECTION_DATA;
                   remaining <= data_length;
                 end
               end
 
               SECTION_DATA: begin
-                if (last_chunk) begin
+                if (last_piece) begin
                   tail_written <= 1'b0;
                   if (data_digest) begin
                     section <= SECTION_DATA_DIGEST;
@@ -804,11 +823,11 @@ module capsule_queue_rx
                 check_header <= 1'b0;
                 check_last <= 1'b1;
                 check_crc <= crc_now;
-                check_received <= chunk[31:0];
+                check_received <= piece[31:0];
               end
 
               SECTION_SKIP: begin
-                if (last_chunk) begin
+                if (last_piece) begin
                   mode <= MODE_DEAD;
                   raise = 1'b1;
                   raise_kind = EVENT_CLOSE;
@@ -823,6 +842,7 @@ module capsule_queue_rx
         // bytes held over must end at byte 7 of the saved word. when they sit
         // wholly in low, low is copied to high first, so one funnel serves both.
         PHASE_PARK: begin
+          rest_whole <= section == SECTION_COMMON ? 15'd0 : 15'(remaining) + 15'(rest_sections_held);
           if (window_end < 5'd8)
             high <= low;
           position <= {1'b0, window_end[2:0]};
@@ -831,10 +851,11 @@ module capsule_queue_rx
 
         // a dead connection gets no space back, its window no longer matters
         PHASE_SAVE: begin
-          if (unkept_bytes != '0 && mode != MODE_DEAD) begin
+          space_rest <= rest_now;
+          if (received_bytes != '0 && mode != MODE_DEAD) begin
             space_pending <= 1'b1;
             space_conn <= conn;
-            space_bytes <= unkept_bytes;
+            space_bytes <= received_bytes;
           end
           phase <= PHASE_IDLE;
         end
@@ -846,12 +867,14 @@ module capsule_queue_rx
         event_valid <= 1'b1;
         event_out.kind <= raise_kind;
         event_out.conn <= raise_release ? release_conn : space_raise ? space_conn : conn;
-        event_out.first_cell <= raise_release ? release_first : first_cell;
-        event_out.cells <= raise_release ? release_cells : raise_capsule ? cells_written : 4'd0;
-        event_out.reserved <= raise_release ? release_reserved :
-                              raise_capsule && !drop ? capsule_cells(data_length[10:0]) : 4'd0;
+        event_out.first_chunk <= raise_release ? release_first : first_chunk;
+        event_out.last_chunk <= free_pop ? free_chunk : current_chunk;
+        event_out.chunks <= raise_release ? release_chunks : raise_capsule ? chunks_written : 5'd0;
+        event_out.reserved <= raise_header ? chunks_needed :
+                              raise_capsule && !drop ? capsule_chunks(data_length[10:0]) : 5'd0;
         event_out.data_length <= data_length[10:0];
         event_out.bytes <= raise_bytes;
+        event_out.rest <= space_rest;
         event_out.cid <= cid;
         event_out.status <= raise_status;
         event_out.field <= raise_field;

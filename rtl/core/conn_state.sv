@@ -58,6 +58,7 @@ module conn_state
   input  logic closed_ready,
   input  logic teardown_valid,
   input  local_t teardown_conn,
+  input  logic teardown_reset,
   output logic teardown_ready,
   input  logic drained_valid,
   input  local_t drained_conn,
@@ -71,14 +72,8 @@ module conn_state
 
   localparam int N = CONNECTIONS_PER_PORT;
   localparam int INDEX_BITS = $clog2(N);
-  localparam int ADDRESS_BITS = INDEX_BITS + 2;
   localparam window_t RING_BYTES = (N > 32) ? window_t'(1 << 18) : window_t'(1 << 20);
-  localparam int ROW_BITS = 288;
-  localparam int WORD_BITS = ROW_BITS / 2;
-
-  if ($bits(tcb_row0_t) != ROW_BITS || $bits(tcb_row1_t) != ROW_BITS) begin : row_size_check
-    $error("tcb rows must be %0d bits", ROW_BITS);
-  end
+  localparam int RING_BIT = (N > 32) ? 18 : 20;
 
   typedef enum logic [3:0] {
     EV_SEGMENT = 4'd0,
@@ -96,36 +91,6 @@ module conn_state
     EV_INIT = 4'd12
   } event_kind_t;
 
-  // operands of every event kind, placed so that the kinds share one set of
-  // subtractors and comparators (a sent segment's sequence number sits where
-  // a received segment's ACK field does, its ACK field where the sequence
-  // number does)
-  typedef struct packed {
-    logic lookup_hit;
-    logic [31:0] seq;
-    logic [31:0] ack;
-    logic [15:0] window;
-    logic fin, syn, rst, ack_flag;
-    logic [15:0] length;
-    logic mss_present;
-    logic [15:0] mss;
-    logic wscale_present;
-    logic [3:0] wscale;
-    logic [47:0] remote_mac;
-    logic [31:0] remote_ip;
-    logic [15:0] remote_port;
-    logic blocked;
-    logic release_frame;
-    logic [11:0] frame;
-  } operands_t;
-
-  typedef struct packed {
-    event_kind_t kind;
-    local_t conn;
-    logic no_tcb;
-    operands_t operands;
-  } pipe_event_t;
-
   localparam int SOURCES = 8;
   localparam int SRC_SEGMENT = 0;
   localparam int SRC_TX = 1;
@@ -136,38 +101,138 @@ module conn_state
   localparam int SRC_REQUEST = 6;
   localparam int SRC_SCAN = 7;
 
-  function automatic logic seq_before(input logic [31:0] a, input logic [31:0] b);
-    logic [31:0] difference;
-    difference = a - b;
-    return difference[31];
-  endfunction
+  // tcb words, one field each
+  typedef enum logic [4:0] {
+    F_FLAGS = 5'd0,
+    F_UNA = 5'd1,
+    F_NXT = 5'd2,
+    F_MAX = 5'd3,
+    F_RCV_NXT = 5'd4,
+    F_RECOVER = 5'd5,
+    F_SND_WND = 5'd6,
+    F_CWND = 5'd7,
+    F_SSTHRESH = 5'd8,
+    F_ACKED = 5'd9,
+    F_RCV_WND = 5'd10,
+    F_SRTT = 5'd11,
+    F_RTTVAR = 5'd12,
+    F_RTO = 5'd13,
+    F_RTT_SEQ = 5'd14,
+    F_RTT_START = 5'd15,
+    F_TIMER = 5'd16,
+    F_PERSIST = 5'd17,
+    F_WANTED = 5'd18,
+    F_RESERVED = 5'd19,
+    F_IP = 5'd20,
+    F_PORT_MAC = 5'd21,
+    F_MAC_LO = 5'd22,
+    F_MSS = 5'd23,
+    F_SLOT = 5'd31
+  } field_t;
 
-  function automatic window_t window_min(input window_t a, input window_t b);
-    return (a < b) ? a : b;
-  endfunction
+  // the small fields, read and written as one word
+  typedef struct packed {
+    logic [3:0] delack;
+    logic [3:0] retries;
+    logic sent_since;
+    logic reset_wanted;
+    logic fin_requested;
+    logic fin_wanted;
+    logic tx_blocked;
+    logic grant_closed;
+    timer_kind_t timer_kind;
+    logic rtt_active;
+    logic rto_stale;
+    logic rtt_measured;
+    logic [3:0] snd_shift;
+    logic [1:0] dupacks;
+    logic partial_seen;
+    logic in_recovery;
+    logic wscale_ok;
+    tcp_state_t state;
+  } flags_t;
 
-  function automatic window_t window_max(input window_t a, input window_t b);
-    return (a > b) ? a : b;
-  endfunction
+  typedef enum logic [1:0] {
+    X_ZERO, X_R, X_TEMP, X_NOW
+  } x_t;
+
+  typedef enum logic [4:0] {
+    Y_ZERO, Y_R, Y_TEMP, Y_SEG_SEQ, Y_TX_SEQ, Y_SEG_ACK, Y_TX_ACK, Y_SEG_LEN, Y_TX_LEN,
+    Y_SPACE_LEN, Y_WIN, Y_MSS, Y_TX_FRAME, Y_GRANT_FRAME, Y_CANCEL_FRAME, Y_PDU, Y_RING, Y_FFFF,
+    Y_RTO_INIT, Y_RTO_MIN, Y_RTO_MAX, Y_RCV_INIT, Y_IP, Y_PORT_MAC, Y_MAC_LO, Y_HALF, Y_SHR2,
+    Y_SHR3, Y_MSS_RAW, Y_MSS_DEFAULT, Y_MSS_LOCAL, Y_MSS_BIG
+  } y_t;
+
+  typedef enum logic [2:0] {
+    OP_ADD, OP_SUB, OP_DEC, OP_INC, OP_ADD_FIN, OP_ABS_ADD
+  } op_t;
+
+  typedef enum logic [1:0] {
+    W_S, W_FLAGS, W_CONN
+  } wsrc_t;
+
+  // comparison pairs, each keeps the sign and zero of one result
+  typedef enum logic [4:0] {
+    P_OFF, P_WGT, P_FIT, P_UNA, P_MAX, P_NXT, P_REC, P_FLT, P_FLT1, P_WSAME, P_RTT,
+    P_SLOW, P_AVOID, P_GROW, P_DEFL, P_TMR, P_GRANT, P_TXOFF, P_TXEND, P_TXMAX,
+    P_TXNEW, P_TXACK, P_OPEN, P_SYNACK, P_SYNREP, P_DELTA, P_NONE = 5'd31
+  } pair_t;
+
+  typedef enum logic [4:0] {
+    L_NONE, L_FL, L_MSS, L_CONN, L_OFFHI, L_CSEQ, L_CLEN, L_CTX_UNA, L_CTX_NXT, L_CTX_MAX,
+    L_CTX_RCV_NXT, L_CTX_WND, L_CTX_IP, L_CTX_PORT_MAC, L_CTX_MAC_LO, L_CTX_USABLE,
+    L_PAIR
+  } latch_t;
+
+  typedef enum logic [5:0] {
+    G_TRUE, G_ACKED_BIG, G_ACKED_SUM, G_BACKOFF_OR_FIRE, G_CW_AVOID, G_CW_GROW, G_DATA, G_EST,
+    G_FREE, G_GO_BACK, G_GRANTED, G_HAVE_TCB, G_MSS_PRESENT, G_NOT_NEG, G_NEG, G_NEW, G_NEW_BEYOND, G_NOT_DEFL,
+    G_NOT_POS, G_PERSIST_FIRE, G_PERSIST_START, G_POS, G_REFUSED, G_RESEND_LESS, G_RTT_START,
+    G_SAT16, G_SEQ_MAX, G_SEQ_PROBE, G_SEQ_UNA, G_SLOW_SMALL, G_TIMER_DEC, G_TIMER_RTO,
+    G_TX_MAX, G_TX_NXT, G_TX_TIMER, G_USABLE, G_WRITE, G_ZERO
+  } gate_t;
+
+  typedef enum logic [4:0] {
+    B_FALSE, B_TRUE, B_CW_GROW, B_CW_PARTIAL, B_EPI_MORE, B_EXPIRED, B_IN_RECOVERY, B_NOT_EST,
+    B_NOT_LIVE, B_NOT_NEW, B_NOT_OPEN_CHECK, B_NOT_RELEASE, B_NOT_RTO_FIRE, B_NOT_SEG_ACK,
+    B_NOT_SPACE, B_NOT_SYNC, B_NO_TX, B_NOT_TAIL, B_NOT_TIMER_LIVE, B_NO_DUP_WORK, B_NO_TCB, B_RTO_STALE,
+    B_RTT, B_RTT_AGAIN, B_ST_RCVD
+  } branch_t;
+
+  typedef struct packed {
+    field_t a;
+    x_t x;
+    y_t y;
+    y_t y_next;
+    op_t op;
+    logic ld;
+    logic [1:0] temp, x_temp, y_temp;
+    gate_t c;
+    logic wr;
+    field_t wf;
+    wsrc_t wsrc;
+    latch_t l;
+    pair_t pair;
+    branch_t jc;
+    logic [8:0] target;
+    logic done;
+  } ins_t;
 
   // tick and counters
   logic [19:0] tick_count;
-  logic [15:0] now;
+  logic [31:0] now;
   logic tick;
-  logic [31:0] iss_counter;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       tick_count <= '0;
       now <= '0;
       tick <= 1'b0;
-      iss_counter <= '0;
     end else begin
-      iss_counter <= iss_counter + 32'd1;
       tick <= 1'b0;
       if (tick_count + 20'd1 >= config_in.tick_cycles) begin
         tick_count <= '0;
-        now <= now + 16'd1;
+        now <= now + 32'd1;
         tick <= 1'b1;
       end else begin
         tick_count <= tick_count + 20'd1;
@@ -175,39 +240,22 @@ module conn_state
     end
   end
 
-  // block ram, four words per tcb: row 0 upper and lower half, row 1 upper
-  // and lower half
-  logic [WORD_BITS-1:0] ram [2**ADDRESS_BITS];
-  logic [ADDRESS_BITS-1:0] read_address, write_address;
-  logic [WORD_BITS-1:0] read_data, write_data;
-  logic write_enable;
-
-  always_ff @(posedge clk) begin
-    if (write_enable)
-      ram[write_address] <= write_data;
-    read_data <= ram[read_address];
-  end
-
   // input registers
-  logic [SOURCES-1:0] source_valid;
-  pipe_event_t source_event [SOURCES];
-  logic [SOURCES-1:0] older [SOURCES];
-  logic [SOURCES-1:0] source_load;
-  pipe_event_t source_next [SOURCES];
+  logic [SOURCES-1:0] source_valid, source_load, source_clear;
+  segment_event_t segment_held;
+  tx_event_t tx_held;
+  local_t query_held;
+  grant_request_t grant_held, cancel_held;
+  receive_space_t space_held;
+  event_kind_t request_kind, scan_kind;
+  local_t request_conn, scan_conn;
+  logic request_reset;
+  logic [8:0] scan_entry;
 
   logic init_done;
-  logic [1:0] phase;
+  logic active;
 
-  logic a_valid, b_valid, c_valid;
-  pipe_event_t a_event, b_event;
-  tcb_row0_t a_row0, b_row0;
-  logic [WORD_BITS-1:0] a_word2;
-  tcb_row1_t b_row1;
-  logic pipe_empty;
-
-  assign pipe_empty = !a_valid && !b_valid && !c_valid && !(|source_valid);
   assign busy = !init_done;
-
   assign segment_ready = init_done && !source_valid[SRC_SEGMENT];
   assign tx_ready = init_done && !source_valid[SRC_TX];
   assign query_ready = init_done && !source_valid[SRC_QUERY];
@@ -217,65 +265,6 @@ module conn_state
   assign teardown_ready = init_done && !source_valid[SRC_REQUEST];
   assign drained_ready = init_done && !source_valid[SRC_REQUEST] && !teardown_valid;
   assign reuse_ready = init_done && !source_valid[SRC_REQUEST] && !teardown_valid && !drained_valid;
-
-  function automatic pipe_event_t make_event(input event_kind_t kind, input local_t conn,
-                                             input operands_t operands);
-    pipe_event_t e;
-    e.kind = kind;
-    e.conn = conn;
-    e.no_tcb = 1'b0;
-    e.operands = operands;
-    return e;
-  endfunction
-
-  function automatic operands_t segment_operands(input segment_event_t s);
-    operands_t o;
-    o = '0;
-    o.lookup_hit = s.lookup_hit;
-    o.seq = s.seq;
-    o.ack = s.ack;
-    o.window = s.window;
-    o.fin = s.fin;
-    o.syn = s.syn;
-    o.rst = s.rst;
-    o.ack_flag = s.ack_flag;
-    o.length = s.payload_length;
-    o.mss_present = s.mss_present;
-    o.mss = s.mss;
-    o.wscale_present = s.wscale_present;
-    o.wscale = s.wscale;
-    o.remote_mac = s.remote_mac;
-    o.remote_ip = s.remote_ip;
-    o.remote_port = s.remote_port;
-    return o;
-  endfunction
-
-  function automatic operands_t tx_operands(input tx_event_t t);
-    operands_t o;
-    o = '0;
-    o.seq = t.ack;
-    o.ack = t.seq;
-    o.length = t.length;
-    o.fin = t.fin;
-    o.blocked = t.kind == TX_BLOCKED;
-    o.release_frame = t.release_frame;
-    o.frame = t.release_length;
-    return o;
-  endfunction
-
-  function automatic operands_t frame_operands(input logic [11:0] length);
-    operands_t o;
-    o = '0;
-    o.frame = length;
-    return o;
-  endfunction
-
-  function automatic operands_t space_operands(input logic [15:0] bytes);
-    operands_t o;
-    o = '0;
-    o.length = bytes;
-    return o;
-  endfunction
 
   // scan walker: init, sweeps and timer ticks
   typedef enum logic [1:0] {
@@ -292,40 +281,45 @@ module conn_state
   logic link_down_seen;
   logic init_walked;
 
-  always_comb begin
-    source_load = '0;
-    for (int s = 0; s < SOURCES; s++)
-      source_next[s] = '0;
+  assign source_load[SRC_SEGMENT] = segment_valid && segment_ready;
+  assign source_load[SRC_TX] = tx_valid && tx_ready;
+  assign source_load[SRC_QUERY] = query_valid && query_ready;
+  assign source_load[SRC_GRANT] = grant_valid && grant_ready;
+  assign source_load[SRC_CANCEL] = cancel_valid && cancel_ready;
+  assign source_load[SRC_SPACE] = space_valid && space_ready;
+  assign source_load[SRC_REQUEST] = teardown_valid && teardown_ready || drained_valid && drained_ready ||
+                                    reuse_valid && reuse_ready;
+  assign source_load[SRC_SCAN] = walk_active && !source_valid[SRC_SCAN];
 
-    source_load[SRC_SEGMENT] = segment_valid && segment_ready;
-    source_next[SRC_SEGMENT] = make_event(EV_SEGMENT, segment.conn, segment_operands(segment));
-    source_load[SRC_TX] = tx_valid && tx_ready;
-    source_next[SRC_TX] = make_event(EV_TX, tx.conn, tx_operands(tx));
-    source_load[SRC_QUERY] = query_valid && query_ready;
-    source_next[SRC_QUERY] = make_event(EV_QUERY, query_conn, '0);
-    source_load[SRC_GRANT] = grant_valid && grant_ready;
-    source_next[SRC_GRANT] = make_event(EV_GRANT, grant.conn, frame_operands(grant.length));
-    source_load[SRC_CANCEL] = cancel_valid && cancel_ready;
-    source_next[SRC_CANCEL] = make_event(EV_CANCEL, cancel.conn, frame_operands(cancel.length));
-    source_load[SRC_SPACE] = space_valid && space_ready;
-    source_next[SRC_SPACE] = make_event(EV_SPACE, space.conn, space_operands(space.bytes));
-    if (teardown_valid && teardown_ready) begin
-      source_load[SRC_REQUEST] = 1'b1;
-      source_next[SRC_REQUEST] = make_event(EV_TEARDOWN, teardown_conn, '0);
-    end else if (drained_valid && drained_ready) begin
-      source_load[SRC_REQUEST] = 1'b1;
-      source_next[SRC_REQUEST] = make_event(EV_DRAINED, drained_conn, '0);
-    end else if (reuse_valid && reuse_ready) begin
-      source_load[SRC_REQUEST] = 1'b1;
-      source_next[SRC_REQUEST] = make_event(EV_REUSE, reuse_conn, '0);
+  always_ff @(posedge clk) begin
+    if (rst)
+      source_valid <= '0;
+    else
+      source_valid <= (source_valid & ~source_clear) | source_load;
+    if (source_load[SRC_SEGMENT])
+      segment_held <= segment;
+    if (source_load[SRC_TX])
+      tx_held <= tx;
+    if (source_load[SRC_QUERY])
+      query_held <= query_conn;
+    if (source_load[SRC_GRANT])
+      grant_held <= grant;
+    if (source_load[SRC_CANCEL])
+      cancel_held <= cancel;
+    if (source_load[SRC_SPACE])
+      space_held <= space;
+    if (source_load[SRC_REQUEST]) begin
+      request_kind <= teardown_valid ? EV_TEARDOWN : drained_valid ? EV_DRAINED : EV_REUSE;
+      request_conn <= teardown_valid ? teardown_conn : drained_valid ? drained_conn : reuse_conn;
+      request_reset <= teardown_reset;
     end
-    if (walk_active && !source_valid[SRC_SCAN]) begin
-      source_load[SRC_SCAN] = 1'b1;
+    if (source_load[SRC_SCAN]) begin
+      scan_conn <= walk_index;
       case (walk_kind)
-        WALK_INIT: source_next[SRC_SCAN] = make_event(EV_INIT, walk_index, '0);
-        WALK_PHY: source_next[SRC_SCAN] = make_event(EV_SWEEP_PHY, walk_index, '0);
-        WALK_RING: source_next[SRC_SCAN] = make_event(EV_SWEEP_RING, walk_index, '0);
-        default: source_next[SRC_SCAN] = make_event(EV_TIMER, walk_index, '0);
+        WALK_INIT: scan_kind <= EV_INIT;
+        WALK_PHY: scan_kind <= EV_SWEEP_PHY;
+        WALK_RING: scan_kind <= EV_SWEEP_RING;
+        default: scan_kind <= EV_TIMER;
       endcase
     end
   end
@@ -374,672 +368,864 @@ module conn_state
         pending_timer <= 1'b0;
       end
 
-      // ready opens only once the init sweep has left the pipeline; a sweep
-      // queued behind it (ports disabled or a receive clock missing at reset)
-      // must not hold the ready off
-      if (init_walked && pipe_empty)
+      // a sweep queued behind the init sweep must not hold the ready off
+      if (init_walked && !active && !(|source_valid))
         init_done <= 1'b1;
     end
   end
 
-  // age-ordered arbiter: the oldest waiting event issues, same-cycle
-  // arrivals are ordered by source number
-  logic [SOURCES-1:0] head_onehot;
-  logic head_any;
-  pipe_event_t head_event;
+  // arrival order. An entry holds the sources that loaded in one cycle, and
+  // they are served lowest number first.
+  logic [SOURCES-1:0] arrivals [8];
+  logic [2:0] arrival_head, arrival_tail;
+  logic [3:0] arrival_count;
+  logic [SOURCES-1:0] oldest;
+  logic oldest_take;
 
-  // operands that only one source carries are taken from its register as
-  // they are, whichever source is at the head
-  function automatic logic [31:0] gated(input logic select, input logic [31:0] value);
-    return select ? value : 32'd0;
-  endfunction
+  assign oldest_take = oldest == '0 && arrival_count != '0;
 
-  always_comb begin
-    operands_t segment_in, tx_in, grant_in, cancel_in, space_in;
-
-    head_onehot = '0;
-    for (int s = 0; s < SOURCES; s++)
-      head_onehot[s] = source_valid[s] && !(|(older[s] & source_valid));
-    head_any = |head_onehot;
-
-    head_event.kind = EV_SEGMENT;
-    head_event.conn = '0;
-    for (int s = 0; s < SOURCES; s++) begin
-      if (head_onehot[s]) begin
-        head_event.kind = event_kind_t'(head_event.kind | source_event[s].kind);
-        head_event.conn = head_event.conn | source_event[s].conn;
-      end
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      arrival_head <= '0;
+      arrival_tail <= '0;
+      arrival_count <= '0;
+      oldest <= '0;
+    end else begin
+      if (|source_load)
+        arrival_tail <= arrival_tail + 3'd1;
+      if (oldest_take)
+        arrival_head <= arrival_head + 3'd1;
+      arrival_count <= arrival_count + 4'(|source_load) - 4'(oldest_take);
+      if (oldest_take)
+        oldest <= arrivals[arrival_head];
+      else
+        oldest <= oldest & ~source_clear;
     end
-    head_event.no_tcb = 1'b0;
-
-    segment_in = source_event[SRC_SEGMENT].operands;
-    tx_in = source_event[SRC_TX].operands;
-    grant_in = source_event[SRC_GRANT].operands;
-    cancel_in = source_event[SRC_CANCEL].operands;
-    space_in = source_event[SRC_SPACE].operands;
-    head_event.operands = segment_in;
-    head_event.operands.blocked = tx_in.blocked;
-    head_event.operands.release_frame = tx_in.release_frame;
-    head_event.operands.seq = gated(head_onehot[SRC_SEGMENT], segment_in.seq) |
-                              gated(head_onehot[SRC_TX], tx_in.seq);
-    head_event.operands.ack = gated(head_onehot[SRC_SEGMENT], segment_in.ack) |
-                              gated(head_onehot[SRC_TX], tx_in.ack);
-    head_event.operands.length = 16'(gated(head_onehot[SRC_SEGMENT], 32'(segment_in.length)) |
-                                     gated(head_onehot[SRC_TX], 32'(tx_in.length)) |
-                                     gated(head_onehot[SRC_SPACE], 32'(space_in.length)));
-    head_event.operands.fin = head_onehot[SRC_SEGMENT] && segment_in.fin ||
-                              head_onehot[SRC_TX] && tx_in.fin;
-    head_event.operands.frame = 12'(gated(head_onehot[SRC_TX], 32'(tx_in.frame)) |
-                                    gated(head_onehot[SRC_GRANT], 32'(grant_in.frame)) |
-                                    gated(head_onehot[SRC_CANCEL], 32'(cancel_in.frame)));
+    if (|source_load)
+      arrivals[arrival_tail] <= source_load;
   end
 
-  // free list of tcbs
-  local_t free_list [N];
-  logic [INDEX_BITS:0] free_count;
+  // free list of tcbs, kept in the slot word of the tcb ram
+  logic [INDEX_BITS:0] free_head_wrap, free_tail_wrap;
   logic [INDEX_BITS-1:0] free_head, free_tail;
-  logic free_push;
-  local_t free_push_conn;
-  local_t free_top;
+  logic free_push, free_pop, free_empty;
 
-  assign free_top = free_list[free_head];
+  assign free_head = free_head_wrap[INDEX_BITS-1:0];
+  assign free_tail = free_tail_wrap[INDEX_BITS-1:0];
+  assign free_empty = free_head_wrap == free_tail_wrap;
 
-  // output fifos must hold what every event in flight can push
-  logic [3:0] control_count, window_count, closed_count, remove_count;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_head_wrap <= '0;
+      free_tail_wrap <= '0;
+    end else begin
+      if (free_push)
+        free_tail_wrap <= free_tail_wrap + 1'b1;
+      if (free_pop)
+        free_head_wrap <= free_head_wrap + 1'b1;
+    end
+  end
+
+  // output fifos
+  logic control_full, window_full, closed_full, remove_full;
   logic outputs_have_room;
 
-  assign outputs_have_room = control_count <= 4'd4 && window_count <= 4'd4 &&
-                             closed_count <= 4'd4 && remove_count <= 4'd4;
+  assign outputs_have_room = !control_full && !window_full && !closed_full && !remove_full;
 
-  // pick in the last cycle of a beat, issue in the first cycle of the next.
-  // stages a and b keep their events across that edge, so the interlock
-  // compares hold for the issue, and the free list only moves in other cycles.
-  logic pick, picked, issue;
-  pipe_event_t head_issue, picked_event;
-  logic issue_alloc, picked_alloc;
-  logic [SOURCES-1:0] picked_onehot, source_clear;
+  // the event in work
+  event_kind_t kind;
+  local_t conn;
+  logic no_tcb;
+  logic [SOURCES-1:0] source_now;
+  logic [8:0] pc;
+  ins_t u;
+  logic finish;
+
+  // pick
+  logic [SOURCES-1:0] pick_onehot;
+  logic pick;
+  event_kind_t pick_kind;
+  local_t pick_conn;
+  logic [8:0] pick_entry;
 
   always_comb begin
-    head_issue = head_event;
-    issue_alloc = 1'b0;
-    if (head_event.kind == EV_SEGMENT && !head_event.operands.lookup_hit) begin
-      if (free_count != '0) begin
-        head_issue.conn = free_top;
-        issue_alloc = 1'b1;
-      end else begin
-        head_issue.conn = '0;
-        head_issue.no_tcb = 1'b1;
-      end
+    pick_onehot = '0;
+    for (int s = SOURCES - 1; s >= 0; s--)
+      if (oldest[s])
+        pick_onehot = SOURCES'(1) << s;
+    pick = !active && |oldest && outputs_have_room;
+
+    pick_kind = EV_SEGMENT;
+    pick_conn = segment_held.conn;
+    if (pick_onehot[SRC_TX]) begin
+      pick_kind = EV_TX;
+      pick_conn = tx_held.conn;
+    end
+    if (pick_onehot[SRC_QUERY]) begin
+      pick_kind = EV_QUERY;
+      pick_conn = query_held;
+    end
+    if (pick_onehot[SRC_GRANT]) begin
+      pick_kind = EV_GRANT;
+      pick_conn = grant_held.conn;
+    end
+    if (pick_onehot[SRC_CANCEL]) begin
+      pick_kind = EV_CANCEL;
+      pick_conn = cancel_held.conn;
+    end
+    if (pick_onehot[SRC_SPACE]) begin
+      pick_kind = EV_SPACE;
+      pick_conn = space_held.conn;
+    end
+    if (pick_onehot[SRC_REQUEST]) begin
+      pick_kind = request_kind;
+      pick_conn = request_conn;
+    end
+    if (pick_onehot[SRC_SCAN]) begin
+      pick_kind = scan_kind;
+      pick_conn = scan_conn;
     end
   end
 
-  // every source is compared with stages a and b, so the compares run
-  // beside the arbiter instead of after it
-  always_comb begin
-    pipe_event_t issue_event;
+  // program blocks. An instruction adds x and y into s, may load a temporary,
+  // writes the s of the instruction before into field wf, latches, and
+  // branches with one delay slot. Field a is its ram operand r, read two
+  // cycles ahead. tests/unit/conn/check_program.py checks the timing rules of
+  // the conn_state chapter on every path.
+  localparam logic [8:0] PC_FINISH = 9'd0;
+  localparam logic [8:0] PC_INIT = 9'd2;
+  localparam logic [8:0] PC_REQUEST = 9'd16;
+  localparam logic [8:0] PC_QUERY = 9'd24;
+  localparam logic [8:0] PC_GRANT = 9'd40;
+  localparam logic [8:0] PC_CANCEL = 9'd56;
+  localparam logic [8:0] PC_SPACE = 9'd64;
+  localparam logic [8:0] PC_TIMER = 9'd72;
+  localparam logic [8:0] PC_RECALC = 9'd88;
+  localparam logic [8:0] PC_FIRE = 9'd112;
+  localparam logic [8:0] PC_FIRE_WRITE = 9'd116;
+  localparam logic [8:0] PC_SYN = 9'd144;
+  localparam logic [8:0] PC_SEGMENT = 9'd176;
+  localparam logic [8:0] PC_DISPATCH = 9'd208;
+  localparam logic [8:0] PC_RTT = 9'd216;
+  localparam logic [8:0] PC_RTT_AGAIN = 9'd232;
+  localparam logic [8:0] PC_RECOVERY = 9'd240;
+  localparam logic [8:0] PC_PARTIAL = 9'd256;
+  localparam logic [8:0] PC_DUP = 9'd272;
+  localparam logic [8:0] PC_GROW = 9'd288;
+  localparam logic [8:0] PC_DATA = 9'd304;
+  localparam logic [8:0] PC_RECEIVED = 9'd312;
+  localparam logic [8:0] PC_TX = 9'd336;
+  localparam logic [8:0] PC_EPILOGUE = 9'd368;
+  localparam logic [8:0] PC_MORE = 9'd384;
+  localparam logic [8:0] PC_OPEN = 9'd392;
+  localparam logic [8:0] PC_TAIL = 9'd400;
 
-    for (int s = 0; s < SOURCES; s++) begin
-      issue_event = source_event[s];
-      if (s == SRC_SEGMENT && !issue_event.operands.lookup_hit)
-        issue_event.conn = (|free_count) ? free_top : '0;
-      source_clear[s] = !(a_valid && a_event.conn == issue_event.conn) &&
-                        !(b_valid && b_event.conn == issue_event.conn);
-    end
-  end
-
-  assign pick = phase == 2'd3 && head_any && outputs_have_room && |(head_onehot & source_clear);
-
-  assign issue = phase == 2'd0 && picked;
-
-  always_ff @(posedge clk) begin
-    if (rst)
-      picked <= 1'b0;
-    else
-      picked <= pick;
-    if (phase == 2'd3) begin
-      picked_event <= head_issue;
-      picked_alloc <= issue_alloc;
-      picked_onehot <= head_onehot;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      source_valid <= '0;
-      for (int s = 0; s < SOURCES; s++)
-        older[s] <= '0;
-    end else begin
-      for (int s = 0; s < SOURCES; s++) begin
-        if (issue && picked_onehot[s]) begin
-          source_valid[s] <= 1'b0;
-          older[s] <= '0;
-        end
-        if (source_load[s]) begin
-          source_valid[s] <= 1'b1;
-          older[s] <= '0;
-          for (int t = 0; t < SOURCES; t++) begin
-            if (source_valid[t] && !(issue && picked_onehot[t]))
-              older[s][t] <= 1'b1;
-            else if (source_load[t] && t < s)
-              older[s][t] <= 1'b1;
-          end
-        end else begin
-          for (int t = 0; t < SOURCES; t++)
-            if (issue && picked_onehot[t])
-              older[s][t] <= 1'b0;
-        end
-      end
-    end
-    for (int s = 0; s < SOURCES; s++)
-      if (source_load[s])
-        source_event[s] <= source_next[s];
-  end
-
-  // stage a: the four words arrive in the cycles after issue, the last one
-  // goes straight to stage b
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      phase <= 2'd0;
-      a_valid <= 1'b0;
-      b_valid <= 1'b0;
-    end else begin
-      phase <= phase + 2'd1;
-      if (phase == 2'd0) begin
-        a_valid <= issue;
-        b_valid <= a_valid;
-      end
-    end
-    case (phase)
-      2'd0: begin
-        if (issue)
-          a_event <= picked_event;
-        b_event <= a_event;
-        b_row0 <= a_row0;
-        b_row1 <= tcb_row1_t'({a_word2, read_data});
-      end
-      2'd1: a_row0[ROW_BITS-1:WORD_BITS] <= read_data;
-      2'd2: a_row0[WORD_BITS-1:0] <= read_data;
-      default: a_word2 <= read_data;
+  function automatic ins_t instruction(logic [8:0] address);
+    ins_t i;
+    i = '0;
+    i.jc = B_FALSE;
+    case (address)
+      PC_FINISH: begin i.jc = B_TRUE; i.done = 1; end
+      PC_INIT: ;
+      PC_INIT + 9'd1: begin i.wr = 1; i.wf = F_FLAGS; i.wsrc = W_FLAGS; end
+      PC_INIT + 9'd2: begin i.wr = 1; i.wf = F_UNA; end
+      PC_INIT + 9'd3: begin i.wr = 1; i.wf = F_NXT; end
+      PC_INIT + 9'd4: begin i.wr = 1; i.wf = F_MAX; end
+      PC_INIT + 9'd5: begin i.wr = 1; i.wf = F_RCV_NXT; end
+      PC_INIT + 9'd6: begin i.wr = 1; i.wf = F_RCV_WND; end
+      PC_INIT + 9'd7: begin i.wr = 1; i.wf = F_MSS; end
+      PC_INIT + 9'd8: begin i.wr = 1; i.wf = F_IP; end
+      PC_INIT + 9'd9: begin i.wr = 1; i.wf = F_PORT_MAC; end
+      PC_INIT + 9'd10: begin i.wr = 1; i.wf = F_MAC_LO; end
+      PC_INIT + 9'd11: begin i.wr = 1; i.wf = F_SLOT; i.wsrc = W_CONN; i.jc = B_TRUE; i.done = 1; end
+      PC_REQUEST: ;
+      PC_REQUEST + 9'd1: begin i.a = F_FLAGS; i.l = L_FL; end
+      PC_REQUEST + 9'd2: begin i.a = F_MSS; i.l = L_MSS; i.jc = B_TRUE; i.target = PC_EPILOGUE; end
+      PC_REQUEST + 9'd3: ;
+      PC_QUERY: ;
+      PC_QUERY + 9'd1: begin i.a = F_FLAGS; i.l = L_FL; end
+      PC_QUERY + 9'd2: begin i.a = F_MSS; i.l = L_MSS; end
+      PC_QUERY + 9'd3: begin i.a = F_UNA; i.x = X_R; i.ld = 1; i.temp = 0; i.l = L_CTX_UNA; end
+      PC_QUERY + 9'd4: begin i.a = F_NXT; i.x = X_R; i.y = Y_TEMP; i.op = OP_SUB; i.ld = 1; i.temp = 0; i.y_temp = 0; i.l = L_CTX_NXT; end
+      PC_QUERY + 9'd5: begin i.a = F_MAX; i.l = L_CTX_MAX; end
+      PC_QUERY + 9'd6: begin i.a = F_RCV_NXT; i.l = L_CTX_RCV_NXT; end
+      PC_QUERY + 9'd7: begin i.a = F_RCV_WND; i.l = L_CTX_WND; end
+      PC_QUERY + 9'd8: begin i.a = F_IP; i.l = L_CTX_IP; end
+      PC_QUERY + 9'd9: begin i.a = F_PORT_MAC; i.l = L_CTX_PORT_MAC; end
+      PC_QUERY + 9'd10: begin i.a = F_MAC_LO; i.l = L_CTX_MAC_LO; end
+      PC_QUERY + 9'd11: begin i.a = F_CWND; i.x = X_R; i.ld = 1; i.temp = 1; end
+      PC_QUERY + 9'd12: begin i.a = F_SND_WND; i.x = X_R; i.y = Y_TEMP; i.op = OP_SUB; i.y_temp = 1; end
+      PC_QUERY + 9'd13: begin i.a = F_SND_WND; i.x = X_R; i.ld = 1; i.temp = 1; i.c = G_NEG; end
+      PC_QUERY + 9'd14: begin i.x = X_TEMP; i.y = Y_TEMP; i.op = OP_SUB; i.x_temp = 1; i.y_temp = 0; end
+      PC_QUERY + 9'd15: begin i.l = L_CTX_USABLE; i.jc = B_TRUE; i.done = 1; end
+      PC_GRANT: ;
+      PC_GRANT + 9'd1: begin i.a = F_FLAGS; i.y = Y_GRANT_FRAME; i.ld = 1; i.temp = 1; i.l = L_FL; end
+      PC_GRANT + 9'd2: begin i.a = F_MSS; i.x = X_TEMP; i.y = Y_PDU; i.ld = 1; i.temp = 1; i.x_temp = 1; i.l = L_MSS; i.jc = B_NOT_LIVE; i.target = PC_FINISH; end
+      PC_GRANT + 9'd3: begin i.a = F_RESERVED; i.x = X_R; i.y = Y_TEMP; i.ld = 1; i.temp = 1; i.y_temp = 1; end
+      PC_GRANT + 9'd4: begin i.y = Y_TEMP; i.ld = 1; i.temp = 3; i.y_temp = 1; end
+      PC_GRANT + 9'd5: begin i.a = F_UNA; i.x = X_R; i.ld = 1; i.temp = 0; end
+      PC_GRANT + 9'd6: begin i.a = F_MAX; i.x = X_R; i.y = Y_TEMP; i.op = OP_SUB; i.ld = 1; i.temp = 0; i.y_temp = 0; end
+      PC_GRANT + 9'd7: begin i.x = X_TEMP; i.y = Y_TEMP; i.ld = 1; i.temp = 0; i.x_temp = 0; i.y_temp = 1; end
+      PC_GRANT + 9'd8: begin i.a = F_SND_WND; i.x = X_R; i.y = Y_TEMP; i.op = OP_SUB; i.y_temp = 0; end
+      PC_GRANT + 9'd9: begin i.y = Y_TEMP; i.y_temp = 3; i.l = L_PAIR; i.pair = P_GRANT; end
+      PC_GRANT + 9'd10: begin i.y = Y_TEMP; i.y_temp = 3; end
+      PC_GRANT + 9'd11: begin i.y = Y_GRANT_FRAME; i.c = G_GRANTED; i.wr = 1; i.wf = F_RESERVED; end
+      PC_GRANT + 9'd12: begin i.c = G_REFUSED; i.wr = 1; i.wf = F_WANTED; i.jc = B_TRUE; i.target = PC_EPILOGUE; end
+      PC_GRANT + 9'd13: ;
+      PC_CANCEL: ;
+      PC_CANCEL + 9'd1: begin i.a = F_FLAGS; i.y = Y_CANCEL_FRAME; i.ld = 1; i.temp = 1; i.l = L_FL; end
+      PC_CANCEL + 9'd2: begin i.a = F_MSS; i.x = X_TEMP; i.y = Y_PDU; i.ld = 1; i.temp = 1; i.x_temp = 1; i.l = L_MSS; end
+      PC_CANCEL + 9'd3: begin i.a = F_RESERVED; i.x = X_R; i.y = Y_TEMP; i.op = OP_SUB; i.ld = 1; i.temp = 2; i.y_temp = 1; end
+      PC_CANCEL + 9'd4: begin i.ld = 1; i.temp = 2; i.c = G_NOT_POS; end
+      PC_CANCEL + 9'd5: begin i.y = Y_TEMP; i.y_temp = 2; end
+      PC_CANCEL + 9'd6: begin i.wr = 1; i.wf = F_RESERVED; i.jc = B_TRUE; i.target = PC_EPILOGUE; end
+      PC_CANCEL + 9'd7: ;
+      PC_SPACE: ;
+      PC_SPACE + 9'd1: begin i.a = F_FLAGS; i.l = L_FL; end
+      PC_SPACE + 9'd2: begin i.a = F_MSS; i.l = L_MSS; i.jc = B_NOT_SPACE; i.target = PC_FINISH; end
+      PC_SPACE + 9'd3: begin i.a = F_RCV_WND; i.x = X_R; i.y = Y_SPACE_LEN; i.ld = 1; i.temp = 0; end
+      PC_SPACE + 9'd4: begin i.y = Y_FFFF; i.ld = 1; i.temp = 0; i.c = G_SAT16; end
+      PC_SPACE + 9'd5: begin i.y = Y_TEMP; i.y_temp = 0; end
+      PC_SPACE + 9'd6: begin i.wr = 1; i.wf = F_RCV_WND; i.jc = B_TRUE; i.target = PC_EPILOGUE; end
+      PC_SPACE + 9'd7: ;
+      PC_TIMER: ;
+      PC_TIMER + 9'd1: begin i.a = F_FLAGS; i.l = L_FL; end
+      PC_TIMER + 9'd2: begin i.a = F_MSS; i.l = L_MSS; i.jc = B_NOT_TIMER_LIVE; i.target = PC_FINISH; end
+      PC_TIMER + 9'd3: begin i.a = F_TIMER; i.x = X_R; i.op = OP_DEC; i.ld = 1; i.temp = 0; end
+      PC_TIMER + 9'd4: begin i.y = Y_TEMP; i.y_temp = 0; i.l = L_PAIR; i.pair = P_TMR; end
+      PC_TIMER + 9'd5: begin i.y = Y_TEMP; i.y_temp = 0; end
+      PC_TIMER + 9'd6: begin i.c = G_TIMER_DEC; i.wr = 1; i.wf = F_TIMER; i.jc = B_RTO_STALE; i.target = PC_RECALC; end
+      PC_TIMER + 9'd7: ;
+      PC_TIMER + 9'd8: begin i.jc = B_EXPIRED; i.target = PC_FIRE; end
+      PC_TIMER + 9'd9: ;
+      PC_TIMER + 9'd10: begin i.jc = B_TRUE; i.target = PC_EPILOGUE; end
+      PC_TIMER + 9'd11: ;
+      PC_RECALC: ;
+      PC_RECALC + 9'd1: begin i.a = F_RTO; i.x = X_R; i.y = Y_R; i.ld = 1; i.temp = 1; end
+      PC_RECALC + 9'd2: begin i.x = X_TEMP; i.y = Y_RTO_MAX; i.op = OP_SUB; i.x_temp = 1; end
+      PC_RECALC + 9'd3: begin i.y = Y_RTO_MAX; i.ld = 1; i.temp = 1; i.c = G_POS; end
+      PC_RECALC + 9'd4: begin i.a = F_RTTVAR; i.x = X_R; i.ld = 1; i.temp = 0; end
+      PC_RECALC + 9'd5: begin i.op = OP_INC; i.ld = 1; i.temp = 0; i.c = G_ZERO; end
+      PC_RECALC + 9'd6: begin i.x = X_TEMP; i.y = Y_FFFF; i.op = OP_SUB; i.x_temp = 0; end
+      PC_RECALC + 9'd7: begin i.y = Y_FFFF; i.ld = 1; i.temp = 0; i.c = G_POS; end
+      PC_RECALC + 9'd8: begin i.a = F_SRTT; i.x = X_TEMP; i.y = Y_SHR3; i.ld = 1; i.temp = 0; i.x_temp = 0; end
+      PC_RECALC + 9'd9: begin i.x = X_TEMP; i.y = Y_RTO_MIN; i.op = OP_SUB; i.x_temp = 0; end
+      PC_RECALC + 9'd10: begin i.y = Y_RTO_MIN; i.ld = 1; i.temp = 0; i.c = G_NEG; end
+      PC_RECALC + 9'd11: begin i.x = X_TEMP; i.y = Y_RTO_MAX; i.op = OP_SUB; i.x_temp = 0; end
+      PC_RECALC + 9'd12: begin i.y = Y_RTO_MAX; i.ld = 1; i.temp = 0; i.c = G_POS; end
+      PC_RECALC + 9'd13: begin i.y = Y_TEMP; i.y_temp = 0; end
+      PC_RECALC + 9'd14: begin i.wr = 1; i.wf = F_RTO; i.jc = B_EXPIRED; i.target = PC_FIRE_WRITE; end
+      PC_RECALC + 9'd15: ;
+      PC_RECALC + 9'd16: begin i.jc = B_TRUE; i.target = PC_EPILOGUE; end
+      PC_RECALC + 9'd17: ;
+      PC_FIRE: ;
+      PC_FIRE + 9'd1: begin i.a = F_RTO; i.x = X_R; i.y = Y_R; i.ld = 1; i.temp = 1; end
+      PC_FIRE + 9'd2: begin i.x = X_TEMP; i.y = Y_RTO_MAX; i.op = OP_SUB; i.x_temp = 1; end
+      PC_FIRE + 9'd3: begin i.y = Y_RTO_MAX; i.ld = 1; i.temp = 1; i.c = G_POS; end
+      PC_FIRE_WRITE: begin i.y = Y_TEMP; i.y_temp = 1; end
+      PC_FIRE_WRITE + 9'd1: begin i.y = Y_TEMP; i.y_temp = 1; i.c = G_BACKOFF_OR_FIRE; i.wr = 1; i.wf = F_RTO; end
+      PC_FIRE_WRITE + 9'd2: begin i.c = G_BACKOFF_OR_FIRE; i.wr = 1; i.wf = F_TIMER; end
+      PC_FIRE_WRITE + 9'd3: begin i.a = F_PERSIST; i.x = X_R; i.y = Y_R; i.ld = 1; i.temp = 2; end
+      PC_FIRE_WRITE + 9'd4: begin i.x = X_TEMP; i.y = Y_RTO_MAX; i.op = OP_SUB; i.x_temp = 2; end
+      PC_FIRE_WRITE + 9'd5: begin i.y = Y_RTO_MAX; i.ld = 1; i.temp = 2; i.c = G_POS; end
+      PC_FIRE_WRITE + 9'd6: begin i.y = Y_TEMP; i.y_temp = 2; end
+      PC_FIRE_WRITE + 9'd7: begin i.y = Y_TEMP; i.y_temp = 2; i.c = G_PERSIST_FIRE; i.wr = 1; i.wf = F_PERSIST; end
+      PC_FIRE_WRITE + 9'd8: begin i.c = G_PERSIST_FIRE; i.wr = 1; i.wf = F_TIMER; i.jc = B_NOT_RTO_FIRE; i.target = PC_EPILOGUE; end
+      PC_FIRE_WRITE + 9'd9: ;
+      PC_FIRE_WRITE + 9'd10: begin i.a = F_UNA; i.x = X_R; i.ld = 1; i.temp = 3; end
+      PC_FIRE_WRITE + 9'd11: begin i.a = F_MAX; i.x = X_R; i.y = Y_TEMP; i.op = OP_SUB; i.ld = 1; i.temp = 1; i.y_temp = 3; end
+      PC_FIRE_WRITE + 9'd12: begin i.y = Y_MSS; i.ld = 1; i.temp = 0; end
+      PC_FIRE_WRITE + 9'd13: begin i.x = X_TEMP; i.y = Y_MSS; i.ld = 1; i.temp = 0; i.x_temp = 0; end
+      PC_FIRE_WRITE + 9'd14: begin i.x = X_TEMP; i.y = Y_HALF; i.op = OP_SUB; i.x_temp = 0; i.y_temp = 1; end
+      PC_FIRE_WRITE + 9'd15: begin i.y = Y_HALF; i.ld = 1; i.temp = 0; i.y_temp = 1; i.c = G_NEG; end
+      PC_FIRE_WRITE + 9'd16: begin i.y = Y_TEMP; i.y_temp = 0; end
+      PC_FIRE_WRITE + 9'd17: begin i.y = Y_MSS; i.wr = 1; i.wf = F_SSTHRESH; end
+      PC_FIRE_WRITE + 9'd18: begin i.a = F_MAX; i.x = X_R; i.wr = 1; i.wf = F_CWND; end
+      PC_FIRE_WRITE + 9'd19: begin i.wr = 1; i.wf = F_RECOVER; end
+      PC_FIRE_WRITE + 9'd20: begin i.y = Y_TEMP; i.y_temp = 3; i.wr = 1; i.wf = F_ACKED; end
+      PC_FIRE_WRITE + 9'd21: begin i.c = G_GO_BACK; i.wr = 1; i.wf = F_NXT; i.jc = B_TRUE; i.target = PC_EPILOGUE; end
+      PC_FIRE_WRITE + 9'd22: ;
+      PC_SYN: begin i.jc = B_NO_TCB; i.target = PC_FINISH; end
+      PC_SYN + 9'd1: begin i.a = F_SLOT; i.c = G_HAVE_TCB; i.l = L_CONN; end
+      PC_SYN + 9'd2: begin i.x = X_NOW; i.ld = 1; i.temp = 0; end
+      PC_SYN + 9'd3: begin i.x = X_TEMP; i.op = OP_INC; i.x_temp = 0; i.wr = 1; i.wf = F_UNA; end
+      PC_SYN + 9'd4: begin i.x = X_TEMP; i.op = OP_INC; i.x_temp = 0; i.wr = 1; i.wf = F_NXT; end
+      PC_SYN + 9'd5: begin i.y = Y_TEMP; i.y_temp = 0; i.wr = 1; i.wf = F_MAX; end
+      PC_SYN + 9'd6: begin i.y = Y_SEG_SEQ; i.op = OP_INC; i.wr = 1; i.wf = F_RECOVER; end
+      PC_SYN + 9'd7: begin i.y = Y_WIN; i.wr = 1; i.wf = F_RCV_NXT; end
+      PC_SYN + 9'd8: begin i.y = Y_MSS_DEFAULT; i.ld = 1; i.temp = 1; i.wr = 1; i.wf = F_SND_WND; end
+      PC_SYN + 9'd9: begin i.y = Y_MSS_RAW; i.ld = 1; i.temp = 1; i.c = G_MSS_PRESENT; end
+      PC_SYN + 9'd10: begin i.x = X_TEMP; i.y = Y_MSS_LOCAL; i.op = OP_SUB; i.x_temp = 1; end
+      PC_SYN + 9'd11: begin i.y = Y_MSS_LOCAL; i.ld = 1; i.temp = 1; i.c = G_POS; end
+      PC_SYN + 9'd12: begin i.x = X_TEMP; i.y = Y_MSS_DEFAULT; i.op = OP_SUB; i.x_temp = 1; end
+      PC_SYN + 9'd13: begin i.y = Y_MSS_DEFAULT; i.ld = 1; i.temp = 1; i.c = G_NEG; end
+      PC_SYN + 9'd14: begin i.y = Y_TEMP; i.y_temp = 1; end
+      PC_SYN + 9'd15: begin i.x = X_TEMP; i.y = Y_TEMP; i.ld = 1; i.temp = 2; i.x_temp = 1; i.y_temp = 1; i.wr = 1; i.wf = F_MSS; end
+      PC_SYN + 9'd16: begin i.x = X_TEMP; i.y = Y_TEMP; i.ld = 1; i.temp = 2; i.x_temp = 2; i.y_temp = 2; end
+      PC_SYN + 9'd17: begin i.x = X_TEMP; i.y = Y_TEMP; i.op = OP_SUB; i.ld = 1; i.temp = 3; i.x_temp = 2; i.y_temp = 1; end
+      PC_SYN + 9'd18: begin i.x = X_TEMP; i.y = Y_MSS_BIG; i.op = OP_SUB; i.x_temp = 1; end
+      PC_SYN + 9'd19: begin i.y = Y_TEMP; i.ld = 1; i.temp = 2; i.y_temp = 3; i.c = G_NOT_NEG; end
+      PC_SYN + 9'd20: begin i.y = Y_TEMP; i.y_temp = 2; end
+      PC_SYN + 9'd21: begin i.y = Y_RING; i.wr = 1; i.wf = F_CWND; end
+      PC_SYN + 9'd22: begin i.y = Y_RCV_INIT; i.wr = 1; i.wf = F_SSTHRESH; end
+      PC_SYN + 9'd23: begin i.y = Y_RTO_INIT; i.wr = 1; i.wf = F_RCV_WND; end
+      PC_SYN + 9'd24: begin i.y = Y_RTO_INIT; i.wr = 1; i.wf = F_RTO; end
+      PC_SYN + 9'd25: begin i.y = Y_IP; i.wr = 1; i.wf = F_TIMER; end
+      PC_SYN + 9'd26: begin i.y = Y_PORT_MAC; i.wr = 1; i.wf = F_IP; end
+      PC_SYN + 9'd27: begin i.y = Y_MAC_LO; i.wr = 1; i.wf = F_PORT_MAC; end
+      PC_SYN + 9'd28: begin i.wr = 1; i.wf = F_MAC_LO; end
+      PC_SYN + 9'd29: begin i.wr = 1; i.wf = F_ACKED; end
+      PC_SYN + 9'd30: begin i.wr = 1; i.wf = F_RESERVED; i.jc = B_TRUE; i.target = PC_EPILOGUE; end
+      PC_SYN + 9'd31: ;
+      PC_SEGMENT: ;
+      PC_SEGMENT + 9'd1: begin i.a = F_FLAGS; i.l = L_FL; end
+      PC_SEGMENT + 9'd2: begin i.a = F_MSS; i.l = L_MSS; i.jc = B_ST_RCVD; i.target = PC_RECEIVED; end
+      PC_SEGMENT + 9'd3: begin i.a = F_RCV_NXT; i.x = X_R; i.y = Y_SEG_SEQ; i.op = OP_SUB; i.ld = 1; i.temp = 0; end
+      PC_SEGMENT + 9'd4: begin i.y = Y_TEMP; i.op = OP_SUB; i.ld = 1; i.temp = 0; i.y_temp = 0; i.l = L_PAIR; i.pair = P_OFF; i.jc = B_NOT_SYNC; i.target = PC_FINISH; end
+      PC_SEGMENT + 9'd5: begin i.a = F_RCV_WND; i.x = X_R; i.y = Y_TEMP; i.op = OP_SUB; i.y_temp = 0; i.l = L_OFFHI; end
+      PC_SEGMENT + 9'd6: begin i.a = F_RCV_WND; i.x = X_R; i.y = Y_SEG_LEN; i.op = OP_SUB; i.l = L_PAIR; i.pair = P_WGT; end
+      PC_SEGMENT + 9'd7: begin i.a = F_UNA; i.x = X_R; i.y = Y_SEG_ACK; i.op = OP_SUB; i.ld = 1; i.temp = 0; i.l = L_PAIR; i.pair = P_FIT; end
+      PC_SEGMENT + 9'd8: begin i.a = F_MAX; i.x = X_R; i.y = Y_SEG_ACK; i.op = OP_SUB; i.ld = 1; i.temp = 1; i.l = L_PAIR; i.pair = P_UNA; end
+      PC_SEGMENT + 9'd9: begin i.a = F_NXT; i.x = X_R; i.y = Y_SEG_ACK; i.op = OP_SUB; i.l = L_PAIR; i.pair = P_MAX; end
+      PC_SEGMENT + 9'd10: begin i.a = F_RECOVER; i.x = X_R; i.y = Y_SEG_ACK; i.op = OP_SUB; i.l = L_PAIR; i.pair = P_NXT; end
+      PC_SEGMENT + 9'd11: begin i.a = F_RTT_SEQ; i.x = X_R; i.y = Y_SEG_ACK; i.op = OP_SUB; i.l = L_PAIR; i.pair = P_REC; end
+      PC_SEGMENT + 9'd12: begin i.y = Y_TEMP; i.op = OP_SUB; i.ld = 1; i.temp = 0; i.y_temp = 0; i.l = L_PAIR; i.pair = P_RTT; end
+      PC_SEGMENT + 9'd13: begin i.x = X_TEMP; i.y = Y_TEMP; i.ld = 1; i.temp = 1; i.x_temp = 1; i.y_temp = 0; i.jc = B_NOT_SEG_ACK; i.target = PC_EPILOGUE; end
+      PC_SEGMENT + 9'd14: begin i.x = X_TEMP; i.op = OP_DEC; i.x_temp = 1; i.l = L_PAIR; i.pair = P_FLT; end
+      PC_SEGMENT + 9'd15: begin i.a = F_SSTHRESH; i.x = X_R; i.ld = 1; i.temp = 3; i.l = L_PAIR; i.pair = P_FLT1; end
+      PC_SEGMENT + 9'd16: begin i.a = F_CWND; i.x = X_R; i.y = Y_TEMP; i.op = OP_SUB; i.y_temp = 3; end
+      PC_SEGMENT + 9'd17: begin i.a = F_CWND; i.x = X_R; i.y = Y_TEMP; i.op = OP_SUB; i.y_temp = 0; i.l = L_PAIR; i.pair = P_SLOW; end
+      PC_SEGMENT + 9'd18: begin i.x = X_TEMP; i.y = Y_MSS; i.op = OP_SUB; i.x_temp = 0; i.l = L_PAIR; i.pair = P_DEFL; end
+      PC_SEGMENT + 9'd19: begin i.a = F_ACKED; i.x = X_R; i.y = Y_TEMP; i.ld = 1; i.temp = 3; i.y_temp = 0; i.l = L_PAIR; i.pair = P_GROW; end
+      PC_SEGMENT + 9'd20: begin i.a = F_CWND; i.x = X_R; i.y = Y_TEMP; i.op = OP_SUB; i.ld = 1; i.temp = 3; i.y_temp = 3; end
+      PC_SEGMENT + 9'd21: begin i.a = F_SND_WND; i.x = X_R; i.y = Y_WIN; i.op = OP_SUB; i.l = L_PAIR; i.pair = P_AVOID; end
+      PC_SEGMENT + 9'd22: begin i.y = Y_TEMP; i.op = OP_SUB; i.y_temp = 3; i.l = L_PAIR; i.pair = P_WSAME; end
+      PC_SEGMENT + 9'd23: begin i.a = F_ACKED; i.x = X_R; i.y = Y_TEMP; i.y_temp = 0; i.c = G_CW_AVOID; i.wr = 1; i.wf = F_ACKED; end
+      PC_SEGMENT + 9'd24: begin i.y = Y_WIN; i.c = G_ACKED_SUM; i.wr = 1; i.wf = F_ACKED; end
+      PC_SEGMENT + 9'd25: begin i.y = Y_SEG_ACK; i.c = G_USABLE; i.wr = 1; i.wf = F_SND_WND; end
+      PC_SEGMENT + 9'd26: begin i.y = Y_SEG_ACK; i.c = G_NEW; i.wr = 1; i.wf = F_UNA; end
+      PC_SEGMENT + 9'd27: begin i.c = G_NEW_BEYOND; i.wr = 1; i.wf = F_NXT; i.jc = B_NOT_NEW; i.target = PC_DUP; end
+      PC_SEGMENT + 9'd28: ;
+      PC_SEGMENT + 9'd29: begin i.a = F_RTO; i.x = X_R; end
+      PC_SEGMENT + 9'd30: begin i.c = G_TIMER_RTO; i.wr = 1; i.wf = F_TIMER; i.jc = B_RTT; i.target = PC_RTT; end
+      PC_SEGMENT + 9'd31: ;
+      PC_DISPATCH: begin i.jc = B_IN_RECOVERY; i.target = PC_RECOVERY; end
+      PC_DISPATCH + 9'd1: ;
+      PC_DISPATCH + 9'd2: begin i.jc = B_CW_GROW; i.target = PC_GROW; end
+      PC_DISPATCH + 9'd3: ;
+      PC_DISPATCH + 9'd4: begin i.jc = B_TRUE; i.target = PC_DATA; end
+      PC_DISPATCH + 9'd5: ;
+      PC_RTT: ;
+      PC_RTT + 9'd1: begin i.a = F_RTT_START; i.x = X_NOW; i.y = Y_R; i.op = OP_SUB; i.ld = 1; i.temp = 3; end
+      PC_RTT + 9'd2: begin i.jc = B_RTT_AGAIN; i.target = PC_RTT_AGAIN; end
+      PC_RTT + 9'd3: ;
+      PC_RTT + 9'd4: begin i.x = X_TEMP; i.y = Y_TEMP; i.ld = 1; i.temp = 3; i.x_temp = 3; i.y_temp = 3; end
+      PC_RTT + 9'd5: begin i.x = X_TEMP; i.y = Y_TEMP; i.ld = 1; i.temp = 3; i.x_temp = 3; i.y_temp = 3; i.wr = 1; i.wf = F_RTTVAR; end
+      PC_RTT + 9'd6: begin i.x = X_TEMP; i.y = Y_TEMP; i.x_temp = 3; i.y_temp = 3; end
+      PC_RTT + 9'd7: begin i.wr = 1; i.wf = F_SRTT; i.jc = B_TRUE; i.target = PC_DISPATCH; end
+      PC_RTT + 9'd8: ;
+      PC_RTT_AGAIN: ;
+      PC_RTT_AGAIN + 9'd1: begin i.a = F_SRTT; i.x = X_TEMP; i.y = Y_SHR3; i.op = OP_SUB; i.ld = 1; i.temp = 2; i.x_temp = 3; end
+      PC_RTT_AGAIN + 9'd2: begin i.a = F_SRTT; i.x = X_R; i.y = Y_TEMP; i.y_temp = 2; i.l = L_PAIR; i.pair = P_DELTA; end
+      PC_RTT_AGAIN + 9'd3: begin i.wr = 1; i.wf = F_SRTT; end
+      PC_RTT_AGAIN + 9'd4: begin i.a = F_RTTVAR; i.x = X_R; i.y = Y_SHR2; i.op = OP_SUB; i.ld = 1; i.temp = 3; end
+      PC_RTT_AGAIN + 9'd5: begin i.x = X_TEMP; i.y = Y_TEMP; i.op = OP_ABS_ADD; i.x_temp = 3; i.y_temp = 2; end
+      PC_RTT_AGAIN + 9'd6: begin i.wr = 1; i.wf = F_RTTVAR; i.jc = B_TRUE; i.target = PC_DISPATCH; end
+      PC_RTT_AGAIN + 9'd7: ;
+      PC_RECOVERY: begin i.jc = B_CW_PARTIAL; i.target = PC_PARTIAL; end
+      PC_RECOVERY + 9'd1: begin i.x = X_TEMP; i.y = Y_TEMP; i.op = OP_SUB; i.ld = 1; i.temp = 3; i.x_temp = 1; i.y_temp = 0; end
+      PC_RECOVERY + 9'd2: begin i.x = X_TEMP; i.y = Y_MSS; i.op = OP_SUB; i.x_temp = 3; end
+      PC_RECOVERY + 9'd3: begin i.y = Y_MSS; i.ld = 1; i.temp = 3; i.c = G_NEG; end
+      PC_RECOVERY + 9'd4: begin i.x = X_TEMP; i.y = Y_MSS; i.ld = 1; i.temp = 3; i.x_temp = 3; end
+      PC_RECOVERY + 9'd5: begin i.a = F_SSTHRESH; i.x = X_R; i.y = Y_TEMP; i.op = OP_SUB; i.y_temp = 3; end
+      PC_RECOVERY + 9'd6: begin i.a = F_SSTHRESH; i.y = Y_R; i.ld = 1; i.temp = 3; i.c = G_NEG; end
+      PC_RECOVERY + 9'd7: begin i.y = Y_TEMP; i.y_temp = 3; end
+      PC_RECOVERY + 9'd8: begin i.wr = 1; i.wf = F_CWND; i.jc = B_TRUE; i.target = PC_DATA; end
+      PC_RECOVERY + 9'd9: ;
+      PC_PARTIAL: ;
+      PC_PARTIAL + 9'd1: begin i.a = F_CWND; i.x = X_R; i.y = Y_TEMP; i.op = OP_SUB; i.ld = 1; i.temp = 3; i.y_temp = 0; end
+      PC_PARTIAL + 9'd2: begin i.ld = 1; i.temp = 3; i.c = G_NOT_DEFL; end
+      PC_PARTIAL + 9'd3: begin i.x = X_TEMP; i.y = Y_MSS; i.ld = 1; i.temp = 3; i.x_temp = 3; i.c = G_ACKED_BIG; end
+      PC_PARTIAL + 9'd4: begin i.x = X_TEMP; i.y = Y_MSS; i.op = OP_SUB; i.x_temp = 3; end
+      PC_PARTIAL + 9'd5: begin i.y = Y_MSS; i.ld = 1; i.temp = 3; i.c = G_NEG; end
+      PC_PARTIAL + 9'd6: begin i.y = Y_TEMP; i.y_temp = 3; end
+      PC_PARTIAL + 9'd7: begin i.wr = 1; i.wf = F_CWND; i.jc = B_TRUE; i.target = PC_DATA; end
+      PC_PARTIAL + 9'd8: ;
+      PC_DUP: begin i.jc = B_NO_DUP_WORK; i.target = PC_DATA; end
+      PC_DUP + 9'd1: ;
+      PC_DUP + 9'd2: begin i.jc = B_CW_GROW; i.target = PC_GROW; end
+      PC_DUP + 9'd3: ;
+      PC_DUP + 9'd4: begin i.y = Y_MSS; i.ld = 1; i.temp = 0; end
+      PC_DUP + 9'd5: begin i.x = X_TEMP; i.y = Y_MSS; i.ld = 1; i.temp = 0; i.x_temp = 0; end
+      PC_DUP + 9'd6: begin i.x = X_TEMP; i.y = Y_HALF; i.op = OP_SUB; i.x_temp = 0; i.y_temp = 1; end
+      PC_DUP + 9'd7: begin i.y = Y_HALF; i.ld = 1; i.temp = 0; i.y_temp = 1; i.c = G_NEG; end
+      PC_DUP + 9'd8: begin i.y = Y_TEMP; i.y_temp = 0; end
+      PC_DUP + 9'd9: begin i.x = X_TEMP; i.y = Y_MSS; i.ld = 1; i.temp = 0; i.x_temp = 0; i.wr = 1; i.wf = F_SSTHRESH; end
+      PC_DUP + 9'd10: begin i.x = X_TEMP; i.y = Y_MSS; i.ld = 1; i.temp = 0; i.x_temp = 0; end
+      PC_DUP + 9'd11: begin i.x = X_TEMP; i.y = Y_MSS; i.x_temp = 0; end
+      PC_DUP + 9'd12: begin i.a = F_MAX; i.y = Y_R; i.wr = 1; i.wf = F_CWND; end
+      PC_DUP + 9'd13: begin i.wr = 1; i.wf = F_RECOVER; i.jc = B_TRUE; i.target = PC_DATA; end
+      PC_DUP + 9'd14: ;
+      PC_GROW: ;
+      PC_GROW + 9'd1: begin i.y = Y_MSS; i.ld = 1; i.temp = 3; end
+      PC_GROW + 9'd2: begin i.y = Y_TEMP; i.ld = 1; i.temp = 3; i.y_temp = 0; i.c = G_SLOW_SMALL; end
+      PC_GROW + 9'd3: begin i.a = F_CWND; i.x = X_R; i.y = Y_TEMP; i.ld = 1; i.temp = 3; i.y_temp = 3; end
+      PC_GROW + 9'd4: begin i.x = X_TEMP; i.y = Y_RING; i.op = OP_SUB; i.x_temp = 3; end
+      PC_GROW + 9'd5: begin i.y = Y_RING; i.ld = 1; i.temp = 3; i.c = G_POS; end
+      PC_GROW + 9'd6: begin i.y = Y_TEMP; i.y_temp = 3; end
+      PC_GROW + 9'd7: begin i.c = G_CW_GROW; i.wr = 1; i.wf = F_CWND; i.jc = B_TRUE; i.target = PC_DATA; end
+      PC_GROW + 9'd8: ;
+      PC_DATA: ;
+      PC_DATA + 9'd1: begin i.a = F_RCV_NXT; i.x = X_R; i.y = Y_SEG_LEN; i.op = OP_ADD_FIN; end
+      PC_DATA + 9'd2: begin i.a = F_RCV_WND; i.x = X_R; i.y = Y_SEG_LEN; i.op = OP_SUB; i.c = G_DATA; i.wr = 1; i.wf = F_RCV_NXT; end
+      PC_DATA + 9'd3: begin i.c = G_DATA; i.wr = 1; i.wf = F_RCV_WND; i.jc = B_TRUE; i.target = PC_EPILOGUE; end
+      PC_DATA + 9'd4: ;
+      PC_RECEIVED: begin i.y = Y_TEMP; i.op = OP_SUB; i.ld = 1; i.temp = 0; i.y_temp = 0; i.l = L_PAIR; i.pair = P_OFF; end
+      PC_RECEIVED + 9'd1: begin i.x = X_TEMP; i.op = OP_INC; i.x_temp = 0; end
+      PC_RECEIVED + 9'd2: begin i.a = F_UNA; i.x = X_R; i.y = Y_SEG_ACK; i.op = OP_SUB; i.ld = 1; i.temp = 1; i.l = L_PAIR; i.pair = P_SYNREP; end
+      PC_RECEIVED + 9'd3: begin i.x = X_TEMP; i.op = OP_INC; i.x_temp = 1; end
+      PC_RECEIVED + 9'd4: begin i.a = F_RCV_WND; i.x = X_R; i.y = Y_SEG_LEN; i.op = OP_SUB; i.l = L_PAIR; i.pair = P_SYNACK; end
+      PC_RECEIVED + 9'd5: begin i.l = L_PAIR; i.pair = P_FIT; end
+      PC_RECEIVED + 9'd6: begin i.jc = B_NOT_EST; i.target = PC_EPILOGUE; end
+      PC_RECEIVED + 9'd7: ;
+      PC_RECEIVED + 9'd8: ;
+      PC_RECEIVED + 9'd9: ;
+      PC_RECEIVED + 9'd10: begin i.y = Y_SEG_ACK; end
+      PC_RECEIVED + 9'd11: begin i.y = Y_RTO_INIT; i.c = G_EST; i.wr = 1; i.wf = F_UNA; end
+      PC_RECEIVED + 9'd12: begin i.c = G_EST; i.wr = 1; i.wf = F_RTO; end
+      PC_RECEIVED + 9'd13: begin i.y = Y_WIN; i.c = G_EST; i.wr = 1; i.wf = F_TIMER; end
+      PC_RECEIVED + 9'd14: begin i.c = G_EST; i.wr = 1; i.wf = F_SND_WND; i.jc = B_TRUE; i.target = PC_DATA; end
+      PC_RECEIVED + 9'd15: ;
+      PC_TX: ;
+      PC_TX + 9'd1: begin i.a = F_FLAGS; i.y = Y_TX_SEQ; i.ld = 1; i.temp = 0; i.l = L_FL; end
+      PC_TX + 9'd2: begin i.a = F_MSS; i.x = X_TEMP; i.y = Y_TX_LEN; i.op = OP_ADD_FIN; i.ld = 1; i.temp = 0; i.x_temp = 0; i.l = L_MSS; i.jc = B_NO_TX; i.target = PC_FINISH; end
+      PC_TX + 9'd3: begin i.y = Y_TX_FRAME; i.ld = 1; i.temp = 1; end
+      PC_TX + 9'd4: begin i.x = X_TEMP; i.y = Y_PDU; i.ld = 1; i.temp = 1; i.x_temp = 1; end
+      PC_TX + 9'd5: begin i.a = F_NXT; i.x = X_R; i.y = Y_TEMP; i.op = OP_SUB; i.y_temp = 0; end
+      PC_TX + 9'd6: begin i.a = F_NXT; i.x = X_R; i.y = Y_TX_SEQ; i.op = OP_SUB; i.l = L_PAIR; i.pair = P_TXEND; end
+      PC_TX + 9'd7: begin i.a = F_MAX; i.x = X_TEMP; i.y = Y_R; i.op = OP_SUB; i.x_temp = 0; i.l = L_PAIR; i.pair = P_TXOFF; end
+      PC_TX + 9'd8: begin i.a = F_MAX; i.x = X_R; i.y = Y_TX_SEQ; i.op = OP_SUB; i.l = L_PAIR; i.pair = P_TXMAX; end
+      PC_TX + 9'd9: begin i.a = F_RCV_NXT; i.x = X_R; i.y = Y_TX_ACK; i.op = OP_SUB; i.l = L_PAIR; i.pair = P_TXNEW; end
+      PC_TX + 9'd10: begin i.y = Y_TEMP; i.y_temp = 0; i.l = L_PAIR; i.pair = P_TXACK; end
+      PC_TX + 9'd11: begin i.y = Y_TEMP; i.y_temp = 0; i.c = G_TX_NXT; i.wr = 1; i.wf = F_NXT; end
+      PC_TX + 9'd12: begin i.y = Y_TEMP; i.y_temp = 0; i.c = G_TX_MAX; i.wr = 1; i.wf = F_MAX; end
+      PC_TX + 9'd13: begin i.x = X_NOW; i.c = G_RTT_START; i.wr = 1; i.wf = F_RTT_SEQ; end
+      PC_TX + 9'd14: begin i.a = F_RTO; i.x = X_R; i.c = G_RTT_START; i.wr = 1; i.wf = F_RTT_START; end
+      PC_TX + 9'd15: begin i.c = G_TX_TIMER; i.wr = 1; i.wf = F_TIMER; i.jc = B_NOT_RELEASE; i.target = PC_EPILOGUE; end
+      PC_TX + 9'd16: ;
+      PC_TX + 9'd17: begin i.a = F_RESERVED; i.x = X_R; i.y = Y_TEMP; i.op = OP_SUB; i.ld = 1; i.temp = 2; i.y_temp = 1; end
+      PC_TX + 9'd18: begin i.ld = 1; i.temp = 2; i.c = G_NOT_POS; end
+      PC_TX + 9'd19: begin i.y = Y_TEMP; i.y_temp = 2; end
+      PC_TX + 9'd20: begin i.wr = 1; i.wf = F_RESERVED; i.jc = B_TRUE; i.target = PC_EPILOGUE; end
+      PC_TX + 9'd21: ;
+      PC_EPILOGUE: ;
+      PC_EPILOGUE + 9'd1: begin i.a = F_UNA; i.x = X_R; i.ld = 1; i.temp = 0; end
+      PC_EPILOGUE + 9'd2: begin i.a = F_MAX; i.x = X_R; i.y = Y_TEMP; i.op = OP_SUB; i.ld = 1; i.temp = 1; i.y_temp = 0; end
+      PC_EPILOGUE + 9'd3: begin i.a = F_NXT; i.x = X_TEMP; i.op = OP_DEC; i.x_temp = 1; i.l = L_PAIR; i.pair = P_FLT; end
+      PC_EPILOGUE + 9'd4: begin i.a = F_NXT; i.x = X_R; i.l = L_PAIR; i.pair = P_FLT1; end
+      PC_EPILOGUE + 9'd5: begin i.c = G_WRITE; i.l = L_CSEQ; end
+      PC_EPILOGUE + 9'd6: begin i.c = G_WRITE; i.wr = 1; i.wf = F_FLAGS; i.wsrc = W_FLAGS; i.jc = B_EPI_MORE; i.target = PC_MORE; end
+      PC_EPILOGUE + 9'd7: ;
+      PC_EPILOGUE + 9'd8: begin i.jc = B_TRUE; i.done = 1; end
+      PC_MORE: begin i.y = Y_TEMP; i.y_temp = 0; end
+      PC_MORE + 9'd1: begin i.x = X_TEMP; i.op = OP_DEC; i.x_temp = 0; i.c = G_SEQ_UNA; i.l = L_CSEQ; end
+      PC_MORE + 9'd2: begin i.x = X_TEMP; i.y = Y_TEMP; i.x_temp = 0; i.y_temp = 1; i.c = G_SEQ_PROBE; i.l = L_CSEQ; end
+      PC_MORE + 9'd3: begin i.c = G_SEQ_MAX; i.l = L_CSEQ; end
+      PC_MORE + 9'd4: begin i.x = X_TEMP; i.op = OP_DEC; i.ld = 1; i.temp = 1; i.x_temp = 1; i.c = G_RESEND_LESS; end
+      PC_MORE + 9'd5: begin i.x = X_TEMP; i.y = Y_MSS; i.op = OP_SUB; i.x_temp = 1; end
+      PC_MORE + 9'd6: begin i.x_temp = 1; i.l = L_CLEN; i.jc = B_NOT_OPEN_CHECK; i.target = PC_TAIL; end
+      PC_MORE + 9'd7: ;
+      PC_OPEN: begin i.a = F_RESERVED; i.x = X_R; i.y = Y_TEMP; i.ld = 1; i.temp = 1; i.y_temp = 1; end
+      PC_OPEN + 9'd1: begin i.a = F_WANTED; i.x = X_R; i.y = Y_TEMP; i.ld = 1; i.temp = 1; i.y_temp = 1; end
+      PC_OPEN + 9'd2: begin i.x = X_TEMP; i.y = Y_PDU; i.ld = 1; i.temp = 1; i.x_temp = 1; end
+      PC_OPEN + 9'd3: begin i.a = F_SND_WND; i.x = X_R; i.y = Y_TEMP; i.op = OP_SUB; i.y_temp = 1; end
+      PC_OPEN + 9'd4: begin i.l = L_PAIR; i.pair = P_OPEN; i.jc = B_TRUE; i.target = PC_TAIL; end
+      PC_OPEN + 9'd5: ;
+      PC_TAIL: begin i.c = G_WRITE; i.wr = 1; i.wf = F_FLAGS; i.wsrc = W_FLAGS; i.jc = B_NOT_TAIL; i.done = 1; end
+      PC_TAIL + 9'd1: begin i.a = F_RTO; i.x = X_R; i.ld = 1; i.temp = 0; end
+      PC_TAIL + 9'd2: begin i.a = F_IP; i.y = Y_TEMP; i.y_temp = 0; i.l = L_CTX_IP; end
+      PC_TAIL + 9'd3: begin i.a = F_PORT_MAC; i.y = Y_TEMP; i.y_temp = 0; i.l = L_CTX_PORT_MAC; end
+      PC_TAIL + 9'd4: begin i.y = Y_TEMP; i.y_temp = 0; i.c = G_PERSIST_START; i.wr = 1; i.wf = F_TIMER; end
+      PC_TAIL + 9'd5: begin i.c = G_PERSIST_START; i.wr = 1; i.wf = F_PERSIST; end
+      PC_TAIL + 9'd6: begin i.c = G_FREE; i.wr = 1; i.wf = F_SLOT; i.wsrc = W_CONN; i.jc = B_TRUE; i.done = 1; end
+      default: ;
     endcase
-  end
+    return i;
+  endfunction
 
-  always_comb begin
-    if (phase == 2'd0)
-      read_address = {picked_event.conn[INDEX_BITS-1:0], 2'd0};
-    else
-      read_address = {a_event.conn[INDEX_BITS-1:0], phase};
-  end
-
-  // operand views of the event in stage b
-  segment_event_t b_segment;
-  tx_event_t b_tx;
-  grant_request_t b_grant;
-  receive_space_t b_space;
-  operands_t b_operands;
-
-  assign b_operands = b_event.operands;
-
-  always_comb begin
-    b_segment = '0;
-    b_segment.conn = b_event.conn;
-    b_segment.lookup_hit = b_operands.lookup_hit;
-    b_segment.seq = b_operands.seq;
-    b_segment.ack = b_operands.ack;
-    b_segment.window = b_operands.window;
-    b_segment.fin = b_operands.fin;
-    b_segment.syn = b_operands.syn;
-    b_segment.rst = b_operands.rst;
-    b_segment.ack_flag = b_operands.ack_flag;
-    b_segment.payload_length = b_operands.length;
-    b_segment.mss_present = b_operands.mss_present;
-    b_segment.mss = b_operands.mss;
-    b_segment.wscale_present = b_operands.wscale_present;
-    b_segment.wscale = b_operands.wscale;
-    b_segment.remote_mac = b_operands.remote_mac;
-    b_segment.remote_ip = b_operands.remote_ip;
-    b_segment.remote_port = b_operands.remote_port;
-
-    b_tx = '0;
-    b_tx.conn = b_event.conn;
-    b_tx.kind = b_operands.blocked ? TX_BLOCKED : TX_SENT;
-    b_tx.seq = b_operands.ack;
-    b_tx.length = b_operands.length;
-    b_tx.fin = b_operands.fin;
-    b_tx.ack = b_operands.seq;
-    b_tx.release_frame = b_operands.release_frame;
-    b_tx.release_length = b_operands.frame;
-
-    b_grant.conn = b_event.conn;
-    b_grant.length = b_operands.frame;
-    b_space.conn = b_event.conn;
-    b_space.bytes = b_operands.length;
-  end
-
-  // stage b, first cycle: differences and comparisons
-  typedef struct packed {
-    logic in_order;
-    logic in_window;
-    logic fits;
-    logic syn_repeat;
-    logic ack_old;
-    logic ack_same;
-    logic ack_future;
-    logic ack_beyond_nxt;
-    logic ack_is_max;
-    logic ack_full;
-    logic ack_over;
-    logic ack_syn;
-    window_t acked;
-    window_t flight;
-    window_t flight_after;
-    window_t flight_nxt;
-    window_t flight_less;
-    logic [29:0] scaled_window;
-    logic rtt_done;
-    logic [15:0] sample;
-    logic [18:0] delta;
-    logic [17:0] rttvar_base;
-    logic [16:0] rto_calc;
-    window_t send_limit;
-    window_t acked_sum;
-    logic [13:0] grant_need;
-    logic tx_new;
-    logic tx_moves_nxt;
-    logic tx_moves_max;
-    logic [31:0] tx_end;
-    logic tx_ack_current;
-    window_t cwnd_grow;
-    window_t three_mss;
-    logic [12:0] frame_cost;
-    logic [10:0] syn_mss;
-    logic [3:0] syn_shift;
-    logic [31:0] iss;
-    logic [31:0] iss_next;
-    logic [31:0] syn_rcv_nxt;
-    logic [31:0] rcv_nxt_after;
-    logic [15:0] rcv_wnd_after;
-    logic [15:0] rcv_wnd_returned;
-    logic [31:0] una_less;
-    logic timer_running;
-    logic [15:0] timer_less;
-    logic has_length;
-  } precompute_t;
-
-  precompute_t pre, pre_next;
-
-  always_comb begin
-    logic [31:0] seq_offset, ack_una, ack_max, ack_nxt, ack_rec, rtt_left, tx_offset, tx_over;
-    logic [15:0] window_floor;
-    logic [29:0] scaled;
-    logic [3:0] shift;
-    logic [18:0] srtt;
-    logic [16:0] space_sum;
-
-    seq_offset = b_segment.seq - b_row0.rcv_nxt;
-    window_floor = (b_row0.rcv_wnd == 16'd0) ? 16'd1 : b_row0.rcv_wnd;
-    pre_next.in_order = seq_offset == 32'd0;
-    pre_next.in_window = seq_offset[31:16] == 16'd0 && seq_offset[15:0] < window_floor;
-    pre_next.fits = b_segment.payload_length <= b_row0.rcv_wnd;
-    pre_next.syn_repeat = seq_offset == 32'hFFFF_FFFF;
-
-    ack_una = b_segment.ack - b_row0.snd_una;
-    ack_max = b_segment.ack - b_row0.snd_max;
-    ack_nxt = b_segment.ack - b_row0.snd_nxt;
-    ack_rec = b_segment.ack - b_row0.recover;
-    pre_next.ack_old = ack_una[31];
-    pre_next.ack_same = ack_una == 32'd0;
-    pre_next.ack_future = !ack_max[31] && ack_max != 32'd0;
-    pre_next.ack_beyond_nxt = !ack_nxt[31] && ack_nxt != 32'd0;
-    pre_next.ack_is_max = ack_max == 32'd0;
-    pre_next.ack_full = !ack_rec[31];
-    pre_next.ack_over = !ack_rec[31] && ack_rec != 32'd0;
-    pre_next.ack_syn = ack_una == 32'd1;
-    pre_next.acked = ack_una[WINDOW_BITS-1:0];
-    pre_next.flight = window_t'(b_row0.snd_max - b_row0.snd_una);
-    pre_next.flight_after = window_t'(b_row0.snd_max - b_segment.ack);
-    pre_next.flight_nxt = window_t'(b_row0.snd_nxt - b_row0.snd_una);
-    pre_next.flight_less = window_t'(b_row0.snd_max + ~b_row0.snd_una);
-
-    shift = b_segment.syn ? 4'd0 : b_row0.snd_shift;
-    scaled = 30'(b_segment.window) << shift;
-    pre_next.scaled_window = scaled;
-
-    rtt_left = b_segment.ack - b_row1.rtt_seq;
-    pre_next.rtt_done = b_row1.rtt_active && !rtt_left[31];
-    pre_next.sample = now - b_row1.rtt_start;
-    srtt = {3'b000, b_row1.srtt8[18:3]};
-    pre_next.delta = 19'(now - b_row1.rtt_start) - srtt;
-    pre_next.rttvar_base = b_row1.rttvar4 - {2'b00, b_row1.rttvar4[17:2]};
-    pre_next.rto_calc = 17'(b_row1.srtt8[18:3]) +
-                        ((b_row1.rttvar4 == 18'd0) ? 17'd1 :
-                         (b_row1.rttvar4 > 18'h0FFFF) ? 17'h0FFFF : 17'(b_row1.rttvar4));
-
-    pre_next.send_limit = window_min(b_row0.cwnd, b_row0.snd_wnd);
-    pre_next.acked_sum = b_row0.acked_count + ack_una[WINDOW_BITS-1:0];
-    pre_next.grant_need = 14'(b_row1.reserved) + 14'(b_grant.length) + 14'(PDU_OVERHEAD);
-    pre_next.cwnd_grow = (ack_una[WINDOW_BITS-1:0] < window_t'(b_row0.mss)) ?
-                         ack_una[WINDOW_BITS-1:0] : window_t'(b_row0.mss);
-    pre_next.three_mss = (window_t'(b_row0.mss) << 1) + window_t'(b_row0.mss);
-    pre_next.frame_cost = 13'(b_tx.release_length) + 13'(PDU_OVERHEAD);
-
-    // the sent segment's sequence number is the received segment's ack operand
-    tx_offset = b_tx.seq - b_row0.snd_nxt;
-    pre_next.tx_end = b_tx.seq + 32'(b_tx.length) + 32'(b_tx.fin);
-    tx_over = pre_next.tx_end - b_row0.snd_max;
-    pre_next.tx_new = ack_max == 32'd0;
-    pre_next.tx_moves_nxt = (tx_offset[31] || tx_offset == 32'd0) &&
-                            seq_before(b_row0.snd_nxt, pre_next.tx_end);
-    pre_next.tx_moves_max = !tx_over[31] && tx_over != 32'd0;
-    pre_next.tx_ack_current = seq_offset == 32'd0;
-
-    // opening syn
-    pre_next.syn_mss = !b_segment.mss_present ? MSS_DEFAULT :
-                       (b_segment.mss > 16'(MSS_LOCAL)) ? MSS_LOCAL :
-                       (b_segment.mss < 16'(MSS_DEFAULT)) ? MSS_DEFAULT : b_segment.mss[10:0];
-    pre_next.syn_shift = !b_segment.wscale_present ? 4'd0 :
-                         (b_segment.wscale > 4'd14) ? 4'd14 : b_segment.wscale;
-    // an even iss gives the next sequence number without an adder
-    pre_next.iss = {iss_counter[31:1], 1'b0};
-    pre_next.iss_next = {iss_counter[31:1], 1'b1};
-    pre_next.syn_rcv_nxt = b_segment.seq + 32'd1;
-
-    // receive sequence and window
-    pre_next.rcv_nxt_after = b_row0.rcv_nxt + 32'(b_segment.payload_length) + 32'(b_segment.fin);
-    pre_next.rcv_wnd_after = b_row0.rcv_wnd - b_segment.payload_length;
-    space_sum = 17'(b_row0.rcv_wnd) + 17'(b_space.bytes);
-    pre_next.rcv_wnd_returned = space_sum[16] ? 16'hFFFF : space_sum[15:0];
-
-    // timers
-    pre_next.una_less = b_row0.snd_una - 32'd1;
-    pre_next.timer_running = b_row1.timer > 16'd1;
-    pre_next.timer_less = b_row1.timer - 16'd1;
-
-    // payload, sent length and returned space are one operand
-    pre_next.has_length = b_segment.payload_length != 16'd0;
-  end
+  // the entry comes from the source, not the kind, to keep the request and
+  // scan kind selects off the path into the microprogram address
+  always_comb
+    pick_entry = (pick_onehot[SRC_SEGMENT] ? (segment_held.lookup_hit ? PC_SEGMENT : PC_SYN) : '0) |
+                 (pick_onehot[SRC_TX] ? PC_TX : '0) |
+                 (pick_onehot[SRC_QUERY] ? PC_QUERY : '0) |
+                 (pick_onehot[SRC_GRANT] ? PC_GRANT : '0) |
+                 (pick_onehot[SRC_CANCEL] ? PC_CANCEL : '0) |
+                 (pick_onehot[SRC_SPACE] ? PC_SPACE : '0) |
+                 (pick_onehot[SRC_REQUEST] ? PC_REQUEST : '0) |
+                 (pick_onehot[SRC_SCAN] ? scan_entry : '0);
 
   always_ff @(posedge clk)
-    if (phase == 2'd1)
-      pre <= pre_next;
+    if (source_load[SRC_SCAN])
+      case (walk_kind)
+        WALK_INIT: scan_entry <= PC_INIT;
+        WALK_TIMER: scan_entry <= PC_TIMER;
+        default: scan_entry <= PC_REQUEST;
+      endcase
 
-  // stage b, second cycle: window and timer arithmetic
-  typedef struct packed {
-    window_t seg_window;
-    window_t recovered;
-    window_t deflated;
-    window_t cwnd_step;
-    logic avoidance_step;
-    window_t acked_rest;
-    window_t halved;
-    window_t inflated;
-    window_t resend_length;
-    window_t usable;
-    logic grant_fits;
-    logic [15:0] rto_clamped;
-    logic [15:0] rto_doubled;
-    logic [15:0] persist_doubled;
-    logic [12:0] released;
-    logic [18:0] srtt_after;
-    logic [17:0] rttvar_after;
-    window_t syn_cwnd;
-    logic one_in_flight;
-    logic several_in_flight;
-    logic slow_start;
-    logic retries_spent;
-    logic syn_retries_spent;
-    logic flight_zero;
-    logic new_ack;
-    logic duplicate_ack;
-    logic segment_ack;
-    logic timer_expired;
-  } arith_t;
+  // tcb ram. No program uses a word that is read at the edge where it is
+  // written, so the read-during-write behaviour is left to the block ram.
+  (* no_rw_check *) logic [31:0] ram [N * 32];
+  logic [INDEX_BITS+4:0] read_address, write_address;
+  logic [31:0] read_data, write_data;
+  logic write_enable;
+  ins_t fetched;
 
-  arith_t arith, arith_next;
-
-  always_comb begin
-    window_t mss_window, two_mss, deflated, resend;
-    logic [WINDOW_BITS:0] grant_total;
-    logic [17:0] delta_size;
-
-    mss_window = window_t'(b_row0.mss);
-    two_mss = mss_window << 1;
-
-    arith_next.seg_window = (pre.scaled_window > 30'(RING_BYTES)) ? RING_BYTES : window_t'(pre.scaled_window);
-    arith_next.recovered = window_max(pre.flight_after, mss_window) + mss_window;
-    deflated = (b_row0.cwnd > pre.acked) ? b_row0.cwnd - pre.acked : '0;
-    arith_next.deflated = (pre.acked >= mss_window) ? deflated + mss_window : deflated;
-    arith_next.cwnd_step = window_min(b_row0.cwnd + mss_window, RING_BYTES);
-    arith_next.avoidance_step = pre.acked_sum >= b_row0.cwnd;
-    arith_next.acked_rest = pre.acked_sum - b_row0.cwnd;
-    arith_next.halved = window_max(pre.flight >> 1, two_mss);
-    arith_next.inflated = window_max(pre.flight >> 1, two_mss) + pre.three_mss;
-
-    // one length for every retransmission, the event picks the operand
-    if (b_event.kind == EV_TIMER)
-      resend = (b_row0.state == TCP_LAST_ACK) ? pre.flight_less : pre.flight;
-    else if (pre.ack_same)
-      resend = pre.flight;
-    else
-      resend = pre.flight_after;
-    arith_next.resend_length = window_min(resend, mss_window);
-
-    arith_next.usable = (pre.send_limit > pre.flight_nxt) ? pre.send_limit - pre.flight_nxt : '0;
-    grant_total = (WINDOW_BITS + 1)'(pre.flight) + (WINDOW_BITS + 1)'(pre.grant_need);
-    arith_next.grant_fits = grant_total <= (WINDOW_BITS + 1)'(b_row0.snd_wnd);
-
-    arith_next.rto_clamped = (pre.rto_calc < 17'(config_in.rto_min)) ? config_in.rto_min :
-                             (pre.rto_calc > 17'(config_in.rto_max)) ? config_in.rto_max :
-                             pre.rto_calc[15:0];
-    arith_next.rto_doubled = (b_row1.rto > (config_in.rto_max >> 1)) ? config_in.rto_max :
-                             (b_row1.rto << 1);
-    arith_next.persist_doubled = (b_row1.persist_interval > (config_in.rto_max >> 1)) ?
-                                 config_in.rto_max : (b_row1.persist_interval << 1);
-
-    // a sent frame and a cancelled grant give back the same reservation
-    arith_next.released = (b_row1.reserved > pre.frame_cost) ? b_row1.reserved - pre.frame_cost : '0;
-
-    delta_size = pre.delta[18] ? 18'(-pre.delta) : 18'(pre.delta);
-    arith_next.srtt_after = b_row1.srtt8 + pre.delta;
-    arith_next.rttvar_after = pre.rttvar_base + delta_size;
-
-    arith_next.syn_cwnd = (pre.syn_mss > 11'd1095) ? (window_t'(pre.syn_mss) << 1) + window_t'(pre.syn_mss) :
-                          window_t'(pre.syn_mss) << 2;
-    arith_next.one_in_flight = pre.flight == window_t'(1);
-    arith_next.several_in_flight = pre.flight > window_t'(1);
-    arith_next.slow_start = b_row0.cwnd < b_row0.ssthresh;
-    arith_next.retries_spent = b_row1.retries >= config_in.retries;
-    arith_next.syn_retries_spent = b_row1.retries >= config_in.syn_retries;
-
-    // ack classes of a segment that passed the sequence checks
-    arith_next.flight_zero = pre.flight == '0;
-    arith_next.new_ack = !pre.ack_old && !pre.ack_same;
-    arith_next.duplicate_ack = !pre.ack_old && pre.ack_same && !pre.has_length && !b_segment.fin &&
-                               pre.flight != '0 && arith_next.seg_window == b_row0.snd_wnd;
-    arith_next.segment_ack = b_event.kind == EV_SEGMENT && b_segment.lookup_hit &&
-                             (b_row0.state == TCP_ESTABLISHED || b_row0.state == TCP_CLOSE_WAIT ||
-                              b_row0.state == TCP_LAST_ACK) &&
-                             !b_segment.rst && !b_segment.syn && b_segment.ack_flag &&
-                             (pre.in_order || pre.in_window) && !pre.ack_future;
-
-    // timer visit that finds the one timer run out
-    arith_next.timer_expired = b_event.kind == EV_TIMER && b_row0.state != TCP_FREE &&
-                               b_row0.state != TCP_ENDED && b_row1.timer_kind != TIMER_OFF &&
-                               !pre.timer_running;
+  always_ff @(posedge clk) begin
+    if (write_enable)
+      ram[write_address] <= write_data;
+    read_data <= ram[read_address];
   end
 
+  // the microprogram sits in block ram. Each word carries the operand field
+  // and the y select of the word after it, because both are used a cycle
+  // ahead.
+  logic [$bits(ins_t)-1:0] microcode [512];
+  logic [8:0] pc_next;
+
+  initial
+    for (int address = 0; address < 512; address++) begin
+      ins_t word, after;
+      word = instruction(9'(address));
+      after = instruction(9'(address + 1));
+      word.a = after.a;
+      word.y_next = after.y;
+      if (word.l != L_PAIR)
+        word.pair = P_NONE;
+      microcode[address] = word;
+    end
+
   always_ff @(posedge clk)
-    if (phase == 2'd2)
-      arith <= arith_next;
+    fetched <= microcode[pc_next];
 
-  // stage b, third cycle: the update
-  typedef struct packed {
-    tcb_row0_t row0;
-    tcb_row1_t row1;
-    logic write;
-    logic control;
-    control_kind_t kind;
-    logic [31:0] seq;
-    window_t length;
-    logic deliver;
-    logic granted;
-    logic window;
-    logic closed;
-    logic remove;
-    logic free;
-    logic check_open;
-    logic ack_now;
-    logic abort_now;
-    logic abort_quiet;
-    logic free_tcb;
-    logic flight_zero;
-    logic data_sent;
-    logic was_synchronized;
-  } update_t;
+  assign read_address = {conn[INDEX_BITS-1:0], fetched.a};
 
-  update_t update, update_next;
+  // datapath
+  logic [31:0] r, s, temp_x, temp_y;
+
+  // four temporaries in distributed ram, one copy per operand
+  (* ram_style = "distributed" *) logic [31:0] temps_x [4];
+  (* ram_style = "distributed" *) logic [31:0] temps_y [4];
+
+  assign temp_x = temps_x[u.x_temp];
+  assign temp_y = temps_y[u.y_temp];
+  flags_t fl, fn;
+  logic [10:0] mss;
+  logic [31:0] pair_negative, pair_zero;
+  logic offset_high_zero;
+  logic [31:0] control_seq;
+  logic [10:0] control_length;
+  logic [29:0] scaled;
+  logic [3:0] shift_left;
+  logic [31:0] x_value, y_value, sum;
+  logic invert, carry, carry_unused;
+  logic s_negative, s_zero, s_high_zero;
+  logic enable;
+
+  // event operands
+  logic event_fin, has_length;
+  window_t seg_window;
+  logic window_over;
 
   always_comb begin
-    tcb_row0_t r0, n0;
-    tcb_row1_t r1, n1;
-    segment_event_t seg;
-    logic live, synchronized, ack_usable, accept_data, ack_now, flight_zero;
-    logic data_sent, abort, abort_quiet, free_tcb;
-    logic n_write, n_control, n_window, n_closed, n_remove, n_free, n_check_open, deliver;
-    control_kind_t kind;
-    logic [31:0] seq;
-    window_t length, mss_window;
+    event_fin = (kind == EV_TX) ? tx_held.fin : segment_held.fin;
+    has_length = (kind == EV_TX) ? tx_held.length != '0 :
+                 (kind == EV_SPACE) ? space_held.bytes != '0 : segment_held.payload_length != '0;
+    window_over = |scaled[29:RING_BIT+1] || (scaled[RING_BIT] && |scaled[RING_BIT-1:0]);
+    seg_window = window_over ? RING_BYTES : window_t'(scaled);
+  end
 
-    r0 = b_row0;
-    r1 = b_row1;
-    seg = b_segment;
-    ack_usable = 1'b0;
+  // the window scale is applied one bit a cycle from the pick on, and is
+  // complete before the programs use it
+  always_ff @(posedge clk) begin
+    if (pick) begin
+      scaled <= 30'(segment_held.window);
+      shift_left <= (pick_kind == EV_SEGMENT && !segment_held.syn) ? 4'hF : 4'd0;
+    end else if (shift_left == 4'hF) begin
+      if (active && u.l == L_FL)
+        shift_left <= r[11:8];
+    end else if (shift_left != 4'd0) begin
+      scaled <= scaled << 1;
+      shift_left <= shift_left - 4'd1;
+    end
+  end
+
+  // operand selects are decoded to one-hot as the instruction register
+  // loads, to keep the decode out of the adder path
+  logic [3:0] x_pick;
+  logic [31:0] y_pick;
+  logic invert_fixed, carry_fixed, absolute, carry_fin;
+
+  logic [31:0] y_ahead, y_static;
+  logic done_always, done_tail;
+  logic [16:0] latch_pick;
+  logic [31:0] pair_pick;
+
+  always_ff @(posedge clk) begin
+    if (rst || !active) begin
+      x_pick <= '0;
+      y_pick <= '0;
+      invert_fixed <= 1'b0;
+      carry_fixed <= 1'b0;
+      absolute <= 1'b0;
+      carry_fin <= 1'b0;
+      done_always <= 1'b0;
+      done_tail <= 1'b0;
+      latch_pick <= '0;
+      pair_pick <= '0;
+    end else begin
+      latch_pick <= 17'(1) << fetched.l;
+      pair_pick <= 32'(1) << fetched.pair;
+      x_pick <= 4'(1) << fetched.x;
+      y_pick <= 32'(1) << fetched.y;
+      done_always <= fetched.done && fetched.jc == B_TRUE;
+      done_tail <= fetched.done && fetched.jc == B_NOT_TAIL;
+      invert_fixed <= fetched.op == OP_SUB || fetched.op == OP_DEC;
+      carry_fixed <= fetched.op == OP_SUB || fetched.op == OP_INC;
+      absolute <= fetched.op == OP_ABS_ADD;
+      carry_fin <= fetched.op == OP_ADD_FIN;
+    end
+  end
+
+  // operands that hold still during an event are selected a cycle ahead, with
+  // the select of the next word. The first word after an entry or a taken
+  // branch gets the wrong one, so it must not use them.
+  always_ff @(posedge clk) begin
+    if (rst || !active)
+      y_ahead <= '0;
+    else
+      y_ahead <= 32'(1) << fetched.y_next;
+    y_static <=
+      (y_ahead[Y_SEG_SEQ] ? segment_held.seq : '0) |
+      (y_ahead[Y_TX_SEQ] ? tx_held.seq : '0) |
+      (y_ahead[Y_SEG_ACK] ? segment_held.ack : '0) |
+      (y_ahead[Y_TX_ACK] ? tx_held.ack : '0) |
+      (y_ahead[Y_SEG_LEN] ? 32'(segment_held.payload_length) : '0) |
+      (y_ahead[Y_TX_LEN] ? 32'(tx_held.length) : '0) |
+      (y_ahead[Y_SPACE_LEN] ? 32'(space_held.bytes) : '0) |
+      (y_ahead[Y_WIN] ? 32'(seg_window) : '0) |
+      (y_ahead[Y_MSS] ? 32'(mss) : '0) |
+      (y_ahead[Y_TX_FRAME] ? 32'(tx_held.release_length) : '0) |
+      (y_ahead[Y_GRANT_FRAME] ? 32'(grant_held.length) : '0) |
+      (y_ahead[Y_CANCEL_FRAME] ? 32'(cancel_held.length) : '0) |
+      (y_ahead[Y_PDU] ? 32'(PDU_OVERHEAD) : '0) |
+      (y_ahead[Y_RING] ? 32'(RING_BYTES) : '0) |
+      (y_ahead[Y_FFFF] ? 32'h0000_FFFF : '0) |
+      (y_ahead[Y_RTO_INIT] ? 32'(config_in.rto_init) : '0) |
+      (y_ahead[Y_RTO_MIN] ? 32'(config_in.rto_min) : '0) |
+      (y_ahead[Y_RTO_MAX] ? 32'(config_in.rto_max) : '0) |
+      (y_ahead[Y_RCV_INIT] ? 32'(config_in.rcv_window_init) : '0) |
+      (y_ahead[Y_IP] ? segment_held.remote_ip : '0) |
+      (y_ahead[Y_PORT_MAC] ? {segment_held.remote_port, segment_held.remote_mac[47:32]} : '0) |
+      (y_ahead[Y_MAC_LO] ? segment_held.remote_mac[31:0] : '0) |
+      (y_ahead[Y_MSS_RAW] ? 32'(segment_held.mss) : '0) |
+      (y_ahead[Y_MSS_DEFAULT] ? 32'(MSS_DEFAULT) : '0) |
+      (y_ahead[Y_MSS_LOCAL] ? 32'(MSS_LOCAL) : '0) |
+      (y_ahead[Y_MSS_BIG] ? 32'd1096 : '0);
+  end
+
+  always_comb begin
+    x_value = (x_pick[X_R] ? r : '0) | (x_pick[X_TEMP] ? temp_x : '0) | (x_pick[X_NOW] ? now : '0);
+    y_value = (y_pick[Y_R] ? r : '0) |
+              (y_pick[Y_TEMP] ? temp_y : '0) |
+              (y_pick[Y_HALF] ? temp_y >> 1 : '0) |
+              (y_pick[Y_SHR2] ? r >> 2 : '0) |
+              (y_pick[Y_SHR3] ? r >> 3 : '0) |
+              y_static;
+    invert = invert_fixed || absolute && pair_negative[P_DELTA];
+    carry = carry_fixed || carry_fin && event_fin || absolute && pair_negative[P_DELTA];
+    {sum, carry_unused} = {x_value, 1'b1} + {invert ? ~y_value : y_value, carry};
+    s_negative = s[31];
+    s_high_zero = s[31:16] == '0;
+    s_zero = s_high_zero && s[15:0] == '0;
+  end
+
+  // body decisions of the event in work, from the flag word, the latched
+  // comparisons and the event's own fields
+  typedef enum logic [1:0] {SEQ_UNA, SEQ_PROBE, SEQ_NXT, SEQ_MAX} seq_select_t;
+  logic [63:0] gate_next, close_gate_next;
+  logic [31:0] branch_next, close_branch_next;
+
+  typedef struct packed {
+    flags_t n1;
+    logic control_now;
+    control_kind_t control_kind;
+    seq_select_t seq;
+    logic closed, remove, free, check_open, ack_now, abort, abort_quiet, free_tcb, data_sent;
+    logic write, deliver, granted, window_closed, ring_check;
+  } body_t;
+
+  body_t body_next;
+  flags_t fn_next;
+  logic [8:0] outputs_next, outputs;
+  control_kind_t control_kind_next;
+
+  always_comb begin
+    logic d_write, d_deliver, d_granted, d_window_closed, d_closed, d_remove, d_free;
+    control_kind_t d_control_kind;
+    seq_select_t seq_select;
+    flags_t n1;
+    tcp_state_t state;
+    logic live, synchronized, in_order, in_window, fits, ack_old, ack_same, ack_future, ack_is_max;
+    logic ack_beyond_nxt, ack_full, ack_over, flight_zero, one_in_flight;
+    logic win_same, rtt_done, slow_start, avoidance, acked_small, cwnd_over_acked, timer_running;
+    logic grant_fits, tx_moves_nxt, tx_moves_max, tx_new, tx_ack_current, syn_ack_ok, syn_repeat;
+    logic retries_spent, syn_retries_spent, segment_ack, usable, new_ack, duplicate_ack;
+    logic accept_data, ack_now, abort, abort_quiet, free_tcb, data_sent, check_open;
+    logic timer_expired, control_now;
+    logic a_new_beyond, a_rtt, a_cw_partial, a_cw_slow, a_cw_avoid, a_acked_sum;
+    logic a_timer_rto, a_dup_step, a_fast, a_data, a_est, a_tx_nxt, a_tx_max, a_rtt_start;
+    logic a_tx_timer, a_release, a_timer_dec, a_persist_fire, a_backoff;
+    logic a_rto_fire, a_go_back, ring_check;
+
+    n1 = fl;
     accept_data = 1'b0;
-    n0 = r0;
-    n1 = r1;
-    n_write = !b_event.no_tcb;
-    n_control = 1'b0;
-    kind = CONTROL_ACK;
-    seq = r0.snd_una;
-    length = arith.resend_length;
-    deliver = 1'b0;
-    n_window = 1'b0;
-    n_closed = 1'b0;
-    n_remove = 1'b0;
-    n_free = 1'b0;
-    n_check_open = 1'b0;
+    timer_expired = 1'b0;
+    gate_next = '0;
+    branch_next = '0;
+    state = fl.state;
+    live = state == TCP_ESTABLISHED || state == TCP_CLOSE_WAIT;
+    synchronized = live || state == TCP_LAST_ACK;
 
-    live = r0.state == TCP_ESTABLISHED || r0.state == TCP_CLOSE_WAIT;
-    synchronized = live || r0.state == TCP_LAST_ACK;
+    in_order = pair_zero[P_OFF];
+    in_window = offset_high_zero && (!pair_negative[P_WGT] && !pair_zero[P_WGT] || in_order);
+    fits = !pair_negative[P_FIT];
+    ack_old = !pair_negative[P_UNA] && !pair_zero[P_UNA];
+    ack_same = pair_zero[P_UNA];
+    ack_future = pair_negative[P_MAX];
+    ack_is_max = pair_zero[P_MAX];
+    ack_beyond_nxt = pair_negative[P_NXT];
+    ack_full = pair_negative[P_REC] || pair_zero[P_REC];
+    ack_over = pair_negative[P_REC];
+    flight_zero = pair_zero[P_FLT];
+    one_in_flight = pair_zero[P_FLT1];
+    win_same = pair_zero[P_WSAME];
+    rtt_done = fl.rtt_active && (pair_negative[P_RTT] || pair_zero[P_RTT]);
+    slow_start = pair_negative[P_SLOW];
+    avoidance = pair_negative[P_AVOID] || pair_zero[P_AVOID];
+    acked_small = pair_negative[P_GROW];
+    cwnd_over_acked = !pair_negative[P_DEFL] && !pair_zero[P_DEFL];
+    timer_running = !pair_negative[P_TMR] && !pair_zero[P_TMR];
+    grant_fits = !pair_negative[P_GRANT];
+    tx_moves_nxt = !pair_negative[P_TXOFF] && pair_negative[P_TXEND];
+    tx_moves_max = !pair_negative[P_TXMAX] && !pair_zero[P_TXMAX];
+    tx_new = pair_zero[P_TXNEW];
+    tx_ack_current = pair_zero[P_TXACK];
+    syn_ack_ok = pair_zero[P_SYNACK];
+    syn_repeat = pair_zero[P_SYNREP];
+    retries_spent = fl.retries >= config_in.retries;
+    syn_retries_spent = fl.retries >= config_in.syn_retries;
+
+    d_write = !no_tcb;
+    control_now = 1'b0;
+    d_control_kind = CONTROL_ACK;
+    seq_select = SEQ_UNA;
+    d_deliver = 1'b0;
+    d_granted = live && grant_fits;
+    d_window_closed = 1'b0;
+    d_closed = 1'b0;
+    d_remove = 1'b0;
+    d_free = 1'b0;
+    check_open = 1'b0;
     ack_now = 1'b0;
     abort = 1'b0;
     abort_quiet = 1'b0;
     free_tcb = 1'b0;
-    flight_zero = arith.flight_zero;
     data_sent = 1'b0;
-    mss_window = window_t'(r0.mss);
+    usable = 1'b0;
+    new_ack = 1'b0;
+    duplicate_ack = 1'b0;
+    {a_new_beyond, a_rtt, a_cw_partial, a_cw_slow, a_cw_avoid, a_acked_sum} = '0;
+    {a_timer_rto, a_dup_step, a_fast, a_data, a_est, a_tx_nxt, a_tx_max, a_rtt_start} = '0;
+    {a_tx_timer, a_release, a_timer_dec, a_persist_fire, a_backoff} = '0;
+    {a_rto_fire, a_go_back, ring_check} = '0;
+
+    segment_ack = kind == EV_SEGMENT && segment_held.lookup_hit && synchronized && !segment_held.rst &&
+                  !segment_held.syn && segment_held.ack_flag && (in_order || in_window) && !ack_future;
 
     // acceptable ack of a synchronized connection
-    if (arith.segment_ack) begin
-      ack_usable = !pre.ack_old;
-
-      // window from every usable ack
-      if (ack_usable)
-        n0.snd_wnd = arith.seg_window;
-
-      if (arith.new_ack) begin
-        n0.snd_una = seg.ack;
-        if (pre.ack_beyond_nxt)
-          n0.snd_nxt = seg.ack;
-        n0.dupacks = '0;
+    if (segment_ack) begin
+      usable = !ack_old;
+      new_ack = !ack_old && !ack_same;
+      duplicate_ack = !ack_old && ack_same && !has_length && !segment_held.fin && !flight_zero && win_same;
+      if (new_ack) begin
+        a_new_beyond = ack_beyond_nxt;
+        n1.dupacks = '0;
         n1.retries = '0;
-        flight_zero = pre.ack_is_max;
-        n_check_open = 1'b1;
-
-        // rtt sample
-        if (pre.rtt_done) begin
+        check_open = 1'b1;
+        if (rtt_done) begin
+          a_rtt = 1'b1;
           n1.rtt_active = 1'b0;
           n1.rto_stale = 1'b1;
           n1.rtt_measured = 1'b1;
-          if (!r1.rtt_measured) begin
-            n1.srtt8 = 19'(pre.sample) << 3;
-            n1.rttvar4 = 18'(pre.sample) << 1;
-          end else begin
-            n1.srtt8 = arith.srtt_after;
-            n1.rttvar4 = arith.rttvar_after;
-          end
         end
-
-        // congestion window
-        if (r0.in_recovery) begin
-          if (pre.ack_full) begin
-            n0.in_recovery = 1'b0;
-            n0.cwnd = window_min(r0.ssthresh, arith.recovered);
+        if (fl.in_recovery) begin
+          if (ack_full) begin
+            n1.in_recovery = 1'b0;
           end else begin
-            n0.cwnd = window_max(arith.deflated, mss_window);
-            n0.partial_seen = 1'b1;
+            a_cw_partial = 1'b1;
+            n1.partial_seen = 1'b1;
             n1.rtt_active = 1'b0;
-            n_control = 1'b1;
-            kind = CONTROL_RETRANSMIT;
-            seq = seg.ack;
+            control_now = 1'b1;
+            d_control_kind = CONTROL_RETRANSMIT;
           end
-        end else if (arith.slow_start) begin
-          n0.cwnd = window_min(r0.cwnd + pre.cwnd_grow, RING_BYTES);
-        end else if (arith.avoidance_step) begin
-          n0.cwnd = arith.cwnd_step;
-          n0.acked_count = arith.acked_rest;
+        end else if (slow_start) begin
+          a_cw_slow = 1'b1;
+        end else if (avoidance) begin
+          a_cw_avoid = 1'b1;
         end else begin
-          n0.acked_count = pre.acked_sum;
+          a_acked_sum = 1'b1;
         end
-
-        // retransmission timer
-        if (pre.ack_is_max) begin
-          if (r1.timer_kind == TIMER_RTO)
+        if (ack_is_max) begin
+          if (fl.timer_kind == TIMER_RTO)
             n1.timer_kind = TIMER_OFF;
-        end else if (!r0.in_recovery || pre.ack_full || !r0.partial_seen) begin
+        end else if (!fl.in_recovery || ack_full || !fl.partial_seen) begin
           n1.timer_kind = TIMER_RTO;
-          n1.timer = r1.rto;
+          a_timer_rto = 1'b1;
         end
-
-        // fin acknowledged
-        if (r0.state == TCP_LAST_ACK && pre.ack_is_max) begin
-          n0.state = TCP_ENDED;
-          n_closed = 1'b1;
-          n_remove = 1'b1;
+        if (state == TCP_LAST_ACK && ack_is_max) begin
+          n1.state = TCP_ENDED;
+          d_closed = 1'b1;
+          d_remove = 1'b1;
           n1.timer_kind = TIMER_OFF;
         end
-      end else if (arith.duplicate_ack) begin
-        // duplicate ack
-        if (r0.in_recovery) begin
-          n0.cwnd = arith.cwnd_step;
-        end else if (r0.dupacks != 2'd3) begin
-          n0.dupacks = r0.dupacks + 2'd1;
-          if (r0.dupacks == 2'd2 && pre.ack_over) begin
-            n0.ssthresh = arith.halved;
-            n0.cwnd = arith.inflated;
-            n0.recover = r0.snd_max;
-            n0.in_recovery = 1'b1;
-            n0.partial_seen = 1'b0;
+      end else if (duplicate_ack) begin
+        if (fl.in_recovery) begin
+          a_dup_step = 1'b1;
+        end else if (fl.dupacks != 2'd3) begin
+          n1.dupacks = fl.dupacks + 2'd1;
+          if (fl.dupacks == 2'd2 && ack_over) begin
+            a_fast = 1'b1;
+            n1.in_recovery = 1'b1;
+            n1.partial_seen = 1'b0;
             n1.rtt_active = 1'b0;
-            n_control = 1'b1;
-            kind = CONTROL_RETRANSMIT;
+            control_now = 1'b1;
+            d_control_kind = CONTROL_RETRANSMIT;
           end
         end
-      end else if (ack_usable) begin
-        n_check_open = 1'b1;
+      end else if (usable) begin
+        check_open = 1'b1;
       end
 
-      // in-order data and fin
-      accept_data = pre.in_order && pre.fits && r0.state != TCP_LAST_ACK &&
-                    r0.state != TCP_CLOSE_WAIT;
-      if (pre.has_length || seg.fin) begin
+      accept_data = in_order && fits && state != TCP_LAST_ACK && state != TCP_CLOSE_WAIT;
+      if (has_length || segment_held.fin) begin
         if (accept_data) begin
-          deliver = pre.has_length;
-          n0.rcv_nxt = pre.rcv_nxt_after;
-          n0.rcv_wnd = pre.rcv_wnd_after;
-          if (seg.fin) begin
-            n0.state = TCP_CLOSE_WAIT;
+          d_deliver = 1'b1;
+          a_data = 1'b1;
+          if (segment_held.fin) begin
+            n1.state = TCP_CLOSE_WAIT;
             ack_now = 1'b1;
-          end else if (r1.delack != 4'd0) begin
+          end else if (fl.delack != 4'd0) begin
             ack_now = 1'b1;
           end else begin
             n1.delack = config_in.delack_ticks;
@@ -1049,506 +1235,617 @@ module conn_state
         end
       end
     end else begin
-      case (b_event.kind)
-
-        // segment from the parser
+      case (kind)
         EV_SEGMENT: begin
-          if (!seg.lookup_hit) begin
-            // opening syn: the parser has checked flags, port and lookup room
-            if (!b_event.no_tcb) begin
-              deliver = 1'b1;
-              n0 = '0;
-              n0.state = TCP_SYN_RECEIVED;
-              n0.wscale_ok = seg.wscale_present;
-              n0.snd_shift = pre.syn_shift;
-              n0.mss = pre.syn_mss;
-              n0.snd_una = pre.iss;
-              n0.snd_nxt = pre.iss_next;
-              n0.snd_max = pre.iss_next;
-              n0.recover = pre.iss;
-              n0.rcv_nxt = pre.syn_rcv_nxt;
-              n0.snd_wnd = arith.seg_window;
-              n0.cwnd = arith.syn_cwnd;
-              n0.ssthresh = RING_BYTES;
-              n0.rcv_wnd = config_in.rcv_window_init;
+          if (!segment_held.lookup_hit) begin
+            if (!no_tcb) begin
+              d_deliver = 1'b1;
               n1 = '0;
-              n1.remote_mac = seg.remote_mac;
-              n1.remote_ip = seg.remote_ip;
-              n1.remote_port = seg.remote_port;
-              n1.rto = config_in.rto_init;
+              n1.state = TCP_SYN_RECEIVED;
+              n1.wscale_ok = segment_held.wscale_present;
+              n1.snd_shift = !segment_held.wscale_present ? 4'd0 :
+                             (segment_held.wscale > 4'd14) ? 4'd14 : segment_held.wscale;
               n1.timer_kind = TIMER_RTO;
-              n1.timer = config_in.rto_init;
-              n_control = 1'b1;
-              kind = CONTROL_SYN_ACK;
-              seq = pre.iss;
+              control_now = 1'b1;
+              d_control_kind = CONTROL_SYN_ACK;
             end
-          end else if (r0.state == TCP_SYN_RECEIVED) begin
-            if (seg.rst) begin
-              if (pre.in_order)
+          end else if (state == TCP_SYN_RECEIVED) begin
+            if (segment_held.rst) begin
+              if (in_order)
                 free_tcb = 1'b1;
-            end else if (seg.syn) begin
-              if (pre.syn_repeat) begin
-                n_control = 1'b1;
-                kind = CONTROL_SYN_ACK;
+            end else if (segment_held.syn) begin
+              if (syn_repeat) begin
+                control_now = 1'b1;
+                d_control_kind = CONTROL_SYN_ACK;
               end
-            end else if (seg.ack_flag && pre.ack_syn) begin
-              n0.state = TCP_ESTABLISHED;
-              n0.snd_una = seg.ack;
-              n0.snd_wnd = arith.seg_window;
+            end else if (segment_held.ack_flag && syn_ack_ok) begin
+              a_est = 1'b1;
+              n1.state = TCP_ESTABLISHED;
               n1.timer_kind = TIMER_OFF;
-              n1.timer = '0;
               n1.retries = '0;
-              n1.rto = config_in.rto_init;
-              if (pre.in_order && pre.fits && (pre.has_length || seg.fin)) begin
-                deliver = pre.has_length;
-                n0.rcv_nxt = pre.rcv_nxt_after;
-                n0.rcv_wnd = pre.rcv_wnd_after;
-                if (seg.fin)
-                  n0.state = TCP_CLOSE_WAIT;
+              if (in_order && fits && (has_length || segment_held.fin)) begin
+                d_deliver = 1'b1;
+                a_data = 1'b1;
+                if (segment_held.fin)
+                  n1.state = TCP_CLOSE_WAIT;
                 ack_now = 1'b1;
               end
             end
           end else if (synchronized) begin
-            if (seg.rst) begin
-              if (pre.in_order) begin
+            if (segment_held.rst) begin
+              if (in_order) begin
                 abort = 1'b1;
                 abort_quiet = 1'b1;
-              end else if (pre.in_window) begin
+              end else if (in_window) begin
                 ack_now = 1'b1;
               end
-            end else if (seg.syn) begin
+            end else if (segment_held.syn) begin
               ack_now = 1'b1;
-            end else if (!(pre.in_order || pre.in_window) || !seg.ack_flag) begin
-              ack_now = seg.ack_flag;
-            end else if (pre.ack_future) begin
+            end else if (!(in_order || in_window) || !segment_held.ack_flag) begin
+              ack_now = segment_held.ack_flag;
+            end else if (ack_future) begin
               ack_now = 1'b1;
             end
           end else begin
-            // lookup hit on a tcb that has ended: drop
-            n_write = 1'b0;
+            d_write = 1'b0;
           end
         end
 
-        // segment sent or blocked
         EV_TX: begin
           if (synchronized) begin
-            if (b_tx.kind == TX_BLOCKED) begin
+            if (tx_held.kind == TX_BLOCKED) begin
               n1.tx_blocked = 1'b1;
             end else begin
-              data_sent = pre.has_length || b_tx.fin;
-              if (pre.tx_moves_nxt)
-                n0.snd_nxt = pre.tx_end;
-              if (pre.tx_moves_max)
-                n0.snd_max = pre.tx_end;
+              data_sent = has_length || tx_held.fin;
+              a_tx_nxt = tx_moves_nxt;
+              a_tx_max = tx_moves_max;
               if (data_sent) begin
                 n1.sent_since = 1'b1;
                 n1.tx_blocked = 1'b0;
-                flight_zero = 1'b0;
-                if (r1.timer_kind != TIMER_RTO) begin
+                if (fl.timer_kind != TIMER_RTO) begin
                   n1.timer_kind = TIMER_RTO;
-                  n1.timer = r1.rto;
+                  a_tx_timer = 1'b1;
                 end
-                if (!pre.tx_new)
+                if (!tx_new)
                   n1.rtt_active = 1'b0;
-                else if (!r1.rtt_active && pre.has_length) begin
+                else if (!fl.rtt_active && has_length) begin
                   n1.rtt_active = 1'b1;
-                  n1.rtt_seq = pre.tx_end;
-                  n1.rtt_start = now;
+                  a_rtt_start = 1'b1;
                 end
               end
-              if (pre.tx_ack_current)
+              if (tx_ack_current)
                 n1.delack = '0;
-              if (b_tx.release_frame)
-                n1.reserved = arith.released;
-              if (b_tx.fin && r0.state == TCP_CLOSE_WAIT)
-                n0.state = TCP_LAST_ACK;
-              n_check_open = 1'b1;
+              a_release = tx_held.release_frame;
+              if (tx_held.fin && state == TCP_CLOSE_WAIT)
+                n1.state = TCP_LAST_ACK;
+              check_open = 1'b1;
             end
           end else begin
-            n_write = 1'b0;
+            // a segment decided before the abort still moves SND.MAX, so
+            // that a later reset is not behind it
+            a_tx_max = state == TCP_ENDED && tx_held.kind == TX_SENT && tx_moves_max;
+            d_write = 1'b0;
           end
         end
 
-        // scheduler query, answered in the last cycle from the rows
-        EV_QUERY: n_write = 1'b0;
+        EV_QUERY: d_write = 1'b0;
 
-        // credit manager
         EV_GRANT: begin
-          if (live && arith.grant_fits) begin
-            n1.reserved = pre.grant_need[12:0];
+          if (live && grant_fits) begin
           end else if (live) begin
             n1.grant_closed = 1'b1;
-            n1.wanted = b_grant.length;
-            n_window = !r1.grant_closed;
+            d_window_closed = !fl.grant_closed;
           end else begin
-            n_write = 1'b0;
+            d_write = 1'b0;
           end
         end
 
         EV_CANCEL: begin
-          n1.reserved = arith.released;
-          n_check_open = 1'b1;
+          a_release = 1'b1;
+          check_open = 1'b1;
         end
 
-        // receive pool returned
         EV_SPACE: begin
-          if (synchronized || r0.state == TCP_SYN_RECEIVED) begin
-            n0.rcv_wnd = pre.rcv_wnd_returned;
-            ack_now = synchronized && pre.has_length;
+          if (synchronized || state == TCP_SYN_RECEIVED) begin
+            ack_now = synchronized && has_length;
           end else begin
-            n_write = 1'b0;
+            d_write = 1'b0;
           end
         end
 
-        // capsule queue requests
         EV_TEARDOWN: begin
-          if (r0.state == TCP_SYN_RECEIVED)
+          if (state == TCP_SYN_RECEIVED)
             free_tcb = 1'b1;
+          else if (synchronized && request_reset)
+            abort = 1'b1;
           else if (synchronized) begin
             n1.reset_wanted = 1'b1;
             n1.sent_since = 1'b0;
           end else
-            n_write = 1'b0;
+            d_write = 1'b0;
         end
 
         EV_DRAINED: begin
           if (synchronized)
             n1.fin_wanted = 1'b1;
           else
-            n_write = 1'b0;
+            d_write = 1'b0;
         end
 
         EV_REUSE: begin
-          if (r0.state == TCP_ENDED) begin
-            n0.state = TCP_FREE;
-            n_free = 1'b1;
+          if (state == TCP_ENDED) begin
+            n1.state = TCP_FREE;
+            d_free = 1'b1;
           end else begin
-            n_write = 1'b0;
+            d_write = 1'b0;
           end
         end
 
-        // timer scan
         EV_TIMER: begin
-          if (r0.state == TCP_FREE || r0.state == TCP_ENDED) begin
-            n_write = 1'b0;
+          if (state == TCP_FREE || state == TCP_ENDED) begin
+            d_write = 1'b0;
           end else begin
-            if (r1.rto_stale) begin
+            if (fl.rto_stale) begin
               n1.rto_stale = 1'b0;
-              n1.rto = arith.rto_clamped;
             end
-
-            if (r1.delack != 4'd0) begin
-              n1.delack = r1.delack - 4'd1;
-              if (r1.delack == 4'd1)
+            if (fl.delack != 4'd0) begin
+              n1.delack = fl.delack - 4'd1;
+              if (fl.delack == 4'd1)
                 ack_now = 1'b1;
             end
-
-            if (r1.timer_kind != TIMER_OFF && pre.timer_running)
-              n1.timer = pre.timer_less;
+            a_timer_dec = fl.timer_kind != TIMER_OFF && timer_running;
           end
         end
 
         EV_SWEEP_PHY: begin
-          if (r0.state == TCP_SYN_RECEIVED)
+          if (state == TCP_SYN_RECEIVED)
             free_tcb = 1'b1;
           else if (synchronized) begin
             abort = 1'b1;
             abort_quiet = 1'b1;
           end else
-            n_write = 1'b0;
+            d_write = 1'b0;
         end
 
-        EV_SWEEP_RING: begin
-          if ((live && !flight_zero) || (r0.state == TCP_LAST_ACK && arith.several_in_flight))
-            abort = 1'b1;
-          else
-            n_write = 1'b0;
-        end
+        EV_SWEEP_RING: ring_check = 1'b1;
 
         EV_INIT: begin
-          n0 = '0;
           n1 = '0;
-          n_free = 1'b1;
+          d_free = 1'b1;
         end
 
-        default: n_write = 1'b0;
+        default: d_write = 1'b0;
       endcase
     end
 
     // retransmission, persist or syn-ack timer expired
-    if (arith.timer_expired) begin
-      if (r1.timer_kind == TIMER_PERSIST) begin
-        n1.persist_interval = arith.persist_doubled;
-        n1.timer = arith.persist_doubled;
-        n_control = 1'b1;
-        kind = CONTROL_PROBE;
-        seq = pre.una_less;
-      end else if (r0.state == TCP_SYN_RECEIVED) begin
-        if (arith.syn_retries_spent) begin
+    timer_expired = kind == EV_TIMER && state != TCP_FREE && state != TCP_ENDED &&
+                    fl.timer_kind != TIMER_OFF && !timer_running;
+    if (timer_expired) begin
+      if (fl.timer_kind == TIMER_PERSIST) begin
+        a_persist_fire = 1'b1;
+        control_now = 1'b1;
+        d_control_kind = CONTROL_PROBE;
+        seq_select = SEQ_PROBE;
+      end else if (state == TCP_SYN_RECEIVED) begin
+        if (syn_retries_spent) begin
           free_tcb = 1'b1;
         end else begin
-          n1.retries = r1.retries + 4'd1;
-          n1.rto = arith.rto_doubled;
-          n1.timer = arith.rto_doubled;
-          n_control = 1'b1;
-          kind = CONTROL_SYN_ACK;
+          n1.retries = fl.retries + 4'd1;
+          a_backoff = 1'b1;
+          control_now = 1'b1;
+          d_control_kind = CONTROL_SYN_ACK;
         end
-      end else if (arith.retries_spent) begin
+      end else if (retries_spent) begin
         abort = 1'b1;
       end else begin
-        n1.retries = r1.retries + 4'd1;
-        n1.rto = arith.rto_doubled;
-        n1.timer = arith.rto_doubled;
+        n1.retries = fl.retries + 4'd1;
+        a_rto_fire = 1'b1;
         n1.rtt_active = 1'b0;
-        n0.ssthresh = arith.halved;
-        n0.cwnd = mss_window;
-        n0.recover = r0.snd_max;
-        n0.in_recovery = 1'b0;
-        n0.dupacks = '0;
-        n0.acked_count = '0;
-        n_control = 1'b1;
-        if (r0.state == TCP_LAST_ACK && arith.one_in_flight) begin
-          kind = CONTROL_FIN;
+        n1.in_recovery = 1'b0;
+        n1.dupacks = '0;
+        control_now = 1'b1;
+        if (state == TCP_LAST_ACK && one_in_flight) begin
+          d_control_kind = CONTROL_FIN;
         end else begin
-          kind = CONTROL_RETRANSMIT;
-          if (r0.state != TCP_LAST_ACK)
-            n0.snd_nxt = r0.snd_una;
+          d_control_kind = CONTROL_RETRANSMIT;
+          a_go_back = state != TCP_LAST_ACK;
         end
       end
     end
 
-    if (kind != CONTROL_RETRANSMIT)
-      length = '0;
-
-    update_next.row0 = n0;
-    update_next.row1 = n1;
-    update_next.write = n_write;
-    update_next.control = n_control;
-    update_next.kind = kind;
-    update_next.seq = seq;
-    update_next.length = length;
-    update_next.deliver = deliver;
-    update_next.granted = live && arith.grant_fits;
-    update_next.window = n_window;
-    update_next.closed = n_closed;
-    update_next.remove = n_remove;
-    update_next.free = n_free;
-    update_next.check_open = n_check_open;
-    update_next.ack_now = ack_now;
-    update_next.abort_now = abort;
-    update_next.abort_quiet = abort_quiet;
-    update_next.free_tcb = free_tcb;
-    update_next.flight_zero = flight_zero;
-    update_next.data_sent = data_sent;
-    update_next.was_synchronized = synchronized;
+    // body decisions, registered for the closing ones
+    body_next.n1 = n1;
+    body_next.control_now = control_now;
+    body_next.control_kind = d_control_kind;
+    body_next.seq = seq_select;
+    body_next.closed = d_closed;
+    body_next.remove = d_remove;
+    body_next.free = d_free;
+    body_next.check_open = check_open;
+    body_next.ack_now = ack_now;
+    body_next.abort = abort;
+    body_next.abort_quiet = abort_quiet;
+    body_next.free_tcb = free_tcb;
+    body_next.data_sent = data_sent;
+    body_next.write = d_write;
+    body_next.deliver = d_deliver;
+    body_next.granted = d_granted;
+    body_next.window_closed = d_window_closed;
+    body_next.ring_check = ring_check;
+    gate_next = '0;
+    branch_next = '0;
+    gate_next[G_TRUE] = 1'b1;
+    branch_next[B_TRUE] = 1'b1;
+    branch_next[B_NO_TCB] = no_tcb;
+    gate_next[G_HAVE_TCB] = !no_tcb;
+    branch_next[B_NOT_SEG_ACK] = !segment_ack;
+    gate_next[G_NEW] = new_ack;
+    branch_next[B_NOT_NEW] = !new_ack;
+    gate_next[G_USABLE] = usable;
+    gate_next[G_NEW_BEYOND] = new_ack && a_new_beyond;
+    branch_next[B_RTT] = a_rtt;
+    branch_next[B_RTT_AGAIN] = a_rtt && fl.rtt_measured;
+    branch_next[B_IN_RECOVERY] = new_ack && fl.in_recovery;
+    branch_next[B_CW_PARTIAL] = a_cw_partial;
+    gate_next[G_CW_GROW] = a_cw_slow || a_cw_avoid || a_dup_step;
+    branch_next[B_CW_GROW] = a_cw_slow || a_cw_avoid || a_dup_step;
+    gate_next[G_SLOW_SMALL] = a_cw_slow && acked_small;
+    gate_next[G_CW_AVOID] = a_cw_avoid;
+    gate_next[G_ACKED_SUM] = a_acked_sum;
+    gate_next[G_TIMER_RTO] = a_timer_rto;
+    branch_next[B_NO_DUP_WORK] = !a_fast && !a_dup_step;
+    gate_next[G_DATA] = a_data;
+    gate_next[G_EST] = a_est;
+    branch_next[B_NOT_EST] = !a_est;
+    gate_next[G_TX_NXT] = a_tx_nxt;
+    gate_next[G_TX_MAX] = a_tx_max;
+    gate_next[G_RTT_START] = a_rtt_start;
+    gate_next[G_TX_TIMER] = a_tx_timer;
+    branch_next[B_NOT_RELEASE] = !a_release;
+    gate_next[G_GRANTED] = d_write && d_granted;
+    gate_next[G_REFUSED] = d_write && !d_granted;
+    gate_next[G_TIMER_DEC] = a_timer_dec;
+    branch_next[B_EXPIRED] = timer_expired;
+    gate_next[G_PERSIST_FIRE] = a_persist_fire;
+    gate_next[G_BACKOFF_OR_FIRE] = a_backoff || a_rto_fire;
+    branch_next[B_NOT_RTO_FIRE] = !a_rto_fire;
+    gate_next[G_GO_BACK] = a_go_back;
+    gate_next[G_NOT_DEFL] = !cwnd_over_acked;
+    gate_next[G_ACKED_BIG] = !acked_small;
+    gate_next[G_MSS_PRESENT] = segment_held.mss_present;
   end
 
+  body_t body;
+
   always_ff @(posedge clk)
-    if (phase == 2'd3)
-      update <= update_next;
+    body <= body_next;
 
-  // stage b, last cycle: persist timer, close requests and the overrides
-  tcb_row0_t f_row0;
-  tcb_row1_t f_row1;
-  logic f_write, f_control, f_closed, f_remove, f_free, f_check_open;
-  control_request_t f_control_data;
-
+  // closing decisions (persist timer, fin or reset, ack, aborts and the
+  // reopened window) from the body decisions and the flight read by the
+  // epilogue
   always_comb begin
-    tcb_row0_t r0, n0;
-    tcb_row1_t n1;
-    logic waiting, flight_zero, abort;
+    flags_t n1;
+    logic live, synchronized, flight_zero, several_in_flight, waiting, abort, control_now;
+    logic d_write, d_deliver, d_granted, d_window_closed, d_closed, d_remove, d_free;
+    logic d_control, d_quiet, d_persist_start, open_now, need_open;
+    control_kind_t d_control_kind;
+    seq_select_t seq_select;
 
-    r0 = b_row0;
-    n0 = update.row0;
-    n1 = update.row1;
-    flight_zero = update.flight_zero;
-    abort = update.abort_now;
-    f_write = update.write;
-    f_control = update.control;
-    f_control_data.conn = b_event.conn;
-    f_control_data.kind = update.kind;
-    f_control_data.seq = update.seq;
-    f_control_data.length = 32'(update.length);
-    f_control_data.quiet = 1'b0;
-    f_closed = update.closed;
-    f_remove = update.remove;
-    f_free = update.free;
-    f_check_open = update.check_open;
+    n1 = body.n1;
+    live = fl.state == TCP_ESTABLISHED || fl.state == TCP_CLOSE_WAIT;
+    synchronized = live || fl.state == TCP_LAST_ACK;
+    flight_zero = pair_zero[P_FLT] && !body.data_sent;
+    several_in_flight = !pair_negative[P_FLT1] && !pair_zero[P_FLT1];
+    d_write = body.write;
+    abort = body.abort;
+    if (body.ring_check) begin
+      if ((live && !pair_zero[P_FLT]) || (fl.state == TCP_LAST_ACK && several_in_flight))
+        abort = 1'b1;
+      else
+        d_write = 1'b0;
+    end
+    control_now = body.control_now;
+    d_control_kind = body.control_kind;
+    seq_select = body.seq;
+    d_closed = body.closed;
+    d_remove = body.remove;
+    d_free = body.free;
+    d_deliver = body.deliver;
+    d_granted = body.granted;
+    d_window_closed = body.window_closed;
 
-    // persist timer and the waiting flags
     waiting = n1.grant_closed || n1.tx_blocked;
-    if (f_write && (n0.state == TCP_ESTABLISHED || n0.state == TCP_CLOSE_WAIT) && !abort) begin
+    d_persist_start = 1'b0;
+    if (d_write && (n1.state == TCP_ESTABLISHED || n1.state == TCP_CLOSE_WAIT) && !abort) begin
       if (waiting && flight_zero && n1.timer_kind != TIMER_PERSIST) begin
         n1.timer_kind = TIMER_PERSIST;
-        n1.timer = n1.rto;
-        n1.persist_interval = n1.rto;
-      end else if (n1.timer_kind == TIMER_PERSIST && (!waiting || !flight_zero) && !update.data_sent) begin
+        d_persist_start = 1'b1;
+      end else if (n1.timer_kind == TIMER_PERSIST && (!waiting || !flight_zero) && !body.data_sent) begin
         n1.timer_kind = TIMER_OFF;
       end
     end
 
     // fin or reset once everything sent is acknowledged
-    if (f_write && !abort && !update.free_tcb && flight_zero && !f_control) begin
-      if (n1.reset_wanted && n1.sent_since && update.was_synchronized) begin
+    if (d_write && !abort && !body.free_tcb && flight_zero && !control_now) begin
+      if (n1.reset_wanted && n1.sent_since && synchronized) begin
         abort = 1'b1;
-      end else if (n1.fin_wanted && !n1.fin_requested && n0.state == TCP_CLOSE_WAIT) begin
+      end else if (n1.fin_wanted && !n1.fin_requested && n1.state == TCP_CLOSE_WAIT) begin
         n1.fin_requested = 1'b1;
-        f_control = 1'b1;
-        f_control_data.kind = CONTROL_FIN;
-        f_control_data.seq = n0.snd_max;
+        control_now = 1'b1;
+        d_control_kind = CONTROL_FIN;
+        seq_select = SEQ_MAX;
       end
     end
 
-    if (update.ack_now && !f_control) begin
-      f_control = 1'b1;
-      f_control_data.kind = CONTROL_ACK;
-      f_control_data.seq = n0.snd_nxt;
+    if (body.ack_now && !control_now) begin
+      control_now = 1'b1;
+      d_control_kind = CONTROL_ACK;
+      seq_select = SEQ_NXT;
       n1.delack = '0;
     end
 
+    d_quiet = 1'b0;
+    need_open = d_write && body.check_open && n1.grant_closed;
     if (abort) begin
-      n0.state = TCP_ENDED;
+      n1.state = TCP_ENDED;
       n1.timer_kind = TIMER_OFF;
-      f_closed = 1'b1;
-      f_remove = 1'b1;
-      f_check_open = 1'b0;
-      f_control = 1'b1;
-      f_control_data.kind = CONTROL_RST;
-      f_control_data.seq = r0.snd_max;
-      f_control_data.length = '0;
-      f_control_data.quiet = update.abort_quiet;
+      d_closed = 1'b1;
+      d_remove = 1'b1;
+      need_open = 1'b0;
+      control_now = 1'b1;
+      d_control_kind = CONTROL_RST;
+      seq_select = SEQ_MAX;
+      d_quiet = body.abort_quiet;
     end
 
-    if (update.free_tcb) begin
-      n0.state = TCP_FREE;
+    if (body.free_tcb) begin
+      n1.state = TCP_FREE;
       n1.timer_kind = TIMER_OFF;
-      f_free = 1'b1;
-      f_remove = 1'b1;
-      f_check_open = 1'b0;
-      f_control = 1'b1;
-      f_control_data.kind = CONTROL_RST;
-      f_control_data.seq = r0.snd_max;
-      f_control_data.length = '0;
-      f_control_data.quiet = 1'b1;
+      d_free = 1'b1;
+      d_remove = 1'b1;
+      need_open = 1'b0;
+      control_now = 1'b1;
+      d_control_kind = CONTROL_RST;
+      seq_select = SEQ_MAX;
+      d_quiet = 1'b1;
     end
 
-    f_row0 = n0;
-    f_row1 = n1;
+    // a closed window reopens once the refused frame fits
+    open_now = need_open && !pair_negative[P_OPEN];
+    if (open_now) begin
+      n1.grant_closed = 1'b0;
+      if (!n1.tx_blocked && n1.timer_kind == TIMER_PERSIST)
+        n1.timer_kind = TIMER_OFF;
+    end
+
+    d_control = control_now && d_write;
+    control_kind_next = d_control_kind;
+    outputs_next = {d_control, d_quiet, d_closed, d_remove, d_free, d_window_closed, open_now,
+                    d_deliver, d_granted};
+    fn_next = n1;
+    close_gate_next = '0;
+    close_branch_next = '0;
+    close_gate_next[G_WRITE] = d_write;
+    close_branch_next[B_EPI_MORE] = d_control && seq_select != SEQ_NXT || need_open || d_persist_start || d_remove || d_free;
+    close_gate_next[G_SEQ_UNA] = seq_select == SEQ_UNA;
+    close_gate_next[G_SEQ_PROBE] = seq_select == SEQ_PROBE;
+    close_gate_next[G_SEQ_MAX] = seq_select == SEQ_MAX;
+    close_gate_next[G_RESEND_LESS] = kind == EV_TIMER && fl.state == TCP_LAST_ACK;
+    close_branch_next[B_NOT_OPEN_CHECK] = !need_open;
+    close_branch_next[B_NOT_TAIL] = !(d_persist_start || d_remove || d_free);
+    close_gate_next[G_PERSIST_START] = d_persist_start;
+    close_gate_next[G_FREE] = d_free;
   end
 
-  // stage c: the four words are written in the cycles after stage b, the
-  // outputs leave in the first of them
-  tcb_row0_t c_row0;
-  tcb_row1_t c_row1;
-  local_t c_conn;
-  logic c_write;
-  logic c_check_open;
-  logic c_control, c_window, c_closed, c_remove, c_free;
-  control_request_t c_control_data;
-  logic [WINDOW_BITS+1:0] open_need;
-  logic open_now;
+  // decisions are registered. One made from a comparison latched by
+  // instruction k steers instruction k + 2 at the earliest.
+  logic [63:0] gate_held;
+  logic [31:0] branch_held;
+  logic o_control, o_quiet, o_closed, o_remove, o_free, o_window_closed, o_open, o_deliver;
+  logic o_granted;
+  control_kind_t o_control_kind;
+
+  always_ff @(posedge clk) begin
+    gate_held <= gate_next | close_gate_next;
+    branch_held <= branch_next | close_branch_next;
+    fn <= fn_next;
+    outputs <= outputs_next;
+    o_control_kind <= control_kind_next;
+  end
+
+  assign {o_control, o_quiet, o_closed, o_remove, o_free, o_window_closed, o_open, o_deliver,
+          o_granted} = outputs;
+
+  // the sign and zero of s and the state compares come in through select
+  // bits decoded with the instruction register, so that neither passes the
+  // wide selects
+  logic [5:0] gate_direct;
+  logic [6:0] branch_direct;
+  logic gate_fast, branch_fast;
+
+  always_ff @(posedge clk) begin
+    if (rst || !active) begin
+      gate_direct <= '0;
+      branch_direct <= '0;
+    end else begin
+      gate_direct <= {fetched.c == G_NEG, fetched.c == G_POS, fetched.c == G_NOT_POS,
+                      fetched.c == G_NOT_NEG, fetched.c == G_ZERO, fetched.c == G_SAT16};
+      branch_direct <= {fetched.jc == B_NO_TX, fetched.jc == B_ST_RCVD, fetched.jc == B_NOT_SYNC,
+                        fetched.jc == B_NOT_LIVE, fetched.jc == B_NOT_SPACE, fetched.jc == B_NOT_TIMER_LIVE,
+                        fetched.jc == B_RTO_STALE};
+    end
+  end
+
+  always_comb begin
+    gate_fast = gate_direct[5] && s_negative || gate_direct[4] && !s_negative && !s_zero ||
+                gate_direct[3] && (s_negative || s_zero) || gate_direct[2] && !s_negative ||
+                gate_direct[1] && s_zero || gate_direct[0] && s[16];
+    branch_fast = branch_direct[6] && (fl.state == TCP_FREE || fl.state == TCP_SYN_RECEIVED) ||
+                  branch_direct[5] && fl.state == TCP_SYN_RECEIVED ||
+                  branch_direct[4] && !(fl.state == TCP_ESTABLISHED || fl.state == TCP_CLOSE_WAIT ||
+                                        fl.state == TCP_LAST_ACK) ||
+                  branch_direct[3] && !(fl.state == TCP_ESTABLISHED || fl.state == TCP_CLOSE_WAIT) ||
+                  branch_direct[2] && !(fl.state == TCP_SYN_RECEIVED || fl.state == TCP_ESTABLISHED ||
+                                        fl.state == TCP_CLOSE_WAIT || fl.state == TCP_LAST_ACK) ||
+                  branch_direct[1] && (fl.state == TCP_FREE || fl.state == TCP_ENDED) ||
+                  branch_direct[0] && fl.rto_stale;
+  end
+
+  assign enable = gate_held[u.c] || gate_fast;
+
+  always_ff @(posedge clk)
+    if (active && u.ld && enable) begin
+      temps_x[u.temp] <= sum;
+      temps_y[u.temp] <= sum;
+    end
+
+  always_ff @(posedge clk) begin
+    r <= read_data;
+    if (active) begin
+      s <= sum;
+      if (enable && latch_pick[L_FL])
+        fl <= flags_t'(r[30:0]);
+      if (enable && latch_pick[L_MSS])
+        mss <= r[10:0];
+      if (enable && latch_pick[L_OFFHI])
+        offset_high_zero <= s_high_zero;
+      if (enable && latch_pick[L_CSEQ])
+        control_seq <= s;
+      if (enable && latch_pick[L_CLEN])
+        control_length <= s_negative ? temp_x[10:0] : mss;
+      if (enable && latch_pick[L_CTX_UNA])
+        context_out.snd_una <= r;
+      if (enable && latch_pick[L_CTX_NXT])
+        context_out.snd_nxt <= r;
+      if (enable && latch_pick[L_CTX_MAX])
+        context_out.snd_max <= r;
+      if (enable && latch_pick[L_CTX_RCV_NXT])
+        context_out.rcv_nxt <= r;
+      if (enable && latch_pick[L_CTX_WND])
+        context_out.window <= r[15:0];
+      if (enable && latch_pick[L_CTX_IP])
+        context_out.remote_ip <= r;
+      if (enable && latch_pick[L_CTX_PORT_MAC])
+        {context_out.remote_port, context_out.remote_mac[47:32]} <= r;
+      if (enable && latch_pick[L_CTX_MAC_LO])
+        context_out.remote_mac[31:0] <= r;
+      if (enable && latch_pick[L_CTX_USABLE])
+        context_out.usable <= (s_negative || !(fl.state == TCP_ESTABLISHED || fl.state == TCP_CLOSE_WAIT)) ?
+                              '0 : window_t'(s);
+      for (int p = 0; p < 31; p++)
+        if (enable && pair_pick[p]) begin
+          pair_negative[p] <= s_negative;
+          pair_zero[p] <= s_zero;
+        end
+    end
+    if (finish) begin
+      context_out.conn <= conn;
+      context_out.state <= fl.state;
+      context_out.mss <= mss;
+      context_out.wscale_ok <= fl.wscale_ok;
+    end
+  end
+
+  // conn comes from the free list for an opening syn
+  always_ff @(posedge clk) begin
+    if (pick) begin
+      if (pick_kind == EV_SEGMENT && !segment_held.lookup_hit)
+        conn <= free_empty ? '0 : local_t'(free_head);
+      else
+        conn <= pick_conn;
+      kind <= pick_kind;
+      source_now <= pick_onehot;
+      no_tcb <= pick_kind == EV_SEGMENT && !segment_held.lookup_hit && free_empty;
+    end else if (active && enable && u.l == L_CONN) begin
+      conn <= local_t'(r[INDEX_BITS-1:0]);
+    end
+  end
+
+  // sequencer: the instruction after a taken jump still executes
+  function automatic ins_t idle_word();
+    ins_t i;
+    i = '0;
+    i.jc = B_FALSE;
+    return i;
+  endfunction
+
+  localparam ins_t IDLE = idle_word();
+
+  always_comb begin
+    if (pick)
+      pc_next = pick_entry;
+    else if (active && !u.done && (branch_held[u.jc] || branch_fast))
+      pc_next = u.target;
+    else
+      pc_next = pc + 9'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || !active)
+      u <= IDLE;
+    else
+      u <= fetched;
+    pc <= pc_next;
+    if (rst)
+      active <= 1'b0;
+    else if (pick)
+      active <= 1'b1;
+    else if (finish)
+      active <= 1'b0;
+  end
+
+  assign finish = active && (done_always || done_tail && branch_held[B_NOT_TAIL]);
+
+  // writes
+  always_comb begin
+    write_enable = active && u.wr && enable;
+    write_address = {(u.wf == F_SLOT) ? free_tail : conn[INDEX_BITS-1:0], u.wf};
+    case (u.wsrc)
+      W_FLAGS: write_data = 32'(fn);
+      W_CONN: write_data = 32'(conn);
+      default: write_data = s;
+    endcase
+  end
+
+  // event end: outputs and the source register
+  logic control_push, closed_push, remove_push, window_push;
+  control_request_t control_push_data;
+  window_event_t window_push_data;
+
+  assign source_clear = finish ? source_now : '0;
+  assign free_push = finish && o_free;
+  assign free_pop = finish && kind == EV_SEGMENT && !segment_held.lookup_hit && !no_tcb;
+  assign control_push = finish && o_control;
+  assign closed_push = finish && o_closed;
+  assign remove_push = finish && o_remove;
+  assign window_push = finish && (o_window_closed || o_open);
+
+  always_comb begin
+    control_push_data.conn = conn;
+    control_push_data.kind = o_control_kind;
+    control_push_data.seq = control_seq;
+    control_push_data.length = (o_control_kind == CONTROL_RETRANSMIT) ? 32'(control_length) : '0;
+    control_push_data.quiet = o_quiet;
+    window_push_data.conn = conn;
+    window_push_data.open = o_open;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      c_valid <= 1'b0;
       verdict_valid <= 1'b0;
       answer_valid <= 1'b0;
       context_valid <= 1'b0;
     end else begin
-      verdict_valid <= 1'b0;
-      answer_valid <= 1'b0;
-      context_valid <= 1'b0;
-      if (phase == 2'd0) begin
-        c_valid <= b_valid;
-        verdict_valid <= b_valid && b_event.kind == EV_SEGMENT;
-        answer_valid <= b_valid && b_event.kind == EV_GRANT;
-        context_valid <= b_valid && b_event.kind == EV_QUERY;
-      end
+      verdict_valid <= finish && kind == EV_SEGMENT;
+      answer_valid <= finish && kind == EV_GRANT;
+      context_valid <= finish && kind == EV_QUERY;
     end
-    case (phase)
-      2'd0: begin
-        c_row0 <= f_row0;
-        c_row1 <= f_row1;
-        c_conn <= b_event.conn;
-        c_write <= f_write;
-        c_check_open <= f_check_open && f_row1.grant_closed;
-        c_control <= f_control;
-        c_control_data <= f_control_data;
-        c_window <= update.window;
-        c_closed <= f_closed;
-        c_remove <= f_remove;
-        c_free <= f_free;
-        verdict.conn <= b_event.conn;
-        verdict.deliver <= update.deliver;
-        answer.conn <= b_event.conn;
-        answer.granted <= update.granted;
-        context_out.conn <= b_event.conn;
-        context_out.state <= b_row0.state;
-        context_out.snd_una <= b_row0.snd_una;
-        context_out.snd_nxt <= b_row0.snd_nxt;
-        context_out.snd_max <= b_row0.snd_max;
-        context_out.usable <= (b_row0.state == TCP_ESTABLISHED || b_row0.state == TCP_CLOSE_WAIT) ?
-                              arith.usable : '0;
-        context_out.mss <= b_row0.mss;
-        context_out.rcv_nxt <= b_row0.rcv_nxt;
-        context_out.window <= b_row0.rcv_wnd;
-        context_out.wscale_ok <= b_row0.wscale_ok;
-        context_out.remote_mac <= b_row1.remote_mac;
-        context_out.remote_ip <= b_row1.remote_ip;
-        context_out.remote_port <= b_row1.remote_port;
-      end
-      2'd1: open_need <= (WINDOW_BITS + 2)'(c_row0.snd_max - c_row0.snd_una) +
-                         (WINDOW_BITS + 2)'(c_row1.reserved) + (WINDOW_BITS + 2)'(c_row1.wanted) +
-                         (WINDOW_BITS + 2)'(PDU_OVERHEAD);
-      2'd2: open_now <= c_valid && c_write && c_check_open &&
-                        open_need <= (WINDOW_BITS + 2)'(c_row0.snd_wnd);
-      default: ;
-    endcase
-  end
-
-  // a closed window reopens once the refused frame fits
-  tcb_row1_t c_row1_final;
-
-  always_comb begin
-    c_row1_final = c_row1;
-    if (open_now) begin
-      c_row1_final.grant_closed = 1'b0;
-      if (!c_row1.tx_blocked && c_row1.timer_kind == TIMER_PERSIST)
-        c_row1_final.timer_kind = TIMER_OFF;
-    end
-  end
-
-  always_comb begin
-    write_enable = c_valid && c_write;
-    write_address = {c_conn[INDEX_BITS-1:0], phase - 2'd1};
-    case (phase)
-      2'd1: write_data = c_row0[ROW_BITS-1:WORD_BITS];
-      2'd2: write_data = c_row0[WORD_BITS-1:0];
-      2'd3: write_data = c_row1_final[ROW_BITS-1:WORD_BITS];
-      default: write_data = c_row1_final[WORD_BITS-1:0];
-    endcase
-  end
-
-  // output fifos, pushed in the first cycle of stage c, a reopened window
-  // in the third
-  logic control_push, closed_push, remove_push, window_push;
-  window_event_t window_push_data;
-
-  assign control_push = c_valid && phase == 2'd1 && c_control;
-  assign closed_push = c_valid && phase == 2'd1 && c_closed;
-  assign remove_push = c_valid && phase == 2'd1 && c_remove;
-  assign free_push = c_valid && phase == 2'd1 && c_free;
-  assign free_push_conn = c_conn;
-
-  always_comb begin
-    window_push = 1'b0;
-    window_push_data.conn = c_conn;
-    window_push_data.open = 1'b0;
-    if (c_valid && phase == 2'd1 && c_window)
-      window_push = 1'b1;
-    else if (phase == 2'd3 && open_now) begin
-      window_push = 1'b1;
-      window_push_data.open = 1'b1;
+    if (finish) begin
+      verdict.conn <= conn;
+      verdict.deliver <= o_deliver;
+      answer.conn <= conn;
+      answer.granted <= o_granted;
     end
   end
 
@@ -1564,9 +1861,9 @@ module conn_state
 
   control_entry_t control_push_entry, control_pop_entry;
 
-  assign control_push_entry = '{conn: c_control_data.conn, kind: c_control_data.kind,
-                                seq: c_control_data.seq, length: c_control_data.length[10:0],
-                                quiet: c_control_data.quiet};
+  assign control_push_entry = '{conn: control_push_data.conn, kind: control_push_data.kind,
+                                seq: control_push_data.seq, length: control_push_data.length[10:0],
+                                quiet: control_push_data.quiet};
   assign control = '{conn: control_pop_entry.conn, kind: control_pop_entry.kind,
                      seq: control_pop_entry.seq, length: 32'(control_pop_entry.length),
                      quiet: control_pop_entry.quiet};
@@ -1575,52 +1872,33 @@ module conn_state
     .clk, .rst,
     .push(control_push), .push_data(control_push_entry),
     .pop_valid(control_valid), .pop_data(control_pop_entry), .pop_ready(control_ready),
-    .count(control_count)
+    .full(control_full)
   );
 
   conn_state_fifo #(.WIDTH($bits(window_event_t)), .DEPTH(8)) window_fifo (
     .clk, .rst,
     .push(window_push), .push_data(window_push_data),
     .pop_valid(window_valid), .pop_data(window), .pop_ready(window_ready),
-    .count(window_count)
+    .full(window_full)
   );
 
   conn_state_fifo #(.WIDTH($bits(local_t)), .DEPTH(8)) closed_fifo (
     .clk, .rst,
-    .push(closed_push), .push_data(c_conn),
+    .push(closed_push), .push_data(conn),
     .pop_valid(closed_valid), .pop_data(closed_conn), .pop_ready(closed_ready),
-    .count(closed_count)
+    .full(closed_full)
   );
 
   lookup_remove_t remove_push_data;
-  assign remove_push_data = '{conn: c_conn, remote_ip: c_row1.remote_ip, remote_port: c_row1.remote_port};
+  assign remove_push_data = '{conn: conn, remote_ip: context_out.remote_ip,
+                              remote_port: context_out.remote_port};
 
   conn_state_fifo #(.WIDTH($bits(lookup_remove_t)), .DEPTH(8)) remove_fifo (
     .clk, .rst,
     .push(remove_push), .push_data(remove_push_data),
     .pop_valid(remove_valid), .pop_data(remove), .pop_ready(remove_ready),
-    .count(remove_count)
+    .full(remove_full)
   );
-
-  // free list: popped at issue, pushed from stage c
-  logic free_pop;
-  assign free_pop = issue && picked_alloc;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      free_count <= '0;
-      free_head <= '0;
-      free_tail <= '0;
-    end else begin
-      if (free_push)
-        free_tail <= free_tail + 1'b1;
-      if (free_pop)
-        free_head <= free_head + 1'b1;
-      free_count <= free_count + (INDEX_BITS + 1)'(free_push) - (INDEX_BITS + 1)'(free_pop);
-    end
-    if (free_push)
-      free_list[free_tail] <= free_push_conn;
-  end
 
 endmodule
 
@@ -1635,31 +1913,30 @@ module conn_state_fifo #(
   output logic pop_valid,
   output logic [WIDTH-1:0] pop_data,
   input  logic pop_ready,
-  output logic [3:0] count
+  output logic full
 );
 
   localparam int BITS = $clog2(DEPTH);
 
   logic [WIDTH-1:0] entries [DEPTH];
-  logic [BITS-1:0] head, tail;
+  logic [BITS:0] head, tail;
 
-  assign pop_valid = count != 4'd0;
-  assign pop_data = entries[head];
+  assign pop_valid = head != tail;
+  assign full = head == {~tail[BITS], tail[BITS-1:0]};
+  assign pop_data = entries[head[BITS-1:0]];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       head <= '0;
       tail <= '0;
-      count <= '0;
     end else begin
       if (push)
         tail <= tail + 1'b1;
       if (pop_valid && pop_ready)
         head <= head + 1'b1;
-      count <= count + 4'(push) - 4'(pop_valid && pop_ready);
     end
     if (push)
-      entries[tail] <= push_data;
+      entries[tail[BITS-1:0]] <= push_data;
   end
 
 endmodule

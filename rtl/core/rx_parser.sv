@@ -32,6 +32,9 @@ module rx_parser
   output word_t out_word,
   output conn_t out_conn,
   input  logic out_ready,
+  output logic fin_valid,
+  output local_t fin_conn,
+  input  logic fin_ready,
 
   // tx_scheduler
   output logic arp_valid,
@@ -378,6 +381,7 @@ module rx_parser
     D_RESET,
     D_ARP,
     D_DELIVER,
+    D_FIN,
     D_REMOVE,
     D_REMOVE_WRITE
   } decide_state_t;
@@ -477,7 +481,7 @@ module rx_parser
 
   always_comb begin
     decide_holds = !(decide_state == D_IDLE || decide_state == D_CLEAR || decide_state == D_REMOVE ||
-                     decide_state == D_REMOVE_WRITE);
+                     decide_state == D_REMOVE_WRITE || decide_state == D_FIN);
     if (deliver_busy)
       oldest = deliver_consume;
     else if (decide_holds)
@@ -511,6 +515,7 @@ module rx_parser
       deliver_busy <= 1'b0;
       deliver_inflight <= 1'b0;
       out_valid <= 1'b0;
+      fin_valid <= 1'b0;
     end else begin
       remove_ready <= 1'b0;
       probe_read <= probe_issue;
@@ -693,6 +698,8 @@ module rx_parser
               end
             end else if (verdict.deliver && decide_length != 11'd0) begin
               decide_state <= D_DELIVER;
+            end else if (verdict.deliver && decide_flags[0]) begin
+              decide_state <= D_FIN;
             end else begin
               decide_state <= D_IDLE;
             end
@@ -706,7 +713,17 @@ module rx_parser
 
         D_DELIVER: begin
           if (!deliver_busy)
+            decide_state <= decide_flags[0] ? D_FIN : D_IDLE;
+        end
+
+        // the fin is reported once every payload word before it has been taken
+        D_FIN: begin
+          if (!deliver_busy && !out_valid)
+            fin_valid <= 1'b1;
+          if (fin_valid && fin_ready) begin
+            fin_valid <= 1'b0;
             decide_state <= D_IDLE;
+          end
         end
 
         D_ARP: begin
@@ -815,6 +832,8 @@ module rx_parser
     segment.remote_ip = decide_ip;
     segment.remote_port = decide_remote_port;
     segment.local_port = decide_local_port;
+
+    fin_conn = pending_conn;
 
     arp.mac = decide_mac;
     arp.ip = decide_arp_ip;

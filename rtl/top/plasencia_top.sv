@@ -329,6 +329,9 @@ module plasencia_top
   local_t closed_conn [PORTS];
   local_t reuse_conn [PORTS];
   teardown_t teardown [PORTS];
+  logic [PORTS-1:0] fin_valid, fin_ready, drained_valid, drained_ready;
+  local_t fin_conn [PORTS];
+  local_t drained_conn [PORTS];
   logic [PORTS-1:0] response_valid, response_ready, descriptor_release;
   response_request_t response [PORTS];
   logic capsule_ready_all;
@@ -359,6 +362,12 @@ module plasencia_top
     .reuse_valid(reuse_valid),
     .reuse_conn(reuse_conn),
     .reuse_ready(reuse_ready),
+    .fin_valid(fin_valid),
+    .fin_conn(fin_conn),
+    .fin_ready(fin_ready),
+    .drained_valid(drained_valid),
+    .drained_conn(drained_conn),
+    .drained_ready(drained_ready),
     .response_valid(response_valid),
     .response(response),
     .response_ready(response_ready),
@@ -549,6 +558,9 @@ module plasencia_top
       .out_word(capsule_word[port]),
       .out_conn(capsule_conn[port]),
       .out_ready(capsule_ready[port]),
+      .fin_valid(fin_valid[port]),
+      .fin_conn(fin_conn[port]),
+      .fin_ready(fin_ready[port]),
       .arp_valid(arp_valid),
       .arp(arp),
       .arp_ready(arp_ready),
@@ -615,10 +627,11 @@ module plasencia_top
       .closed_ready(closed_ready[port]),
       .teardown_valid(teardown_valid[port]),
       .teardown_conn(teardown[port].conn),
+      .teardown_reset(teardown[port].reset),
       .teardown_ready(teardown_ready[port]),
-      .drained_valid(1'b0),
-      .drained_conn('0),
-      .drained_ready(),
+      .drained_valid(drained_valid[port]),
+      .drained_conn(drained_conn[port]),
+      .drained_ready(drained_ready[port]),
       .reuse_valid(reuse_valid[port]),
       .reuse_conn(reuse_conn[port]),
       .reuse_ready(reuse_ready[port]),

@@ -2,6 +2,7 @@ module capsule_tb
   import nvmetcp_pkg::*;
   import capsule_queue_pkg::*;
 #(
+  parameter int CONNECTIONS_PER_PORT = 32,
   parameter int TAGS_PER_PORT = 64,
   parameter int DESCRIPTORS_PER_PORT = 64
 ) (
@@ -35,6 +36,12 @@ module capsule_tb
   output logic [3:0]      reuse_valid,
   output logic [4*7-1:0]  reuse_flat,
   input  logic [3:0]      reuse_ready,
+  input  logic [3:0]      fin_valid,
+  input  logic [4*7-1:0]  fin_conn,
+  output logic [3:0]      fin_ready,
+  output logic [3:0]      drained_valid,
+  output logic [4*7-1:0]  drained_flat,
+  input  logic [3:0]      drained_ready,
 
   output logic [3:0]      response_valid,
   output logic [4*$bits(response_request_t)-1:0] response_flat,
@@ -87,7 +94,9 @@ module capsule_tb
   output logic [3:0]      data_eof,
   input  logic [3:0]      data_ready,
 
-  output logic            ready
+  output logic            ready,
+  output logic [7:0]      connections_per_port,
+  output logic [10:0]     free_chunks
 );
 
   word_t rx_word [PORTS];
@@ -97,6 +106,8 @@ module capsule_tb
   local_t closed_conn_array [PORTS];
   teardown_t teardown [PORTS];
   local_t reuse_conn [PORTS];
+  local_t fin_conn_array [PORTS];
+  local_t drained_conn [PORTS];
   response_request_t response [PORTS];
   word_t command_word;
   frame_context_t context_out [PORTS];
@@ -121,12 +132,18 @@ module capsule_tb
     assign closed_conn_array[p] = closed_conn[7*p +: 7];
     assign teardown_flat[8*p +: 8] = teardown[p];
     assign reuse_flat[7*p +: 7] = reuse_conn[p];
+    assign fin_conn_array[p] = fin_conn[7*p +: 7];
+    assign drained_flat[7*p +: 7] = drained_conn[p];
     assign response_flat[$bits(response_request_t)*p +: $bits(response_request_t)] = response[p];
     assign context_flat[$bits(frame_context_t)*p +: $bits(frame_context_t)] = context_out[p];
     assign data_flat[64*p +: 64] = data_word[p].data;
     assign data_eof[p] = data_word[p].eof;
   end
 
+  assign connections_per_port = 8'(CONNECTIONS_PER_PORT);
+
+  // chunks on the free list, for the leak checks of the testbench
+  assign free_chunks = 11'(queue.rest_count) + 11'(queue.free_valid) + 11'(queue.stream_push_pending) + 11'(queue.walk_push_pending);
   assign command_data = command_word.data;
   assign command_sof = command_word.sof;
   assign command_eof = command_word.eof;
@@ -136,6 +153,7 @@ module capsule_tb
   assign payload_word.eof = payload_eof;
 
   capsule_queue #(
+    .CONNECTIONS_PER_PORT(CONNECTIONS_PER_PORT),
     .TAGS_PER_PORT(TAGS_PER_PORT),
     .DESCRIPTORS_PER_PORT(DESCRIPTORS_PER_PORT)
   ) queue (
@@ -147,6 +165,8 @@ module capsule_tb
     .closed_valid, .closed_conn(closed_conn_array), .closed_ready,
     .teardown_valid, .teardown, .teardown_ready,
     .reuse_valid, .reuse_conn, .reuse_ready,
+    .fin_valid, .fin_conn(fin_conn_array), .fin_ready,
+    .drained_valid, .drained_conn, .drained_ready,
     .response_valid, .response, .response_ready, .descriptor_release,
     .link_epoch, .link_up, .link_retrain, .slots_valid, .slots_count,
     .command_valid, .command_word, .command_ready,

@@ -64,6 +64,7 @@ class Harness:
         self.spaces = [[] for _ in range(4)]
         self.teardowns = [[] for _ in range(4)]
         self.reuses = [[] for _ in range(4)]
+        self.drained = [[] for _ in range(4)]
         self.aborts = []
         self.contexts = [[] for _ in range(4)]
         self.data_ends = [[] for _ in range(4)]
@@ -72,7 +73,8 @@ class Harness:
         self.completion_rejects = 0
         self.stall = False
         self.descriptor_return = True
-        self.initial_window = 144
+        self.initial_window = None
+        self.connections = 32
         self.budget = 32768
         self.cap = 8
         self.edge = {}
@@ -86,13 +88,14 @@ class Harness:
         cocotb.start_soon(Clock(dut.clk, 10, unit="ns").start())
         for name in ("rx_data", "rx_keep", "rx_sof", "rx_eof", "rx_conn", "rx_valid",
                      "window_valid", "window_conn", "window_open", "closed_valid", "closed_conn",
+                     "fin_valid", "fin_conn",
                      "descriptor_release", "link_epoch", "link_up", "link_retrain", "slots_valid",
                      "slots_count", "completion_valid", "completion_tag", "completion_cqe",
                      "abort_done_valid", "abort_done_conn", "close_valid", "close_conn",
                      "frame_valid", "frame_tag", "frame_epoch", "frame_offset", "frame_length",
                      "frame_last", "payload_valid", "payload_data", "payload_keep", "payload_eof"):
             getattr(dut, name).value = 0
-        for name in ("space_ready", "teardown_ready", "reuse_ready", "response_ready",
+        for name in ("space_ready", "teardown_ready", "reuse_ready", "drained_ready", "response_ready",
                      "context_ready", "data_ready"):
             getattr(dut, name).value = 0xF
         dut.command_ready.value = 1
@@ -103,6 +106,9 @@ class Harness:
         for _ in range(4):
             await RisingEdge(dut.clk)
         dut.rst.value = 0
+        self.connections = int(dut.connections_per_port.value)
+        if self.initial_window is None:
+            self.initial_window = self.window_cap(False)
         cocotb.start_soon(self._monitor())
         for port in range(4):
             cocotb.start_soon(self._rx_driver(port))
@@ -113,9 +119,16 @@ class Harness:
         if settle:
             await self.settle_reset()
 
-    async def settle_reset(self, numbers=128, skip=None):
+    def window_cap(self, header_digest):
+        """Receive window cap of the resources chapter: two header parts in variant A, one in B."""
+        part = 76 if header_digest else 72
+        return 2 * part if self.connections == 32 else part
+
+    async def settle_reset(self, numbers=None, skip=None):
         """A reset leaves every connection number of the variant aborting: answer each Abort."""
-        for _ in range(5000):
+        if numbers is None:
+            numbers = 4 * self.connections
+        for _ in range(20000):
             if len(self.aborts) >= numbers:
                 break
             await RisingEdge(self.dut.clk)
@@ -167,6 +180,7 @@ class Harness:
             space_taken = int(dut.space_valid.value) & int(dut.space_ready.value)
             teardown_taken = int(dut.teardown_valid.value) & int(dut.teardown_ready.value)
             reuse_taken = int(dut.reuse_valid.value) & int(dut.reuse_ready.value)
+            drained_taken = int(dut.drained_valid.value) & int(dut.drained_ready.value)
             context_taken = int(dut.context_valid.value) & int(dut.context_ready.value)
             data_taken = int(dut.data_valid.value) & int(dut.data_ready.value)
             for port in range(4):
@@ -189,6 +203,8 @@ class Harness:
                     self.teardowns[port].append((field(value, 1, 7), field(value, 0, 1)))
                 if reuse_taken & bit:
                     self.reuses[port].append(field(int(dut.reuse_flat.value), 7 * port, 7))
+                if drained_taken & bit:
+                    self.drained[port].append((self.cycle, field(int(dut.drained_flat.value), 7 * port, 7)))
                 if context_taken & bit:
                     value = field(int(dut.context_flat.value), CONTEXT_BITS * port, CONTEXT_BITS)
                     self.contexts[port].append((self.cycle, decode_context(value)))
@@ -327,9 +343,19 @@ class Harness:
         port = conn >> 7
         await self.port_pulse("closed_valid", "closed_ready", port, [("closed_conn", 7, conn & 0x7F)])
 
+    async def fin(self, conn):
+        port = conn >> 7
+        await self.port_pulse("fin_valid", "fin_ready", port, [("fin_conn", 7, conn & 0x7F)])
+
+    def free_chunks(self):
+        return int(self.dut.free_chunks.value)
+
     async def completion(self, tag, cqe):
         await self.pulse("completion_valid", "completion_ready",
                          [("completion_tag", tag), ("completion_cqe", cqe)])
+
+    async def close(self, conn):
+        await self.pulse("close_valid", "close_ready", [("close_conn", conn)])
 
     async def abort_done(self, conn):
         await self.pulse("abort_done_valid", "abort_done_ready", [("abort_done_conn", conn)])

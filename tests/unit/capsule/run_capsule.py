@@ -31,10 +31,16 @@ PLANTS = {
     "reset": "reset_aborts_every_number",
     "limits": "icreq_parameters_and_oversize",
     "dword": "generated_cqe_dword2",
-    "release": "ended_mid_capsule_frees_cells",
+    "release": "ended_mid_capsule_frees_chunks",
     "small_window": "icreq_through_small_window",
     "cap": "connect_under_window_cap",
+    "drained": "drained_after_last_answer",
+    "teardown": "teardown_reset_at_once",
 }
+
+# tests that need the connection count of variant B
+VARIANT_B = ["icreq_through_small_window"]
+VARIANTS = {"a": 32, "b": 128}
 
 
 def main():
@@ -45,25 +51,39 @@ def main():
 
     build = Path(args.build).resolve() / "capsule"
     runner = get_runner("verilator")
-    runner.build(
-        sources=[ROOT / source for source in SOURCES],
-        hdl_toplevel="capsule_tb",
-        build_dir=build / "sim",
-        build_args=["-Wno-fatal", "-Wno-WIDTHEXPAND", "-Wno-WIDTHTRUNC", "--x-assign", "unique", "--x-initial", "unique"],
-        always=False,
-    )
+    for variant, connections in VARIANTS.items():
+        runner.build(
+            sources=[ROOT / source for source in SOURCES],
+            hdl_toplevel="capsule_tb",
+            parameters={"CONNECTIONS_PER_PORT": connections},
+            build_dir=build / f"sim_{variant}",
+            build_args=["-Wno-fatal", "-Wno-WIDTHEXPAND", "-Wno-WIDTHTRUNC", "--x-assign", "unique", "--x-initial", "unique"],
+            always=False,
+        )
 
     if not args.plants:
-        results = runner.test(hdl_toplevel="capsule_tb", test_module="test_capsule", test_dir=HERE,
-                              build_dir=build / "sim", results_xml=str(build / "results.xml"))
-        total, failed = get_results(results)
-        print(f"capsule tests: {total - failed} passed, {failed} failed")
-        return 1 if failed or total != len(PLANTS) else 0
+        tests_a = [test for test in PLANTS.values() if test not in VARIANT_B]
+        runs = [("a", "test_capsule", tests_a), ("b", "test_capsule", VARIANT_B)]
+        if (HERE / "test_pool.py").exists():
+            runs += [("a", "test_pool", None), ("b", "test_pool", None)]
+        else:
+            print("test_pool.py is not present, so its tests were not run")
+        total_all = failed_all = 0
+        for variant, module, tests in runs:
+            results = runner.test(hdl_toplevel="capsule_tb", test_module=module, test_dir=HERE, testcase=tests,
+                                  build_dir=build / f"sim_{variant}", extra_env={"POOL_VARIANT": variant.upper()},
+                                  results_xml=str(build / f"results_{module}_{variant}.xml"))
+            total, failed = get_results(results)
+            print(f"{module} on variant {variant.upper()}: {total - failed} passed, {failed} failed")
+            total_all += total
+            failed_all += failed
+        return 1 if failed_all or total_all < len(PLANTS) else 0
 
     missed = []
     for plant, test in PLANTS.items():
+        variant = "b" if test in VARIANT_B else "a"
         results = runner.test(hdl_toplevel="capsule_tb", test_module="test_capsule", test_dir=HERE,
-                              build_dir=build / "sim", testcase=test, extra_env={"CAPSULE_PLANT": plant},
+                              build_dir=build / f"sim_{variant}", testcase=test, extra_env={"CAPSULE_PLANT": plant},
                               results_xml=str(build / f"plant_{plant}.xml"))
         total, failed = get_results(results)
         caught = total == 1 and failed == 1

@@ -83,6 +83,7 @@ async def reassembly_across_splits(dut):
             assert command["length"] == want[0] & 0x7FF
         returned = sum(b for c, b in harness.spaces[port] if c == local)
         total = len(next(s for p, c, s in streams if c == conn))
+        total += harness.window_cap(header_digest) - harness.initial_window
         assert returned == total, f"conn {conn:#x}: {returned} of {total} bytes returned"
     for port in range(4):
         errors = [r for _, r in harness.responses[port] if r["kind"] != pdu.RESPONSE_IC]
@@ -109,7 +110,7 @@ async def bad_header_digest(dut):
     assert len(got) == 2, f"{len(got)} commands forwarded, two expected"
     assert len(terms) == 1 and terms[0]["term_status"] == 3 and terms[0]["conn"] == 9
     assert terms[0]["term_field"] == int.from_bytes(stream[128 + 2 * 76 + 72:128 + 3 * 76], "little")
-    assert harness.teardowns[1] == [(9, 1)], harness.teardowns[1]
+    assert harness.teardowns[1] == [(9, 0)], harness.teardowns[1]
 
     # a PDU type that the image does not accept
     other = conn_number(2, 4)
@@ -263,7 +264,8 @@ async def retrain_error_completion(dut):
     assert len(commands_of(harness, conn)) == 8, "forwarded while the link was down"
 
     await harness.link_up(epoch=2)
-    await harness.drain()
+    await wait_commands(harness, 16)
+    await harness.clocks(200)
     again = commands_of(harness, conn)[8:]
     assert [c["cid"] for c in again] == list(range(0x308, 0x310)), "queued commands lost"
     assert all(c["epoch"] == 2 for c in again)
@@ -366,7 +368,8 @@ async def icreq_parameters_and_oversize(dut):
     assert len(errors) == 1 and errors[0]["cqe"] >> 96 == (pdu.STATUS_SGL_LENGTH << 16) | 0x801, errors
     assert [c["cid"] for c in commands_of(harness, conn)] == [0x802]
     returned = sum(b for c, b in harness.spaces[3] if c == 9)
-    assert returned == 128 + (8 + 64 + 4 + size + 4) + 76, f"{returned} bytes of window returned"
+    expected = 128 + (8 + 64 + 4 + size + 4) + 76 + harness.window_cap(True) - harness.initial_window
+    assert returned == expected, f"{returned} bytes of window returned, {expected} expected"
 
 
 @cocotb.test()
@@ -393,30 +396,38 @@ async def generated_cqe_dword2(dut):
 
 
 @cocotb.test()
-async def ended_mid_capsule_frees_cells(dut):
+async def ended_mid_capsule_frees_chunks(dut):
     harness = Harness(dut, seed=21)
     await harness.start()
+    chunks = harness.free_chunks()
     conn = conn_number(1, 1)
     stream = pdu.icreq() + pdu.capsule(pdu.connect_sqe(0xA00, 1), bytes(1024))
-    harness.initial_window = 4096
     harness.send(1, conn, stream[:128 + 600])
     await harness.drain()
-    await harness.closed(conn)
+    assert harness.free_chunks() < chunks, "a half-written capsule holds no chunk"
+    if PLANT != "release":
+        await harness.closed(conn)
+        await harness.clocks(300)
+        await harness.abort_done(conn)
     await harness.clocks(300)
-    await harness.abort_done(conn)
-    await harness.clocks(300)
+    assert harness.free_chunks() == chunks, f"{chunks - harness.free_chunks()} chunks not returned"
 
-    # with the link down every capsule stays in the pool, and seven of nine cells fill the share of 64
-    count = 8 if PLANT == "release" else 7
-    for local in range(10, 10 + count):
+    # with the link down every capsule stays in the pool. the shared part of
+    # 256 chunks takes fifteen Connects of 17 at once, and the next one waits.
+    locals_ = list(range(10, 26))
+    for local in locals_:
         harness.send(1, conn_number(1, local), pdu.icreq() + pdu.capsule(pdu.connect_sqe(0xA00 + local, 1), bytes(1024)))
     await harness.drain()
     await harness.clocks(300)
-    dropped = [r for _, r in harness.responses[1] if r["kind"] == pdu.RESPONSE_CAPSULE]
-    assert not dropped, f"{len(dropped)} capsules found the share short"
+    complete = [local for local in locals_ if harness.delivered.get(conn_number(1, local), 0) == 128 + 72 + 1024]
+    assert len(complete) == 15, f"{len(complete)} connections received their whole Connect"
+    assert not [r for _, r in harness.responses[1] if r["kind"] == pdu.RESPONSE_CAPSULE]
     await harness.link_up()
-    await wait_commands(harness, count)
-    assert len(harness.commands) == count
+    await wait_commands(harness, len(locals_), limit=100000)
+    await harness.drain()
+    await harness.clocks(2000)
+    assert len(harness.commands) == len(locals_), f"{len(harness.commands)} commands forwarded"
+    assert harness.free_chunks() == chunks, f"{chunks - harness.free_chunks()} chunks not returned"
 
 
 async def window_run(harness, port, conn, stream, entries):
@@ -433,16 +444,19 @@ async def window_run(harness, port, conn, stream, entries):
     for command, (entry, data) in zip(got, entries):
         assert command["words"][1:] == pdu.command_message(1, 0, conn, entry, data)[1:]
     returned = sum(b for c, b in harness.spaces[port] if c == local)
-    assert returned == len(stream), f"{returned} of {len(stream)} bytes returned"
+    expected = len(stream) + harness.window_cap(True) - harness.initial_window
+    assert returned == expected, f"{returned} bytes returned, {expected} expected"
+    returns = sum(1 for c, _ in harness.spaces[port] if c == local)
     harness.dut._log.info(f"widest window {harness.widest[conn]} bytes, {returned} bytes returned "
-                          f"in {sum(1 for c, _ in harness.spaces[port] if c == local)} returns")
+                          f"in {returns} returns")
+    return returns
 
 
 @cocotb.test()
 async def icreq_through_small_window(dut):
     harness = Harness(dut, seed=22)
-    harness.initial_window = 72
     await harness.start()
+    assert harness.connections == 128, "runs on variant B"
     await harness.link_up()
     conn = conn_number(1, 6)
     connect = (pdu.connect_sqe(0xB01, 1), bytes(range(256)) * 4)
@@ -452,14 +466,14 @@ async def icreq_through_small_window(dut):
     assert len(stream) == 128 + 1104 + 76
     if PLANT == "small_window":
         stream = stream[:127]
-    await window_run(harness, 1, conn, stream, [connect, read])
-    assert harness.widest[conn] <= 72, f"window of {harness.widest[conn]} bytes offered"
+    returns = await window_run(harness, 1, conn, stream, [connect, read])
+    assert harness.widest[conn] <= 76, f"window of {harness.widest[conn]} bytes offered"
+    assert returns <= 2 + len(stream) // 72, f"{returns} returns, the Connect came in small pieces"
 
 
 @cocotb.test()
 async def connect_under_window_cap(dut):
     harness = Harness(dut, seed=23)
-    harness.initial_window = 160 if PLANT == "cap" else 144
     await harness.start()
     await harness.link_up()
     conn = conn_number(2, 9)
@@ -468,5 +482,75 @@ async def connect_under_window_cap(dut):
     stream = pdu.icreq(True, True) + pdu.capsule(*connect, True, True)
     for entry, _ in reads:
         stream += pdu.capsule(entry, header_digest=True, data_digest=True)
-    await window_run(harness, 2, conn, stream, [connect] + reads)
-    assert harness.widest[conn] <= 152, f"window of {harness.widest[conn]} bytes offered"
+    returns = await window_run(harness, 2, conn, stream, [connect] + reads)
+    # the plant takes the cap without the header digest, which the window must pass
+    cap = 144 if PLANT == "cap" else harness.window_cap(True)
+    assert harness.widest[conn] <= cap, f"window of {harness.widest[conn]} bytes offered, cap {cap}"
+    assert returns <= 2 + len(stream) // 144, f"{returns} returns, the Connect came in small pieces"
+
+
+@cocotb.test()
+async def drained_after_last_answer(dut):
+    harness = Harness(dut, seed=24)
+    await harness.start()
+    await harness.link_up()
+    conn = conn_number(3, 5)
+    stream = pdu.icreq()
+    for index in range(3):
+        stream += pdu.capsule(pdu.read_sqe(0xD00 + index, 512))
+    harness.send(3, conn, stream)
+    await harness.drain()
+    await wait_commands(harness, 3)
+    forwarded = commands_of(harness, conn)
+    assert len(forwarded) == 3
+    if PLANT != "drained":
+        await harness.fin(conn)
+    for command in forwarded[:2]:
+        await harness.completion(command["tag"], pdu.cqe(command["cid"]))
+    await harness.clocks(300)
+    assert not harness.drained[3], "drained with a command outstanding"
+    await harness.completion(forwarded[2]["tag"], pdu.cqe(forwarded[2]["cid"]))
+    await harness.clocks(300)
+    assert [local for _, local in harness.drained[3]] == [5], f"drained reports {harness.drained[3]}"
+    answers = [cycle for cycle, r in harness.responses[3] if r["kind"] == pdu.RESPONSE_CAPSULE]
+    assert len(answers) == 3 and answers[-1] < harness.drained[3][0][0], "drained ahead of the last CapsuleResp"
+    assert not harness.aborts, "a drained connection was aborted"
+
+    # a connection with nothing outstanding is drained at its fin, and only once
+    other = conn_number(3, 6)
+    harness.send(3, other, pdu.icreq())
+    await harness.drain()
+    await harness.fin(other)
+    await harness.fin(other)
+    await harness.clocks(300)
+    assert [local for _, local in harness.drained[3]] == [5, 6], f"drained reports {harness.drained[3]}"
+
+
+
+@cocotb.test()
+async def teardown_reset_at_once(dut):
+    harness = Harness(dut, seed=24)
+    await harness.start()
+    await harness.link_up()
+
+    # an h2ctermreq and a close item reset at once, a c2htermreq only once acknowledged
+    ended = conn_number(1, 2)
+    closed = conn_number(1, 3)
+    failed = conn_number(1, 4)
+    if PLANT == "teardown":
+        ending = pdu.capsule(pdu.read_sqe(1, 4096), header_digest=True, bad_header_digest=True)
+        harness.send(1, ended, pdu.icreq(True, False) + ending)
+    else:
+        harness.send(1, ended, pdu.icreq() + pdu.h2c_term())
+    harness.send(1, failed, pdu.icreq() + bytes([0x06, 0, 24, 24]) + (24).to_bytes(4, "little") + bytes(16))
+    harness.send(1, closed, pdu.icreq() + pdu.capsule(pdu.read_sqe(2, 4096)))
+    await harness.drain()
+    await harness.clocks(300)
+    await harness.close(closed)
+    await harness.clocks(300)
+
+    got = dict(harness.teardowns[1])
+    assert len(harness.teardowns[1]) == 3, harness.teardowns[1]
+    assert got == {2: 1, 3: 1, 4: 0}, harness.teardowns[1]
+    terms = [r["conn"] for _, r in harness.responses[1] if r["kind"] == pdu.RESPONSE_TERM]
+    assert terms == [4], f"C2HTermReq for {terms}"

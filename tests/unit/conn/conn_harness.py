@@ -1,11 +1,18 @@
 """Drivers and monitors around conn_state."""
+import os
+
 import cocotb
 from cocotb.clock import Clock
 from cocotb.triggers import ReadOnly, RisingEdge, Timer
 
 from structs import CONTROL, STATE, pack, unpack
 
-TICK_CYCLES = 256
+# a timer scan visits every tcb, about ten cycles for an idle one and forty
+# for a live one, so the tick must be several scans long or ticks are lost
+# while a scan runs
+TCBS = int(os.environ.get("CONN_TCBS", "32"))
+TICK_CYCLES = 32 * TCBS
+SWEEP_CYCLES = 40 * TCBS + 16
 CONFIG = dict(tick_cycles=TICK_CYCLES, rto_init=6, rto_min=3, rto_max=48, delack_ticks=2,
               retries=3, syn_retries=2, rcv_window_init=144)
 
@@ -47,6 +54,7 @@ class Harness:
         dut.config_in.value = pack("tcp_config_t", **CONFIG)
         dut.link_down.value = 0
         dut.ring_lost.value = 0
+        dut.teardown_reset.value = 0
         for valid, data, _, _ in INPUTS.values():
             getattr(dut, valid).value = 0
             getattr(dut, data).value = 0
@@ -58,7 +66,7 @@ class Harness:
             await RisingEdge(dut.clk)
         dut.rst.value = 0
         cocotb.start_soon(self._monitor())
-        for _ in range(2000):
+        for _ in range(40 * TCBS + 1000):
             await RisingEdge(dut.clk)
             if int(dut.busy.value) == 0:
                 return
@@ -86,14 +94,14 @@ class Harness:
             await RisingEdge(self.dut.clk)
 
     async def even_phase(self, quiet=48):
-        """Return just after the edge that starts an issue cycle, with the timer scan idle
+        """Return just after an edge with the engine idle and the timer scan idle
         for at least the given number of cycles."""
         while True:
             await RisingEdge(self.dut.clk)
             await ReadOnly()
             scan_idle = int(self.dut.walk_active.value) == 0 and int(self.dut.pending_timer.value) == 0
             room = int(self.dut.tick_count.value) + quiet < TICK_CYCLES
-            if int(self.dut.phase.value) == 0 and scan_idle and room:
+            if int(self.dut.active.value) == 0 and scan_idle and room:
                 await Timer(1, unit="ns")
                 return
 
@@ -139,7 +147,7 @@ class Harness:
     async def query(self, conn):
         before = len(self.seen["context"])
         await self.send("query", conn=conn)
-        for _ in range(50):
+        for _ in range(400):
             if len(self.seen["context"]) > before:
                 return self.seen["context"][-1]
             await RisingEdge(self.dut.clk)
@@ -148,7 +156,7 @@ class Harness:
     async def segment(self, **fields):
         before = len(self.seen["verdict"])
         await self.send("segment", **fields)
-        for _ in range(50):
+        for _ in range(400):
             if len(self.seen["verdict"]) > before:
                 return self.seen["verdict"][-1]
             await RisingEdge(self.dut.clk)

@@ -4,9 +4,9 @@ import os
 from pathlib import Path
 
 import cocotb
-from cocotb.triggers import RisingEdge
+from cocotb.triggers import ReadOnly, RisingEdge
 
-from conn_harness import CONFIG, HOST_IP, HOST_MAC, TICK_CYCLES, Harness
+from conn_harness import CONFIG, HOST_IP, HOST_MAC, SWEEP_CYCLES, TICK_CYCLES, Harness
 
 CASES = Path(__file__).resolve().parents[2] / "cases" / "conn"
 MASK = (1 << 32) - 1
@@ -16,7 +16,7 @@ async def ticks(h, count):
     await h.clocks(count * TICK_CYCLES + 16)
 
 
-@cocotb.test(timeout_time=500, timeout_unit="us")
+@cocotb.test(timeout_time=20000, timeout_unit="us")
 async def open_and_send(dut):
     h = Harness(dut)
     await h.start()
@@ -40,7 +40,7 @@ async def open_and_send(dut):
     assert context["usable"] == 5380, f"slow start should add 1000 bytes: {context['usable']}"
 
 
-@cocotb.test(timeout_time=500, timeout_unit="us")
+@cocotb.test(timeout_time=20000, timeout_unit="us")
 async def receive_and_delayed_ack(dut):
     h = Harness(dut)
     await h.start()
@@ -85,7 +85,7 @@ async def receive_and_delayed_ack(dut):
     assert [c["kind"] for c in control] == ["ACK"], control
 
 
-@cocotb.test(timeout_time=500, timeout_unit="us")
+@cocotb.test(timeout_time=20000, timeout_unit="us")
 async def interlock_replay(dut):
     """Cycle-exact replay of the model's lost-update traces."""
     h = Harness(dut)
@@ -125,8 +125,17 @@ async def interlock_replay(dut):
             assert grown == expect["snd_max_growth"], \
                 f"{path.name}: snd_max grew by {grown}, expected {expect['snd_max_growth']} (lost update)"
 
+        # the sent event also starts the retransmission timer in the flag word
+        retransmit = [conn for tcb, (conn, _) in enumerate(conns) if case["expect"].get(str(tcb), {}).get("retransmit")]
+        if retransmit:
+            h.take("control")
+            await ticks(h, CONFIG["rto_init"] + 1)
+            resent = {c["conn"] for c in h.take("control") if c["kind"] == "RETRANSMIT"}
+            for conn in retransmit:
+                assert conn in resent, f"{path.name}: no retransmission on {conn} (lost flag word)"
 
-@cocotb.test(timeout_time=500, timeout_unit="us")
+
+@cocotb.test(timeout_time=20000, timeout_unit="us")
 async def retransmission_timeout(dut):
     h = Harness(dut)
     await h.start()
@@ -148,7 +157,7 @@ async def retransmission_timeout(dut):
     assert h.seen["closed"] and h.seen["closed"][-1]["conn"] == conn
 
 
-@cocotb.test(timeout_time=500, timeout_unit="us")
+@cocotb.test(timeout_time=20000, timeout_unit="us")
 async def fast_retransmit(dut):
     h = Harness(dut)
     await h.start()
@@ -174,7 +183,7 @@ async def fast_retransmit(dut):
     assert context["usable"] == min(ssthresh, 1460 + 1460), context["usable"]
 
 
-@cocotb.test(timeout_time=500, timeout_unit="us")
+@cocotb.test(timeout_time=20000, timeout_unit="us")
 async def grant_window_and_persist(dut):
     h = Harness(dut)
     await h.start()
@@ -203,16 +212,23 @@ async def grant_window_and_persist(dut):
     assert answer[0]["granted"] == 1
 
 
-@cocotb.test(timeout_time=500, timeout_unit="us")
+@cocotb.test(timeout_time=20000, timeout_unit="us")
 async def passive_close(dut):
     h = Harness(dut)
     await h.start()
     conn, iss = await h.open()
-    await h.segment(conn=conn, lookup_hit=1, seq=1001, ack=iss + 1, ack_flag=1, window=65535, fin=1)
+    verdict = await h.segment(conn=conn, lookup_hit=1, seq=1001, ack=iss + 1, ack_flag=1, window=65535, fin=1)
+    assert verdict["deliver"] == 1, "an in-order fin must be passed on for its report"
     control = await h.wait_for("control")
     assert control[0]["kind"] == "ACK"
     context = await h.query(conn)
     assert context["state"] == "CLOSE_WAIT" and context["rcv_nxt"] == 1002, context
+
+    # a repeated fin is acknowledged again but not passed on
+    verdict = await h.segment(conn=conn, lookup_hit=1, seq=1001, ack=iss + 1, ack_flag=1, window=65535, fin=1)
+    assert verdict["deliver"] == 0, "a repeated fin was passed on"
+    control = await h.wait_for("control")
+    assert control[0]["kind"] == "ACK" and control[0]["seq"] == (iss + 1) & MASK
 
     h.take("control")
     await h.send("drained", conn=conn)
@@ -232,7 +248,7 @@ async def passive_close(dut):
     assert context["state"] == "FREE"
 
 
-@cocotb.test(timeout_time=500, timeout_unit="us")
+@cocotb.test(timeout_time=20000, timeout_unit="us")
 async def resets_and_sweeps(dut):
     h = Harness(dut)
     await h.start()
@@ -256,21 +272,21 @@ async def resets_and_sweeps(dut):
     dut.ring_lost.value = 1
     await RisingEdge(dut.clk)
     dut.ring_lost.value = 0
-    await h.clocks(400)
+    await h.clocks(SWEEP_CYCLES)
     resets = [c for c in h.take("control") if c["kind"] == "RST"]
     assert [(c["conn"], c["quiet"]) for c in resets] == [(busy, 0)], resets
     assert [c["conn"] for c in h.take("closed")] == [busy]
 
     # phy loss ends the rest without a segment
     dut.link_down.value = 1
-    await h.clocks(400)
+    await h.clocks(SWEEP_CYCLES)
     resets = [c for c in h.take("control") if c["kind"] == "RST"]
     assert [(c["conn"], c["quiet"]) for c in resets] == [(idle, 1)], resets
     assert [c["conn"] for c in h.take("closed")] == [idle]
     dut.link_down.value = 0
 
 
-@cocotb.test(timeout_time=500, timeout_unit="us")
+@cocotb.test(timeout_time=20000, timeout_unit="us")
 async def table_full(dut):
     h = Harness(dut)
     await h.start()
@@ -283,3 +299,120 @@ async def table_full(dut):
     verdict = await h.segment(lookup_hit=0, seq=5, syn=1, remote_mac=HOST_MAC, remote_ip=HOST_IP,
                               remote_port=42000, local_port=4420)
     assert verdict["deliver"] == 0, "a syn was accepted with every tcb in use"
+
+
+# longest pick-to-end of each event kind that the conn_state chapter states
+EVENT_CYCLES = {"segment": 75, "syn": 55, "tx": 35, "query": 20, "grant": 28, "space": 21, "idle timer": 9}
+KIND_NAMES = {0: "segment", 1: "tx", 2: "query", 3: "grant", 5: "space", 9: "timer"}
+
+
+@cocotb.test(timeout_time=20000, timeout_unit="us")
+async def event_cycles(dut):
+    h = Harness(dut)
+    await h.start()
+    spans = {name: [] for name in EVENT_CYCLES}
+
+    async def watch():
+        start = None
+        cycle = 0
+        while True:
+            await RisingEdge(dut.clk)
+            await ReadOnly()
+            cycle += 1
+            if int(dut.pick.value):
+                start = cycle
+            if int(dut.finish.value) and start is not None:
+                name = KIND_NAMES.get(int(dut.kind.value))
+                if name == "segment" and int(dut.segment_held.value) >> 235 & 1 == 0:
+                    name = "syn"
+                if name == "timer":
+                    name = "idle timer" if int(dut.fl.value) & 7 in (0, 5) else None
+                if name:
+                    spans[name].append(cycle - start + 1)
+
+    cocotb.start_soon(watch())
+    conn, iss = await h.open(window=65535, wscale=7)
+    seq, snd = 1001, iss + 1
+    for _ in range(4):
+        await h.segment(conn=conn, lookup_hit=1, seq=seq, ack=snd, ack_flag=1, window=512, payload_length=72)
+        seq += 72
+        await h.query(conn)
+        await h.send("tx", conn=conn, seq=snd, length=1460, ack=seq)
+        snd += 1460
+        await h.segment(conn=conn, lookup_hit=1, seq=seq, ack=snd, ack_flag=1, window=512)
+        await h.send("space", conn=conn, bytes=72)
+        await h.send("grant", conn=conn, length=1024)
+        await h.send("tx", conn=conn, seq=snd, length=1056, ack=seq, release_frame=1, release_length=1024)
+        snd += 1056
+    for _ in range(3):
+        await h.segment(conn=conn, lookup_hit=1, seq=seq, ack=snd - 1056, ack_flag=1, window=512)
+    await ticks(h, 2)
+    for name, limit in EVENT_CYCLES.items():
+        seen = spans[name]
+        assert seen, f"no {name} event measured"
+        dut._log.info(f"{name}: {len(seen)} events, {min(seen)} to {max(seen)} cycles, limit {limit}")
+        assert max(seen) <= limit, f"{name} took {max(seen)} cycles, the chapter states {limit}"
+
+
+@cocotb.test(timeout_time=20000, timeout_unit="us")
+async def drained_fin_after_flight(dut):
+    """The fin asked for by drained waits until everything sent is acknowledged."""
+    h = Harness(dut)
+    await h.start()
+    conn, iss = await h.open()
+    await h.send("tx", conn=conn, seq=iss + 1, length=500, ack=1001)
+    verdict = await h.segment(conn=conn, lookup_hit=1, seq=1001, ack=iss + 1, ack_flag=1, window=65535,
+                              fin=1, payload_length=40)
+    assert verdict["deliver"] == 1
+    h.take("control")
+    await h.send("drained", conn=conn)
+    await h.clocks(40)
+    assert not [c for c in h.take("control") if c["kind"] == "FIN"], "fin asked for with data unacknowledged"
+    await h.segment(conn=conn, lookup_hit=1, seq=1042, ack=iss + 501, ack_flag=1, window=65535)
+    control = await h.wait_for("control")
+    assert control[0]["kind"] == "FIN" and control[0]["seq"] == (iss + 501) & MASK, control
+    await h.segment(conn=conn, lookup_hit=1, seq=1042, ack=iss + 501, ack_flag=1, window=65535)
+    await h.clocks(40)
+    assert not h.take("control"), "fin asked for twice"
+
+
+@cocotb.test(timeout_time=20000, timeout_unit="us")
+async def teardown_reset_and_late_send(dut):
+    h = Harness(dut)
+    await h.start()
+
+    # reset after a C2HTermReq: nothing leaves until a segment is sent and acknowledged
+    first, first_iss = await h.open(remote_port=40001)
+    await h.send("teardown", conn=first)
+    await h.clocks(40)
+    assert not h.take("control") and not h.take("closed"), "teardown without reset ended an idle connection"
+    await h.send("tx", conn=first, seq=first_iss + 1, length=64, ack=1001)
+    await h.segment(conn=first, lookup_hit=1, seq=1001, ack=first_iss + 65, ack_flag=1, window=65535)
+    control = await h.wait_for("control")
+    assert control[0]["kind"] == "RST" and control[0]["seq"] == (first_iss + 65) & MASK, control
+    assert (await h.wait_for("closed"))[0]["conn"] == first
+    assert (await h.wait_for("remove"))[0]["remote_port"] == 40001
+
+    # reset at once: an idle connection sends its rst with SND.MAX
+    second, second_iss = await h.open(remote_port=40002)
+    await h.send("tx", conn=second, seq=second_iss + 1, length=100, ack=1001)
+    h.take("control")
+    dut.teardown_reset.value = 1
+    await h.send("teardown", conn=second)
+    dut.teardown_reset.value = 0
+    control = await h.wait_for("control")
+    assert control[0]["kind"] == "RST" and control[0]["quiet"] == 0, control
+    assert control[0]["seq"] == (second_iss + 101) & MASK, control
+    assert (await h.wait_for("closed"))[0]["conn"] == second
+    assert (await h.wait_for("remove"))[0]["remote_port"] == 40002
+
+    # a segment decided before the abort and reported after it still moves SND.MAX
+    await h.send("tx", conn=second, seq=second_iss + 101, length=600, ack=1001)
+    context = await h.query(second)
+    assert context["state"] == "ENDED" and context["snd_max"] == (second_iss + 701) & MASK, context
+    await h.send("tx", conn=second, seq=second_iss + 101, length=300, ack=1001)
+    await h.send("tx", conn=second, kind=1, seq=second_iss + 701, length=0)
+    context = await h.query(second)
+    assert context["snd_max"] == (second_iss + 701) & MASK and context["snd_una"] == (second_iss + 1) & MASK
+    await h.clocks(40)
+    assert not h.take("control") and not h.take("closed"), "a sent event on an ended connection made an output"

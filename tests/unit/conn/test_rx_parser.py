@@ -62,6 +62,7 @@ class Bench:
         self.arps = []
         self.resets = []
         self.verdicts = []
+        self.fins = []
         self.auto_verdict = None
         self.drops = 0
         self.out_times = []
@@ -74,7 +75,7 @@ class Bench:
         dut.listen_port.value = 4420
         for name in ("in_valid", "in_error", "segment_ready", "verdict_valid", "remove_valid"):
             getattr(dut, name).value = 0
-        for name in ("out_ready", "arp_ready", "reset_ready"):
+        for name in ("out_ready", "arp_ready", "reset_ready", "fin_ready"):
             getattr(dut, name).value = 1
         dut.rst.value = 1
         await self.clocks(4)
@@ -95,6 +96,9 @@ class Bench:
             await ReadOnly()
             if int(dut.segment_valid.value) and int(dut.segment_ready.value):
                 self.events.append(unpack("segment_event_t", int(dut.segment.value)))
+            # a fin report counts only the words taken in earlier cycles
+            if int(dut.fin_valid.value) and int(dut.fin_ready.value):
+                self.fins.append({"conn": int(dut.fin_conn.value), "words": len(self.words), "cycle": cycle()})
             if int(dut.out_valid.value) and int(dut.out_ready.value):
                 word = unpack("word_t", int(dut.out_word.value))
                 word["conn"] = int(dut.out_conn.value)
@@ -453,7 +457,8 @@ async def reset_mid_traffic(dut):
         await RisingEdge(dut.clk)
         await ReadOnly()
         quiet += sum(int(getattr(dut, name).value) for name in
-                     ("in_ready", "out_valid", "segment_valid", "arp_valid", "reset_valid", "remove_ready"))
+                     ("in_ready", "out_valid", "segment_valid", "arp_valid", "reset_valid", "remove_ready",
+                      "fin_valid"))
     assert quiet == 0, "an output offered a transfer during the reset"
     await Timer(1, unit="ns")
     dut.rst.value = 0
@@ -470,3 +475,58 @@ async def reset_mid_traffic(dut):
     assert len(bench.words) == words, "payload went on after the reset"
     assert len(bench.events) == 2, "the connection's entry survived the reset"
     assert [(r["seq"], r["ack_flag"]) for r in bench.resets] == [(1, 0)], bench.resets
+
+
+@cocotb.test(timeout_time=2000, timeout_unit="us")
+async def fin_after_payload(dut):
+    bench = Bench(dut)
+    await bench.start()
+    await open_connection(bench)
+    await open_connection(bench, conn=6, source_port=40006)
+    generator = random.Random(5)
+
+    # payload and fin in one segment, the output stalling at random
+    async def stall():
+        while True:
+            await RisingEdge(dut.clk)
+            dut.out_ready.value = int(generator.random() > 0.5)
+
+    stalls = cocotb.start_soon(stall())
+    payload = bytes(generator.randrange(256) for _ in range(1000))
+    bench.verdicts.append((5, 1))
+    await bench.frame(tcp_frame(seq=1001, ack=1, flags=0x19, payload=payload), gap=1)
+    await bench.clocks(400)
+    stalls.cancel()
+    dut.out_ready.value = 1
+    assert payload_of(bench.words) == payload
+    assert [(fin["conn"], fin["words"]) for fin in bench.fins] == [(5, len(bench.words))], \
+        f"fin report {bench.fins} after {len(bench.words)} words"
+
+    # a bare fin right behind a data segment whose payload is held at the output
+    dut.out_ready.value = 0
+    words = len(bench.words)
+    payload = bytes(generator.randrange(256) for _ in range(1400))
+    bench.verdicts += [(6, 1), (6, 1)]
+    await bench.send(tcp_frame(seq=1001, ack=1, flags=0x18, payload=payload, source_port=40006))
+    await bench.send(tcp_frame(seq=1001 + len(payload), ack=1, flags=0x11, source_port=40006))
+    await bench.clocks(300)
+    assert len(bench.fins) == 1, "fin reported while the payload before it was held"
+    dut.out_ready.value = 1
+    await bench.clocks(300)
+    assert payload_of(bench.words[words:]) == payload
+    assert len(bench.fins) == 2 and bench.fins[1]["conn"] == 6 and bench.fins[1]["words"] == len(bench.words), \
+        bench.fins
+
+    # a refused or repeated fin is not reported, a held report is kept
+    bench.verdicts += [(6, 0), (5, 0)]
+    await bench.frame(tcp_frame(seq=1001 + len(payload), ack=1, flags=0x11, source_port=40006))
+    await bench.frame(tcp_frame(seq=1001, ack=1, flags=0x19, payload=b"late", source_port=40000))
+    assert len(bench.fins) == 2 and len(bench.words) == words + (len(payload) + 7) // 8, bench.fins
+    await open_connection(bench, conn=7, source_port=40007)
+    dut.fin_ready.value = 0
+    bench.verdicts.append((7, 1))
+    await bench.frame(tcp_frame(seq=1001, ack=1, flags=0x11, source_port=40007))
+    assert int(dut.fin_valid.value) == 1 and int(dut.fin_conn.value) == 7 and len(bench.fins) == 2
+    dut.fin_ready.value = 1
+    await bench.clocks(10)
+    assert [fin["conn"] for fin in bench.fins] == [5, 6, 7], bench.fins

@@ -1,0 +1,74 @@
+#!/usr/bin/env python3
+"""Check the program table of conn_state on every path: a field written by one
+instruction is not the operand of the next two, and the first instruction after
+an entry or a taken branch uses neither the RAM operand nor a held operand."""
+import re
+import sys
+
+src = open(sys.argv[1]).read()
+pc = {m.group(1): int(m.group(2)) for m in re.finditer(r"localparam logic \[8:0\] PC_(\w+) = 9'd(\d+);", src)}
+prog = {}
+for m in re.finditer(r"      PC_(\w+)(?: \+ 9'd(\d+))?: begin (.*?) end\n", src):
+    fields = dict(re.findall(r"i\.(\w+) = ([^;]+);", m.group(3)))
+    prog[pc[m.group(1)] + int(m.group(2) or 0)] = fields
+def uses_r(f):
+    return f.get('x') == 'X_R' or f.get('y') in ('Y_R', 'Y_SHR2', 'Y_SHR3') or f.get('l') in (
+        'L_FL', 'L_MSS', 'L_CONN', 'L_CTX_UNA', 'L_CTX_NXT', 'L_CTX_MAX', 'L_CTX_RCV_NXT', 'L_CTX_WND',
+        'L_CTX_IP', 'L_CTX_PORT_MAC', 'L_CTX_MAC_LO')
+if len(prog) < 100:
+    print("no program table found")
+    sys.exit(1)
+# operands selected a cycle ahead, from the next word's select
+STATIC = {'Y_SEG_SEQ', 'Y_TX_SEQ', 'Y_SEG_ACK', 'Y_TX_ACK', 'Y_SEG_LEN', 'Y_TX_LEN', 'Y_SPACE_LEN', 'Y_WIN',
+          'Y_MSS', 'Y_TX_FRAME', 'Y_GRANT_FRAME', 'Y_CANCEL_FRAME', 'Y_PDU', 'Y_RING', 'Y_FFFF', 'Y_RTO_INIT',
+          'Y_RTO_MIN', 'Y_RTO_MAX', 'Y_RCV_INIT', 'Y_IP', 'Y_PORT_MAC', 'Y_MAC_LO', 'Y_MSS_RAW',
+          'Y_MSS_DEFAULT', 'Y_MSS_LOCAL', 'Y_MSS_BIG'}
+entries = ['INIT', 'REQUEST', 'QUERY', 'GRANT', 'CANCEL', 'SPACE', 'TIMER', 'SYN', 'SEGMENT', 'TX']
+errors = []
+seen = set()
+# state: (address, recent writes (last two), fresh) where fresh means the
+# operand register holds a read for some other address
+def step(addr, recent, fresh, after_jump, trail):
+    key = (addr, recent, fresh, after_jump)
+    if key in seen or len(trail) > 200:
+        return
+    seen.add(key)
+    f = prog.get(addr, {})
+    a = f.get('a')
+    if f.get('y') in STATIC and fresh:
+        errors.append(f"{addr}: held operand {f.get('y')} right after an entry or a jump ({' '.join(map(str, trail[-4:]))})")
+    if uses_r(f):
+        if fresh:
+            errors.append(f"{addr}: operand used right after an entry or a jump ({' '.join(map(str, trail[-4:]))})")
+        if a in recent:
+            errors.append(f"{addr}: operand {a} written less than three instructions before ({' '.join(map(str, trail[-4:]))})")
+    w = (f.get('wf'),) if f.get('wr') == '1' else ()
+    new_recent = (tuple(recent[-1:]) + w)[-2:] if w else (tuple(recent[-1:]) + ('',))[-2:]
+    if f.get('done') == '1' and f.get('jc') == 'B_TRUE':
+        return
+    targets = []
+    jc = f.get('jc', 'B_FALSE')
+    if f.get('done') == '1':
+        targets.append((addr + 1, False))
+    elif jc == 'B_TRUE':
+        pass
+    else:
+        targets.append((addr + 1, False))
+    if jc != 'B_FALSE' and f.get('done') != '1':
+        t = pc[f['target'].replace('PC_', '')]
+        # the delay slot executes, then the target
+        ds = prog.get(addr + 1, {})
+        if uses_r(ds) and ds.get('a') in new_recent:
+            errors.append(f"{addr + 1}: delay-slot operand {ds.get('a')} written too recently")
+        dw = (ds.get('wf'),) if ds.get('wr') == '1' else ('',)
+        r2 = (tuple(new_recent[-1:]) + dw)[-2:]
+        step(t, r2, True, True, trail + [addr, addr + 1])
+    for t, _ in targets:
+        if jc != 'B_FALSE' and jc != 'B_TRUE' or jc == 'B_FALSE':
+            step(t, new_recent, False, False, trail + [addr])
+for e in entries:
+    step(pc[e], ('', ''), True, True, [])
+for e in sorted(set(errors)):
+    print(e)
+print(f"{len(prog)} instructions, {len(set(errors))} problems")
+sys.exit(1 if errors else 0)
