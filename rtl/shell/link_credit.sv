@@ -140,6 +140,27 @@ module link_credit
         delivered_tail <= delivered_tail + 1'b1;
     end
 
+  // Abort done is a one-cycle pulse of capsule_queue's handshake and may come
+  // while the engine is busy, so it waits in a queue of its own as well.
+  conn_t done_events [EVENT_DEPTH];
+  logic [EW:0] done_head, done_tail;
+  logic done_waiting, done_full;
+  conn_t done_now;
+
+  assign done_waiting = done_head != done_tail;
+  assign done_full = done_tail - done_head == (EW+1)'(EVENT_DEPTH);
+  assign done_now = done_events[done_head[EW-1:0]];
+
+  always_ff @(posedge clk)
+    if (abort_done_valid && !done_full)
+      done_events[done_tail[EW-1:0]] <= abort_done_conn;
+
+  always_ff @(posedge clk)
+    if (rst)
+      done_tail <= '0;
+    else if (abort_done_valid && !done_full)
+      done_tail <= done_tail + 1'b1;
+
   // TXB free blocks of each port
   logic [5:0] free [PORTS];
   logic [PORTS-1:0] reserve;
@@ -245,9 +266,9 @@ module link_credit
   end
 
   always_comb begin
-    abort_ready = engine == ENGINE_IDLE && !flush && abort_valid && !abort_done_valid;
+    abort_ready = engine == ENGINE_IDLE && !flush && abort_valid && !done_waiting;
     window_ready = '0;
-    if (engine == ENGINE_IDLE && !flush && !abort_done_valid && !abort_valid && window_any)
+    if (engine == ENGINE_IDLE && !flush && !done_waiting && !abort_valid && window_any)
       window_ready[window_port] = 1'b1;
   end
 
@@ -273,6 +294,7 @@ module link_credit
       work_in <= '0;
       ready_head <= '0;
       delivered_head <= '0;
+      done_head <= '0;
       grant_valid <= '0;
       cancel_valid <= '0;
       grant_payload <= '0;
@@ -291,7 +313,7 @@ module link_credit
       reserve <= '0;
       give_back <= '0;
       loss <= '0;
-      loss[LOSS_OVERFLOW] <= event_overflow && !flush;
+      loss[LOSS_OVERFLOW] <= (event_overflow || (abort_done_valid && done_full)) && !flush;
       if (work_push)
         work_tail <= work_tail + 1'b1;
       if (request_valid && request_ready)
@@ -314,6 +336,12 @@ module link_credit
               ready_head <= ready_head + 1'b1;
               table_address <= ready_now[CONN_BITS+11:12];
               engine <= ENGINE_READ;
+            end else if (done_waiting) begin
+              op <= OP_ABORT_DONE;
+              conn <= done_now;
+              done_head <= done_head + 1'b1;
+              table_address <= done_now;
+              engine <= ENGINE_READ;
             end else begin
               work_head <= '0;
               work_tail <= '0;
@@ -322,10 +350,11 @@ module link_credit
               resend_count <= '0;
               engine <= ENGINE_WALK;
             end
-          end else if (abort_done_valid) begin
+          end else if (done_waiting) begin
             op <= OP_ABORT_DONE;
-            conn <= abort_done_conn;
-            table_address <= abort_done_conn;
+            conn <= done_now;
+            done_head <= done_head + 1'b1;
+            table_address <= done_now;
             engine <= ENGINE_READ;
           end else if (abort_valid) begin
             op <= OP_ABORT;
