@@ -180,7 +180,8 @@ class Array:
             if generation != self.generation or self.commands.get(command.tag) is not command:
                 return
             if self.spread_us:
-                await Timer(self.random.uniform(0.0, self.spread_us), "us")
+                # rounded to the simulator's 1 ps precision, which a Timer requires
+                await Timer(round(self.random.uniform(0.0, self.spread_us) * 1e6), "ps")
             offset = index * FRAME_BYTES
             length = min(FRAME_BYTES, command.length - offset)
             payload = self.payload(command.serial, offset, length)
