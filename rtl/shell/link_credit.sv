@@ -3,6 +3,7 @@ module link_credit
   import link_pkg::*;
 #(
   parameter int SECOND_FRAME_FREE = 18,
+  parameter int RESPONSE_BLOCKS = 5,
   parameter int EVENT_DEPTH = 16
 ) (
   input  logic        clk,
@@ -161,7 +162,7 @@ module link_credit
     else if (abort_done_valid && !done_full)
       done_tail <= done_tail + 1'b1;
 
-  // TXB free blocks of each port
+  // TXB free blocks of each port, less the builder's response reserve
   logic [5:0] free [PORTS];
   logic [PORTS-1:0] reserve;
   logic [PORTS-1:0] give_back;
@@ -173,7 +174,7 @@ module link_credit
   for (genvar p = 0; p < PORTS; p++) begin : g_free
     always_ff @(posedge clk)
       if (rst)
-        free[p] <= 6'(TXB_BLOCKS);
+        free[p] <= 6'(TXB_BLOCKS - RESPONSE_BLOCKS);
       else
         free[p] <= free[p] - (reserve[p] ? 6'(reserve_blocks) : 6'd0)
                  + (give_back[p] ? give_back_blocks : 6'd0)

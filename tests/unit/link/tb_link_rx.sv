@@ -77,8 +77,15 @@ module tb_link_rx;
     for (int p = 0; p < PORTS; p++) begin
       answer[p] = '0;
       window[p] = '0;
-      release_blocks[p] = '0;
     end
+
+  // the scheduler stub gives a frame's blocks back once its last word is taken
+  logic release_pulse = 1'b0;
+  logic [4:0] release_count = '0;
+
+  always_comb
+    for (int p = 0; p < PORTS; p++)
+      release_blocks[p] = p == 0 ? '{port: 2'd0, blocks: release_count} : '0;
 
   link_rx #(
     .MARKER_WORDS(MARKER_WORDS),
@@ -142,7 +149,7 @@ module tb_link_rx;
     .window_valid('0),
     .window(window),
     .window_ready(window_ready),
-    .release_valid('0),
+    .release_valid({3'b000, release_pulse}),
     .release_blocks(release_blocks),
     .release_ready(release_ready)
   );
@@ -363,6 +370,7 @@ module tb_link_rx;
     more = in_payload;
     frame_ready <= frame_valid && !frame_ready && !in_payload;
     delivered_valid <= 1'b0;
+    release_pulse <= 1'b0;
     if (frame_valid && frame_ready) begin
       taken_tag = frame_tag;
       taken_length = frame_length;
@@ -391,6 +399,8 @@ module tb_link_rx;
       if (payload_word.eof) begin
         more = 1'b0;
         frames_seen++;
+        release_pulse <= 1'b1;
+        release_count <= 5'(frame_blocks(taken_length));
       end
     end
     in_payload <= more;
