@@ -690,6 +690,7 @@ module capsule_queue
     logic give_space;
     logic [15:0] space_bytes;
     logic give_teardown;
+    logic teardown_now;
     logic give_reuse;
 
     if (rst) begin
@@ -796,6 +797,7 @@ module capsule_queue
       give_space = 1'b0;
       space_bytes = 16'(rx_event.bytes);
       give_teardown = 1'b0;
+      teardown_now = 1'b1;
       give_reuse = 1'b0;
       budget_change = 1'b0;
       slot_change = 1'b0;
@@ -1225,6 +1227,7 @@ module capsule_queue
                   respond_data_digest = 1'b0;
                 end
                 give_teardown = 1'b1;
+                teardown_now = rx_event.kind != EVENT_TERM;
                 job_entry.aborting <= 1'b1;
                 walk_release_valid <= 1'b1;
                 walk_release_port <= job_port;
@@ -1443,7 +1446,7 @@ module capsule_queue
       end
       if (give_teardown) begin
         teardown_valid[job_port] <= 1'b1;
-        teardown[job_port] <= '{conn: job_conn[6:0], reset: 1'b1};
+        teardown[job_port] <= '{conn: job_conn[6:0], reset: teardown_now};
       end
       if (give_reuse) begin
         reuse_valid[job_port] <= 1'b1;

@@ -126,7 +126,7 @@ package capsule_queue_pkg;
     logic [CELL_BITS-1:0] next;
   } capsule_meta_t;
 
-  // queue engine to conn_state
+  // queue engine to conn_state, reset at once or after the C2HTermReq is acknowledged
   typedef struct packed {
     local_t conn;
     logic reset;

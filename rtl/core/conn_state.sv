@@ -58,6 +58,7 @@ module conn_state
   input  logic closed_ready,
   input  logic teardown_valid,
   input  local_t teardown_conn,
+  input  logic teardown_reset,
   output logic teardown_ready,
   input  logic drained_valid,
   input  local_t drained_conn,
@@ -270,6 +271,13 @@ module conn_state
     return o;
   endfunction
 
+  function automatic operands_t teardown_operands(input logic reset);
+    operands_t o;
+    o = '0;
+    o.rst = reset;
+    return o;
+  endfunction
+
   function automatic operands_t space_operands(input logic [15:0] bytes);
     operands_t o;
     o = '0;
@@ -311,7 +319,7 @@ module conn_state
     source_next[SRC_SPACE] = make_event(EV_SPACE, space.conn, space_operands(space.bytes));
     if (teardown_valid && teardown_ready) begin
       source_load[SRC_REQUEST] = 1'b1;
-      source_next[SRC_REQUEST] = make_event(EV_TEARDOWN, teardown_conn, '0);
+      source_next[SRC_REQUEST] = make_event(EV_TEARDOWN, teardown_conn, teardown_operands(teardown_reset));
     end else if (drained_valid && drained_ready) begin
       source_load[SRC_REQUEST] = 1'b1;
       source_next[SRC_REQUEST] = make_event(EV_DRAINED, drained_conn, '0);
@@ -429,6 +437,7 @@ module conn_state
                                      gated(head_onehot[SRC_SPACE], 32'(space_in.length)));
     head_event.operands.fin = head_onehot[SRC_SEGMENT] && segment_in.fin ||
                               head_onehot[SRC_TX] && tx_in.fin;
+    head_event.operands.rst = head_onehot[SRC_REQUEST] ? source_event[SRC_REQUEST].operands.rst : segment_in.rst;
     head_event.operands.frame = 12'(gated(head_onehot[SRC_TX], 32'(tx_in.frame)) |
                                     gated(head_onehot[SRC_GRANT], 32'(grant_in.frame)) |
                                     gated(head_onehot[SRC_CANCEL], 32'(cancel_in.frame)));
@@ -1204,6 +1213,8 @@ module conn_state
         EV_TEARDOWN: begin
           if (r0.state == TCP_SYN_RECEIVED)
             free_tcb = 1'b1;
+          else if (synchronized && b_event.operands.rst)
+            abort = 1'b1;
           else if (synchronized) begin
             n1.reset_wanted = 1'b1;
             n1.sent_since = 1'b0;

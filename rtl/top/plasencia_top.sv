@@ -615,6 +615,7 @@ module plasencia_top
       .closed_ready(closed_ready[port]),
       .teardown_valid(teardown_valid[port]),
       .teardown_conn(teardown[port].conn),
+      .teardown_reset(teardown[port].reset),
       .teardown_ready(teardown_ready[port]),
       .drained_valid(1'b0),
       .drained_conn('0),
