@@ -12,6 +12,7 @@ from nvmetcp_model.ethernet import ACK, FIN, PSH, RST, SYN
 
 SEQ = 1 << 32
 LISTEN_PORT = 4420
+PHY_FLAG_TX_ER = 2
 
 
 def image_mac(port):
@@ -293,14 +294,14 @@ class PortHosts:
 
     def _frame(self, port, frame, flags, gap):
         self.frames_in += 1
+        if self.bench.cut_frames_allowed and self._cut(frame, flags):
+            self.bench.log.info(f"port {port}: frame cut by a transmit reset, left out")
+            return
         if flags:
             self.bench.fail(f"port {port}: frame {self.frames_in} captured with flags {flags:#x}")
         if gap < 12 and self.frames_in > 1:
             self.bench.fail(f"port {port}: inter-frame gap of {gap} bytes before frame {self.frames_in}")
         frame = self._planted(frame)
-        if self.bench.cut_frames_allowed and not eth.parse_frame(frame).fcs_ok:
-            self.bench.log.info(f"port {port}: frame cut by a transmit reset, left out")
-            return
         packet = eth.parse_packet(frame)
         if packet.arp is not None and self.unscored_replies is not None:
             self.check_unscored(frame)
@@ -315,6 +316,16 @@ class PortHosts:
         conn = self.connections.get((packet.ipv4.destination, packet.tcp.destination_port))
         if conn is not None:
             conn.segment(packet.tcp)
+
+    @staticmethod
+    def _cut(frame, flags):
+        # a transmit reset ends a frame early, marked with TX_ER or short with a bad FCS
+        if flags & ~PHY_FLAG_TX_ER:
+            return False
+        try:
+            return bool(flags) or not eth.parse_frame(frame).fcs_ok
+        except eth.FrameError:
+            return True
 
     def _planted(self, frame):
         # planted faults of the scoreboard path, one frame each

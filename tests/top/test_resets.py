@@ -51,11 +51,14 @@ async def test_core_reset_mid_traffic(dut):
     top = Top(dut)
     await top.bring_up()
     conns, tasks = await traffic(top)
+    # a core reset resets the transmitters too, so a frame on the wire may be cut
+    top.bench.cut_frames_allowed = True
     await top.registers.reset_domain("core")
     top.rebase()
     for task in tasks:
         task.cancel()
     await top.bench.wait(5)
+    top.bench.cut_frames_allowed = False
     assert await top.registers.read(0x0108) == 0, "port address kept over a core reset"
     await top.configure()
     await top.timers()
