@@ -137,6 +137,10 @@ class LinkEnd:
     def backlog(self):
         return self.written - value_int(self.model.items_sent)
 
+    def flush(self):
+        # only in training, where the sender model does not touch its item count
+        self.model.items_sent.value = self.written
+
     async def push(self, words):
         if len(words) > LINK_SLOT_WORDS:
             raise BenchError(f"link item of {len(words)} words does not fit a slot")

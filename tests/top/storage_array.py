@@ -95,6 +95,8 @@ class Array:
         self.ready.clear()
         self.announced.clear()
         self.link.set_mode("training", locked=bool(self.link.counters()["return_locked"]))
+        # items still queued on the link carry the old epoch and are dropped, as the array drops its frames
+        self.link.flush()
 
     @property
     def up(self):
@@ -234,23 +236,31 @@ class Array:
         self.send_words(link.encode(item))
 
     def send_words(self, words):
-        self.outgoing.put_nowait(list(words))
+        self.outgoing.put_nowait((self.generation, list(words)))
 
     def close(self, connection):
         self.send(link.Close(self.epoch, connection))
 
     async def _sender(self):
         while True:
-            words = await self.outgoing.get()
+            generation, words = await self.outgoing.get()
             while self.hold:
                 await Timer(1, "us")
+            # items of an epoch that has ended are never sent
+            if generation != self.generation:
+                continue
             self.bench.guard(self.board.link_words, words)
             await self.link.push(words)
 
-    async def drop_markers(self):
+    async def quiet(self, settle_us=2):
+        """Hold new items and wait until the image has taken every item already on the link."""
         self.hold = True
-        while not self.outgoing.empty() or self.link.backlog():
+        while self.link.backlog():
             await Timer(1, "us")
+        await Timer(settle_us, "us")
+
+    async def drop_markers(self):
+        await self.quiet()
         self.link.drop_markers(2)
 
     def check(self):

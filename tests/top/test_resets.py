@@ -37,8 +37,9 @@ async def arp_burst(top, port, count):
 
 
 async def link_fault(top, action):
+    # the model scores an item as it goes onto the link, so none may be in flight when the image loses lock
     trainings = top.array.trainings
-    top.array.hold = True
+    await top.array.quiet()
     await action()
     await top.bench.wait_for(lambda: top.array.trainings > trainings, 400, "the image's training")
     await top.link_up()

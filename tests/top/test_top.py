@@ -299,7 +299,7 @@ async def test_abort_lost_in_retrain(dut):
     top.array.close(number)
     await top.bench.wait_for(lambda: top.array.swallowed, 400, "the Abort after Close")
     trainings = top.array.trainings
-    top.array.hold = True
+    await top.array.quiet()
     await top.registers.write("RETRAIN", 1)
     await top.bench.wait_for(lambda: top.array.trainings > trainings, 400, "the image's training")
     await top.link_up()
@@ -319,7 +319,7 @@ async def test_phy_unplug_then_right_clock_stop(dut):
     top.board.port_down(3)
     await top.bench.wait_for(lambda: top.array.swallowed, 400, "the Abort of the unplugged port")
     trainings = top.array.trainings
-    top.array.hold = True
+    await top.array.quiet()
     top.bench.link.set_clock(1, False)
     await top.bench.wait(5)
     top.bench.link.set_clock(1, True)
