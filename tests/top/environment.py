@@ -191,6 +191,14 @@ def run_parallel(coroutines):
     return [cocotb.start_soon(coroutine) for coroutine in coroutines]
 
 
+async def caught(coroutine):
+    # a task that fails while nothing waits on it ends the test, so a failure that may be expected is returned
+    try:
+        return await coroutine
+    except AssertionError as error:
+        return error
+
+
 async def join(tasks):
     results = []
     for task in tasks:

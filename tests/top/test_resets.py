@@ -2,26 +2,32 @@
 import cocotb
 from cocotb.triggers import Timer
 
-from environment import Top, join, run_parallel
+from environment import Top, caught, join, run_parallel
 
 
 async def traffic(top, ports=range(4), index=0, reads=4, size=16384):
     conns = [await top.open(port, index) for port in ports]
-    tasks = run_parallel(top.reads(conn, [size] * reads, depth=2, timeout_us=20000) for conn in conns)
+    tasks = run_parallel(caught(top.reads(conn, [size] * reads, depth=2, timeout_us=20000)) for conn in conns)
     await top.bench.wait(30)
     return conns, tasks
 
 
-async def settle(top, tasks, expect_errors):
+async def settle(top, tasks, expect_errors, lost=()):
+    # the reads of a port whose connections ended without a segment can never finish, so they are not awaited
     outcomes = []
-    for task in tasks:
-        try:
-            await task
-            outcomes.append("done")
-        except AssertionError as error:
+    for index in lost:
+        tasks[index].cancel()
+    for index, task in enumerate(tasks):
+        if index in lost:
+            outcomes.append("ended with the port")
+            continue
+        result = await task
+        if isinstance(result, AssertionError):
             if not expect_errors:
-                raise
-            outcomes.append(str(error))
+                raise result
+            outcomes.append(str(result))
+        else:
+            outcomes.append("done")
     return outcomes
 
 
@@ -129,7 +135,7 @@ async def test_rx_reset_mid_traffic(dut):
     top.board.port_down(1)
     await top.bench.wait(20)
     top.bench.phys[1].set_rxc(True)
-    outcomes = await settle(top, tasks, expect_errors=True)
+    outcomes = await settle(top, tasks, expect_errors=True, lost=[1])
     assert outcomes[0] == outcomes[2] == outcomes[3] == "done", f"other ports disturbed: {outcomes}"
     await top.bench.wait(20)
     await reads_again(top)
@@ -247,7 +253,7 @@ async def test_phy_loss_mid_traffic(dut):
     await top.bring_up()
     conns, tasks = await traffic(top)
     await phy_down(top, 3)
-    outcomes = await settle(top, tasks, expect_errors=True)
+    outcomes = await settle(top, tasks, expect_errors=True, lost=[3])
     assert outcomes[:3] == ["done"] * 3, f"other ports disturbed: {outcomes}"
     top.bench.phys[3].set_link(True)
     await top.registers.write(0x010C + 16 * 3, 1)

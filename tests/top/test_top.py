@@ -5,7 +5,7 @@ from pathlib import Path
 import cocotb
 from cocotb.triggers import Timer
 
-from environment import Top, join, run_parallel
+from environment import Top, caught, join, run_parallel
 from nvmetcp_model import link
 
 CASES = Path(__file__).resolve().parents[1] / "cases"
@@ -131,7 +131,7 @@ async def test_port_isolation_silent_host(dut):
 
 async def retrain_under_reads(top, cause):
     conns = [await top.open(port, 0) for port in range(4)]
-    tasks = run_parallel(top.reads(conn, [16384] * 4, depth=4, timeout_us=20000) for conn in conns)
+    tasks = run_parallel(caught(top.reads(conn, [16384] * 4, depth=4, timeout_us=20000)) for conn in conns)
     await top.bench.wait(40)
     trainings = top.array.trainings
     await cause()
@@ -139,9 +139,8 @@ async def retrain_under_reads(top, cause):
     await top.link_up()
     failed = 0
     for task in tasks:
-        try:
-            await task
-        except AssertionError as error:
+        error = await task
+        if isinstance(error, AssertionError):
             failed += 1
             top.log.info(f"read ended with an error completion as specified: {error}")
     more = run_parallel(top.reads(conn, [4096] * 2) for conn in conns)
