@@ -117,14 +117,22 @@ module link_credit
   assign delivered_waiting = delivered_head != delivered_tail;
   assign ready_now = ready_events[ready_head[EW-1:0]];
   assign delivered_now = delivered_events[delivered_head[EW-1:0]];
+
+  // A Ready can complete in the first cycles of a flush, after the engine has
+  // found the queue empty and started its walk. It belongs to the old epoch and
+  // is dropped, or it would be granted in the new one.
+  logic ready_push;
+
+  assign ready_push = ready_valid && !flush;
+
   logic ready_full, delivered_full;
 
   assign ready_full = ready_tail - ready_head == (EW+1)'(EVENT_DEPTH);
   assign delivered_full = delivered_tail - delivered_head == (EW+1)'(EVENT_DEPTH);
-  assign event_overflow = (ready_valid && ready_full) || (delivered_valid && delivered_full);
+  assign event_overflow = (ready_push && ready_full) || (delivered_valid && delivered_full);
 
   always_ff @(posedge clk) begin
-    if (ready_valid && !ready_full)
+    if (ready_push && !ready_full)
       ready_events[ready_tail[EW-1:0]] <= {ready_conn, ready_length};
     if (delivered_valid && !delivered_full)
       delivered_events[delivered_tail[EW-1:0]] <= {delivered_conn, delivered_length};
@@ -135,7 +143,7 @@ module link_credit
       ready_tail <= '0;
       delivered_tail <= '0;
     end else if (!event_overflow) begin
-      if (ready_valid)
+      if (ready_push)
         ready_tail <= ready_tail + 1'b1;
       if (delivered_valid)
         delivered_tail <= delivered_tail + 1'b1;
