@@ -143,6 +143,9 @@ class StreamChecker:
         self.data_bytes = 0
         self.sent_other = 0
         self.sent_index = 0
+        # segments beyond a gap, kept only once a frame of the port was lost on the wire
+        self.gaps_allowed = False
+        self.ahead = {}
 
     def add(self, pdu, chain, group=None, required=False):
         if self.terminated:
@@ -190,19 +193,32 @@ class StreamChecker:
         start, pdu = self.committed[index]
         return pdu, start
 
+    @property
+    def highest(self):
+        return max([len(self.received)] + [start + len(data) for start, data in self.ahead.items()])
+
     def feed(self, offset, data):
         data = bytes(data)
         if offset > len(self.received):
+            if self.gaps_allowed:
+                if len(data) > len(self.ahead.get(offset, b"")):
+                    self.ahead[offset] = data
+                return None
             return offset, f"gap of {offset - len(self.received)} bytes after the highest byte sent", ""
-        overlap = min(len(self.received) - offset, len(data))
-        old = bytes(self.received[offset:offset + overlap])
-        if old != data[:overlap]:
-            at = offset + first_difference(old, data)
-            return at, "retransmitted bytes differ from the first transmission", (
-                f"first sent  {hex_window(self.received, 0, at)}\n"
-                f"now sent    {hex_window(data, offset, at)}")
-        self.received += data[overlap:]
-        return self.advance()
+        while True:
+            overlap = min(len(self.received) - offset, len(data))
+            old = bytes(self.received[offset:offset + overlap])
+            if old != data[:overlap]:
+                at = offset + first_difference(old, data)
+                return at, "retransmitted bytes differ from the first transmission", (
+                    f"first sent  {hex_window(self.received, 0, at)}\n"
+                    f"now sent    {hex_window(data, offset, at)}")
+            self.received += data[overlap:]
+            filled = [start for start in self.ahead if start <= len(self.received)]
+            if not filled:
+                return self.advance()
+            offset = min(filled)
+            data = self.ahead.pop(offset)
 
     def advance(self, final=False):
         result = self._advance(final)
@@ -290,6 +306,7 @@ class StreamChecker:
             if not pdu.optional:
                 out.append(f"{pdu.label} at offset {start} sent only up to offset {len(self.received)}")
         out += [f"{pdu.label} never sent" for pdu in self.pending() if not pdu.optional]
+        out += [f"bytes at stream offset {start} beyond a gap that was never filled" for start in sorted(self.ahead)]
         return out
 
 
@@ -347,6 +364,7 @@ class Connection:
         self.host_rst = False
         self.host_max_ack = None
         self.host_right_edge = None
+        self.last_host_segment = None
 
         # image to host
         self.image_iss = None
@@ -514,6 +532,10 @@ class Image:
                 return "syn"
             self._allow_reset(port, mac, ip, segment)
             return "reset"
+        if not segment.has(RST):
+            conn.last_host_segment = (mac, ip, segment)
+            if conn.rst_expected or conn.reset_allowed:
+                self._allow_reset(port, mac, ip, segment)
         self._segment_from_host(conn, segment)
         return "segment"
 
@@ -739,6 +761,9 @@ class Image:
     def _end(self, conn, reason, rst=False):
         if rst:
             conn.rst_expected = True
+            # a host segment that crosses the image's RST meets no connection and is refused
+            if conn.last_host_segment is not None:
+                self._allow_reset(conn.port, *conn.last_host_segment)
         if conn.ending is not None:
             return
         conn.ending = reason
@@ -751,6 +776,12 @@ class Image:
         for conn in self.connections:
             if conn.port == port and host_ip in (None, conn.host_ip) and host_port in (None, conn.host_port):
                 conn.reset_allowed = True
+
+    def frame_cut(self, port):
+        """A frame of the port was cut on the wire, so the data after it may arrive ahead of its retransmission."""
+        for conn in self.connections:
+            if conn.port == port:
+                conn.stream.gaps_allowed = True
 
     def port_down(self, port):
         """PHY loss: every connection of the port ends without a segment and is aborted."""
@@ -1258,7 +1289,7 @@ class Scoreboard(Image):
             self.stats["stream bytes"] += length
             conn.psh_checks.append((offset + length, segment.has(PSH), f"{where} stream offset {offset}"))
             self._stream_result(conn, stream.feed(offset, segment.payload))
-        elif not segment.has(FIN) and not -1 <= offset <= conn.sent_end:
+        elif not segment.has(FIN) and not -1 <= offset <= max(conn.sent_end, stream.highest):
             return self._mismatch(where, f"empty segment at stream offset {offset}, data sent to {conn.sent_end}")
 
         if segment.has(FIN):

@@ -615,3 +615,18 @@ def test_close_without_reset_is_flagged():
     assert session.board.dut_message(link.Abort(EPOCH, CONNECTION)) is True
     with pytest.raises(Mismatch):
         session.board.finish()
+
+
+def test_stream_gap_is_an_error_unless_a_frame_was_cut():
+    from nvmetcp_model.image import ExpectedPdu, StreamChecker
+    pdu = ExpectedPdu(bytes(range(40)), "data", "data")
+    strict = StreamChecker()
+    strict.add(pdu, "link")
+    assert "gap" in strict.feed(20, pdu.raw[20:])[1]
+    after_cut = StreamChecker()
+    after_cut.gaps_allowed = True
+    after_cut.add(ExpectedPdu(pdu.raw, "data", "data"), "link")
+    assert after_cut.feed(20, pdu.raw[20:]) is None
+    assert after_cut.missing()
+    assert after_cut.feed(0, pdu.raw[:20]) is None
+    assert after_cut.complete and not after_cut.missing()

@@ -159,15 +159,18 @@ class Top:
     async def reads(self, conn, sizes, depth=4, timeout_us=4000):
         pending = []
         done = []
+        # a connection reset by the image ends its reads without completions
         for size in sizes:
             while len(pending) >= depth:
-                await self.bench.wait_for(lambda: any(c.done.is_set() for c in pending), timeout_us,
+                await self.bench.wait_for(lambda: conn.reset or any(c.done.is_set() for c in pending), timeout_us,
                                           f"read completion on port {conn.port}", check_every=2)
+                assert not conn.reset, f"port {conn.port} host {conn.index}: connection reset by the image"
                 done += [c for c in pending if c.done.is_set()]
                 pending = [c for c in pending if not c.done.is_set()]
             pending.append(conn.read(size))
-        await self.bench.wait_for(lambda: all(c.done.is_set() for c in pending), timeout_us,
+        await self.bench.wait_for(lambda: conn.reset or all(c.done.is_set() for c in pending), timeout_us,
                                   f"read completions on port {conn.port}", check_every=2)
+        assert not conn.reset, f"port {conn.port} host {conn.index}: connection reset by the image"
         done += pending
         for command in done:
             assert command.status == 0, f"read cid {command.cid:#x} status {command.status:#06x}"

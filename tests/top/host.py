@@ -296,6 +296,7 @@ class PortHosts:
         self.frames_in += 1
         if self.bench.cut_frames_allowed and self._cut(frame, flags):
             self.bench.log.info(f"port {port}: frame cut by a transmit reset, left out")
+            self.board.frame_cut(port)
             return
         if flags:
             self.bench.fail(f"port {port}: frame {self.frames_in} captured with flags {flags:#x}")
