@@ -1294,6 +1294,11 @@ module tx_scheduler
       if (exec_state == EXEC_SEND && header_done)
         read_hold <= 1'b0;
 
+      // A discard leaves the sink set, and a control job that follows without
+      // a data job between would never pass its header words to the gearbox.
+      if (exec_state == EXEC_DISCARD && !read_active && !head_settle)
+        read_sink <= 1'b0;
+
       // a step never meets a start, and comes last as the latest select
       if (step) begin
         read_left <= pdu_first ? left_after_pdu : left_after_word;
