@@ -153,8 +153,17 @@ class Connection:
     def segment(self, segment):
         self.segments_in += 1
         if segment.has(RST):
-            self.reset = True
-            self.wake.set()
+            # RFC 9293 section 3.10.7.3 in SYN-SENT, RFC 5961 section 3 once synchronized: a reset that
+            # answers an older segment of the same 4-tuple is dropped or challenged
+            if self.image_iss is None:
+                acceptable = segment.has(ACK) and segment.ack == (self.iss + 1) % SEQ
+            else:
+                acceptable = segment.seq == self.rcv_nxt
+                if not acceptable:
+                    self.ack()
+            if acceptable:
+                self.reset = True
+                self.wake.set()
             return
         if segment.has(SYN) and segment.has(ACK):
             if self.image_iss is None:
