@@ -374,9 +374,10 @@ dead, and hands an Abort request for the connection to ``link_rx``. When the
 reassembly engine finds a capsule of that connection half written, it
 returns the capsule's written cells to the free list and its reserved cells
 to the share. A Close
-item also asks ``conn_state`` to reset the connection, and a termination asks
-it to reset the connection after the C2HTermReq has been acknowledged
-(``teardown``). Completions of an aborting connection free their tags but are
+item and the end of an H2CTermReq also ask ``conn_state`` to reset the
+connection at once, and a C2HTermReq asks it to reset the connection after
+the C2HTermReq has been acknowledged (``teardown``, with ``reset`` set for
+the first two). Completions of an aborting connection free their tags but are
 not answered, and their descriptors are returned at once.
 
 At Abort done the engine walks the port's 64 tags and frees every valid tag of
@@ -443,7 +444,8 @@ pulse. Arrays marked [4] have one element per port.
    * - ``teardown_valid``, ``teardown`` [4], ``teardown_ready``
      - out
      - ``teardown_t``
-     - reset the connection (after a C2HTermReq, once it is acknowledged)
+     - reset the connection, at once when ``reset`` is set, otherwise after
+       the C2HTermReq has been acknowledged
    * - ``reuse_valid``, ``reuse_conn`` [4], ``reuse_ready``
      - out
      - ``local_t``

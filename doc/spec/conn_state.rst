@@ -357,7 +357,8 @@ types are those of the common package and of ``conn_state_pkg``.
    * - ``teardown_*``, ``drained_*``, ``reuse_*``
      - in
      - local index
-     - reset after a C2HTermReq, no command left (start the FIN), TCB may be
+     - reset at once (``teardown_reset``) or after a C2HTermReq, no command
+       left (start the FIN), TCB may be
        reused after Abort done
    * - ``busy``
      - out

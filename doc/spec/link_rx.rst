@@ -142,17 +142,23 @@ The credit manager keeps one entry per connection (512 in both variants) in
 two EBR: up to two announced frame lengths, up to two granted frame lengths,
 and the flags queued, parked and aborting. A work queue (one EBR, 1,024
 entries) holds connections that have an announced frame and Aborts to send.
-Ready and delivered events wait for the engine in two queues of 16 events
-each, in distributed RAM. A connection's announced and granted frames are
-separate fields of its entry, so the order between the two queues does not
-matter. One engine serves, in this order, flush, Abort done, Abort requests,
-window events, delivered events, Ready events and the work queue. The
+Ready, delivered and Abort done events wait for the engine in three queues of
+16 events each, in distributed RAM. Abort done is seen as the one-cycle
+handshake in which ``capsule_queue`` takes it, which may come while the engine
+is busy, so it is queued like the others. A connection's announced and granted
+frames are separate fields of its entry, so the order between the queues does
+not matter. One engine serves, in this order, flush, Abort done, Abort
+requests, window events, delivered events, Ready events and the work queue.
+A Ready that arrives while the credit manager is flushing is dropped, because
+the engine may already have emptied its queues and begun the walk, and the
+frame belongs to the old epoch. The
 ``grant`` and ``cancel`` payloads are one register each for all four ports,
 because only one request of each kind is out at a time.
 
-A scheduled connection is granted its oldest announced frame when the
-port's TXB has the frame's blocks free and, for a second granted frame, at
-least 18 blocks stay free. The engine then asks the port's ``conn_state``
+Each port's count of free TXB blocks starts at 27, the 32 blocks less the 5
+that ``pdu_builder`` holds for responses. A scheduled connection is granted
+its oldest announced frame when the port's count covers the frame's blocks
+and, for a second granted frame, at least 18 blocks stay free. The engine then asks the port's ``conn_state``
 (``grant``) and waits for the answer. A granted frame reserves its blocks
 and sends a Credit, and the connection goes back to the tail of the queue
 while it has another announced frame. A refused frame parks the connection
