@@ -349,10 +349,15 @@ class PortHosts:
             frame[14 + 20 + packet.tcp.data_offset + 20] ^= 0x04
             return self._refresh(bytes(frame))
         if self.plant == "wrong_data_digest" and len(frame) > 200:
+            end = None
             if payload[:1] == bytes((nvme.C2H_DATA,)) and int.from_bytes(payload[4:8], "little") <= len(payload):
+                end = 14 + 20 + packet.tcp.data_offset + int.from_bytes(payload[4:8], "little")
+            elif payload[:1] != bytes((nvme.C2H_DATA,)) and packet.tcp.has(PSH) and len(payload) > 200:
+                # the last segment of a C2HData PDU that spans segments ends with the data digest
+                end = 14 + 20 + packet.tcp.data_offset + len(payload)
+            if end is not None:
                 self.plant = ""
                 frame = bytearray(frame)
-                end = 14 + 20 + packet.tcp.data_offset + int.from_bytes(payload[4:8], "little")
                 frame[end - 1] ^= 0x80
                 return self._refresh(bytes(frame))
         return frame
