@@ -197,6 +197,10 @@ class Connection:
             else:
                 self.dup_acks_sent += 1
                 self.ack()
+        elif not segment.has(FIN) and 0 < (self.rcv_nxt - segment.seq) % SEQ < SEQ // 2:
+            # an empty segment below RCV.NXT, such as a window probe, is not acceptable and is answered with an
+            # ACK (RFC 9293 section 3.10.7.4)
+            self.ack()
         if segment.has(FIN):
             self.ack()
 
