@@ -778,7 +778,7 @@ class Image:
                 conn.reset_allowed = True
 
     def frame_cut(self, port):
-        """A frame of the port was cut on the wire, so the data after it may arrive ahead of its retransmission."""
+        """A frame of the port was cut or dropped by a transmit reset, so later data may come ahead of its resend."""
         for conn in self.connections:
             if conn.port == port:
                 conn.stream.gaps_allowed = True

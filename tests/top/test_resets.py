@@ -100,6 +100,9 @@ async def test_tx_reset_mid_traffic(dut):
     conns, tasks = await traffic(top)
     top.bench.cut_frames_allowed = True
     await top.registers.reset_domain("tx")
+    # the transmit FIFOs empty, so whole segments may be lost without a cut frame on the wire
+    for port in range(4):
+        top.board.frame_cut(port)
     await top.bench.wait(10)
     top.bench.cut_frames_allowed = False
     await settle(top, tasks, expect_errors=False)
