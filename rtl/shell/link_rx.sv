@@ -230,11 +230,15 @@ module link_rx
   return_request_t request;
   logic abort_accept;
 
+  // The router's delivered report of the last frame can wait on capsule_queue
+  // after the frame buffer is empty. The credit flush waits for it, or the
+  // walk would give the frame's blocks back and the late report would then
+  // find no granted frame.
   link_credit credit (
     .clk(clk),
     .rst(rst),
     .link_up(state == LINK_UP),
-    .flush(flush && framer_flushed),
+    .flush(flush && framer_flushed && !delivered_valid),
     .flush_done(credit_flushed),
     .resend_pending(resend_pending),
     .loss(credit_loss),
