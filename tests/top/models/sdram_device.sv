@@ -18,7 +18,7 @@ module sdram_device #(
   parameter real T_OH = 2.5,
   parameter real T_HZ = 5.4,
   parameter real RETURN_DELAY = 4.2,
-  parameter int SLOTS_BITS = 16
+  parameter int SLOTS_BITS = 20
 ) (
   input  logic        clk,
   input  logic        cke,
