@@ -5,7 +5,8 @@ module link_train
   parameter int MARKER_WORDS = MARKER_INTERVAL,
   parameter int SLOTS_TIMEOUT = 5760,
   parameter int CLOCK_TIMEOUT = 64,
-  parameter int SEARCH_CYCLES = 16
+  parameter int SEARCH_CYCLES = 16,
+  parameter int LOCK_TIMEOUT = 5760
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -120,6 +121,18 @@ module link_train
   logic [$clog2(SLOTS_TIMEOUT + 1)-1:0] timer;
   logic array_locked;
 
+  // A lane can take a byte boundary from item data that was still arriving
+  // when it searched, and it keeps that boundary until asked again. Training
+  // therefore starts a new search whenever the receiver has not locked for
+  // LOCK_TIMEOUT cycles.
+  logic [$clog2(LOCK_TIMEOUT + 1)-1:0] lock_wait;
+
+  always_ff @(posedge clk)
+    if (rst || state != LINK_TRAIN || receiver_locked || search)
+      lock_wait <= LOCK_TIMEOUT[$bits(lock_wait)-1:0];
+    else if (lock_wait != '0)
+      lock_wait <= lock_wait - 1'b1;
+
   assign training = state == LINK_TRAIN || state == LINK_FLUSH;
 
   always_ff @(posedge clk)
@@ -154,6 +167,10 @@ module link_train
         LINK_TRAIN: begin
           if (timer == '0)
             search <= 1'b0;
+          if (lock_wait == '0) begin
+            search <= 1'b1;
+            timer <= SEARCH_CYCLES[$bits(timer)-1:0];
+          end
           if (fill_seen)
             array_locked <= fill_locked;
           if (receiver_locked && fill_seen && fill_locked && array_locked) begin
