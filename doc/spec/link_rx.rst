@@ -79,7 +79,8 @@ Retrain.
      - Leaves when
    * - Flush
      - training blocks
-     - frame buffer and credit manager are cleared
+     - frame buffer and credit manager are cleared, and no delivered report
+       of the frame router is pending
    * - Train
      - training blocks, locked fill once the receiver locks
      - receiver locked and two words of the array's locked fill seen, then
@@ -95,6 +96,11 @@ Retrain.
 In Flush and Train only fill words and markers are looked at. Words with a
 marker reset the marker watch. In Wait for Slots training fill is ignored and
 any item other than Slots is a header error.
+
+A lane that searches while the array is still sending items can take a false
+byte boundary from item data, and it keeps that boundary until the core asks
+for a new search. Train therefore asks both sides to search again whenever
+the receiver has not locked for 5,760 cycles (64 us).
 
 Framing and the frame buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
