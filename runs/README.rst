@@ -43,3 +43,5 @@ and routed designs stay in ``build/`` and are never committed.
      - PLL settings from ecppll
    * - ``top_first.rst``
      - first runs of the top-level testbench
+   * - ``top_second.rst``
+     - the read path at the top level, to every CI test of variant A
