@@ -109,7 +109,8 @@ async def bad_header_digest(dut):
     assert len(got) == 2, f"{len(got)} commands forwarded, two expected"
     assert len(terms) == 1 and terms[0]["term_status"] == 3 and terms[0]["conn"] == 9
     assert terms[0]["term_field"] == int.from_bytes(stream[128 + 2 * 76 + 72:128 + 3 * 76], "little")
-    assert harness.teardowns[1] == [(9, 1)], harness.teardowns[1]
+    # a C2HTermReq asks for the reset only once it is acknowledged
+    assert harness.teardowns[1] == [(9, 0)], harness.teardowns[1]
 
     # a PDU type that the image does not accept
     other = conn_number(2, 4)
