@@ -152,8 +152,10 @@ cap left out of the model (``TOP_RELAX=window_cap``) and the Connect given
 ``8f55fb4`` or the commits just before it, 26 of the 27 passed, among them
 every reset, retrain, Close and PHY loss test. The core reset in mid-traffic
 failed before ``8f55fb4`` (the right link side did not deskew, above) and
-passed after it. ``test_sdram_reset_first_cycle`` did not finish in the time
-given to it.
+passed after it. ``test_sdram_reset_first_cycle`` failed before and after
+``8f55fb4``: the reads of port 0 were not seen to complete within 20,000 us.
+With port 0 reading alone after the same SDRAM reset, its reads completed, so
+the fault needs the other ports' traffic and was not found.
 
 Not run or not checked
 ----------------------
