@@ -87,7 +87,8 @@ Retrain.
      - Leaves when
    * - Flush
      - training blocks
-     - frame buffer and credit manager are cleared
+     - frame buffer and credit manager are cleared, and no delivered report
+       of the frame router is pending
    * - Train
      - training blocks, locked fill once the receiver locks
      - receiver locked and two words of the array's locked fill seen, then
@@ -103,6 +104,11 @@ Retrain.
 In Flush and Train only fill words and markers are looked at. Words with a
 marker reset the marker watch. In Wait for Slots training fill is ignored and
 any item other than Slots is a header error.
+
+A lane that searches while the array is still sending items can take a false
+byte boundary from item data, and it keeps that boundary until the core asks
+for a new search. Train therefore asks both sides to search again whenever
+the receiver has not locked for 5,760 cycles (64 us).
 
 Framing and the frame buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -163,20 +169,25 @@ The credit manager keeps one entry per connection (512 in both variants) in
 two EBR: up to two announced frame lengths, up to two granted frame lengths,
 and the flags queued, parked and aborting. A work queue (one EBR, 1,024
 entries) holds connections that have an announced frame and Aborts to send.
-Ready and delivered events wait for the engine in two queues of 16 events
-each, in distributed RAM. A connection's announced and granted frames are
-separate fields of its entry, so the order between the two queues does not
-matter. A grant's reservation and a give-back never fall in one cycle, so
+Ready, delivered and Abort done events wait for the engine in three queues of
+16 events each, in distributed RAM. Abort done is seen as the one-cycle
+handshake in which ``capsule_queue`` takes it, which may come while the engine
+is busy, so it is queued like the others. A connection's announced and granted
+frames are separate fields of its entry, so the order between the queues does
+not matter. A grant's reservation and a give-back never fall in one cycle, so
 the free-block counter of each port takes them as one signed adjustment
 beside the port's ``release``. One engine serves, in this order, flush,
 Abort done, Abort requests, window events, delivered events, Ready events
-and the work queue. The ``grant`` and ``cancel`` payloads are one register
-each for all four ports, because only one request of each kind is out at a
-time.
+and the work queue. A Ready that arrives while the credit manager is
+flushing is dropped, because the engine may already have emptied its queues
+and begun the walk, and the frame belongs to the old epoch. The ``grant``
+and ``cancel`` payloads are one register each for all four ports, because
+only one request of each kind is out at a time.
 
-A scheduled connection is granted its oldest announced frame when the
-port's TXB has the frame's blocks free and, for a second granted frame, at
-least 18 blocks stay free. The engine then asks the port's ``conn_state``
+Each port's count of free TXB blocks starts at 27, the 32 blocks less the 5
+that ``pdu_builder`` holds for responses. A scheduled connection is granted
+its oldest announced frame when the port's count covers the frame's blocks
+and, for a second granted frame, at least 18 blocks stay free. The engine then asks the port's ``conn_state``
 (``grant``) and waits for the answer. A granted frame reserves its blocks
 and sends a Credit, and the connection goes back to the tail of the queue
 while it has another announced frame. A refused frame parks the connection

@@ -3,6 +3,7 @@ module link_credit
   import link_pkg::*;
 #(
   parameter int SECOND_FRAME_FREE = 18,
+  parameter int RESPONSE_BLOCKS = 5,
   parameter int EVENT_DEPTH = 16
 ) (
   input  logic        clk,
@@ -116,14 +117,22 @@ module link_credit
   assign delivered_waiting = delivered_head != delivered_tail;
   assign ready_now = ready_events[ready_head[EW-1:0]];
   assign delivered_now = delivered_events[delivered_head[EW-1:0]];
+
+  // A Ready can complete in the first cycles of a flush, after the engine has
+  // found the queue empty and started its walk. It belongs to the old epoch and
+  // is dropped, or it would be granted in the new one.
+  logic ready_push;
+
+  assign ready_push = ready_valid && !flush;
+
   logic ready_full, delivered_full;
 
   assign ready_full = ready_tail - ready_head == (EW+1)'(EVENT_DEPTH);
   assign delivered_full = delivered_tail - delivered_head == (EW+1)'(EVENT_DEPTH);
-  assign event_overflow = (ready_valid && ready_full) || (delivered_valid && delivered_full);
+  assign event_overflow = (ready_push && ready_full) || (delivered_valid && delivered_full);
 
   always_ff @(posedge clk) begin
-    if (ready_valid && !ready_full)
+    if (ready_push && !ready_full)
       ready_events[ready_tail[EW-1:0]] <= {ready_conn, ready_length};
     if (delivered_valid && !delivered_full)
       delivered_events[delivered_tail[EW-1:0]] <= {delivered_conn, delivered_length};
@@ -134,13 +143,34 @@ module link_credit
       ready_tail <= '0;
       delivered_tail <= '0;
     end else if (!event_overflow) begin
-      if (ready_valid)
+      if (ready_push)
         ready_tail <= ready_tail + 1'b1;
       if (delivered_valid)
         delivered_tail <= delivered_tail + 1'b1;
     end
 
-  // TXB free blocks of each port
+  // Abort done is a one-cycle pulse of capsule_queue's handshake and may come
+  // while the engine is busy, so it waits in a queue of its own as well.
+  conn_t done_events [EVENT_DEPTH];
+  logic [EW:0] done_head, done_tail;
+  logic done_waiting, done_full;
+  conn_t done_now;
+
+  assign done_waiting = done_head != done_tail;
+  assign done_full = done_tail - done_head == (EW+1)'(EVENT_DEPTH);
+  assign done_now = done_events[done_head[EW-1:0]];
+
+  always_ff @(posedge clk)
+    if (abort_done_valid && !done_full)
+      done_events[done_tail[EW-1:0]] <= abort_done_conn;
+
+  always_ff @(posedge clk)
+    if (rst)
+      done_tail <= '0;
+    else if (abort_done_valid && !done_full)
+      done_tail <= done_tail + 1'b1;
+
+  // TXB free blocks of each port, less the builder's response reserve
   logic [5:0] free [PORTS];
   // a grant and a give-back never fall in one cycle, so they share one
   // signed adjustment
@@ -152,7 +182,7 @@ module link_credit
   for (genvar p = 0; p < PORTS; p++) begin : g_free
     always_ff @(posedge clk)
       if (rst)
-        free[p] <= 6'(TXB_BLOCKS);
+        free[p] <= 6'(TXB_BLOCKS - RESPONSE_BLOCKS);
       else
         free[p] <= free[p] + (adjust[p] ? adjust_blocks : 6'd0)
                  + (release_valid[p] ? 6'(release_blocks[p].blocks) : 6'd0);
@@ -244,9 +274,9 @@ module link_credit
   end
 
   always_comb begin
-    abort_ready = engine == ENGINE_IDLE && !flush && abort_valid && !abort_done_valid;
+    abort_ready = engine == ENGINE_IDLE && !flush && abort_valid && !done_waiting;
     window_ready = '0;
-    if (engine == ENGINE_IDLE && !flush && !abort_done_valid && !abort_valid && window_any)
+    if (engine == ENGINE_IDLE && !flush && !done_waiting && !abort_valid && window_any)
       window_ready[window_port] = 1'b1;
   end
 
@@ -272,6 +302,7 @@ module link_credit
       work_in <= '0;
       ready_head <= '0;
       delivered_head <= '0;
+      done_head <= '0;
       grant_valid <= '0;
       cancel_valid <= '0;
       grant_payload <= '0;
@@ -287,7 +318,7 @@ module link_credit
       work_push <= 1'b0;
       adjust <= '0;
       loss <= '0;
-      loss[LOSS_OVERFLOW] <= event_overflow && !flush;
+      loss[LOSS_OVERFLOW] <= (event_overflow || (abort_done_valid && done_full)) && !flush;
       if (work_push)
         work_tail <= work_tail + 1'b1;
       if (request_valid && request_ready)
@@ -310,6 +341,12 @@ module link_credit
               ready_head <= ready_head + 1'b1;
               table_address <= ready_now[CONN_BITS+11:12];
               engine <= ENGINE_READ;
+            end else if (done_waiting) begin
+              op <= OP_ABORT_DONE;
+              conn <= done_now;
+              done_head <= done_head + 1'b1;
+              table_address <= done_now;
+              engine <= ENGINE_READ;
             end else begin
               work_head <= '0;
               work_tail <= '0;
@@ -318,10 +355,11 @@ module link_credit
               resend_count <= '0;
               engine <= ENGINE_WALK;
             end
-          end else if (abort_done_valid) begin
+          end else if (done_waiting) begin
             op <= OP_ABORT_DONE;
-            conn <= abort_done_conn;
-            table_address <= abort_done_conn;
+            conn <= done_now;
+            done_head <= done_head + 1'b1;
+            table_address <= done_now;
             engine <= ENGINE_READ;
           end else if (abort_valid) begin
             op <= OP_ABORT;

@@ -12,6 +12,7 @@ from nvmetcp_model.ethernet import ACK, FIN, PSH, RST, SYN
 
 SEQ = 1 << 32
 LISTEN_PORT = 4420
+PHY_FLAG_TX_ER = 2
 
 
 def image_mac(port):
@@ -152,8 +153,17 @@ class Connection:
     def segment(self, segment):
         self.segments_in += 1
         if segment.has(RST):
-            self.reset = True
-            self.wake.set()
+            # RFC 9293 section 3.10.7.3 in SYN-SENT, RFC 5961 section 3 once synchronized: a reset that
+            # answers an older segment of the same 4-tuple is dropped or challenged
+            if self.image_iss is None:
+                acceptable = segment.has(ACK) and segment.ack == (self.iss + 1) % SEQ
+            else:
+                acceptable = segment.seq == self.rcv_nxt
+                if not acceptable:
+                    self.ack()
+            if acceptable:
+                self.reset = True
+                self.wake.set()
             return
         if segment.has(SYN) and segment.has(ACK):
             if self.image_iss is None:
@@ -187,6 +197,10 @@ class Connection:
             else:
                 self.dup_acks_sent += 1
                 self.ack()
+        elif not segment.has(FIN) and 0 < (self.rcv_nxt - segment.seq) % SEQ < SEQ // 2:
+            # an empty segment below RCV.NXT, such as a window probe, is not acceptable and is answered with an
+            # ACK (RFC 9293 section 3.10.7.4)
+            self.ack()
         if segment.has(FIN):
             self.ack()
 
@@ -293,14 +307,15 @@ class PortHosts:
 
     def _frame(self, port, frame, flags, gap):
         self.frames_in += 1
+        if self.bench.cut_frames_allowed and self._cut(frame, flags):
+            self.bench.log.info(f"port {port}: frame cut by a transmit reset, left out")
+            self.board.frame_cut(port)
+            return
         if flags:
             self.bench.fail(f"port {port}: frame {self.frames_in} captured with flags {flags:#x}")
         if gap < 12 and self.frames_in > 1:
             self.bench.fail(f"port {port}: inter-frame gap of {gap} bytes before frame {self.frames_in}")
         frame = self._planted(frame)
-        if self.bench.cut_frames_allowed and not eth.parse_frame(frame).fcs_ok:
-            self.bench.log.info(f"port {port}: frame cut by a transmit reset, left out")
-            return
         packet = eth.parse_packet(frame)
         if packet.arp is not None and self.unscored_replies is not None:
             self.check_unscored(frame)
@@ -316,6 +331,16 @@ class PortHosts:
         if conn is not None:
             conn.segment(packet.tcp)
 
+    @staticmethod
+    def _cut(frame, flags):
+        # a transmit reset ends a frame early, marked with TX_ER or short with a bad FCS
+        if flags & ~PHY_FLAG_TX_ER:
+            return False
+        try:
+            return bool(flags) or not eth.parse_frame(frame).fcs_ok
+        except eth.FrameError:
+            return True
+
     def _planted(self, frame):
         # planted faults of the scoreboard path, one frame each
         if not self.plant:
@@ -328,10 +353,15 @@ class PortHosts:
             frame[14 + 20 + packet.tcp.data_offset + 20] ^= 0x04
             return self._refresh(bytes(frame))
         if self.plant == "wrong_data_digest" and len(frame) > 200:
+            end = None
             if payload[:1] == bytes((nvme.C2H_DATA,)) and int.from_bytes(payload[4:8], "little") <= len(payload):
+                end = 14 + 20 + packet.tcp.data_offset + int.from_bytes(payload[4:8], "little")
+            elif payload[:1] != bytes((nvme.C2H_DATA,)) and packet.tcp.has(PSH) and len(payload) > 200:
+                # the last segment of a C2HData PDU that spans segments ends with the data digest
+                end = 14 + 20 + packet.tcp.data_offset + len(payload)
+            if end is not None:
                 self.plant = ""
                 frame = bytearray(frame)
-                end = 14 + 20 + packet.tcp.data_offset + int.from_bytes(payload[4:8], "little")
                 frame[end - 1] ^= 0x80
                 return self._refresh(bytes(frame))
         return frame
