@@ -5,7 +5,11 @@ The plan was reviewed before design work, by working concrete cases through
 it and recomputing its budgets. Each finding below has a failing case, and
 the plan was fixed for every one before the specification was written. R1
 to R9 are the findings of the first review, and S1 to S6 those of a second
-review of the plan. Tests in ``tests/top/`` are top-level testbench cases.
+review of the plan, and T1 to T5 those of a review of the reworked
+``conn_state`` (a sequential engine in place of the pipelined update) and
+``capsule_queue`` (the chunk pool with reservations and the FIN and drained
+reports), made from the requirements and the changed chapters. Tests in
+``tests/top/`` are top-level testbench cases.
 "Not yet run" means that the test or run has not been written or has no run
 record yet.
 
@@ -27,8 +31,7 @@ record yet.
      - The array announces each frame with Ready, and credits are granted
        only for announced frames.
      - ``test_ready_latency`` (200 us latency, mixed ready times, one port
-       at line rate), run in CI, a listed miss (the read path does not yet
-       complete)
+       at line rate), passing in CI in both variants
    * - R2
      - Tags and array slots were one pool. Port 0 with 128 KiB reads at
        queue depth 32 on 32 connections held every slot, and ports 1 to 3
@@ -38,8 +41,11 @@ record yet.
      - Port shares of tags, slots and completion descriptors, a command cap
        per connection, a forwarding budget per port, and Abort done returns
        the slots (resources chapter).
-     - ``test_port_isolation_large_reads``, run in CI, a listed miss;
-       ``test_port_isolation_silent_host``, written, not yet run
+     - ``test_port_isolation_large_reads``, passing in CI in variant A;
+       ``test_port_isolation_silent_host``, passed in the full-size suite
+       of variant A at 105.7 MB/s on ports 1 to 3 before the rework of
+       ``conn_state`` and ``capsule_queue`` (run record of the second
+       top-level runs), not run since
    * - R3
      - A payload CRC error with a good header dropped one frame without a
        retrain. The next frame failed the offset check, the array's success
@@ -50,9 +56,9 @@ record yet.
      - Every CRC error in either direction, every router rejection and a
        Receive error from the array are loss of lock, and the retrain frees
        the blocks and completes the affected commands with an error.
-     - ``test_corrupt_data_payload``, run in CI, a listed miss;
-       ``test_corrupt_completion``, ``test_corrupt_return_message``, written,
-       not yet run
+     - ``test_corrupt_data_payload``, passing in CI in both variants;
+       ``test_corrupt_completion``, ``test_corrupt_return_message``, passed
+       in the full-size suite of variant A before the rework, not run since
    * - R4
      - A ``sdram`` reset emptied the retention write FIFOs and stopped
        refresh. A later fast retransmit sent stale ring bytes with a valid
@@ -62,14 +68,15 @@ record yet.
        and every connection with unacknowledged data is reset and its
        commands aborted (resets chapter).
      - ``test_sdram_reset_mid_traffic`` with a dropped segment on an
-       affected connection, run in CI, a listed miss
+       affected connection, run in CI, a listed miss (a retransmission
+       differs from the first transmission)
    * - R5
      - A zero send window with everything acknowledged and a lost window
        update left no timer running, so the connection hung until the
        host's command timeout.
      - serious
      - Persist timer and window probes (sequence ``SND.UNA`` - 1, no data).
-     - ``test_persist_lost_update``, written, not yet run
+     - ``test_persist_lost_update``, passed in the full-size suite of variant A before the rework, not run since
    * - R6
      - Aborts queued for the return pair were lost when the right link side
        lost its clock, and nothing settled them, so those connections never
@@ -80,8 +87,7 @@ record yet.
        pending Abort (replaced by the rule of S5).
      - Murphi link model ``formal/murphi/link_protocol.m``, run (Murphi
        model of the storage link, retrain and losses configurations, no
-       error), and ``test_phy_unplug_then_right_clock_stop``, written, not
-       yet run
+       error), and ``test_phy_unplug_then_right_clock_stop``, passed in the full-size suite of variant A before the rework, not run since
    * - R7
      - Frame-by-frame credits split each 2,080-byte PDU into segments of
        1,460 and 620 bytes, so goodput is about 114.5 MB/s for 128 KiB reads
@@ -119,7 +125,7 @@ record yet.
        port's budget and gets no new command forwarded until the window
        opens.
      - Capsule queue unit bench ``budget_with_closed_window``, passing.
-       Top-level ``test_closed_window_port``, written, not yet run
+       Top-level ``test_closed_window_port``, passed in the full-size suite of variant A before the rework, not run since
    * - S2
      - Ready announced bytes while credits granted whole frames, so two short
        reads on one connection could wait for each other's credit and hang.
@@ -128,7 +134,7 @@ record yet.
        Credits grant frames in announced order.
      - Murphi link model, run: the old rule (Ready in bytes) ends in a
        command that never completes, the new rule passes (Murphi model of
-       the storage link). ``test_two_short_reads``, written, not yet run
+       the storage link). ``test_two_short_reads``, passed in the full-size suite of variant A before the rework, not run since
    * - S3
      - A nonzero send window too small for the next frame never started the
        persist timer, so a lost window update hung the connection.
@@ -137,8 +143,7 @@ record yet.
        and the window is too small for the next frame.
      - Connection state unit bench ``grant_window_and_persist`` (a frame
        refused by a 2,000-byte window, probes with nothing unacknowledged),
-       passing. Top-level ``test_persist_small_window``, written, not yet
-       run
+       passing. Top-level ``test_persist_small_window``, passed in the full-size suite of variant A before the rework, not run since
    * - S4
      - The connections of a host that died while idle were never freed,
        because nothing timed them out.
@@ -146,7 +151,7 @@ record yet.
      - The array sends Close when its keep-alive expires, and the image
        resets and aborts the connection.
      - Link receiver unit bench (Close decoded), passing. Top-level
-       ``test_close_idle_connection``, run in CI, a listed miss
+       ``test_close_idle_connection``, passing in CI in both variants
    * - S5
      - An Abort lost in a retrain was ended as done, so its connection
        number could be reused while the array still held the old queue.
@@ -156,7 +161,7 @@ record yet.
        Abort done.
      - Murphi link model, run: the old rule reuses a number while the array
        still holds the old queue, the new rule passes (Murphi model of the
-       storage link). ``test_abort_lost_in_retrain``, written, not yet run
+       storage link). ``test_abort_lost_in_retrain``, passed in the full-size suite of variant A before the rework, not run since
    * - S6
      - Region constraints alone do not give the two variants the same shell
        placement, because the shell's interface and the core around it
@@ -167,5 +172,55 @@ record yet.
        the message types carry it (done). Locking the shell's cells to the
        same sites in both variants and comparing the two placements at
        release is still open.
-     - Shell placement comparison of both variants at release, not yet
-       written
+     - Shell placement comparison (``scripts/shell_lock.py compare``,
+       ``make flow-shell-check``), written and seen to fail on a planted
+       move; the lock itself cannot be applied yet (floorplan)
+   * - T1
+     - ``conn_state`` picked an event only while all four output FIFOs had
+       room, and the scheduler waits for a query answer after taking a
+       control request. A burst of command capsules fills the control FIFO
+       while a 1,460-byte segment is on the wire, the query stands behind a
+       space return that pushes another ACK request, and the port stops for
+       good. The window FIFO has the same cycle against the credit manager.
+     - serious
+     - Pick an event only when the FIFOs that its program can push have
+       room, so that queries and sent events always run.
+     - Connection state unit bench (see the unit's run record); top-level
+       case not yet written
+   * - T2
+     - ``capsule_queue``'s shared queue engine waits in its window state
+       until the port's space output is free, and ``conn_state`` empties its
+       one-entry space register only when the event runs. A port whose
+       engine is stalled (T1, or a PHY-loss sweep with a full closed FIFO)
+       then stops the capsule queue and every port.
+     - serious
+     - Not fixed. Note the owed space in the connection entry and give it
+       when the port's register frees.
+     - Not yet written
+   * - T3
+     - ``rx_parser`` reports the FIN one cycle after the last payload word,
+       but the reassembly engine reports the capsule of that word 2 to 9
+       cycles later, and the queue engine does not order FIN reports behind
+       it. A last command and a FIN in one segment are reported drained at
+       once, the image sends its FIN, and the forwarded read is aborted.
+     - serious
+     - Not fixed. Carry the FIN through the reassembly engine on the
+       segment's last word.
+     - Not yet written
+   * - T4
+     - The 256 shared chunks serve all four ports in one request queue.
+       Eleven stalled connections on port 0 with 24 queued capsules each
+       hold all of them, and a Connect on port 2 (17 chunks, 4 reserved)
+       waits for good, with every later request of every port behind it.
+     - serious
+     - Not fixed. Four port shares of 64 chunks, each with its own request
+       queue.
+     - Not yet written
+   * - T5
+     - A reset after a C2HTermReq is armed by any data segment sent after
+       the request, so with a one-segment congestion window the connection
+       can be reset before the C2HTermReq itself is sent.
+     - minor
+     - Not fixed. Arm the reset on the sent report of the segment that ends
+       the C2HTermReq PDU.
+     - Not yet written
