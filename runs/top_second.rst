@@ -181,3 +181,78 @@ TCB, so no RST was sent at all.
 The link-train fix was seen to matter once, in variant B. The passing run
 after it does not show that the lock timeout fired, because no probe was
 taken in that run.
+
+After the unit rework
+---------------------
+
+The reworks of ``conn_state``, ``tx_scheduler`` and ``capsule_queue`` left
+five CI tests of variant A and eight of variant B failing at ``e24cc64``.
+Each was looked at with ``$display`` probes of the scheduler's control
+requests, context answers, decisions, transmit events and retransmission
+reads, added to a working copy for the diagnosis only and removed before
+the runs below. The runs were made with
+
+.. code-block:: sh
+
+   python3 tests/top/run_top.py --suite ci --variant A --jobs 5 --wall-limit 300 \
+       --rtl-from-head rtl/core/conn_state.sv,rtl/core/conn_state_pkg.sv
+   python3 tests/top/run_top.py --suite ci --variant B --jobs 5 --wall-limit 300 \
+       --rtl-from-head rtl/core/conn_state.sv,rtl/core/conn_state_pkg.sv
+
+where ``--rtl-from-head`` keeps ``conn_state`` at its committed state, so the
+tree under test is ``e24cc64`` with the three fixes below and nothing else.
+
+The empty segments beyond the data sent were ACKs with a wrong sequence
+number. The new ``conn_state`` fills the sequence field of an ACK request
+with ``SND.NXT`` of its own time, where the old unit left it zero, and the
+scheduler formed the sequence number as the OR of every holder on the
+assumption that all but one are zero. In ``test_tx_reset_mid_traffic`` the
+request carried 20,159 and the context 21,619, and the ACK left with 24,319
+(20,159 OR 21,619). The request's field is now used only when the context's
+``SND.NXT`` is not, so an ACK always carries the context's ``SND.NXT``. The
+fault was not specific to resets. It needed only an ACK request that waited
+behind a data segment, which is why ports that were not reset showed it.
+
+The RST behind ``SND.MAX`` after a Close was the race that the earlier runs
+had described. ``conn_state`` forms the RST request when it aborts, while a
+data segment chosen before the abort is still in the executor. That
+segment's report already moves ``SND.MAX`` of the ended connection, and the
+RST's context query waits for it. The RST now takes its sequence number
+from that context (``SND.MAX``) instead of from the request.
+
+The retransmission that differed after an SDRAM reset was of a segment
+whose ring copy had been cut. On port 0 the first data segment (stream
+offset 156) entered the checksum pass at 531.9 us and stalled on the
+retention write when the ring was lost. ``sdram_ctrl`` drops the rest of a
+segment that was being written at the loss, but the segment was still sent
+and reported at 737.7 us. The ring-loss sweep had run while nothing of the
+connection was unacknowledged, so the connection was kept, and the host's
+loss of that segment made the scheduler resend it from the ring at 903.3 us
+with other bytes and no read error. The scheduler now has a ``ring_open``
+input (``sdram_ready``). A segment that sees the ring closed after its first
+retention word pulses ``ring_error`` once its transmit pass has ended and
+its report has left, and the ring-loss sweep that the pulse starts resets
+the connection. The unit test ``ring_lost_mid_retention`` covers it.
+
+.. list-table:: CI suites after the unit rework
+   :header-rows: 1
+
+   * - Tree
+     - Variant A
+     - Variant B
+   * - ``e24cc64``
+     - 22 of 27
+     - 19 of 27
+   * - with the ACK and RST fixes
+     - 26 of 27
+     - 26 of 27
+   * - with the ring-cut fix as well
+     - 27 of 27
+     - 27 of 27
+
+In both variants the middle row failed only ``test_sdram_reset_mid_traffic``
+(stream offset 156, retransmitted bytes differ). The variant A run of the
+middle row still had the probes in, which only print. In the last row
+each variant ran its 27 tests in about 5 min with five simulators at once,
+after a build of 80 s (A) and 75 s (B). The full-size suites, the Icarus run and the planted
+faults of the top level were not run after these fixes.

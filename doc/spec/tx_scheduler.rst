@@ -269,12 +269,24 @@ be a PDU boundary. A resent segment that ends at a PDU boundary below
 ``SND.MAX`` goes out without PSH. A read that returns with an error is
 reported on ``ring_error`` and nothing is sent.
 
+A segment whose checksum pass has written its first retention word when
+``ring_open`` falls loses the rest of its ring copy, because ``sdram_ctrl``
+drops the cut segment. The segment is still sent and reported, and
+``ring_error`` is pulsed once its transmit pass has ended and its report has
+left. The ring-loss sweep of ``conn_state`` that the pulse starts then finds
+the segment's bytes unacknowledged and resets the connection. The sweep that
+``ring_lost`` itself starts can run before the report and miss it.
+
 Control segments
 ----------------
 
 Control segments go ahead of data at segment granularity. Every request
 except a quiet RST and a retransmission first fetches the connection's
 context, and a request for a connection in state FREE sends nothing.
+The sequence number of an ACK or RST is taken from that context and never
+from the request. A data segment chosen before the request can be reported
+sent after the request was formed, and the context query waits for that
+report.
 
 .. list-table::
    :header-rows: 1
@@ -297,7 +309,7 @@ context, and a request for a connection in state FREE sends nothing.
      - FIN, ACK
      - held as FIN pending while bytes are queued, then sent with ``SND.MAX``
    * - ``CONTROL_RST``
-     - request
+     - ``SND.MAX`` of the context
      - RST, ACK
      - window 0; marks the connection dead, so its queued PDUs are dropped;
        ``quiet`` sends nothing
@@ -423,7 +435,8 @@ report in flight, and the records are cleared by the sweep.
    * - ``ring_error_valid``, ``ring_error_conn``
      - out
      - pulse, ``local_t``
-     - a retransmission read failed
+     - a retransmission read failed, or a segment's retention write was cut
+       by a ring loss
    * - ``arp_valid``, ``arp``, ``arp_ready``
      - in
      - ``arp_request_t``
@@ -439,6 +452,10 @@ report in flight, and the records are cleared by the sweep.
      - retention write; one segment from ``sof`` to ``eof``, payload packed
        from byte 0, connection and ring address (sequence number bits 19:0
        of the first byte) valid on every word
+   * - ``ring_open``
+     - in
+     - 1 bit
+     - the retention rings are kept (``sdram_ready``)
    * - ``fetch_valid``, ``fetch_conn``, ``fetch_address``, ``fetch_length``,
        ``fetch_id``, ``fetch_ready``
      - out

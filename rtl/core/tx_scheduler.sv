@@ -67,6 +67,7 @@ module tx_scheduler
   output conn_t retain_conn,
   output logic [19:0] retain_address,
   input  logic retain_ready,
+  input  logic ring_open,
 
   // sdram_ctrl, retransmission reads
   output logic fetch_valid,
@@ -509,14 +510,15 @@ module tx_scheduler
 
   // sequence number of the job, from the request or the context. every
   // holder is zero unless it belongs to the decision, and new data leaves at
-  // SND.MAX only when it equals SND.NXT
+  // SND.MAX only when it equals SND.NXT. an ACK request carries the SND.NXT
+  // of its own time, which is masked because the context is newer
   logic [31:0] front_seq;
   logic [31:0] slot_seq_held;
   logic use_next;
 
   always_ff @(posedge clk)
-    front_seq <= request_held.seq | reset_held.seq | slot_seq_held |
-                 (use_next ? front_context.snd_nxt : 32'd0);
+    front_seq <= reset_held.seq | slot_seq_held |
+                 (use_next ? front_context.snd_nxt : request_held.seq);
 
   // decision outcome
   logic apply_update, apply_event, apply_fetch, apply_job, apply_error, apply_free;
@@ -666,6 +668,9 @@ module tx_scheduler
             decide_op.clear[FLAG_FIN_PENDING] = 1'b1;
             decide_op.clear[FLAG_RESEND] = 1'b1;
             decide_job = !request_held.quiet && exists;
+            // a segment chosen before the abort may have moved SND.MAX since
+            // the request was formed, and the query follows its report
+            decide_job_data.seq = front_context.snd_max;
             decide_job_data.flags = FLAG_RST | FLAG_ACK;
             decide_job_data.window = '0;
             decide_job_data.report = 1'b0;
@@ -910,8 +915,11 @@ module tx_scheduler
   assign allocate_length = decided_fetch_length;
 
   assign front_slot_free = front_state == FRONT_APPLY && apply_free;
-  assign ring_error_valid = front_state == FRONT_APPLY && apply_error;
-  assign ring_error_conn = front_conn;
+  logic cut_error;
+  local_t cut_conn;
+
+  assign ring_error_valid = front_state == FRONT_APPLY && apply_error || cut_error;
+  assign ring_error_conn = (front_state == FRONT_APPLY && apply_error) ? front_conn : cut_conn;
 
   // executor, checksum pass then transmit pass
 
@@ -1560,6 +1568,37 @@ module tx_scheduler
       tx_push_exec_data.fin = job.flags[0];
     end
   end
+
+  // a ring lost after the first retention word of a segment loses the rest
+  // of it in sdram_ctrl. the segment is still sent and reported, so a ring
+  // error follows its report and the ring-loss sweep resets its connection.
+  logic job_retained, job_cut, cut_pending;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      job_retained <= 1'b0;
+      job_cut <= 1'b0;
+      cut_pending <= 1'b0;
+    end else begin
+      if (job_take) begin
+        job_retained <= 1'b0;
+        job_cut <= 1'b0;
+      end else begin
+        if (retain_valid && retain_ready)
+          job_retained <= 1'b1;
+        if (job_retained && !ring_open)
+          job_cut <= 1'b1;
+      end
+      if (exec_state == EXEC_END && job_cut && !finish_pending && (!end_pending || exec_op_grant)) begin
+        cut_pending <= 1'b1;
+        cut_conn <= job.conn;
+      end else if (cut_error) begin
+        cut_pending <= 1'b0;
+      end
+    end
+  end
+
+  assign cut_error = cut_pending && !tx_valid && !(front_state == FRONT_APPLY && apply_error);
 
   // executor sequence
   always_ff @(posedge clk) begin

@@ -729,6 +729,7 @@ module plasencia_top
       .retain_conn(retain_conn[port]),
       .retain_address(retain_address[port]),
       .retain_ready(retain_ready[port]),
+      .ring_open(sdram_ready),
       .fetch_valid(fetch_valid[port]),
       .fetch_conn(fetch_conn[port]),
       .fetch_address(fetch_address[port]),

@@ -145,8 +145,10 @@ class Harness:
         self.credits = []
         self.descriptors = 0
         self.ring_errors = []
+        self.ring_error_cycles = []
         self.mac_ready = lambda cycle: cycle % 3 == 0
         self.retain_ready = lambda cycle: True
+        self.ring_open = lambda cycle: True
         self.tx_ready = lambda cycle: True
         self.context_latency = 5
         self.retain_ignores_ready = False
@@ -164,8 +166,8 @@ class Harness:
                      "pdu", "context_in", "control", "wake_conn", "arp", "reset_request",
                      "return_word", "return_error"):
             getattr(dut, name).value = 0
-        for name in ("credit_release_ready", "tx_ready", "query_ready", "retain_ready", "fetch_ready",
-                     "mac_ready"):
+        for name in ("credit_release_ready", "tx_ready", "query_ready", "retain_ready", "ring_open",
+                     "fetch_ready", "mac_ready"):
             getattr(dut, name).value = 1
         dut.rst.value = 1
         for _ in range(5):
@@ -301,6 +303,7 @@ class Harness:
             self.descriptors += 1
         if v("ring_error_valid"):
             self.ring_errors.append(v("ring_error_conn"))
+            self.ring_error_cycles.append(self.cycle)
 
         if v("tx_valid") and v("tx_ready"):
             event = unpack("tx_event_t", v("tx_event"))
@@ -447,6 +450,7 @@ class Harness:
 
         # SDRAM stand-in
         dut.retain_ready.value = int(self.retain_ready(self.cycle))
+        dut.ring_open.value = int(self.ring_open(self.cycle))
         if self.return_words and self.return_words[0][0] <= self.cycle:
             dut.return_valid.value = 1
             dut.return_word.value = self.return_words[0][1]

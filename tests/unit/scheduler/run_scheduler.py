@@ -24,9 +24,9 @@ SOURCES = [
 TESTS = [
     "segments_of_one_pdu", "pdus_span_segments", "window_limits_eligibility",
     "partial_segment_when_nothing_in_flight", "round_robin_fairness", "control_segments",
-    "retransmission_from_ring", "go_back_to_snd_nxt", "arp_reply", "reset_without_connection",
-    "abort_discards_pdus", "full_segment_rate", "back_pressure", "reset_mid_segment",
-    "no_stale_request_after_reset",
+    "retransmission_from_ring", "ring_lost_mid_retention", "go_back_to_snd_nxt", "arp_reply",
+    "reset_without_connection", "abort_discards_pdus", "full_segment_rate", "back_pressure",
+    "reset_mid_segment", "no_stale_request_after_reset",
 ]
 
 # the 128-connection build runs the tests that depend on the connection count

@@ -172,6 +172,8 @@ async def control_segments(dut):
     tcb.snd_una = tcb.snd_nxt = tcb.snd_max = 0x1234_5678
     cases = [
         (dict(kind="ACK", seq=0), tcp_frame(tcb, tcb.snd_nxt, ACK)),
+        # an ACK request may carry an older SND.NXT, the context's is sent
+        (dict(kind="ACK", seq=0x1234_5601), tcp_frame(tcb, tcb.snd_nxt, ACK)),
         (dict(kind="SYN_ACK", seq=0x1234_5677),
          tcp_frame(tcb, 0x1234_5677, SYN | ACK, mss=1460, window_scale=None if planted("control") else 0)),
         (dict(kind="PROBE", seq=0x1234_5677), tcp_frame(tcb, 0x1234_5677, ACK)),
@@ -187,10 +189,13 @@ async def control_segments(dut):
     check_frame(frames[0], tcp_frame(tcb, 0x1234_5677, SYN | ACK, mss=1460), "SYN-ACK without scale")
     acks = [e for e in h.events("SENT", 9) if e["length"] == 0 and not e["fin"]]
     assert acks and all(e["ack"] == tcb.rcv_nxt for e in acks), acks
+    # the RST carries SND.MAX of its context, which a segment sent after the
+    # request was formed has moved past the request's own sequence number
+    tcb.snd_max = 0x1234_5679 + 1460
     h.send("control", conn=9, kind="RST", seq=0x1234_5679, quiet=1)
     h.send("control", conn=9, kind="RST", seq=0x1234_5679)
     frames = await h.frames_out(1)
-    check_frame(frames[0], tcp_frame(tcb, 0x1234_5679, RST | ACK, window=0), "RST")
+    check_frame(frames[0], tcp_frame(tcb, tcb.snd_max, RST | ACK, window=0), "RST")
     await h.idle()
     assert not h.frames, "the quiet RST left a segment"
     h.check_clean()
@@ -220,6 +225,25 @@ async def retransmission_from_ring(dut):
     await h.until(lambda: h.ring_errors, what="ring error report")
     await h.idle()
     assert h.ring_errors == [11] and not h.frames, (h.ring_errors, len(h.frames))
+    h.check_clean()
+
+
+@cocotb.test()
+async def ring_lost_mid_retention(dut):
+    """A ring lost while a segment is being retained leaves it without a ring copy, so a ring
+    error must follow the segment's report."""
+    h = await setup(dut)
+    tcb = h.tcb(5)
+    h.queue(c2h_data(5, 2048))
+    await h.until(lambda: h.dut.retain_valid.value == 1, what="first retention word")
+    lost = h.cycle + 4
+    h.retain_ready = lambda cycle: not lost <= cycle < lost + 120
+    h.ring_open = lambda cycle: not lost <= cycle < lost + 100
+    await h.frames_out(2)
+    await h.idle()
+    assert h.ring_errors == [5], h.ring_errors
+    first = [e["cycle"] for e in h.events("SENT", 5) if e["seq"] == tcb.snd_una and e["length"] == 1460]
+    assert first and first[0] < h.ring_error_cycles[0], (first, h.ring_error_cycles)
     h.check_clean()
 
 

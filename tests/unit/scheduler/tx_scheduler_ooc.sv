@@ -62,6 +62,7 @@ module tx_scheduler_a
   output conn_t retain_conn,
   output logic [19:0] retain_address,
   input  logic retain_ready,
+  input  logic ring_open,
 
   // sdram_ctrl, retransmission reads
   output logic fetch_valid,
@@ -154,6 +155,7 @@ module tx_scheduler_b
   output conn_t retain_conn,
   output logic [19:0] retain_address,
   input  logic retain_ready,
+  input  logic ring_open,
 
   // sdram_ctrl, retransmission reads
   output logic fetch_valid,

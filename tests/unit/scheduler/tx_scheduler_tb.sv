@@ -59,6 +59,7 @@ module tx_scheduler_tb
   output conn_t retain_conn,
   output logic [19:0] retain_address,
   input  logic retain_ready,
+  input  logic ring_open,
   output logic fetch_valid,
   output conn_t fetch_conn,
   output logic [19:0] fetch_address,
