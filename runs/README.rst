@@ -13,6 +13,12 @@ and routed designs stay in ``build/`` and are never committed.
      - Run
    * - ``pnr_first.rst``
      - first place and route of both variants on the full device
+   * - ``pnr_floorplan.rst``
+     - floorplan regions, shell lock and crossing check on the netlists of the
+       first run
+   * - ``pnr_second.rst``
+     - global clock lines, the first routed designs and the release run of
+       both variants
    * - ``synth_first.rst``
      - first full synthesis, which did not fit the device
    * - ``model_link.rst``

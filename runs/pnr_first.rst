@@ -146,12 +146,12 @@ Run 3, variant A::
 Pictures
 --------
 
-``placement_A.png`` and ``placement_B.png`` show run 3, one pixel block per
-tile coloured by the unit that holds most of its cells (made by
-``scripts/placement_png.py``): MAC orange, receive parser blue, connection
-state green, capsule queue magenta, frame router violet, link receiver
-yellow, PDU builder red, scheduler light blue, SDRAM controller brown,
-register bus light grey, clocks white.
+The pictures of run 3 were replaced by those of the release run in the
+record of the second place and route. ``scripts/placement_png.py`` draws one
+pixel block per tile coloured by the unit that holds most of its cells: MAC
+orange, receive parser blue, connection state green, capsule queue magenta,
+frame router violet, link receiver yellow, PDU builder red, scheduler light
+blue, SDRAM controller brown, register bus light grey, clocks white.
 
 Cause and next steps
 --------------------
