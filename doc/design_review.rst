@@ -183,10 +183,14 @@ record yet.
        space return that pushes another ACK request, and the port stops for
        good. The window FIFO has the same cycle against the credit manager.
      - serious
-     - Pick an event only when the FIFOs that its program can push have
-       room, so that queries and sent events always run.
-     - Connection state unit bench (see the unit's run record); top-level
-       case not yet written
+     - Sent, query and grant events, which the scheduler and the credit
+       manager wait for, leave the arrival queue and pass a head that has no
+       room, and skip a push into a full FIFO (the FIN, reset or window
+       event is left to a later event). A queued event needs room only in
+       the FIFOs that it can push.
+     - Connection state unit bench ``control_full_query`` and
+       ``window_full_grant``, passing, both seen to fail on the unit before
+       the fix. Top-level case not yet written
    * - T2
      - ``capsule_queue``'s shared queue engine waits in its window state
        until the port's space output is free, and ``conn_state`` empties its

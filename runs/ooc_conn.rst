@@ -230,6 +230,139 @@ The worst path of variant A now ends in the temporaries (seed 2, 2.65 ns
 logic and 5.21 ns routing into ``temps_y`` write data). The unit grew by 20
 LUT4 in A and 19 in B and stays 12 % over its LUT budget.
 
+Output FIFO deadlock
+--------------------
+
+The engine used to pick an event only while all four output FIFOs had
+room, in strict arrival order. The scheduler holds ``control_ready`` low
+while it waits for a context answer, and the credit manager takes no window
+event while it waits for a grant answer, so a query or grant queued behind
+an event that needed a full FIFO was never answered and the port stopped.
+The new unit tests ``control_full_query`` and ``window_full_grant`` show
+this on the previous source (no answer to the query, no grant answer within
+400 cycles).
+
+Sent, query and grant events now leave the arrival FIFO. Each counts the
+queued events ahead of it, so the order is unchanged while the FIFOs have
+room, and it passes a queued event whose FIFOs are full. A queued event
+needs room only in the FIFOs that its kind can push. Sent and grant events
+can also push (a FIN or reset once the flight is acknowledged, a reopen, the
+close of a refused grant), so they skip a push into a full FIFO instead of
+waiting. The FIFO full flags became registers.
+
+The first placements of the fix missed the clock. The pick had gained the
+room tests and the answer selection in front of the event kind, index and
+entry decode. In the first try the worst path of A ran from the closed FIFO
+pointers through the full compare into ``conn``, and before the last change
+that of B, seed 2, was this::
+
+  Source unit.oldest_TRELLIS_FF_Q_7.Q
+  Source unit.window_fifo.full_LUT4_A_Z_LUT4_Z.F
+  Source unit.pick_LUT4_Z_D_LUT4_Z.F
+  Source unit.pick_entry_LUT4_Z.F
+  setup  0.17  9.03 Source unit.microcode.0.0.ADB9
+  2.19 ns logic, 6.84 ns routing
+
+The kind and index of the picked event are now one-hot and-or selects, the
+window room test reads the oldest set directly, and the decision that the
+head is blocked is registered. The answers see it a cycle late, which only
+lets one pass early in the cycle after the head got room.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - LUT4
+     - CCU2C
+     - DPR16X4
+     - LUT equivalents
+     - Fmax, seed 1
+     - Fmax, seed 2
+   * - A, before
+     - 1,451
+     - 68
+     - 50
+     - 1,687
+     - 130.58 MHz
+     - 127.28 MHz
+   * - A, first try
+     - 1,514
+     - 68
+     - 50
+     - 1,750
+     - 115.79 MHz
+     - 114.25 MHz
+   * - A, registered full flags
+     - 1,516
+     - 68
+     - 50
+     - 1,752
+     - 116.33 MHz
+     - 111.96 MHz
+   * - A, and-or selects
+     - 1,513
+     - 68
+     - 50
+     - 1,749
+     - 119.40 MHz
+     - 123.62 MHz
+   * - A, after
+     - 1,527
+     - 68
+     - 50
+     - 1,763
+     - 125.49 MHz
+     - 127.81 MHz
+   * - B, before
+     - 1,441
+     - 70
+     - 50
+     - 1,681
+     - 127.86 MHz
+     - 130.86 MHz
+   * - B, registered full flags
+     - 1,538
+     - 70
+     - 50
+     - 1,778
+     - 111.71 MHz
+     - 111.12 MHz
+   * - B, and-or selects
+     - 1,520
+     - 70
+     - 50
+     - 1,760
+     - 127.08 MHz
+     - 110.73 MHz
+   * - B, after
+     - 1,506
+     - 70
+     - 50
+     - 1,746
+     - 127.63 MHz
+     - 128.02 MHz
+
+The "after" rows are from ``make conn-ooc`` on the final source, the others
+from the same script on the intermediate sources (variant B of the first try
+was not placed). The clock is met in both variants again. The unit grew by
+76 LUT equivalents in A and 65 in B, and is now 18 % over its LUT budget in
+A and 16 % in B. A probe
+with the full flags as compares again also met the clock (A 1,513 LUT4 at
+130.07 and 131.22 MHz, B 1,535 LUT4 at 128.17 and 125.49 MHz) and was not
+kept, because B grew by more than A shrank.
+
+The unit tests cover a query and a grant answered against a full FIFO, and
+``make conn-plants`` catches a pass that is removed, a head that ignores the
+control FIFO (the testbench flags every push into a full FIFO) and a refused
+grant that pushes into a full window FIFO. No test reaches a sent or grant
+event that skips a FIN or reset, because the event that empties the flight
+or asks for the FIN or reset normally makes it itself.
+
+Not run: the top-level testbench with the new pick, and ``make
+model-conn``. The model has no output FIFOs, so a head never waits for room
+in it, and its arrival order is the one that the unit keeps while the FIFOs
+have room.
+
 rx_parser
 ---------
 

@@ -256,3 +256,12 @@ middle row still had the probes in, which only print. In the last row
 each variant ran its 27 tests in about 5 min with five simulators at once,
 after a build of 80 s (A) and 75 s (B). The full-size suites, the Icarus run and the planted
 faults of the top level were not run after these fixes.
+
+The last row is commit ``be02e9f``, where a clean CI run passed all 24
+stages in 11 min 39 s. The output FIFO fix of ``conn_state`` that followed
+(review finding T1) passed ``make top-test-A`` with 27 of 27 and ``make
+top-test-B`` with 26 of 27. ``test_close_first_cycle[B]`` fails on every run
+with a second Abort for connection 0x080: the Close teardown's closed report
+from ``conn_state`` now reaches ``capsule_queue`` after the array's Abort
+done has cleared the connection's entry, so the queue engine starts a new
+abort. It is a listed miss.

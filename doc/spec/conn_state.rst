@@ -182,12 +182,27 @@ Sources and ordering
 
 Each source has a one-entry input register with ready equal to "register
 empty", and the register is emptied when its event ends. Every cycle in
-which one or more registers load puts the set of them into an arrival FIFO.
-The engine takes the oldest set and serves its sources lowest number first,
-so events are applied in arrival order, events of one cycle by source
-number. An event is picked only while the engine is idle and every output
-FIFO has room for one entry. The oldest waiting event is picked within two
-cycles of the end of the running one.
+which one or more registers of sources 0 and 4 to 7 load puts the set of
+them into an arrival FIFO, and the engine takes the oldest set and serves
+its sources lowest number first. Sent, query and grant events are kept out
+of that FIFO. Each of them counts the queued events that arrived before it
+and is due when the count is zero, and one bit per pair orders them among
+themselves. Events are therefore applied in arrival order, events of one
+cycle by source number. An event is picked only while the engine is idle,
+and the oldest waiting event is picked within two cycles of the end of the
+running one.
+
+A queued event is picked only while every output FIFO that its kind can
+push has room for one entry (the window FIFO counts only for segment and
+cancel events). Sent, query and grant events never wait for room, and they
+pass a queued event that has none, because the scheduler and the credit
+manager hold their FIFOs while they wait for an answer. A sent or grant
+event picked while a FIFO is full makes no push into it. A FIN request or a
+reset that waits for everything sent to be acknowledged is then left to a
+later event of the TCB (the next timer visit at the latest), and a reopen
+to the next acknowledgement, sent event or cancel. A refused grant still
+closes the window and its reopen is reported as usual, but the closing
+window event is not sent.
 
 .. list-table::
    :header-rows: 1
@@ -438,17 +453,17 @@ Sizes
      - 4
      - 10
    * - LUT4 / CCU2C / DPR16X4 per port (yosys ``synth_ecp5``)
-     - 1,451 / 68 / 50
-     - 1,441 / 70 / 50
+     - 1,527 / 68 / 50
+     - 1,506 / 70 / 50
    * - LUT equivalents (LUT4 + 2 CCU2C + 2 DPR16X4)
-     - 1,687
-     - 1,681
+     - 1,763
+     - 1,746
    * - LUT budget per port
      - 1,500
      - 1,500
    * - Fmax out of context, worse of seeds 1 and 2 (target 120 MHz)
-     - 127.28 MHz
-     - 127.86 MHz
+     - 125.49 MHz
+     - 127.63 MHz
 
 The figures come from the run record Out-of-context runs of conn_state and
 rx_parser.

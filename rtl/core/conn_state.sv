@@ -376,12 +376,16 @@ module conn_state
 
   // arrival order. An entry holds the sources that loaded in one cycle, and
   // they are served lowest number first.
+  localparam logic [SOURCES-1:0] ANSWERED = SOURCES'((1 << SRC_TX) | (1 << SRC_QUERY) | (1 << SRC_GRANT));
+
+  logic [SOURCES-1:0] ordered_load;
   logic [SOURCES-1:0] arrivals [8];
   logic [2:0] arrival_head, arrival_tail;
   logic [3:0] arrival_count;
   logic [SOURCES-1:0] oldest;
   logic oldest_take;
 
+  assign ordered_load = source_load & ~ANSWERED;
   assign oldest_take = oldest == '0 && arrival_count != '0;
 
   always_ff @(posedge clk) begin
@@ -391,18 +395,18 @@ module conn_state
       arrival_count <= '0;
       oldest <= '0;
     end else begin
-      if (|source_load)
+      if (|ordered_load)
         arrival_tail <= arrival_tail + 3'd1;
       if (oldest_take)
         arrival_head <= arrival_head + 3'd1;
-      arrival_count <= arrival_count + 4'(|source_load) - 4'(oldest_take);
+      arrival_count <= arrival_count + 4'(|ordered_load) - 4'(oldest_take);
       if (oldest_take)
         oldest <= arrivals[arrival_head];
       else
         oldest <= oldest & ~source_clear;
     end
-    if (|source_load)
-      arrivals[arrival_tail] <= source_load;
+    if (|ordered_load)
+      arrivals[arrival_tail] <= ordered_load;
   end
 
   // free list of tcbs, kept in the slot word of the tcb ram
@@ -428,9 +432,7 @@ module conn_state
 
   // output fifos
   logic control_full, window_full, closed_full, remove_full;
-  logic outputs_have_room;
-
-  assign outputs_have_room = !control_full && !window_full && !closed_full && !remove_full;
+  logic short_closing, short_window;
 
   // the event in work
   event_kind_t kind;
@@ -441,50 +443,96 @@ module conn_state
   ins_t u;
   logic finish;
 
+  // sent, query and grant events stay out of the queue, because the
+  // scheduler and the credit manager hold the output fifos while they wait
+  // for an answer. Each counts the queued events that arrived before it,
+  // which keeps the arrival order, and it may pass a head that has no room.
+  logic [2:0] ahead [SRC_TX:SRC_GRANT];
+  logic [2:0] ordered_pending;
+  logic ordered_done;
+
+  always_comb begin
+    ordered_pending = 3'(source_load[SRC_SEGMENT]);
+    for (int s = 0; s < SOURCES; s++)
+      if (!ANSWERED[s] && source_valid[s] && !source_clear[s])
+        ordered_pending = ordered_pending + 3'd1;
+  end
+
+  assign ordered_done = finish && |(source_now & ~ANSWERED);
+
+  always_ff @(posedge clk)
+    for (int s = SRC_TX; s <= SRC_GRANT; s++)
+      if (source_load[s])
+        ahead[s] <= ordered_pending;
+      else if (ordered_done && ahead[s] != '0)
+        ahead[s] <= ahead[s] - 3'd1;
+
+  // arrival order between the answered sources, one bit per pair
+  logic [SOURCES-1:0] pending;
+  logic first_in [SRC_TX:SRC_GRANT][SRC_TX:SRC_GRANT];
+
+  assign pending = source_valid & ~source_clear;
+
+  always_ff @(posedge clk)
+    for (int a = SRC_TX; a <= SRC_GRANT; a++)
+      for (int b = a + 1; b <= SRC_GRANT; b++)
+        if (source_load[a])
+          first_in[a][b] <= source_load[b] || !pending[b];
+        else if (source_load[b])
+          first_in[a][b] <= pending[a];
+
+  function automatic logic [SOURCES-1:0] first_answer(logic [SOURCES-1:0] set);
+    logic [SOURCES-1:0] first;
+    first = '0;
+    for (int a = SRC_TX; a <= SRC_GRANT; a++) begin
+      first[a] = set[a];
+      for (int b = SRC_TX; b <= SRC_GRANT; b++)
+        if (b != a && set[b] && (b < a ? first_in[b][a] : !first_in[a][b]))
+          first[a] = 1'b0;
+    end
+    return first;
+  endfunction
+
   // pick
-  logic [SOURCES-1:0] pick_onehot;
+  logic [SOURCES-1:0] pick_onehot, head_onehot, answers;
+  logic head_room, head_blocked;
   logic pick;
   event_kind_t pick_kind;
   local_t pick_conn;
   logic [8:0] pick_entry;
 
   always_comb begin
-    pick_onehot = '0;
+    head_onehot = '0;
     for (int s = SOURCES - 1; s >= 0; s--)
       if (oldest[s])
-        pick_onehot = SOURCES'(1) << s;
-    pick = !active && |oldest && outputs_have_room;
+        head_onehot = SOURCES'(1) << s;
 
-    pick_kind = EV_SEGMENT;
-    pick_conn = segment_held.conn;
-    if (pick_onehot[SRC_TX]) begin
-      pick_kind = EV_TX;
-      pick_conn = tx_held.conn;
-    end
-    if (pick_onehot[SRC_QUERY]) begin
-      pick_kind = EV_QUERY;
-      pick_conn = query_held;
-    end
-    if (pick_onehot[SRC_GRANT]) begin
-      pick_kind = EV_GRANT;
-      pick_conn = grant_held.conn;
-    end
-    if (pick_onehot[SRC_CANCEL]) begin
-      pick_kind = EV_CANCEL;
-      pick_conn = cancel_held.conn;
-    end
-    if (pick_onehot[SRC_SPACE]) begin
-      pick_kind = EV_SPACE;
-      pick_conn = space_held.conn;
-    end
-    if (pick_onehot[SRC_REQUEST]) begin
-      pick_kind = request_kind;
-      pick_conn = request_conn;
-    end
-    if (pick_onehot[SRC_SCAN]) begin
-      pick_kind = scan_kind;
-      pick_conn = scan_conn;
-    end
+    // only segment and cancel events can reopen a window. They are the two
+    // lowest queued sources, so either one in the set is its head.
+    head_room = !control_full && !closed_full && !remove_full &&
+                !(window_full && (oldest[SRC_SEGMENT] || oldest[SRC_CANCEL]));
+    answers = '0;
+    for (int s = SRC_TX; s <= SRC_GRANT; s++)
+      answers[s] = source_valid[s] && (ahead[s] == '0 || head_blocked);
+    pick_onehot = |answers ? first_answer(answers) : head_onehot;
+    pick = !active && (|answers || |oldest && head_room);
+
+    // one-hot and-or selects, to keep the pick shallow
+    pick_kind = event_kind_t'((pick_onehot[SRC_TX] ? EV_TX : 4'd0) |
+                              (pick_onehot[SRC_QUERY] ? EV_QUERY : 4'd0) |
+                              (pick_onehot[SRC_GRANT] ? EV_GRANT : 4'd0) |
+                              (pick_onehot[SRC_CANCEL] ? EV_CANCEL : 4'd0) |
+                              (pick_onehot[SRC_SPACE] ? EV_SPACE : 4'd0) |
+                              (pick_onehot[SRC_REQUEST] ? request_kind : 4'd0) |
+                              (pick_onehot[SRC_SCAN] ? scan_kind : 4'd0));
+    pick_conn = (pick_onehot[SRC_SEGMENT] ? segment_held.conn : '0) |
+                (pick_onehot[SRC_TX] ? tx_held.conn : '0) |
+                (pick_onehot[SRC_QUERY] ? query_held : '0) |
+                (pick_onehot[SRC_GRANT] ? grant_held.conn : '0) |
+                (pick_onehot[SRC_CANCEL] ? cancel_held.conn : '0) |
+                (pick_onehot[SRC_SPACE] ? space_held.conn : '0) |
+                (pick_onehot[SRC_REQUEST] ? request_conn : '0) |
+                (pick_onehot[SRC_SCAN] ? scan_conn : '0);
   end
 
   // program blocks. An instruction adds x and y into s, may load a temporary,
@@ -950,7 +998,7 @@ module conn_state
   always_ff @(posedge clk) begin
     if (pick) begin
       scaled <= 30'(segment_held.window);
-      shift_left <= (pick_kind == EV_SEGMENT && !segment_held.syn) ? 4'hF : 4'd0;
+      shift_left <= (pick_onehot[SRC_SEGMENT] && !segment_held.syn) ? 4'hF : 4'd0;
     end else if (shift_left == 4'hF) begin
       if (active && u.l == L_FL)
         shift_left <= r[11:8];
@@ -1553,7 +1601,7 @@ module conn_state
     d_free = body.free;
     d_deliver = body.deliver;
     d_granted = body.granted;
-    d_window_closed = body.window_closed;
+    d_window_closed = body.window_closed && !short_window;
 
     waiting = n1.grant_closed || n1.tx_blocked;
     d_persist_start = 1'b0;
@@ -1567,7 +1615,7 @@ module conn_state
     end
 
     // fin or reset once everything sent is acknowledged
-    if (d_write && !abort && !body.free_tcb && flight_zero && !control_now) begin
+    if (d_write && !abort && !body.free_tcb && flight_zero && !control_now && !short_closing) begin
       if (n1.reset_wanted && n1.sent_since && synchronized) begin
         abort = 1'b1;
       end else if (n1.fin_wanted && !n1.fin_requested && n1.state == TCP_CLOSE_WAIT) begin
@@ -1586,7 +1634,7 @@ module conn_state
     end
 
     d_quiet = 1'b0;
-    need_open = d_write && body.check_open && n1.grant_closed;
+    need_open = d_write && body.check_open && n1.grant_closed && !short_window;
     if (abort) begin
       n1.state = TCP_ENDED;
       n1.timer_kind = TIMER_OFF;
@@ -1747,16 +1795,23 @@ module conn_state
     end
   end
 
+  // a blocked head is seen a cycle late, so an answer can pass a head in the
+  // cycle after it got room, which only moves that answer forward
+  always_ff @(posedge clk)
+    head_blocked <= |oldest && !head_room;
+
   // conn comes from the free list for an opening syn
   always_ff @(posedge clk) begin
     if (pick) begin
-      if (pick_kind == EV_SEGMENT && !segment_held.lookup_hit)
+      if (pick_onehot[SRC_SEGMENT] && !segment_held.lookup_hit)
         conn <= free_empty ? '0 : local_t'(free_head);
       else
         conn <= pick_conn;
       kind <= pick_kind;
       source_now <= pick_onehot;
-      no_tcb <= pick_kind == EV_SEGMENT && !segment_held.lookup_hit && free_empty;
+      short_closing <= |(pick_onehot & ANSWERED) && (control_full || closed_full || remove_full);
+      short_window <= |(pick_onehot & ANSWERED) && window_full;
+      no_tcb <= pick_onehot[SRC_SEGMENT] && !segment_held.lookup_hit && free_empty;
     end else if (active && enable && u.l == L_CONN) begin
       conn <= local_t'(r[INDEX_BITS-1:0]);
     end
@@ -1920,20 +1975,27 @@ module conn_state_fifo #(
 
   logic [WIDTH-1:0] entries [DEPTH];
   logic [BITS:0] head, tail;
+  logic pop;
 
   assign pop_valid = head != tail;
-  assign full = head == {~tail[BITS], tail[BITS-1:0]};
+  assign pop = pop_valid && pop_ready;
   assign pop_data = entries[head[BITS-1:0]];
 
+  // full is a register because it steers the pick
   always_ff @(posedge clk) begin
     if (rst) begin
       head <= '0;
       tail <= '0;
+      full <= 1'b0;
     end else begin
       if (push)
         tail <= tail + 1'b1;
-      if (pop_valid && pop_ready)
+      if (pop)
         head <= head + 1'b1;
+      if (push && !pop)
+        full <= tail + 1'b1 == {~head[BITS], head[BITS-1:0]};
+      else if (pop && !push)
+        full <= 1'b0;
     end
     if (push)
       entries[tail[BITS-1:0]] <= push_data;

@@ -47,6 +47,7 @@ class Harness:
         self.dut = dut
         self.cycle = 0
         self.seen = {name: [] for name in OUTPUTS}
+        self.overflows = []
 
     async def start(self):
         dut = self.dut
@@ -78,6 +79,9 @@ class Harness:
             await RisingEdge(dut.clk)
             await ReadOnly()
             self.cycle += 1
+            for fifo in ("control", "window", "closed", "remove"):
+                if int(getattr(dut, f"{fifo}_push").value) and int(getattr(dut, f"{fifo}_full").value):
+                    self.overflows.append((fifo, self.cycle))
             for name, (valid, data, ready, layout) in OUTPUTS.items():
                 if int(getattr(dut, valid).value) and (ready is None or int(getattr(dut, ready).value)):
                     raw = int(getattr(dut, data).value)

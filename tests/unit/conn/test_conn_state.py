@@ -4,7 +4,7 @@ import os
 from pathlib import Path
 
 import cocotb
-from cocotb.triggers import ReadOnly, RisingEdge
+from cocotb.triggers import ReadOnly, RisingEdge, Timer
 
 from conn_harness import CONFIG, HOST_IP, HOST_MAC, SWEEP_CYCLES, TICK_CYCLES, Harness
 
@@ -416,3 +416,74 @@ async def teardown_reset_and_late_send(dut):
     assert context["snd_max"] == (second_iss + 701) & MASK and context["snd_una"] == (second_iss + 1) & MASK
     await h.clocks(40)
     assert not h.take("control") and not h.take("closed"), "a sent event on an ended connection made an output"
+
+
+@cocotb.test(timeout_time=20000, timeout_unit="us")
+async def control_full_query(dut):
+    """A query is answered while the control fifo is full and events that need it wait."""
+    h = Harness(dut)
+    await h.start()
+    conn, iss = await h.open()
+
+    # the scheduler is sending a long segment and takes no request
+    dut.control_ready.value = 0
+    for _ in range(8):
+        await h.send("space", conn=conn, bytes=100)
+        await h.clocks(30)
+    assert int(dut.control_full.value) == 1, "eight window updates did not fill the control fifo"
+
+    # an out-of-order segment and a space return wait for room
+    await h.send("segment", conn=conn, lookup_hit=1, seq=5000, ack=iss + 1, ack_flag=1, window=65535,
+                 payload_length=72)
+    await h.send("space", conn=conn, bytes=100)
+
+    # the scheduler takes one request and asks for the context
+    dut.control_ready.value = 1
+    await RisingEdge(dut.clk)
+    await ReadOnly()
+    await Timer(1, unit="ns")
+    dut.control_ready.value = 0
+    context = await h.query(conn)
+    assert context["conn"] == conn and context["state"] == "ESTABLISHED", context
+    await h.send("tx", conn=conn, seq=iss + 1, length=0, ack=1001)
+    context = await h.query(conn)
+    assert context["conn"] == conn, context
+
+    dut.control_ready.value = 1
+    control = await h.wait_for("control", count=10)
+    assert all(c["kind"] == "ACK" and c["conn"] == conn for c in control), control
+    assert h.take("verdict")[-1]["deliver"] == 0, "out-of-order segment delivered"
+    await h.clocks(60)
+    assert not h.take("control"), "more requests than events"
+    assert not h.overflows, f"push into a full fifo: {h.overflows}"
+
+
+@cocotb.test(timeout_time=20000, timeout_unit="us")
+async def window_full_grant(dut):
+    """A refused grant is answered while the window fifo is full."""
+    h = Harness(dut)
+    await h.start()
+    conns = []
+    for index in range(9):
+        conn, iss = await h.open(remote_port=41000 + index, window=512)
+        conns.append(conn)
+
+    # the credit manager waits for each answer and takes no window event
+    dut.window_ready.value = 0
+    for conn in conns[:8]:
+        await h.send("grant", conn=conn, length=2048)
+        assert (await h.wait_for("answer"))[0]["granted"] == 0
+    await h.clocks(4)
+    assert int(dut.window_full.value) == 1, "eight refused grants did not fill the window fifo"
+    await h.send("grant", conn=conns[8], length=2048)
+    answer = await h.wait_for("answer", limit=400)
+    assert answer[0] == {**answer[0], "conn": conns[8], "granted": 0}, answer
+
+    # the refused connection still reopens once the frame fits
+    dut.window_ready.value = 1
+    window = await h.wait_for("window", count=8)
+    assert [w["conn"] for w in window] == conns[:8] and not any(w["open"] for w in window), window
+    await h.segment(conn=conns[8], lookup_hit=1, seq=1001, ack=iss + 1, ack_flag=1, window=8000)
+    window = await h.wait_for("window")
+    assert window[0] == {**window[0], "conn": conns[8], "open": 1}, window
+    assert not h.overflows, f"push into a full fifo: {h.overflows}"

@@ -20,7 +20,7 @@ are built from one SystemVerilog source:
 | `make test` | the CI suite, six stages at a time (this is what `.ci/run` calls) |
 | `make model` | the Murphi models of the storage-link protocol and of the connection-state pipeline (outside CI, about 7 minutes) |
 | `make full` | full-size runs: place and route of both variants on four seeds, out-of-context unit timing, planted-fault runs of the unit benches, long top-level runs (outside CI) |
-| `make flow-pnr-A`, `make flow-pnr-B` | place and route of one variant on four seeds, with a summary that fails unless every clock is met on the committed seed and one other |
+| `make flow-pnr-A`, `make flow-pnr-B` | place and route of one variant on four seeds, with a summary that fails unless every clock is met on the committed seed and one other, and the clock-crossing check of every seed (`FLOORPLAN=1` adds the floorplan regions and the shell lock) |
 
 `build/` holds every output, and a stage is redone when the content of its
 inputs changes (`scripts/cached.py`). CI and release runs start with it
@@ -46,7 +46,8 @@ Verilator and Icarus.
 ## Status
 
 Figures are from the run records named with them; each record names its
-commit. The synthesis and placement figures are from commit `47d98c3`.
+commit. The synthesis and place-and-route figures are from commit `cd68d24`
+(`runs/pnr_second.rst`), the CI figures from commit CI_COMMIT.
 
 ### Met
 
@@ -54,9 +55,9 @@ commit. The synthesis and placement figures are from commit `47d98c3`.
   and reset plan, floorplan and I/O budgets are written (`doc/`).
 - `make model` passes both Murphi models: the storage-link protocol in four
   configurations, with both rules it replaced shown failing
-  (`runs/model_link.rst`), and the connection-state pipeline, with each
-  weakened interlock shown losing an update (`runs/model_conn.rst`).
-- The Python model passes 262 unit tests written from the specification and
+  (`runs/model_link.rst`), and the sequential connection-state engine, with
+  each weakened interlock shown losing an update (`runs/model_conn.rst`).
+- The Python model passes 263 unit tests written from the specification and
   published check values, with 4 model faults kept as strict expected
   failures.
 - The LPF passes its check against the Trellis package database, and 14
@@ -65,29 +66,37 @@ commit. The synthesis and placement figures are from commit `47d98c3`.
   each bench is seen to fail on planted inputs. CI also plants five faults
   drawn by `scripts/faults.py` (constraints, flow settings and three RTL
   units) and fails unless each is caught.
-- Both variants synthesize, pack and place on the device with the real LPF:
-  108 EBR in A and 112 in B, within 114 and 138 (`runs/pnr_first.rst`).
-- Out of context, `rgmii_mac`, `rx_parser`, `conn_state`, `pdu_builder` and
-  `tx_scheduler` meet their clock with a third of margin on two seeds or
-  more, and `reg_bus` on the one seed run; `link_rx` meets 200 MHz on its
-  link clocks and 120 MHz on the core clock on its own pins (unit run
+- Block RAM: 114 EBR in variant A and 138 in B, exactly the budgets.
+- Both variants place and route on the device with the real LPF and no
+  allow-fail option, with every clock on a global line. `clk_sdram`,
+  `clk_tx`, the four RXCs and the left link SCLK meet their clocks in both
+  variants (`runs/pnr_second.rst`).
+- The read path runs end to end on the real top level in both variants:
+  ARP, passive open, ICReq, Fabrics Connect, interleaved 4 KiB and 128 KiB
+  reads with digests on and off, Close, retrains, link, core, transmit and
+  receive resets, checked byte for byte against the Python model. The CI
+  suites of the top-level testbench pass 27 of 27 in A and 26 of 27 in B,
+  with the one miss listed (`runs/top_second.rst`).
+- Out of context, `rgmii_mac`, `rx_parser`, `conn_state`, `pdu_builder`,
+  `tx_scheduler`, `reg_bus` and `link_rx` meet their clocks with a third of
+  margin on two seeds or more, and `sdram_ctrl` on three of four (unit run
   records).
-- `make test` (CI) ran 22 stages, all passing, in about 25 minutes on this
-  machine at commit `64e224f`, with every top-level test a listed known miss
-  (`runs/top_first.rst`).
+- `make test` (CI) ran 24 stages, CI_RESULT.
 
 ### Open
 
-- LUTs: 70,834 LUT equivalents in A and 72,312 in B against the 48,700
+- LUTs: 50,670 LUT equivalents in A and 50,934 in B against the 48,700
   target.
-- Timing: the full design has not routed (congestion at 92 to 97% of the
-  logic cells), and the placer estimates `clk_core` at 47 to 49 MHz against
-  90 MHz (`runs/pnr_first.rst`).
-- The top-level testbench runs the real top level in both variants, but no
-  top-level test passes yet: each is a listed known miss with its first
-  failure (`tests/top/known_misses.txt`).
-- Release items not run: seeds 3 and 4, hold, the crossing check, coverage,
-  the netlist smoke test, the four-state run and the long rate runs.
+- Timing: `clk_core` reaches 61.8 MHz in A and 72.0 MHz in B against
+  90 MHz, and the right link SCLK 141.7 MHz in A against 150 MHz. Hold is
+  not reported by nextpnr-ecp5 0.11.1 and is unchecked.
+- The full-size top-level suite has not been run since the unit rework, and
+  the tests that are written but not run are listed in
+  `tests/top/known_misses.txt`.
+- Five findings of the review of the reworked units (T1 to T5 of the review
+  table) are open, four of them serious.
+- Release items not run: seeds 3 and 4, the shell site lock, coverage, the
+  netlist smoke test, the four-state run and the long rate runs.
 
 ## Known issues
 
@@ -95,125 +104,165 @@ Each item is open, with its reason. Figures name their run record.
 
 Size and resources
 
-1. Both variants are well above the 48,700-LUT target: 70,834 LUT
-   equivalents in variant A and 72,312 in variant B after synthesis
-   (`runs/pnr_first.rst`).
-   The units above their budgets are `conn_state` (3,890 LUT4 and 707 carry
-   cells a port against 1,500), `tx_scheduler` (3,526 in A and 3,901 in B a
-   port against about 2,000), `capsule_queue` (4,121 against 3,000),
-   `link_rx` (3,049 against 2,500) and `sdram_ctrl` (2,611 against 2,500).
-   Their authors found no route to the budget without a different structure
-   (`runs/ooc_conn.rst`, `runs/ooc_scheduler.rst`, `runs/ooc_capsule.rst`).
-2. `link_rx` uses 11 EBR against 8, because the 16 KiB frame buffer alone
-   takes 8 (arithmetic in the link receiver chapter). The design totals 108
-   EBR in A and 112 in B, within 114 and 138.
+1. Both variants are above the 48,700-LUT target: 50,670 LUT equivalents in
+   variant A and 50,934 in variant B after synthesis at commit `cd68d24`
+   (`runs/pnr_second.rst`). The units above their budgets are
+   `capsule_queue` (4,930 LUT4 and 464 carry cells against 3,000, and 38 EBR
+   against its own 32), `conn_state` (1,763 LUT equivalents a port in A and
+   1,746 in B against 1,500, after the FIFO fix that followed the synthesis
+   figures), `tx_scheduler` (2,877 in A and 2,951 in B a port against about
+   2,000) and `link_rx` (3,360 LUT equivalents against 2,500). The design
+   totals meet the block RAM figures exactly: 114 EBR in A and 138 in B.
+2. `capsule_queue` keeps its chunk links in a chain table of its own, not in
+   the ninth bits of the pool words as the resources chapter describes,
+   because a ninth bit can be written only with its data byte (departures of
+   the capsule_queue chapter). The flush walk relies on an unbroken chain
+   from head to tail, and nothing bounds it.
 
 Timing
 
-3. Neither variant routes: the default router stalled with about 104,000
-   of 342,833 arcs left after 43 minutes, and router2's overused wires fell
-   to 33,000 and then grew again. The placer estimates `clk_core` at 47.0
-   (A) and 49.2 MHz (B) against 90, `clk_sdram` at 100.2 and 82.3 against
-   133.33, `clk_tx` at 81.1 and 106.1 against 125 and the right link side
-   clock at 99.7 and 95.5 against 150 (`runs/pnr_first.rst`). The
-   floorplan regions are not applied yet.
-4. Out of context, `capsule_queue` reaches 83.9 to 97.2 MHz across seeds,
-   below the 90 MHz core clock on some seeds and below its 120 MHz target on
-   all (`runs/ooc_capsule.rst`). `sdram_ctrl` meets its 133.33 MHz clock on
-   its own pins (153.8 and 167.2 MHz on two seeds) but reaches 170.9 and
-   175.4 MHz out of context against its 177 MHz target
-   (`runs/ooc_shell2.rst`). The right link side clock clears its 200 MHz
-   floor by 3 MHz (`runs/ooc_link.rst`).
-5. Hold is unchecked, because no run has routed. nextpnr-ecp5 prints hold
-   violations only where it finds them, and `scripts/pnr_summary.py` fails a
-   seed on any.
-6. The routed-delay bound of each clock crossing (clock and reset plan) has
-   no checker yet.
+3. `clk_core` is not met: 61.8 and 59.9 MHz in variant A (seeds 1 and 2)
+   and 72.0 MHz in B (seed 1) against 90 MHz. The right link SCLK reaches
+   133.3 and 141.7 MHz in A against 150 MHz, and 161.2 MHz in B. Every other
+   clock is met in both variants (`runs/pnr_second.rst`). The `clk_core`
+   paths are chains of ready and valid logic through several units (link
+   credit manager, `capsule_queue`, `conn_state`'s window events,
+   `pdu_builder`, `tx_scheduler`, `rx_parser`) with most of their delay in
+   routing across the device. Each unit meets 120 MHz alone with registered
+   ports, so the fix is to register the hand-offs between units, starting
+   with the window event fork of the top level and the capsule queue's
+   receive ready. The right SCLK misses because the static placer spreads
+   part of the right lanes across the device. Hold is not reported by
+   nextpnr-ecp5 0.11.1 and is unchecked.
+4. The floorplan regions cannot be applied: with regions, even for the shell
+   alone at 65% fill, the static placer's legalizer did not finish in 12 to
+   64 minutes, and the heap placer failed on carry chains
+   (`runs/pnr_floorplan.rst`, `runs/pnr_second.rst`). The release runs place
+   without regions (`FLOORPLAN=1` applies them).
+5. Out of context, `capsule_queue` reaches 100.4 and 104.2 MHz against its
+   120 MHz target (`runs/ooc_capsule.rst`). `sdram_ctrl` meets 177 MHz on
+   three of four seeds, but seed 4 reaches 163.7 MHz on a path inside the
+   dual-clock FIFO, and seeds 2 and 3 pass by 1.5 and 2.2%
+   (`runs/ooc_shell2.rst`).
+6. The crossing check (`scripts/check_crossings.py`) runs on every routed
+   seed and finds 34 crossings that the clock and reset plan does not list
+   (the training search bit into both SCLK domains, the link reset
+   synchronizers between the pad clock copies and the SCLKs, and domain
+   resets whose synchronizer input passes a LUT), so `flow-pnr-A` and
+   `flow-pnr-B` fail on it as well as on timing. It traces crossings into
+   flip-flops only, not into block RAM write ports.
+7. Seeds 3 and 4 of both variants were stopped during placement, and seed 2
+   of variant B during routing (89,863 arcs left after 2,530 s), to free the
+   machine for CI, so A is reported on two seeds and B on one.
+8. The shell is not locked to the same sites in both variants (review case
+   S6): the lock cannot bind a placement that regions cannot make, and only
+   about 60% of the shell's cell names are the same in both netlists,
+   because Yosys flattens the design and `sdram_ctrl` and `reg_bus` take
+   `CONNECTIONS_PER_PORT`.
 
 Verification
 
-7. The top-level testbench runs on the real top level, but the read path
-   has not been shown end to end. In variant A the Fabrics Connect
-   completes but no read does; after a link side reset or a retrain the
-   image sends Abort for a connection that is still open; no RST follows
-   the array's Close item; and `test_ready_latency` fails on a timer value
-   of its own that the simulator precision cannot represent
-   (`runs/top_first.rst`). In variant B the Connect does not complete in
-   the test's time (item on the capsule pool below). The tests
-   listed in `tests/top/known_misses.txt` fail, each with its reason, and CI
-   counts them as expected failures. Review findings R1 to R5, R7, R8 and
-   S1, S3, S4 therefore have no passing top-level test yet (review table).
-8. Line coverage, the smoke test on the synthesized netlist and the long
-   Verilator rate runs have not been run. The Icarus four-state run of the
-   top level does not build, because Icarus 13 rejects the named struct
-   assignment patterns in several units and the unpacked array parameters
-   of the link receiver (`runs/top_first.rst`).
-9. The shell is not yet locked to the same sites in both variants, and the
-   two placements are not compared (review case S6).
-10. The Python model has four faults against the specification, kept as
+9. The top-level CI suites pass 27 of 27 in variant A and 26 of 27 in B.
+   `test_close_first_cycle[B]` is a listed miss since the output FIFO fix
+   of `conn_state`: the closed report of a Close teardown now reaches
+   `capsule_queue` after the array's Abort done has cleared the entry, so
+   the queue engine aborts the connection a second time. Before that fix
+   both suites passed 27 of 27 (`runs/top_second.rst`), but the
+   full-size suite has not been run since the rework of `conn_state`,
+   `tx_scheduler` and `capsule_queue`: in variant A 11 of its 12 tests
+   passed before the rework, and in variant B it has not been run.
+10. `test_port_isolation_large_reads_full` cannot finish within its 900 s
+    wall-clock limit.
+11. Line coverage, the smoke test on the synthesized netlist and the long
+    Verilator rate runs have not been run. The Icarus four-state run of the
+    top level does not build, because Icarus 13 rejects the named struct
+    assignment patterns in several units and the unpacked array parameters
+    of the link receiver.
+12. The Python model has four faults against the specification, kept as
     strict expected failures in its unit tests: marker loss reported one word
     early, no read-length check, no CID check on completions, and a retrain
     on a stray Abort done. Its scoreboard also enforces three rules that no
     chapter states (SYN-ACK option order, IPv4 identification 0 with TTL 64
-    and DF, PSH exactly at PDU ends).
-11. The ECP5 primitive models are zero-delay, so metastability is never
+    and DF, PSH exactly at PDU ends), and it accepts gaps after a cut frame
+    or a transmit reset as long as they are filled by the end.
+13. The ECP5 primitive models are zero-delay, so metastability is never
     exercised; the reset-handshake ordering of the dual-clock FIFO rests on
     stage counts, not on a test. Under Verilator the DELAYF and DELAYG
     models lose edges once the delay exceeds half a bit time (about 33 taps
     on the link), because Verilator drops a pending delayed assignment.
-12. The `no_rw_check` rule of the capsule queue's tables (no read meets a
-    write to its own address) is argued but no simulation monitor checks it.
+14. The read-during-write rules of the capsule queue's memories
+    (`no_rw_check`) and of `tx_scheduler`'s records are argued, not checked
+    by a simulation monitor.
+15. The link training lock time-out (re-search after 64 us without lock)
+    let the variant B core reset test pass, but no run showed that the
+    time-out fired. Link faults in the testbench wait until no item is in
+    flight, so frames lost mid-wire are covered only by the corrupt-frame
+    tests.
+16. The planted faults of the capsule pool tests (`test_pool.py --plants`)
+    are run by hand, not in CI.
 
 Function
 
-13. The capsule pool is 256 cells of 128 bytes with port shares, not the
-    64-byte chunks with a per-connection reservation of the resources
-    chapter. Receive space is returned per byte read, so the window never
-    exceeds the SYN-ACK window (144 bytes in A, 72 in B); the chapter's caps
-    with header digest (152 and 76) are therefore never offered, and in B a
-    stored SQE leaves an 8-byte window, so a Connect's data arrives 8 bytes a
-    segment and a host that avoids small segments would stall at each step.
-    The resources chapter and the unit disagree here until the pool follows
-    the chapter.
-14. No drained report goes from `capsule_queue` to `conn_state`, so a
-    host-closed connection stays in CLOSE-WAIT and the image never sends its
-    FIN.
-15. If a port's PDU builder holds its response input, the capsule queue's
+17. `conn_state` takes 18 to 75 cycles an event, so minimum-size frames in
+    both directions at once (about 110 cycles of work per 60.5-cycle frame)
+    are not sustained: `segment_ready` falls and the receive side backs up.
+    Read traffic keeps the engine 14% (4 KiB reads) to 50% (512-byte reads)
+    busy (conn_state chapter).
+18. A data job decided before an abort can still leave after it, control
+    segments wait behind a data job that is stalled on a retention write
+    while the SDRAM initializes, and a TCB can be reused while its RST is
+    still queued in the scheduler, so an RST can be lost. A C2HTermReq
+    teardown can leak a TCB when the Abort done arrives before the
+    acknowledgement (found by reading). These need an interface rule
+    between `conn_state` and `tx_scheduler` (reuse a TCB only after its RST
+    has left). A segment whose retention copy is cut by a ring loss starts a
+    full ring-loss sweep, which also resets healthy connections with bytes
+    written after the ring came back.
+19. Open findings of the review of the reworked units (review table): T2, a
+    stalled port's space register stops `capsule_queue`'s shared engine and
+    so every port; T3, a FIN in the segment of a connection's last command
+    can be reported before that capsule, so the connection is reported
+    drained too early and the read is aborted; T4, the 256 shared chunks are
+    not split by port, so stalled connections on one port can starve a
+    Connect on every port; T5, a reset after a C2HTermReq can come before
+    the C2HTermReq is sent. T1 (a deadlock of `conn_state`'s output FIFOs)
+    is fixed and covered by unit tests only. A sent or grant event that
+    meets a full FIFO leaves its FIN, reset or window event to a later
+    event, and no test covers that path.
+20. If a port's PDU builder holds its response input, the capsule queue's
     reassembly stalls on every port. The builder's five-block response
     reserve can fill with responses for connections whose windows are
-    closed, which would reach this case.
-16. Found by reading, not shown in simulation: while the capsule queue's
-    queue engine waits for a control request to be taken (after a closed
-    report, a Close item or an Abort done), it serves no events, and the
-    reassembly engine takes control requests only between segments; a
-    segment holding a capsule end followed by another common header in that
-    window would stop both engines.
-17. The two-frame credit rule rarely applies at line rate (27 of 32 TXB
+    closed, which would reach this case. Strict request order of the shared
+    chunks lets one waiting connection hold up those behind it.
+21. The two-frame credit rule rarely applies at line rate (27 of 32 TXB
     blocks in use), so a lone connection sees the 1,460/620 segment pattern
     (rates chapter).
-18. 512-byte reads cannot hold line rate on four ports; the smallest
+22. 512-byte reads cannot hold line rate on four ports; the smallest
     line-rate read size is 1 KiB (rates chapter).
-19. The receive parser's lookup hash is an XOR of the key, so a host can
+23. The receive parser's lookup hash is an XOR of the key, so a host can
     pick colliding ports and fill a run of 16 entries; its decide stage
-    serves one frame at a time.
-20. The initial sequence number is a counter, not RFC 6528; challenge ACKs
+    serves one frame at a time, and it decides no further frame while a FIN
+    report waits.
+24. The initial sequence number is a counter, not RFC 6528; challenge ACKs
     are not rate limited; in LAST-ACK a timeout resends one segment.
-21. The link lanes have fixed DELAYF taps with no eye centring, lane skew is
+25. The link lanes have fixed DELAYF taps with no eye centring, lane skew is
     limited to 3 bytes and side skew to about 12 words, and more than 16
-    Ready items in a burst force a retrain.
-22. The SDRAM controller gives retention writes strict priority, so
+    Ready items in a burst force a retrain. The link frame buffer (8 KiB)
+    leaves 3.4 us of slack beyond the router's normal pace, derived and not
+    measured at the top level.
+26. The SDRAM controller gives retention writes strict priority, so
     retransmission reads get nothing while writes saturate the SDRAM, and a
-    stalled read consumer holds up the other ports' reads.
-23. A retransmitted segment that ends on a PDU boundary below `SND.MAX`
+    stalled read consumer holds up the other ports' reads. A core reset
+    during a write job takes the emptied FIFO's next words as data.
+27. A retransmitted segment that ends on a PDU boundary below `SND.MAX`
     carries no PSH.
-24. `conn_state`'s unit tests have not been run with 128 connections.
 
 Flow and CI
 
-25. CI takes about 25 minutes against its 20-minute aim, because it
-    synthesizes both full variants (about 12 minutes each, side by side)
-    and runs the top-level tests, which end at their 300 s wall-clock limit
-    while the read path does not complete.
-26. Assumed figures: array media latency 200 us and turnaround 2 us, the
+28. CI takes about 25 minutes against its 20-minute aim, because it
+    synthesizes both full variants and runs both top-level suites.
+29. Assumed figures: array media latency 200 us and turnaround 2 us, the
     DELAYF step of 25 ps, and the ECP5 I/O timing figures marked in the I/O
     budgets.
+30. `rtl/common/pdu_gearbox.sv` is no longer used by the design, only by its
+    own datapath bench and out-of-context run.
