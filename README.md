@@ -47,7 +47,7 @@ Verilator and Icarus.
 
 Figures are from the run records named with them; each record names its
 commit. The synthesis and place-and-route figures are from commit `cd68d24`
-(`runs/pnr_second.rst`), the CI figures from commit CI_COMMIT.
+(`runs/pnr_second.rst`), the CI figures from commit `80b7e3b`.
 
 ### Met
 
@@ -81,7 +81,9 @@ commit. The synthesis and place-and-route figures are from commit `cd68d24`
   `tx_scheduler`, `reg_bus` and `link_rx` meet their clocks with a third of
   margin on two seeds or more, and `sdram_ctrl` on three of four (unit run
   records).
-- `make test` (CI) ran 24 stages, CI_RESULT.
+- `.ci/run` in a clean clone with an empty HOME ran the 24 stages of
+  `make test`, all passing, in 11 minutes on this machine at commit
+  `80b7e3b`.
 
 ### Open
 
@@ -93,8 +95,11 @@ commit. The synthesis and place-and-route figures are from commit `cd68d24`
 - The full-size top-level suite has not been run since the unit rework, and
   the tests that are written but not run are listed in
   `tests/top/known_misses.txt`.
-- Five findings of the review of the reworked units (T1 to T5 of the review
-  table) are open, four of them serious.
+- Four findings of the review of the reworked units (T2 to T5 of the review
+  table) are open, three of them serious.
+- The place-and-route figures are of commit `cd68d24`. The later fixes of
+  `tx_scheduler` and `conn_state` have been synthesized and placed only out
+  of context.
 - Release items not run: seeds 3 and 4, the shell site lock, coverage, the
   netlist smoke test, the four-state run and the long rate runs.
 
@@ -259,8 +264,9 @@ Function
 
 Flow and CI
 
-28. CI takes about 25 minutes against its 20-minute aim, because it
-    synthesizes both full variants and runs both top-level suites.
+28. Each top-level CI test ends at a wall-clock limit of 300 s, so a heavily
+    loaded machine can fail a test that would pass; the longest took 100 s
+    with three simulators at once (`runs/top_second.rst`).
 29. Assumed figures: array media latency 200 us and turnaround 2 us, the
     DELAYF step of 25 ps, and the ECP5 I/O timing figures marked in the I/O
     budgets.
