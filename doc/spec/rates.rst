@@ -4,9 +4,11 @@ Rates
 Every rate below follows from the line rate, the message sizes of the
 storage link chapter and the clock frequencies. The tables are printed by
 ``scripts/rates.py``, and ``scripts/rates.py --check doc/spec/rates.rst
-doc/spec/resources.rst`` compares the copies here with its output. No
-simulation has measured these rates yet. The long Verilator rate run that
-will measure wire rate and goodput per port has not been written.
+doc/spec/resources.rst`` compares the copies here with its output. The rate
+tests of the top-level testbench (``tests/top/test_rates.py``) read 1 KiB,
+4 KiB and 128 KiB on four ports at once, check every byte, and fail when a
+port's goodput falls below the split goodput of the table below. Only their
+short form, with a 200 us window, has been run.
 
 The figures assume both digests on every connection, link frames of 2,048
 bytes (the last frame of a read holds the rest), and Ethernet frames of

@@ -98,6 +98,11 @@ The SYN-ACK carries exactly these options:
   shift is needed, and sending the option lets the host scale the window that
   it offers for read data (RFC 7323 section 2.2).
 
+The MSS option comes first and the window scale option follows a NOP, so the
+option bytes of a SYN-ACK are 02 04 05 B4 01 03 03 00, or 02 04 05 B4
+without window scale, and the data offset is 7 or 6 words. No other segment
+carries options.
+
 SACK-permitted, timestamps and every other option in the SYN are ignored, so
 neither is used on the connection. The send MSS is the host's MSS option,
 clipped to the range 536 to 1460, or 536 without the option (RFC 9293
@@ -196,6 +201,17 @@ on a connection
 
 bytes, in segments of at most the send MSS, and the Nagle algorithm is not
 used.
+
+Every IPv4 header that the image sends is 20 bytes long with TOS 0,
+identification 0, DF set and TTL 64. The identification is constant because
+every datagram is sent with DF and never fragmented (RFC 6864 section 4.1).
+
+PSH marks the end of a PDU. A first transmission carries PSH exactly when its
+last byte is the last byte of a PDU. A resent segment carries it only where
+its end is known to be a PDU end (at ``SND.MAX``, with no PDU partly sent),
+so a resent segment that ends at an earlier PDU end goes without it. No
+segment that ends inside a PDU carries PSH. A host does not need PSH to find
+PDUs, because every PDU header gives its length.
 
 Read data enters the transmit buffer only when the link's credit manager has
 granted the frame, and a frame of payload length *L* is granted only when

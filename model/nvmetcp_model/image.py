@@ -14,6 +14,7 @@ SEND_MSS_MIN = 536
 SEQ_MOD = 1 << 32
 TAGS_PER_PORT = 64
 COMMAND_CAP = 8
+READ_LENGTH_MAX = (1 << 24) - 1
 RECEIVE_WINDOW_CAPS = {"A": (144, 152), "B": (72, 76)}
 
 TRANSIENT_TRANSPORT_STATUS = nvme.status_field(nvme.SCT_GENERIC, nvme.SC_TRANSIENT_TRANSPORT_ERROR)
@@ -303,7 +304,8 @@ class StreamChecker:
         out = []
         if len(self.received) < len(self.expected):
             pdu, start = self.pdu_at(len(self.received))
-            if not pdu.optional:
+            # a PDU cut off by the end of the connection is not owed
+            if not pdu.optional and not self.optional_from_now:
                 out.append(f"{pdu.label} at offset {start} sent only up to offset {len(self.received)}")
         out += [f"{pdu.label} never sent" for pdu in self.pending() if not pdu.optional]
         out += [f"bytes at stream offset {start} beyond a gap that was never filled" for start in sorted(self.ahead)]
@@ -332,6 +334,9 @@ class Outstanding:
         self.conn = conn
         self.cid = capsule.cid
         self.sqe = nvme.Sqe.decode(capsule.sqe)
+        self.read_length = 0
+        if self.sqe.direction == 2:
+            self.read_length = min(self.sqe.sgl_length, READ_LENGTH_MAX)
         self.next_offset = 0
         self.last = False
         self.last_pdu = None
@@ -891,6 +896,8 @@ class Image:
             return "dropped"
         if command.last or item.offset != command.next_offset:
             return self._lose_lock("offset")
+        if item.offset + length > command.read_length:
+            return self._lose_lock("read length")
         if not conn.granted or conn.granted[0].length != length:
             return self._lose_lock("grant")
         self.port_reserved[conn.port] -= link.frame_blocks(conn.granted.popleft().length)
@@ -906,14 +913,17 @@ class Image:
         return "accepted"
 
     def _completion(self, item):
-        command = self.tags.pop(item.tag, None)
+        command = self.tags.get(item.tag)
         if command is None:
             return self._lose_lock("tag")
+        cqe = nvme.Cqe.decode(item.cqe)
+        if cqe.cid != command.cid:
+            return self._lose_lock("completion cid")
+        del self.tags[item.tag]
         conn = command.conn
         self.port_outstanding[conn.port] -= 1
         if conn.abort is not None:
             return "dropped"
-        cqe = nvme.Cqe.decode(item.cqe)
         conn.sq_state = (cqe.sqhd, cqe.sqid)
         for pdu in conn.generated:
             if not pdu.committed:
@@ -938,7 +948,7 @@ class Image:
             return "accepted"
         conn = self.bound_connection(item.connection)
         if conn is None or conn.abort not in ("sent", "resend"):
-            return self._lose_lock("abort done")
+            return "ignored"
         for tag in [tag for tag, command in self.tags.items() if command.conn is conn]:
             del self.tags[tag]
             self.port_outstanding[conn.port] -= 1
@@ -968,12 +978,15 @@ class Image:
             conn.psh_checks.clear()
             return
         remaining = []
-        for end, psh, where in conn.psh_checks:
+        for end, psh, first, where in conn.psh_checks:
             if end > len(conn.stream.expected):
-                remaining.append((end, psh, where))
-            elif psh != conn.stream.is_boundary(end):
-                self._mismatch(where, "PSH set on a segment that does not end a PDU" if psh
-                               else "PSH clear on a segment that ends a PDU")
+                remaining.append((end, psh, first, where))
+                continue
+            boundary = conn.stream.is_boundary(end)
+            if psh and not boundary:
+                self._mismatch(where, "PSH set on a segment that does not end a PDU")
+            elif first and boundary and not psh:
+                self._mismatch(where, "PSH clear on a first transmission that ends a PDU")
         conn.psh_checks = remaining
 
 
@@ -1169,10 +1182,13 @@ class Scoreboard(Image):
             return True
         if packet.ipv4 is None:
             return self._mismatch(where, f"ethertype {ethernet.ethertype:#06x}")
+        ip, segment = packet.ipv4, packet.tcp
         if frame in self.allowed_resets[port]:
+            own = self._own_reset(port, ip, segment, where)
+            if own is not None:
+                return own
             self.allowed_resets[port].remove(frame)
             return True
-        ip, segment = packet.ipv4, packet.tcp
         if segment is None:
             return self._mismatch(where, f"IPv4 protocol {ip.protocol} or a fragment")
         conn = self.by_key.get((port, ip.destination, segment.destination_port))
@@ -1198,6 +1214,18 @@ class Scoreboard(Image):
         if segment.has(SYN):
             return self._syn_ack(conn, segment, where)
         return self._segment(conn, segment, where)
+
+    def _own_reset(self, port, ip, segment, where):
+        # the answer to a host segment that crossed the image's RST has the same bytes as that RST, so the
+        # frame is taken as the connection's own RST, with its checks, while the connection waits for one;
+        # the answer stays allowed, because it may still follow
+        conn = self.by_key.get((port, ip.destination, segment.destination_port))
+        if conn is None or conn.image_iss is None or conn.dut_rst or not (conn.rst_expected or conn.reset_allowed):
+            return None
+        offset = unwrap(segment.seq, conn.image_iss + 1, len(conn.stream.received))
+        if not segment.has(RST) or offset != conn.sent_end:
+            return None
+        return self._reset(conn, segment, offset, f"{where} on {conn.name}")
 
     def _window_cap(self, conn, window, where):
         cap = self.config.receive_window_cap
@@ -1287,7 +1315,9 @@ class Scoreboard(Image):
                 return self._mismatch(where, f"data to stream offset {offset + length} beyond the host's "
                                       f"window edge {conn.host_right_edge}")
             self.stats["stream bytes"] += length
-            conn.psh_checks.append((offset + length, segment.has(PSH), f"{where} stream offset {offset}"))
+            # only a first transmission must carry PSH at a PDU end, a resend may leave it out
+            first = offset + length > stream.highest
+            conn.psh_checks.append((offset + length, segment.has(PSH), first, f"{where} stream offset {offset}"))
             self._stream_result(conn, stream.feed(offset, segment.payload))
         elif not segment.has(FIN) and not -1 <= offset <= max(conn.sent_end, stream.highest):
             return self._mismatch(where, f"empty segment at stream offset {offset}, data sent to {conn.sent_end}")
@@ -1349,7 +1379,7 @@ class Scoreboard(Image):
         self._stream_result(conn, conn.stream.advance(final=True))
         for text in conn.stream.missing():
             self._mismatch(where, text)
-        for end, _, check_where in conn.psh_checks:
+        for end, _, _, check_where in conn.psh_checks:
             self._mismatch(check_where, f"segment end {end} never resolved to a PDU boundary")
         conn.psh_checks = []
         if conn.established and not conn.tcp_closed and conn.ending is None:

@@ -362,7 +362,9 @@ class ItemReader:
     def push(self, word):
         events = []
         self.words_since_marker += 1
-        if self.seen_marker and self.words_since_marker > MARKER_LOSS_WORDS:
+        # a marker that ends a gap of 4,095 words is in time, so only another word can be the loss
+        on_time = word == WORD_MARKER and not self.pending
+        if self.seen_marker and self.words_since_marker > MARKER_LOSS_WORDS and not on_time:
             events.append(("marker_loss", None))
             self.words_since_marker = 1
         if self.pending:

@@ -324,8 +324,6 @@ def test_reader_marker_loss_after_4096_words():
     assert reader.push(0) == [("marker_loss", None)]
 
 
-@pytest.mark.xfail(strict=True, reason="the model's reader declares marker loss when a marker arrives after "
-                   "4,095 words without one, although only one marker is missing")
 def test_reader_marker_one_missing_is_not_a_loss():
     # a marker that arrives after 4,095 words without one ends the gap before 4,096 words have passed
     reader = link.ItemReader()

@@ -315,8 +315,6 @@ def test_offset_gap_loses_lock():
     assert session.data(TAG, 2048, SECOND, True).startswith("lost")
 
 
-@pytest.mark.xfail(strict=True, reason="the model accepts a frame that runs past the command's read length, "
-                   "which the frame router rejects, so the link must retrain")
 def test_frame_beyond_read_length_loses_lock():
     session = Session()
     session.link_up()
@@ -349,6 +347,40 @@ def test_retransmission_of_the_same_bytes_is_accepted():
     for frame in frames[:3] + frames[1:3] + frames[3:]:
         assert session.board.dut_frame(0, frame) is True
     session.board.finish()
+
+
+def image_frame_at(session, offset, chunk, flags):
+    return standards.tcp_frame(HOST_MAC, IMAGE_MAC, IMAGE_IP, HOST_IP, LISTEN_PORT, HOST_PORT,
+                               IMAGE_ISS + 1 + offset, HOST_ISS + 1 + session.host_sent, flags, IMAGE_WINDOW, chunk)
+
+
+def test_resend_at_a_pdu_end_may_leave_psh_out():
+    session = Session()
+    pdus = read_to_completion(session)
+    frames = session.image_frames(pdus)
+    for frame in frames[:2]:
+        assert session.board.dut_frame(0, frame) is True
+    assert session.board.dut_frame(0, image_frame_at(session, 0, pdus[0], ACK)) is True
+    for frame in frames[2:]:
+        assert session.board.dut_frame(0, frame) is True
+    session.board.finish()
+
+
+def test_first_transmission_at_a_pdu_end_needs_psh():
+    session = Session()
+    pdus = read_to_completion(session)
+    with pytest.raises(Mismatch) as error:
+        session.board.dut_frame(0, image_frame_at(session, 0, pdus[0], ACK))
+    assert "PSH clear" in str(error.value)
+
+
+def test_psh_inside_a_pdu_is_flagged():
+    session = Session()
+    pdus = read_to_completion(session)
+    assert session.board.dut_frame(0, image_frame_at(session, 0, pdus[0], ACK | PSH)) is True
+    with pytest.raises(Mismatch) as error:
+        session.board.dut_frame(0, image_frame_at(session, len(pdus[0]), pdus[1][:MSS], ACK | PSH))
+    assert "PSH set" in str(error.value)
 
 
 # arp and closed ports (RFC 826, RFC 9293 section 3.10.7.1)
@@ -574,8 +606,6 @@ def test_completion_for_unknown_tag_loses_lock():
     assert session.board.link_item(link.Completion(EPOCH, TAG + 1, ARRAY_CQE)).startswith("lost")
 
 
-@pytest.mark.xfail(strict=True, reason="the model passes on a completion whose CID is not the command's, "
-                   "which the capsule queue rejects so that the link retrains")
 def test_completion_with_another_cid_loses_lock():
     session = opened()
     session.read()
@@ -585,8 +615,6 @@ def test_completion_with_another_cid_loses_lock():
     assert session.board.link_item(link.Completion(EPOCH, TAG, other)).startswith("lost")
 
 
-@pytest.mark.xfail(strict=True, reason="the model retrains on an Abort done for a connection that is not "
-                   "aborting, which the capsule queue ignores and the link's loss rules do not list")
 def test_abort_done_for_connection_not_aborting_is_ignored():
     session = opened()
     session.read()
@@ -601,6 +629,23 @@ def test_close_resets_and_aborts_the_connection():
         assert session.board.dut_frame(0, frame) is True
     reset = standards.tcp_frame(HOST_MAC, IMAGE_MAC, IMAGE_IP, HOST_IP, LISTEN_PORT, HOST_PORT,
                                 IMAGE_ISS + 1 + session.image_sent, HOST_ISS + 1 + session.host_sent, RST | ACK, 0)
+    assert session.board.dut_frame(0, reset) is True
+    assert session.board.dut_message(link.Abort(EPOCH, CONNECTION)) is True
+    assert session.board.link_item(link.AbortDone(EPOCH, CONNECTION)) == "accepted"
+    session.board.finish()
+
+
+def test_reset_equal_to_the_answer_of_a_crossing_segment():
+    # the host's last ACK asks for a refusal with exactly the bytes of the RST that the Close causes
+    session, entry = completed_connect()
+    for frame in session.image_frames([session.icresp(), session.resp(entry)]):
+        assert session.board.dut_frame(0, frame) is True
+    ack = standards.tcp_frame(IMAGE_MAC, HOST_MAC, HOST_IP, IMAGE_IP, HOST_PORT, LISTEN_PORT,
+                              HOST_ISS + 1 + session.host_sent, IMAGE_ISS + 1 + session.image_sent, ACK, HOST_WINDOW)
+    assert session.board.host_frame(0, ack) == "segment"
+    assert session.board.link_item(link.Close(EPOCH, CONNECTION)) == "accepted"
+    reset = standards.tcp_frame(HOST_MAC, IMAGE_MAC, IMAGE_IP, HOST_IP, LISTEN_PORT, HOST_PORT,
+                                IMAGE_ISS + 1 + session.image_sent, 0, RST, 0)
     assert session.board.dut_frame(0, reset) is True
     assert session.board.dut_message(link.Abort(EPOCH, CONNECTION)) is True
     assert session.board.link_item(link.AbortDone(EPOCH, CONNECTION)) == "accepted"

@@ -2,6 +2,7 @@
 import os
 import sys
 import threading
+from bisect import bisect_right
 
 import cocotb
 
@@ -141,8 +142,8 @@ class Top:
             await self.bench.wait(10)
             waited += 10
 
-    async def open(self, port, index, header_digest=True, data_digest=True, timeout_us=400):
-        conn = self.hosts[port].connection(index, header_digest=header_digest, data_digest=data_digest)
+    async def open(self, port, index, header_digest=True, data_digest=True, timeout_us=400, **options):
+        conn = self.hosts[port].connection(index, header_digest=header_digest, data_digest=data_digest, **options)
         await conn.open()
         command = None
         try:
@@ -177,6 +178,17 @@ class Top:
             assert command.received == command.length, f"read cid {command.cid:#x} got {command.received}"
         return done
 
+    async def handshake(self, port, index, timeout_us=100, **options):
+        # TCP only: the connection holds a TCB but never sends an ICReq
+        conn = self.hosts[port].connection(index, **options)
+        await conn.open()
+        await self.bench.wait_for(lambda: conn.established.is_set() or conn.reset, timeout_us,
+                                  f"SYN-ACK for host {index} on port {port}")
+        return conn
+
+    def model_connection(self, conn):
+        return self.board.connection(conn.port, conn.ip, conn.source_port)
+
     async def quiesce(self, microseconds=60):
         await self.bench.wait(microseconds)
 
@@ -208,3 +220,73 @@ async def join(tasks):
         results.append(await task)
     return results
 
+
+
+class Load:
+    """Reads of one size kept outstanding on a connection until stopped, each checked when it completes."""
+
+    def __init__(self, top, conn, size, depth=4, timeout_us=20000):
+        self.top = top
+        self.conn = conn
+        self.size = size
+        self.depth = depth
+        self.timeout_us = timeout_us
+        self.stopping = False
+        self.completed = []
+        self.task = cocotb.start_soon(self._run())
+
+    async def _run(self):
+        conn = self.conn
+        pending = []
+        while True:
+            for command in [c for c in pending if c.done.is_set()]:
+                assert command.status == 0, f"read cid {command.cid:#x} status {command.status:#06x}"
+                assert command.received == command.length, f"read cid {command.cid:#x} got {command.received}"
+                self.completed.append(command)
+            pending = [c for c in pending if not c.done.is_set()]
+            if self.stopping and not pending:
+                return self.completed
+            while not self.stopping and len(pending) < self.depth:
+                pending.append(conn.read(self.size))
+            await self.top.bench.wait_for(lambda: conn.reset or any(c.done.is_set() for c in pending),
+                                          self.timeout_us, f"read completion on port {conn.port}", check_every=2)
+            assert not conn.reset, f"port {conn.port} host {conn.index}: connection reset by the image"
+
+    async def stop(self):
+        self.stopping = True
+        return await self.task
+
+
+def level(log, time):
+    # a total between two events is interpolated, so that a segment counts in proportion to the time
+    # that it overlaps the window
+    index = bisect_right(log, (time, float("inf")))
+    if index == len(log):
+        return log[-1][1] if log else 0
+    before = log[index - 1] if index else (0.0, 0)
+    after = log[index]
+    if after[0] == before[0]:
+        return after[1]
+    return before[1] + (after[1] - before[1]) * (time - before[0]) / (after[0] - before[0])
+
+
+def log_rate(log, start_ns, end_ns):
+    return (level(log, end_ns) - level(log, start_ns)) / ((end_ns - start_ns) * 1e-9) / 1e6
+
+
+class Meter:
+    """Goodput and wire rate of each port over a window, from what its hosts received."""
+
+    def __init__(self, top, ports):
+        self.top = top
+        self.ports = list(ports)
+        self.start_ns = cocotb.utils.get_sim_time("ns")
+
+    async def measure(self, window_us, settle_us=30):
+        # the totals at the window's end are read once the segment in flight at that time has arrived
+        await self.top.bench.wait(window_us)
+        end_ns = cocotb.utils.get_sim_time("ns")
+        await self.top.bench.wait(settle_us)
+        return {port: (log_rate(self.top.hosts[port].read_log, self.start_ns, end_ns),
+                       log_rate(self.top.hosts[port].wire_log, self.start_ns, end_ns))
+                for port in self.ports}

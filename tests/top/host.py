@@ -12,6 +12,7 @@ from nvmetcp_model.ethernet import ACK, FIN, PSH, RST, SYN
 
 SEQ = 1 << 32
 LISTEN_PORT = 4420
+PHY_FLAG_PREAMBLE = 1
 PHY_FLAG_TX_ER = 2
 
 
@@ -37,13 +38,14 @@ class Command:
 class Connection:
     """One TCP client with a passive-open target and its NVMe/TCP queue."""
 
-    def __init__(self, hosts, index, header_digest=True, data_digest=True, window_scale=7, seed=0):
+    def __init__(self, hosts, index, header_digest=True, data_digest=True, window_scale=7, seed=0,
+                 source_port=None):
         self.hosts = hosts
         self.port = hosts.port
         self.index = index
         self.mac = 0x0A0000000000 | (hosts.port << 8) | index
         self.ip = eth.parse_ip(f"10.0.{hosts.port}.{100 + index}")
-        self.source_port = 40000 + index
+        self.source_port = 40000 + index if source_port is None else source_port
         self.header_digest = header_digest
         self.data_digest = data_digest
         self.window_scale = window_scale
@@ -77,9 +79,32 @@ class Connection:
         self.unacked_segments = 0
         self.stopped = False
 
+        # closing and faults of the ACK path
+        self.fin_wanted = False
+        self.fin_sent = False
+        self.fin_acked = False
+        self.image_fin = False
+        self.hold_acks = False
+        self.drop_segments = set()
+        self.reorder_acks = 0
+        self.held_ack = None
+        self.drop_acks = 0
+        self.data_bytes = 0
+        self.payload_segments = 0
+        self.counted = 0
+        self.pdu_start = 0
+        self.pdu_end = None
+        self.data_range = (0, 0)
+        self.events = []
+        self.on_segment = None
+
     @property
     def rcv_nxt(self):
-        return (self.image_iss + 1 + len(self.received)) % SEQ
+        return (self.image_iss + 1 + len(self.received) + self.image_fin) % SEQ
+
+    @property
+    def snd_nxt(self):
+        return self.iss + 1 + self.sent + (self.fin_sent and self.sent == len(self.send_buffer))
 
     # frames
 
@@ -97,7 +122,31 @@ class Connection:
         cocotb.start_soon(self._pump())
 
     def ack(self):
-        self.hosts.send_nowait(self._frame(self.iss + 1 + self.sent, ACK))
+        if self.hold_acks:
+            return
+        frame = self._frame(self.snd_nxt, ACK)
+        if self.drop_acks:
+            self.drop_acks -= 1
+            return
+        if self.reorder_acks and self.held_ack is None:
+            self.reorder_acks -= 1
+            self.held_ack = frame
+            return
+        self.hosts.send_nowait(frame)
+        if self.held_ack is not None:
+            # the older ACK reaches the image after the newer one
+            held, self.held_ack = self.held_ack, None
+            self.hosts.send_nowait(held)
+
+    def send_reset(self):
+        # only once the image has taken every byte sent, so that the RST carries RCV.NXT
+        self.stopped = True
+        self.hosts.send_nowait(self._frame(self.iss + 1 + self.acked, RST))
+
+    def close(self):
+        # the FIN rides on the segment that carries the last queued byte
+        self.fin_wanted = True
+        self.wake.set()
 
     # transmit from the host
 
@@ -110,6 +159,10 @@ class Connection:
         while not self.reset and not self.stopped:
             in_flight = self.sent - self.acked
             window = self.image_window - in_flight
+            if self.fin_wanted and not self.fin_sent and self.sent == len(self.send_buffer) and self.sent:
+                self.fin_sent = True
+                await self.hosts.send(self._frame(self.iss + 1 + self.sent, ACK | FIN))
+                continue
             if self.sent < len(self.send_buffer) and window > 0:
                 length = min(1460, window, len(self.send_buffer) - self.sent)
                 offset = self.sent
@@ -125,6 +178,8 @@ class Connection:
         await Timer(self.retransmit_after_us, "us")
         if self.acked < self.sent:
             self.sent = self.acked
+        elif self.fin_sent and not self.fin_acked and self.sent == len(self.send_buffer):
+            await self.hosts.send(self._frame(self.iss + 1 + self.sent, ACK | FIN))
         elif self.sent < len(self.send_buffer):
             # window probe with sequence SND.UNA - 1, which the image answers with its window
             await self.hosts.send(self._frame(self.iss + self.acked, ACK))
@@ -132,7 +187,11 @@ class Connection:
 
     async def _transmit(self, offset, length):
         payload = bytes(self.send_buffer[offset:offset + length])
-        frame = self._frame(self.iss + 1 + offset, ACK | PSH, payload)
+        flags = ACK | PSH
+        if self.fin_wanted and offset + length == len(self.send_buffer):
+            flags |= FIN
+            self.fin_sent = True
+        frame = self._frame(self.iss + 1 + offset, flags, payload)
         if self.drop_to_image:
             self.drop_to_image -= 1
             return
@@ -163,6 +222,7 @@ class Connection:
                     self.ack()
             if acceptable:
                 self.reset = True
+                self.events.append("rst")
                 self.wake.set()
             return
         if segment.has(SYN) and segment.has(ACK):
@@ -177,10 +237,17 @@ class Connection:
             return
         if segment.has(ACK):
             acked = (segment.ack - self.iss - 1) % SEQ
+            if self.fin_sent and acked == len(self.send_buffer) + 1:
+                self.fin_acked = True
+                acked -= 1
             if acked <= len(self.send_buffer) and acked >= self.acked:
                 self.acked = acked
             self.image_window = segment.window
             self.wake.set()
+        if segment.payload:
+            self.payload_segments += 1
+            if self.payload_segments in self.drop_segments:
+                return
         if self.drop_from_image and segment.payload:
             self.drop_from_image -= 1
             return
@@ -188,6 +255,9 @@ class Connection:
         if segment.payload:
             if offset == len(self.received):
                 self.received += segment.payload
+                self.hosts.stream_total += len(segment.payload)
+                self.hosts.stream_log.append((cocotb.utils.get_sim_time("ns"), self.hosts.stream_total))
+                self._count_read_data()
                 for start, raw in self.splitter.feed(segment.payload):
                     self._pdu(raw)
                 self.unacked_segments += 1
@@ -202,7 +272,33 @@ class Connection:
             # ACK (RFC 9293 section 3.10.7.4)
             self.ack()
         if segment.has(FIN):
+            if offset + len(segment.payload) == len(self.received):
+                if not self.image_fin:
+                    self.events.append("fin")
+                self.image_fin = True
             self.ack()
+        if self.on_segment is not None:
+            self.on_segment(self, segment)
+
+    def _count_read_data(self):
+        # each PDU header is read as soon as its first 24 bytes are in, so read data counts as its segments arrive
+        while self.counted < len(self.received):
+            if self.pdu_end is None:
+                if len(self.received) < self.pdu_start + 24:
+                    return
+                header = self.received[self.pdu_start:self.pdu_start + 24]
+                self.pdu_end = self.pdu_start + int.from_bytes(header[4:8], "little")
+                self.data_range = (0, 0)
+                if header[0] == nvme.C2H_DATA:
+                    low = self.pdu_start + header[3]
+                    self.data_range = (low, low + int.from_bytes(header[16:20], "little"))
+            end = min(len(self.received), self.pdu_end)
+            low, high = self.data_range
+            counted = max(0, min(high, end) - max(low, self.counted))
+            self.hosts.read_total += counted
+            self.counted = end
+            if end == self.pdu_end:
+                self.pdu_start, self.pdu_end = end, None
 
     def _pdu(self, raw):
         header = nvme.CommonHeader.decode(raw)
@@ -219,6 +315,9 @@ class Connection:
                 return
             command.next_offset += datal
             command.received += datal
+            self.data_bytes += datal
+            self.hosts.data_total += datal
+            self.hosts.data_log.append((cocotb.utils.get_sim_time("ns"), self.hosts.data_total))
         elif header.pdu_type == nvme.CAPSULE_RESP:
             cqe = nvme.Cqe.decode(raw[8:24])
             command = self.commands.pop(cqe.cid, None)
@@ -229,6 +328,7 @@ class Connection:
             command.done.set()
         elif header.pdu_type == nvme.C2H_TERM_REQ:
             self.term = raw
+            self.events.append("term")
 
     # nvme/tcp
 
@@ -255,6 +355,13 @@ class Connection:
         self._capsule(nvme.read_sqe(cid, 1, slba, max(1, length // 512), length))
         return command
 
+    def bad_header_digest(self, length=4096):
+        # a read capsule whose header digest is wrong, which the image must answer with a C2HTermReq
+        raw = bytearray(nvme.CapsuleCmd(nvme.read_sqe(self._cid(), 1, 0, max(1, length // 512), length),
+                                        b"", True, self.data_digest).encode())
+        raw[nvme.CAPSULE_CMD_HLEN] ^= 0x01
+        self.queue(bytes(raw))
+
 
 class PortHosts:
     """Every host behind one port; frames from the image are handed to their connection."""
@@ -268,6 +375,14 @@ class PortHosts:
         self.arp_replies = deque()
         self.plant = plant
         self.frames_in = 0
+        self.wire_bytes = 0
+        self.wire_log = []
+        self.data_total = 0
+        self.data_log = []
+        self.stream_total = 0
+        self.stream_log = []
+        self.read_total = 0
+        self.read_log = []
         self.unscored_replies = None
         self.phy.receivers.append(self._frame)
 
@@ -307,6 +422,9 @@ class PortHosts:
 
     def _frame(self, port, frame, flags, gap):
         self.frames_in += 1
+        # preamble, start delimiter and the minimum gap count as wire time
+        self.wire_bytes += len(frame) + 20
+        self.wire_log.append((cocotb.utils.get_sim_time("ns"), self.wire_bytes))
         if self.bench.cut_frames_allowed and self._cut(frame, flags):
             self.bench.log.info(f"port {port}: frame cut by a transmit reset, left out")
             self.board.frame_cut(port)
@@ -330,11 +448,13 @@ class PortHosts:
         conn = self.connections.get((packet.ipv4.destination, packet.tcp.destination_port))
         if conn is not None:
             conn.segment(packet.tcp)
+        # one point a frame, so that a rate over a window is interpolated at the frames' own times
+        self.read_log.append((cocotb.utils.get_sim_time("ns"), self.read_total))
 
     @staticmethod
     def _cut(frame, flags):
-        # a transmit reset ends a frame early, marked with TX_ER or short with a bad FCS
-        if flags & ~PHY_FLAG_TX_ER:
+        # a transmit reset ends a frame early, inside its preamble, marked with TX_ER or short with a bad FCS
+        if flags & ~(PHY_FLAG_TX_ER | PHY_FLAG_PREAMBLE):
             return False
         try:
             return bool(flags) or not eth.parse_frame(frame).fcs_ok

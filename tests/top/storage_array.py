@@ -113,6 +113,11 @@ class Array:
                 self.board.dut_message(event[2])
                 self._message(event[1])
             elif event[0] == "error":
+                if any(part in (link.WORD_MARKER, link.WORD_FILL_LOCKED, link.WORD_FILL_UNLOCKED) for part in event[2]):
+                    # a message cut by a training block: the image lost lock on its own
+                    self.bench.fail(f"return pair: message cut by training at {self.link.counters()['items_sent']} "
+                                    f"items, so the image lost lock while {self.state}")
+                    continue
                 self.board.dut_message(event[2])
 
     def _message(self, message):

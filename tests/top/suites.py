@@ -14,12 +14,20 @@ CI = ["test_smoke", "test_reads_digests_on", "test_reads_digests_off", "test_rea
       "test_link_right_reset_mid_traffic", "test_link_right_reset_first_cycle",
       "test_phy_loss_mid_traffic", "test_phy_loss_first_cycle",
       "test_retrain_mid_traffic", "test_retrain_first_cycle",
-      "test_close_mid_traffic", "test_close_first_cycle"]
+      "test_close_mid_traffic", "test_close_first_cycle",
+      "test_segment_loss_short", "test_stalled_port_rates", "test_phy_loss_sweep_beside_traffic",
+      "test_connect_beside_stalled_port", "test_fin_with_last_command", "test_fin_with_last_of_several_commands",
+      "test_reset_after_term_request", "test_term_request_abort_done_first", "test_reuse_while_reset_queued",
+      "test_abort_during_read", "test_connect_beside_reads", "test_control_during_sdram_init"]
 
 FULL = ["test_ready_latency_full", "test_port_isolation_large_reads_full", "test_port_isolation_silent_host",
         "test_corrupt_completion", "test_corrupt_return_message", "test_persist_lost_update",
         "test_persist_small_window", "test_two_short_reads", "test_abort_lost_in_retrain",
-        "test_phy_unplug_then_right_clock_stop", "test_closed_window_port", "test_segment_loss_reorder"]
+        "test_phy_unplug_then_right_clock_stop", "test_closed_window_port", "test_segment_loss_reorder",
+        "test_stalled_port_rates_full"]
+
+# four ports at once at 1 KiB, 4 KiB and 128 KiB reads; TOP_RATE_WINDOW_US sets the measured window
+RATES = ["test_rate_128k", "test_rate_4k", "test_rate_1k"]
 
 ICARUS = ["test_no_unknown_after_reset"]
 
@@ -27,9 +35,11 @@ ICARUS = ["test_no_unknown_after_reset"]
 PLANTS = {"flip_segment_byte": "stream offset", "wrong_data_digest": "stream offset",
           "flip_message_bit": "message rejected"}
 
-MODULES = {"models": "test_models", "ci": "test_top,test_resets", "full": "test_top,test_resets",
-           "icarus": "test_top", "plants": "test_top"}
+TOP_MODULES = "test_top,test_resets,test_isolation,test_teardown"
+MODULES = {"models": "test_models", "ci": TOP_MODULES, "full": TOP_MODULES + ",test_rates",
+           "rates": "test_rates", "icarus": "test_top", "plants": "test_top"}
 
 
 def tests(suite):
-    return {"models": MODELS, "ci": CI, "full": CI + FULL, "icarus": ICARUS, "plants": ["test_smoke"]}[suite]
+    return {"models": MODELS, "ci": CI, "full": CI + FULL, "rates": RATES, "icarus": ICARUS,
+            "plants": ["test_smoke"]}[suite]

@@ -5,7 +5,7 @@ from pathlib import Path
 import cocotb
 from cocotb.triggers import Timer
 
-from environment import Top, caught, join, run_parallel
+from environment import Load, Meter, Top, caught, join, run_parallel
 from nvmetcp_model import link
 
 CASES = Path(__file__).resolve().parents[1] / "cases"
@@ -121,7 +121,30 @@ async def test_port_isolation_large_reads(dut):
 
 @cocotb.test(timeout_time=4000, timeout_unit="ms")
 async def test_port_isolation_large_reads_full(dut):
-    await port_isolation(dut, 131072, 8)
+    # port 0's 128 KiB reads run on while ports 1 to 3 are measured over a fixed window; port 0's hosts then
+    # reset their connections, so every byte that left is checked without draining 4 MiB
+    top = Top(dut)
+    await top.bring_up()
+    port0 = [await top.open(0, index) for index in range(4)]
+    others = [await top.open(port, 0) for port in (1, 2, 3)]
+    heavy = [Load(top, conn, 131072, depth=8, timeout_us=50000) for conn in port0]
+    light = [Load(top, conn, 4096, depth=8) for conn in others]
+    await top.bench.wait(100)
+    meter = Meter(top, (0, 1, 2, 3))
+    rates = await meter.measure(600)
+    for port, (rate, wire) in sorted(rates.items()):
+        top.log.info(f"port {port} goodput {rate:.1f} MB/s, wire {wire:.1f} MB/s")
+    for load in light:
+        await load.stop()
+    for load in heavy:
+        load.task.cancel()
+    await top.bench.wait_for(lambda: all(conn.acked == conn.sent for conn in port0), 400,
+                             "port 0's capsules acknowledged")
+    for conn in port0:
+        conn.send_reset()
+    for port in (1, 2, 3):
+        assert rates[port][0] >= LINE_RATE_MB_S * 0.9, f"port {port} at {rates[port][0]:.1f} MB/s beside port 0"
+    await top.finish()
 
 
 @cocotb.test(timeout_time=4000, timeout_unit="ms")
@@ -238,6 +261,26 @@ async def test_segment_loss_reorder(dut):
     conn.reorder_to_image = 1
     conn.duplicate_to_image = 1
     await top.reads(conn, [16384] * 4)
+    await top.finish()
+
+
+@cocotb.test(timeout_time=400, timeout_unit="ms")
+async def test_segment_loss_short(dut):
+    # segments lost in both directions, host segments reordered and repeated, ACKs out of order and lost
+    top = Top(dut)
+    await top.bring_up()
+    await top.registers.write("TCP_RTO_MIN", 1)
+    first = await top.open(0, 0)
+    second = await top.open(1, 0)
+    first.drop_segments = {3, 11}
+    first.reorder_acks = 4
+    first.drop_acks = 2
+    second.drop_segments = {6}
+    second.reorder_to_image = 1
+    second.duplicate_to_image = 1
+    second.drop_to_image = 1
+    second.reorder_acks = 2
+    await join(run_parallel(top.reads(conn, [4096] * 4, depth=2) for conn in (first, second)))
     await top.finish()
 
 
