@@ -442,7 +442,8 @@ These come from the chapters named, which give the rules in full.
        Capsule pool)
    * - array Close item and a C2HTermReq teardown of one connection
      - the Close resets at once with RST, the C2HTermReq teardown resets
-       only once the C2HTermReq is acknowledged (conn_state, Ports)
+       only once the C2HTermReq itself is acknowledged, and neither is
+       answered with a closed report (conn_state, Teardown and reuse)
    * - Abort and a data frame of that connection in flight
      - the array drops the connection's data, a frame still arriving is
        accepted or rejected by the router as usual, and the connection's
@@ -453,9 +454,65 @@ These come from the chapters named, which give the rules in full.
    * - frame router and queue engine writing one tag entry in one cycle
      - the router's write goes first, the engine's waits one cycle
        (capsule_queue, Outstanding command table)
+   * - CapsuleResp request and a frame context waiting at one port's
+       builder
+     - a context that entered the builder's input slot before the request
+       is built first. Otherwise the request goes first while the response
+       reserve has room, and frames pass it while the reserve is full
+       (pdu_builder, Order)
+   * - response requests of one port while five response PDUs of
+       connections with closed windows fill the reserve
+     - one more request is taken into the input slot, then
+       ``response_ready`` stays low until one of the five has been read for
+       first transmission (pdu_builder, Credits and the response reserve)
+   * - context of a frame while the previous frame's last words are still
+       in the router's skid
+     - the context may reach its builder first. Each builder receives the
+       words of its own frames in order, behind their contexts
+       (frame_router, Operation)
    * - RX, TX and timer events on one TCB in one cycle
      - served in the order of the connection state pipeline (conn_state
        chapter)
    * - segment with a new window and a pending grant on one connection
      - the grant is decided against the window in force when the request
        is answered (TCP, Sending)
+
+Connections
+~~~~~~~~~~~
+
+These come from the conn_state and tx_scheduler chapters. A TCB is opened
+again only after its RST has left the scheduler and ``capsule_queue`` has
+released its number.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests
+     - Outcome
+   * - release of a TCB (Abort done) while its RST still waits in the
+       scheduler
+     - the TCB stays in RESETTING and is freed by the scheduler's report of
+       the RST, so a SYN meanwhile gets another TCB or is refused
+   * - data segment decided before an abort, sent after it
+     - it leaves ahead of the RST, whose sequence number includes it, and
+       moves only ``SND.MAX``
+   * - quiet RST while a segment of its connection is in the executor
+     - the segment leaves, then the RST is reported
+   * - control request while a data segment waits for a retention write
+       during an SDRAM initialization
+     - the segment leaves without its ring copy and is followed by a ring
+       error, the control segment leaves after it, and new data waits for
+       the ring
+   * - release after a C2HTermReq teardown, before the C2HTermReq is
+       acknowledged
+     - the release is kept, the RST leaves once the C2HTermReq is
+       acknowledged, and its report frees the TCB
+   * - end of a C2HTermReq PDU sent before the teardown reaches
+       ``conn_state``
+     - the reset still waits only for the acknowledgement of the
+       C2HTermReq
+   * - abort by ``conn_state`` and a Close item for the same connection
+     - the Close is ignored by ``conn_state``, and a closed report still
+       queued when ``capsule_queue`` takes the Close can start a second
+       abort (conn_state, Teardown and reuse)

@@ -5,6 +5,9 @@ FULL_TARGETS += conn-test-b conn-plants conn-ooc
 CONN_MODEL := formal/murphi/conn_pipeline.m
 CONN_MODEL_DIR := $(BUILD)/conn/model
 CONN_SOURCES := rtl/common/nvmetcp_pkg.sv rtl/core/conn_state_pkg.sv rtl/core/conn_state.sv
+CONN_REGISTERED := segment_ready,tx_ready,query_ready,grant_ready,cancel_ready,space_ready,teardown_ready,\
+  drained_ready,reuse_ready,verdict_valid,remove_valid,context_valid,control_valid,answer_valid,window_valid,\
+  closed_valid,busy
 PARSER_SOURCES := rtl/common/nvmetcp_pkg.sv rtl/core/conn_state_pkg.sv rtl/common/csum16_64.sv rtl/core/rx_parser.sv
 
 .PHONY: model-conn conn-test conn-test-b conn-plants conn-ooc
@@ -35,6 +38,7 @@ model-conn:
 # interlock_replay
 conn-test:
 	$(PYTHON) tests/unit/conn/check_program.py rtl/core/conn_state.sv
+	$(PYTHON) tests/unit/conn/check_ports.py --top conn_state --registered "$(CONN_REGISTERED)" $(CONN_SOURCES)
 	cd tests/unit/conn && timeout 900 $(PYTHON) run_conn.py --build $(abspath $(BUILD))
 	cd tests/unit/conn && timeout 900 $(PYTHON) run_conn.py --build $(abspath $(BUILD)) --plants --only interlock_busy,interlock_epilogue
 

@@ -3,6 +3,9 @@ SCHEDULER_SOURCES := rtl/common/nvmetcp_pkg.sv rtl/core/conn_state_pkg.sv rtl/co
   rtl/core/tx_scheduler_checksum.sv rtl/core/tx_scheduler_gearbox.sv rtl/core/tx_scheduler_arbiter.sv \
   rtl/core/tx_scheduler_headers.sv rtl/core/tx_scheduler.sv
 
+SCHEDULER_REGISTERED := pdu_ready,txb_free_valid,credit_release_valid,descriptor_release,tx_valid,query_valid,\
+  control_ready,wake_ready,ring_error_valid,arp_ready,reset_ready,fetch_valid,return_ready,mac_valid,busy
+
 TEST_TARGETS += scheduler-test
 FULL_TARGETS += scheduler-ooc
 
@@ -20,6 +23,7 @@ scheduler-lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL \
 	  $(SCHEDULER_SOURCES) --top-module tx_scheduler -GCONNECTIONS_PER_PORT=128
 	yosys -q -p "read_slang $(SCHEDULER_SOURCES) tests/unit/scheduler/tx_scheduler_ooc.sv --top tx_scheduler_a --top tx_scheduler_b"
+	$(PYTHON) tests/unit/conn/check_ports.py --top tx_scheduler --registered "$(SCHEDULER_REGISTERED)" $(SCHEDULER_SOURCES)
 
 # one scheduler alone at 120 MHz inside the port ring, and the variant B arbiter
 SCHEDULER_OOC := $(BUILD)/scheduler_ooc

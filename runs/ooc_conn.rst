@@ -363,6 +363,117 @@ model-conn``. The model has no output FIFOs, so a head never waits for room
 in it, and its arrival order is the one that the unit keeps while the FIFOs
 have room.
 
+Reuse after the RST, teardown reports and registered ports
+----------------------------------------------------------
+
+A TCB could be freed by the release of ``capsule_queue`` while its RST still
+waited in the scheduler. The RST then met a free or reopened TCB and was not
+sent. A teardown was also answered with a closed report, which could reach
+``capsule_queue`` after the Abort done had cleared the entry and start a
+second abort (the top-level miss ``test_close_first_cycle[B]``), and the
+reset after a C2HTermReq was armed by any segment sent after the request.
+
+An abort now leaves the TCB in a new state, RESETTING, until the scheduler
+reports the RST, and a release that comes first is kept in bit 31 of the
+flag word (conn_state chapter, Teardown and reuse). A teardown gets no closed
+report. The reset after a C2HTermReq waits for the scheduler's report of the
+C2HTermReq's end. Every ready is now a flip-flop (gated by ``rst``), the
+three ``capsule_queue`` requests are offered one at a time from the valids
+of the cycle before, and the valid of each output FIFO is a flip-flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - LUT4
+     - CCU2C
+     - DPR16X4
+     - LUT equivalents
+     - Fmax, seed 1
+     - Fmax, seed 2
+   * - A, before
+     - 1,527
+     - 68
+     - 50
+     - 1,763
+     - 125.49 MHz
+     - 127.81 MHz
+   * - A, first try
+     - 1,568
+     - 68
+     - 50
+     - 1,804
+     - 132.36 MHz
+     - 131.80 MHz
+   * - A, FIFO valids from push and pop
+     - 1,560
+     - 68
+     - 50
+     - 1,796
+     - 130.14 MHz
+     - 131.56 MHz
+   * - A, after
+     - 1,542
+     - 68
+     - 50
+     - 1,778
+     - 131.96 MHz
+     - 126.97 MHz
+   * - B, before
+     - 1,506
+     - 70
+     - 50
+     - 1,746
+     - 127.63 MHz
+     - 128.02 MHz
+   * - B, FIFO valids from push and pop
+     - 1,554
+     - 70
+     - 50
+     - 1,794
+     - 122.40 MHz
+     - 131.20 MHz
+   * - B, after
+     - 1,577
+     - 70
+     - 50
+     - 1,817
+     - 126.41 MHz
+     - 123.02 MHz
+
+The runs used flow/ooc/run_ooc.sh with the commands of ``make conn-ooc``.
+The first try computed the FIFO valids from both pointers, the next one sets
+them with the push and pop, and the last one only adds a write condition to
+the release of a closed TCB, which moved yosys by 18 LUT4 down in A and 23
+up in B. The unit grew by 15 LUT equivalents in A and 71 in B, and is 19 %
+over its LUT budget in A and 21 % in B. The worst paths stay inside the
+engine, from the temporaries through the adder back into them::
+
+  Info:   clk-to-q  0.40  0.40 Source unit.temps_y.0.7_RAD_TRELLIS_FF_Q.Q
+  Info: 2.22 ns logic, 5.33 ns routing
+  Info: Max frequency for clock 'clk': 130.14 MHz (PASS at 120.00 MHz)
+
+  Info:   clk-to-q  0.40  0.40 Source unit.temps_y.0.5_RAD_TRELLIS_FF_Q_1.Q
+  Info: 2.37 ns logic, 5.80 ns routing
+  Info: Max frequency for clock 'clk': 122.40 MHz (PASS at 120.00 MHz)
+
+The first is variant A, seed 1, the second variant B, seed 1, both of the
+runs before the last.
+
+``make conn-test`` passed (17 conn_state and 12 rx_parser tests, the port
+check and the two interlock plants). The four new tests
+(``term_sent_arms_reset``, ``reuse_waits_for_rst``,
+``release_before_term_ack`` and the rewritten
+``teardown_reset_and_late_send``) failed on the previous source with the
+new package, and their plants and the three older plants of the teardown
+test were caught. tests/unit/conn/check_ports.py found 15 problems in the
+previous source (two readies reached from other valids, the readies and
+FIFO valids made of two or more flip-flops) and none in the new one.
+
+Not run: ``make conn-test-b``, the full ``make conn-plants`` and ``make
+model-conn``. The model keeps one event at a time, which this change does
+not touch.
+
 rx_parser
 ---------
 

@@ -594,3 +594,97 @@ copy of the unit whose record sweep left the request rows alone (the stale
 connections 21 with 32 connections and 69 with 128 were queried). The
 pdu_builder tests were run with the builder unchanged. Not run: seeds 3 and
 4, and the unit in the full design.
+
+RST reports, C2HTermReq ends, a closed ring and registered ports
+----------------------------------------------------------------
+
+``conn_state`` now frees a TCB only after the scheduler has reported its
+RST, so every RST request is reported (``rst``), from the executor between
+the passes of the RST segment, or from the front end for a quiet RST and
+an RST that finds the TCB free, once no job of the connection is left in
+the executor. The end of a C2HTermReq PDU is reported like a release
+(``term``), so that ``conn_state`` arms the reset after a C2HTermReq on the
+C2HTermReq itself. While ``ring_open`` is low a checksum pass no longer
+waits for ``retain_ready``, which held every control segment behind a data
+segment for the whole SDRAM initialization. Its copy is cut and reported as
+a ring error, no new data is decided until the ring is back, and a copy cut
+before its last word is closed with one empty word that has ``eof`` set.
+
+Every ready and valid at the ports is now a flip-flop. PDUs and wakes land
+in one-entry registers. The first version did the same for control, ARP and
+reset requests (364 flip-flops) and missed the clock on seed 1 of variant A
+(116.33 MHz) on the reader path described above, from ``read_position``
+through the step count into ``read_position``. Those three are now offered
+a cycle ahead of the take while the front end is idle. ``mac_valid`` comes
+from a flip-flop in the gearbox.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - LUT4
+     - CCU2C
+     - DPR16X4
+     - LUT equivalents
+     - Fmax seed 1, MHz
+     - Fmax seed 2, MHz
+   * - A, before
+     - 2,433
+     - 198
+     - 56
+     - 2,941
+     -
+     -
+   * - A, input registers
+     - 2,482
+     - 198
+     - 56
+     - 2,990
+     - 116.33
+     - 123.52
+   * - A, after
+     - 2,447
+     - 198
+     - 56
+     - 2,955
+     - 125.11
+     - 122.26
+   * - B, before
+     - 2,500
+     - 200
+     - 62
+     - 3,024
+     -
+     -
+   * - B, after
+     - 2,510
+     - 201
+     - 62
+     - 3,036
+     - 131.49
+     - 127.91
+
+The "before" rows are yosys ``synth_ecp5 -nowidelut`` of the committed
+source, which has grown by 64 LUT4 in A and 61 in B since the last runs
+above, and were not placed. The other rows are from the commands of ``make
+scheduler-ooc-A`` and ``scheduler-ooc-B``. The change costs 14 LUT
+equivalents in A and 12 in B. Worst paths::
+
+  Info:   clk-to-q  0.40  0.40 Source unit.unit.op_held_TRELLIS_FF_Q_35.Q
+  Info:      setup  0.00  8.18 Source unit.unit.request_value_TRELLIS_FF_Q.DI
+  Info: 2.52 ns logic, 5.66 ns routing
+
+  Info:   clk-to-q  0.40  0.40 Source unit.unit.left_clip_TRELLIS_FF_Q_3.Q
+  Info:      setup  0.00  7.82 Source unit.unit.read_position_TRELLIS_FF_Q_6.CE
+  Info: 1.84 ns logic, 5.98 ns routing
+
+The first is variant A, seed 2, the second variant B, seed 2. Both are
+inside the unit, and the reader path keeps about 2 % of margin in A.
+
+``make scheduler-test`` passed (19 tests with 32 connections and 4 with
+128, 791 cycles per full segment, the port check), and all 18 planted inputs
+were caught. The three new tests (``rst_reports``, ``term_reported`` and
+``control_while_ring_closed``) failed on the previous source. The port
+check found 19 problems in the previous source and none in the new one.
+
+Not run: the arbiter placement (unchanged), seeds 3 and 4.

@@ -162,7 +162,7 @@ Programs
      - returns receive window, saturated at 65,535
    * - teardown, drained, reuse, sweeps
      - flag word only. A teardown with ``teardown_reset`` aborts a
-       synchronized connection at once.
+       synchronized connection at once (Teardown and reuse below).
    * - timer visit
      - counts the timer down, recomputes the RTO when a sample is pending,
        and on expiry backs off and retransmits or probes
@@ -180,8 +180,16 @@ update.
 Sources and ordering
 --------------------
 
-Each source has a one-entry input register with ready equal to "register
-empty", and the register is emptied when its event ends. Every cycle in
+Each source has a one-entry input register, which is emptied when its event
+ends. Its ready is a flip-flop that is set in the cycle after the register
+empties, so a source can be taken every second cycle at most. The three
+requests of ``capsule_queue`` share one register, and only one of their
+readies is high at a time, chosen from the valids of the cycle before in the
+order teardown, drained, reuse. The valid of every output FIFO is a
+flip-flop as well, and no input reaches an output through logic except
+``rst``, which gates every ready so that nothing is taken in the first cycle
+of a reset. tests/unit/conn/check_ports.py checks both rules on the
+netlist. Every cycle in
 which one or more registers of sources 0 and 4 to 7 load puts the set of
 them into an arrival FIFO, and the engine takes the oldest set and serves
 its sources lowest number first. Sent, query and grant events are kept out
@@ -304,7 +312,7 @@ word's bits are never written.
      - Field
    * - 2:0
      - state (0 FREE, 1 SYN-RECEIVED, 2 ESTABLISHED, 3 CLOSE-WAIT, 4 LAST-ACK,
-       5 ENDED)
+       5 ENDED, 6 RESETTING)
    * - 3, 4, 5
      - window scale option received, in recovery, partial ACK seen in this
        recovery
@@ -322,9 +330,69 @@ word's bits are never written.
      - capsule queue reported the connection drained, FIN requested from the
        scheduler
    * - 21, 22
-     - reset wanted after a C2HTermReq, a segment has been sent since
+     - reset wanted after a C2HTermReq, the end of the C2HTermReq has been
+       sent
    * - 26:23, 30:27
      - retransmissions without progress, delayed-ACK timer in ticks
+   * - 31
+     - number released by ``capsule_queue`` before the reset has left
+
+Teardown and reuse
+------------------
+
+A TCB goes back to the free list only when two things have happened:
+``capsule_queue`` has released its number with ``reuse`` (after the
+array's Abort done), and the scheduler has reported the RST of the
+connection (``tx_event_t`` with ``rst`` set). The scheduler makes that
+report once the RST has been decided and everything of the connection
+decided before it has left, or at once for a quiet RST and for an RST that
+finds the TCB free. An abort therefore leaves the TCB in RESETTING, where
+it behaves as ENDED. The RST report moves it to ENDED, or to FREE when the
+release has already come, which bit 31 of the flag word records. A release
+of an ENDED TCB frees it. A data segment decided before the abort can still
+be reported in RESETTING and moves ``SND.MAX`` only, and the RST leaves
+after it, because the scheduler sends in decision order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Events on one TCB, in order
+     - States and outputs
+   * - abort, RST report, release
+     - RESETTING with the RST request, ENDED, FREE
+   * - abort, release, RST report
+     - RESETTING with the RST request, RESETTING with bit 31, FREE
+   * - teardown without reset, release, end of the C2HTermReq sent and
+       acknowledged, RST report
+     - bit 21, bits 21 and 31, RESETTING with the RST request, FREE
+   * - acknowledgement of the FIN in LAST-ACK, release
+     - ENDED with a closed report, FREE
+   * - release of a live TCB that has no teardown
+     - ignored
+
+A closed report is made only for an end that ``capsule_queue`` has not asked
+for: the acknowledgement of the image's FIN, an RST from the host, the last
+retransmission time-out and the PHY-loss and ring-loss sweeps. A teardown,
+at once or after a C2HTermReq, gets no closed report, because
+``capsule_queue`` is already aborting the connection, and a report that
+reached it after the Abort done would start a second abort of the number.
+A teardown of a TCB in SYN-RECEIVED aborts it with a quiet RST and waits for
+the release in the same way.
+
+After a teardown without ``teardown_reset`` the reset waits for the
+acknowledgement of the C2HTermReq itself. The scheduler reports the end of a
+C2HTermReq PDU (``tx_event_t`` with ``term`` set) after the sent report of
+the segment that carries its last byte, and bit 22 records it. The reset
+leaves when bits 21 and 22 are set and everything sent is acknowledged. The
+report may come before the teardown, so bit 22 is cleared only when the TCB
+is opened.
+
+Two cases are left open. A closed report of an abort that ``conn_state``
+made itself can still be queued when a Close item or a termination makes
+``capsule_queue`` abort the same connection, and it then arrives after the
+Abort done. After a core reset every TCB is free at once while
+``capsule_queue`` still aborts every number, so a connection opened before
+the Abort done of its number loses the capsules that arrive until then.
 
 Timers
 ------
@@ -383,8 +451,9 @@ types are those of the common package and of ``conn_state_pkg``.
    * - ``tx_*``
      - in
      - ``tx_event_t``
-     - segment sent (sequence, length, FIN, ACK field, frame released) or
-       sender blocked by the window
+     - segment sent (sequence, length, FIN, ACK field, frame released), RST
+       left (``rst``), end of a C2HTermReq PDU sent (``term``) or sender
+       blocked by the window
    * - ``query_*``, ``context_*``
      - in, out
      - local index, ``tx_context_t``
@@ -418,13 +487,13 @@ types are those of the common package and of ``conn_state_pkg``.
      - in
      - local index, 1 bit
      - reset the connection. With ``teardown_reset`` at once (Close item,
-       end of an H2CTermReq), without it once a segment sent after the
-       request is acknowledged (C2HTermReq).
+       end of an H2CTermReq), without it once the C2HTermReq is
+       acknowledged. No closed report follows.
    * - ``drained_*``, ``reuse_*``
      - in
      - local index
      - no command left (start the FIN), TCB may be reused after Abort
-       done
+       done once its RST has left
    * - ``busy``
      - out
      - level
@@ -432,7 +501,9 @@ types are those of the common package and of ``conn_state_pkg``.
 
 The scheduler reports every segment that it sends, control segments
 included, and reports ``release_frame`` with the frame length on the
-segment that first carries the last byte of a credited PDU.
+segment that first carries the last byte of a credited PDU. It reports
+every RST request and the end of every C2HTermReq PDU as well (Teardown and
+reuse).
 
 Sizes
 -----
@@ -453,17 +524,17 @@ Sizes
      - 4
      - 10
    * - LUT4 / CCU2C / DPR16X4 per port (yosys ``synth_ecp5``)
-     - 1,527 / 68 / 50
-     - 1,506 / 70 / 50
+     - 1,542 / 68 / 50
+     - 1,577 / 70 / 50
    * - LUT equivalents (LUT4 + 2 CCU2C + 2 DPR16X4)
-     - 1,763
-     - 1,746
+     - 1,778
+     - 1,817
    * - LUT budget per port
      - 1,500
      - 1,500
    * - Fmax out of context, worse of seeds 1 and 2 (target 120 MHz)
-     - 125.49 MHz
-     - 127.63 MHz
+     - 126.97 MHz
+     - 123.02 MHz
 
 The figures come from the run record Out-of-context runs of conn_state and
 rx_parser.

@@ -277,6 +277,16 @@ left. The ring-loss sweep of ``conn_state`` that the pulse starts then finds
 the segment's bytes unacknowledged and resets the connection. The sweep that
 ``ring_lost`` itself starts can run before the report and miss it.
 
+While ``ring_open`` is low the SDRAM is being initialized, which takes far
+longer than a segment. A checksum pass of new data then goes on without
+waiting for ``retain_ready``, its copy is cut as above and ``ring_error``
+follows its report, so the control segments behind it are not held up. No
+new data is decided while ``ring_open`` is low. The connection is marked
+blocked instead and is tried again by the retry sweep. ``sdram_ctrl`` drops
+words after it reopens until the end of a segment, so a copy cut before its
+last word was taken is closed with one word that has ``eof`` set and no
+bytes once ``ring_open`` is high again, before any other retention word.
+
 Control segments
 ----------------
 
@@ -312,7 +322,7 @@ report.
      - ``SND.MAX`` of the context
      - RST, ACK
      - window 0; marks the connection dead, so its queued PDUs are dropped;
-       ``quiet`` sends nothing
+       ``quiet`` sends nothing; always reported (Releases and reports)
    * - ``CONTROL_PROBE``
      - request (``SND.UNA`` - 1)
      - ACK
@@ -352,10 +362,16 @@ end of the next PDU or at the next block boundary. At the end of every PDU:
 * a CapsuleResp pulses ``descriptor_release`` once;
 * the PDU leaves the connection's list.
 
-Every segment of a connection except RST is reported to ``conn_state`` as
+Every segment of a connection is reported to ``conn_state`` as
 ``TX_SENT`` (``tx_event_t``: sequence number, payload length, FIN, the
 acknowledgement number sent) between the two passes, before its blocks are
-freed. ``conn_state`` tells a retransmission from its sequence number. A
+freed. The report of an RST has ``rst`` set. A quiet RST, and an RST whose
+context is FREE, send nothing and are reported from the front end once no
+job of the connection is left in the executor. ``conn_state`` frees a TCB
+only after this report, so a TCB is never opened again while its RST waits
+here. The end of a C2HTermReq PDU (type 03h) is reported at the end of the
+PDU in the transmit pass, like a release, with ``term`` set and the end of
+the segment as its sequence number. ``conn_state`` tells a retransmission from its sequence number. A
 query for a connection is issued only when no transmit event of that
 connection is still on its way, so every context reflects every segment
 reported before it.
@@ -370,7 +386,18 @@ Ports
 Every handshake is valid and ready, taken in a cycle where both are high. A
 source holds valid and its payload unchanged until the transfer is taken.
 ``ready`` is low while ``rst`` is high and until the record sweep after reset
-has ended (``busy``). A reset drops every segment, retransmission and
+has ended (``busy``).
+
+Every ready and every valid at the ports is a flip-flop, gated only by
+``rst``, and no other input reaches an output through logic. PDUs and wakes
+land in one-entry registers, whose ready is set a cycle after they empty.
+Control, ARP and reset requests are offered instead: while the front end is
+idle, one of their readies is set for one cycle, chosen in that order from
+the valids of the cycle before, and the front end starts with that source
+in the next cycle. ``mac_valid`` is a flip-flop of the gearbox that follows
+its valid in the transmit pass. The one exception is ``retain_valid``,
+which is decoded from registered state. tests/unit/conn/check_ports.py
+checks the rules on the netlist. A reset drops every segment, retransmission and
 report in flight, and the records are cleared by the sweep.
 
 .. list-table::
@@ -415,7 +442,8 @@ report in flight, and the records are cleared by the sweep.
    * - ``tx_valid``, ``tx_event``, ``tx_ready``
      - out
      - ``tx_event_t``
-     - segment sent, frame released, or connection blocked
+     - segment sent, frame released, RST left, end of a C2HTermReq sent, or
+       connection blocked
    * - ``query_valid``, ``query_conn``, ``query_ready``
      - out
      - ``local_t``
@@ -512,11 +540,11 @@ Resources
 The budget of the requirements is 8,000 LUTs and 16 EBR for four
 instances, about 2,000 LUTs and 4 EBR a port. Out of context, with its ports
 registered, the unit reaches its 120 MHz target in both variants on seeds 1
-and 2, meets its EBR budget and does not meet its LUT budget (2,877 LUT
-equivalents in variant A and 2,951 in variant B, counting two a CCU2C and
+and 2, meets its EBR budget and does not meet its LUT budget (2,955 LUT
+equivalents in variant A and 3,036 in variant B, counting two a CCU2C and
 two a DPR16X4). The figures come from the last runs in the run record
-"Out-of-context runs of tx_scheduler", which also breaks the LUTs down by
-part.
+"Out-of-context runs of tx_scheduler", and an earlier section of it breaks
+the LUTs down by part.
 
 .. list-table::
    :header-rows: 1
@@ -529,19 +557,19 @@ part.
      - Fmax seed 1, MHz
      - Fmax seed 2, MHz
    * - A
-     - 2,369
+     - 2,447
      - 198
      - 56
      - 3
-     - 126.90
-     - 121.67
+     - 125.11
+     - 122.26
    * - B
-     - 2,439
-     - 194
+     - 2,510
+     - 201
      - 62
      - 3
-     - 135.57
-     - 131.93
+     - 131.49
+     - 127.91
 
 Verification
 ------------
@@ -610,6 +638,20 @@ makes it fail, and ``make scheduler-test`` runs both sets.
        connection in a stale connection's group and two retry sweeps, only
        the new connection is queried, both variants
      - the stale connection's query expected
+   * - ``rst_reports``
+     - an RST leaves and is reported after the segments decided before it,
+       a quiet RST reports after the segment in the executor has left, an
+       RST for a free TCB is reported without a frame
+     - the RST report expected first
+   * - ``term_reported``
+     - a C2HTermReq PDU behind a data PDU in one segment, its end reported
+       after the segment with the segment's end as sequence number
+     - a sequence number one byte on
+   * - ``control_while_ring_closed``
+     - a segment in its checksum pass when the ring closes leaves without
+       its copy with a ring error, an ACK leaves while the ring is closed,
+       the next segment waits for the ring and is retained whole
+     - the frames expected within 100 cycles
 
 The testbench also checks, in every test, that no ``ready`` is high while
 ``busy`` is. Not tested at this level: a blocked connection tried again by

@@ -132,6 +132,7 @@ module conn_state
 
   // the small fields, read and written as one word
   typedef struct packed {
+    logic released;
     logic [3:0] delack;
     logic [3:0] retries;
     logic sent_since;
@@ -255,16 +256,47 @@ module conn_state
   logic init_done;
   logic active;
 
-  assign busy = !init_done;
-  assign segment_ready = init_done && !source_valid[SRC_SEGMENT];
-  assign tx_ready = init_done && !source_valid[SRC_TX];
-  assign query_ready = init_done && !source_valid[SRC_QUERY];
-  assign grant_ready = init_done && !source_valid[SRC_GRANT];
-  assign cancel_ready = init_done && !source_valid[SRC_CANCEL];
-  assign space_ready = init_done && !source_valid[SRC_SPACE];
-  assign teardown_ready = init_done && !source_valid[SRC_REQUEST];
-  assign drained_ready = init_done && !source_valid[SRC_REQUEST] && !teardown_valid;
-  assign reuse_ready = init_done && !source_valid[SRC_REQUEST] && !teardown_valid && !drained_valid;
+  // every ready is a flip-flop, high from the cycle after its register
+  // empties. The three capsule_queue requests share one register, so one of
+  // them is offered at a time, chosen from the valids of the cycle before.
+  logic [SOURCES-1:0] source_next, source_open;
+  logic [2:0] request_offer, request_open;
+
+  assign source_next = (source_valid & ~source_clear) | source_load;
+
+  always_comb begin
+    request_offer = '0;
+    if (teardown_valid)
+      request_offer[0] = 1'b1;
+    else if (drained_valid)
+      request_offer[1] = 1'b1;
+    else if (reuse_valid)
+      request_offer[2] = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      source_open <= '0;
+      request_open <= '0;
+      busy <= 1'b1;
+    end else begin
+      source_open <= init_done ? ~source_next : '0;
+      request_open <= (init_done && !source_next[SRC_REQUEST]) ? request_offer : '0;
+      busy <= !init_done;
+    end
+  end
+
+  // the reset is the one input that reaches a ready through a gate, so that
+  // nothing is taken in the first cycle of a reset
+  assign segment_ready = source_open[SRC_SEGMENT] && !rst;
+  assign tx_ready = source_open[SRC_TX] && !rst;
+  assign query_ready = source_open[SRC_QUERY] && !rst;
+  assign grant_ready = source_open[SRC_GRANT] && !rst;
+  assign cancel_ready = source_open[SRC_CANCEL] && !rst;
+  assign space_ready = source_open[SRC_SPACE] && !rst;
+  assign teardown_ready = request_open[0] && !rst;
+  assign drained_ready = request_open[1] && !rst;
+  assign reuse_ready = request_open[2] && !rst;
 
   // scan walker: init, sweeps and timer ticks
   typedef enum logic [1:0] {
@@ -309,8 +341,8 @@ module conn_state
     if (source_load[SRC_SPACE])
       space_held <= space;
     if (source_load[SRC_REQUEST]) begin
-      request_kind <= teardown_valid ? EV_TEARDOWN : drained_valid ? EV_DRAINED : EV_REUSE;
-      request_conn <= teardown_valid ? teardown_conn : drained_valid ? drained_conn : reuse_conn;
+      request_kind <= request_open[0] ? EV_TEARDOWN : request_open[1] ? EV_DRAINED : EV_REUSE;
+      request_conn <= request_open[0] ? teardown_conn : request_open[1] ? drained_conn : reuse_conn;
       request_reset <= teardown_reset;
     end
     if (source_load[SRC_SCAN]) begin
@@ -1340,15 +1372,23 @@ module conn_state
         end
 
         EV_TX: begin
-          if (synchronized) begin
+          if (tx_held.rst) begin
+            if (state == TCP_RESETTING) begin
+              n1.state = fl.released ? TCP_FREE : TCP_ENDED;
+              d_free = fl.released;
+            end else begin
+              d_write = 1'b0;
+            end
+          end else if (synchronized) begin
             if (tx_held.kind == TX_BLOCKED) begin
               n1.tx_blocked = 1'b1;
             end else begin
               data_sent = has_length || tx_held.fin;
               a_tx_nxt = tx_moves_nxt;
               a_tx_max = tx_moves_max;
-              if (data_sent) begin
+              if (tx_held.term)
                 n1.sent_since = 1'b1;
+              if (data_sent) begin
                 n1.tx_blocked = 1'b0;
                 if (fl.timer_kind != TIMER_RTO) begin
                   n1.timer_kind = TIMER_RTO;
@@ -1371,7 +1411,7 @@ module conn_state
           end else begin
             // a segment decided before the abort still moves SND.MAX, so
             // that a later reset is not behind it
-            a_tx_max = state == TCP_ENDED && tx_held.kind == TX_SENT && tx_moves_max;
+            a_tx_max = state >= TCP_ENDED && tx_held.kind == TX_SENT && tx_moves_max;
             d_write = 1'b0;
           end
         end
@@ -1402,14 +1442,14 @@ module conn_state
         end
 
         EV_TEARDOWN: begin
-          if (state == TCP_SYN_RECEIVED)
-            free_tcb = 1'b1;
-          else if (synchronized && request_reset)
+          if (state == TCP_SYN_RECEIVED) begin
             abort = 1'b1;
-          else if (synchronized) begin
+            abort_quiet = 1'b1;
+          end else if (synchronized && request_reset)
+            abort = 1'b1;
+          else if (synchronized)
             n1.reset_wanted = 1'b1;
-            n1.sent_since = 1'b0;
-          end else
+          else
             d_write = 1'b0;
         end
 
@@ -1420,17 +1460,21 @@ module conn_state
             d_write = 1'b0;
         end
 
+        // capsule_queue may release a tcb before its reset has left, so the
+        // release is kept until then
         EV_REUSE: begin
           if (state == TCP_ENDED) begin
             n1.state = TCP_FREE;
             d_free = 1'b1;
+          end else if (state == TCP_RESETTING || synchronized && fl.reset_wanted) begin
+            n1.released = 1'b1;
           end else begin
             d_write = 1'b0;
           end
         end
 
         EV_TIMER: begin
-          if (state == TCP_FREE || state == TCP_ENDED) begin
+          if (state == TCP_FREE || state >= TCP_ENDED) begin
             d_write = 1'b0;
           end else begin
             if (fl.rto_stale) begin
@@ -1467,7 +1511,7 @@ module conn_state
     end
 
     // retransmission, persist or syn-ack timer expired
-    timer_expired = kind == EV_TIMER && state != TCP_FREE && state != TCP_ENDED &&
+    timer_expired = kind == EV_TIMER && state != TCP_FREE && state < TCP_ENDED &&
                     fl.timer_kind != TIMER_OFF && !timer_running;
     if (timer_expired) begin
       if (fl.timer_kind == TIMER_PERSIST) begin
@@ -1596,7 +1640,7 @@ module conn_state
     control_now = body.control_now;
     d_control_kind = body.control_kind;
     seq_select = body.seq;
-    d_closed = body.closed;
+    d_closed = body.closed && !n1.reset_wanted;
     d_remove = body.remove;
     d_free = body.free;
     d_deliver = body.deliver;
@@ -1636,15 +1680,21 @@ module conn_state
     d_quiet = 1'b0;
     need_open = d_write && body.check_open && n1.grant_closed && !short_window;
     if (abort) begin
-      n1.state = TCP_ENDED;
+      n1.state = TCP_RESETTING;
       n1.timer_kind = TIMER_OFF;
-      d_closed = 1'b1;
+      d_closed = !(kind == EV_TEARDOWN || n1.reset_wanted);
       d_remove = 1'b1;
       need_open = 1'b0;
       control_now = 1'b1;
       d_control_kind = CONTROL_RST;
       seq_select = SEQ_MAX;
       d_quiet = body.abort_quiet;
+    end
+
+    // a normal close after capsule_queue has released the tcb
+    if (d_write && n1.state == TCP_ENDED && n1.released) begin
+      n1.state = TCP_FREE;
+      d_free = 1'b1;
     end
 
     if (body.free_tcb) begin
@@ -1736,7 +1786,7 @@ module conn_state
                   branch_direct[3] && !(fl.state == TCP_ESTABLISHED || fl.state == TCP_CLOSE_WAIT) ||
                   branch_direct[2] && !(fl.state == TCP_SYN_RECEIVED || fl.state == TCP_ESTABLISHED ||
                                         fl.state == TCP_CLOSE_WAIT || fl.state == TCP_LAST_ACK) ||
-                  branch_direct[1] && (fl.state == TCP_FREE || fl.state == TCP_ENDED) ||
+                  branch_direct[1] && (fl.state == TCP_FREE || fl.state >= TCP_ENDED) ||
                   branch_direct[0] && fl.rto_stale;
   end
 
@@ -1753,7 +1803,7 @@ module conn_state
     if (active) begin
       s <= sum;
       if (enable && latch_pick[L_FL])
-        fl <= flags_t'(r[30:0]);
+        fl <= flags_t'(r);
       if (enable && latch_pick[L_MSS])
         mss <= r[10:0];
       if (enable && latch_pick[L_OFFHI])
@@ -1977,25 +2027,29 @@ module conn_state_fifo #(
   logic [BITS:0] head, tail;
   logic pop;
 
-  assign pop_valid = head != tail;
   assign pop = pop_valid && pop_ready;
   assign pop_data = entries[head[BITS-1:0]];
 
-  // full is a register because it steers the pick
+  // full is a register because it steers the pick, and valid one because it
+  // leaves the unit
   always_ff @(posedge clk) begin
     if (rst) begin
       head <= '0;
       tail <= '0;
       full <= 1'b0;
+      pop_valid <= 1'b0;
     end else begin
       if (push)
         tail <= tail + 1'b1;
       if (pop)
         head <= head + 1'b1;
-      if (push && !pop)
+      if (push && !pop) begin
         full <= tail + 1'b1 == {~head[BITS], head[BITS-1:0]};
-      else if (pop && !push)
+        pop_valid <= 1'b1;
+      end else if (pop && !push) begin
         full <= 1'b0;
+        pop_valid <= head + 1'b1 != tail;
+      end
     end
     if (push)
       entries[tail[BITS-1:0]] <= push_data;

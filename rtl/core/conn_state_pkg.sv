@@ -14,7 +14,8 @@ package conn_state_pkg;
     TCP_ESTABLISHED = 3'd2,
     TCP_CLOSE_WAIT = 3'd3,
     TCP_LAST_ACK = 3'd4,
-    TCP_ENDED = 3'd5
+    TCP_ENDED = 3'd5,
+    TCP_RESETTING = 3'd6
   } tcp_state_t;
 
   typedef enum logic [1:0] {
@@ -101,6 +102,8 @@ package conn_state_pkg;
     logic [31:0] ack;
     logic release_frame;
     logic [11:0] release_length;
+    logic rst;
+    logic term;
   } tx_event_t;
 
   // conn_state to tx_scheduler, answer to a query

@@ -97,6 +97,27 @@ module tx_scheduler
 
   typedef logic [INDEX_BITS-1:0] index_t;
 
+  // The builder's PDUs and the wakes land in registers of their own. The
+  // front end's sources are offered a cycle ahead of the take instead, so
+  // every ready is a flip-flop and no input reaches an output through logic.
+  logic init_done;
+  logic pdu_held_valid, wake_held_valid;
+  logic pdu_take, wake_take;
+  pdu_ready_t pdu_in;
+  local_t wake_in;
+
+  tx_scheduler_hold #(.WIDTH($bits(pdu_ready_t))) pdu_hold (
+    .clk, .rst, .open(init_done),
+    .in_valid(pdu_valid), .in_data(pdu), .in_ready(pdu_ready),
+    .out_valid(pdu_held_valid), .out_data(pdu_in), .out_take(pdu_take)
+  );
+
+  tx_scheduler_hold #(.WIDTH($bits(local_t))) wake_hold (
+    .clk, .rst, .open(init_done),
+    .in_valid(wake_valid), .in_data(wake_conn), .in_ready(wake_ready),
+    .out_valid(wake_held_valid), .out_data(wake_in), .out_take(wake_take)
+  );
+
   function automatic logic [15:0] fold_sum(input logic [15:0] sum, input logic add_psh);
     logic [16:0] total;
     total = 17'(sum) + (add_psh ? 17'd8 : 17'd0);
@@ -139,7 +160,7 @@ module tx_scheduler
   logic [18:0] info_mem [32];
   logic [4:0] next_mem [32];
   logic [16:0] position_mem [32];
-  logic [2:0] kind_mem [32];
+  logic [3:0] kind_mem [32];
 
   op_t op_in;
   op_t op_held;
@@ -148,8 +169,10 @@ module tx_scheduler
   logic op_done;
   logic op_write;
 
-  logic init_done;
   index_t init_index;
+
+  // ring_open a cycle late, and a ring copy cut before its last word
+  logic ring_held, retain_owed;
 
   assign op_done = op_stage == 2'd3;
 
@@ -236,16 +259,16 @@ module tx_scheduler
   always_comb begin
     wake_op = '0;
     wake_op.code = OP_UPDATE;
-    wake_op.conn = wake_conn;
+    wake_op.conn = wake_in;
     wake_op.clear[FLAG_BLOCKED] = 1'b1;
 
     enqueue_op = '0;
     enqueue_op.code = OP_ENQUEUE;
-    enqueue_op.conn = pdu.conn;
-    enqueue_op.pdu = pdu.first_block;
-    enqueue_op.length = pdu.length;
-    enqueue_op.blocks = pdu.blocks;
-    enqueue_op.credited = pdu.credited;
+    enqueue_op.conn = pdu_in.conn;
+    enqueue_op.pdu = pdu_in.first_block;
+    enqueue_op.length = pdu_in.length;
+    enqueue_op.blocks = pdu_in.blocks;
+    enqueue_op.credited = pdu_in.credited;
 
     exec_op_grant = 1'b0;
     front_op_grant = 1'b0;
@@ -261,10 +284,10 @@ module tx_scheduler
     end else if (front_op_valid) begin
       front_op_grant = op_idle;
       op_in = front_op;
-    end else if (wake_valid) begin
+    end else if (wake_held_valid) begin
       wake_op_grant = op_idle;
       op_in = wake_op;
-    end else if (pdu_valid) begin
+    end else if (pdu_held_valid) begin
       enqueue_op_grant = op_idle;
       op_in = enqueue_op;
     end else begin
@@ -274,8 +297,8 @@ module tx_scheduler
                 sweep_op_grant;
   end
 
-  assign wake_ready = wake_op_grant;
-  assign pdu_ready = enqueue_op_grant;
+  assign wake_take = wake_op_grant;
+  assign pdu_take = enqueue_op_grant;
 
   // init sweep after reset, then a periodic sweep that clears every
   // blocked flag so that a connection waiting on its window is tried again
@@ -315,7 +338,8 @@ module tx_scheduler
     end
   end
 
-  assign busy = !init_done;
+  always_ff @(posedge clk)
+    busy <= rst || !init_done;
 
   // retransmission slots, two halves of the staging buffer
 
@@ -357,12 +381,33 @@ module tx_scheduler
   assign slot_free_now = slot_state[allocate_pointer] == SLOT_FREE;
   assign slot_ready_now = slot_state[take_pointer] == SLOT_DONE && !slot_taken[take_pointer];
 
-  assign fetch_valid = slot_state[issue_pointer] == SLOT_WAIT;
   assign fetch_conn = {PORT, slot_conn[issue_pointer]};
   assign fetch_address = slot_seq[issue_pointer][19:0];
   assign fetch_length = {1'b0, slot_length[issue_pointer]};
   assign fetch_id = issue_pointer;
-  assign return_ready = slot_state[fill_pointer] == SLOT_FILL;
+
+  slot_state_t slot_next [2];
+  logic issue_next, fill_next;
+
+  always_comb begin
+    slot_next = slot_state;
+    issue_next = issue_pointer;
+    fill_next = fill_pointer;
+    if (slot_allocate)
+      slot_next[allocate_pointer] = SLOT_WAIT;
+    if (fetch_valid && fetch_ready) begin
+      slot_next[issue_pointer] = SLOT_FILL;
+      issue_next = !issue_pointer;
+    end
+    if (return_valid && return_ready && (return_word.eof || return_error)) begin
+      slot_next[fill_pointer] = SLOT_DONE;
+      fill_next = !fill_pointer;
+    end
+    if (exec_slot_free)
+      slot_next[exec_slot_index] = SLOT_FREE;
+    if (front_slot_free)
+      slot_next[front_slot] = SLOT_FREE;
+  end
 
   always_ff @(posedge clk) begin
     if (return_valid && return_ready)
@@ -385,41 +430,36 @@ module tx_scheduler
       fill_pointer <= 1'b0;
       take_pointer <= 1'b0;
       fill_word <= '0;
+      fetch_valid <= 1'b0;
+      return_ready <= 1'b0;
     end else begin
+      slot_state <= slot_next;
+      issue_pointer <= issue_next;
+      fill_pointer <= fill_next;
+      fetch_valid <= slot_next[issue_next] == SLOT_WAIT;
+      return_ready <= slot_next[fill_next] == SLOT_FILL;
       if (slot_allocate) begin
-        slot_state[allocate_pointer] <= SLOT_WAIT;
         slot_conn[allocate_pointer] <= allocate_conn;
         slot_seq[allocate_pointer] <= allocate_seq;
         slot_length[allocate_pointer] <= allocate_length;
         slot_error[allocate_pointer] <= 1'b0;
         allocate_pointer <= !allocate_pointer;
       end
-      if (fetch_valid && fetch_ready) begin
-        slot_state[issue_pointer] <= SLOT_FILL;
-        issue_pointer <= !issue_pointer;
-      end
       if (return_valid && return_ready) begin
         fill_word <= fill_word + 8'd1;
         if (return_error)
           slot_error[fill_pointer] <= 1'b1;
-        if (return_word.eof || return_error) begin
-          slot_state[fill_pointer] <= SLOT_DONE;
-          fill_pointer <= !fill_pointer;
+        if (return_word.eof || return_error)
           fill_word <= '0;
-        end
       end
       if (slot_take) begin
         slot_taken[take_pointer] <= 1'b1;
         take_pointer <= !take_pointer;
       end
-      if (exec_slot_free) begin
-        slot_state[exec_slot_index] <= SLOT_FREE;
+      if (exec_slot_free)
         slot_taken[exec_slot_index] <= 1'b0;
-      end
-      if (front_slot_free) begin
-        slot_state[front_slot] <= SLOT_FREE;
+      if (front_slot_free)
         slot_taken[front_slot] <= 1'b0;
-      end
     end
   end
 
@@ -527,7 +567,7 @@ module tx_scheduler
   logic [31:0] decided_fetch_seq;
   logic [11:0] decided_fetch_length;
 
-  logic decide_update, decide_event, decide_fetch, decide_job, decide_error, decide_free;
+  logic decide_update, decide_event, decide_fetch, decide_job, decide_error, decide_free, decide_rst;
   op_t decide_op;
   job_t decide_job_data;
   logic [31:0] decide_fetch_seq;
@@ -547,13 +587,13 @@ module tx_scheduler
 
   // registered, which is safe because a request holds while valid and a
   // slot is taken only outside FRONT_IDLE
-  logic control_usable_held;
+  // A retransmission request waits while both slots are busy. Slots only
+  // free up between the offer and the take, because none is allocated while
+  // the front end is idle.
+  logic offer_open;
 
-  always_ff @(posedge clk)
-    control_usable_held <= control_valid && !(control.kind == CONTROL_RETRANSMIT && control.length != 32'd0 &&
-                                              (!slot_free_now || slot_allocate));
-
-  assign control_usable = control_valid && control_usable_held;
+  assign control_usable = control_valid &&
+                          !(control.kind == CONTROL_RETRANSMIT && control.length != 32'd0 && !slot_free_now);
 
   assign fetch_conn_busy = (slot_state[0] != SLOT_FREE && slot_conn[0] == front_conn) ||
                            (slot_state[1] != SLOT_FREE && slot_conn[1] == front_conn);
@@ -571,14 +611,40 @@ module tx_scheduler
 
   assign front_start = front_state == FRONT_IDLE && front_open;
 
-  assign control_ready = front_start && control_usable;
-  assign arp_ready = front_start && !control_usable && arp_valid;
-  assign reset_ready = front_start && !control_usable && !arp_valid && reset_valid;
-  assign slot_take = front_start && !control_usable && !arp_valid && !reset_valid && slot_ready_now;
-  assign winner_take = front_start && !control_usable && !arp_valid && !reset_valid &&
-                       !slot_ready_now && winner_valid;
+  // an offer made while the front end is idle and takes nothing holds in the
+  // next cycle, which then starts with the offered source
+  logic control_offer, arp_offer, reset_offer;
 
-  assign query_valid = front_state == FRONT_QUERY && query_clear;
+  assign offer_open = front_start && !slot_take && !winner_take;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      control_offer <= 1'b0;
+      arp_offer <= 1'b0;
+      reset_offer <= 1'b0;
+    end else begin
+      control_offer <= offer_open && !control_offer && !arp_offer && !reset_offer && control_usable;
+      arp_offer <= offer_open && !control_offer && !arp_offer && !reset_offer && !control_usable && arp_valid;
+      reset_offer <= offer_open && !control_offer && !arp_offer && !reset_offer && !control_usable && !arp_valid &&
+                     reset_valid;
+    end
+  end
+
+  assign control_ready = control_offer && !rst;
+  assign arp_ready = arp_offer && !rst;
+  assign reset_ready = reset_offer && !rst;
+  assign slot_take = front_start && !control_offer && !arp_offer && !reset_offer && slot_ready_now;
+  assign winner_take = front_start && !control_offer && !arp_offer && !reset_offer && !slot_ready_now && winner_valid;
+
+  // registered a cycle after the clear test. A transmit event pushed in that
+  // cycle can only be the end of a PDU, whose release only makes the window
+  // of the answer smaller than it is.
+  always_ff @(posedge clk)
+    if (rst)
+      query_valid <= 1'b0;
+    else
+      query_valid <= front_state == FRONT_QUERY && query_clear && !(query_valid && query_ready);
+
   assign query_conn = front_conn;
 
   always_comb begin
@@ -650,6 +716,7 @@ module tx_scheduler
     decide_job = 1'b0;
     decide_error = 1'b0;
     decide_free = 1'b0;
+    decide_rst = 1'b0;
     decide_op = '0;
     decide_op.code = OP_UPDATE;
     decide_op.conn = front_conn;
@@ -673,7 +740,10 @@ module tx_scheduler
             decide_job_data.seq = front_context.snd_max;
             decide_job_data.flags = FLAG_RST | FLAG_ACK;
             decide_job_data.window = '0;
-            decide_job_data.report = 1'b0;
+            // conn_state frees the tcb only on this report, so an rst that
+            // sends nothing reports from here
+            decide_event = request_held.quiet || !exists;
+            decide_rst = 1'b1;
           end
           CONTROL_SYN_ACK: begin
             decide_update = 1'b1;
@@ -759,7 +829,10 @@ module tx_scheduler
           end
         end else if (front_record.bytes != 14'd0) begin
           decide_op.clear[FLAG_RESEND] = 1'b1;
-          if (eligible) begin
+          if (!ring_held) begin
+            // no new data without a ring to keep it, the retry sweep tries again
+            decide_op.set[FLAG_BLOCKED] = 1'b1;
+          end else if (eligible) begin
             decide_job = 1'b1;
             decide_job_data.kind = JOB_DATA;
             decide_job_data.length = 14'(send_length);
@@ -808,7 +881,7 @@ module tx_scheduler
             use_next <= 1'b0;
             front_context.remote_mac <= '0;
             front_context.remote_ip <= '0;
-            if (control_usable) begin
+            if (control_offer) begin
               source <= SOURCE_CONTROL;
               request_held <= control;
               use_next <= control.kind == CONTROL_ACK || control.kind > CONTROL_RETRANSMIT;
@@ -818,11 +891,11 @@ module tx_scheduler
               front_state <= (control.kind == CONTROL_FIN) ? FRONT_READ :
                              (control.kind == CONTROL_RST && control.quiet ||
                               control.kind == CONTROL_RETRANSMIT) ? FRONT_PREPARE : FRONT_QUERY;
-            end else if (arp_valid) begin
+            end else if (arp_offer) begin
               source <= SOURCE_ARP;
               arp_held <= arp;
               front_state <= FRONT_PREPARE;
-            end else if (reset_valid) begin
+            end else if (reset_offer) begin
               source <= SOURCE_RESET;
               reset_held <= reset_request;
               front_state <= FRONT_PREPARE;
@@ -883,7 +956,7 @@ module tx_scheduler
           job_next <= decide_job_data;
           decided_fetch_seq <= decide_fetch_seq;
           decided_fetch_length <= decide_fetch_length;
-          event_data <= '{conn: front_conn, kind: TX_BLOCKED, default: '0};
+          event_data <= '{conn: front_conn, kind: decide_rst ? TX_SENT : TX_BLOCKED, rst: decide_rst, default: '0};
           front_state <= FRONT_APPLY;
         end
 
@@ -906,7 +979,9 @@ module tx_scheduler
     end
   end
 
-  assign tx_push_front = front_state == FRONT_APPLY && apply_event && !tx_push_exec && !finish_pending && tx_room;
+  // an rst report waits until no job of its connection is left in the executor
+  assign tx_push_front = front_state == FRONT_APPLY && apply_event && !tx_push_exec && !finish_pending && tx_room &&
+                         !(event_data.rst && exec_busy && exec_conn == front_conn);
   assign tx_push_front_data = event_data;
 
   assign slot_allocate = front_state == FRONT_APPLY && apply_fetch;
@@ -918,8 +993,13 @@ module tx_scheduler
   logic cut_error;
   local_t cut_conn;
 
-  assign ring_error_valid = front_state == FRONT_APPLY && apply_error || cut_error;
-  assign ring_error_conn = (front_state == FRONT_APPLY && apply_error) ? front_conn : cut_conn;
+  always_ff @(posedge clk) begin
+    if (rst)
+      ring_error_valid <= 1'b0;
+    else
+      ring_error_valid <= front_state == FRONT_APPLY && apply_error || cut_error;
+    ring_error_conn <= (front_state == FRONT_APPLY && apply_error) ? front_conn : cut_conn;
+  end
 
   // executor, checksum pass then transmit pass
 
@@ -1171,6 +1251,7 @@ module tx_scheduler
   logic finish_sink;
   logic finish_credited;
   logic finish_response;
+  logic finish_term;
   logic [3:0] finish_blocks;
   logic [11:0] finish_length;
   logic [11:0] frame_length;
@@ -1184,6 +1265,7 @@ module tx_scheduler
   // ready at the earliest a cycle after the capture, as finish_room is
   always_ff @(posedge clk) begin
     finish_response <= kind_mem[finish_pdu][2];
+    finish_term <= kind_mem[finish_pdu][3];
     frame_length <= finish_length -
                     {6'd0, 4'd6 + 4'(kind_mem[finish_pdu][1]) + 4'(kind_mem[finish_pdu][0]), 2'd0};
   end
@@ -1216,15 +1298,26 @@ module tx_scheduler
   assign staging_read_address = {job.slot, read_position[10:3]};
   assign txb_chain_block = read_block;
 
+  logic [1:0] free_count_next;
+
+  always_comb begin
+    if (finish_go)
+      free_count_next = 2'(finish_block != finish_pdu) + 2'd1 + 2'(finish_extra);
+    else if (cross_pending)
+      free_count_next = 2'd1;
+    else if (free_count != 2'd0)
+      free_count_next = free_count - 2'd1;
+    else
+      free_count_next = 2'd0;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       free_count <= '0;
-    end else if (finish_go) begin
-      free_count <= 2'(finish_block != finish_pdu) + 2'd1 + 2'(finish_extra);
-    end else if (cross_pending) begin
-      free_count <= 2'd1;
-    end else if (free_count != 2'd0) begin
-      free_count <= free_count - 2'd1;
+      txb_free_valid <= 1'b0;
+    end else begin
+      free_count <= free_count_next;
+      txb_free_valid <= free_count_next != 2'd0;
     end
     if (finish_go) begin
       if (finish_block != finish_pdu)
@@ -1239,7 +1332,6 @@ module tx_scheduler
     end
   end
 
-  assign txb_free_valid = free_count != 2'd0;
   assign txb_free_block = free_entries[0];
 
   // reader state
@@ -1378,7 +1470,8 @@ module tx_scheduler
   // PDU type and digest flags from the first word of every PDU
   always_ff @(posedge clk) begin
     if (issued_capture)
-      kind_mem[issued_pdu] <= {txb_read_data[7:0] == PDU_CAPSULE_RESP, txb_read_data[8], txb_read_data[9]};
+      kind_mem[issued_pdu] <= {txb_read_data[7:0] == PDU_C2H_TERM, txb_read_data[7:0] == PDU_CAPSULE_RESP,
+                               txb_read_data[8], txb_read_data[9]};
   end
 
   // the header word and the staging output are zero when not in use, so
@@ -1427,6 +1520,7 @@ module tx_scheduler
   // and of retain_open, kept as flip-flops so that the gearbox's ready, which
   // reaches the word queue in the same cycle, starts from registers
   logic in_check, in_send, job_is_data, retain_open_held;
+  logic retain_data_take, job_closed;
 
   assign header_issue = (exec_state == EXEC_CHECK || exec_state == EXEC_SEND) && !header_done && queue_room;
   assign gear_in_valid = queue_count != 3'd0 && !read_sink;
@@ -1450,7 +1544,9 @@ module tx_scheduler
     .out_data(gear_out_data),
     .out_keep(gear_out_keep),
     .out_first(gear_out_first),
-    .out_last(gear_out_last)
+    .out_last(gear_out_last),
+    .send(in_send),
+    .send_valid(mac_valid)
   );
 
   // both checksum runs leave the gearbox with the masked bytes dropped and
@@ -1463,7 +1559,8 @@ module tx_scheduler
   // the first seven words of a checksum pass are header, the rest of new
   // data also goes to the retention ring
   assign retain_open = check_words[3] || check_words == 4'd7;
-  assign gear_out_ready = in_check && (!(job_is_data && retain_open_held) || retain_ready) ||
+  assign gear_out_ready = in_check && (!(job_is_data && retain_open_held) || retain_ready && !retain_owed ||
+                                       !ring_held) ||
                           in_send && mac_ready;
 
   // one register ahead of the adder
@@ -1488,13 +1585,21 @@ module tx_scheduler
   );
 
   // retention writes leave with the checksum pass of new data
-  assign retain_valid = exec_state == EXEC_CHECK && retain_open && job.kind == JOB_DATA && gear_out_valid;
-  assign retain_word = '{data: gear_out_data, keep: gear_out_keep, sof: check_words == 4'd7, eof: gear_out_last};
+  // While the SDRAM initializes, a checksum pass goes on without its ring
+  // copy rather than hold every control segment behind it. sdram_ctrl then
+  // drops words until an end of segment, so a copy cut before its last word
+  // is closed by one empty word once the ring is back.
+  assign retain_valid = retain_owed ? ring_held :
+                        exec_state == EXEC_CHECK && retain_open && job.kind == JOB_DATA && gear_out_valid;
+  assign retain_word = '{data: gear_out_data, keep: retain_owed ? 8'h00 : gear_out_keep,
+                         sof: !retain_owed && check_words == 4'd7, eof: retain_owed || gear_out_last};
+  assign retain_data_take = retain_valid && retain_ready && !retain_owed;
   assign retain_conn = {PORT, job.conn};
   assign retain_address = job.seq[19:0];
 
   // transmit pass to the MAC
-  assign mac_valid = exec_state == EXEC_SEND && gear_out_valid;
+  // mac_valid is the gearbox's valid for words emitted in the transmit pass.
+  // in_send changes only between passes, while the gearbox is empty.
   assign mac_data = gear_out_data;
   assign mac_keep = gear_out_keep;
   assign mac_sof = gear_out_first;
@@ -1557,15 +1662,17 @@ module tx_scheduler
     tx_push_exec_data.kind = TX_SENT;
     tx_push_exec_data.ack = job.ack;
     if (finish_pending) begin
-      tx_push_exec = finish_go && finish_credited && !finish_sink;
+      tx_push_exec = finish_go && (finish_credited || finish_term) && !finish_sink;
       tx_push_exec_data.seq = job_end;
-      tx_push_exec_data.release_frame = 1'b1;
+      tx_push_exec_data.release_frame = finish_credited;
       tx_push_exec_data.release_length = frame_length;
+      tx_push_exec_data.term = finish_term;
     end else if (exec_state == EXEC_REPORT && tx_room) begin
       tx_push_exec = job.report;
       tx_push_exec_data.seq = job.seq;
       tx_push_exec_data.length = 16'(job.length);
       tx_push_exec_data.fin = job.flags[0];
+      tx_push_exec_data.rst = job.flags[2];
     end
   end
 
@@ -1577,18 +1684,29 @@ module tx_scheduler
   always_ff @(posedge clk) begin
     if (rst) begin
       job_retained <= 1'b0;
+      job_closed <= 1'b0;
       job_cut <= 1'b0;
       cut_pending <= 1'b0;
+      retain_owed <= 1'b0;
+      ring_held <= 1'b0;
     end else begin
+      ring_held <= ring_open;
       if (job_take) begin
         job_retained <= 1'b0;
+        job_closed <= 1'b0;
         job_cut <= 1'b0;
       end else begin
-        if (retain_valid && retain_ready)
+        if (retain_data_take)
           job_retained <= 1'b1;
-        if (job_retained && !ring_open)
+        if (retain_data_take && retain_word.eof)
+          job_closed <= 1'b1;
+        if (job_retained && !ring_open || in_check && job_is_data && retain_open_held && !ring_held)
           job_cut <= 1'b1;
       end
+      if (retain_owed && retain_valid && retain_ready)
+        retain_owed <= 1'b0;
+      else if (exec_state == EXEC_CHECK && payload_done && job_is_data && job_retained && !job_closed)
+        retain_owed <= 1'b1;
       if (exec_state == EXEC_END && job_cut && !finish_pending && (!end_pending || exec_op_grant)) begin
         cut_pending <= 1'b1;
         cut_conn <= job.conn;
@@ -1753,6 +1871,41 @@ module tx_scheduler
       endcase
     end
     exec_slot_index <= job.slot;
+  end
+
+endmodule
+
+module tx_scheduler_hold #(
+  parameter int WIDTH = 8
+) (
+  input  logic clk,
+  input  logic rst,
+  input  logic open,
+  input  logic in_valid,
+  input  logic [WIDTH-1:0] in_data,
+  output logic in_ready,
+  output logic out_valid,
+  output logic [WIDTH-1:0] out_data,
+  input  logic out_take
+);
+
+  logic full_next, empty;
+
+  // the reset is the one input that reaches the ready through a gate, so
+  // that nothing is taken in the first cycle of a reset
+  assign in_ready = empty && !rst;
+  assign full_next = out_valid && !out_take || in_valid && in_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_valid <= 1'b0;
+      empty <= 1'b0;
+    end else begin
+      out_valid <= full_next;
+      empty <= open && !full_next;
+    end
+    if (in_valid && in_ready)
+      out_data <= in_data;
   end
 
 endmodule

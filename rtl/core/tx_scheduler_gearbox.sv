@@ -15,7 +15,11 @@ module tx_scheduler_gearbox (
   output logic [63:0] out_data,
   output logic [7:0]  out_keep,
   output logic        out_first,
-  output logic        out_last
+  output logic        out_last,
+
+  // out_valid of the words emitted while send is high, its own flip-flop
+  input  logic        send,
+  output logic        send_valid
 );
 
   // working word, an empty word has a zero count
@@ -105,8 +109,10 @@ module tx_scheduler_gearbox (
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid <= 1'b0;
+      send_valid <= 1'b0;
     end else if (advance) begin
       out_valid <= emit;
+      send_valid <= emit && send;
     end
     if (advance) begin
       for (int unsigned j = 0; j < 8; j++)

@@ -9,6 +9,7 @@ package tx_scheduler_pkg;
   localparam logic [7:0] FLAG_ACK = 8'h10;
 
   localparam logic [11:0] MSS_LIMIT = 12'd1460;
+  localparam logic [7:0] PDU_C2H_TERM = 8'h03;
   localparam logic [7:0] PDU_CAPSULE_RESP = 8'h05;
 
   typedef enum logic [2:0] {

@@ -16,7 +16,7 @@ LAYOUTS = {
     "control_request_t": [("conn", 7), ("kind", 3), ("seq", 32), ("length", 32), ("quiet", 1)],
     "tx_event_t": [
         ("conn", 7), ("kind", 1), ("seq", 32), ("length", 16), ("fin", 1), ("ack", 32),
-        ("release_frame", 1), ("release_length", 12),
+        ("release_frame", 1), ("release_length", 12), ("rst", 1), ("term", 1),
     ],
     "tx_context_t": [
         ("conn", 7), ("state", 3), ("snd_una", 32), ("snd_nxt", 32), ("snd_max", 32),
@@ -37,7 +37,7 @@ LAYOUTS = {
 }
 
 CONTROL = {0: "ACK", 1: "SYN_ACK", 2: "FIN", 3: "RST", 4: "PROBE", 5: "RETRANSMIT"}
-STATE = {0: "FREE", 1: "SYN_RECEIVED", 2: "ESTABLISHED", 3: "CLOSE_WAIT", 4: "LAST_ACK", 5: "ENDED"}
+STATE = {0: "FREE", 1: "SYN_RECEIVED", 2: "ESTABLISHED", 3: "CLOSE_WAIT", 4: "LAST_ACK", 5: "ENDED", 6: "RESETTING"}
 
 
 def width(name):

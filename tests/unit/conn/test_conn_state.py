@@ -326,7 +326,7 @@ async def event_cycles(dut):
                 if name == "segment" and int(dut.segment_held.value) >> 235 & 1 == 0:
                     name = "syn"
                 if name == "timer":
-                    name = "idle timer" if int(dut.fl.value) & 7 in (0, 5) else None
+                    name = "idle timer" if int(dut.fl.value) & 7 in (0, 5, 6) else None
                 if name:
                     spans[name].append(cycle - start + 1)
 
@@ -381,41 +381,128 @@ async def teardown_reset_and_late_send(dut):
     h = Harness(dut)
     await h.start()
 
-    # reset after a C2HTermReq: nothing leaves until a segment is sent and acknowledged
-    first, first_iss = await h.open(remote_port=40001)
-    await h.send("teardown", conn=first)
-    await h.clocks(40)
-    assert not h.take("control") and not h.take("closed"), "teardown without reset ended an idle connection"
-    await h.send("tx", conn=first, seq=first_iss + 1, length=64, ack=1001)
-    await h.segment(conn=first, lookup_hit=1, seq=1001, ack=first_iss + 65, ack_flag=1, window=65535)
-    control = await h.wait_for("control")
-    assert control[0]["kind"] == "RST" and control[0]["seq"] == (first_iss + 65) & MASK, control
-    assert (await h.wait_for("closed"))[0]["conn"] == first
-    assert (await h.wait_for("remove"))[0]["remote_port"] == 40001
-
-    # reset at once: an idle connection sends its rst with SND.MAX
-    second, second_iss = await h.open(remote_port=40002)
-    await h.send("tx", conn=second, seq=second_iss + 1, length=100, ack=1001)
+    # reset at once: an idle connection sends its rst with SND.MAX, and no
+    # closed report follows, because capsule_queue is already aborting it
+    conn, iss = await h.open(remote_port=40002)
+    await h.send("tx", conn=conn, seq=iss + 1, length=100, ack=1001)
     h.take("control")
     dut.teardown_reset.value = 1
-    await h.send("teardown", conn=second)
+    await h.send("teardown", conn=conn)
     dut.teardown_reset.value = 0
     control = await h.wait_for("control")
     assert control[0]["kind"] == "RST" and control[0]["quiet"] == 0, control
-    assert control[0]["seq"] == (second_iss + 101) & MASK, control
-    assert (await h.wait_for("closed"))[0]["conn"] == second
+    assert control[0]["seq"] == (iss + 101) & MASK, control
     assert (await h.wait_for("remove"))[0]["remote_port"] == 40002
 
     # a segment decided before the abort and reported after it still moves SND.MAX
-    await h.send("tx", conn=second, seq=second_iss + 101, length=600, ack=1001)
-    context = await h.query(second)
-    assert context["state"] == "ENDED" and context["snd_max"] == (second_iss + 701) & MASK, context
-    await h.send("tx", conn=second, seq=second_iss + 101, length=300, ack=1001)
-    await h.send("tx", conn=second, kind=1, seq=second_iss + 701, length=0)
-    context = await h.query(second)
-    assert context["snd_max"] == (second_iss + 701) & MASK and context["snd_una"] == (second_iss + 1) & MASK
+    await h.send("tx", conn=conn, seq=iss + 101, length=600, ack=1001)
+    context = await h.query(conn)
+    assert context["state"] == "RESETTING" and context["snd_max"] == (iss + 701) & MASK, context
+    await h.send("tx", conn=conn, seq=iss + 101, length=300, ack=1001)
+    await h.send("tx", conn=conn, kind=1, seq=iss + 701, length=0)
+    context = await h.query(conn)
+    assert context["snd_max"] == (iss + 701) & MASK and context["snd_una"] == (iss + 1) & MASK
     await h.clocks(40)
-    assert not h.take("control") and not h.take("closed"), "a sent event on an ended connection made an output"
+    assert not h.take("control"), "a sent event on an ended connection made an output"
+
+    # the rst report ends the tcb, and the release frees it
+    await h.send("tx", conn=conn, seq=iss + 701, length=0, rst=1)
+    assert (await h.query(conn))["state"] == "ENDED"
+    await h.send("reuse", conn=conn)
+    assert (await h.query(conn))["state"] == "FREE"
+    assert not h.take("closed"), "a teardown was answered with a closed report"
+
+
+@cocotb.test(timeout_time=20000, timeout_unit="us")
+async def term_sent_arms_reset(dut):
+    """After a C2HTermReq teardown only the acknowledgement of the C2HTermReq itself resets."""
+    h = Harness(dut)
+    await h.start()
+    conn, iss = await h.open(remote_port=40001)
+    await h.send("teardown", conn=conn)
+    await h.clocks(40)
+    assert not h.take("control") and not h.take("closed"), "teardown without reset ended an idle connection"
+
+    # a data segment ahead of the C2HTermReq is sent and acknowledged
+    await h.send("tx", conn=conn, seq=iss + 1, length=64, ack=1001)
+    await h.segment(conn=conn, lookup_hit=1, seq=1001, ack=iss + 65, ack_flag=1, window=65535)
+    await h.clocks(40)
+    assert not [c for c in h.take("control") if c["kind"] == "RST"], "reset before the C2HTermReq was sent"
+
+    # the segment with the C2HTermReq, its end report, then its acknowledgement
+    await h.send("tx", conn=conn, seq=iss + 65, length=24, ack=1001)
+    await h.send("tx", conn=conn, seq=iss + 89, length=0, ack=1001, term=1)
+    await h.clocks(40)
+    assert not [c for c in h.take("control") if c["kind"] == "RST"], "reset before the C2HTermReq was acknowledged"
+    await h.segment(conn=conn, lookup_hit=1, seq=1001, ack=iss + 89, ack_flag=1, window=65535)
+    control = await h.wait_for("control")
+    assert control[0]["kind"] == "RST" and control[0]["seq"] == (iss + 89) & MASK, control
+    assert (await h.wait_for("remove"))[0]["remote_port"] == 40001
+    await h.clocks(40)
+    assert not h.take("closed"), "a teardown was answered with a closed report"
+
+
+@cocotb.test(timeout_time=20000, timeout_unit="us")
+async def reuse_waits_for_rst(dut):
+    """A released tcb is not opened again while its rst waits in the scheduler."""
+    h = Harness(dut)
+    await h.start()
+    count = int(os.environ.get("CONN_TCBS", "32"))
+    opened = []
+    for i in range(count):
+        conn, iss = await h.open(remote_port=41000 + i)
+        opened.append((conn, iss))
+    victim, victim_iss = opened[3]
+    dut.teardown_reset.value = 1
+    await h.send("teardown", conn=victim)
+    dut.teardown_reset.value = 0
+    control = await h.wait_for("control")
+    assert control[0]["kind"] == "RST" and control[0]["conn"] == victim, control
+
+    # Abort done overtakes the rst
+    await h.send("reuse", conn=victim)
+    context = await h.query(victim)
+    assert context["state"] == "RESETTING", f"released before its rst left: {context}"
+    syn = dict(lookup_hit=0, seq=5, syn=1, remote_mac=HOST_MAC, remote_ip=HOST_IP, remote_port=42000,
+               local_port=4420)
+    verdict = await h.segment(**syn)
+    assert verdict["deliver"] == 0, f"tcb {verdict['conn']} opened while its rst waits"
+
+    await h.send("tx", conn=victim, seq=victim_iss + 1, length=0, rst=1)
+    assert (await h.query(victim))["state"] == "FREE"
+    verdict = await h.segment(**syn)
+    assert verdict["deliver"] == 1 and verdict["conn"] == victim, verdict
+    assert not h.take("closed"), "a teardown was answered with a closed report"
+    removed = [r["conn"] for r in h.take("remove")]
+    assert removed == [victim], f"lookup entries removed: {removed}"
+    await h.clocks(40)
+    stray = [c for c in h.take("control") if c["conn"] != victim]
+    assert not stray, f"requests for other connections: {stray}"
+    for conn, _ in opened:
+        if conn != victim:
+            assert (await h.query(conn))["state"] == "ESTABLISHED", f"tcb {conn} changed"
+    verdict = await h.segment(**{**syn, "remote_port": 42001})
+    assert verdict["deliver"] == 0, f"tcb {verdict['conn']} handed out twice"
+
+
+@cocotb.test(timeout_time=20000, timeout_unit="us")
+async def release_before_term_ack(dut):
+    """Abort done can arrive before the C2HTermReq is acknowledged, and the tcb is still freed."""
+    h = Harness(dut)
+    await h.start()
+    conn, iss = await h.open(remote_port=40003)
+    await h.send("teardown", conn=conn)
+    await h.send("reuse", conn=conn)
+    assert (await h.query(conn))["state"] == "ESTABLISHED"
+    await h.send("tx", conn=conn, seq=iss + 1, length=24, ack=1001)
+    await h.send("tx", conn=conn, seq=iss + 25, length=0, ack=1001, term=1)
+    await h.segment(conn=conn, lookup_hit=1, seq=1001, ack=iss + 25, ack_flag=1, window=65535)
+    control = await h.wait_for("control")
+    assert control[0]["kind"] == "RST", control
+    assert (await h.query(conn))["state"] == "RESETTING"
+    await h.send("tx", conn=conn, seq=iss + 25, length=0, rst=1)
+    assert (await h.query(conn))["state"] == "FREE", "the tcb leaked"
+    assert not h.take("closed"), "a teardown was answered with a closed report"
 
 
 @cocotb.test(timeout_time=20000, timeout_unit="us")

@@ -26,7 +26,8 @@ TESTS = [
     "partial_segment_when_nothing_in_flight", "round_robin_fairness", "control_segments",
     "retransmission_from_ring", "ring_lost_mid_retention", "go_back_to_snd_nxt", "arp_reply",
     "reset_without_connection", "abort_discards_pdus", "full_segment_rate", "back_pressure",
-    "reset_mid_segment", "no_stale_request_after_reset",
+    "reset_mid_segment", "no_stale_request_after_reset", "rst_reports", "term_reported",
+    "control_while_ring_closed",
 ]
 
 # the 128-connection build runs the tests that depend on the connection count
@@ -50,6 +51,9 @@ PLANTS = {
     "backpressure": ("back_pressure", 32),
     "midreset": ("reset_mid_segment", 32),
     "stale": ("no_stale_request_after_reset", 128),
+    "rst": ("rst_reports", 32),
+    "term": ("term_reported", 32),
+    "ring": ("control_while_ring_closed", 32),
 }
 
 

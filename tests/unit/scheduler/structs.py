@@ -5,7 +5,7 @@ LAYOUTS = {
     "txb_release_t": [("port", 2), ("blocks", 5)],
     "tx_event_t": [
         ("conn", 7), ("kind", 1), ("seq", 32), ("length", 16), ("fin", 1), ("ack", 32),
-        ("release_frame", 1), ("release_length", 12),
+        ("release_frame", 1), ("release_length", 12), ("rst", 1), ("term", 1),
     ],
     "tx_context_t": [
         ("conn", 7), ("state", 3), ("snd_una", 32), ("snd_nxt", 32), ("snd_max", 32),
@@ -22,7 +22,7 @@ LAYOUTS = {
 }
 
 CONTROL = {"ACK": 0, "SYN_ACK": 1, "FIN": 2, "RST": 3, "PROBE": 4, "RETRANSMIT": 5}
-STATE = {"FREE": 0, "SYN_RECEIVED": 1, "ESTABLISHED": 2, "CLOSE_WAIT": 3, "LAST_ACK": 4, "ENDED": 5}
+STATE = {"FREE": 0, "SYN_RECEIVED": 1, "ESTABLISHED": 2, "CLOSE_WAIT": 3, "LAST_ACK": 4, "ENDED": 5, "RESETTING": 6}
 
 
 def pack(name, **fields):

@@ -4,7 +4,7 @@ import os
 import cocotb
 from cocotb.triggers import RisingEdge
 
-from harness import (PORT, PORT_IP, PORT_MAC, Harness, capsule_resp, c2h_data, check_frame, eth,
+from harness import (PORT, PORT_IP, PORT_MAC, Harness, Pdu, capsule_resp, c2h_data, check_frame, eth,
                      frame_blocks, tcp_frame)
 
 PLANT = os.environ.get("SCHEDULER_PLANT", "")
@@ -416,4 +416,103 @@ async def no_stale_request_after_reset(dut):
     want = {fresh, conns[3]} if planted("stale") else {fresh}
     assert set(h.queries) == want, f"queries after the reset {h.queries}"
     assert not h.frames, f"{len(h.frames)} extra frames after the reset"
+    h.check_clean()
+
+
+@cocotb.test()
+async def rst_reports(dut):
+    """Every RST is reported once it has left, after everything of its connection decided before
+    it, because conn_state frees the TCB only on that report."""
+    h = await setup(dut)
+    tcb = h.tcb(6)
+    h.queue(c2h_data(6, 2048))
+    await h.until(lambda: h.dut.retain_valid.value == 1, what="first data segment")
+    h.send("control", conn=6, kind="RST", seq=0x1000_0000)
+    await h.until(lambda: any(e["rst"] for e in h.tx_events), what="RST report")
+    await h.idle()
+    frames, h.frames = h.frames, []
+    sent = [i for i, e in enumerate(h.tx_events) if e["conn"] == 6 and e["length"]]
+    data = sum(h.tx_events[i]["length"] for i in sent)
+    assert len(frames) == len(sent) + 1, f"{len(frames)} frames for {len(sent)} data segments and the RST"
+    check_frame(frames[-1], tcp_frame(tcb, 0x1000_0000 + data, RST | ACK, window=0), "RST after the data")
+    resets = [i for i, e in enumerate(h.tx_events) if e["conn"] == 6 and e["rst"]]
+    assert len(resets) == 1 and sent, (sent, resets)
+    if planted("rst"):
+        resets[0] = -1
+    assert sent[-1] < resets[0], f"RST reported at event {resets[0]}, its data at {sent}"
+
+    # a quiet RST reports once the segment in the executor has left
+    h.tcb(7)
+    h.queue(c2h_data(7, 1000))
+    await h.until(lambda: h.dut.retain_valid.value == 1, what="segment of connection 7")
+    h.send("control", conn=7, kind="RST", seq=0x1000_0000, quiet=1)
+    await h.frames_out(1)
+    await h.idle()
+    quiet = [e for e in h.tx_events if e["conn"] == 7 and e["rst"]]
+    assert len(quiet) == 1 and quiet[0]["cycle"] > h.frame_cycles[-1], (quiet, h.frame_cycles[-1])
+
+    # and an RST for a free TCB sends nothing but is reported
+    h.send("control", conn=20, kind="RST", seq=0)
+    await h.idle()
+    assert not h.frames and [e["conn"] for e in h.tx_events if e["rst"]] == [6, 7, 20], h.tx_events[-3:]
+    h.check_clean()
+
+
+def c2h_term(conn):
+    header = bytes((0x03, 0, 24, 0)) + (24).to_bytes(4, "little")
+    return Pdu(conn, header + bytes((0x0A, 0x00)) + bytes(14), False)
+
+
+@cocotb.test()
+async def term_reported(dut):
+    """The end of a C2HTermReq PDU is reported after the segment that carries it."""
+    h = await setup(dut)
+    tcb = h.tcb(4)
+    pdus = [h.queue(c2h_data(4, 100)), h.queue(c2h_term(4))]
+    await h.until(lambda: len(h.handed) == 2, what="both PDUs handed over")
+    await h.idle()
+    frames = h.frames
+    stream = b"".join(p.data for p in pdus)
+    payload = b"".join(f[54:] for f in frames)
+    assert payload == stream, f"{len(payload)} bytes sent of {len(stream)}"
+    terms = [i for i, e in enumerate(h.tx_events) if e["term"]]
+    assert len(terms) == 1, [e for e in h.tx_events]
+    end = 0x1000_0000 + len(stream)
+    last_sent = max(i for i, e in enumerate(h.tx_events)
+                    if e["length"] and (e["seq"] + e["length"]) % (1 << 32) == end)
+    want_seq = end + int(planted("term"))
+    assert h.tx_events[terms[0]]["seq"] == want_seq and terms[0] > last_sent, (h.tx_events, terms, last_sent)
+    h.check_clean()
+
+
+@cocotb.test()
+async def control_while_ring_closed(dut):
+    """While the SDRAM initializes, a segment that was being retained leaves without its copy and
+    a ring error, control segments go out, and new data waits for the ring."""
+    h = await setup(dut)
+    data_tcb = h.tcb(5)
+    ack_tcb = h.tcb(9)
+    first = h.queue(c2h_data(5, 2048))
+    await h.until(lambda: h.dut.retain_valid.value == 1 and h.retained == [] and h.retain_segment is not None,
+                  what="first retention word taken")
+    closed_from = h.cycle + 2
+    reopen = closed_from + 12000
+    h.retain_ready = lambda cycle: not closed_from <= cycle < reopen + 20
+    h.ring_open = lambda cycle: not closed_from <= cycle < reopen
+    h.send("control", conn=9, kind="ACK", seq=0)
+    limit = 6000 if not planted("ring") else 100
+    frames = await h.frames_out(2, limit=limit)
+    assert h.cycle < reopen, "frames left only after the ring came back"
+    check_frame(frames[1], tcp_frame(ack_tcb, ack_tcb.snd_nxt, ACK), "ACK while the ring is closed")
+    check_frame(frames[0], data_frames(data_tcb, [first], 0x1000_0000, [(0, 1460, False)])[0], "cut segment")
+    await h.until(lambda: h.ring_errors, what="ring error of the cut segment")
+    assert h.ring_errors == [5], h.ring_errors
+    await h.until(lambda: h.cycle > reopen - 200, limit=20000, what="the end of the closed ring")
+    assert not h.frames, "new data left while the ring was closed"
+
+    # the second segment waits for the ring and is retained whole
+    frames = await h.frames_out(1, limit=20000)
+    check_frame(frames[0], data_frames(data_tcb, [first], 0x1000_0000, [(1460, 620, True)])[0], "second segment")
+    await h.idle()
+    assert h.retained[-1] == (PORT << 7 | 5, 1460, first.data[1460:]), [(c, a, len(d)) for c, a, d in h.retained]
     h.check_clean()
