@@ -12,11 +12,14 @@ Operation
 ---------
 
 A frame starts with its header fields on the frame port. In the first cycle
-the router reads the tag's entry from the outstanding command table, in the
-second it registers the entry and the frame's end (offset plus length), and
-in the third it checks the frame against the entry. The extra cycle is there
-because block RAM data arrives late in its cycle, and the end is summed in it
-so that the check holds a single carry chain. The frame is accepted when all of
+the router registers the tag and raises ``lookup_valid``, in the second the
+table is read, in the third the router registers the entry and the frame's
+end (offset plus length), and in the fourth it checks the frame against the
+entry. The lookup leaves from registers, so that ``frame_valid`` does not
+reach the table's read port in ``capsule_queue`` through logic. The entry is
+registered before the check because block RAM data arrives late in its
+cycle, and the end is summed in that cycle so that the check holds a single
+carry chain. The frame is accepted when all of
 these hold:
 
 * the entry is valid (the tag names a forwarded command without completion);
@@ -29,11 +32,17 @@ An accepted frame advances the entry's offset by the frame's length with a
 table write in the next cycle, made from registers, reports the length to ``capsule_queue`` for the forwarding budget,
 and presents a ``frame_context_t`` to the builder of the entry's port: local
 connection, tag, CID, offset, length, last flag and the connection's digest
-settings. Once the builder has taken the context, payload words pass straight
-from ``link_rx`` to the builder, valid and ready included, until the word with
-``eof``. Nothing is buffered, so ``link_rx`` sees the last word taken in the
-same cycle as the builder, which the ordering of CapsuleResp behind data
-relies on (see the capsule_queue chapter).
+settings. Once the builder has taken the context, payload words pass from ``link_rx``
+to the builder through a skid of two registers until the word with ``eof``.
+Each skid entry carries its port, so the next frame can start while the
+last words of the previous one are still in the skid. ``payload_ready`` and
+every ``data_valid`` come from registers, and ``data_ready`` moves words only
+inside the skid. ``link_rx`` can see the last word of a frame taken up to two
+cycles before the builder does. The ordering of CapsuleResp behind data still
+holds, because the builder has taken the frame's context before the first
+payload word leaves the router, and a context that waits in the builder's
+input slot goes ahead of a response that arrives after it (pdu_builder
+chapter, Order).
 
 A frame that fails a check is rejected. The router takes its header, pulses
 ``reject`` for one cycle, passes no context and takes no payload. ``link_rx``
@@ -42,9 +51,14 @@ flag against the read length, because a completion subtracts whatever is left
 of the command's bytes.
 
 A frame waits at the frame port until the previous frame's length has been
-taken by ``capsule_queue``. The router needs four cycles per frame beyond its
+taken by ``capsule_queue``. The router needs five cycles per frame beyond its
 payload words and the builder's handshakes, so a frame of 8 bytes takes at
-least six cycles and a frame of 2,048 bytes at least 260.
+least seven cycles and a frame of 2,048 bytes at least 261. The link delivers
+at most one 8-byte frame every 7.2 core cycles, so the router keeps up at
+every frame length.
+
+No input reaches an output through logic, and every valid and ready at the
+ports comes from a register (``make builder-ports``).
 
 Ports
 -----
@@ -68,7 +82,8 @@ Ports
    * - ``frame_valid``, ``frame_ready``
      - in, out
      -
-     - frame header handshake, ``frame_ready`` is a one-cycle pulse
+     - frame header handshake, ``frame_ready`` is a one-cycle pulse in the
+       check cycle
    * - ``frame_tag``, ``frame_epoch``, ``frame_offset``, ``frame_length``,
        ``frame_last``
      - in
@@ -85,7 +100,8 @@ Ports
    * - ``lookup_valid``, ``lookup_tag``, ``lookup_entry``
      - out, out, in
      - ``tag_t``, ``tag_entry_t``
-     - table read, entry valid in the next cycle and checked in the one after
+     - table read from registers, entry valid in the next cycle and checked
+       in the one after
    * - ``update_valid``, ``update_tag``, ``update_entry``
      - out
      - ``tag_t``, ``tag_entry_t``
@@ -107,6 +123,37 @@ Ports
 Resources
 ---------
 
-The router has no memory of its own and takes 124 LUT4, 25 CCU2C and 230
-flip-flops (yosys ``synth_ecp5 -nowidelut`` of the router alone, on the
-sources of run 7 of the run record Out-of-context runs of capsule_queue).
+The router has no memory of its own and takes 184 LUT4, 25 CCU2C and 404
+flip-flops (yosys ``synth_ecp5 -nowidelut`` of the router alone). The payload
+skid and the registered lookup account for about 60 of the LUT4. Placed and
+routed alone at 120 MHz it reaches 159.85 MHz on the worse of two seeds (run record Out-of-context runs of the registered builder, router and parser hand-offs).
+
+Tests
+-----
+
+The router runs inside the capsule queue bench (``tests/unit/capsule``),
+which covers the table checks and rejections with the real queue. Its own
+testbench (``tests/unit/builder/tb_frame_router.sv``, Verilator, run by
+``make builder-router`` on three seeds) models the table with one cycle of
+read latency and sends 3,000 accepted frames of 1 to 96 bytes in each of four
+phases, with a frame of a wrong epoch after every 19. Each port's context
+and data handshakes stall at random (none, 60% of data cycles, 70% of
+context cycles, and 85% of data cycles with 50% of context cycles), and the
+bench checks every context and payload word on its port, in order and behind
+its context. Each of the following changed copies of the router must make it
+fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Plant
+     - Change
+   * - ``skid_overrun``
+     - the payload input opens after a context without looking at the skid
+   * - ``spill_port``
+     - a word in the spill register takes the port of the word ahead of it
+   * - ``eof_open``
+     - the payload input stays open after the last word of a frame
+   * - ``lookup_late``
+     - the entry is registered one cycle early

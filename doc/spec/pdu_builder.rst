@@ -14,10 +14,14 @@ Operation
 ---------
 
 One PDU engine builds one PDU at a time, so PDUs are handed over in the
-order in which their work was taken. Between PDUs the engine takes a
-response request if one is waiting and the response reserve has room (see
-Block allocation), and a frame context otherwise. Work is taken only while
-the allocator holds a block ready.
+order in which their work was taken. A frame context and a response request
+each enter an input slot of one entry first, so that ``context_ready`` and
+``response_ready`` come from registers and do not depend on the engine.
+Between PDUs the engine takes the request in its slot if the response
+reserve has room (see Block allocation), and the context in its slot
+otherwise. A context that entered its slot before the request arrived is
+taken first (see Order). Work is taken only while the allocator holds a
+block ready.
 
 A C2HData PDU is written in stream order. The three header words are formed
 from the frame context when it is taken (field values as the NVMe/TCP
@@ -54,6 +58,8 @@ Cycles
 
    * - Step
      - Cycles
+   * - enter the input slot
+     - 1, hidden when the engine is busy
    * - take the work
      - 1
    * - header words
@@ -73,20 +79,23 @@ A 2,048-byte frame with both digests therefore takes 261 cycles (2.9 us) and
 an 8-byte frame 6 cycles. The storage link delivers at most one 2,048-byte
 frame with its Ready item every 3.5 us (313 core cycles), and one 8-byte
 frame with its Ready every 80 ns (7.2 core cycles), so the builder keeps up
-with the link at every frame length. The frame router adds three cycles of
-its own per frame, which partly overlap the builder's work on the previous
-frame.
+with the link at every frame length. The frame router adds five cycles of
+its own per frame, which overlap the builder's work on the previous frame
+because the next context can wait in the input slot.
 
 Order
 ~~~~~
 
-A response request is taken only between PDUs, after every payload word
-that the builder has already taken. The frame router passes payload words
-without buffering, and a completion leaves ``link_rx`` only after the last
-word of its command's last frame has been taken, so the CapsuleResp of a
-command is always handed over behind the command's last C2HData PDU (see
-the capsule_queue chapter). A response that waits for reserve room lets
-frames of other commands pass.
+A response request is taken only between PDUs. The frame router hands a
+frame's context to the builder before the frame's first payload word, and a
+completion leaves ``link_rx`` only after the router has taken the last word
+of its command's last frame. The context of that frame has therefore
+reached the builder, in the engine or in the input slot, before the
+CapsuleResp request can arrive. A request that arrives while a context waits
+in its slot marks that context as first, and the engine takes it ahead of
+the request. The CapsuleResp of a command is thus always handed over behind
+the command's last C2HData PDU (see the capsule_queue chapter). A response
+that waits for reserve room lets frames of other commands pass.
 
 TXB layout
 ----------
@@ -112,7 +121,12 @@ Block allocation
 Free blocks are kept in a 32-bit bitmap. The lowest free block is isolated
 with the carry chain and encoded into a spare register, which the engine
 takes when it starts a block, so that allocation adds no logic to the
-write path. The spare is refilled in the cycle after it was taken. Released
+write path. The spare is refilled in the cycle after it was taken. The
+engine's copy of the spare flag is a register of its own, so that the stall
+logic is fed by a short net, and the response mark, the chain write and the
+free count follow a take one cycle later to keep the take signal's fan-out
+small. The delay is safe because a block is handed over at least two cycles
+after its last write and cannot come back sooner. Released
 blocks are set in the bitmap at one a cycle, in the same cycle as an
 allocation if need be. A bitmap was chosen over a free list because it takes
 an allocation and a release in one cycle without sharing a RAM port, and
@@ -147,10 +161,21 @@ smallest read at which every port holds line rate (see the rates chapter),
 and larger reads bring fewer responses. The 27 credited blocks are also the
 27 blocks that the rates chapter shows a port needs at line rate.
 
-A response that cannot leave, because its connection's send window is
-closed, keeps its block until the window opens. Five such responses on one
-port fill the reserve, and further response requests of that port then wait
-at ``response_ready``.
+``response_ready`` is low only while ``RESPONSE_BLOCKS`` response PDUs are
+in TXB and one more request waits in the input slot. A response PDU keeps
+its block until the scheduler has read it for first transmission, and a
+response of a connection whose send window is closed cannot be read until
+the window opens. Five such responses on one port therefore hold the
+response input of that port until one of those windows opens or one of
+those connections is reset. No time bound can be given, because the image
+never ends a persisting connection by itself (TCP chapter, Persist timer).
+The builder cannot avoid this alone. A port can have 64 completion
+descriptors outstanding, and keeping 64 waiting requests of 187 bits would
+take about 190 distributed RAM cells a port, more than TXB room allows or
+the budget has. Frames are never held by this case, because they use only
+credited blocks, so a full reserve does not stall the payload input. What a
+held response input does to other ports is set by ``capsule_queue`` (see
+its chapter).
 
 Blocks come back from the scheduler on ``txb_free_valid`` and
 ``txb_free_block``, one a cycle. The scheduler frees every block of a PDU
@@ -209,7 +234,8 @@ Every valid/ready pair transfers when both are high at a clock edge.
    * - ``context_valid``, ``context_ready``, ``context_in``
      - in, out, in
      - ``frame_context_t``
-     - frame context from the frame router
+     - frame context from the frame router. ``context_ready`` comes from a
+       register.
    * - ``data_valid``, ``data_ready``, ``data_word``
      - in, out, in
      - ``word_t``
@@ -218,7 +244,8 @@ Every valid/ready pair transfers when both are high at a clock edge.
    * - ``response_valid``, ``response_ready``, ``response``
      - in, out, in
      - ``response_request_t``
-     - CapsuleResp, ICResp and C2HTermReq requests from ``capsule_queue``
+     - CapsuleResp, ICResp and C2HTermReq requests from ``capsule_queue``.
+       ``response_ready`` comes from a register.
    * - ``pdu_valid``, ``pdu_ready``, ``pdu``
      - out, in, out
      - ``pdu_ready_t``
@@ -252,7 +279,11 @@ Every valid/ready pair transfers when both are high at a clock edge.
      - 6 bits
      - blocks in no PDU
 
-``overrun`` means that the credits did not hold. The engine then waits for a
+Every ready and ``pdu_valid`` is a single register gated only by ``rst``,
+and no input reaches an output through logic except the chain read, whose
+next block is a distributed RAM read in the same cycle. ``overrun`` is
+registered and follows its cause by one cycle. ``overrun`` means that the
+credits did not hold. The engine then waits for a
 block, with ``data_ready`` low, and completes the PDU when one is freed. A
 block given back twice is ignored. A frame whose payload ends early or late
 is written as it arrives and handed over with the length of its context.
@@ -260,8 +291,8 @@ is written as it arrives and handed over with the length of its context.
 Reset
 -----
 
-A reset frees every block and drops any PDU in progress and any PDU not yet
-taken. ``context_ready``, ``data_ready``, ``response_ready`` and
+A reset frees every block and drops any PDU in progress, any PDU not yet
+taken and the contents of both input slots. ``context_ready``, ``data_ready``, ``response_ready`` and
 ``pdu_valid`` are low during reset and in the first cycle after it. The TXB
 contents and the chain table are not cleared, because a PDU is never read
 before it has been written.
@@ -284,13 +315,13 @@ Resources
      - 0
      - 0
    * - block allocator and chain table
-     - 287
-     - 80
+     - 309
+     - 93
      - 0
      - 4
-   * - payload stage, PDU engine and write port
-     - 1,264
-     - 870
+   * - input slots, payload stage, PDU engine and write port
+     - 1,230
+     - 1,133
      - 0
      - 0
    * - TXB
@@ -299,13 +330,13 @@ Resources
      - 4
      - 0
    * - one port
-     - 1,946
-     - 982
+     - 1,934
+     - 1,258
      - 4
      - 4
    * - four ports
-     - 7,784
-     - 3,928
+     - 7,736
+     - 5,032
      - 16
      - 16
    * - budget, four ports
@@ -315,10 +346,12 @@ Resources
      -
 
 The LUT4 and FF figures are yosys ``synth_ecp5 -nowidelut`` counts, the one
-port figures from the run record Out-of-context runs of pdu_builder and the
+port figures from the run record Out-of-context runs of the registered builder, router and parser hand-offs and the
 parts from separate syntheses of ``crc32c_64`` and ``pdu_builder_alloc``. The
-unit also uses 47 CCU2C carry cells. Placed and routed alone at 120 MHz it
-reaches 135.94 MHz on the worse of two seeds (same run record). The
+unit also uses 47 CCU2C carry cells, so one port comes to 2,036 LUT
+equivalents (a CCU2C and a distributed RAM cell counted as two). Placed and
+routed alone at 120 MHz it reaches 134.14 MHz on the worse of two seeds
+(same run record). The input slots cost 276 flip-flops and no LUT4. The
 general ``crc32c_64`` with all eight byte counts would take about 1,270 LUT4,
 which is why the last word is fed a byte at a time.
 
@@ -331,7 +364,12 @@ of TXB along its chain, and compares every PDU byte for byte with the PDU
 classes of the Python model. Frames wait for credits as the credit manager
 would grant them, 27 blocks in all, except where a test says otherwise. Each
 test has a planted input that must make it fail, and ``make builder-test``
-runs both.
+runs both. Three more plants are changed copies of the RTL (the order flag
+of the input slots, the delayed response mark and the delayed free count),
+each built apart and run on the test that must catch it. ``make
+builder-ports`` checks the port rule of Ports on the synthesized netlist, and
+fails as it must on a small module with a ready passed back through logic
+and on a router copy whose ``payload_ready`` follows ``data_ready``.
 
 .. list-table::
    :header-rows: 1
@@ -354,7 +392,8 @@ runs both.
        payload words and partial-word digest bytes
      - gaps in the payload
    * - ``txb_full_backpressure``
-     - with no block given back, exactly 5 responses are taken, and frames
+     - with no block given back, exactly 5 responses are built and a sixth
+       waits in the input slot, and frames
        beyond 32 blocks stall with ``overrun`` and complete once blocks return
      - blocks given back at once
    * - ``allocator_free_and_reuse``
@@ -367,6 +406,12 @@ runs both.
        handed over behind that frame's PDU and behind every frame taken
        before it
      - responses offered ahead of their frames
+   * - ``response_behind_waiting_context``
+     - one-word frames with both digests and handover stalls, each
+       CapsuleResp offered as its frame's word is taken, so that the frame's
+       context still waits in the input slot, and every CapsuleResp handed
+       over behind its frame
+     - RTL copy without the order flag
    * - ``length_mismatch_flagged``
      - a payload shorter than its context raises ``length_error``
      - matching length

@@ -145,11 +145,15 @@ each output word after the first, and delivery runs at one word a cycle
 (720 MB/s). The first word has ``sof``, the last ``eof`` and a ``keep`` that
 is partial only there.
 
-The EBR output cannot be held, so a word that arrives while the output
-register is still full is dropped and read again. Each stall of
-``out_ready`` therefore costs two cycles of reading. Lookups and option
-walks of the next frame take the read port first, and the delivery waits
-for them.
+Words leave through a skid of two registers, the output register and a
+spill register behind it. ``out_ready`` only moves words between these two,
+and the delivery stage sees room whenever the spill register is empty, so
+the parser keeps one word a cycle with a ready that is itself registered in
+``capsule_queue`` and tolerates a ready that falls without warning. The EBR
+output cannot be held, so a word read while the spill register is full is
+dropped and read again. A stall of ``out_ready`` therefore costs two cycles
+of reading once the spill register has filled. Lookups and option walks of
+the next frame take the read port first, and the delivery waits for them.
 
 FIN report
 ----------
@@ -157,7 +161,7 @@ FIN report
 An accepted segment with FIN is reported to the capsule queue on ``fin_*``
 once its payload and the payload of every segment before it have been taken
 on ``out_*``. The decision stage waits for the delivery stage to finish and
-for the output register to empty, then raises ``fin_valid`` with the local
+for both skid registers to empty, then raises ``fin_valid`` with the local
 index and holds it until ``fin_ready``. The next frame is decided after the
 report has been taken. From this report the capsule queue treats the
 connection as closing and reports it drained once nothing of it is queued,
@@ -199,7 +203,10 @@ read-first bypass behind the EBR.
      - 1,800 LUTs
 
 The logic figures and the out-of-context Fmax are in the run record
-Out-of-context runs of rx_parser.
+Out-of-context runs of rx_parser, and those of the parser with its output
+skid (1,841 LUT equivalents, 41 above the budget, and 134.28 MHz on the worse
+of two seeds) in the run
+record Out-of-context runs of the registered builder, router and parser hand-offs.
 
 Rates
 -----
@@ -266,7 +273,9 @@ Ports
      - a frame was dropped by a check
 
 Every handshake output is low from the first edge of ``rst`` until the
-table has been cleared.
+table has been cleared. Every valid and ready at the ports comes from a
+register, and no input reaches an output through logic. ``make
+builder-ports`` checks both on the synthesized netlist of the parser alone.
 
 Limits
 ------

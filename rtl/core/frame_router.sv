@@ -43,6 +43,7 @@ module frame_router
 
   typedef enum logic [2:0] {
     ROUTE_IDLE,
+    ROUTE_ISSUE,
     ROUTE_LOOKUP,
     ROUTE_CHECK,
     ROUTE_CONTEXT,
@@ -63,26 +64,71 @@ module frame_router
   assign accepted = entry.valid && frame_epoch == link_epoch &&
                     frame_offset == entry.offset && frame_end <= 25'(entry.length);
 
-  // a new lookup waits until the previous frame's byte count has been taken
-  assign lookup_valid = state == ROUTE_IDLE && frame_valid && !delivered_valid;
-  assign lookup_tag = frame_tag;
-
-  assign frame_ready = state == ROUTE_CHECK;
-
-  // payload passes straight through, so its last word reaches the builder in the same cycle
-  // as link_rx sees it taken
-  always_comb begin
-    context_valid = '0;
-    data_valid = '0;
-    for (int p = 0; p < PORTS; p++) begin
+  always_comb
+    for (int p = 0; p < PORTS; p++)
       context_out[p] = frame_context;
-      data_word[p] = payload_word;
+
+  // payload skid of two words, each with its port, so that payload_ready and every data_valid
+  // come from registers
+  word_t      head_word;
+  logic [1:0] head_port;
+  logic       head_valid;
+  word_t      spill_word;
+  logic [1:0] spill_port;
+  logic       spill_valid;
+  logic       payload_open;
+  logic       push;
+  logic       pop;
+  logic       head_next;
+  logic       spill_next;
+
+  assign push = payload_valid && payload_ready;
+  assign pop = head_valid && data_ready[head_port];
+  assign payload_ready = payload_open;
+
+  // a push never meets a full spill register, because payload_open is low then
+  always_comb begin
+    head_next = head_valid;
+    spill_next = spill_valid;
+    if (pop || !head_valid) begin
+      head_next = spill_valid || push;
+      spill_next = 1'b0;
+    end else if (push) begin
+      spill_next = 1'b1;
     end
-    if (state == ROUTE_CONTEXT)
-      context_valid[port] = 1'b1;
-    if (state == ROUTE_PAYLOAD)
-      data_valid[port] = payload_valid;
-    payload_ready = state == ROUTE_PAYLOAD && data_ready[port];
+  end
+
+  always_comb
+    for (int p = 0; p < PORTS; p++)
+      data_word[p] = head_word;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_valid <= 1'b0;
+      spill_valid <= 1'b0;
+      data_valid <= '0;
+    end else begin
+      head_valid <= head_next;
+      spill_valid <= spill_next;
+      data_valid <= '0;
+      if (pop || !head_valid) begin
+        if (spill_valid) begin
+          head_word <= spill_word;
+          head_port <= spill_port;
+          data_valid[spill_port] <= 1'b1;
+        end else if (push) begin
+          head_word <= payload_word;
+          head_port <= port;
+          data_valid[port] <= 1'b1;
+        end
+      end else begin
+        data_valid[head_port] <= 1'b1;
+        if (push) begin
+          spill_word <= payload_word;
+          spill_port <= port;
+        end
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -93,6 +139,11 @@ module frame_router
       port <= '0;
       frame_context <= '0;
       reject <= 1'b0;
+      frame_ready <= 1'b0;
+      lookup_valid <= 1'b0;
+      lookup_tag <= '0;
+      payload_open <= 1'b0;
+      context_valid <= '0;
       update_valid <= 1'b0;
       update_tag <= '0;
       update_entry <= '0;
@@ -101,18 +152,28 @@ module frame_router
       delivered_bytes <= '0;
     end else begin
       reject <= 1'b0;
+      frame_ready <= 1'b0;
+      lookup_valid <= 1'b0;
       update_valid <= 1'b0;
       if (delivered_ready)
         delivered_valid <= 1'b0;
 
       case (state)
+        // a new lookup waits until the previous frame's byte count has been taken
         ROUTE_IDLE: begin
-          if (lookup_valid)
-            state <= ROUTE_LOOKUP;
+          if (frame_valid && !delivered_valid) begin
+            lookup_valid <= 1'b1;
+            lookup_tag <= frame_tag;
+            state <= ROUTE_ISSUE;
+          end
+        end
+        ROUTE_ISSUE: begin
+          state <= ROUTE_LOOKUP;
         end
         ROUTE_LOOKUP: begin
           entry <= lookup_entry;
           frame_end <= 25'(frame_offset) + 25'(frame_length);
+          frame_ready <= 1'b1;
           state <= ROUTE_CHECK;
         end
         ROUTE_CHECK: begin
@@ -131,6 +192,7 @@ module frame_router
             frame_context.last <= frame_last;
             frame_context.header_digest <= entry.header_digest;
             frame_context.data_digest <= entry.data_digest;
+            context_valid[entry.conn[8:7]] <= 1'b1;
             delivered_valid <= 1'b1;
             delivered_conn <= entry.conn;
             delivered_bytes <= frame_length;
@@ -141,11 +203,16 @@ module frame_router
           end
         end
         ROUTE_CONTEXT: begin
-          if (context_ready[port])
+          // the skid can still hold the last words of the previous frame
+          if (context_ready[port]) begin
+            context_valid <= '0;
+            payload_open <= !spill_next;
             state <= ROUTE_PAYLOAD;
+          end
         end
         ROUTE_PAYLOAD: begin
-          if (payload_valid && data_ready[port] && payload_word.eof)
+          payload_open <= !spill_next && !(push && payload_word.eof);
+          if (push && payload_word.eof)
             state <= ROUTE_IDLE;
         end
         default: state <= ROUTE_IDLE;

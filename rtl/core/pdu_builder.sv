@@ -95,22 +95,19 @@ module pdu_builder
   logic    spill_valid;
   logic    payload_take;
 
-  // no transfer is taken in reset or in the cycle that follows it
-  logic running;
-  logic active;
+  // no transfer is taken in reset or in the cycle that follows it. every ready is one register,
+  // gated with the reset so that it falls in the first reset cycle
+  logic data_open;
 
-  always_ff @(posedge clk)
-    running <= !rst;
-
-  assign active = running && !rst;
-
-  assign data_ready = active && !spill_valid;
+  assign data_ready = data_open && !rst;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       payload_valid <= 1'b0;
       spill_valid <= 1'b0;
+      data_open <= 1'b0;
     end else begin
+      data_open <= !payload_valid || payload_take || !(spill_valid || (data_valid && data_ready));
       if (!payload_valid || payload_take) begin
         if (spill_valid) begin
           payload <= spill;
@@ -182,8 +179,6 @@ module pdu_builder
   logic        finish;
   logic        response_go;
   logic        context_go;
-  logic        block_edge;
-  logic        edge_taken;
   logic        needs_block;
   logic        touches;
   logic        stall;
@@ -196,8 +191,6 @@ module pdu_builder
   logic [9:0]  write_address;
   logic [63:0] write_word;
 
-  assign block_edge = word_index[4:0] == 5'd0;
-  assign needs_block = block_edge && !edge_taken;
   assign carry_in = data_first ? crc_out : carry;
   assign eof_partial = payload.eof && payload.partial;
 
@@ -286,15 +279,61 @@ module pdu_builder
   assign payload_take = state == BUILD_DATA && payload_valid && !(needs_block && !spare_valid) &&
                         !(payload.eof && pending_valid);
   assign take = touches && !stall && (needs_block || state == BUILD_PAD);
-  assign overrun = empty && ((touches && (needs_block || state == BUILD_PAD)) ||
-                             (state == BUILD_IDLE && context_valid && !response_go));
 
-  // work selection, a response only between PDUs and only with a reserved block free
-  assign response_go = active && state == BUILD_IDLE && response_valid && response_room && spare_valid;
-  assign context_ready = active && state == BUILD_IDLE && !response_go && spare_valid;
-  assign context_go = context_ready && context_valid;
-  assign response_ready = response_go;
+  // input slots, so that neither ready depends on the engine
+  frame_context_t    context_slot;
+  response_request_t response_slot;
+  logic              context_held;
+  logic              response_held;
+  logic              context_open;
+  logic              response_open;
+  logic              context_first;
+  logic              context_push;
+  logic              response_push;
+  logic              context_held_next;
+  logic              response_held_next;
+
+  assign context_ready = context_open && !rst;
+  assign response_ready = response_open && !rst;
+  assign context_push = context_valid && context_ready;
+  assign response_push = response_valid && response_ready;
+  assign context_held_next = context_push || (context_held && !context_go);
+  assign response_held_next = response_push || (response_held && !response_go);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      context_held <= 1'b0;
+      response_held <= 1'b0;
+      context_open <= 1'b0;
+      response_open <= 1'b0;
+      context_first <= 1'b0;
+    end else begin
+      context_held <= context_held_next;
+      response_held <= response_held_next;
+      context_open <= !context_held_next;
+      response_open <= !response_held_next;
+      context_first <= context_held_next && (context_first || (response_push && context_held));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (context_push)
+      context_slot <= context_in;
+    if (response_push)
+      response_slot <= response;
+  end
+
+  // work selection between PDUs, a response only with a reserved block free. a waiting
+  // response goes first unless the waiting context was there before it, because that
+  // context can be the last frame of the response's own command
+  assign response_go = state == BUILD_IDLE && response_held && response_room && spare_valid &&
+                       !context_first;
+  assign context_go = state == BUILD_IDLE && context_held && spare_valid && !response_go;
   assign response_claim = response_go;
+
+  always_ff @(posedge clk)
+    overrun <= !rst && empty && ((touches && (needs_block || state == BUILD_PAD)) ||
+                                 (state == BUILD_IDLE && context_held && !response_go));
 
   // digest engine input, the header words and then the payload words unshifted. the engine
   // steps either eight bytes or one, so that only two of its byte-count trees are built, and a
@@ -366,9 +405,9 @@ module pdu_builder
   logic [2:0]  frame_flags;
   logic [7:0]  frame_pdo;
   logic [11:0] frame_plen;
-  assign frame_flags = {context_in.last, context_in.data_digest, context_in.header_digest};
-  assign frame_pdo = context_in.header_digest ? 8'd28 : 8'd24;
-  assign frame_plen = 12'(frame_pdo) + context_in.length + (context_in.data_digest ? 12'd4 : 12'd0);
+  assign frame_flags = {context_slot.last, context_slot.data_digest, context_slot.header_digest};
+  assign frame_pdo = context_slot.header_digest ? 8'd28 : 8'd24;
+  assign frame_plen = 12'(frame_pdo) + context_slot.length + (context_slot.data_digest ? 12'd4 : 12'd0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -377,7 +416,7 @@ module pdu_builder
       header_digest <= 1'b0;
       data_digest <= 1'b0;
       word_index <= '0;
-      edge_taken <= 1'b0;
+      needs_block <= 1'b1;
       blocks_used <= '0;
       data_first <= 1'b0;
       tail_second <= 1'b0;
@@ -405,36 +444,36 @@ module pdu_builder
 
       if (write && !stall) begin
         word_index <= word_index + 9'd1;
-        edge_taken <= 1'b0;
+        needs_block <= &word_index[4:0];
       end else if (take) begin
-        edge_taken <= 1'b1;
+        needs_block <= 1'b0;
       end
 
       case (state)
         BUILD_IDLE: begin
           word_index <= '0;
-          edge_taken <= 1'b0;
+          needs_block <= 1'b1;
           blocks_used <= '0;
           if (response_go) begin
-            conn <= response.conn;
-            header_ends <= response.kind == RESPONSE_TERM ||
-                           (response.kind == RESPONSE_CAPSULE && !response.header_digest);
+            conn <= response_slot.conn;
+            header_ends <= response_slot.kind == RESPONSE_TERM ||
+                           (response_slot.kind == RESPONSE_CAPSULE && !response_slot.header_digest);
             pad_needed <= 1'b0;
-            header_digest <= response.header_digest;
-            data_digest <= response.data_digest;
+            header_digest <= response_slot.header_digest;
+            data_digest <= response_slot.data_digest;
             pdu_blocks <= 4'd1;
-            case (response.kind)
+            case (response_slot.kind)
               RESPONSE_IC: begin
                 kind <= KIND_IC;
                 header_word[0] <= {32'd128, 8'd0, 8'd128, 8'd0, 8'h01};
-                header_word[1] <= {32'd4096, 6'd0, response.data_digest, response.header_digest, 8'd0, 16'd0};
+                header_word[1] <= {32'd4096, 6'd0, response_slot.data_digest, response_slot.header_digest, 8'd0, 16'd0};
                 header_word[2] <= '0;
                 pdu_length <= 12'd128;
               end
               RESPONSE_TERM: begin
                 kind <= KIND_TERM;
                 header_word[0] <= {32'd24, 8'd0, 8'd24, 8'd0, 8'h03};
-                header_word[1] <= {16'd0, response.term_field, response.term_status};
+                header_word[1] <= {16'd0, response_slot.term_field, response_slot.term_status};
                 header_word[2] <= '0;
                 header_digest <= 1'b0;
                 data_digest <= 1'b0;
@@ -442,27 +481,27 @@ module pdu_builder
               end
               default: begin
                 kind <= KIND_CAPSULE;
-                header_word[0] <= {response.header_digest ? 32'd28 : 32'd24, 8'd0, 8'd24,
-                                   7'd0, response.header_digest, 8'h05};
-                header_word[1] <= response.cqe[63:0];
-                header_word[2] <= response.cqe[127:64];
-                pdu_length <= response.header_digest ? 12'd28 : 12'd24;
+                header_word[0] <= {response_slot.header_digest ? 32'd28 : 32'd24, 8'd0, 8'd24,
+                                   7'd0, response_slot.header_digest, 8'h05};
+                header_word[1] <= response_slot.cqe[63:0];
+                header_word[2] <= response_slot.cqe[127:64];
+                pdu_length <= response_slot.header_digest ? 12'd28 : 12'd24;
               end
             endcase
             state <= BUILD_HEADER;
           end else if (context_go) begin
             kind <= KIND_DATA;
-            conn <= context_in.conn;
-            header_digest <= context_in.header_digest;
-            data_digest <= context_in.data_digest;
+            conn <= context_slot.conn;
+            header_digest <= context_slot.header_digest;
+            data_digest <= context_slot.data_digest;
             header_word[0] <= {20'd0, frame_plen, frame_pdo, 8'd24, 5'd0, frame_flags, 8'h07};
-            header_word[1] <= {context_in.offset, 16'd0, context_in.cid};
-            header_word[2] <= {52'd0, context_in.length};
-            data_length <= context_in.length;
+            header_word[1] <= {context_slot.offset, 16'd0, context_slot.cid};
+            header_word[2] <= {52'd0, context_slot.length};
+            data_length <= context_slot.length;
             pdu_length <= frame_plen;
-            pdu_blocks <= frame_blocks(context_in.length);
+            pdu_blocks <= frame_blocks(context_slot.length);
             header_ends <= 1'b0;
-            pad_needed <= frame_blocks(context_in.length) != 4'((frame_plen + 12'd255) >> 8);
+            pad_needed <= frame_blocks(context_slot.length) != 4'((frame_plen + 12'd255) >> 8);
             state <= BUILD_HEADER;
           end
         end

@@ -40,6 +40,18 @@ module pdu_builder_alloc #(
   logic release_good;
   logic release_response;
 
+  // the allocator keeps its own copy of spare_valid, so that the engine's stall logic is fed
+  // by a short net. keep stops synthesis from merging the two
+  (* keep *) logic spare_held;
+
+  // response marks, chain writes and the free count follow a take one cycle later, which is
+  // safe because a block is never given back within two cycles of its take
+  logic       taken;
+  logic       mark;
+  logic [4:0] taken_block;
+  logic       link;
+  logic [4:0] link_after;
+
   // lowest free block, isolated with the carry chain and then encoded
   assign lowest = free & ~(free - 32'd1);
 
@@ -51,12 +63,12 @@ module pdu_builder_alloc #(
   end
 
   // the spare is refilled in the cycle after it was taken, so a take in that cycle waits
-  assign refill = !spare_valid && free != '0;
-  assign empty = !spare_valid && free == '0;
+  assign refill = !spare_held && free != '0;
+  assign empty = !spare_held && free == '0;
 
   // a block that is free already, or is the spare, cannot be released
   assign release_good = release_valid && !free[release_block] &&
-                        !(spare_valid && spare_block == release_block);
+                        !(spare_held && spare_block == release_block);
   assign release_response = release_good && response_held[release_block];
 
   assign response_room = responses < COUNT_BITS'(RESPONSE_BLOCKS);
@@ -64,8 +76,10 @@ module pdu_builder_alloc #(
   assign chain_next = chain[chain_block];
 
   always_ff @(posedge clk) begin
-    if (take && take_linked)
-      chain[take_after] <= spare_block;
+    taken_block <= spare_block;
+    link_after <= take_after;
+    if (link)
+      chain[link_after] <= taken_block;
   end
 
   always_ff @(posedge clk) begin
@@ -74,22 +88,31 @@ module pdu_builder_alloc #(
       response_held <= '0;
       responses <= '0;
       spare_valid <= 1'b0;
+      spare_held <= 1'b0;
       spare_block <= '0;
       release_error <= 1'b0;
+      taken <= 1'b0;
+      mark <= 1'b0;
+      link <= 1'b0;
     end else begin
       release_error <= release_valid && !release_good;
+      taken <= take;
+      mark <= take && take_response;
+      link <= take && take_linked;
 
       if (refill) begin
         spare_valid <= 1'b1;
+        spare_held <= 1'b1;
         spare_block <= lowest_block;
       end else if (take) begin
         spare_valid <= 1'b0;
+        spare_held <= 1'b0;
       end
 
       free <= (refill ? free & (free - 32'd1) : free) | (release_good ? 32'(1) << release_block : '0);
 
-      if (take && take_response)
-        response_held[spare_block] <= 1'b1;
+      if (mark)
+        response_held[taken_block] <= 1'b1;
       if (release_response)
         response_held[release_block] <= 1'b0;
 
@@ -101,7 +124,7 @@ module pdu_builder_alloc #(
     if (rst)
       free_count <= 6'd32;
     else
-      free_count <= free_count + 6'(release_good) - 6'(take);
+      free_count <= free_count + 6'(release_good) - 6'(taken);
   end
 
 endmodule

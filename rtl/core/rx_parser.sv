@@ -439,6 +439,13 @@ module rx_parser
   // delivery
   logic deliver_busy, deliver_primed, deliver_first, deliver_inflight, deliver_shift;
   logic deliver_grant, deliver_take, deliver_emit, deliver_restart, deliver_last;
+
+  // output skid, so that out_ready only moves words between its two registers
+  word_t emit_word;
+  word_t spill_word;
+  conn_t spill_conn;
+  logic spill_valid;
+  logic out_pop;
   logic [8:0] deliver_fetch, deliver_consume;
   logic [10:0] deliver_left;
   local_t deliver_conn;
@@ -515,6 +522,7 @@ module rx_parser
       deliver_busy <= 1'b0;
       deliver_inflight <= 1'b0;
       out_valid <= 1'b0;
+      spill_valid <= 1'b0;
       fin_valid <= 1'b0;
     end else begin
       remove_ready <= 1'b0;
@@ -785,29 +793,46 @@ module rx_parser
       end
       deliver_inflight <= deliver_grant && !deliver_restart && !(deliver_emit && deliver_last);
 
-      if (out_valid && out_ready)
-        out_valid <= 1'b0;
-      if (deliver_emit)
-        out_valid <= 1'b1;
+      if (out_pop || !out_valid) begin
+        out_valid <= spill_valid || deliver_emit;
+        spill_valid <= 1'b0;
+      end else if (deliver_emit) begin
+        spill_valid <= 1'b1;
+      end
     end
   end
 
   always_comb begin
     deliver_grant = deliver_busy && !probe_issue && decide_state != D_WALK;
     deliver_last = deliver_left <= 11'd8;
-    deliver_take = deliver_inflight && (!deliver_primed || !out_valid || out_ready);
+    deliver_take = deliver_inflight && (!deliver_primed || !spill_valid);
     deliver_emit = deliver_take && deliver_primed;
     deliver_restart = deliver_inflight && !deliver_take;
   end
 
+  assign out_pop = out_valid && out_ready;
+
+  always_comb begin
+    emit_word.data = deliver_shift ? {read_data[47:0], deliver_previous[63:48]} :
+                                     {read_data[15:0], deliver_previous[63:16]};
+    emit_word.keep = lanes_below(17'(deliver_left));
+    emit_word.sof = deliver_first;
+    emit_word.eof = deliver_last;
+  end
+
+  // a word is emitted only while the spill register is empty
   always_ff @(posedge clk) begin
-    if (deliver_emit) begin
-      out_word.data <= deliver_shift ? {read_data[47:0], deliver_previous[63:48]} :
-                                       {read_data[15:0], deliver_previous[63:16]};
-      out_word.keep <= lanes_below(17'(deliver_left));
-      out_word.sof <= deliver_first;
-      out_word.eof <= deliver_last;
-      out_conn <= {PORT, deliver_conn};
+    if (out_pop || !out_valid) begin
+      if (spill_valid) begin
+        out_word <= spill_word;
+        out_conn <= spill_conn;
+      end else if (deliver_emit) begin
+        out_word <= emit_word;
+        out_conn <= {PORT, deliver_conn};
+      end
+    end else if (deliver_emit) begin
+      spill_word <= emit_word;
+      spill_conn <= {PORT, deliver_conn};
     end
   end
 

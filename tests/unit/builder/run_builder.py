@@ -27,6 +27,7 @@ TESTS = [
     "txb_full_backpressure",
     "allocator_free_and_reuse",
     "response_after_data",
+    "response_behind_waiting_context",
     "length_mismatch_flagged",
     "reset_mid_frame",
 ]
@@ -41,6 +42,16 @@ PLANTS = {
     "order": "response_after_data",
     "length": "length_mismatch_flagged",
     "reset": "reset_mid_frame",
+}
+
+# planted copies of the unit, one replaced line each, built apart
+RTL_PLANTS = {
+    "context_first": ("rtl/core/pdu_builder.sv", "response_room && spare_valid &&\n                       !context_first;",
+                      "response_room && spare_valid;", "response_behind_waiting_context"),
+    "mark_block": ("rtl/core/pdu_builder_alloc.sv", "taken_block <= spare_block;",
+                   "taken_block <= lowest_block;", "allocator_free_and_reuse"),
+    "free_count": ("rtl/core/pdu_builder_alloc.sv", "6'(release_good) - 6'(taken);",
+                   "6'(release_good) - 6'(mark);", "txb_full_backpressure"),
 }
 
 
@@ -75,6 +86,29 @@ def main():
     for plant, test in PLANTS.items():
         results = runner.test(hdl_toplevel="builder_tb", test_module="test_builder", test_dir=HERE,
                               build_dir=build / "sim", testcase=test, extra_env={"BUILDER_PLANT": plant},
+                              results_xml=str(build / f"plant_{plant}.xml"))
+        total, failed = get_results(results)
+        caught = total == 1 and failed == 1
+        print(f"plant {plant:8s} {test:30s} {'caught' if caught else 'MISSED'}")
+        if not caught:
+            missed.append(plant)
+
+    for plant, (path, before, after, test) in RTL_PLANTS.items():
+        text = (ROOT / path).read_text()
+        if before not in text:
+            print(f"plant {plant:8s} line not found in {path}")
+            missed.append(plant)
+            continue
+        copy = build / f"plant_{plant}" / Path(path).name
+        copy.parent.mkdir(parents=True, exist_ok=True)
+        copy.write_text(text.replace(before, after, 1))
+        sources = [copy if source == path else ROOT / source for source in SOURCES]
+        runner.build(sources=sources, hdl_toplevel="builder_tb", build_dir=build / f"plant_{plant}" / "sim",
+                     build_args=["-Wno-fatal", "-Wno-WIDTHEXPAND", "-Wno-WIDTHTRUNC", "--x-assign", "unique",
+                                 "--x-initial", "unique"],
+                     always=True)
+        results = runner.test(hdl_toplevel="builder_tb", test_module="test_builder", test_dir=HERE,
+                              build_dir=build / f"plant_{plant}" / "sim", testcase=test,
                               results_xml=str(build / f"plant_{plant}.xml"))
         total, failed = get_results(results)
         caught = total == 1 and failed == 1

@@ -28,7 +28,7 @@ def plant_byte(frames):
     return sent
 
 
-@cocotb.test()
+@cocotb.test(timeout_time=5, timeout_unit="ms")
 async def c2hdata_lengths_and_digests(dut):
     """C2HData for lengths 1 to 2,048 with every digest setting."""
     harness = Harness(dut, seed=11)
@@ -48,7 +48,7 @@ async def c2hdata_lengths_and_digests(dut):
     assert int(dut.free_blocks.value) == TXB_BLOCKS
 
 
-@cocotb.test()
+@cocotb.test(timeout_time=5, timeout_unit="ms")
 async def responses_every_kind(dut):
     """CapsuleResp, ICResp and C2HTermReq with the digest settings that apply to each."""
     harness = Harness(dut, seed=12)
@@ -82,7 +82,7 @@ async def responses_every_kind(dut):
     assert int(dut.free_blocks.value) == TXB_BLOCKS
 
 
-@cocotb.test()
+@cocotb.test(timeout_time=5, timeout_unit="ms")
 async def back_to_back_frames(dut):
     """Frames without gaps: one payload word a cycle, and a fixed cost per frame."""
     harness = Harness(dut, seed=13)
@@ -111,7 +111,7 @@ async def back_to_back_frames(dut):
     assert worst <= 6.0, f"{worst:.2f} cycles a frame beyond the payload words"
 
 
-@cocotb.test()
+@cocotb.test(timeout_time=5, timeout_unit="ms")
 async def txb_full_backpressure(dut):
     """Blocks held by the scheduler stall the frame path, and the response reserve holds back requests."""
     harness = Harness(dut, seed=14)
@@ -123,8 +123,10 @@ async def txb_full_backpressure(dut):
                           cqe=nvme_tcp.make_cqe(cid=conn)) for conn in range(8)]
     sender = cocotb.start_soon(harness.send_responses(responses))
     await harness.clocks(200)
+    # five are built into the reserve and a sixth waits in the input slot
     taken = sum(response.taken is not None for response in responses)
-    assert taken == 5, f"{taken} responses taken with every reserved block held"
+    assert taken == 6, f"{taken} responses taken with every reserved block held"
+    assert int(dut.free_blocks.value) == TXB_BLOCKS - 5, f"{int(dut.free_blocks.value)} blocks free"
     harness.hold_release = False
     await sender
     await harness.drain(len(responses))
@@ -145,7 +147,7 @@ async def txb_full_backpressure(dut):
     assert int(dut.free_blocks.value) == TXB_BLOCKS
 
 
-@cocotb.test()
+@cocotb.test(timeout_time=5, timeout_unit="ms")
 async def allocator_free_and_reuse(dut):
     """Every block is used and given back many times, and a release of a free block is refused."""
     harness = Harness(dut, seed=15)
@@ -203,7 +205,7 @@ async def allocator_free_and_reuse(dut):
     assert int(dut.free_blocks.value) == TXB_BLOCKS
 
 
-@cocotb.test()
+@cocotb.test(timeout_time=5, timeout_unit="ms")
 async def response_after_data(dut):
     """A CapsuleResp offered as its command's last frame word is taken follows that frame's C2HData."""
     harness = Harness(dut, seed=16)
@@ -235,7 +237,30 @@ async def response_after_data(dut):
     assert harness.overruns == 0
 
 
-@cocotb.test()
+@cocotb.test(timeout_time=5, timeout_unit="ms")
+async def response_behind_waiting_context(dut):
+    """A response that arrives while its frame's context still waits in the input slot follows that frame."""
+    harness = Harness(dut, seed=18)
+    await harness.start()
+    harness.handover_stall = 0.8
+    frames = []
+    responses = []
+    for command in range(40):
+        conn = command % 4
+        length = harness.random.randrange(1, 9)
+        frames.append(Frame(conn=conn, cid=command, offset=0, data=random_bytes(harness, length), last=True,
+                            header_digest=True, data_digest=True))
+        responses.append(Response(conn=conn, kind=RESPONSE_CAPSULE, header_digest=True,
+                                  cqe=nvme_tcp.make_cqe(cid=command), after=frames[-1]))
+    responder = cocotb.start_soon(harness.send_responses(responses))
+    await harness.send_frames(frames)
+    await responder
+    await harness.drain(len(frames) + len(responses))
+    harness.check(frames, responses)
+    harness.check_order(frames, responses)
+
+
+@cocotb.test(timeout_time=5, timeout_unit="ms")
 async def length_mismatch_flagged(dut):
     """A payload that ends before the context's length is flagged."""
     harness = Harness(dut, seed=17)
@@ -249,7 +274,7 @@ async def length_mismatch_flagged(dut):
     assert harness.delivered[1].data == good.expected()
 
 
-@cocotb.test()
+@cocotb.test(timeout_time=5, timeout_unit="ms")
 async def reset_mid_frame(dut):
     """A reset in the middle of a frame empties TXB, and nothing is taken until the cycle after it."""
     harness = Harness(dut, seed=18)
