@@ -178,6 +178,12 @@ The return pair is driven by ODDRX2F on V23 from ``eclk_link_r`` and
 clock, and its phase at the array is the round trip through the board. The
 return-pair FIFO crosses from ``clk_core`` into ``clk_link_r``.
 
+The training logic in ``clk_core`` asks the lanes of both sides to search
+for a new byte boundary with one level, ``search``. Each side takes it
+through a two-flop synchronizer on its SCLK. Outside reset, training holds
+the level for at least 16 core cycles (178 ns, 26 SCLK cycles), so every
+lane sees it, and nothing else crosses with it.
+
 The start-up order of ECLKSYNCB STOP and CLKDIVF RST that the ECP5 High-Speed
 I/O Interface technical note gives was not read. The link side holds
 ECLKSYNCB stopped and CLKDIVF in reset while its forwarded clock is missing,
@@ -186,14 +192,20 @@ and releases them with the side's reset.
 Clock crossings
 ---------------
 
-Every signal that passes between two clocks uses one of three synchronizers:
+Every signal that passes between two clocks uses one of four synchronizers:
 
-* a dual-clock FIFO in EBR, whose write and read pointers cross in Gray code,
-  each through a two-flop synchronizer,
+* a dual-clock FIFO, whose write and read pointers cross in Gray code, each
+  through a two-flop synchronizer,
 * a two-flop synchronizer for a single level or toggle signal,
 * a toggle handshake for a multi-bit value: the source holds the value, flips
   a request bit, the destination takes the value when the synchronized
-  request changes and flips an acknowledge bit back.
+  request changes and flips an acknowledge bit back,
+* a reset synchronizer, asserted asynchronously and released on the
+  destination's clock.
+
+The buffered copy of each link pad clock, which clocks the link clock
+monitor and the link reset synchronizer, runs at the edge clock's 300 MHz
+and is named after it (``eclk_link_l``, ``eclk_link_r``) in the table.
 
 .. list-table:: Clock crossings
    :header-rows: 1
@@ -230,35 +242,66 @@ Every signal that passes between two clocks uses one of three synchronizers:
      - ``clk_sdram`` to ``clk_core``
      - dual-clock FIFO
      - 7.5 ns
-   * - clock presence toggles
-     - ``rgmii_rxc[i]``, ``clk_link_l``, ``clk_link_r`` to ``clk_core``
+   * - receive clock presence
+     - ``rgmii_rxc[i]`` to ``clk_core``
      - two-flop synchronizer
-     - 8.0 ns, 6.67 ns
+     - 8.0 ns
+   * - link clock presence
+     - ``eclk_link_l`` and ``eclk_link_r`` to ``clk_core``
+     - two-flop synchronizer
+     - 3.33 ns
+   * - side lock flags
+     - ``clk_link_l`` and ``clk_link_r`` to ``clk_core``
+     - two-flop synchronizer
+     - 6.67 ns
+   * - reset-done flags, SDRAM ready
+     - ``clk_tx``, ``clk_sdram`` and ``rgmii_rxc[i]`` to ``clk_core``
+     - two-flop synchronizer
+     - 7.5 ns
    * - PLL lock flags
      - PLL LOCK (no clock) to ``clk_core``
      - two-flop synchronizer
-     - 11.1 ns
-   * - reset-done flags, SDRAM ready
-     - every domain to ``clk_core``
-     - two-flop synchronizer
-     - one period of the faster clock
+     - no clocked path
    * - statistics counters
      - ``rgmii_rxc[i]`` and ``clk_tx`` to ``clk_core``
      - toggle handshake
      - 8.0 ns
-   * - configuration
-     - ``clk_core`` to ``rgmii_rxc[i]``, ``clk_tx``, ``clk_link_l``,
-       ``clk_link_r``, ``clk_sdram``
+   * - port configuration
+     - ``clk_core`` to ``rgmii_rxc[i]`` and ``clk_tx``
      - toggle handshake
-     - 8.0 ns, 6.67 ns, 7.5 ns
-   * - reset requests from the clock-loss detectors
-     - ``clk_core`` to ``rgmii_rxc[i]``, ``clk_link_l``, ``clk_link_r``
+     - 8.0 ns
+   * - SDRAM configuration
+     - ``clk_core`` to ``clk_sdram``
+     - toggle handshake
+     - 7.5 ns
+   * - link configuration
+     - ``clk_core`` to ``clk_link_l`` and ``clk_link_r``
+     - toggle handshake
+     - 6.67 ns
+   * - training search bit
+     - ``clk_core`` to ``clk_link_l`` and ``clk_link_r``
+     - two-flop synchronizer
+     - 6.67 ns
+   * - domain reset requests
+     - ``clk_core`` to ``clk_tx``, ``clk_sdram`` and ``rgmii_rxc[i]``
      - asynchronous assert, release through the target's reset synchronizer
-     - 8.0 ns, 6.67 ns
+     - 7.5 ns
+   * - link reset requests
+     - ``clk_core`` to ``eclk_link_l`` and ``eclk_link_r``
+     - asynchronous assert, release through the target's reset synchronizer
+     - 3.33 ns
+   * - left side reset into SCLK
+     - ``eclk_link_l`` to ``clk_link_l``
+     - reset synchronizer
+     - 3.33 ns
+   * - right side reset into SCLK
+     - ``eclk_link_r`` to ``clk_link_r``
+     - reset synchronizer
+     - 3.33 ns
    * - QSPI, MDIO and ``reset_n`` pins
      - pin to ``clk_core``
      - two-flop synchronizer
-     - not bounded
+     - no clocked path
    * - SDRAM forwarded clock
      - ``clk_sdram`` and ``clk_sdram_fwd``
      - none, no data path between them
@@ -266,42 +309,52 @@ Every signal that passes between two clocks uses one of three synchronizers:
 
 A crossing path runs from a register in one domain to the first flop of a
 synchronizer, or to the capture register of a handshake, with no logic
-between them. Its routed delay must not exceed one period of the faster of
-the two clocks. The bound keeps the skew between the bits of a Gray pointer
-or of a held handshake value below one source period, so a synchronizer never
-samples more than one changing pointer bit, and it keeps a handshake value
-settled before the synchronized request reaches the capture register. The
-bounds in the table are that period (8.0 ns at 125 MHz, 6.67 ns at 150 MHz,
-7.5 ns at 133.333 MHz, 11.1 ns at 90 MHz).
+between them. The only exception is the input of a reset synchronizer, which
+may pass an inverter (a LUT of one signal, which cannot glitch) but never a
+gate of two or more signals, because a glitch there resets the domain. No
+crossing may end on a block RAM or distributed RAM write port. A RAM is
+written, addressed and enabled on its own clock, and only its read data may
+leave into the other domain, inside a listed dual-clock FIFO.
 
-The bound is checked after routing in two steps:
+The routed delay of a crossing path must not exceed one period of the faster
+of its two clocks, which is the bound in the table (8.0 ns at 125 MHz,
+7.5 ns at 133.333 MHz, 6.67 ns at 150 MHz, 3.33 ns at 300 MHz). Where a row
+covers several clock pairs, it gives the smallest of their periods. The
+bound keeps the skew between the bits of a Gray pointer or of a held
+handshake value below one source period, so a synchronizer never samples
+more than one changing pointer bit, and it keeps a handshake value settled
+before the synchronized request reaches the capture register. A row whose
+source has no clock (a pin or a PLL LOCK output) gives no bound, and a
+crossing that matches only such a row fails the check.
 
-1. In the synthesized netlist, every flop whose data comes from another
-   domain is a synchronizer's first flop or a handshake capture register,
-   and its data input is driven by a flop of the other domain with no logic
-   between. The synchronizers are found by their instance names.
-2. In the report that ``nextpnr-ecp5 --report`` writes, every critical path
-   whose start and end clocks differ is a listed crossing, its delay (clock to
-   output, routing and setup) is within the bound of the table, and it
-   contains exactly one routing segment. nextpnr lists the worst path of each
-   clock pair, which is the path that the bound concerns. A clock pair that is
-   not in the table fails the check.
+``scripts/check_crossings.py`` checks every routed design in two steps:
 
-In the smoke run nextpnr listed these paths under "Max delay" without judging
-them, and the report held each one with its segments, so both steps can be
-read from the tools' own output. nextpnr-ecp5 models global clock nets with
-no insertion delay, so the bound covers the data path only, and the clock
-skew between two unrelated domains has no meaning for a synchronizer anyway.
-The checker itself is not written yet.
+1. In the netlist, every flop whose data, enable or reset comes from another
+   domain is a synchronizer's first flop or a handshake capture register of
+   a listed row, and its input is driven by a flop of the other domain with
+   no logic between (reset synchronizers as above). Every block RAM data,
+   address and enable pin is driven from the clock of its own port. The
+   synchronizers are found by the source files of their cells.
+2. In the report that ``nextpnr-ecp5 --report --detailed-timing-report``
+   writes, every net that crosses between two clocks ends on a listed
+   synchronizer, and its routed delay is within the row's bound. The worst
+   path of each clock pair (clock to output, routing and setup) has exactly
+   one routing step and is within the bound as well. A clock pair that is not
+   in the table, a crossing whose rows give no bound and a crossing over its
+   bound each fail the check.
+
+nextpnr-ecp5 models global clock nets with no insertion delay, so the bound
+covers the data path only, and the clock skew between two unrelated domains
+has no meaning for a synchronizer anyway.
 
 Resets
 ------
 
 Every domain has its own reset, asserted asynchronously and released
-synchronously through a three-flop synchronizer on the domain's own clock.
-``reset_n`` and a loss of lock of ``pll_core`` reset the whole device,
-because the core holds the configuration and the sequencer for all the
-others.
+synchronously through a two-flop reset synchronizer on the domain's own
+clock. ``reset_n`` and a loss of lock of ``pll_core`` reset the whole
+device, because the core holds the configuration and the sequencer for all
+the others.
 
 .. list-table:: Resets
    :header-rows: 1
@@ -310,27 +363,72 @@ others.
      - Asserted by
      - Released when
    * - ``clk_core``
-     - ``reset_n`` low, ``pll_core`` LOCK low
-     - LOCK has been high for 1,024 cycles of ``clk_core``
+     - ``reset_n`` low, ``pll_core`` LOCK low, software reset
+     - ``reset_n`` is high and the synchronized LOCK is high
    * - ``clk_tx``
-     - core reset, ``pll_tx`` LOCK low
-     - the core is out of reset and LOCK has been high for 1,024 cycles of
-       ``clk_tx``
+     - core reset, ``pll_tx`` LOCK low, software reset
+     - the core is out of reset and the synchronized LOCK is high
    * - ``clk_sdram``
-     - core reset, ``pll_sdram`` LOCK low
-     - the core is out of reset and LOCK has been high for 1,024 cycles of
-       ``clk_sdram``
+     - core reset, ``pll_sdram`` LOCK low, software reset
+     - the core is out of reset and the synchronized LOCK is high
    * - ``rgmii_rxc[i]``
-     - core reset, RXC *i* missing
+     - core reset, RXC *i* missing, software reset
      - the core sees RXC *i* present
    * - ``clk_link_l``, ``clk_link_r``
-     - core reset, that side's forwarded clock missing, a retrain request
-       that resets the side
+     - core reset, that side's forwarded clock missing, software reset
      - the core sees the forwarded clock present
 
-Each lock counter runs on the PLL's own output and restarts whenever the
-synchronized LOCK is low. The domains are released in this order after
-``reset_n`` rises:
+The reset tree is built so that no asynchronous reset input is driven by a
+gate of two or more changing signals, because a glitch of such a gate resets
+the domain. ``reset_n`` enters through its own reset synchronizer in
+``clk_core``, and the LOCK of ``pll_core`` through a two-flop synchronizer. A
+flop in ``clk_core`` joins the two into the core's base reset, which clears
+the clock monitors, the lock synchronizers and the software reset
+stretchers. One more flop in ``clk_core`` for each domain, preset by the base
+reset, holds that domain's reset request (its software reset, its lost clock
+or its PLL's synchronized LOCK low), and each domain's reset synchronizer
+takes its asynchronous input from that flop alone. The flop is set from the
+next values of the stretcher and of the clock monitor, so it delays neither
+a software reset nor a lost clock.
+
+.. list-table:: Reset request flops
+   :header-rows: 1
+
+   * - Request
+     - Set by
+     - Reset synchronizer clock
+   * - ``domain_request[0]``
+     - software reset of the core
+     - ``clk_core``
+   * - ``domain_request[1]``
+     - software reset, ``pll_tx`` LOCK low
+     - ``clk_tx``
+   * - ``domain_request[2]``
+     - software reset, ``pll_sdram`` LOCK low
+     - ``clk_sdram``
+   * - ``domain_request[6:3]``
+     - software reset, RXC *i* missing
+     - ``rgmii_rxc[i]``
+   * - ``domain_request[7]``, ``domain_request[8]``
+     - software reset, link pad clock missing
+     - buffered pad clock of the side
+
+Every request flop is also preset by the base reset, so ``reset_n`` still
+reaches every domain without a clock edge. A loss of ``pll_tx`` or
+``pll_sdram`` lock reaches its domain three ``clk_core`` cycles after LOCK
+falls, through its synchronizer and the request flop, and a loss of
+``pll_core`` lock is seen on ``clk_core`` itself. No lock counter delays
+the release, so a domain leaves reset as soon as its synchronized LOCK is
+high.
+
+A link side has a second synchronizer. The side's reset is released on the
+buffered pad clock, because SCLK stops while CLKDIVF is held in reset. That
+reset drives CLKDIVF RST and, inside ``link_side``, a reset synchronizer on
+the side's SCLK, which resets the lanes, the deskew and the side's end of
+its FIFO (and, on the right side, the read end of the return-pair FIFO). The
+two crossings are the link reset rows of the crossing table.
+
+The domains are released in this order after ``reset_n`` rises:
 
 1. ``clk_core``, because it runs the clock-loss detectors and the sequencer.
 2. ``clk_tx`` and ``clk_sdram``, each as soon as its PLL has locked. The
@@ -347,21 +445,36 @@ the specification.
 Clock-loss detection
 --------------------
 
-Each monitored clock (the four RXCs and the two 300 MHz link pad clocks)
-runs a free-running counter whose bit 3 changes every eight cycles, so each
-level lasts 64 ns for an RXC and 26.7 ns for a link pad clock, more than two
-``clk_core`` periods, and the two-flop synchronizer in ``clk_core`` sees
-every edge. The link monitors take the pad clock rather than SCLK, because
-a lost clock holds CLKDIVF in reset, and a monitor on SCLK would then never
-see the clock return. The counter is reset by
-the device reset only, so it restarts by itself when the clock returns.
+Each monitored clock (the four RXCs and the buffered copies of the two
+300 MHz link pad clocks) runs a free-running four-bit counter without reset,
+so it restarts by itself when the clock returns. Bit 3 changes every eight
+cycles, so each level lasts 64 ns for an RXC and 26.7 ns for a link pad
+clock, more than two ``clk_core`` periods, and the two-flop synchronizer in
+``clk_core`` sees every change. The link monitors take the pad clock rather
+than SCLK, because a lost clock holds CLKDIVF in reset, and a monitor on
+SCLK would then never see the clock return.
 
-In ``clk_core`` a watchdog reloads on every edge of the synchronized bit. The
-clock is missing when 32 core cycles (356 ns) pass without an edge, about
-ten times the nominal edge spacing, and it is present again after 256
-consecutive edges without a timeout (8.2 us for RXC). Missing asserts the
-domain's reset and, for a link side, loss of lock. The same flags go to the
-statistics and the interrupt logic.
+In ``clk_core`` the changes of the synchronized bit are counted over windows
+of 256 cycles (2.84 us), and a window must hold the expected count within a
+quarter of it.
+
+.. list-table:: Clock monitor windows
+   :header-rows: 1
+
+   * - Clock
+     - Expected changes
+     - Accepted
+   * - ``rgmii_rxc[i]``, 125 MHz
+     - 44
+     - 33 to 56
+   * - link pad clock, 300 MHz
+     - 106
+     - 79 to 133
+
+One window outside its range marks the clock missing, and two windows in a
+row inside it mark it present again (5.7 us). Missing sets the domain's
+reset request, and a link side that is held in reset loses its lock. The
+same flags go to the statistics and the interrupt logic.
 
 PLL LOCK goes through a two-flop synchronizer into ``clk_core`` for the
-status registers, beside the lock counters of the reset table.
+status registers and the reset requests.

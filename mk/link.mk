@@ -75,10 +75,29 @@ LINK_PRIMITIVES := IDDRX2F ODDRX2F ECLKSYNCB CLKDIVF DCCA DELAYF
 LINK_SIM_MODELS := $(addprefix sim/ecp5/,$(addsuffix .v,$(LINK_PRIMITIVES)))
 LINK_TB := tests/unit/link/link_array_model.sv tests/unit/link/tb_link_rx.sv
 
-.PHONY: link-test link-lint link-sim
+.PHONY: link-test link-lint link-sim link-cdc
 TEST_TARGETS += link-test
 
-link-test: link-lint link-sim
+link-test: link-lint link-sim link-cdc
+
+# the side FIFOs' registered full flag under unrelated clocks, each row:
+# write period, read period, depth, seed
+LINK_CDC_CASES := 6.67:11.1:16:11 11.1:6.67:16:12 6.67:6.6677:16:13
+
+link-cdc:
+	mkdir -p $(LINK_BUILD)/cdc
+	for case in $(LINK_CDC_CASES); do \
+	  set -- $$(echo $$case | tr ':' ' '); \
+	  name=cdc_$$1_$$2_$$3; \
+	  iverilog -g2012 -s tb_cdc_fifo -o $(LINK_BUILD)/cdc/$$name.vvp \
+	    -Ptb_cdc_fifo.WR_PERIOD=$$1 -Ptb_cdc_fifo.RD_PERIOD=$$2 -Ptb_cdc_fifo.REGISTERED_FULL=1 \
+	    -Ptb_cdc_fifo.DEPTH=$$3 -Ptb_cdc_fifo.SEED=$$4 \
+	    tests/unit/cdc/tb_cdc_fifo.sv rtl/common/cdc_fifo.sv rtl/common/cdc_fifo_reset.sv \
+	    rtl/common/reset_sync.sv || exit 1; \
+	  timeout 600 vvp -n $(LINK_BUILD)/cdc/$$name.vvp > $(LINK_BUILD)/cdc/$$name.log 2>&1; \
+	  tail -n 2 $(LINK_BUILD)/cdc/$$name.log; \
+	  grep -q '^PASS' $(LINK_BUILD)/cdc/$$name.log || { echo "$$name: FAILED"; exit 1; }; \
+	done
 
 link-lint:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY -Wno-TIMESCALEMOD \
@@ -131,13 +150,15 @@ $(LINK_BUILD)/ooc/%/seed1.log: $(LINK_BUILD)/ooc/%/stat.txt
 
 # The whole unit on the link pins of the project constraints, because
 # nextpnr places DELAYF, IDDRX2F and ODDRX2F only at their pads. A failed
-# timing run still leaves its log, and check_fmax.py judges every clock.
+# timing run still leaves its log, and check_fmax.py judges every clock of
+# every seed.
 LINK_TIMING_TOP := tests/unit/link/link_timing_top.sv
+LINK_PNR_SEEDS := 1 2
 .PHONY: link-pnr
 FULL_TARGETS += link-pnr
 
-link-pnr: $(LINK_BUILD)/pnr/pnr.log
-	$(PYTHON) tests/unit/link/check_fmax.py $<
+link-pnr: $(foreach s,$(LINK_PNR_SEEDS),$(LINK_BUILD)/pnr/seed$(s).log)
+	status=0; for log in $^; do $(PYTHON) tests/unit/link/check_fmax.py $$log || status=1; done; exit $$status
 
 $(LINK_BUILD)/pnr/synth.json: $(LINK_RTL) $(LINK_TIMING_TOP) $(LINK_BUILD)/ooc/stubs.sv
 	mkdir -p $(@D)
@@ -145,8 +166,23 @@ $(LINK_BUILD)/pnr/synth.json: $(LINK_RTL) $(LINK_TIMING_TOP) $(LINK_BUILD)/ooc/s
 	  --top link_timing_top $(addprefix --blackboxed-module ,EHXPLLL $(LINK_PRIMITIVES)); \
 	  synth_ecp5 -nowidelut -top link_timing_top -json $@; tee -q -o $(@D)/stat.txt stat"
 
-$(LINK_BUILD)/pnr/pnr.log: $(LINK_BUILD)/pnr/synth.json constraints/plasencia.lpf
+$(LINK_BUILD)/pnr/seed%.log: $(LINK_BUILD)/pnr/synth.json constraints/plasencia.lpf
 	rm -f $@
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --lpf constraints/plasencia.lpf --placer static \
-	  --seed 1 --json $< --report $(@D)/report.json -l $@ -q || true
+	  --seed $* --json $< --report $(@D)/report$*.json -l $@ -q || true
 	test -s $@
+
+# netlist trace of link_rx alone: no input may reach an output through logic,
+# and every valid and ready it presents comes from a flip-flop
+.PHONY: link-handoff
+TEST_TARGETS += link-handoff
+
+link-handoff: $(LINK_BUILD)/ooc/link_rx/stat.txt $(LINK_BUILD)/handoff/plant.json flow/handoff_depth.py
+	$(PYTHON) flow/handoff_depth.py $(LINK_BUILD)/ooc/link_rx/link_rx.json --top link_rx \
+	  --max-input-depth 0 --handshakes-registered
+	$(PYTHON) flow/handoff_depth.py $(LINK_BUILD)/handoff/plant.json --top handoff_plant \
+	  --max-input-depth 0 --handshakes-registered --expect-fail
+
+$(LINK_BUILD)/handoff/plant.json: tests/cases/link/handoff_plant.sv
+	mkdir -p $(@D)
+	yosys -q -p "read_slang $< --top handoff_plant; synth_ecp5 -nowidelut -top handoff_plant -json $@"

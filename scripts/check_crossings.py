@@ -8,14 +8,14 @@ import sys
 # clock net names as nextpnr reports them, and the plan's name for each
 CLOCK_NAMES = [
     (r"^(\$glbnet\$)?clk_core$", "clk_core"),
-    (r"^(\$glbnet\$)?clk_tx$", "clk_tx"),
-    (r"^(\$glbnet\$)?clk_sdram$", "clk_sdram"),
-    (r"^(\$glbnet\$)?clk_sdram_fwd$", "clk_sdram_fwd"),
+    (r"^(\$glbnet\$)?(shell\.)?clk_tx$", "clk_tx"),
+    (r"^(\$glbnet\$)?(shell\.)?clk_sdram$", "clk_sdram"),
+    (r"^(\$glbnet\$)?(shell\.)?clk_sdram_fwd$", "clk_sdram_fwd"),
     (r"^(\$glbnet\$)?rgmii_rxc\[(?P<port>\d)\]", "rgmii_rxc[{port}]"),
-    (r"^(\$glbnet\$)?(link\.left\.sclk|clk_link_l)$", "clk_link_l"),
-    (r"^(\$glbnet\$)?(link\.sclk_right|link\.right\.sclk|clk_link_r)$", "clk_link_r"),
-    (r"^(\$glbnet\$)?(link_l_clk|clocks\.link_l_global$)", "eclk_link_l"),
-    (r"^(\$glbnet\$)?(link_r_clk|clocks\.link_r_global$)", "eclk_link_r"),
+    (r"^(\$glbnet\$)?(shell\.)?(link\.left\.sclk|clk_link_l)$", "clk_link_l"),
+    (r"^(\$glbnet\$)?(shell\.)?(link\.sclk_right|link\.right\.sclk|clk_link_r)$", "clk_link_r"),
+    (r"^(\$glbnet\$)?(shell\.)?(link_l_clk|clocks\.link_l_global$)", "eclk_link_l"),
+    (r"^(\$glbnet\$)?(shell\.)?(link_r_clk|clocks\.link_r_global$)", "eclk_link_r"),
 ]
 
 # synchronizer kinds of the plan and the source files of their cells
@@ -61,8 +61,14 @@ def clock_pattern(text):
     return [re.escape(name).replace(r"\[i\]", r"\[\d\]") for name in names]
 
 
+def read_bound(text):
+    """The bound of a row in ns, or None where the plan gives none."""
+    match = re.fullmatch(r"([0-9]+(?:\.[0-9]+)?) ns", text)
+    return float(match.group(1)) if match else None
+
+
 def read_plan(path):
-    """Rows of the plan's crossing table: (sources, destinations, kind, bounded, crossing)."""
+    """Rows of the plan's crossing table: (sources, destinations, kind, bound, crossing)."""
     with open(path) as f:
         text = f.read()
     table = re.search(r"\.\. list-table:: Clock crossings\n(.*?)(?=\n\S)", text, re.S)
@@ -84,7 +90,7 @@ def read_plan(path):
             raise CheckError(f"{path}: cannot read the clocks of '{crossing}'")
         sources = [".*"] if source_text.startswith("every domain") else clock_pattern(source_text)
         destinations = clock_pattern(destination_text)
-        rows.append((sources, destinations, kind_of(synchronizer), "not bounded" not in bound, crossing))
+        rows.append((sources, destinations, kind_of(synchronizer), read_bound(bound), crossing))
     if not rows:
         raise CheckError(f"{path}: the crossing table has no rows")
     return rows
@@ -97,13 +103,25 @@ def matching_rows(rows, source, destination):
     acknowledge, so their rows also match the reverse direction.
     """
     found = []
-    for sources, destinations, kind, bounded, crossing in rows:
+    for sources, destinations, kind, bound, crossing in rows:
         def listed(first, second):
             return (any(re.fullmatch(p, first) for p in sources)
                     and any(re.fullmatch(p, second) for p in destinations))
         if listed(source, destination) or (kind in ("fifo", "toggle") and listed(destination, source)):
-            found.append((kind, bounded, crossing))
+            found.append((kind, bound, crossing))
     return found
+
+
+def row_bound(listed, files):
+    """Bound of the rows whose synchronizer the sink belongs to, or why there is none."""
+    rows = [(kind, bound, crossing) for kind, bound, crossing in listed
+            if kind in KINDS and set(KINDS[kind]).intersection(files)]
+    if not rows:
+        rows = listed
+    if any(bound is None for _, bound, _ in rows):
+        names = ", ".join(crossing for _, bound, crossing in rows if bound is None)
+        return None, f"the plan gives no bound ({names})"
+    return min(bound for _, bound, _ in rows), None
 
 
 def source_file(cell):
@@ -161,8 +179,14 @@ def structure(routed, rows):
             rtl = sorted(instance_files.get(prefix, []))
         return rtl
 
-    # launch domains of a net: {(clock, launching cell, through logic, through memory)}
+    # launch domains of a net: {(clock, launching cell, through logic, through a gate, through memory)}
+    # A gate is a cell with two or more changing inputs, which can glitch. A
+    # LUT of one signal (an inverter) cannot, so a reset synchronizer may take
+    # a pin or a flop through one.
     memo = {}
+
+    def changing(bits):
+        return [b for b in bits if isinstance(b, int)]
 
     def launches(bit, depth=0):
         if not isinstance(bit, int):
@@ -177,24 +201,26 @@ def structure(routed, rows):
             kind = cell["type"]
             mode = str(cell.get("parameters", {}).get("MODE", ""))
             if kind == "TRELLIS_FF":
-                found.add((clock(name), name, False, False))
+                found.add((clock(name), name, False, False, False))
             elif kind == "DP16KD":
                 # in the 36-bit pseudo dual-port mode both halves of the read
                 # data leave on DOA and DOB and port B's clock reads them
                 read_port = "CLKB" if port.startswith("DOB") else "CLKA"
                 if not cell.get("connections", {}).get(read_port):
                     read_port = "CLKA" if read_port == "CLKB" else "CLKB"
-                found.add((clock(name, read_port), name, False, False))
+                found.add((clock(name, read_port), name, False, False, False))
             elif kind in ("IOLOGIC", "SIOLOGIC"):
-                found.add((clock(name), name, False, False))
+                found.add((clock(name), name, False, False, False))
             elif kind == "TRELLIS_COMB" and depth < 64:
-                inputs = ["A", "B", "C", "D", "FCI", "FXA", "FXB"]
-                for input_port in inputs:
-                    for bits in cell.get("connections", {}).get(input_port, [])[:1]:
-                        for domain, source, _, memory in launches(bits, depth + 1):
-                            found.add((domain, source, True, memory))
+                inputs = [cell.get("connections", {}).get(p, [])[:1] for p in
+                          ("A", "B", "C", "D", "FCI", "FXA", "FXB")]
+                gate = len([b for bits in inputs for b in changing(bits)]) > 1
+                for bits in inputs:
+                    for source_bit in bits:
+                        for domain, source, _, gated, memory in launches(source_bit, depth + 1):
+                            found.add((domain, source, True, gate or gated, memory))
                 if mode == "DPRAM":
-                    found.add((clock(name, "WCK"), name, True, True))
+                    found.add((clock(name, "WCK"), name, True, True, True))
         memo[bit] = found
         return found
 
@@ -208,7 +234,7 @@ def structure(routed, rows):
             bits = cell.get("connections", {}).get(port, [])
             if not bits:
                 continue
-            for domain, source, logic, memory in sorted(launches(bits[0])):
+            for domain, source, logic, gate, memory in sorted(launches(bits[0])):
                 if domain == capture:
                     continue
                 line = f"{domain} -> {capture}: {source} -> {name}.{port}"
@@ -226,8 +252,36 @@ def structure(routed, rows):
                 if not allowed.intersection(files):
                     failures.append(f"{line}: ends in {', '.join(files) or 'no source file'}, not in a "
                                     f"synchronizer the plan lists ({', '.join(sorted(kinds))})")
-                elif logic and not (port == "LSR" and "reset_sync.sv" in files):
+                elif "reset_sync.sv" in files and port == "LSR":
+                    if gate:
+                        failures.append(f"{line}: the reset synchronizer's input passes a gate")
+                elif logic:
                     failures.append(f"{line}: logic between the domains")
+
+    # A block RAM port is written and addressed on its own clock only, so any
+    # other domain at its data, address or enable pins is a crossing that no
+    # row of the plan can list.
+    for name, cell in cells.items():
+        if cell["type"] != "DP16KD":
+            continue
+        parameters = cell.get("parameters", {})
+        wide = str(parameters.get("DATA_WIDTH_A", "")).lstrip("0") in ("100100", "36")
+        for pin, bits in sorted(cell.get("connections", {}).items()):
+            if cell.get("port_directions", {}).get(pin, "input") != "input" or not bits:
+                continue
+            if pin in ("CLKA", "CLKB") or pin.startswith("RST") or not isinstance(bits[0], int):
+                continue
+            side = "A" if (wide and pin.startswith("DI")) else pin.rstrip("0123456789")[-1]
+            if side not in ("A", "B"):
+                continue
+            port_clock = clock(name, f"CLK{side}")
+            role = "write" if pin.startswith(("DI", "WE")) or (wide and side == "A") else "address and enable"
+            for domain, source, _, _, _ in sorted(launches(bits[0])):
+                if domain == port_clock:
+                    continue
+                line = f"{domain} -> {port_clock}: {source} -> {name}.{pin}"
+                crossings.append(line)
+                failures.append(f"{line}: crosses into the block RAM {role} pins of {port_clock}")
     return crossings, failures
 
 
@@ -244,15 +298,8 @@ def check(report, routed, rows):
         raise CheckError(f"routed design has {len(modules)} top modules, expected one")
     cells = next(iter(modules.values()))["cells"]
 
-    frequency = {}
-    for name, figures in report["fmax"].items():
-        frequency[plan_clock(name)] = figures["constraint"]
-
-    def bound_ns(source, destination):
-        known = [frequency[c] for c in (source, destination) if c in frequency]
-        if not known:
-            raise CheckError(f"no frequency for {source} or {destination}")
-        return 1000.0 / max(known)
+    for name in report["fmax"]:
+        plan_clock(name)
 
     crossings = []
     failures = []
@@ -275,6 +322,9 @@ def check(report, routed, rows):
                     f"{delay:.2f} ns")
             crossings.append(line)
             listed = matching_rows(rows, source, destination)
+            if sink.get("type") == "DP16KD":
+                failures.append(f"{line}: crosses into the block RAM pins of {destination}")
+                continue
             if not listed:
                 failures.append(f"{line}: clock pair not in the plan")
                 continue
@@ -290,8 +340,11 @@ def check(report, routed, rows):
             if not allowed.intersection(files):
                 failures.append(f"{line}: ends in {', '.join(files) or 'no source file'}, not in a "
                                 f"synchronizer the plan lists ({', '.join(sorted(kinds))})")
-            if any(bounded for _, bounded, _ in listed) and delay > bound_ns(source, destination):
-                failures.append(f"{line}: over the bound of {bound_ns(source, destination):.2f} ns")
+            bound, missing = row_bound(listed, files)
+            if missing:
+                failures.append(f"{line}: {missing}")
+            elif delay > bound:
+                failures.append(f"{line}: over the bound of {bound:.2f} ns")
 
     for path in report["critical_paths"]:
         launch, capture = edge_clock(path["from"]), edge_clock(path["to"])
@@ -313,8 +366,11 @@ def check(report, routed, rows):
         if steps.count("routing") != 1 or "logic" in steps:
             failures.append(f"{line}: {steps.count('logic')} logic and {steps.count('routing')} routing "
                             "steps, expected one routing step")
-        if any(bounded for _, bounded, _ in listed) and total > bound_ns(source, destination):
-            failures.append(f"{line}: over the bound of {bound_ns(source, destination):.2f} ns")
+        bound, missing = row_bound(listed, source_file(cells.get(end, {})))
+        if missing:
+            failures.append(f"{line}: {missing}")
+        elif total > bound:
+            failures.append(f"{line}: over the bound of {bound:.2f} ns")
     return crossings, failures
 
 
@@ -326,6 +382,8 @@ def main():
                         help="check the netlist alone, without routed delays (not a sign-off check)")
     parser.add_argument("--routed", required=True, help="nextpnr --write JSON")
     parser.add_argument("--expect-fail", action="store_true", help="pass only if the check fails")
+    parser.add_argument("--expect-reason", metavar="TEXT",
+                        help="pass only if a failure contains TEXT (implies --expect-fail)")
     args = parser.parse_args()
 
     try:
@@ -349,6 +407,12 @@ def main():
     for line in failures:
         print(f"FAIL {line}")
     print(f"check_crossings: {len(crossings)} crossing arcs, {len(failures)} failures")
+    if args.expect_reason:
+        if any(args.expect_reason in line for line in failures):
+            print(f"check_crossings: bad input rejected ({args.expect_reason})")
+            return 0
+        print(f"check_crossings: no failure says '{args.expect_reason}'")
+        return 1
     if args.expect_fail:
         if failures:
             print("check_crossings: bad input rejected")

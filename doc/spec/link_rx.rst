@@ -48,8 +48,11 @@ first marker sets the boundary and the marker 16 bytes later, in the next
 training block, confirms it. The byte is put together from two nibbles of
 the stream shifted by the boundary: the newer nibble is selected from the
 last 12 bits, and the older one is the same selection one cycle earlier,
-held in a register. The first byte after the boundary is set therefore
-carries a stale older nibble, which is harmless, because only the marker 16
+held in a register. The four marker compares and the byte are registered
+before the lane's state machine sees them, so no more than two LUT levels
+follow the register of received bits. A boundary therefore takes effect two
+cycles after its marker was received, and the first byte after it is still
+built with the old boundary. That is harmless, because only the marker 16
 bytes later is looked at during the confirmation. A lane stays aligned until
 the core asks for a new search. Once aligned, a lane delivers exactly one
 byte every second SCLK cycle, with a flag that tells whether the byte is
@@ -63,8 +66,11 @@ and from then on each lane is read as many places behind its write as its
 marker was, which costs less than a four-way select of every byte. All lanes
 of a side run on one clock and write once every second cycle, so the places
 stay fixed and the side reads one 32-bit half word every second SCLK cycle
-into its FIFO without any decision across the lanes. This
-covers a skew of three byte times (40 ns) between lanes of a side. A half
+into its FIFO without any decision across the lanes. Each half word is
+registered twice on its way to the FIFO, so that the net from the lanes at
+the pins to the FIFO, which the placer draws towards the core, runs between
+two flip-flops. This covers a skew of three byte times (40 ns) between
+lanes of a side. A half
 word lost to a full FIFO drops the side's lock.
 
 Side alignment and lock
@@ -72,8 +78,10 @@ Side alignment and lock
 
 The core reads both side FIFOs. Until the sides are aligned, the side whose
 head is a marker half word waits for the other, and the two are aligned when
-both heads are markers. The side FIFOs are 16 half words deep, so the side
-skew must stay below about 12 words (160 ns). Lock is the two sides
+both heads are markers. The side FIFOs are 16 half words deep, and their
+full flag is registered on SCLK, which keeps the full compare off the write
+enable but can hold the flag one cycle after a read. The side skew must
+therefore stay below about 11 words (147 ns). Lock is the two sides
 deskewed and aligned.
 
 ``link_train`` runs the states below. The epoch counts up by one at each
@@ -174,11 +182,17 @@ Ready, delivered and Abort done events wait for the engine in three queues of
 handshake in which ``capsule_queue`` takes it, which may come while the engine
 is busy, so it is queued like the others. A connection's announced and granted
 frames are separate fields of its entry, so the order between the queues does
-not matter. A grant's reservation and a give-back never fall in one cycle, so
+not matter. An Abort request and one window event of each port are taken
+into holding registers, whose readies are registered, and wait there for
+the engine. A grant's reservation and a give-back never fall in one cycle, so
 the free-block counter of each port takes them as one signed adjustment
 beside the port's ``release``. One engine serves, in this order, flush,
 Abort done, Abort requests, window events, delivered events, Ready events
-and the work queue. A Ready that arrives while the credit manager is
+and the work queue. A held Abort is served after the Abort done events that
+were queued before it was taken and ahead of those that came later, so the
+two keep the order in which they arrived. During a flush a held Abort is
+served before the walk, which then queues it again. A Ready that arrives
+while the credit manager is
 flushing is dropped, because the engine may already have emptied its queues
 and begun the walk, and the frame belongs to the old epoch. The ``grant``
 and ``cancel`` payloads are one register each for all four ports, because
@@ -221,9 +235,13 @@ latched connection, length and epoch, the CRC state or, for a Command, a
 copy of the source's word. A Command word is copied into a 64-bit register
 and taken (``command_ready``) when its first byte is due, so the source
 fetches the next word while the current one is sent, and a Command moves 8
-bytes every 8 ``clk_core`` cycles (90 MB/s) until the FIFO fills. A source
-must show its next word within about seven cycles of a transfer, or the
-crossing runs empty in the middle of a message. The CRC runs one
+bytes every 8 ``clk_core`` cycles (90 MB/s) until the FIFO fills. The
+source's word is first taken into a holding register (``command_ready`` is
+that register's ready, registered and high only while the link is up), and
+the serializer copies it from there. A source must
+show its next word within about seven cycles of a transfer, or the crossing
+runs empty in the middle of a message. A word taken in the cycle in which
+the link drops is thrown away with the cut Command. The CRC runs one
 byte a time on the same bytes, and the CRC word is read from its state. The
 bytes cross into the right side's SCLK through a 16-byte FIFO. There each
 byte leaves as two nibbles through ``ODDRX2F`` on the right side's ECLK, bit
@@ -236,6 +254,20 @@ Ports
 Every valid/ready pair transfers when both are high at a clock edge. The
 core-side ports are on ``clk`` (``clk_core``) with its synchronous reset
 ``rst``. Arrays marked [4] have one element per port.
+
+Every valid and ready that ``link_rx`` presents comes straight from a
+flip-flop, and no input reaches an output through logic, so a chain of
+ready and valid logic never runs through the unit. ``make link-handoff``
+checks both on the netlist of the unit alone. ``abort_ready`` and
+``window_ready`` are the readies of one-entry holding registers. They are
+low in reset and from a transfer until the engine has taken the held event,
+so one Abort and one window event of each port are taken at most every
+second cycle.
+``command_ready`` follows the link state by one cycle, so it can still be
+high in the cycle in which ``link_retrain`` rises and ``link_up`` falls. A
+word shown in that cycle belongs to a Command that the retrain cuts, and it
+is dropped. ``link_up`` itself is decoded from two state flops, because
+``capsule_queue`` decides its next forward on it in the same cycle.
 
 .. list-table::
    :header-rows: 1
@@ -463,8 +495,8 @@ Timing
 
 The SCLK logic is timed with the whole unit on the link pins of the
 project's constraints, since ``DELAYF``, ``IDDRX2F`` and ``ODDRX2F`` are
-placed only at their pads (``make link-pnr``). Each clock must reach a third
-above its frequency.
+placed only at their pads (``make link-pnr``, seeds 1 and 2). Each clock
+must reach a third above its frequency on both seeds.
 
 .. list-table::
    :header-rows: 1

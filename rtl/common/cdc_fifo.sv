@@ -1,7 +1,8 @@
 module cdc_fifo #(
   parameter int WIDTH = 36,
   parameter int DEPTH = 512,
-  parameter bit COMMIT = 1'b0
+  parameter bit COMMIT = 1'b0,
+  parameter bit REGISTERED_FULL = 1'b0
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst,
@@ -70,11 +71,33 @@ module cdc_fifo #(
   logic rd_enable;
   (* async_reg = "true" *) logic [AW:0] wr_gray_sync [3];
 
-  assign wr_ready = !wr_busy
-                 && !(wr_pointer[AW] != rd_seen[AW] && wr_pointer[AW-1:0] == rd_seen[AW-1:0]);
+  logic wr_full;
+  logic [AW:0] wr_pointer_after;
+
+  assign wr_ready = !wr_busy && !wr_full;
   assign wr_enable = wr_valid && wr_ready;
   // increment ahead of the enable, so the enable only selects
   assign wr_pointer_next = wr_enable ? wr_pointer + 1'b1 : wr_pointer;
+  assign wr_pointer_after = COMMIT && wr_rewind ? wr_committed : wr_pointer_next;
+
+  // The registered flag compares the next pointer with the read pointer seen
+  // so far, so it stays set one cycle longer than needed after a read. It
+  // takes the compare off the write enable, which drives the memory and
+  // every pointer flop.
+  if (REGISTERED_FULL) begin : g_full
+    logic full_registered;
+
+    always_ff @(posedge wr_clk or posedge wr_busy)
+      if (wr_busy)
+        full_registered <= 1'b0;
+      else
+        full_registered <= wr_pointer_after[AW] != rd_seen[AW]
+                        && wr_pointer_after[AW-1:0] == rd_seen[AW-1:0];
+
+    assign wr_full = full_registered;
+  end else begin : g_full
+    assign wr_full = wr_pointer[AW] != rd_seen[AW] && wr_pointer[AW-1:0] == rd_seen[AW-1:0];
+  end
 
   always_ff @(posedge wr_clk)
     if (wr_enable)
@@ -82,9 +105,10 @@ module cdc_fifo #(
 
   // The published pointer walks to its target one step a cycle, so its Gray
   // code changes one bit at a time even when a commit moves the target by a
-  // whole frame.
+  // whole frame. Without commits the pointer moves one step at most, and the
+  // walk is the pointer of the cycle before, taken without the compare.
   assign wr_target = COMMIT ? wr_committed : wr_pointer;
-  assign wr_published_next = wr_published + (AW+1)'(wr_published != wr_target);
+  assign wr_published_next = COMMIT ? wr_published + (AW+1)'(wr_published != wr_target) : wr_pointer;
 
   // A commit publishes every word written so far, one written in the same
   // cycle included, and a rewind drops the words since the last commit. In
@@ -96,10 +120,7 @@ module cdc_fifo #(
       wr_published <= '0;
       wr_gray <= '0;
     end else begin
-      if (COMMIT && wr_rewind)
-        wr_pointer <= wr_committed;
-      else
-        wr_pointer <= wr_pointer_next;
+      wr_pointer <= wr_pointer_after;
       if (wr_commit && !wr_rewind)
         wr_committed <= wr_pointer_next;
       wr_published <= wr_published_next;

@@ -163,13 +163,23 @@ module clk_rst #(
 
   // core domain housekeeping, reset only by the board and the core PLL
   logic board_reset;
-  logic core_base_reset;
+  logic core_locked;
+  logic core_base_reset = 1'b1;
 
-  assign board_reset = !reset_n;
-
-  reset_sync core_base_sync (
-    .clk(clk_core), .rst_in(board_reset || !core_lock), .rst_out(core_base_reset)
+  // The pin has its own synchronizer and the core PLL's lock its own two-flop
+  // synchronizer, and a flop joins the two, so that no asynchronous reset
+  // input in the device is driven by a gate of two changing signals.
+  reset_sync board_sync (
+    .clk(clk_core), .rst_in(!reset_n), .rst_out(board_reset)
   );
+
+  sync_bit core_lock_sync (.clk(clk_core), .rst(board_reset), .d(core_lock), .q(core_locked));
+
+  always_ff @(posedge clk_core or posedge board_reset)
+    if (board_reset)
+      core_base_reset <= 1'b1;
+    else
+      core_base_reset <= !core_locked;
 
   sync_bit tx_lock_sync (.clk(clk_core), .rst(core_base_reset), .d(tx_lock), .q(tx_pll_locked));
   sync_bit sdram_lock_sync (.clk(clk_core), .rst(core_base_reset), .d(sdram_lock), .q(sdram_pll_locked));
@@ -179,23 +189,30 @@ module clk_rst #(
   localparam int STRETCH_BITS = $clog2(SOFT_RESET_CYCLES + 1);
 
   logic [DOMAINS-1:0] soft_request;
-  logic [DOMAINS-1:0] soft_active;
+  logic [DOMAINS-1:0] request_cause;
+  logic [DOMAINS-1:0] domain_request;
   logic [STRETCH_BITS-1:0] stretch [DOMAINS];
 
   assign soft_request = {soft_reset_link_r, soft_reset_link_l, soft_reset_rx,
                          soft_reset_sdram, soft_reset_tx, soft_reset_core};
 
+  // Every domain's reset synchronizer takes its asynchronous input from one
+  // request flop, because a glitch of a gate there would reset the domain.
+  // The flop is set from the next values of its causes, so a software reset
+  // or a lost clock reaches the synchronizer in the cycle in which the
+  // stretcher or the monitor sees it. A PLL that loses lock resets its
+  // domain three core cycles after LOCK falls, through its synchronizer.
   for (genvar i = 0; i < DOMAINS; i++) begin : stretcher
     always_ff @(posedge clk_core or posedge core_base_reset)
       if (core_base_reset) begin
         stretch[i] <= '0;
-        soft_active[i] <= 1'b0;
+        domain_request[i] <= 1'b1;
       end else begin
         if (soft_request[i])
           stretch[i] <= STRETCH_BITS'(SOFT_RESET_CYCLES);
         else if (stretch[i] != '0)
           stretch[i] <= stretch[i] - 1'b1;
-        soft_active[i] <= soft_request[i] || stretch[i] > STRETCH_BITS'(1);
+        domain_request[i] <= soft_request[i] || stretch[i] > STRETCH_BITS'(1) || request_cause[i];
       end
   end
 
@@ -210,23 +227,29 @@ module clk_rst #(
   DCCA link_r_buffer (.CLKI(clk_link_r), .CE(1'b1), .CLKO(link_r_global));
 
   // clock monitors
-  logic [3:0] rx_lost;
-  logic link_l_lost;
-  logic link_r_lost;
+  logic [3:0] rx_lost, rx_lost_next;
+  logic link_l_lost, link_l_lost_next;
+  logic link_r_lost, link_r_lost_next;
 
   for (genvar i = 0; i < 4; i++) begin : rx_monitor
     clock_monitor #(.CLOCK_KHZ(RX_KHZ), .CORE_KHZ(CORE_KHZ)) monitor (
-      .clk_monitored(clk_rx[i]), .clk(clk_core), .rst(core_base_reset), .lost(rx_lost[i])
+      .clk_monitored(clk_rx[i]), .clk(clk_core), .rst(core_base_reset),
+      .lost(rx_lost[i]), .lost_next(rx_lost_next[i])
     );
   end
 
   clock_monitor #(.CLOCK_KHZ(LINK_KHZ), .CORE_KHZ(CORE_KHZ)) link_l_monitor (
-    .clk_monitored(link_l_global), .clk(clk_core), .rst(core_base_reset), .lost(link_l_lost)
+    .clk_monitored(link_l_global), .clk(clk_core), .rst(core_base_reset),
+    .lost(link_l_lost), .lost_next(link_l_lost_next)
   );
 
   clock_monitor #(.CLOCK_KHZ(LINK_KHZ), .CORE_KHZ(CORE_KHZ)) link_r_monitor (
-    .clk_monitored(link_r_global), .clk(clk_core), .rst(core_base_reset), .lost(link_r_lost)
+    .clk_monitored(link_r_global), .clk(clk_core), .rst(core_base_reset),
+    .lost(link_r_lost), .lost_next(link_r_lost_next)
   );
+
+  assign request_cause = {link_r_lost_next, link_l_lost_next, rx_lost_next,
+                          !sdram_pll_locked, !tx_pll_locked, 1'b0};
 
   assign rx_clock_lost = rx_lost;
   assign link_l_clock_lost = link_l_lost;
@@ -234,30 +257,29 @@ module clk_rst #(
 
   // domain resets, asserted at once and released on the domain's own clock
   reset_sync core_sync (
-    .clk(clk_core), .rst_in(core_base_reset || soft_active[0]), .rst_out(rst_core)
+    .clk(clk_core), .rst_in(domain_request[0]), .rst_out(rst_core)
   );
 
   reset_sync tx_sync (
-    .clk(clk_tx), .rst_in(board_reset || !tx_lock || soft_active[1]), .rst_out(rst_tx)
+    .clk(clk_tx), .rst_in(domain_request[1]), .rst_out(rst_tx)
   );
 
   reset_sync sdram_sync (
-    .clk(clk_sdram), .rst_in(board_reset || !sdram_lock || soft_active[2]), .rst_out(rst_sdram)
+    .clk(clk_sdram), .rst_in(domain_request[2]), .rst_out(rst_sdram)
   );
 
   for (genvar i = 0; i < 4; i++) begin : rx_reset
     reset_sync rx_sync (
-      .clk(clk_rx[i]), .rst_in(board_reset || rx_lost[i] || soft_active[3 + i]),
-      .rst_out(rst_rx[i])
+      .clk(clk_rx[i]), .rst_in(domain_request[3 + i]), .rst_out(rst_rx[i])
     );
   end
 
   reset_sync link_l_sync (
-    .clk(link_l_global), .rst_in(board_reset || link_l_lost || soft_active[7]), .rst_out(rst_link_l)
+    .clk(link_l_global), .rst_in(domain_request[7]), .rst_out(rst_link_l)
   );
 
   reset_sync link_r_sync (
-    .clk(link_r_global), .rst_in(board_reset || link_r_lost || soft_active[8]), .rst_out(rst_link_r)
+    .clk(link_r_global), .rst_in(domain_request[8]), .rst_out(rst_link_r)
   );
 
 endmodule

@@ -7,7 +7,8 @@ module clock_monitor #(
   input  logic clk_monitored,
   input  logic clk,
   input  logic rst,
-  output logic lost
+  output logic lost,
+  output logic lost_next
 );
 
   // Bit 3 of a free-running counter changes every eight monitored cycles.
@@ -39,6 +40,17 @@ module clock_monitor #(
   logic in_range;
 
   assign in_range = changes >= COUNT_BITS'(LOW) && changes <= COUNT_BITS'(HIGH);
+
+  // the next value of lost, from which the domain's reset request is set
+  always_comb begin
+    lost_next = lost;
+    if (window == '1) begin
+      if (!in_range)
+        lost_next = 1'b1;
+      else if (good == GOOD_BITS'(GOOD_WINDOWS - 1))
+        lost_next = 1'b0;
+    end
+  end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin

@@ -170,6 +170,60 @@ module link_credit
     else if (abort_done_valid && !done_full)
       done_tail <= done_tail + 1'b1;
 
+  // An Abort and one window event of each port are taken into registers of
+  // their own, so that abort_ready and window_ready come from flip-flops and
+  // no input reaches them. A held Abort is served after the Abort done events
+  // queued before it was taken and ahead of later ones, so the two kinds keep
+  // the order in which they arrived.
+  logic abort_held;
+  conn_t abort_kept;
+  logic [EW:0] abort_mark;
+  logic abort_first;
+  logic abort_taken;
+  logic [PORTS-1:0] window_held;
+  window_event_t window_kept [PORTS];
+  logic [PORTS-1:0] window_taken;
+
+  assign abort_first = abort_held && done_head == abort_mark;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      abort_held <= 1'b0;
+      abort_ready <= 1'b0;
+    end else if (abort_valid && abort_ready) begin
+      abort_held <= 1'b1;
+      abort_ready <= 1'b0;
+    end else if (abort_taken) begin
+      abort_held <= 1'b0;
+      abort_ready <= 1'b1;
+    end else
+      abort_ready <= !abort_held;
+
+  always_ff @(posedge clk)
+    if (abort_valid && abort_ready) begin
+      abort_kept <= abort_conn;
+      abort_mark <= done_tail;
+    end
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_window
+    always_ff @(posedge clk)
+      if (rst) begin
+        window_held[p] <= 1'b0;
+        window_ready[p] <= 1'b0;
+      end else if (window_valid[p] && window_ready[p]) begin
+        window_held[p] <= 1'b1;
+        window_ready[p] <= 1'b0;
+      end else if (window_taken[p]) begin
+        window_held[p] <= 1'b0;
+        window_ready[p] <= 1'b1;
+      end else
+        window_ready[p] <= !window_held[p];
+
+    always_ff @(posedge clk)
+      if (window_valid[p] && window_ready[p])
+        window_kept[p] <= window[p];
+  end
+
   // TXB free blocks of each port, less the builder's response reserve
   logic [5:0] free [PORTS];
   // a grant and a give-back never fall in one cycle, so they share one
@@ -248,7 +302,7 @@ module link_credit
     window_any = 1'b0;
     window_port = '0;
     for (int p = PORTS - 1; p >= 0; p--)
-      if (window_valid[p]) begin
+      if (window_held[p]) begin
         window_any = 1'b1;
         window_port = 2'(p);
       end
@@ -274,10 +328,18 @@ module link_credit
   end
 
   always_comb begin
-    abort_ready = engine == ENGINE_IDLE && !flush && abort_valid && !done_waiting;
-    window_ready = '0;
-    if (engine == ENGINE_IDLE && !flush && !done_waiting && !abort_valid && window_any)
-      window_ready[window_port] = 1'b1;
+    abort_taken = 1'b0;
+    window_taken = '0;
+    if (engine == ENGINE_IDLE) begin
+      if (flush)
+        abort_taken = !delivered_waiting && !ready_waiting && !(done_waiting && !abort_first)
+                    && abort_held;
+      else if (!(done_waiting && !abort_first)) begin
+        abort_taken = abort_held;
+        if (!abort_held && window_any)
+          window_taken[window_port] = 1'b1;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin : engine_step
@@ -341,11 +403,16 @@ module link_credit
               ready_head <= ready_head + 1'b1;
               table_address <= ready_now[CONN_BITS+11:12];
               engine <= ENGINE_READ;
-            end else if (done_waiting) begin
+            end else if (done_waiting && !abort_first) begin
               op <= OP_ABORT_DONE;
               conn <= done_now;
               done_head <= done_head + 1'b1;
               table_address <= done_now;
+              engine <= ENGINE_READ;
+            end else if (abort_held) begin
+              op <= OP_ABORT;
+              conn <= abort_kept;
+              table_address <= abort_kept;
               engine <= ENGINE_READ;
             end else begin
               work_head <= '0;
@@ -355,22 +422,22 @@ module link_credit
               resend_count <= '0;
               engine <= ENGINE_WALK;
             end
-          end else if (done_waiting) begin
+          end else if (done_waiting && !abort_first) begin
             op <= OP_ABORT_DONE;
             conn <= done_now;
             done_head <= done_head + 1'b1;
             table_address <= done_now;
             engine <= ENGINE_READ;
-          end else if (abort_valid) begin
+          end else if (abort_held) begin
             op <= OP_ABORT;
-            conn <= abort_conn;
-            table_address <= abort_conn;
+            conn <= abort_kept;
+            table_address <= abort_kept;
             engine <= ENGINE_READ;
           end else if (window_any) begin
             op <= OP_WINDOW;
-            conn <= {window_port, window[window_port].conn};
-            open <= window[window_port].open;
-            table_address <= {window_port, window[window_port].conn};
+            conn <= {window_port, window_kept[window_port].conn};
+            open <= window_kept[window_port].open;
+            table_address <= {window_port, window_kept[window_port].conn};
             engine <= ENGINE_READ;
           end else if (delivered_waiting) begin
             op <= OP_DELIVERED;

@@ -422,8 +422,12 @@ module link_framer
   logic [63:0] item;
   logic [8:0] payload_left;
   logic payload_first;
+  logic payload_final;
+  logic [7:0] payload_keep;
+  logic head_valid_next;
 
   assign move = read_valid && (!head_valid || take);
+  assign head_valid_next = move || (head_valid && !take);
   assign read_enable = to_read != '0 && read_pointer != committed && (!read_valid || move);
 
   always_ff @(posedge clk)
@@ -439,18 +443,18 @@ module link_framer
     endcase
   end
 
-  assign frame_valid = releasing == RELEASE_FRAME;
   assign frame_tag = item[47:40];
   assign frame_epoch = epoch;
   assign frame_offset = item[39:16];
   assign frame_length = item[15:4];
   assign frame_last = item[0];
 
-  assign payload_valid = releasing == RELEASE_PAYLOAD && head_valid;
+  // frame_valid, payload_valid and the payload word leave from their own
+  // registers, which follow the release state and the head word
   assign payload_word.data = head_word;
-  assign payload_word.keep = payload_left == 9'd1 ? last_keep(item[6:4]) : 8'hFF;
+  assign payload_word.keep = payload_keep;
   assign payload_word.sof = payload_first;
-  assign payload_word.eof = payload_left == 9'd1;
+  assign payload_word.eof = payload_final;
 
   assign completion_tag = item[47:40];
   assign abort_done_conn = item[36:28];
@@ -467,6 +471,10 @@ module link_framer
       item <= '0;
       payload_left <= '0;
       payload_first <= 1'b0;
+      payload_final <= 1'b0;
+      payload_keep <= '0;
+      frame_valid <= 1'b0;
+      payload_valid <= 1'b0;
       completion_valid <= 1'b0;
       completion_cqe <= '0;
       abort_done_valid <= 1'b0;
@@ -504,7 +512,10 @@ module link_framer
           if (take) begin
             item <= head_word;
             case (head_word[63:56])
-              ITEM_DATA: releasing <= RELEASE_FRAME;
+              ITEM_DATA: begin
+                frame_valid <= 1'b1;
+                releasing <= RELEASE_FRAME;
+              end
               ITEM_COMPLETION: begin
                 to_read <= 9'd2;
                 payload_left <= 9'd2;
@@ -525,6 +536,10 @@ module link_framer
             to_read <= payload_words(item[15:4]);
             payload_left <= payload_words(item[15:4]);
             payload_first <= 1'b1;
+            payload_final <= payload_words(item[15:4]) == 9'd1;
+            payload_keep <= payload_words(item[15:4]) == 9'd1 ? last_keep(item[6:4]) : 8'hFF;
+            frame_valid <= 1'b0;
+            payload_valid <= head_valid_next;
             releasing <= RELEASE_PAYLOAD;
           end
         RELEASE_PAYLOAD: begin
@@ -535,12 +550,20 @@ module link_framer
             to_read <= '0;
             read_valid <= 1'b0;
             head_valid <= 1'b0;
+            payload_valid <= 1'b0;
             releasing <= RELEASE_IDLE;
-          end else if (take) begin
-            payload_first <= 1'b0;
-            payload_left <= payload_left - 1'b1;
-            if (payload_left == 9'd1)
-              releasing <= RELEASE_IDLE;
+          end else begin
+            payload_valid <= head_valid_next;
+            if (take) begin
+              payload_first <= 1'b0;
+              payload_left <= payload_left - 1'b1;
+              payload_final <= payload_left == 9'd2;
+              payload_keep <= payload_left == 9'd2 ? last_keep(item[6:4]) : 8'hFF;
+              if (payload_left == 9'd1) begin
+                payload_valid <= 1'b0;
+                releasing <= RELEASE_IDLE;
+              end
+            end
           end
         end
         RELEASE_BODY:

@@ -57,6 +57,14 @@ module link_lane #(
     for (int k = 0; k < 4; k++)
       match[k] = history[k +: 8] == MARKER;
 
+  // The compares and the byte are registered before the lane state sees them,
+  // so that no more than two LUT levels follow the history register. An
+  // offset found from a match takes effect two cycles late, and the first
+  // byte after it is still built with the old offset. That byte falls in the
+  // confirmation, where only the marker 16 bytes later is looked at.
+  logic [3:0] match_registered;
+  logic [7:0] byte_registered;
+
   // bit slip: the first marker sets the boundary, the next block's marker confirms it
   typedef enum logic [1:0] {
     LANE_SEARCH,
@@ -75,23 +83,22 @@ module link_lane #(
 
   // The byte is built from two nibbles of the stream shifted by the offset.
   // Only the newer nibble is selected here, and the older one is the same
-  // selection a cycle earlier, held in a register. Right after the offset is
-  // set the held nibble is stale for one byte, which falls in the
-  // confirmation, where only the marker 16 bytes later is looked at.
+  // selection a cycle earlier, held in a register.
   logic [3:0] nibble_new;
   logic [3:0] nibble_old;
 
   assign nibble_new = history[{2'b00, offset} + 4'd4 +: 4];
   assign current = {nibble_new, nibble_old};
 
-  always_ff @(posedge sclk)
+  always_ff @(posedge sclk) begin
     nibble_old <= nibble_new;
+    match_registered <= match;
+    byte_registered <= current;
+  end
   assign aligned = state == LANE_ALIGNED;
 
-  // The byte compares are registered before they reach the state, so a match
-  // takes effect a cycle late and the first phase starts at one to make up for
-  // it. The confirmation looks at the registered marker flag a cycle after the
-  // 16th byte for the same reason.
+  // The confirmation looks at the registered marker flag a cycle after the
+  // 16th byte.
   always_ff @(posedge sclk)
     if (rst) begin
       state <= LANE_SEARCH;
@@ -108,14 +115,15 @@ module link_lane #(
       phase <= state != LANE_SEARCH ? !phase : found;
       byte_valid <= 1'b0;
       confirm_due <= 1'b0;
-      found <= state == LANE_SEARCH && !found && match != '0;
-      found_offset <= match[0] ? 2'd0 : match[1] ? 2'd1 : match[2] ? 2'd2 : 2'd3;
+      found <= state == LANE_SEARCH && !found && match_registered != '0;
+      found_offset <= match_registered[0] ? 2'd0 : match_registered[1] ? 2'd1
+                    : match_registered[2] ? 2'd2 : 2'd3;
 
       if (state == LANE_SEARCH)
         count <= '0;
       else if (phase) begin
-        byte_data <= current;
-        byte_marker <= current == MARKER;
+        byte_data <= byte_registered;
+        byte_marker <= match_registered[offset];
         byte_valid <= 1'b1;
         count <= count + 1'b1;
         confirm_due <= state == LANE_CONFIRM && count == 4'(BLOCK_BYTES - 1);

@@ -21,7 +21,8 @@ module link_return_tx
   input  return_request_t request,
   output logic        request_ready,
 
-  // Command messages without their CRC word
+  // Command messages without their CRC word, taken while command_open
+  input  logic        command_open,
   input  logic        command_valid,
   input  word_t       command_word,
   output logic        command_ready,
@@ -78,12 +79,36 @@ module link_return_tx
   logic up;
   logic command_take;
   logic [63:0] command_data;
+  logic command_held;
+  logic [63:0] command_next;
+  logic command_next_last;
 
   assign byte_taken = word_full && byte_ready;
   assign word_taken = byte_taken && byte_index == 3'd7;
   assign load = !word_full || word_taken;
   assign up = state == LINK_UP;
-  assign command_ready = command_take;
+
+  // The next Command word waits in a register of its own, so that
+  // command_ready comes from a flip-flop. A word taken in the cycle in which
+  // the link drops is thrown away with the rest of the cut message.
+  always_ff @(posedge clk)
+    if (rst || training) begin
+      command_held <= 1'b0;
+      command_ready <= 1'b0;
+    end else if (command_valid && command_ready) begin
+      command_held <= 1'b1;
+      command_ready <= 1'b0;
+    end else if (command_take) begin
+      command_held <= 1'b0;
+      command_ready <= command_open;
+    end else
+      command_ready <= !command_held && command_open;
+
+  always_ff @(posedge clk)
+    if (command_valid && command_ready) begin
+      command_next <= command_word.data;
+      command_next_last <= command_word.eof;
+    end
 
   // A Command word is copied and taken as its first byte is due, so the
   // source fetches the next word while this one is sent. Taking it after its
@@ -97,17 +122,17 @@ module link_return_tx
         SOURCE_BOUNDARY:
           if (!marker_due && !retrain_send && up) begin
             request_ready = request_valid;
-            command_take = !request_valid && command_valid;
+            command_take = !request_valid && command_held;
           end
         SOURCE_COMMAND:
-          command_take = !(word_full && message_last) && command_valid;
+          command_take = !(word_full && message_last) && command_held;
         default: ;
       endcase
   end
 
   always_ff @(posedge clk)
     if (command_take)
-      command_data <= command_word.data;
+      command_data <= command_next;
 
   always_ff @(posedge clk)
     if (rst)
@@ -170,7 +195,7 @@ module link_return_tx
               source <= SOURCE_CRC;
             end else if (command_take) begin
               kind <= WORD_KIND_COMMAND;
-              message_last <= command_word.eof;
+              message_last <= command_next_last;
               source <= SOURCE_COMMAND;
             end else
               kind <= WORD_KIND_IDLE;
@@ -187,7 +212,7 @@ module link_return_tx
               source <= SOURCE_BOUNDARY;
             end else if (command_take) begin
               kind <= WORD_KIND_COMMAND;
-              message_last <= command_word.eof;
+              message_last <= command_next_last;
             end else begin
               word_full <= 1'b0;
               since_marker <= since_marker;

@@ -172,8 +172,13 @@ module link_rx
   );
 
   // Kept Aborts go out before any command, so capsule_queue sees the link up
-  // only once they have been sent.
-  assign link_up = state == LINK_UP && !resend_pending;
+  // only once they have been sent. link_up is decoded rather than registered,
+  // so that it falls in the cycle in which link_retrain rises, before
+  // capsule_queue can decide another forward on it.
+  logic commands_open;
+
+  assign commands_open = state == LINK_UP && !resend_pending;
+  assign link_up = commands_open;
   assign slots_valid = slots_seen;
 
   // items and the frame buffer
@@ -289,6 +294,7 @@ module link_rx
     .request_valid(request_valid),
     .request(request),
     .request_ready(request_ready),
+    .command_open(commands_open),
     .command_valid(command_valid && link_up),
     .command_word(command_word),
     .command_ready(command_ready),

@@ -115,41 +115,67 @@ module link_side #(
     assign tap[i] = line[2'(place - level[i][1:0])];
   end
 
+  // The restart condition is registered, and so is the four-lane decision,
+  // from the holding flags' next values, which keeps both off the level
+  // updates. A level never exceeds four, so bit 2 alone tells a full line.
+  logic restart;
+  logic all_holding;
+  logic [3:0] holding_next;
+
   always_ff @(posedge sclk)
-    if (sclk_rst || search_sclk || lane_aligned != 4'hF) begin
+    restart <= search_sclk || lane_aligned != 4'hF;
+
+  always_comb
+    for (int i = 0; i < 4; i++)
+      holding_next[i] = lane_valid[i] ? lane_marker[i] || (holding[i] && !level[i][2]) : holding[i];
+
+  always_ff @(posedge sclk)
+    if (sclk_rst || restart) begin
       for (int i = 0; i < 4; i++)
         level[i] <= '0;
       holding <= '0;
+      all_holding <= 1'b0;
       deskewed <= 1'b0;
       read_phase <= 1'b0;
     end else if (!deskewed) begin
       read_phase <= 1'b0;
-      if (holding == 4'hF)
+      if (all_holding)
         deskewed <= 1'b1;
-      else
+      else begin
         for (int i = 0; i < 4; i++)
-          if (lane_valid[i]) begin
-            level[i] <= lane_marker[i] ? 3'd1 : !holding[i] || level[i] == 3'd4 ? 3'd0
-                      : level[i] + 1'b1;
-            holding[i] <= lane_marker[i] || (holding[i] && level[i] != 3'd4);
-          end
+          if (lane_valid[i])
+            level[i] <= lane_marker[i] ? 3'd1 : !holding[i] || level[i][2] ? 3'd0 : level[i] + 1'b1;
+        holding <= holding_next;
+        all_holding <= holding_next == 4'hF;
+      end
     end else
       read_phase <= !read_phase;
 
   // half words into clk_core
+  logic [31:0] half_word;
+  logic half_word_valid;
   logic [31:0] write_data;
   logic write_valid;
   logic write_ready;
 
   always_ff @(posedge sclk) begin
-    write_valid <= deskewed && read_phase;
+    half_word_valid <= deskewed && read_phase;
     for (int i = 0; i < 4; i++)
-      write_data[8 * i +: 8] <= tap[i];
+      half_word[8 * i +: 8] <= tap[i];
+  end
+
+  // Each half word is registered once more on its way to the crossing. The
+  // lanes sit at the pins and the FIFO is drawn towards the core, so the long
+  // net between them starts and ends at a flip-flop.
+  always_ff @(posedge sclk) begin
+    write_valid <= half_word_valid;
+    write_data <= half_word;
   end
 
   cdc_fifo #(
     .WIDTH(32),
-    .DEPTH(FIFO_DEPTH)
+    .DEPTH(FIFO_DEPTH),
+    .REGISTERED_FULL(1'b1)
   ) crossing (
     .wr_clk(sclk),
     .wr_rst(sclk_rst),

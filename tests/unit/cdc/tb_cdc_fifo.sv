@@ -5,6 +5,7 @@ module tb_cdc_fifo;
   parameter real WR_PERIOD = 8.0;
   parameter real RD_PERIOD = 11.1;
   parameter bit COMMIT = 1'b0;
+  parameter bit REGISTERED_FULL = 1'b0;
   parameter int DEPTH = 16;
   parameter int SEED = 1;
   parameter real RUN_NS = 200000.0;
@@ -67,7 +68,7 @@ module tb_cdc_fifo;
   logic rd_ready;
   logic rd_busy;
 
-  cdc_fifo #(.WIDTH(32), .DEPTH(DEPTH), .COMMIT(COMMIT)) dut (
+  cdc_fifo #(.WIDTH(32), .DEPTH(DEPTH), .COMMIT(COMMIT), .REGISTERED_FULL(REGISTERED_FULL)) dut (
     .wr_clk(wr_clk), .wr_rst(wr_rst), .wr_data(wr_data), .wr_valid(wr_valid),
     .wr_ready(wr_ready), .wr_commit(wr_commit), .wr_rewind(wr_rewind), .wr_busy(wr_busy),
     .rd_clk(rd_clk), .rd_rst(rd_rst), .rd_data(rd_data), .rd_valid(rd_valid),

@@ -11,7 +11,7 @@ FLOORS = {
     "clk_core": 120.0,
 }
 
-LINE = re.compile(r"Max frequency for clock\s+'\$glbnet\$(\S+)':\s+([0-9.]+) MHz")
+LINE = re.compile(r"Max frequency for clock\s+'(?:\$glbnet\$)?(\S+)':\s+([0-9.]+) MHz")
 
 
 def main():

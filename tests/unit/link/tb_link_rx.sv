@@ -811,6 +811,36 @@ module tb_link_rx;
     end
     $display("TXB blocks: two frames granted, the third waits");
 
+    // lock time-out: the array goes silent, the marker loss retrains, and
+    // with only idle words the lanes find no boundary, so training must ask
+    // them to search again once 5,760 cycles pass without lock
+    begin
+      int guard = 0;
+      int searches = 0;
+      logic search_last = 1'b1;
+
+      keep_markers = 1'b0;
+      while (dut.train.state != LINK_TRAIN && guard < 20000) begin
+        @(posedge clk);
+        guard++;
+      end
+      if (dut.train.state != LINK_TRAIN)
+        fail("lock time-out: the silent array did not bring training");
+      for (int i = 0; i < 12000; i++) begin
+        @(posedge clk);
+        if (dut.train.state == LINK_TRAIN && dut.train.search && !search_last)
+          searches++;
+        search_last = dut.train.search;
+        array_end.return_words.delete();
+      end
+      if (searches == 0 || dut.receiver_locked)
+        fail($sformatf("lock time-out: %0d new searches in 12,000 cycles without lock", searches));
+      array_train(64);
+      wait_up();
+      $display("lock time-out: %0d new searches without lock, then trained, epoch %0d", searches,
+               link_epoch);
+    end
+
     if (errors == 0)
       $display("PASS tb_link_rx");
     else

@@ -318,6 +318,8 @@ module tb_rgmii_mac;
   integer rx_in_frame = 0;
 
   always @(posedge clk_core) begin
+    if (rst_core)
+      rx_in_frame = 0;
     if (rx_valid && rx_ready) begin
       if (rx_sof) begin
         if (rx_in_frame)
