@@ -4,7 +4,7 @@ import re
 # nextpnr puts them on the nets before the global buffers and derives the link
 # side clocks while packing. Put them on the global nets again from the LPF.
 LPF = "constraints/plasencia.lpf"
-DERIVED = {"link.left.sclk": 150.0, "link.sclk_right": 150.0}
+DERIVED = {"shell.link.left.sclk": 150.0, "shell.link.sclk_right": 150.0}
 
 frequency = dict(DERIVED)
 with open(LPF) as f:

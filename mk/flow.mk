@@ -17,18 +17,43 @@ flow-check:
 	$(PYTHON) scripts/check_flow.py mk flow Makefile
 	$(PYTHON) scripts/check_flow.py --expect-fail tests/cases/flow/allow_fail.mk
 
+# CI runs the stages of both variants side by side, so shared outputs are
+# written under a lock or renamed into place
 $(FLOW)/stubs.sv: flow/ecp5_stubs.py
 	mkdir -p $(FLOW)
-	$(PYTHON) flow/ecp5_stubs.py > $@
+	$(PYTHON) flow/ecp5_stubs.py > $@.$$$$ && mv $@.$$$$ $@
 
-flow-synth-A flow-synth-B: flow-synth-%: $(FLOW)/stubs.sv
+# The shell is synthesized once, on its own sources, and each variant's top
+# level and core with the shell as a black box. The merged netlist holds the
+# same shell module in both variants, so its cell names are the same too.
+SHELL_TOP := plasencia_shell
+SHELL_RTL := $(sort $(wildcard rtl/common/*.sv rtl/shell/*.sv)) rtl/top/$(SHELL_TOP).sv
+
+# read_slang gives the black box the genvars of the shell's generate loops as
+# parameters, which hierarchy then rejects, so they are removed again
+SHELL_GENVARS := side port
+
+$(FLOW)/shell/synth.json: $(SHELL_RTL) $(FLOW)/stubs.sv
+	mkdir -p $(FLOW)/shell
+	flock $(FLOW)/shell/synth.lock $(CACHED) --stamp $(FLOW)/shell/synth.stamp --inputs $(SHELL_RTL) $(FLOW)/stubs.sv \
+	  --outputs $@ $(FLOW)/shell/stat.txt -- \
+	  yosys -q -l $(FLOW)/shell/synth.log -p "read_slang $(FLOW)/stubs.sv $(SHELL_RTL) --top $(SHELL_TOP) \
+	    $(addprefix --blackboxed-module ,$(PRIMITIVES)); \
+	    synth_ecp5 -nowidelut -top $(SHELL_TOP) -json $@; tee -o $(FLOW)/shell/stat.txt stat"
+
+flow-synth-A flow-synth-B: flow-synth-%: $(FLOW)/stubs.sv $(FLOW)/shell/synth.json
 	mkdir -p $(FLOW)/$*
-	$(CACHED) --stamp $(FLOW)/$*/synth.stamp --inputs $(RTL_FILES) $(FLOW)/stubs.sv \
-	  --outputs $(FLOW)/$*/synth.json -- \
+	flock $(FLOW)/$*/synth.lock $(CACHED) --stamp $(FLOW)/$*/core.stamp --inputs $(RTL_FILES) $(FLOW)/stubs.sv \
+	  --outputs $(FLOW)/$*/core.json $(FLOW)/$*/stat.txt -- \
 	  yosys -q -l $(FLOW)/$*/synth.log -p "read_slang $(FLOW)/stubs.sv $(RTL_FILES) --top $(TOP) \
-	    -G CONNECTIONS_PER_PORT=$(CONNECTIONS_$*) $(addprefix --blackboxed-module ,$(PRIMITIVES)); \
-	    synth_ecp5 -nowidelut -top $(TOP) -json $(FLOW)/$*/synth.json; tee -o $(FLOW)/$*/stat.txt stat"
-	$(PYTHON) scripts/utilization.py --variant $* --stat $(FLOW)/$*/stat.txt
+	    -G CONNECTIONS_PER_PORT=$(CONNECTIONS_$*) $(addprefix --blackboxed-module ,$(PRIMITIVES) $(SHELL_TOP)); \
+	    setparam $(addprefix -unset ,$(SHELL_GENVARS)) t:$(SHELL_TOP); \
+	    synth_ecp5 -nowidelut -top $(TOP) -json $(FLOW)/$*/core.json; tee -o $(FLOW)/$*/stat.txt stat"
+	flock $(FLOW)/$*/synth.lock $(CACHED) --stamp $(FLOW)/$*/merge.stamp --inputs $(FLOW)/$*/core.json $(FLOW)/shell/synth.json flow/merge_shell.py \
+	  --outputs $(FLOW)/$*/synth.json -- \
+	  $(PYTHON) flow/merge_shell.py --variant $(FLOW)/$*/core.json --shell $(FLOW)/shell/synth.json \
+	    --output $(FLOW)/$*/synth.json
+	$(PYTHON) scripts/utilization.py --variant $* --stat $(FLOW)/shell/stat.txt --stat $(FLOW)/$*/stat.txt
 
 flow-pack-A flow-pack-B: flow-pack-%: flow-synth-%
 	$(CACHED) --stamp $(FLOW)/$*/pack.stamp --inputs $(FLOW)/$*/synth.json $(LPF) \
@@ -40,31 +65,38 @@ flow-pack-A flow-pack-B: flow-pack-%: flow-synth-%
 # run is stopped after this time and then counts as failed.
 PNR_LIMIT ?= 3h
 
-# FLOORPLAN=1 places with the regions of flow/floorplan.py and binds the shell
-# to the sites of variant A seed 1; at the present fill neither placer
-# finishes with regions, so the release runs place without them.
+# The shell is placed once, in variant A with seed 1 and the right link side
+# held at the right edge, and every run of both variants binds each shell cell
+# to its site from that placement before it places the core. The lock is
+# remade only when the shell netlist, the LPF or the hook changes.
 FLOORPLAN_SCRIPT := flow/floorplan.py
 SHELL_LOCK := $(FLOW)/shell.lock
-ifeq ($(FLOORPLAN),1)
-PNR_DEPS := $(SHELL_LOCK) $(FLOORPLAN_SCRIPT)
-PNR_ENV = env FLOORPLAN_LOCK_IN=$(SHELL_LOCK) FLOORPLAN_REPORT=$(@D)/fill.txt
-PNR_PLACE := --pre-place $(FLOORPLAN_SCRIPT)
+LOCK_PLACED := $(FLOW)/lock/placed.json
+
+$(LOCK_PLACED): flow-synth-A $(FLOORPLAN_SCRIPT)
+	mkdir -p $(FLOW)/lock
+	$(CACHED) --stamp $(FLOW)/lock/place.stamp --inputs $(FLOW)/shell/synth.json $(LPF) $(FLOORPLAN_SCRIPT) \
+	  --outputs $@ -- \
+	  env FLOORPLAN_RIGHT_LINK=1 timeout $(PNR_LIMIT) \
+	  nextpnr-ecp5 $(DEVICE) --json $(FLOW)/A/synth.json --lpf $(LPF) --placer static --seed 1 \
+	    --pre-place $(FLOORPLAN_SCRIPT) --no-route --write $@ --log $(FLOW)/lock/place.log
+
+$(SHELL_LOCK): $(LOCK_PLACED) scripts/shell_lock.py
+	$(PYTHON) scripts/shell_lock.py write $< $@
+
+# SHELL_LOCKED=0 places the whole design freely, as the release runs do
+# while a locked design does not route (the floorplan, Shell lock)
+SHELL_LOCKED ?= 1
+LEFTOVER_SCRIPT := flow/place_leftovers.py
+ifeq ($(SHELL_LOCKED),1)
+PNR_DEPS := $(SHELL_LOCK) $(FLOORPLAN_SCRIPT) $(LEFTOVER_SCRIPT)
+PNR_ENV = env FLOORPLAN_LOCK_IN=$(SHELL_LOCK)
+PNR_PLACE := --pre-place $(FLOORPLAN_SCRIPT) --pre-route $(LEFTOVER_SCRIPT)
 else
 PNR_DEPS :=
 PNR_ENV :=
 PNR_PLACE :=
 endif
-
-$(FLOW)/A/shell/placed.json: flow-synth-A $(FLOORPLAN_SCRIPT)
-	mkdir -p $(FLOW)/A/shell
-	$(CACHED) --stamp $(FLOW)/A/shell/place.stamp --inputs $(FLOW)/A/synth.json $(LPF) $(FLOORPLAN_SCRIPT) \
-	  --outputs $@ -- \
-	  env FLOORPLAN_REPORT=$(FLOW)/A/shell/fill.txt timeout $(PNR_LIMIT) \
-	  nextpnr-ecp5 $(DEVICE) --json $(FLOW)/A/synth.json --lpf $(LPF) --placer static --seed 1 \
-	    --pre-place $(FLOORPLAN_SCRIPT) --no-route --write $@ --log $(FLOW)/A/shell/place.log
-
-$(SHELL_LOCK): $(FLOW)/A/shell/placed.json scripts/shell_lock.py
-	$(PYTHON) scripts/shell_lock.py write $< $@
 
 define pnr_seed
 $$(FLOW)/$(1)/seed$(2)/report.json: flow-synth-$(1) $$(PNR_DEPS)
@@ -73,7 +105,8 @@ $$(FLOW)/$(1)/seed$(2)/report.json: flow-synth-$(1) $$(PNR_DEPS)
 	  --inputs $$(FLOW)/$(1)/synth.json $$(LPF) $$(PNR_DEPS) --outputs $$@ -- \
 	  $$(PNR_ENV) timeout $$(PNR_LIMIT) nextpnr-ecp5 $$(DEVICE) --json $$(FLOW)/$(1)/synth.json --lpf $$(LPF) \
 	    --placer static $$(PNR_PLACE) --seed $(2) --report $$@ --detailed-timing-report \
-	    --write $$(FLOW)/$(1)/seed$(2)/routed.json --log $$(FLOW)/$(1)/seed$(2)/pnr.log; \
+	    --write $$(FLOW)/$(1)/seed$(2)/routed.json --textcfg $$(FLOW)/$(1)/seed$(2)/design.config \
+	    --log $$(FLOW)/$(1)/seed$(2)/pnr.log; \
 	  echo $$$$? > $$(FLOW)/$(1)/seed$(2)/rc
 endef
 $(foreach variant,A B,$(foreach seed,$(SEEDS),$(eval $(call pnr_seed,$(variant),$(seed)))))
@@ -83,17 +116,21 @@ flow-pnr-A flow-pnr-B: flow-pnr-%: $(foreach seed,$(SEEDS),$(FLOW)/%/seed$(seed)
 	status=0; \
 	$(PYTHON) scripts/pnr_summary.py --variant $* $(foreach seed,$(SEEDS),$(FLOW)/$*/seed$(seed)) || status=1; \
 	for seed in $(SEEDS); do \
+	  ecppack --compress $(FLOW)/$*/seed$$seed/design.config $(FLOW)/$*/seed$$seed/plasencia_$*.bit || status=1; \
 	  $(PYTHON) scripts/check_crossings.py --report $(FLOW)/$*/seed$$seed/report.json \
 	    --routed $(FLOW)/$*/seed$$seed/routed.json || status=1; \
 	done; \
 	exit $$status
 
-.PHONY: flow-shell-check flow-crossings-test flow-lock-test
+.PHONY: flow-shell-check flow-netlist-check flow-crossings-test flow-lock-test
 FULL_TARGETS += flow-shell-check
-TEST_TARGETS += flow-crossings-test flow-lock-test
+TEST_TARGETS += flow-netlist-check flow-crossings-test flow-lock-test
 
 flow-shell-check: $(FLOW)/A/seed1/report.json $(FLOW)/B/seed1/report.json
 	$(PYTHON) scripts/shell_lock.py compare $(FLOW)/A/seed1/routed.json $(FLOW)/B/seed1/routed.json
+
+flow-netlist-check: flow-synth-A flow-synth-B
+	$(PYTHON) scripts/shell_lock.py netlist $(FLOW)/A/synth.json $(FLOW)/B/synth.json
 
 # crossing check on a small routed design, once clean and once with a planted crossing
 CROSSINGS := $(BUILD)/pnr/crossings
@@ -130,5 +167,8 @@ flow-lock-test:
 	$(PYTHON) scripts/shell_lock.py compare tests/cases/flow/shell_placed_a.json tests/cases/flow/shell_same_b.json
 	$(PYTHON) scripts/shell_lock.py compare --expect-fail tests/cases/flow/shell_placed_a.json \
 	  tests/cases/flow/shell_moved_b.json
-	$(PYTHON) scripts/shell_lock.py regions tests/cases/flow/shell_placed_a.json
-	$(PYTHON) scripts/shell_lock.py regions --expect-fail tests/cases/flow/core_in_corridor.json
+	$(PYTHON) scripts/shell_lock.py netlist tests/cases/flow/netlist_a.json tests/cases/flow/netlist_same_b.json
+	$(PYTHON) scripts/shell_lock.py netlist --expect-fail tests/cases/flow/netlist_a.json \
+	  tests/cases/flow/netlist_renamed_b.json
+	$(PYTHON) scripts/shell_lock.py netlist --expect-fail tests/cases/flow/netlist_a.json \
+	  tests/cases/flow/netlist_retyped_b.json

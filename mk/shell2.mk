@@ -54,7 +54,7 @@ FULL_TARGETS += shell2-ooc
 
 sdram-lint:
 	$(SHELL2_LINT) $(SDRAM_RTL) $(SDRAM_MODELS) --top-module sdram_ctrl
-	$(SHELL2_LINT) $(SDRAM_RTL) -GIO_CELLS=0 -GCONNECTIONS_PER_PORT=128 --top-module sdram_ctrl
+	$(SHELL2_LINT) $(SDRAM_RTL) -GIO_CELLS=0 --top-module sdram_ctrl
 
 # Four runs: fabric pin registers with a reset and a saturated phase, the
 # ECP5 I/O cell models at the shortest read round trip, variant B at the

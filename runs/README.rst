@@ -51,3 +51,21 @@ and routed designs stay in ``build/`` and are never committed.
      - first runs of the top-level testbench
    * - ``top_second.rst``
      - the read path at the top level, to every CI test of variant A
+   * - ``pnr_shell_lock.rst``
+     - the shell netlist shared by both variants and the shell site lock
+   * - ``hold_check.rst``
+     - hold analysis of nextpnr and the hand-off check
+   * - ``ooc_link_handoff.rst``
+     - ``link_rx`` hand-offs, right SCLK depth and the crossing check
+   * - ``ooc_capsule_isolation.rst``
+     - ``capsule_queue`` port isolation and bounded flush out of context
+   * - ``ooc_builder_registered.rst``
+     - registered ports of ``pdu_builder``, ``rx_parser``, ``frame_router`` and the window fork
+   * - ``top_third.rst``
+     - top-level tests of port isolation and teardown, the reference model fixes and the short rate runs
+   * - ``netlist_smoke.rst``
+     - smoke test on the synthesized netlists and the check of the cell models
+   * - ``four_state.rst``
+     - Icarus four-state run on the variant A netlist
+   * - ``coverage.rst``
+     - line coverage of the CI suite, variant A

@@ -1,16 +1,18 @@
 #!/usr/bin/env python3
-"""Write the shell placement of a placed design, or compare the shell placement of two."""
+"""Write the shell placement of a placed design, compare the shell placement of two, or their shell netlists."""
 import argparse
 import importlib.util
 import json
 import os
-import re
 import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 spec = importlib.util.spec_from_file_location("floorplan", os.path.join(HERE, "..", "flow", "floorplan.py"))
 floorplan = importlib.util.module_from_spec(spec)
 spec.loader.exec_module(floorplan)
+
+
+SHELL_MODULE = "plasencia_shell"
 
 
 class LockError(Exception):
@@ -92,49 +94,49 @@ def shell_placement(path):
     return placement
 
 
-def regions(args):
-    """Count the cells that sit outside the region the floorplan gives them."""
-    design = Design(args.placed)
-    stages = {}
-    for name, cell in design.cells.items():
-        if not floorplan.COMMAND_PINS.match(name):
-            continue
-        side = "left" if int(re.match(r"X(\d+)", design.site(name)).group(1)) < 63 else "right"
-        last = design.driver(name, "TXDATA0")
-        if last is None or design.cells[last]["type"] != "TRELLIS_FF":
-            raise LockError(f"{args.placed}: no register drives {name}")
-        stages[last] = f"command_{side}"
-        first = design.driver(last, "M") or design.driver(last, "DI")
-        if first is not None and design.cells[first]["type"] == "TRELLIS_FF":
-            stages[first] = f"command_mid_{side}"
-    corridors = [r for rects in floorplan.CORRIDORS.values() for r in rects]
-    outside = {}
-    counted = 0
-    for name, cell in design.cells.items():
-        if cell["type"] not in floorplan.LOGIC_TYPES:
-            continue
-        site = design.site(name)
-        if not site:
-            raise LockError(f"{args.placed}: {name} is not placed")
-        x, y = (int(v) for v in re.match(r"X(\d+)/Y(\d+)/", site).groups())
-        key = design.key_of(name)
-        if key is None:
-            raise LockError(f"{args.placed}: carry cell {name} has no named cell in its chain")
-        owner = key.split("@")[0]
-        region = stages.get(owner) or floorplan.shell_region(owner) or floorplan.CORE
-        counted += 1
-        if region == floorplan.CORE:
-            shell = any(floorplan.inside(floorplan.region_rectangles(r), x, y) for r in floorplan.SHELL_REGIONS)
-            wrong = shell or floorplan.inside(corridors, x, y)
-        else:
-            wrong = not floorplan.inside(floorplan.region_rectangles(region), x, y)
-        if wrong:
-            outside.setdefault(region, []).append(f"{name} {site}")
-    for region, names in sorted(outside.items()):
-        print(f"{region}: {len(names)} cells outside, first {names[0]}")
-    total = sum(len(names) for names in outside.values())
-    print(f"shell_lock: {counted} constrained cells, {total} outside their region")
-    return 1 if total else 0
+def netlist_cells(path):
+    """Cells of the shell module of a hierarchical netlist as {name: type}, and its ports."""
+    with open(path) as f:
+        modules = json.load(f).get("modules", {})
+    shell = modules.get(SHELL_MODULE)
+    if shell is None:
+        raise LockError(f"{path}: no module {SHELL_MODULE}")
+    if "blackbox" in shell.get("attributes", {}):
+        raise LockError(f"{path}: {SHELL_MODULE} is still a black box")
+    users = [name for module in modules.values() for name, cell in module.get("cells", {}).items()
+             if cell.get("type") == SHELL_MODULE]
+    if len(users) != 1:
+        raise LockError(f"{path}: {SHELL_MODULE} is instantiated {len(users)} times")
+    cells = {name: cell["type"] for name, cell in shell.get("cells", {}).items()}
+    if not cells:
+        raise LockError(f"{path}: {SHELL_MODULE} has no cells")
+    ports = {name: (port["direction"], len(port["bits"])) for name, port in shell.get("ports", {}).items()}
+    return users[0], cells, ports
+
+
+def netlist(args):
+    """Compare the shell cells and ports of two synthesized netlists."""
+    first_instance, first, first_ports = netlist_cells(args.first)
+    second_instance, second, second_ports = netlist_cells(args.second)
+    differences = []
+    if first_instance != second_instance:
+        differences.append(f"instance name {first_instance} against {second_instance}")
+    for name in sorted(set(first_ports) | set(second_ports)):
+        if first_ports.get(name) != second_ports.get(name):
+            differences.append(f"port {name}: {first_ports.get(name)} against {second_ports.get(name)}")
+    for name in sorted(set(first) | set(second)):
+        if name not in second:
+            differences.append(f"only in {args.first}: {name} {first[name]}")
+        elif name not in first:
+            differences.append(f"only in {args.second}: {name} {second[name]}")
+        elif first[name] != second[name]:
+            differences.append(f"type of {name}: {first[name]} against {second[name]}")
+    for line in differences[:args.show]:
+        print(line)
+    if len(differences) > args.show:
+        print(f"... and {len(differences) - args.show} more")
+    print(f"shell_lock: {len(first)} and {len(second)} shell cells in the netlists, {len(differences)} differences")
+    return 1 if differences else 0
 
 
 def write(args):
@@ -179,12 +181,14 @@ def main():
     checker.add_argument("second")
     checker.add_argument("--show", type=int, default=20)
     checker.add_argument("--expect-fail", action="store_true")
-    inspector = commands.add_parser("regions")
-    inspector.add_argument("placed")
-    inspector.add_argument("--expect-fail", action="store_true")
+    netlists = commands.add_parser("netlist")
+    netlists.add_argument("first")
+    netlists.add_argument("second")
+    netlists.add_argument("--show", type=int, default=20)
+    netlists.add_argument("--expect-fail", action="store_true")
     args = parser.parse_args()
     try:
-        result = {"write": write, "compare": compare, "regions": regions}[args.command](args)
+        result = {"write": write, "compare": compare, "netlist": netlist}[args.command](args)
     except (LockError, OSError, ValueError, KeyError) as error:
         print(f"shell_lock: cannot check: {error}")
         return 1

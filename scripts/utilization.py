@@ -19,17 +19,29 @@ def cell_counts(text):
     return counts
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--variant", required=True, choices=sorted(BUDGET_EBR))
-    parser.add_argument("--stat", required=True)
-    args = parser.parse_args()
-    with open(args.stat) as f:
+def read_counts(path):
+    with open(path) as f:
         text = f.read()
     top = text.split("=== design hierarchy ===")[-1] if "design hierarchy" in text else text
     counts = cell_counts(top)
     if "LUT4" not in counts or "TRELLIS_FF" not in counts:
-        print(f"utilization: no LUT4 or TRELLIS_FF count in {args.stat}")
+        raise ValueError(f"no LUT4 or TRELLIS_FF count in {path}")
+    return counts
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--variant", required=True, choices=sorted(BUDGET_EBR))
+    parser.add_argument("--stat", required=True, action="append",
+                        help="statistics of one netlist; the totals are summed over every --stat")
+    args = parser.parse_args()
+    counts = {}
+    try:
+        for path in args.stat:
+            for name, count in read_counts(path).items():
+                counts[name] = counts.get(name, 0) + count
+    except (OSError, ValueError) as error:
+        print(f"utilization: {error}")
         return 1
 
     luts = counts["LUT4"] + 2 * counts.get("CCU2C", 0) + 2 * counts.get("TRELLIS_DPR16X4", 0)

@@ -36,6 +36,15 @@ soft reset bits, which is exact because two QSPI writes are at least 48 core
 cycles apart. Status inputs are shown
 as they are, except the PLL lock flags, which are synchronized here.
 
+The unit takes no parameter of the variant, so that both variants share one
+shell netlist. ``VARIANT`` shows the ``connections_per_port`` and
+``ring_bits`` inputs, and the reset value of ``TCP_RCV_WINDOW_INIT`` is the
+``window_default`` input. The core drives all three with constants (32, 20
+and 144 in variant A, 128, 18 and 72 in variant B). Because a reset value
+cannot come from an input, the window register holds the last written value
+and a written flag, both cleared by reset, and reads and drives the default
+while the flag is clear.
+
 Interrupts
 ----------
 
@@ -116,6 +125,11 @@ Ports
      - out
      - 1 bit
      - interrupt, low active, for an open-drain pin
+   * - ``connections_per_port``, ``ring_bits``, ``window_default``
+     - in
+     - 16, 8, 16 bits
+     - constants of the variant, shown in ``VARIANT`` and as the window's
+       reset value
    * - ``config_out``
      - out
      - ``config_t``
@@ -169,5 +183,5 @@ interrupts with an event in the cycle of its clear, MDIO on bus 1, and 35
 counters against random events, one of them in the cycle of its own read. It
 resets the core in the middle of a read (the master sees all ones) and starts
 a transfer in the first cycle after a reset (refused whole). The second run
-is variant B with a 45 % SCK duty cycle. A third run clocks SCK at 30 MHz and
+drives the constants of variant B and has a 45 % SCK duty cycle. A third run clocks SCK at 30 MHz and
 must fail.

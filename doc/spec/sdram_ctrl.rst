@@ -26,9 +26,14 @@ A ring byte sits in the 64-bit SDRAM word
 in lane address[2:0]. The column is W[8:0], the bank W[10:9] and the row
 W[23:11], so each 4 KiB of a ring is one row and consecutive rows of a ring
 fall in consecutive banks. A burst that runs past the end of its ring wraps
-to the start of the same ring, which is always a row boundary. The parameter
-``CONNECTIONS_PER_PORT`` selects between the two mappings and changes no pin
-or I/O cell.
+to the start of the same ring, which is always a row boundary.
+
+The unit takes no parameter of the variant, so that both variants share one
+shell netlist. The ``small_rings`` input selects the mapping of variant B
+and is driven by the core as a constant (0 in variant A, 1 in variant B).
+It chooses whether W[21:15] hold {local[4:0], address[19:18]} or
+local[6:0], and whether a burst carries from W[14] into W[15]. The two
+mappings share the rest of the address path.
 
 Data on both core ports is in stream order (byte 0 of a word is the byte at
 the word's address, keep contiguous from byte 0 and partial only on the last
@@ -282,6 +287,10 @@ transfers when both are high at a ``clk_core`` edge.
      - in
      -
      - SDRAM clock, its 144-degree copy, and the SDRAM domain reset
+   * - ``small_rings``
+     - in
+     - 1 bit
+     - 256 KiB rings of variant B, a constant
    * - ``write_valid`` [4], ``write_ready`` [4]
      - in, out
      - 1 bit each
@@ -384,7 +393,7 @@ read in the first cycle after reset, checks that nothing is taken before
 ``sdram_ready``, resets the SDRAM domain alone in mid-traffic, and checks
 ``ring_lost``, the error answers and the traffic after it. The runs cover
 fabric pin registers, the ECP5 I/O cell models at the shortest read round
-trip (2.9 ns), and variant B at the longest (5.6 ns). A fourth run gives the
+trip (2.9 ns), and the rings of variant B at the longest (5.6 ns). A fourth run gives the
 model a tRCD of 4 cycles and must fail. In simulation the engine also
 reports read data that arrives during a write job, and a stream flag that
 differs from the phase it stands for.

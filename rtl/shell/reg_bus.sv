@@ -2,7 +2,6 @@ module reg_bus
   import nvmetcp_pkg::*;
   import reg_bus_pkg::*;
 #(
-  parameter int CONNECTIONS_PER_PORT = 32,
   parameter int RESET_PULSE = 16
 ) (
   input  logic          clk,
@@ -14,6 +13,11 @@ module reg_bus
   output logic [3:0]    qspi_io_out,
   output logic          qspi_io_oe,
   output logic          irq_n,
+
+  // identification and window default of the variant, constant inputs
+  input  logic [15:0]   connections_per_port,
+  input  logic [7:0]    ring_bits,
+  input  logic [15:0]   window_default,
 
   output config_t       config_out,
   output soft_reset_t   soft_reset,
@@ -36,8 +40,6 @@ module reg_bus
 );
 
   localparam logic [31:0] IDENTITY = 32'h4e54_4350;
-  localparam int RING_BITS = CONNECTIONS_PER_PORT > 32 ? 18 : 20;
-  localparam logic [15:0] WINDOW_DEFAULT = CONNECTIONS_PER_PORT > 32 ? 16'd72 : 16'd144;
 
   // bus
   register_request_t request;
@@ -87,6 +89,8 @@ module reg_bus
   logic [7:0] retries;
   logic [7:0] syn_retries;
   logic [15:0] receive_window_init;
+  logic [15:0] window_written;
+  logic window_set;
   logic [23:0] forward_budget;
   logic [6:0] command_cap;
 
@@ -102,7 +106,8 @@ module reg_bus
       delack_ticks <= 8'd2;
       retries <= 8'd12;
       syn_retries <= 8'd5;
-      receive_window_init <= WINDOW_DEFAULT;
+      window_written <= '0;
+      window_set <= 1'b0;
       forward_budget <= 24'd32768;
       command_cap <= 7'd8;
     end else begin
@@ -116,7 +121,10 @@ module reg_bus
       if (at(16'h0054)) delack_ticks <= data[7:0];
       if (at(16'h0058)) retries <= data[7:0];
       if (at(16'h005c)) syn_retries <= data[7:0];
-      if (at(16'h0060)) receive_window_init <= data[15:0];
+      if (at(16'h0060)) begin
+        window_written <= data[15:0];
+        window_set <= 1'b1;
+      end
       if (at(16'h0064)) forward_budget <= data[23:0];
       if (at(16'h0068)) command_cap <= data[6:0];
     end
@@ -137,6 +145,9 @@ module reg_bus
     assign mac_packed[p] = port_mac[p];
     assign ip_packed[p] = port_ip[p];
   end
+
+  // the default comes in as data, so it cannot be a reset value of the register
+  assign receive_window_init = window_set ? window_written : window_default;
 
   assign config_out.port_mac = mac_packed;
   assign config_out.port_ip = ip_packed;
@@ -289,7 +300,7 @@ module reg_bus
     register_value = '0;
     case (address)
       16'h0000: register_value = IDENTITY;
-      16'h0004: register_value = {8'(RING_BITS), 8'd0, 16'(CONNECTIONS_PER_PORT)};
+      16'h0004: register_value = {ring_bits, 8'd0, connections_per_port};
       16'h0008: register_value = scratch;
       16'h0010: register_value = {23'd0, reset_active};
       16'h0018: register_value = {19'd0, irq_status};

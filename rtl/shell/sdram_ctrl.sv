@@ -1,7 +1,6 @@
 module sdram_ctrl
   import nvmetcp_pkg::*;
 #(
-  parameter int CONNECTIONS_PER_PORT = 32,
   parameter bit IO_CELLS = 1'b1,
   parameter int ID_BITS = 8,
   parameter int INIT_CYCLES = 27000,
@@ -13,6 +12,9 @@ module sdram_ctrl
   input  logic              clk_sdram,
   input  logic              clk_sdram_fwd,
   input  logic              rst_sdram,
+
+  // 256 KiB rings instead of 1 MiB, a constant of the variant
+  input  logic              small_rings,
 
   // retention writes, one segment from the word after eof to the next eof
   input  logic [3:0]        write_valid,
@@ -50,7 +52,6 @@ module sdram_ctrl
   output logic [7:0]        sdram_dqm
 );
 
-  localparam int RING_BITS = CONNECTIONS_PER_PORT > 32 ? 18 : 20;
   localparam int RETURN_DEPTH = 16;
 
   // sdram ready, seen in the core
@@ -300,13 +301,12 @@ module sdram_ctrl
   logic [63:0] dq_in;
 
   sdram_ctrl_engine #(
-    .RING_BITS(RING_BITS),
     .INIT_CYCLES(INIT_CYCLES),
     .REFRESH_INTERVAL(REFRESH_INTERVAL),
     .READ_DELAY((IO_CELLS ? 7 : 5) + COMMAND_STAGES),
     .RETURN_DEPTH(RETURN_DEPTH)
   ) engine (
-    .clk(clk_sdram), .rst(rst_sdram),
+    .clk(clk_sdram), .rst(rst_sdram), .small_rings(small_rings),
     .write_data(head_data), .write_valid(head_valid), .write_ready(head_ready),
     .request_data(request_head), .request_valid(request_head_valid), .request_ready(request_head_ready),
     .return_data(return_fifo_data), .return_valid(return_fifo_valid), .return_ready(return_fifo_ready),

@@ -1,5 +1,4 @@
 module sdram_ctrl_engine #(
-  parameter int RING_BITS = 20,
   parameter int INIT_CYCLES = 27000,
   parameter int INIT_REFRESHES = 8,
   parameter int REFRESH_INTERVAL = 1024,
@@ -17,6 +16,9 @@ module sdram_ctrl_engine #(
 ) (
   input  logic              clk,
   input  logic              rst,
+
+  // 256 KiB rings instead of 1 MiB, a constant of the variant
+  input  logic              small_rings,
 
   // retention write FIFO heads, {flags, data}
   input  logic [3:0][71:0]  write_data,
@@ -50,9 +52,6 @@ module sdram_ctrl_engine #(
   input  logic [63:0]       dq_in
 );
 
-  localparam int LOCAL_USED = 25 - RING_BITS;
-  localparam int OFFSET_WORDS = RING_BITS - 3;
-
   // command encodings {cs_n, ras_n, cas_n, we_n}
   localparam logic [3:0] CMD_NOP = 4'b0111;
   localparam logic [3:0] CMD_ACTIVE = 4'b0011;
@@ -65,16 +64,23 @@ module sdram_ctrl_engine #(
   // CAS latency 3, burst length 1, sequential
   localparam logic [12:0] MODE_VALUE = 13'h030;
 
-  function automatic logic [23:0] word_address(input logic [8:0] conn, input logic [19:0] address);
-    return {conn[8:7], conn[LOCAL_USED-1:0], address[RING_BITS-1:3]};
+  // Bits 21 to 15 of a word address hold the local index and offset bits 19
+  // and 18 with 1 MiB rings, and the whole local index with 256 KiB rings.
+  function automatic logic [23:0] word_address(input logic small_ring, input logic [8:0] conn,
+                                               input logic [19:0] address);
+    return {conn[8:7], small_ring ? {conn[6:0], address[17:3]} : {conn[4:0], address[19:3]}};
   endfunction
 
-  function automatic logic [23:0] next_word(input logic [23:0] word);
-    return {word[23:OFFSET_WORDS], word[OFFSET_WORDS-1:0] + 1'b1};
+  function automatic logic [23:0] next_word(input logic small_ring, input logic [23:0] word);
+    logic [15:0] low;
+    low = {1'b0, word[14:0]} + 1'b1;
+    return {word[23:17], small_ring ? word[16:15] : word[16:15] + low[15], low[14:0]};
   endfunction
 
-  function automatic logic [23:0] previous_word(input logic [23:0] word);
-    return {word[23:OFFSET_WORDS], word[OFFSET_WORDS-1:0] - 1'b1};
+  function automatic logic [23:0] previous_word(input logic small_ring, input logic [23:0] word);
+    logic [15:0] low;
+    low = {1'b0, word[14:0]} - 1'b1;
+    return {word[23:17], small_ring ? word[16:15] : word[16:15] - low[15], low[14:0]};
   endfunction
 
   // one byte funnel serves both directions, in three stages of 2:1
@@ -863,7 +869,7 @@ module sdram_ctrl_engine #(
       write_done <= 1'b1;
     end else begin
       if (take_write) begin
-        write_word <= word_address(source_header[28:20], source_header[19:0]);
+        write_word <= word_address(small_rings, source_header[28:20], source_header[19:0]);
         write_offset <= source_header[2:0];
         held_keep <= '0;
         write_first <= 1'b1;
@@ -871,7 +877,7 @@ module sdram_ctrl_engine #(
         write_done <= 1'b0;
       end
       if (queue_push) begin
-        write_word <= next_word(write_word);
+        write_word <= next_word(small_rings, write_word);
         write_first <= 1'b0;
       end
       if (stage_take) begin
@@ -923,7 +929,7 @@ module sdram_ctrl_engine #(
       read_shifted <= 1'b0;
       read_refetch <= 1'b0;
     end else if (request_ready) begin
-      read_word <= word_address(request_conn, request_address);
+      read_word <= word_address(small_rings, request_conn, request_address);
       read_left <= request_words;
       read_final <= request_words == 10'd1;
       read_first <= 1'b1;
@@ -935,12 +941,12 @@ module sdram_ctrl_engine #(
       // The write job that follows reuses the held word of the funnel, so an
       // unaligned read goes on by reading its last word again. That word is
       // only held, never returned, and takes no credit.
-      read_word <= previous_word(read_word);
+      read_word <= previous_word(small_rings, read_word);
       read_first <= 1'b1;
       read_row_start <= 1'b1;
       read_refetch <= 1'b1;
     end else if (issue_read) begin
-      read_word <= next_word(read_word);
+      read_word <= next_word(small_rings, read_word);
       if (!read_refetch) begin
         read_left <= read_left - 1'b1;
         read_final <= read_left == 10'd2;

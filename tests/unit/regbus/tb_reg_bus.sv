@@ -81,8 +81,10 @@ module tb_reg_bus;
   assign stat_event.retrain = events[33];
   assign stat_event.router_reject = events[34];
 
-  reg_bus #(.CONNECTIONS_PER_PORT(CONNECTIONS_PER_PORT)) dut (
+  reg_bus dut (
     .clk(clk), .rst(rst),
+    .connections_per_port(16'(CONNECTIONS_PER_PORT)), .ring_bits(CONNECTIONS_PER_PORT > 32 ? 8'd18 : 8'd20),
+    .window_default(CONNECTIONS_PER_PORT > 32 ? 16'd72 : 16'd144),
     .qspi_sck(sck), .qspi_cs_n(cs_n), .qspi_io_in(io), .qspi_io_out(slave_out), .qspi_io_oe(slave_oe),
     .irq_n(irq_n), .config_out(config_out), .soft_reset(soft_reset), .link_retrain(link_retrain),
     .status(status), .pll_lock(pll_lock), .ring_lost(ring_lost), .stat_event(stat_event),

@@ -7,6 +7,7 @@ module sdram_ctrl_ooc
   input  logic              rst_core,
   input  logic              clk_sdram,
   input  logic              rst_sdram,
+  input  logic              small_rings,
   input  logic [3:0]        write_valid,
   output logic [3:0]        write_ready,
   input  word_t             write_word [4],
@@ -35,7 +36,7 @@ module sdram_ctrl_ooc
 
   sdram_ctrl #(.IO_CELLS(1'b0)) unit (
     .clk_core(clk_core), .rst_core(rst_core), .clk_sdram(clk_sdram), .clk_sdram_fwd(clk_sdram),
-    .rst_sdram(rst_sdram),
+    .rst_sdram(rst_sdram), .small_rings(small_rings),
     .write_valid(write_valid), .write_ready(write_ready), .write_word(write_word),
     .write_conn(write_conn), .write_address(write_address),
     .request_valid(request_valid), .request_ready(request_ready), .request_conn(request_conn),

@@ -36,7 +36,7 @@ module sdram_ctrl_pins
   // core side inputs
   localparam int WORD_BITS = $bits(word_t);
   localparam int PORT_BITS = 1 + WORD_BITS + 9 + 20 + 1 + 9 + 20 + 13 + 8 + 1;
-  localparam int CHAIN_BITS = 4 * PORT_BITS;
+  localparam int CHAIN_BITS = 4 * PORT_BITS + 1;
 
   logic [CHAIN_BITS-1:0] chain;
 
@@ -66,7 +66,7 @@ module sdram_ctrl_pins
 
   sdram_ctrl unit (
     .clk_core(clk_core), .rst_core(rst_core), .clk_sdram(clk_sdram), .clk_sdram_fwd(clk_sdram_fwd),
-    .rst_sdram(rst_sdram),
+    .rst_sdram(rst_sdram), .small_rings(chain[CHAIN_BITS-1]),
     .write_valid(write_valid), .write_ready(write_ready), .write_word(write_word),
     .write_conn(write_conn), .write_address(write_address),
     .request_valid(request_valid), .request_ready(request_ready), .request_conn(request_conn),

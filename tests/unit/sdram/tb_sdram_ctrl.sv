@@ -106,10 +106,10 @@ module tb_sdram_ctrl;
   wire [7:0] sdram_dqm;
 
   sdram_ctrl #(
-    .CONNECTIONS_PER_PORT(CONNECTIONS_PER_PORT), .IO_CELLS(IO_CELLS), .INIT_CYCLES(INIT_CYCLES)
+    .IO_CELLS(IO_CELLS), .INIT_CYCLES(INIT_CYCLES)
   ) dut (
     .clk_core(clk_core), .rst_core(rst_core), .clk_sdram(clk_sdram), .clk_sdram_fwd(clk_sdram_fwd),
-    .rst_sdram(rst_sdram),
+    .rst_sdram(rst_sdram), .small_rings(RING_BITS == 18),
     .write_valid(write_valid), .write_ready(write_ready), .write_word(write_word),
     .write_conn(write_conn), .write_address(write_address),
     .request_valid(request_valid), .request_ready(request_ready), .request_conn(request_conn),
@@ -129,12 +129,15 @@ module tb_sdram_ctrl;
     .we_n(sdram_we_n), .ba(sdram_ba), .a(sdram_a), .dqm(sdram_dqm), .dq(sdram_dq)
   );
 
-  // connections under test, four a port with the highest local index among them
+  // Four connections a port are tested, the highest local index among them.
+  // Local 37 shares its low five bits with local 5, so a controller that used
+  // the mapping of the 1 MiB rings in variant B would put both in one ring.
   localparam int LOCAL_TOP = CONNECTIONS_PER_PORT - 1;
+  localparam int LOCAL_ALIAS = CONNECTIONS_PER_PORT > 32 ? 37 : 17;
 
   function automatic conn_t slot_conn(input int port, input int slot);
     int locals [4];
-    locals = '{0, 5, 17, LOCAL_TOP};
+    locals = '{0, 5, LOCAL_ALIAS, LOCAL_TOP};
     return conn_t'({2'(port), 7'(locals[slot])});
   endfunction
 
@@ -169,6 +172,10 @@ module tb_sdram_ctrl;
   bit stop_writers = 0;
   bit saturate = 0;
 
+  // a directed write takes this slot and start instead of random ones
+  int forced_slot = -1;
+  int forced_start = -1;
+
   task automatic write_segment(input int port);
     int slot;
     int start;
@@ -180,6 +187,8 @@ module tb_sdram_ctrl;
     slot = random_range(0, 3);
     while (reading[port * 4 + slot])
       slot = random_range(0, 3);
+    if (forced_slot >= 0)
+      slot = forced_slot;
     writing[port * 4 + slot] = 1;
 
     case (saturate ? 0 : random_range(0, 4))
@@ -191,6 +200,8 @@ module tb_sdram_ctrl;
       start = RING - REGION + random_range(0, REGION - 1);
     else
       start = random_range(0, REGION - length);
+    if (forced_start >= 0)
+      start = forced_start;
     for (int i = 0; i < length; i++)
       bytes[i] = 8'($random(seed));
     words = (length + 7) / 8;
@@ -483,6 +494,25 @@ module tb_sdram_ctrl;
     stop_writers = 1;
     stop_readers = 1;
     repeat (5000) @(posedge clk_core);
+
+    // ring separation: write slot 2 over slot 1's last segment, then read slot 1
+    begin
+      int swept;
+      swept = 0;
+      for (int p = 0; p < 4; p++)
+        if (last_length[p * 4 + 1] != 0) begin
+          forced_slot = 2;
+          forced_start = last_start[p * 4 + 1];
+          write_segment(p);
+          forced_slot = -1;
+          forced_start = -1;
+          repeat (SETTLE) @(posedge clk_core);
+          read_range(p, 1, last_start[p * 4 + 1], last_length[p * 4 + 1], 0);
+          swept = swept + 1;
+        end
+      if (swept == 0)
+        fail("no connection left for the ring separation check");
+    end
 
     if (memory.errors != 0)
       fail($sformatf("%0d SDRAM model errors", memory.errors));
