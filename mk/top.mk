@@ -15,9 +15,9 @@ top-test-A:
 top-test-B:
 	timeout 2700 $(TOP_RUN) --suite ci --variant B --jobs 5 --wall-limit 300
 
-# four-state run: no control output unknown after reset
-top-icarus:
-	timeout 3000 $(TOP_RUN) --suite icarus --variant A
+# four-state run on the synthesized netlist, because Icarus rejects constructs of the RTL
+top-icarus: flow-synth-A
+	timeout 3000 $(TOP_RUN) --suite icarus --variant A --netlist
 
 # each planted fault of the scoreboard path must make the smoke test fail
 top-plants:

@@ -3,6 +3,8 @@
 import argparse
 import concurrent.futures
 import os
+import re
+import shutil
 import subprocess
 import sys
 import time
@@ -38,12 +40,56 @@ def rtl_sources():
 
 
 HEAD_COPIES = {}
+COVERAGE = []
+NETLIST = []
 
 
 def sources(standin):
-    design = [ROOT / path for path in STANDIN_RTL] if standin else rtl_sources()
+    design = [ROOT / path for path in STANDIN_RTL] if standin else NETLIST or rtl_sources()
     design = [HEAD_COPIES.get(path, path) for path in design]
     return sorted((ROOT / "sim" / "ecp5").glob("*.v")) + design + MODELS + [HERE / "tb_top.sv"]
+
+
+def dut_defines(standin):
+    if standin:
+        return {"TB_DUT": "standin_top", "TB_STANDIN": 1}
+    if NETLIST:
+        return {"TB_DUT": "netlist_top"}
+    return {}
+
+
+def write_netlist(json_path, build, variant, log):
+    """Write the synthesized netlist as Verilog, with a wrapper that takes the parameter of tb_top."""
+    netlist = build / "netlist.v"
+    written = build / "netlist.new.v"
+    script = f"read_json {json_path}; rename plasencia_top plasencia_netlist; write_verilog -noattr {written}"
+    if run(["yosys", "-q", "-p", script], log):
+        return []
+
+    # an unchanged netlist keeps its time stamp, so that Verilator can skip its next run
+    if netlist.exists() and netlist.read_bytes() == written.read_bytes():
+        written.unlink()
+    else:
+        written.replace(netlist)
+    text = netlist.read_text(errors="replace")
+    start = text.find("module plasencia_netlist(")
+    body = text[start:text.find("endmodule", start)] if start >= 0 else ""
+    ports = re.findall(r"^\s*(input|output|inout)\s+(?:(\[[^]]+\])\s+)?(\w+);", body, re.M)
+    if not ports:
+        with open(log, "a") as out:
+            out.write(f"no ports found in {netlist}\n")
+        return []
+    declarations = ",\n".join(f"  {direction} {width + ' ' if width else ''}{name}" for direction, width, name in ports)
+    connections = ", ".join(f".{name}({name})" for _, _, name in ports)
+    connections_per_port = CONNECTIONS[variant]
+    wrapper = build / "netlist_top.sv"
+    wrapper.write_text(
+        "`timescale 1ns / 1ps\n\n"
+        f"module netlist_top #(\n  parameter int CONNECTIONS_PER_PORT = {connections_per_port}\n) (\n{declarations}\n);\n\n"
+        f"  initial\n    if (CONNECTIONS_PER_PORT != {connections_per_port})\n"
+        f"      $fatal(1, \"netlist of variant {variant} run with %0d connections a port\", CONNECTIONS_PER_PORT);\n\n"
+        f"  plasencia_netlist netlist ({connections});\n\nendmodule\n")
+    return [netlist, wrapper]
 
 
 def run(command, log, cwd=None):
@@ -62,19 +108,28 @@ def build_verilator(build, variant, standin, log):
         command += ["--public-flat-rw"]
     if os.environ.get("TOP_WAVES") == "1":
         command += ["--trace-fst", "--trace-structs"]
+    command += [f"-D{name}={value}" for name, value in dut_defines(standin).items()]
     if standin:
-        command += ["-DTB_DUT=standin_top", "-DTB_STANDIN", "-GSDRAM_INIT_CYCLES=2000"]
+        command += ["-GSDRAM_INIT_CYCLES=2000"]
+    if COVERAGE:
+        command += ["--coverage-line"]
     command += [cocotb_tools.config.share_dir / "lib" / "verilator" / "verilator.cpp", HERE / "public.vlt"]
     command += sources(standin)
     if run(command, log):
         return False
     jobs = os.environ.get("TOP_JOBS", "2")
-    return run(["make", "-j", jobs, "-C", build, "-f", "Vtop.mk", "VM_TRACE=0"], log) == 0
+    make = ["make", "-j", jobs, "-C", build, "-f", "Vtop.mk", "VM_TRACE=0"]
+    if NETLIST:
+        # the netlist's generated C++ takes about ten minutes a file at -Os and half a minute at -O0
+        make += ["OPT_FAST=-O0", "OPT_SLOW=-O0"]
+    return run(make, log) == 0
 
 
 def build_icarus(build, variant, standin, log):
     runner = get_runner("icarus")
-    defines = {"TB_DUT": "standin_top", "TB_STANDIN": 1} if standin else {}
+    defines = dut_defines(standin)
+    if os.environ.get("TOP_FF_UNKNOWN") == "1":
+        defines["ECP5_FF_UNKNOWN"] = 1
     parameters = {"CONNECTIONS_PER_PORT": CONNECTIONS[variant]}
     if standin:
         parameters["SDRAM_INIT_CYCLES"] = 2000
@@ -159,15 +214,29 @@ def main():
     parser.add_argument("--simulator", choices=("verilator", "icarus"), default=None)
     parser.add_argument("--rtl-from-head", default="",
                         help="comma-separated RTL files taken from the last commit, for a bring-up while they change")
+    parser.add_argument("--netlist", nargs="?", const="", default=None,
+                        help="run on the synthesized netlist (build/flow/<variant>/synth.json unless a path is given)")
+    parser.add_argument("--coverage", action="store_true", help="line coverage of the RTL, one file a test")
     args = parser.parse_args()
 
     simulator = args.simulator or ("icarus" if args.suite == "icarus" else "verilator")
     standin = args.suite == "models"
     name = f"models_{simulator}" if standin else f"{simulator}_{args.variant}"
+    if args.netlist is not None:
+        name += "_netlist"
+    if args.coverage:
+        name += "_coverage"
+        COVERAGE.append(True)
     if os.environ.get("TOP_PUBLIC") == "1":
         name += "_public"
+    if os.environ.get("TOP_FF_UNKNOWN") == "1":
+        name += "_unknown"
     build = Path(args.build).resolve() / "top" / name
     build.mkdir(parents=True, exist_ok=True)
+    if args.coverage and (simulator != "verilator" or args.netlist is not None or standin):
+        sys.exit("run_top.py: coverage is taken of the RTL under Verilator only")
+    if args.coverage:
+        shutil.rmtree(build / "coverage", ignore_errors=True)
     for path in filter(None, args.rtl_from_head.split(",")):
         copy = build / "head" / Path(path).name
         copy.parent.mkdir(exist_ok=True)
@@ -181,7 +250,16 @@ def main():
     misses = {} if args.no_known or args.suite == "plants" else known_misses(Path(args.known), args.variant)
 
     outcome = {}
-    if not standin and not TOP_FILE.exists():
+    netlist_json = None
+    if args.netlist is not None:
+        netlist_json = Path(args.netlist or Path(args.build) / "flow" / args.variant / "synth.json").resolve()
+    if netlist_json and netlist_json.exists():
+        NETLIST.extend(write_netlist(netlist_json, build, args.variant, log))
+    if netlist_json and not netlist_json.exists():
+        outcome = {test: ("fail", f"{netlist_json} does not exist") for test in names}
+    elif netlist_json and not NETLIST:
+        outcome = {test: ("fail", f"netlist not written, see {log}") for test in names}
+    elif not standin and not TOP_FILE.exists():
         outcome = {test: ("fail", "rtl/top/plasencia_top.sv does not exist") for test in names}
     else:
         started = time.monotonic()
@@ -206,10 +284,15 @@ def main():
         results.unlink(missing_ok=True)
         runner = get_runner(simulator)
         started = time.monotonic()
+        plusargs = []
+        if args.coverage:
+            coverage = build / "coverage" / f"{tag}.dat"
+            coverage.parent.mkdir(exist_ok=True)
+            plusargs.append(f"+verilator+coverage+file+{coverage}")
         try:
             runner.test(hdl_toplevel="tb_top", hdl_toplevel_lang="verilog", test_module=suites.MODULES[args.suite],
                         testcase=[test], build_dir=build, test_dir=HERE, results_xml=str(results),
-                        extra_env=dict(env, TOP_PLANT=plant), log_file=build / f"run_{tag}.log")
+                        extra_env=dict(env, TOP_PLANT=plant), log_file=build / f"run_{tag}.log", plusargs=plusargs)
         except (SystemExit, RuntimeError) as error:
             print(f"{tag}: simulator ended with {error}")
         print(f"{tag}: {time.monotonic() - started:.0f} s", flush=True)

@@ -1,0 +1,143 @@
+Line coverage of the RTL by the top-level testbench
+====================================================
+
+``run_top.py --coverage`` builds ``tb_top`` with ``--coverage-line`` and has
+each test write its own data file (``build/top/verilator_<V>_coverage/coverage/<test>.dat``).
+``tests/cases/coverage/report.py`` merges the files with
+``verilator_coverage``, keeps the lines of ``rtl/``, and reports each unit
+against the 90% target. A unit is a file, or the files that share its
+prefix (``link_*`` is ``link_rx``, ``rgmii_*`` and ``mdio_master`` are
+``rgmii_mac``, ``qspi_slave`` and ``reg_bus_*`` are ``reg_bus``, and so on).
+The uncovered lines of each unit are grouped by cause. A cause is written in
+``tests/cases/coverage/causes.txt`` as a unit pattern and an expression on
+the line's text, so it follows the line when the line moves. Lines that
+match no cause are listed under "no cause written yet". The report fails
+when a unit is below 90%.
+
+``make coverage-A`` and ``make coverage-B`` run the full suite, which
+contains the CI suite, with two simulators at once (``COVERAGE_SUITE=ci``
+gives the CI suite alone). They are full-size targets, outside CI.
+
+The run below is of the CI suite of variant A on a copy of commit
+``82fa1c5``. It was split into two runner processes of one simulator each,
+because the two cores of this run were shared with the netlist smoke test
+of variant B for its first part:
+
+.. code-block:: sh
+
+   TOP_JOBS=1 python3 tests/top/run_top.py --suite ci --variant A --coverage --jobs 1 --wall-limit 900 --tests <first 14>
+   TOP_JOBS=1 python3 tests/top/run_top.py --suite ci --variant A --coverage --jobs 1 --wall-limit 900 --tests <last 13> --build build2
+   python3 tests/cases/coverage/report.py --output build/coverage/A_ci \
+     build/top/verilator_A_coverage/coverage/*.dat build2/top/verilator_A_coverage/coverage/*.dat
+
+Results
+-------
+
+All 27 tests passed with coverage. The two coverage builds took 239 s and
+280 s with one compiler job, and the tests took 20 s to 85 s each. Four of
+the 20 units that have coverage points are below 90% (``link_rx`` has 799 of
+888 lines, 89.98%). The units not listed below (``cdc_fifo``,
+``cdc_fifo_reset``, ``clk_rst``, ``clock_monitor``, ``csum16_64``,
+``plasencia_top``, ``reset_sync``, ``sync_bit``, ``toggle_sync``) are at 98.7%
+or above. ``pdu_gearbox`` is not part of the design and has no coverage
+points.
+
+.. list-table:: CI suite, variant A, ``82fa1c5``
+   :header-rows: 1
+
+   * - Unit
+     - Lines
+     - Hit
+     - Percent
+     - Target
+   * - ``capsule_queue``
+     - 1,600
+     - 1,304
+     - 81.5
+     - missed
+   * - ``conn_state``
+     - 1,171
+     - 1,100
+     - 93.9
+     - met
+   * - ``crc32_64``
+     - 35
+     - 9
+     - 25.7
+     - missed
+   * - ``frame_router``
+     - 67
+     - 63
+     - 94.0
+     - met
+   * - ``link_rx``
+     - 888
+     - 799
+     - 90.0
+     - missed
+   * - ``pdu_builder``
+     - 295
+     - 262
+     - 88.8
+     - missed
+   * - ``reg_bus``
+     - 275
+     - 261
+     - 94.9
+     - met
+   * - ``rgmii_mac``
+     - 381
+     - 347
+     - 91.1
+     - met
+   * - ``rx_parser``
+     - 453
+     - 424
+     - 93.6
+     - met
+   * - ``sdram_ctrl``
+     - 648
+     - 633
+     - 97.7
+     - met
+   * - ``tx_scheduler``
+     - 1,018
+     - 970
+     - 95.3
+     - met
+
+Causes
+------
+
+The causes written so far cover 65 of the 660 uncovered lines. The report
+lists the other 595 under "no cause written yet".
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Lines
+   * - ``crc32_64`` and ``capsule_queue_crc`` build their xor tables in
+       functions that run as constants during elaboration, which Verilator
+       counts as lines but never runs. Without them ``crc32_64`` has all 9 of
+       its lines covered.
+     - 26 and 22
+   * - C2HTermReq responses of ``pdu_builder``, which no top-level test
+       provokes (only the lines that name them, the rest of that branch is
+       not yet matched)
+     - 3
+   * - default branches of case statements whose items are complete
+     - 14
+
+The largest groups without a written cause are in ``capsule_queue`` (the
+walk and waiting paths of shared chunks, the FIN and drained reports and
+window events, 270 lines), ``link_rx`` (89 lines, 50 of them in the delivered,
+Ready, Abort done and window operations of the ``link_credit`` engine) and ``conn_state``
+(70 lines). These need a reading of each branch against the tests, which
+has not been done.
+
+Not run
+-------
+
+The full suite of either variant and the CI suite of variant B were not run
+with coverage. Coverage is taken of the RTL, not of the netlist.

@@ -1,0 +1,12 @@
+`timescale 1ns / 1ps
+
+module PFUMX (
+  input  ALUT,
+  input  BLUT,
+  input  C0,
+  output Z
+);
+
+  assign Z = C0 ? ALUT : BLUT;
+
+endmodule
