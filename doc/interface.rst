@@ -437,9 +437,10 @@ These come from the chapters named, which give the rules in full.
    * - a repeated FIN report, or one for a connection being aborted
      - no second drained report, or ignored (capsule_queue, Closing)
    * - several connections waiting for shared chunks of the capsule pool
-     - served in the order in which they asked, and each one's window stays
-       at the bytes that its chunks back until it is served (capsule_queue,
-       Capsule pool)
+     - each port has its own share of 64 chunks and its own request queue; a
+       request that cannot be served moves to the back of its port's queue,
+       and each one's window stays at the bytes that its chunks back until it
+       is served (capsule_queue, Capsule pool)
    * - array Close item and a C2HTermReq teardown of one connection
      - the Close resets at once with RST, the C2HTermReq teardown resets
        only once the C2HTermReq itself is acknowledged, and neither is

@@ -10,6 +10,7 @@ CAPSULE_SOURCES := rtl/common/nvmetcp_pkg.sv rtl/core/capsule_queue_pkg.sv rtl/c
 capsule-test:
 	timeout 900 $(PYTHON) tests/unit/capsule/run_capsule.py --build $(BUILD)
 	timeout 900 $(PYTHON) tests/unit/capsule/run_capsule.py --build $(BUILD) --plants
+	timeout 900 $(PYTHON) tests/unit/capsule/test_pool.py --build $(BUILD) --plants
 
 capsule-ooc:
 	PYTHON=$(PYTHON) flow/ooc/run_ooc.sh -f 120 -s "1 2" -o $(BUILD)/capsule/ooc/capsule_tb capsule_tb $(CAPSULE_SOURCES)

@@ -20,7 +20,12 @@ Reassembly
 
 One engine serves the four ports. It takes one TCP segment at a time, chosen
 round robin over the ports that have a segment waiting, and works at one
-input word per cycle. At the first word of a segment it loads the
+input word per cycle. The words of the chosen port pass a FIFO of four
+entries, so that ``rx_ready`` comes from a flip-flop. The ready is made
+without the word that the engine takes in the same cycle, so the FIFO holds
+up to three words to keep one word a cycle. It takes nothing after the
+segment's last word, and the next segment is chosen from the ports' own
+``rx_valid``. At the first word of a segment it loads the
 connection's receive context from a table, and after the last word it writes
 the context back. PDUs may be split anywhere, in any number of segments, interleaved with
 segments of other connections.
@@ -146,7 +151,11 @@ that the window admits is backed as described below. The queue engine counts
 which chunks each connection holds. A connection owns a reservation of 4
 chunks in variant A and 1 chunk in variant B, and it may hold up to 32 chunks
 of the shared part (768 less the reservations of the 128 or 512 connection
-numbers, 256 chunks in both variants).
+numbers, 256 chunks in both variants). The shared part is split into four
+port shares of 64 chunks, and a connection takes shared chunks only from the
+share of its own port, so connections that hold chunks on one port never
+delay a capsule on another. A share holds four Fabrics Connects at once (13
+shared chunks each in variant A, 16 in variant B).
 
 .. list-table::
    :header-rows: 1
@@ -155,29 +164,38 @@ numbers, 256 chunks in both variants).
    * - Event
      - Chunk count
    * - common header of a capsule with at most 1,024 bytes of data
-     - all its chunks are charged to the shared part if no connection waits
-       for the shared part, the shared part has them and the connection holds
-       at most 32 shared chunks with them. Otherwise they are charged to the
-       free part of the reservation if it is large enough. Otherwise the free
-       part of the reservation is charged, the connection waits for the rest,
-       and it joins the queue of shared requests once.
-   * - head of the request queue
-     - served when the shared part has the chunks still wanted and the
-       connection then holds at most 36 (A) or 33 (B) chunks in all, in the
-       order in which the requests were made. A request of a connection that
-       no longer waits is dropped.
+     - all its chunks are charged to the port's share if no connection of the
+       port waits for shared chunks, the share has them and the connection
+       holds at most 32 shared chunks with them. Otherwise they are charged to
+       the free part of the reservation if it is large enough. Otherwise the
+       free part of the reservation is charged, the connection waits for the
+       rest, and it joins its port's request queue once.
+   * - a request in a pass over the port's request queue
+     - served when the port's share has the chunks still wanted and the
+       connection then holds at most 36 (A) or 33 (B) chunks in all. A
+       request that cannot be served goes to the back of the queue. A request
+       of a connection that no longer waits is dropped.
    * - capsule streamed to the array, rejected for a bad data digest, or
        answered with SGL Descriptor Type Invalid
      - its chunks go back to the reservation first, so that the window can
-       open, and the rest to the shared part
+       open, and the rest to the port's share
    * - Abort done
      - every chunk still counted for the connection goes back
 
+A pass looks at every request in the port's queue once, in queue order, and
+starts whenever chunks come back to the port's share and whenever a request
+joins the queue. Because a request that cannot be served moves to the back,
+a connection at its own limit or a Connect that needs more than the share
+has left never holds up the smaller requests behind it. Note that a pass
+gives no fairness within a port, so a large request can wait while smaller
+ones of the same port are served.
+
 A chunk count is kept per connection, not per capsule, because any chunk of
 the pool serves any capsule. The count of a capsule given back therefore
-need not be the one it was charged, only the sum is kept. A request queue of
-512 entries never overflows, because a connection has at most one entry in
-it (the entry's flag stays set through an abort and a reuse of the number).
+need not be the one it was charged, only the sum is kept. A port's request
+queue of 128 entries never overflows, because a connection has at most one
+entry in it (the entry's flag stays set through an abort and a reuse of the
+number).
 
 The streamer gives the chunks of a forwarded capsule back after its last
 word has been read, and an Abort done waits until the streamer is idle, so
@@ -225,8 +243,8 @@ it never moves left. Note that the edge is measured from the bytes that the
 unit has received, which never run ahead of ``RCV.NXT``, so the window that
 ``conn_state`` offers never exceeds the cap.
 
-In normal operation the shared part has room, so every capsule is charged to
-it, the reservation stays free and the window returns to the cap after every
+In normal operation the port's share has room, so every capsule is charged
+to it, the reservation stays free and the window returns to the cap after every
 segment. A Fabrics Connect with 1,024 bytes of data then arrives in pieces of
 the cap (about 8 segments in variant A and 15 in variant B), and a host that
 waits for a full window is never held inside a capsule. The test
@@ -247,7 +265,8 @@ and takes the head of the chosen port's ring, so connections within a port
 are also served round robin. The port is chosen in one idle cycle and taken
 in the next, so that the counts changed by the last job have settled. A port is eligible while the link is up and no
 retrain is being settled, it has a free tag, an array command slot and a
-completion descriptor, and its forwarding count is below ``forward_budget``.
+completion descriptor, its forwarding count is below ``forward_budget``,
+and its response and space registers and its drained report are free.
 The budget compare is made for one port a cycle. A port's result is cleared
 whenever its count changes and is made again within four cycles, so a stale
 result can only delay a command. A port's slot count is capped at 64, its
@@ -294,7 +313,10 @@ Outstanding command table
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The table has one entry per tag in 3 EBR. Tags are {port, index}, 64 per
-port, and each port's free tags are a FIFO.
+port, and each port's free tags are a FIFO. The 256 entries above the tags,
+in the same EBR, hold the reject lists of the four ports (64 entries each),
+in which an entry keeps the connection, CID, digest settings and status of a
+rejected capsule in the tag entry's fields.
 
 .. list-table::
    :header-rows: 1
@@ -332,9 +354,10 @@ it and its own buffer is empty.
 Connection table
 ~~~~~~~~~~~~~~~~
 
-The connection table has 512 entries of 104 bits in 3 EBR. Reset and Abort
+The connection table has 512 entries of 106 bits in 3 EBR. Reset and Abort
 done leave an entry with every field zero except its window (the SYN-ACK
-window) and, after Abort done, its ring and request flags.
+window) and, after Abort done, its ring, request and retry flags and what it
+still owes.
 
 .. list-table::
    :header-rows: 1
@@ -355,9 +378,21 @@ window) and, after Abort done, its ring and request flags.
    * - FIN, drained
      - 1, 1
      - FIN reported, drained report made
-   * - header digest
+   * - header digest, data digest
+     - 1, 1
+     - from the ICReq, the header digest sets the window cap
+   * - retry
      - 1
-     - from the ICReq, sets the window cap
+     - the connection is in its port's retry list
+   * - ICResp, C2HTermReq, teardown owed
+     - 1, 1, 1
+     - owed to a full port register (Stalled ports)
+   * - teardown reset, reuse owed
+     - 1, 1
+     - ``reset`` bit of the owed teardown, Abort done not yet reported
+   * - broken
+     - 1
+     - the flush found the queue's chain broken
    * - head, tail
      - 10, 10
      - first chunk of the oldest queued capsule, last chunk of the newest
@@ -368,8 +403,9 @@ window) and, after Abort done, its ring and request flags.
      - 7
      - commands forwarded and not completed
    * - undelivered
-     - 30
-     - read bytes forwarded and not yet delivered
+     - 25
+     - read bytes forwarded and not yet delivered, below 2^25 because a read
+       is forwarded only while the port's count is below 2^24
    * - offered
      - 8
      - receive window beyond the last byte received
@@ -387,10 +423,13 @@ window) and, after Abort done, its ring and request flags.
 CQE dword 2 table
 ~~~~~~~~~~~~~~~~~
 
-A table of 512 entries of 32 bits in 1 EBR keeps dword 2 (SQ identifier and
+A table of 512 entries of 35 bits in 1 EBR keeps dword 2 (SQ identifier and
 SQ head pointer) of the last CQE from the array on each connection. It is
-written by every completion, by the forwarding of a Fabrics Connect, and
-cleared at Abort done. Every CQE that the unit makes carries it.
+written by every completion of a connection that is not aborting, by the
+forwarding of a Fabrics Connect, and cleared at Abort done. Every CQE that
+the unit makes carries it. A terminated connection needs no CQE, so while
+its C2HTermReq is owed the entry holds the request's FES code (3 bits) and
+FEI instead, and it is cleared once the request has been given.
 
 Completions
 -----------
@@ -411,12 +450,17 @@ builder takes it, before the completion is released. The builder accepts a
 response request only after every frame word that it has already taken, and
 it builds PDUs in the order in which it took them. The test
 ``completion_follows_data`` checks the first two steps at the unit's ports.
+A completion is taken only while the response register of its tag's port is
+free (Stalled ports).
 
 Retrain
 -------
 
 ``link_retrain`` marks a retrain. Slot counts drop to zero, no command is
-decided, and the engine walks all 256 tags. Each valid tag is freed and its
+decided, and the engine walks all 256 tags. The walk returns to the idle
+state after every answer and at the end of each port's 64 tags, and it goes
+on at the next tag once that tag's port has a free response register, so the
+other jobs are served in between. Each valid tag is freed and its
 command answered with Transient Transport Error (status code type 0h, status
 code 22h, DNR clear) in a CQE whose CID is the command's and whose dword 2
 comes from the table above. Slots are not
@@ -430,9 +474,9 @@ Aborts
 
 An abort starts on a closed report from ``conn_state``, a Close item from the
 array, or a C2HTermReq or H2CTermReq of the connection. The engine marks the
-connection aborting, frees every queued capsule (a walk of the queue's chain
-from its head to the tail's last chunk), marks the receive context
-dead, and hands an Abort request for the connection to ``link_rx``. When the
+connection aborting, frees every queued capsule (Flush below), marks the
+receive context dead, and hands an Abort request for the connection to
+``link_rx``. When the
 reassembly engine finds a capsule of that connection half written, it
 returns the capsule's written chunks to the free list. The chunk counts of
 the connection are settled at Abort done, which waits until the streamer is
@@ -443,6 +487,33 @@ C2HTermReq has been acknowledged. The ``reset`` bit of ``teardown`` tells the
 two apart (1 at once, 0 after the acknowledgement), because an idle
 connection sends no segment that could carry the acknowledgement. Completions of an aborting connection free their tags but are
 not answered, and their descriptors are returned at once.
+
+Flush
+~~~~~
+
+The queued capsules of a connection form one chain from the head capsule's
+first chunk to the tail capsule's last chunk, and that chain can hold no more
+chunks than the connection holds (its reserved and shared counts, at most 36
+in variant A and 33 in variant B). The flush follows the chain twice. The
+first walk frees nothing and stops at that bound. If it has met the tail's
+last chunk, the second walk frees every chunk up to it, two cycles a chunk.
+
+If the first walk reaches the bound without meeting the tail's last chunk,
+the chain is broken, and the unit reports it and goes on:
+
+* ``pool_error`` is high for one cycle, and no chunk of the queue is freed,
+  so a chunk of another capsule or of the free stack is never freed twice.
+* The abort goes on as usual (Abort to ``link_rx``, teardown or closed
+  acknowledgement, dead context), and every other connection is unaffected.
+* At Abort done the port's share keeps the connection's shared chunks and
+  also gives up as many chunks as the reservation held, because those
+  chunks are lost to the free stack. The share can go below zero, and its
+  requests then wait until chunks come back.
+* The lost chunks come back only with a reset of ``clk_core``.
+
+The walks of the streamer and of a forward are bounded by the capsule's own
+chunk count, so a broken link there ends the walk at a wrong chunk and is not
+detected.
 
 The reassembly engine takes a control request (mark dead, mark fresh) only
 between segments, and inside a segment it waits for the queue engine to take
@@ -473,15 +544,19 @@ Closing
 -------
 
 A host closes its connection with a FIN, after which it still receives. The
-FIN report from ``rx_parser`` (``fin_*``) marks the connection closing.
-Capsules already received stay queued and are forwarded in turn, and
+FIN report from ``rx_parser`` (``fin_*``) marks the connection closing. It
+is taken only if the reassembly engine's input FIFO held no word of its
+port in the cycle before. A word that enters the FIFO in that cycle belongs
+to another connection, because ``rx_parser`` reports a FIN only after the
+connection's last byte has been taken. Capsules already received stay queued and are forwarded in turn, and
 forwarded commands complete as usual. Once a closing connection has no
 queued capsule, no forwarded command, no capsule being reassembled and no
 capsule waiting for chunks, the unit reports it drained (``drained_*``), and
 ``conn_state`` then asks for its FIN. The report is made once per connection
 number between two Abort dones, and only after the port's last CapsuleResp
-request has been taken by ``pdu_builder``, so every PDU of the connection
-has been handed to the builder before the image's FIN is asked for.
+request has been taken by ``pdu_builder`` and its reject list is empty, so
+every PDU of the connection has been handed to the builder before the
+image's FIN is asked for.
 
 ``rx_parser`` makes the FIN report only after every payload byte before the
 FIN has been taken on ``rx_word``. The unit relies on this, because it cannot
@@ -489,6 +564,83 @@ tell a report that overtakes the last segment from a late segment, and it
 would then report the connection drained with a capsule still to come. The closed report keeps its meaning: the
 connection has ended, normally after the image's FIN has been acknowledged,
 and the unit aborts it.
+
+Stalled ports
+-------------
+
+Each port has one register for each of its outputs (``space``,
+``response``, ``teardown``, ``reuse`` and ``drained``), and a port's
+``conn_state`` or ``pdu_builder`` may leave it full for any time. No job of
+the shared engine waits for one of these registers. An output that cannot
+be given at once is owed instead: the connection entry notes what is owed,
+and the connection joins the port's retry list once (128 entries a port, one
+for each connection number). A retry starts only when every output register
+of its port is free, so it never waits either. It gives one owed response
+and the owed teardown or reuse report, and, if a space return or drained
+report is owed, it then moves the window and makes the drained report as
+after a segment. A connection that still owes something joins the back of
+the list again.
+
+The answers to reassembly events are always owed in this way (the ICResp,
+and the C2HTermReq with its teardown or the teardown of an H2CTermReq), so
+the reassembly engine never waits for a port. They leave a few cycles after
+the event when the port's registers are free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Output
+     - Not given at once
+     - Given later
+   * - receive space
+     - the window stays where it is
+     - by the retry, up to the window target of that moment
+   * - drained report
+     - the report is not made
+     - by the retry, if the connection is still drained
+   * - ICResp
+     - always owed, and the connection's capsules are not forwarded until
+       it has been given
+     - by the retry, with the digest settings of the ICReq
+   * - C2HTermReq and its teardown (``reset`` 0), teardown of an H2CTermReq
+       (``reset`` 1)
+     - always owed, FES and FEI kept in the connection's dword 2 entry
+     - together, by one retry
+   * - teardown of a Close item
+     - owed with ``reset`` 1 when the teardown register is full
+     - by the retry
+   * - reuse report
+     - always given by a retry after Abort done
+     - after any owed teardown, once the fresh mark has been taken
+   * - CapsuleResp of a rejected capsule
+     - always kept in the port's reject list (64 entries)
+     - when the port's response register is free, a descriptor is left and
+       the port's retry list is empty, so that an owed ICResp goes first
+   * - CapsuleResp of a completion
+     - the completion item is not taken
+     - when the port's response register is free
+   * - CapsuleResp of a retrain sweep
+     - the sweep leaves the port's tags for later
+     - when the port's response register is free
+
+A port whose ``space_ready``, ``response_ready``, ``teardown_ready``,
+``reuse_ready`` or ``drained_ready`` stays low therefore sees nothing beyond
+what its registers hold, and it forwards no command while its response or
+space register is full. Once its inputs are high again it receives every
+owed output: space that brings each of its connections to its window target,
+one ICResp for every ICReq, the C2HTermReq and teardown of every terminated
+connection, one CapsuleResp for every rejected capsule, and the reuse report
+of every Abort done. The other ports meanwhile go on reassembling,
+forwarding and answering as if nothing were held.
+
+Two cases reach other ports. A completion for a port whose response
+register is full waits at ``link_rx``, and the items behind it on the link
+wait with it, because the link delivers in order. A port whose reject list
+holds 64 capsules not yet answered makes the reassembly engine wait at the
+next rejected capsule of that port, and so every port. This takes 64
+rejected capsules on one port while its response register or its
+descriptors are held.
 
 Ports
 -----
@@ -498,9 +650,12 @@ The parameters are ``CONNECTIONS_PER_PORT`` (32 or 128, default 32),
 (768).
 
 Every valid/ready pair transfers when both are high at a clock edge. Outputs
-hold their value until taken. A ready that the unit drives is a one-cycle
-pulse, and the unit looks at that input again only in the cycle after the
-pulse. Arrays marked [4] have one element per port.
+hold their value until taken. ``rx_ready`` and ``window_ready`` come from
+flip-flops and stay high while the unit can take a transfer. Every other
+ready that the unit drives is a one-cycle pulse, and the unit looks at that
+input again only in the cycle after the pulse. Every valid, ready and data
+output of the unit comes from a flip-flop (``lookup_entry`` from the block
+RAM's output). Arrays marked [4] have one element per port.
 
 .. list-table::
    :header-rows: 1
@@ -528,7 +683,8 @@ pulse. Arrays marked [4] have one element per port.
    * - ``window_valid``, ``window`` [4], ``window_ready``
      - in
      - ``window_event_t``
-     - send window opened or closed, from ``conn_state``
+     - send window opened or closed, from ``conn_state``, taken into a
+       one-entry register per port
    * - ``space_valid``, ``space`` [4], ``space_ready``
      - out
      - ``receive_space_t``
@@ -615,6 +771,10 @@ pulse. Arrays marked [4] have one element per port.
      - in
      - ``conn_t``, 12 bits
      - length of a frame that the router accepted
+   * - ``pool_error``
+     - out
+     - pulse
+     - a flush found a broken chunk chain (Aborts below)
    * - ``ready``
      - out
      - 1 bit
@@ -638,21 +798,21 @@ Resources
    * - receive context
      - 5
      - 512 x 180
-   * - outstanding command table
+   * - outstanding command table and reject lists
      - 3
-     - 256 x 76
+     - 512 x 76
    * - connection table
      - 3
-     - 512 x 103
+     - 512 x 106
    * - CQE dword 2
      - 1
-     - 512 x 32
+     - 512 x 35
    * - chunk chain and free chunks (two ports)
      - 1
      - 768 x 10
-   * - port rings, shared requests and free tags (two ports)
+   * - port rings, retry lists, request queues and free tags (two ports)
      - 1
-     - 2,048 x 9 (512 x 7, 512 x 9 and 256 x 6)
+     - 2,048 x 9 (512 x 7, 512 x 7, 512 x 9 and 256 x 6)
    * - total
      - 38
      - budget 32
@@ -690,22 +850,26 @@ see a break of the rule.
        event. A push writes the entry of a chunk whose link has already been
        read, and the refill reads the entry of a free chunk in a cycle
        without a push.
-   * - port rings, shared requests, free tags
+   * - port rings, retry lists, request queues, free tags
      - a port does not read in a cycle in which it writes, the two ports serve
        different parts of the memory, and a read that is used is of the head
        of a FIFO that is not empty. The write goes to the tail, which shares
        the head's address only when the FIFO is full and nothing more can be
        written.
-   * - outstanding command table
+   * - outstanding command table, reject lists
      - the router reads and writes for one frame at a time, and the engine's
-       reads and writes wait as described under Outstanding command table
+       reads and writes wait as described under Outstanding command table.
+       A reject list entry is read only at the head of a list that is not
+       empty, while the write goes to its tail.
 
-The logic of ``capsule_queue`` and ``frame_router`` together is 4,930 LUT4,
-464 CCU2C and 38 EBR in variant A (4,903 LUT4, 462 CCU2C and 38 EBR in
-variant B) against a budget of 3,000 LUT4 and 32 EBR for this unit, and
-variant A reaches 100.44 MHz (seed 1) and 104.23 MHz (seed 2) out of context
-against the 120 MHz target (run 10i of the run record Out-of-context runs of
-capsule_queue). Neither budget nor the timing target is met.
+The logic of ``capsule_queue`` and ``frame_router`` together is 5,720 LUT4,
+462 CCU2C, 19 DPR16X4 and 38 EBR in variant A (5,648 LUT4, 459 CCU2C, 19
+DPR16X4 and 38 EBR in variant B at run 11h) against a budget of 3,000 LUT4
+and 32 EBR for this unit, and variant A reaches 103.59 MHz (seed 1) and
+99.83 MHz (seed 2) out of context against the 120 MHz target (run 11i of the
+run record Out-of-context runs of capsule_queue: port isolation). Neither budget
+nor the timing target is met. The input FIFO of the reassembly engine is
+mapped to the 19 LUT RAM cells.
 
 Departures from the resources chapter
 -------------------------------------
@@ -721,11 +885,11 @@ part and window caps, and departs from it in its memories:
   capsules therefore share one table with two ports (1 EBR).
 * The chapter leaves 8 EBR for the receive context, the outstanding command
   table and the connection accounting. The unit needs 11 for these (a
-  180-bit context, a 76-bit tag entry and a 103-bit connection entry) and 2
+  180-bit context, a 76-bit tag entry and a 106-bit connection entry) and 2
   more for tables that the chapter does not count: the CQE dword 2 table
-  (512 x 32 bits, more than the 18,432 bits of one EBR can hold with any
-  other table) and the memory of the port rings, the shared request queue
-  and the free tags.
+  (512 x 35 bits, more than the 18,432 bits of one EBR can hold with any
+  other table) and the memory of the port rings, the retry lists, the
+  request queues and the free tags.
 
 With the pool at 24 EBR the unit uses 38 EBR, which is what the device's
 114 (A) and 138 (B) EBR leave for this unit beside the others, and 6 more

@@ -129,9 +129,12 @@ that comes out of the shared part, 4 KiB (64 chunks) for every two EBR.
 
 Each connection has a reservation of chunks that nobody else can take, and
 the rest of the pool is shared. A connection may use its reservation and up
-to 32 shared chunks. Shared chunks are given out in the order in which they
-were asked for, so a request for a Connect capsule cannot be starved by small
-ones.
+to 32 shared chunks. The shared part is split into four port shares of 64
+chunks, so stalled connections on one port cannot take the chunks that a
+Connect on another port needs. A share holds the shared chunks of four
+Connect capsules at once (13 each in variant A, 16 in variant B). Within a
+port, a request that cannot be served moves behind the others, so a
+connection at its own limit never holds up smaller requests of its port.
 
 Generated:
 

@@ -85,6 +85,7 @@ module capsule_queue
   input  logic [11:0] delivered_bytes,
   output logic        delivered_ready,
 
+  output logic        pool_error,
   output logic        ready
 );
 
@@ -116,11 +117,13 @@ module capsule_queue
   conn_t control_conn;
   logic rx_ready_init;
 
+  logic [PORTS-1:0] rx_busy;
+
   capsule_queue_rx #(
     .CONNECTIONS_PER_PORT(CONNECTIONS_PER_PORT)
   ) reassembly (
     .clk, .rst,
-    .in_word(rx_word), .in_conn(rx_conn), .in_valid(rx_valid), .in_ready(rx_ready),
+    .in_word(rx_word), .in_conn(rx_conn), .in_valid(rx_valid), .in_ready(rx_ready), .in_busy(rx_busy),
     .pool_write, .pool_address(pool_write_address), .pool_data(pool_write_data),
     .chain_write, .chain_chunk(chain_write_chunk), .chain_next(chain_write_next),
     .free_valid, .free_chunk, .free_pop,
@@ -170,7 +173,6 @@ module capsule_queue
   // after their links were read (pending), because a port cannot read and
   // write at once. the write port's address never waits for the take path.
   (* no_rw_check *) logic [CHUNK_BITS-1:0] chain [CHUNKS];
-  logic [CHUNK_BITS-1:0] chain_read_address;
   logic [CHUNK_BITS-1:0] chain_read_data;
   logic [CHUNK_BITS-1:0] chain_push_address;
   logic [CHUNK_BITS-1:0] chain_other_address;
@@ -191,8 +193,6 @@ module capsule_queue
 
   assign chain_push_address = init_fill ? fill_index[CHUNK_BITS-1:0] :
                               stream_push_pending ? stream_push_chunk : walk_push_chunk;
-  assign chain_other_address = chain_push ? chain_push_address : chain_link ? link_chunk :
-                               refill_start ? rest_head : chain_read_address;
 
   always_ff @(posedge clk) begin
     if (chain_store)
@@ -223,12 +223,14 @@ module capsule_queue
     conn_held <= conn_read_data;
   end
 
-  // dword 2 of the last cqe from the array, for the cqes made here
-  (* no_rw_check *) logic [31:0] last_dword [512];
+  // dword 2 of the last cqe from the array, for the cqes made here. a
+  // terminated connection needs no cqe, so its entry keeps the status code and
+  // field of a C2HTermReq that is still owed.
+  (* no_rw_check *) logic [34:0] last_dword [512];
   logic dword_write;
   conn_t dword_write_address;
-  logic [31:0] dword_write_data;
-  logic [31:0] dword_read_data;
+  logic [34:0] dword_write_data;
+  logic [34:0] dword_read_data;
 
   always_ff @(posedge clk) begin
     if (dword_write)
@@ -236,11 +238,12 @@ module capsule_queue
     dword_read_data <= last_dword[conn_read_address];
   end
 
-  // round-robin rings of connections with queued capsules, one per port
+  // round-robin rings of connections with queued capsules, and lists of
+  // connections that owe an output to a busy port register, one each per port
   logic ring_write;
-  logic [8:0] ring_write_address;
+  logic [9:0] ring_write_address;
   local_t ring_write_data;
-  logic [8:0] ring_read_address;
+  logic [9:0] ring_read_address;
   local_t ring_read_data;
 
   // free tags, one ring per port
@@ -251,28 +254,30 @@ module capsule_queue
   logic [TAG_INDEX_BITS-1:0] tag_free_read_data;
 
 
-  // outstanding commands, shared with the frame router, which has priority
-  (* no_rw_check *) tag_entry_t tag_table [256];
+  // outstanding commands, shared with the frame router, which has priority.
+  // the upper half holds the rejected capsules that each port still has to
+  // answer, in the free depth of the same block rams.
+  (* no_rw_check *) tag_entry_t tag_table [512];
   logic tag_pending;
-  tag_t tag_pending_address;
+  logic [8:0] tag_pending_address;
   tag_entry_t tag_pending_data;
-  tag_t engine_tag_address;
+  logic [8:0] engine_tag_address;
   logic tag_table_write;
-  tag_t tag_table_write_address;
+  logic [8:0] tag_table_write_address;
   tag_entry_t tag_table_write_data;
   tag_entry_t tag_read_data;
 
   // an engine write waits while the router writes or reads the same tag
   logic tag_engine_write;
-  assign tag_engine_write = tag_pending && !update_valid && !(lookup_valid && lookup_tag == tag_pending_address);
+  assign tag_engine_write = tag_pending && !update_valid && !(lookup_valid && {1'b0, lookup_tag} == tag_pending_address);
   assign tag_table_write = update_valid || tag_engine_write;
-  assign tag_table_write_address = update_valid ? update_tag : tag_pending_address;
+  assign tag_table_write_address = update_valid ? {1'b0, update_tag} : tag_pending_address;
   assign tag_table_write_data = update_valid ? update_entry : tag_pending_data;
 
   always_ff @(posedge clk) begin
     if (tag_table_write)
       tag_table[tag_table_write_address] <= tag_table_write_data;
-    tag_read_data <= tag_table[lookup_valid ? lookup_tag : engine_tag_address];
+    tag_read_data <= tag_table[lookup_valid ? {1'b0, lookup_tag} : engine_tag_address];
   end
 
   assign lookup_entry = tag_read_data;
@@ -283,6 +288,7 @@ module capsule_queue
     S_IDLE,
     S_SWEEP_READ,
     S_SWEEP_ENTRY,
+    S_SWEEP_CHECK,
     S_COMPLETION_READ,
     S_COMPLETION_ENTRY,
     S_COMPLETION_CHECK,
@@ -298,6 +304,7 @@ module capsule_queue
     S_ABORT_READ,
     S_ABORT_ENTRY,
     S_FLUSH,
+    S_FLUSH_CHECK,
     S_FLUSH_WALK,
     S_ABORT_FINISH,
     S_ABORT_CONTROL,
@@ -332,7 +339,15 @@ module capsule_queue
     S_FIN_READ,
     S_FIN_ENTRY,
     S_OPEN,
-    S_OPEN_GIVE
+    S_OPEN_GIVE,
+    S_RETRY_RING,
+    S_RETRY_CONN,
+    S_RETRY_WAIT,
+    S_RETRY_ENTRY,
+    S_REJECT_READ,
+    S_REJECT_ENTRY,
+    S_REJECT_WAIT,
+    S_REJECT_ANSWER
   } state_t;
 
   state_t state, walk_return;
@@ -352,12 +367,12 @@ module capsule_queue
   logic [5:0] done_index;
   logic [CHUNK_BITS-1:0] walk_chunk;
   logic [4:0] walk_count;
+  logic [5:0] walk_limit;
+  logic walk_broken;
+  tag_t sweep_tag;
   logic retrain_pending;
   logic [1:0] last_forward_port, last_closed_port, last_window_port, last_fin_port;
   logic [9:0] reset_abort_count;
-  logic reuse_wait;
-  logic [1:0] reuse_wait_port;
-  local_t reuse_wait_conn;
 
   // per-port counters. head and tail carry a wrap bit, so equal means empty
   logic [7:0] ring_head [PORTS];
@@ -367,20 +382,40 @@ module capsule_queue
   logic [6:0] slots [PORTS];
   logic [7:0] descriptors [PORTS];
   logic [31:0] budget [PORTS];
+  logic [7:0] retry_head [PORTS];
+  logic [7:0] retry_tail [PORTS];
+  logic [6:0] reject_head [PORTS];
+  logic [6:0] reject_tail [PORTS];
 
-  // shared chunks, given out in the order asked for. a connection waiting
-  // for shared chunks is queued here once, and requested stays set while an
-  // entry of it is queued, so the queue never holds more than 512 entries.
-  logic [9:0] shared_free;
-  logic grant_check;
-  logic [9:0] request_head, request_tail;
+  // each port owns 64 of the shared chunks and queues its own requests for
+  // them. a connection is queued at most once (requested stays set while an
+  // entry of it is queued), so a port's queue never holds more than its 128
+  // entries. shared_free goes below zero only after a broken chain.
+  logic signed [7:0] shared_free [PORTS];
+  logic [7:0] grant_stop [PORTS];
+  logic [7:0] request_head [PORTS];
+  logic [7:0] request_tail [PORTS];
+  logic signed [7:0] share_change_held;
+  logic request_push_held, grant_open_held;
+  logic [1:0] share_port;
   logic request_write;
   logic [8:0] request_write_address;
   conn_t request_write_data;
   conn_t request_read_data;
-  logic request_any;
+  logic [PORTS-1:0] request_waiting, retry_waiting, reject_waiting, reject_full;
+  logic push_ring, push_retry;
+  logic [1:0] push_port;
+  local_t push_conn;
 
-  assign request_any = request_head != request_tail;
+  // a retry push still in flight counts as waiting, so that a reject never
+  // passes the ICResp that it owes
+  always_comb
+    for (int p = 0; p < PORTS; p++) begin
+      request_waiting[p] = request_head[p] != request_tail[p];
+      retry_waiting[p] = retry_head[p] != retry_tail[p] || (push_retry && push_port == 2'(p));
+      reject_waiting[p] = reject_head[p] != reject_tail[p];
+      reject_full[p] = reject_head[p] == {~reject_tail[p][6], reject_tail[p][5:0]};
+    end
 
   // the rings, the request queue and the free tags share one block ram. the
   // rings have one port, and the other port serves the request queue and the
@@ -392,7 +427,7 @@ module capsule_queue
   logic other_write;
   logic [8:0] other_read_data;
 
-  assign ring_address = {2'b00, ring_write ? ring_write_address : ring_read_address};
+  assign ring_address = {1'b0, ring_write ? ring_write_address : ring_read_address};
   assign other_write = request_write || tag_free_write;
 
   always_ff @(posedge clk) begin
@@ -424,6 +459,17 @@ module capsule_queue
   // a drained report waits until the port's last response has been taken
   logic [PORTS-1:0] drained_hold;
   local_t drained_hold_conn [PORTS];
+
+  // a drained report is held a cycle after its decision, and drained_busy
+  // covers that cycle
+  logic drained_give;
+  logic [1:0] drained_give_port;
+  local_t drained_give_conn;
+  logic [PORTS-1:0] drained_busy;
+
+  always_comb
+    for (int p = 0; p < PORTS; p++)
+      drained_busy[p] = drained_hold[p] || (drained_give && drained_give_port == 2'(p));
 
   function automatic logic drained_now(input conn_entry_t entry);
     return !entry.aborting && entry.fin && !entry.drained && entry.queued == 7'd0 &&
@@ -459,7 +505,7 @@ module capsule_queue
   assign reuse_busy = reuse_valid;
 
   function automatic logic eligible(input conn_entry_t entry);
-    return !entry.aborting && !entry.window_closed && entry.queued != 7'd0 &&
+    return !entry.aborting && !entry.window_closed && !entry.ic_owed && entry.queued != 7'd0 &&
            entry.forwarded < command_cap;
   endfunction
 
@@ -483,14 +529,19 @@ module capsule_queue
   logic stream_advance;
   logic stream_chunk_done;
   logic stream_push;
+  logic stream_link_read;
+  logic [CHUNK_BITS-1:0] stream_link;
   logic stream_start;
   logic [63:0] stream_header;
   logic [CHUNK_BITS-1:0] stream_start_chunk;
   logic [10:0] stream_start_length;
 
   assign stream_advance = stream == STREAM_SEND && (stream_flush || link_retrain || command_ready);
-  assign stream_chunk_done = stream_word == 3'd7 || stream_left == 9'd1;
   assign stream_push = stream_advance && stream_chunk_done;
+
+  // the link of a chunk is read with the fetch of its last word, so that the
+  // chain port's address never waits for command_ready
+  assign stream_link_read = stream == STREAM_FETCH && stream_chunk_done;
 
   // forwarding decision
   logic [7:0] opcode, fctype, sgl_id;
@@ -541,7 +592,7 @@ module capsule_queue
       port_can_forward[p] = link_up && !retrain_pending && stream == STREAM_IDLE && !stream_start &&
                             ring_head[p] != ring_tail[p] && tag_head[p] != tag_tail[p] &&
                             slots[p] != 7'd0 && descriptors[p] != 8'd0 && under_budget[p] &&
-                            !space_busy[p] && !response_busy[p] && !drained_hold[p];
+                            !space_busy[p] && !response_busy[p] && !drained_busy[p];
     forward_found = 1'b0;
     forward_port = last_forward_port;
     for (int i = 1; i <= PORTS; i++) begin
@@ -552,52 +603,120 @@ module capsule_queue
     end
   end
 
+  // retries, rejects and grants are chosen the same way. a retry starts only
+  // when every output register of its port is free, so it never waits. a
+  // reject waits for an empty retry list, so that an owed ICResp goes first.
+  logic [PORTS-1:0] port_can_retry, port_can_reject, port_can_grant;
+  logic retry_ready, reject_ready, grant_ready;
+  logic [1:0] retry_ready_port, reject_ready_port, grant_ready_port;
+  logic [1:0] last_retry_port, last_reject_port, last_grant_port;
+
+  function automatic logic [2:0] pick(input logic [PORTS-1:0] request, input logic [1:0] last);
+    for (int i = 1; i <= PORTS; i++)
+      if (request[2'(last + 2'(i))])
+        return {1'b1, 2'(last + 2'(i))};
+    return {1'b0, last};
+  endfunction
+
+  always_comb
+    for (int p = 0; p < PORTS; p++) begin
+      port_can_retry[p] = retry_waiting[p] && !space_busy[p] && !response_busy[p] && !teardown_busy[p] &&
+                          !reuse_busy[p] && !drained_busy[p];
+      port_can_reject[p] = reject_waiting[p] && !retry_waiting[p] && !response_busy[p] && !drained_busy[p] &&
+                           descriptors[p] != 8'd0 && !descriptors_taken[p];
+      port_can_grant[p] = request_head[p] != grant_stop[p];
+    end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       forward_ready <= 1'b0;
       forward_ready_port <= '0;
+      retry_ready <= 1'b0;
+      reject_ready <= 1'b0;
+      grant_ready <= 1'b0;
+      retry_ready_port <= '0;
+      reject_ready_port <= '0;
+      grant_ready_port <= '0;
     end else begin
       forward_ready <= forward_found && state == S_IDLE;
       forward_ready_port <= forward_port;
+      {retry_ready, retry_ready_port} <= pick(port_can_retry, last_retry_port);
+      {reject_ready, reject_ready_port} <= pick(port_can_reject, last_reject_port);
+      {grant_ready, grant_ready_port} <= pick(port_can_grant, last_grant_port);
+      if (state != S_IDLE) begin
+        retry_ready <= 1'b0;
+        reject_ready <= 1'b0;
+        grant_ready <= 1'b0;
+      end
     end
   end
 
-  // closed and window reports, round robin over the ports
+  // window events wait in a register of their own, so window_ready is a
+  // flip-flop. window_done clears it a cycle after the event has run.
+  logic [PORTS-1:0] window_held_valid, window_done;
+  window_event_t window_held [PORTS];
+
+  always_ff @(posedge clk) begin
+    logic [PORTS-1:0] held_next;
+    held_next = (window_held_valid & ~window_done) | (window_valid & window_ready);
+    if (rst) begin
+      window_held_valid <= '0;
+      window_ready <= '0;
+    end else begin
+      window_held_valid <= held_next;
+      window_ready <= ~held_next & {PORTS{ready}};
+    end
+    for (int p = 0; p < PORTS; p++)
+      if (window_valid[p] && window_ready[p])
+        window_held[p] <= window[p];
+  end
+
+  // closed, fin and window reports, round robin over the ports. the port is
+  // picked a cycle ahead and taken only if its report is still there. a fin
+  // report is picked only while the reassembly engine's input fifo holds no
+  // word of its port, so that it does not pass the last words of its segment
+  // there. a word that enters in the cycle of the pick belongs to another
+  // connection, because rx_parser reports a fin only after its last byte.
   logic [1:0] closed_port, window_port, fin_port;
+  logic closed_pick, window_pick, fin_pick;
   logic closed_any, window_any, fin_any;
+  logic [PORTS-1:0] fin_clear;
 
-  always_comb begin
-    fin_any = 1'b0;
-    fin_port = last_fin_port;
-    for (int i = 1; i <= PORTS; i++) begin
-      if (!fin_any && fin_valid[2'(last_fin_port + 2'(i))]) begin
-        fin_any = 1'b1;
-        fin_port = 2'(last_fin_port + 2'(i));
-      end
-    end
-    closed_any = 1'b0;
-    closed_port = last_closed_port;
-    window_any = 1'b0;
-    window_port = last_window_port;
-    for (int i = 1; i <= PORTS; i++) begin
-      if (!closed_any && closed_valid[2'(last_closed_port + 2'(i))]) begin
-        closed_any = 1'b1;
-        closed_port = 2'(last_closed_port + 2'(i));
-      end
-      if (!window_any && window_valid[2'(last_window_port + 2'(i))]) begin
-        window_any = 1'b1;
-        window_port = 2'(last_window_port + 2'(i));
-      end
+  assign fin_clear = fin_valid & ~rx_busy;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      {closed_pick, closed_port} <= '0;
+      {window_pick, window_port} <= '0;
+      {fin_pick, fin_port} <= '0;
+    end else begin
+      {closed_pick, closed_port} <= pick(closed_valid, last_closed_port);
+      {window_pick, window_port} <= pick(window_held_valid, last_window_port);
+      {fin_pick, fin_port} <= pick(fin_clear, last_fin_port);
     end
   end
+
+  assign closed_any = closed_pick && closed_valid[closed_port];
+  assign window_any = window_pick && window_held_valid[window_port];
+  assign fin_any = fin_pick && fin_valid[fin_port];
 
   logic acknowledged;
-  assign acknowledged = |{window_ready, closed_ready, fin_ready, completion_ready, abort_done_ready,
+  assign acknowledged = |{window_done, closed_ready, fin_ready, completion_ready, abort_done_ready,
                           close_ready, event_ready, delivered_ready};
 
   // read addresses follow the state
   tag_entry_t retire_entry;
   assign retire_entry = job_tag_entry;
+
+  // operands of the job's port, registered a cycle ahead. every state that
+  // uses one follows a state of the same job that changes neither.
+  logic share_fits;
+  logic signed [7:0] share_taken;
+
+  always_ff @(posedge clk) begin
+    share_fits <= !request_waiting[job_port] && shared_free[job_port] >= $signed({3'b000, rx_event.reserved});
+    share_taken <= -8'(rx_event.reserved);
+  end
 
   // byte counts of the job. the port budget and the connection's undelivered
   // bytes take one operand, and the connection has one adder for every job.
@@ -606,9 +725,9 @@ module capsule_queue
   // registered a cycle after the entry.
   logic [23:0] job_remaining;
   logic count_deliver, count_window, count_forward;
-  logic [29:0] count_operand;
+  logic [24:0] count_operand;
   logic count_add;
-  logic [29:0] undelivered_base, undelivered_next;
+  logic [24:0] undelivered_base, undelivered_next;
 
   always_ff @(posedge clk) begin
     job_remaining <= job_tag_entry.length - job_tag_entry.offset;
@@ -618,16 +737,16 @@ module capsule_queue
   end
 
   always_comb begin
-    count_operand = 30'(job_remaining);
+    count_operand = 25'(job_remaining);
     count_add = 1'b0;
     undelivered_base = conn_held.undelivered;
     if (count_deliver)
-      count_operand = 30'(delivered_bytes);
+      count_operand = 25'(delivered_bytes);
     else if (count_window) begin
       count_operand = conn_held.undelivered;
       count_add = job_open;
     end else if (count_forward) begin
-      count_operand = 30'(read_length);
+      count_operand = 25'(read_length);
       count_add = 1'b1;
       undelivered_base = job_entry.undelivered;
     end
@@ -637,18 +756,16 @@ module capsule_queue
   always_comb begin
     conn_read_address = job_conn;
     case (state)
-      S_SWEEP_ENTRY: conn_read_address = tag_read_data.conn;
       S_DELIVER_READ: conn_read_address = delivered_conn;
       S_EVENT_READ: conn_read_address = rx_event.conn;
-      S_FORWARD_CONN: conn_read_address = {job_port, ring_read_data};
-      S_GRANT_CONN: conn_read_address = request_read_data;
       default: ;
     endcase
 
-    engine_tag_address = job_tag;
+    engine_tag_address = {1'b0, job_tag};
     case (state)
-      S_COMPLETION_READ: engine_tag_address = completion_tag;
-      S_DONE_TAG: engine_tag_address = {job_port, done_index};
+      S_COMPLETION_READ: engine_tag_address = {1'b0, completion_tag};
+      S_DONE_TAG: engine_tag_address = {1'b0, job_port, done_index};
+      S_REJECT_READ: engine_tag_address = {1'b1, job_port, reject_head[job_port][5:0]};
       default: ;
     endcase
 
@@ -661,10 +778,10 @@ module capsule_queue
       default: ;
     endcase
 
-    chain_read_address = stream_push ? stream_chunk : walk_chunk;
-    ring_read_address = {job_port, ring_head[job_port][6:0]};
+    ring_read_address = state == S_RETRY_RING ? {1'b1, job_port, retry_head[job_port][6:0]}
+                                              : {1'b0, job_port, ring_head[job_port][6:0]};
     tag_free_read_address = {job_port, tag_head[job_port][TAG_INDEX_BITS-1:0]};
-    other_address = {2'b10, request_head[8:0]};
+    other_address = {2'b10, job_port, request_head[job_port][6:0]};
     if (request_write)
       other_address = {2'b10, request_write_address};
     else if (tag_free_write)
@@ -684,10 +801,18 @@ module capsule_queue
   // a pending push waits for a cycle in which no link is read and no refill
   // is under way. the walk steps only with nothing pending, and the streamer
   // gives back at most one chunk every three cycles.
-  assign walk_step = state == S_WALK && walk_count != 5'd0 && !stream_push && !stream_push_pending && !walk_push_pending;
-  assign chain_push = init_fill || ((stream_push_pending || walk_push_pending) && !stream_push && !walk_step && !refill);
-  assign chain_link = link_pending && !chain_push && !stream_push && !walk_step && !refill;
-  assign refill_start = !free_valid && rest_count != '0 && !refill && !chain_push && !chain_link && !stream_push && !walk_step;
+  assign walk_step = state == S_WALK && walk_count != 5'd0 && !stream_link_read && !stream_push_pending && !walk_push_pending;
+  assign chain_push = init_fill || ((stream_push_pending || walk_push_pending) && !stream_link_read && !refill);
+  assign chain_link = link_pending && !chain_push && !stream_link_read && !walk_step && !refill;
+  assign refill_start = !free_valid && rest_count != '0 && !refill && !chain_push && !chain_link && !stream_link_read && !walk_step;
+
+  // at most one user has the port in a cycle, so its address is an and-or of
+  // the users. a cycle without a user reads an unused entry.
+  assign chain_other_address = ({CHUNK_BITS{chain_push}} & chain_push_address) |
+                               ({CHUNK_BITS{chain_link}} & link_chunk) |
+                               ({CHUNK_BITS{refill_start}} & rest_head) |
+                               ({CHUNK_BITS{stream_link_read}} & stream_chunk) |
+                               ({CHUNK_BITS{walk_step}} & walk_chunk);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -742,7 +867,9 @@ module capsule_queue
     if (rst) begin
       stream <= STREAM_IDLE;
       stream_chunk <= '0;
+      stream_link <= '0;
       stream_word <= '0;
+      stream_chunk_done <= 1'b0;
       stream_left <= '0;
       stream_port <= '0;
       stream_conn <= '0;
@@ -766,6 +893,7 @@ module capsule_queue
             stream <= STREAM_HEADER;
             stream_chunk <= stream_start_chunk;
             stream_word <= '0;
+            stream_chunk_done <= 1'b0;
             stream_left <= 9'd8 + 9'((stream_start_length + 11'd7) >> 3);
             stream_port <= job_port;
             stream_conn <= job_conn;
@@ -785,6 +913,7 @@ module capsule_queue
         end
         STREAM_FETCH: stream <= STREAM_DATA;
         STREAM_DATA: begin
+          stream_link <= chain_read_data;
           command_valid <= !(stream_flush || link_retrain);
           command_word.data <= pool_read_data[63:0];
           command_word.sof <= 1'b0;
@@ -796,6 +925,7 @@ module capsule_queue
             command_valid <= 1'b0;
             stream_left <= stream_left - 9'd1;
             stream_word <= stream_word + 3'd1;
+            stream_chunk_done <= stream_word == 3'd6 || stream_left == 9'd2;
             if (stream_left == 9'd1) begin
               stream <= STREAM_IDLE;
               freed_valid <= 1'b1;
@@ -808,8 +938,9 @@ module capsule_queue
           end
         end
         STREAM_CHAIN: begin
-          stream_chunk <= chain_read_data;
+          stream_chunk <= stream_link;
           stream_word <= '0;
+          stream_chunk_done <= stream_left == 9'd1;
           stream <= STREAM_FETCH;
         end
         default: stream <= STREAM_IDLE;
@@ -822,7 +953,10 @@ module capsule_queue
   // engine
   always_ff @(posedge clk) begin
     logic [PORTS-1:0] descriptor_take, descriptor_give;
-    logic ring_push;
+    logic ring_push, retry_push;
+    logic request_push, grant_open;
+    logic signed [7:0] share_change;
+    logic give_reuse;
     conn_entry_t entry;
     logic budget_change;
     logic slot_change, slot_return;
@@ -873,10 +1007,6 @@ module capsule_queue
       last_closed_port <= 2'(PORTS - 1);
       last_window_port <= 2'(PORTS - 1);
       last_fin_port <= 2'(PORTS - 1);
-      shared_free <= 10'(SHARED_CHUNKS);
-      grant_check <= 1'b0;
-      request_head <= '0;
-      request_tail <= '0;
       request_write <= 1'b0;
       request_write_address <= '0;
       request_write_data <= '0;
@@ -889,15 +1019,26 @@ module capsule_queue
       free_reserved <= '0;
       free_shared <= '0;
       drained_hold <= '0;
+      drained_give <= 1'b0;
+      drained_give_port <= '0;
+      drained_give_conn <= '0;
       drained_valid <= '0;
       fin_ready <= '0;
       reset_abort_count <= '0;
-      reuse_wait <= 1'b0;
-      reuse_wait_port <= '0;
-      reuse_wait_conn <= '0;
+      walk_limit <= '0;
+      walk_broken <= 1'b0;
+      sweep_tag <= '0;
+      pool_error <= 1'b0;
+      last_retry_port <= 2'(PORTS - 1);
+      last_reject_port <= 2'(PORTS - 1);
+      last_grant_port <= 2'(PORTS - 1);
       settled <= 1'b0;
       budget_scan <= '0;
       under_budget <= '0;
+      share_change_held <= '0;
+      request_push_held <= 1'b0;
+      grant_open_held <= 1'b0;
+      share_port <= '0;
       for (int p = 0; p < PORTS; p++) begin
         ring_head[p] <= '0;
         ring_tail[p] <= '0;
@@ -906,6 +1047,14 @@ module capsule_queue
         slots[p] <= '0;
         descriptors[p] <= 8'(DESCRIPTORS_PER_PORT);
         budget[p] <= '0;
+        shared_free[p] <= 8'(PORT_SHARE);
+        grant_stop[p] <= '0;
+        request_head[p] <= '0;
+        request_tail[p] <= '0;
+        retry_head[p] <= '0;
+        retry_tail[p] <= '0;
+        reject_head[p] <= '0;
+        reject_tail[p] <= '0;
       end
       tag_pending <= 1'b0;
       tag_pending_address <= '0;
@@ -919,6 +1068,10 @@ module capsule_queue
       ring_write <= 1'b0;
       ring_write_address <= '0;
       ring_write_data <= '0;
+      push_ring <= 1'b0;
+      push_retry <= 1'b0;
+      push_port <= '0;
+      push_conn <= '0;
       tag_free_write <= 1'b0;
       tag_free_write_address <= '0;
       tag_free_write_data <= '0;
@@ -943,7 +1096,7 @@ module capsule_queue
       control_valid <= 1'b0;
       control_conn <= '0;
       control_dead <= 1'b0;
-      window_ready <= '0;
+      window_done <= '0;
       closed_ready <= '0;
       completion_ready <= 1'b0;
       completion_reject <= 1'b0;
@@ -959,6 +1112,11 @@ module capsule_queue
       descriptor_take = '0;
       descriptor_give = descriptor_release;
       ring_push = 1'b0;
+      retry_push = 1'b0;
+      request_push = 1'b0;
+      grant_open = 1'b0;
+      share_change = '0;
+      give_reuse = 1'b0;
       entry = job_entry;
       respond = 1'b0;
       respond_kind = RESPONSE_CAPSULE;
@@ -982,10 +1140,11 @@ module capsule_queue
       conn_write <= 1'b0;
       dword_write <= 1'b0;
       ring_write <= 1'b0;
+      pool_error <= 1'b0;
       tag_free_write <= 1'b0;
       request_write <= 1'b0;
       freed_taken <= 1'b0;
-      window_ready <= '0;
+      window_done <= '0;
       fin_ready <= '0;
       closed_ready <= '0;
       completion_ready <= 1'b0;
@@ -1050,15 +1209,16 @@ module capsule_queue
             job_free_chunks <= freed_chunks;
             free_then_ack <= 1'b0;
             state <= S_FREE_READ;
-          end else if (retrain_pending && !tag_pending) begin
-            job_tag <= '0;
+          end else if (retrain_pending && !tag_pending && !response_busy[sweep_tag[7:6]] &&
+                       !drained_busy[sweep_tag[7:6]]) begin
+            job_tag <= sweep_tag;
             job_sweep <= 1'b1;
             state <= S_SWEEP_READ;
           end else if (delivered_valid) begin
             job_conn <= delivered_conn;
             job_port <= delivered_conn[8:7];
             state <= S_DELIVER_READ;
-          end else if (completion_valid) begin
+          end else if (completion_valid && !response_busy[completion_tag[7:6]] && !drained_busy[completion_tag[7:6]]) begin
             job_sweep <= 1'b0;
             state <= S_COMPLETION_READ;
           end else if (event_valid) begin
@@ -1067,7 +1227,7 @@ module capsule_queue
             job_reset <= 1'b0;
             job_event <= 1'b1;
             state <= S_EVENT_READ;
-          end else if (abort_done_valid && stream == STREAM_IDLE && !stream_start && !control_valid && !reuse_wait) begin
+          end else if (abort_done_valid && stream == STREAM_IDLE && !stream_start && !control_valid) begin
             job_conn <= abort_done_conn;
             job_port <= abort_done_conn[8:7];
             state <= S_DONE_READ;
@@ -1090,12 +1250,22 @@ module capsule_queue
             last_fin_port <= fin_port;
             state <= S_FIN_READ;
           end else if (window_any) begin
-            job_conn <= {window_port, window[window_port].conn};
+            job_conn <= {window_port, window_held[window_port].conn};
             job_port <= window_port;
             last_window_port <= window_port;
-            job_open <= window[window_port].open;
+            job_open <= window_held[window_port].open;
             state <= S_WINDOW_READ;
-          end else if (grant_check && request_any) begin
+          end else if (retry_ready) begin
+            job_port <= retry_ready_port;
+            last_retry_port <= retry_ready_port;
+            state <= S_RETRY_RING;
+          end else if (reject_ready) begin
+            job_port <= reject_ready_port;
+            last_reject_port <= reject_ready_port;
+            state <= S_REJECT_READ;
+          end else if (grant_ready) begin
+            job_port <= grant_ready_port;
+            last_grant_port <= grant_ready_port;
             state <= S_GRANT_READ;
           end else if (forward_ready) begin
             job_port <= forward_ready_port;
@@ -1114,19 +1284,23 @@ module capsule_queue
           if (!lookup_valid && !update_valid && !tag_pending)
             state <= S_SWEEP_ENTRY;
         end
+        // the sweep goes back to idle after every answer and at the end of
+        // every port, and resumes there once the port's response register is free
         S_SWEEP_ENTRY: begin
-          if (tag_read_data.valid) begin
-            job_tag_entry <= tag_read_data;
-            job_conn <= tag_read_data.conn;
+          job_tag_entry <= tag_read_data;
+          job_conn <= tag_read_data.conn;
+          state <= S_SWEEP_CHECK;
+        end
+        S_SWEEP_CHECK: begin
+          if (job_tag_entry.valid) begin
             job_port <= job_tag[7:6];
             state <= S_RETIRE_WAIT;
           end else begin
             job_tag <= job_tag + 8'd1;
-            if (job_tag == 8'd255) begin
+            sweep_tag <= job_tag + 8'd1;
+            if (job_tag == 8'd255)
               retrain_pending <= 1'b0;
-              state <= S_IDLE;
-            end else
-              state <= S_SWEEP_READ;
+            state <= job_tag[5:0] == 6'd63 ? S_IDLE : S_SWEEP_READ;
           end
         end
 
@@ -1155,7 +1329,7 @@ module capsule_queue
         // free one tag after a completion or a retrain
         S_RETIRE: begin
           entry = conn_held;
-          if (!tag_pending && !(response_busy[job_port] && !entry.aborting) && !drained_hold[job_port]) begin
+          if (!tag_pending) begin
             tag_pending <= 1'b1;
             tag_pending_address <= job_tag;
             tag_pending_data.valid <= 1'b0;
@@ -1178,10 +1352,10 @@ module capsule_queue
             conn_write <= 1'b1;
             conn_write_address <= job_conn;
             conn_write_data <= entry;
-            if (!job_sweep) begin
+            if (!job_sweep && !entry.aborting) begin
               dword_write <= 1'b1;
               dword_write_address <= job_conn;
-              dword_write_data <= completion_cqe[95:64];
+              dword_write_data <= 35'(completion_cqe[95:64]);
             end
             if (entry.aborting)
               descriptor_give[job_port] = 1'b1;
@@ -1195,16 +1369,12 @@ module capsule_queue
               respond_data_digest = retire_entry.data_digest;
             end
             if (job_sweep) begin
-              job_tag <= job_tag + 8'd1;
-              if (job_tag == 8'd255) begin
+              sweep_tag <= job_tag + 8'd1;
+              if (job_tag == 8'd255)
                 retrain_pending <= 1'b0;
-                state <= S_IDLE;
-              end else
-                state <= S_SWEEP_READ;
-            end else begin
+            end else
               completion_ready <= 1'b1;
-              state <= S_IDLE;
-            end
+            state <= S_IDLE;
           end
         end
 
@@ -1261,18 +1431,30 @@ module capsule_queue
             conn_write_data.in_ring <= job_entry.in_ring;
             conn_write_data.requested <= job_entry.requested;
             conn_write_data.offered <= 8'(WINDOW_INIT);
-            shared_free <= shared_free + 10'(job_entry.shared);
-            grant_check <= 1'b1;
-            dword_write <= 1'b1;
-            dword_write_address <= job_conn;
-            dword_write_data <= '0;
+            conn_write_data.retry <= 1'b1;
+            conn_write_data.reuse_owed <= 1'b1;
+            conn_write_data.term_owed <= job_entry.term_owed;
+            conn_write_data.teardown_owed <= job_entry.teardown_owed;
+            conn_write_data.teardown_reset <= job_entry.teardown_reset;
+            retry_push = !job_entry.retry;
+
+            // a broken chain left the queue's chunks off the free stack, so
+            // the port share keeps the shared ones and also pays for the
+            // reservation, which the number gets back
+            if (job_entry.broken)
+              share_change = -8'(job_entry.reserved);
+            else
+              share_change = 8'(job_entry.shared);
+            grant_open = 1'b1;
+            if (!job_entry.term_owed) begin
+              dword_write <= 1'b1;
+              dword_write_address <= job_conn;
+              dword_write_data <= '0;
+            end
             control_valid <= 1'b1;
             control_conn <= job_conn;
             control_dead <= 1'b0;
             abort_done_ready <= 1'b1;
-            reuse_wait <= 1'b1;
-            reuse_wait_port <= job_port;
-            reuse_wait_conn <= job_conn[6:0];
             state <= S_IDLE;
           end
         end
@@ -1300,9 +1482,22 @@ module capsule_queue
           if (job_entry.queued == 7'd0)
             state <= S_ABORT_FINISH;
           else if (!link_pending)
-            state <= S_FLUSH_WALK;
+            state <= S_FLUSH_CHECK;
         end
-        // the queued capsules form one chain from head to tail
+
+        // the queued capsules form one chain from head to tail, which can be no
+        // longer than the chunks that the connection holds. the chain is first
+        // followed without freeing, so that a broken one frees nothing.
+        S_FLUSH_CHECK: begin
+          walk_chunk <= job_entry.head;
+          walk_count <= 5'd1;
+          walk_to_tail <= 1'b1;
+          walk_keep <= 1'b1;
+          walk_limit <= 6'(job_entry.reserved) + job_entry.shared;
+          walk_broken <= 1'b0;
+          walk_return <= S_FLUSH_WALK;
+          state <= S_WALK;
+        end
         S_FLUSH_WALK: begin
           walk_chunk <= job_entry.head;
           walk_count <= 5'd1;
@@ -1310,13 +1505,25 @@ module capsule_queue
           job_entry.queued <= '0;
           walk_return <= S_FLUSH;
           state <= S_WALK;
+          if (walk_broken) begin
+            walk_broken <= 1'b0;
+            job_entry.broken <= 1'b1;
+            pool_error <= 1'b1;
+            state <= S_ABORT_FINISH;
+          end
         end
         S_ABORT_FINISH: begin
-          if (!abort_valid && !(job_reset && teardown_busy[job_port])) begin
+          if (!abort_valid) begin
             abort_valid <= 1'b1;
             abort_conn <= job_conn;
             if (job_reset) begin
-              give_teardown = 1'b1;
+              if (teardown_busy[job_port]) begin
+                job_entry.teardown_owed <= 1'b1;
+                job_entry.teardown_reset <= 1'b1;
+                job_entry.retry <= 1'b1;
+                retry_push = !job_entry.retry;
+              end else
+                give_teardown = 1'b1;
               close_ready <= 1'b1;
             end else if (job_event)
               event_ready <= 1'b1;
@@ -1352,21 +1559,20 @@ module capsule_queue
           walk_count <= rx_event.chunks;
           walk_return <= S_EVENT_ACK;
           case (rx_event.kind)
+            // the answers of these events are owed and given by a retry, so
+            // the reassembly engine never waits for a port register
             EVENT_IC: begin
-              if (entry.aborting)
-                state <= S_EVENT_ACK;
-              else if (!response_busy[job_port]) begin
+              if (!entry.aborting) begin
                 entry.header_digest = rx_event.header_digest;
+                entry.data_digest = rx_event.data_digest;
+                entry.ic_owed = 1'b1;
+                retry_push = !entry.retry;
+                entry.retry = 1'b1;
                 conn_write <= 1'b1;
                 conn_write_address <= job_conn;
                 conn_write_data <= entry;
-                respond = 1'b1;
-                respond_kind = RESPONSE_IC;
-                respond_made = 1'b1;
-                respond_header_digest = rx_event.header_digest;
-                respond_data_digest = rx_event.data_digest;
-                state <= S_EVENT_ACK;
               end
+              state <= S_EVENT_ACK;
             end
             // a capsule takes its chunks from the shared part while no other
             // connection waits for it, else from its reservation, and else
@@ -1374,10 +1580,9 @@ module capsule_queue
             EVENT_HEADER: begin
               if (!entry.aborting) begin
                 reserved_after = 3'(RESERVE) - entry.reserved;
-                if (!request_any && shared_free >= 10'(rx_event.reserved) &&
-                    7'(entry.shared) + 7'(rx_event.reserved) <= 7'(SHARED_HELD_MAX)) begin
+                if (share_fits && 7'(entry.shared) + 7'(rx_event.reserved) <= 7'(SHARED_HELD_MAX)) begin
                   entry.shared = entry.shared + 6'(rx_event.reserved);
-                  shared_free <= shared_free - 10'(rx_event.reserved);
+                  share_change = share_taken;
                 end else if (rx_event.reserved <= 5'(reserved_after))
                   entry.reserved = entry.reserved + 3'(rx_event.reserved);
                 else begin
@@ -1387,9 +1592,10 @@ module capsule_queue
                   if (!entry.requested) begin
                     entry.requested = 1'b1;
                     request_write <= 1'b1;
-                    request_write_address <= request_tail[8:0];
+                    request_write_address <= {job_port, request_tail[job_port][6:0]};
                     request_write_data <= job_conn;
-                    request_tail <= request_tail + 10'd1;
+                    request_push = 1'b1;
+                    grant_open = 1'b1;
                   end
                 end
                 conn_write <= 1'b1;
@@ -1416,17 +1622,20 @@ module capsule_queue
                 state <= conn_held.queued == 7'd0 ? S_EVENT_ACK : S_EVENT_LINK;
               end
             end
+            // answered later from the port's reject list
             EVENT_REJECT: begin
-              if (entry.aborting || (!response_busy[job_port] && descriptors[job_port] != 8'd0)) begin
+              if (entry.aborting || (!tag_pending && !reject_full[job_port])) begin
                 if (!entry.aborting) begin
-                  descriptor_take[job_port] = 1'b1;
-                  respond = 1'b1;
-                  respond_kind = RESPONSE_CAPSULE;
-                  respond_made = 1'b1;
-                  respond_status = rx_event.status;
-                  respond_cid = rx_event.cid;
-                  respond_header_digest = rx_event.header_digest;
-                  respond_data_digest = rx_event.data_digest;
+                  tag_pending <= 1'b1;
+                  tag_pending_address <= {1'b1, job_port, reject_tail[job_port][5:0]};
+                  tag_pending_data <= '0;
+                  tag_pending_data.valid <= 1'b1;
+                  tag_pending_data.conn <= job_conn;
+                  tag_pending_data.cid <= rx_event.cid;
+                  tag_pending_data.length <= 24'(rx_event.status);
+                  tag_pending_data.header_digest <= rx_event.header_digest;
+                  tag_pending_data.data_digest <= rx_event.data_digest;
+                  reject_tail[job_port] <= reject_tail[job_port] + 7'd1;
                   if (rx_event.reserved != 5'd0) begin
                     job_free_chunks <= rx_event.reserved;
                     free_then_ack <= 1'b1;
@@ -1436,21 +1645,28 @@ module capsule_queue
                 state <= S_WALK;
               end
             end
-            // a termination ends the connection at once, so nothing more is answered
+            // a termination ends the connection at once, so nothing more is
+            // answered. the C2HTermReq and the teardown are owed together, so
+            // that the teardown never comes first, and the request's fields
+            // wait in the connection's dword 2 entry.
             EVENT_TERM, EVENT_CLOSE: begin
               if (entry.aborting)
                 state <= S_WALK;
-              else if (!response_busy[job_port] && !teardown_busy[job_port]) begin
-                if (rx_event.kind == EVENT_TERM) begin
-                  respond = 1'b1;
-                  respond_kind = RESPONSE_TERM;
-                  respond_made = 1'b1;
-                  respond_header_digest = 1'b0;
-                  respond_data_digest = 1'b0;
-                end
-                give_teardown = 1'b1;
-                teardown_now = rx_event.kind != EVENT_TERM;
+              else begin
+                entry.term_owed = rx_event.kind == EVENT_TERM;
+                entry.teardown_owed = 1'b1;
+                entry.teardown_reset = rx_event.kind != EVENT_TERM;
+                retry_push = !entry.retry;
+                entry.retry = 1'b1;
+                dword_write <= 1'b1;
+                dword_write_address <= job_conn;
+                dword_write_data <= {rx_event.status[2:0], rx_event.field};
+                entry.aborting = 1'b1;
                 job_entry.aborting <= 1'b1;
+                job_entry.retry <= 1'b1;
+                job_entry.term_owed <= entry.term_owed;
+                job_entry.teardown_owed <= 1'b1;
+                job_entry.teardown_reset <= entry.teardown_reset;
                 walk_return <= S_FLUSH;
                 state <= S_WALK;
               end
@@ -1519,7 +1735,7 @@ module capsule_queue
             conn_write_address <= job_conn;
             conn_write_data <= entry;
           end
-          window_ready[job_port] <= 1'b1;
+          window_done[job_port] <= 1'b1;
           state <= S_IDLE;
         end
 
@@ -1533,7 +1749,9 @@ module capsule_queue
           state <= S_FORWARD_WAIT;
         end
         S_FORWARD_WAIT: begin
-          state <= S_FORWARD_ENTRY;
+          settled <= !settled;
+          if (settled)
+            state <= S_FORWARD_ENTRY;
         end
         S_FORWARD_ENTRY: begin
           entry = conn_held;
@@ -1614,7 +1832,7 @@ module capsule_queue
               if (is_connect) begin
                 dword_write <= 1'b1;
                 dword_write_address <= job_conn;
-                dword_write_data <= {job_word5[31:16], 16'h0};
+                dword_write_data <= 35'({job_word5[31:16], 16'h0});
               end
               stream_start <= 1'b1;
               stream_header <= {MSG_COMMAND, link_epoch, job_tag, 3'b000, job_conn, 17'd0, job_length};
@@ -1639,6 +1857,11 @@ module capsule_queue
           end else if (walk_step) begin
             if (!walk_to_tail || walk_chunk == job_entry.tail)
               walk_count <= walk_count - 5'd1;
+            else if (walk_limit <= 6'd1) begin
+              walk_count <= '0;
+              walk_broken <= 1'b1;
+            end
+            walk_limit <= walk_limit - 6'd1;
             state <= S_WALK_NEXT;
           end
         end
@@ -1681,8 +1904,8 @@ module capsule_queue
         S_FREE_APPLY: begin
           entry.reserved = free_reserved;
           entry.shared = entry.shared - free_shared;
-          shared_free <= shared_free + 10'(free_shared);
-          grant_check <= 1'b1;
+          share_change = 8'(free_shared);
+          grant_open = 1'b1;
           job_entry <= entry;
           state <= S_OPEN;
         end
@@ -1695,41 +1918,49 @@ module capsule_queue
           job_port <= request_read_data[8:7];
           state <= S_GRANT_WAIT;
         end
-        S_GRANT_WAIT: state <= S_GRANT_CHECK;
+        S_GRANT_WAIT: begin
+          settled <= !settled;
+          if (settled)
+            state <= S_GRANT_CHECK;
+        end
         S_GRANT_CHECK: begin
           job_entry <= conn_held;
-          grant_short <= shared_free < 10'(conn_held.need) ||
+          grant_short <= shared_free[job_port] < $signed({3'b000, conn_held.need}) ||
                          7'(conn_held.reserved) + 7'(conn_held.shared) + 7'(conn_held.need) >
                          7'(RESERVE + SHARED_HELD_MAX);
           state <= S_GRANT_ENTRY;
         end
+        // a pass looks at each queued request once. one that cannot be served
+        // goes to the back, so that it does not hold up the requests behind it
         S_GRANT_ENTRY: begin
+          request_head[job_port] <= request_head[job_port] + 8'd1;
           if (!entry.waiting || entry.aborting) begin
             entry.waiting = 1'b0;
             entry.requested = 1'b0;
-            request_head <= request_head + 10'd1;
             conn_write <= 1'b1;
             conn_write_address <= job_conn;
             conn_write_data <= entry;
             state <= S_IDLE;
           end else if (grant_short) begin
-            grant_check <= 1'b0;
+            request_write <= 1'b1;
+            request_write_address <= {job_port, request_tail[job_port][6:0]};
+            request_write_data <= job_conn;
+            request_push = 1'b1;
             state <= S_IDLE;
           end else begin
             // chunks given back while the capsule waited went to the
             // reservation, so what passes the shared limit is charged there
             if (7'(entry.shared) + 7'(entry.need) > 7'(SHARED_HELD_MAX)) begin
               entry.reserved = entry.reserved + 3'(7'(entry.shared) + 7'(entry.need) - 7'(SHARED_HELD_MAX));
-              shared_free <= shared_free - 10'(6'(SHARED_HELD_MAX) - entry.shared);
+              share_change = -8'(6'(SHARED_HELD_MAX) - entry.shared);
               entry.shared = 6'(SHARED_HELD_MAX);
             end else begin
               entry.shared = entry.shared + 6'(entry.need);
-              shared_free <= shared_free - 10'(entry.need);
+              share_change = -8'(entry.need);
             end
             entry.need = '0;
             entry.waiting = 1'b0;
             entry.requested = 1'b0;
-            request_head <= request_head + 10'd1;
             job_entry <= entry;
             open_ack <= 1'b0;
             state <= S_OPEN;
@@ -1742,8 +1973,14 @@ module capsule_queue
           open_target <= window_target(entry);
           state <= S_OPEN_GIVE;
         end
+        // a busy space or drained register leaves the window where it is, and
+        // a retry moves it once the port's registers are free
         S_OPEN_GIVE: begin
-          if (!space_busy[job_port] && !drained_hold[job_port]) begin
+          if (space_busy[job_port] || drained_busy[job_port]) begin
+            retry_push = !entry.retry;
+            entry.retry = 1'b1;
+            entry.open_owed = 1'b1;
+          end else begin
             target = open_target;
             space_bytes = 16'(target - entry.offered);
             if (target > entry.offered) begin
@@ -1754,13 +1991,13 @@ module capsule_queue
               entry.drained = 1'b1;
               give_drained = 1'b1;
             end
-            conn_write <= 1'b1;
-            conn_write_address <= job_conn;
-            conn_write_data <= entry;
-            if (open_ack)
-              event_ready <= 1'b1;
-            state <= S_IDLE;
           end
+          conn_write <= 1'b1;
+          conn_write_address <= job_conn;
+          conn_write_data <= entry;
+          if (open_ack)
+            event_ready <= 1'b1;
+          state <= S_IDLE;
         end
 
         // the host has sent its fin after its last byte
@@ -1771,40 +2008,178 @@ module capsule_queue
         end
         S_FIN_ENTRY: begin
           entry = conn_held;
-          if (entry.aborting)
-            fin_ready[job_port] <= 1'b1;
-          else if (!drained_hold[job_port]) begin
+          if (!entry.aborting) begin
             entry.fin = 1'b1;
             if (drained_now(entry)) begin
-              entry.drained = 1'b1;
-              give_drained = 1'b1;
+              if (drained_busy[job_port]) begin
+                retry_push = !entry.retry;
+                entry.retry = 1'b1;
+                entry.open_owed = 1'b1;
+              end else begin
+                entry.drained = 1'b1;
+                give_drained = 1'b1;
+              end
             end
             conn_write <= 1'b1;
             conn_write_address <= job_conn;
             conn_write_data <= entry;
-            fin_ready[job_port] <= 1'b1;
           end
-          if (entry.aborting || !drained_hold[job_port])
-            state <= S_IDLE;
+          fin_ready[job_port] <= 1'b1;
+          state <= S_IDLE;
+        end
+
+        // owed outputs of one connection. one response goes per retry, the
+        // ICResp first, and the reuse report only after the teardown.
+        S_RETRY_RING: begin
+          retry_head[job_port] <= retry_head[job_port] + 8'd1;
+          state <= S_RETRY_CONN;
+        end
+        S_RETRY_CONN: begin
+          job_conn <= {job_port, ring_read_data};
+          state <= S_RETRY_WAIT;
+        end
+        S_RETRY_WAIT: begin
+          settled <= !settled;
+          if (settled)
+            state <= S_RETRY_ENTRY;
+        end
+        S_RETRY_ENTRY: begin
+          entry = conn_held;
+          entry.retry = 1'b0;
+          if (entry.ic_owed) begin
+            entry.ic_owed = 1'b0;
+            if (!entry.aborting) begin
+              respond = 1'b1;
+              respond_kind = RESPONSE_IC;
+              respond_header_digest = entry.header_digest;
+              respond_data_digest = entry.data_digest;
+              if (eligible(entry) && !entry.in_ring) begin
+                entry.in_ring = 1'b1;
+                ring_push = 1'b1;
+              end
+            end
+          end else if (entry.term_owed) begin
+            entry.term_owed = 1'b0;
+            respond = 1'b1;
+            respond_kind = RESPONSE_TERM;
+            respond_header_digest = 1'b0;
+            respond_data_digest = 1'b0;
+            if (!entry.aborting) begin
+              dword_write <= 1'b1;
+              dword_write_address <= job_conn;
+              dword_write_data <= '0;
+            end
+          end
+          if (entry.teardown_owed && !entry.term_owed) begin
+            entry.teardown_owed = 1'b0;
+            give_teardown = 1'b1;
+            teardown_now = entry.teardown_reset;
+          end else if (entry.reuse_owed && !entry.teardown_owed && !control_valid) begin
+            entry.reuse_owed = 1'b0;
+            give_reuse = 1'b1;
+          end
+          if (entry.term_owed || entry.teardown_owed || entry.reuse_owed) begin
+            entry.retry = 1'b1;
+            retry_push = 1'b1;
+          end else
+            entry.open_owed = 1'b0;
+          conn_write <= 1'b1;
+          conn_write_address <= job_conn;
+          conn_write_data <= entry;
+          job_entry <= conn_held;
+          job_entry.retry <= entry.retry;
+          job_entry.in_ring <= entry.in_ring;
+          job_entry.ic_owed <= entry.ic_owed;
+          job_entry.term_owed <= entry.term_owed;
+          job_entry.teardown_owed <= entry.teardown_owed;
+          job_entry.reuse_owed <= entry.reuse_owed;
+          job_entry.open_owed <= 1'b0;
+          open_ack <= 1'b0;
+          state <= entry.aborting || entry.retry || !conn_held.open_owed ? S_IDLE : S_OPEN;
+        end
+
+        // oldest rejected capsule
+        S_REJECT_READ: begin
+          if (!lookup_valid && !update_valid && !tag_pending)
+            state <= S_REJECT_ENTRY;
+        end
+        S_REJECT_ENTRY: begin
+          job_tag_entry <= tag_read_data;
+          job_conn <= tag_read_data.conn;
+          state <= S_REJECT_WAIT;
+        end
+        S_REJECT_WAIT: begin
+          settled <= !settled;
+          if (settled)
+            state <= S_REJECT_ANSWER;
+        end
+        S_REJECT_ANSWER: begin
+          reject_head[job_port] <= reject_head[job_port] + 7'd1;
+          if (!conn_held.aborting) begin
+            descriptor_take[job_port] = 1'b1;
+            respond = 1'b1;
+            respond_kind = RESPONSE_CAPSULE;
+            respond_made = 1'b1;
+            respond_status = job_tag_entry.length[15:0];
+            respond_cid = job_tag_entry.cid;
+            respond_header_digest = job_tag_entry.header_digest;
+            respond_data_digest = job_tag_entry.data_digest;
+          end
+          state <= S_IDLE;
         end
 
         default: state <= S_IDLE;
       endcase
 
-      if (ring_push) begin
+      // port share and request queue of the job's port. a pass runs until
+      // the head reaches the tail of the moment that it was opened, so the
+      // requests that it sends to the back are left to the next pass.
+      // the change is applied a cycle after its decision, which keeps the
+      // decision off the adder. no job reads a share or a request tail
+      // within two cycles of the last job's change.
+      share_change_held <= share_change;
+      request_push_held <= request_push;
+      grant_open_held <= grant_open;
+      share_port <= job_port;
+      shared_free[share_port] <= shared_free[share_port] + share_change_held;
+      if (request_push_held)
+        request_tail[share_port] <= request_tail[share_port] + 8'd1;
+      if (grant_open_held)
+        grant_stop[share_port] <= request_tail[share_port] + 8'(request_push_held);
+
+      // no job pushes a connection to its ring and to its retry list at once
+`ifndef SYNTHESIS
+      if (ring_push && retry_push)
+        $error("capsule_queue: ring and retry push in one cycle");
+`endif
+
+      // ring and retry pushes are written a cycle after their decision. no
+      // ring is read within two cycles of a decision, because a forward or a
+      // retry is chosen from two idle cycles in a row.
+      push_ring <= ring_push;
+      push_retry <= retry_push;
+      push_port <= job_port;
+      push_conn <= job_conn[6:0];
+      if (push_ring) begin
         ring_write <= 1'b1;
-        ring_write_address <= {job_port, ring_tail[job_port][6:0]};
-        ring_write_data <= job_conn[6:0];
-        ring_tail[job_port] <= ring_tail[job_port] + 8'd1;
+        ring_write_address <= {1'b0, push_port, ring_tail[push_port][6:0]};
+        ring_write_data <= push_conn;
+        ring_tail[push_port] <= ring_tail[push_port] + 8'd1;
+      end
+      if (push_retry) begin
+        ring_write <= 1'b1;
+        ring_write_address <= {1'b1, push_port, retry_tail[push_port][6:0]};
+        ring_write_data <= push_conn;
+        retry_tail[push_port] <= retry_tail[push_port] + 8'd1;
       end
 
       // responses and space returns are staged for a cycle, so the port
       // registers are enabled from a flip-flop and not from the decision
       response_next <= '{conn: job_conn[6:0], kind: respond_kind,
                          header_digest: respond_header_digest, data_digest: respond_data_digest,
-                         cqe: respond_made ? {respond_status, respond_cid, dword_read_data, 64'h0}
+                         cqe: respond_made ? {respond_status, respond_cid, dword_read_data[31:0], 64'h0}
                                            : completion_cqe,
-                         term_status: rx_event.status, term_field: rx_event.field};
+                         term_status: 16'(dword_read_data[34:32]), term_field: dword_read_data[31:0]};
       space_next <= '{conn: job_conn[6:0], bytes: space_bytes};
       response_load <= '0;
       space_load <= '0;
@@ -1826,18 +2201,19 @@ module capsule_queue
         teardown_valid[job_port] <= 1'b1;
         teardown[job_port] <= '{conn: job_conn[6:0], reset: teardown_now};
       end
-      // the tcb is reused only once the context is fresh
-      if (reuse_wait && !control_valid && !reuse_busy[reuse_wait_port]) begin
-        reuse_wait <= 1'b0;
-        reuse_valid[reuse_wait_port] <= 1'b1;
-        reuse_conn[reuse_wait_port] <= reuse_wait_conn;
+      if (give_reuse) begin
+        reuse_valid[job_port] <= 1'b1;
+        reuse_conn[job_port] <= job_conn[6:0];
       end
-      if (give_drained) begin
-        drained_hold[job_port] <= 1'b1;
-        drained_hold_conn[job_port] <= job_conn[6:0];
+      drained_give <= give_drained;
+      drained_give_port <= job_port;
+      drained_give_conn <= job_conn[6:0];
+      if (drained_give) begin
+        drained_hold[drained_give_port] <= 1'b1;
+        drained_hold_conn[drained_give_port] <= drained_give_conn;
       end
       for (int p = 0; p < PORTS; p++) begin
-        if (drained_hold[p] && !drained_valid[p] && !response_valid[p] && !response_load[p]) begin
+        if (drained_hold[p] && !drained_valid[p] && !response_valid[p] && !response_load[p] && !reject_waiting[p]) begin
           drained_hold[p] <= 1'b0;
           drained_valid[p] <= 1'b1;
           drained_conn[p] <= drained_hold_conn[p];
@@ -1876,6 +2252,7 @@ module capsule_queue
     end
   end
 
-  assign ready = state != S_INIT && rx_ready_init;
+  always_ff @(posedge clk)
+    ready <= !rst && state != S_INIT && rx_ready_init;
 
 endmodule

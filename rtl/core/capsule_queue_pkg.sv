@@ -5,6 +5,7 @@ package capsule_queue_pkg;
   localparam int CHUNK_WORDS = 8;
   localparam int CHUNK_BITS = 10;
   localparam int SHARED_HELD_MAX = 32;
+  localparam int PORT_SHARE = 64;
   localparam int CAPSULE_DATA_MAX = 1024;
   localparam int CAPSULE_LENGTH_MAX = 8272;
 
@@ -111,7 +112,8 @@ package capsule_queue_pkg;
   // queue, forwarding and receive window state of one connection. offered is
   // the window beyond the bytes received, rest the bytes from there to the end
   // of the current pdu (negative inside a common header), and reserved and
-  // shared count the chunks that the connection holds.
+  // shared count the chunks that the connection holds. undelivered stays below
+  // 2^25, because a read is forwarded only while the port budget is below 2^24.
   typedef struct packed {
     logic aborting;
     logic window_closed;
@@ -119,11 +121,20 @@ package capsule_queue_pkg;
     logic fin;
     logic drained;
     logic header_digest;
+    logic data_digest;
+    logic retry;
+    logic open_owed;
+    logic ic_owed;
+    logic term_owed;
+    logic teardown_owed;
+    logic teardown_reset;
+    logic reuse_owed;
+    logic broken;
     logic [CHUNK_BITS-1:0] head;
     logic [CHUNK_BITS-1:0] tail;
     logic [6:0] queued;
     logic [6:0] forwarded;
-    logic [29:0] undelivered;
+    logic [24:0] undelivered;
     logic [7:0] offered;
     logic [8:0] rest;
     logic [2:0] reserved;

@@ -11,6 +11,7 @@ module capsule_queue_rx
   input  conn_t       in_conn  [PORTS],
   input  logic [PORTS-1:0] in_valid,
   output logic [PORTS-1:0] in_ready,
+  output logic [PORTS-1:0] in_busy,
 
   output logic        pool_write,
   output logic [CHUNK_BITS+2:0] pool_address,
@@ -318,38 +319,60 @@ module capsule_queue_rx
   logic accept;
   logic [3:0] in_bytes;
   word_t current;
+  word_t stage_word [4];
+  logic [1:0] stage_read, stage_write;
+  logic [1:0] stage_count;
+  logic stage_valid;
+  logic [1:0] next_port;
+  logic any_valid;
+  logic control_take;
 
   // every sum of the take path is formed from registers for both outcomes of
   // emit, and emit and accept only select among them
   logic [4:0] position_taken;
   logic [4:0] left_taken;
+  logic take_empties, take_crosses;
   logic enough;
   logic end_at_8, end_at_16;
-  logic [4:0] available_next;
+  logic [4:0] available_word, available_next;
 
   assign running = phase == PHASE_RUN;
-  assign current = in_word[port];
+  assign current = stage_word[stage_read];
   assign may_event = section == SECTION_COMMON || section == SECTION_IC || section == SECTION_SKIP;
   assign stall = check_pending || (event_valid && may_event) || (writes_pool && chunk_full && !free_valid);
-  assign enough = available >= 5'(need);
+  // need is at most 8, so the compare needs only the low three bits of
+  // available, and it is written out so that it stays off a carry chain
+  assign enough = available[4] || available[3] ||
+                  (!need[3] && ((available[2] && !need[2]) ||
+                                (available[2] == need[2] && ((available[1] && !need[1]) ||
+                                                             (available[1] == need[1] && (available[0] || !need[0]))))));
   assign emit = running && mode != MODE_DEAD && !position[3] && enough && !stall &&
                 (section != SECTION_COMMON || decoded);
   assign take = emit ? take_size : 4'd0;
   assign position_taken = 5'(position) + 5'(take_size);
   assign left_taken = available - 5'(take_size);
+
+  // the tests of the take path that follow the piece size are written out
+  // as bit tests, so that no carry chain lies behind emit. position is below
+  // 8 whenever a piece is taken.
+  assign take_empties = available == 5'(take_size);
+  assign take_crosses = take_size[3] || (position[2] && take_size[2]) ||
+                        ((position[2] || take_size[2]) &&
+                         ((position[1] && take_size[1]) || ((position[1] || take_size[1]) && position[0] && take_size[0])));
   assign window_end = 5'(position) + available;
   assign end_at_8 = window_end == 5'd8;
   assign end_at_16 = window_end == 5'd16;
   assign position_sum = emit ? position_taken : 5'(position);
-  assign shift = position[3] || (emit && position_taken[3]);
+  assign shift = position[3] || (emit && take_crosses);
   assign left = emit ? left_taken : available;
 
   // a word is taken while the bytes left end exactly where high starts
-  assign accept = running && in_valid[port] && !got_eof &&
-                  (mode == MODE_DEAD || (emit ? left_taken == 5'd0 : available == 5'd0) ||
+  assign accept = running && stage_valid && !got_eof &&
+                  (mode == MODE_DEAD || (emit ? take_empties : available == 5'd0) ||
                    (shift ? end_at_16 : end_at_8));
+  assign available_word = available + 5'(in_bytes);
   assign available_next = !(accept && mode != MODE_DEAD) ? left :
-                          emit ? left_taken + 5'(in_bytes) : available + 5'(in_bytes);
+                          emit ? available_word - 5'(take_size) : available_word;
 
   always_comb begin
     in_bytes = 4'd0;
@@ -358,9 +381,51 @@ module capsule_queue_rx
         in_bytes = 4'(i + 1);
   end
 
+  // the chosen port's words pass a small fifo, so that in_ready is a
+  // flip-flop. the fifo takes nothing after a segment's last word, and the
+  // next segment is chosen from the ports' own valid inputs. in_ready assumes
+  // that nothing is taken, which keeps the take path off it, so the fifo
+  // holds up to three words to keep one word a cycle.
+  logic feed, feed_open, last_in;
+  logic [1:0] count_next;
+
+  assign feed = in_valid[port] && in_ready[port];
+  assign count_next = stage_count + 2'(feed) - 2'(accept);
+  assign feed_open = (phase == PHASE_LOAD || running) && !last_in && !(feed && in_word[port].eof) &&
+                     3'(stage_count) + 3'(feed) <= 3'd2;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_count <= '0;
+      stage_valid <= 1'b0;
+      stage_read <= 1'b0;
+      stage_write <= 1'b0;
+      last_in <= 1'b0;
+      in_ready <= '0;
+    end else begin
+      stage_count <= count_next;
+      stage_valid <= count_next != 2'd0;
+      if (accept)
+        stage_read <= stage_read + 2'd1;
+      if (feed)
+        stage_write <= stage_write + 2'd1;
+      if (feed && in_word[port].eof)
+        last_in <= 1'b1;
+      in_ready <= '0;
+      if (phase == PHASE_IDLE) begin
+        last_in <= 1'b0;
+        if (!control_take && any_valid && (!space_pending || space_raise))
+          in_ready[next_port] <= 1'b1;
+      end else
+        in_ready[port] <= feed_open;
+    end
+    if (feed)
+      stage_word[stage_write] <= in_word[port];
+  end
+
   always_comb begin
-    in_ready = '0;
-    in_ready[port] = accept;
+    in_busy = '0;
+    in_busy[port] = stage_valid;
   end
 
   always_ff @(posedge clk) begin
@@ -421,21 +486,26 @@ module capsule_queue_rx
     end
   end
 
-  // port choice, control requests are served between segments
-  logic [1:0] next_port;
-  logic any_valid;
-  logic control_take;
+  // port choice, control requests are served between segments. the port is
+  // picked a cycle ahead, which keeps the pick off the context table's
+  // address, and it is taken only while its valid is still high.
+  logic port_pick;
 
-  always_comb begin
-    next_port = last_port;
-    any_valid = 1'b0;
-    for (int i = 1; i <= PORTS; i++) begin
-      if (!any_valid && in_valid[2'(last_port + 2'(i))]) begin
-        next_port = 2'(last_port + 2'(i));
-        any_valid = 1'b1;
+  always_ff @(posedge clk) begin
+    logic found;
+    logic [1:0] choice;
+    found = 1'b0;
+    choice = last_port;
+    for (int i = 1; i <= PORTS; i++)
+      if (!found && in_valid[2'(last_port + 2'(i))]) begin
+        found = 1'b1;
+        choice = 2'(last_port + 2'(i));
       end
-    end
+    port_pick <= !rst && found;
+    next_port <= choice;
   end
+
+  assign any_valid = port_pick && in_valid[next_port];
 
   // a connection ended from outside while one of its capsules was being
   // written gives back the chunks that the capsule holds
@@ -448,6 +518,13 @@ module capsule_queue_rx
   logic fresh;
 
   assign fresh = table_read.mode == MODE_FRESH;
+
+  // the held bytes start at 16 less their count. the low bits are negated
+  // bit by bit, which keeps a carry chain off the context table's output.
+  logic [2:0] held_start;
+
+  assign held_start = {table_read.held_count[2] ^ (table_read.held_count[1] || table_read.held_count[0]),
+                       table_read.held_count[1] ^ table_read.held_count[0], table_read.held_count[0]};
   assign control_take = control_valid && !release_pending;
   assign space_cancel = control_take && control_conn == space_conn;
   assign space_raise = phase == PHASE_IDLE && space_pending && !release_pending && !event_valid && !space_cancel;
@@ -622,7 +699,7 @@ module capsule_queue_rx
           header_digest <= table_read.header_digest;
           data_digest <= table_read.data_digest;
           high <= {table_read.held, 8'h00};
-          position <= fresh || table_read.held_count == 3'd0 ? 4'd8 : 4'(5'd16 - 5'(table_read.held_count));
+          position <= fresh || table_read.held_count == 3'd0 ? 4'd8 : {1'b1, held_start};
           available <= fresh ? 5'd0 : 5'(table_read.held_count);
           section <= fresh ? SECTION_COMMON : table_read.section;
           remaining <= table_read.remaining;
@@ -648,7 +725,7 @@ module capsule_queue_rx
             low <= high;
           if (accept && mode != MODE_DEAD)
             high <= current.data;
-          position <= (accept && (emit ? left_taken == 5'd0 : available == 5'd0)) ? 4'd8 : {1'b0, position_sum[2:0]};
+          position <= (accept && (emit ? take_empties : available == 5'd0)) ? 4'd8 : {1'b0, position_sum[2:0]};
           available <= available_next;
 
           if (section == SECTION_COMMON && !emit && mode != MODE_DEAD && !position[3] && available >= 5'd8) begin

@@ -96,6 +96,7 @@ module capsule_tb
 
   output logic            ready,
   output logic [7:0]      connections_per_port,
+  output logic            pool_error,
   output logic [10:0]     free_chunks
 );
 
@@ -177,6 +178,7 @@ module capsule_tb
     .lookup_valid, .lookup_tag, .lookup_entry,
     .update_valid, .update_tag, .update_entry,
     .delivered_valid, .delivered_conn, .delivered_bytes, .delivered_ready,
+    .pool_error,
     .ready
   );
 

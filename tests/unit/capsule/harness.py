@@ -72,6 +72,8 @@ class Harness:
         self.frame_rejects = 0
         self.completion_rejects = 0
         self.stall = False
+        self.response_hold = 0
+        self.pool_errors = 0
         self.descriptor_return = True
         self.initial_window = None
         self.connections = 32
@@ -162,10 +164,10 @@ class Harness:
             dut.descriptor_release.value = released if self.descriptor_return else 0
             if self.stall:
                 dut.command_ready.value = int(self.random.random() < 0.5)
-                dut.response_ready.value = self.random.randrange(16)
+                dut.response_ready.value = self.random.randrange(16) & ~self.response_hold
             else:
                 dut.command_ready.value = 1
-                dut.response_ready.value = 0xF
+                dut.response_ready.value = 0xF & ~self.response_hold
             await ReadOnly()
             self.cycle += 1
             if int(dut.command_valid.value) and int(dut.command_ready.value):
@@ -216,6 +218,8 @@ class Harness:
                 self.frame_rejects += 1
             if int(dut.completion_reject.value):
                 self.completion_rejects += 1
+            if int(dut.pool_error.value):
+                self.pool_errors += 1
 
     def send(self, port, conn, data):
         self.segments[port].append((conn, data))

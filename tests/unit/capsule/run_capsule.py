@@ -36,6 +36,10 @@ PLANTS = {
     "cap": "connect_under_window_cap",
     "drained": "drained_after_last_answer",
     "teardown": "teardown_reset_at_once",
+    "space": "stalled_space_port_alone",
+    "response": "stalled_response_port_alone",
+    "port_share": "connect_beside_hogging_port",
+    "chain": "broken_chain_flush",
 }
 
 # tests that need the connection count of variant B

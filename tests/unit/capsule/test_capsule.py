@@ -1,5 +1,6 @@
 """capsule_queue and frame_router unit tests."""
 import cocotb
+from cocotb.triggers import with_timeout
 
 import pdu
 from harness import PLANT, Harness, parse_command
@@ -412,15 +413,15 @@ async def ended_mid_capsule_frees_chunks(dut):
     await harness.clocks(300)
     assert harness.free_chunks() == chunks, f"{chunks - harness.free_chunks()} chunks not returned"
 
-    # with the link down every capsule stays in the pool. the shared part of
-    # 256 chunks takes fifteen Connects of 17 at once, and the next one waits.
+    # with the link down every capsule stays in the pool. the port's share of
+    # 64 chunks takes four Connects of 17 (13 of them shared), and the rest wait.
     locals_ = list(range(10, 26))
     for local in locals_:
         harness.send(1, conn_number(1, local), pdu.icreq() + pdu.capsule(pdu.connect_sqe(0xA00 + local, 1), bytes(1024)))
     await harness.drain()
     await harness.clocks(300)
     complete = [local for local in locals_ if harness.delivered.get(conn_number(1, local), 0) == 128 + 72 + 1024]
-    assert len(complete) == 15, f"{len(complete)} connections received their whole Connect"
+    assert len(complete) == 4, f"{len(complete)} connections received their whole Connect"
     assert not [r for _, r in harness.responses[1] if r["kind"] == pdu.RESPONSE_CAPSULE]
     await harness.link_up()
     await wait_commands(harness, len(locals_), limit=100000)
@@ -554,3 +555,139 @@ async def teardown_reset_at_once(dut):
     assert got == {2: 1, 3: 1, 4: 0}, harness.teardowns[1]
     terms = [r["conn"] for _, r in harness.responses[1] if r["kind"] == pdu.RESPONSE_TERM]
     assert terms == [4], f"C2HTermReq for {terms}"
+
+
+def reads(cid, count, length=512):
+    return b"".join(pdu.capsule(pdu.read_sqe(cid + index, length)) for index in range(count))
+
+
+@cocotb.test()
+async def stalled_space_port_alone(dut):
+    harness = Harness(dut, seed=21)
+    harness.cap = 16
+    await harness.start()
+    await harness.link_up()
+    dut.space_ready.value = 0xE
+    held = [conn_number(0, 3), conn_number(0, 4)]
+    for number, conn in enumerate(held):
+        harness.send(0, conn, pdu.icreq() + reads(0x100 * (number + 1), 4))
+        await harness.clocks(300)
+    streams = [(port, conn_number(port, 4), pdu.icreq() + reads(0x200 * port, 12)) for port in (1, 2, 3)]
+    harness.send_split(streams, max_segment=100)
+    await harness.drain(quiet=3000)
+
+    for port, conn, stream in streams:
+        assert len(commands_of(harness, conn)) == 12, f"port {port}: {len(commands_of(harness, conn))} of 12 forwarded"
+        returned = sum(count for local, count in harness.spaces[port] if local == 4)
+        assert returned == len(stream), f"port {port}: {returned} of {len(stream)} bytes returned"
+    assert not harness.spaces[0], "space taken on the stalled port"
+
+    # once the port's register is free, the owed space follows
+    if PLANT != "space":
+        dut.space_ready.value = 0xF
+    await harness.drain(quiet=3000)
+    total = len(pdu.icreq() + reads(0x100, 4))
+    for conn in held:
+        returned = sum(count for local, count in harness.spaces[0] if local == conn & 0x7F)
+        assert returned == total, f"conn {conn:#x}: {returned} of {total} bytes returned after the stall"
+        assert len(commands_of(harness, conn)) == 4
+
+
+@cocotb.test()
+async def stalled_response_port_alone(dut):
+    harness = Harness(dut, seed=22)
+    harness.cap = 16
+    await harness.start()
+    await harness.link_up()
+    harness.response_hold = 0x1
+    first, second = conn_number(0, 1), conn_number(0, 2)
+    harness.send(0, first, pdu.icreq(False, True))
+    harness.send(0, second, pdu.icreq(True, False))
+    await harness.clocks(400)
+    bad = pdu.capsule(pdu.sqe(0x01, 0x2F0, 0x01, 8), bytes(8), data_digest=True, bad_data_digest=True)
+    harness.send(0, first, reads(0x2A0, 2) + bad)
+    streams = [(port, conn_number(port, 6), pdu.icreq() + reads(0x300 * port, 10)) for port in (1, 2, 3)]
+    harness.send_split(streams, max_segment=120)
+    await harness.drain(quiet=3000)
+
+    for port, conn, _ in streams:
+        got = commands_of(harness, conn)
+        assert len(got) == 10, f"port {port}: {len(got)} of 10 forwarded while port 0 held its responses"
+        ic = [r for _, r in harness.responses[port] if r["kind"] == pdu.RESPONSE_IC]
+        assert len(ic) == 1, f"port {port}: {len(ic)} ICResp requests"
+    assert not harness.responses[0], "a response was taken on the held port"
+    assert not commands_of(harness, first) and not commands_of(harness, second)
+
+    # released, the port gets both ICResps, the reject, and its reads go
+    if PLANT != "response":
+        harness.response_hold = 0
+    await harness.drain(quiet=3000)
+    answers = [(r["kind"], r["conn"]) for _, r in harness.responses[0]]
+    assert answers.count((pdu.RESPONSE_IC, 1)) == 1 and answers.count((pdu.RESPONSE_IC, 2)) == 1, answers
+    ic = [r for _, r in harness.responses[0] if r["kind"] == pdu.RESPONSE_IC and r["conn"] == 2]
+    assert (ic[0]["header_digest"], ic[0]["data_digest"]) == (1, 0)
+    rejects = [r for _, r in harness.responses[0] if r["kind"] == pdu.RESPONSE_CAPSULE]
+    assert len(rejects) == 1 and (rejects[0]["cqe"] >> 96) & 0xFFFF == 0x2F0, rejects
+    assert [c["cid"] for c in commands_of(harness, first)] == [0x2A0, 0x2A1]
+
+
+@cocotb.test()
+async def connect_beside_hogging_port(dut):
+    harness = Harness(dut, seed=23)
+    await harness.start()
+    streams = []
+    for local in range(12):
+        conn = conn_number(0, local)
+        stream = pdu.icreq()
+        for index in range(2):
+            stream += pdu.capsule(pdu.connect_sqe((local << 4) | index, 1), bytes(1024))
+        streams.append((0, conn, stream))
+    harness.send_split(streams, max_segment=300)
+    await harness.drain(quiet=3000)
+
+    # the link is down, so nothing leaves and port 0 keeps what it holds
+    port = 0 if PLANT == "port_share" else 2
+    connect = conn_number(port, 30)
+    stream = pdu.icreq() + pdu.capsule(pdu.connect_sqe(0x7A0, 3), bytes(range(256)) * 4)
+    harness.send(port, connect, stream)
+    await harness.drain(quiet=3000)
+    assert harness.sent.get(connect, 0) == len(stream), (
+        f"the Connect got {harness.sent.get(connect, 0)} of {len(stream)} bytes in beside the hogs of port 0")
+    await harness.link_up()
+    await wait_commands(harness, 1, limit=40000)
+    await harness.clocks(2000)
+    got = commands_of(harness, connect)
+    assert got and got[0]["cid"] == 0x7A0, "the Connect was not forwarded"
+
+
+@cocotb.test()
+async def broken_chain_flush(dut):
+    harness = Harness(dut, seed=24)
+    await harness.start()
+    conn = conn_number(1, 5)
+    harness.send(1, conn, pdu.icreq() + reads(0x400, 3))
+    await harness.drain()
+    free_before = harness.free_chunks()
+
+    # the head capsule's link is turned back onto itself, a loop that never
+    # meets the tail. the head sits 82 bits up in the connection entry.
+    entry = int(dut.queue.conn_table[conn].value)
+    head = (entry >> 82) & 0x3FF
+    if PLANT != "chain":
+        dut.queue.chain[head].value = head
+    await with_timeout(harness.closed(conn), 50, "us")
+    await harness.clocks(400)
+    assert harness.pool_errors == 1, f"{harness.pool_errors} pool errors reported"
+    assert harness.aborts == [conn], f"abort requests {harness.aborts}"
+    assert harness.free_chunks() == free_before, "a chunk of the broken chain was freed"
+    await harness.abort_done(conn)
+    await harness.clocks(400)
+    assert harness.reuses[1] == [5], f"reuse {harness.reuses[1]}"
+
+    # the other ports go on
+    other = conn_number(2, 7)
+    harness.send(2, other, pdu.icreq() + reads(0x500, 4))
+    await harness.link_up()
+    await harness.drain()
+    await wait_commands(harness, 4)
+    assert len(commands_of(harness, other)) == 4

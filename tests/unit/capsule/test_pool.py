@@ -21,7 +21,7 @@ FIGURES = {
     "A": {"connections": 32, "syn_ack": 144, "cap": {False: 144, True: 152}, "reserve": 4},
     "B": {"connections": 128, "syn_ack": 72, "cap": {False: 72, True: 76}, "reserve": 1},
 }
-SHARED = 256
+SHARED_PER_PORT = 64
 SHARED_PER_CONNECTION = 32
 CHUNK = 64
 
@@ -228,8 +228,8 @@ class PoolHarness(Harness):
         waiting = stream.capsules[self.started.get(conn, 0):]
         self.needs[conn] = sum(c.chunks_within(edge) for c in waiting)
 
-    def shared_in_use(self):
-        return sum(max(0, n - self.reserve) for n in self.needs.values())
+    def shared_in_use(self, port=None):
+        return sum(max(0, n - self.reserve) for conn, n in self.needs.items() if port is None or conn >> 7 == port)
 
     def check_space(self, conn):
         if conn not in self.streams:
@@ -244,10 +244,10 @@ class PoolHarness(Harness):
         if self.needs[conn] > limit:
             self.faults.append(f"cycle {self.watch_cycle}: conn {conn:#x} window needs {self.needs[conn]} "
                                f"chunks, a connection may hold {limit}")
-        used = self.shared_in_use()
-        if used > SHARED:
-            self.faults.append(f"cycle {self.watch_cycle}: windows need {used} shared chunks, "
-                               f"the pool has {SHARED}")
+        used = self.shared_in_use(conn >> 7)
+        if used > SHARED_PER_PORT:
+            self.faults.append(f"cycle {self.watch_cycle}: windows of port {conn >> 7} need {used} shared "
+                               f"chunks, the port's share is {SHARED_PER_PORT}")
 
     async def _watch(self):
         dut = self.dut
@@ -511,11 +511,11 @@ async def reservation_under_hogs(dut):
 
 
 @pool_test()
-async def shared_in_request_order(dut):
+async def shared_by_port(dut):
     harness = PoolHarness(dut, seed=35)
     await harness.begin()
     hogs = {}
-    for local in range(17):
+    for local in range(12):
         conn = conn_number(0, local)
         stream = Stream()
         for index in range(2):
@@ -524,54 +524,29 @@ async def shared_in_request_order(dut):
         harness.send_stream(0, conn, stream)
     await harness.drain()
     assert not harness.image_answers(0), "a hog's capsule was answered instead of held"
-    assert harness.held_back(hogs), "every hog stored all its capsules, so the shared part never filled"
+    assert harness.held_back(hogs), "every hog stored all its capsules, so port 0's share never filled"
 
-    connect = conn_number(1, 2)
-    stream = Stream()
-    stream.add(pdu.connect_sqe(0x300, 2), bytes(range(256)) * 4)
-    # a small capsule of 100 data bytes takes 3 chunks, more than a reservation keeps free after the first
-    smalls = {}
-    for port in (2, 3):
-        for local in range(4):
-            small = Stream()
-            for index in range(4):
-                payload = bytes([port, local, index]) * 33 + b"s"
-                small.add(write_with_data((port << 12) | (local << 4) | index, payload), payload)
-            smalls[conn_number(port, local)] = small
+    # the other ports' shares are untouched, so a Connect on each is admitted whole
+    connects = {}
+    for port in (1, 2, 3):
+        target = 0 if PLANT == "order" and port == 1 else port
+        conn = conn_number(target, 20 + port)
+        stream = Stream()
+        stream.add(pdu.connect_sqe(0x300 + port, 2), bytes(range(256)) * 4)
+        connects[conn] = stream
+        harness.send_stream(target, conn, stream)
+    await harness.drain()
+    for conn, stream in connects.items():
+        sent = harness.sent.get(conn, 0)
+        assert sent == len(stream.data), (
+            f"conn {conn:#x}: {sent} of {len(stream.data)} bytes admitted beside the hogs of port 0")
 
-    # the Connect asks first, unless the plant sends the small ones ahead of it
-    phases = [{connect: stream}, smalls]
-    if PLANT == "order":
-        phases.reverse()
-    for phase in phases:
-        for conn, item in phase.items():
-            harness.send_stream(conn >> 7, conn, item)
-        await harness.drain()
-    assert harness.needs.get(connect, 0) <= harness.reserve, "the Connect got shared chunks ahead of waiting hogs"
-
-    # record when the Connect and each small connection first hold shared chunks
-    granted = {}
-
-    async def watch_grants():
-        while True:
-            await RisingEdge(dut.clk)
-            for conn in [connect] + list(smalls):
-                if conn not in granted and harness.needs.get(conn, 0) > harness.reserve:
-                    granted[conn] = harness.watch_cycle
-
-    cocotb.start_soon(watch_grants())
     await harness.link_up()
     harness.completing = True
-    total = 2 * len(hogs) + 1 + 4 * len(smalls)
-    await harness.wait_commands(total)
+    await harness.wait_commands(2 * len(hogs) + len(connects))
     await harness.clocks(500)
-
-    assert connect in granted, "the Connect never got its shared chunks"
-    early = {conn: cycle for conn, cycle in granted.items() if conn != connect and cycle < granted[connect]}
-    assert not early, f"later requests got shared chunks before the Connect: {early}"
-    harness.assert_forwarded(connect, stream)
-    for conn, small in list(hogs.items()) + list(smalls.items()):
-        harness.assert_forwarded(conn, small)
+    for conn, stream in list(hogs.items()) + list(connects.items()):
+        harness.assert_forwarded(conn, stream)
     harness.assert_pool()
 
 
@@ -684,7 +659,7 @@ PLANTS = {
     "forward": "space_returns_on_forward",
     "patient": "connect_in_full_windows",
     "reservation": "reservation_under_hogs",
-    "order": "shared_in_request_order",
+    "order": "shared_by_port",
     "drained": "drained_after_last_response",
     "queued": "drained_with_queued_capsules",
 }
@@ -718,7 +693,7 @@ def main():
     variants = ["A", "B"] if args.variant == "both" else [args.variant]
     bad = []
     for variant in variants:
-        build = Path(args.build).resolve() / "captest" / f"sim_{variant}"
+        build = Path(args.build).resolve() / "capsule" / "pool" / f"sim_{variant}"
         parameters = {}
         if re.search(r"parameter\s+int\s+CONNECTIONS_PER_PORT\b", bench):
             parameters["CONNECTIONS_PER_PORT"] = FIGURES[variant]["connections"]
