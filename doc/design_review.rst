@@ -198,9 +198,14 @@ record yet.
        engine is stalled (T1, or a PHY-loss sweep with a full closed FIFO)
        then stops the capsule queue and every port.
      - serious
-     - Not fixed. Note the owed space in the connection entry and give it
-       when the port's register frees.
-     - Not yet written
+     - Fixed. No job of the shared engine waits for a port's output
+       register; an output that cannot be given is noted in the connection
+       entry and given by a retry job once every register of that port is
+       free (capsule_queue chapter, Stalled ports).
+     - Capsule queue unit bench ``stalled_space_port_alone``, passing, seen
+       to fail before the fix. ``test_phy_loss_sweep_beside_traffic``
+       passes in B and is a listed miss in A with a later failure (an Abort
+       for a connection that the array model holds as open)
    * - T3
      - ``rx_parser`` reports the FIN one cycle after the last payload word,
        but the reassembly engine reports the capsule of that word 2 to 9
@@ -208,23 +213,82 @@ record yet.
        it. A last command and a FIN in one segment are reported drained at
        once, the image sends its FIN, and the forwarded read is aborted.
      - serious
-     - Not fixed. Carry the FIN through the reassembly engine on the
-       segment's last word.
-     - Not yet written
+     - Not fixed. A FIN report now waits until the queue's input FIFO holds
+       no word of its port, which does not close the gap. Carry the FIN
+       through the reassembly engine on the segment's last word.
+     - ``test_fin_with_last_command``, a listed miss in both variants
    * - T4
      - The 256 shared chunks serve all four ports in one request queue.
        Eleven stalled connections on port 0 with 24 queued capsules each
        hold all of them, and a Connect on port 2 (17 chunks, 4 reserved)
        waits for good, with every later request of every port behind it.
      - serious
-     - Not fixed. Four port shares of 64 chunks, each with its own request
-       queue.
-     - Not yet written
+     - Fixed. Four port shares of 64 chunks, each with its own request
+       queue, and a request that cannot be served moves to the back of its
+       queue (capsule_queue chapter).
+     - Capsule pool bench ``shared_by_port`` and capsule queue bench
+       ``connect_beside_hogging_port``, passing, seen to fail before the
+       fix; ``test_connect_beside_stalled_port``, passing in both variants
    * - T5
      - A reset after a C2HTermReq is armed by any data segment sent after
        the request, so with a one-segment congestion window the connection
        can be reset before the C2HTermReq itself is sent.
      - minor
-     - Not fixed. Arm the reset on the sent report of the segment that ends
-       the C2HTermReq PDU.
-     - Not yet written
+     - Fixed. The scheduler reports the end of a C2HTermReq PDU, and only
+       that report arms the reset.
+     - Connection state unit bench ``term_sent_arms_reset`` and
+       ``test_reset_after_term_request``, passing in both variants
+   * - T6
+     - A port's ``pdu_builder`` that holds its response input stalls the
+       capsule queue's reassembly on every port, and the builder's
+       five-block response reserve can fill with responses of connections
+       whose windows are closed.
+     - serious
+     - Fixed in ``capsule_queue``: a completion is taken only while its
+       port's response register is free, so a held builder stops only its
+       own port. The reserve itself stays bounded at five responses
+       (pdu_builder chapter).
+     - Capsule queue unit bench ``stalled_response_port_alone``, passing,
+       seen to fail before the fix; ``test_stalled_port_rates``, passing in
+       both variants
+   * - T7
+     - A TCB can be reused while its RST still waits in ``tx_scheduler``,
+       so the RST is lost, and a C2HTermReq teardown leaks its TCB when the
+       Abort done comes before the acknowledgement.
+     - serious
+     - Fixed. A TCB returns to the free list only after ``capsule_queue``
+       has released it and the scheduler has reported its RST (interface
+       document, Connections).
+     - Connection state unit benches ``reuse_waits_for_rst`` and
+       ``release_before_term_ack``, scheduler bench ``rst_reports``, all
+       passing; ``test_term_request_abort_done_first`` passes in both
+       variants. ``test_reuse_while_reset_queued`` and
+       ``test_abort_during_read`` are listed misses in both variants: a
+       Close of one connection sends an RST with the addresses of another
+       busy connection of the port
+   * - T8
+     - Control segments wait behind a data job that is stalled on a
+       retention write while the SDRAM initializes after its reset.
+     - serious
+     - Fixed. A checksum pass no longer waits on the retention port while
+       the ring is closed; the segment's copy is cut and a ring error
+       follows.
+     - Scheduler bench ``control_while_ring_closed`` and
+       ``test_control_during_sdram_init``, passing in both variants
+   * - T9
+     - After the array's Close, the closed report of the Close teardown
+       reached ``capsule_queue`` after the Abort done had cleared the entry,
+       so the connection was aborted a second time (variant B).
+     - serious
+     - Fixed. A teardown sends no closed report, because the capsule queue
+       is already aborting the connection.
+     - ``test_close_first_cycle``, passing in both variants
+   * - T10
+     - The capsule pool's flush walk followed a chain that nothing bounded,
+       so a broken chain could hang the queue engine.
+     - minor
+     - Fixed. The chain is first walked without freeing, bounded by the
+       chunks that the connection holds; a broken chain frees nothing and
+       raises ``pool_error`` (capsule_queue chapter, Flush).
+     - Capsule queue unit bench ``broken_chain_flush``, passing, seen to
+       fail before the fix

@@ -1,9 +1,9 @@
 TOP_RUN := $(PYTHON) tests/top/run_top.py --build $(BUILD)
 
-.PHONY: top-models top-test-A top-test-B top-icarus top-plants top-full
+.PHONY: top-models top-test-A top-test-B top-icarus top-plants top-full top-rates
 
 TEST_TARGETS += top-models top-test-A top-test-B
-FULL_TARGETS += top-icarus top-plants top-full
+FULL_TARGETS += top-icarus top-plants top-full top-rates
 
 # the board and peer models against the stand-in top level
 top-models:
@@ -27,4 +27,11 @@ top-full:
 	status=0; \
 	$(TOP_RUN) --suite full --variant A || status=1; \
 	$(TOP_RUN) --suite full --variant B || status=1; \
+	exit $$status
+
+# goodput per port against the rates chapter, four ports at once
+top-rates:
+	status=0; \
+	$(TOP_RUN) --suite rates --variant A --jobs 3 || status=1; \
+	$(TOP_RUN) --suite rates --variant B --jobs 3 || status=1; \
 	exit $$status

@@ -202,7 +202,7 @@ def report(names, outcome, misses, variant):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--variant", choices=("A", "B"), default="A")
-    parser.add_argument("--suite", choices=("models", "ci", "full", "icarus", "plants"), default="ci")
+    parser.add_argument("--suite", choices=("models", "ci", "full", "icarus", "plants", "rates"), default="ci")
     parser.add_argument("--build", default=os.environ.get("BUILD", "build"))
     parser.add_argument("--tests", default="", help="comma-separated subset")
     parser.add_argument("--jobs", type=int, default=int(os.environ.get("TOP_JOBS", "2")),
