@@ -341,7 +341,12 @@ report.
      - ARP reply from ``port_mac`` and ``port_ip`` to the requester
 
 Sources are served in this order: control requests, ARP requests, resets,
-retransmissions whose data has arrived, then the arbiter's winner.
+retransmissions whose data has arrived, then the arbiter's winner. A
+request that was valid in the cycle before keeps the front end from starting
+on a retransmission or a winner, so it is decided behind at most the segment
+that the executor is sending and the one decided next. A connection that
+always has data and window therefore cannot hold back the ACKs, RSTs and
+SYN-ACKs of the port.
 
 Releases and reports
 --------------------
@@ -647,6 +652,10 @@ makes it fail, and ``make scheduler-test`` runs both sets.
      - a C2HTermReq PDU behind a data PDU in one segment, its end reported
        after the segment with the segment's end as sequence number
      - a sequence number one byte on
+   * - ``control_ahead_of_data``
+     - an ACK and a refusal RST leave behind at most two segments of a
+       connection that has data and window for five
+     - both expected behind one segment
    * - ``control_while_ring_closed``
      - a segment in its checksum pass when the ring closes leaves without
        its copy with a ring error, an ACK leaves while the ring is closed,

@@ -602,7 +602,8 @@ module rx_parser
           probe_compared <= '0;
           probe_found <= 1'b0;
           probe_room <= 1'b0;
-          if (remove_valid) begin
+          // the remove taken in this cycle is done, and the fifo shows its next entry only a cycle later
+          if (remove_valid && !remove_ready) begin
             remove_mode <= 1'b1;
             probe_address <= bucket(remove.remote_ip, remove.remote_port);
             decide_state <= D_REMOVE;

@@ -633,8 +633,20 @@ module tx_scheduler
   assign control_ready = control_offer && !rst;
   assign arp_ready = arp_offer && !rst;
   assign reset_ready = reset_offer && !rst;
-  assign slot_take = front_start && !control_offer && !arp_offer && !reset_offer && slot_ready_now;
-  assign winner_take = front_start && !control_offer && !arp_offer && !reset_offer && !slot_ready_now && winner_valid;
+  // a request that waited in the cycle before holds off the slot and the winner, so it gets the next offer.
+  // a connection that always has data would otherwise win every idle cycle and hold back the port's rsts
+  logic request_waiting;
+
+  always_ff @(posedge clk)
+    if (rst)
+      request_waiting <= 1'b0;
+    else
+      request_waiting <= control_usable || arp_valid || reset_valid;
+
+  assign slot_take = front_start && !request_waiting && !control_offer && !arp_offer && !reset_offer &&
+                     slot_ready_now;
+  assign winner_take = front_start && !request_waiting && !control_offer && !arp_offer && !reset_offer &&
+                       !slot_ready_now && winner_valid;
 
   // registered a cycle after the clear test. A transmit event pushed in that
   // cycle can only be the end of a PDU, whose release only makes the window
@@ -899,14 +911,14 @@ module tx_scheduler
               source <= SOURCE_RESET;
               reset_held <= reset_request;
               front_state <= FRONT_PREPARE;
-            end else if (slot_ready_now) begin
+            end else if (slot_take) begin
               source <= SOURCE_SLOT;
               front_slot <= take_pointer;
               slot_seq_held <= slot_seq[take_pointer];
               front_conn <= slot_conn[take_pointer];
               need_query <= !slot_error[take_pointer];
               front_state <= slot_error[take_pointer] ? FRONT_PREPARE : FRONT_READ;
-            end else if (winner_valid) begin
+            end else if (winner_take) begin
               source <= SOURCE_ARBITER;
               front_conn <= local_t'(winner);
               use_next <= 1'b1;

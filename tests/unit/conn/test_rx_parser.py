@@ -160,7 +160,8 @@ class Bench:
                 await RisingEdge(dut.clk)
         return first
 
-    async def remove(self, conn, remote_port):
+    async def remove(self, conn, remote_port, behind=None):
+        """Offer one removal, then show behind, a (conn, port) pair, as a fifo shows its next slot."""
         dut = self.dut
         dut.remove.value = pack("lookup_remove_t", conn=conn, remote_ip=HOST_IP, remote_port=remote_port)
         dut.remove_valid.value = 1
@@ -172,6 +173,8 @@ class Bench:
             if taken:
                 break
         dut.remove_valid.value = 0
+        if behind:
+            dut.remove.value = pack("lookup_remove_t", conn=behind[0], remote_ip=HOST_IP, remote_port=behind[1])
 
 
 def cycle():
@@ -247,6 +250,25 @@ async def removed_entry_misses(dut):
     await bench.frame(tcp_frame(seq=1001, ack=5, flags=0x10, source_port=40009))
     assert len(bench.events) == 1, bench.events
     assert len(bench.resets) == 1 and bench.resets[0]["seq"] == 5, bench.resets
+
+
+@cocotb.test(timeout_time=500, timeout_unit="us")
+async def remove_taken_once(dut):
+    # an emptied fifo of conn_state shows an old entry once its last one is taken, here that of the
+    # connection beside the removed one (40000 and 16540 are 9c40h and 409ch, so both have one home entry)
+    bench = Bench(dut)
+    await bench.start()
+    await open_connection(bench, conn=5, source_port=40000)
+    await open_connection(bench, conn=9, source_port=16540)
+    await bench.remove(9, 16540, behind=(5, 40000))
+    await bench.clocks(40)
+
+    bench.verdicts.append((5, 1))
+    await bench.frame(tcp_frame(seq=1001, ack=1, flags=0x10, source_port=40000))
+    await bench.frame(tcp_frame(seq=1001, ack=7, flags=0x10, source_port=16540))
+    hits = [(event["lookup_hit"], event["conn"]) for event in bench.events[2:]]
+    assert hits == [(1, 5)], f"segments after the removal gave events {hits}, resets {bench.resets}"
+    assert [reset["seq"] for reset in bench.resets] == [7], bench.resets
 
 
 async def open_connection(bench, conn=5, source_port=40000, seq=1000):

@@ -27,7 +27,7 @@ TESTS = [
     "retransmission_from_ring", "ring_lost_mid_retention", "go_back_to_snd_nxt", "arp_reply",
     "reset_without_connection", "abort_discards_pdus", "full_segment_rate", "back_pressure",
     "reset_mid_segment", "no_stale_request_after_reset", "rst_reports", "term_reported",
-    "control_while_ring_closed",
+    "control_while_ring_closed", "control_ahead_of_data",
 ]
 
 # the 128-connection build runs the tests that depend on the connection count
@@ -54,6 +54,7 @@ PLANTS = {
     "rst": ("rst_reports", 32),
     "term": ("term_reported", 32),
     "ring": ("control_while_ring_closed", 32),
+    "order": ("control_ahead_of_data", 32),
 }
 
 

@@ -283,6 +283,33 @@ async def arp_reply(dut):
 
 
 @cocotb.test()
+async def control_ahead_of_data(dut):
+    # connection 4 has data and window for every decision, so only the source order lets the ACK of
+    # connection 6 and a refusal RST out before its stream ends
+    h = await setup(dut)
+    busy = h.tcb(4)
+    other = h.tcb(6)
+    pdus = [h.queue(c2h_data(4, 2000, fill=k)) for k in range(3)]
+    await h.until(lambda: len(h.handed) == 3, what="handover")
+    await h.until(lambda: h.frames, what="first data segment")
+
+    h.send("control", conn=6, kind="ACK", seq=0)
+    h.send("reset", seq=0x0BAD_F00D, ack=0, ack_flag=0, remote_mac=other.mac, remote_ip=other.ip,
+           remote_port=5555, local_port=80)
+    await h.idle()
+    ports = [int.from_bytes(frame[36:38], "big") for frame in h.frames]
+    data = [index for index, port in enumerate(ports) if port == busy.port]
+    assert len(data) == 5 and len(ports) == 7, f"frames by remote port {ports}"
+    # the second segment is decided while the first leaves, so two may go ahead
+    ahead = 1 if planted("order") else 2
+    assert ports.index(other.port) < data[ahead] and ports.index(5555) < data[ahead], \
+        f"frames by remote port {ports}"
+    check_frame(h.frames[ports.index(other.port)], tcp_frame(other, other.snd_nxt, ACK), "ACK")
+    check_releases(h, pdus)
+    h.check_clean()
+
+
+@cocotb.test()
 async def reset_without_connection(dut):
     h = await setup(dut)
     host = h.tcb(20)
