@@ -441,6 +441,9 @@ These come from the chapters named, which give the rules in full.
        request that cannot be served moves to the back of its port's queue,
        and each one's window stays at the bytes that its chunks back until it
        is served (capsule_queue, Capsule pool)
+   * - host FIN in the segment that completes the connection's last capsule
+     - the capsule is queued first, and drained is reported only after its
+       CapsuleResp (capsule_queue, Closing)
    * - array Close item and a C2HTermReq teardown of one connection
      - the Close resets at once with RST, the C2HTermReq teardown resets
        only once the C2HTermReq itself is acknowledged, and neither is

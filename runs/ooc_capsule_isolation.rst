@@ -430,3 +430,148 @@ on these sources. No test isolates the requeueing of a request that cannot
 be served, a C2HTermReq owed behind a full teardown register, or a full
 reject list of 64 entries. The broken chain is made by a testbench write
 into the chain table, so only a loop at the head capsule is covered.
+
+FIN order and commands without read bytes
+-----------------------------------------
+
+These changes were made on the working tree after commit ``562bbf4``.
+
+Finding T3 of the design review had its cause in the queue engine, which
+took FIN reports from ``rx_parser`` directly and served reassembly events
+and FIN reports as separate requests. ``rx_parser`` raises a FIN once the
+last payload word has been taken into the reassembly engine's input FIFO,
+but the capsule that the word completes reaches the queue engine 2 to 9
+cycles later. The old guard, which waited until the FIFO held no word of
+the port, did not cover those cycles. The FIN report now goes to the
+reassembly engine, which raises it as an event of its own from its idle
+phase, after the space return of the segment and with no event held. The
+queue engine handles it in the event job, so it follows every event of the
+payload before it. The ports of ``capsule_queue`` are unchanged.
+
+``test_connect_beside_reads`` had two causes, neither of them the Connect's
+reservation, the retry job or the reject list. A trace of both variants with
+``$display`` monitors showed that the capsule queue returned the Connect's
+receive window after every segment, and that ``conn_state`` pushed the ACK
+of that window into its control FIFO, but ``tx_scheduler`` never popped it:
+
+.. code-block:: none
+
+  A  33097  ports[0].connections  space event conn 1, ACK pushed
+     36000 .. 68000               control_valid 1, control_ready 0
+  B  33224  ports[0].connections  space event conn 1, ACK pushed, never taken
+
+The scheduler's front end takes a ready data slot ahead of a control
+request in every start, so a port that streams data to one connection sends
+no ACK to another. That is outside this unit. With a trial change in a copy
+of ``tx_scheduler`` that gives a control request the front end after at
+most one data start, the Connect of variant A arrived in full, and the
+second cause showed. The Connect waited in the port's ring while the other
+connection's four 16 KiB reads held the port's count above the default
+budget of 32,768 bytes, so it was forwarded only at the next dip of the
+count, after the test's limit. A command without read bytes is now
+forwarded whatever the count (capsule_queue chapter, Forwarding).
+
+Timing
+~~~~~~
+
+``make capsule-ooc`` on the new tree (run 13a) gives these figures against
+run 12g. The FIN pick moved from the queue engine to the reassembly engine,
+and the budget test from the port choice to the decide state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - LUT4
+     - CCU2C
+     - DPR16X4
+     - FF (unit)
+     - DP16KD
+     - Fmax seed 1, MHz
+     - Fmax seed 2, MHz
+   * - 12g (before)
+     - 5,756
+     - 467
+     - 19
+     - 4,159
+     - 38
+     - 107.92
+     - 108.33
+   * - 13a, FIN through the reassembly engine, budget at the decision
+     - 5,702
+     - 467
+     - 19
+     - 4,159
+     - 38
+     - 109.11
+     - 110.86
+
+Both worst paths end in a port's forwarding count, seed 1 from
+``job_port`` through the port choice and seed 2 from ``read_length``:
+
+.. code-block:: none
+
+  13a seed 1
+  clk-to-q   0.40 unit.queue.job_port
+  ...
+  setup      unit.queue.budget[2]
+  Info: 2.19 ns logic, 6.97 ns routing
+
+Tests
+~~~~~
+
+Both tests were run on the sources of commit ``562bbf4`` and on the new
+tree, variant A.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Commit 562bbf4
+     - New tree
+     - Planted input
+   * - ``fin_behind_last_capsule``
+     - fails, connection 0x001 drained with its last command outstanding
+     - passes
+     - FIN before the capsule (``fin_order``), caught
+   * - ``connect_over_budget``
+     - fails, a command without read bytes held by the port budget
+     - passes
+     - a 512-byte read in place of the Connect (``zero_read``), caught
+
+Both ``run_capsule.py`` sets passed in ``make capsule-test`` (20 tests of
+``test_capsule.py`` in variant A, 21 planted inputs caught, and the pool
+tests with their 14 plants), on the tree before the last change, which only
+moved declarations ahead of their use for ``read_slang``.
+
+The CI suite of the top-level testbench (``tests/top/run_top.py --suite ci
+--jobs 2``) ran on the working tree of the same time, which also held the
+new control-request order of ``tx_scheduler``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Passed
+     - Listed misses that failed
+     - Listed misses that passed
+     - Failed
+   * - A
+     - 34
+     - 3
+     - ``test_fin_with_last_command``, ``test_connect_beside_reads``
+     - none
+   * - B
+     - 34
+     - 3, among them ``test_connect_beside_reads``
+     - ``test_fin_with_last_command``
+     - ``test_phy_loss_sweep_beside_traffic``
+
+In variant B the Connect still misses its 400 us, because it comes in
+76-byte pieces and each piece waits for an ACK (964 of 1,232 bytes sent and
+888 acknowledged). ``test_phy_loss_sweep_beside_traffic[B]`` fails with a
+CapsuleResp of a retrain where the model expects C2HData (port 3,
+connection 0x180, stream offset 161,380). It fails in the same way with the
+three ``capsule_queue`` files of commit ``562bbf4`` (``--rtl-from-head``),
+so it does not come from these changes. ``make conn-test`` was not run,
+because ``rx_parser.sv`` is unchanged.

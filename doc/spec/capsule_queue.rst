@@ -265,16 +265,26 @@ and takes the head of the chosen port's ring, so connections within a port
 are also served round robin. The port is chosen in one idle cycle and taken
 in the next, so that the counts changed by the last job have settled. A port is eligible while the link is up and no
 retrain is being settled, it has a free tag, an array command slot and a
-completion descriptor, its forwarding count is below ``forward_budget``,
-and its response and space registers and its drained report are free.
-The budget compare is made for one port a cycle. A port's result is cleared
+completion descriptor, and its response and space registers and its drained
+report are free. The port's forwarding count is checked only once the head
+capsule has been read. A command with a read length is forwarded only while
+the count is below ``forward_budget``, and otherwise its connection goes back
+to the tail of the ring. A command without one (a Fabrics Connect, a write)
+adds nothing to the count and is forwarded whatever the count, so it never
+waits for the reads of other connections of its port. Note that a port
+that is over its budget with only reads queued is tried again and again at
+the lowest priority of the engine. This costs engine cycles only, because
+every other job goes first and a connection's own capsules keep their
+order. The
+budget compare is made for one port a cycle. A port's result is cleared
 whenever its count changes and is made again within four cycles, so a stale
-result can only delay a command. A port's slot count is capped at 64, its
+result can only delay a command. The test ``connect_over_budget`` forwards
+a Connect on a port whose count is above the budget. A port's slot count is capped at 64, its
 number of tags, which changes nothing because a port never holds more
 commands than tags.
 
-Window and closed reports from ``conn_state`` and FIN reports from
-``rx_parser`` are served round robin over the ports. Reassembly events are served ahead of Abort done, Close and
+Window and closed reports from ``conn_state`` are served round robin over
+the ports. Reassembly events are served ahead of Abort done, Close and
 closed reports, so that the chunks of a capsule cut off by an abort are
 returned before the connection number is cleared.
 
@@ -544,11 +554,8 @@ Closing
 -------
 
 A host closes its connection with a FIN, after which it still receives. The
-FIN report from ``rx_parser`` (``fin_*``) marks the connection closing. It
-is taken only if the reassembly engine's input FIFO held no word of its
-port in the cycle before. A word that enters the FIFO in that cycle belongs
-to another connection, because ``rx_parser`` reports a FIN only after the
-connection's last byte has been taken. Capsules already received stay queued and are forwarded in turn, and
+FIN report from ``rx_parser`` (``fin_*``) marks the connection closing.
+Capsules already received stay queued and are forwarded in turn, and
 forwarded commands complete as usual. Once a closing connection has no
 queued capsule, no forwarded command, no capsule being reassembled and no
 capsule waiting for chunks, the unit reports it drained (``drained_*``), and
@@ -558,12 +565,27 @@ request has been taken by ``pdu_builder`` and its reject list is empty, so
 every PDU of the connection has been handed to the builder before the
 image's FIN is asked for.
 
-``rx_parser`` makes the FIN report only after every payload byte before the
-FIN has been taken on ``rx_word``. The unit relies on this, because it cannot
-tell a report that overtakes the last segment from a late segment, and it
-would then report the connection drained with a capsule still to come. The closed report keeps its meaning: the
-connection has ended, normally after the image's FIN has been acknowledged,
-and the unit aborts it.
+The FIN report is ordered behind the payload before it in two steps:
+
+1. ``rx_parser`` raises the report only after every payload word before the
+   FIN has been taken on ``rx_word``.
+2. The report is taken by the reassembly engine, not by the queue engine.
+   The engine takes it only in its idle phase, when no event is held and the
+   space return of the last segment has been raised, and passes it to the
+   queue engine as an event of its own. The engine returns to idle only after
+   it has saved the segment whose last word it took, so the capsule, header
+   and space events of that payload all reach the queue engine first. No
+   segment is started while a FIN report waits, so a report waits at most for
+   the queue engine to take the event in hand.
+
+Without the second step a capsule completed by the segment's last word could
+be reported to the queue engine up to nine cycles after the FIN, and the
+connection would be reported drained with its last command still queued. The
+test ``fin_behind_last_capsule`` raises the FIN one cycle after the last
+word for capsules with and without digests and data.
+
+The closed report keeps its meaning: the connection has ended, normally after
+the image's FIN has been acknowledged, and the unit aborts it.
 
 Stalled ports
 -------------

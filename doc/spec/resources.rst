@@ -63,9 +63,11 @@ been delivered. The read length of a command is the Length of its SGL
 descriptor 1 when it transfers controller-to-host data, and 0 otherwise (see
 the NVMe/TCP chapter). A data frame accepted by the frame router subtracts
 its length, and a completion, Abort done or retrain subtracts what is left.
-A command is forwarded only while its port's count is below
-``FORWARD_BUDGET``, so one command can take the count above the budget by at
-most its own length. A 128 KiB read is therefore never held back for good.
+A command with a read length is forwarded only while its port's count is
+below ``FORWARD_BUDGET``, so one command can take the count above the budget
+by at most its own length, and a 128 KiB read is therefore never held back
+for good. A command without read bytes (a Connect or a write) is forwarded
+whatever the count.
 
 A connection whose send window is closed, which means that its next frame
 does not fit the window (the TCP chapter defines the report), has its

@@ -168,6 +168,11 @@ connection as closing and reports it drained once nothing of it is queued,
 so a report ahead of the last payload word could start the image's FIN with
 a capsule still to come.
 
+Taking the last word is not the same as having reassembled it. The capsule
+queue therefore takes the report in its reassembly engine, behind the events
+of the segment that ended with that word (capsule_queue chapter, Closing).
+The parser needs no wait beyond the one above.
+
 A FIN is reported once per connection. A repeated FIN lies below
 ``RCV.NXT``, and ``conn_state`` refuses it, as it refuses every segment with
 payload or FIN in CLOSE-WAIT and LAST-ACK.

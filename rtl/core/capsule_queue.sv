@@ -117,13 +117,12 @@ module capsule_queue
   conn_t control_conn;
   logic rx_ready_init;
 
-  logic [PORTS-1:0] rx_busy;
-
   capsule_queue_rx #(
     .CONNECTIONS_PER_PORT(CONNECTIONS_PER_PORT)
   ) reassembly (
     .clk, .rst,
-    .in_word(rx_word), .in_conn(rx_conn), .in_valid(rx_valid), .in_ready(rx_ready), .in_busy(rx_busy),
+    .in_word(rx_word), .in_conn(rx_conn), .in_valid(rx_valid), .in_ready(rx_ready),
+    .fin_valid, .fin_conn, .fin_ready,
     .pool_write, .pool_address(pool_write_address), .pool_data(pool_write_data),
     .chain_write, .chain_chunk(chain_write_chunk), .chain_next(chain_write_next),
     .free_valid, .free_chunk, .free_pop,
@@ -336,8 +335,6 @@ module capsule_queue
     S_GRANT_WAIT,
     S_GRANT_CHECK,
     S_GRANT_ENTRY,
-    S_FIN_READ,
-    S_FIN_ENTRY,
     S_OPEN,
     S_OPEN_GIVE,
     S_RETRY_RING,
@@ -371,7 +368,7 @@ module capsule_queue
   logic walk_broken;
   tag_t sweep_tag;
   logic retrain_pending;
-  logic [1:0] last_forward_port, last_closed_port, last_window_port, last_fin_port;
+  logic [1:0] last_forward_port, last_closed_port, last_window_port;
   logic [9:0] reset_abort_count;
 
   // per-port counters. head and tail carry a wrap bit, so equal means empty
@@ -591,7 +588,7 @@ module capsule_queue
     for (int p = 0; p < PORTS; p++)
       port_can_forward[p] = link_up && !retrain_pending && stream == STREAM_IDLE && !stream_start &&
                             ring_head[p] != ring_tail[p] && tag_head[p] != tag_tail[p] &&
-                            slots[p] != 7'd0 && descriptors[p] != 8'd0 && under_budget[p] &&
+                            slots[p] != 7'd0 && descriptors[p] != 8'd0 &&
                             !space_busy[p] && !response_busy[p] && !drained_busy[p];
     forward_found = 1'b0;
     forward_port = last_forward_port;
@@ -671,37 +668,29 @@ module capsule_queue
         window_held[p] <= window[p];
   end
 
-  // closed, fin and window reports, round robin over the ports. the port is
-  // picked a cycle ahead and taken only if its report is still there. a fin
-  // report is picked only while the reassembly engine's input fifo holds no
-  // word of its port, so that it does not pass the last words of its segment
-  // there. a word that enters in the cycle of the pick belongs to another
-  // connection, because rx_parser reports a fin only after its last byte.
-  logic [1:0] closed_port, window_port, fin_port;
-  logic closed_pick, window_pick, fin_pick;
-  logic closed_any, window_any, fin_any;
-  logic [PORTS-1:0] fin_clear;
-
-  assign fin_clear = fin_valid & ~rx_busy;
+  // closed and window reports, round robin over the ports. the port is
+  // picked a cycle ahead and taken only if its report is still there. fin
+  // reports pass the reassembly engine, which orders them behind the events
+  // of the payload before them.
+  logic [1:0] closed_port, window_port;
+  logic closed_pick, window_pick;
+  logic closed_any, window_any;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       {closed_pick, closed_port} <= '0;
       {window_pick, window_port} <= '0;
-      {fin_pick, fin_port} <= '0;
     end else begin
       {closed_pick, closed_port} <= pick(closed_valid, last_closed_port);
       {window_pick, window_port} <= pick(window_held_valid, last_window_port);
-      {fin_pick, fin_port} <= pick(fin_clear, last_fin_port);
     end
   end
 
   assign closed_any = closed_pick && closed_valid[closed_port];
   assign window_any = window_pick && window_held_valid[window_port];
-  assign fin_any = fin_pick && fin_valid[fin_port];
 
   logic acknowledged;
-  assign acknowledged = |{window_done, closed_ready, fin_ready, completion_ready, abort_done_ready,
+  assign acknowledged = |{window_done, closed_ready, completion_ready, abort_done_ready,
                           close_ready, event_ready, delivered_ready};
 
   // read addresses follow the state
@@ -1006,7 +995,6 @@ module capsule_queue
       last_forward_port <= 2'(PORTS - 1);
       last_closed_port <= 2'(PORTS - 1);
       last_window_port <= 2'(PORTS - 1);
-      last_fin_port <= 2'(PORTS - 1);
       request_write <= 1'b0;
       request_write_address <= '0;
       request_write_data <= '0;
@@ -1023,7 +1011,6 @@ module capsule_queue
       drained_give_port <= '0;
       drained_give_conn <= '0;
       drained_valid <= '0;
-      fin_ready <= '0;
       reset_abort_count <= '0;
       walk_limit <= '0;
       walk_broken <= 1'b0;
@@ -1145,7 +1132,6 @@ module capsule_queue
       request_write <= 1'b0;
       freed_taken <= 1'b0;
       window_done <= '0;
-      fin_ready <= '0;
       closed_ready <= '0;
       completion_ready <= 1'b0;
       completion_reject <= 1'b0;
@@ -1244,11 +1230,6 @@ module capsule_queue
             job_reset <= 1'b0;
             job_event <= 1'b0;
             state <= S_ABORT_READ;
-          end else if (fin_any) begin
-            job_conn <= {fin_port, fin_conn[fin_port]};
-            job_port <= fin_port;
-            last_fin_port <= fin_port;
-            state <= S_FIN_READ;
           end else if (window_any) begin
             job_conn <= {window_port, window_held[window_port].conn};
             job_port <= window_port;
@@ -1671,6 +1652,26 @@ module capsule_queue
                 state <= S_WALK;
               end
             end
+            // the host's fin, behind every event of the bytes before it
+            EVENT_FIN: begin
+              if (!entry.aborting) begin
+                entry.fin = 1'b1;
+                if (drained_now(entry)) begin
+                  if (drained_busy[job_port]) begin
+                    retry_push = !entry.retry;
+                    entry.retry = 1'b1;
+                    entry.open_owed = 1'b1;
+                  end else begin
+                    entry.drained = 1'b1;
+                    give_drained = 1'b1;
+                  end
+                end
+                conn_write <= 1'b1;
+                conn_write_address <= job_conn;
+                conn_write_data <= entry;
+              end
+              state <= S_EVENT_ACK;
+            end
             // bytes received, and the window moved on to what is backed
             default: begin
               if (entry.aborting)
@@ -1791,8 +1792,10 @@ module capsule_queue
             state <= S_WALK;
           end
         end
+        // a command without read bytes is not held by the port budget, so a
+        // connect or a write never waits for another connection's reads
         S_FORWARD_DECIDE: begin
-          if (retrain_pending || link_retrain || !link_up) begin
+          if (retrain_pending || link_retrain || !link_up || (read_length != 24'd0 && !under_budget[job_port])) begin
             ring_push = 1'b1;
             state <= S_IDLE;
           end else if (!tag_pending) begin
@@ -1997,34 +2000,6 @@ module capsule_queue
           conn_write_data <= entry;
           if (open_ack)
             event_ready <= 1'b1;
-          state <= S_IDLE;
-        end
-
-        // the host has sent its fin after its last byte
-        S_FIN_READ: begin
-          settled <= !settled;
-          if (settled)
-            state <= S_FIN_ENTRY;
-        end
-        S_FIN_ENTRY: begin
-          entry = conn_held;
-          if (!entry.aborting) begin
-            entry.fin = 1'b1;
-            if (drained_now(entry)) begin
-              if (drained_busy[job_port]) begin
-                retry_push = !entry.retry;
-                entry.retry = 1'b1;
-                entry.open_owed = 1'b1;
-              end else begin
-                entry.drained = 1'b1;
-                give_drained = 1'b1;
-              end
-            end
-            conn_write <= 1'b1;
-            conn_write_address <= job_conn;
-            conn_write_data <= entry;
-          end
-          fin_ready[job_port] <= 1'b1;
           state <= S_IDLE;
         end
 

@@ -37,7 +37,8 @@ package capsule_queue_pkg;
     EVENT_TERM = 3'd3,
     EVENT_CLOSE = 3'd4,
     EVENT_SPACE = 3'd5,
-    EVENT_HEADER = 3'd6
+    EVENT_HEADER = 3'd6,
+    EVENT_FIN = 3'd7
   } rx_event_kind_t;
 
   // reassembly to the queue engine, one per pdu that needs action

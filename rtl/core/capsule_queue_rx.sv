@@ -11,7 +11,10 @@ module capsule_queue_rx
   input  conn_t       in_conn  [PORTS],
   input  logic [PORTS-1:0] in_valid,
   output logic [PORTS-1:0] in_ready,
-  output logic [PORTS-1:0] in_busy,
+
+  input  logic [PORTS-1:0] fin_valid,
+  input  local_t      fin_conn [PORTS],
+  output logic [PORTS-1:0] fin_ready,
 
   output logic        pool_write,
   output logic [CHUNK_BITS+2:0] pool_address,
@@ -326,6 +329,7 @@ module capsule_queue_rx
   logic [1:0] next_port;
   logic any_valid;
   logic control_take;
+  logic segment_start;
 
   // every sum of the take path is formed from registers for both outcomes of
   // emit, and emit and accept only select among them
@@ -414,18 +418,13 @@ module capsule_queue_rx
       in_ready <= '0;
       if (phase == PHASE_IDLE) begin
         last_in <= 1'b0;
-        if (!control_take && any_valid && (!space_pending || space_raise))
+        if (segment_start)
           in_ready[next_port] <= 1'b1;
       end else
         in_ready[port] <= feed_open;
     end
     if (feed)
       stage_word[stage_write] <= in_word[port];
-  end
-
-  always_comb begin
-    in_busy = '0;
-    in_busy[port] = stage_valid;
   end
 
   always_ff @(posedge clk) begin
@@ -532,6 +531,44 @@ module capsule_queue_rx
                           table_read.section != SECTION_COMMON && table_read.section != SECTION_IC &&
                           table_read.section != SECTION_SKIP;
 
+  // a fin is raised only from the idle phase with no event or space return
+  // left, so it reaches the queue engine behind the capsule that the last
+  // word before it completed. no segment starts while a fin waits.
+  logic fin_pick, fin_any, fin_raise;
+  logic [1:0] fin_port, last_fin_port;
+
+  always_ff @(posedge clk) begin
+    logic found;
+    logic [1:0] choice;
+    found = 1'b0;
+    choice = last_fin_port;
+    for (int i = 1; i <= PORTS; i++)
+      if (!found && fin_valid[2'(last_fin_port + 2'(i))] && !fin_ready[2'(last_fin_port + 2'(i))]) begin
+        found = 1'b1;
+        choice = 2'(last_fin_port + 2'(i));
+      end
+    fin_pick <= !rst && found;
+    fin_port <= choice;
+  end
+
+  assign fin_any = fin_pick && fin_valid[fin_port] && !fin_ready[fin_port];
+  assign fin_raise = phase == PHASE_IDLE && fin_any && !event_valid && !space_pending && !release_pending &&
+                     !control_take;
+  assign segment_start = !control_take && any_valid && (!space_pending || space_raise) && !fin_any;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fin_ready <= '0;
+      last_fin_port <= 2'(PORTS - 1);
+    end else begin
+      fin_ready <= '0;
+      if (fin_raise) begin
+        fin_ready[fin_port] <= 1'b1;
+        last_fin_port <= fin_port;
+      end
+    end
+  end
+
   always_comb begin
     read_address = conn;
     if (phase == PHASE_IDLE)
@@ -574,7 +611,7 @@ module capsule_queue_rx
 
   // one event register, loaded in one place so that its sources stay few
   always_ff @(posedge clk) begin
-    logic raise, raise_capsule, raise_release, raise_header;
+    logic raise, raise_capsule, raise_release, raise_header, raise_fin;
     rx_event_kind_t raise_kind;
     logic [15:0] raise_status;
     logic [31:0] raise_field;
@@ -636,6 +673,7 @@ module capsule_queue_rx
       raise_capsule = 1'b0;
       raise_release = 1'b0;
       raise_header = 1'b0;
+      raise_fin = 1'b0;
       raise_kind = EVENT_TERM;
       raise_status = STATUS_TRANSIENT;
       raise_field = check_received;
@@ -667,11 +705,16 @@ module capsule_queue_rx
           end
           if (space_cancel)
             space_pending <= 1'b0;
+          if (fin_raise) begin
+            raise = 1'b1;
+            raise_fin = 1'b1;
+            raise_kind = EVENT_FIN;
+          end
 
           if (control_take) begin
             conn <= control_conn;
             phase <= PHASE_CONTROL;
-          end else if (any_valid && (!space_pending || space_raise)) begin
+          end else if (segment_start) begin
             port <= next_port;
             last_port <= next_port;
             conn <= read_address;
@@ -943,7 +986,8 @@ module capsule_queue_rx
       if (raise) begin
         event_valid <= 1'b1;
         event_out.kind <= raise_kind;
-        event_out.conn <= raise_release ? release_conn : space_raise ? space_conn : conn;
+        event_out.conn <= raise_release ? release_conn : space_raise ? space_conn :
+                          raise_fin ? {fin_port, fin_conn[fin_port]} : conn;
         event_out.first_chunk <= raise_release ? release_first : first_chunk;
         event_out.last_chunk <= free_pop ? free_chunk : current_chunk;
         event_out.chunks <= raise_release ? release_chunks : raise_capsule ? chunks_written : 5'd0;

@@ -40,6 +40,8 @@ PLANTS = {
     "response": "stalled_response_port_alone",
     "port_share": "connect_beside_hogging_port",
     "chain": "broken_chain_flush",
+    "fin_order": "fin_behind_last_capsule",
+    "zero_read": "connect_over_budget",
 }
 
 # tests that need the connection count of variant B

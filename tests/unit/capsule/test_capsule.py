@@ -529,6 +529,73 @@ async def drained_after_last_answer(dut):
 
 
 @cocotb.test()
+async def connect_over_budget(dut):
+    harness = Harness(dut, seed=32)
+    await harness.start()
+    await harness.link_up()
+    reader = conn_number(2, 1)
+    late = conn_number(2, 2)
+    harness.send(2, reader, pdu.icreq())
+    harness.send(2, reader, pdu.capsule(pdu.read_sqe(0x40, 131072)))
+    harness.send(2, reader, pdu.capsule(pdu.read_sqe(0x41, 4096)))
+    await harness.drain()
+    assert len(commands_of(harness, reader)) == 1
+
+    # the port is over its budget, which holds reads and nothing else
+    harness.send(2, late, pdu.icreq(True, True))
+    if PLANT == "zero_read":
+        harness.send(2, late, pdu.capsule(pdu.read_sqe(0x50, 512), header_digest=True, data_digest=True))
+    else:
+        harness.send(2, late, pdu.capsule(pdu.connect_sqe(0x50, 1), bytes(1024), True, True))
+    await harness.drain()
+    await harness.clocks(1500)
+    assert len(commands_of(harness, late)) == 1, "a command without read bytes held by the port budget"
+    assert len(commands_of(harness, reader)) == 1, "a read forwarded over the port budget"
+
+
+@cocotb.test()
+async def fin_behind_last_capsule(dut):
+    harness = Harness(dut, seed=31)
+    await harness.start()
+    await harness.link_up()
+    cases = [
+        (conn_number(0, 1), False, False, pdu.read_sqe(0xF01, 512), b""),
+        (conn_number(0, 2), True, True, pdu.sqe(0x01, 0xF02, 0x01, 1000), bytes(range(250)) * 4),
+        (conn_number(1, 3), True, False, pdu.read_sqe(0xF03, 4096), b""),
+        (conn_number(2, 4), False, True, pdu.sqe(0x01, 0xF04, 0x01, 7), b"\x5a" * 7),
+    ]
+    for conn, header_digest, data_digest, entry, data in cases:
+        port = conn >> 7
+        harness.send(port, conn, pdu.icreq(header_digest, data_digest))
+        await harness.drain()
+        stream = pdu.capsule(entry, data, header_digest, data_digest)
+        total = harness.delivered.get(conn, 0) + len(stream)
+
+        # rx_parser may raise the fin one cycle after the last word of the segment before it
+        if PLANT == "fin_order":
+            await harness.fin(conn)
+        harness.send(port, conn, stream)
+        while harness.delivered.get(conn, 0) < total:
+            await harness.clocks(1)
+        if PLANT != "fin_order":
+            await harness.fin(conn)
+        await harness.clocks(1500)
+
+        local = conn & 0x7F
+        reports = [cycle for cycle, number in harness.drained[port] if number == local]
+        assert not reports, f"connection {conn:#05x} drained with its last command outstanding"
+        forwarded = commands_of(harness, conn)
+        assert len(forwarded) == 1, f"connection {conn:#05x}: {len(forwarded)} commands forwarded"
+        await harness.completion(forwarded[0]["tag"], pdu.cqe(forwarded[0]["cid"]))
+        await harness.clocks(300)
+        reports = [cycle for cycle, number in harness.drained[port] if number == local]
+        answers = [cycle for cycle, r in harness.responses[port]
+                   if r["kind"] == pdu.RESPONSE_CAPSULE and r["conn"] == local]
+        assert len(reports) == 1, f"connection {conn:#05x}: {len(reports)} drained reports"
+        assert answers and answers[-1] < reports[0], f"connection {conn:#05x} drained ahead of its CapsuleResp"
+
+
+@cocotb.test()
 async def teardown_reset_at_once(dut):
     harness = Harness(dut, seed=24)
     await harness.start()
