@@ -50,7 +50,7 @@ endef
 TEST_TARGETS += sdram-test regbus-test
 FULL_TARGETS += shell2-ooc
 
-.PHONY: sdram-test regbus-test sdram-lint regbus-lint shell2-ooc
+.PHONY: sdram-test regbus-test sdram-lint sdram-outputs regbus-lint shell2-ooc
 
 sdram-lint:
 	$(SHELL2_LINT) $(SDRAM_RTL) $(SDRAM_MODELS) --top-module sdram_ctrl
@@ -59,7 +59,7 @@ sdram-lint:
 # Four runs: fabric pin registers with a reset and a saturated phase, the
 # ECP5 I/O cell models at the shortest read round trip, variant B at the
 # longest, and a model that demands a longer tRCD than the controller gives.
-sdram-test: sdram-lint
+sdram-test: sdram-lint sdram-outputs
 	@mkdir -p $(SHELL2_BUILD)
 	$(call shell2_sim,$(SHELL2_BUILD),sdram_fabric,tb_sdram_ctrl,$(SDRAM_RTL) $(SDRAM_TB) $(SDRAM_MODELS),\
 	  IO_CELLS=0 SEGMENTS=30 SEED=1,pass)
@@ -70,6 +70,26 @@ sdram-test: sdram-lint
 	$(call shell2_sim,$(SHELL2_BUILD),sdram_slow_part,tb_sdram_ctrl,$(SDRAM_RTL) $(SDRAM_TB) $(SDRAM_MODELS),\
 	  IO_CELLS=0 SEGMENTS=2 RESET_TEST=0 SATURATE=0 MODEL_T_RCD=4 SEED=4,fail)
 	@echo "sdram-test: all runs as expected"
+
+# Every valid, ready and status output to the core must be the Q of a
+# flip-flop. The second netlist plants a decoded sdram_ready and must fail.
+SDRAM_OUTPUTS := $(SHELL2_BUILD)/outputs
+SDRAM_REGISTERED := --port write_ready --port request_ready --port return_valid --port return_word \
+	--port return_error --port return_id --port sdram_ready --port ring_lost
+
+sdram-outputs:
+	@mkdir -p $(SDRAM_OUTPUTS)
+	yosys -q -p "read_slang $(SDRAM_RTL) tests/unit/sdram/sdram_ctrl_ooc.sv --top sdram_ctrl_ooc; tribuf -logic; \
+	  synth_ecp5 -nowidelut -top sdram_ctrl_ooc -json $(SDRAM_OUTPUTS)/sdram_ctrl.json"
+	$(PYTHON) tests/unit/sdram/check_outputs.py $(SDRAM_OUTPUTS)/sdram_ctrl.json --top sdram_ctrl_ooc $(SDRAM_REGISTERED)
+	sed 's/assign sdram_ready = open_core;/assign sdram_ready = open_core \&\& ready_seen;/' \
+	  rtl/shell/sdram_ctrl.sv > $(SDRAM_OUTPUTS)/sdram_ctrl_plant.sv
+	grep -q 'sdram_ready = open_core && ready_seen' $(SDRAM_OUTPUTS)/sdram_ctrl_plant.sv
+	yosys -q -p "read_slang $(filter-out rtl/shell/sdram_ctrl.sv,$(SDRAM_RTL)) $(SDRAM_OUTPUTS)/sdram_ctrl_plant.sv \
+	  tests/unit/sdram/sdram_ctrl_ooc.sv --top sdram_ctrl_ooc; tribuf -logic; \
+	  synth_ecp5 -nowidelut -top sdram_ctrl_ooc -json $(SDRAM_OUTPUTS)/sdram_ctrl_plant.json"
+	! $(PYTHON) tests/unit/sdram/check_outputs.py $(SDRAM_OUTPUTS)/sdram_ctrl_plant.json --top sdram_ctrl_ooc \
+	  $(SDRAM_REGISTERED)
 
 regbus-lint:
 	$(SHELL2_LINT) $(REGBUS_RTL) --top-module reg_bus

@@ -59,18 +59,38 @@ job never waits for the core in the middle of a segment. When a FIFO is full,
 ``write_ready`` stays low and the scheduler waits. Nothing is ever dropped
 for want of space.
 
+``write_ready`` is a flip-flop set from the state of the next cycle, so a word
+can be taken in a cycle in which the FIFO refuses it. Such a word waits in a
+skid register of the port, which is written to the FIFO ahead of anything
+else, and ``write_ready`` stays low until the skid register is empty again.
+A segment therefore passes at one word a cycle while the FIFO has room.
+
 Retransmission reads
 --------------------
 
 Each port has a request interface (connection, byte address, length of 1 to
-4,096 bytes, request id) and may have one request outstanding: its
-``request_ready`` is low from an accepted request until the last word of the
-answer has been taken. Requests of the four ports are taken round robin. The
-answer comes back on the shared return bus with the port's ``return_valid``,
-in stream order with ``sof`` on the first word and ``eof`` on the last, the
-request id, and ``return_error`` low. A request with length 0 or above 4,096
-is answered at once by one word with ``eof``, ``keep`` zero and
-``return_error`` high. The data bits of an error word carry no meaning.
+4,096 bytes, request id) and may have one request outstanding. Its
+``request_ready`` is low from an accepted request until the cycle after the
+last word of the answer has been taken. Requests of the four ports are taken
+round robin. The answer comes back on the shared return bus with the port's
+``return_valid``, in stream order with ``sof`` on the first word and ``eof``
+on the last, the request id, and ``return_error`` low. A request with length
+0 or above 4,096 is answered at once by one word with ``eof``, ``keep`` zero
+and ``return_error`` high. The data bits of an error word carry no meaning.
+
+``request_ready`` is a one-hot register. It is set for the port that the
+round-robin pointer will stand on in the next cycle, if that port has no
+request outstanding. The pointer stays on a port that takes a request and
+moves on in every other cycle. The request FIFO has 8 entries and can hold
+at most one request per port, so ``request_ready`` does not look at its fill
+level. A simulation check reports a request taken while the FIFO is full and
+not in reset.
+
+Every word of an answer, error words included, passes through one output
+register on ``clk_core``, which drives ``return_valid``, ``return_word``,
+``return_error`` and ``return_id``. The register is loaded when it is empty
+or when its word is taken in the same cycle, so answers stream at one word a
+cycle, and a word appears one cycle after it leaves the return FIFO.
 
 The return FIFO has 16 words in distributed RAM. The SDRAM side issues a
 READ only while the words it has issued, less those the core has taken,
@@ -141,7 +161,7 @@ on full segments with every row a miss, against the 70 % of the plan. The
 CapsuleResp segment to about 21 %. Retention writes need 474.6 MB/s at line
 rate, 44.5 % of the 1,066.7 MB/s peak, and 50 % of the cycles at 88.7 %.
 
-The testbench measured 89.7 % of cycles with a column command, and 964 MB/s
+The testbench measured 89.2 % of cycles with a column command, and 964 MB/s
 of retention writes, with four ports writing full segments back to back to
 random connections (run ``sdram_fabric`` of ``make sdram-test``). The write
 figure counts whole segments in a fixed window of 6,000 core cycles, so it
@@ -250,12 +270,15 @@ A reset of ``clk_sdram`` alone:
 
 * empties all six FIFOs on both sides (each reports busy until both sides
   are empty),
-* drops ``sdram_ready`` and pulses ``ring_lost`` for one core cycle,
+* drops ``sdram_ready`` and pulses ``ring_lost`` for one core cycle, both
+  one core cycle after the synchronized ready of the SDRAM side falls,
 * answers every outstanding read request, whether it was in the request
   FIFO, in the SDRAM or in the return FIFO, with one word carrying
   ``eof``, ``keep`` zero and ``return_error`` high, after any words of its
-  answer already delivered,
-* drops words still in the return FIFO,
+  answer already delivered. A request whose last word is already in the
+  output register gets no error word, and a request taken while the request
+  FIFO was busy with the reset is answered in the same way,
+* drops words still in the return FIFO and in the skid registers,
 * keeps ``write_ready`` and ``request_ready`` low until the device
   initialization has finished and ``sdram_ready`` is high again,
 * drops, after that, the rest of any segment that was being written when
@@ -269,7 +292,10 @@ Ports
 -----
 
 Arrays marked [4] have one element per port. Every valid/ready pair
-transfers when both are high at a ``clk_core`` edge.
+transfers when both are high at a ``clk_core`` edge. Every output to the core
+(``write_ready``, ``request_ready``, ``return_valid``, ``return_word``,
+``return_error``, ``return_id``, ``sdram_ready`` and ``ring_lost``) is the
+output of a flip-flop with no logic after it.
 
 .. list-table::
    :header-rows: 1
@@ -338,9 +364,10 @@ transfers when both are high at a ``clk_core`` edge.
 Resources
 ---------
 
-The four write FIFOs take the 8 EBR of the budget. The request FIFO (4 x 44
+The four write FIFOs take the 8 EBR of the budget. The request FIFO (8 x 44
 bits), the return FIFO (16 x 71 bits) and four read descriptors sit in
-distributed RAM. A request crosses with its span in SDRAM words, which the
+distributed RAM. The core side adds a 72-bit skid register per port and the
+79-bit output register of the return bus in flops. A request crosses with its span in SDRAM words, which the
 core side computes from the offset and length, so the read generator loads
 it without an adder. The engine holds the rest in flops: a stage register
 after the FIFO heads, the write queue in front of the pins, and the
@@ -375,7 +402,11 @@ and register bus.
 Tests
 -----
 
-``make sdram-test`` runs ``tests/unit/sdram/tb_sdram_ctrl.sv`` against the
+``make sdram-test`` first synthesizes the unit and checks with
+``tests/unit/sdram/check_outputs.py`` that every bit of the outputs to the
+core is the Q of a flip-flop. A copy of the unit with ``sdram_ready`` decoded
+from two flops must fail that check. It then runs
+``tests/unit/sdram/tb_sdram_ctrl.sv`` against the
 behavioural SDRAM model ``tests/unit/sdram/sdram_model.sv``, which the
 top-level testbench can use as it is. The model checks every timing rule of
 the table above in device clock cycles, the initialization order, the mode

@@ -57,28 +57,28 @@ module sdram_ctrl
   // sdram ready, seen in the core
   logic init_done;
   logic ready_seen;
-  logic ready_last;
   logic open_core;
+  logic loss;
 
   sync_bit ready_sync (.clk(clk_core), .rst(rst_core), .d(init_done), .q(ready_seen));
 
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) begin
-      ready_last <= 1'b0;
+      open_core <= 1'b0;
       ring_lost <= 1'b0;
     end else begin
-      ready_last <= ready_seen;
-      ring_lost <= ready_last && !ready_seen;
+      open_core <= ready_seen;
+      ring_lost <= loss;
     end
 
-  assign open_core = ready_seen && ready_last;
+  assign loss = open_core && !ready_seen;
   assign sdram_ready = open_core;
 
   // retention write FIFOs; a segment becomes visible to the SDRAM side only
   // once its last word is in, so a write job never waits on the core
   logic [3:0] fifo_write_valid;
   logic [3:0] fifo_write_ready;
-  logic [3:0] fifo_commit;
+  logic [3:0] fifo_write_taken;
   logic [3:0][71:0] fifo_write_data;
   logic [3:0][71:0] head_data;
   logic [3:0] head_valid;
@@ -92,6 +92,13 @@ module sdram_ctrl
     // verilator lint_on UNUSEDSIGNAL
     logic [7:0] keep;
     logic [3:0] count;
+    logic accept;
+    logic header_offer;
+    logic [71:0] skid;
+    logic skid_full;
+    logic skid_next;
+    logic in_segment_next;
+    logic dropping_next;
 
     assign word = write_word[p];
     assign keep = word.keep;
@@ -102,36 +109,64 @@ module sdram_ctrl
         count = count + 4'(keep[i]);
     end
 
+    assign accept = write_valid[p] && write_ready[p];
+    assign header_offer = open_core && write_valid[p] && !in_segment[p] && !dropping[p] && !skid_full;
+
     // a header word carries only its flags, connection and address, and the
     // data bits above them are left as they are
-    assign fifo_write_data[p][71:64] = in_segment[p] ? {1'b0, word.eof, 2'b00, count} : 8'h80;
-    assign fifo_write_data[p][63:29] = word.data[63:29];
-    assign fifo_write_data[p][28:0] = in_segment[p] ? word.data[28:0] : {write_conn[p], write_address[p]};
-    assign fifo_write_valid[p] = write_valid[p] && open_core && !dropping[p];
-    assign fifo_commit[p] = in_segment[p] && word.eof;
-    assign write_ready[p] = open_core && (dropping[p] || in_segment[p] && fifo_write_ready[p]);
+    always_comb begin
+      if (skid_full)
+        fifo_write_data[p] = skid;
+      else begin
+        fifo_write_data[p][71:64] = in_segment[p] ? {1'b0, word.eof, 2'b00, count} : 8'h80;
+        fifo_write_data[p][63:29] = word.data[63:29];
+        fifo_write_data[p][28:0] = in_segment[p] ? word.data[28:0] : {write_conn[p], write_address[p]};
+      end
+    end
+
+    assign fifo_write_valid[p] = open_core && (skid_full || header_offer || accept && in_segment[p]);
+    assign fifo_write_taken[p] = fifo_write_valid[p] && fifo_write_ready[p];
+
+    // A word taken while the FIFO refuses it waits in the skid register, so
+    // write_ready can be a flop set from the state of the next cycle.
+    always_comb begin
+      skid_next = skid_full ? !fifo_write_taken[p] : accept && in_segment[p] && !fifo_write_ready[p];
+      in_segment_next = in_segment[p];
+      dropping_next = dropping[p];
+      if (!open_core) begin
+        skid_next = 1'b0;
+        dropping_next = dropping[p] || in_segment[p];
+        in_segment_next = 1'b0;
+      end else if (accept && dropping[p]) begin
+        if (word.eof)
+          dropping_next = 1'b0;
+      end else if (header_offer && fifo_write_ready[p]) begin
+        in_segment_next = 1'b1;
+      end else if (accept && word.eof) begin
+        in_segment_next = 1'b0;
+      end
+    end
 
     always_ff @(posedge clk_core or posedge rst_core)
       if (rst_core) begin
         in_segment[p] <= 1'b0;
         dropping[p] <= 1'b0;
-      end else if (!open_core) begin
-        dropping[p] <= dropping[p] || in_segment[p];
-        in_segment[p] <= 1'b0;
-      end else if (write_valid[p] && dropping[p]) begin
-        if (word.eof)
-          dropping[p] <= 1'b0;
-      end else if (fifo_write_valid[p] && fifo_write_ready[p]) begin
-        if (!in_segment[p])
-          in_segment[p] <= 1'b1;
-        else if (word.eof)
-          in_segment[p] <= 1'b0;
+        skid_full <= 1'b0;
+        write_ready[p] <= 1'b0;
+      end else begin
+        in_segment[p] <= in_segment_next;
+        dropping[p] <= dropping_next;
+        skid_full <= skid_next;
+        write_ready[p] <= ready_seen && (dropping_next || in_segment_next && !skid_next);
       end
+
+    always_ff @(posedge clk_core)
+      skid <= fifo_write_data[p];
 
     cdc_fifo #(.WIDTH(72), .DEPTH(512), .COMMIT(1'b1)) fifo (
       .wr_clk(clk_core), .wr_rst(rst_core),
       .wr_data(fifo_write_data[p]), .wr_valid(fifo_write_valid[p]), .wr_ready(fifo_write_ready[p]),
-      .wr_commit(fifo_commit[p] && fifo_write_valid[p] && fifo_write_ready[p]),
+      .wr_commit(fifo_write_taken[p] && fifo_write_data[p][70]),
       .wr_rewind(1'b0), .wr_busy(),
       .rd_clk(clk_sdram), .rd_rst(rst_sdram),
       .rd_data(head_data[p]), .rd_valid(head_valid[p]), .rd_ready(head_ready[p]), .rd_busy()
@@ -140,12 +175,15 @@ module sdram_ctrl
 
   // read requests
   logic [3:0] outstanding;
+  logic [3:0] awaiting;
   logic [3:0] started;
   logic [3:0] error_pending;
   logic [3:0][ID_BITS-1:0] id_held;
   logic [1:0] request_pointer;
+  logic [1:0] pointer_next;
   logic request_fifo_ready;
   logic request_fifo_valid;
+  logic request_busy;
   logic [43:0] request_fifo_data;
   logic [43:0] request_head;
   logic request_head_valid;
@@ -153,13 +191,7 @@ module sdram_ctrl
   logic request_take;
   logic request_bad;
 
-  always_comb begin
-    request_ready = '0;
-    if (open_core && request_fifo_ready && !outstanding[request_pointer])
-      request_ready[request_pointer] = 1'b1;
-  end
-
-  assign request_take = request_valid[request_pointer] && request_ready[request_pointer];
+  assign request_take = |(request_valid & request_ready);
   assign request_bad = request_length[request_pointer] == 13'd0
                     || request_length[request_pointer] > 13'd4096;
   assign request_fifo_valid = request_take && !request_bad;
@@ -172,15 +204,26 @@ module sdram_ctrl
   assign request_fifo_data = {request_pointer, request_conn[request_pointer], request_address[request_pointer],
                               request_words, request_length[request_pointer][2:0]};
 
-  cdc_fifo #(.WIDTH(44), .DEPTH(4)) request_fifo (
+  // Each port has one request at most in the FIFO, so eight entries never
+  // fill and request_ready leaves out the FIFO's ready. A request taken
+  // while the FIFO is busy in an SDRAM reset is answered by the loss error.
+  cdc_fifo #(.WIDTH(44), .DEPTH(8)) request_fifo (
     .wr_clk(clk_core), .wr_rst(rst_core),
     .wr_data(request_fifo_data), .wr_valid(request_fifo_valid), .wr_ready(request_fifo_ready),
-    .wr_commit(1'b0), .wr_rewind(1'b0), .wr_busy(),
+    .wr_commit(1'b0), .wr_rewind(1'b0), .wr_busy(request_busy),
     .rd_clk(clk_sdram), .rd_rst(rst_sdram),
     .rd_data(request_head), .rd_valid(request_head_valid), .rd_ready(request_head_ready), .rd_busy()
   );
 
-  // read return
+`ifndef SYNTHESIS
+  // verilator lint_off SYNCASYNCNET
+  always @(posedge clk_core)
+    if (request_fifo_valid && !request_fifo_ready && !request_busy)
+      $error("sdram_ctrl: request FIFO full when a request was taken");
+  // verilator lint_on SYNCASYNCNET
+`endif
+
+  // read return, one output register
   logic [70:0] return_fifo_data;
   logic return_fifo_valid;
   logic return_fifo_ready;
@@ -193,10 +236,14 @@ module sdram_ctrl
   logic error_any;
   logic [6:0] consumed;
   logic [6:0] consumed_seen;
-  logic flushing;
-  logic deliver_error;
-  logic [1:0] deliver_port;
-  logic delivered;
+  logic head_usable;
+  logic stage_taken;
+  logic stage_free;
+  logic load_data;
+  logic load_error;
+  logic load;
+  logic [1:0] load_port;
+  logic load_eof;
 
   cdc_fifo #(.WIDTH(71), .DEPTH(RETURN_DEPTH)) return_fifo (
     .wr_clk(clk_sdram), .wr_rst(rst_sdram),
@@ -220,63 +267,101 @@ module sdram_ctrl
   end
 
   // words still in the FIFO after the SDRAM side was lost are dropped
-  assign flushing = !open_core;
-  assign deliver_error = !(return_head_valid && !flushing) && error_any;
-  assign deliver_port = deliver_error ? error_port : return_port;
+  assign head_usable = return_head_valid && open_core;
+  assign stage_taken = |(return_valid & return_ready);
+  assign stage_free = !(|return_valid) || stage_taken;
+  assign load_data = head_usable && stage_free;
+  assign load_error = !head_usable && error_any && stage_free;
+  assign load = load_data || load_error;
+  assign load_port = load_data ? return_port : error_port;
+  assign load_eof = load_error || return_head[68];
+  assign return_head_ready = !open_core || load_data;
 
-  always_comb begin
-    return_valid = '0;
-    if (deliver_error || return_head_valid && !flushing)
-      return_valid[deliver_port] = 1'b1;
-  end
+  always_ff @(posedge clk_core or posedge rst_core)
+    if (rst_core)
+      return_valid <= '0;
+    else if (load)
+      return_valid <= 4'(1) << load_port;
+    else if (stage_taken)
+      return_valid <= '0;
 
-  assign return_head_ready = flushing || !deliver_error && return_ready[return_port];
-  assign delivered = |(return_valid & return_ready);
+  // an error word carries keep zero, so its data bits are left as they are
+  logic [63:0] return_data;
+  logic [7:0] return_keep;
+  logic return_sof;
+  logic return_eof;
 
-  always_comb begin
-    // an error word carries keep zero, so its data bits are left as they are
-    return_word.data = return_head[63:0];
-    return_word.keep = deliver_error ? 8'd0 : 8'((9'h1 << return_head[67:64]) - 1'b1);
-    return_word.sof = !started[deliver_port];
-    return_word.eof = deliver_error || return_head[68];
-    return_error = deliver_error;
-    return_id = id_held[deliver_port];
-  end
+  always_ff @(posedge clk_core)
+    if (load)
+      return_data <= return_head[63:0];
 
+  always_ff @(posedge clk_core or posedge rst_core)
+    if (rst_core) begin
+      return_keep <= '0;
+      return_sof <= 1'b0;
+      return_eof <= 1'b0;
+      return_error <= 1'b0;
+      return_id <= '0;
+    end else if (load) begin
+      return_keep <= load_error ? 8'd0 : 8'((9'h1 << return_head[67:64]) - 1'b1);
+      return_sof <= !started[load_port];
+      return_eof <= load_eof;
+      return_error <= load_error;
+      return_id <= id_held[load_port];
+    end
+
+  assign return_word.data = return_data;
+  assign return_word.keep = return_keep;
+  assign return_word.sof = return_sof;
+  assign return_word.eof = return_eof;
+
+  // A request is outstanding until its last word is taken and awaiting
+  // until that word is loaded, so a loss answers only what has no end yet.
   logic [3:0] finished;
+  logic [3:0] ended;
   logic [3:0] outstanding_next;
+  logic [3:0] awaiting_next;
   logic [3:0] error_next;
 
   always_comb begin
-    finished = '0;
-    if (delivered && return_word.eof)
-      finished[deliver_port] = 1'b1;
+    finished = return_eof ? return_valid & return_ready : 4'd0;
+    ended = '0;
+    if (load && load_eof)
+      ended[load_port] = 1'b1;
     outstanding_next = outstanding & ~finished;
-    error_next = error_pending & ~finished;
+    awaiting_next = awaiting & ~ended;
+    error_next = error_pending & ~ended;
     if (request_take) begin
       outstanding_next[request_pointer] = 1'b1;
+      awaiting_next[request_pointer] = 1'b1;
       error_next[request_pointer] = request_bad;
     end
-    if (ready_last && !ready_seen)
-      error_next = outstanding_next;
+    if (loss)
+      error_next = awaiting_next;
+    pointer_next = request_take ? request_pointer : request_pointer + 1'b1;
   end
 
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) begin
       outstanding <= '0;
+      awaiting <= '0;
       started <= '0;
       error_pending <= '0;
       id_held <= '0;
       request_pointer <= '0;
+      request_ready <= '0;
     end else begin
       outstanding <= outstanding_next;
+      awaiting <= awaiting_next;
       error_pending <= error_next;
-      if (!request_take)
-        request_pointer <= request_pointer + 1'b1;
+      request_pointer <= pointer_next;
+      request_ready <= '0;
+      if (ready_seen && !outstanding_next[pointer_next])
+        request_ready[pointer_next] <= 1'b1;
       if (request_take)
         id_held[request_pointer] <= request_id[request_pointer];
-      if (delivered)
-        started[deliver_port] <= !return_word.eof;
+      if (load)
+        started[load_port] <= !load_eof;
     end
 
   // words taken from the return FIFO go back to the SDRAM side as credit
