@@ -213,10 +213,12 @@ record yet.
        it. A last command and a FIN in one segment are reported drained at
        once, the image sends its FIN, and the forwarded read is aborted.
      - serious
-     - Not fixed. A FIN report now waits until the queue's input FIFO holds
-       no word of its port, which does not close the gap. Carry the FIN
-       through the reassembly engine on the segment's last word.
-     - ``test_fin_with_last_command``, a listed miss in both variants
+     - Fixed. The FIN report passes the reassembly engine, which raises it
+       behind the capsule, header and space events of the segment
+       (capsule_queue chapter, Closing).
+     - Capsule queue unit bench ``fin_behind_last_capsule``, passing, seen
+       to fail before the fix; ``test_fin_with_last_command``, passing in
+       both variants
    * - T4
      - The 256 shared chunks serve all four ports in one request queue.
        Eleven stalled connections on port 0 with 24 queued capsules each
@@ -262,10 +264,10 @@ record yet.
      - Connection state unit benches ``reuse_waits_for_rst`` and
        ``release_before_term_ack``, scheduler bench ``rst_reports``, all
        passing; ``test_term_request_abort_done_first`` passes in both
-       variants. ``test_reuse_while_reset_queued`` and
-       ``test_abort_during_read`` are listed misses in both variants: a
-       Close of one connection sends an RST with the addresses of another
-       busy connection of the port
+       variants. The first runs of ``test_reuse_while_reset_queued`` and
+       ``test_abort_during_read`` also found that ``rx_parser`` removed a
+       second lookup entry after a Close (fixed, unit bench
+       ``remove_taken_once``)
    * - T8
      - Control segments wait behind a data job that is stalled on a
        retention write while the SDRAM initializes after its reset.

@@ -44,6 +44,7 @@ def write_png(path, width, height, pixels):
 
 
 def colour(name):
+    name = re.sub(r"^(core|shell)\.", "", name)
     for pattern, rgb in UNITS:
         if re.search(pattern, name):
             return rgb
@@ -55,9 +56,7 @@ def floorplan_rectangles():
     spec = importlib.util.spec_from_file_location("floorplan", path)
     floorplan = importlib.util.module_from_spec(spec)
     spec.loader.exec_module(floorplan)
-    shell = [r for rects in floorplan.SHELL_REGIONS.values() for r in rects]
-    corridors = [r for rects in floorplan.CORRIDORS.values() for r in rects]
-    return [(r, OUTLINE) for r in shell] + [(r, CORRIDOR) for r in corridors]
+    return [(floorplan.RIGHT_LINK_AREA, OUTLINE)]
 
 
 def draw_outline(pixels, rectangle, rgb, scale):
@@ -74,7 +73,7 @@ def main():
     parser.add_argument("routed")
     parser.add_argument("png")
     parser.add_argument("--scale", type=int, default=4)
-    parser.add_argument("--floorplan", action="store_true", help="outline the regions of flow/floorplan.py")
+    parser.add_argument("--floorplan", action="store_true", help="outline the right link area of flow/floorplan.py")
     args = parser.parse_args()
     with open(args.routed) as f:
         design = json.load(f)

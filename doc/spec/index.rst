@@ -26,9 +26,13 @@ local indices 0 to 31.
 The MACs, the link receiver, the SDRAM controller, the register bus and the
 clock and reset unit form the shell, which has the same RTL, pins, I/O cells,
 clocking resources and placement in both variants. Its interface to the core
-is sized for 512 connections in both. The core holds the protocol logic, and
-only the core differs between the variants. A change to the shell must close
-both variants again.
+is sized for 512 connections in both, and the shell takes no parameter. The
+few figures of the variant that the shell needs (the ring size of the SDRAM
+controller, the identification register and the window default of the
+register bus) come from the core as constant inputs, so the shell is
+synthesized once and both variants hold the same shell netlist. The core
+holds the protocol logic, and only the core differs between the variants. A
+change to the shell must close both variants again.
 
 The board's 25 MHz reference feeds PLLs for the 125 MHz transmit clock, the
 90 MHz core clock and the 133.33 MHz SDRAM clock. The four PHYs supply their

@@ -1238,7 +1238,14 @@ class Scoreboard(Image):
         if segment.flags != SYN | ACK:
             return self._mismatch(where, f"SYN segment with flags {eth.flag_names(segment.flags)}")
         if conn.admission == "refuse":
-            return self._mismatch(where, "SYN-ACK although every connection entry of the port is in use")
+            # a TCB is free once its RST has left the scheduler, which can be after the SYN
+            # arrived but always before this SYN-ACK on the same port, so count again here
+            held = sum(1 for other in self.connections
+                       if other is not conn and other.port == conn.port and other.state == "open"
+                       and not other.freed)
+            if held >= self.config.connections_per_port:
+                return self._mismatch(where, "SYN-ACK although every connection entry of the port is in use")
+            conn.admission = "either"
         if conn.state not in ("syn", "open") or len(conn.stream.received) or conn.tcp_closed:
             return self._mismatch(where, "SYN-ACK on a connection past its handshake")
         if segment.ack != (conn.host_iss + 1) % SEQ_MOD:
