@@ -112,7 +112,7 @@ Lock placement
 with ``--placer static --seed 1 --no-route`` and the hook
 ``flow/floorplan.py``. In this run only, the hook holds the logic of the
 right link side (``shell.link.right``, ``shell.link.return_tx`` and the
-right clock monitor and reset, 1,531 logic cells) in the rectangle
+right clock monitor and reset, 1,681 logic cells) in the rectangle
 x 110 to 124, y 44 to 80, beside the right link pins and edge clock.
 Without it the static placer spread part of the right lanes across the
 device, and the right SCLK missed 150 MHz (``runs/pnr_second.rst``).
@@ -139,17 +139,91 @@ bound whole. The hook stops the run if any shell cell is missing from the
 lock, has another type, or finds its site taken or its slice illegal, so a
 run never goes on with a partial lock.
 
-With the lock bound, the static placer of nextpnr-ecp5 0.11.1 left three
-core flip-flops without a site in each variant, without a message, and the
-router then stopped on an assertion (``bel != BelId()``). Each of them
-takes its data from a locked shell LUT (``payload_word``), so it must sit in
-that LUT's slice half, where the other flip-flop of the slice can hold a
-different clock enable. A second hook, ``flow/place_leftovers.py``
-(``--pre-route``), puts such a flip-flop beside its LUT and moves unlocked
-flip-flops out of that slice to make room, lets an unlocked LUT move with
-its flip-flop, and stops the run if a cell finds no legal site. It never
-moves a locked cell. The state of this workaround is given in
-``runs/pnr_shell_lock.rst``.
+Slice partners
+--------------
+
+A flip-flop whose data pin (``DI``) is driven by a LUT must sit in that
+LUT's slice half, because ``DI`` is reached only from the LUT output of the
+same half. The packer joins the two into one placement group with the LUT as
+its root. When a shell LUT feeds a core flip-flop this way, the lock binds
+the root alone, and the static placer of nextpnr-ecp5 0.11.1 then treats the
+group as fixed and leaves the flip-flop without a site, without a message.
+The router stops later on an assertion (``bel != BelId()``). In the other
+direction, a locked shell flip-flop whose LUT is in the core is moved with
+its LUT by the placer, which breaks the lock.
+
+After the shell cells are bound, the hook therefore binds every core cell
+that shares a slice half with a locked cell through ``DI`` (the slice
+partner) on that half: the flip-flop beside its LUT (``K0`` with ``FF0``,
+``K1`` with ``FF1``), or the LUT beside its flip-flop. The site follows from
+the lock, so the lock holds no core cell. The run stops if the partner's
+site is taken or the slice becomes illegal, for example because the
+partner's clock, clock enable or set/reset differ from those of the other
+flip-flop of the slice.
+
+The synthesized netlists of both variants have 45 shell output bits that
+are driven by a LUT (listed under Boundary below), and one of them feeds a
+core flip-flop on ``DI``:
+
+.. list-table:: Slice partners of shell cells
+   :header-rows: 1
+
+   * - Shell LUT
+     - Shell output
+     - Core flip-flop
+   * - ``shell.sdram_ready_LUT4_Z``
+     - ``sdram_ready``
+     - ``core.ports[3].scheduler.ring_held_TRELLIS_FF_Q``
+
+No shell flip-flop takes its data from a core LUT.
+
+Where a LUT output feeds several flip-flops, the packer gives ``DI`` to
+one of them and ``M`` to the others, and the choice can differ between the
+variants although the shell netlist is the same. In variant B five shell
+flip-flops of the SDRAM retention and return FIFOs take ``DI`` from a LUT
+that the lock places in another slice half, so the router cannot reach
+them (``Failed to find a route for arc 1 of net
+shell.sdram.retention[1].fifo.wr_pointer_after[6]``). The hook moves the
+data of such a flip-flop from ``DI`` to ``M`` (``SD`` 0), which the
+general routing reaches, and leaves its site as the lock gives it. Only the
+data pin of the flip-flop changes, so the logic is the same.
+
+A second hook,
+``flow/place_leftovers.py`` (``--pre-route``), stops the run with the names
+of any cells that are left without a site, so such a case is reported at the
+end of placement and not as a router assertion.
+
+Boundary
+--------
+
+.. list-table:: Shell outputs driven by a LUT, both variants
+   :header-rows: 1
+
+   * - Port
+     - Bits
+   * - ``settings``
+     - 16
+   * - ``tx_ready``
+     - 4
+   * - ``retain_ready``
+     - 4
+   * - ``fetch_ready``
+     - 4
+   * - ``sdram_ready``
+     - 1
+   * - ``link_up``
+     - 1
+   * - ``return_valid``
+     - 4
+   * - ``return_word``
+     - 10
+   * - ``return_error``
+     - 1
+
+The other shell output bits come from flip-flops (1,322), the output
+registers of the pins (54), a PLL (1) and constants (4).
+``scripts/shell_lock.py boundary`` lists these bits and the slice partners
+of a merged netlist.
 
 Checks
 ------
@@ -162,6 +236,15 @@ a shell cell moved by one row. ``make flow-shell-check`` compares the shell
 sites of the routed designs of variant A and B, seed 1, and fails on any
 cell that is missing from one of them or sits on another site.
 
+``make flow-partner-test`` (CI) runs the lock on a small design
+(``tests/cases/flow/slice_partner.sv``) in which a shell LUT is the only
+source of a core flip-flop. It writes a lock from one placement, places
+and routes again with the lock, and requires the partner to be bound and
+every shell cell to keep its site. It then binds the LUTs of the lock
+without their partners (``tests/cases/flow/bind_lut_alone.py``) and
+requires ``flow/place_leftovers.py`` to stop the run on the unplaced
+flip-flop.
+
 Regions
 -------
 
@@ -171,7 +254,7 @@ regard to regions and then moves every cell that lies outside its region
 in its strict legalization, which had not finished after 22 to 64 minutes,
 and the heap placer's legalizer stopped on carry chains
 (``runs/pnr_floorplan.rst``). The one small region of the lock placement
-(1,531 cells) legalized with the rest of the design in the normal run time
+(1,681 cells) legalized with the rest of the design in the normal run time
 (``runs/pnr_shell_lock.rst``). The corridor regions of the earlier floorplan
 are not applied, and the core is free to use every site that the shell does
 not take.

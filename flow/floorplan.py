@@ -16,6 +16,9 @@ LOGIC_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD")
 # carry cells that the packer adds and names itself
 FEED = re.compile(r"^\$nextpnr_CCU2C_\d+\$")
 
+# logic site of a slice half (X60/Y79/SLICEC.K0, X60/Y79/SLICEC.FF1)
+SLICE_SITE = re.compile(r"^(X\d+/Y\d+/SLICE[A-D])\.(K|FF)([01])$")
+
 
 def is_shell_cell(name):
     """Cells of the shell instance, the pads and I/O logic of the ports, and the global buffers."""
@@ -151,6 +154,81 @@ def apply_lock(ctx, path):
     if unmatched or refused:
         first = (unmatched + refused)[0]
         raise RuntimeError(f"floorplan: the shell lock does not fit this netlist, first {first}")
+    bind_partners(ctx)
+    move_data_to_bypass(ctx)
+
+
+def slice_half(bel):
+    match = SLICE_SITE.match(str(bel))
+    return (match.group(1), match.group(3)) if match else None
+
+
+def bind_partners(ctx):
+    """Bind every core cell that shares a slice half with a locked shell cell through a DI pin."""
+
+    # The packer ties a flip-flop whose DI comes from a LUT to that LUT's slice half, and the
+    # static placer leaves the flip-flop without a site when only the LUT is bound. Both are
+    # therefore bound together, on the half that the lock gives the shell cell.
+    pairs = []
+    for name, cell in ctx.cells:
+        if cell.type != "TRELLIS_FF":
+            continue
+        lut = driver(cell, "DI")
+        if lut is None or lut.type != "TRELLIS_COMB":
+            continue
+        if bool(lut.bel) == bool(cell.bel):
+            continue
+        if lut.bel:
+            pairs.append((cell, lut.bel, "FF"))
+        else:
+            pairs.append((lut, cell.bel, "K"))
+
+    bound = []
+    for cell, partner_site, kind in pairs:
+        if cell.bel:
+            continue
+        half = slice_half(partner_site)
+        if half is None:
+            raise RuntimeError(f"floorplan: {cell.name} shares a slice with a cell at {partner_site}")
+        site = f"{half[0]}.{kind}{half[1]}"
+        if not ctx.checkBelAvail(site):
+            raise RuntimeError(f"floorplan: {site} for {cell.name} is taken")
+        ctx.bindBel(site, cell, STRENGTH_USER)
+        if not ctx.isBelLocationValid(site, False):
+            raise RuntimeError(f"floorplan: {cell.name} makes the slice at {site} illegal")
+        bound.append(f"{cell.name} at {site}")
+    for line in bound:
+        print(f"floorplan: slice partner {line}")
+    print(f"floorplan: {len(bound)} slice partners of shell cells bound")
+
+
+def move_data_to_bypass(ctx):
+    """Feed a bound flip-flop through M where its DI source is bound in another slice half."""
+
+    # The packer gives DI to one of the flip-flops on a LUT output, and which one can differ
+    # between the variants (shell.sdram.retention[1].fifo.wr_pointer_after[6]). DI can only be
+    # reached from its own slice half, so a flip-flop that the lock puts elsewhere takes the same
+    # net on M (SD 0), which is reached through the general routing.
+    moved = []
+    for name, cell in ctx.cells:
+        if cell.type != "TRELLIS_FF" or not cell.bel:
+            continue
+        lut = driver(cell, "DI")
+        if lut is None or not lut.bel or slice_half(lut.bel) == slice_half(cell.bel):
+            continue
+        if "M" in cell.ports and cell.ports["M"].net is not None:
+            raise RuntimeError(f"floorplan: {name} at {cell.bel} takes DI from {lut.name} at {lut.bel} "
+                               f"and its M is in use")
+        net = cell.ports["DI"].net.name
+        ctx.disconnectPort(name, "DI")
+        if "M" not in cell.ports:
+            cell.addInput("M")
+        ctx.connectPort(net, name, "M")
+        cell.setParam("SD", "0")
+        moved.append(f"{name} at {cell.bel} from {lut.name} at {lut.bel}")
+    for line in moved:
+        print(f"floorplan: data on M for {line}")
+    print(f"floorplan: {len(moved)} flip-flops moved from DI to M")
 
 
 def main(ctx):

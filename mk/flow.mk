@@ -122,9 +122,9 @@ flow-pnr-A flow-pnr-B: flow-pnr-%: $(foreach seed,$(SEEDS),$(FLOW)/%/seed$(seed)
 	done; \
 	exit $$status
 
-.PHONY: flow-shell-check flow-netlist-check flow-crossings-test flow-lock-test
+.PHONY: flow-shell-check flow-netlist-check flow-crossings-test flow-lock-test flow-partner-test
 FULL_TARGETS += flow-shell-check
-TEST_TARGETS += flow-netlist-check flow-crossings-test flow-lock-test
+TEST_TARGETS += flow-netlist-check flow-crossings-test flow-lock-test flow-partner-test
 
 flow-shell-check: $(FLOW)/A/seed1/report.json $(FLOW)/B/seed1/report.json
 	$(PYTHON) scripts/shell_lock.py compare $(FLOW)/A/seed1/routed.json $(FLOW)/B/seed1/routed.json
@@ -172,3 +172,33 @@ flow-lock-test:
 	  tests/cases/flow/netlist_renamed_b.json
 	$(PYTHON) scripts/shell_lock.py netlist --expect-fail tests/cases/flow/netlist_a.json \
 	  tests/cases/flow/netlist_retyped_b.json
+
+# slice partner of a locked LUT, on a small design with a shell level
+PARTNER := $(BUILD)/pnr/partner
+PARTNER_PNR := nextpnr-ecp5 $(DEVICE) --json $(PARTNER)/synth.json --out-of-context --placer static
+
+# read_verilog keeps the shell level as a module, as the merged netlists do, where read_slang flattens it
+$(PARTNER)/synth.json: tests/cases/flow/slice_partner.sv
+	mkdir -p $(PARTNER)
+	yosys -q -l $(PARTNER)/synth.log -p "read_verilog -sv $<; synth_ecp5 -nowidelut -top slice_partner -json $@"
+
+$(PARTNER)/shell.lock: $(PARTNER)/synth.json scripts/shell_lock.py
+	$(PARTNER_PNR) --seed 1 --no-route --write $(PARTNER)/placed.json --log $(PARTNER)/place.log
+	$(PYTHON) scripts/shell_lock.py write $(PARTNER)/placed.json $@
+
+flow-partner-test: $(PARTNER)/shell.lock $(FLOORPLAN_SCRIPT) $(LEFTOVER_SCRIPT)
+	env FLOORPLAN_LOCK_IN=$(PARTNER)/shell.lock $(PARTNER_PNR) --seed 2 --pre-place $(FLOORPLAN_SCRIPT) \
+	  --pre-route $(LEFTOVER_SCRIPT) --write $(PARTNER)/routed.json > $(PARTNER)/locked.out 2>&1 \
+	  || { tail -20 $(PARTNER)/locked.out; exit 1; }
+	grep "slice partner ready_seen" $(PARTNER)/locked.out
+	$(PYTHON) scripts/shell_lock.py compare $(PARTNER)/placed.json $(PARTNER)/routed.json
+	if env FLOORPLAN_LOCK_IN=$(PARTNER)/shell.lock $(PARTNER_PNR) --seed 2 \
+	    --pre-place tests/cases/flow/bind_lock_only.py --pre-route $(LEFTOVER_SCRIPT) \
+	    > $(PARTNER)/alone.out 2>&1; then \
+	  echo "flow-partner-test: a LUT bound without its flip-flop was accepted"; exit 1; fi
+	grep "cells were not placed, first ready_seen" $(PARTNER)/alone.out
+	sed '/^shell.parity_TRELLIS_FF_Q /s#SLICE[A-D]\.FF[01]#SLICED.FF1#' $(PARTNER)/shell.lock > $(PARTNER)/apart.lock
+	env FLOORPLAN_LOCK_IN=$(PARTNER)/apart.lock $(PARTNER_PNR) --seed 2 --pre-place $(FLOORPLAN_SCRIPT) \
+	  --pre-route $(LEFTOVER_SCRIPT) --write $(PARTNER)/apart.json > $(PARTNER)/apart.out 2>&1 \
+	  || { tail -20 $(PARTNER)/apart.out; exit 1; }
+	grep "data on M for shell.parity_TRELLIS_FF_Q " $(PARTNER)/apart.out

@@ -139,6 +139,64 @@ def netlist(args):
     return 1 if differences else 0
 
 
+def connections(module, direction):
+    """Cells on each net bit of a module, as drivers (direction "output") or as users."""
+    found = {}
+    for name, cell in module.get("cells", {}).items():
+        for port, bits in cell.get("connections", {}).items():
+            if (cell.get("port_directions", {}).get(port) == "output") != (direction == "output"):
+                continue
+            for bit in bits:
+                found.setdefault(bit, []).append((name, cell["type"], port))
+    return found
+
+
+def boundary(args):
+    """List the shell outputs that a LUT drives, and the cells that share a slice half across the boundary."""
+    with open(args.netlist) as f:
+        modules = json.load(f).get("modules", {})
+    shell = modules.get(SHELL_MODULE)
+    if shell is None:
+        raise LockError(f"{args.netlist}: no module {SHELL_MODULE}")
+    instances = [(name, cell) for module in modules.values() for name, cell in module.get("cells", {}).items()
+                 if cell.get("type") == SHELL_MODULE]
+    parents = [module for module in modules.values()
+               if any(cell.get("type") == SHELL_MODULE for cell in module.get("cells", {}).values())]
+    if len(instances) != 1 or len(parents) != 1:
+        raise LockError(f"{args.netlist}: {SHELL_MODULE} is instantiated {len(instances)} times")
+    instance, shell_cell = instances[0]
+    shell_drivers, shell_users = connections(shell, "output"), connections(shell, "input")
+    top_drivers, top_users = connections(parents[0], "output"), connections(parents[0], "input")
+
+    lut_bits = {}
+    partners = []
+    for port, info in shell["ports"].items():
+        outside = shell_cell["connections"][port]
+        for index, bit in enumerate(info["bits"]):
+            if info["direction"] == "output":
+                source = shell_drivers.get(bit, [(None, None, None)])[0]
+                if source[1] != "LUT4":
+                    continue
+                lut_bits[port] = lut_bits.get(port, 0) + 1
+                for name, kind, pin in top_users.get(outside[index], []):
+                    if kind == "TRELLIS_FF" and pin == "DI":
+                        partners.append(f"{instance}.{source[0]} ({port}[{index}]) drives {name}")
+            else:
+                source = top_drivers.get(outside[index], [(None, None, None)])[0]
+                if source[1] != "LUT4":
+                    continue
+                for name, kind, pin in shell_users.get(bit, []):
+                    if kind == "TRELLIS_FF" and pin == "DI":
+                        partners.append(f"{source[0]} ({port}[{index}]) drives {instance}.{name}")
+
+    for port in sorted(lut_bits):
+        print(f"shell_lock: {port}: {lut_bits[port]} bits driven by a LUT")
+    for line in partners:
+        print(f"shell_lock: slice partner: {line}")
+    print(f"shell_lock: {sum(lut_bits.values())} shell output bits driven by a LUT, {len(partners)} slice partners")
+    return 0
+
+
 def write(args):
     placement = shell_placement(args.placed)
     with open(args.lock, "w") as f:
@@ -186,13 +244,15 @@ def main():
     netlists.add_argument("second")
     netlists.add_argument("--show", type=int, default=20)
     netlists.add_argument("--expect-fail", action="store_true")
+    edges = commands.add_parser("boundary")
+    edges.add_argument("netlist")
     args = parser.parse_args()
     try:
-        result = {"write": write, "compare": compare, "netlist": netlist}[args.command](args)
+        result = {"write": write, "compare": compare, "netlist": netlist, "boundary": boundary}[args.command](args)
     except (LockError, OSError, ValueError, KeyError) as error:
         print(f"shell_lock: cannot check: {error}")
         return 1
-    if args.command != "write" and args.expect_fail:
+    if args.command in ("compare", "netlist") and args.expect_fail:
         print("shell_lock: bad input rejected" if result else "shell_lock: bad input was accepted")
         return 0 if result else 1
     return result
