@@ -69,3 +69,9 @@ and routed designs stay in ``build/`` and are never committed.
      - Icarus four-state run on the variant A netlist
    * - ``coverage.rst``
      - line coverage of the CI suite, variant A
+   * - ``pnr_third.rst``
+     - release run of both variants with registered hand-offs
+   * - ``ooc_sdram_handoff.rst``
+     - SDRAM controller outputs to the core from flip-flops
+   * - ``top_fourth.rst``
+     - the CI and full-size suites of both variants with registered hand-offs

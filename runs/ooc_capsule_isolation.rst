@@ -454,7 +454,7 @@ reservation, the retry job or the reject list. A trace of both variants with
 receive window after every segment, and that ``conn_state`` pushed the ACK
 of that window into its control FIFO, but ``tx_scheduler`` never popped it:
 
-.. code-block:: none
+.. code-block:: text
 
   A  33097  ports[0].connections  space event conn 1, ACK pushed
      36000 .. 68000               control_valid 1, control_ready 0
@@ -509,7 +509,7 @@ and the budget test from the port choice to the decide state.
 Both worst paths end in a port's forwarding count, seed 1 from
 ``job_port`` through the port choice and seed 2 from ``read_length``:
 
-.. code-block:: none
+.. code-block:: text
 
   13a seed 1
   clk-to-q   0.40 unit.queue.job_port
@@ -517,8 +517,8 @@ Both worst paths end in a port's forwarding count, seed 1 from
   setup      unit.queue.budget[2]
   Info: 2.19 ns logic, 6.97 ns routing
 
-Tests
-~~~~~
+Tests of the FIN order and the forwarding budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Both tests were run on the sources of commit ``562bbf4`` and on the new
 tree, variant A.

@@ -312,8 +312,8 @@ without placing (``--no-place``) made no progress in 730 s: 262,750 of
 another. That route skips the placer's last steps, so it is not taken as
 the lock placement's routability.
 
-What was not run
-----------------
+What the lock runs left unchecked
+---------------------------------
 
 No locked design routed, so ``make flow-shell-check`` has still not
 compared two routed designs, and no locked Fmax is known. The lock

@@ -20,7 +20,9 @@ are built from one SystemVerilog source:
 | `make test` | the CI suite, six stages at a time (this is what `.ci/run` calls) |
 | `make model` | the Murphi models of the storage-link protocol and of the connection-state pipeline (outside CI, about 7 minutes) |
 | `make full` | full-size runs: place and route of both variants on four seeds, out-of-context unit timing, planted-fault runs of the unit benches, long top-level runs (outside CI) |
-| `make flow-pnr-A`, `make flow-pnr-B` | place and route of one variant on four seeds, with a summary that fails unless every clock is met on the committed seed and one other, and the clock-crossing check of every seed (`FLOORPLAN=1` adds the floorplan regions and the shell lock) |
+| `make flow-pnr-A`, `make flow-pnr-B` | place and route of one variant on four seeds with the shell site lock, a summary that fails unless every clock is met, hold too, on the committed seed and one other, the clock-crossing check and ecppack of every seed (`SHELL_LOCKED=0` places the shell freely, as the release runs of `runs/pnr_third.rst` did) |
+| `make handoff-check-A`, `make handoff-check-B` | the netlist trace of combinational paths through unit ports and of the longest chains across units |
+| `make top-full`, `make top-rates`, `make top-icarus`, `make netlist-smoke-A`, `make coverage-A` | the full-size top-level suite, the rate runs, the four-state run and the smoke test on the synthesized netlist, line coverage (outside CI) |
 
 `build/` holds every output, and a stage is redone when the content of its
 inputs changes (`scripts/cached.py`). CI and release runs start with it
@@ -33,8 +35,8 @@ Verilator and Icarus.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | the design: `common/` (packages, CRC and checksum blocks, CDC library), `shell/` (MACs, link receiver, SDRAM controller, register bus, clocks and resets), `core/` (parser, connection state, capsule queue, frame router, PDU builder, scheduler), `top/` |
-| `sim/ecp5/` | behavioural models of the ECP5 clock and I/O primitives, for simulation only |
+| `rtl/` | the design: `common/` (packages, CRC and checksum blocks, CDC library), `shell/` (MACs, link receiver, SDRAM controller, register bus, clocks and resets), `core/` (parser, connection state, capsule queue, frame router, window fork, PDU builder, scheduler), `top/` (the top level, `plasencia_shell` and `plasencia_core`) |
+| `sim/ecp5/` | behavioural models of the ECP5 primitives and logic cells, for simulation only |
 | `constraints/` | the pin table and the LPF generated from it (`scripts/pinplan.py`) |
 | `flow/` | synthesis helpers and the out-of-context timing flow |
 | `formal/murphi/` | the two Murphi models |
@@ -45,9 +47,13 @@ Verilator and Icarus.
 
 ## Status
 
-Figures are from the run records named with them; each record names its
-commit. The synthesis and place-and-route figures are from commit `cd68d24`
-(`runs/pnr_second.rst`), the CI figures from commit `80b7e3b`.
+Figures are from the run records named with them, and each record names its
+commit. The synthesis, place-and-route and full-size suite figures are from
+commit `562bbf4` (`runs/pnr_third.rst`, `runs/top_fourth.rst`); the fixes
+that followed it (`954c27c` to `2843024`) have been run in CI and in their
+unit benches but not placed. The netlist, four-state and coverage figures
+are from commit `82fa1c5` with the cell models of `f228ddc`
+(`runs/netlist_smoke.rst`, `runs/four_state.rst`, `runs/coverage.rst`).
 
 ### Met
 
@@ -57,9 +63,9 @@ commit. The synthesis and place-and-route figures are from commit `cd68d24`
   configurations, with both rules it replaced shown failing
   (`runs/model_link.rst`), and the sequential connection-state engine, with
   each weakened interlock shown losing an update (`runs/model_conn.rst`).
-- The Python model passes 263 unit tests written from the specification and
-  published check values, with 4 model faults kept as strict expected
-  failures.
+- The Python model passes 271 unit tests written from the specification and
+  published check values, and the scoreboard enforces only rules that the
+  specification states (`runs/top_third.rst`).
 - The LPF passes its check against the Trellis package database, and 14
   planted bad LPFs are rejected. 176 of 259 pins are used.
 - Every unit exists at full size in RTL and passes its own unit bench, and
@@ -67,41 +73,54 @@ commit. The synthesis and place-and-route figures are from commit `cd68d24`
   drawn by `scripts/faults.py` (constraints, flow settings and three RTL
   units) and fails unless each is caught.
 - Block RAM: 114 EBR in variant A and 138 in B, exactly the budgets.
-- Both variants place and route on the device with the real LPF and no
-  allow-fail option, with every clock on a global line. `clk_sdram`,
-  `clk_tx`, the four RXCs and the left link SCLK meet their clocks in both
-  variants (`runs/pnr_second.rst`).
-- The read path runs end to end on the real top level in both variants:
-  ARP, passive open, ICReq, Fabrics Connect, interleaved 4 KiB and 128 KiB
-  reads with digests on and off, Close, retrains, link, core, transmit and
-  receive resets, checked byte for byte against the Python model. The CI
-  suites of the top-level testbench pass 27 of 27 in A and 26 of 27 in B,
-  with the one miss listed (`runs/top_second.rst`).
+- The shell takes no parameter and is synthesized once: both variants hold
+  the same 23,250 shell cells under the same names (`flow-netlist-check` in
+  CI).
+- Every clock is on a global line, and both variants place and route with
+  the real LPF and no allow-fail option. The right link SCLK now meets
+  150 MHz on every routed seed, and `clk_tx`, the four RXCs, the left SCLK
+  and the pad clock copies meet theirs (`runs/pnr_third.rst`).
+- Hold is checked after routing and reported per clock, and the routed
+  seeds show no hold violation on any clock; a planted violation is seen
+  to fail (`runs/hold_check.rst`, `runs/pnr_third.rst`).
+- The crossing check passes on every routed seed: 1,341 crossing arcs, all
+  listed in the clock and reset plan, synchronized and within their bounds.
+- The read path runs end to end on the real top level in both variants and
+  is checked byte for byte against the Python model. The CI suites of the
+  top-level testbench pass 38 tests in A and 36 in B on the final tree,
+  with 1 and 3 listed misses (`runs/top_fourth.rst`).
+  The full-size suite, which adds 13 longer tests to the CI tests, passes
+  45 tests in A and 45 in B at that commit; its misses are listed under
+  Known issues.
 - Out of context, `rgmii_mac`, `rx_parser`, `conn_state`, `pdu_builder`,
-  `tx_scheduler`, `reg_bus` and `link_rx` meet their clocks with a third of
-  margin on two seeds or more, and `sdram_ctrl` on three of four (unit run
-  records).
-- `.ci/run` in a clean clone with an empty HOME ran the 24 stages of
-  `make test`, all passing, in 11 minutes on this machine at commit
-  `80b7e3b`.
+  `frame_router`, `tx_scheduler`, `reg_bus` and `link_rx` meet their clocks
+  on two seeds or more (unit run records), and the right SCLK side of
+  `link_rx` reaches 231 MHz (`runs/ooc_link_handoff.rst`).
+- `test_smoke` passes on the synthesized netlists of both variants with the
+  project's ECP5 cell models, and the four-state run shows no unknown
+  control output after reset on the variant A netlist, also with every
+  flip-flop starting unknown.
+- `.ci/run` in a clean clone with an empty HOME ran the 30 stages of
+  `make test`, all passing, in 20 minutes at commit `562bbf4`, on a machine loaded by eight place-and-route runs.
 
 ### Open
 
-- LUTs: 50,670 LUT equivalents in A and 50,934 in B against the 48,700
-  target.
-- Timing: `clk_core` reaches 61.8 MHz in A and 72.0 MHz in B against
-  90 MHz, and the right link SCLK 141.7 MHz in A against 150 MHz. Hold is
-  not reported by nextpnr-ecp5 0.11.1 and is unchecked.
-- The full-size top-level suite has not been run since the unit rework, and
-  the tests that are written but not run are listed in
-  `tests/top/known_misses.txt`.
-- Four findings of the review of the reworked units (T2 to T5 of the review
-  table) are open, three of them serious.
-- The place-and-route figures are of commit `cd68d24`. The later fixes of
-  `tx_scheduler` and `conn_state` have been synthesized and placed only out
-  of context.
-- Release items not run: seeds 3 and 4, the shell site lock, coverage, the
-  netlist smoke test, the four-state run and the long rate runs.
+- Timing: `clk_core` reaches 84.2 MHz in A and 81.3 MHz in B against
+  90 MHz, and `clk_sdram` misses by up to 2% on one seed of each variant.
+  Two seeds of A and one of B routed before the results were recorded.
+- The bitstream does not pack: the IOLOGIC of `sdram_a[12]` on pin AD3
+  has no settings in the Trellis database.
+- LUTs: 53,058 LUT equivalents in A and 53,440 in B against the 48,700
+  estimate.
+- The shell site lock does not route yet, so the release runs place the
+  shell freely and the shell placements of the two variants differ.
+- Three faults found by the new top-level tests are open (Known issues,
+  Function).
+- Line coverage is below 90% in `capsule_queue`, `pdu_builder` and
+  `link_rx` on the CI suite of variant A; the full suite and variant B have
+  not been run with coverage.
+- Long rate runs have not been run; short runs put 4 KiB and 1 KiB goodput
+  below the rates chapter's figures.
 
 ## Known issues
 
@@ -109,166 +128,195 @@ Each item is open, with its reason. Figures name their run record.
 
 Size and resources
 
-1. Both variants are above the 48,700-LUT target: 50,670 LUT equivalents in
-   variant A and 50,934 in variant B after synthesis at commit `cd68d24`
-   (`runs/pnr_second.rst`). The units above their budgets are
-   `capsule_queue` (4,930 LUT4 and 464 carry cells against 3,000, and 38 EBR
-   against its own 32), `conn_state` (1,763 LUT equivalents a port in A and
-   1,746 in B against 1,500, after the FIFO fix that followed the synthesis
-   figures), `tx_scheduler` (2,877 in A and 2,951 in B a port against about
-   2,000) and `link_rx` (3,360 LUT equivalents against 2,500). The design
-   totals meet the block RAM figures exactly: 114 EBR in A and 138 in B.
+1. Both variants are above the 48,700-LUT estimate: 53,058 LUT equivalents
+   in variant A and 53,440 in variant B after synthesis at commit `562bbf4`
+   (`runs/pnr_third.rst`), up from 50,670 at `cd68d24`, mostly from the
+   registered hand-offs and the port isolation of `capsule_queue`. The units
+   above their budgets are `capsule_queue` (5,756 LUT4, 467 carry cells and
+   19 distributed RAM cells against 3,000, and 38 EBR against its own 32),
+   `conn_state` (1,778 LUT equivalents a port in A and 1,817 in B against
+   1,500), `tx_scheduler` (2,955 in A and 3,036 in B against about 2,000),
+   `link_rx` (about 3,400 against 2,500) and `rx_parser` (1,841 against
+   1,800). The shell boundary costs about 100 LUT equivalents
+   (`runs/pnr_shell_lock.rst`).
 2. `capsule_queue` keeps its chunk links in a chain table of its own, not in
-   the ninth bits of the pool words as the resources chapter describes,
-   because a ninth bit can be written only with its data byte (departures of
-   the capsule_queue chapter). The flush walk relies on an unbroken chain
-   from head to tail, and nothing bounds it.
+   the ninth bits of the pool words as the resources chapter describes. The
+   flush walk is now bounded and a broken chain raises `pool_error`, but
+   `pool_error` is not yet counted in the statistics, and a broken link met
+   by the streamer or a forward walk is bounded but not detected.
 
 Timing
 
-3. `clk_core` is not met: 61.8 and 59.9 MHz in variant A (seeds 1 and 2)
-   and 72.0 MHz in B (seed 1) against 90 MHz. The right link SCLK reaches
-   133.3 and 141.7 MHz in A against 150 MHz, and 161.2 MHz in B. Every other
-   clock is met in both variants (`runs/pnr_second.rst`). The `clk_core`
-   paths are chains of ready and valid logic through several units (link
-   credit manager, `capsule_queue`, `conn_state`'s window events,
-   `pdu_builder`, `tx_scheduler`, `rx_parser`) with most of their delay in
-   routing across the device. Each unit meets 120 MHz alone with registered
-   ports, so the fix is to register the hand-offs between units, starting
-   with the window event fork of the top level and the capsule queue's
-   receive ready. The right SCLK misses because the static placer spreads
-   part of the right lanes across the device. Hold is not reported by
-   nextpnr-ecp5 0.11.1 and is unchecked.
-4. The floorplan regions cannot be applied: with regions, even for the shell
-   alone at 65% fill, the static placer's legalizer did not finish in 12 to
-   64 minutes, and the heap placer failed on carry chains
-   (`runs/pnr_floorplan.rst`, `runs/pnr_second.rst`). The release runs place
-   without regions (`FLOORPLAN=1` applies them).
-5. Out of context, `capsule_queue` reaches 100.4 and 104.2 MHz against its
-   120 MHz target (`runs/ooc_capsule.rst`). `sdram_ctrl` meets 177 MHz on
-   three of four seeds, but seed 4 reaches 163.7 MHz on a path inside the
-   dual-clock FIFO, and seeds 2 and 3 pass by 1.5 and 2.2%
-   (`runs/ooc_shell2.rst`).
-6. The crossing check (`scripts/check_crossings.py`) runs on every routed
-   seed and finds 34 crossings that the clock and reset plan does not list
-   (the training search bit into both SCLK domains, the link reset
-   synchronizers between the pad clock copies and the SCLKs, and domain
-   resets whose synchronizer input passes a LUT), so `flow-pnr-A` and
-   `flow-pnr-B` fail on it as well as on timing. It traces crossings into
-   flip-flops only, not into block RAM write ports.
-7. Seeds 3 and 4 of both variants were stopped during placement, and seed 2
-   of variant B during routing (89,863 arcs left after 2,530 s), to free the
-   machine for CI, so A is reported on two seeds and B on one.
-8. The shell is not locked to the same sites in both variants (review case
-   S6): the lock cannot bind a placement that regions cannot make, and only
-   about 60% of the shell's cell names are the same in both netlists,
-   because Yosys flattens the design and `sdram_ctrl` and `reg_bus` take
-   `CONNECTIONS_PER_PORT`.
+3. `clk_core` is not met: 76.35 and 84.18 MHz in variant A (seeds 2 and 4)
+   and 81.29 MHz in B (seed 4) against 90 MHz, up from 61.8 and 72.0 MHz
+   at `cd68d24`. `clk_sdram` reaches 151.9 MHz on A seed 2 but 131.4 and
+   130.7 MHz on seed 4 of A and B against 133.33, on a path inside the SDRAM
+   engine. Every other clock is met, the right SCLK at 166 to 199 MHz
+   (`runs/pnr_third.rst`). The worst `clk_core` path of both seed 4 runs
+   starts in `sdram_ctrl`'s retention FIFO and runs through the decoded
+   `retain_ready` into a port's scheduler, and the worst of A seed 2 stays
+   in one PDU builder whose cells the placer spread across the device.
+   `sdram_ctrl`'s outputs are registered since commit `2843024`, which has
+   not been placed. This was the first of the closure attempts.
+4. The bitstream does not pack. ecppack stops on
+   `IOLOGICA.DELAY.DEL_VALUE` of the SPICB0 tile of pin AD3
+   (`sdram_a[12]`): the Trellis database of the machine has no IOLOGIC
+   settings for that tile type, so the output register of that pin cannot
+   be written. `make flow-pnr-A` and `flow-pnr-B` fail on it. The pin must
+   move off AD3 (bank 8 has only configuration pins left) or be driven
+   without IOLOGIC; the pin check does not yet test for it.
+5. The shell site lock does not route (review case S6): with every shell
+   cell bound, nextpnr's static placer left core flip-flops that must share
+   a slice with a locked shell LUT unplaced, and the router stopped
+   (`runs/pnr_shell_lock.rst`). The release runs place without the lock
+   (`SHELL_LOCKED=0`), so `flow-shell-check` fails. The floorplan regions of
+   the plan are not applied (floorplan).
+6. Out of context, `capsule_queue` reaches 107.9 and 108.3 MHz against its
+   120 MHz target (`runs/ooc_capsule_isolation.rst`); its remaining paths are
+   the digest compare into the event register, the chain port address, the
+   context table output into the segment load and the idle job choice.
+   `rx_parser` keeps 12% of margin, not a third. `sdram_ctrl` met 177 MHz on
+   three of four seeds at its last run (`runs/ooc_shell2.rst`).
+7. A netlist trace of `562bbf4` (`make handoff-check-A`) still finds
+   chains of 10 to 12 LUT levels from `sdram_ctrl`'s retention ready and
+   return outputs into each port's scheduler and 11 levels from `link_rx`'s
+   `link_up` into `capsule_queue`: those outputs come from logic behind
+   registers, and the consumers use them deep in their own logic.
+   `pdu_builder`, `conn_state`, `tx_scheduler`, `window_fork` and `reg_bus`
+   report paths from `rst` to their outputs, which the check does not yet
+   allow. The builder's chain read is combinational and the scheduler's
+   `retain_valid` is decoded from registered state.
+8. Hold is checked only as nextpnr sees it: global clocks get no insertion
+   delay, unrelated clock pairs, paths from and to pins and a fast corner
+   are not analysed, and clocks derived through logic are modelled wrongly
+   (`runs/hold_check.rst`). The I/O timing budgets cover the pins.
+9. The crossing check bounds each crossing of the plan in the routed
+   delays, and on the routed seeds of `runs/pnr_third.rst` it finds 1,341
+   crossing arcs and no failure. The `clk_core` to pad clock copy reset request bound
+   (3.33 ns) has not been checked on a routed design. Core PLL lock loss now
+   reaches the domain resets through a synchronizer on `clk_core` itself,
+   so it no longer asserts them asynchronously, and transmit and SDRAM PLL
+   lock loss takes three core cycles.
+10. Seeds 1 and 3 of variant A and seeds 1, 2 and 3 of B had not finished
+   routing when the release figures were recorded (20,544 to 146,632 arcs
+   left after about an hour of router1 on a loaded machine), so two seeds
+   of A and one of B are reported.
 
 Verification
 
-9. The top-level CI suites pass 27 of 27 in variant A and 26 of 27 in B.
-   `test_close_first_cycle[B]` is a listed miss since the output FIFO fix
-   of `conn_state`: the closed report of a Close teardown now reaches
-   `capsule_queue` after the array's Abort done has cleared the entry, so
-   the queue engine aborts the connection a second time. Before that fix
-   both suites passed 27 of 27 (`runs/top_second.rst`), but the
-   full-size suite has not been run since the rework of `conn_state`,
-   `tx_scheduler` and `capsule_queue`: in variant A 11 of its 12 tests
-   passed before the rework, and in variant B it has not been run.
-10. `test_port_isolation_large_reads_full` cannot finish within its 900 s
-    wall-clock limit.
-11. Line coverage, the smoke test on the synthesized netlist and the long
-    Verilator rate runs have not been run. The Icarus four-state run of the
-    top level does not build, because Icarus 13 rejects the named struct
-    assignment patterns in several units and the unpacked array parameters
-    of the link receiver.
-12. The Python model has four faults against the specification, kept as
-    strict expected failures in its unit tests: marker loss reported one word
-    early, no read-length check, no CID check on completions, and a retrain
-    on a stray Abort done. Its scoreboard also enforces three rules that no
-    chapter states (SYN-ACK option order, IPv4 identification 0 with TTL 64
-    and DF, PSH exactly at PDU ends), and it accepts gaps after a cut frame
-    or a transmit reset as long as they are filled by the end.
-13. The ECP5 primitive models are zero-delay, so metastability is never
+11. The top-level CI suites on the final tree pass 38 tests in variant A
+    and 36 in B, with 1 and 3 listed misses (`tests/top/known_misses.txt`);
+    at `562bbf4` they passed 34 and 35 (`runs/top_fourth.rst`).
+    The full-size suite at `562bbf4` fails `test_reads_digests_on` and
+    `test_reads_digests_off` at full size in both variants (read completions
+    not seen within 4,000 us with six 128 KiB and 4 KiB reads in flight a
+    port; the cause, test time-out or image, is not analysed) and
+    `test_ready_latency_full[B]` (a read completion not seen within
+    20,000 us, listed); in B 12 other full-size tests passed that had not
+    been run before.
+    After that commit the lookup removal, the FIN order and the control
+    order were fixed; the full-size suite has not been run on the final
+    tree.
+12. Line coverage of the CI suite of variant A at `82fa1c5` is 90% or more
+    in 16 units, but `capsule_queue` has 81.5%, `pdu_builder` 88.8% and
+    `link_rx` 89.98% (`runs/coverage.rst`). Causes are written for 65 of the
+    660 uncovered lines. The full suite and variant B have not been run with
+    coverage, and the figures predate the changes of this release.
+13. The netlist smoke test and the four-state run are of `82fa1c5`, not of
+    the present tree. The four-state run is a full-size target
+    (`top-icarus`, about 13 minutes after synthesis), not a CI stage, and it
+    runs on the netlist because Icarus 13 rejects constructs of the RTL. The
+    cell check does not cover `WRITEMODE_B="NORMAL"` of two `capsule_queue`
+    block RAMs. The cell models follow Yosys's mapping, so they are checked
+    against Yosys, not against the device.
+14. The ECP5 primitive models are zero-delay, so metastability is never
     exercised; the reset-handshake ordering of the dual-clock FIFO rests on
-    stage counts, not on a test. Under Verilator the DELAYF and DELAYG
-    models lose edges once the delay exceeds half a bit time (about 33 taps
-    on the link), because Verilator drops a pending delayed assignment.
-14. The read-during-write rules of the capsule queue's memories
+    stage counts. Under Verilator the DELAYF and DELAYG models lose edges
+    once the delay exceeds half a bit time (about 33 taps on the link).
+15. The read-during-write rules of the capsule queue's memories
     (`no_rw_check`) and of `tx_scheduler`'s records are argued, not checked
-    by a simulation monitor.
-15. The link training lock time-out (re-search after 64 us without lock)
-    let the variant B core reset test pass, but no run showed that the
-    time-out fired. Link faults in the testbench wait until no item is in
-    flight, so frames lost mid-wire are covered only by the corrupt-frame
-    tests.
-16. The planted faults of the capsule pool tests (`test_pool.py --plants`)
-    are run by hand, not in CI.
+    by a simulation monitor, and netlist and RTL can differ there.
+16. Link faults in the testbench wait until no item is in flight, so frames
+    lost mid-wire are covered only by the corrupt-frame tests.
+17. The one-cycle stages added to `capsule_queue` for timing (a retry push
+    beside a reject, a staged drained report beside a completion, a share
+    change beside a grant pass, a FIN pick beside a word entering the FIFO)
+    are argued in the RTL and covered only by the existing tests. No test
+    aims at a request moving to the back of its queue, a teardown owed
+    behind a full register or a full reject list.
+18. Rates: short runs (200 us windows) give 116 MB/s of goodput per port
+    for 128 KiB reads in both variants, but 112 to 113 MB/s for 4 KiB reads
+    and 97 to 105 MB/s for 1 KiB reads, below the rates chapter's 113.8 and
+    110.2 MB/s; variant B at 1 KiB does not fill the wire. The long runs
+    have not been run (`runs/top_third.rst`).
 
 Function
 
-17. `conn_state` takes 18 to 75 cycles an event, so minimum-size frames in
-    both directions at once (about 110 cycles of work per 60.5-cycle frame)
-    are not sustained: `segment_ready` falls and the receive side backs up.
-    Read traffic keeps the engine 14% (4 KiB reads) to 50% (512-byte reads)
-    busy (conn_state chapter).
-18. A data job decided before an abort can still leave after it, control
-    segments wait behind a data job that is stalled on a retention write
-    while the SDRAM initializes, and a TCB can be reused while its RST is
-    still queued in the scheduler, so an RST can be lost. A C2HTermReq
-    teardown can leak a TCB when the Abort done arrives before the
-    acknowledgement (found by reading). These need an interface rule
-    between `conn_state` and `tx_scheduler` (reuse a TCB only after its RST
-    has left). A segment whose retention copy is cut by a ring loss starts a
-    full ring-loss sweep, which also resets healthy connections with bytes
-    written after the ring came back.
-19. Open findings of the review of the reworked units (review table): T2, a
-    stalled port's space register stops `capsule_queue`'s shared engine and
-    so every port; T3, a FIN in the segment of a connection's last command
-    can be reported before that capsule, so the connection is reported
-    drained too early and the read is aborted; T4, the 256 shared chunks are
-    not split by port, so stalled connections on one port can starve a
-    Connect on every port; T5, a reset after a C2HTermReq can come before
-    the C2HTermReq is sent. T1 (a deadlock of `conn_state`'s output FIFOs)
-    is fixed and covered by unit tests only. A sent or grant event that
-    meets a full FIFO leaves its FIN, reset or window event to a later
-    event, and no test covers that path.
-20. If a port's PDU builder holds its response input, the capsule queue's
-    reassembly stalls on every port. The builder's five-block response
-    reserve can fill with responses for connections whose windows are
-    closed, which would reach this case. Strict request order of the shared
-    chunks lets one waiting connection hold up those behind it.
-21. The two-frame credit rule rarely applies at line rate (27 of 32 TXB
+19. `conn_state` takes 18 to 75 cycles an event, so minimum-size frames in
+    both directions at once are not sustained, and read traffic keeps the
+    engine 14% (4 KiB reads) to 50% (512-byte reads) busy (conn_state
+    chapter).
+20. In variant B a Connect beside a busy connection of its port completes
+    too slowly for its test (`test_connect_beside_reads[B]`,
+    `test_reuse_while_reset_queued[B]`): each 76-byte piece of the Connect
+    waits for an ACK behind the other connection's data.
+21. After a PHY loss on a port with 12 busy connections, variant A aborts a
+    connection that the array model does not hold as ended, and variant B
+    sends a retrain CapsuleResp where C2HData was expected
+    (`test_phy_loss_sweep_beside_traffic`). B passed at `562bbf4` and fails
+    since the changes that followed it; neither is analysed. The FIN order
+    (T3), the second lookup removal of `rx_parser` and the scheduler's
+    control order are fixed since `562bbf4`. The handshake rule that caused
+    the lookup removal (a registered ready that is high in the cycle in
+    which valid still shows the taken item) has not been checked at the
+    other consumers of `conn_state`'s FIFOs.
+22. Remaining teardown weaknesses found by reading: a closed report from
+    `conn_state`'s own abort can still reach `capsule_queue` after a Close's
+    Abort done; after a core reset `conn_state` frees every TCB at once while
+    `capsule_queue` is still aborting; a SYN-ACK clears the dead flag, so
+    PDUs of an aborted connection still queued at reuse could leave on the
+    new connection (not seen). A segment whose retention copy is cut by a
+    ring loss starts a full ring-loss sweep, which also resets healthy
+    connections.
+23. Port isolation: a completion held at a port's response register blocks
+    the link items behind it, and 64 unanswered rejects on one port stall
+    the reassembly engine. The builder's five-block response reserve can be
+    held by responses of closed-window connections with no time limit,
+    which stops that port's responses only.
+24. The two-frame credit rule rarely applies at line rate (27 of 32 TXB
     blocks in use), so a lone connection sees the 1,460/620 segment pattern
     (rates chapter).
-22. 512-byte reads cannot hold line rate on four ports; the smallest
+25. 512-byte reads cannot hold line rate on four ports; the smallest
     line-rate read size is 1 KiB (rates chapter).
-23. The receive parser's lookup hash is an XOR of the key, so a host can
+26. The receive parser's lookup hash is an XOR of the key, so a host can
     pick colliding ports and fill a run of 16 entries; its decide stage
     serves one frame at a time, and it decides no further frame while a FIN
     report waits.
-24. The initial sequence number is a counter, not RFC 6528; challenge ACKs
+27. The initial sequence number is a counter, not RFC 6528; challenge ACKs
     are not rate limited; in LAST-ACK a timeout resends one segment.
-25. The link lanes have fixed DELAYF taps with no eye centring, lane skew is
-    limited to 3 bytes and side skew to about 12 words, and more than 16
-    Ready items in a burst force a retrain. The link frame buffer (8 KiB)
-    leaves 3.4 us of slack beyond the router's normal pace, derived and not
-    measured at the top level.
-26. The SDRAM controller gives retention writes strict priority, so
+28. The link lanes have fixed DELAYF taps with no eye centring, lane skew is
+    limited to 3 bytes and side skew to about 11 words (the registered full
+    flag of the side FIFO), and more than 16 Ready items in a burst force a
+    retrain. The link frame buffer (8 KiB) leaves 3.4 us of slack beyond the
+    router's normal pace, derived and not measured at the top level.
+29. The SDRAM controller gives retention writes strict priority, so
     retransmission reads get nothing while writes saturate the SDRAM, and a
     stalled read consumer holds up the other ports' reads. A core reset
     during a write job takes the emptied FIFO's next words as data.
-27. A retransmitted segment that ends on a PDU boundary below `SND.MAX`
+30. A retransmitted segment that ends on a PDU boundary below `SND.MAX`
     carries no PSH.
 
 Flow and CI
 
-28. Each top-level CI test ends at a wall-clock limit of 300 s, so a heavily
-    loaded machine can fail a test that would pass; the longest took 100 s
-    with three simulators at once (`runs/top_second.rst`).
-29. Assumed figures: array media latency 200 us and turnaround 2 us, the
+31. Each top-level CI test ends at a wall-clock limit of 300 s, so a heavily
+    loaded machine can fail a test that would pass; the longest CI test
+    took about 100 s with two jobs (`runs/top_third.rst`).
+32. Assumed figures: array media latency 200 us and turnaround 2 us, the
     DELAYF step of 25 ps, and the ECP5 I/O timing figures marked in the I/O
     budgets.
-30. `rtl/common/pdu_gearbox.sv` is no longer used by the design, only by its
+33. `rtl/common/pdu_gearbox.sv` is no longer used by the design, only by its
     own datapath bench and out-of-context run.
+34. A new generate loop in the shell must add its genvar to `SHELL_GENVARS`
+    in `mk/flow.mk`, or the synthesis of the core stops with a Yosys error.
+    The pool table of `scripts/rates.py` still gives the Connect capsules
+    that fit the shared chunks before they were split by port.
