@@ -100,8 +100,10 @@ are from commit `82fa1c5` with the cell models of `f228ddc`
   project's ECP5 cell models, and the four-state run shows no unknown
   control output after reset on the variant A netlist, also with every
   flip-flop starting unknown.
-- `.ci/run` in a clean clone with an empty HOME ran the 30 stages of
-  `make test`, all passing, in 20 minutes at commit `562bbf4`, on a machine loaded by eight place-and-route runs.
+- `.ci/run` in a clean clone with an empty HOME ran the 31 stages of
+  `make test`, all passing, in 20 minutes at commit `246c350` (the top-level
+  suites 38 tests in A and 36 in B), and the 30 stages of `562bbf4` in
+  20 minutes on a machine loaded by eight place-and-route runs.
 
 ### Open
 
