@@ -5,7 +5,9 @@ import json
 import re
 import sys
 
-IODB = "/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json"
+DATABASE = "/usr/local/share/trellis/database/ECP5"
+IODB = f"{DATABASE}/LFE5U-85F/iodb.json"
+TILEGRID = f"{DATABASE}/LFE5U-85F/tilegrid.json"
 PACKAGE = "CABGA554"
 
 BANK_VOLTS = {0: 3.3, 1: 3.3, 4: 3.3, 8: 3.3, 2: 2.5, 3: 2.5, 6: 2.5, 7: 2.5}
@@ -86,15 +88,65 @@ class Violations:
         self.items.append(f"{where}: {message}")
 
 
+PIC_TILES = {
+    "top": {"A": (1, 0, ("PICT0",)), "B": (1, 1, ("PICT1",))},
+    "bottom": {"A": (0, 0, ("PICB0", "EFB0_PICB0", "EFB2_PICB0", "SPICB0")),
+               "B": (0, 1, ("PICB1", "EFB1_PICB1", "EFB3_PICB1"))},
+    "left": {"A": (0, 0, ("PICL0", "PICL0_DQS2")), "B": (0, 0, ("PICL0", "PICL0_DQS2")),
+             "C": (2, 0, ("PICL2", "PICL2_DQS1", "MIB_CIB_LR")), "D": (2, 0, ("PICL2", "PICL2_DQS1", "MIB_CIB_LR"))},
+    "right": {"A": (0, 0, ("PICR0", "PICR0_DQS2")), "B": (0, 0, ("PICR0", "PICR0_DQS2")),
+              "C": (2, 0, ("PICR2", "PICR2_DQS1", "MIB_CIB_LR_A")),
+              "D": (2, 0, ("PICR2", "PICR2_DQS1", "MIB_CIB_LR_A"))},
+}
+
+
+def load_tiles():
+    with open(TILEGRID) as f:
+        grid = json.load(f)
+    tiles = {}
+    for name, tile in grid.items():
+        where = re.search(r"R(\d+)C(\d+)", name)
+        tiles.setdefault((int(where.group(1)), int(where.group(2))), []).append(tile["type"])
+    return tiles
+
+
+def iologic_letters(kind, cache={}):
+    if kind not in cache:
+        try:
+            with open(f"{DATABASE}/tiledata/{kind}/bits.db") as f:
+                cache[kind] = set(re.findall(r"^\.config\w* IOLOGIC([A-D])\.", f.read(), re.M))
+        except OSError:
+            cache[kind] = set()
+    return cache[kind]
+
+
+def pic_tile(tiles, row, col, pio, bottom_row, right_col):
+    """The tile that holds a PIO's IOLOGIC settings, found as nextpnr's bitstream writer finds it."""
+    side = "top" if row == 0 else "bottom" if row == bottom_row else "left" if col == 0 else \
+        "right" if col == right_col else None
+    if side is None or pio not in PIC_TILES[side]:
+        return None
+    rows_on, cols_on, kinds = PIC_TILES[side][pio]
+    if side == "top":
+        row = 0
+    found = [kind for kind in tiles.get((row + rows_on, col + cols_on), []) if kind in kinds]
+    return found[0] if found else None
+
+
 def load_iodb():
     with open(IODB) as f:
         db = json.load(f)
     meta = {(m["row"], m["col"], m["pio"]): m for m in db["pio_metadata"]}
+    tiles = load_tiles()
+    bottom_row = max(row for row, _ in tiles)
+    right_col = max(col for _, col in tiles)
     pins = {}
     for name, loc in db["packages"][PACKAGE].items():
         m = meta[(loc["row"], loc["col"], loc["pio"])]
+        tile = pic_tile(tiles, loc["row"], loc["col"], loc["pio"], bottom_row, right_col)
         pins[name] = dict(row=loc["row"], col=loc["col"], pio=loc["pio"], bank=m["bank"],
-                          functions=m.get("function", "").split("/"))
+                          functions=m.get("function", "").split("/"),
+                          tile=tile, iologic=tile is not None and loc["pio"] in iologic_letters(tile))
     return pins
 
 
@@ -228,6 +280,10 @@ def check_site(bad, line, port, spec, site, pins, io_type):
         wanted = ", ".join(str(b) for b in sorted(spec["banks"]))
         bad.add(line, f"{port}: pin {site} is in bank {bank}, the plan gives bank {wanted}")
     reserved = [f for f in functions if f in RESERVED_FUNCTIONS]
+    # the I/O registers of every port sit in IOLOGIC, which ecppack can write only where the database has its bits
+    if not pin["iologic"]:
+        bad.add(line, f"{port}: pin {site} sits in tile {pin['tile'] or 'none found'}, "
+                      f"whose IOLOGIC the Trellis database does not describe")
     if reserved:
         bad.add(line, f"{port}: pin {site} is the boot flash pin {'/'.join(functions)}")
     rule = spec["rule"]

@@ -205,7 +205,7 @@ LOCATE COMP "sdram_a[10]" SITE "AB2";
 IOBUF PORT "sdram_a[10]" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST PULLMODE=NONE;
 LOCATE COMP "sdram_a[11]" SITE "AC2";
 IOBUF PORT "sdram_a[11]" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST PULLMODE=NONE;
-LOCATE COMP "sdram_a[12]" SITE "AD3";
+LOCATE COMP "sdram_a[12]" SITE "AB3";
 IOBUF PORT "sdram_a[12]" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST PULLMODE=NONE;
 
 # rgmii ports 0 and 1, management 0
