@@ -27,7 +27,9 @@ four IO lines carry data in every phase (4-4-4), most significant nibble
 first, so IO3 carries bit 4k + 3 of nibble k. The slave drives IO only in the
 data phase of a read, and the lines have pull-ups.
 
-A transfer starts when CS_N falls and ends when it rises. Its phases, in SCK
+A transfer starts when CS_N falls and ends when it rises. CS_N stays high
+for at least 30 ns (one SCK level) between two transfers, because the slave
+arms on CS_N high seen through its two-flop synchronizer on ``clk_core``. Its phases, in SCK
 rising edges:
 
 .. list-table::
@@ -136,7 +138,9 @@ Global registers
        [12] MDIO done
      - W1C
      - 0
-     - set by the event, kept until cleared
+     - set by the event, kept until cleared. Every receive clock counts as
+       lost from a core reset until its monitor has seen two good windows,
+       so [7:4] are set after every core reset.
    * - 0x001C
      - ``IRQ_ENABLE``
      - [31:0]
@@ -150,7 +154,8 @@ Global registers
        ``pll_core`` locked, [15] ``pll_sdram`` locked, [23:16] epoch
      - RO
      - 0x0000E000 once the PLLs lock
-     - current state
+     - current state. [7:4] are set from a core reset until each receive
+       clock's monitor has seen two good windows.
    * - 0x0024
      - ``LINK_SLOTS``
      - [15:0]
@@ -204,7 +209,7 @@ Global registers
      - [7:0]
      - RW
      - 12
-     - timeouts of one segment before a reset
+     - retransmissions of one segment on timeout, reset at the next expiry
    * - 0x005C
      - ``TCP_SYN_RETRIES``
      - [7:0]
@@ -303,10 +308,14 @@ counters at 0x1080 to 0x1088. Words 0x108C to 0x17FC read 0.
      - Counts
    * - 0x1000 + 32 p
      - rx frames
-     - frames received on port p
+     - frames written whole into the RX FIFO, counted when the last word is
+       written. Frames dropped for a bad FCS, RX_ER, a length error or a full
+       FIFO, and frames that arrive while the port's receive domain is in
+       reset, are not counted.
    * - 0x1004 + 32 p
      - rx FCS errors
-     - frames dropped for a bad FCS
+     - frames dropped for a bad FCS. A frame dropped for RX_ER or a length
+       error is not counted here, and no counter counts it.
    * - 0x1008 + 32 p
      - rx overflows
      - frames dropped because the RX FIFO was full
@@ -418,8 +427,9 @@ These come from the chapters named, which give the rules in full.
      - the Aborts stay pending and are sent in the new epoch before any
        command (Storage link, Lock and retrain)
    * - retrain while a Command message is being sent
-     - the message is cut off and discarded, the command stays queued and is
-       sent after training (capsule_queue, Retrain)
+     - the message is cut off and discarded, and the command is answered with
+       Transient Transport Error like every forwarded command, also when no
+       word of it had reached the array (capsule_queue, Retrain)
    * - Close item and a host FIN on the same connection
      - the Close wins: the connection is reset with RST and aborted, and the
        FIN is not answered with a FIN (TCP, Aborts and resets; Storage link,

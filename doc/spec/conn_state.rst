@@ -262,8 +262,6 @@ retransmission is at most one MSS long, so the control FIFO keeps 11 bits of
 its length. The fields of ``context_out`` are loaded while events run, and
 only ``context_valid`` marks an answer.
 
-The initial sequence number is the 32-bit count of timer ticks.
-
 TCB layout
 ----------
 

@@ -80,9 +80,15 @@ The core reads both side FIFOs. Until the sides are aligned, the side whose
 head is a marker half word waits for the other, and the two are aligned when
 both heads are markers. The side FIFOs are 16 half words deep, and their
 full flag is registered on SCLK, which keeps the full compare off the write
-enable but can hold the flag one cycle after a read. The side skew must
-therefore stay below about 11 words (147 ns). Lock is the two sides
+enable but can hold the flag one cycle after a read. Lock is the two sides
 deskewed and aligned.
+
+The sides are paired on the first marker that each shows, and a training
+block is 16 words long. The side whose marker comes first waits 16 words
+minus the skew for the other side's marker of the wrong block, and from a
+skew of 8 words on the two pairings cannot be told apart. The side skew must
+therefore stay within 6 words (80 ns). With 7 to 11 words the receiver
+never locks.
 
 ``link_train`` runs the states below. The epoch counts up by one at each
 Retrain.

@@ -43,9 +43,13 @@ Domains
        wait. Segments lost this way are already in their retention rings.
      - kept, TCP retransmits
    * - ``rx[i]`` (``rgmii_rxc[i]``)
-     - RXC of port *i* missing
+     - ``SOFT_RESET``
      - Port *i*'s RX FIFO empties, and a frame being written or read is
        dropped. Frames that arrive during the reset are lost.
+     - kept, TCP repeats the lost frames
+   * - ``rx[i]`` (``rgmii_rxc[i]``)
+     - RXC of port *i* missing
+     - As for ``SOFT_RESET``.
      - those of port *i* end (PHY loss below)
    * - ``sdram`` (``clk_sdram``)
      - ``pll_sdram`` lock loss

@@ -53,7 +53,8 @@ register is shared by the four ports.
      - delayed ACK timeout, in ticks
    * - ``TCP_RETRIES``
      - 12
-     - retransmission timeouts of one segment before the connection is reset
+     - retransmissions of one segment on timeout. The connection is reset at
+       the expiry that follows the last of them.
    * - ``TCP_SYN_RETRIES``
      - 5
      - SYN-ACK retransmissions before a half-open connection is freed
@@ -110,9 +111,9 @@ section 3.7.1). The host's window scale shift is used only if the SYN had
 the option, and a shift above 14 counts as 14 (RFC 7323 section 2.3). The
 window field of a SYN is never scaled.
 
-The initial send sequence number is taken from a counter that advances every
-core clock cycle, with bit 0 cleared, so it is always even. It does not
-follow RFC 6528.
+The initial send sequence number is the 32-bit count of timer ticks, odd
+values included, so connections opened within one tick get the same one. It
+follows neither RFC 6528 nor the 4 us clock of RFC 9293 section 3.4.1.
 
 The SYN-ACK is retransmitted on the retransmission timer, starting from
 ``TCP_RTO_INIT`` and doubling. After ``TCP_SYN_RETRIES`` retransmissions
@@ -120,7 +121,9 @@ without the final ACK the TCB and its lookup entry are freed without any
 segment. A repeated SYN with the sequence number of the first one is answered
 with the SYN-ACK again. An ACK that acknowledges the SYN-ACK (ACK number
 ISS + 1) moves the connection to ESTABLISHED, and data in that segment is
-accepted as usual. Other segments in SYN-RECEIVED are dropped.
+accepted as usual. An RST in SYN-RECEIVED is taken only when its sequence
+number equals ``RCV.NXT``, and it frees the half-open TCB. Other RSTs and
+every other segment in SYN-RECEIVED are dropped, without a challenge ACK.
 
 The connection table is full when no TCB is free or when the lookup table has
 no free entry within reach of the 4-tuple's hash (see the receive parser
@@ -314,9 +317,9 @@ The timer is started when a segment is sent and the timer is not running
 (RFC 6298 (5.1)), restarted when an ACK acknowledges new data and data stays
 unacknowledged (5.3), and stopped when everything is acknowledged (5.2). On
 expiry the connection goes back to ``SND.UNA`` as the table above says, so
-the scheduler resends from the ring within the congestion window. After
-``TCP_RETRIES`` consecutive expiries without an ACK of new data the
-connection is reset.
+the scheduler resends from the ring within the congestion window. The
+connection makes ``TCP_RETRIES`` retransmissions of the segment without an
+ACK of new data and is reset at the expiry that follows the last of them.
 
 Closing
 -------
@@ -381,10 +384,10 @@ released the TCB.
      - every connection of that port
      - no
 
-A received RST is handled as RFC 5961 section 3 says: it aborts the
-connection when its sequence number equals ``RCV.NXT``, it is answered with
-an ACK (a challenge ACK) when the sequence number is otherwise inside the
-receive window, and it is dropped otherwise. A SYN on a synchronized
+On a synchronized connection a received RST is handled as RFC 5961
+section 3 says: it aborts the connection when its sequence number equals
+``RCV.NXT``, it is answered with an ACK (a challenge ACK) when the sequence
+number is otherwise inside the receive window, and it is dropped otherwise. A SYN on a synchronized
 connection is answered with a challenge ACK and dropped (RFC 5961
 section 4). Challenge ACKs are not rate limited, and the ACK range check of
 RFC 5961 section 5 is not done.

@@ -246,11 +246,16 @@ Verification
     are argued in the RTL and covered only by the existing tests. No test
     aims at a request moving to the back of its queue, a teardown owed
     behind a full register or a full reject list.
-18. Rates: short runs (200 us windows) give 116 MB/s of goodput per port
-    for 128 KiB reads in both variants, but 112 to 113 MB/s for 4 KiB reads
-    and 97 to 105 MB/s for 1 KiB reads, below the rates chapter's 113.8 and
-    110.2 MB/s; variant B at 1 KiB does not fill the wire. The long runs
-    have not been run (`runs/top_third.rst`).
+18. Rates: short runs with four ports at once (200 us windows,
+    `runs/top_third.rst`) give 116 MB/s of goodput per port for 128 KiB
+    reads in both variants and 97 to 105 MB/s for 1 KiB reads, below the
+    rates chapter's 110.2 MB/s; variant B at 1 KiB does not fill the wire.
+    For 4 KiB reads, two ports with four connections each and eight reads
+    outstanding per connection, both digests and 2 us of array latency give
+    110.8 to 111.7 MB/s in variant A and 105.8 to 107.2 MB/s in variant B in
+    150 us windows, below the rates chapter's 113.8 MB/s. In B the TCP
+    stream is 108 to 110 MB/s, so the wire is not full. The long runs have
+    not been run.
 
 Function
 
@@ -297,9 +302,9 @@ Function
 27. The initial sequence number is a counter, not RFC 6528; challenge ACKs
     are not rate limited; in LAST-ACK a timeout resends one segment.
 28. The link lanes have fixed DELAYF taps with no eye centring, lane skew is
-    limited to 3 bytes and side skew to about 11 words (the registered full
-    flag of the side FIFO), and more than 16 Ready items in a burst force a
-    retrain. The link frame buffer (8 KiB) leaves 3.4 us of slack beyond the
+    limited to 3 bytes and side skew to 6 words (80 ns), because the sides
+    are paired on the first marker of a 16-word training block. More than 16
+    Ready items in a burst force a retrain. The link frame buffer (8 KiB) leaves 3.4 us of slack beyond the
     router's normal pace, derived and not measured at the top level.
 29. The SDRAM controller gives retention writes strict priority, so
     retransmission reads get nothing while writes saturate the SDRAM, and a
