@@ -193,8 +193,9 @@ module clk_rst #(
   logic [DOMAINS-1:0] domain_request;
   logic [STRETCH_BITS-1:0] stretch [DOMAINS];
 
+  // a core reset takes every other domain with it
   assign soft_request = {soft_reset_link_r, soft_reset_link_l, soft_reset_rx,
-                         soft_reset_sdram, soft_reset_tx, soft_reset_core};
+                         soft_reset_sdram, soft_reset_tx, 1'b0} | {DOMAINS{soft_reset_core}};
 
   // Every domain's reset synchronizer takes its asynchronous input from one
   // request flop, because a glitch of a gate there would reset the domain.

@@ -428,7 +428,10 @@ module link_framer
 
   assign move = read_valid && (!head_valid || take);
   assign head_valid_next = move || (head_valid && !take);
-  assign read_enable = to_read != '0 && read_pointer != committed && (!read_valid || move);
+  // A flush clears the write side at once, but the frame or item being
+  // released was committed before it and stays in the buffer, so its rest is
+  // read without the committed pointer.
+  assign read_enable = to_read != '0 && (read_pointer != committed || flush) && (!read_valid || move);
 
   always_ff @(posedge clk)
     if (read_enable)

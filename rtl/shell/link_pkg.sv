@@ -7,7 +7,7 @@ package link_pkg;
     LINK_UP = 2'd3
   } link_state_t;
 
-  // loss-of-lock causes, one sticky bit each
+  // loss-of-lock causes, one bit each
   localparam int LOSS_MARKER = 0;
   localparam int LOSS_CRC = 1;
   localparam int LOSS_HEADER = 2;

@@ -22,6 +22,7 @@ module link_rx
   output epoch_t      link_epoch,
   output logic        link_up,
   output logic        link_retrain,
+  output link_state_t link_state,
   output logic [LOSS_CAUSES-1:0] loss_cause,
   input  logic        retrain_request,
 
@@ -179,6 +180,7 @@ module link_rx
 
   assign commands_open = state == LINK_UP && !resend_pending;
   assign link_up = commands_open;
+  assign link_state = state;
   assign slots_valid = slots_seen;
 
   // items and the frame buffer

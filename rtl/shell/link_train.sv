@@ -185,7 +185,7 @@ module link_train
           if (slots_seen)
             state <= LINK_UP;
           else if (lost != '0 || (timer == '0 && !retrain_send)) begin
-            cause <= cause | lost | (lost == '0 ? LOSS_CAUSES'(1) << LOSS_SLOTS : '0);
+            cause <= lost | (lost == '0 ? LOSS_CAUSES'(1) << LOSS_SLOTS : '0);
             link_retrain <= 1'b1;
             flush <= 1'b1;
             state <= LINK_FLUSH;
@@ -194,7 +194,7 @@ module link_train
 
         default: begin
           if (lost != '0) begin
-            cause <= cause | lost;
+            cause <= lost;
             link_retrain <= 1'b1;
             flush <= 1'b1;
             search <= lost[LOSS_MARKER] || lost[LOSS_CLOCK];

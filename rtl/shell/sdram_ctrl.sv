@@ -245,10 +245,16 @@ module sdram_ctrl
   logic [1:0] load_port;
   logic load_eof;
 
+  // The return FIFO's write side is busy from the start of either reset
+  // until both sides have emptied, and that flag resets the engine. A core
+  // reset alone then also ends the open write job and the read credits, which
+  // would otherwise run on against the core's cleared count.
+  logic engine_reset;
+
   cdc_fifo #(.WIDTH(71), .DEPTH(RETURN_DEPTH)) return_fifo (
     .wr_clk(clk_sdram), .wr_rst(rst_sdram),
     .wr_data(return_fifo_data), .wr_valid(return_fifo_valid), .wr_ready(return_fifo_ready),
-    .wr_commit(1'b0), .wr_rewind(1'b0), .wr_busy(),
+    .wr_commit(1'b0), .wr_rewind(1'b0), .wr_busy(engine_reset),
     .rd_clk(clk_core), .rd_rst(rst_core),
     .rd_data(return_head), .rd_valid(return_head_valid), .rd_ready(return_head_ready),
     .rd_busy(return_busy)
@@ -373,7 +379,7 @@ module sdram_ctrl
 
   toggle_sync #(.WIDTH(7)) credit_sync (
     .src_clk(clk_core), .src_rst(rst_core), .src_data(consumed), .src_valid(1'b1), .src_ready(),
-    .dst_clk(clk_sdram), .dst_rst(rst_sdram), .dst_data(consumed_seen), .dst_valid()
+    .dst_clk(clk_sdram), .dst_rst(engine_reset), .dst_data(consumed_seen), .dst_valid()
   );
 
   // command engine and pins
@@ -391,7 +397,7 @@ module sdram_ctrl
     .READ_DELAY((IO_CELLS ? 7 : 5) + COMMAND_STAGES),
     .RETURN_DEPTH(RETURN_DEPTH)
   ) engine (
-    .clk(clk_sdram), .rst(rst_sdram), .small_rings(small_rings),
+    .clk(clk_sdram), .rst(engine_reset), .small_rings(small_rings),
     .write_data(head_data), .write_valid(head_valid), .write_ready(head_ready),
     .request_data(request_head), .request_valid(request_head_valid), .request_ready(request_head_ready),
     .return_data(return_fifo_data), .return_valid(return_fifo_valid), .return_ready(return_fifo_ready),

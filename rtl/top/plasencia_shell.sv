@@ -248,6 +248,7 @@ module plasencia_shell
 
   // storage link
   logic [LOSS_CAUSES-1:0] loss_cause;
+  link_state_t link_state;
   grant_request_t grant_out [PORTS];
   grant_request_t cancel_out [PORTS];
   grant_answer_t answer_in [PORTS];
@@ -274,6 +275,7 @@ module plasencia_shell
     .link_epoch(link_epoch),
     .link_up(link_up),
     .link_retrain(link_retrain),
+    .link_state(link_state),
     .loss_cause(loss_cause),
     .retrain_request(register_retrain),
     .slots_valid(slots_valid),
@@ -448,6 +450,7 @@ module plasencia_shell
     status.port_link_up = port_link_up;
     status.rx_clock_lost = rx_clock_lost;
     status.link_up = link_up;
+    status.link_state = 3'(link_state);
     status.link_epoch = link_epoch;
     status.link_slots = slots_count;
     status.sdram_ready = sdram_ready;

@@ -35,6 +35,7 @@ module tb_link_rx;
   epoch_t link_epoch;
   logic link_up, link_retrain;
   logic [LOSS_CAUSES-1:0] loss_cause;
+  link_state_t link_state;
   logic retrain_request = 1'b0;
   logic slots_valid;
   logic [15:0] slots_count;
@@ -104,6 +105,7 @@ module tb_link_rx;
     .link_epoch(link_epoch),
     .link_up(link_up),
     .link_retrain(link_retrain),
+    .link_state(link_state),
     .loss_cause(loss_cause),
     .retrain_request(retrain_request),
     .slots_valid(slots_valid),
@@ -452,6 +454,16 @@ module tb_link_rx;
     if (link_up && !dut.return_tx.phase && !dut.return_tx.line_valid)
       return_starved++;
 
+  // every state is reported, and Up whenever commands are open
+  bit [3:0] states_seen = '0;
+
+  always @(posedge clk)
+    if (!rst) begin
+      states_seen[link_state] = 1'b1;
+      if (link_up && link_state != LINK_UP)
+        fail($sformatf("link up with link_state %0d", link_state));
+    end
+
   int retrains = 0;
   always @(posedge clk)
     if (link_retrain) begin
@@ -685,7 +697,8 @@ module tb_link_rx;
     while (array_end.pending() != 0)
       @(posedge clk);
     idle(20);
-    if (retrains != retrains_before + 1 || !loss_cause[LOSS_MARKER])
+    // the causes are those of this loss alone, without the CRC error before it
+    if (retrains != retrains_before + 1 || !loss_cause[LOSS_MARKER] || loss_cause[LOSS_CRC])
       fail($sformatf("marker loss gave %0d retrains, cause %b", retrains - retrains_before, loss_cause));
     array_train(64);
     wait_up();
@@ -811,6 +824,55 @@ module tb_link_rx;
     end
     $display("TXB blocks: two frames granted, the third waits");
 
+    // Retrain while a frame waits at the router and its payload starts at
+    // word 0 of the frame buffer. Frames of connection 5 fill the buffer up
+    // to that point, so the held frame's header is the buffer's last word.
+    begin
+      int remaining;
+      int payload;
+      tag_t tag;
+
+      keep_markers = 1'b1;
+      idle(200);
+      remaining = 2047 - int'(dut.framer.write_pointer);
+      tag = 8'd200;
+      while (remaining > 0) begin
+        payload = remaining - 1 > 120 ? 120 : remaining - 1;
+        if (remaining - payload - 1 == 1)
+          payload = payload - 1;
+        send_ready(9'd5, 12'(8 * payload), 1'b0);
+        read_message(words);
+        send_frame(tag, 24'd0, 12'(8 * payload), 1'b1, 1'b0);
+        idle(400);
+        remaining = remaining - payload - 1;
+        tag = tag + 1'b1;
+      end
+      if (dut.framer.write_pointer != 11'd2047)
+        fail($sformatf("wrap retrain: write pointer %0d before the held frame", dut.framer.write_pointer));
+
+      frames_before = frames_seen;
+      retrains_before = retrains;
+      send_ready(9'd5, 12'd100, 1'b0);
+      read_message(words);
+      router_hold = 1'b1;
+      send_frame(8'd250, 24'd0, 12'd100, 1'b1, 1'b0);
+      while (!frame_valid)
+        @(posedge clk);
+      idle(20);
+      retrain_request = 1'b1;
+      @(posedge clk);
+      retrain_request = 1'b0;
+      idle(20);
+      router_hold = 1'b0;
+      idle(200);
+      if (frames_seen != frames_before + 1)
+        fail("wrap retrain: the frame offered before the retrain was not finished");
+      keep_markers = 1'b0;
+      array_train(64);
+      wait_up();
+      $display("retrain with the held frame wrapping the buffer, epoch %0d", link_epoch);
+    end
+
     // lock time-out: the array goes silent, the marker loss retrains, and
     // with only idle words the lanes find no boundary, so training must ask
     // them to search again once 5,760 cycles pass without lock
@@ -841,6 +903,8 @@ module tb_link_rx;
                link_epoch);
     end
 
+    if (states_seen != 4'hf)
+      fail($sformatf("link states seen %b", states_seen));
     if (errors == 0)
       $display("PASS tb_link_rx");
     else

@@ -631,7 +631,18 @@ module tb_rgmii_mac;
       tx_bad_allowed = 1'b1;
       first_offer_done = 1'b0;
       first_cycle_send = 1'b1;
-      soft_reset(0);
+      fork
+        soft_reset(0);
+        begin
+          fork
+            wait (rst_tx && rst_sdram && rst_rx == 4'hf && rst_link_l && rst_link_r);
+            wait_core(200);
+          join_any
+          disable fork;
+          if (!(rst_tx && rst_sdram && rst_rx == 4'hf && rst_link_l && rst_link_r))
+            fail("core reset left another domain running");
+        end
+      join
       wait (rst_core);
       wait (!rst_core);
       first_cycle_send = 1'b0;

@@ -8,6 +8,7 @@ module tb_sdram_ctrl;
   parameter real RETURN_DELAY = 4.2;
   parameter int SEGMENTS = 120;
   parameter bit RESET_TEST = 1'b1;
+  parameter bit CORE_RESET_TEST = 1'b1;
   parameter bit SATURATE = 1'b1;
   parameter int INIT_CYCLES = 300;
   parameter bit IO_CELLS = 1'b1;
@@ -46,8 +47,11 @@ module tb_sdram_ctrl;
   logic rst_core;
   logic rst_sdram;
 
+  bit core_alone = 0;
+
   reset_sync #(.STAGES(3)) core_reset (.clk(clk_core), .rst_in(reset_core_in), .rst_out(rst_core));
-  reset_sync #(.STAGES(3)) sdram_reset (.clk(clk_sdram), .rst_in(reset_sdram_in || rst_core), .rst_out(rst_sdram));
+  reset_sync #(.STAGES(3)) sdram_reset (.clk(clk_sdram), .rst_in(reset_sdram_in || rst_core && !core_alone),
+                                        .rst_out(rst_sdram));
 
   // dut
   logic [3:0] write_valid = '0;
@@ -494,6 +498,48 @@ module tb_sdram_ctrl;
     stop_writers = 1;
     stop_readers = 1;
     repeat (5000) @(posedge clk_core);
+
+    if (CORE_RESET_TEST) begin
+      int reads_before;
+
+      // reset of the core alone while a write job runs, then traffic again
+      core_alone = 1;
+      saturate = 1;
+      write_segment(0);
+      saturate = 0;
+      wait (dut.engine.job_write && !dut.engine.fetch_done);
+      repeat (20) @(posedge clk_sdram);
+      reset_core_in = 1'b1;
+      repeat (20) @(posedge clk_core);
+      reset_core_in = 1'b0;
+      lost_at = core_cycle;
+      for (int i = 0; i < (1 << 19); i++)
+        known[i] = 0;
+      for (int i = 0; i < 16; i++)
+        last_length[i] = 0;
+      @(negedge rst_core);
+      wait (sdram_ready);
+      $display("INFO %0t: SDRAM ready after a reset of the core alone", $time);
+      core_alone = 0;
+
+      reads_before = reads_done[0] + reads_done[1] + reads_done[2] + reads_done[3];
+      repeat (6) begin
+        fork
+          write_segment(0);
+          write_segment(1);
+          write_segment(2);
+          write_segment(3);
+        join
+        fork
+          read_one(0);
+          read_one(1);
+          read_one(2);
+          read_one(3);
+        join
+      end
+      if (reads_done[0] + reads_done[1] + reads_done[2] + reads_done[3] == reads_before)
+        fail("no read after the reset of the core alone");
+    end
 
     // ring separation: write slot 2 over slot 1's last segment, then read slot 1
     begin
