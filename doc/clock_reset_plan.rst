@@ -401,25 +401,33 @@ a software reset nor a lost clock.
      - software reset of the core
      - ``clk_core``
    * - ``domain_request[1]``
-     - software reset, ``pll_tx`` LOCK low
+     - software reset of the domain or of the core, ``pll_tx`` LOCK low
      - ``clk_tx``
    * - ``domain_request[2]``
-     - software reset, ``pll_sdram`` LOCK low
+     - software reset of the domain or of the core, ``pll_sdram`` LOCK low
      - ``clk_sdram``
    * - ``domain_request[6:3]``
-     - software reset, RXC *i* missing
+     - software reset of the domain or of the core, RXC *i* missing
      - ``rgmii_rxc[i]``
    * - ``domain_request[7]``, ``domain_request[8]``
-     - software reset, link pad clock missing
+     - software reset of the side or of the core, link pad clock missing
      - buffered pad clock of the side
 
 Every request flop is also preset by the base reset, so ``reset_n`` still
-reaches every domain without a clock edge. A loss of ``pll_tx`` or
+reaches every domain without a clock edge. The core's software reset bit
+loads every stretcher, so a software reset of the core resets every domain
+together, as ``reset_n`` does. A loss of ``pll_tx`` or
 ``pll_sdram`` lock reaches its domain three ``clk_core`` cycles after LOCK
 falls, through its synchronizer and the request flop, and a loss of
 ``pll_core`` lock is seen on ``clk_core`` itself. No lock counter delays
 the release, so a domain leaves reset as soon as its synchronized LOCK is
 high.
+
+Inside ``sdram_ctrl`` the command engine takes its reset from the
+write-side busy flag of the read-return FIFO, a ``clk_sdram`` flop that is
+set at once by ``rst_sdram`` and two ``clk_sdram`` edges after a core reset,
+through the FIFO's own reset handshake. The engine therefore restarts, and
+initializes the SDRAM again, after a reset of either side.
 
 A link side has a second synchronizer. The side's reset is released on the
 buffered pad clock, because SCLK stops while CLKDIVF is held in reset. That

@@ -122,7 +122,8 @@ Global registers
      - WP
      - 0
      - a 1 resets that domain for 16 core cycles, reads show the pulses
-       still running. A core reset resets the register file as well.
+       still running. A core reset resets the register file and every other
+       domain as well.
    * - 0x0014
      - ``LINK_CONTROL``
      - [0] retrain
@@ -146,8 +147,9 @@ Global registers
    * - 0x0020
      - ``STATUS``
      - [3:0] port link up, [7:4] receive clock lost, [8] storage link up,
-       [11:9] link state, [12] SDRAM ready, [13] ``pll_tx`` locked, [14]
-       ``pll_core`` locked, [15] ``pll_sdram`` locked, [23:16] epoch
+       [11:9] link state (0 Flush, 1 Train, 2 Wait for Slots, 3 Up), [12]
+       SDRAM ready, [13] ``pll_tx`` locked, [14] ``pll_core`` locked, [15]
+       ``pll_sdram`` locked, [23:16] epoch
      - RO
      - 0x0000E000 once the PLLs lock
      - current state
@@ -324,7 +326,7 @@ counters at 0x1080 to 0x1088. Words 0x108C to 0x17FC read 0.
      - received capsules with a bad data digest
    * - 0x1080
      - link CRC errors
-     - storage link items with a bad CRC
+     - losses of lock caused by a storage link item with a bad CRC
    * - 0x1084
      - retrains
      - storage link trainings after the first

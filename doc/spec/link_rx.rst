@@ -155,7 +155,11 @@ passed. A Receive error item causes loss of lock.
 
 At a retrain the partial item is dropped. A frame whose header has already
 been offered to the router is finished, and then the buffer is emptied, so
-no other frame of the old epoch reaches the router afterwards.
+no other frame of the old epoch reaches the router afterwards. The write
+pointer and the committed pointer return to word 0 as the flush starts.
+The rest of the frame being released was committed before that and stays in
+the buffer, so during a flush the release side reads it without comparing
+with the committed pointer, also when it continues from word 0.
 
 The buffer is sized by the rate at which it drains. Credits reserve TXB
 blocks before a frame is sent, so the router never waits on a port, and it
@@ -302,7 +306,7 @@ is dropped. ``link_up`` itself is decoded from two state flops, because
    * - ``loss_cause``
      - out
      - 11 bits
-     - sticky loss-of-lock causes, see below
+     - causes of the last loss of lock, held until the next one, see below
    * - ``retrain_request``
      - in
      - pulse
@@ -387,6 +391,9 @@ readies.
 
 Loss-of-lock causes
 -------------------
+
+``loss_cause`` is loaded with the causes seen in the cycle in which lock is
+lost, and keeps them until the next loss.
 
 .. list-table::
    :header-rows: 1

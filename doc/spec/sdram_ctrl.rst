@@ -286,7 +286,11 @@ A reset of ``clk_sdram`` alone:
 
 The content of every ring is lost. ``conn_state`` reacts to ``ring_lost`` as
 the TCP chapter says (Aborts and resets). A core reset resets the SDRAM
-domain as well.
+domain as well. The command engine and the destination of the credit
+handshake are reset by the write-side busy flag of the read-return FIFO,
+which rises with either reset and falls once both sides have emptied, so a
+reset of the core side alone also ends an open write job and clears the
+read credits with the core's count of words taken.
 
 Ports
 -----
