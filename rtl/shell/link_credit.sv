@@ -56,16 +56,16 @@ module link_credit
 
   localparam int CONNS = 1 << CONN_BITS;
 
+  // head is the length slot of the oldest announced frame
   typedef struct packed {
     logic aborting;
     logic parked;
     logic queued;
+    logic head;
     logic [1:0] granted;
     logic [11:0] granted_first;
     logic [11:0] granted_second;
     logic [1:0] announced;
-    logic [11:0] announced_first;
-    logic [11:0] announced_second;
   } entry_t;
 
   // per-connection table
@@ -102,52 +102,74 @@ module link_credit
     work_out <= work_memory[work_head[WW-1:0]];
   end
 
-  // Ready and delivered events wait for the engine in queues of their own,
-  // which sit in distributed RAM. A connection's announced and granted frames
-  // are separate fields, so the order between the two queues does not matter.
-  localparam int EW = $clog2(EVENT_DEPTH);
-  logic [CONN_BITS+11:0] ready_events [EVENT_DEPTH];
-  logic [CONN_BITS+11:0] delivered_events [EVENT_DEPTH];
-  logic [EW:0] ready_head, ready_tail, delivered_head, delivered_tail;
-  logic ready_waiting, delivered_waiting;
-  logic event_overflow;
-  logic [CONN_BITS+11:0] ready_now, delivered_now;
+  // Every Ready is taken as it arrives. Its length goes into one of two
+  // slots of its connection, and the connection's count of Ready items
+  // (modulo 4, in distributed RAM) steps on. The engine keeps its own count
+  // of the Ready items it has seen, and a scan of the two counts finds the
+  // connections with new ones, so the array can announce two frames on every
+  // connection at once.
+  localparam int COUNT_WORDS = CONNS / 8;
+  logic [15:0] arrived [COUNT_WORDS];
+  logic [15:0] seen [COUNT_WORDS];
+  // each slot holds a length and its TXB blocks
+  logic [31:0] lengths [CONNS];
 
-  assign ready_waiting = ready_head != ready_tail;
-  assign delivered_waiting = delivered_head != delivered_tail;
-  assign ready_now = ready_events[ready_head[EW-1:0]];
-  assign delivered_now = delivered_events[delivered_head[EW-1:0]];
+  initial
+    for (int i = 0; i < COUNT_WORDS; i++) begin
+      arrived[i] = '0;
+      seen[i] = '0;
+    end
 
-  // A Ready can complete in the first cycles of a flush, after the engine has
-  // found the queue empty and started its walk. It belongs to the old epoch and
-  // is dropped, or it would be granted in the new one.
+  // A Ready that completes during a flush belongs to the old epoch and is
+  // dropped, or it would be granted in the new one.
   logic ready_push;
+  logic [15:0] arrived_word;
+  logic [1:0] arrived_count;
+  logic [15:0] arrived_next;
 
   assign ready_push = ready_valid && !flush;
+  assign arrived_word = arrived[ready_conn[8:3]];
+  assign arrived_count = arrived_word[2 * ready_conn[2:0] +: 2];
 
-  logic ready_full, delivered_full;
-
-  assign ready_full = ready_tail - ready_head == (EW+1)'(EVENT_DEPTH);
-  assign delivered_full = delivered_tail - delivered_head == (EW+1)'(EVENT_DEPTH);
-  assign event_overflow = (ready_push && ready_full) || (delivered_valid && delivered_full);
-
-  always_ff @(posedge clk) begin
-    if (ready_push && !ready_full)
-      ready_events[ready_tail[EW-1:0]] <= {ready_conn, ready_length};
-    if (delivered_valid && !delivered_full)
-      delivered_events[delivered_tail[EW-1:0]] <= {delivered_conn, delivered_length};
+  always_comb begin
+    arrived_next = arrived_word;
+    arrived_next[2 * ready_conn[2:0] +: 2] = arrived_count + 1'b1;
   end
 
   always_ff @(posedge clk)
-    if (rst) begin
-      ready_tail <= '0;
-      delivered_tail <= '0;
-    end else if (!event_overflow) begin
-      if (ready_push)
-        ready_tail <= ready_tail + 1'b1;
-      if (delivered_valid)
-        delivered_tail <= delivered_tail + 1'b1;
+    if (ready_push) begin
+      arrived[ready_conn[8:3]] <= arrived_next;
+      if (arrived_count[0])
+        lengths[ready_conn][31:16] <= {frame_blocks(ready_length), ready_length};
+      else
+        lengths[ready_conn][15:0] <= {frame_blocks(ready_length), ready_length};
     end
+
+  // delivered events wait for the engine in a queue in distributed RAM
+  localparam int EW = $clog2(EVENT_DEPTH);
+  logic [CONN_BITS+11:0] delivered_events [EVENT_DEPTH];
+  logic [EW:0] delivered_head, delivered_tail;
+  logic delivered_waiting;
+  logic event_overflow;
+  logic [CONN_BITS+11:0] delivered_now;
+
+  assign delivered_waiting = delivered_head != delivered_tail;
+  assign delivered_now = delivered_events[delivered_head[EW-1:0]];
+
+  logic delivered_full;
+
+  assign delivered_full = delivered_tail - delivered_head == (EW+1)'(EVENT_DEPTH);
+  assign event_overflow = delivered_valid && delivered_full;
+
+  always_ff @(posedge clk)
+    if (delivered_valid && !delivered_full)
+      delivered_events[delivered_tail[EW-1:0]] <= {delivered_conn, delivered_length};
+
+  always_ff @(posedge clk)
+    if (rst)
+      delivered_tail <= '0;
+    else if (delivered_valid && !delivered_full)
+      delivered_tail <= delivered_tail + 1'b1;
 
   // Abort done is a one-cycle pulse of capsule_queue's handshake and may come
   // while the engine is busy, so it waits in a queue of its own as well.
@@ -308,31 +330,141 @@ module link_credit
       end
   end
 
+  // Ready scan. One port of each count RAM serves the scan, except in the
+  // decide steps that reset or read the engine's own connection.
+  logic [1:0] ready_count;
+  logic [1:0] ready_delta;
+  logic engine_port;
+  logic [5:0] share_address;
+  logic [15:0] arrived_share;
+  logic [15:0] seen_share;
+  logic [1:0] arrived_field;
+  logic [1:0] seen_field;
+  logic scan_take;
+  logic seen_write;
+  logic [2:0] seen_slot;
+  logic [1:0] seen_value;
+  logic [15:0] seen_written;
+
+  logic [5:0] scan_word;
+  logic scan_loaded;
+  logic [5:0] loaded_word;
+  logic [15:0] loaded_arrived;
+  logic [15:0] loaded_seen;
+  logic [7:0] dirty;
+  logic [2:0] dirty_first;
+  logic scan_valid;
+  conn_t scan_conn;
+  logic [1:0] scan_arrived;
+  logic [1:0] scan_seen;
+
+  assign engine_port = engine == ENGINE_WALK_DECIDE
+                    || engine == ENGINE_DECIDE && (op == OP_ABORT || op == OP_ABORT_DONE);
+  assign share_address = engine_port ? conn[8:3] : scan_word;
+  assign arrived_share = arrived[share_address];
+  assign seen_share = seen[share_address];
+  assign arrived_field = arrived_share[2 * conn[2:0] +: 2];
+  assign seen_field = seen_share[2 * conn[2:0] +: 2];
+
+  // the engine's counts catch up when it takes a scan result, and are set
+  // to the arrived counts where every Ready of the connection is dropped
+  always_comb begin
+    seen_write = 1'b0;
+    seen_slot = conn[2:0];
+    seen_value = arrived_field;
+    if (engine == ENGINE_WALK_DECIDE || engine == ENGINE_DECIDE && op == OP_ABORT_DONE)
+      seen_write = 1'b1;
+    else if (scan_take) begin
+      seen_write = 1'b1;
+      seen_slot = scan_conn[2:0];
+      seen_value = scan_arrived;
+    end
+    seen_written = seen_share;
+    seen_written[2 * seen_slot +: 2] = seen_value;
+  end
+
+  always_ff @(posedge clk)
+    if (seen_write)
+      seen[share_address] <= seen_written;
+
+  always_comb begin
+    dirty_first = '0;
+    for (int k = 0; k < 8; k++)
+      dirty[k] = loaded_arrived[2 * k +: 2] != loaded_seen[2 * k +: 2];
+    for (int k = 7; k >= 0; k--)
+      if (dirty[k])
+        dirty_first = 3'(k);
+  end
+
+  // Words are loaded in one cycle and searched in the next. Any write of
+  // the engine's counts voids a loaded word and a result, so a result never
+  // holds a count older than the engine's own. The pointer stays on the
+  // result's word until it is taken, so the take writes that word.
+  always_ff @(posedge clk)
+    if (rst) begin
+      scan_word <= '0;
+      scan_loaded <= 1'b0;
+      scan_valid <= 1'b0;
+    end else begin
+      loaded_word <= scan_word;
+      loaded_arrived <= arrived_share;
+      loaded_seen <= seen_share;
+      scan_loaded <= !engine_port && !seen_write && !flush && !scan_valid;
+      if (scan_take) begin
+        scan_valid <= 1'b0;
+        scan_word <= scan_conn[8:3] + 1'b1;
+      end else if (seen_write || flush) begin
+        scan_valid <= 1'b0;
+      end else if (!scan_valid && scan_loaded && dirty != '0) begin
+        scan_valid <= 1'b1;
+        scan_conn <= {loaded_word, dirty_first};
+        scan_arrived <= loaded_arrived[2 * dirty_first +: 2];
+        scan_seen <= loaded_seen[2 * dirty_first +: 2];
+        scan_word <= loaded_word;
+      end else if (!scan_valid && !engine_port) begin
+        scan_word <= scan_word + 1'b1;
+      end
+    end
+
   logic [3:0] first_blocks;
   logic [5:0] granted_blocks;
   logic fits;
   logic [5:0] port_free;
+  logic [31:0] length_read;
+  logic [31:0] length_held;
+  logic [11:0] first_length;
+  logic [3:0] first_length_blocks;
+
+  // the length slots follow the table through the same two registers
+  always_ff @(posedge clk) begin
+    length_read <= lengths[table_address];
+    length_held <= length_read;
+  end
+
+  assign {first_length_blocks, first_length} = entry.head ? length_held[31:16] : length_held[15:0];
 
   // port_free can only grow between these stages, so fits is safe
   assign port_free = free[table_address[8:7]];
 
   always_ff @(posedge clk) begin
-    first_blocks <= frame_blocks(entry.announced_first);
+    first_blocks <= first_length_blocks;
     granted_blocks <= (entry.granted != 2'd0 ? 6'(frame_blocks(entry.granted_first)) : 6'd0)
                     + (entry.granted == 2'd2 ? 6'(frame_blocks(entry.granted_second)) : 6'd0);
-    fits <= 6'(frame_blocks(entry.announced_first)) <= port_free
+    fits <= 6'(first_length_blocks) <= port_free
          && (entry.granted == 2'd0
              || (entry.granted == 2'd1
-                 && port_free - 6'(frame_blocks(entry.announced_first))
+                 && port_free - 6'(first_length_blocks)
                     >= 6'(SECOND_FRAME_FREE)));
   end
 
   always_comb begin
     abort_taken = 1'b0;
     window_taken = '0;
+    scan_take = engine == ENGINE_IDLE && !flush && !(done_waiting && !abort_first) && !abort_held
+             && !window_any && !delivered_waiting && scan_valid;
     if (engine == ENGINE_IDLE) begin
       if (flush)
-        abort_taken = !delivered_waiting && !ready_waiting && !(done_waiting && !abort_first)
+        abort_taken = !delivered_waiting && !(done_waiting && !abort_first)
                     && abort_held;
       else if (!(done_waiting && !abort_first)) begin
         abort_taken = abort_held;
@@ -362,7 +494,8 @@ module link_credit
       work_tail <= '0;
       work_push <= 1'b0;
       work_in <= '0;
-      ready_head <= '0;
+      ready_count <= '0;
+      ready_delta <= '0;
       delivered_head <= '0;
       done_head <= '0;
       grant_valid <= '0;
@@ -396,12 +529,6 @@ module link_credit
               {conn, length} <= delivered_now;
               delivered_head <= delivered_head + 1'b1;
               table_address <= delivered_now[CONN_BITS+11:12];
-              engine <= ENGINE_READ;
-            end else if (ready_waiting) begin
-              op <= OP_READY;
-              {conn, length} <= ready_now;
-              ready_head <= ready_head + 1'b1;
-              table_address <= ready_now[CONN_BITS+11:12];
               engine <= ENGINE_READ;
             end else if (done_waiting && !abort_first) begin
               op <= OP_ABORT_DONE;
@@ -445,11 +572,12 @@ module link_credit
             delivered_head <= delivered_head + 1'b1;
             table_address <= delivered_now[CONN_BITS+11:12];
             engine <= ENGINE_READ;
-          end else if (ready_waiting) begin
+          end else if (scan_valid) begin
             op <= OP_READY;
-            {conn, length} <= ready_now;
-            ready_head <= ready_head + 1'b1;
-            table_address <= ready_now[CONN_BITS+11:12];
+            conn <= scan_conn;
+            table_address <= scan_conn;
+            ready_count <= scan_arrived;
+            ready_delta <= scan_arrived - scan_seen;
             engine <= ENGINE_READ;
           end else if (!work_empty && link_up && !work_push && !request_valid) begin
             op <= OP_SCHEDULE;
@@ -489,17 +617,15 @@ module link_credit
           engine <= ENGINE_IDLE;
           case (op)
             OP_READY:
-              if (flush || entry.aborting) begin
+              if (flush) begin
                 table_write <= 1'b0;
-              end else if (entry.announced == 2'd2) begin
+              end else if (entry.aborting) begin
+                next.head = ready_count[0];
+              end else if (3'(entry.announced) + 3'(ready_delta) > 3'd2) begin
                 loss[LOSS_CREDIT] <= 1'b1;
                 table_write <= 1'b0;
               end else begin
-                if (entry.announced == 2'd0)
-                  next.announced_first = length;
-                else
-                  next.announced_second = length;
-                next.announced = entry.announced + 1'b1;
+                next.announced = entry.announced + ready_delta;
               end
             OP_DELIVERED:
               if (entry.granted == 2'd0 || entry.granted_first != length) begin
@@ -515,12 +641,14 @@ module link_credit
             OP_ABORT: begin
               next.aborting = 1'b1;
               next.announced = '0;
+              next.head = seen_field[0];
               work_push <= 1'b1;
               work_in <= {1'b1, conn};
             end
             OP_ABORT_DONE: begin
               next = '0;
               next.queued = entry.queued;
+              next.head = arrived_field[0];
               if (entry.granted != '0) begin
                 adjust[port] <= 1'b1;
                 adjust_blocks <= granted_blocks;
@@ -536,7 +664,7 @@ module link_credit
                 if (fits) begin
                   table_write <= 1'b0;
                   grant_valid[port] <= 1'b1;
-                  grant_payload <= '{conn: conn[6:0], length: entry.announced_first};
+                  grant_payload <= '{conn: conn[6:0], length: first_length};
                   engine <= ENGINE_GRANT;
                 end else begin
                   next.queued = 1'b1;
@@ -570,17 +698,17 @@ module link_credit
               adjust[port] <= 1'b1;
               adjust_blocks <= 6'd0 - 6'(first_blocks);
               if (entry.granted == 2'd0)
-                next.granted_first = entry.announced_first;
+                next.granted_first = first_length;
               else
-                next.granted_second = entry.announced_first;
+                next.granted_second = first_length;
               next.granted = entry.granted + 1'b1;
-              next.announced_first = entry.announced_second;
+              next.head = !entry.head;
               next.announced = entry.announced - 1'b1;
               next.queued = next.announced != '0;
               request_valid <= 1'b1;
               request.abort_message <= 1'b0;
               request.conn <= conn;
-              request.length <= entry.announced_first;
+              request.length <= first_length;
               engine <= ENGINE_SEND;
             end else begin
               next.parked = 1'b1;
@@ -633,6 +761,7 @@ module link_credit
         ENGINE_WALK_DECIDE: begin
           next = '0;
           next.aborting = !clearing && entry.aborting;
+          next.head = arrived_field[0];
           table_write <= 1'b1;
           table_data <= next;
           engine <= ENGINE_WALK;

@@ -873,6 +873,37 @@ module tb_link_rx;
       $display("retrain with the held frame wrapping the buffer, epoch %0d", link_epoch);
     end
 
+    // Every frame announced at once: two Ready items for each of 18
+    // connections back to back, more than any event queue holds. Each must
+    // be granted in turn as the frames before it are delivered.
+    begin
+      int credits;
+      tag_t tag;
+
+      keep_markers = 1'b1;
+      frames_before = frames_seen;
+      retrains_before = retrains;
+      for (int k = 0; k < 36; k++)
+        send_ready({2'd0, 7'(80 + k % 18)}, 12'd64, 1'b0);
+      credits = 0;
+      while (credits < 36) begin
+        read_message(words);
+        if (words[0][63:56] != MSG_CREDIT || words[0][11:0] != 12'd64) begin
+          fail($sformatf("Ready burst: %0d Credits, then %h", credits, words[0]));
+          break;
+        end
+        tag = 8'(120 + credits);
+        tag_conn[tag] = words[0][36:28];
+        send_frame(tag, 24'd0, 12'd64, 1'b1, 1'b0);
+        credits++;
+      end
+      idle(400);
+      if (frames_seen != frames_before + 36 || retrains != retrains_before)
+        fail($sformatf("Ready burst: %0d frames, %0d retrains, cause %b", frames_seen - frames_before,
+                       retrains - retrains_before, loss_cause));
+      $display("Ready burst: 36 frames announced at once, all granted");
+    end
+
     // lock time-out: the array goes silent, the marker loss retrains, and
     // with only idle words the lanes find no boundary, so training must ask
     // them to search again once 5,760 cycles pass without lock
