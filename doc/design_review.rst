@@ -294,3 +294,61 @@ record yet.
        raises ``pool_error`` (capsule_queue chapter, Flush).
      - Capsule queue unit bench ``broken_chain_flush``, passing, seen to
        fail before the fix
+   * - U2
+     - A software core reset (``SOFT_RESET`` bit 0) reset the core domain
+       alone. The SDRAM engine kept its counts of issued and released read
+       words against the core's cleared count of words taken, so no read was
+       issued again and the ICResp was never resent, and a write job open at
+       the reset took the next segment's words from the emptied FIFO.
+     - serious
+     - Fixed. The core bit sets every domain's reset request, as ``reset_n``
+       does. The SDRAM command engine is reset by the write-side busy flag
+       of the read-return FIFO, so it also restarts after a reset of the core
+       side alone (clock and reset plan, Resets).
+     - MAC unit bench, core reset case (every other domain reset with the
+       core), and SDRAM unit bench ``CORE_RESET_TEST`` (core side reset alone
+       during a write job, then writes and reads again), both passing and
+       seen to fail before the fix
+   * - U3
+     - A retrain while the router took a data frame whose remaining payload
+       started at word 0 of the frame buffer left the link in Flush for
+       good. The flush cleared the committed pointer, and the release side
+       read only while its pointer differed from it.
+     - serious
+     - Fixed. During a flush the release side reads the rest of the frame
+       without comparing with the committed pointer (link_rx chapter,
+       Framing and the frame buffer).
+     - Link unit bench, retrain with the held frame wrapping the buffer,
+       passing and seen to fail before the fix
+   * - U7
+     - With 18 connections announcing two frames each at once, the credit
+       manager's queue of 16 Ready items overflowed and the link retrained,
+       although the contract puts no limit on Ready items across
+       connections.
+     - serious
+     - Fixed, the contract kept. Every Ready is taken as it arrives into a
+       per-connection count and one of two length slots, and a scan of the
+       arrived and taken counts finds connections with new Ready items
+       (link_rx chapter, Credit manager). The credit table moved to one EBR,
+       so the length slots add none. Cost 42 distributed RAM cells and about
+       240 LUT4.
+     - Link unit bench, 36 Ready items for 18 connections back to back, all
+       granted, passing and seen to fail before the fix
+   * - U11
+     - The link CRC error counter counted every later loss of lock, because
+       it took the sticky cause register at each retrain. One bad CRC, a
+       retrain request and a Receive error counted 3.
+     - minor
+     - Fixed. ``loss_cause`` holds the causes of the last loss alone, and the
+       counter counts losses of lock caused by a bad CRC (interface,
+       Statistics).
+     - Link unit bench, marker loss after a CRC error reports the marker
+       alone, passing and seen to fail before the fix
+   * - U14
+     - ``STATUS`` [11:9] read 0 in every link state, because the status field
+       was never driven.
+     - minor
+     - Fixed. The field carries the training state machine's state, with
+       its encoding in the register map.
+     - Link unit bench, ``link_state`` output seen in all four states and Up
+       whenever the link is up (the port did not exist before the fix)

@@ -203,8 +203,8 @@ The image loses lock, and goes back to training, on any of these:
   at the array shows at the image;
 * loss of either forwarded clock, seen as a side that delivers no word for
   64 core cycles or a side that loses its lane lock;
-* a frame buffer without room for an item, or a full queue of Ready items in
-  the credit manager;
+* a frame buffer without room for an item, or a full queue of delivered or
+  Abort done events in the credit manager;
 * a Completion that capsule_queue rejects (unknown tag or CID mismatch);
 * a third announced frame of one connection;
 * a retrain request from the register bus.
@@ -252,7 +252,8 @@ negotiated, so a frame of 2,048 bytes takes 9 blocks.
 The array sends one Ready for every frame that it holds ready to send,
 naming the connection and the frame's length, in the order in which it will
 send the frames of that connection. It keeps at most two announced frames
-per connection that have not been granted. A Credit grants exactly the
+per connection that have not been granted, with no limit across connections,
+and may send Ready at any time. A Credit grants exactly the
 oldest announced frame of its connection and echoes its length. The array
 sends a connection's frames in the order granted, and it may interleave the
 frames of different connections in any order.

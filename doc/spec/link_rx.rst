@@ -178,27 +178,47 @@ Credit manager
 ~~~~~~~~~~~~~~
 
 The credit manager keeps one entry per connection (512 in both variants) in
-two EBR: up to two announced frame lengths, up to two granted frame lengths,
-and the flags queued, parked and aborting. A work queue (one EBR, 1,024
-entries) holds connections that have an announced frame and Aborts to send.
-Ready, delivered and Abort done events wait for the engine in three queues of
-16 events each, in distributed RAM. Abort done is seen as the one-cycle
+one EBR: the number of announced frames, the slot of the oldest one, up to
+two granted frame lengths, and the flags queued, parked and aborting. A work
+queue (one EBR, 1,024 entries) holds connections that have an announced
+frame and Aborts to send.
+
+Every Ready is taken in the cycle in which its CRC passes, so the array can
+announce two frames on every connection at once. The Ready's length and its
+TXB blocks go into one of two slots of its connection (one EBR, 512 words of
+two slots), chosen by the low bit of the connection's count of Ready items,
+and that count (two bits, modulo 4) steps on. The engine keeps a second count
+per connection, of the Ready items it has taken into the entry. Both counts
+are in distributed RAM, eight connections to a 16-bit word. A scan loads one
+word of each count per cycle and, in the next cycle, picks the lowest
+connection of the word whose counts differ. The engine takes that result,
+adds the difference to the announced frames and sets its own count to the
+arrived one. Because every write of the engine's count voids the loaded word
+and the held result, a result never carries a count older than the engine's.
+The oldest announced frame's slot is the low bit of the engine's count less
+the announced frames, and the entry keeps it as ``head``. A grant moves
+``head`` to the other slot.
+
+Delivered and Abort done events wait for the engine in two queues of 16
+events each, in distributed RAM. Abort done is seen as the one-cycle
 handshake in which ``capsule_queue`` takes it, which may come while the engine
-is busy, so it is queued like the others. A connection's announced and granted
+is busy, so it is queued as well. A connection's announced and granted
 frames are separate fields of its entry, so the order between the queues does
 not matter. An Abort request and one window event of each port are taken
 into holding registers, whose readies are registered, and wait there for
 the engine. A grant's reservation and a give-back never fall in one cycle, so
 the free-block counter of each port takes them as one signed adjustment
 beside the port's ``release``. One engine serves, in this order, flush,
-Abort done, Abort requests, window events, delivered events, Ready events
+Abort done, Abort requests, window events, delivered events, the scan result
 and the work queue. A held Abort is served after the Abort done events that
 were queued before it was taken and ahead of those that came later, so the
 two keep the order in which they arrived. During a flush a held Abort is
 served before the walk, which then queues it again. A Ready that arrives
-while the credit manager is
-flushing is dropped, because the engine may already have emptied its queues
-and begun the walk, and the frame belongs to the old epoch. The ``grant``
+while the credit manager is flushing is dropped, because the frame belongs
+to the old epoch. The walk and an Abort done set the engine's count of the
+connection to the arrived one, so Ready items that have not been taken by
+then are dropped as well. A Ready of an aborting connection is taken without
+an announced frame and only moves ``head``. The ``grant``
 and ``cancel`` payloads are one register each for all four ports, because
 only one request of each kind is out at a time.
 
@@ -422,7 +442,7 @@ lost, and keeps them until the next loss.
    * - 8
      - retrain request
    * - 9
-     - frame buffer or Ready event queue full
+     - frame buffer, delivered event queue or Abort done queue full
    * - 10
      - no Slots within 64 us of Retrain
 
@@ -460,10 +480,10 @@ the figures below (run record: Link receiver out-of-context).
      - 0
      - 4
    * - ``link_credit``
-     - 748
-     - 86
-     - 517
-     - 12
+     - 1,024
+     - 92
+     - 611
+     - 57
      - 3
    * - ``link_return_tx`` with its FIFO
      - 341
@@ -472,27 +492,31 @@ the figures below (run record: Link receiver out-of-context).
      - 2
      - 0
    * - ``link_rx``, flattened
-     - 2,836
-     - 216
-     - 2,350
-     - 46
+     - 3,072
+     - 220
+     - 2,669
+     - 91
      - 7
 
-The ``link_side`` row comes from a synthesis of the side alone, and the
-other part rows from one of the whole unit that keeps the hierarchy, which
-maps a little differently. The specification's budget for the link receiver
-is 2,500 LUTs and 8 EBR. The EBR budget is met. The LUT4 count misses it by
-336, and by 860 when each carry and distributed RAM cell is counted as two
-LUTs.
+The ``link_side`` and ``link_credit`` rows come from a synthesis of that
+part alone, and the other part rows from one of the whole unit that keeps
+the hierarchy, which maps a little differently. The specification's budget
+for the link receiver is 2,500 LUTs and 8 EBR. The EBR budget is met. The
+LUT4 count misses it by 572, and by 1,194 when each carry and distributed
+RAM cell is counted as two LUTs. The Ready counts and their scan take 42 of
+the distributed RAM cells and about 240 LUT4.
 
-The frame buffer takes 4 EBR, the credit table 2 and the work queue 1. The
-credit table holds 512 entries of 55 bits (28,160 bits) and the work queue
-1,024 entries of 10 bits (10,240 bits). In distributed RAM, where one
-DPR16X4 holds 64 bits in six LUT4 sites, the table would take 440 DPR16X4
-(2,640 LUT4 sites) and a 32-way read multiplexer of 55 bits (about 600
-LUT4), and the work queue 160 DPR16X4 (960 sites) and a 64-way multiplexer
-of 10 bits (about 210 LUT4). That is about 4,400 LUT4 for 3 EBR, more than
-the whole budget of the unit, so both stay in EBR. The specification's
+The frame buffer takes 4 EBR, and the credit table, the length slots and the
+work queue 1 each. The credit table holds 512 entries of 32 bits, the length
+slots 512 words of 32 bits (16,384 bits each) and the work queue 1,024
+entries of 10 bits (10,240 bits). In distributed RAM, where one DPR16X4
+holds 64 bits in six LUT4 sites, each of the first two would take 256
+DPR16X4 (1,536 LUT4 sites) and a 32-way read multiplexer of 32 bits (about
+350 LUT4), and the work queue 160 DPR16X4 (960 sites) and a 64-way
+multiplexer of 10 bits (about 210 LUT4). That is about 4,900 LUT4 for 3 EBR,
+more than the whole budget of the unit, so all three stay in EBR. A queue
+for every Ready the array may send at once (1,024 of 21 bits) would not fit
+one EBR, which is why Ready items are kept per connection. The specification's
 budget of 8 EBR is met with a frame buffer of 8 KiB (1,024 words, 4 EBR, 7
 in all), which the drain rate above allows, in place of a buffer of
 16 KiB.
