@@ -13,3 +13,10 @@ public_flat_rw -module "link_array" -var "*"
 public_flat_rw -module "qspi_master" -var "*"
 public_flat_rw -module "sdram_device" -var "*"
 public_flat_rw -module "standin_top" -var "*"
+public_flat_rd -module "link_train" -var "state"
+public_flat_rd -module "link_framer" -var "flush"
+public_flat_rd -module "link_framer" -var "releasing"
+public_flat_rd -module "link_framer" -var "read_pointer"
+public_flat_rd -module "link_framer" -var "committed"
+public_flat_rd -module "link_framer" -var "to_read"
+public_flat_rd -module "link_train" -var "cause"

@@ -11,6 +11,17 @@ from nvmetcp_model import link
 from nvmetcp_model import nvme_tcp as nvme
 
 FRAME_BYTES = 2048
+BUFFER_WORDS = 1024
+
+
+def buffer_words(words):
+    # header word and payload of the items that the image keeps in its frame buffer
+    kind = words[0] >> link.TYPE_SHIFT
+    if kind == link.ITEM_DATA:
+        return len(words) - 2
+    if kind == link.ITEM_COMPLETION:
+        return 3
+    return 1 if kind in (link.ITEM_ABORT_DONE, link.ITEM_CLOSE) else 0
 
 
 class Read:
@@ -64,6 +75,20 @@ class Array:
         self.swallow_aborts = 0
         self.swallowed = []
 
+        # fault options, all off unless a test sets them
+        self.stored = 0
+        self.wrap_fault = False
+        self.wrap_margin = 96
+        self.wrap_settle_us = 4.0
+        self.wrap_delay_ns = 300
+        self.wrap_fault_at = None
+        self.refuse_lock = False
+        self.withhold_slots = False
+        self.withheld = []
+        self.ready_burst = 0
+        self.burst = []
+        self.bursts = []
+
     def start(self):
         self.link.receivers.append(self._word)
         self.link.set_mode("training", locked=False)
@@ -76,7 +101,7 @@ class Array:
         while True:
             await Timer(500, "ns")
             counters = self.link.counters()
-            if counters["return_locked"] and self.state == "training":
+            if counters["return_locked"] and self.state == "training" and not self.refuse_lock:
                 self.link.set_mode("training", locked=True)
             training = counters["return_fill_unlocked"] + counters["return_fill_locked"]
             if self.state == "up" and training > self.last_training_count:
@@ -94,7 +119,9 @@ class Array:
         self.commands.clear()
         self.ready.clear()
         self.announced.clear()
-        self.link.set_mode("training", locked=bool(self.link.counters()["return_locked"]))
+        self.burst = []
+        locked = bool(self.link.counters()["return_locked"]) and not self.refuse_lock
+        self.link.set_mode("training", locked=locked)
         # items still queued on the link carry the old epoch and are dropped, as the array drops its frames
         self.link.flush()
 
@@ -122,8 +149,14 @@ class Array:
 
     def _message(self, message):
         self.messages.append(message)
+        if isinstance(message, link.Retrain) and self.withhold_slots:
+            # stays in training, so that the image times out in Wait for Slots
+            self.epoch = message.epoch
+            self.withheld.append((message.epoch, cocotb.utils.get_sim_time("ns")))
+            return
         if isinstance(message, link.Retrain):
             self.epoch = message.epoch
+            self.stored = 0
             self.state = "up"
             self.link.set_mode("run", locked=True)
             self.last_training_count = sum(self.link.counters()[name] for name in
@@ -213,7 +246,19 @@ class Array:
         while ready and len(announced) < 2 and self.up:
             frame = ready.popleft()
             announced.append(frame)
-            self.send(link.Ready(self.epoch, connection, len(frame[2])))
+            item = link.Ready(self.epoch, connection, len(frame[2]))
+            if not self.ready_burst:
+                self.send(item)
+                continue
+
+            # gathered until the burst is complete, then sent back to back
+            self.burst.append(item)
+            if len(self.burst) >= self.ready_burst:
+                for item in self.burst:
+                    self.send(item)
+                self.bursts.append((len(self.burst), self.credits))
+                self.burst = []
+                self.ready_burst = 0
 
     def _credit(self, message):
         self.credits += 1
@@ -254,8 +299,42 @@ class Array:
             # items of an epoch that has ended are never sent
             if generation != self.generation:
                 continue
+            if self.wrap_fault and self._wraps(words):
+                await self._wrap_fault(generation, words)
+                continue
+            self.stored += buffer_words(words)
             self.bench.guard(self.board.link_words, words)
             await self.link.push(words)
+
+    def _wraps(self, words):
+        # a data frame whose payload passes the end of the buffer on every second pass, with at least
+        # wrap_margin payload words before the end
+        if words[0] >> link.TYPE_SHIFT != link.ITEM_DATA:
+            return False
+        start = self.stored % (2 * BUFFER_WORDS)
+        return start + buffer_words(words) > 2 * BUFFER_WORDS and 2 * BUFFER_WORDS - start - 1 >= self.wrap_margin
+
+    async def _wrap_fault(self, generation, words):
+        # The buffer is let run empty first, so that the frame is released as soon as it has arrived and
+        # the Receive error meets the release in the frame's first payload words.
+        await self.link.sent()
+        await Timer(self.wrap_settle_us, "us")
+        if generation != self.generation:
+            return
+        start = self.stored
+        self.stored += buffer_words(words)
+        self.bench.guard(self.board.link_words, words)
+        await self.link.push(words)
+        await self.link.sent()
+        await Timer(self.wrap_delay_ns, "ns")
+        if generation != self.generation:
+            return
+        self.hold = True
+        error = link.encode(link.ReceiveError(self.epoch))
+        self.bench.guard(self.board.link_words, error)
+        await self.link.push(error)
+        self.wrap_fault = False
+        self.wrap_fault_at = (start, buffer_words(words), cocotb.utils.get_sim_time("ns"))
 
     async def quiet(self, settle_us=2):
         """Hold new items and wait until the image has taken every item already on the link."""
