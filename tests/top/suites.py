@@ -18,7 +18,9 @@ CI = ["test_smoke", "test_reads_digests_on", "test_reads_digests_off", "test_rea
       "test_segment_loss_short", "test_stalled_port_rates", "test_phy_loss_sweep_beside_traffic",
       "test_connect_beside_stalled_port", "test_fin_with_last_command", "test_fin_with_last_of_several_commands",
       "test_reset_after_term_request", "test_term_request_abort_done_first", "test_reuse_while_reset_queued",
-      "test_abort_during_read", "test_connect_beside_reads", "test_control_during_sdram_init"]
+      "test_abort_during_read", "test_connect_beside_reads", "test_control_during_sdram_init",
+      "test_receive_error_in_wrapped_release", "test_ready_burst_over_many_connections",
+      "test_crc_counter_counts_one_error", "test_status_link_state"]
 
 FULL = ["test_ready_latency_full", "test_port_isolation_large_reads_full", "test_port_isolation_silent_host",
         "test_corrupt_completion", "test_corrupt_return_message", "test_persist_lost_update",
