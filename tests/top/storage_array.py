@@ -307,8 +307,8 @@ class Array:
             await self.link.push(words)
 
     def _wraps(self, words):
-        # a data frame whose payload passes the end of the buffer on every second pass, with at least
-        # wrap_margin payload words before the end
+        # A data frame that runs past the last buffer word, taken on every second pass only because the
+        # release pointer itself wraps to 0 there. At least wrap_margin payload words lie before the end.
         if words[0] >> link.TYPE_SHIFT != link.ITEM_DATA:
             return False
         start = self.stored % (2 * BUFFER_WORDS)
