@@ -88,6 +88,10 @@ class Phy:
     def set_link(self, up):
         self.model.link.value = int(up)
 
+    def set_status_link(self, up):
+        # the MDIO status register alone, with RXC and the in-band status left running
+        self.management.status_link_down.value = int(not up)
+
     def set_rxc(self, running):
         self.model.rxc_enable.value = int(running)
 

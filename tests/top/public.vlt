@@ -13,3 +13,4 @@ public_flat_rw -module "link_array" -var "*"
 public_flat_rw -module "qspi_master" -var "*"
 public_flat_rw -module "sdram_device" -var "*"
 public_flat_rw -module "standin_top" -var "*"
+public_flat_rd -module "tx_scheduler" -var "read_sink"

@@ -15,6 +15,9 @@ module mdio_phy #(
   int writes /*verilator public_flat_rw*/ = 0;
   int short_preambles /*verilator public_flat_rw*/ = 0;
 
+  // a status register that shows link down while the in-band status stays up
+  bit status_link_down /*verilator public_flat_rw*/ = 1'b0;
+
   // registers: control, status, identifier, advertisement, partner ability,
   // 1000BASE-T control and status
   logic [15:0] control = 16'h1140;
@@ -25,7 +28,7 @@ module mdio_phy #(
   function automatic logic [15:0] read_register(input logic [4:0] number);
     case (number)
       5'd0: return control;
-      5'd1: return 16'h7949 | (link_up ? 16'h0024 : 16'h0000);
+      5'd1: return 16'h7949 | (link_up ? 16'h0020 : 16'h0000) | (link_up && !status_link_down ? 16'h0004 : 16'h0000);
       5'd2: return 16'h7a1f;
       5'd3: return 16'h0c10;
       5'd4: return advertise;

@@ -1,0 +1,127 @@
+"""Recovery after resets taken in mid-traffic, and the end of a port's connections on link down or disable."""
+import cocotb
+from cocotb.triggers import First, Timer, ValueChange
+
+from bench import port_register, value_int
+from environment import Top, caught, join, run_parallel
+from host import LISTEN_PORT, image_ip, image_mac
+from nvmetcp_model import ethernet as eth
+from nvmetcp_model.ethernet import ACK, RST, SYN
+
+OPEN_CONNECTIONS = 0x0028
+
+
+async def reads_again(top, ports, index=3):
+    conns = [await top.open(port, index) for port in ports]
+    await join(run_parallel(top.reads(conn, [4096] * 2) for conn in conns))
+
+
+async def arp_answered(top, port, timeout_us=100):
+    hosts = top.hosts[port]
+    before = len(hosts.arp_replies)
+    await hosts.arp(7)
+    waited = 0
+    while len(hosts.arp_replies) == before and waited < timeout_us:
+        await top.bench.wait(2)
+        waited += 2
+    return len(hosts.arp_replies) > before
+
+
+def aborted(top, conns):
+    return sum(1 for conn in conns if top.model_connection(conn).abort is not None)
+
+
+def open_count(value, port):
+    return (value >> (8 * port)) & 0xFF
+
+
+# probes sent past the scoreboard, with the port's frames taken away from its hosts
+
+def arp_request(port, index):
+    mac = 0x0A0000000000 | (port << 8) | index
+    request = eth.Arp(eth.ARP_REQUEST, mac, eth.parse_ip(f"10.0.{port}.{100 + index}"), 0, image_ip(port))
+    return eth.build_arp_frame(request, mac)
+
+
+def syn_request(port, index, source_port):
+    mac = 0x0A0000000000 | (port << 8) | index
+    segment = eth.TcpSegment(source_port, LISTEN_PORT, 0x1234567 * (index + 1), 0, SYN, 65535, b"")
+    segment.options = eth.encode_tcp_options(mss=1460, window_scale=7)
+    return eth.build_tcp_frame(image_mac(port), mac, eth.parse_ip(f"10.0.{port}.{100 + index}"), image_ip(port),
+                               segment)
+
+
+def describe(frame):
+    packet = eth.parse_packet(frame)
+    if packet.arp is not None:
+        return "ARP reply" if packet.arp.operation == eth.ARP_REPLY else "ARP frame"
+    if packet.tcp is not None:
+        flags = packet.tcp.flags
+        names = [name for bit, name in ((SYN, "SYN"), (ACK, "ACK"), (RST, "RST")) if flags & bit]
+        return "TCP " + "-".join(names or ["segment"])
+    return f"frame of {len(frame)} bytes"
+
+
+async def probe(top, port, index, source_port, wait_us=40):
+    phy = top.bench.phys[port]
+    hosts = top.hosts[port]
+    seen = []
+
+    def collect(_, frame, flags, gap):
+        seen.append(describe(frame))
+
+    phy.receivers.remove(hosts._frame)
+    phy.receivers.append(collect)
+    await phy.send(arp_request(port, index))
+    await phy.send(syn_request(port, index, source_port))
+    await phy.drained()
+    await top.bench.wait(wait_us)
+    phy.receivers.remove(collect)
+    phy.receivers.append(hosts._frame)
+    return seen
+
+
+# reset during a discard job
+
+@cocotb.test(timeout_time=400, timeout_unit="ms")
+async def test_reset_during_discard_job(dut):
+    """U1: a board reset taken while a port's scheduler discards the PDUs of a connection that its host has
+    reset leaves every port answering ARP and SYN."""
+    top = Top(dut)
+    await top.bring_up()
+    port = 1
+    read_sink = dut.dut.core.ports[port].scheduler.read_sink
+
+    # the host resets its connection while the array's data streams in faster than the port sends it,
+    # so that PDUs wait in TXB
+    conn = await top.open(port, 0)
+    commands = [conn.read(32768) for _ in range(4)]
+    await top.bench.wait_for(lambda: conn.data_bytes >= 8192 and conn.acked == conn.sent, 400,
+                             "read data on port 1")
+    assert not all(command.done.is_set() for command in commands), "every read finished before the host's RST"
+    top.log.info(f"host RST after {conn.data_bytes} bytes of read data")
+
+    conn.send_reset()
+    start = cocotb.utils.get_sim_time("us")
+    while not value_int(read_sink) and cocotb.utils.get_sim_time("us") - start < 200:
+        await First(ValueChange(read_sink), Timer(1, "us"))
+    assert value_int(read_sink), "no discard job seen in the scheduler of port 1 within 200 us of the host's RST"
+
+    # the board reset in the first cycle of the discard
+    top.bench.cut_frames_allowed = True
+    dut.reset_n.value = 0
+    await Timer(1, "us")
+    dut.reset_n.value = 1
+    top.rebase()
+    await top.bench.wait(20)
+    top.bench.cut_frames_allowed = False
+    await top.configure()
+    await top.timers()
+    await top.link_up()
+    await top.sdram_ready()
+
+    silent = [other for other in range(4) if not await arp_answered(top, other)]
+    assert not silent, (f"ports {silent} sent no ARP reply within 100 us after a board reset taken during the "
+                        f"discard job of port {port}; every port must answer as after power-up")
+    await reads_again(top, range(4))
+    await top.finish()
