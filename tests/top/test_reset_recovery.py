@@ -125,3 +125,73 @@ async def test_reset_during_discard_job(dut):
                         f"discard job of port {port}; every port must answer as after power-up")
     await reads_again(top, range(4))
     await top.finish()
+
+
+# software core reset
+
+@cocotb.test(timeout_time=400, timeout_unit="ms")
+async def test_core_reset_resets_every_domain(dut):
+    """U2: a core reset written to SOFT_RESET while retention writes run leaves the image as after power-up,
+    with a lost ICResp resent from its ring and reads with a lost segment completed."""
+    top = Top(dut)
+    await top.bring_up()
+    sdram = dut.sdram
+
+    # retransmission reads before the reset, so that the return credits have moved
+    conns = [await top.open(port, 0) for port in (0, 1)]
+    for conn in conns:
+        conn.drop_from_image = 1
+    tasks = run_parallel(caught(top.reads(conn, [30720] * 4, depth=4, timeout_us=20000)) for conn in conns)
+    await top.bench.wait_for(lambda: value_int(sdram.reads) > 0, 400, "retransmission read before the core reset")
+    reads_before = value_int(sdram.reads)
+    loads = value_int(sdram.mode_loads)
+
+    # the reset as a retention write starts
+    writes = value_int(sdram.writes)
+    await top.bench.wait_for(lambda: value_int(sdram.writes) > writes, 100, "retention write", check_every=0.1)
+    writes = value_int(sdram.writes)
+    top.bench.cut_frames_allowed = True
+    await top.registers.reset_domain("core")
+    writes = value_int(sdram.writes) - writes
+    assert writes, "no retention write in the SOFT_RESET transfer, so the reset did not meet running writes"
+    top.log.info(f"core reset with {writes} SDRAM writes in its transfer, {reads_before} SDRAM reads before it")
+    top.rebase()
+    for task in tasks:
+        task.cancel()
+    await top.bench.wait(5)
+    top.bench.cut_frames_allowed = False
+    await top.configure()
+    await top.timers()
+    await top.link_up()
+    await top.sdram_ready()
+
+    # the ICResp is lost and must come again from the retention ring after the RTO of 400 us
+    conn = top.hosts[0].connection(2)
+    conn.drop_from_image = 1
+    await conn.open()
+    await top.bench.wait_for(lambda: conn.established.is_set(), 100, "SYN-ACK on port 0 after the core reset")
+    reads = value_int(sdram.reads)
+    conn.send_icreq()
+    try:
+        await top.bench.wait_for(lambda: conn.icresp.is_set(), 1500, "resent ICResp")
+    except AssertionError:
+        raise AssertionError(f"ICResp lost on the wire was not resent within 1500 us after the core reset, "
+                             f"expected its resend from the retention ring after the RTO of 400 us; "
+                             f"{value_int(sdram.reads) - reads} SDRAM reads since, "
+                             f"{conn.segments_in} segments from the image") from None
+    command = conn.connect()
+    await top.bench.wait_for(lambda: command.done.is_set(), 400, "Connect completion on port 0")
+
+    # a read with a lost segment, then reads that keep the retention writes going
+    conn.drop_from_image = 1
+    writes = value_int(sdram.writes)
+    try:
+        await top.reads(conn, [9000], timeout_us=3000)
+        await top.reads(conn, [30720] * 4, timeout_us=3000)
+    except AssertionError as error:
+        raise AssertionError(f"reads after the core reset did not complete ({error}): {len(conn.received)} "
+                             f"bytes received, {value_int(sdram.writes) - writes} SDRAM writes since the first "
+                             f"read, expected every read to complete as after power-up") from None
+    await top.finish()
+    assert value_int(sdram.mode_loads) > loads, ("the SDRAM was not initialized again after the core reset, "
+                                                 "expected the sdram domain to reset with the core")
