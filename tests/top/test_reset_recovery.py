@@ -8,9 +8,6 @@ from host import LISTEN_PORT, image_ip, image_mac
 from nvmetcp_model import ethernet as eth
 from nvmetcp_model.ethernet import ACK, RST, SYN
 
-OPEN_CONNECTIONS = 0x0028
-
-
 async def reads_again(top, ports, index=3):
     conns = [await top.open(port, index) for port in ports]
     await join(run_parallel(top.reads(conn, [4096] * 2) for conn in conns))
@@ -29,10 +26,6 @@ async def arp_answered(top, port, timeout_us=100):
 
 def aborted(top, conns):
     return sum(1 for conn in conns if top.model_connection(conn).abort is not None)
-
-
-def open_count(value, port):
-    return (value >> (8 * port)) & 0xFF
 
 
 # probes sent past the scoreboard, with the port's frames taken away from its hosts
@@ -195,3 +188,47 @@ async def test_core_reset_resets_every_domain(dut):
     await top.finish()
     assert value_int(sdram.mode_loads) > loads, ("the SDRAM was not initialized again after the core reset, "
                                                  "expected the sdram domain to reset with the core")
+
+
+# phy link down
+
+@cocotb.test(timeout_time=400, timeout_unit="ms")
+async def test_phy_link_down_ends_port_connections(dut):
+    """U5: a PHY link-down status ends every connection of its port without a segment, with an Abort for each,
+    on port 1 from the MDIO status alone and on port 2 from a PHY that loses its link with RXC running."""
+    top = Top(dut)
+    await top.bring_up()
+    conns = {port: [await top.open(port, index) for index in range(2)] for port in range(4)}
+    tasks = {port: run_parallel(caught(top.reads(conn, [16384] * 4, depth=2, timeout_us=20000))
+                                for conn in conns[port]) for port in range(4)}
+    await top.bench.wait(30)
+    polls = [value_int(top.bench.phys[port].management.reads) for port in range(4)]
+
+    top.bench.phys[1].set_status_link(False)
+    top.bench.phys[2].set_link(False)
+    for port in (1, 2):
+        top.board.port_down(port)
+        for task in tasks[port]:
+            task.cancel()
+    ended = conns[1] + conns[2]
+    try:
+        await top.bench.wait_for(lambda: aborted(top, ended) == len(ended), 800, "Aborts", check_every=5)
+    except AssertionError:
+        pass
+    top.bench.phys[1].set_status_link(True)
+    top.bench.phys[2].set_link(True)
+    try:
+        await top.bench.wait_for(lambda: aborted(top, ended) == len(ended), 200, "Aborts", check_every=5)
+    except AssertionError:
+        polls = [value_int(top.bench.phys[port].management.reads) - polls[port] for port in range(4)]
+        raise AssertionError(
+            f"connections not ended within 1000 us of a PHY link-down of 800 us, expected an Abort for each of "
+            f"the two connections of ports 1 and 2; seen {aborted(top, conns[1])} on port 1 (MDIO status alone) "
+            f"and {aborted(top, conns[2])} on port 2 (link lost, RXC running), MDIO reads of each PHY {polls}") from None
+
+    for port in (0, 3):
+        for task in tasks[port]:
+            result = await task
+            assert not isinstance(result, AssertionError), f"port {port} disturbed by the link-down: {result}"
+    await reads_again(top, (1, 2))
+    await top.finish()
