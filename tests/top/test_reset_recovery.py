@@ -232,3 +232,42 @@ async def test_phy_link_down_ends_port_connections(dut):
             assert not isinstance(result, AssertionError), f"port {port} disturbed by the link-down: {result}"
     await reads_again(top, (1, 2))
     await top.finish()
+
+
+# disabled port
+
+@cocotb.test(timeout_time=400, timeout_unit="ms")
+async def test_disabled_port_answers_nothing(dut):
+    """U17: a port whose PORT_CONTROL enable is clear takes no frame, both after reset before it is first
+    enabled (port 2) and after its disable with a connection open (port 1), whose connection ends as for a
+    PHY loss."""
+    top = Top(dut)
+    await top.bring_up(ports=(0, 1, 3))
+    await top.registers.configure_port(2, image_mac(2), image_ip(2), enable=False)
+    problems = []
+
+    seen = await probe(top, 2, 10, 41000)
+    if seen:
+        problems.append(f"port 2, addressed but never enabled since reset, sent {seen} in answer to an ARP "
+                        f"request and a SYN")
+
+    conn = await top.open(1, 0)
+    await top.reads(conn, [4096])
+    conn.stopped = True
+    await top.registers.write(port_register(1, "PORT_ENABLE"), 0)
+    top.board.port_down(1)
+    try:
+        await top.bench.wait_for(lambda: aborted(top, [conn]) == 1, 200, "Abort", check_every=5)
+    except AssertionError:
+        problems.append("the open connection of port 1 had no Abort within 200 us of the disable")
+    seen = await probe(top, 1, 11, 41001)
+    if seen:
+        problems.append(f"port 1, disabled with a connection open, then sent {seen} in answer to an ARP request "
+                        f"and a SYN")
+    assert not problems, ("expected a port with its enable clear to take no frame, and its connections to end as "
+                          "for a PHY loss: " + "; ".join(problems))
+
+    await top.registers.write(port_register(1, "PORT_ENABLE"), 1)
+    await top.registers.write(port_register(2, "PORT_ENABLE"), 1)
+    await reads_again(top, (1, 2))
+    await top.finish()
