@@ -323,6 +323,10 @@ is dropped. ``link_up`` itself is decoded from two state flops, because
      - out
      - pulse
      - lock lost
+   * - ``link_state``
+     - out
+     - ``link_state_t``
+     - training state (0 Flush, 1 Train, 2 Wait for Slots, 3 Up)
    * - ``loss_cause``
      - out
      - 11 bits

@@ -426,7 +426,9 @@ back random ranges of 1 to 4,096 bytes at any byte offset with a stalling
 consumer, and compares every byte with a reference. It offers a write and a
 read in the first cycle after reset, checks that nothing is taken before
 ``sdram_ready``, resets the SDRAM domain alone in mid-traffic, and checks
-``ring_lost``, the error answers and the traffic after it. The runs cover
+``ring_lost``, the error answers and the traffic after it. It then resets
+the core side alone while a write job runs and checks writes and reads
+after it. The runs cover
 fabric pin registers, the ECP5 I/O cell models at the shortest read round
 trip (2.9 ns), and the rings of variant B at the longest (5.6 ns). A fourth run gives the
 model a tRCD of 4 cycles and must fail. In simulation the engine also
