@@ -151,7 +151,7 @@ Global registers
        SDRAM ready, [13] ``pll_tx`` locked, [14] ``pll_core`` locked, [15]
        ``pll_sdram`` locked, [23:16] epoch
      - RO
-     - 0x0000E000 once the PLLs lock
+     - 0x0000E000 once the PLLs lock, with the link in Flush
      - current state
    * - 0x0024
      - ``LINK_SLOTS``
