@@ -124,7 +124,8 @@ Global registers
      - WP
      - 0
      - a 1 resets that domain for 16 core cycles, reads show the pulses
-       still running. A core reset resets the register file as well.
+       still running. A core reset resets the register file and every other
+       domain as well.
    * - 0x0014
      - ``LINK_CONTROL``
      - [0] retrain
@@ -150,10 +151,11 @@ Global registers
    * - 0x0020
      - ``STATUS``
      - [3:0] port link up, [7:4] receive clock lost, [8] storage link up,
-       [11:9] link state, [12] SDRAM ready, [13] ``pll_tx`` locked, [14]
-       ``pll_core`` locked, [15] ``pll_sdram`` locked, [23:16] epoch
+       [11:9] link state (0 Flush, 1 Train, 2 Wait for Slots, 3 Up), [12]
+       SDRAM ready, [13] ``pll_tx`` locked, [14] ``pll_core`` locked, [15]
+       ``pll_sdram`` locked, [23:16] epoch
      - RO
-     - 0x0000E000 once the PLLs lock
+     - 0x0000E000 once the PLLs lock, with the link in Flush
      - current state. [7:4] are set from a core reset until each receive
        clock's monitor has seen two good windows.
    * - 0x0024
@@ -333,7 +335,7 @@ counters at 0x1080 to 0x1088. Words 0x108C to 0x17FC read 0.
      - received capsules with a bad data digest
    * - 0x1080
      - link CRC errors
-     - storage link items with a bad CRC
+     - losses of lock caused by a storage link item with a bad CRC
    * - 0x1084
      - retrains
      - storage link trainings after the first
