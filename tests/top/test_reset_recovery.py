@@ -8,6 +8,7 @@ from host import LISTEN_PORT, image_ip, image_mac
 from nvmetcp_model import ethernet as eth
 from nvmetcp_model.ethernet import ACK, RST, SYN
 
+
 async def reads_again(top, ports, index=3):
     conns = [await top.open(port, index) for port in ports]
     await join(run_parallel(top.reads(conn, [4096] * 2) for conn in conns))
