@@ -196,41 +196,41 @@ async def test_core_reset_resets_every_domain(dut):
 @cocotb.test(timeout_time=400, timeout_unit="ms")
 async def test_phy_link_down_ends_port_connections(dut):
     """U5: a PHY link-down status ends every connection of its port without a segment, with an Abort for each,
-    on port 1 from the MDIO status alone and on port 2 from a PHY that loses its link with RXC running."""
+    on port 1 from the MDIO status alone and then on port 2 from a PHY that loses its link with RXC running.
+    Both ports have their reads done, and ports 0 and 3 carry reads throughout."""
     top = Top(dut)
     await top.bring_up()
     conns = {port: [await top.open(port, index) for index in range(2)] for port in range(4)}
-    tasks = {port: run_parallel(caught(top.reads(conn, [16384] * 4, depth=2, timeout_us=20000))
-                                for conn in conns[port]) for port in range(4)}
+    await join(run_parallel(top.reads(conn, [4096] * 2) for conn in conns[1] + conns[2]))
+    tasks = {port: run_parallel(caught(top.reads(conn, [16384] * 6, depth=2, timeout_us=20000))
+                                for conn in conns[port]) for port in (0, 3)}
     await top.bench.wait(30)
-    polls = [value_int(top.bench.phys[port].management.reads) for port in range(4)]
 
-    top.bench.phys[1].set_status_link(False)
-    top.bench.phys[2].set_link(False)
-    for port in (1, 2):
+    cases = ((1, "MDIO status alone", top.bench.phys[1].set_status_link),
+             (2, "link lost with RXC running", top.bench.phys[2].set_link))
+    for port, kind, set_link in cases:
+        polls = value_int(top.bench.phys[port].management.reads)
+        set_link(False)
         top.board.port_down(port)
-        for task in tasks[port]:
-            task.cancel()
-    ended = conns[1] + conns[2]
-    try:
-        await top.bench.wait_for(lambda: aborted(top, ended) == len(ended), 800, "Aborts", check_every=5)
-    except AssertionError:
-        pass
-    top.bench.phys[1].set_status_link(True)
-    top.bench.phys[2].set_link(True)
-    try:
-        await top.bench.wait_for(lambda: aborted(top, ended) == len(ended), 200, "Aborts", check_every=5)
-    except AssertionError:
-        polls = [value_int(top.bench.phys[port].management.reads) - polls[port] for port in range(4)]
-        raise AssertionError(
-            f"connections not ended within 1000 us of a PHY link-down of 800 us, expected an Abort for each of "
-            f"the two connections of ports 1 and 2; seen {aborted(top, conns[1])} on port 1 (MDIO status alone) "
-            f"and {aborted(top, conns[2])} on port 2 (link lost, RXC running), MDIO reads of each PHY {polls}") from None
+        done = lambda: aborted(top, conns[port]) == len(conns[port])  # noqa: E731
+        try:
+            await top.bench.wait_for(done, 800, "Aborts", check_every=5)
+        except AssertionError:
+            pass
+        set_link(True)
+        try:
+            await top.bench.wait_for(done, 200, "Aborts", check_every=5)
+        except AssertionError:
+            polls = value_int(top.bench.phys[port].management.reads) - polls
+            raise AssertionError(
+                f"port {port} ({kind}): connections not ended within 1000 us of a PHY link-down of 800 us, "
+                f"expected an Abort for each of its {len(conns[port])} connections, seen "
+                f"{aborted(top, conns[port])}; {polls} MDIO reads of its PHY in that time") from None
 
     for port in (0, 3):
         for task in tasks[port]:
             result = await task
-            assert not isinstance(result, AssertionError), f"port {port} disturbed by the link-down: {result}"
+            assert not isinstance(result, AssertionError), f"port {port} disturbed by the link-downs: {result}"
     await reads_again(top, (1, 2))
     await top.finish()
 
