@@ -29,6 +29,10 @@ def aborted(top, conns):
     return sum(1 for conn in conns if top.model_connection(conn).abort is not None)
 
 
+def all_aborted(top, conns):
+    return aborted(top, conns) == len(conns)
+
+
 # probes sent past the scoreboard, with the port's frames taken away from its hosts
 
 def arp_request(port, index):
@@ -212,14 +216,13 @@ async def test_phy_link_down_ends_port_connections(dut):
         polls = value_int(top.bench.phys[port].management.reads)
         set_link(False)
         top.board.port_down(port)
-        done = lambda: aborted(top, conns[port]) == len(conns[port])  # noqa: E731
         try:
-            await top.bench.wait_for(done, 800, "Aborts", check_every=5)
+            await top.bench.wait_for(lambda: all_aborted(top, conns[port]), 800, "Aborts", check_every=5)
         except AssertionError:
             pass
         set_link(True)
         try:
-            await top.bench.wait_for(done, 200, "Aborts", check_every=5)
+            await top.bench.wait_for(lambda: all_aborted(top, conns[port]), 200, "Aborts", check_every=5)
         except AssertionError:
             polls = value_int(top.bench.phys[port].management.reads) - polls
             raise AssertionError(
@@ -258,7 +261,7 @@ async def test_disabled_port_answers_nothing(dut):
     await top.registers.write(port_register(1, "PORT_ENABLE"), 0)
     top.board.port_down(1)
     try:
-        await top.bench.wait_for(lambda: aborted(top, [conn]) == 1, 200, "Abort", check_every=5)
+        await top.bench.wait_for(lambda: all_aborted(top, [conn]), 200, "Abort", check_every=5)
     except AssertionError:
         problems.append("the open connection of port 1 had no Abort within 200 us of the disable")
     seen = await probe(top, 1, 11, 41001)
