@@ -355,6 +355,17 @@ class Connection:
         self._capsule(nvme.read_sqe(cid, 1, slba, max(1, length // 512), length))
         return command
 
+    def bad_data_digest(self, length=512):
+        # a write capsule with in-capsule data whose data digest is wrong, answered with Transient Transport Error
+        cid = self._cid()
+        command = self.commands[cid] = Command(cid, "write", length)
+        data = bytes(self.random.getrandbits(8) for _ in range(length))
+        raw = bytearray(nvme.CapsuleCmd(nvme.write_sqe(cid, 1, 0, max(1, length // 512), length, in_capsule=True),
+                                        data, self.header_digest, True).encode())
+        raw[-1] ^= 0x01
+        self.queue(bytes(raw))
+        return command
+
     def bad_header_digest(self, length=4096):
         # a read capsule whose header digest is wrong, which the image must answer with a C2HTermReq
         raw = bytearray(nvme.CapsuleCmd(nvme.read_sqe(self._cid(), 1, 0, max(1, length // 512), length),
