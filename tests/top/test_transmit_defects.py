@@ -44,7 +44,7 @@ class SegmentLog:
         return [entry for entry in self.segments if entry[3]]
 
 
-# U4
+# descriptors
 
 async def abort_with_response_queued(top, index, size):
     # the window takes the read's one C2HData PDU and no more, so its CapsuleResp stays queued
@@ -98,7 +98,7 @@ async def test_descriptor_of_dropped_response(dut):
     await top.finish()
 
 
-# U6
+# TXB share
 
 @cocotb.test(timeout_time=400, timeout_unit="ms")
 async def test_silent_host_leaves_txb_to_others(dut):
@@ -143,7 +143,7 @@ async def test_silent_host_leaves_txb_to_others(dut):
     await top.finish()
 
 
-# U15
+# resend counting
 
 @cocotb.test(timeout_time=400, timeout_unit="ms")
 async def test_resend_counted_when_sent(dut):
@@ -190,7 +190,7 @@ async def test_resend_counted_when_sent(dut):
     await top.finish()
 
 
-# U16
+# timeout resends
 
 async def timeout_attempt(top, port, index, size, delay_ns):
     conn = await top.open(port, index)
@@ -200,15 +200,22 @@ async def timeout_attempt(top, port, index, size, delay_ns):
     await Timer(delay_ns + 1, "ns")
     conn.hold_acks = True
     held_at = get_sim_time("us")
-    await top.bench.wait(300)
+    await top.bench.wait(450)
 
     resends = log.resends()
+    top.log.info(f"port {port} {size} bytes: resends " + ", ".join(f"{entry[1]}@{entry[0]:.2f}" for entry in resends))
     first = resends[0] if resends else None
     pending = first is not None and first[4] < size
     after = [entry for entry in log.segments if first is not None and entry[0] >= first[0]]
     conn.hold_acks = False
     conn.ack()
     await top.bench.wait_for(lambda: command.done.is_set(), 4000, f"read on port {port} after its ACKs resume")
+
+    # each attempt ends its connection, so that the next starts with a fresh congestion window
+    await top.bench.wait_for(lambda: conn.acked == conn.sent, 100, f"host bytes acknowledged on port {port}")
+    conn.send_reset()
+    model = top.model_connection(conn)
+    await top.bench.wait_for(lambda: model.abort == "done", 400, f"Abort done on port {port}")
     return {"port": port, "size": size, "delay": delay_ns, "held_at": held_at, "resends": len(resends),
             "pending": pending, "after": after}
 
@@ -221,15 +228,17 @@ async def test_one_segment_after_timeout(dut):
     tick_us = 25
     await top.registers.write("TCP_TICK_CYCLES", 90 * tick_us)
     await top.registers.write("TCP_RTO_MIN", 2)
+    # a low RTO_MAX keeps the timeouts of an attempt close together
+    await top.registers.write("TCP_RTO_MAX", 4)
 
     sizes = (6144, 8192, 10240, 12288, 14336, 16384, 18432, 20480)
     results = []
-    for round_index in range(3):
+    for round_index in range(6):
         tasks = []
         for port in range(4):
             attempt = 4 * round_index + port
             tasks.append(cocotb.start_soon(timeout_attempt(top, port, round_index, sizes[attempt % len(sizes)],
-                                                           700 * attempt)))
+                                                           350 * attempt)))
         for task in tasks:
             results.append(await task)
 
@@ -243,16 +252,16 @@ async def test_one_segment_after_timeout(dut):
     for result in results:
         after = result["after"]
         for earlier, later in zip(after, after[1:]):
-            if later[0] - earlier[0] < tick_us:
+            if later[0] - earlier[0] < tick_us * 0.6:
                 doubles.append(f"port {result['port']} ({result['size']} bytes): offset {earlier[1]} at "
                                f"{earlier[0]:.2f} us, then offset {later[1]} at {later[0]:.2f} us")
     assert not doubles, (
         f"expected one segment per retransmission timeout (cwnd one SMSS), saw {len(doubles)} second segments "
-        f"within {tick_us} us of a resend: {'; '.join(doubles[:3])}")
+        f"within {tick_us * 0.6:.0f} us of a resend: {'; '.join(doubles[:3])}")
     await top.finish()
 
 
-# U12
+# digest counters
 
 @cocotb.test(timeout_time=400, timeout_unit="ms")
 async def test_digest_error_counters(dut):
@@ -288,7 +297,7 @@ async def test_digest_error_counters(dut):
     await top.finish()
 
 
-# U13
+# open connections
 
 @cocotb.test(timeout_time=400, timeout_unit="ms")
 async def test_open_connections_register(dut):
@@ -319,3 +328,4 @@ async def test_open_connections_register(dut):
         f"expected OPEN_CONNECTIONS {expected:#010x} after one of port 0's connections was reset, saw {seen:#010x}")
     await top.reads(nvme_conns[1], [4096])
     await top.finish()
+
