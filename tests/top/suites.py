@@ -18,13 +18,15 @@ CI = ["test_smoke", "test_reads_digests_on", "test_reads_digests_off", "test_rea
       "test_segment_loss_short", "test_stalled_port_rates", "test_phy_loss_sweep_beside_traffic",
       "test_connect_beside_stalled_port", "test_fin_with_last_command", "test_fin_with_last_of_several_commands",
       "test_reset_after_term_request", "test_term_request_abort_done_first", "test_reuse_while_reset_queued",
-      "test_abort_during_read", "test_connect_beside_reads", "test_control_during_sdram_init"]
+      "test_abort_during_read", "test_connect_beside_reads", "test_control_during_sdram_init",
+      "test_descriptor_of_dropped_response", "test_silent_host_leaves_txb_to_others", "test_resend_counted_when_sent",
+      "test_digest_error_counters", "test_open_connections_register"]
 
 FULL = ["test_ready_latency_full", "test_port_isolation_large_reads_full", "test_port_isolation_silent_host",
         "test_corrupt_completion", "test_corrupt_return_message", "test_persist_lost_update",
         "test_persist_small_window", "test_two_short_reads", "test_abort_lost_in_retrain",
         "test_phy_unplug_then_right_clock_stop", "test_closed_window_port", "test_segment_loss_reorder",
-        "test_stalled_port_rates_full"]
+        "test_stalled_port_rates_full", "test_one_segment_after_timeout"]
 
 # four ports at once at 1 KiB, 4 KiB and 128 KiB reads; TOP_RATE_WINDOW_US sets the measured window
 RATES = ["test_rate_128k", "test_rate_4k", "test_rate_1k"]
