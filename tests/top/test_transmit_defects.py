@@ -12,15 +12,13 @@ from test_teardown import spread_port
 DESCRIPTORS_PER_PORT = 64
 FES_HEADER_DIGEST = 0x03
 DATA_PDU_OVERHEAD = 32
+RETRANSMITTED = 4
+HEADER_DIGEST_ERRORS = 5
+DATA_DIGEST_ERRORS = 6
 
 
 def statistic(port, index):
     return 0x1000 + 4 * (8 * port + index)
-
-
-RETRANSMITTED = 4
-HEADER_DIGEST_ERRORS = 5
-DATA_DIGEST_ERRORS = 6
 
 
 class SegmentLog:
