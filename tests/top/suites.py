@@ -22,13 +22,15 @@ CI = ["test_smoke", "test_reads_digests_on", "test_reads_digests_off", "test_rea
       "test_receive_error_in_wrapped_release", "test_ready_burst_over_many_connections",
       "test_crc_counter_counts_one_error", "test_status_link_state",
       "test_reset_during_discard_job", "test_core_reset_resets_every_domain",
-      "test_phy_link_down_ends_port_connections", "test_disabled_port_answers_nothing"]
+      "test_phy_link_down_ends_port_connections", "test_disabled_port_answers_nothing",
+      "test_descriptor_of_dropped_response", "test_silent_host_leaves_txb_to_others", "test_resend_counted_when_sent",
+      "test_digest_error_counters", "test_open_connections_register"]
 
 FULL = ["test_ready_latency_full", "test_port_isolation_large_reads_full", "test_port_isolation_silent_host",
         "test_corrupt_completion", "test_corrupt_return_message", "test_persist_lost_update",
         "test_persist_small_window", "test_two_short_reads", "test_abort_lost_in_retrain",
         "test_phy_unplug_then_right_clock_stop", "test_closed_window_port", "test_segment_loss_reorder",
-        "test_stalled_port_rates_full"]
+        "test_stalled_port_rates_full", "test_one_segment_after_timeout"]
 
 # four ports at once at 1 KiB, 4 KiB and 128 KiB reads; TOP_RATE_WINDOW_US sets the measured window
 RATES = ["test_rate_128k", "test_rate_4k", "test_rate_1k"]
@@ -39,7 +41,8 @@ ICARUS = ["test_no_unknown_after_reset"]
 PLANTS = {"flip_segment_byte": "stream offset", "wrong_data_digest": "stream offset",
           "flip_message_bit": "message rejected"}
 
-TOP_MODULES = "test_top,test_resets,test_isolation,test_teardown,test_link_recovery,test_reset_recovery"
+TOP_MODULES = ("test_top,test_resets,test_isolation,test_teardown,test_link_recovery,test_reset_recovery,"
+               "test_transmit_defects")
 MODULES = {"models": "test_models", "ci": TOP_MODULES, "full": TOP_MODULES + ",test_rates",
            "rates": "test_rates", "icarus": "test_top", "plants": "test_top"}
 
