@@ -493,7 +493,7 @@ module capsule_queue
 
   logic [PORTS-1:0] response_busy, space_busy, teardown_busy, reuse_busy;
   logic [PORTS-1:0] response_load, space_load;
-  logic [PORTS-1:0] descriptors_given, descriptors_taken;
+  logic [PORTS-1:0] descriptors_given, descriptors_taken, descriptors_released;
   response_request_t response_next;
   receive_space_t space_next;
   assign response_busy = response_valid | response_load;
@@ -1067,6 +1067,7 @@ module capsule_queue
       response_load <= '0;
       space_load <= '0;
       descriptors_given <= '0;
+      descriptors_released <= '0;
       descriptors_taken <= '0;
       teardown_valid <= '0;
       reuse_valid <= '0;
@@ -1097,7 +1098,7 @@ module capsule_queue
       stream_start_length <= '0;
     end else begin
       descriptor_take = '0;
-      descriptor_give = descriptor_release;
+      descriptor_give = '0;
       ring_push = 1'b0;
       retry_push = 1'b0;
       request_push = 1'b0;
@@ -2220,10 +2221,14 @@ module capsule_queue
       // descriptor counts change a cycle after the decision. every job that
       // tests a count passes through the idle state first, and the streamer
       // keeps a port from forwarding again in the next cycle.
+      // a release from the scheduler can meet a give of an abort in one
+      // cycle, so the two are counted apart
       descriptors_given <= descriptor_give;
+      descriptors_released <= descriptor_release;
       descriptors_taken <= descriptor_take;
       for (int p = 0; p < PORTS; p++)
-        descriptors[p] <= descriptors[p] + (descriptors_given[p] ? 8'd1 : 8'd0) - (descriptors_taken[p] ? 8'd1 : 8'd0);
+        descriptors[p] <= descriptors[p] + 8'(descriptors_given[p]) + 8'(descriptors_released[p]) -
+                          8'(descriptors_taken[p]);
     end
   end
 

@@ -88,6 +88,7 @@ module tx_scheduler
   output logic mac_eof,
   output logic mac_valid,
   input  logic mac_ready,
+  output logic resent,
 
   output logic busy
 );
@@ -547,6 +548,7 @@ module tx_scheduler
   logic [10:0] want, send_length;
   logic eligible;
   logic [11:0] control_length;
+  logic fetch_repeat;
 
   // sequence number of the job, from the request or the context. every
   // holder is zero unless it belongs to the decision, and new data leaves at
@@ -591,9 +593,17 @@ module tx_scheduler
   // free up between the offer and the take, because none is allocated while
   // the front end is idle.
   logic offer_open;
+  logic control_repeat;
+
+  // a request for a segment that a slot already fetches needs no slot of its own
+  assign control_repeat = slot_state[0] != SLOT_FREE && slot_conn[0] == control.conn &&
+                          slot_seq[0][19:0] == control.seq[19:0] ||
+                          slot_state[1] != SLOT_FREE && slot_conn[1] == control.conn &&
+                          slot_seq[1][19:0] == control.seq[19:0];
 
   assign control_usable = control_valid &&
-                          !(control.kind == CONTROL_RETRANSMIT && control.length != 32'd0 && !slot_free_now);
+                          !(control.kind == CONTROL_RETRANSMIT && control.length != 32'd0 && !slot_free_now &&
+                            !control_repeat);
 
   assign fetch_conn_busy = (slot_state[0] != SLOT_FREE && slot_conn[0] == front_conn) ||
                            (slot_state[1] != SLOT_FREE && slot_conn[1] == front_conn);
@@ -695,6 +705,14 @@ module tx_scheduler
 
     want <= (want_large || want_low > front_context.mss) ? front_context.mss : want_low;
 
+    // a go-back decided just ahead of a timeout's request already fetches
+    // the segment at SND.UNA, and both would leave. 20 bits tell apart any
+    // two sequence numbers that the ring holds.
+    fetch_repeat <= slot_state[0] != SLOT_FREE && slot_conn[0] == front_conn &&
+                    slot_seq[0][19:0] == request_held.seq[19:0] ||
+                    slot_state[1] != SLOT_FREE && slot_conn[1] == front_conn &&
+                    slot_seq[1][19:0] == request_held.seq[19:0];
+
     eligible <= usable_fits || (flight_zero && !usable_zero);
     send_length <= usable_fits ? want : front_context.usable[10:0];
   end
@@ -777,7 +795,7 @@ module tx_scheduler
             decide_job = exists;
           end
           CONTROL_RETRANSMIT: begin
-            decide_fetch = request_held.length != 32'd0;
+            decide_fetch = request_held.length != 32'd0 && !fetch_repeat;
           end
           default: begin
             decide_job = exists;
@@ -1358,6 +1376,7 @@ module tx_scheduler
       issued_capture <= 1'b0;
       finish_pending <= 1'b0;
       cross_pending <= 1'b0;
+      read_sink <= 1'b0;
     end else begin
       cross_pending <= step && step_cross && cross_free;
       cross_block <= read_block;
@@ -1617,6 +1636,12 @@ module tx_scheduler
   assign mac_sof = gear_out_first;
   assign mac_eof = gear_out_last;
 
+  always_ff @(posedge clk)
+    if (rst)
+      resent <= 1'b0;
+    else
+      resent <= exec_state == EXEC_SEND && job.kind == JOB_RESEND && mac_valid && mac_ready && gear_out_last;
+
   // record operations of the executor, a finished PDU first
   assign exec_op_valid = finish_ready ||
                          ((exec_state == EXEC_HEAD || reread) && !head_pending) ||
@@ -1659,7 +1684,7 @@ module tx_scheduler
         credit_release_valid <= finish_credited;
         credit_release.port <= PORT;
         credit_release.blocks <= {1'b0, finish_blocks};
-        descriptor_release <= finish_response && !finish_sink;
+        descriptor_release <= finish_response;
       end
     end
   end

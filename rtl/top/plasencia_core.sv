@@ -103,7 +103,8 @@ module plasencia_core
   input  logic [PORTS-1:0]                  return_valid,
   output logic [PORTS-1:0]                  return_ready,
   input  word_t                             return_word,
-  input  logic                              return_error
+  input  logic                              return_error,
+  output logic [PORTS-1:0]                  resent
 );
 
   // constants of the variant for the shell
@@ -503,6 +504,7 @@ module plasencia_core
       .mac_eof(tx_eof[port]),
       .mac_valid(tx_valid[port]),
       .mac_ready(tx_ready[port]),
+      .resent(resent[port]),
       .busy()
     );
   end

@@ -137,7 +137,8 @@ module plasencia_shell
   output logic [PORTS-1:0]                  return_valid,
   input  logic [PORTS-1:0]                  return_ready,
   output word_t                             return_word,
-  output logic                              return_error
+  output logic                              return_error,
+  input  logic [PORTS-1:0]                  resent
 );
 
   // clocks and resets
@@ -452,13 +453,12 @@ module plasencia_shell
     status.link_slots = slots_count;
     status.sdram_ready = sdram_ready;
 
-    // each retransmission reads its bytes back from the ring
     stat_event = '0;
     stat_event.rx_frame = rx_frame_event;
     stat_event.rx_fcs_error = rx_fcs_event;
     stat_event.rx_overflow = rx_overflow_event;
     stat_event.tx_frame = tx_frame_event;
-    stat_event.retransmit = fetch_valid & fetch_ready;
+    stat_event.retransmit = resent;
     stat_event.link_crc_error = link_retrain && loss_cause[LOSS_CRC];
     stat_event.retrain = link_retrain;
     stat_event.router_reject = frame_reject;

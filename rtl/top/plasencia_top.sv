@@ -135,6 +135,7 @@ module plasencia_top
   logic [PORTS-1:0] return_ready;
   word_t return_word;
   logic return_error;
+  logic [PORTS-1:0] resent;
 
   plasencia_shell shell (
     .clk_ref(clk_ref),
@@ -254,7 +255,8 @@ module plasencia_top
     .return_valid(return_valid),
     .return_ready(return_ready),
     .return_word(return_word),
-    .return_error(return_error)
+    .return_error(return_error),
+    .resent(resent)
   );
 
   plasencia_core #(
@@ -348,7 +350,8 @@ module plasencia_top
     .return_valid(return_valid),
     .return_ready(return_ready),
     .return_word(return_word),
-    .return_error(return_error)
+    .return_error(return_error),
+    .resent(resent)
   );
 
 endmodule
