@@ -315,7 +315,8 @@ counters at 0x1080 to 0x1088. Words 0x108C to 0x17FC read 0.
      - frames sent
    * - 0x1010 + 32 p
      - retransmitted segments
-     - TCP segments sent again from the ring
+     - TCP segments sent again from the ring, counted as each leaves for
+       the MAC, so a resend whose ring read fails is not counted
    * - 0x1014 + 32 p
      - header digest errors
      - received PDUs with a bad header digest
@@ -430,6 +431,13 @@ These come from the chapters named, which give the rules in full.
        Completions)
    * - Completion for a connection being aborted
      - the tag is freed and no CapsuleResp is sent (capsule_queue, Aborts)
+   * - abort of a connection whose CapsuleResp is still queued in the
+       scheduler
+     - the CapsuleResp is dropped with the connection's PDUs and its
+       descriptor is returned (capsule_queue, Completions)
+   * - descriptor released by the scheduler and returned by an abort in
+       one cycle
+     - both are counted (capsule_queue, Completions)
    * - host FIN while capsules of the connection are queued or forwarded
      - they are forwarded and answered as usual, and the connection is
        reported drained, so that the image sends its own FIN, only after its
@@ -480,6 +488,11 @@ These come from the chapters named, which give the rules in full.
    * - segment with a new window and a pending grant on one connection
      - the grant is decided against the window in force when the request
        is answered (TCP, Sending)
+   * - grant for a connection whose host has stopped acknowledging
+     - refused once the frame no longer fits ``cwnd`` beyond the
+       unacknowledged and granted bytes, so the connection holds no TXB
+       blocks that it cannot send, and the other connections of the port
+       are granted as before (TCP, Sending)
 
 Connections
 ~~~~~~~~~~~
@@ -503,6 +516,10 @@ released its number.
        moves only ``SND.MAX``
    * - quiet RST while a segment of its connection is in the executor
      - the segment leaves, then the RST is reported
+   * - retransmission request of a timeout while a resend of the same
+       segment from ``SND.NXT`` is being fetched
+     - the request takes no slot, and the segment leaves once
+       (tx_scheduler, Retransmission)
    * - control request while a data segment waits for a retention write
        during an SDRAM initialization
      - the segment leaves without its ring copy and is followed by a ring

@@ -450,7 +450,9 @@ is not valid, or a CQE whose CID is not the entry's, is flagged on
 back to the port's free tags, the slot is returned, the command's remaining
 read bytes leave the counts, dword 2 of the CQE is recorded, and a
 CapsuleResp request with the CQE unchanged goes to the port's builder. The descriptor is returned by ``tx_scheduler``
-when the CapsuleResp has been sent (``descriptor_release``).
+when the CapsuleResp has been sent, or when it is dropped with the PDUs of
+an aborted connection (``descriptor_release``). A release and a descriptor
+returned by an abort in the same cycle are both counted.
 
 The CapsuleResp follows the command's last C2HData PDU for this reason. The
 link delivers items in order, so the completion leaves ``link_rx`` after the
@@ -740,8 +742,8 @@ RAM's output). Arrays marked [4] have one element per port.
    * - ``descriptor_release``
      - in
      - 4 bits
-     - one pulse per CapsuleResp sent for the first time, from
-       ``tx_scheduler``
+     - one pulse per CapsuleResp sent for the first time or dropped with
+       its connection, from ``tx_scheduler``
    * - ``link_epoch``, ``link_up``
      - in
      - ``epoch_t``, 1 bit

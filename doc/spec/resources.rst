@@ -7,7 +7,8 @@ command slots and completion descriptors are split into four equal port
 shares, with a cap per connection. Each port forwards commands only while
 its forwarded but undelivered read bytes stay under a budget. Within a port,
 the capsule pool and the TCP receive window push back on the hosts, and the
-link credits keep every byte in TXB inside its connection's send window.
+link credits keep every byte in TXB inside its connection's send and
+congestion windows, so a host that stops acknowledging holds no TXB.
 
 The tables marked as generated are printed by ``scripts/rates.py``, and
 ``scripts/rates.py --check doc/spec/resources.rst doc/spec/rates.rst``
@@ -38,7 +39,8 @@ Port shares
      - 256
      - 64
      - taken when a command is forwarded or answered by the image, returned
-       when its CapsuleResp has been sent for the first time
+       when its CapsuleResp has been sent for the first time or dropped with
+       an aborted connection
 
 A command is forwarded only when its port has a free tag, slot and
 descriptor, the connection holds fewer than ``COMMAND_CAP`` commands, and the
@@ -296,13 +298,14 @@ The array announces each frame with Ready, and the credit manager grants
 frames one at a time, in announced order per connection, with the rules of
 the storage link chapter. In short, a frame is granted only when its blocks
 are free and its whole PDU fits the connection's send window beyond every
-byte already queued or granted. A connection may hold two granted frames
+byte already queued or granted, and also its congestion window while data
+is unacknowledged. A connection may hold two granted frames
 that have not arrived when 18 blocks stay free after the grant, and one
 otherwise. Grants go round robin over connections with an announced frame,
 and Credit messages go ahead of queued Command messages on the return pair.
-A connection whose next frame does not fit its window is skipped until its
-window opens, and it then also stops counting in the forwarding budget as
-described above.
+A connection whose next frame does not fit its windows is skipped until they
+open, and it then also stops counting in the forwarding budget as described
+above.
 
 Registers
 ---------

@@ -262,6 +262,14 @@ other sources go on. When a resend has been sent, its connection is marked
 for another look, so that a connection that went back to ``SND.UNA`` after a
 timeout resends one segment after another within its window.
 
+A timeout moves ``SND.NXT`` back and queues a retransmission request for
+``SND.UNA`` at once, so rule 1 can take a slot for the same segment just
+ahead of the request. A ``CONTROL_RETRANSMIT`` request whose connection has
+a busy slot starting at the same sequence number (compared on its low 20
+bits, which the ring address also uses) takes no slot and sends nothing, and
+it does not wait for a free slot. The segment at ``SND.UNA`` therefore
+leaves once after a timeout.
+
 A resent segment gets fresh headers and checksums. Its PSH flag is set when
 it ends at ``SND.MAX`` and no PDU of the connection is partly sent (the
 split flag of the record), which are the cases in which its end is known to
@@ -382,8 +390,9 @@ connection is still on its way, so every context reflects every segment
 reported before it.
 
 The PDUs of a dead connection are read through in the same way without
-output, which frees their blocks and returns their credits, with neither
-``descriptor_release`` nor a report to ``conn_state``.
+output, which frees their blocks, returns their credits and pulses
+``descriptor_release`` for each CapsuleResp, with no report to
+``conn_state``.
 
 Ports
 -----
@@ -443,7 +452,8 @@ report in flight, and the records are cleared by the sweep.
    * - ``descriptor_release``
      - out
      - pulse
-     - one CapsuleResp sent for the first time, to ``capsule_queue``
+     - one CapsuleResp sent for the first time, or dropped with a dead
+       connection, to ``capsule_queue``
    * - ``tx_valid``, ``tx_event``, ``tx_ready``
      - out
      - ``tx_event_t``
@@ -505,6 +515,10 @@ report in flight, and the records are cleared by the sweep.
      - out
      - 64, 8 bits
      - frames to the ``rgmii_mac`` transmit stream, without FCS or padding
+   * - ``resent``
+     - out
+     - pulse
+     - a resent segment has left for the MAC, to the statistics unit
    * - ``busy``
      - out
      - 1 bit
@@ -612,8 +626,17 @@ makes it fail, and ``make scheduler-test`` runs both sets.
      - ACK, SYN-ACK with and without window scale, probe, FIN, RST, quiet RST
      - SYN-ACK without scale expected
    * - ``retransmission_from_ring``
-     - resent segments equal the first ones, PSH, read error
+     - resent segments equal the first ones, PSH, read error, ``resent``
+       pulsed for each resend that left and not for the failed read
      - one ring byte corrupted
+   * - ``timeout_request_behind_go_back``
+     - a timeout's request decided while rule 1 fetches the segment at
+       ``SND.UNA``, which leaves once
+     -
+   * - ``reset_mid_discard``
+     - reset while a dead connection's PDUs are read through, then an ARP
+       reply and a data segment leave
+     -
    * - ``go_back_to_snd_nxt``
      - rule 1, then new data
      - resent segments expected in the other order
@@ -624,7 +647,8 @@ makes it fail, and ``make scheduler-test`` runs both sets.
      - both refusal forms
      - wrong acknowledgement expected
    * - ``abort_discards_pdus``
-     - dead connection's PDUs dropped, blocks and credits returned
+     - dead connection's PDUs dropped, blocks, credits and the
+       CapsuleResp's descriptor returned
      - a frame expected
    * - ``full_segment_rate``
      - cycles per full segment under the wire time

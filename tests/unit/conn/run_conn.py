@@ -14,10 +14,10 @@ UNITS = {
     "conn_state": {
         "sources": ["rtl/common/nvmetcp_pkg.sv", "rtl/core/conn_state_pkg.sv", "rtl/core/conn_state.sv"],
         "tests": ["open_and_send", "receive_and_delayed_ack", "interlock_replay", "retransmission_timeout",
-                  "fast_retransmit", "grant_window_and_persist", "passive_close", "resets_and_sweeps",
-                  "table_full", "event_cycles", "drained_fin_after_flight", "teardown_reset_and_late_send",
-                  "term_sent_arms_reset", "reuse_waits_for_rst", "release_before_term_ack",
-                  "control_full_query", "window_full_grant"],
+                  "fast_retransmit", "grant_window_and_persist", "grant_bounded_by_cwnd", "passive_close",
+                  "resets_and_sweeps", "table_full", "event_cycles", "drained_fin_after_flight",
+                  "teardown_reset_and_late_send", "term_sent_arms_reset", "reuse_waits_for_rst",
+                  "release_before_term_ack", "control_full_query", "window_full_grant"],
         "module": "test_conn_state",
     },
     "rx_parser": {

@@ -213,6 +213,37 @@ async def grant_window_and_persist(dut):
 
 
 @cocotb.test(timeout_time=20000, timeout_unit="us")
+async def grant_bounded_by_cwnd(dut):
+    """While data is in flight a frame is granted only within cwnd, so a host that stops
+    acknowledging holds no TXB blocks beyond what may be sent to it. With nothing in flight a
+    frame larger than cwnd is still granted."""
+    h = Harness(dut)
+    await h.start()
+    conn, iss = await h.open(mss=536)
+    await h.send("grant", conn=conn, length=2048)
+    assert (await h.wait_for("answer"))[0]["granted"] == 1
+    await h.send("tx", conn=conn, seq=iss + 1, length=536, ack=1001)
+    await h.send("grant", conn=conn, length=1024)
+    answer = await h.wait_for("answer")
+    assert answer[0]["granted"] == 0, "frame beyond cwnd granted with data in flight"
+    window = await h.wait_for("window")
+    assert window[0] == {**window[0], "conn": conn, "open": 0}
+
+    # a timeout drops cwnd to one SMSS, and nothing reopens the window
+    await ticks(h, CONFIG["rto_init"])
+    context = await h.query(conn)
+    assert context["usable"] == 536 and context["snd_nxt"] == (iss + 1) & MASK, context
+    assert not h.take("window"), "window reopened with data in flight beyond cwnd"
+
+    # everything acknowledged: cwnd is 2 SMSS, below the frame, and the frame goes
+    await h.segment(conn=conn, lookup_hit=1, seq=1001, ack=iss + 537, ack_flag=1, window=65535)
+    window = await h.wait_for("window")
+    assert window[0] == {**window[0], "conn": conn, "open": 1}, window
+    await h.send("grant", conn=conn, length=1024)
+    assert (await h.wait_for("answer"))[0]["granted"] == 1, "frame refused with nothing in flight"
+
+
+@cocotb.test(timeout_time=20000, timeout_unit="us")
 async def passive_close(dut):
     h = Harness(dut)
     await h.start()

@@ -144,6 +144,7 @@ class Harness:
         self.freed = []
         self.credits = []
         self.descriptors = 0
+        self.resent = 0
         self.ring_errors = []
         self.ring_error_cycles = []
         self.mac_ready = lambda cycle: cycle % 3 == 0
@@ -279,7 +280,7 @@ class Harness:
             if self.reset_edges > 0:
                 for name in ("mac_valid", "tx_valid", "retain_valid", "fetch_valid", "query_valid",
                              "credit_release_valid", "txb_free_valid", "descriptor_release",
-                             "ring_error_valid"):
+                             "ring_error_valid", "resent"):
                     if v(name):
                         self.problems.append(f"cycle {self.cycle}: {name} high in reset")
             return
@@ -301,6 +302,8 @@ class Harness:
             self.credits.append(unpack("txb_release_t", v("credit_release")))
         if v("descriptor_release"):
             self.descriptors += 1
+        if v("resent"):
+            self.resent += 1
         if v("ring_error_valid"):
             self.ring_errors.append(v("ring_error_conn"))
             self.ring_error_cycles.append(self.cycle)

@@ -220,11 +220,63 @@ async def retransmission_from_ring(dut):
     assert h.fetches[0] == dict(conn=PORT << 7 | 11, address=0, length=1460, id=0), h.fetches[0]
     sent = [(e["seq"], e["length"]) for e in h.events("SENT", 11) if not e["release_frame"]]
     assert sent[-2:] == [(iss, 1460), (iss + 1460, 620)], sent
+    await h.clocks(4)
+    assert h.resent == 2, f"{h.resent} resends counted for two"
     h.fetch_error = True
     h.send("control", conn=11, kind="RETRANSMIT", seq=iss, length=1460)
     await h.until(lambda: h.ring_errors, what="ring error report")
     await h.idle()
     assert h.ring_errors == [11] and not h.frames, (h.ring_errors, len(h.frames))
+    assert h.resent == 2, f"a resend that never left was counted ({h.resent})"
+    h.check_clean()
+
+
+@cocotb.test()
+async def timeout_request_behind_go_back(dut):
+    """After a timeout the go-back from SND.NXT = SND.UNA can be decided just ahead of the
+    timeout's own retransmission request. The segment at SND.UNA must leave once."""
+    h = await setup(dut)
+    tcb = h.tcb(9)
+    first_pdu = h.queue(c2h_data(9, 2048))
+    first = await h.frames_out(2)
+    await h.idle()
+    tcb.snd_nxt = tcb.snd_una
+    tcb.cwnd = tcb.mss
+    second_pdu = h.queue(c2h_data(9, 1000, fill=0x60))
+    await h.until(lambda: h.fetches, what="go-back fetch")
+    h.send("control", conn=9, kind="RETRANSMIT", seq=tcb.snd_una, length=1460)
+    await h.idle(2000)
+    starts = [e["seq"] for e in h.events("SENT", 9) if e["length"] and not e["release_frame"]]
+    assert starts.count(tcb.snd_una) == 2, f"segment at SND.UNA sent {starts.count(tcb.snd_una) - 1} times again"
+    assert len(h.fetches) == 1, h.fetches
+    check_frame(h.frames[0], first[0], "resent first segment")
+    h.check_clean()
+
+
+@cocotb.test()
+async def reset_mid_discard(dut):
+    """A reset while a dead connection's PDUs are read through must leave the port able to send,
+    as after power-up."""
+    h = await setup(dut)
+    h.tcb(13, snd_wnd=0)
+    for k in range(3):
+        h.queue(c2h_data(13, 2048, fill=k))
+    await h.until(lambda: len(h.handed) == 3 and h.events("BLOCKED", 13), what="blocked report")
+    h.tcbs[13].state = "ENDED"
+    h.send("control", conn=13, kind="RST", seq=0x1000_0000, quiet=1)
+    await h.until(lambda: h.freed, what="first block of the discard")
+    await h.reset()
+    sender_mac, sender_ip = 0x02_00_00_00_99_02, 0x0A_00_02_64
+    h.send("arp", mac=sender_mac, ip=sender_ip)
+    frames = await h.frames_out(1, limit=5000)
+    request = eth.Arp(operation=eth.ARP_REQUEST, sender_mac=sender_mac, sender_ip=sender_ip,
+                      target_mac=0, target_ip=PORT_IP)
+    want = eth.build_arp_frame(eth.arp_reply(request, PORT_MAC, PORT_IP), PORT_MAC, sender_mac, fcs=False)[:42]
+    check_frame(frames[0], want, "ARP reply after the reset")
+    tcb = h.tcb(3)
+    pdu = h.queue(c2h_data(3, 600))
+    frames = await h.frames_out(1, limit=5000)
+    check_frame(frames[0], tcp_frame(tcb, tcb.snd_una, ACK | PSH, pdu.data), "segment after the reset")
     h.check_clean()
 
 
@@ -336,7 +388,7 @@ async def abort_discards_pdus(dut):
     h.send("control", conn=13, kind="RST", seq=0x1000_0000, quiet=1)
     await h.idle()
     assert len(h.frames) == int(planted("abort")), f"{len(h.frames)} frames after a quiet abort"
-    assert h.descriptors == 0, h.descriptors
+    assert h.descriptors == 1, f"{h.descriptors} descriptors back for one discarded CapsuleResp"
     check_releases(h, pdus, events=False)
     assert len(h.free_blocks) == 32
     h.check_clean()

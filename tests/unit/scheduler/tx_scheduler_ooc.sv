@@ -83,6 +83,7 @@ module tx_scheduler_a
   output logic mac_eof,
   output logic mac_valid,
   input  logic mac_ready,
+  output logic resent,
 
   output logic busy
 );
@@ -176,6 +177,7 @@ module tx_scheduler_b
   output logic mac_eof,
   output logic mac_valid,
   input  logic mac_ready,
+  output logic resent,
 
   output logic busy
 );

@@ -77,6 +77,7 @@ module tx_scheduler_tb
   output logic mac_eof,
   output logic mac_valid,
   input  logic mac_ready,
+  output logic resent,
 
   output logic busy
 );
