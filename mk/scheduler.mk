@@ -4,7 +4,7 @@ SCHEDULER_SOURCES := rtl/common/nvmetcp_pkg.sv rtl/core/conn_state_pkg.sv rtl/co
   rtl/core/tx_scheduler_headers.sv rtl/core/tx_scheduler.sv
 
 SCHEDULER_REGISTERED := pdu_ready,txb_free_valid,credit_release_valid,descriptor_release,tx_valid,query_valid,\
-  control_ready,wake_ready,ring_error_valid,arp_ready,reset_ready,fetch_valid,return_ready,mac_valid,busy
+  control_ready,wake_ready,ring_error_valid,arp_ready,reset_ready,fetch_valid,return_ready,mac_valid,resent,busy
 
 TEST_TARGETS += scheduler-test
 FULL_TARGETS += scheduler-ooc
