@@ -294,3 +294,63 @@ record yet.
        raises ``pool_error`` (capsule_queue chapter, Flush).
      - Capsule queue unit bench ``broken_chain_flush``, passing, seen to
        fail before the fix
+   * - U1
+     - A reset taken while ``tx_scheduler`` read through a dead
+       connection's PDUs left the reader's sink flag set, because it had no
+       reset. The port then received and queued header words but sent no
+       frame, and no further reset revived it. Power-up with the flag at 1
+       did the same on one to three ports.
+     - critical
+     - Fixed. The sink flag is reset with the reader. ``tx_scheduler``,
+       ``pdu_builder``, ``window_fork`` and ``frame_router`` hold no other
+       flop that a reset leaves as traffic left it and that can stop the
+       unit.
+     - Scheduler bench ``reset_mid_discard``, passing, seen to fail before
+       the fix
+   * - U4
+     - A CapsuleResp still queued in the scheduler when its connection was
+       aborted was dropped with the connection's PDUs and kept its
+       completion descriptor for good, so a port lost one of its 64
+       descriptors per such race. A release from the scheduler and a
+       descriptor returned by an abort in the same cycle were also counted
+       once.
+     - serious
+     - Fixed. A dropped CapsuleResp pulses ``descriptor_release`` as a sent
+       one does, and ``capsule_queue`` counts a release and an abort's
+       return apart (capsule_queue chapter, Completions).
+     - Scheduler bench ``abort_discards_pdus``, passing, seen to fail
+       before the fix
+   * - U6
+     - Grants were bounded by the send window alone. A host that stopped
+       acknowledging with its window open kept being granted frames that
+       filled the port's 27 TXB blocks and could not leave, because its
+       ``cwnd`` was one SMSS after the timeout, so the other connections of
+       the port were served only after the silent one was reset.
+     - serious
+     - Fixed. While data is unacknowledged a frame is granted only if it
+       also fits ``cwnd`` beyond the unacknowledged and granted bytes, and
+       the reopen check uses the same rule, so every granted byte can be
+       sent and a silent host holds no TXB. With nothing unacknowledged a
+       frame larger than ``cwnd`` is still granted (TCP chapter, Sending;
+       Storage link chapter, Ready and credits).
+     - Connection state bench ``grant_bounded_by_cwnd``, passing, seen to
+       fail before the fix
+   * - U15
+     - Retransmitted segments counted a resend when its ring read was
+       requested, so a resend whose read ended with an error after an SDRAM
+       reset was counted although it never left.
+     - minor
+     - Fixed. ``tx_scheduler`` pulses ``resent`` when a resent segment's
+       last word is taken by the MAC, and the statistics count that pulse.
+     - Scheduler bench ``retransmission_from_ring`` (checks the pulse at
+       the unit), passing
+   * - U16
+     - After a retransmission timeout, rule 1 could take a slot for the
+       segment at ``SND.UNA`` just before the timeout's own retransmission
+       request took a second slot for it, and both left.
+     - minor
+     - Fixed. A retransmission request whose connection has a busy slot at
+       the same sequence number takes no slot and does not wait for one
+       (tx_scheduler chapter, Retransmission).
+     - Scheduler bench ``timeout_request_behind_go_back``, passing, seen to
+       fail before the fix
