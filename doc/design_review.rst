@@ -330,9 +330,9 @@ record yet.
      - Fixed. While data is unacknowledged a frame is granted only if it
        also fits ``cwnd`` beyond the unacknowledged and granted bytes, and
        the reopen check uses the same rule, so every granted byte can be
-       sent and a silent host holds no TXB. With nothing unacknowledged a
-       frame larger than ``cwnd`` is still granted (TCP chapter, Sending;
-       Storage link chapter, Ready and credits).
+       sent and a silent host holds no TXB. With nothing unacknowledged or
+       granted a frame larger than ``cwnd`` is still granted (TCP chapter,
+       Sending; Storage link chapter, Ready and credits).
      - Connection state bench ``grant_bounded_by_cwnd``, passing, seen to
        fail before the fix
    * - U15

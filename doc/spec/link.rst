@@ -265,8 +265,8 @@ congestion window in the same way. A connection whose host stops
 acknowledging therefore holds no TXB blocks beyond what it may still send,
 and after a timeout it holds none, so the other connections of the port
 keep the port's rate. A frame larger than the congestion window is granted
-once nothing is unacknowledged, so a connection in backoff still makes
-progress. A connection may hold two granted frames that have not arrived
+once nothing is unacknowledged or granted, so a connection in backoff still
+makes progress. A connection may hold two granted frames that have not arrived
 when its port has at least 18 blocks free after the grant, and one
 otherwise. Grants go round robin over connections that have an announced
 frame, and Credit messages are sent ahead of queued Command messages on the

@@ -218,7 +218,7 @@ granted the frame, and a frame of payload length *L* is granted only when
 
     (SND.MAX - SND.UNA) + R + L + 32 <= SND.WND
 
-and, unless ``SND.MAX`` = ``SND.UNA``,
+and, unless ``SND.MAX`` = ``SND.UNA`` and *R* = 0,
 
     (SND.MAX - SND.UNA) + R + L + 32 <= cwnd
 
@@ -226,9 +226,9 @@ where *R* counts the bytes of frames granted on the connection and not yet
 fully sent (each counted as *L* + 32). Every granted byte can then be sent
 without waiting for an acknowledgement, so a host that stops acknowledging
 holds no part of the port's transmit buffer once its segments have left.
-With nothing unacknowledged the congestion window does not apply, because
-a frame larger than ``cwnd`` after a timeout would otherwise never be
-granted. A refused grant closes the connection's window: the refused length
+With nothing unacknowledged and nothing granted the congestion window does
+not apply, because a frame larger than ``cwnd`` after a timeout would
+otherwise never be granted. A refused grant closes the connection's window: the refused length
 is kept, the credit manager and the capsule queue are told that the window
 is closed, and they are told that it is open again as soon as both
 conditions hold for that length.

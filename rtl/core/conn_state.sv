@@ -176,7 +176,7 @@ module conn_state
   typedef enum logic [4:0] {
     P_OFF, P_WGT, P_FIT, P_UNA, P_MAX, P_NXT, P_REC, P_FLT, P_FLT1, P_WSAME, P_RTT,
     P_SLOW, P_AVOID, P_GROW, P_DEFL, P_TMR, P_GRANT, P_TXOFF, P_TXEND, P_TXMAX,
-    P_TXNEW, P_TXACK, P_OPEN, P_SYNACK, P_SYNREP, P_DELTA, P_GCWND, P_GFLT, P_OCWND, P_NONE = 5'd31
+    P_TXNEW, P_TXACK, P_OPEN, P_SYNACK, P_SYNREP, P_DELTA, P_GCWND, P_GIDLE, P_OCWND, P_OIDLE, P_NONE = 5'd31
   } pair_t;
 
   typedef enum logic [4:0] {
@@ -641,14 +641,14 @@ module conn_state
       PC_GRANT: ;
       PC_GRANT + 9'd1: begin i.a = F_FLAGS; i.y = Y_GRANT_FRAME; i.ld = 1; i.temp = 1; i.l = L_FL; end
       PC_GRANT + 9'd2: begin i.a = F_MSS; i.x = X_TEMP; i.y = Y_PDU; i.ld = 1; i.temp = 1; i.x_temp = 1; i.l = L_MSS; i.jc = B_NOT_LIVE; i.target = PC_FINISH; end
-      PC_GRANT + 9'd3: begin i.a = F_RESERVED; i.x = X_R; i.y = Y_TEMP; i.ld = 1; i.temp = 1; i.y_temp = 1; end
-      PC_GRANT + 9'd4: begin i.a = F_UNA; i.x = X_R; i.ld = 1; i.temp = 0; end
-      PC_GRANT + 9'd5: begin i.a = F_MAX; i.x = X_R; i.y = Y_TEMP; i.op = OP_SUB; i.ld = 1; i.temp = 0; i.y_temp = 0; end
-      PC_GRANT + 9'd6: begin i.x = X_TEMP; i.y = Y_TEMP; i.ld = 1; i.temp = 0; i.x_temp = 0; i.y_temp = 1; i.l = L_PAIR; i.pair = P_GFLT; end
+      PC_GRANT + 9'd3: begin i.a = F_UNA; i.x = X_R; i.ld = 1; i.temp = 0; end
+      PC_GRANT + 9'd4: begin i.a = F_MAX; i.x = X_R; i.y = Y_TEMP; i.op = OP_SUB; i.ld = 1; i.temp = 0; i.y_temp = 0; end
+      PC_GRANT + 9'd5: begin i.a = F_RESERVED; i.x = X_R; i.y = Y_TEMP; i.ld = 1; i.temp = 0; i.y_temp = 0; end
+      PC_GRANT + 9'd6: begin i.x = X_TEMP; i.y = Y_TEMP; i.ld = 1; i.temp = 0; i.x_temp = 0; i.y_temp = 1; i.l = L_PAIR; i.pair = P_GIDLE; end
       PC_GRANT + 9'd7: begin i.a = F_SND_WND; i.x = X_R; i.y = Y_TEMP; i.op = OP_SUB; i.y_temp = 0; end
       PC_GRANT + 9'd8: begin i.a = F_CWND; i.x = X_R; i.y = Y_TEMP; i.op = OP_SUB; i.y_temp = 0; i.l = L_PAIR; i.pair = P_GRANT; end
-      PC_GRANT + 9'd9: begin i.y = Y_TEMP; i.y_temp = 1; i.l = L_PAIR; i.pair = P_GCWND; end
-      PC_GRANT + 9'd10: begin i.y = Y_TEMP; i.y_temp = 1; end
+      PC_GRANT + 9'd9: begin i.l = L_PAIR; i.pair = P_GCWND; end
+      PC_GRANT + 9'd10: begin i.a = F_RESERVED; i.x = X_R; i.y = Y_TEMP; i.y_temp = 1; end
       PC_GRANT + 9'd11: begin i.y = Y_GRANT_FRAME; i.c = G_GRANTED; i.wr = 1; i.wf = F_RESERVED; end
       PC_GRANT + 9'd12: begin i.c = G_REFUSED; i.wr = 1; i.wf = F_WANTED; i.jc = B_TRUE; i.target = PC_EPILOGUE; end
       PC_GRANT + 9'd13: ;
@@ -916,7 +916,7 @@ module conn_state
       PC_MORE + 9'd6: begin i.x_temp = 1; i.l = L_CLEN; i.jc = B_NOT_OPEN_CHECK; i.target = PC_TAIL; end
       PC_MORE + 9'd7: ;
       PC_OPEN: begin i.a = F_RESERVED; i.x = X_R; i.y = Y_TEMP; i.ld = 1; i.temp = 1; i.y_temp = 1; end
-      PC_OPEN + 9'd1: begin i.a = F_WANTED; i.x = X_R; i.y = Y_TEMP; i.ld = 1; i.temp = 1; i.y_temp = 1; end
+      PC_OPEN + 9'd1: begin i.a = F_WANTED; i.x = X_R; i.y = Y_TEMP; i.ld = 1; i.temp = 1; i.y_temp = 1; i.l = L_PAIR; i.pair = P_OIDLE; end
       PC_OPEN + 9'd2: begin i.x = X_TEMP; i.y = Y_PDU; i.ld = 1; i.temp = 1; i.x_temp = 1; end
       PC_OPEN + 9'd3: begin i.a = F_SND_WND; i.x = X_R; i.y = Y_TEMP; i.op = OP_SUB; i.y_temp = 1; end
       PC_OPEN + 9'd4: begin i.a = F_CWND; i.x = X_R; i.y = Y_TEMP; i.op = OP_SUB; i.y_temp = 1; i.l = L_PAIR; i.pair = P_OPEN; end
@@ -1197,9 +1197,9 @@ module conn_state
     acked_small = pair_negative[P_GROW];
     cwnd_over_acked = !pair_negative[P_DEFL] && !pair_zero[P_DEFL];
     timer_running = !pair_negative[P_TMR] && !pair_zero[P_TMR];
-    // the congestion window bounds a grant unless nothing is in flight, so
-    // that a frame larger than cwnd after a timeout is still granted
-    grant_fits = !pair_negative[P_GRANT] && (!pair_negative[P_GCWND] || pair_zero[P_GFLT]);
+    // the congestion window bounds a grant unless nothing is in flight or
+    // granted, so that a frame larger than cwnd after a timeout still goes
+    grant_fits = !pair_negative[P_GRANT] && (!pair_negative[P_GCWND] || pair_zero[P_GIDLE]);
     tx_moves_nxt = !pair_negative[P_TXOFF] && pair_negative[P_TXEND];
     tx_moves_max = !pair_negative[P_TXMAX] && !pair_zero[P_TXMAX];
     tx_new = pair_zero[P_TXNEW];
@@ -1713,7 +1713,7 @@ module conn_state
     end
 
     // a closed window reopens once the refused frame fits
-    open_now = need_open && !pair_negative[P_OPEN] && (!pair_negative[P_OCWND] || flight_zero);
+    open_now = need_open && !pair_negative[P_OPEN] && (!pair_negative[P_OCWND] || pair_zero[P_OIDLE]);
     if (open_now) begin
       n1.grant_closed = 1'b0;
       if (!n1.tx_blocked && n1.timer_kind == TIMER_PERSIST)

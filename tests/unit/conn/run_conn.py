@@ -110,7 +110,7 @@ PLANTS = {
     "head_room": ("conn_state", "control_full_query", r"    head_room = !control_full && !closed_full && !remove_full &&",
                   "    head_room = !closed_full && !remove_full &&"),
     "grant_cwnd": ("conn_state", "grant_bounded_by_cwnd",
-                   r"    grant_fits = !pair_negative[P_GRANT] && (!pair_negative[P_GCWND] || pair_zero[P_GFLT]);",
+                   r"    grant_fits = !pair_negative[P_GRANT] && (!pair_negative[P_GCWND] || pair_zero[P_GIDLE]);",
                    "    grant_fits = !pair_negative[P_GRANT];"),
     "grant_room": ("conn_state", "window_full_grant", r"      short_window <= |(pick_onehot & ANSWERED) && window_full;",
                    "      short_window <= 1'b0;"),

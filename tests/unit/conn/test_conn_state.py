@@ -215,15 +215,15 @@ async def grant_window_and_persist(dut):
 @cocotb.test(timeout_time=20000, timeout_unit="us")
 async def grant_bounded_by_cwnd(dut):
     """While data is in flight a frame is granted only within cwnd, so a host that stops
-    acknowledging holds no TXB blocks beyond what may be sent to it. With nothing in flight a
-    frame larger than cwnd is still granted."""
+    acknowledging holds no TXB blocks beyond what may be sent to it. With nothing in flight or
+    granted, a frame larger than cwnd is still granted."""
     h = Harness(dut)
     await h.start()
     conn, iss = await h.open(mss=536)
     await h.send("grant", conn=conn, length=2048)
     assert (await h.wait_for("answer"))[0]["granted"] == 1
-    await h.send("tx", conn=conn, seq=iss + 1, length=536, ack=1001)
-    await h.send("grant", conn=conn, length=1024)
+    await h.send("tx", conn=conn, seq=iss + 1, length=2080, ack=1001, release_frame=1, release_length=2048)
+    await h.send("grant", conn=conn, length=2048)
     answer = await h.wait_for("answer")
     assert answer[0]["granted"] == 0, "frame beyond cwnd granted with data in flight"
     window = await h.wait_for("window")
@@ -236,11 +236,13 @@ async def grant_bounded_by_cwnd(dut):
     assert not h.take("window"), "window reopened with data in flight beyond cwnd"
 
     # everything acknowledged: cwnd is 2 SMSS, below the frame, and the frame goes
-    await h.segment(conn=conn, lookup_hit=1, seq=1001, ack=iss + 537, ack_flag=1, window=65535)
+    await h.segment(conn=conn, lookup_hit=1, seq=1001, ack=iss + 2081, ack_flag=1, window=65535)
     window = await h.wait_for("window")
     assert window[0] == {**window[0], "conn": conn, "open": 1}, window
-    await h.send("grant", conn=conn, length=1024)
+    await h.send("grant", conn=conn, length=2048)
     assert (await h.wait_for("answer"))[0]["granted"] == 1, "frame refused with nothing in flight"
+    await h.send("grant", conn=conn, length=2048)
+    assert (await h.wait_for("answer"))[0]["granted"] == 0, "second frame beyond cwnd granted"
 
 
 @cocotb.test(timeout_time=20000, timeout_unit="us")
