@@ -260,15 +260,14 @@ frames of different connections in any order.
 The image grants a frame only when its port's TXB has the frame's blocks
 free, and only when every byte of the frame's PDU fits the connection's send
 window beyond every byte already queued or granted for that connection.
-While the connection has unacknowledged data, the frame must also fit its
-congestion window in the same way. A connection whose host stops
-acknowledging therefore holds no TXB blocks beyond what it may still send,
-and after a timeout it holds none, so the other connections of the port
-keep the port's rate. A frame larger than the congestion window is granted
-once nothing is unacknowledged or granted, so a connection in backoff still
-makes progress. A connection may hold two granted frames that have not arrived
-when its port has at least 18 blocks free after the grant, and one
-otherwise. Grants go round robin over connections that have an announced
+Unless the connection has nothing unacknowledged and nothing granted, the
+frame must also fit its congestion window in the same way. A connection
+whose host stops acknowledging therefore holds no TXB blocks beyond what it
+may still send, and the other connections of the port keep the port's
+rate. A connection in backoff still makes progress, because a frame larger
+than its congestion window is granted once the connection is idle. A
+connection may hold two granted frames that have not arrived when its port
+has at least 18 blocks free after the grant, and one otherwise. Grants go round robin over connections that have an announced
 frame, and Credit messages are sent ahead of queued Command messages on the
 return pair. A connection whose next frame does not fit its windows is
 skipped until the connection reports that they have opened.

@@ -298,10 +298,10 @@ The array announces each frame with Ready, and the credit manager grants
 frames one at a time, in announced order per connection, with the rules of
 the storage link chapter. In short, a frame is granted only when its blocks
 are free and its whole PDU fits the connection's send window beyond every
-byte already queued or granted, and also its congestion window while data
-is unacknowledged. A connection may hold two granted frames
-that have not arrived when 18 blocks stay free after the grant, and one
-otherwise. Grants go round robin over connections with an announced frame,
+byte already queued or granted, and also its congestion window unless the
+connection has nothing unacknowledged or granted. A connection may hold two
+granted frames that have not arrived when 18 blocks stay free after the
+grant, and one otherwise. Grants go round robin over connections with an announced frame,
 and Credit messages go ahead of queued Command messages on the return pair.
 A connection whose next frame does not fit its windows is skipped until they
 open, and it then also stops counting in the forwarding budget as described

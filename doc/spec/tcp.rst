@@ -228,10 +228,10 @@ without waiting for an acknowledgement, so a host that stops acknowledging
 holds no part of the port's transmit buffer once its segments have left.
 With nothing unacknowledged and nothing granted the congestion window does
 not apply, because a frame larger than ``cwnd`` after a timeout would
-otherwise never be granted. A refused grant closes the connection's window: the refused length
-is kept, the credit manager and the capsule queue are told that the window
-is closed, and they are told that it is open again as soon as both
-conditions hold for that length.
+otherwise never be granted. A refused grant closes the connection's window:
+the refused length is kept, the credit manager and the capsule queue are
+told that the window is closed, and they are told that it is open again as
+soon as both conditions hold for that length.
 
 Persist timer
 -------------
