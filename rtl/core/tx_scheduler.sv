@@ -595,7 +595,11 @@ module tx_scheduler
   logic offer_open;
   logic control_repeat;
 
-  // a request for a segment that a slot already fetches needs no slot of its own
+  // A go-back decided just ahead of a timeout's request already fetches the
+  // segment at SND.UNA, and both would leave, so such a request takes no slot
+  // and does not wait for one. 20 bits tell apart any two sequence numbers
+  // that the ring holds. The slot may be freed before the decision, but only
+  // once its segment has left.
   assign control_repeat = slot_state[0] != SLOT_FREE && slot_conn[0] == control.conn &&
                           slot_seq[0][19:0] == control.seq[19:0] ||
                           slot_state[1] != SLOT_FREE && slot_conn[1] == control.conn &&
@@ -704,14 +708,6 @@ module tx_scheduler
                       MSS_LIMIT : request_held.length[11:0];
 
     want <= (want_large || want_low > front_context.mss) ? front_context.mss : want_low;
-
-    // a go-back decided just ahead of a timeout's request already fetches
-    // the segment at SND.UNA, and both would leave. 20 bits tell apart any
-    // two sequence numbers that the ring holds.
-    fetch_repeat <= slot_state[0] != SLOT_FREE && slot_conn[0] == front_conn &&
-                    slot_seq[0][19:0] == request_held.seq[19:0] ||
-                    slot_state[1] != SLOT_FREE && slot_conn[1] == front_conn &&
-                    slot_seq[1][19:0] == request_held.seq[19:0];
 
     eligible <= usable_fits || (flight_zero && !usable_zero);
     send_length <= usable_fits ? want : front_context.usable[10:0];
@@ -914,6 +910,7 @@ module tx_scheduler
             if (control_offer) begin
               source <= SOURCE_CONTROL;
               request_held <= control;
+              fetch_repeat <= control_repeat;
               use_next <= control.kind == CONTROL_ACK || control.kind > CONTROL_RETRANSMIT;
               front_conn <= control.conn;
               need_query <= !(control.kind == CONTROL_RST && control.quiet) &&
