@@ -86,6 +86,8 @@ module capsule_queue
   output logic        delivered_ready,
 
   output logic        pool_error,
+  output logic [PORTS-1:0] header_digest_error,
+  output logic [PORTS-1:0] data_digest_error,
   output logic        ready
 );
 
@@ -128,6 +130,7 @@ module capsule_queue
     .free_valid, .free_chunk, .free_pop,
     .event_valid, .event_ready, .event_out(rx_event),
     .control_valid, .control_conn, .control_dead, .control_ready,
+    .header_digest_error, .data_digest_error,
     .ready(rx_ready_init)
   );
 

@@ -37,6 +37,9 @@ module capsule_queue_rx
   input  logic        control_dead,
   output logic        control_ready,
 
+  output logic [PORTS-1:0] header_digest_error,
+  output logic [PORTS-1:0] data_digest_error,
+
   output logic        ready
 );
 
@@ -292,6 +295,16 @@ module capsule_queue_rx
 
   assign check_bad = check_digest && (check_crc ^ check_received) != 32'hffffffff;
   assign check_go = check_pending && !event_valid;
+
+  // digest errors for the statistics
+  always_ff @(posedge clk)
+    if (rst) begin
+      header_digest_error <= '0;
+      data_digest_error <= '0;
+    end else begin
+      header_digest_error <= (check_go && check_bad && check_header) ? PORTS'(1) << port : '0;
+      data_digest_error <= (check_go && check_bad && !check_header) ? PORTS'(1) << port : '0;
+    end
 
   // pool writes
   logic writes_pool;

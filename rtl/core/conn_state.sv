@@ -67,6 +67,8 @@ module conn_state
   input  local_t reuse_conn,
   output logic reuse_ready,
 
+  output logic [7:0] open_count,
+
   output logic busy
 );
 
@@ -368,8 +370,9 @@ module conn_state
       init_walked <= 1'b0;
       init_done <= 1'b0;
     end else begin
+      // a segment taken while the port is down can open a tcb behind the sweep
       link_down_seen <= link_down;
-      if (link_down && !link_down_seen)
+      if (link_down && (!link_down_seen || source_load[SRC_SEGMENT]))
         pending_phy <= 1'b1;
       if (ring_lost)
         pending_ring <= 1'b1;
@@ -461,6 +464,18 @@ module conn_state
         free_head_wrap <= free_head_wrap + 1'b1;
     end
   end
+
+  // tcbs in use. N minus the free count is the pointer difference with its
+  // top bit inverted, because N is a power of two.
+  logic [INDEX_BITS:0] free_difference;
+
+  assign free_difference = free_head_wrap - free_tail_wrap;
+
+  always_ff @(posedge clk)
+    if (rst)
+      open_count <= '0;
+    else
+      open_count <= init_done ? 8'({!free_difference[INDEX_BITS], free_difference[INDEX_BITS-1:0]}) : '0;
 
   // output fifos
   logic control_full, window_full, closed_full, remove_full;

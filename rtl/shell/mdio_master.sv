@@ -1,6 +1,8 @@
 module mdio_master #(
   // core cycles per MDC half period, 90 MHz / 36 = 2.5 MHz
-  parameter int HALF_PERIOD = 18
+  parameter int HALF_PERIOD = 18,
+  // core cycles from one poll read to the next, 50 us at 90 MHz
+  parameter int POLL_CYCLES = 4500
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -15,6 +17,9 @@ module mdio_master #(
   output logic        response_valid,
   output logic [15:0] response_data,
 
+  // BMSR link status of PHY addresses 0 and 1 from the last poll read
+  output logic [1:0]  phy_link_down,
+
   output logic        mdc,
   output logic        mdio_out,
   output logic        mdio_oe,
@@ -28,6 +33,8 @@ module mdio_master #(
   localparam int DATA_FIRST = 48;
 
   localparam int DIVIDER_BITS = $clog2(HALF_PERIOD);
+  localparam int POLL_BITS = $clog2(POLL_CYCLES);
+  localparam logic [4:0] BMSR = 5'd1;
 
   logic [DIVIDER_BITS-1:0] divider;
   logic [6:0] bit_count;
@@ -35,10 +42,24 @@ module mdio_master #(
   logic busy;
   logic reading;
   logic mdio_sampled;
+  logic [POLL_BITS-1:0] poll_timer;
+  logic poll_due;
+  logic polling;
+  logic poll_address;
 
   sync_bit mdio_sync (.clk(clk), .rst(rst), .d(mdio_in), .q(mdio_sampled));
 
   assign request_ready = !busy;
+  assign poll_due = poll_timer == '0;
+
+  // poll timer, restarted by each poll read
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      poll_timer <= '0;
+    else if (!busy && !request_valid && poll_due)
+      poll_timer <= POLL_BITS'(POLL_CYCLES - 1);
+    else if (!poll_due)
+      poll_timer <= poll_timer - 1'b1;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -52,6 +73,9 @@ module mdio_master #(
       mdio_oe <= 1'b0;
       response_valid <= 1'b0;
       response_data <= '0;
+      polling <= 1'b0;
+      poll_address <= 1'b0;
+      phy_link_down <= '0;
     end else begin
       response_valid <= 1'b0;
       if (!busy) begin
@@ -60,9 +84,18 @@ module mdio_master #(
         if (request_valid) begin
           busy <= 1'b1;
           reading <= !request_write;
+          polling <= 1'b0;
           bit_count <= '0;
           shift <= {31'h7fffffff, 2'b01, request_write ? 2'b01 : 2'b10,
                     request_phy, request_register, 2'b10, request_data, 1'b1};
+          mdio_out <= 1'b1;
+          mdio_oe <= 1'b1;
+        end else if (poll_due) begin
+          busy <= 1'b1;
+          reading <= 1'b1;
+          polling <= 1'b1;
+          bit_count <= '0;
+          shift <= {31'h7fffffff, 2'b01, 2'b10, 4'd0, poll_address, BMSR, 2'b10, 16'hffff, 1'b1};
           mdio_out <= 1'b1;
           mdio_oe <= 1'b1;
         end
@@ -85,7 +118,13 @@ module mdio_master #(
           if (bit_count == 7'(FRAME_BITS)) begin
             busy <= 1'b0;
             mdio_oe <= 1'b0;
-            response_valid <= 1'b1;
+            response_valid <= !polling;
+          end
+
+          // link status is latching low, so one low read counts as down
+          if (bit_count == 7'(FRAME_BITS) && polling) begin
+            phy_link_down[poll_address] <= !response_data[2];
+            poll_address <= !poll_address;
           end
         end
       end

@@ -10,11 +10,17 @@ module plasencia_core
   input  logic        rst_core,
   input  config_t     settings,
   input  logic [3:0]  rx_clock_lost,
+  input  logic [3:0]  port_up,
 
   output logic [15:0] connections_per_port,
   output logic [7:0]  ring_bits,
   output logic [15:0] window_default,
   output logic        small_rings,
+
+  // connection counts and digest errors for the statistics
+  output logic [3:0][7:0] open_connections,
+  output logic [3:0]  header_digest_error,
+  output logic [3:0]  data_digest_error,
 
   // ethernet streams
   input  logic [PORTS-1:0][63:0] rx_data,
@@ -276,8 +282,19 @@ module plasencia_core
     .delivered_bytes(delivered_bytes),
     .delivered_ready(delivered_ready),
     .pool_error(),
+    .header_digest_error(header_digest_error),
+    .data_digest_error(data_digest_error),
     .ready(capsule_ready_all)
   );
+
+  // a port that is down or disabled takes no frame, and its connections are ended
+  logic [PORTS-1:0] port_down;
+
+  always_ff @(posedge clk_core)
+    if (rst_core)
+      port_down <= '1;
+    else
+      port_down <= rx_clock_lost | ~port_up | ~settings.port_enable;
 
   // per-port pipelines
 
@@ -294,6 +311,18 @@ module plasencia_core
 
     assign mac_word = '{data: rx_data[port], keep: rx_keep[port], sof: rx_sof[port], eof: rx_eof[port]};
 
+    // whole frames only, decided at the first word
+    logic frame_taken, take, parser_ready;
+
+    assign take = rx_sof[port] ? !port_down[port] : frame_taken;
+    assign rx_ready[port] = !take || parser_ready;
+
+    always_ff @(posedge clk_core)
+      if (rst_core)
+        frame_taken <= 1'b0;
+      else if (rx_valid[port] && rx_ready[port] && rx_sof[port])
+        frame_taken <= !port_down[port];
+
     rx_parser #(
       .PORT(2'(port))
     ) parser (
@@ -302,10 +331,10 @@ module plasencia_core
       .port_mac(settings.port_mac[port]),
       .port_ip(settings.port_ip[port]),
       .listen_port(settings.listen_port),
-      .in_valid(rx_valid[port]),
+      .in_valid(rx_valid[port] && take),
       .in_word(mac_word),
       .in_error(rx_error[port]),
-      .in_ready(rx_ready[port]),
+      .in_ready(parser_ready),
       .segment_valid(segment_valid),
       .segment(segment),
       .segment_ready(segment_ready),
@@ -344,7 +373,7 @@ module plasencia_core
       .clk(clk_core),
       .rst(rst_core),
       .config_in(tcp_settings),
-      .link_down(rx_clock_lost[port] || !settings.port_enable[port]),
+      .link_down(port_down[port]),
       .ring_lost(ring_lost || ring_error_valid),
       .segment_valid(segment_valid),
       .segment(segment),
@@ -392,6 +421,7 @@ module plasencia_core
       .reuse_valid(reuse_valid[port]),
       .reuse_conn(reuse_conn[port]),
       .reuse_ready(reuse_ready[port]),
+      .open_count(open_connections[port]),
       .busy(conn_busy)
     );
 

@@ -43,12 +43,18 @@ module plasencia_shell
   output logic        rst_core,
   output config_t     settings,
   output logic [3:0]  rx_clock_lost,
+  output logic [3:0]  port_up,
 
   // identification and ring geometry, constants of the core
   input  logic [15:0] connections_per_port,
   input  logic [7:0]  ring_bits,
   input  logic [15:0] window_default,
   input  logic        small_rings,
+
+  // connection counts and digest errors of the core
+  input  logic [3:0][7:0] open_connections,
+  input  logic [3:0]  header_digest_error,
+  input  logic [3:0]  data_digest_error,
 
   // ethernet streams
   output logic [PORTS-1:0][63:0] rx_data,
@@ -223,6 +229,8 @@ module plasencia_shell
   );
 
   // mdio, one master a side
+  logic [3:0] phy_link_down;
+
   for (genvar side = 0; side < 2; side++) begin : management
     logic mdio_out, mdio_oe;
 
@@ -239,6 +247,7 @@ module plasencia_shell
       .request_data(mdio_request_data),
       .response_valid(mdio_response_valid[side]),
       .response_data(mdio_response_data[side]),
+      .phy_link_down(phy_link_down[2*side +: 2]),
       .mdc(mdc[side]),
       .mdio_out(mdio_out),
       .mdio_oe(mdio_oe),
@@ -442,15 +451,23 @@ module plasencia_shell
     assign tx_frame_event[port] = tx_frames != tx_frames_last;
   end
 
+  // a port is up while its in-band status and its last BMSR read both show link
+  always_ff @(posedge clk_core)
+    if (rst_core)
+      port_up <= '0;
+    else
+      port_up <= port_link_up & ~phy_link_down;
+
   // status and statistics
   always_comb begin
     status = '0;
-    status.port_link_up = port_link_up;
+    status.port_link_up = port_up;
     status.rx_clock_lost = rx_clock_lost;
     status.link_up = link_up;
     status.link_epoch = link_epoch;
     status.link_slots = slots_count;
     status.sdram_ready = sdram_ready;
+    status.open_connections = open_connections;
 
     // each retransmission reads its bytes back from the ring
     stat_event = '0;
@@ -459,6 +476,8 @@ module plasencia_shell
     stat_event.rx_overflow = rx_overflow_event;
     stat_event.tx_frame = tx_frame_event;
     stat_event.retransmit = fetch_valid & fetch_ready;
+    stat_event.header_digest_error = header_digest_error;
+    stat_event.data_digest_error = data_digest_error;
     stat_event.link_crc_error = link_retrain && loss_cause[LOSS_CRC];
     stat_event.retrain = link_retrain;
     stat_event.router_reject = frame_reject;

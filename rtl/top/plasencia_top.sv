@@ -44,6 +44,10 @@ module plasencia_top
   logic rst_core;
   config_t settings;
   logic [3:0] rx_clock_lost;
+  logic [3:0] port_up;
+  logic [3:0][7:0] open_connections;
+  logic [3:0] header_digest_error;
+  logic [3:0] data_digest_error;
   logic [15:0] connections_per_port;
   logic [7:0] ring_bits;
   logic [15:0] window_default;
@@ -170,10 +174,14 @@ module plasencia_top
     .rst_core(rst_core),
     .settings(settings),
     .rx_clock_lost(rx_clock_lost),
+    .port_up(port_up),
     .connections_per_port(connections_per_port),
     .ring_bits(ring_bits),
     .window_default(window_default),
     .small_rings(small_rings),
+    .open_connections(open_connections),
+    .header_digest_error(header_digest_error),
+    .data_digest_error(data_digest_error),
     .rx_data(rx_data),
     .rx_keep(rx_keep),
     .rx_sof(rx_sof),
@@ -264,10 +272,14 @@ module plasencia_top
     .rst_core(rst_core),
     .settings(settings),
     .rx_clock_lost(rx_clock_lost),
+    .port_up(port_up),
     .connections_per_port(connections_per_port),
     .ring_bits(ring_bits),
     .window_default(window_default),
     .small_rings(small_rings),
+    .open_connections(open_connections),
+    .header_digest_error(header_digest_error),
+    .data_digest_error(data_digest_error),
     .rx_data(rx_data),
     .rx_keep(rx_keep),
     .rx_sof(rx_sof),
