@@ -1,8 +1,6 @@
 module mdio_master #(
   // core cycles per MDC half period, 90 MHz / 36 = 2.5 MHz
-  parameter int HALF_PERIOD = 18,
-  // core cycles from one poll read to the next, 50 us at 90 MHz
-  parameter int POLL_CYCLES = 4500
+  parameter int HALF_PERIOD = 18
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -33,7 +31,6 @@ module mdio_master #(
   localparam int DATA_FIRST = 48;
 
   localparam int DIVIDER_BITS = $clog2(HALF_PERIOD);
-  localparam int POLL_BITS = $clog2(POLL_CYCLES);
   localparam logic [4:0] BMSR = 5'd1;
 
   logic [DIVIDER_BITS-1:0] divider;
@@ -42,24 +39,12 @@ module mdio_master #(
   logic busy;
   logic reading;
   logic mdio_sampled;
-  logic [POLL_BITS-1:0] poll_timer;
-  logic poll_due;
   logic polling;
   logic poll_address;
 
   sync_bit mdio_sync (.clk(clk), .rst(rst), .d(mdio_in), .q(mdio_sampled));
 
   assign request_ready = !busy;
-  assign poll_due = poll_timer == '0;
-
-  // poll timer, restarted by each poll read
-  always_ff @(posedge clk or posedge rst)
-    if (rst)
-      poll_timer <= '0;
-    else if (!busy && !request_valid && poll_due)
-      poll_timer <= POLL_BITS'(POLL_CYCLES - 1);
-    else if (!poll_due)
-      poll_timer <= poll_timer - 1'b1;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -90,7 +75,8 @@ module mdio_master #(
                     request_phy, request_register, 2'b10, request_data, 1'b1};
           mdio_out <= 1'b1;
           mdio_oe <= 1'b1;
-        end else if (poll_due) begin
+        end else begin
+          // the BMSR of PHY 0 and 1 is read whenever no command waits
           busy <= 1'b1;
           reading <= 1'b1;
           polling <= 1'b1;

@@ -24,6 +24,7 @@ module tb_mdio_master;
   logic [15:0] request_data = '0;
   logic response_valid;
   logic [15:0] response_data;
+  logic [1:0] phy_link_down;
   logic mdc;
   logic mdio_out;
   logic mdio_oe;
@@ -39,7 +40,7 @@ module tb_mdio_master;
     .request_write(request_write), .request_phy(request_phy),
     .request_register(request_register), .request_data(request_data),
     .response_valid(response_valid), .response_data(response_data),
-    .mdc(mdc), .mdio_out(mdio_out), .mdio_oe(mdio_oe), .mdio_in(mdio)
+    .phy_link_down(phy_link_down), .mdc(mdc), .mdio_out(mdio_out), .mdio_oe(mdio_oe), .mdio_in(mdio)
   );
 
   // clause 22 PHY at address 1, 300 ns worst output delay is modelled as 150
@@ -51,10 +52,12 @@ module tb_mdio_master;
   logic [15:0] shift_in;
   logic [15:0] shift_out;
   logic phy_fault = 1'b0;
+  integer status_reads [2] = '{0, 0};
 
   initial begin
     for (int i = 0; i < 32; i++)
       registers[i] = 16'h0000;
+    registers[1] = 16'h796d;
     registers[2] = 16'h0141;
     registers[3] = 16'h0dd1;
     phy_fault = $test$plusargs("phy_fault");
@@ -73,6 +76,8 @@ module tb_mdio_master;
       if (position < 14)
         header[13 - position] = mdio;
       position = position + 1;
+      if (position == 14 && header[11:10] == 2'b10 && header[4:0] == 5'd1)
+        status_reads[header[5]] = status_reads[header[5]] + 1;
       if (position == 14 && header[11:10] == 2'b10 && header[9:5] == PHY_ADDRESS) begin
         // read: drive the turnaround zero and the data after this edge
         shift_out = registers[header[4:0]] ^ (phy_fault ? 16'h0100 : 16'h0000);
@@ -126,8 +131,27 @@ module tb_mdio_master;
     if (mdio_oe && phy_oe)
       fail("MDIO driven from both ends");
 
+  // a response only for each request
+  integer requests = 0;
+  integer responses = 0;
+
+  always @(posedge clk) begin
+    if (request_valid && request_ready && !rst)
+      requests = requests + 1;
+    if (response_valid)
+      responses = responses + 1;
+  end
+
+  // one MDIO frame is 65 MDC periods of 36 cycles
+  localparam int FRAME_CYCLES = 65 * 36;
+
+  task automatic wait_frames(input integer count);
+    repeat (count * FRAME_CYCLES + 8) @(posedge clk);
+  endtask
+
   task automatic access(input logic write, input logic [4:0] phy, input logic [4:0] register,
                         input logic [15:0] data, output logic [15:0] result);
+    integer waited;
     begin
       request_valid <= 1'b1;
       request_write <= write;
@@ -135,8 +159,13 @@ module tb_mdio_master;
       request_register <= register;
       request_data <= data;
       @(posedge clk);
-      while (!request_ready)
+      waited = 0;
+      while (!request_ready) begin
         @(posedge clk);
+        waited = waited + 1;
+      end
+      if (waited > FRAME_CYCLES)
+        fail($sformatf("request waited %0d cycles behind the poll", waited));
       request_valid <= 1'b0;
       @(posedge clk);
       while (!response_valid)
@@ -181,6 +210,28 @@ module tb_mdio_master;
     access(1'b0, 5'd7, 5'd2, 16'h0000, value);
     if (value !== 16'hffff)
       fail($sformatf("absent PHY read %h, expected ffff", value));
+    if (responses != requests)
+      fail($sformatf("%0d responses to %0d requests", responses, requests));
+
+    // link poll between requests, an absent PHY reads all ones and counts as up
+    wait_frames(3);
+    if (phy_link_down !== 2'b00)
+      fail($sformatf("link down %b with the link up", phy_link_down));
+    if (status_reads[0] == 0 || status_reads[1] == 0)
+      fail($sformatf("status reads %0d and %0d, both PHYs must be polled", status_reads[0], status_reads[1]));
+    registers[1] = 16'h7949;
+    wait_frames(3);
+    if (phy_link_down !== 2'b10)
+      fail($sformatf("link down %b after PHY 1 lost link", phy_link_down));
+    access(1'b0, PHY_ADDRESS, 5'd2, 16'h0000, value);
+    if (value !== 16'h0141)
+      fail($sformatf("register 2 read %h between polls, expected 0141", value));
+    registers[1] = 16'h796d;
+    wait_frames(3);
+    if (phy_link_down !== 2'b00)
+      fail($sformatf("link down %b after PHY 1 regained link", phy_link_down));
+    if (responses != requests)
+      fail($sformatf("%0d responses to %0d requests with the poll", responses, requests));
 
     if (errors == 0)
       $display("PASS tb_mdio_master");
@@ -190,7 +241,7 @@ module tb_mdio_master;
   end
 
   initial begin
-    #500000;
+    #2000000;
     $fatal(1, "FAIL tb_mdio_master: time-out");
   end
 
