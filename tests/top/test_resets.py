@@ -239,15 +239,27 @@ async def test_link_right_reset_first_cycle(dut):
 # phy loss: link-down status seen over MDIO, the port disabled by the management controller
 
 async def phy_down(top, port):
+    # the link status ends the port's connections, and the poll may hold the bus for one frame
     top.bench.phys[port].set_link(False)
+    top.board.port_down(port)
     await top.bench.wait(2)
     bus, address = port // 2, port % 2
     await top.registers.write("MDIO_COMMAND", (bus << 27) | (address << 21) | (1 << 16))
-    await top.bench.wait(40)
+    await top.bench.wait(60)
     result = await top.registers.read("MDIO_RESULT")
+    assert not result & 0x10000, "MDIO command still busy after 60 us"
     assert not result & 0x4, f"BMSR {result & 0xFFFF:#06x} still shows link up"
     await top.registers.write(0x010C + 16 * port, 0)
-    top.board.port_down(port)
+
+
+async def phy_up(top, port):
+    # STATUS shows the port up once the poll has read the BMSR with link
+    top.bench.phys[port].set_link(True)
+    for _ in range(40):
+        if await top.registers.read("STATUS") >> port & 1:
+            return
+        await top.bench.wait(5)
+    raise AssertionError(f"STATUS shows port {port} down 200 us after its link came back")
 
 
 @cocotb.test(timeout_time=400, timeout_unit="ms")
@@ -258,7 +270,7 @@ async def test_phy_loss_mid_traffic(dut):
     await phy_down(top, 3)
     outcomes = await settle(top, tasks, expect_errors=True, lost=[3])
     assert outcomes[:3] == ["done"] * 3, f"other ports disturbed: {outcomes}"
-    top.bench.phys[3].set_link(True)
+    await phy_up(top, 3)
     await top.registers.write(0x010C + 16 * 3, 1)
     await reads_again(top)
     await top.finish()
@@ -270,7 +282,7 @@ async def test_phy_loss_first_cycle(dut):
     await top.bring_up()
     await top.open(0, 0)
     await phy_down(top, 0)
-    top.bench.phys[0].set_link(True)
+    await phy_up(top, 0)
     await top.registers.write(0x010C, 1)
     # a SYN right behind the enable
     await reads_again(top, ports=[0])

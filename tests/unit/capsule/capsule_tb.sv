@@ -97,6 +97,8 @@ module capsule_tb
   output logic            ready,
   output logic [7:0]      connections_per_port,
   output logic            pool_error,
+  output logic [3:0]      header_digest_error,
+  output logic [3:0]      data_digest_error,
   output logic [10:0]     free_chunks
 );
 
@@ -179,6 +181,7 @@ module capsule_tb
     .update_valid, .update_tag, .update_entry,
     .delivered_valid, .delivered_conn, .delivered_bytes, .delivered_ready,
     .pool_error,
+    .header_digest_error, .data_digest_error,
     .ready
   );
 

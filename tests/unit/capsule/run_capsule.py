@@ -42,6 +42,7 @@ PLANTS = {
     "chain": "broken_chain_flush",
     "fin_order": "fin_behind_last_capsule",
     "zero_read": "connect_over_budget",
+    "digest_count": "digest_error_events",
 }
 
 # tests that need the connection count of variant B

@@ -1,6 +1,6 @@
 """capsule_queue and frame_router unit tests."""
 import cocotb
-from cocotb.triggers import with_timeout
+from cocotb.triggers import ReadOnly, RisingEdge, with_timeout
 
 import pdu
 from harness import PLANT, Harness, parse_command
@@ -758,3 +758,33 @@ async def broken_chain_flush(dut):
     await harness.drain()
     await wait_commands(harness, 4)
     assert len(commands_of(harness, other)) == 4
+
+
+@cocotb.test()
+async def digest_error_events(dut):
+    harness = Harness(dut, seed=31)
+    await harness.start()
+    await harness.link_up()
+    counts = {"header": [0] * 4, "data": [0] * 4}
+
+    async def count():
+        while True:
+            await RisingEdge(dut.clk)
+            await ReadOnly()
+            for kind in counts:
+                bits = int(getattr(dut, f"{kind}_digest_error").value)
+                for port in range(4):
+                    counts[kind][port] += bits >> port & 1
+
+    cocotb.start_soon(count())
+    corrupt = PLANT != "digest_count"
+    data_conn, header_conn = conn_number(0, 3), conn_number(2, 5)
+    harness.send(0, data_conn, pdu.icreq(False, True))
+    harness.send(2, header_conn, pdu.icreq(True, True))
+    await harness.clocks(400)
+    harness.send(0, data_conn, reads(0x2B0, 1) + pdu.capsule(pdu.sqe(0x01, 0x2F1, 0x01, 8), bytes(8),
+                                                             data_digest=True, bad_data_digest=corrupt))
+    harness.send(2, header_conn, pdu.capsule(pdu.read_sqe(0x2C0, 4096), header_digest=True, data_digest=True,
+                                             bad_header_digest=corrupt))
+    await harness.drain(quiet=3000)
+    assert counts == {"header": [0, 0, 1, 0], "data": [1, 0, 0, 0]}, counts

@@ -287,6 +287,51 @@ async def resets_and_sweeps(dut):
 
 
 @cocotb.test(timeout_time=20000, timeout_unit="us")
+async def syn_while_down(dut):
+    """A SYN that reaches a port held down after its sweep is ended by a further sweep."""
+    h = Harness(dut)
+    await h.start()
+    dut.link_down.value = 1
+    await h.clocks(SWEEP_CYCLES)
+    h.take("control")
+    verdict = await h.segment(lookup_hit=0, seq=7000, syn=1, remote_mac=HOST_MAC, remote_ip=HOST_IP,
+                              remote_port=43000, local_port=4420)
+    assert verdict["deliver"] == 1, verdict
+    conn = verdict["conn"]
+    await h.clocks(SWEEP_CYCLES)
+    resets = [c for c in h.take("control") if c["kind"] == "RST"]
+    assert [(c["conn"], c["quiet"]) for c in resets] == [(conn, 1)], f"half-open tcb not ended: {resets}"
+    assert [r["conn"] for r in h.take("remove")] == [conn]
+    assert (await h.query(conn))["state"] == "FREE"
+    dut.link_down.value = 0
+
+
+@cocotb.test(timeout_time=20000, timeout_unit="us")
+async def open_count_follows_tcbs(dut):
+    """open_count is the number of tcbs in use, from the SYN to the free list."""
+    h = Harness(dut)
+    await h.start()
+    assert int(dut.open_count.value) == 0
+    opened = [await h.open(remote_port=44000 + i) for i in range(3)]
+    verdict = await h.segment(lookup_hit=0, seq=9000, syn=1, remote_mac=HOST_MAC, remote_ip=HOST_IP,
+                              remote_port=44100, local_port=4420)
+    assert verdict["deliver"] == 1
+    await h.clocks(4)
+    assert int(dut.open_count.value) == 4, f"open_count {int(dut.open_count.value)} with four tcbs in use"
+
+    # the sweep frees the half-open tcb at once, the others wait for their rst and release
+    dut.link_down.value = 1
+    await h.clocks(SWEEP_CYCLES)
+    dut.link_down.value = 0
+    assert int(dut.open_count.value) == 3, f"open_count {int(dut.open_count.value)} after the sweep"
+    for conn, iss in opened:
+        await h.send("tx", conn=conn, seq=iss + 1, length=0, rst=1)
+        await h.send("reuse", conn=conn)
+    await h.clocks(100)
+    assert int(dut.open_count.value) == 0, f"open_count {int(dut.open_count.value)} with every tcb free"
+
+
+@cocotb.test(timeout_time=20000, timeout_unit="us")
 async def table_full(dut):
     h = Harness(dut)
     await h.start()
