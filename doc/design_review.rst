@@ -294,3 +294,47 @@ record yet.
        raises ``pool_error`` (capsule_queue chapter, Flush).
      - Capsule queue unit bench ``broken_chain_flush``, passing, seen to
        fail before the fix
+   * - U5
+     - A PHY whose BMSR reads link down for 0.8 ms, or whose in-band status
+       shows link down, while RXC runs, leaves the port's connections open
+       and sends no Abort. No MDIO poll was built, and the in-band status
+       reached only ``STATUS``.
+     - serious
+     - Fixed. Each ``mdio_master`` reads the BMSR of its two PHYs in turn
+       whenever no ``MDIO_COMMAND`` operation waits, and a port whose
+       in-band status or last BMSR read shows link down is down, which
+       starts the PHY-loss sweep as a missing RXC does. ``STATUS`` [3:0]
+       shows the same link state (interface document, PHY status).
+     - MDIO master bench (``make mac-mdio``): poll of both addresses, link
+       down and up again, commands between poll reads, passing
+   * - U17
+     - A port whose ``PORT_CONTROL`` enable bit is clear answers ARP and
+       accepts SYNs, also after a reset before it is first enabled, and
+       those connections live while it stays disabled, because the
+       PHY-loss sweep starts only on a rising edge of ``link_down``.
+     - serious
+     - Fixed. A down or disabled port takes no frame, and a segment taken
+       while ``link_down`` is high queues one more sweep, so a SYN that was
+       in the parser when the port went down is ended too (conn_state
+       chapter, Timers).
+     - Connection state unit bench ``syn_while_down``, passing, seen to
+       fail with the extra sweep taken out (plant ``phy_resweep``)
+   * - U12
+     - A capsule answered with Transient Transport Error for a bad data
+       digest and one answered with C2HTermReq FES 03h for a bad header
+       digest leave both digest error counters at 0, because nothing drove
+       their events.
+     - minor
+     - Fixed. ``capsule_queue`` pulses ``header_digest_error`` or
+       ``data_digest_error`` for the port at each failed compare, from a
+       flip-flop, and the shell passes them to the counters.
+     - Capsule queue unit bench ``digest_error_events``, passing, seen to
+       fail with good digests (plant ``digest_count``)
+   * - U13
+     - ``OPEN_CONNECTIONS`` reads 0 with 3, 32 or 128 connections open on
+       a port, because nothing drove it.
+     - minor
+     - Fixed. Each ``conn_state`` gives its TCBs in use (``open_count``)
+       from a flip-flop, and the register shows them. A connection counts
+       until its TCB is free again (interface document, register map).
+     - Connection state unit bench ``open_count_follows_tcbs``, passing

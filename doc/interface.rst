@@ -150,7 +150,7 @@ Global registers
        ``pll_core`` locked, [15] ``pll_sdram`` locked, [23:16] epoch
      - RO
      - 0x0000E000 once the PLLs lock
-     - current state
+     - current state, port link as in PHY status below
    * - 0x0024
      - ``LINK_SLOTS``
      - [15:0]
@@ -162,7 +162,9 @@ Global registers
      - [8p+7:8p] for port p
      - RO
      - 0
-     - connections open on each port
+     - TCBs in use on each port. A connection counts from the SYN that
+       opens it until its TCB is free again, after its RST has left and its
+       Abort done has come.
    * - 0x0040
      - ``TCP_LISTEN_PORT``
      - [15:0]
@@ -235,7 +237,8 @@ Global registers
      - RW
      - 0
      - a write starts the operation on bus 0 (ports 0, 1) or 1 (ports 2, 3)
-       unless one is running; reads return the last command
+       unless one is running, after the poll read in progress on that bus;
+       reads return the last command
    * - 0x0084
      - ``MDIO_STATUS``
      - [15:0] read data, [16] busy, [17] counters ready
@@ -245,6 +248,34 @@ Global registers
 
 Values outside a stated range are stored as written, and the unit that uses
 the register then behaves as its chapter says for that value.
+
+PHY status
+~~~~~~~~~~
+
+Each MDIO bus polls the BMSR (register 1) of PHY addresses 0 and 1 in turn
+whenever no ``MDIO_COMMAND`` operation waits. Port p is PHY address p mod 2
+on bus p / 2, so the PHYs of ports 0 and 2 must be strapped to address 0
+and those of ports 1 and 3 to address 1. A read takes 65 MDC periods
+(26 us), so each PHY is read every 52 us, and an ``MDIO_COMMAND`` operation
+starts at most 26 us after it is written. The BMSR link status bit (bit 2)
+latches low, and a single read of 0 is taken as link down, so a short loss
+between two reads also counts. An address without a PHY reads 0xFFFF and
+shows link up.
+
+``STATUS`` bit p is 1 while the RGMII in-band status of port p shows link up
+(RXD bit 0 between frames) and the last BMSR read of its PHY showed link.
+It is 0 after a core reset until the first in-band status arrives, and
+the BMSR side counts as up until the first read. ``IRQ_STATUS`` bit p is set
+when ``STATUS`` bit p changes. A PHY must therefore send the in-band status
+between frames and answer clause 22 reads of the BMSR at its address.
+
+Port p is down while ``STATUS`` bit p is 0, while its receive clock is lost
+(``STATUS`` bit 4 + p) or while its ``PORT_CONTROL`` enable bit is 0. A down
+port takes no frame, answers no ARP request and accepts no SYN, and every
+connection of the port ends without a segment and with an Abort (Resets
+chapter, PHY loss). This also holds after a reset, before the port is first
+enabled. A frame whose first word was taken before the port went down is
+taken whole.
 
 Port registers
 ~~~~~~~~~~~~~~
@@ -285,7 +316,7 @@ Port p has its registers at 0x0100 + 0x10 p.
      - [0] enable
      - RW
      - 0
-     - port enabled
+     - port enabled. A disabled port is down (PHY status above).
 
 Statistics
 ~~~~~~~~~~
@@ -360,6 +391,9 @@ Register bus
      - both are counted (up to 3 a round)
    * - ``MDIO_COMMAND`` write while an operation runs
      - ignored, ``MDIO_STATUS`` still shows the running one
+   * - ``MDIO_COMMAND`` write while a poll read runs on its bus
+     - ``MDIO_STATUS`` shows busy at once, and the operation starts when
+       the read ends. Its result and done event are those of the operation.
    * - QSPI transfer during a core reset
      - reads show 0xFFFFFFFF, writes are lost, and a transfer that began
        before the reset ended is ignored to its end

@@ -797,6 +797,11 @@ RAM's output). Arrays marked [4] have one element per port.
      - out
      - pulse
      - a flush found a broken chunk chain (Aborts below)
+   * - ``header_digest_error``, ``data_digest_error``
+     - out
+     - 4 bits
+     - one-cycle pulse on the port's bit for each received digest that does
+       not match, one cycle after the compare, for the statistics
    * - ``ready``
      - out
      - 1 bit

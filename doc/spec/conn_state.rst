@@ -409,7 +409,11 @@ RTTVAR at once, and the RTO is recomputed from them at the next timer visit.
 Sweeps use the same walker. No input is ready until the init sweep has
 left the engine. A PHY-loss sweep starts on the rising edge of
 ``link_down``, and a ring-loss sweep on a ``ring_lost`` pulse. A sweep
-pending behind a running scan starts when the scan ends.
+pending behind a running scan starts when the scan ends. A segment taken
+while ``link_down`` is high queues one more PHY-loss sweep, because a SYN
+that was already in the parser when the port went down can open a TCB that
+the running sweep has passed. The sweep frees such a TCB like any other in
+SYN-RECEIVED.
 
 Interfaces
 ----------
@@ -431,7 +435,8 @@ types are those of the common package and of ``conn_state_pkg``.
    * - ``link_down``
      - in
      - level
-     - PHY receive clock missing or link down, synchronized to ``clk_core``
+     - port down (PHY receive clock missing, PHY link down or port
+       disabled), registered in ``clk_core``
    * - ``ring_lost``
      - in
      - pulse
@@ -494,6 +499,11 @@ types are those of the common package and of ``conn_state_pkg``.
      - local index
      - no command left (start the FIN), TCB may be reused after Abort
        done once its RST has left
+   * - ``open_count``
+     - out
+     - 8 bits
+     - TCBs not on the free list, registered, 0 until the init sweep has
+       left the engine
    * - ``busy``
      - out
      - level

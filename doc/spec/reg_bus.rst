@@ -96,7 +96,12 @@ MDIO
 ``MDIO_COMMAND`` starts one clause 22 operation on one of the two
 ``mdio_master`` units (bus 0 for ports 0 and 1, bus 1 for ports 2 and 3).
 A write while ``MDIO_STATUS`` shows busy is ignored. The result and the done
-event (``IRQ_STATUS`` bit 12) come with the master's response.
+event (``IRQ_STATUS`` bit 12) come with the master's response. Between
+operations each master reads the BMSR of PHY addresses 0 and 1 in turn and
+keeps the link bit of each (``phy_link_down``). A poll read gives no
+response, so it never reaches ``MDIO_STATUS``, and a request waits for the
+end of a poll read but is taken before the next. The register map (PHY
+status) gives the timing and how the result reaches ``STATUS``.
 
 Ports
 -----

@@ -72,12 +72,17 @@ Events
 ------
 
 PHY loss
-  A missing RXC (which also resets ``rx[i]``) or a PHY link-down status from
-  the MDIO poll ends every connection of that port without a segment, as the
-  TCP chapter describes. Each ended connection's PDUs are dropped and their
-  TXB blocks freed, its capsules are freed, and Abort is sent for it. Its
-  tags, slots and descriptors return with Abort done. The other ports keep
-  their shares and their line rate.
+  A port is down while its RXC is missing (which also resets ``rx[i]``),
+  while its PHY reports link down, either in the RGMII in-band status or in
+  the BMSR link bit of the MDIO poll, and while its ``PORT_CONTROL`` enable
+  bit is clear. The register map gives the poll. A down port takes no frame,
+  so it answers no ARP request and opens no connection. When a port goes
+  down, every connection of that port ends without a segment, as the TCP
+  chapter describes. This holds after a reset too, before the port has ever
+  been enabled. Each ended connection's PDUs are dropped and their TXB
+  blocks freed, its capsules are freed, and Abort is sent for it. Its tags,
+  slots and descriptors return with Abort done. The other ports keep their
+  shares and their line rate.
 
 Link retrain
   The storage link chapter gives the order of steps. Forwarded commands

@@ -377,7 +377,7 @@ released the TCB.
    * - reset of the SDRAM clock domain
      - every connection of every port with unacknowledged data
      - yes
-   * - PHY receive clock missing or PHY link down
+   * - PHY receive clock missing, PHY link down or port disabled
      - every connection of that port
      - no
 
@@ -407,7 +407,9 @@ of the port is aborted, its lookup entry freed, the scheduler's queues of the
 connection emptied and the capsule queue told, exactly as for a sent RST.
 The hosts find out by their own retransmission or keep-alive timeouts, and
 any segment that they send after the PHY has recovered meets no connection
-and is answered with RST. The other ports are not affected.
+and is answered with RST. A port whose ``PORT_CONTROL`` enable bit is clear
+is handled in the same way, and it takes no frame until it is enabled (Resets
+chapter, PHY loss). The other ports are not affected.
 
 ARP
 ---
