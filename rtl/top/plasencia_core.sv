@@ -311,11 +311,11 @@ module plasencia_core
 
     assign mac_word = '{data: rx_data[port], keep: rx_keep[port], sof: rx_sof[port], eof: rx_eof[port]};
 
-    // whole frames only, decided at the first word
-    logic frame_taken, take, parser_ready;
+    // whole frames only, decided at the first word. A dropped word is taken
+    // at the parser's ready, which keeps rx_ready on its flip-flop.
+    logic frame_taken, take;
 
     assign take = rx_sof[port] ? !port_down[port] : frame_taken;
-    assign rx_ready[port] = !take || parser_ready;
 
     always_ff @(posedge clk_core)
       if (rst_core)
@@ -334,7 +334,7 @@ module plasencia_core
       .in_valid(rx_valid[port] && take),
       .in_word(mac_word),
       .in_error(rx_error[port]),
-      .in_ready(parser_ready),
+      .in_ready(rx_ready[port]),
       .segment_valid(segment_valid),
       .segment(segment),
       .segment_ready(segment_ready),
