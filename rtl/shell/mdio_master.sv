@@ -41,6 +41,7 @@ module mdio_master #(
   logic mdio_sampled;
   logic polling;
   logic poll_address;
+  logic [6:0] flush_left;
 
   sync_bit mdio_sync (.clk(clk), .rst(rst), .d(mdio_in), .q(mdio_sampled));
 
@@ -61,6 +62,7 @@ module mdio_master #(
       polling <= 1'b0;
       poll_address <= 1'b0;
       phy_link_down <= '0;
+      flush_left <= 7'(FRAME_BITS);
     end else begin
       response_valid <= 1'b0;
       if (!busy) begin
@@ -74,7 +76,7 @@ module mdio_master #(
           shift <= {31'h7fffffff, 2'b01, request_write ? 2'b01 : 2'b10,
                     request_phy, request_register, 2'b10, request_data, 1'b1};
           mdio_out <= 1'b1;
-          mdio_oe <= 1'b1;
+          mdio_oe <= flush_left == '0;
         end else begin
           // the BMSR of PHY 0 and 1 is read whenever no command waits
           busy <= 1'b1;
@@ -83,7 +85,7 @@ module mdio_master #(
           bit_count <= '0;
           shift <= {31'h7fffffff, 2'b01, 2'b10, 4'd0, poll_address, BMSR, 2'b10, 16'hffff, 1'b1};
           mdio_out <= 1'b1;
-          mdio_oe <= 1'b1;
+          mdio_oe <= flush_left == '0;
         end
       end else if (divider != DIVIDER_BITS'(HALF_PERIOD - 1)) begin
         divider <= divider + 1'b1;
@@ -94,6 +96,11 @@ module mdio_master #(
           // rising edge, the PHY takes the bit and read data is sampled
           if (reading && bit_count >= 7'(DATA_FIRST) && bit_count < 7'(FRAME_BITS))
             response_data <= {response_data[14:0], mdio_sampled};
+        end else if (flush_left != '0) begin
+          // a reset can cut a frame, so the first frame after it starts with
+          // 64 clocks with MDIO released, in which a PHY ends the cut frame
+          flush_left <= flush_left - 7'd1;
+          mdio_oe <= flush_left == 7'd1;
         end else begin
           // falling edge, the next bit is driven
           bit_count <= bit_count + 7'd1;

@@ -119,6 +119,10 @@ module tb_mdio_master;
       fail("MDIO moved within 10 ns after MDC rose");
   end
 
+  // a reset cuts the MDC period in which it comes
+  always @(posedge rst)
+    last_rise = -1000.0;
+
   always @(posedge mdc) begin
     if (mdio_oe && $realtime - last_change < 10.0)
       fail("MDIO moved within 10 ns before MDC rose");
@@ -232,6 +236,16 @@ module tb_mdio_master;
       fail($sformatf("link down %b after PHY 1 regained link", phy_link_down));
     if (responses != requests)
       fail($sformatf("%0d responses to %0d requests with the poll", responses, requests));
+
+    // a reset in the data phase of a read by PHY 1, then a read at once
+    wait (position == 20 && header[11:10] == 2'b10 && header[9:5] == PHY_ADDRESS);
+    @(posedge clk);
+    rst <= 1'b1;
+    repeat (4) @(posedge clk);
+    rst <= 1'b0;
+    access(1'b0, PHY_ADDRESS, 5'd3, 16'h0000, value);
+    if (value !== 16'h0dd1)
+      fail($sformatf("register 3 read %h after a reset that cut a frame, expected 0dd1", value));
 
     if (errors == 0)
       $display("PASS tb_mdio_master");
