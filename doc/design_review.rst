@@ -306,7 +306,9 @@ record yet.
        starts the PHY-loss sweep as a missing RXC does. ``STATUS`` [3:0]
        shows the same link state (interface document, PHY status).
      - MDIO master bench (``make mac-mdio``): poll of both addresses, link
-       down and up again, commands between poll reads, passing
+       down and up again, commands between poll reads, a reset in the data
+       phase of a read, passing. The reset case fails without the released
+       clocks after a reset.
    * - U17
      - A port whose ``PORT_CONTROL`` enable bit is clear answers ARP and
        accepts SYNs, also after a reset before it is first enabled, and

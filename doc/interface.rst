@@ -260,7 +260,9 @@ and those of ports 1 and 3 to address 1. A read takes 65 MDC periods
 starts at most 26 us after it is written. The BMSR link status bit (bit 2)
 latches low, and a single read of 0 is taken as link down, so a short loss
 between two reads also counts. An address without a PHY reads 0xFFFF and
-shows link up.
+shows link up. A core reset can cut a frame, so the first frame after it
+starts with 64 MDC clocks with MDIO released, in which a PHY ends the cut
+frame, and it takes 52 us.
 
 ``STATUS`` bit p is 1 while the RGMII in-band status of port p shows link up
 (RXD bit 0 between frames) and the last BMSR read of its PHY showed link.
