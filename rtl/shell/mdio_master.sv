@@ -15,6 +15,9 @@ module mdio_master #(
   output logic        response_valid,
   output logic [15:0] response_data,
 
+  // BMSR link status of PHY addresses 0 and 1 from the last poll read
+  output logic [1:0]  phy_link_down,
+
   output logic        mdc,
   output logic        mdio_out,
   output logic        mdio_oe,
@@ -28,6 +31,7 @@ module mdio_master #(
   localparam int DATA_FIRST = 48;
 
   localparam int DIVIDER_BITS = $clog2(HALF_PERIOD);
+  localparam logic [4:0] BMSR = 5'd1;
 
   logic [DIVIDER_BITS-1:0] divider;
   logic [6:0] bit_count;
@@ -35,6 +39,9 @@ module mdio_master #(
   logic busy;
   logic reading;
   logic mdio_sampled;
+  logic polling;
+  logic poll_address;
+  logic [6:0] flush_left;
 
   sync_bit mdio_sync (.clk(clk), .rst(rst), .d(mdio_in), .q(mdio_sampled));
 
@@ -52,6 +59,10 @@ module mdio_master #(
       mdio_oe <= 1'b0;
       response_valid <= 1'b0;
       response_data <= '0;
+      polling <= 1'b0;
+      poll_address <= 1'b0;
+      phy_link_down <= '0;
+      flush_left <= 7'(FRAME_BITS);
     end else begin
       response_valid <= 1'b0;
       if (!busy) begin
@@ -60,11 +71,21 @@ module mdio_master #(
         if (request_valid) begin
           busy <= 1'b1;
           reading <= !request_write;
+          polling <= 1'b0;
           bit_count <= '0;
           shift <= {31'h7fffffff, 2'b01, request_write ? 2'b01 : 2'b10,
                     request_phy, request_register, 2'b10, request_data, 1'b1};
           mdio_out <= 1'b1;
-          mdio_oe <= 1'b1;
+          mdio_oe <= flush_left == '0;
+        end else begin
+          // the BMSR of PHY 0 and 1 is read whenever no command waits
+          busy <= 1'b1;
+          reading <= 1'b1;
+          polling <= 1'b1;
+          bit_count <= '0;
+          shift <= {31'h7fffffff, 2'b01, 2'b10, 4'd0, poll_address, BMSR, 2'b10, 16'hffff, 1'b1};
+          mdio_out <= 1'b1;
+          mdio_oe <= flush_left == '0;
         end
       end else if (divider != DIVIDER_BITS'(HALF_PERIOD - 1)) begin
         divider <= divider + 1'b1;
@@ -75,6 +96,11 @@ module mdio_master #(
           // rising edge, the PHY takes the bit and read data is sampled
           if (reading && bit_count >= 7'(DATA_FIRST) && bit_count < 7'(FRAME_BITS))
             response_data <= {response_data[14:0], mdio_sampled};
+        end else if (flush_left != '0) begin
+          // a reset can cut a frame, so the first frame after it starts with
+          // 64 clocks with MDIO released, in which a PHY ends the cut frame
+          flush_left <= flush_left - 7'd1;
+          mdio_oe <= flush_left == 7'd1;
         end else begin
           // falling edge, the next bit is driven
           bit_count <= bit_count + 7'd1;
@@ -85,7 +111,13 @@ module mdio_master #(
           if (bit_count == 7'(FRAME_BITS)) begin
             busy <= 1'b0;
             mdio_oe <= 1'b0;
-            response_valid <= 1'b1;
+            response_valid <= !polling;
+          end
+
+          // link status is latching low, so one low read counts as down
+          if (bit_count == 7'(FRAME_BITS) && polling) begin
+            phy_link_down[poll_address] <= !response_data[2];
+            poll_address <= !poll_address;
           end
         end
       end
