@@ -211,13 +211,13 @@ Global registers
      - delayed-ACK timeout, ticks
    * - 0x0058
      - ``TCP_RETRIES``
-     - [7:0]
+     - [3:0]
      - RW
      - 12
      - retransmissions of one segment on timeout, reset at the next expiry
    * - 0x005C
      - ``TCP_SYN_RETRIES``
-     - [7:0]
+     - [3:0]
      - RW
      - 5
      - SYN-ACK retransmissions before a half-open connection is freed

@@ -86,8 +86,8 @@ module reg_bus
   logic [15:0] rto_min;
   logic [15:0] rto_max;
   logic [7:0] delack_ticks;
-  logic [7:0] retries;
-  logic [7:0] syn_retries;
+  logic [3:0] retries;
+  logic [3:0] syn_retries;
   logic [15:0] receive_window_init;
   logic [15:0] window_written;
   logic window_set;
@@ -104,8 +104,8 @@ module reg_bus
       rto_min <= 16'd200;
       rto_max <= 16'd60000;
       delack_ticks <= 8'd2;
-      retries <= 8'd12;
-      syn_retries <= 8'd5;
+      retries <= 4'd12;
+      syn_retries <= 4'd5;
       window_written <= '0;
       window_set <= 1'b0;
       forward_budget <= 24'd32768;
@@ -119,8 +119,8 @@ module reg_bus
       if (at(16'h004c)) rto_min <= data[15:0];
       if (at(16'h0050)) rto_max <= data[15:0];
       if (at(16'h0054)) delack_ticks <= data[7:0];
-      if (at(16'h0058)) retries <= data[7:0];
-      if (at(16'h005c)) syn_retries <= data[7:0];
+      if (at(16'h0058)) retries <= data[3:0];
+      if (at(16'h005c)) syn_retries <= data[3:0];
       if (at(16'h0060)) begin
         window_written <= data[15:0];
         window_set <= 1'b1;
@@ -314,8 +314,8 @@ module reg_bus
       16'h004c: register_value = {16'd0, rto_min};
       16'h0050: register_value = {16'd0, rto_max};
       16'h0054: register_value = {24'd0, delack_ticks};
-      16'h0058: register_value = {24'd0, retries};
-      16'h005c: register_value = {24'd0, syn_retries};
+      16'h0058: register_value = {28'd0, retries};
+      16'h005c: register_value = {28'd0, syn_retries};
       16'h0060: register_value = {16'd0, receive_window_init};
       16'h0064: register_value = {8'd0, forward_budget};
       16'h0068: register_value = {25'd0, command_cap};

@@ -126,8 +126,8 @@ module plasencia_core
   assign tcp_settings.rto_min = settings.rto_min;
   assign tcp_settings.rto_max = settings.rto_max;
   assign tcp_settings.delack_ticks = settings.delack_ticks[3:0];
-  assign tcp_settings.retries = settings.retries[3:0];
-  assign tcp_settings.syn_retries = settings.syn_retries[3:0];
+  assign tcp_settings.retries = settings.retries;
+  assign tcp_settings.syn_retries = settings.syn_retries;
   assign tcp_settings.rcv_window_init = settings.receive_window_init;
 
   logic lookup_valid, update_valid;
