@@ -72,6 +72,7 @@ package nvmetcp_pkg;
   typedef struct packed {
     local_t conn;
     logic deliver;
+    logic life;
   } segment_verdict_t;
 
   // capsule_queue to conn_state: receive pool space returned to a connection

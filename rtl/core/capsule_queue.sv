@@ -17,6 +17,7 @@ module capsule_queue
   // rx_parser
   input  word_t       rx_word  [PORTS],
   input  conn_t       rx_conn  [PORTS],
+  input  logic [PORTS-1:0] rx_life,
   input  logic [PORTS-1:0] rx_valid,
   output logic [PORTS-1:0] rx_ready,
 
@@ -29,6 +30,7 @@ module capsule_queue
   input  logic [PORTS-1:0] space_ready,
   input  logic [PORTS-1:0] closed_valid,
   input  local_t      closed_conn [PORTS],
+  input  logic [PORTS-1:0] closed_life,
   output logic [PORTS-1:0] closed_ready,
   output logic [PORTS-1:0] teardown_valid,
   output teardown_t   teardown [PORTS],
@@ -38,6 +40,7 @@ module capsule_queue
   input  logic [PORTS-1:0] reuse_ready,
   input  logic [PORTS-1:0] fin_valid,
   input  local_t      fin_conn [PORTS],
+  input  logic [PORTS-1:0] fin_life,
   output logic [PORTS-1:0] fin_ready,
   output logic [PORTS-1:0] drained_valid,
   output local_t      drained_conn [PORTS],
@@ -113,7 +116,7 @@ module capsule_queue
   logic free_pop;
   logic event_valid, event_ready;
   rx_event_t rx_event;
-  logic control_valid, control_dead, control_ready;
+  logic control_valid, control_dead, control_life, control_ready;
   conn_t control_conn;
   logic rx_ready_init;
 
@@ -121,13 +124,13 @@ module capsule_queue
     .CONNECTIONS_PER_PORT(CONNECTIONS_PER_PORT)
   ) reassembly (
     .clk, .rst,
-    .in_word(rx_word), .in_conn(rx_conn), .in_valid(rx_valid), .in_ready(rx_ready),
-    .fin_valid, .fin_conn, .fin_ready,
+    .in_word(rx_word), .in_conn(rx_conn), .in_life(rx_life), .in_valid(rx_valid), .in_ready(rx_ready),
+    .fin_valid, .fin_conn, .fin_life, .fin_ready,
     .pool_write, .pool_address(pool_write_address), .pool_data(pool_write_data),
     .chain_write, .chain_chunk(chain_write_chunk), .chain_next(chain_write_next),
     .free_valid, .free_chunk, .free_pop,
     .event_valid, .event_ready, .event_out(rx_event),
-    .control_valid, .control_conn, .control_dead, .control_ready,
+    .control_valid, .control_conn, .control_dead, .control_life, .control_ready,
     .ready(rx_ready_init)
   );
 
@@ -351,6 +354,7 @@ module capsule_queue
   conn_t job_conn;
   logic [1:0] job_port;
   logic job_reset;
+  logic job_life;
   logic job_event;
   logic job_open;
   logic job_sweep;
@@ -970,6 +974,7 @@ module capsule_queue
       job_conn <= '0;
       job_port <= '0;
       job_reset <= 1'b0;
+      job_life <= 1'b0;
       job_event <= 1'b0;
       job_open <= 1'b0;
       job_sweep <= 1'b0;
@@ -1083,6 +1088,7 @@ module capsule_queue
       control_valid <= 1'b0;
       control_conn <= '0;
       control_dead <= 1'b0;
+      control_life <= 1'b0;
       window_done <= '0;
       closed_ready <= '0;
       completion_ready <= 1'b0;
@@ -1225,6 +1231,7 @@ module capsule_queue
             state <= S_ABORT_READ;
           end else if (closed_any && !control_valid) begin
             job_conn <= {closed_port, closed_conn[closed_port]};
+            job_life <= closed_life[closed_port];
             job_port <= closed_port;
             last_closed_port <= closed_port;
             job_reset <= 1'b0;
@@ -1409,6 +1416,7 @@ module capsule_queue
             conn_write <= 1'b1;
             conn_write_address <= job_conn;
             conn_write_data <= '0;
+            conn_write_data.life <= !job_entry.life;
             conn_write_data.in_ring <= job_entry.in_ring;
             conn_write_data.requested <= job_entry.requested;
             conn_write_data.offered <= 8'(WINDOW_INIT);
@@ -1435,6 +1443,7 @@ module capsule_queue
             control_valid <= 1'b1;
             control_conn <= job_conn;
             control_dead <= 1'b0;
+            control_life <= !job_entry.life;
             abort_done_ready <= 1'b1;
             state <= S_IDLE;
           end
@@ -1446,8 +1455,10 @@ module capsule_queue
           if (settled)
             state <= S_ABORT_ENTRY;
         end
+        // a closed report of a life that has already been released is
+        // dropped, because it would abort the number's next connection
         S_ABORT_ENTRY: begin
-          if (conn_held.aborting) begin
+          if (conn_held.aborting || !job_reset && job_life != conn_held.life) begin
             if (job_reset)
               close_ready <= 1'b1;
             else
@@ -1654,7 +1665,7 @@ module capsule_queue
             end
             // the host's fin, behind every event of the bytes before it
             EVENT_FIN: begin
-              if (!entry.aborting) begin
+              if (!entry.aborting && rx_event.life == entry.life) begin
                 entry.fin = 1'b1;
                 if (drained_now(entry)) begin
                   if (drained_busy[job_port]) begin

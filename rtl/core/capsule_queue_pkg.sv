@@ -57,6 +57,7 @@ package capsule_queue_pkg;
     logic [31:0] field;
     logic header_digest;
     logic data_digest;
+    logic life;
   } rx_event_t;
 
   typedef enum logic [2:0] {
@@ -116,6 +117,7 @@ package capsule_queue_pkg;
   // shared count the chunks that the connection holds. undelivered stays below
   // 2^25, because a read is forwarded only while the port budget is below 2^24.
   typedef struct packed {
+    logic life;
     logic aborting;
     logic window_closed;
     logic in_ring;

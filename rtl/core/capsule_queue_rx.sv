@@ -9,11 +9,13 @@ module capsule_queue_rx
 
   input  word_t       in_word  [PORTS],
   input  conn_t       in_conn  [PORTS],
+  input  logic [PORTS-1:0] in_life,
   input  logic [PORTS-1:0] in_valid,
   output logic [PORTS-1:0] in_ready,
 
   input  logic [PORTS-1:0] fin_valid,
   input  local_t      fin_conn [PORTS],
+  input  logic [PORTS-1:0] fin_life,
   output logic [PORTS-1:0] fin_ready,
 
   output logic        pool_write,
@@ -35,6 +37,7 @@ module capsule_queue_rx
   input  logic        control_valid,
   input  conn_t       control_conn,
   input  logic        control_dead,
+  input  logic        control_life,
   output logic        control_ready,
 
   output logic        ready
@@ -58,6 +61,7 @@ module capsule_queue_rx
   logic [1:0] last_port;
   conn_t conn;
   logic got_eof;
+  logic segment_life, stale, mode_kept;
 
   // context table. the table is written only in the init, control and save
   // phases and read for use only in the idle phase, so a read that meets a
@@ -518,6 +522,12 @@ module capsule_queue_rx
 
   assign fresh = table_read.mode == MODE_FRESH;
 
+  // a fresh entry keeps the life of its number in bit 0 of the crc field,
+  // which a fresh load does not use. A segment of an earlier life can reach
+  // the engine after the number's release, and it is then taken as dead and
+  // not saved, so the entry stays fresh for the next life.
+  assign stale = fresh && table_read.crc[0] != segment_life;
+
   // the held bytes start at 16 less their count. the low bits are negated
   // bit by bit, which keeps a carry chain off the context table's output.
   logic [2:0] held_start;
@@ -573,7 +583,7 @@ module capsule_queue_rx
     read_address = conn;
     if (phase == PHASE_IDLE)
       read_address = control_take ? control_conn : {next_port, in_conn[next_port][6:0]};
-    table_write = phase == PHASE_INIT || phase == PHASE_CONTROL || phase == PHASE_SAVE;
+    table_write = phase == PHASE_INIT || phase == PHASE_CONTROL || phase == PHASE_SAVE && mode_kept;
     table_write_address = phase == PHASE_INIT ? init_address : conn;
     control_ready = phase == PHASE_CONTROL;
     table_write_data.mode = mode;
@@ -590,6 +600,10 @@ module capsule_queue_rx
     table_write_data.pad = pad;
     table_write_data.data_length = data_length;
     table_write_data.crc = crc_now;
+    if (phase == PHASE_INIT)
+      table_write_data.crc[0] = 1'b0;
+    else if (phase == PHASE_CONTROL)
+      table_write_data.crc[0] = control_life;
     table_write_data.first_chunk = first_chunk;
     table_write_data.current_chunk = current_chunk;
     table_write_data.word = word;
@@ -718,6 +732,7 @@ module capsule_queue_rx
             port <= next_port;
             last_port <= next_port;
             conn <= read_address;
+            segment_life <= in_life[next_port];
             got_eof <= 1'b0;
             phase <= PHASE_LOAD;
           end
@@ -738,7 +753,8 @@ module capsule_queue_rx
           decode_age <= '0;
           decoded <= 1'b0;
           tail_written <= 1'b0;
-          mode <= fresh ? MODE_WAIT_IC : table_read.mode;
+          mode <= stale ? MODE_DEAD : fresh ? MODE_WAIT_IC : table_read.mode;
+          mode_kept <= !stale;
           header_digest <= table_read.header_digest;
           data_digest <= table_read.data_digest;
           high <= {table_read.held, 8'h00};
@@ -1001,6 +1017,7 @@ module capsule_queue_rx
         event_out.field <= raise_field;
         event_out.header_digest <= header_digest;
         event_out.data_digest <= data_digest;
+        event_out.life <= fin_life[fin_port];
       end
     end
   end

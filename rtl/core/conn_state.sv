@@ -55,6 +55,7 @@ module conn_state
   output logic space_ready,
   output logic closed_valid,
   output local_t closed_conn,
+  output logic closed_life,
   input  logic closed_ready,
   input  logic teardown_valid,
   input  local_t teardown_conn,
@@ -462,6 +463,19 @@ module conn_state
     end
   end
 
+  // life of each number, flipped when capsule_queue releases it. The verdict
+  // and the closed report carry it, so that capsule_queue can drop payload
+  // and reports of a life that it has already ended.
+  logic [N-1:0] life;
+  logic event_life;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      life <= '0;
+    else if (reuse_valid && reuse_ready)
+      life[reuse_conn[INDEX_BITS-1:0]] <= !life[reuse_conn[INDEX_BITS-1:0]];
+  end
+
   // output fifos
   logic control_full, window_full, closed_full, remove_full;
   logic short_closing, short_window;
@@ -616,8 +630,7 @@ module conn_state
       PC_INIT + 9'd7: begin i.wr = 1; i.wf = F_MSS; end
       PC_INIT + 9'd8: begin i.wr = 1; i.wf = F_IP; end
       PC_INIT + 9'd9: begin i.wr = 1; i.wf = F_PORT_MAC; end
-      PC_INIT + 9'd10: begin i.wr = 1; i.wf = F_MAC_LO; end
-      PC_INIT + 9'd11: begin i.wr = 1; i.wf = F_SLOT; i.wsrc = W_CONN; i.jc = B_TRUE; i.done = 1; end
+      PC_INIT + 9'd10: begin i.wr = 1; i.wf = F_MAC_LO; i.jc = B_TRUE; i.done = 1; end
       PC_REQUEST: ;
       PC_REQUEST + 9'd1: begin i.a = F_FLAGS; i.l = L_FL; end
       PC_REQUEST + 9'd2: begin i.a = F_MSS; i.l = L_MSS; i.jc = B_TRUE; i.target = PC_EPILOGUE; end
@@ -1501,9 +1514,11 @@ module conn_state
 
         EV_SWEEP_RING: ring_check = 1'b1;
 
+        // every number is still being aborted by capsule_queue after a
+        // reset, so a tcb joins the free list only at its first release
         EV_INIT: begin
           n1 = '0;
-          d_free = 1'b1;
+          n1.state = TCP_ENDED;
         end
 
         default: d_write = 1'b0;
@@ -1918,6 +1933,11 @@ module conn_state
   control_request_t control_push_data;
   window_event_t window_push_data;
 
+  // registered, because no event of a number pushes a verdict or a report
+  // in the two cycles after its release
+  always_ff @(posedge clk)
+    event_life <= life[conn[INDEX_BITS-1:0]];
+
   assign source_clear = finish ? source_now : '0;
   assign free_push = finish && o_free;
   assign free_pop = finish && kind == EV_SEGMENT && !segment_held.lookup_hit && !no_tcb;
@@ -1949,6 +1969,7 @@ module conn_state
     if (finish) begin
       verdict.conn <= conn;
       verdict.deliver <= o_deliver;
+      verdict.life <= event_life;
       answer.conn <= conn;
       answer.granted <= o_granted;
     end
@@ -1987,10 +2008,10 @@ module conn_state
     .full(window_full)
   );
 
-  conn_state_fifo #(.WIDTH($bits(local_t)), .DEPTH(8)) closed_fifo (
+  conn_state_fifo #(.WIDTH($bits(local_t) + 1), .DEPTH(8)) closed_fifo (
     .clk, .rst,
-    .push(closed_push), .push_data(conn),
-    .pop_valid(closed_valid), .pop_data(closed_conn), .pop_ready(closed_ready),
+    .push(closed_push), .push_data({event_life, conn}),
+    .pop_valid(closed_valid), .pop_data({closed_life, closed_conn}), .pop_ready(closed_ready),
     .full(closed_full)
   );
 

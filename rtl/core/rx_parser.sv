@@ -31,9 +31,11 @@ module rx_parser
   output logic out_valid,
   output word_t out_word,
   output conn_t out_conn,
+  output logic out_life,
   input  logic out_ready,
   output logic fin_valid,
   output local_t fin_conn,
+  output logic fin_life,
   input  logic fin_ready,
 
   // tx_scheduler
@@ -397,6 +399,7 @@ module rx_parser
   logic decide_shift, decide_listen, decide_hit;
   logic [31:0] reset_seq, reset_ack;
   local_t pending_conn;
+  logic pending_life;
   logic [7:0] clear_index;
 
   assign decide_idle = decide_state == D_IDLE;
@@ -444,11 +447,13 @@ module rx_parser
   word_t emit_word;
   word_t spill_word;
   conn_t spill_conn;
+  logic spill_life;
   logic spill_valid;
   logic out_pop;
   logic [8:0] deliver_fetch, deliver_consume;
   logic [10:0] deliver_left;
   local_t deliver_conn;
+  logic deliver_life;
   logic [63:0] deliver_previous;
 
   // table writes wait for a cycle in which no word can arrive
@@ -698,6 +703,7 @@ module rx_parser
         D_VERDICT: begin
           if (verdict_valid) begin
             pending_conn <= verdict.conn;
+            pending_life <= verdict.life;
             if (!decide_hit) begin
               if (verdict.deliver)
                 decide_state <= D_INSERT;
@@ -773,6 +779,7 @@ module rx_parser
         deliver_left <= decide_length;
         deliver_shift <= decide_shift;
         deliver_conn <= pending_conn;
+        deliver_life <= pending_life;
         deliver_primed <= 1'b0;
         deliver_first <= 1'b1;
       end else begin
@@ -827,13 +834,16 @@ module rx_parser
       if (spill_valid) begin
         out_word <= spill_word;
         out_conn <= spill_conn;
+        out_life <= spill_life;
       end else if (deliver_emit) begin
         out_word <= emit_word;
         out_conn <= {PORT, deliver_conn};
+        out_life <= deliver_life;
       end
     end else if (deliver_emit) begin
       spill_word <= emit_word;
       spill_conn <= {PORT, deliver_conn};
+      spill_life <= deliver_life;
     end
   end
 
@@ -860,6 +870,7 @@ module rx_parser
     segment.local_port = decide_local_port;
 
     fin_conn = pending_conn;
+    fin_life = pending_life;
 
     arp.mac = decide_mac;
     arp.ip = decide_arp_ip;

@@ -193,7 +193,7 @@ module plasencia_core
   // capsule queue
   word_t capsule_word [PORTS];
   conn_t capsule_conn [PORTS];
-  logic [PORTS-1:0] capsule_valid, capsule_ready;
+  logic [PORTS-1:0] capsule_valid, capsule_ready, capsule_life, closed_life, fin_life;
   logic [PORTS-1:0] space_valid, space_ready, closed_valid, closed_ready;
   logic [PORTS-1:0] teardown_valid, teardown_ready, reuse_valid, reuse_ready;
   receive_space_t space [PORTS];
@@ -216,6 +216,7 @@ module plasencia_core
     .command_cap(settings.command_cap),
     .rx_word(capsule_word),
     .rx_conn(capsule_conn),
+    .rx_life(capsule_life),
     .rx_valid(capsule_valid),
     .rx_ready(capsule_ready),
     .window_valid(window_capsule_valid),
@@ -226,6 +227,7 @@ module plasencia_core
     .space_ready(space_ready),
     .closed_valid(closed_valid),
     .closed_conn(closed_conn),
+    .closed_life(closed_life),
     .closed_ready(closed_ready),
     .teardown_valid(teardown_valid),
     .teardown(teardown),
@@ -235,6 +237,7 @@ module plasencia_core
     .reuse_ready(reuse_ready),
     .fin_valid(fin_valid),
     .fin_conn(fin_conn),
+    .fin_life(fin_life),
     .fin_ready(fin_ready),
     .drained_valid(drained_valid),
     .drained_conn(drained_conn),
@@ -317,9 +320,11 @@ module plasencia_core
       .out_valid(capsule_valid[port]),
       .out_word(capsule_word[port]),
       .out_conn(capsule_conn[port]),
+      .out_life(capsule_life[port]),
       .out_ready(capsule_ready[port]),
       .fin_valid(fin_valid[port]),
       .fin_conn(fin_conn[port]),
+      .fin_life(fin_life[port]),
       .fin_ready(fin_ready[port]),
       .arp_valid(arp_valid),
       .arp(arp),
@@ -381,6 +386,7 @@ module plasencia_core
       .space_ready(space_ready[port]),
       .closed_valid(closed_valid[port]),
       .closed_conn(closed_conn[port]),
+      .closed_life(closed_life[port]),
       .closed_ready(closed_ready[port]),
       .teardown_valid(teardown_valid[port]),
       .teardown_conn(teardown[port].conn),

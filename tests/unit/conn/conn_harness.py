@@ -49,7 +49,9 @@ class Harness:
         self.seen = {name: [] for name in OUTPUTS}
         self.overflows = []
 
-    async def start(self):
+    async def start(self, release=True):
+        """Reset, then release every tcb as capsule_queue does at the Abort done of each
+        number after a reset, unless release is False."""
         dut = self.dut
         cocotb.start_soon(Clock(dut.clk, 10, unit="ns").start())
         dut.config_in.value = pack("tcp_config_t", **CONFIG)
@@ -70,8 +72,13 @@ class Harness:
         for _ in range(40 * TCBS + 1000):
             await RisingEdge(dut.clk)
             if int(dut.busy.value) == 0:
-                return
-        raise AssertionError("conn_state never left its init sweep")
+                break
+        else:
+            raise AssertionError("conn_state never left its init sweep")
+        if release:
+            for conn in range(TCBS):
+                await self.send("reuse", conn=conn)
+            await self.clocks(40)
 
     async def _monitor(self):
         dut = self.dut
@@ -91,6 +98,8 @@ class Harness:
                         item["kind"] = CONTROL[item["kind"]]
                     if name == "context":
                         item["state"] = STATE[item["state"]]
+                    if name == "closed":
+                        item["life"] = int(dut.closed_life.value)
                     self.seen[name].append(item)
 
     async def clocks(self, count):

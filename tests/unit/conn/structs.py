@@ -8,7 +8,7 @@ LAYOUTS = {
         ("wscale", 4), ("remote_mac", 48), ("remote_ip", 32), ("remote_port", 16),
         ("local_port", 16),
     ],
-    "segment_verdict_t": [("conn", 7), ("deliver", 1)],
+    "segment_verdict_t": [("conn", 7), ("deliver", 1), ("life", 1)],
     "receive_space_t": [("conn", 7), ("bytes", 16)],
     "grant_request_t": [("conn", 7), ("length", 12)],
     "grant_answer_t": [("conn", 7), ("granted", 1)],

@@ -486,6 +486,52 @@ async def reuse_waits_for_rst(dut):
 
 
 @cocotb.test(timeout_time=20000, timeout_unit="us")
+async def open_waits_for_first_release(dut):
+    """After a reset a tcb is opened only once capsule_queue has released its number."""
+    h = Harness(dut)
+    await h.start(release=False)
+    syn = dict(lookup_hit=0, seq=5, syn=1, remote_mac=HOST_MAC, remote_ip=HOST_IP, remote_port=42000,
+               local_port=4420)
+    verdict = await h.segment(**syn)
+    assert verdict["deliver"] == 0, f"tcb {verdict['conn']} opened before any release"
+    assert (await h.query(5))["state"] == "ENDED"
+    h.take("control")
+
+    await h.send("reuse", conn=5)
+    verdict = await h.segment(**syn)
+    assert verdict["deliver"] == 1 and verdict["conn"] == 5, verdict
+    assert verdict["life"] == 1, f"first life of tcb 5 reported as {verdict['life']}"
+    verdict = await h.segment(**{**syn, "remote_port": 42001})
+    assert verdict["deliver"] == 0, f"tcb {verdict['conn']} opened before its release"
+
+
+@cocotb.test(timeout_time=20000, timeout_unit="us")
+async def life_flips_at_release(dut):
+    """Verdicts and closed reports carry the life of the number, which each release flips."""
+    h = Harness(dut)
+    await h.start(release=False)
+    await h.send("reuse", conn=9)
+    conn, iss = await h.open(remote_port=40009)
+    assert conn == 9 and h.take("verdict")[-1]["life"] == 1
+
+    # the closed report of the host's rst is still queued at the release
+    dut.closed_ready.value = 0
+    await h.segment(conn=conn, lookup_hit=1, seq=1001, rst=1)
+    await h.send("tx", conn=conn, seq=iss + 1, length=0, rst=1)
+    assert (await h.query(conn))["state"] == "ENDED"
+    await h.send("reuse", conn=conn)
+    assert (await h.query(conn))["state"] == "FREE"
+    h.take("control")
+    again, _ = await h.open(remote_port=40010, host_seq=3000)
+    assert again == conn and h.take("verdict")[-1]["life"] == 0
+    await h.segment(conn=conn, lookup_hit=1, seq=3001, rst=1)
+    await h.clocks(100)
+    dut.closed_ready.value = 1
+    closed = await h.wait_for("closed", count=2)
+    assert [(c["conn"], c["life"]) for c in closed] == [(conn, 1), (conn, 0)], closed
+
+
+@cocotb.test(timeout_time=20000, timeout_unit="us")
 async def release_before_term_ack(dut):
     """Abort done can arrive before the C2HTermReq is acknowledged, and the tcb is still freed."""
     h = Harness(dut)
