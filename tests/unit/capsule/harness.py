@@ -83,14 +83,16 @@ class Harness:
         self.sent = {}
         self.delivered = {}
         self.widest = {}
+        self.life = {}
+        self.life_override = {}
 
     async def start(self, settle=True):
         dut = self.dut
         SHADOW.clear()
         cocotb.start_soon(Clock(dut.clk, 10, unit="ns").start())
-        for name in ("rx_data", "rx_keep", "rx_sof", "rx_eof", "rx_conn", "rx_valid",
+        for name in ("rx_data", "rx_keep", "rx_sof", "rx_eof", "rx_conn", "rx_life", "rx_valid",
                      "window_valid", "window_conn", "window_open", "closed_valid", "closed_conn",
-                     "fin_valid", "fin_conn",
+                     "closed_life", "fin_valid", "fin_conn", "fin_life",
                      "descriptor_release", "link_epoch", "link_up", "link_retrain", "slots_valid",
                      "slots_count", "completion_valid", "completion_tag", "completion_cqe",
                      "abort_done_valid", "abort_done_conn", "close_valid", "close_conn",
@@ -138,6 +140,11 @@ class Harness:
         for conn in self.reset_aborts:
             if conn != skip:
                 await self.abort_done(conn)
+        answered = len([conn for conn in self.reset_aborts if conn != skip])
+        for _ in range(20000):
+            if sum(len(reuses) for reuses in self.reuses) >= answered:
+                break
+            await RisingEdge(self.dut.clk)
         await self.clocks(20)
         self.aborts.clear()
         for port in range(4):
@@ -204,7 +211,9 @@ class Harness:
                     value = field(int(dut.teardown_flat.value), 8 * port, 8)
                     self.teardowns[port].append((field(value, 1, 7), field(value, 0, 1)))
                 if reuse_taken & bit:
-                    self.reuses[port].append(field(int(dut.reuse_flat.value), 7 * port, 7))
+                    local = field(int(dut.reuse_flat.value), 7 * port, 7)
+                    self.reuses[port].append(local)
+                    self.life[(port << 7) | local] = 1 - self.life_of((port << 7) | local)
                 if drained_taken & bit:
                     self.drained[port].append((self.cycle, field(int(dut.drained_flat.value), 7 * port, 7)))
                 if context_taken & bit:
@@ -220,6 +229,10 @@ class Harness:
                 self.completion_rejects += 1
             if int(dut.pool_error.value):
                 self.pool_errors += 1
+
+    def life_of(self, conn):
+        """Life of a number as conn_state has it: flipped by every reuse report taken."""
+        return self.life_override.get(conn, self.life.get(conn, 0))
 
     def send(self, port, conn, data):
         self.segments[port].append((conn, data))
@@ -286,6 +299,7 @@ class Harness:
                 set_slice(dut.rx_sof, port, 1, int(index == 0))
                 set_slice(dut.rx_eof, port, 1, int(index == len(items) - 1))
                 set_slice(dut.rx_conn, port, 9, conn)
+                set_slice(dut.rx_life, port, 1, self.life_of(conn))
                 set_slice(dut.rx_valid, port, 1, 1)
                 await self.handshake(lambda: (int(dut.rx_ready.value) >> port) & 1)
                 set_slice(dut.rx_valid, port, 1, 0)
@@ -343,13 +357,16 @@ class Harness:
         await self.port_pulse("window_valid", "window_ready", port,
                               [("window_conn", 7, conn & 0x7F), ("window_open", 1, int(opened))])
 
-    async def closed(self, conn):
+    async def closed(self, conn, life=None):
         port = conn >> 7
-        await self.port_pulse("closed_valid", "closed_ready", port, [("closed_conn", 7, conn & 0x7F)])
+        life = self.life_of(conn) if life is None else life
+        await self.port_pulse("closed_valid", "closed_ready", port,
+                              [("closed_conn", 7, conn & 0x7F), ("closed_life", 1, life)])
 
-    async def fin(self, conn):
+    async def fin(self, conn, life=None):
         port = conn >> 7
-        await self.port_pulse("fin_valid", "fin_ready", port, [("fin_conn", 7, conn & 0x7F)])
+        life = self.life_of(conn) if life is None else life
+        await self.port_pulse("fin_valid", "fin_ready", port, [("fin_conn", 7, conn & 0x7F), ("fin_life", 1, life)])
 
     def free_chunks(self):
         return int(self.dut.free_chunks.value)

@@ -28,6 +28,7 @@ PLANTS = {
     "ordering": "completion_follows_data",
     "retrain": "retrain_error_completion",
     "abort": "abort_and_reuse",
+    "late": "late_work_after_release",
     "reset": "reset_aborts_every_number",
     "limits": "icreq_parameters_and_oversize",
     "dword": "generated_cqe_dword2",

@@ -318,6 +318,57 @@ async def abort_and_reuse(dut):
 
 
 @cocotb.test()
+async def late_work_after_release(dut):
+    """A capsule, a FIN and a closed report of a life that has been released are dropped."""
+    harness = Harness(dut, seed=23)
+    await harness.start()
+    await harness.link_up()
+    conn = conn_number(2, 6)
+    other = conn_number(2, 7)
+    harness.send(2, conn, pdu.icreq())
+    harness.send(2, other, pdu.icreq())
+    await harness.drain()
+    assert len([r for _, r in harness.responses[2] if r["kind"] == pdu.RESPONSE_IC]) == 2
+
+    await harness.close(conn)
+    await harness.clocks(200)
+    assert harness.aborts == [conn], f"abort requests {harness.aborts}"
+    ended = harness.life_of(conn)
+    await harness.abort_done(conn)
+    await harness.clocks(300)
+    assert harness.reuses[2] == [6], f"reuse {harness.reuses[2]}"
+
+    # work that conn_state accepted before the Close reaches the unit only now
+    harness.forget(conn)
+    if PLANT != "late":
+        harness.life_override[conn] = ended
+    harness.send(2, conn, pdu.capsule(pdu.read_sqe(0x900, 512)))
+    await harness.drain()
+    await harness.fin(conn)
+    await harness.closed(conn)
+    harness.life_override.clear()
+    await harness.clocks(400)
+    late = [r for _, r in harness.responses[2] if r["conn"] == 6 and r["kind"] != pdu.RESPONSE_IC]
+    assert not late, f"answers to the ended life: {late}"
+    assert not commands_of(harness, conn), "a capsule of the ended life was forwarded"
+    assert harness.aborts == [conn], f"abort requests {harness.aborts}"
+    assert harness.teardowns[2] == [(6, 1)], harness.teardowns[2]
+    assert not harness.drained[2], f"drained reports {harness.drained[2]}"
+
+    # the number's next connection starts from a fresh context
+    harness.forget(conn)
+    harness.send(2, conn, pdu.icreq() + pdu.capsule(pdu.read_sqe(0x901, 512)))
+    await harness.drain()
+    await wait_commands(harness, 1)
+    ic = [r for _, r in harness.responses[2] if r["kind"] == pdu.RESPONSE_IC and r["conn"] == 6]
+    assert len(ic) == 2, f"{len(ic)} ICResps for number 6"
+    assert [c["cid"] for c in commands_of(harness, conn)] == [0x901]
+    await harness.closed(conn)
+    await harness.clocks(200)
+    assert harness.aborts == [conn, conn], f"abort requests {harness.aborts}"
+
+
+@cocotb.test()
 async def reset_aborts_every_number(dut):
     harness = Harness(dut, seed=18)
     await harness.start(settle=False)

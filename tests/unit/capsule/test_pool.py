@@ -164,7 +164,7 @@ class PoolHarness(Harness):
     async def host_fin(self, conn):
         """The host's FIN, on its own port where the testbench has one, else as the closed report."""
         if self.fin_port:
-            await self.port_pulse("fin_valid", "fin_ready", conn >> 7, [("fin_conn", 7, conn & 0x7F)])
+            await self.fin(conn)
         else:
             await self.closed(conn)
 

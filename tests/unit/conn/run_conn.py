@@ -60,6 +60,7 @@ PLANTS = {
     "fin_order": ("rx_parser", "fin_after_payload", r"if (!deliver_busy && !out_valid)", "if (1'b1)"),
     "fin_refused": ("rx_parser", "fin_after_payload", r"end else if (verdict.deliver && decide_flags[0]) begin",
                     "end else if (decide_flags[0]) begin"),
+    "life_carry": ("rx_parser", "fin_after_payload", r"deliver_life <= pending_life;", "deliver_life <= 1'b0;"),
     "slow_start": ("conn_state", "open_and_send", r"          a_cw_slow = 1'b1;", "          a_cw_slow = 1'b0;"),
     "in_order": ("conn_state", "receive_and_delayed_ack", r"    in_order = pair_zero[P_OFF];",
                  "    in_order = pair_zero[P_OFF] || offset_high_zero;"),

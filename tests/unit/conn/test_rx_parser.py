@@ -98,10 +98,12 @@ class Bench:
                 self.events.append(unpack("segment_event_t", int(dut.segment.value)))
             # a fin report counts only the words taken in earlier cycles
             if int(dut.fin_valid.value) and int(dut.fin_ready.value):
-                self.fins.append({"conn": int(dut.fin_conn.value), "words": len(self.words), "cycle": cycle()})
+                self.fins.append({"conn": int(dut.fin_conn.value), "life": int(dut.fin_life.value),
+                                  "words": len(self.words), "cycle": cycle()})
             if int(dut.out_valid.value) and int(dut.out_ready.value):
                 word = unpack("word_t", int(dut.out_word.value))
                 word["conn"] = int(dut.out_conn.value)
+                word["life"] = int(dut.out_life.value)
                 self.words.append(word)
                 self.out_times.append(cycle())
             if int(dut.arp_valid.value) and int(dut.arp_ready.value):
@@ -118,11 +120,11 @@ class Bench:
         while True:
             await RisingEdge(dut.clk)
             if len(self.events) > answered and (self.verdicts or self.auto_verdict):
-                conn, deliver = self.verdicts.pop(0) if self.verdicts else self.auto_verdict
+                conn, deliver, *life = self.verdicts.pop(0) if self.verdicts else self.auto_verdict
                 answered += 1
                 await self.clocks(5)
                 await Timer(1, unit="ns")
-                dut.verdict.value = pack("segment_verdict_t", conn=conn, deliver=deliver)
+                dut.verdict.value = pack("segment_verdict_t", conn=conn, deliver=deliver, life=sum(life))
                 dut.verdict_valid.value = 1
                 await RisingEdge(dut.clk)
                 await Timer(1, unit="ns")
@@ -528,7 +530,7 @@ async def fin_after_payload(dut):
     dut.out_ready.value = 0
     words = len(bench.words)
     payload = bytes(generator.randrange(256) for _ in range(1400))
-    bench.verdicts += [(6, 1), (6, 1)]
+    bench.verdicts += [(6, 1, 1), (6, 1, 1)]
     await bench.send(tcp_frame(seq=1001, ack=1, flags=0x18, payload=payload, source_port=40006))
     await bench.send(tcp_frame(seq=1001 + len(payload), ack=1, flags=0x11, source_port=40006))
     await bench.clocks(300)
@@ -538,6 +540,9 @@ async def fin_after_payload(dut):
     assert payload_of(bench.words[words:]) == payload
     assert len(bench.fins) == 2 and bench.fins[1]["conn"] == 6 and bench.fins[1]["words"] == len(bench.words), \
         bench.fins
+    assert bench.fins[1]["life"] == 1 and all(word["life"] == 1 for word in bench.words[words:]), \
+        "the life of the verdict was not carried to the payload and the fin report"
+    assert bench.fins[0]["life"] == 0 and all(word["life"] == 0 for word in bench.words[:words])
 
     # a refused or repeated fin is not reported, a held report is kept
     bench.verdicts += [(6, 0), (5, 0)]
