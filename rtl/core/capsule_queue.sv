@@ -1504,8 +1504,10 @@ module capsule_queue
             state <= S_ABORT_FINISH;
           end
         end
+        // the Abort waits for a Command that the streamer is sending, because
+        // the return pair puts a waiting Abort ahead of a held Command word
         S_ABORT_FINISH: begin
-          if (!abort_valid) begin
+          if (!abort_valid && stream == STREAM_IDLE && !stream_start) begin
             abort_valid <= 1'b1;
             abort_conn <= job_conn;
             if (job_reset) begin

@@ -72,6 +72,7 @@ class Harness:
         self.frame_rejects = 0
         self.completion_rejects = 0
         self.stall = False
+        self.command_hold = False
         self.response_hold = 0
         self.pool_errors = 0
         self.descriptor_return = True
@@ -173,7 +174,7 @@ class Harness:
                 dut.command_ready.value = int(self.random.random() < 0.5)
                 dut.response_ready.value = self.random.randrange(16) & ~self.response_hold
             else:
-                dut.command_ready.value = 1
+                dut.command_ready.value = int(not self.command_hold)
                 dut.response_ready.value = 0xF & ~self.response_hold
             await ReadOnly()
             self.cycle += 1

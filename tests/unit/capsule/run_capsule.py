@@ -29,6 +29,7 @@ PLANTS = {
     "retrain": "retrain_error_completion",
     "abort": "abort_and_reuse",
     "late": "late_work_after_release",
+    "behind": "abort_behind_streamed_command",
     "reset": "reset_aborts_every_number",
     "limits": "icreq_parameters_and_oversize",
     "dword": "generated_cqe_dword2",

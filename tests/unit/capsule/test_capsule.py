@@ -369,6 +369,29 @@ async def late_work_after_release(dut):
 
 
 @cocotb.test()
+async def abort_behind_streamed_command(dut):
+    """An abort that meets a Command of its connection on the way out queues its Abort after it."""
+    harness = Harness(dut, seed=24)
+    await harness.start()
+    await harness.link_up()
+    conn = conn_number(3, 2)
+    harness.send(3, conn, pdu.icreq())
+    await harness.drain()
+    harness.command_hold = True
+    harness.send(3, conn, pdu.capsule(pdu.read_sqe(0x910, 512)))
+    await harness.drain()
+    assert int(dut.command_valid.value) == 1, "no Command on its way out"
+    if PLANT != "behind":
+        await harness.closed(conn)
+    await harness.clocks(300)
+    assert not harness.aborts, "the Abort was queued ahead of a Command being sent"
+    harness.command_hold = False
+    await harness.clocks(300)
+    assert [c["cid"] for c in commands_of(harness, conn)] == [0x910]
+    assert harness.aborts == [conn], f"abort requests {harness.aborts}"
+
+
+@cocotb.test()
 async def reset_aborts_every_number(dut):
     harness = Harness(dut, seed=18)
     await harness.start(settle=False)
