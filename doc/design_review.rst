@@ -294,3 +294,39 @@ record yet.
        raises ``pool_error`` (capsule_queue chapter, Flush).
      - Capsule queue unit bench ``broken_chain_flush``, passing, seen to
        fail before the fix
+   * - U8
+     - After a reset ``conn_state`` freed every TCB at once while
+       ``capsule_queue`` still aborted every number, so a host that
+       connected before its number's Abort done got a SYN-ACK and its ICReq
+       was acknowledged and never answered.
+     - serious
+     - Fixed. The init sweep writes every TCB as ENDED with the free list
+       empty, so a TCB is opened only after the release of its number and a
+       SYN before it is refused (conn_state chapter, Teardown and reuse).
+     - Connection state unit bench ``open_waits_for_first_release``,
+       passing, seen to fail before the fix
+   * - U9
+     - A Close item racing the host's RST left the closed report of the
+       RST queued, and it reached ``capsule_queue`` after the Abort done, so
+       the number got a second Abort that would end its next connection.
+     - serious
+     - Fixed. Every number has a life bit, flipped at each release in both
+       units, and a closed report carries it. A report of a released life is
+       ignored (capsule_queue chapter, Aborts).
+     - Connection state unit bench ``life_flips_at_release`` and capsule
+       queue unit bench ``late_work_after_release``, passing, each seen to
+       fail before the fix
+   * - U10
+     - Payload that ``conn_state`` accepted before a Close was reassembled
+       after the Abort done in the fresh context, so the host got a
+       C2HTermReq and the number a second Abort. An abort that met a
+       Command being sent queued its Abort ahead of that Command.
+     - serious
+     - Fixed. Payload and FIN reports carry the life bit of their verdict,
+       and a segment of a released life leaves a fresh context untouched.
+       The Abort of an abort waits until the streamer is idle (capsule_queue
+       chapter, Aborts).
+     - Capsule queue unit benches ``late_work_after_release`` and
+       ``abort_behind_streamed_command``, and ``fin_after_payload`` of the
+       parser bench, passing, the capsule queue cases seen to fail before
+       the fix

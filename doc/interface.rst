@@ -517,6 +517,20 @@ released its number.
      - the reset still waits only for the acknowledgement of the
        C2HTermReq
    * - abort by ``conn_state`` and a Close item for the same connection
-     - the Close is ignored by ``conn_state``, and a closed report still
-       queued when ``capsule_queue`` takes the Close can start a second
-       abort (conn_state, Teardown and reuse)
+     - the Close is ignored by ``conn_state``. A closed report still queued
+       when ``capsule_queue`` takes the Close carries the life bit of the
+       ended connection and is ignored, also after the Abort done, so one
+       Abort is sent (conn_state, Teardown and reuse; capsule_queue, Aborts)
+   * - SYN after a core reset, before the Abort done of any connection
+       number
+     - refused with RST. A TCB is opened only once the Abort done of its
+       number has been received, and an ICReq on it is answered
+       (conn_state, Teardown and reuse)
+   * - payload, a FIN or a closed report accepted before an abort that
+       reaches ``capsule_queue`` after the Abort done of its number
+     - dropped, with no C2HTermReq, Command, drained report or second
+       Abort, and the number's next connection starts from a fresh
+       context (capsule_queue, Aborts)
+   * - abort of a connection whose Command is being sent on the return pair
+     - the Command is sent whole and the Abort follows it (capsule_queue,
+       Aborts)

@@ -86,8 +86,10 @@ Receive context
 ~~~~~~~~~~~~~~~
 
 The context table has 512 entries of 180 bits, addressed by the connection
-number, and sits in 5 EBR. An entry whose mode is fresh or dead keeps no
-other field, so the queue engine resets a context by writing its mode only.
+number, and sits in 5 EBR. A dead entry keeps no other field, and a fresh
+one keeps only the life bit of its number, in bit 0 of the CRC field (Aborts
+below). The queue engine therefore resets a context by writing its mode and
+that bit.
 
 .. list-table::
    :header-rows: 1
@@ -364,10 +366,10 @@ it and its own buffer is empty.
 Connection table
 ~~~~~~~~~~~~~~~~
 
-The connection table has 512 entries of 106 bits in 3 EBR. Reset and Abort
+The connection table has 512 entries of 108 bits in 3 EBR. Reset and Abort
 done leave an entry with every field zero except its window (the SYN-ACK
-window) and, after Abort done, its ring, request and retry flags and what it
-still owes.
+window) and, after Abort done, its life bit, its ring, request and retry
+flags and what it still owes.
 
 .. list-table::
    :header-rows: 1
@@ -376,6 +378,9 @@ still owes.
    * - Field
      - Bits
      - Content
+   * - life
+     - 1
+     - life bit of the number, flipped at every Abort done
    * - aborting
      - 1
      - Abort requested, Abort done not yet received
@@ -542,6 +547,27 @@ its window to the SYN-ACK window), gives its chunks back, clears its dword 2
 entry and the receive context, and tells ``conn_state`` that the number may be reused (``reuse``). An Abort done
 for a connection that is not aborting is ignored.
 
+Each connection entry keeps the life bit of its number, which is 0 after a
+reset and which Abort done flips. The fresh mark writes the new bit into the
+receive context. Segments, FIN reports and closed reports carry the bit that
+``conn_state`` gave the connection (conn_state chapter, Teardown and reuse),
+and whatever carries the bit of a released life is dropped:
+
+* A segment that finds a fresh context with another bit is taken as for a
+  dead connection, and the context is not saved, so it stays fresh for the
+  next connection. Segments reach the engine in the order of their verdicts,
+  so a segment of an earlier life can meet only a fresh or dead context.
+* A FIN report whose bit differs from the entry's is ignored.
+* A closed report whose bit differs from the entry's is acknowledged and
+  starts no abort.
+
+The Abort request of an abort waits until the streamer is idle. The return
+pair sends a waiting Abort ahead of a Command whose first word it holds, so a
+Command decided before the abort could otherwise follow its own Abort. The
+test ``abort_behind_streamed_command`` holds a Command at the link while its
+connection is aborted, and ``late_work_after_release`` sends a capsule, a FIN
+and a closed report of a released life.
+
 After a reset every connection number of the variant (local numbers below
 ``CONNECTIONS_PER_PORT`` on each port, 128 in variant A and 512 in variant B)
 starts aborting with a dead receive context, and the engine hands an Abort
@@ -695,13 +721,14 @@ RAM's output). Arrays marked [4] have one element per port.
      - in
      - 24, 7 bits
      - registers ``FORWARD_BUDGET`` and ``COMMAND_CAP``
-   * - ``rx_word`` [4], ``rx_conn`` [4], ``rx_valid``, ``rx_ready``
+   * - ``rx_word`` [4], ``rx_conn`` [4], ``rx_life``, ``rx_valid``,
+       ``rx_ready``
      - in
-     - ``word_t``, ``conn_t``
+     - ``word_t``, ``conn_t``, 4 bits
      - accepted in-order TCP payload from ``rx_parser``, one segment from
        ``sof`` to ``eof``, first byte in byte 0, ``keep`` partial only on the
-       last word. Only bits [6:0] of ``rx_conn`` are used, the port comes from
-       the input.
+       last word, with the life bit of its verdict (read at ``sof``). Only
+       bits [6:0] of ``rx_conn`` are used, the port comes from the input.
    * - ``window_valid``, ``window`` [4], ``window_ready``
      - in
      - ``window_event_t``
@@ -711,10 +738,11 @@ RAM's output). Arrays marked [4] have one element per port.
      - out
      - ``receive_space_t``
      - receive window returned to ``conn_state``
-   * - ``closed_valid``, ``closed_conn`` [4], ``closed_ready``
+   * - ``closed_valid``, ``closed_conn`` [4], ``closed_life``,
+       ``closed_ready``
      - in
-     - ``local_t``
-     - the TCP connection has ended, from ``conn_state``
+     - ``local_t``, 4 bits
+     - the TCP connection has ended, from ``conn_state``, with its life bit
    * - ``teardown_valid``, ``teardown`` [4], ``teardown_ready``
      - out
      - ``teardown_t``
@@ -723,11 +751,11 @@ RAM's output). Arrays marked [4] have one element per port.
      - out
      - ``local_t``
      - Abort done received, the TCB may be reused
-   * - ``fin_valid``, ``fin_conn`` [4], ``fin_ready``
+   * - ``fin_valid``, ``fin_conn`` [4], ``fin_life``, ``fin_ready``
      - in
-     - ``local_t``
+     - ``local_t``, 4 bits
      - the host's FIN has arrived in order, after its last payload byte was
-       taken on ``rx_word``, from ``rx_parser``
+       taken on ``rx_word``, from ``rx_parser``, with its life bit
    * - ``drained_valid``, ``drained_conn`` [4], ``drained_ready``
      - out
      - ``local_t``
@@ -825,7 +853,7 @@ Resources
      - 512 x 76
    * - connection table
      - 3
-     - 512 x 106
+     - 512 x 108
    * - CQE dword 2
      - 1
      - 512 x 35
@@ -907,7 +935,7 @@ part and window caps, and departs from it in its memories:
   capsules therefore share one table with two ports (1 EBR).
 * The chapter leaves 8 EBR for the receive context, the outstanding command
   table and the connection accounting. The unit needs 11 for these (a
-  180-bit context, a 76-bit tag entry and a 106-bit connection entry) and 2
+  180-bit context, a 76-bit tag entry and a 108-bit connection entry) and 2
   more for tables that the chapter does not count: the CQE dword 2 table
   (512 x 35 bits, more than the 18,432 bits of one EBR can hold with any
   other table) and the memory of the port rings, the retry lists, the

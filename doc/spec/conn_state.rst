@@ -251,8 +251,8 @@ instructions after a write each lose an update.
 The free list of local indices is kept in the TCB RAM, one slot word per
 position. An opening SYN reads the slot at the list head and takes that TCB,
 and an event that frees a TCB writes its index into the slot at the tail.
-With the list empty the SYN is refused. The init sweep after reset writes
-every TCB as FREE and fills the list in index order.
+With the list empty the SYN is refused. The init sweep after a reset writes
+every TCB as ENDED and leaves the list empty (Teardown and reuse).
 
 Outputs that have no ready (verdict, grant answer, query context) are
 single-cycle pulses in the cycle after the event ends. Control requests,
@@ -369,6 +369,8 @@ after it, because the scheduler sends in decision order.
      - ENDED with a closed report, FREE
    * - release of a live TCB that has no teardown
      - ignored
+   * - init sweep, release
+     - ENDED, FREE
 
 A closed report is made only for an end that ``capsule_queue`` has not asked
 for: the acknowledgement of the image's FIN, an RST from the host, the last
@@ -387,12 +389,25 @@ leaves when bits 21 and 22 are set and everything sent is acknowledged. The
 report may come before the teardown, so bit 22 is cleared only when the TCB
 is opened.
 
-Two cases are left open. A closed report of an abort that ``conn_state``
-made itself can still be queued when a Close item or a termination makes
-``capsule_queue`` abort the same connection, and it then arrives after the
-Abort done. After a core reset every TCB is free at once while
-``capsule_queue`` still aborts every number, so a connection opened before
-the Abort done of its number loses the capsules that arrive until then.
+``capsule_queue`` aborts every connection number after a reset. The init
+sweep therefore writes every TCB as ENDED, and a TCB joins the free list only
+at the release of its number, as after any other abort. A SYN that arrives
+before the first release is refused.
+
+Work that ``conn_state`` accepted before an abort can still reach
+``capsule_queue`` after the Abort done of the number. A closed report of an
+abort that ``conn_state`` made itself may wait in the closed FIFO while a
+Close item or a termination makes ``capsule_queue`` abort the same
+connection, and payload or a FIN report may still be on its way from
+``rx_parser``. Every TCB therefore has a life bit, kept in a flip-flop apart
+from the TCB RAM, which is flipped when ``reuse`` is taken and which starts
+at 0 after a reset. Verdicts and closed reports carry the bit of their TCB,
+``rx_parser`` passes it on with the payload and the FIN report, and
+``capsule_queue``, which flips its own copy at Abort done, drops what
+carries the bit of a released life (capsule_queue chapter, Aborts). No event
+on a number pushes a verdict or a closed report in the two cycles after its
+release, because the TCB is not live then, so the bit is read from a
+register one cycle behind the flip-flops.
 
 Timers
 ------
@@ -441,7 +456,7 @@ types are those of the common package and of ``conn_state_pkg``.
      - ``segment_event_t``, ``segment_verdict_t``
      - segment from ``rx_parser`` and its verdict, in order. For a lookup
        hit, ``deliver`` means that the payload and the FIN, if any, were
-       accepted. For a lookup miss, ``deliver`` means that the TCB named in
+       accepted, and ``life`` is the life bit of the TCB. For a lookup miss, ``deliver`` means that the TCB named in
        ``conn`` was opened and the parser inserts the 4-tuple, otherwise the
        parser answers RST.
    * - ``remove_*``
@@ -480,8 +495,9 @@ types are those of the common package and of ``conn_state_pkg``.
      - receive window returned by ``capsule_queue``
    * - ``closed_*``
      - out
-     - local index
-     - the connection has ended (normal close or abort)
+     - local index, 1 bit
+     - the connection has ended (normal close or abort), with the life bit
+       of its TCB (``closed_life``)
    * - ``teardown_valid``, ``teardown_conn``, ``teardown_reset``,
        ``teardown_ready``
      - in
@@ -493,7 +509,7 @@ types are those of the common package and of ``conn_state_pkg``.
      - in
      - local index
      - no command left (start the FIN), TCB may be reused after Abort
-       done once its RST has left
+       done once its RST has left, and its life bit flips
    * - ``busy``
      - out
      - level

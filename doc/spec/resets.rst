@@ -64,7 +64,8 @@ array still holds their queues. The image therefore treats every connection
 number as having an Abort pending, so the first epoch after the reset sends
 an Abort for each connection number of the variant (128 in variant A, 512 in
 variant B) before any command, and a number is used again only after its
-Abort done. The registers return to their defaults, so the port addresses
+Abort done. A SYN that finds no released number on its port is refused with
+RST. The registers return to their defaults, so the port addresses
 are zero and no connection opens until the management controller has set
 them again.
 

@@ -255,15 +255,18 @@ Ports
      - in
      - ``lookup_remove_t``
      - key to forget, from ``conn_state``, held until ``remove_ready``
-   * - ``out_valid``, ``out_word``, ``out_conn``, ``out_ready``
+   * - ``out_valid``, ``out_word``, ``out_conn``, ``out_life``,
+       ``out_ready``
      - out
-     - ``word_t``, ``conn_t``
-     - accepted payload to ``capsule_queue``
-   * - ``fin_valid``, ``fin_conn``, ``fin_ready``
+     - ``word_t``, ``conn_t``, 1 bit
+     - accepted payload to ``capsule_queue``, with the life bit of the
+       segment's verdict
+   * - ``fin_valid``, ``fin_conn``, ``fin_life``, ``fin_ready``
      - out
-     - ``local_t``
+     - ``local_t``, 1 bit
      - the host's FIN was accepted in order and every payload byte before it
-       has been taken on ``out_*``, to ``capsule_queue``
+       has been taken on ``out_*``, to ``capsule_queue``, with the life bit
+       of its verdict
    * - ``arp_*``
      - out
      - ``arp_request_t``
