@@ -317,7 +317,7 @@ async def abort_and_reuse(dut):
     assert all(len(commands_of(harness, other)) == 8 for other in others), "tags of the aborted connection kept"
 
 
-@cocotb.test()
+@cocotb.test(timeout_time=2000, timeout_unit="us")
 async def late_work_after_release(dut):
     """A capsule, a FIN and a closed report of a life that has been released are dropped."""
     harness = Harness(dut, seed=23)
@@ -368,7 +368,7 @@ async def late_work_after_release(dut):
     assert harness.aborts == [conn, conn], f"abort requests {harness.aborts}"
 
 
-@cocotb.test()
+@cocotb.test(timeout_time=2000, timeout_unit="us")
 async def abort_behind_streamed_command(dut):
     """An abort that meets a Command of its connection on the way out queues its Abort after it."""
     harness = Harness(dut, seed=24)
@@ -382,7 +382,7 @@ async def abort_behind_streamed_command(dut):
     await harness.drain()
     assert int(dut.command_valid.value) == 1, "no Command on its way out"
     if PLANT != "behind":
-        await harness.closed(conn)
+        cocotb.start_soon(harness.closed(conn))
     await harness.clocks(300)
     assert not harness.aborts, "the Abort was queued ahead of a Command being sent"
     harness.command_hold = False
