@@ -70,7 +70,7 @@ class Top:
                 conn.wake.set()
             hosts.connections.clear()
 
-    async def bring_up(self, ports=range(4)):
+    async def bring_up(self, ports=range(4), link=True):
         self.bench.start()
         self.array.start()
         await self.bench.power_on()
@@ -81,7 +81,8 @@ class Top:
             raise AssertionError(f"IDENTITY register reads {identity:#010x}")
         await self.configure(ports)
         await self.timers()
-        await self.link_up()
+        if link:
+            await self.link_up()
         await self.sdram_ready()
         self.deposit()
 

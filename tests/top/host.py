@@ -97,6 +97,7 @@ class Connection:
         self.data_range = (0, 0)
         self.events = []
         self.on_segment = None
+        self.sent_frames = []
 
     @property
     def rcv_nxt(self):
@@ -142,6 +143,11 @@ class Connection:
         # only once the image has taken every byte sent, so that the RST carries RCV.NXT
         self.stopped = True
         self.hosts.send_nowait(self._frame(self.iss + 1 + self.acked, RST))
+
+    async def reset_now(self):
+        # as send_reset, but the PHY slot of the RST is returned so that its time on the wire can be found
+        self.stopped = True
+        return await self.hosts.send(self._frame(self.iss + 1 + self.acked, RST))
 
     def close(self):
         # the FIN rides on the segment that carries the last queued byte
@@ -199,7 +205,7 @@ class Connection:
             self.reorder_to_image -= 1
             self.held = frame
             return
-        await self.hosts.send(frame)
+        self.sent_frames.append((offset, length, await self.hosts.send(frame)))
         if self.held is not None:
             held, self.held = self.held, None
             await self.hosts.send(held)
@@ -394,6 +400,7 @@ class PortHosts:
     async def send(self, frame, gap=12):
         self.bench.guard(self.board.host_frame, self.port, frame)
         await self.phy.send(frame, gap=gap)
+        return self.phy.written - 1
 
     def send_nowait(self, frame):
         cocotb.start_soon(self.send(frame))

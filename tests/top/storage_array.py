@@ -63,6 +63,7 @@ class Array:
         self.last_training_count = 0
         self.swallow_aborts = 0
         self.swallowed = []
+        self.sent_items = []
 
     def start(self):
         self.link.receivers.append(self._word)
@@ -246,6 +247,13 @@ class Array:
     def close(self, connection):
         self.send(link.Close(self.epoch, connection))
 
+    async def close_now(self, connection):
+        # past the item queue, so that the Close goes out at a chosen time; returns its link slot
+        words = link.encode(link.Close(self.epoch, connection))
+        self.bench.guard(self.board.link_words, words)
+        await self.link.push(words)
+        return self.link.written - 1
+
     async def _sender(self):
         while True:
             generation, words = await self.outgoing.get()
@@ -256,6 +264,7 @@ class Array:
                 continue
             self.bench.guard(self.board.link_words, words)
             await self.link.push(words)
+            self.sent_items.append((words[0] >> 56, self.link.written - 1, words[0]))
 
     async def quiet(self, settle_us=2):
         """Hold new items and wait until the image has taken every item already on the link."""
