@@ -1169,7 +1169,8 @@ module capsule_queue
           conn_write <= !init_index[9];
           conn_write_address <= init_index[8:0];
           conn_write_data <= '0;
-          conn_write_data.aborting <= init_index[6:0] < 7'(CONNECTIONS_PER_PORT);
+          // 8 bits, so that variant B's 128 is not taken as 0
+          conn_write_data.aborting <= 8'(init_index[6:0]) < 8'(CONNECTIONS_PER_PORT);
           conn_write_data.offered <= 8'(WINDOW_INIT);
           dword_write <= !init_index[9];
           dword_write_address <= init_index[8:0];

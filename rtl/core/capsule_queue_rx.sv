@@ -588,7 +588,7 @@ module capsule_queue_rx
     control_ready = phase == PHASE_CONTROL;
     table_write_data.mode = mode;
     if (phase == PHASE_INIT)
-      table_write_data.mode = init_address[6:0] < 7'(CONNECTIONS_PER_PORT) ? MODE_DEAD : MODE_FRESH;
+      table_write_data.mode = 8'(init_address[6:0]) < 8'(CONNECTIONS_PER_PORT) ? MODE_DEAD : MODE_FRESH;
     else if (phase == PHASE_CONTROL)
       table_write_data.mode = control_dead ? MODE_DEAD : MODE_FRESH;
     table_write_data.header_digest = header_digest;

@@ -146,7 +146,8 @@ class Harness:
             if sum(len(reuses) for reuses in self.reuses) >= answered:
                 break
             await RisingEdge(self.dut.clk)
-        await self.clocks(20)
+        released = sum(len(reuses) for reuses in self.reuses)
+        assert released == answered, f"{released} reuse reports for {answered} Abort dones of the reset"
         self.aborts.clear()
         for port in range(4):
             self.reuses[port].clear()
