@@ -302,9 +302,14 @@ record yet.
      - serious
      - Fixed. The init sweep writes every TCB as ENDED with the free list
        empty, so a TCB is opened only after the release of its number and a
-       SYN before it is refused (conn_state chapter, Teardown and reuse).
-     - Connection state unit bench ``open_waits_for_first_release``,
-       passing, seen to fail before the fix
+       SYN before it is refused (conn_state chapter, Teardown and reuse). In
+       variant B ``capsule_queue`` also marked no number aborting after a
+       reset (a 7-bit compare against 128), so no Abort done released one.
+       Both compares are now 8 bits wide.
+     - Connection state unit bench ``open_waits_for_first_release`` and the
+       capsule queue bench's check of a reuse report for every Abort done
+       of a reset (every ``test_pool`` case in variant B), passing, both
+       seen to fail before the fix
    * - U9
      - A Close item racing the host's RST left the closed report of the
        RST queued, and it reached ``capsule_queue`` after the Abort done, so
