@@ -74,6 +74,7 @@ class Array:
         self.last_training_count = 0
         self.swallow_aborts = 0
         self.swallowed = []
+        self.sent_items = []
 
         # fault options, all off unless a test sets them
         self.stored = 0
@@ -291,6 +292,13 @@ class Array:
     def close(self, connection):
         self.send(link.Close(self.epoch, connection))
 
+    async def close_now(self, connection):
+        # past the item queue, so that the Close goes out at a chosen time; returns its link slot
+        words = link.encode(link.Close(self.epoch, connection))
+        self.bench.guard(self.board.link_words, words)
+        await self.link.push(words)
+        return self.link.written - 1
+
     async def _sender(self):
         while True:
             generation, words = await self.outgoing.get()
@@ -305,6 +313,7 @@ class Array:
             self.stored += buffer_words(words)
             self.bench.guard(self.board.link_words, words)
             await self.link.push(words)
+            self.sent_items.append((words[0] >> 56, self.link.written - 1, words[0]))
 
     def _wraps(self, words):
         # A data frame that runs past the last buffer word, taken on every second pass only because the

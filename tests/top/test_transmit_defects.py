@@ -259,6 +259,49 @@ async def test_one_segment_after_timeout(dut):
     await top.finish()
 
 
+@cocotb.test(timeout_time=600, timeout_unit="ms")
+async def test_idle_after_timeouts_stays_open(dut):
+    """U20: a connection whose every byte is acknowledged after timeout resends keeps its timer stopped and stays open."""
+    top = Top(dut)
+    await top.bring_up()
+    tick_us = 25
+    await top.registers.write("TCP_TICK_CYCLES", 90 * tick_us)
+    await top.registers.write("TCP_RTO_MIN", 2)
+    await top.registers.write("TCP_RTO_MAX", 4)
+
+    sizes = (6144, 8192, 10240, 12288, 14336, 16384, 18432, 20480)
+    connections = []
+    for round_index in range(3):
+        for port in range(4):
+            attempt = 4 * round_index + port
+            conn = await top.open(port, round_index)
+            log = SegmentLog(conn)
+            command = conn.read(sizes[attempt % len(sizes)])
+            await top.bench.wait_for(lambda: conn.data_bytes > 0, 400, f"first data on port {port}")
+            await Timer(350 * attempt + 1, "ns")
+            conn.hold_acks = True
+            await top.bench.wait(450)
+            conn.hold_acks = False
+            conn.ack()
+            await top.bench.wait_for(lambda: command.done.is_set(), 4000, f"read on port {port} after its ACKs resume")
+            await top.bench.wait_for(lambda: conn.acked == conn.sent, 100, f"host bytes acknowledged on port {port}")
+            connections.append((conn, log, len(log.resends())))
+    assert any(resends for _, _, resends in connections), "no connection saw a timeout resend"
+
+    # every byte is acknowledged, so no timer may run: wait well beyond TCP_RETRIES expiries of RTO_MAX
+    settled = get_sim_time("us")
+    await top.bench.wait(16 * 4 * tick_us)
+    ended = [f"port {conn.port} host {conn.index}" for conn, _, _ in connections if conn.reset]
+    resent = [f"port {conn.port} host {conn.index} offset {entry[1]} at {entry[0]:.2f} us"
+              for conn, log, _ in connections for entry in log.segments if entry[0] > settled]
+    assert not ended and not resent, (
+        f"expected idle, fully acknowledged connections to stay open and silent for {16 * 4 * tick_us} us, "
+        f"saw resets of {ended[:4]} and segments {resent[:4]}")
+    for conn, _, _ in connections:
+        await top.reads(conn, [4096])
+    await top.finish()
+
+
 # digest counters
 
 @cocotb.test(timeout_time=400, timeout_unit="ms")
