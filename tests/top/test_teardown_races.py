@@ -413,6 +413,8 @@ async def test_capsule_beside_close_or_phy_loss(dut):
     returns = ReturnLog(top)
     hosts = HostLog(top)
     await top.bring_up()
+    # the preload of sixteen 4 KiB reads must be held by the port's slot share, not by the forwarding budget
+    await top.registers.write("FORWARD_BUDGET", 1 << 20)
     phy_started = [Stamps(phy.model.inject_started) for phy in top.bench.phys]
     phy_done = [Stamps(phy.model.inject_done) for phy in top.bench.phys]
     offsets = [0.3 * step for step in range(9)]
