@@ -294,6 +294,19 @@ record yet.
        raises ``pool_error`` (capsule_queue chapter, Flush).
      - Capsule queue unit bench ``broken_chain_flush``, passing, seen to
        fail before the fix
+   * - U1
+     - A reset taken while ``tx_scheduler`` read through a dead
+       connection's PDUs left the reader's sink flag set, because it had no
+       reset. The port then received and queued header words but sent no
+       frame, and no further reset revived it. Power-up with the flag at 1
+       did the same on one to three ports.
+     - critical
+     - Fixed. The sink flag is reset with the reader. ``tx_scheduler``,
+       ``pdu_builder``, ``window_fork`` and ``frame_router`` hold no other
+       flop that a reset leaves as traffic left it and that can stop the
+       unit.
+     - Scheduler bench ``reset_mid_discard``, passing, seen to fail before
+       the fix
    * - U2
      - A software core reset (``SOFT_RESET`` bit 0) reset the core domain
        alone. The SDRAM engine kept its counts of issued and released read
@@ -320,51 +333,6 @@ record yet.
        Framing and the frame buffer).
      - Link unit bench, retrain with the held frame wrapping the buffer,
        passing and seen to fail before the fix
-   * - U7
-     - With 18 connections announcing two frames each at once, the credit
-       manager's queue of 16 Ready items overflowed and the link retrained,
-       although the contract puts no limit on Ready items across
-       connections.
-     - serious
-     - Fixed, the contract kept. Every Ready is taken as it arrives into a
-       per-connection count and one of two length slots, and a scan of the
-       arrived and taken counts finds connections with new Ready items
-       (link_rx chapter, Credit manager). The credit table moved to one EBR,
-       so the length slots add none. Cost 42 distributed RAM cells and about
-       240 LUT4.
-     - Link unit bench, 36 Ready items for 18 connections back to back, all
-       granted, passing and seen to fail before the fix
-   * - U11
-     - The link CRC error counter counted every later loss of lock, because
-       it took the sticky cause register at each retrain. One bad CRC, a
-       retrain request and a Receive error counted 3.
-     - minor
-     - Fixed. ``loss_cause`` holds the causes of the last loss alone, and the
-       counter counts losses of lock caused by a bad CRC (interface,
-       Statistics).
-     - Link unit bench, marker loss after a CRC error reports the marker
-       alone, passing and seen to fail before the fix
-   * - U14
-     - ``STATUS`` [11:9] read 0 in every link state, because the status field
-       was never driven.
-     - minor
-     - Fixed. The field carries the training state machine's state, with
-       its encoding in the register map.
-     - Link unit bench, ``link_state`` output seen in all four states and Up
-       whenever the link is up (the port did not exist before the fix)
-   * - U1
-     - A reset taken while ``tx_scheduler`` read through a dead
-       connection's PDUs left the reader's sink flag set, because it had no
-       reset. The port then received and queued header words but sent no
-       frame, and no further reset revived it. Power-up with the flag at 1
-       did the same on one to three ports.
-     - critical
-     - Fixed. The sink flag is reset with the reader. ``tx_scheduler``,
-       ``pdu_builder``, ``window_fork`` and ``frame_router`` hold no other
-       flop that a reset leaves as traffic left it and that can stop the
-       unit.
-     - Scheduler bench ``reset_mid_discard``, passing, seen to fail before
-       the fix
    * - U4
      - A CapsuleResp still queued in the scheduler when its connection was
        aborted was dropped with the connection's PDUs and kept its
@@ -378,40 +346,6 @@ record yet.
        return apart (capsule_queue chapter, Completions).
      - Scheduler bench ``abort_discards_pdus``, passing, seen to fail
        before the fix
-   * - U6
-     - Grants were bounded by the send window alone. A host that stopped
-       acknowledging with its window open kept being granted frames that
-       filled the port's 27 TXB blocks and could not leave, because its
-       ``cwnd`` was one SMSS after the timeout, so the other connections of
-       the port were served only after the silent one was reset.
-     - serious
-     - Fixed. While data is unacknowledged a frame is granted only if it
-       also fits ``cwnd`` beyond the unacknowledged and granted bytes, and
-       the reopen check uses the same rule, so every granted byte can be
-       sent and a silent host holds no TXB. With nothing unacknowledged or
-       granted a frame larger than ``cwnd`` is still granted (TCP chapter,
-       Sending; Storage link chapter, Ready and credits).
-     - Connection state bench ``grant_bounded_by_cwnd``, passing, seen to
-       fail before the fix
-   * - U15
-     - Retransmitted segments counted a resend when its ring read was
-       requested, so a resend whose read ended with an error after an SDRAM
-       reset was counted although it never left.
-     - minor
-     - Fixed. ``tx_scheduler`` pulses ``resent`` when a resent segment's
-       last word is taken by the MAC, and the statistics count that pulse.
-     - Scheduler bench ``retransmission_from_ring`` (checks the pulse at
-       the unit), passing
-   * - U16
-     - After a retransmission timeout, rule 1 could take a slot for the
-       segment at ``SND.UNA`` just before the timeout's own retransmission
-       request took a second slot for it, and both left.
-     - minor
-     - Fixed. A retransmission request whose connection has a busy slot at
-       the same sequence number takes no slot and does not wait for one
-       (tx_scheduler chapter, Retransmission).
-     - Scheduler bench ``timeout_request_behind_go_back``, passing, seen to
-       fail before the fix
    * - U5
      - A PHY whose BMSR reads link down for 0.8 ms, or whose in-band status
        shows link down, while RXC runs, leaves the port's connections open
@@ -427,37 +361,35 @@ record yet.
        down and up again, commands between poll reads, a reset in the data
        phase of a read, passing. The reset case fails without the released
        clocks after a reset.
-   * - U17
-     - A port whose ``PORT_CONTROL`` enable bit is clear answers ARP and
-       accepts SYNs, also after a reset before it is first enabled, and
-       those connections live while it stays disabled, because the
-       PHY-loss sweep starts only on a rising edge of ``link_down``.
+   * - U6
+     - Grants were bounded by the send window alone. A host that stopped
+       acknowledging with its window open kept being granted frames that
+       filled the port's 27 TXB blocks and could not leave, because its
+       ``cwnd`` was one SMSS after the timeout, so the other connections of
+       the port were served only after the silent one was reset.
      - serious
-     - Fixed. A down or disabled port takes no frame, and a segment taken
-       while ``link_down`` is high queues one more sweep, so a SYN that was
-       in the parser when the port went down is ended too (conn_state
-       chapter, Timers).
-     - Connection state unit bench ``syn_while_down``, passing, seen to
-       fail with the extra sweep taken out (plant ``phy_resweep``)
-   * - U12
-     - A capsule answered with Transient Transport Error for a bad data
-       digest and one answered with C2HTermReq FES 03h for a bad header
-       digest leave both digest error counters at 0, because nothing drove
-       their events.
-     - minor
-     - Fixed. ``capsule_queue`` pulses ``header_digest_error`` or
-       ``data_digest_error`` for the port at each failed compare, from a
-       flip-flop, and the shell passes them to the counters.
-     - Capsule queue unit bench ``digest_error_events``, passing, seen to
-       fail with good digests (plant ``digest_count``)
-   * - U13
-     - ``OPEN_CONNECTIONS`` reads 0 with 3, 32 or 128 connections open on
-       a port, because nothing drove it.
-     - minor
-     - Fixed. Each ``conn_state`` gives its TCBs in use (``open_count``)
-       from a flip-flop, and the register shows them. A connection counts
-       until its TCB is free again (interface document, register map).
-     - Connection state unit bench ``open_count_follows_tcbs``, passing
+     - Fixed. While data is unacknowledged a frame is granted only if it
+       also fits ``cwnd`` beyond the unacknowledged and granted bytes, and
+       the reopen check uses the same rule, so every granted byte can be
+       sent and a silent host holds no TXB. With nothing unacknowledged or
+       granted a frame larger than ``cwnd`` is still granted (TCP chapter,
+       Sending; Storage link chapter, Ready and credits).
+     - Connection state bench ``grant_bounded_by_cwnd``, passing, seen to
+       fail before the fix
+   * - U7
+     - With 18 connections announcing two frames each at once, the credit
+       manager's queue of 16 Ready items overflowed and the link retrained,
+       although the contract puts no limit on Ready items across
+       connections.
+     - serious
+     - Fixed, the contract kept. Every Ready is taken as it arrives into a
+       per-connection count and one of two length slots, and a scan of the
+       arrived and taken counts finds connections with new Ready items
+       (link_rx chapter, Credit manager). The credit table moved to one EBR,
+       so the length slots add none. Cost 42 distributed RAM cells and about
+       240 LUT4.
+     - Link unit bench, 36 Ready items for 18 connections back to back, all
+       granted, passing and seen to fail before the fix
    * - U8
      - After a reset ``conn_state`` freed every TCB at once while
        ``capsule_queue`` still aborted every number, so a host that
@@ -499,3 +431,71 @@ record yet.
        ``abort_behind_streamed_command``, and ``fin_after_payload`` of the
        parser bench, passing, the capsule queue cases seen to fail before
        the fix
+   * - U11
+     - The link CRC error counter counted every later loss of lock, because
+       it took the sticky cause register at each retrain. One bad CRC, a
+       retrain request and a Receive error counted 3.
+     - minor
+     - Fixed. ``loss_cause`` holds the causes of the last loss alone, and the
+       counter counts losses of lock caused by a bad CRC (interface,
+       Statistics).
+     - Link unit bench, marker loss after a CRC error reports the marker
+       alone, passing and seen to fail before the fix
+   * - U12
+     - A capsule answered with Transient Transport Error for a bad data
+       digest and one answered with C2HTermReq FES 03h for a bad header
+       digest leave both digest error counters at 0, because nothing drove
+       their events.
+     - minor
+     - Fixed. ``capsule_queue`` pulses ``header_digest_error`` or
+       ``data_digest_error`` for the port at each failed compare, from a
+       flip-flop, and the shell passes them to the counters.
+     - Capsule queue unit bench ``digest_error_events``, passing, seen to
+       fail with good digests (plant ``digest_count``)
+   * - U13
+     - ``OPEN_CONNECTIONS`` reads 0 with 3, 32 or 128 connections open on
+       a port, because nothing drove it.
+     - minor
+     - Fixed. Each ``conn_state`` gives its TCBs in use (``open_count``)
+       from a flip-flop, and the register shows them. A connection counts
+       until its TCB is free again (interface document, register map).
+     - Connection state unit bench ``open_count_follows_tcbs``, passing
+   * - U14
+     - ``STATUS`` [11:9] read 0 in every link state, because the status field
+       was never driven.
+     - minor
+     - Fixed. The field carries the training state machine's state, with
+       its encoding in the register map.
+     - Link unit bench, ``link_state`` output seen in all four states and Up
+       whenever the link is up (the port did not exist before the fix)
+   * - U15
+     - Retransmitted segments counted a resend when its ring read was
+       requested, so a resend whose read ended with an error after an SDRAM
+       reset was counted although it never left.
+     - minor
+     - Fixed. ``tx_scheduler`` pulses ``resent`` when a resent segment's
+       last word is taken by the MAC, and the statistics count that pulse.
+     - Scheduler bench ``retransmission_from_ring`` (checks the pulse at
+       the unit), passing
+   * - U16
+     - After a retransmission timeout, rule 1 could take a slot for the
+       segment at ``SND.UNA`` just before the timeout's own retransmission
+       request took a second slot for it, and both left.
+     - minor
+     - Fixed. A retransmission request whose connection has a busy slot at
+       the same sequence number takes no slot and does not wait for one
+       (tx_scheduler chapter, Retransmission).
+     - Scheduler bench ``timeout_request_behind_go_back``, passing, seen to
+       fail before the fix
+   * - U17
+     - A port whose ``PORT_CONTROL`` enable bit is clear answers ARP and
+       accepts SYNs, also after a reset before it is first enabled, and
+       those connections live while it stays disabled, because the
+       PHY-loss sweep starts only on a rising edge of ``link_down``.
+     - serious
+     - Fixed. A down or disabled port takes no frame, and a segment taken
+       while ``link_down`` is high queues one more sweep, so a SYN that was
+       in the parser when the port went down is ended too (conn_state
+       chapter, Timers).
+     - Connection state unit bench ``syn_while_down``, passing, seen to
+       fail with the extra sweep taken out (plant ``phy_resweep``)
