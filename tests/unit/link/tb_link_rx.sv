@@ -472,6 +472,125 @@ module tb_link_rx;
         #1 $display("%0t retrain, causes %b", $time, dut.train.cause);
     end
 
+  // a Command queued in stream_words is sent by its own process
+  logic [63:0] stream_words [$];
+  logic streaming = 1'b0;
+  int streamed = 0;
+
+  always @(posedge clk)
+    if (streaming) begin
+      if (command_valid && command_ready)
+        streamed++;
+      if (!command_valid || command_ready) begin
+        if (stream_words.size() != 0) begin
+          command_valid <= 1'b1;
+          command_word.sof <= stream_words[0][63:56] == MSG_COMMAND && !command_valid;
+          command_word.eof <= stream_words.size() == 1;
+          command_word.keep <= 8'hFF;
+          command_word.data <= stream_words.pop_front();
+        end else begin
+          command_valid <= 1'b0;
+          streaming <= 1'b0;
+        end
+      end
+    end
+
+  // Items while a message waits for a long Command. An Abort request waits
+  // for the Command to end, and meanwhile the array answers 48 earlier
+  // Aborts back to back and sends 20 granted frames, more than either event
+  // queue holds. Every item must be taken without a retrain.
+  task automatic burst_during_command();
+    logic [63:0] words [$];
+    int frames_before;
+    int retrains_before;
+    logic [63:0] sent [$];
+    int dones_before;
+    int credits;
+
+    keep_markers = 1'b1;
+    idle(200);
+    frames_before = frames_seen;
+    retrains_before = retrains;
+    dones_before = abort_dones_seen;
+
+    for (int k = 0; k < 20; k++) begin
+      tag_conn[8'(160 + k)] = {2'd0, 7'(100 + k)};
+      send_ready({2'd0, 7'(100 + k)}, 12'd8, 1'b0);
+    end
+    credits = 0;
+    while (credits < 20) begin
+      read_message(words);
+      if (words[0][63:56] != MSG_CREDIT) begin
+        fail($sformatf("burst during a Command: Credit %0d is %h", credits, words[0]));
+        break;
+      end
+      credits++;
+    end
+
+    for (int k = 0; k < 48; k++) begin
+      @(negedge clk);
+      abort_valid = 1'b1;
+      abort_conn = {2'd2, 7'(k)};
+      do @(posedge clk); while (!abort_ready);
+      @(negedge clk);
+      abort_valid = 1'b0;
+      read_message(words);
+      if (words[0] != {MSG_ABORT, link_epoch, 11'd0, 2'd2, 7'(k), 28'd0})
+        fail($sformatf("burst during a Command: expected Abort %0d, got %h", k, words[0]));
+    end
+
+    sent.push_back({MSG_COMMAND, link_epoch, 8'd11, 3'd0, 9'd5, 17'd0, 11'd1024});
+    for (int i = 1; i < 137; i++)
+      sent.push_back(64'(i));
+    streamed = 0;
+    foreach (sent[i])
+      stream_words.push_back(sent[i]);
+    streaming = 1'b1;
+    while (streamed < 10)
+      @(posedge clk);
+    @(negedge clk);
+    abort_valid = 1'b1;
+    abort_conn = {2'd2, 7'd100};
+    do @(posedge clk); while (!abort_ready);
+    @(negedge clk);
+    abort_valid = 1'b0;
+    idle(20);
+    keep_markers = 1'b0;
+    for (int k = 0; k < 48; k++)
+      send_item('{{ITEM_ABORT_DONE, array_epoch, 11'd0, 2'd2, 7'(k), 28'd0}});
+    send_marker();
+    for (int k = 0; k < 20; k++)
+      send_frame(8'(160 + k), 24'd0, 12'd8, 1'b1, 1'b0);
+    keep_markers = 1'b1;
+    while (streaming && retrains == retrains_before)
+      @(posedge clk);
+    if (retrains != retrains_before) begin
+      fail($sformatf("burst during a Command: retrain, cause %b", loss_cause));
+      stream_words.delete();
+      @(negedge clk);
+      streaming = 1'b0;
+      command_valid = 1'b0;
+      keep_markers = 1'b0;
+      array_train(64);
+      wait_up();
+      return;
+    end
+    read_message(words);
+    if (words.size() != sent.size() || words[0][63:56] != MSG_COMMAND)
+      fail("burst during a Command: Command message differs");
+    read_message(words);
+    if (words[0] != {MSG_ABORT, link_epoch, 11'd0, 2'd2, 7'd100, 28'd0})
+      fail($sformatf("burst during a Command: expected the late Abort, got %h", words[0]));
+    send_item('{{ITEM_ABORT_DONE, array_epoch, 11'd0, 2'd2, 7'd100, 28'd0}});
+    idle(400);
+    if (abort_dones_seen != dones_before + 49 || frames_seen != frames_before + 20
+        || retrains != retrains_before)
+      fail($sformatf("burst during a Command: %0d Abort done, %0d frames, %0d retrains, cause %b",
+                     abort_dones_seen - dones_before, frames_seen - frames_before,
+                     retrains - retrains_before, loss_cause));
+    $display("burst during a Command: 49 Abort done and 20 frames taken");
+  endtask
+
   // scenario
   initial begin
     logic [63:0] words [$];
@@ -903,6 +1022,8 @@ module tb_link_rx;
                        retrains - retrains_before, loss_cause));
       $display("Ready burst: 36 frames announced at once, all granted");
     end
+
+    burst_during_command();
 
     // lock time-out: the array goes silent, the marker loss retrains, and
     // with only idle words the lanes find no boundary, so training must ask
