@@ -22,6 +22,7 @@ module link_credit
   input  logic        delivered_valid,
   input  conn_t       delivered_conn,
   input  logic [11:0] delivered_length,
+  output logic        delivered_room,
 
   // aborts from capsule_queue and Abort done items
   input  logic        abort_valid,
@@ -29,6 +30,7 @@ module link_credit
   output logic        abort_ready,
   input  logic        abort_done_valid,
   input  conn_t       abort_done_conn,
+  output logic        done_room,
 
   // conn_state of each port
   output logic [PORTS-1:0] grant_valid,
@@ -192,6 +194,18 @@ module link_credit
     else if (abort_done_valid && !done_full)
       done_tail <= done_tail + 1'b1;
 
+  // The framer releases a data frame or an Abort done only while its queue
+  // has three free entries. One report of the frame before may still be
+  // on its way, and the flag is a cycle late, so neither queue can fill.
+  always_ff @(posedge clk)
+    if (rst) begin
+      delivered_room <= 1'b0;
+      done_room <= 1'b0;
+    end else begin
+      delivered_room <= delivered_tail - delivered_head <= (EW+1)'(EVENT_DEPTH - 3);
+      done_room <= done_tail - done_head <= (EW+1)'(EVENT_DEPTH - 3);
+    end
+
   // An Abort and one window event of each port are taken into registers of
   // their own, so that abort_ready and window_ready come from flip-flops and
   // no input reaches them. A held Abort is served after the Abort done events
@@ -280,7 +294,6 @@ module link_credit
     ENGINE_WALK_READ_LATE,
     ENGINE_WALK_READ_LAST,
     ENGINE_WALK_DECIDE,
-    ENGINE_SEND,
     ENGINE_FLUSHED
   } engine_t;
 
@@ -579,6 +592,9 @@ module link_credit
             ready_count <= scan_arrived;
             ready_delta <= scan_arrived - scan_seen;
             engine <= ENGINE_READ;
+          // The engine does not wait for its message to leave, because a
+          // Command can hold the return pair for 15 us. The work queue waits
+          // for the request register instead.
           end else if (!work_empty && link_up && !work_push && !request_valid) begin
             op <= OP_SCHEDULE;
             work_head <= work_head + 1'b1;
@@ -595,7 +611,7 @@ module link_credit
             request.length <= '0;
             if (resend_count != '0)
               resend_count <= resend_count - 1'b1;
-            engine <= ENGINE_SEND;
+            engine <= ENGINE_IDLE;
           end else begin
             conn <= work_out[CONN_BITS-1:0];
             table_address <= work_out[CONN_BITS-1:0];
@@ -709,7 +725,7 @@ module link_credit
               request.abort_message <= 1'b0;
               request.conn <= conn;
               request.length <= first_length;
-              engine <= ENGINE_SEND;
+              engine <= ENGINE_IDLE;
             end else begin
               next.parked = 1'b1;
               next.queued = 1'b0;
@@ -779,10 +795,6 @@ module link_credit
             engine <= ENGINE_CANCEL;
           end
         end
-
-        ENGINE_SEND:
-          if (flush || !request_valid || request_ready)
-            engine <= ENGINE_IDLE;
 
         default:
           if (!flush)

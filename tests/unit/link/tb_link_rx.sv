@@ -70,6 +70,7 @@ module tb_link_rx;
   logic [PORTS-1:0] answer_valid = '0;
   grant_answer_t answer [PORTS];
   logic [PORTS-1:0] cancel_valid;
+  logic [PORTS-1:0] cancel_open = '1;
   grant_request_t cancel [PORTS];
   logic [PORTS-1:0] window_ready;
   window_event_t window [PORTS];
@@ -149,7 +150,7 @@ module tb_link_rx;
     .answer(answer),
     .cancel_valid(cancel_valid),
     .cancel(cancel),
-    .cancel_ready('1),
+    .cancel_ready(cancel_open),
     .window_valid('0),
     .window(window),
     .window_ready(window_ready),
@@ -472,6 +473,12 @@ module tb_link_rx;
         #1 $display("%0t retrain, causes %b", $time, dut.train.cause);
     end
 
+  // items held at the head of the frame buffer for lack of event queue room
+  int room_waits = 0;
+  always @(posedge clk)
+    if (dut.framer.releasing == 3'd1 && dut.framer.head_valid && !dut.framer.take)
+      room_waits++;
+
   // a Command queued in stream_words is sent by its own process
   logic [63:0] stream_words [$];
   logic streaming = 1'b0;
@@ -498,7 +505,9 @@ module tb_link_rx;
   // Items while a message waits for a long Command. An Abort request waits
   // for the Command to end, and meanwhile the array answers 48 earlier
   // Aborts back to back and sends 20 granted frames, more than either event
-  // queue holds. Every item must be taken without a retrain.
+  // queue holds. The first Abort done cancels a granted frame, and conn_state
+  // takes the cancel only 400 cycles later, so the items behind it must wait
+  // in the frame buffer. Every item must be taken without a retrain.
   task automatic burst_during_command();
     logic [63:0] words [$];
     int frames_before;
@@ -526,6 +535,11 @@ module tb_link_rx;
       end
       credits++;
     end
+
+    send_ready({2'd2, 7'd0}, 12'd300, 1'b0);
+    read_message(words);
+    if (words[0] != {MSG_CREDIT, link_epoch, 11'd0, 2'd2, 7'd0, 16'd0, 12'd300})
+      fail($sformatf("burst during a Command: expected Credit for connection 256, got %h", words[0]));
 
     for (int k = 0; k < 48; k++) begin
       @(negedge clk);
@@ -555,6 +569,7 @@ module tb_link_rx;
     @(negedge clk);
     abort_valid = 1'b0;
     idle(20);
+    cancel_open[2] = 1'b0;
     keep_markers = 1'b0;
     for (int k = 0; k < 48; k++)
       send_item('{{ITEM_ABORT_DONE, array_epoch, 11'd0, 2'd2, 7'(k), 28'd0}});
@@ -562,6 +577,8 @@ module tb_link_rx;
     for (int k = 0; k < 20; k++)
       send_frame(8'(160 + k), 24'd0, 12'd8, 1'b1, 1'b0);
     keep_markers = 1'b1;
+    idle(400);
+    cancel_open[2] = 1'b1;
     while (streaming && retrains == retrains_before)
       @(posedge clk);
     if (retrains != retrains_before) begin
@@ -588,7 +605,8 @@ module tb_link_rx;
       fail($sformatf("burst during a Command: %0d Abort done, %0d frames, %0d retrains, cause %b",
                      abort_dones_seen - dones_before, frames_seen - frames_before,
                      retrains - retrains_before, loss_cause));
-    $display("burst during a Command: 49 Abort done and 20 frames taken");
+    $display("burst during a Command: 49 Abort done and 20 frames taken, %0d cycles held for queue room",
+             room_waits);
   endtask
 
   // scenario
