@@ -174,6 +174,13 @@ altogether loses lock once 766 words (10.2 us) have piled up. The unit
 testbench holds seven frames of 960 bytes (847 words) behind a stopped
 router and expects an overflow loss at the eighth.
 
+Abort done and Close items are two link words long and take one buffer word
+each. The link can deliver one every 2.4 cycles, while the release and
+``capsule_queue`` take an Abort done in at least 10 cycles, and in about 260
+when ``capsule_queue`` frees tags of the connection. A burst therefore piles
+up in the buffer. The 512 Abort done items that answer the boot Aborts of
+variant B take at most 512 words, which is within the 766 words above.
+
 Credit manager
 ~~~~~~~~~~~~~~
 
@@ -204,13 +211,21 @@ events each, in distributed RAM. Abort done is seen as the one-cycle
 handshake in which ``capsule_queue`` takes it, which may come while the engine
 is busy, so it is queued as well. A connection's announced and granted
 frames are separate fields of its entry, so the order between the queues does
-not matter. An Abort request and one window event of each port are taken
+not matter. Neither queue can fill, because the framer releases a data frame
+only while the delivered queue has three free entries, and an Abort done only
+while the Abort done queue has three. The flag is registered, so it is one
+cycle late, and the router can still hold the report of the frame before,
+which uses the other two entries. An item held this way waits at the head of
+the frame buffer, and the items behind it wait as well. An Abort request and one window event of each port are taken
 into holding registers, whose readies are registered, and wait there for
 the engine. A grant's reservation and a give-back never fall in one cycle, so
 the free-block counter of each port takes them as one signed adjustment
 beside the port's ``release``. One engine serves, in this order, flush,
 Abort done, Abort requests, window events, delivered events, the scan result
-and the work queue. A held Abort is served after the Abort done events that
+and the work queue. A Credit or Abort message is left in its request register
+for the return pair, and the engine goes on with other events, because a
+Command can hold the return pair for up to 139 words (14.8 us). Only the work
+queue waits until the register is free. A held Abort is served after the Abort done events that
 were queued before it was taken and ahead of those that came later, so the
 two keep the order in which they arrived. During a flush a held Abort is
 served before the walk, which then queues it again. A Ready that arrives
