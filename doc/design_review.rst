@@ -352,3 +352,22 @@ record yet.
        its encoding in the register map.
      - Link unit bench, ``link_state`` output seen in all four states and Up
        whenever the link is up (the port did not exist before the fix)
+   * - U18
+     - The credit manager's queues of 16 delivered and 16 Abort done events
+       overflowed and the link retrained. The engine waited for each Credit
+       or Abort to leave, and a Command holds the return pair for up to
+       14.8 us, while ``capsule_queue`` went on taking Abort done items and
+       delivered reports every 5 to 10 cycles. An Abort done that cancels a
+       granted frame also held the engine on ``conn_state``. The contract
+       lets the array answer every Abort back to back (up to 512 after a
+       core reset in variant B) and send every granted frame at once.
+     - serious
+     - Fixed, the contract kept. The framer releases a data frame or an
+       Abort done only while its event queue has three free entries, so the
+       items wait in the frame buffer, and the engine leaves its message in
+       the request register and goes on (link_rx chapter, Credit manager).
+       Cost 10 CCU2C and 1 FF, no EBR.
+     - Link unit bench, 48 Abort done items and 20 frames back to back
+       while an Abort waits behind a Command of 1,024 bytes of in-capsule
+       data and a cancel is held for 400 cycles, passing and seen to fail
+       before the fix

@@ -499,9 +499,9 @@ the figures below (run record: Link receiver out-of-context).
      - 0
      - 4
    * - ``link_credit``
-     - 1,024
-     - 92
-     - 611
+     - 1,031
+     - 102
+     - 612
      - 57
      - 3
    * - ``link_return_tx`` with its FIFO
@@ -511,9 +511,9 @@ the figures below (run record: Link receiver out-of-context).
      - 2
      - 0
    * - ``link_rx``, flattened
-     - 3,072
-     - 220
-     - 2,669
+     - 3,068
+     - 230
+     - 2,670
      - 91
      - 7
 
@@ -521,7 +521,7 @@ The ``link_side`` and ``link_credit`` rows come from a synthesis of that
 part alone, and the other part rows from one of the whole unit that keeps
 the hierarchy, which maps a little differently. The specification's budget
 for the link receiver is 2,500 LUTs and 8 EBR. The EBR budget is met. The
-LUT4 count misses it by 572, and by 1,194 when each carry and distributed
+LUT4 count misses it by 568, and by 1,210 when each carry and distributed
 RAM cell is counted as two LUTs. The Ready counts and their scan take 42 of
 the distributed RAM cells and about 240 LUT4.
 
