@@ -592,9 +592,6 @@ module link_credit
             ready_count <= scan_arrived;
             ready_delta <= scan_arrived - scan_seen;
             engine <= ENGINE_READ;
-          // The engine does not wait for its message to leave, because a
-          // Command can hold the return pair for 15 us. The work queue waits
-          // for the request register instead.
           end else if (!work_empty && link_up && !work_push && !request_valid) begin
             op <= OP_SCHEDULE;
             work_head <= work_head + 1'b1;
@@ -602,7 +599,10 @@ module link_credit
           end
         end
 
-        // the work queue output is registered, so the popped entry is read here
+        // The engine leaves its message in the request register and goes on,
+        // because a Command can hold the return pair for 15 us. Only the work
+        // queue waits for the register. The work queue output is registered,
+        // so the popped entry is read here.
         ENGINE_POP:
           if (work_out[CONN_BITS]) begin
             request_valid <= 1'b1;
