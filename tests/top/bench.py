@@ -116,6 +116,8 @@ class LinkEnd:
         self.written = value_int(self.model.items_written)
         self.read = value_int(self.model.return_written)
         self.receivers = []
+        self.watched = set()
+        self.idle = {}
 
     def set_mode(self, mode, locked=None):
         self.model.mode.value = {"training": 0, "run": 1, "silent": 2}[mode]
@@ -147,10 +149,21 @@ class LinkEnd:
         while self.written - value_int(self.model.items_sent) >= LINK_SLOTS:
             await Timer(100, "ns")
         slot = self.written % LINK_SLOTS
+        if self.written - LINK_SLOTS in self.watched:
+            self.idle[self.written - LINK_SLOTS] = value_int(self.model.item_idle[slot])
         self.model.item_data[slot].value = int.from_bytes(link.words_to_bytes(words), "little")
         self.model.item_words[slot].value = len(words)
         self.written += 1
         self.model.items_written.value = self.written
+        return self.written - 1
+
+    def idle_ahead(self, index):
+        """Idle words that the sender placed between a watched item and the one before it."""
+        if index in self.idle:
+            return self.idle[index]
+        if index >= value_int(self.model.items_sent) or index < self.written - LINK_SLOTS:
+            raise BenchError(f"link item {index} not sent or its record overwritten")
+        return value_int(self.model.item_idle[index % LINK_SLOTS])
 
     async def sent(self):
         while value_int(self.model.items_sent) < self.written:

@@ -27,6 +27,23 @@ class Read:
         self.done = False
 
 
+class Burst:
+    def __init__(self, kind, count):
+        self.kind = kind
+        self.count = count
+        self.indices = []
+        self.idle = None
+
+    @property
+    def back_to_back(self):
+        return self.idle is not None and not any(self.idle)
+
+    def __str__(self):
+        gaps = sum(1 for words in self.idle or [] if words)
+        return (f"{self.kind} burst of {self.count} items, link items {self.indices[:1]} to {self.indices[-1:]}, "
+                f"{gaps} gaps of {sum(self.idle or [])} idle words in all")
+
+
 class Array:
     """The array end above the word queues of the link model."""
 
@@ -63,6 +80,9 @@ class Array:
         self.last_training_count = 0
         self.swallow_aborts = 0
         self.swallowed = []
+        self.hold_abort_done = False
+        self.held_abort_done = []
+        self.bursts = []
 
     def start(self):
         self.link.receivers.append(self._word)
@@ -94,6 +114,7 @@ class Array:
         self.commands.clear()
         self.ready.clear()
         self.announced.clear()
+        self.held_abort_done.clear()
         self.link.set_mode("training", locked=bool(self.link.counters()["return_locked"]))
         # items still queued on the link carry the old epoch and are dropped, as the array drops its frames
         self.link.flush()
@@ -143,7 +164,10 @@ class Array:
                 del self.commands[tag]
             self.ready.pop(message.connection, None)
             self.announced.pop(message.connection, None)
-            self.send(link.AbortDone(self.epoch, message.connection))
+            if self.hold_abort_done:
+                self.held_abort_done.append(message.connection)
+            else:
+                self.send(link.AbortDone(self.epoch, message.connection))
         elif isinstance(message, link.Command):
             self._command(message)
         elif isinstance(message, link.Credit):
@@ -241,21 +265,48 @@ class Array:
         self.send_words(link.encode(item))
 
     def send_words(self, words):
-        self.outgoing.put_nowait((self.generation, list(words)))
+        self.outgoing.put_nowait((self.generation, [list(words)], None))
 
     def close(self, connection):
         self.send(link.Close(self.epoch, connection))
 
+    def send_burst(self, kind, items):
+        # one queue entry, so that no other item can come between two of the burst
+        burst = Burst(kind, len(items))
+        self.bursts.append(burst)
+        self.outgoing.put_nowait((self.generation, [link.encode(item) for item in items], burst))
+        return burst
+
+    def release_abort_done(self):
+        connections, self.held_abort_done = self.held_abort_done, []
+        self.hold_abort_done = False
+        return self.send_burst("Abort done", [link.AbortDone(self.epoch, number) for number in connections])
+
+    def close_burst(self, connections):
+        return self.send_burst("Close", [link.Close(self.epoch, number) for number in connections])
+
     async def _sender(self):
         while True:
-            generation, words = await self.outgoing.get()
+            generation, items, burst = await self.outgoing.get()
             while self.hold:
                 await Timer(1, "us")
             # items of an epoch that has ended are never sent
             if generation != self.generation:
                 continue
-            self.bench.guard(self.board.link_words, words)
-            await self.link.push(words)
+            for words in items:
+                self.bench.guard(self.board.link_words, words)
+                if burst is not None:
+                    self.link.watched.add(self.link.written)
+                index = await self.link.push(words)
+                if burst is not None:
+                    burst.indices.append(index)
+
+    async def burst_sent(self, burst, timeout_us=2000):
+        await self.bench.wait_for(lambda: len(burst.indices) == burst.count
+                                  and self.link.counters()["items_sent"] > burst.indices[-1],
+                                  timeout_us, f"{burst.kind} burst of {burst.count} items on the link")
+        burst.idle = [self.link.idle_ahead(index) for index in burst.indices[1:]]
+        return burst
 
     async def quiet(self, settle_us=2):
         """Hold new items and wait until the image has taken every item already on the link."""

@@ -35,7 +35,7 @@ ICARUS = ["test_no_unknown_after_reset"]
 PLANTS = {"flip_segment_byte": "stream offset", "wrong_data_digest": "stream offset",
           "flip_message_bit": "message rejected"}
 
-TOP_MODULES = "test_top,test_resets,test_isolation,test_teardown"
+TOP_MODULES = "test_top,test_resets,test_isolation,test_teardown,test_link_bursts"
 MODULES = {"models": "test_models", "ci": TOP_MODULES, "full": TOP_MODULES + ",test_rates",
            "rates": "test_rates", "icarus": "test_top", "plants": "test_top"}
 

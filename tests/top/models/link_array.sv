@@ -30,6 +30,7 @@ module link_array #(
   // items to send, one per slot
   logic [64*SLOT_WORDS-1:0] item_data [SLOTS] /*verilator public_flat_rw*/;
   int item_words [SLOTS] /*verilator public_flat_rw*/;
+  int item_idle [SLOTS] /*verilator public_flat_rw*/;
   int items_written /*verilator public_flat_rw*/ = 0;
   int items_sent /*verilator public_flat_rw*/ = 0;
   int items_started /*verilator public_flat_rw*/ = 0;
@@ -63,6 +64,7 @@ module link_array #(
     for (int i = 0; i < SLOTS; i++) begin
       item_data[i] = '0;
       item_words[i] = 0;
+      item_idle[i] = 0;
     end
     for (int i = 0; i < RETURN_WORDS; i++)
       return_ring[i] = '0;
@@ -73,6 +75,7 @@ module link_array #(
   int since_marker = 0;
   int item_position = 0;
   bit in_item = 0;
+  int idle_run = 0;
 
   function automatic logic [63:0] marker_or_drop();
     since_marker = 1;
@@ -94,6 +97,7 @@ module link_array #(
     end
     if (mode == 0) begin
       in_item = 0;
+      idle_run = 0;
       word = block_position == 0 ? marker_or_drop() : (fill_locked ? FILL_LOCKED : FILL_UNLOCKED);
       block_position = (block_position + 1) % 16;
       return word;
@@ -104,10 +108,14 @@ module link_array #(
         return marker_or_drop();
       if (items_written == items_sent) begin
         since_marker = since_marker + 1;
+        idle_run = idle_run + 1;
         return 64'h0;
       end
       in_item = 1;
       item_position = 0;
+      // idle words since the last item ended, markers not counted
+      item_idle[items_sent % SLOTS] = idle_run;
+      idle_run = 0;
       items_started = items_started + 1;
     end
     slot = items_sent % SLOTS;

@@ -1,0 +1,179 @@
+"""Abort done and Close items from the array back to back, as many as the storage link allows."""
+from collections import Counter
+
+import cocotb
+
+from environment import Top, join, run_parallel
+from nvmetcp_model import link
+
+RETRAINS = 0x1084
+
+
+def spread_port(index, table=0):
+    # the lookup home is the XOR of the key's bytes, so this source port puts every second entry in use
+    return (0x9C00 + (table << 8)) | ((100 + index) ^ (2 * index & 0xFF))
+
+
+class Lock:
+    """What shows a loss of lock: the array's trainings, the image's Retrain messages and its retrains counter."""
+
+    def __init__(self, top):
+        self.top = top
+
+    async def mark(self):
+        self.trainings = self.top.array.trainings
+        self.retrain_messages = self.count_retrains()
+        self.retrains = await self.top.registers.read(RETRAINS)
+
+    def count_retrains(self):
+        return sum(1 for message in self.top.array.messages if isinstance(message, link.Retrain))
+
+    async def check(self, what):
+        retrains = await self.top.registers.read(RETRAINS)
+        seen = (self.top.array.trainings - self.trainings, self.count_retrains() - self.retrain_messages,
+                retrains - self.retrains)
+        assert seen == (0, 0, 0), (f"loss of lock after the {what}: {seen[0]} trainings at the array, {seen[1]} "
+                                   f"Retrain messages, retrains counter {self.retrains} to {retrains}, "
+                                   f"{self.top.link_summary()}")
+
+
+def check_burst(top, burst, expected):
+    assert burst.count == expected, f"{burst} where {expected} were due"
+    assert burst.back_to_back, f"not back to back: {burst}"
+    top.log.info(f"{burst}")
+
+
+async def held_answers(top, numbers, what, timeout_us=400):
+    await top.bench.wait_for(lambda: len(top.array.held_abort_done) >= len(numbers), timeout_us,
+                             f"an Abort for every {what}, {len(top.array.held_abort_done)} of {len(numbers)} "
+                             "held so far")
+    # a second Abort of a number would only show up later
+    await top.bench.wait(20)
+    counts = Counter(top.array.held_abort_done)
+    twice = sorted(number for number, count in counts.items() if count > 1)
+    assert not twice, f"more than one Abort for connections {[f'{number:#05x}' for number in twice[:8]]}"
+    assert set(counts) == set(numbers), (f"Aborts for {len(counts)} numbers, missing "
+                                         f"{[f'{number:#05x}' for number in sorted(set(numbers) - set(counts))[:8]]}, "
+                                         f"unexpected {[f'{number:#05x}' for number in sorted(set(counts) - set(numbers))[:8]]}")
+
+
+async def serve_every_port(top, index, ports=range(4), table=2):
+    conns = [await top.open(port, index, source_port=spread_port(index, table)) for port in ports]
+    await join(run_parallel(top.reads(conn, [4096] * 2) for conn in conns))
+
+
+@cocotb.test(timeout_time=800, timeout_unit="ms")
+async def test_abort_done_burst_after_phy_loss(dut):
+    top = Top(dut)
+    await top.bring_up()
+    port = 1
+    size = top.board.config.connections_per_port
+    readers = [await top.open(port, index, source_port=spread_port(index)) for index in range(4)]
+    idle = [await top.handshake(port, index, source_port=spread_port(index)) for index in range(4, size)]
+    top.log.info(f"port {port} table filled")
+    assert all(conn.established.is_set() for conn in idle), "table of the port not filled"
+    others = [await top.open(other, 0) for other in (0, 2, 3)]
+
+    # reads outstanding on three of the connections, the first of them under way
+    commands = [conn.read(131072) for conn in readers[:3]]
+    await top.bench.wait_for(lambda: commands[0].received > 0, 2000, "first read data")
+    await top.bench.wait_for(lambda: top.array.commands_seen >= 10, 400, "three reads at the array")
+    lock = Lock(top)
+    await lock.mark()
+
+    top.array.hold_abort_done = True
+    top.bench.phys[port].set_rxc(False)
+    top.board.port_down(port)
+    numbers = [link.connection_number(port, local) for local in range(size)]
+    await held_answers(top, numbers, f"connection of port {port}")
+    burst = top.array.release_abort_done()
+    await top.array.burst_sent(burst)
+    check_burst(top, burst, size)
+    await top.bench.wait(20)
+    await lock.check("Abort done burst")
+    ended = [top.model_connection(conn) for conn in readers + idle]
+    unsettled = [conn.name for conn in ended if conn.abort != "done"]
+    assert not unsettled, f"{len(unsettled)} connections without Abort done: {unsettled[:8]}"
+
+    # a full table again shows every number released
+    top.bench.phys[port].set_rxc(True)
+    await top.bench.wait(20)
+    fresh = await top.open(port, 0, source_port=spread_port(0, 1))
+    table = [await top.handshake(port, index, source_port=spread_port(index, 1)) for index in range(1, size)]
+    refused = [conn.index for conn in table if not conn.established.is_set()]
+    assert not refused, f"SYN refused for hosts {refused} after every number of port {port} was released"
+    await join(run_parallel(top.reads(conn, [4096] * 2) for conn in [fresh] + others))
+    await lock.check("reads that followed")
+    await top.finish()
+
+
+@cocotb.test(timeout_time=800, timeout_unit="ms")
+async def test_abort_done_burst_after_core_reset(dut):
+    top = Top(dut)
+    await top.bring_up()
+    await top.reads(await top.open(0, 0), [4096])
+
+    top.array.hold_abort_done = True
+    top.bench.cut_frames_allowed = True
+    await top.bench.power_on()
+    top.rebase()
+    await top.bench.wait(5)
+    top.bench.cut_frames_allowed = False
+    await top.configure()
+    await top.timers()
+    await top.bench.wait_for(lambda: top.array.up and top.board.link_state == "up", 1500,
+                             "storage link up after the reset", check_every=5)
+    size = top.board.config.connections_per_port
+    numbers = [link.connection_number(port, local) for port in range(4) for local in range(size)]
+    await held_answers(top, numbers, "connection number")
+    lock = Lock(top)
+    await lock.mark()
+
+    burst = top.array.release_abort_done()
+    await top.array.burst_sent(burst)
+    check_burst(top, burst, 4 * size)
+    await top.link_up()
+    await top.bench.wait(20)
+    await lock.check("Abort done burst")
+    await top.sdram_ready()
+    await serve_every_port(top, 1)
+    await lock.check("reads that followed")
+    await top.finish()
+
+
+@cocotb.test(timeout_time=800, timeout_unit="ms")
+async def test_close_burst(dut):
+    # the whole table of every port in the full suite, 32 connections a port otherwise
+    top = Top(dut)
+    await top.bring_up()
+    size = top.board.config.connections_per_port
+    count = size if top.full else min(size, 32)
+
+    async def fill(port):
+        return [await top.open(port, index, source_port=spread_port(index)) for index in range(count)]
+
+    conns = [conn for port_conns in await join(run_parallel(fill(port) for port in range(4))) for conn in port_conns]
+    commands = [conn.read(65536) for conn in conns[::count]]
+    await top.bench.wait_for(lambda: all(command.received > 0 for command in commands), 2000, "first read data")
+    lock = Lock(top)
+    await lock.mark()
+
+    numbers = [top.model_connection(conn).number for conn in conns]
+    mark = len(top.array.messages)
+    burst = top.array.close_burst(numbers)
+    await top.array.burst_sent(burst)
+    check_burst(top, burst, len(numbers))
+    await top.bench.wait_for(lambda: all(conn.reset for conn in conns), 2000, "RST to every closed host",
+                             check_every=5)
+    await top.bench.wait_for(lambda: all(top.model_connection(conn).abort == "done" for conn in conns), 400,
+                             "Abort done for every closed connection")
+    await top.bench.wait(20)
+    aborts = Counter(message.connection for message in top.array.messages[mark:]
+                     if isinstance(message, link.Abort))
+    assert set(aborts) == set(numbers) and max(aborts.values()) == 1, \
+        f"Aborts after the Close burst: {len(aborts)} numbers of {len(numbers)}, most for one {max(aborts.values())}"
+    await lock.check("Close burst")
+
+    await serve_every_port(top, count % size)
+    await lock.check("reads that followed")
+    await top.finish()
