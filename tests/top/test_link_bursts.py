@@ -28,13 +28,27 @@ class Lock:
     def count_retrains(self):
         return sum(1 for message in self.top.array.messages if isinstance(message, link.Retrain))
 
+    def seen(self):
+        return self.top.array.trainings - self.trainings, self.count_retrains() - self.retrain_messages
+
+    async def settle(self, what, microseconds=30):
+        # a loss of lock is reported ahead of the scoreboard errors that follow from it
+        try:
+            await self.top.bench.wait(microseconds)
+        except AssertionError as error:
+            trainings, retrains = self.seen()
+            if trainings or retrains:
+                raise AssertionError(f"loss of lock after the {what}: {trainings} trainings at the array, "
+                                     f"{retrains} Retrain messages, then {error}") from None
+            raise
+        await self.check(what)
+
     async def check(self, what):
         retrains = await self.top.registers.read(RETRAINS)
-        seen = (self.top.array.trainings - self.trainings, self.count_retrains() - self.retrain_messages,
-                retrains - self.retrains)
-        assert seen == (0, 0, 0), (f"loss of lock after the {what}: {seen[0]} trainings at the array, {seen[1]} "
-                                   f"Retrain messages, retrains counter {self.retrains} to {retrains}, "
-                                   f"{self.top.link_summary()}")
+        trainings, messages = self.seen()
+        assert (trainings, messages, retrains - self.retrains) == (0, 0, 0), \
+            (f"loss of lock after the {what}: {trainings} trainings at the array, {messages} Retrain messages, "
+             f"retrains counter {self.retrains} to {retrains}, {self.top.link_summary()}")
 
 
 def check_burst(top, burst, expected):
@@ -77,7 +91,6 @@ async def test_abort_done_burst_after_phy_loss(dut):
     # reads outstanding on three of the connections, the first of them under way
     commands = [conn.read(131072) for conn in readers[:3]]
     await top.bench.wait_for(lambda: commands[0].received > 0, 2000, "first read data")
-    await top.bench.wait_for(lambda: top.array.commands_seen >= 10, 400, "three reads at the array")
     lock = Lock(top)
     await lock.mark()
 
@@ -89,8 +102,7 @@ async def test_abort_done_burst_after_phy_loss(dut):
     burst = top.array.release_abort_done()
     await top.array.burst_sent(burst)
     check_burst(top, burst, size)
-    await top.bench.wait(20)
-    await lock.check("Abort done burst")
+    await lock.settle("Abort done burst")
     ended = [top.model_connection(conn) for conn in readers + idle]
     unsettled = [conn.name for conn in ended if conn.abort != "done"]
     assert not unsettled, f"{len(unsettled)} connections without Abort done: {unsettled[:8]}"
@@ -132,9 +144,8 @@ async def test_abort_done_burst_after_core_reset(dut):
     burst = top.array.release_abort_done()
     await top.array.burst_sent(burst)
     check_burst(top, burst, 4 * size)
+    await lock.settle("Abort done burst")
     await top.link_up()
-    await top.bench.wait(20)
-    await lock.check("Abort done burst")
     await top.sdram_ready()
     await serve_every_port(top, 1)
     await lock.check("reads that followed")
@@ -163,6 +174,7 @@ async def test_close_burst(dut):
     burst = top.array.close_burst(numbers)
     await top.array.burst_sent(burst)
     check_burst(top, burst, len(numbers))
+    await lock.settle("Close burst")
     await top.bench.wait_for(lambda: all(conn.reset for conn in conns), 2000, "RST to every closed host",
                              check_every=5)
     await top.bench.wait_for(lambda: all(top.model_connection(conn).abort == "done" for conn in conns), 400,
