@@ -18,7 +18,8 @@ CI = ["test_smoke", "test_reads_digests_on", "test_reads_digests_off", "test_rea
       "test_segment_loss_short", "test_stalled_port_rates", "test_phy_loss_sweep_beside_traffic",
       "test_connect_beside_stalled_port", "test_fin_with_last_command", "test_fin_with_last_of_several_commands",
       "test_reset_after_term_request", "test_term_request_abort_done_first", "test_reuse_while_reset_queued",
-      "test_abort_during_read", "test_connect_beside_reads", "test_control_during_sdram_init"]
+      "test_abort_during_read", "test_connect_beside_reads", "test_control_during_sdram_init",
+      "test_abort_done_burst_after_phy_loss", "test_abort_done_burst_after_core_reset", "test_close_burst"]
 
 FULL = ["test_ready_latency_full", "test_port_isolation_large_reads_full", "test_port_isolation_silent_host",
         "test_corrupt_completion", "test_corrupt_return_message", "test_persist_lost_update",
