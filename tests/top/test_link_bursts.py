@@ -58,9 +58,11 @@ def check_burst(top, burst, expected):
 
 
 async def held_answers(top, numbers, what, timeout_us=400):
-    await top.bench.wait_for(lambda: len(top.array.held_abort_done) >= len(numbers), timeout_us,
-                             f"an Abort for every {what}, {len(top.array.held_abort_done)} of {len(numbers)} "
-                             "held so far")
+    try:
+        await top.bench.wait_for(lambda: len(top.array.held_abort_done) >= len(numbers), timeout_us,
+                                 f"an Abort for every {what}")
+    except AssertionError as error:
+        raise AssertionError(f"{error}: {len(top.array.held_abort_done)} of {len(numbers)} held") from None
     # a second Abort of a number would only show up later
     await top.bench.wait(20)
     counts = Counter(top.array.held_abort_done)
