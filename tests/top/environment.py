@@ -5,6 +5,7 @@ import threading
 from bisect import bisect_right
 
 import cocotb
+from cocotb.triggers import ValueChange
 
 from storage_array import Array
 from bench import Bench, Registers, full_size, variant
@@ -84,6 +85,23 @@ class Top:
         await self.link_up()
         await self.sdram_ready()
         self.deposit()
+        if os.environ.get("TOP_PUBLIC") == "1":
+            cocotb.start_soon(self._loss_causes())
+
+    async def _loss_causes(self):
+        # diagnosis aid of a public build: the link receiver's reason for each loss of lock
+        names = ["marker", "crc", "header", "reject", "credit", "rx_error", "training", "clock", "request",
+                 "overflow", "slots"]
+        try:
+            signal = self.dut.dut.shell.link.loss_cause
+        except AttributeError:
+            self.log.warning("link loss cause not visible in this build")
+            return
+        while True:
+            await ValueChange(signal)
+            value = int(signal.value)
+            if value:
+                self.log.warning(f"link loss cause {[name for bit, name in enumerate(names) if value >> bit & 1]}")
 
     def deposit(self):
         # TOP_DEPOSITS="path=value,..." writes DUT state once after bring-up; a diagnosis aid for a build with
