@@ -3,7 +3,7 @@ from collections import Counter
 
 import cocotb
 
-from environment import Top, join, run_parallel
+from environment import Load, Top, caught, join, run_parallel
 from nvmetcp_model import link
 
 RETRAINS = 0x1084
@@ -84,23 +84,29 @@ async def test_abort_done_burst_after_phy_loss(dut):
     await top.bring_up()
     port = 1
     size = top.board.config.connections_per_port
-    readers = [await top.open(port, index, source_port=spread_port(index)) for index in range(4)]
-    idle = [await top.handshake(port, index, source_port=spread_port(index)) for index in range(4, size)]
-    top.log.info(f"port {port} table filled")
+    readers = [await top.open(port, index, source_port=spread_port(index)) for index in range(8)]
+    idle = [await top.handshake(port, index, source_port=spread_port(index)) for index in range(8, size)]
     assert all(conn.established.is_set() for conn in idle), "table of the port not filled"
     others = [await top.open(other, 0) for other in (0, 2, 3)]
 
-    # reads outstanding on three of the connections, the first of them under way
-    commands = [conn.read(131072) for conn in readers[:3]]
-    await top.bench.wait_for(lambda: commands[0].received > 0, 2000, "first read data")
+    # small reads keep commands forwarded on every reader
+    loads = [Load(top, conn, 4096, depth=2) for conn in readers]
+    await top.bench.wait_for(lambda: all(load.completed for load in loads), 2000, "reads under way")
     lock = Lock(top)
     await lock.mark()
 
     top.array.hold_abort_done = True
+    frames = top.array.frames
     top.bench.phys[port].set_rxc(False)
     top.board.port_down(port)
+    for load in loads:
+        load.task.cancel()
     numbers = [link.connection_number(port, local) for local in range(size)]
     await held_answers(top, numbers, f"connection of port {port}")
+
+    # data frames of the other ports follow the burst
+    traffic = run_parallel(caught(top.reads(conn, [16384] * 8, depth=2, timeout_us=20000)) for conn in others)
+    await top.bench.wait_for(lambda: top.array.frames > frames, 400, "data frames of the other ports")
     burst = top.array.release_abort_done()
     await top.array.burst_sent(burst)
     check_burst(top, burst, size)
@@ -108,6 +114,8 @@ async def test_abort_done_burst_after_phy_loss(dut):
     ended = [top.model_connection(conn) for conn in readers + idle]
     unsettled = [conn.name for conn in ended if conn.abort != "done"]
     assert not unsettled, f"{len(unsettled)} connections without Abort done: {unsettled[:8]}"
+    for conn, result in zip(others, await join(traffic)):
+        assert not isinstance(result, AssertionError), f"reads on port {conn.port} beside the burst: {result}"
 
     # a full table again shows every number released
     top.bench.phys[port].set_rxc(True)
