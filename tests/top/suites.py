@@ -22,7 +22,8 @@ CI = ["test_smoke", "test_reads_digests_on", "test_reads_digests_off", "test_rea
       "test_receive_error_in_wrapped_release", "test_ready_burst_over_many_connections",
       "test_crc_counter_counts_one_error", "test_status_link_state",
       "test_reset_during_discard_job", "test_core_reset_resets_every_domain",
-      "test_phy_link_down_ends_port_connections", "test_disabled_port_answers_nothing"]
+      "test_phy_link_down_ends_port_connections", "test_disabled_port_answers_nothing",
+      "test_abort_done_burst_after_phy_loss", "test_abort_done_burst_after_core_reset", "test_close_burst"]
 
 FULL = ["test_ready_latency_full", "test_port_isolation_large_reads_full", "test_port_isolation_silent_host",
         "test_corrupt_completion", "test_corrupt_return_message", "test_persist_lost_update",
@@ -39,7 +40,7 @@ ICARUS = ["test_no_unknown_after_reset"]
 PLANTS = {"flip_segment_byte": "stream offset", "wrong_data_digest": "stream offset",
           "flip_message_bit": "message rejected"}
 
-TOP_MODULES = "test_top,test_resets,test_isolation,test_teardown,test_link_recovery,test_reset_recovery"
+TOP_MODULES = "test_top,test_resets,test_isolation,test_teardown,test_link_recovery,test_reset_recovery,test_link_bursts"
 MODULES = {"models": "test_models", "ci": TOP_MODULES, "full": TOP_MODULES + ",test_rates",
            "rates": "test_rates", "icarus": "test_top", "plants": "test_top"}
 
