@@ -203,8 +203,7 @@ The image loses lock, and goes back to training, on any of these:
   at the array shows at the image;
 * loss of either forwarded clock, seen as a side that delivers no word for
   64 core cycles or a side that loses its lane lock;
-* a frame buffer without room for an item, or a full queue of delivered or
-  Abort done events in the credit manager;
+* a frame buffer without room for an item;
 * a Completion that capsule_queue rejects (unknown tag or CID mismatch);
 * a third announced frame of one connection;
 * a retrain request from the register bus.
