@@ -133,7 +133,7 @@ async def test_ready_burst_over_many_connections(dut):
     trainings = top.array.trainings
     commands = [conn.read(4096) for conn in conns]
     try:
-        await top.bench.wait_for(lambda: top.array.bursts, 400, "the burst of Ready items")
+        await top.bench.wait_for(lambda: top.array.ready_bursts, 400, "the burst of Ready items")
     except AssertionError:
         raise AssertionError(f"only {len(top.array.burst)} of {2 * connections} Ready gathered, "
                              f"{top.array.commands_seen} commands seen by the array") from None
@@ -141,7 +141,7 @@ async def test_ready_burst_over_many_connections(dut):
     await top.bench.wait_for(lambda: top.array.trainings > trainings or all(c.done.is_set() for c in commands),
                              3000, "every read answered")
     done = sum(1 for command in commands if command.done.is_set())
-    burst, credits_before = top.array.bursts[0]
+    burst, credits_before = top.array.ready_bursts[0]
     assert credits_before == 0, f"{credits_before} Credits came before the burst, so not every frame was announced"
     assert top.array.trainings == trainings, (
         f"expected every frame of the {burst} Ready granted in turn, seen the image lose lock "
