@@ -690,8 +690,43 @@ module capsule_queue
   assign window_any = window_pick && window_held_valid[window_port];
 
   logic acknowledged;
-  assign acknowledged = |{window_done, closed_ready, completion_ready, abort_done_ready,
-                          close_ready, event_ready, delivered_ready};
+  assign acknowledged = |{window_done, closed_ready, completion_ready, close_ready, event_ready,
+                          delivered_ready};
+
+  // Abort done items are taken from the link into a queue of their own, so
+  // that the tag scan behind each one never holds up the frames that follow
+  // it on the link. One is taken at most every eight cycles to keep the
+  // credit manager's queue of the same items from overflowing.
+  localparam int DONE_DEPTH = 32;
+
+  conn_t done_queue [DONE_DEPTH];
+  logic [5:0] done_head, done_tail;
+  logic [2:0] done_pace;
+  logic done_waiting;
+  conn_t done_conn;
+
+  assign done_waiting = done_head != done_tail;
+  assign done_conn = done_queue[done_head[4:0]];
+
+  always_ff @(posedge clk)
+    if (abort_done_valid && abort_done_ready)
+      done_queue[done_tail[4:0]] <= abort_done_conn;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      done_tail <= '0;
+      done_pace <= '0;
+      abort_done_ready <= 1'b0;
+    end else begin
+      abort_done_ready <= 1'b0;
+      if (done_pace != 3'd0)
+        done_pace <= done_pace - 3'd1;
+      if (abort_done_valid && abort_done_ready) begin
+        done_tail <= done_tail + 6'd1;
+        done_pace <= 3'd7;
+      end else if (abort_done_valid && done_pace == 3'd0 && done_tail - done_head != 6'(DONE_DEPTH))
+        abort_done_ready <= 1'b1;
+    end
 
   // read addresses follow the state
   tag_entry_t retire_entry;
@@ -989,6 +1024,7 @@ module capsule_queue
       job_word4 <= '0;
       job_word5 <= '0;
       done_index <= '0;
+      done_head <= '0;
       walk_chunk <= '0;
       walk_count <= '0;
       retrain_pending <= 1'b0;
@@ -1087,7 +1123,6 @@ module capsule_queue
       closed_ready <= '0;
       completion_ready <= 1'b0;
       completion_reject <= 1'b0;
-      abort_done_ready <= 1'b0;
       close_ready <= 1'b0;
       event_ready <= 1'b0;
       delivered_ready <= 1'b0;
@@ -1135,7 +1170,6 @@ module capsule_queue
       closed_ready <= '0;
       completion_ready <= 1'b0;
       completion_reject <= 1'b0;
-      abort_done_ready <= 1'b0;
       close_ready <= 1'b0;
       event_ready <= 1'b0;
       delivered_ready <= 1'b0;
@@ -1213,9 +1247,10 @@ module capsule_queue
             job_reset <= 1'b0;
             job_event <= 1'b1;
             state <= S_EVENT_READ;
-          end else if (abort_done_valid && stream == STREAM_IDLE && !stream_start && !control_valid) begin
-            job_conn <= abort_done_conn;
-            job_port <= abort_done_conn[8:7];
+          end else if (done_waiting && stream == STREAM_IDLE && !stream_start && !control_valid) begin
+            job_conn <= done_conn;
+            job_port <= done_conn[8:7];
+            done_head <= done_head + 6'd1;
             state <= S_DONE_READ;
           end else if (close_valid && !control_valid) begin
             job_conn <= close_conn;
@@ -1367,7 +1402,6 @@ module capsule_queue
         end
         S_DONE_ENTRY: begin
           if (!conn_held.aborting) begin
-            abort_done_ready <= 1'b1;
             state <= S_IDLE;
           end else begin
             job_entry <= conn_held;
@@ -1435,7 +1469,6 @@ module capsule_queue
             control_valid <= 1'b1;
             control_conn <= job_conn;
             control_dead <= 1'b0;
-            abort_done_ready <= 1'b1;
             state <= S_IDLE;
           end
         end
