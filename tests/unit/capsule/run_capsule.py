@@ -44,6 +44,9 @@ PLANTS = {
     "zero_read": "connect_over_budget",
 }
 
+# tests without a planted input of their own
+UNPLANTED = ["abort_done_behind_tag_scan"]
+
 # tests that need the connection count of variant B
 VARIANT_B = ["icreq_through_small_window"]
 VARIANTS = {"a": 32, "b": 128}
@@ -68,7 +71,7 @@ def main():
         )
 
     if not args.plants:
-        tests_a = [test for test in PLANTS.values() if test not in VARIANT_B]
+        tests_a = [test for test in PLANTS.values() if test not in VARIANT_B] + UNPLANTED
         runs = [("a", "test_capsule", tests_a), ("b", "test_capsule", VARIANT_B)]
         if (HERE / "test_pool.py").exists():
             runs += [("a", "test_pool", None), ("b", "test_pool", None)]

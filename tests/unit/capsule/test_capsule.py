@@ -317,6 +317,48 @@ async def abort_and_reuse(dut):
     assert all(len(commands_of(harness, other)) == 8 for other in others), "tags of the aborted connection kept"
 
 
+
+@cocotb.test()
+async def abort_done_behind_tag_scan(dut):
+    # Abort done items of connections with forwarded commands arrive back to back, with a completion of
+    # another port behind them; the link must not wait for the tag scan of each one
+    harness = Harness(dut, seed=31)
+    await harness.start()
+    await harness.link_up()
+    ended = [conn_number(0, local) for local in (3, 4, 5)]
+    other = conn_number(2, 6)
+    for conn in ended + [other]:
+        stream = pdu.icreq()
+        for index in range(4):
+            stream += pdu.capsule(pdu.read_sqe(0x800 + (conn & 0x7F) * 16 + index, 256))
+        harness.send(conn >> 7, conn, stream)
+    await harness.drain()
+    await wait_commands(harness, 16)
+    await harness.clocks(200)
+    assert all(len(commands_of(harness, conn)) == 4 for conn in ended + [other])
+
+    for conn in ended:
+        await harness.closed(conn)
+    await harness.clocks(300)
+    assert harness.aborts == ended, f"abort requests {harness.aborts}"
+
+    first = commands_of(harness, other)[0]
+    start = cocotb.utils.get_sim_time("ns")
+    for conn in ended:
+        await harness.abort_done(conn)
+    taken = (cocotb.utils.get_sim_time("ns") - start) / 10
+    assert taken <= 40, f"three Abort done items took {taken:.0f} cycles"
+
+    # the completion waits for one tag scan at most, not for the three
+    start = cocotb.utils.get_sim_time("ns")
+    await harness.completion(first["tag"], pdu.cqe(first["cid"]))
+    taken = (cocotb.utils.get_sim_time("ns") - start) / 10
+    assert taken <= 300, f"the completion behind them took {taken:.0f} cycles"
+
+    await harness.clocks(1500)
+    assert sorted(harness.reuses[0]) == [3, 4, 5], f"reuse {harness.reuses[0]}"
+    assert [r for _, r in harness.responses[2] if r["kind"] == pdu.RESPONSE_CAPSULE], "no CapsuleResp on port 2"
+
 @cocotb.test()
 async def reset_aborts_every_number(dut):
     harness = Harness(dut, seed=18)
