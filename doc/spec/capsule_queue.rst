@@ -534,6 +534,19 @@ pending, and an abort that comes from an event answers the event before it
 waits to send its own request. The ``reuse`` report of an Abort done waits
 until its fresh mark has been taken, without holding the engine.
 
+Abort done items are taken from ``link_rx`` into a queue of 32 entries in
+distributed RAM as they arrive, at most one every eight cycles, and the
+engine serves the queue at its own pace. The tag walk of an Abort done takes
+about 260 cycles, and a PHY loss can bring one Abort done for every connection
+of the port in a row. Taken in link order, they would hold the frames and
+completions of the other ports behind them until the frame buffer of
+``link_rx`` overflowed and the link retrained. Because the array sends
+nothing for a connection after its Abort done, no item behind it on the link
+depends on it. The pace keeps the credit manager's own queue of Abort done
+events (16 entries) from filling, because it takes up to seven cycles for
+each. A full queue holds ``abort_done_ready`` low, so more than 32 Abort done
+items waiting at once stall the link as before.
+
 At Abort done the engine walks the port's 64 tags and frees every valid tag of
 the connection, returning its slot and descriptor and its remaining read bytes
 (the walk is skipped when the connection has no forwarded command). It then
@@ -838,6 +851,9 @@ Resources
    * - total
      - 38
      - budget 32
+
+The Abort done queue (32 x 9) is meant for distributed RAM, six
+TRELLIS_DPR16X4 cells, and uses no EBR.
 
 The pool takes the 2,048 x 9 mode (8 EBR per 2,048 words), so its ninth bits
 come free. The receive context, the command table and the connection table

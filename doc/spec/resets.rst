@@ -81,7 +81,10 @@ PHY loss
   TCP chapter describes. Each ended connection's PDUs are dropped and their
   TXB blocks freed, its capsules are freed, and Abort is sent for it. Its
   tags, slots and descriptors return with Abort done. The other ports keep
-  their shares and their line rate.
+  their shares and their line rate. The Abort done items of the ended
+  connections wait in a queue of ``capsule_queue``, so that the frames of
+  the other ports that follow them on the link are not held up
+  (capsule_queue chapter, Aborts).
 
 Link retrain
   The storage link chapter gives the order of steps. Forwarded commands
