@@ -724,7 +724,7 @@ module capsule_queue
       if (abort_done_valid && abort_done_ready) begin
         done_tail <= done_tail + 6'd1;
         done_pace <= 3'd7;
-      end else if (abort_done_valid && done_pace == 3'd0 && done_tail - done_head != 6'(DONE_DEPTH))
+      end else if (abort_done_valid && ready && done_pace == 3'd0 && done_tail - done_head != 6'(DONE_DEPTH))
         abort_done_ready <= 1'b1;
     end
 
