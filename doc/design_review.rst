@@ -294,3 +294,19 @@ record yet.
        raises ``pool_error`` (capsule_queue chapter, Flush).
      - Capsule queue unit bench ``broken_chain_flush``, passing, seen to
        fail before the fix
+   * - U19
+     - After a PHY loss on a port whose 12 connections have forwarded
+       reads, the array answers the 12 Aborts with Abort done items in a
+       row. ``capsule_queue`` took each one only after the tag walk of the
+       one before, about 260 cycles, and the frames of the other ports
+       waited behind them in the frame buffer of ``link_rx`` until it
+       overflowed. The link retrained and every port's forwarded commands
+       were answered with Transient Transport Error.
+     - serious
+     - Fixed. Abort done items are taken into a queue of 32 entries as they
+       arrive, at most one every eight cycles, and the engine serves the
+       queue at its own pace (capsule_queue chapter, Aborts). More than 32
+       Abort done items waiting at once still hold the link.
+     - Capsule queue unit bench ``abort_done_behind_tag_scan``, passing,
+       seen to fail before the fix. ``test_phy_loss_sweep_beside_traffic``
+       passes in both variants
