@@ -693,10 +693,10 @@ module capsule_queue
   assign acknowledged = |{window_done, closed_ready, completion_ready, close_ready, event_ready,
                           delivered_ready};
 
-  // Abort done items are taken from the link into a queue of their own, so
-  // that the tag scan behind each one never holds up the frames that follow
-  // it on the link. One is taken at most every eight cycles to keep the
-  // credit manager's queue of the same items from overflowing.
+  // abort done items wait here, so that the tag walk of each one does not
+  // hold the frames behind it on the link. one is taken every eight cycles
+  // at most, because the credit manager queues the same items and needs up
+  // to seven cycles for each.
   localparam int DONE_DEPTH = 32;
 
   conn_t done_queue [DONE_DEPTH];
