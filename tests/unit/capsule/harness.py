@@ -135,9 +135,14 @@ class Harness:
                 break
             await RisingEdge(self.dut.clk)
         self.reset_aborts = list(self.aborts)
-        for conn in self.reset_aborts:
-            if conn != skip:
-                await self.abort_done(conn)
+        answered = [conn for conn in self.reset_aborts if conn != skip]
+        for conn in answered:
+            await self.abort_done(conn)
+        # the unit queues Abort done items, so the last numbers are released a little later
+        for _ in range(20000):
+            if sum(len(reuses) for reuses in self.reuses) >= len(answered):
+                break
+            await RisingEdge(self.dut.clk)
         await self.clocks(20)
         self.aborts.clear()
         for port in range(4):
