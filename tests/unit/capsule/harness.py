@@ -138,16 +138,16 @@ class Harness:
                 break
             await RisingEdge(self.dut.clk)
         self.reset_aborts = list(self.aborts)
-        for conn in self.reset_aborts:
-            if conn != skip:
-                await self.abort_done(conn)
-        answered = len([conn for conn in self.reset_aborts if conn != skip])
+        answered = [conn for conn in self.reset_aborts if conn != skip]
+        for conn in answered:
+            await self.abort_done(conn)
+        # the unit queues Abort done items, so the last numbers are released a little later
         for _ in range(20000):
-            if sum(len(reuses) for reuses in self.reuses) >= answered:
+            if sum(len(reuses) for reuses in self.reuses) >= len(answered):
                 break
             await RisingEdge(self.dut.clk)
         released = sum(len(reuses) for reuses in self.reuses)
-        assert released == answered, f"{released} reuse reports for {answered} Abort dones of the reset"
+        assert released == len(answered), f"{released} reuse reports for {len(answered)} Abort dones of the reset"
         self.aborts.clear()
         for port in range(4):
             self.reuses[port].clear()
