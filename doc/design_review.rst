@@ -5,10 +5,13 @@ The plan was reviewed before design work, by working concrete cases through
 it and recomputing its budgets. Each finding below has a failing case, and
 the plan was fixed for every one before the specification was written. R1
 to R9 are the findings of the first review, and S1 to S6 those of a second
-review of the plan, and T1 to T5 those of a review of the reworked
+review of the plan, and T1 to T10 those of a review of the reworked
 ``conn_state`` (a sequential engine in place of the pipelined update) and
 ``capsule_queue`` (the chunk pool with reservations and the FIN and drained
-reports), made from the requirements and the changed chapters. Tests in
+reports), made from the requirements and the changed chapters, and of the
+top-level tests that followed. U1 to U20 are defects found by running the
+image at the top level through its pins, the QSPI bus and the storage link.
+Each U case has a top-level test that failed before its fix. Tests in
 ``tests/top/`` are top-level testbench cases.
 "Not yet run" means that the test or run has not been written or has no run
 record yet.
