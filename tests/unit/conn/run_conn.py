@@ -14,7 +14,8 @@ UNITS = {
     "conn_state": {
         "sources": ["rtl/common/nvmetcp_pkg.sv", "rtl/core/conn_state_pkg.sv", "rtl/core/conn_state.sv"],
         "tests": ["open_and_send", "receive_and_delayed_ack", "interlock_replay", "retransmission_timeout",
-                  "fast_retransmit", "grant_window_and_persist", "grant_bounded_by_cwnd", "passive_close",
+                  "late_resend_after_full_ack", "fast_retransmit", "grant_window_and_persist", "grant_bounded_by_cwnd",
+                  "passive_close",
                   "resets_and_sweeps", "syn_while_down", "open_count_follows_tcbs", "table_full",
                   "event_cycles", "drained_fin_after_flight", "teardown_reset_and_late_send",
                   "term_sent_arms_reset", "reuse_waits_for_rst", "open_waits_for_first_release",

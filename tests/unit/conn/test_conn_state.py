@@ -158,6 +158,40 @@ async def retransmission_timeout(dut):
 
 
 @cocotb.test(timeout_time=20000, timeout_unit="us")
+async def late_resend_after_full_ack(dut):
+    """A resend decided before the ACK of everything leaves after it. The timer stays stopped and
+    the connection stays open, as nothing is unacknowledged."""
+    h = Harness(dut)
+    await h.start()
+    conn, iss = await h.open()
+    await h.send("tx", conn=conn, seq=iss + 1, length=1460, ack=1001)
+    await h.send("tx", conn=conn, seq=iss + 1461, length=1460, ack=1001)
+    await ticks(h, CONFIG["rto_init"])
+    control = [c for c in h.take("control") if c["kind"] == "RETRANSMIT"]
+    assert control and control[0]["seq"] == (iss + 1) & MASK, control
+
+    # the host acknowledges everything, then the go-back resends leave
+    await h.segment(conn=conn, lookup_hit=1, seq=1001, ack=iss + 2921, ack_flag=1, window=65535)
+    await h.send("tx", conn=conn, seq=iss + 1, length=1460, ack=1001)
+    await h.send("tx", conn=conn, seq=iss + 1461, length=1460, ack=1001)
+    context = await h.query(conn)
+    assert context["snd_una"] == context["snd_max"] == (iss + 2921) & MASK, context
+
+    # longer than the retries at the largest backoff
+    await ticks(h, (CONFIG["retries"] + 1) * CONFIG["rto_max"] + 1)
+    kinds = [c["kind"] for c in h.take("control")]
+    assert not kinds, f"idle, fully acknowledged connection sent {kinds}"
+    assert (await h.query(conn))["state"] == "ESTABLISHED"
+    assert not h.take("closed"), "idle, fully acknowledged connection closed"
+
+    # the next new segment starts the timer again
+    await h.send("tx", conn=conn, seq=iss + 2921, length=1000, ack=1001)
+    await ticks(h, 2 * CONFIG["rto_max"])
+    control = [c for c in h.take("control") if c["kind"] == "RETRANSMIT"]
+    assert control and control[0]["seq"] == (iss + 2921) & MASK, control
+
+
+@cocotb.test(timeout_time=20000, timeout_unit="us")
 async def fast_retransmit(dut):
     h = Harness(dut)
     await h.start()
