@@ -1680,6 +1680,11 @@ module conn_state
     d_granted = body.granted;
     d_window_closed = body.window_closed && !short_window;
 
+    // a go-back resend can leave after the ack of everything and restart the
+    // timer, so the timer is stopped whenever nothing is unacknowledged
+    if (d_write && synchronized && n1.timer_kind == TIMER_RTO && pair_zero[P_FLT])
+      n1.timer_kind = TIMER_OFF;
+
     waiting = n1.grant_closed || n1.tx_blocked;
     d_persist_start = 1'b0;
     if (d_write && (n1.state == TCP_ESTABLISHED || n1.state == TCP_CLOSE_WAIT) && !abort) begin
