@@ -499,3 +499,18 @@ record yet.
        ``abort_behind_streamed_command``, and ``fin_after_payload`` of the
        parser bench, passing, the capsule queue cases seen to fail before
        the fix
+   * - U20
+     - A go-back resend that the scheduler had started before the host
+       acknowledged everything left after that ACK and restarted the
+       retransmission timer. Nothing unacknowledged remained, so no later
+       ACK stopped it, each expiry counted a retransmission, and the idle
+       connection was reset after ``TCP_RETRIES`` of them (variant A,
+       earlier also variant B).
+     - serious
+     - Fixed. The epilogue of every event of a synchronized connection
+       stops the retransmission timer when ``SND.UNA`` equals ``SND.MAX``
+       (TCP chapter, Retransmission timer; conn_state chapter, Programs).
+     - Connection state unit bench ``late_resend_after_full_ack`` and
+       ``test_idle_after_timeouts_stays_open``, passing in both variants,
+       both seen to fail before the fix (the unit case also with the stop
+       taken out, plant ``idle_timer``)

@@ -171,9 +171,11 @@ Every event that writes ends in a common epilogue. It reads ``SND.UNA``,
 ``SND.MAX`` and ``SND.NXT`` as updated, latches the flight (zero, one,
 more), writes the flag word, and picks the sequence number of the control
 request (``SND.UNA``, ``SND.UNA`` - 1 for a probe, ``SND.NXT`` for an ACK,
-``SND.MAX`` for a FIN or RST). Only events that need it go on to the
-retransmission length, the window-open check, the persist timer fields,
-the lookup removal and the free list. A new ACK decides the flight from the
+``SND.MAX`` for a FIN or RST). A retransmission timer that runs with a
+zero flight is stopped here, because a go-back resend can leave after the
+ACK of everything and would otherwise restart it. Only events that need it
+go on to the retransmission length, the window-open check, the persist
+timer fields, the lookup removal and the free list. A new ACK decides the flight from the
 updated numbers, which is the same as ``ACK`` = ``SND.MAX`` before the
 update.
 
