@@ -32,7 +32,7 @@ FULL = ["test_ready_latency_full", "test_port_isolation_large_reads_full", "test
         "test_corrupt_completion", "test_corrupt_return_message", "test_persist_lost_update",
         "test_persist_small_window", "test_two_short_reads", "test_abort_lost_in_retrain",
         "test_phy_unplug_then_right_clock_stop", "test_closed_window_port", "test_segment_loss_reorder",
-        "test_stalled_port_rates_full", "test_one_segment_after_timeout"]
+        "test_stalled_port_rates_full", "test_one_segment_after_timeout", "test_idle_after_timeouts_stays_open"]
 
 # four ports at once at 1 KiB, 4 KiB and 128 KiB reads; TOP_RATE_WINDOW_US sets the measured window
 RATES = ["test_rate_128k", "test_rate_4k", "test_rate_1k"]
