@@ -570,6 +570,7 @@ module tx_scheduler
   logic [11:0] decided_fetch_length;
 
   logic decide_update, decide_event, decide_fetch, decide_job, decide_error, decide_free, decide_rst;
+  logic decide_again;
   op_t decide_op;
   job_t decide_job_data;
   logic [31:0] decide_fetch_seq;
@@ -629,7 +630,14 @@ module tx_scheduler
   // next cycle, which then starts with the offered source
   logic control_offer, arp_offer, reset_offer;
 
-  assign offer_open = front_start && !slot_take && !winner_take;
+  // A SYN-ACK may find work of the number's previous connection still queued.
+  // It then discards that work and runs again before it opens the new
+  // connection, and nothing but a slot is taken in between.
+  logic control_again;
+  control_request_t again_request;
+  logic old_work;
+
+  assign offer_open = front_start && !slot_take && !winner_take && !control_again;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -657,10 +665,10 @@ module tx_scheduler
     else
       request_waiting <= control_usable || arp_valid || reset_valid;
 
-  assign slot_take = front_start && !request_waiting && !control_offer && !arp_offer && !reset_offer &&
-                     slot_ready_now;
+  assign slot_take = front_start && (control_again || !request_waiting && !control_offer && !arp_offer &&
+                     !reset_offer) && slot_ready_now;
   assign winner_take = front_start && !request_waiting && !control_offer && !arp_offer && !reset_offer &&
-                       !slot_ready_now && winner_valid;
+                       !control_again && !slot_ready_now && winner_valid;
 
   // registered a cycle after the clear test. A transmit event pushed in that
   // cycle can only be the end of a PDU, whose release only makes the window
@@ -743,6 +751,7 @@ module tx_scheduler
     decide_error = 1'b0;
     decide_free = 1'b0;
     decide_rst = 1'b0;
+    decide_again = 1'b0;
     decide_op = '0;
     decide_op.code = OP_UPDATE;
     decide_op.conn = front_conn;
@@ -772,11 +781,21 @@ module tx_scheduler
             decide_rst = 1'b1;
           end
           CONTROL_SYN_ACK: begin
-            decide_update = 1'b1;
-            decide_op.clear = '1;
-            decide_job = exists;
-            decide_job_data.flags = FLAG_SYN | FLAG_ACK;
-            decide_job_data.options = front_context.wscale_ok ? OPTIONS_SCALE : OPTIONS_MSS;
+            if (front_record.flags[FLAG_DEAD] && (front_record.bytes != 14'd0 || old_work)) begin
+              decide_again = 1'b1;
+              decide_update = front_record.bytes != 14'd0;
+              decide_job = front_record.bytes != 14'd0;
+              decide_job_data.kind = JOB_DISCARD;
+              decide_job_data.length = front_record.bytes;
+              decide_job_data.report = 1'b0;
+              decide_op.subtract = front_record.bytes;
+            end else begin
+              decide_update = 1'b1;
+              decide_op.clear = '1;
+              decide_job = exists;
+              decide_job_data.flags = FLAG_SYN | FLAG_ACK;
+              decide_job_data.options = front_context.wscale_ok ? OPTIONS_SCALE : OPTIONS_MSS;
+            end
           end
           CONTROL_FIN: begin
             if (front_record.bytes != 14'd0) begin
@@ -890,6 +909,7 @@ module tx_scheduler
       apply_error <= 1'b0;
       apply_free <= 1'b0;
       job_valid <= 1'b0;
+      control_again <= 1'b0;
     end else begin
       if (job_take)
         job_valid <= 1'b0;
@@ -915,7 +935,7 @@ module tx_scheduler
               front_conn <= control.conn;
               need_query <= !(control.kind == CONTROL_RST && control.quiet) &&
                             control.kind != CONTROL_RETRANSMIT;
-              front_state <= (control.kind == CONTROL_FIN) ? FRONT_READ :
+              front_state <= (control.kind == CONTROL_FIN || control.kind == CONTROL_SYN_ACK) ? FRONT_READ :
                              (control.kind == CONTROL_RST && control.quiet ||
                               control.kind == CONTROL_RETRANSMIT) ? FRONT_PREPARE : FRONT_QUERY;
             end else if (arp_offer) begin
@@ -933,6 +953,12 @@ module tx_scheduler
               front_conn <= slot_conn[take_pointer];
               need_query <= !slot_error[take_pointer];
               front_state <= slot_error[take_pointer] ? FRONT_PREPARE : FRONT_READ;
+            end else if (control_again) begin
+              control_again <= 1'b0;
+              source <= SOURCE_CONTROL;
+              request_held <= again_request;
+              front_conn <= again_request.conn;
+              front_state <= FRONT_READ;
             end else if (winner_take) begin
               source <= SOURCE_ARBITER;
               front_conn <= local_t'(winner);
@@ -966,6 +992,8 @@ module tx_scheduler
         end
 
         FRONT_PREPARE: begin
+          old_work <= pdu_valid && pdu.conn == front_conn || pdu_held_valid && pdu_in.conn == front_conn ||
+                      fetch_conn_busy;
           prepare_count <= prepare_count + 2'd1;
           if (prepare_count == 2'd2)
             front_state <= FRONT_DECIDE;
@@ -984,6 +1012,8 @@ module tx_scheduler
           decided_fetch_seq <= decide_fetch_seq;
           decided_fetch_length <= decide_fetch_length;
           event_data <= '{conn: front_conn, kind: decide_rst ? TX_SENT : TX_BLOCKED, rst: decide_rst, default: '0};
+          control_again <= decide_again;
+          again_request <= request_held;
           front_state <= FRONT_APPLY;
         end
 

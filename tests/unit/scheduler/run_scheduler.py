@@ -28,6 +28,7 @@ TESTS = [
     "reset_without_connection", "abort_discards_pdus", "full_segment_rate", "back_pressure",
     "reset_mid_segment", "no_stale_request_after_reset", "rst_reports", "term_reported",
     "control_while_ring_closed", "control_ahead_of_data", "timeout_request_behind_go_back", "reset_mid_discard",
+    "old_pdus_dropped_at_reuse",
 ]
 
 # the 128-connection build runs the tests that depend on the connection count

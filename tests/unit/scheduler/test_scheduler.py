@@ -395,6 +395,36 @@ async def abort_discards_pdus(dut):
 
 
 @cocotb.test()
+async def old_pdus_dropped_at_reuse(dut):
+    """PDUs queued before an abort are discarded even when the SYN-ACK of the
+    number's next connection is decided ahead of the discard."""
+    h = await setup(dut)
+    h.tcb(13, snd_wnd=0)
+    pdus = [h.queue(c2h_data(13, 2048)), h.queue(capsule_resp(13)), h.queue(c2h_data(13, 300))]
+    await h.until(lambda: len(h.handed) == 3 and h.events("BLOCKED", 13), what="blocked report")
+
+    # the abort and the next SYN-ACK arrive together, so the front end takes
+    # both before the arbiter offers the dead connection
+    h.send("control", conn=13, kind="RST", seq=0x1000_0000, quiet=1)
+    h.send("control", conn=13, kind="SYN_ACK", seq=0x5000_0000)
+    fresh = h.tcb(13, iss=0x5000_0001, state="SYN_RECEIVED")
+    frames = await h.frames_out(1)
+    check_frame(frames[0], tcp_frame(fresh, 0x5000_0000, SYN | ACK, mss=1460), "SYN-ACK of the next connection")
+
+    # the next connection opens its window
+    fresh.state = "ESTABLISHED"
+    h.send("wake", conn=13)
+    await h.idle()
+    old = sum(len(pdu.data) for pdu in pdus)
+    sent = sum(len(frame) - 54 for frame in h.frames)
+    assert not h.frames, f"{len(h.frames)} frames ({sent} of {old} old bytes) on the next connection"
+    assert h.descriptors == 1, f"{h.descriptors} descriptors back for one discarded CapsuleResp"
+    check_releases(h, pdus, events=False)
+    assert len(h.free_blocks) == 32
+    h.check_clean()
+
+
+@cocotb.test()
 async def full_segment_rate(dut):
     """Back-to-back full segments must leave faster than the wire takes them (1,538 bytes at
     125 MB/s is 1,107 core cycles), with the MAC taking one word in three cycles."""
