@@ -407,6 +407,11 @@ on a number pushes a verdict or a closed report in the two cycles after its
 release, because the TCB is not live then, so the bit is read from a
 register one cycle behind the flip-flops.
 
+The transmit side of a reused number is kept apart in the scheduler. The RST
+marks the scheduler's record of the connection dead, and only a SYN-ACK that
+finds no PDU or retransmission of the previous connection left clears it
+(tx_scheduler chapter, Releases and reports).
+
 Timers
 ------
 

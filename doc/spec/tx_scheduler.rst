@@ -321,7 +321,8 @@ report.
      - request
      - SYN, ACK
      - options 02 04 05 b4, then 01 03 03 00 when the host sent window
-       scale; clears the connection's record flags
+       scale; clears the connection's record flags once nothing of the
+       number's previous connection is left (Releases and reports)
    * - ``CONTROL_FIN``
      - request
      - FIN, ACK
@@ -393,6 +394,20 @@ The PDUs of a dead connection are read through in the same way without
 output, which frees their blocks, returns their credits and pulses
 ``descriptor_release`` for each CapsuleResp, with no report to
 ``conn_state``.
+
+A connection stays dead until the SYN-ACK of the next connection on its
+number. That SYN-ACK can be decided before the arbiter has offered the dead
+connection, because control requests go first, and PDUs of the previous
+connection can still be queued or on their way from the builder. The
+SYN-ACK therefore reads the record before its decision. When the record is
+dead and still has bytes, when a PDU of the connection waits in the
+builder's output or in the scheduler's input register, or when a
+retransmission slot holds the connection, the SYN-ACK discards the queued
+bytes instead and is decided again once the executor has taken that job.
+Only a SYN-ACK that finds nothing left clears the flags, so no byte of the
+previous connection leaves with the new connection's sequence numbers. In
+between, the front end takes nothing but a retransmission whose data has
+arrived, and that one is dropped because its TCB is not synchronized.
 
 Ports
 -----
@@ -650,6 +665,11 @@ makes it fail, and ``make scheduler-test`` runs both sets.
      - dead connection's PDUs dropped, blocks, credits and the
        CapsuleResp's descriptor returned
      - a frame expected
+   * - ``old_pdus_dropped_at_reuse``
+     - a quiet RST and the next SYN-ACK of the number decided back to back
+       with PDUs queued behind a closed window, then the window opened; no
+       data frame, blocks, credits and the CapsuleResp's descriptor returned
+     -
    * - ``full_segment_rate``
      - cycles per full segment under the wire time
      - the MAC slowed to one word in seven cycles
