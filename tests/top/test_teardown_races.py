@@ -4,7 +4,7 @@ from cocotb.triggers import Timer, ValueChange
 from cocotb.utils import get_sim_time
 
 from bench import port_register, value_int
-from environment import Top, caught
+from environment import Load, Top, caught
 from host import image_ip
 from nvmetcp_model import ethernet as eth
 from nvmetcp_model import link
@@ -541,4 +541,81 @@ async def test_capsule_beside_close_or_phy_loss(dut):
         raise error
     assert hits["Close"] and hits["PHY loss"], f"race not hit: {summary}"
     top.log.info(summary)
+    await top.finish()
+
+
+@cocotb.test(timeout_time=600, timeout_unit="ms")
+async def test_old_pdus_not_sent_on_reuse(dut):
+    """U10: a host with read data queued behind a loaded port resets, the array answers Abort done at once and a
+    new host takes the same number at once. No byte of the old connection's PDUs may reach the new host."""
+    top = Top(dut, latency_us=2.0)
+    returns = ReturnLog(top)
+    hosts = HostLog(top)
+    await top.bring_up()
+    port = 1
+    per_port = 128 if top.variant == "B" else 32
+
+    # busy hosts keep the port's transmitter loaded, so the dead connection waits for its turn
+    busy = await open_all(top, port, range(1, 13))
+    loads = [Load(top, conn, 16384) for conn in busy]
+    old = await top.open(port, 0)
+    number = top.model_connection(old).number
+    commands = [old.read(16384) for _ in range(4)]
+
+    # every other number of the port is held, so the one released next is the old host's
+    await gather(top.handshake(port, index) for index in range(13, 13 + per_port - len(busy) - 1))
+    await all_acked(top, [old], "the old host's read capsules")
+    await top.bench.wait_for(lambda: old.data_bytes > 4096, 2000, "read data of the old host")
+    forwarded = sum(returns.forwarded(old, command) for command in commands)
+    queued = sum(command.length for command in commands) - old.data_bytes
+    start = now()
+    old.send_reset()
+    model = top.model_connection(old)
+    await top.bench.wait_for(lambda: model.abort == "done", 400, "Abort done of the old host", check_every=0.05)
+    done_at = now()
+
+    # new hosts send their SYNs at once, and again after a refusal. A number that was free besides the old
+    # host's is taken by one of them, and the old host's number by the next.
+    async def connect(slot):
+        for attempt in range(100):
+            conn = top.hosts[port].connection(140 + slot, source_port=50000 + attempt)
+            hosts.watch(conn)
+            await conn.open()
+            await top.bench.wait_for(lambda: conn.established.is_set() or conn.reset, 100,
+                                     "SYN-ACK or RST for a new host", check_every=0.05)
+            if conn.established.is_set():
+                return conn, attempt + 1, now()
+        raise AssertionError(f"new host {slot} was refused 100 times")
+
+    fresh = await gather(connect(slot) for slot in range(8))
+    for conn, _, _ in fresh:
+        conn.send_icreq()
+    await top.bench.wait_for(lambda: all(hosts.record(conn)["pdus"] or conn.reset for conn, _, _ in fresh), 300,
+                             "first PDU of each new host")
+    await top.bench.wait(100)
+    texts = []
+    dirty = []
+    for conn, syns, syn_ack_at in fresh:
+        received = hosts.record(conn)["received"]
+        pdus = hosts.record(conn)["pdus"]
+        names = [nvme.PDU_NAMES.get(raw[0], f"{raw[0]:#04x}") for _, raw in pdus]
+        if names == ["ICResp"] and received == len(pdus[0][1]):
+            command = conn.connect()
+            await top.bench.wait_for(lambda: command.done.is_set(), 400, "Connect completion of a new host")
+        else:
+            dirty.append(conn)
+        reused = top.model_connection(conn).number
+        texts.append(f"host {conn.index} on number {'unknown' if reused is None else hex(reused)} after {syns} SYNs, "
+                     f"SYN-ACK at {syn_ack_at:.1f} us, PDUs {names}, {received} bytes before the Connect")
+    summary = (f"old host on number {number:#05x}, {queued} read bytes unsent ({forwarded} of 4 reads at the array) "
+               f"at its RST at {start:.1f} us, Abort done at {done_at:.1f} us; new {'; '.join(texts)}")
+    top.log.info(summary)
+    assert not dirty, f"bytes of the old connection on a new one: {summary}"
+    reusing = [conn for conn, _, _ in fresh if top.model_connection(conn).number == number]
+    assert reusing, f"race not hit, the number was not reused: {summary}"
+    fresh = reusing[0]
+
+    await top.reads(fresh, [4096])
+    for load in loads:
+        await load.stop()
     await top.finish()
