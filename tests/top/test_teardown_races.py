@@ -1,4 +1,5 @@
-"""Races at the end of a connection: boot Aborts, a Close beside a host RST, a capsule beside a Close or PHY loss."""
+"""Races at the end of a connection: boot Aborts, a Close beside a host RST, a capsule beside a Close or PHY loss,
+old PDUs on a reused number."""
 import cocotb
 from cocotb.triggers import Timer, ValueChange
 from cocotb.utils import get_sim_time
@@ -557,7 +558,7 @@ async def test_old_pdus_not_sent_on_reuse(dut):
 
     # busy hosts keep the port's transmitter loaded, so the dead connection waits for its turn
     busy = await open_all(top, port, range(1, 13))
-    loads = [Load(top, conn, 16384) for conn in busy]
+    loads = [Load(top, conn, 4096, depth=2) for conn in busy]
     old = await top.open(port, 0)
     number = top.model_connection(old).number
     commands = [old.read(16384) for _ in range(4)]
@@ -577,7 +578,7 @@ async def test_old_pdus_not_sent_on_reuse(dut):
     # new hosts send their SYNs at once, and again after a refusal. A number that was free besides the old
     # host's is taken by one of them, and the old host's number by the next.
     async def connect(slot):
-        for attempt in range(100):
+        for attempt in range(20):
             conn = top.hosts[port].connection(140 + slot, source_port=50000 + attempt)
             hosts.watch(conn)
             await conn.open()
@@ -585,9 +586,10 @@ async def test_old_pdus_not_sent_on_reuse(dut):
                                      "SYN-ACK or RST for a new host", check_every=0.05)
             if conn.established.is_set():
                 return conn, attempt + 1, now()
-        raise AssertionError(f"new host {slot} was refused 100 times")
+        return None
 
-    fresh = await gather(connect(slot) for slot in range(8))
+    # the port has no number left for the hosts beyond the free ones, so they stay refused
+    fresh = [result for result in await gather(connect(slot) for slot in range(8)) if result]
     for conn, _, _ in fresh:
         conn.send_icreq()
     await top.bench.wait_for(lambda: all(hosts.record(conn)["pdus"] or conn.reset for conn, _, _ in fresh), 300,
@@ -615,6 +617,8 @@ async def test_old_pdus_not_sent_on_reuse(dut):
     assert reusing, f"race not hit, the number was not reused: {summary}"
     fresh = reusing[0]
 
+    for load in loads:
+        load.stopping = True
     await top.reads(fresh, [4096])
     for load in loads:
         await load.stop()
