@@ -489,13 +489,25 @@ record yet.
      - Payload that ``conn_state`` accepted before a Close was reassembled
        after the Abort done in the fresh context, so the host got a
        C2HTermReq and the number a second Abort. An abort that met a
-       Command being sent queued its Abort ahead of that Command.
+       Command being sent queued its Abort ahead of that Command. On the
+       transmit side a SYN-ACK cleared the scheduler's dead flag, so PDUs of
+       the previous connection that were still queued when the number was
+       taken again left on the new connection with its sequence numbers.
      - serious
      - Fixed. Payload and FIN reports carry the life bit of their verdict,
        and a segment of a released life leaves a fresh context untouched.
        The Abort of an abort waits until the streamer is idle (capsule_queue
-       chapter, Aborts).
+       chapter, Aborts). A SYN-ACK that finds the record dead first discards
+       the queued bytes and waits for PDUs of the connection at the
+       scheduler's input and for its retransmission slots, and only then
+       clears the flags (tx_scheduler chapter, Releases and reports).
      - Capsule queue unit benches ``late_work_after_release`` and
        ``abort_behind_streamed_command``, and ``fin_after_payload`` of the
        parser bench, passing, the capsule queue cases seen to fail before
-       the fix
+       the fix. Scheduler unit bench ``old_pdus_dropped_at_reuse``,
+       passing, seen to fail before the fix (1,460 old bytes sent on the
+       new connection). The top-level ``test_old_pdus_not_sent_on_reuse``
+       sees no old byte on the reused number, but the dead connection's
+       PDUs were discarded before the next SYN-ACK in its run on the
+       earlier design as well, so it does not reach the race and is kept as
+       a regression check.
