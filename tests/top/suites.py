@@ -25,14 +25,13 @@ CI = ["test_smoke", "test_reads_digests_on", "test_reads_digests_off", "test_rea
       "test_phy_link_down_ends_port_connections", "test_disabled_port_answers_nothing",
       "test_descriptor_of_dropped_response", "test_silent_host_leaves_txb_to_others", "test_resend_counted_when_sent",
       "test_digest_error_counters", "test_open_connections_register",
-      "test_connect_before_boot_abort_done", "test_close_beside_host_reset", "test_capsule_beside_close_or_phy_loss",
-      "test_old_pdus_not_sent_on_reuse"]
+      "test_connect_before_boot_abort_done", "test_close_beside_host_reset", "test_capsule_beside_close_or_phy_loss"]
 
 FULL = ["test_ready_latency_full", "test_port_isolation_large_reads_full", "test_port_isolation_silent_host",
         "test_corrupt_completion", "test_corrupt_return_message", "test_persist_lost_update",
         "test_persist_small_window", "test_two_short_reads", "test_abort_lost_in_retrain",
         "test_phy_unplug_then_right_clock_stop", "test_closed_window_port", "test_segment_loss_reorder",
-        "test_stalled_port_rates_full", "test_one_segment_after_timeout"]
+        "test_stalled_port_rates_full", "test_one_segment_after_timeout", "test_old_pdus_not_sent_on_reuse"]
 
 # four ports at once at 1 KiB, 4 KiB and 128 KiB reads; TOP_RATE_WINDOW_US sets the measured window
 RATES = ["test_rate_128k", "test_rate_4k", "test_rate_1k"]
