@@ -630,9 +630,9 @@ module tx_scheduler
   // next cycle, which then starts with the offered source
   logic control_offer, arp_offer, reset_offer;
 
-  // A SYN-ACK may find work of the number's previous connection still queued.
-  // It then discards that work and runs again before it opens the new
-  // connection, and nothing but a slot is taken in between.
+  // a SYN-ACK may find work of the number's previous connection still queued.
+  // it then discards that work and runs again before it opens the new
+  // connection, and nothing but a slot is taken in between
   logic control_again;
   control_request_t again_request;
   logic old_work;
