@@ -557,10 +557,10 @@ async def test_old_pdus_not_sent_on_reuse(dut):
     per_port = 128 if top.variant == "B" else 32
 
     # busy hosts keep the port's transmitter loaded, so the dead connection waits for its turn
-    busy = await open_all(top, port, range(1, 13))
-    loads = [Load(top, conn, 4096, depth=2) for conn in busy]
     old = await top.open(port, 0)
     number = top.model_connection(old).number
+    busy = await open_all(top, port, range(1, 13))
+    loads = [Load(top, conn, 4096, depth=2) for conn in busy]
     commands = [old.read(16384) for _ in range(4)]
 
     # every other number of the port is held, so the one released next is the old host's
