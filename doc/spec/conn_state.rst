@@ -428,6 +428,13 @@ that was already in the parser when the port went down can open a TCB that
 the running sweep has passed. The sweep frees such a TCB like any other in
 SYN-RECEIVED.
 
+A PHY-loss sweep can wait behind a running one when the port drops again
+for a few cycles. The
+``phy_sweep`` output is high while a PHY-loss sweep is pending or walking,
+and the port takes no frame while it is high. A SYN that arrives after
+the port is up again therefore never meets a sweep that was queued while
+it was down.
+
 Interfaces
 ----------
 
@@ -450,6 +457,10 @@ types are those of the common package and of ``conn_state_pkg``.
      - level
      - port down (PHY receive clock missing, PHY link down or port
        disabled), registered in ``clk_core``
+   * - ``phy_sweep``
+     - out
+     - level
+     - PHY-loss sweep pending or walking, the port takes no frame
    * - ``ring_lost``
      - in
      - pulse

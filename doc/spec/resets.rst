@@ -81,7 +81,9 @@ PHY loss
   while its PHY reports link down, either in the RGMII in-band status or in
   the BMSR link bit of the MDIO poll, and while its ``PORT_CONTROL`` enable
   bit is clear. The register map gives the poll. A down port takes no frame,
-  so it answers no ARP request and opens no connection. When a port goes
+  so it answers no ARP request and opens no connection. The port takes no
+  frame either until the PHY-loss sweep of ``conn_state`` is done, and the
+  choice is made at the first word of the frame. When a port goes
   down, every connection of that port ends without a segment, as the TCP
   chapter describes. This holds after a reset too, before the port has ever
   been enabled. Each ended connection's PDUs are dropped and their TXB

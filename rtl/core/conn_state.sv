@@ -9,6 +9,7 @@ module conn_state
 
   input  tcp_config_t config_in,
   input  logic link_down,
+  output logic phy_sweep,
   input  logic ring_lost,
 
   // rx_parser
@@ -409,6 +410,9 @@ module conn_state
         init_done <= 1'b1;
     end
   end
+
+  // the port takes no frame until a sweep queued while it was down has passed
+  assign phy_sweep = pending_phy || walk_active && walk_kind == WALK_PHY;
 
   // arrival order. An entry holds the sources that loaded in one cycle, and
   // they are served lowest number first.

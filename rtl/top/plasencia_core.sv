@@ -317,15 +317,15 @@ module plasencia_core
 
     // whole frames only, decided at the first word. A dropped word is taken
     // at the parser's ready, which keeps rx_ready on its flip-flop.
-    logic frame_taken, take;
+    logic frame_taken, take, phy_sweep;
 
-    assign take = rx_sof[port] ? !port_down[port] : frame_taken;
+    assign take = rx_sof[port] ? !port_down[port] && !phy_sweep : frame_taken;
 
     always_ff @(posedge clk_core)
       if (rst_core)
         frame_taken <= 1'b0;
       else if (rx_valid[port] && rx_ready[port] && rx_sof[port])
-        frame_taken <= !port_down[port];
+        frame_taken <= !port_down[port] && !phy_sweep;
 
     rx_parser #(
       .PORT(2'(port))
@@ -380,6 +380,7 @@ module plasencia_core
       .rst(rst_core),
       .config_in(tcp_settings),
       .link_down(port_down[port]),
+      .phy_sweep(phy_sweep),
       .ring_lost(ring_lost || ring_error_valid),
       .segment_valid(segment_valid),
       .segment(segment),

@@ -340,6 +340,39 @@ async def syn_while_down(dut):
 
 
 @cocotb.test(timeout_time=20000, timeout_unit="us")
+async def syn_after_queued_sweep(dut):
+    """phy_sweep holds the port's frames off until a sweep queued by a second drop has run, and a SYN
+    taken after that keeps its TCB."""
+    h = Harness(dut)
+    await h.start()
+
+    # the second drop comes while the first sweep is still walking
+    dut.link_down.value = 1
+    await h.clocks(20)
+    dut.link_down.value = 0
+    await h.clocks(5)
+    dut.link_down.value = 1
+    await h.clocks(5)
+    dut.link_down.value = 0
+
+    # the core offers the next frame only once phy_sweep is low
+    for _ in range(3 * SWEEP_CYCLES):
+        if not int(dut.phy_sweep.value):
+            break
+        await RisingEdge(dut.clk)
+    assert not int(dut.phy_sweep.value), "phy_sweep still high after two sweeps"
+    h.take("control")
+    verdict = await h.segment(lookup_hit=0, seq=7000, syn=1, remote_mac=HOST_MAC, remote_ip=HOST_IP,
+                              remote_port=43100, local_port=4420)
+    assert verdict["deliver"] == 1, verdict
+    conn = verdict["conn"]
+    await h.clocks(2 * SWEEP_CYCLES)
+    kinds = [(c["conn"], c["kind"], c["quiet"]) for c in h.take("control")]
+    assert kinds == [(conn, "SYN_ACK", 0)], f"SYN taken with the port up was swept: {kinds}"
+    assert (await h.query(conn))["state"] == "SYN_RECEIVED"
+
+
+@cocotb.test(timeout_time=20000, timeout_unit="us")
 async def open_count_follows_tcbs(dut):
     """open_count is the number of tcbs in use, from the SYN to the free list."""
     h = Harness(dut)
