@@ -429,11 +429,10 @@ the running sweep has passed. The sweep frees such a TCB like any other in
 SYN-RECEIVED.
 
 A PHY-loss sweep can wait behind a running one when the port drops again
-for a few cycles. The
-``phy_sweep`` output is high while a PHY-loss sweep is pending or walking,
-and the port takes no frame while it is high. A SYN that arrives after
-the port is up again therefore never meets a sweep that was queued while
-it was down.
+for a few cycles. The ``phy_sweep`` output is high while a PHY-loss sweep
+is pending or walking, and the port takes no frame while it is high. A SYN
+that arrives after the port is up again therefore never meets a sweep that
+was queued while it was down.
 
 Interfaces
 ----------
