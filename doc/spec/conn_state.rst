@@ -422,17 +422,18 @@ RTTVAR at once, and the RTO is recomputed from them at the next timer visit.
 Sweeps use the same walker. No input is ready until the init sweep has
 left the engine. A PHY-loss sweep starts on the rising edge of
 ``link_down``, and a ring-loss sweep on a ``ring_lost`` pulse. A sweep
-pending behind a running scan starts when the scan ends. A segment taken
-while ``link_down`` is high queues one more PHY-loss sweep, because a SYN
-that was already in the parser when the port went down can open a TCB that
-the running sweep has passed. The sweep frees such a TCB like any other in
-SYN-RECEIVED.
+pending behind a running scan starts when the scan ends.
 
-A PHY-loss sweep can wait behind a running one when the port drops again
-for a few cycles. The ``phy_sweep`` output is high while a PHY-loss sweep
-is pending or walking, and the port takes no frame while it is high. A SYN
-that arrives after the port is up again therefore never meets a sweep that
-was queued while it was down.
+The ``phy_sweep`` output is high while a PHY-loss sweep is pending or
+walking, and the port takes no frame while it is high. A segment taken
+while ``link_down`` or ``phy_sweep`` is high queues one more PHY-loss
+sweep, because a SYN that was already in the parser when the port went down
+can open a TCB that the running sweep has passed. The sweep frees such a
+TCB like any other in SYN-RECEIVED. A rising edge of ``link_down`` while
+``phy_sweep`` is high queues nothing, because no frame has been taken since
+that sweep was queued. A port that drops again for a few cycles during a
+sweep therefore does not hold off the SYNs that follow, and a SYN taken
+after the port is up again never meets a sweep queued while it was down.
 
 Interfaces
 ----------

@@ -372,9 +372,11 @@ module conn_state
       init_walked <= 1'b0;
       init_done <= 1'b0;
     end else begin
-      // a segment taken while the port is down can open a tcb behind the sweep
+      // a segment taken while the port is down can open a tcb behind the
+      // sweep. A drop during a sweep adds nothing, because no frame was taken
+      // since the sweep was queued.
       link_down_seen <= link_down;
-      if (link_down && (!link_down_seen || source_load[SRC_SEGMENT]))
+      if (link_down && !link_down_seen && !phy_sweep || source_load[SRC_SEGMENT] && (link_down || phy_sweep))
         pending_phy <= 1'b1;
       if (ring_lost)
         pending_ring <= 1'b1;

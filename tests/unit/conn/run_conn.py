@@ -78,8 +78,9 @@ PLANTS = {
     "last_ack": ("conn_state", "passive_close", r"              if (tx_held.fin && state == TCP_CLOSE_WAIT)",
                  "              if (1'b0)"),
     "phy_resweep": ("conn_state", "syn_while_down",
-                    r"      if (link_down && (!link_down_seen || source_load[SRC_SEGMENT]))",
-                    "      if (link_down && !link_down_seen)"),
+                    r"      if (link_down && !link_down_seen && !phy_sweep || "
+                    r"source_load[SRC_SEGMENT] && (link_down || phy_sweep))",
+                    "      if (link_down && !link_down_seen && !phy_sweep)"),
     "sweep_gate": ("conn_state", "syn_after_queued_sweep",
                    r"  assign phy_sweep = pending_phy || walk_active && walk_kind == WALK_PHY;",
                    "  assign phy_sweep = 1'b0;"),

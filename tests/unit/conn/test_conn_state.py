@@ -6,7 +6,7 @@ from pathlib import Path
 import cocotb
 from cocotb.triggers import ReadOnly, RisingEdge, Timer
 
-from conn_harness import CONFIG, HOST_IP, HOST_MAC, SWEEP_CYCLES, TICK_CYCLES, Harness
+from conn_harness import CONFIG, HOST_IP, HOST_MAC, SWEEP_CYCLES, TCBS, TICK_CYCLES, Harness
 
 CASES = Path(__file__).resolve().parents[2] / "cases" / "conn"
 MASK = (1 << 32) - 1
@@ -341,8 +341,8 @@ async def syn_while_down(dut):
 
 @cocotb.test(timeout_time=20000, timeout_unit="us")
 async def syn_after_queued_sweep(dut):
-    """phy_sweep holds the port's frames off until a sweep queued by a second drop has run, and a SYN
-    taken after that keeps its TCB."""
+    """A second drop during a PHY-loss sweep queues no further sweep, and a SYN taken once phy_sweep is
+    low keeps its TCB."""
     h = Harness(dut)
     await h.start()
 
@@ -355,12 +355,12 @@ async def syn_after_queued_sweep(dut):
     await h.clocks(5)
     dut.link_down.value = 0
 
-    # the core offers the next frame only once phy_sweep is low
-    for _ in range(3 * SWEEP_CYCLES):
-        if not int(dut.phy_sweep.value):
-            break
+    # the core offers the next frame only once phy_sweep is low, after one walk of about 7 cycles a tcb
+    waited = 0
+    while int(dut.phy_sweep.value) and waited < 2 * SWEEP_CYCLES:
         await RisingEdge(dut.clk)
-    assert not int(dut.phy_sweep.value), "phy_sweep still high after two sweeps"
+        waited += 1
+    assert waited < 10 * TCBS, f"phy_sweep high for {waited} cycles after the second drop, a second sweep"
     h.take("control")
     verdict = await h.segment(lookup_hit=0, seq=7000, syn=1, remote_mac=HOST_MAC, remote_ip=HOST_IP,
                               remote_port=43100, local_port=4420)
