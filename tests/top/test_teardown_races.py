@@ -493,6 +493,8 @@ async def test_capsule_beside_close_or_phy_loss(dut):
             await top.bench.wait(20)
             top.bench.phys[port].set_rxc(True)
             await settle_aborts(top, returns, cases, start)
+            # the port takes no frame until its PHY-loss sweep has visited every TCB, about 20 core cycles each
+            await top.bench.wait({"A": 32, "B": 128}[top.variant] * 0.25)
     except AssertionError as caught:
         error = caught
 
