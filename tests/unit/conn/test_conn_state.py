@@ -6,7 +6,7 @@ from pathlib import Path
 import cocotb
 from cocotb.triggers import ReadOnly, RisingEdge, Timer
 
-from conn_harness import CONFIG, HOST_IP, HOST_MAC, SWEEP_CYCLES, TICK_CYCLES, Harness
+from conn_harness import CONFIG, HOST_IP, HOST_MAC, SWEEP_CYCLES, TCBS, TICK_CYCLES, Harness
 
 CASES = Path(__file__).resolve().parents[2] / "cases" / "conn"
 MASK = (1 << 32) - 1
@@ -371,6 +371,39 @@ async def syn_while_down(dut):
     assert [r["conn"] for r in h.take("remove")] == [conn]
     assert (await h.query(conn))["state"] == "FREE"
     dut.link_down.value = 0
+
+
+@cocotb.test(timeout_time=20000, timeout_unit="us")
+async def syn_after_queued_sweep(dut):
+    """A second drop during a PHY-loss sweep queues no further sweep, and a SYN taken once phy_sweep is
+    low keeps its TCB."""
+    h = Harness(dut)
+    await h.start()
+
+    # the second drop comes while the first sweep is still walking
+    dut.link_down.value = 1
+    await h.clocks(20)
+    dut.link_down.value = 0
+    await h.clocks(5)
+    dut.link_down.value = 1
+    await h.clocks(5)
+    dut.link_down.value = 0
+
+    # the core offers the next frame only once phy_sweep is low, after one walk of about 7 cycles a tcb
+    waited = 0
+    while int(dut.phy_sweep.value) and waited < 2 * SWEEP_CYCLES:
+        await RisingEdge(dut.clk)
+        waited += 1
+    assert waited < 10 * TCBS, f"phy_sweep high for {waited} cycles after the second drop, a second sweep"
+    h.take("control")
+    verdict = await h.segment(lookup_hit=0, seq=7000, syn=1, remote_mac=HOST_MAC, remote_ip=HOST_IP,
+                              remote_port=43100, local_port=4420)
+    assert verdict["deliver"] == 1, verdict
+    conn = verdict["conn"]
+    await h.clocks(2 * SWEEP_CYCLES)
+    kinds = [(c["conn"], c["kind"], c["quiet"]) for c in h.take("control")]
+    assert kinds == [(conn, "SYN_ACK", 0)], f"SYN taken with the port up was swept: {kinds}"
+    assert (await h.query(conn))["state"] == "SYN_RECEIVED"
 
 
 @cocotb.test(timeout_time=20000, timeout_unit="us")
