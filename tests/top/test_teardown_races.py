@@ -296,13 +296,17 @@ async def test_connect_before_boot_abort_done(dut):
     await top.timers()
     address = await top.registers.read(port_register(3, "PORT_IP"))
     assert address == image_ip(3), f"port 3 address reads {address:#010x} after the core reset, {image_ip(3):#010x} written"
+    # a port takes no frame until the PHY-loss sweep of the reset has visited every TCB (Resets chapter, PHY loss),
+    # and this host does not resend its SYN
+    await top.bench.wait({"A": 32, "B": 128}[top.variant] * 0.4)
     tasks = [connect("core reset", port, 20) for port in range(4)]
     await pause(20.0)
     tasks += [connect("core reset", port, 21) for port in range(4)]
     silent += await finish_phase(tasks, "core reset")
 
     summary = "; ".join(f"{host['phase']}, port {host['port']} SYN at {host['syn']:.1f} us answered at "
-                        f"{host['answer']:.1f} us with {host['pending']} numbers pending, PDUs "
+                        f"{'never' if host['answer'] is None else format(host['answer'], '.1f')} us with "
+                        f"{host['pending']} numbers pending, PDUs "
                         f"{[(round(time, 1), nvme.PDU_NAMES.get(raw[0])) for time, raw in replies.record(host['conn'])['pdus']]}"
                         for host in hosts)
     top.log.info(summary)
