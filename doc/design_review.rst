@@ -513,11 +513,24 @@ record yet.
        Abort done only while its event queue has three free entries, so the
        items wait in the frame buffer, and the engine leaves its message in
        the request register and goes on (link_rx chapter, Credit manager).
-       Cost 10 CCU2C and 1 FF, no EBR.
+       Cost 10 CCU2C and 1 FF, no EBR. Abort done and Close items still
+       left the frame buffer only as fast as ``capsule_queue`` served them
+       (a tag walk of about 260 cycles, a Close about 220), so a PHY loss
+       of a variant B port or a burst of 96 or more Close items overflowed
+       the buffer. Both units now take these items at once as a pending bit
+       per connection number and serve them by a scan, a Close ahead of an
+       Abort done, and the framer no longer holds an Abort done
+       (capsule_queue chapter, Aborts, and link_rx chapter, Credit
+       manager). Serving them out of link order is safe, because the array
+       sends nothing for a connection after its Abort done and items behind
+       a Close belong to a live connection. Cost 1,536 FF.
      - Link unit bench, 48 Abort done items and 20 frames back to back
        while an Abort waits behind a Command of 1,024 bytes of in-capsule
        data and a cancel is held for 400 cycles, passing and seen to fail
-       before the fix
+       before the fix. Capsule queue unit bench
+       ``close_and_abort_done_bursts`` (65 Close and 65 Abort done items
+       back to back, one Close crossing its Abort), seen to fail before.
+       ``test_abort_done_burst_after_phy_loss`` and ``test_close_burst``
    * - U19
      - After a PHY loss on a port whose 12 connections have forwarded
        reads, the array answers the 12 Aborts with Abort done items in a
