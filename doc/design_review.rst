@@ -523,14 +523,16 @@ record yet.
        (capsule_queue chapter, Aborts, and link_rx chapter, Credit
        manager). Serving them out of link order is safe, because the array
        sends nothing for a connection after its Abort done and items behind
-       a Close belong to a live connection. Cost 1,536 FF.
+       a Close belong to a live connection. The bit vectors add 1,536
+       flip-flops and no EBR, not yet checked by synthesis.
      - Link unit bench, 48 Abort done items and 20 frames back to back
        while an Abort waits behind a Command of 1,024 bytes of in-capsule
        data and a cancel is held for 400 cycles, passing and seen to fail
        before the fix. Capsule queue unit bench
        ``close_and_abort_done_bursts`` (65 Close and 65 Abort done items
        back to back, one Close crossing its Abort), seen to fail before.
-       ``test_abort_done_burst_after_phy_loss`` and ``test_close_burst``
+       ``test_abort_done_burst_after_phy_loss``, ``test_close_burst`` and
+       ``test_abort_done_burst_after_core_reset`` pass in both variants
    * - U19
      - After a PHY loss on a port whose 12 connections have forwarded
        reads, the array answers the 12 Aborts with Abort done items in a
@@ -542,8 +544,9 @@ record yet.
      - serious
      - Fixed. Abort done items are taken into a queue of 32 entries as they
        arrive, at most one every eight cycles, and the engine serves the
-       queue at its own pace (capsule_queue chapter, Aborts). More than 32
-       Abort done items waiting at once still hold the link.
+       queue at its own pace (capsule_queue chapter, Aborts). The queue has
+       since been replaced by pending bits (U18), so no count of Abort done
+       items holds the link.
      - Capsule queue unit bench ``abort_done_behind_tag_scan``, passing,
        seen to fail before the fix. ``test_phy_loss_sweep_beside_traffic``
        passes in both variants
