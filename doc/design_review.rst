@@ -528,7 +528,10 @@ record yet.
      - Link unit bench, 48 Abort done items and 20 frames back to back
        while an Abort waits behind a Command of 1,024 bytes of in-capsule
        data and a cancel is held for 400 cycles, passing and seen to fail
-       before the fix. Capsule queue unit bench
+       before the fix. Link unit bench, 101 Abort done items back to back
+       while the engine waits on a cancel, none held at the head of the
+       frame buffer (209 cycles held before) and an Abort served after its
+       number's pending Abort done. Capsule queue unit bench
        ``close_and_abort_done_bursts`` (65 Close and 65 Abort done items
        back to back, one Close crossing its Abort), seen to fail before.
        ``test_abort_done_burst_after_phy_loss``, ``test_close_burst`` and

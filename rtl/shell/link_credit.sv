@@ -176,6 +176,8 @@ module link_credit
   // while the engine is busy. It sets a pending bit of its connection number,
   // so any number of them can wait, and a scan of eight numbers a cycle finds
   // them for the engine. The count tells the flush when every one is served.
+  // A second Abort done for a pending number is merged into its bit and not
+  // counted, because a count that never returns to zero would stall the flush.
   logic [CONNS-1:0] done_pending;
   logic [CONN_BITS:0] done_count;
   logic [CONN_BITS-4:0] done_scan_word, done_loaded_word;
@@ -202,7 +204,8 @@ module link_credit
         done_pending[abort_done_conn] <= 1'b1;
       if (done_taken)
         done_pending[done_taken_conn] <= 1'b0;
-      done_count <= done_count + (CONN_BITS+1)'(abort_done_valid) - (CONN_BITS+1)'(done_taken);
+      done_count <= done_count + (CONN_BITS+1)'(abort_done_valid && !done_pending[abort_done_conn])
+                  - (CONN_BITS+1)'(done_taken);
     end
 
   // a word read in the cycle of a take may still hold the bit being cleared,
