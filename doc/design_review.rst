@@ -523,8 +523,9 @@ record yet.
        (capsule_queue chapter, Aborts, and link_rx chapter, Credit
        manager). Serving them out of link order is safe, because the array
        sends nothing for a connection after its Abort done and items behind
-       a Close belong to a live connection. The bit vectors add 1,536
-       flip-flops and no EBR, not yet checked by synthesis.
+       a Close belong to a live connection. The bit vectors and their
+       scans add about 1,600 flip-flops and no EBR, counted from the RTL
+       and not yet checked by synthesis.
      - Link unit bench, 48 Abort done items and 20 frames back to back
        while an Abort waits behind a Command of 1,024 bytes of in-capsule
        data and a cancel is held for 400 cycles, passing and seen to fail
