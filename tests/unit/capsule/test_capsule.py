@@ -499,6 +499,13 @@ async def reset_aborts_every_number(dut):
     for conn in expected:
         if conn != skipped:
             await harness.abort_done(conn)
+    # the items are taken at once and served at the engine's pace
+    answered = len(expected) - (skipped is not None)
+    for waited in range(4000):
+        if sum(len(reuses) for reuses in harness.reuses) >= answered:
+            break
+        await RisingEdge(dut.clk)
+    dut._log.info(f"last reuse {waited} cycles after the last Abort done was taken")
     await harness.clocks(100)
     if skipped is None:
         assert sorted(harness.reuses[1]) == list(range(32)), harness.reuses[1]
