@@ -256,7 +256,8 @@ class Bench:
         left = microseconds
         while left > 0:
             step = min(left, check_every)
-            await Timer(step, "us")
+            # whole picoseconds, because a float remainder cannot always be represented
+            await Timer(max(1, round(step * 1e6)), "ps")
             left -= step
             self.raise_errors()
 
