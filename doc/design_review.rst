@@ -528,30 +528,11 @@ record yet.
        Abort done only while its event queue has three free entries, so the
        items wait in the frame buffer, and the engine leaves its message in
        the request register and goes on (link_rx chapter, Credit manager).
-       Cost 10 CCU2C and 1 FF, no EBR. Abort done and Close items still
-       left the frame buffer only as fast as ``capsule_queue`` served them
-       (a tag walk of about 260 cycles, a Close about 220), so a PHY loss
-       of a variant B port or a burst of 96 or more Close items overflowed
-       the buffer. Both units now take these items at once as a pending bit
-       per connection number and serve them by a scan, a Close ahead of an
-       Abort done, and the framer no longer holds an Abort done
-       (capsule_queue chapter, Aborts, and link_rx chapter, Credit
-       manager). Serving them out of link order is safe, because the array
-       sends nothing for a connection after its Abort done and items behind
-       a Close belong to a live connection. The bit vectors and their
-       scans add about 1,600 flip-flops and no EBR, counted from the RTL
-       and not yet checked by synthesis.
+       Cost 10 CCU2C and 1 FF, no EBR.
      - Link unit bench, 48 Abort done items and 20 frames back to back
        while an Abort waits behind a Command of 1,024 bytes of in-capsule
        data and a cancel is held for 400 cycles, passing and seen to fail
-       before the fix. Link unit bench, 101 Abort done items back to back
-       while the engine waits on a cancel, none held at the head of the
-       frame buffer (209 cycles held before) and an Abort served after its
-       number's pending Abort done. Capsule queue unit bench
-       ``close_and_abort_done_bursts`` (65 Close and 65 Abort done items
-       back to back, one Close crossing its Abort), seen to fail before.
-       ``test_abort_done_burst_after_phy_loss``, ``test_close_burst`` and
-       ``test_abort_done_burst_after_core_reset`` pass in both variants
+       before the fix
    * - U19
      - After a PHY loss on a port whose 12 connections have forwarded
        reads, the array answers the 12 Aborts with Abort done items in a
@@ -563,9 +544,8 @@ record yet.
      - serious
      - Fixed. Abort done items are taken into a queue of 32 entries as they
        arrive, at most one every eight cycles, and the engine serves the
-       queue at its own pace (capsule_queue chapter, Aborts). The queue has
-       since been replaced by pending bits (U18), so no count of Abort done
-       items holds the link.
+       queue at its own pace (capsule_queue chapter, Aborts). More than 32
+       Abort done items waiting at once still hold the link.
      - Capsule queue unit bench ``abort_done_behind_tag_scan``, passing,
        seen to fail before the fix. ``test_phy_loss_sweep_beside_traffic``
        passes in both variants

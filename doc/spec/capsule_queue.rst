@@ -541,28 +541,18 @@ pending, and an abort that comes from an event answers the event before it
 waits to send its own request. The ``reuse`` report of an Abort done waits
 until its fresh mark has been taken, without holding the engine.
 
-Abort done and Close items are taken from ``link_rx`` as they arrive, one
-every three cycles at most, and each sets a pending bit of its connection
-number. The two vectors of 512 bits are flip-flops. A scan reads eight
-numbers of both vectors a cycle and offers the engine the lowest pending
-number of the word, which the engine serves at its own pace and clears. A
-Close goes ahead of an Abort done in the same word, so a Close that crossed
-its number's Abort is seen while that Abort is still pending and is ignored.
-The tag walk of an Abort done takes about 260 cycles and a Close about 220,
-while the array may send one for every connection back to back. Taken in
-link order they would hold the frames and completions of the other ports in
-the frame buffer of ``link_rx`` until it overflowed and the link retrained.
-
-Serving them out of link order is safe. The array sends nothing for a
-connection after its Abort done, and the number is given to a new
-connection only after the engine has served the Abort done, so no item
-behind it on the link belongs to the life it ends. Items behind a Close
-belong to a connection that stays live until the engine serves the Close,
-and they are handled as if the Close had come later. A bit never needs to
-count, because the image sends at most one Abort per number until its Abort
-done, and the array sends one Close per connection. A Close that the array
-sends again after a retrain, while the first is still pending, sets the same
-bit.
+Abort done items are taken from ``link_rx`` into a queue of 32 entries in
+distributed RAM as they arrive, at most one every eight cycles, and the
+engine serves the queue at its own pace. The tag walk of an Abort done takes
+about 260 cycles, and a PHY loss can bring one Abort done for every connection
+of the port in a row. Taken in link order, they would hold the frames and
+completions of the other ports behind them until the frame buffer of
+``link_rx`` overflowed and the link retrained. Because the array sends
+nothing for a connection after its Abort done, no item behind it on the link
+depends on it. The pace keeps the credit manager's own queue of Abort done
+events (16 entries) from filling, because it takes up to seven cycles for
+each. A full queue holds ``abort_done_ready`` low, so more than 32 Abort done
+items waiting at once stall the link as before.
 
 At Abort done the engine walks the port's 64 tags and frees every valid tag of
 the connection, returning its slot and descriptor and its remaining read bytes
@@ -897,9 +887,8 @@ Resources
      - 38
      - budget 32
 
-The pending bits of Abort done and Close (2 x 512) are flip-flops, because
-every item sets one bit and the engine clears another in the same cycle, and
-they use no EBR.
+The Abort done queue (32 x 9) is meant for distributed RAM, six
+TRELLIS_DPR16X4 cells, and uses no EBR.
 
 The pool takes the 2,048 x 9 mode (8 EBR per 2,048 words), so its ninth bits
 come free. The receive context, the command table and the connection table

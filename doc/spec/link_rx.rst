@@ -181,12 +181,11 @@ testbench holds seven frames of 960 bytes (847 words) behind a stopped
 router and expects an overflow loss at the eighth.
 
 Abort done and Close items are two link words long and take one buffer word
-each. The link can deliver one every 2.4 cycles. ``capsule_queue`` and the
-credit manager take each one within a few cycles as a pending bit of its
-connection number and serve it later, so a burst of any length leaves the
-buffer at close to link rate and the frames behind it are not held. The 512
-Abort done items that answer the boot Aborts of variant B take at most 512
-words, which is within the 766 words above.
+each. The link can deliver one every 2.4 cycles, while the release and
+``capsule_queue`` take an Abort done in at least 10 cycles, and in about 260
+when ``capsule_queue`` frees tags of the connection. A burst therefore piles
+up in the buffer. The 512 Abort done items that answer the boot Aborts of
+variant B take at most 512 words, which is within the 766 words above.
 
 Credit manager
 ~~~~~~~~~~~~~~
@@ -213,22 +212,17 @@ The oldest announced frame's slot is the low bit of the engine's count less
 the announced frames, and the entry keeps it as ``head``. A grant moves
 ``head`` to the other slot.
 
-Delivered events wait for the engine in a queue of 16 events in
-distributed RAM. The queue cannot fill, because the framer releases a data
-frame only while it has three free entries. The flag is registered, so it is
-one cycle late, and the router can still hold the report of the frame
-before, which uses the other two entries. A frame held this way waits at the
-head of the frame buffer, and the items behind it wait as well.
-
-Abort done is seen as the one-cycle handshake in which ``capsule_queue``
-takes it, which may come while the engine is busy. It sets a pending bit of
-its connection number (512 flip-flops) and steps a count of pending bits. A
-scan reads eight bits a cycle and holds the lowest pending number of the
-word for the engine, and every Abort done that the engine takes voids the
-held result and the word being searched. Any number of Abort done items can
-therefore wait, and the framer never holds one. A connection's announced and
-granted frames are separate fields of its entry, so the order between
-delivered events and Abort done does not matter. An Abort request and one window event of each port are taken
+Delivered and Abort done events wait for the engine in two queues of 16
+events each, in distributed RAM. Abort done is seen as the one-cycle
+handshake in which ``capsule_queue`` takes it, which may come while the engine
+is busy, so it is queued as well. A connection's announced and granted
+frames are separate fields of its entry, so the order between the queues does
+not matter. Neither queue can fill, because the framer releases a data frame
+only while the delivered queue has three free entries, and an Abort done only
+while the Abort done queue has three. The flag is registered, so it is one
+cycle late, and the router can still hold the report of the frame before,
+which uses the other two entries. An item held this way waits at the head of
+the frame buffer, and the items behind it wait as well. An Abort request and one window event of each port are taken
 into holding registers, whose readies are registered, and wait there for
 the engine. A grant's reservation and a give-back never fall in one cycle, so
 the free-block counter of each port takes them as one signed adjustment
@@ -237,16 +231,10 @@ Abort done, Abort requests, window events, delivered events, the scan result
 and the work queue. A Credit or Abort message is left in its request register
 for the return pair, and the engine goes on with other events, because a
 Command can hold the return pair for up to 139 words (14.8 us). Only the work
-queue waits until the register is free. An Abort of a number always comes
-after the number's previous Abort done has been seen, because
-``capsule_queue`` gives the number to a new connection only after its Abort
-done, but the engine may not have served it yet. When the Abort is
-taken, the pending bit of its number is copied into a blocked flag, and a
-blocked Abort makes the engine serve that number's Abort done first, so the
-two keep the order in which they arrived. Abort done items of other numbers
-touch other entries and may be served on either side of it. During a flush
-every pending Abort done and a held Abort are served before the walk, which
-then queues the Abort again. A Ready that arrives
+queue waits until the register is free. A held Abort is served after the Abort done events that
+were queued before it was taken and ahead of those that came later, so the
+two keep the order in which they arrived. During a flush a held Abort is
+served before the walk, which then queues it again. A Ready that arrives
 while the credit manager is flushing is dropped, because the frame belongs
 to the old epoch. The walk and an Abort done set the engine's count of the
 connection to the arrived one, so Ready items that have not been taken by
@@ -479,7 +467,7 @@ lost, and keeps them until the next loss.
    * - 8
      - retrain request
    * - 9
-     - frame buffer or delivered event queue full
+     - frame buffer, delivered event queue or Abort done queue full
    * - 10
      - no Slots within 64 us of Retrain
 

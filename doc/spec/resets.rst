@@ -90,8 +90,8 @@ PHY loss
   blocks freed, its capsules are freed, and Abort is sent for it. Its tags,
   slots and descriptors return with Abort done. The other ports keep their
   shares and their line rate. The Abort done items of the ended
-  connections are kept as pending bits in ``capsule_queue``, so that the
-  frames of the other ports that follow them on the link are not held up
+  connections wait in a queue of ``capsule_queue``, so that the frames of
+  the other ports that follow them on the link are not held up
   (capsule_queue chapter, Aborts).
 
 Link retrain

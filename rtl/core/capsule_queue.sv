@@ -697,76 +697,42 @@ module capsule_queue
   assign window_any = window_pick && window_held_valid[window_port];
 
   logic acknowledged;
-  assign acknowledged = |{window_done, closed_ready, completion_ready, event_ready,
+  assign acknowledged = |{window_done, closed_ready, completion_ready, close_ready, event_ready,
                           delivered_ready};
 
-  // abort done and close items are taken at once and kept as a pending bit
-  // per connection number, so that the frames behind them on the link never
-  // wait for the engine. a scan of eight numbers a cycle hands the engine
-  // one at a time. a close goes ahead of an abort done, so that a close which
-  // crossed the number's Abort is still seen while that Abort is pending.
-  logic [511:0] done_pending, close_pending;
-  logic [5:0] scan_word, loaded_word;
-  logic [7:0] loaded_done, loaded_close;
-  logic scan_loaded;
-  logic pending_valid, pending_close, pending_taken;
-  conn_t pending_conn;
-  logic [2:0] first_close, first_done;
+  // abort done items wait here, so that the tag walk of each one does not
+  // hold the frames behind it on the link. one is taken every eight cycles
+  // at most, because the credit manager queues the same items and needs up
+  // to seven cycles for each.
+  localparam int DONE_DEPTH = 32;
 
-  always_comb begin
-    first_close = '0;
-    first_done = '0;
-    for (int k = 7; k >= 0; k--) begin
-      if (loaded_close[k])
-        first_close = 3'(k);
-      if (loaded_done[k])
-        first_done = 3'(k);
-    end
-  end
+  conn_t done_queue [DONE_DEPTH];
+  logic [5:0] done_head, done_tail;
+  logic [2:0] done_pace;
+  logic done_waiting;
+  conn_t done_conn;
+
+  assign done_waiting = done_head != done_tail;
+  assign done_conn = done_queue[done_head[4:0]];
+
+  always_ff @(posedge clk)
+    if (abort_done_valid && abort_done_ready)
+      done_queue[done_tail[4:0]] <= abort_done_conn;
 
   always_ff @(posedge clk)
     if (rst) begin
-      done_pending <= '0;
-      close_pending <= '0;
+      done_tail <= '0;
+      done_pace <= '0;
       abort_done_ready <= 1'b0;
-      close_ready <= 1'b0;
     end else begin
-      abort_done_ready <= abort_done_valid && ready && !abort_done_ready;
-      close_ready <= close_valid && ready && !close_ready;
-      if (abort_done_valid && abort_done_ready)
-        done_pending[abort_done_conn] <= 1'b1;
-      if (close_valid && close_ready)
-        close_pending[close_conn] <= 1'b1;
-      if (pending_taken && pending_close)
-        close_pending[pending_conn] <= 1'b0;
-      if (pending_taken && !pending_close)
-        done_pending[pending_conn] <= 1'b0;
-    end
-
-  // a word read in the cycle of a take may still hold the bit being
-  // cleared, so it is not searched
-  always_ff @(posedge clk)
-    if (rst) begin
-      scan_word <= '0;
-      scan_loaded <= 1'b0;
-      pending_valid <= 1'b0;
-      pending_close <= 1'b0;
-      pending_conn <= '0;
-    end else begin
-      loaded_word <= scan_word;
-      loaded_done <= done_pending[8 * scan_word +: 8];
-      loaded_close <= close_pending[8 * scan_word +: 8];
-      scan_loaded <= !pending_valid && !pending_taken;
-      if (pending_taken) begin
-        pending_valid <= 1'b0;
-        scan_word <= pending_conn[8:3];
-      end else if (!pending_valid && scan_loaded && (loaded_done | loaded_close) != '0) begin
-        pending_valid <= 1'b1;
-        pending_close <= loaded_close != '0;
-        pending_conn <= {loaded_word, loaded_close != '0 ? first_close : first_done};
-        scan_word <= loaded_word;
-      end else if (!pending_valid)
-        scan_word <= scan_word + 6'd1;
+      abort_done_ready <= 1'b0;
+      if (done_pace != 3'd0)
+        done_pace <= done_pace - 3'd1;
+      if (abort_done_valid && abort_done_ready) begin
+        done_tail <= done_tail + 6'd1;
+        done_pace <= 3'd7;
+      end else if (abort_done_valid && ready && done_pace == 3'd0 && done_tail - done_head != 6'(DONE_DEPTH))
+        abort_done_ready <= 1'b1;
     end
 
   // read addresses follow the state
@@ -1066,7 +1032,7 @@ module capsule_queue
       job_word4 <= '0;
       job_word5 <= '0;
       done_index <= '0;
-      pending_taken <= 1'b0;
+      done_head <= '0;
       walk_chunk <= '0;
       walk_count <= '0;
       retrain_pending <= 1'b0;
@@ -1167,6 +1133,7 @@ module capsule_queue
       closed_ready <= '0;
       completion_ready <= 1'b0;
       completion_reject <= 1'b0;
+      close_ready <= 1'b0;
       event_ready <= 1'b0;
       delivered_ready <= 1'b0;
       stream_start <= 1'b0;
@@ -1213,10 +1180,10 @@ module capsule_queue
       closed_ready <= '0;
       completion_ready <= 1'b0;
       completion_reject <= 1'b0;
+      close_ready <= 1'b0;
       event_ready <= 1'b0;
       delivered_ready <= 1'b0;
       stream_start <= 1'b0;
-      pending_taken <= 1'b0;
 
       // outputs held until taken
       response_valid <= response_valid & ~response_ready;
@@ -1291,16 +1258,14 @@ module capsule_queue
             job_reset <= 1'b0;
             job_event <= 1'b1;
             state <= S_EVENT_READ;
-          end else if (pending_valid && !pending_close && stream == STREAM_IDLE && !stream_start &&
-                       !control_valid) begin
-            job_conn <= pending_conn;
-            job_port <= pending_conn[8:7];
-            pending_taken <= 1'b1;
+          end else if (done_waiting && stream == STREAM_IDLE && !stream_start && !control_valid) begin
+            job_conn <= done_conn;
+            job_port <= done_conn[8:7];
+            done_head <= done_head + 6'd1;
             state <= S_DONE_READ;
-          end else if (pending_valid && pending_close && !control_valid) begin
-            job_conn <= pending_conn;
-            job_port <= pending_conn[8:7];
-            pending_taken <= 1'b1;
+          end else if (close_valid && !control_valid) begin
+            job_conn <= close_conn;
+            job_port <= close_conn[8:7];
             job_reset <= 1'b1;
             job_event <= 1'b0;
             state <= S_ABORT_READ;
@@ -1532,7 +1497,9 @@ module capsule_queue
         // dropped, because it would abort the number's next connection
         S_ABORT_ENTRY: begin
           if (conn_held.aborting || !job_reset && job_life != conn_held.life) begin
-            if (!job_reset)
+            if (job_reset)
+              close_ready <= 1'b1;
+            else
               closed_ready[job_port] <= 1'b1;
             state <= S_IDLE;
           end else begin
@@ -1589,6 +1556,7 @@ module capsule_queue
                 retry_push = !job_entry.retry;
               end else
                 give_teardown = 1'b1;
+              close_ready <= 1'b1;
             end else if (job_event)
               event_ready <= 1'b1;
             else

@@ -30,6 +30,7 @@ module link_credit
   output logic        abort_ready,
   input  logic        abort_done_valid,
   input  conn_t       abort_done_conn,
+  output logic        done_room,
 
   // conn_state of each port
   output logic [PORTS-1:0] grant_valid,
@@ -173,89 +174,53 @@ module link_credit
       delivered_tail <= delivered_tail + 1'b1;
 
   // Abort done is a one-cycle pulse of capsule_queue's handshake and may come
-  // while the engine is busy. It sets a pending bit of its connection number,
-  // so any number of them can wait, and a scan of eight numbers a cycle finds
-  // them for the engine. The count tells the flush when every one is served.
-  // A second Abort done for a pending number is merged into its bit and not
-  // counted, because a count that never returns to zero would stall the flush.
-  logic [CONNS-1:0] done_pending;
-  logic [CONN_BITS:0] done_count;
-  logic [CONN_BITS-4:0] done_scan_word, done_loaded_word;
-  logic [7:0] done_loaded;
-  logic done_scan_loaded, done_found;
-  conn_t done_candidate;
-  logic [2:0] done_bit;
-  logic done_for_abort, done_first, done_taken;
-  conn_t done_taken_conn;
+  // while the engine is busy, so it waits in a queue of its own as well.
+  conn_t done_events [EVENT_DEPTH];
+  logic [EW:0] done_head, done_tail;
+  logic done_waiting, done_full;
+  conn_t done_now;
 
-  always_comb begin
-    done_bit = '0;
-    for (int k = 7; k >= 0; k--)
-      if (done_loaded[k])
-        done_bit = 3'(k);
-  end
+  assign done_waiting = done_head != done_tail;
+  assign done_full = done_tail - done_head == (EW+1)'(EVENT_DEPTH);
+  assign done_now = done_events[done_head[EW-1:0]];
 
   always_ff @(posedge clk)
-    if (rst) begin
-      done_pending <= '0;
-      done_count <= '0;
-    end else begin
-      if (abort_done_valid)
-        done_pending[abort_done_conn] <= 1'b1;
-      if (done_taken)
-        done_pending[done_taken_conn] <= 1'b0;
-      done_count <= done_count + (CONN_BITS+1)'(abort_done_valid && !done_pending[abort_done_conn])
-                  - (CONN_BITS+1)'(done_taken);
-    end
+    if (abort_done_valid && !done_full)
+      done_events[done_tail[EW-1:0]] <= abort_done_conn;
 
-  // a word read in the cycle of a take may still hold the bit being cleared,
-  // so it is not searched, and every take voids the result
-  always_ff @(posedge clk)
-    if (rst) begin
-      done_scan_word <= '0;
-      done_scan_loaded <= 1'b0;
-      done_found <= 1'b0;
-      done_candidate <= '0;
-    end else begin
-      done_loaded_word <= done_scan_word;
-      done_loaded <= done_pending[8 * done_scan_word +: 8];
-      done_scan_loaded <= !done_found && !done_taken;
-      if (done_taken)
-        done_found <= 1'b0;
-      else if (!done_found && done_scan_loaded && done_loaded != '0) begin
-        done_found <= 1'b1;
-        done_candidate <= {done_loaded_word, done_bit};
-        done_scan_word <= done_loaded_word;
-      end else if (!done_found)
-        done_scan_word <= done_scan_word + 1'b1;
-    end
-
-  // The framer releases a data frame only while the delivered queue has three
-  // free entries. One report of the frame before may still be on its way,
-  // and the flag is a cycle late, so the queue cannot fill.
   always_ff @(posedge clk)
     if (rst)
+      done_tail <= '0;
+    else if (abort_done_valid && !done_full)
+      done_tail <= done_tail + 1'b1;
+
+  // The framer releases a data frame or an Abort done only while its queue
+  // has three free entries. One report of the frame before may still be
+  // on its way, and the flag is a cycle late, so neither queue can fill.
+  always_ff @(posedge clk)
+    if (rst) begin
       delivered_room <= 1'b0;
-    else
+      done_room <= 1'b0;
+    end else begin
       delivered_room <= delivered_tail - delivered_head <= (EW+1)'(EVENT_DEPTH - 3);
+      done_room <= done_tail - done_head <= (EW+1)'(EVENT_DEPTH - 3);
+    end
 
   // An Abort and one window event of each port are taken into registers of
   // their own, so that abort_ready and window_ready come from flip-flops and
-  // no input reaches them. A held Abort whose number still has an Abort done
-  // pending is blocked until the engine has served that Abort done, which
-  // keeps the two in the order in which they arrived. Other numbers' Abort
-  // done items touch other table entries and may go either side of it.
+  // no input reaches them. A held Abort is served after the Abort done events
+  // queued before it was taken and ahead of later ones, so the two kinds keep
+  // the order in which they arrived.
   logic abort_held;
   conn_t abort_kept;
-  logic abort_blocked;
+  logic [EW:0] abort_mark;
+  logic abort_first;
   logic abort_taken;
   logic [PORTS-1:0] window_held;
   window_event_t window_kept [PORTS];
   logic [PORTS-1:0] window_taken;
 
-  assign done_for_abort = abort_held && abort_blocked;
-  assign done_first = done_for_abort || done_found;
-  assign done_taken_conn = done_for_abort ? abort_kept : done_candidate;
+  assign abort_first = abort_held && done_head == abort_mark;
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -271,16 +236,10 @@ module link_credit
       abort_ready <= !abort_held;
 
   always_ff @(posedge clk)
-    if (abort_valid && abort_ready)
+    if (abort_valid && abort_ready) begin
       abort_kept <= abort_conn;
-
-  always_ff @(posedge clk)
-    if (rst)
-      abort_blocked <= 1'b0;
-    else if (abort_valid && abort_ready)
-      abort_blocked <= done_pending[abort_conn];
-    else if (done_taken && done_taken_conn == abort_kept)
-      abort_blocked <= 1'b0;
+      abort_mark <= done_tail;
+    end
 
   for (genvar p = 0; p < PORTS; p++) begin : g_window
     always_ff @(posedge clk)
@@ -514,14 +473,13 @@ module link_credit
   always_comb begin
     abort_taken = 1'b0;
     window_taken = '0;
-    done_taken = engine == ENGINE_IDLE && done_first && !(flush && delivered_waiting);
-    scan_take = engine == ENGINE_IDLE && !flush && !done_first && !abort_held
+    scan_take = engine == ENGINE_IDLE && !flush && !(done_waiting && !abort_first) && !abort_held
              && !window_any && !delivered_waiting && scan_valid;
     if (engine == ENGINE_IDLE) begin
       if (flush)
-        abort_taken = !delivered_waiting && !done_first
+        abort_taken = !delivered_waiting && !(done_waiting && !abort_first)
                     && abort_held;
-      else if (!done_first) begin
+      else if (!(done_waiting && !abort_first)) begin
         abort_taken = abort_held;
         if (!abort_held && window_any)
           window_taken[window_port] = 1'b1;
@@ -552,6 +510,7 @@ module link_credit
       ready_count <= '0;
       ready_delta <= '0;
       delivered_head <= '0;
+      done_head <= '0;
       grant_valid <= '0;
       cancel_valid <= '0;
       grant_payload <= '0;
@@ -567,7 +526,7 @@ module link_credit
       work_push <= 1'b0;
       adjust <= '0;
       loss <= '0;
-      loss[LOSS_OVERFLOW] <= event_overflow && !flush;
+      loss[LOSS_OVERFLOW] <= (event_overflow || (abort_done_valid && done_full)) && !flush;
       if (work_push)
         work_tail <= work_tail + 1'b1;
       if (request_valid && request_ready)
@@ -584,17 +543,18 @@ module link_credit
               delivered_head <= delivered_head + 1'b1;
               table_address <= delivered_now[CONN_BITS+11:12];
               engine <= ENGINE_READ;
-            end else if (done_first) begin
+            end else if (done_waiting && !abort_first) begin
               op <= OP_ABORT_DONE;
-              conn <= done_taken_conn;
-              table_address <= done_taken_conn;
+              conn <= done_now;
+              done_head <= done_head + 1'b1;
+              table_address <= done_now;
               engine <= ENGINE_READ;
             end else if (abort_held) begin
               op <= OP_ABORT;
               conn <= abort_kept;
               table_address <= abort_kept;
               engine <= ENGINE_READ;
-            end else if (done_count == '0) begin
+            end else begin
               work_head <= '0;
               work_tail <= '0;
               walk <= '0;
@@ -602,10 +562,11 @@ module link_credit
               resend_count <= '0;
               engine <= ENGINE_WALK;
             end
-          end else if (done_first) begin
+          end else if (done_waiting && !abort_first) begin
             op <= OP_ABORT_DONE;
-            conn <= done_taken_conn;
-            table_address <= done_taken_conn;
+            conn <= done_now;
+            done_head <= done_head + 1'b1;
+            table_address <= done_now;
             engine <= ENGINE_READ;
           end else if (abort_held) begin
             op <= OP_ABORT;

@@ -42,8 +42,9 @@ module link_framer
   output word_t       payload_word,
   input  logic        frame_reject,
   input  logic        completion_reject,
-  // room in the credit manager's delivered queue
+  // room in the credit manager's event queues
   input  logic        delivered_room,
+  input  logic        done_room,
 
   // items to capsule_queue, in link order behind the frames
   output logic        completion_valid,
@@ -443,7 +444,8 @@ module link_framer
     take = 1'b0;
     case (releasing)
       RELEASE_HEADER:
-        take = head_valid && (head_word[63:56] != ITEM_DATA || delivered_room);
+        take = head_valid && (head_word[63:56] == ITEM_DATA ? delivered_room
+                              : head_word[63:56] == ITEM_ABORT_DONE ? done_room : 1'b1);
       RELEASE_BODY: take = head_valid;
       RELEASE_PAYLOAD: take = head_valid && payload_ready;
       default: ;

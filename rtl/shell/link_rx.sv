@@ -187,7 +187,7 @@ module link_rx
   logic ready_event;
   conn_t ready_conn;
   logic [11:0] ready_length;
-  logic delivered_room;
+  logic delivered_room, done_room;
 
   link_framer #(
     .BUFFER_WORDS(BUFFER_WORDS)
@@ -222,6 +222,7 @@ module link_rx
     .frame_reject(frame_reject),
     .completion_reject(completion_reject),
     .delivered_room(delivered_room),
+    .done_room(done_room),
     .completion_valid(completion_valid),
     .completion_tag(completion_tag),
     .completion_cqe(completion_cqe),
@@ -263,6 +264,7 @@ module link_rx
     .abort_ready(abort_accept),
     .abort_done_valid(abort_done_valid && abort_done_ready),
     .abort_done_conn(abort_done_conn),
+    .done_room(done_room),
     .grant_valid(grant_valid),
     .grant(grant),
     .grant_ready(grant_ready),
