@@ -267,24 +267,35 @@ Function
     too slowly for its test (`test_connect_beside_reads[B]`,
     `test_reuse_while_reset_queued[B]`): each 76-byte piece of the Connect
     waits for an ACK behind the other connection's data.
-21. After a PHY loss on a port with 12 busy connections, variant A aborts a
-    connection that the array model does not hold as ended, and variant B
-    sends a retrain CapsuleResp where C2HData was expected
-    (`test_phy_loss_sweep_beside_traffic`). B passed at `562bbf4` and fails
-    since the changes that followed it; neither is analysed. The FIN order
-    (T3), the second lookup removal of `rx_parser` and the scheduler's
-    control order are fixed since `562bbf4`. The handshake rule that caused
-    the lookup removal (a registered ready that is high in the cycle in
-    which valid still shows the taken item) has not been checked at the
-    other consumers of `conn_state`'s FIFOs.
-22. Remaining teardown weaknesses found by reading: a closed report from
-    `conn_state`'s own abort can still reach `capsule_queue` after a Close's
-    Abort done; after a core reset `conn_state` frees every TCB at once while
-    `capsule_queue` is still aborting; a SYN-ACK clears the dead flag, so
-    PDUs of an aborted connection still queued at reuse could leave on the
-    new connection (not seen). A segment whose retention copy is cut by a
-    ring loss starts a full ring-loss sweep, which also resets healthy
-    connections.
+21. PHY loss and port state: a port is up only while its RXC runs, its
+    in-band status and its last BMSR read show link and it is enabled. After
+    the link returns the port stays down until the next BMSR read (up to
+    52 us, 78 us behind an MDIO command), and after any PHY loss it takes no
+    frame until the sweep has visited every TCB (about 31 us in B, 48 us for
+    the sweep of a reset), so SYNs and ARP requests in those windows are
+    lost and hosts must retransmit. A sweep took about 19 core cycles a TCB
+    in that run, against the 7 cycles that the conn_state chapter gives for
+    an ended TCB. A PHY that sends no in-band status keeps its port down, a
+    missing PHY or a stuck-high MDIO line reads link up, and after a reset
+    the BMSR side counts as up until its first read. A SYN already in the
+    parser when a port goes down can still get a SYN-ACK before the sweep
+    frees its TCB without a segment. An asynchronous core reset shortens the
+    MDC period in which it lands. `OPEN_CONNECTIONS` counts a TCB until it
+    is free again, that is until its number's Abort done.
+22. Remaining teardown weaknesses found by reading: a PDU still being built
+    inside `pdu_builder` when a SYN-ACK reuses its number is not seen by the
+    SYN-ACK's check and would be queued on the new connection (the life bit
+    is not carried in `pdu_ready_t`), and while such a SYN-ACK waits every
+    other control segment of its port waits too.
+    `test_old_pdus_not_sent_on_reuse` does not reach that race on the top
+    level. The life bit assumes exactly one reuse report for each Abort
+    done, which is argued, not tested. Hosts that connect before their
+    number's Abort done after a core reset get an RST (in B the boot Aborts
+    take about 110 us). A segment whose retention copy is cut by a ring loss starts a full
+    ring-loss sweep, which also resets healthy connections. The handshake
+    rule behind an earlier `rx_parser` fault (a registered ready that is
+    high in the cycle in which valid still shows the taken item) has not
+    been checked at the other consumers of `conn_state`'s FIFOs.
 23. Port isolation: a completion held at a port's response register blocks
     the link items behind it, and 64 unanswered rejects on one port stall
     the reassembly engine. The builder's five-block response reserve can be
@@ -303,15 +314,37 @@ Function
     are not rate limited; in LAST-ACK a timeout resends one segment.
 28. The link lanes have fixed DELAYF taps with no eye centring, lane skew is
     limited to 3 bytes and side skew to 6 words (80 ns), because the sides
-    are paired on the first marker of a 16-word training block. More than 16
-    Ready items in a burst force a retrain. The link frame buffer (8 KiB) leaves 3.4 us of slack beyond the
-    router's normal pace, derived and not measured at the top level.
+    are paired on the first marker of a 16-word training block. The link
+    frame buffer (8 KiB) leaves 3.4 us of slack beyond the router's normal
+    pace, derived and not measured at the top level. The credit manager's
+    two-bit Ready counts wrap, so an array that breaks the contract by four
+    or more Ready items on one connection before the scan reaches it is not
+    detected, and the scan adds up to about 130 cycles from Ready to Credit
+    when many connections wait. Link CRC errors counts losses of lock caused
+    by a bad CRC, not bad items. Abort done and Close items leave the frame
+    buffer in link order: Abort done items wait in a 32-entry queue of
+    `capsule_queue` (each then takes a 64-tag walk of about 260 cycles) and
+    a Close takes about as long as sending its Abort, so a burst of more
+    Abort done items than that queue holds (a PHY loss on a variant B port
+    with more than 32 busy connections) or of about 96 Closes, with data
+    frames behind it, overflows the frame buffer and the link retrains
+    (`test_abort_done_burst_after_phy_loss`, `test_close_burst`). A design
+    with a pending bit per number took every such burst but cost about
+    6,000 LUT4 as flip-flop vectors and was taken out again; it is to be
+    redone in distributed RAM.
 29. The SDRAM controller gives retention writes strict priority, so
     retransmission reads get nothing while writes saturate the SDRAM, and a
-    stalled read consumer holds up the other ports' reads. A core reset
-    during a write job takes the emptied FIFO's next words as data.
+    stalled read consumer holds up the other ports' reads.
 30. A retransmitted segment that ends on a PDU boundary below `SND.MAX`
-    carries no PSH.
+    carries no PSH. A go-back resend already taken by the scheduler can
+    still leave after the host has acknowledged everything (the timer now
+    stays stopped, so it is only extra traffic), and a timeout request taken
+    after the go-back resend of the same segment has left sends it twice
+    (not seen). The congestion window bound on grants lets one frame larger
+    than `cwnd` through when nothing is outstanding, so a host that goes
+    silent after it can hold up to 17 TXB blocks of its port until it is
+    reset, and a lone connection's rate under that bound has been run only
+    in the CI suites, not the rate runs.
 
 Flow and CI
 
