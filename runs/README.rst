@@ -75,3 +75,7 @@ and routed designs stay in ``build/`` and are never committed.
      - SDRAM controller outputs to the core from flip-flops
    * - ``top_fourth.rst``
      - the CI and full-size suites of both variants with registered hand-offs
+   * - ``top_fifth.rst``
+     - top-level tests of the defect cases U1 to U20, before and after their fixes
+   * - ``pnr_fourth.rst``
+     - release run of both variants after the defect fixes, with the pin move that lets ecppack pack

@@ -389,12 +389,13 @@ async def syn_after_queued_sweep(dut):
     await h.clocks(5)
     dut.link_down.value = 0
 
-    # the core offers the next frame only once phy_sweep is low, after one walk of about 7 cycles a tcb
+    # the core offers the next frame only once phy_sweep is low, after the rest of one walk of about 20
+    # cycles a tcb, while a second walk would double that
     waited = 0
     while int(dut.phy_sweep.value) and waited < 2 * SWEEP_CYCLES:
         await RisingEdge(dut.clk)
         waited += 1
-    assert waited < 10 * TCBS, f"phy_sweep high for {waited} cycles after the second drop, a second sweep"
+    assert waited < 30 * TCBS, f"phy_sweep high for {waited} cycles after the second drop, a second sweep"
     h.take("control")
     verdict = await h.segment(lookup_hit=0, seq=7000, syn=1, remote_mac=HOST_MAC, remote_ip=HOST_IP,
                               remote_port=43100, local_port=4420)
