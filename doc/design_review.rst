@@ -309,7 +309,7 @@ record yet.
        flop that a reset leaves as traffic left it and that can stop the
        unit.
      - Scheduler bench ``reset_mid_discard``, passing, seen to fail before
-       the fix
+       the fix; top-level ``test_reset_during_discard_job``, passing in both variants
    * - U2
      - A software core reset (``SOFT_RESET`` bit 0) reset the core domain
        alone. The SDRAM engine kept its counts of issued and released read
@@ -324,7 +324,7 @@ record yet.
      - MAC unit bench, core reset case (every other domain reset with the
        core), and SDRAM unit bench ``CORE_RESET_TEST`` (core side reset alone
        during a write job, then writes and reads again), both passing and
-       seen to fail before the fix
+       seen to fail before the fix; top-level ``test_core_reset_resets_every_domain``, passing in both variants
    * - U3
      - A retrain while the router took a data frame whose remaining payload
        started at word 0 of the frame buffer left the link in Flush for
@@ -335,7 +335,7 @@ record yet.
        without comparing with the committed pointer (link_rx chapter,
        Framing and the frame buffer).
      - Link unit bench, retrain with the held frame wrapping the buffer,
-       passing and seen to fail before the fix
+       passing and seen to fail before the fix; top-level ``test_receive_error_in_wrapped_release``, passing in both variants
    * - U4
      - A CapsuleResp still queued in the scheduler when its connection was
        aborted was dropped with the connection's PDUs and kept its
@@ -348,7 +348,7 @@ record yet.
        one does, and ``capsule_queue`` counts a release and an abort's
        return apart (capsule_queue chapter, Completions).
      - Scheduler bench ``abort_discards_pdus``, passing, seen to fail
-       before the fix
+       before the fix; top-level ``test_descriptor_of_dropped_response``, passing in both variants
    * - U5
      - A PHY whose BMSR reads link down for 0.8 ms, or whose in-band status
        shows link down, while RXC runs, leaves the port's connections open
@@ -363,7 +363,7 @@ record yet.
      - MDIO master bench (``make mac-mdio``): poll of both addresses, link
        down and up again, commands between poll reads, a reset in the data
        phase of a read, passing. The reset case fails without the released
-       clocks after a reset.
+       clocks after a reset.; top-level ``test_phy_link_down_ends_port_connections``, passing in both variants
    * - U6
      - Grants were bounded by the send window alone. A host that stopped
        acknowledging with its window open kept being granted frames that
@@ -378,7 +378,7 @@ record yet.
        granted a frame larger than ``cwnd`` is still granted (TCP chapter,
        Sending; Storage link chapter, Ready and credits).
      - Connection state bench ``grant_bounded_by_cwnd``, passing, seen to
-       fail before the fix
+       fail before the fix; top-level ``test_silent_host_leaves_txb_to_others``, passing in both variants
    * - U7
      - With 18 connections announcing two frames each at once, the credit
        manager's queue of 16 Ready items overflowed and the link retrained,
@@ -392,7 +392,7 @@ record yet.
        so the length slots add none. Cost 42 distributed RAM cells and about
        240 LUT4.
      - Link unit bench, 36 Ready items for 18 connections back to back, all
-       granted, passing and seen to fail before the fix
+       granted, passing and seen to fail before the fix; top-level ``test_ready_burst_over_many_connections``, passing in both variants
    * - U8
      - After a reset ``conn_state`` freed every TCB at once while
        ``capsule_queue`` still aborted every number, so a host that
@@ -408,7 +408,7 @@ record yet.
      - Connection state unit bench ``open_waits_for_first_release`` and the
        capsule queue bench's check of a reuse report for every Abort done
        of a reset (every ``test_pool`` case in variant B), passing, both
-       seen to fail before the fix
+       seen to fail before the fix; top-level ``test_connect_before_boot_abort_done``, passing in both variants
    * - U9
      - A Close item racing the host's RST left the closed report of the
        RST queued, and it reached ``capsule_queue`` after the Abort done, so
@@ -419,7 +419,7 @@ record yet.
        ignored (capsule_queue chapter, Aborts).
      - Connection state unit bench ``life_flips_at_release`` and capsule
        queue unit bench ``late_work_after_release``, passing, each seen to
-       fail before the fix
+       fail before the fix; top-level ``test_close_beside_host_reset``, passing in both variants
    * - U10
      - Payload that ``conn_state`` accepted before a Close was reassembled
        after the Abort done in the fresh context, so the host got a
@@ -445,7 +445,7 @@ record yet.
        sees no old byte on the reused number, but the dead connection's
        PDUs were discarded before the next SYN-ACK in its run on the
        earlier design as well, so it does not reach the race and is kept as
-       a regression check.
+       a regression check.; top-level ``test_capsule_beside_close_or_phy_loss``, passing in both variants
    * - U11
      - The link CRC error counter counted every later loss of lock, because
        it took the sticky cause register at each retrain. One bad CRC, a
@@ -455,7 +455,7 @@ record yet.
        counter counts losses of lock caused by a bad CRC (interface,
        Statistics).
      - Link unit bench, marker loss after a CRC error reports the marker
-       alone, passing and seen to fail before the fix
+       alone, passing and seen to fail before the fix; top-level ``test_crc_counter_counts_one_error``, passing in both variants
    * - U12
      - A capsule answered with Transient Transport Error for a bad data
        digest and one answered with C2HTermReq FES 03h for a bad header
@@ -466,7 +466,7 @@ record yet.
        ``data_digest_error`` for the port at each failed compare, from a
        flip-flop, and the shell passes them to the counters.
      - Capsule queue unit bench ``digest_error_events``, passing, seen to
-       fail with good digests (plant ``digest_count``)
+       fail with good digests (plant ``digest_count``); top-level ``test_digest_error_counters``, passing in both variants
    * - U13
      - ``OPEN_CONNECTIONS`` reads 0 with 3, 32 or 128 connections open on
        a port, because nothing drove it.
@@ -474,7 +474,7 @@ record yet.
      - Fixed. Each ``conn_state`` gives its TCBs in use (``open_count``)
        from a flip-flop, and the register shows them. A connection counts
        until its TCB is free again (interface document, register map).
-     - Connection state unit bench ``open_count_follows_tcbs``, passing
+     - Connection state unit bench ``open_count_follows_tcbs``, passing; top-level ``test_open_connections_register``, passing in both variants
    * - U14
      - ``STATUS`` [11:9] read 0 in every link state, because the status field
        was never driven.
@@ -482,7 +482,7 @@ record yet.
      - Fixed. The field carries the training state machine's state, with
        its encoding in the register map.
      - Link unit bench, ``link_state`` output seen in all four states and Up
-       whenever the link is up (the port did not exist before the fix)
+       whenever the link is up (the port did not exist before the fix); top-level ``test_status_link_state``, passing in both variants
    * - U15
      - Retransmitted segments counted a resend when its ring read was
        requested, so a resend whose read ended with an error after an SDRAM
@@ -491,7 +491,7 @@ record yet.
      - Fixed. ``tx_scheduler`` pulses ``resent`` when a resent segment's
        last word is taken by the MAC, and the statistics count that pulse.
      - Scheduler bench ``retransmission_from_ring`` (checks the pulse at
-       the unit), passing
+       the unit), passing; top-level ``test_resend_counted_when_sent``, passing in both variants
    * - U16
      - After a retransmission timeout, rule 1 could take a slot for the
        segment at ``SND.UNA`` just before the timeout's own retransmission
@@ -501,7 +501,7 @@ record yet.
        the same sequence number takes no slot and does not wait for one
        (tx_scheduler chapter, Retransmission).
      - Scheduler bench ``timeout_request_behind_go_back``, passing, seen to
-       fail before the fix
+       fail before the fix; top-level ``test_one_segment_after_timeout``, in the full-size suite, passing in both variants when run alone
    * - U17
      - A port whose ``PORT_CONTROL`` enable bit is clear answers ARP and
        accepts SYNs, also after a reset before it is first enabled, and
@@ -513,7 +513,7 @@ record yet.
        in the parser when the port went down is ended too (conn_state
        chapter, Timers).
      - Connection state unit bench ``syn_while_down``, passing, seen to
-       fail with the extra sweep taken out (plant ``phy_resweep``)
+       fail with the extra sweep taken out (plant ``phy_resweep``); top-level ``test_disabled_port_answers_nothing``, passing in both variants
    * - U18
      - The credit manager's queues of 16 delivered and 16 Abort done events
        overflowed and the link retrained. The engine waited for each Credit
@@ -524,7 +524,7 @@ record yet.
        lets the array answer every Abort back to back (up to 512 after a
        core reset in variant B) and send every granted frame at once.
      - serious
-     - Fixed, the contract kept. The framer releases a data frame or an
+     - Fixed in part, the contract kept. The framer releases a data frame or an
        Abort done only while its event queue has three free entries, so the
        items wait in the frame buffer, and the engine leaves its message in
        the request register and goes on (link_rx chapter, Credit manager).
@@ -532,7 +532,11 @@ record yet.
      - Link unit bench, 48 Abort done items and 20 frames back to back
        while an Abort waits behind a Command of 1,024 bytes of in-capsule
        data and a cancel is held for 400 cycles, passing and seen to fail
-       before the fix
+       before the fix. The top-level ``test_abort_done_burst_after_core_reset`` passes in both
+       variants and ``test_abort_done_burst_after_phy_loss`` in A. A burst of
+       more Abort done items than ``capsule_queue``'s queue holds (that test
+       in B, 128 items) or of about 96 Closes (``test_close_burst``) with
+       data frames behind it still overflows the frame buffer (listed misses)
    * - U19
      - After a PHY loss on a port whose 12 connections have forwarded
        reads, the array answers the 12 Aborts with Abort done items in a

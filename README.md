@@ -48,12 +48,14 @@ Verilator and Icarus.
 ## Status
 
 Figures are from the run records named with them, and each record names its
-commit. The synthesis, place-and-route and full-size suite figures are from
-commit `562bbf4` (`runs/pnr_third.rst`, `runs/top_fourth.rst`); the fixes
-that followed it (`954c27c` to `2843024`) have been run in CI and in their
-unit benches but not placed. The netlist, four-state and coverage figures
-are from commit `82fa1c5` with the cell models of `f228ddc`
-(`runs/netlist_smoke.rst`, `runs/four_state.rst`, `runs/coverage.rst`).
+commit. The synthesis and place-and-route figures are from commit `e130b09`
+(`runs/pnr_fourth.rst`), and its RTL is that of the final tree. The
+top-level test figures are from the final tree (`runs/top_fifth.rst` and
+the CI run below). The full-size suite figures are from commit `562bbf4`
+(`runs/top_fourth.rst`), and the netlist, four-state and coverage figures
+from commit `82fa1c5` with the cell models of `f228ddc`
+(`runs/netlist_smoke.rst`, `runs/four_state.rst`, `runs/coverage.rst`);
+none of those three has been run on the final tree.
 
 ### Met
 
@@ -63,64 +65,61 @@ are from commit `82fa1c5` with the cell models of `f228ddc`
   configurations, with both rules it replaced shown failing
   (`runs/model_link.rst`), and the sequential connection-state engine, with
   each weakened interlock shown losing an update (`runs/model_conn.rst`).
+  Neither has been run since the defect fixes of `runs/top_fifth.rst`.
 - The Python model passes 271 unit tests written from the specification and
   published check values, and the scoreboard enforces only rules that the
   specification states (`runs/top_third.rst`).
-- The LPF passes its check against the Trellis package database, and 14
-  planted bad LPFs are rejected. 176 of 259 pins are used.
+- The LPF passes its check against the Trellis package database, and 15
+  planted bad LPFs are rejected, among them a pin whose tile has no IOLOGIC
+  settings in the database. 176 of 259 pins are used.
+- The bitstream packs: ecppack writes the routed seed of
+  `runs/pnr_fourth.rst` and that of its check run, since `sdram_a[12]`
+  moved from AD3 to AB3.
 - Every unit exists at full size in RTL and passes its own unit bench, and
   each bench is seen to fail on planted inputs. CI also plants five faults
   drawn by `scripts/faults.py` (constraints, flow settings and three RTL
   units) and fails unless each is caught.
 - Block RAM: 114 EBR in variant A and 138 in B, exactly the budgets.
-- The shell takes no parameter and is synthesized once: both variants hold
-  the same 23,250 shell cells under the same names (`flow-netlist-check` in
+- The shell takes no parameter and is synthesized once, and both variants
+  hold the same shell cells under the same names (`flow-netlist-check` in
   CI).
 - Every clock is on a global line, and both variants place and route with
-  the real LPF and no allow-fail option. The right link SCLK now meets
-  150 MHz on every routed seed, and `clk_tx`, the four RXCs, the left SCLK
-  and the pad clock copies meet theirs (`runs/pnr_third.rst`).
-- Hold is checked after routing and reported per clock, and the routed
-  seeds show no hold violation on any clock; a planted violation is seen
-  to fail (`runs/hold_check.rst`, `runs/pnr_third.rst`).
-- The crossing check passes on every routed seed: 1,341 crossing arcs, all
-  listed in the clock and reset plan, synchronized and within their bounds.
+  the real LPF and no allow-fail option. On the routed seed of
+  `runs/pnr_fourth.rst` every clock but `clk_core` meets its target, hold
+  shows no violation, and the crossing check finds all 1,345 crossing arcs
+  listed, synchronized and within their bounds.
 - The read path runs end to end on the real top level in both variants and
-  is checked byte for byte against the Python model. The CI suites of the
-  top-level testbench pass 38 tests in A and 36 in B on the final tree,
-  with 1 and 3 listed misses (`runs/top_fourth.rst`).
-  The full-size suite, which adds 13 longer tests to the CI tests, passes
-  45 tests in A and 45 in B at that commit; its misses are listed under
-  Known issues.
-- Out of context, `rgmii_mac`, `rx_parser`, `conn_state`, `pdu_builder`,
-  `frame_router`, `tx_scheduler`, `reg_bus` and `link_rx` meet their clocks
-  on two seeds or more (unit run records), and the right SCLK side of
-  `link_rx` reaches 231 MHz (`runs/ooc_link_handoff.rst`).
-- `test_smoke` passes on the synthesized netlists of both variants with the
-  project's ECP5 cell models, and the four-state run shows no unknown
-  control output after reset on the variant A netlist, also with every
-  flip-flop starting unknown.
+  is checked byte for byte against the Python model. The twenty defect
+  cases U1 to U20 of the review table each have a top-level test that
+  failed before its fix (`runs/top_fifth.rst`).
 - `.ci/run` in a clean clone with an empty HOME ran the 31 stages of
-  `make test`, all passing, in 20 minutes at commit `246c350` (the top-level
-  suites 38 tests in A and 36 in B), and the 30 stages of `562bbf4` in
-  20 minutes on a machine loaded by eight place-and-route runs.
+  `make test`, all passing, in 18 min 31 s at commit `2567026`, the tree of
+  these figures apart from documents. The top-level CI suites passed 57
+  tests in A and 54 in B, with 1 and 4 listed misses
+  (`tests/top/known_misses.txt`).
+- Out of context, `rgmii_mac`, `rx_parser`, `conn_state`, `pdu_builder`,
+  `frame_router`, `tx_scheduler`, `reg_bus` and `link_rx` met their clocks
+  on two seeds or more before the defect fixes (unit run records), and the
+  right SCLK side of `link_rx` reached 231 MHz (`runs/ooc_link_handoff.rst`).
 
 ### Open
 
-- Timing: `clk_core` reaches 84.2 MHz in A and 81.3 MHz in B against
-  90 MHz, and `clk_sdram` misses by up to 2% on one seed of each variant.
-  Two seeds of A and one of B routed before the results were recorded.
-- The bitstream does not pack: the IOLOGIC of `sdram_a[12]` on pin AD3
-  has no settings in the Trellis database.
-- LUTs: 53,058 LUT equivalents in A and 53,440 in B against the 48,700
+- Timing and routing: `clk_core` reaches 83.24 MHz against 90 MHz on the
+  only seed that routed (A seed 3), and the other seven seeds, among them
+  the committed seed of both variants, did not finish routing within
+  90 minutes (`runs/pnr_fourth.rst`). The release check therefore fails: it
+  needs every clock met on the committed seed and one other.
+- LUTs: 55,008 LUT equivalents in A and 56,364 in B against the 48,700
   estimate.
 - The shell site lock does not route yet, so the release runs place the
-  shell freely and the shell placements of the two variants differ.
-- Three faults found by the new top-level tests are open (Known issues,
-  Function).
-- Line coverage is below 90% in `capsule_queue`, `pdu_builder` and
-  `link_rx` on the CI suite of variant A; the full suite and variant B have
-  not been run with coverage.
+  shell freely, the shell placements of the two variants differ and the
+  shell comparison (`flow-shell-check`) fails.
+- Storage link bursts beyond the image's queues (more than 32 Abort done
+  items, or about 96 Closes, with data frames behind them) still make the
+  link retrain (known issue 28, listed misses).
+- Line coverage, the netlist smoke test and the four-state run have not
+  been run on the final tree; at `82fa1c5` coverage was below 90% in
+  `capsule_queue`, `pdu_builder` and `link_rx`.
 - Long rate runs have not been run; short runs put 4 KiB and 1 KiB goodput
   below the rates chapter's figures.
 
@@ -130,16 +129,18 @@ Each item is open, with its reason. Figures name their run record.
 
 Size and resources
 
-1. Both variants are above the 48,700-LUT estimate: 53,058 LUT equivalents
-   in variant A and 53,440 in variant B after synthesis at commit `562bbf4`
-   (`runs/pnr_third.rst`), up from 50,670 at `cd68d24`, mostly from the
-   registered hand-offs and the port isolation of `capsule_queue`. The units
-   above their budgets are `capsule_queue` (5,756 LUT4, 467 carry cells and
-   19 distributed RAM cells against 3,000, and 38 EBR against its own 32),
-   `conn_state` (1,778 LUT equivalents a port in A and 1,817 in B against
-   1,500), `tx_scheduler` (2,955 in A and 3,036 in B against about 2,000),
-   `link_rx` (about 3,400 against 2,500) and `rx_parser` (1,841 against
-   1,800). The shell boundary costs about 100 LUT equivalents
+1. Both variants are above the 48,700-LUT estimate: 55,008 LUT equivalents
+   in variant A and 56,364 in variant B after synthesis at commit `e130b09`
+   (`runs/pnr_fourth.rst`), up from 53,058 and 53,440 at `562bbf4`, mostly
+   from the defect fixes (the life bit of every number, the MDIO poll, the
+   credit manager's Ready slots and the queues for Abort done items). At
+   `562bbf4` the units above their budgets were `capsule_queue` (5,756 LUT4,
+   467 carry cells and 19 distributed RAM cells against 3,000, and 38 EBR
+   against its own 32), `conn_state` (1,778 LUT equivalents a port in A and
+   1,817 in B against 1,500), `tx_scheduler` (2,955 in A and 3,036 in B
+   against about 2,000), `link_rx` (about 3,400 against 2,500, since then
+   about 3,070 LUT4 for the credit manager's Ready slots) and `rx_parser`
+   (1,841 against 1,800). The shell boundary costs about 100 LUT equivalents
    (`runs/pnr_shell_lock.rst`).
 2. `capsule_queue` keeps its chunk links in a chain table of its own, not in
    the ninth bits of the pool words as the resources chapter describes. The
@@ -149,24 +150,22 @@ Size and resources
 
 Timing
 
-3. `clk_core` is not met: 76.35 and 84.18 MHz in variant A (seeds 2 and 4)
-   and 81.29 MHz in B (seed 4) against 90 MHz, up from 61.8 and 72.0 MHz
-   at `cd68d24`. `clk_sdram` reaches 151.9 MHz on A seed 2 but 131.4 and
-   130.7 MHz on seed 4 of A and B against 133.33, on a path inside the SDRAM
-   engine. Every other clock is met, the right SCLK at 166 to 199 MHz
-   (`runs/pnr_third.rst`). The worst `clk_core` path of both seed 4 runs
-   starts in `sdram_ctrl`'s retention FIFO and runs through the decoded
-   `retain_ready` into a port's scheduler, and the worst of A seed 2 stays
-   in one PDU builder whose cells the placer spread across the device.
-   `sdram_ctrl`'s outputs are registered since commit `2843024`, which has
-   not been placed. This was the first of the closure attempts.
-4. The bitstream does not pack. ecppack stops on
-   `IOLOGICA.DELAY.DEL_VALUE` of the SPICB0 tile of pin AD3
-   (`sdram_a[12]`): the Trellis database of the machine has no IOLOGIC
-   settings for that tile type, so the output register of that pin cannot
-   be written. `make flow-pnr-A` and `flow-pnr-B` fail on it. The pin must
-   move off AD3 (bank 8 has only configuration pins left) or be driven
-   without IOLOGIC; the pin check does not yet test for it.
+3. `clk_core` is not met: 83.24 MHz on A seed 3 against 90 MHz
+   (`runs/pnr_fourth.rst`), after 76.35 to 84.18 MHz at `562bbf4`. Every
+   other clock is met on that seed, `clk_sdram` too since its
+   outputs and ready flags come from flip-flops. The worst `clk_core` path
+   stays in one port's PDU builder: the allocator's `spare_held` flip-flop
+   is placed about 60 tiles from the rest of the allocator, and its net and
+   the `take` net back to it carry 9 of the 12 ns. This was the second of
+   the closure attempts; no RTL change for timing went into it.
+4. Routing does not converge: seven of the eight seeds of
+   `runs/pnr_fourth.rst`, among them the committed seed 1 of both variants,
+   were stopped after 90 minutes of router1 with 18,944 to 259,868 arcs
+   left, most of them no longer gaining. A preliminary run at `cb30363`
+   stalled at about 250,000 arcs on A seed 1,
+   and router2 on that placement reached 2,000 overused wires after 40
+   iterations and then diverged. The committed seed must route for the
+   release check to pass.
 5. The shell site lock does not route (review case S6): with every shell
    cell bound, nextpnr's static placer left core flip-flops that must share
    a slice with a locked shell LUT unplaced, and the router stopped
@@ -199,26 +198,21 @@ Timing
    reaches the domain resets through a synchronizer on `clk_core` itself,
    so it no longer asserts them asynchronously, and transmit and SDRAM PLL
    lock loss takes three core cycles.
-10. Seeds 1 and 3 of variant A and seeds 1, 2 and 3 of B had not finished
-   routing when the release figures were recorded (20,544 to 146,632 arcs
-   left after about an hour of router1 on a loaded machine), so two seeds
-   of A and one of B are reported.
-
 Verification
 
-11. The top-level CI suites on the final tree pass 38 tests in variant A
-    and 36 in B, with 1 and 3 listed misses (`tests/top/known_misses.txt`);
-    at `562bbf4` they passed 34 and 35 (`runs/top_fourth.rst`).
-    The full-size suite at `562bbf4` fails `test_reads_digests_on` and
-    `test_reads_digests_off` at full size in both variants (read completions
-    not seen within 4,000 us with six 128 KiB and 4 KiB reads in flight a
-    port; the cause, test time-out or image, is not analysed) and
-    `test_ready_latency_full[B]` (a read completion not seen within
-    20,000 us, listed); in B 12 other full-size tests passed that had not
-    been run before.
-    After that commit the lookup removal, the FIN order and the control
-    order were fixed; the full-size suite has not been run on the final
-    tree.
+11. The top-level CI suites at `2567026` pass 57 tests in variant A and 54
+    in B. The listed misses are `test_close_burst` in both variants and
+    `test_abort_done_burst_after_phy_loss[B]` (known issue 28), and
+    `test_connect_beside_reads[B]` and `test_reuse_while_reset_queued[B]`
+    (known issue 20). The full-size suite was last run at `562bbf4`, where it
+    failed `test_reads_digests_on` and `test_reads_digests_off` at full size
+    in both variants (read completions not seen within 4,000 us with six
+    128 KiB and 4 KiB reads in flight a port; the cause, test time-out or
+    image, is not analysed) and `test_ready_latency_full[B]` (listed). Of
+    the full-size tests added since, `test_one_segment_after_timeout` and
+    `test_idle_after_timeouts_stays_open` were run alone and pass in both
+    variants, and `test_old_pdus_not_sent_on_reuse` passes in A without
+    reaching its race and is a listed miss in B (its setup).
 12. Line coverage of the CI suite of variant A at `82fa1c5` is 90% or more
     in 16 units, but `capsule_queue` has 81.5%, `pdu_builder` 88.8% and
     `link_rx` 89.98% (`runs/coverage.rst`). Causes are written for 65 of the
