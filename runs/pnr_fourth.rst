@@ -189,6 +189,10 @@ the bitstream. ``pnr_summary.py`` failed both variants, because their
 committed seeds did not route, and ecppack and the crossing check failed on
 every unrouted seed for want of a routed design.
 
+``placement_A.png`` shows the routed A seed 3, and ``placement_B.png`` the
+placement of B seed 4 from a placement-only run of the same netlist and
+seed (``--no-route``), because no B seed routed.
+
 Not run: the shell lock (``SHELL_LOCKED=1``) and so the shell comparison
 ``flow-shell-check``, which fails on unlocked placements; the out-of-context
 unit runs after the defect fixes; ``make handoff-check-A``.
