@@ -20,7 +20,7 @@ are built from one SystemVerilog source:
 | `make test` | the CI suite, six stages at a time (this is what `.ci/run` calls) |
 | `make model` | the Murphi models of the storage-link protocol and of the connection-state pipeline (outside CI, about 7 minutes) |
 | `make full` | full-size runs: place and route of both variants on four seeds, out-of-context unit timing, planted-fault runs of the unit benches, long top-level runs (outside CI) |
-| `make flow-pnr-A`, `make flow-pnr-B` | place and route of one variant on four seeds with the shell site lock, a summary that fails unless every clock is met, hold too, on the committed seed and one other, the clock-crossing check and ecppack of every seed (`SHELL_LOCKED=0` places the shell freely, as the release runs of `runs/pnr_third.rst` did) |
+| `make flow-pnr-A`, `make flow-pnr-B` | place and route of one variant on four seeds with the shell site lock, a summary that fails unless every clock is met, hold too, on the committed seed and one other, the clock-crossing check and ecppack of every seed (`SHELL_LOCKED=0` places the shell freely, as the release runs of `runs/pnr_third.rst` and `runs/pnr_fourth.rst` did) |
 | `make handoff-check-A`, `make handoff-check-B` | the netlist trace of combinational paths through unit ports and of the longest chains across units |
 | `make top-full`, `make top-rates`, `make top-icarus`, `make netlist-smoke-A`, `make coverage-A` | the full-size top-level suite, the rate runs, the four-state run and the smoke test on the synthesized netlist, line coverage (outside CI) |
 
@@ -192,9 +192,9 @@ Timing
    are not analysed, and clocks derived through logic are modelled wrongly
    (`runs/hold_check.rst`). The I/O timing budgets cover the pins.
 9. The crossing check bounds each crossing of the plan in the routed
-   delays, and on the routed seeds of `runs/pnr_third.rst` it finds 1,341
-   crossing arcs and no failure. The `clk_core` to pad clock copy reset request bound
-   (3.33 ns) has not been checked on a routed design. Core PLL lock loss now
+   delays, and on the routed seed of `runs/pnr_fourth.rst` it finds 1,345
+   crossing arcs and no failure. The `clk_core` to pad clock copy reset
+   request bound (3.33 ns) has not been checked on a routed design. Core PLL lock loss now
    reaches the domain resets through a synchronizer on `clk_core` itself,
    so it no longer asserts them asynchronously, and transmit and SDRAM PLL
    lock loss takes three core cycles.
