@@ -391,6 +391,14 @@ takes its asynchronous input from that flop alone. The flop is set from the
 next values of the stretcher and of the clock monitor, so it delays neither
 a software reset nor a lost clock.
 
+The core reset reaches about 10,600 flops. Its synchronizer's last stage is
+built 19 times over, each copy set by the same stage before it, so every
+copy switches on the same edge, and each copy drives one group of units
+alone (the shell's own flops, the register bus, the MDIO masters, the link,
+the SDRAM controller, each MAC, ``capsule_queue``, the rest of the core, and
+the receive units and the transmit units of each port). Synthesis is told
+to keep the copies, and no reset net then spans the device.
+
 .. list-table:: Reset request flops
    :header-rows: 1
 

@@ -2,6 +2,17 @@ package nvmetcp_pkg;
 
   // sizes
   localparam int PORTS = 4;
+
+  // copies of the core reset: one for each group of shell units, and one for
+  // each group of core units (the core's other units, capsule_queue, and the
+  // receive and transmit units of each port), so that no reset net spans the
+  // device (clock and reset plan, Resets)
+  localparam int SHELL_RESET_COPIES = 9;
+  localparam int CORE_RESET_COPIES = 2 + 2 * PORTS;
+  localparam int CORE_RESET_OTHER = 0;
+  localparam int CORE_RESET_CAPSULES = 1;
+  localparam int CORE_RESET_PORT_RX = 2;
+  localparam int CORE_RESET_PORT_TX = 2 + PORTS;
   localparam int LOCAL_BITS = 7;
   localparam int CONN_BITS = 9;
   localparam int TAG_BITS = 8;

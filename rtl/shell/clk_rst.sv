@@ -22,7 +22,9 @@ module clk_rst #(
   parameter int CORE_KHZ = 90000,
   parameter int RX_KHZ = 125000,
   parameter int LINK_KHZ = 150000,
-  parameter int SOFT_RESET_CYCLES = 16
+  parameter int SOFT_RESET_CYCLES = 16,
+  // copies of rst_core, all switching on its edges
+  parameter int CORE_COPIES = 1
 ) (
   input  logic       clk_ref,
   input  logic       reset_n,
@@ -44,6 +46,7 @@ module clk_rst #(
   input  logic       soft_reset_link_r,
 
   output logic       rst_core,
+  output logic [CORE_COPIES-1:0] rst_core_copy,
   output logic       rst_tx,
   output logic       rst_sdram,
   output logic [3:0] rst_rx,
@@ -170,7 +173,7 @@ module clk_rst #(
   // synchronizer, and a flop joins the two, so that no asynchronous reset
   // input in the device is driven by a gate of two changing signals.
   reset_sync board_sync (
-    .clk(clk_core), .rst_in(!reset_n), .rst_out(board_reset)
+    .clk(clk_core), .rst_in(!reset_n), .rst_out(board_reset), .rst_copy()
   );
 
   sync_bit core_lock_sync (.clk(clk_core), .rst(board_reset), .d(core_lock), .q(core_locked));
@@ -257,30 +260,30 @@ module clk_rst #(
   assign link_r_clock_lost = link_r_lost;
 
   // domain resets, asserted at once and released on the domain's own clock
-  reset_sync core_sync (
-    .clk(clk_core), .rst_in(domain_request[0]), .rst_out(rst_core)
+  reset_sync #(.COPIES(CORE_COPIES)) core_sync (
+    .clk(clk_core), .rst_in(domain_request[0]), .rst_out(rst_core), .rst_copy(rst_core_copy)
   );
 
   reset_sync tx_sync (
-    .clk(clk_tx), .rst_in(domain_request[1]), .rst_out(rst_tx)
+    .clk(clk_tx), .rst_in(domain_request[1]), .rst_out(rst_tx), .rst_copy()
   );
 
   reset_sync sdram_sync (
-    .clk(clk_sdram), .rst_in(domain_request[2]), .rst_out(rst_sdram)
+    .clk(clk_sdram), .rst_in(domain_request[2]), .rst_out(rst_sdram), .rst_copy()
   );
 
   for (genvar i = 0; i < 4; i++) begin : rx_reset
     reset_sync rx_sync (
-      .clk(clk_rx[i]), .rst_in(domain_request[3 + i]), .rst_out(rst_rx[i])
+      .clk(clk_rx[i]), .rst_in(domain_request[3 + i]), .rst_out(rst_rx[i]), .rst_copy()
     );
   end
 
   reset_sync link_l_sync (
-    .clk(link_l_global), .rst_in(domain_request[7]), .rst_out(rst_link_l)
+    .clk(link_l_global), .rst_in(domain_request[7]), .rst_out(rst_link_l), .rst_copy()
   );
 
   reset_sync link_r_sync (
-    .clk(link_r_global), .rst_in(domain_request[8]), .rst_out(rst_link_r)
+    .clk(link_r_global), .rst_in(domain_request[8]), .rst_out(rst_link_r), .rst_copy()
   );
 
 endmodule

@@ -47,7 +47,8 @@ module link_side #(
   reset_sync sclk_reset (
     .clk(sclk),
     .rst_in(side_reset),
-    .rst_out(sclk_rst)
+    .rst_out(sclk_rst),
+    .rst_copy()
   );
 
   logic search_sclk;

@@ -7,7 +7,7 @@ module plasencia_core
   parameter int CONNECTIONS_PER_PORT = 32
 ) (
   input  logic        clk_core,
-  input  logic        rst_core,
+  input  logic [CORE_RESET_COPIES-1:0] rst_core,
   input  config_t     settings,
   input  logic [3:0]  rx_clock_lost,
   input  logic [3:0]  port_up,
@@ -144,7 +144,7 @@ module plasencia_core
   for (genvar port = 0; port < PORTS; port++) begin : window_forks
     window_fork events (
       .clk(clk_core),
-      .rst(rst_core),
+      .rst(rst_core[CORE_RESET_OTHER]),
       .event_valid(window_valid[port]),
       .event_in(window[port]),
       .event_ready(window_ready[port]),
@@ -166,7 +166,7 @@ module plasencia_core
 
   frame_router router (
     .clk(clk_core),
-    .rst(rst_core),
+    .rst(rst_core[CORE_RESET_OTHER]),
     .link_epoch(link_epoch),
     .frame_valid(frame_valid),
     .frame_ready(frame_ready),
@@ -218,7 +218,7 @@ module plasencia_core
     .CONNECTIONS_PER_PORT(CONNECTIONS_PER_PORT)
   ) capsules (
     .clk(clk_core),
-    .rst(rst_core),
+    .rst(rst_core[CORE_RESET_CAPSULES]),
     .forward_budget(settings.forward_budget),
     .command_cap(settings.command_cap),
     .rx_word(capsule_word),
@@ -295,7 +295,7 @@ module plasencia_core
   logic [PORTS-1:0] port_down;
 
   always_ff @(posedge clk_core)
-    if (rst_core)
+    if (rst_core[CORE_RESET_OTHER])
       port_down <= '1;
     else
       port_down <= rx_clock_lost | ~port_up | ~settings.port_enable;
@@ -322,7 +322,7 @@ module plasencia_core
     assign take = rx_sof[port] ? !port_down[port] && !phy_sweep : frame_taken;
 
     always_ff @(posedge clk_core)
-      if (rst_core)
+      if (rst_core[CORE_RESET_PORT_RX + port])
         frame_taken <= 1'b0;
       else if (rx_valid[port] && rx_ready[port] && rx_sof[port])
         frame_taken <= !port_down[port] && !phy_sweep;
@@ -331,7 +331,7 @@ module plasencia_core
       .PORT(2'(port))
     ) parser (
       .clk(clk_core),
-      .rst(rst_core),
+      .rst(rst_core[CORE_RESET_PORT_RX + port]),
       .port_mac(settings.port_mac[port]),
       .port_ip(settings.port_ip[port]),
       .listen_port(settings.listen_port),
@@ -377,7 +377,7 @@ module plasencia_core
       .CONNECTIONS_PER_PORT(CONNECTIONS_PER_PORT)
     ) connections (
       .clk(clk_core),
-      .rst(rst_core),
+      .rst(rst_core[CORE_RESET_PORT_RX + port]),
       .config_in(tcp_settings),
       .link_down(port_down[port]),
       .phy_sweep(phy_sweep),
@@ -443,7 +443,7 @@ module plasencia_core
 
     pdu_builder builder (
       .clk(clk_core),
-      .rst(rst_core),
+      .rst(rst_core[CORE_RESET_PORT_TX + port]),
       .context_valid(context_valid[port]),
       .context_ready(context_ready[port]),
       .context_in(frame_context[port]),
@@ -479,7 +479,7 @@ module plasencia_core
       .PORT(2'(port))
     ) scheduler (
       .clk(clk_core),
-      .rst(rst_core),
+      .rst(rst_core[CORE_RESET_PORT_TX + port]),
       .port_mac(settings.port_mac[port]),
       .port_ip(settings.port_ip[port]),
       .listen_port(settings.listen_port),

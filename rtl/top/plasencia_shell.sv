@@ -40,7 +40,7 @@ module plasencia_shell
 
   // core clock, reset and settings
   output logic        clk_core,
-  output logic        rst_core,
+  output logic [CORE_RESET_COPIES-1:0] rst_core,
   output config_t     settings,
   output logic [3:0]  rx_clock_lost,
   output logic [3:0]  port_up,
@@ -154,8 +154,14 @@ module plasencia_shell
   logic tx_pll_locked, sdram_pll_locked, link_l_clock_lost, link_r_clock_lost;
   soft_reset_t soft_reset;
 
+  // copies of the core reset: 0 the shell's own flops, 1 the register bus,
+  // 2 the MDIO masters, 3 the link, 4 the SDRAM controller, 5 to 8 the MACs;
+  // the core takes the rest
+  logic [SHELL_RESET_COPIES-1:0] rst_shell;
+
   clk_rst #(
-    .LINK_KHZ(300000)
+    .LINK_KHZ(300000),
+    .CORE_COPIES(SHELL_RESET_COPIES + CORE_RESET_COPIES)
   ) clocks (
     .clk_ref(clk_ref),
     .reset_n(reset_n),
@@ -173,7 +179,8 @@ module plasencia_shell
     .soft_reset_rx(soft_reset.rx),
     .soft_reset_link_l(soft_reset.link_l),
     .soft_reset_link_r(soft_reset.link_r),
-    .rst_core(rst_core),
+    .rst_core(),
+    .rst_core_copy({rst_core, rst_shell}),
     .rst_tx(rst_tx),
     .rst_sdram(rst_sdram),
     .rst_rx(rst_rx),
@@ -202,7 +209,7 @@ module plasencia_shell
 
   reg_bus registers (
     .clk(clk_core),
-    .rst(rst_core),
+    .rst(rst_shell[1]),
     .qspi_sck(qspi_sck),
     .qspi_cs_n(qspi_cs_n),
     .qspi_io_in(qspi_io),
@@ -239,7 +246,7 @@ module plasencia_shell
 
     mdio_master phy_management (
       .clk(clk_core),
-      .rst(rst_core),
+      .rst(rst_shell[2]),
       .request_valid(mdio_request_valid[side]),
       .request_ready(mdio_request_ready[side]),
       .request_write(mdio_request_write),
@@ -281,7 +288,7 @@ module plasencia_shell
     .link_return(link_ret),
     .side_reset({rst_link_r, rst_link_l}),
     .clk(clk_core),
-    .rst(rst_core),
+    .rst(rst_shell[3]),
     .link_epoch(link_epoch),
     .link_up(link_up),
     .link_retrain(link_retrain),
@@ -359,7 +366,7 @@ module plasencia_shell
 
   sdram_ctrl sdram (
     .clk_core(clk_core),
-    .rst_core(rst_core),
+    .rst_core(rst_shell[4]),
     .clk_sdram(clk_sdram),
     .clk_sdram_fwd(clk_sdram_fwd),
     .rst_sdram(rst_sdram),
@@ -405,7 +412,7 @@ module plasencia_shell
 
     rgmii_mac mac (
       .clk_core(clk_core),
-      .rst_core(rst_core),
+      .rst_core(rst_shell[5 + port]),
       .clk_tx(clk_tx),
       .clk_tx90(clk_tx90),
       .rst_tx(rst_tx),
@@ -456,7 +463,7 @@ module plasencia_shell
 
   // a port is up while its in-band status and its last BMSR read both show link
   always_ff @(posedge clk_core)
-    if (rst_core)
+    if (rst_shell[0])
       port_up <= '0;
     else
       port_up <= port_link_up & ~phy_link_down;

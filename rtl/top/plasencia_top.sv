@@ -41,7 +41,7 @@ module plasencia_top
 
   // core clock, reset and settings
   logic clk_core;
-  logic rst_core;
+  logic [CORE_RESET_COPIES-1:0] rst_core;
   config_t settings;
   logic [3:0] rx_clock_lost;
   logic [3:0] port_up;
