@@ -36,7 +36,7 @@ module reset_sync #(
       assign rst_copy[i] = last;
     end
   end else begin : no_copies
-    assign rst_copy = chain[STAGES-1];
+    assign rst_copy = 1'b0;
   end
 
 endmodule
