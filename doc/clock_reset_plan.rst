@@ -397,7 +397,10 @@ copy switches on the same edge, and each copy drives one group of units
 alone (the shell's own flops, the register bus, the MDIO masters, the link,
 the SDRAM controller, each MAC, ``capsule_queue``, the rest of the core, and
 the receive units and the transmit units of each port). Synthesis is told
-to keep the copies, and no reset net then spans the device.
+to keep the copies, and no reset net then spans the device. In the same
+way the SDRAM reset has a copy for the pin registers at the bottom edge, and
+the right link side's SCLK reset a copy for the return transmitter, whose
+pins are on another edge than the side's receivers.
 
 .. list-table:: Reset request flops
    :header-rows: 1

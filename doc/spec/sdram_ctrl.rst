@@ -230,16 +230,17 @@ per byte lane. ``sdram_clk`` comes from ODDRX1F (D0 = 1, D1 = 0) on
 
 The clock, command, bank and address pins are on the bottom banks (4 and 8),
 95 rows from the engine and the DQ pins at the top, which is too far for one
-7.5 ns cycle. Their path therefore has ``COMMAND_STAGES`` (2) fabric
-registers between the engine's registers and the IOLOGIC, one for the
-command corridor and one for the corner region of the floorplan. DQ, DQM
+7.5 ns cycle. ``sdram_a[12]`` is on AB3 at the far left of the bottom edge,
+so its path also crosses the device's width. The path therefore has
+``COMMAND_STAGES`` (3) fabric registers between the engine's registers and
+the IOLOGIC, which the placer spreads along the way. DQ, DQM
 and the DQ enable pass through the same number of registers next to the top
 pins, so the SDRAM sees every command and its write data on the same edge,
 and the engine's timing rules hold at the pins unchanged. Every output leaves
-three cycles after the engine decides it.
+four cycles after the engine decides it.
 
 Read data captured at pin edge *n* + 4 after a READ at pin edge *n* reaches
-the engine nine cycles after its decision (``READ_DELAY``, 7 +
+the engine ten cycles after its decision (``READ_DELAY``, 7 +
 ``COMMAND_STAGES``). ``IO_CELLS`` = 0 replaces the cells by fabric registers
 for out-of-context runs, and then the delay is seven cycles.
 

@@ -49,6 +49,7 @@ module clk_rst #(
   output logic [CORE_COPIES-1:0] rst_core_copy,
   output logic       rst_tx,
   output logic       rst_sdram,
+  output logic       rst_sdram_copy,
   output logic [3:0] rst_rx,
   output logic       rst_link_l,
   output logic       rst_link_r,
@@ -268,8 +269,8 @@ module clk_rst #(
     .clk(clk_tx), .rst_in(domain_request[1]), .rst_out(rst_tx), .rst_copy()
   );
 
-  reset_sync sdram_sync (
-    .clk(clk_sdram), .rst_in(domain_request[2]), .rst_out(rst_sdram), .rst_copy()
+  reset_sync #(.COPIES(1)) sdram_sync (
+    .clk(clk_sdram), .rst_in(domain_request[2]), .rst_out(rst_sdram), .rst_copy(rst_sdram_copy)
   );
 
   for (genvar i = 0; i < 4; i++) begin : rx_reset

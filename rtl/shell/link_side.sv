@@ -44,18 +44,22 @@ module link_side #(
     .CLKO(sclk)
   );
 
-  reset_sync sclk_reset (
+  // the exported reset is a copy of its own, because the return transmitter
+  // on this clock is placed at other pins than the side's receivers
+  logic side_rst;
+
+  reset_sync #(.COPIES(1)) sclk_reset (
     .clk(sclk),
     .rst_in(side_reset),
-    .rst_out(sclk_rst),
-    .rst_copy()
+    .rst_out(side_rst),
+    .rst_copy(sclk_rst)
   );
 
   logic search_sclk;
 
   sync_bit search_sync (
     .clk(sclk),
-    .rst(sclk_rst),
+    .rst(side_rst),
     .d(search),
     .q(search_sclk)
   );
@@ -72,7 +76,7 @@ module link_side #(
     ) lane (
       .eclk(eclk),
       .sclk(sclk),
-      .rst(sclk_rst),
+      .rst(side_rst),
       .pad(lane_pad[i]),
       .search(search_sclk),
       .byte_data(lane_byte[i]),
@@ -108,7 +112,7 @@ module link_side #(
         line[place] <= lane_byte[i];
 
     always_ff @(posedge sclk)
-      if (sclk_rst)
+      if (side_rst)
         place <= '0;
       else if (lane_valid[i])
         place <= place + 1'b1;
@@ -131,7 +135,7 @@ module link_side #(
       holding_next[i] = lane_valid[i] ? lane_marker[i] || (holding[i] && !level[i][2]) : holding[i];
 
   always_ff @(posedge sclk)
-    if (sclk_rst || restart) begin
+    if (side_rst || restart) begin
       for (int i = 0; i < 4; i++)
         level[i] <= '0;
       holding <= '0;
@@ -179,7 +183,7 @@ module link_side #(
     .REGISTERED_FULL(1'b1)
   ) crossing (
     .wr_clk(sclk),
-    .wr_rst(sclk_rst),
+    .wr_rst(side_rst),
     .wr_data(write_data),
     .wr_valid(write_valid),
     .wr_ready(write_ready),
@@ -199,7 +203,7 @@ module link_side #(
   logic overflow;
 
   always_ff @(posedge sclk)
-    if (sclk_rst || search_sclk)
+    if (side_rst || search_sclk)
       overflow <= 1'b0;
     else if (write_valid && !write_ready)
       overflow <= 1'b1;

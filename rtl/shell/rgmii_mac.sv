@@ -428,13 +428,35 @@ module rgmii_mac
     .rd_busy()
   );
 
+  // The FIFO's block RAM can be placed far from the transmitter at the pins,
+  // so its output goes through one more register, taken only while empty. A
+  // word every other cycle is more than the four cycles a word that the
+  // transmitter needs.
+  logic [WORD_BITS-1:0] tx_slice;
+  logic tx_slice_valid;
+  logic tx_slice_ready;
+
+  assign tx_fifo_out_ready = !tx_slice_valid;
+
+  always_ff @(posedge clk_tx or posedge rst_tx)
+    if (rst_tx)
+      tx_slice_valid <= 1'b0;
+    else if (!tx_slice_valid)
+      tx_slice_valid <= tx_fifo_out_valid;
+    else if (tx_slice_ready)
+      tx_slice_valid <= 1'b0;
+
+  always_ff @(posedge clk_tx)
+    if (!tx_slice_valid)
+      tx_slice <= tx_fifo_out;
+
   // transmit, tx domain
   rgmii_tx transmitter (
     .clk(clk_tx),
     .rst(rst_tx),
-    .fifo_data(tx_fifo_out),
-    .fifo_valid(tx_fifo_out_valid),
-    .fifo_ready(tx_fifo_out_ready),
+    .fifo_data(tx_slice),
+    .fifo_valid(tx_slice_valid),
+    .fifo_ready(tx_slice_ready),
     .tx_byte(tx_byte),
     .tx_en(tx_en),
     .tx_er(tx_er),

@@ -5,13 +5,16 @@ module sdram_ctrl
   parameter int ID_BITS = 8,
   parameter int INIT_CYCLES = 27000,
   parameter int REFRESH_INTERVAL = 1024,
-  parameter int COMMAND_STAGES = 2
+  parameter int COMMAND_STAGES = 3
 ) (
   input  logic              clk_core,
   input  logic              rst_core,
   input  logic              clk_sdram,
   input  logic              clk_sdram_fwd,
   input  logic              rst_sdram,
+  // a copy of rst_sdram for the pin registers, which are placed at the SDRAM
+  // pins far from the rest of the controller
+  input  logic              rst_sdram_pins,
 
   // 256 KiB rings instead of 1 MiB, a constant of the variant
   input  logic              small_rings,
@@ -408,7 +411,7 @@ module sdram_ctrl
   );
 
   sdram_ctrl_io #(.IO_CELLS(IO_CELLS), .COMMAND_STAGES(COMMAND_STAGES)) io (
-    .clk_sdram(clk_sdram), .clk_sdram_fwd(clk_sdram_fwd), .rst_sdram(rst_sdram),
+    .clk_sdram(clk_sdram), .clk_sdram_fwd(clk_sdram_fwd), .rst_sdram(rst_sdram_pins),
     .cke(cke), .cs_n(cs_n), .ras_n(ras_n), .cas_n(cas_n), .we_n(we_n), .ba(ba), .a(a),
     .dq_out(dq_out), .dq_oe(dq_oe), .dqm(dqm), .dq_in(dq_in),
     .sdram_clk(sdram_clk), .sdram_cke(sdram_cke), .sdram_cs_n(sdram_cs_n), .sdram_ras_n(sdram_ras_n),

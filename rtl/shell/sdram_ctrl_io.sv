@@ -1,6 +1,6 @@
 module sdram_ctrl_io #(
   parameter bit IO_CELLS = 1'b1,
-  parameter int COMMAND_STAGES = 2
+  parameter int COMMAND_STAGES = 3
 ) (
   input  logic        clk_sdram,
   input  logic        clk_sdram_fwd,

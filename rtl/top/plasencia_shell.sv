@@ -149,7 +149,7 @@ module plasencia_shell
 
   // clocks and resets
   logic clk_tx, clk_tx90, clk_sdram, clk_sdram_fwd;
-  logic rst_tx, rst_sdram, rst_link_l, rst_link_r;
+  logic rst_tx, rst_sdram, rst_sdram_pins, rst_link_l, rst_link_r;
   logic [3:0] rst_rx;
   logic tx_pll_locked, sdram_pll_locked, link_l_clock_lost, link_r_clock_lost;
   soft_reset_t soft_reset;
@@ -183,6 +183,7 @@ module plasencia_shell
     .rst_core_copy({rst_core, rst_shell}),
     .rst_tx(rst_tx),
     .rst_sdram(rst_sdram),
+    .rst_sdram_copy(rst_sdram_pins),
     .rst_rx(rst_rx),
     .rst_link_l(rst_link_l),
     .rst_link_r(rst_link_r),
@@ -370,6 +371,7 @@ module plasencia_shell
     .clk_sdram(clk_sdram),
     .clk_sdram_fwd(clk_sdram_fwd),
     .rst_sdram(rst_sdram),
+    .rst_sdram_pins(rst_sdram_pins),
     .small_rings(small_rings),
     .write_valid(retain_valid),
     .write_ready(retain_ready),

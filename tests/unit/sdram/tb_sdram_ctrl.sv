@@ -113,7 +113,7 @@ module tb_sdram_ctrl;
     .IO_CELLS(IO_CELLS), .INIT_CYCLES(INIT_CYCLES)
   ) dut (
     .clk_core(clk_core), .rst_core(rst_core), .clk_sdram(clk_sdram), .clk_sdram_fwd(clk_sdram_fwd),
-    .rst_sdram(rst_sdram), .small_rings(RING_BITS == 18),
+    .rst_sdram(rst_sdram), .rst_sdram_pins(rst_sdram), .small_rings(RING_BITS == 18),
     .write_valid(write_valid), .write_ready(write_ready), .write_word(write_word),
     .write_conn(write_conn), .write_address(write_address),
     .request_valid(request_valid), .request_ready(request_ready), .request_conn(request_conn),
