@@ -1609,7 +1609,7 @@ module tx_scheduler
 
   // both checksum runs leave the gearbox with the masked bytes dropped and
   // the lanes past the end zero, so the adder takes no mask
-  logic sum_valid, sum_start, sum_last;
+  logic sum_valid, sum_last;
   logic [63:0] sum_data;
   logic sum_out_valid;
   logic [15:0] sum_out_sum;
@@ -1627,7 +1627,6 @@ module tx_scheduler
       sum_valid <= 1'b0;
     else
       sum_valid <= exec_state == EXEC_CHECK && gear_out_valid && gear_out_ready;
-    sum_start <= gear_out_first;
     sum_last <= gear_out_last;
     sum_data <= gear_out_data;
   end
@@ -1635,7 +1634,6 @@ module tx_scheduler
   tx_scheduler_checksum checksum (
     .clk, .rst,
     .in_valid(sum_valid),
-    .in_start(sum_start),
     .in_last(sum_last),
     .in_data(sum_data),
     .out_valid(sum_out_valid),

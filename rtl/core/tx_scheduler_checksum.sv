@@ -4,7 +4,6 @@ module tx_scheduler_checksum (
 
   // bytes past the end of a run are zero
   input  logic        in_valid,
-  input  logic        in_start,
   input  logic        in_last,
   input  logic [63:0] in_data,
 
@@ -23,7 +22,6 @@ module tx_scheduler_checksum (
 
   // lane pairs
   logic        pair_valid;
-  logic        pair_start;
   logic        pair_last;
   logic [16:0] pair_low;
   logic [16:0] pair_high;
@@ -33,7 +31,6 @@ module tx_scheduler_checksum (
       pair_valid <= 1'b0;
     else
       pair_valid <= in_valid;
-    pair_start <= in_start;
     pair_last <= in_last;
     pair_low <= lane[0] + lane[1];
     pair_high <= lane[2] + lane[3];
@@ -41,7 +38,6 @@ module tx_scheduler_checksum (
 
   // word sum
   logic        word_valid;
-  logic        word_start;
   logic        word_last;
   logic [17:0] word_sum;
 
@@ -50,22 +46,30 @@ module tx_scheduler_checksum (
       word_valid <= 1'b0;
     else
       word_valid <= pair_valid;
-    word_start <= pair_start;
     word_last <= pair_last;
     word_sum <= pair_low + pair_high;
   end
 
-  // 26 bits hold a run of 1,514 bytes, 190 words of at most 4 x 0xffff
+  // 26 bits hold a run of 1,514 bytes, 190 words of at most 4 x 0xffff.
+  // the last word of a run clears the running sum, so no run needs a start
+  logic [25:0] running;
+  logic [25:0] running_next;
   logic [25:0] total;
   logic        total_done;
+
+  assign running_next = running + 26'(word_sum);
 
   always_ff @(posedge clk) begin
     if (rst)
       total_done <= 1'b0;
     else
       total_done <= word_valid & word_last;
-    if (word_valid)
-      total <= (word_start ? 26'd0 : total) + 26'(word_sum);
+    if (rst || word_valid && word_last)
+      running <= 26'd0;
+    else if (word_valid)
+      running <= running_next;
+    if (word_valid && word_last)
+      total <= running_next;
   end
 
   // end-around carry in two steps

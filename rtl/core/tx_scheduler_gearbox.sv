@@ -60,14 +60,18 @@ module tx_scheduler_gearbox (
   // place the next word byte at the lane after the residue
   assign rotation = residue_count - word_lane;
 
+  // byte rotation in three steps of one, two and four lanes
+  logic [63:0] rotate_one, rotate_two;
+  logic [7:0] residue_lanes;
+
+  assign rotate_one = rotation[0] ? {word_data[55:0], word_data[63:56]} : word_data;
+  assign rotate_two = rotation[1] ? {rotate_one[47:0], rotate_one[63:48]} : rotate_one;
+  assign rotated = rotation[2] ? {rotate_two[31:0], rotate_two[63:32]} : rotate_two;
+
   always_comb begin
     for (int unsigned j = 0; j < 8; j++) begin
-      logic [2:0] lane;
-      logic [2:0] source;
-      lane = 3'(j);
-      source = lane - rotation;
-      rotated[8 * j +: 8] = word_data[8 * source +: 8];
-      merged[8 * j +: 8] = lane < residue_count ? residue[8 * j +: 8] : rotated[8 * j +: 8];
+      residue_lanes[j] = 3'(j) < residue_count;
+      merged[8 * j +: 8] = residue_lanes[j] ? residue[8 * j +: 8] : rotated[8 * j +: 8];
       keep_next[j] = total[3] | (4'(j) < total);
     end
   end
@@ -100,8 +104,10 @@ module tx_scheduler_gearbox (
       if (emit)
         first <= emit_last;
     end
-    if (advance)
-      residue <= total[3] ? rotated : merged;
+    // a residue lane that stays is held by its enable instead of a mux
+    for (int unsigned j = 0; j < 8; j++)
+      if (advance && (total[3] || !residue_lanes[j]))
+        residue[8 * j +: 8] <= rotated[8 * j +: 8];
   end
 
   // output register, lanes past the last byte are zero so that a checksum
