@@ -551,16 +551,18 @@ module tx_scheduler
   logic fetch_repeat;
 
   // sequence number of the job, from the request or the context. every
-  // holder is zero unless it belongs to the decision, and new data leaves at
-  // SND.MAX only when it equals SND.NXT. an ACK request carries the SND.NXT
-  // of its own time, which is masked because the context is newer
+  // holder but the control request is zero unless it belongs to the
+  // decision, and new data leaves at SND.MAX only when it equals SND.NXT. an
+  // ACK request carries the SND.NXT of its own time, which is masked because
+  // the context is newer
   logic [31:0] front_seq;
   logic [31:0] slot_seq_held;
   logic use_next;
+  logic use_request;
 
   always_ff @(posedge clk)
     front_seq <= reset_held.seq | slot_seq_held |
-                 (use_next ? front_context.snd_nxt : request_held.seq);
+                 (use_next ? front_context.snd_nxt : use_request ? request_held.seq : 32'd0);
 
   // decision outcome
   logic apply_update, apply_event, apply_fetch, apply_job, apply_error, apply_free;
@@ -634,7 +636,6 @@ module tx_scheduler
   // it then discards that work and runs again before it opens the new
   // connection, and nothing but a slot is taken in between
   logic control_again;
-  control_request_t again_request;
   logic old_work;
 
   assign offer_open = front_start && !slot_take && !winner_take && !control_again;
@@ -920,7 +921,7 @@ module tx_scheduler
           if (front_start) begin
             need_query <= 1'b1;
             front_record <= '0;
-            request_held <= '0;
+            use_request <= 1'b0;
             arp_held <= '0;
             reset_held <= '0;
             slot_seq_held <= '0;
@@ -930,6 +931,7 @@ module tx_scheduler
             if (control_offer) begin
               source <= SOURCE_CONTROL;
               request_held <= control;
+              use_request <= 1'b1;
               fetch_repeat <= control_repeat;
               use_next <= control.kind == CONTROL_ACK || control.kind > CONTROL_RETRANSMIT;
               front_conn <= control.conn;
@@ -954,10 +956,12 @@ module tx_scheduler
               need_query <= !slot_error[take_pointer];
               front_state <= slot_error[take_pointer] ? FRONT_PREPARE : FRONT_READ;
             end else if (control_again) begin
+              // the SYN-ACK request is still held, since only a slot was
+              // taken in between
               control_again <= 1'b0;
               source <= SOURCE_CONTROL;
-              request_held <= again_request;
-              front_conn <= again_request.conn;
+              use_request <= 1'b1;
+              front_conn <= request_held.conn;
               front_state <= FRONT_READ;
             end else if (winner_take) begin
               source <= SOURCE_ARBITER;
@@ -1013,7 +1017,6 @@ module tx_scheduler
           decided_fetch_length <= decide_fetch_length;
           event_data <= '{conn: front_conn, kind: decide_rst ? TX_SENT : TX_BLOCKED, rst: decide_rst, default: '0};
           control_again <= decide_again;
-          again_request <= request_held;
           front_state <= FRONT_APPLY;
         end
 
