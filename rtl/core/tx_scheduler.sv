@@ -170,8 +170,6 @@ module tx_scheduler
   logic op_done;
   logic op_write;
 
-  index_t init_index;
-
   // ring_open a cycle late, and a ring copy cut before its last word
   logic ring_held, retain_owed;
 
@@ -302,7 +300,8 @@ module tx_scheduler
   assign pdu_take = enqueue_op_grant;
 
   // init sweep after reset, then a periodic sweep that clears every
-  // blocked flag so that a connection waiting on its window is tried again
+  // blocked flag so that a connection waiting on its window is tried again.
+  // both walk the same index, which is back at zero when the init sweep ends
   logic sweeping;
   index_t sweep_index;
   logic [$clog2(RETRY_CYCLES)-1:0] retry_count;
@@ -310,7 +309,7 @@ module tx_scheduler
   always_comb begin
     sweep_op = '0;
     sweep_op.code = init_done ? OP_UPDATE : OP_CLEAR;
-    sweep_op.conn = init_done ? local_t'(sweep_index) : local_t'(init_index);
+    sweep_op.conn = local_t'(sweep_index);
     sweep_op.clear[FLAG_BLOCKED] = 1'b1;
     sweep_op_valid = sweeping;
   end
@@ -318,23 +317,19 @@ module tx_scheduler
   always_ff @(posedge clk) begin
     if (rst) begin
       init_done <= 1'b0;
-      init_index <= '0;
       sweeping <= 1'b0;
       sweep_index <= '0;
       retry_count <= '0;
     end else begin
-      if (!init_done && sweep_op_grant) begin
-        init_index <= init_index + 1'b1;
-        if (init_index == index_t'(N - 1))
-          init_done <= 1'b1;
-      end
       retry_count <= retry_count + 1'b1;
       if (init_done && retry_count == '1)
         sweeping <= 1'b1;
-      if (init_done && sweep_op_grant) begin
+      if (sweep_op_grant) begin
         sweep_index <= sweep_index + 1'b1;
-        if (sweep_index == index_t'(N - 1))
+        if (sweep_index == index_t'(N - 1)) begin
+          init_done <= 1'b1;
           sweeping <= 1'b0;
+        end
       end
     end
   end
