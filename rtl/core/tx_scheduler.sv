@@ -543,6 +543,8 @@ module tx_scheduler
   logic [10:0] want, send_length;
   logic eligible;
   logic [11:0] control_length;
+  logic control_nonzero;
+  logic control_bytes;
   logic fetch_repeat;
 
   // sequence number of the job, from the request or the context. every
@@ -603,8 +605,9 @@ module tx_scheduler
                           slot_state[1] != SLOT_FREE && slot_conn[1] == control.conn &&
                           slot_seq[1][19:0] == control.seq[19:0];
 
+  assign control_nonzero = control.length != 32'd0;
   assign control_usable = control_valid &&
-                          !(control.kind == CONTROL_RETRANSMIT && control.length != 32'd0 && !slot_free_now &&
+                          !(control.kind == CONTROL_RETRANSMIT && control_nonzero && !slot_free_now &&
                             !control_repeat);
 
   assign fetch_conn_busy = (slot_state[0] != SLOT_FREE && slot_conn[0] == front_conn) ||
@@ -806,7 +809,7 @@ module tx_scheduler
             decide_job = exists;
           end
           CONTROL_RETRANSMIT: begin
-            decide_fetch = request_held.length != 32'd0 && !fetch_repeat;
+            decide_fetch = control_bytes && !fetch_repeat;
           end
           default: begin
             decide_job = exists;
@@ -928,6 +931,7 @@ module tx_scheduler
               request_held <= control;
               use_request <= 1'b1;
               fetch_repeat <= control_repeat;
+              control_bytes <= control_nonzero;
               use_next <= control.kind == CONTROL_ACK || control.kind > CONTROL_RETRANSMIT;
               front_conn <= control.conn;
               need_query <= !(control.kind == CONTROL_RST && control.quiet) &&
