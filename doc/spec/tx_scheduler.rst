@@ -107,15 +107,21 @@ port IP, remote MAC and remote IP. The checksum pass issues type (without
 the EtherType), fragment, port IP and remote IP, which are the 20 bytes of
 the IPv4 header, and then pseudo, port IP, remote IP, ports, acknowledgement,
 checksum and, with window scale, scale. Both checksum fields are zero in the
-checksum pass. The checksum adder keeps a 26-bit total, enough for 190 words
-of four 16-bit lanes, and both sums are kept uncomplemented until the header
-builder writes them.
+checksum pass. The checksum adder keeps a 26-bit running sum, enough for
+190 words of four 16-bit lanes, and both sums are kept uncomplemented until
+the header builder writes them. The last word of a run clears the running
+sum and loads the run's total into a register of its own, so the adder needs
+no select for the first word of a run.
 
 A run of the gearbox ends with the input word marked last. That is the
 fourth piece of a checksum pass, and the last payload word of a segment or
 its last piece when it carries no payload. The gearbox sets the lanes past
 the last byte of a run to zero, so the checksum adder takes both runs of the
-checksum pass straight from the gearbox without a mask. The first seven
+checksum pass straight from the gearbox without a mask. The gearbox rotates
+its input word in three steps of one, two and four lanes. A lane of its
+residue that still holds a byte for the next output word is kept by the
+lane's clock enable, and every other lane is loaded from the rotated word.
+The first seven
 words of a checksum pass are header (three for the IPv4 run and four for
 the 32 bytes ahead of the payload of a segment without options), and only
 the words after them go to the retention ring.
@@ -407,7 +413,10 @@ bytes instead and is decided again once the executor has taken that job.
 Only a SYN-ACK that finds nothing left clears the flags, so no byte of the
 previous connection leaves with the new connection's sequence numbers. In
 between, the front end takes nothing but a retransmission whose data has
-arrived, and that one is dropped because its TCB is not synchronized.
+arrived, and that one is dropped because its TCB is not synchronized. The
+second decision uses the SYN-ACK request that the front end still holds,
+because the request register is loaded only from the control port and a
+slot decision masks its sequence number.
 
 Ports
 -----
@@ -541,7 +550,9 @@ report in flight, and the records are cleared by the sweep.
 
 The retry sweep clears the blocked flag of every connection once every
 ``RETRY_CYCLES`` cycles (4,096, 45.5 us), so a connection whose window has
-opened is tried again even without a wake.
+opened is tried again even without a wake. It walks the same index as the
+record sweep after reset, which is back at connection 0 when that sweep
+ends.
 
 Sizes
 -----
