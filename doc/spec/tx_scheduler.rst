@@ -585,11 +585,9 @@ Resources
 The budget of the requirements is 8,000 LUTs and 16 EBR for four
 instances, about 2,000 LUTs and 4 EBR a port. Out of context, with its ports
 registered, the unit reaches its 120 MHz target in both variants on seeds 1
-and 2, meets its EBR budget and does not meet its LUT budget (2,955 LUT
-equivalents in variant A and 3,036 in variant B, counting two a CCU2C and
-two a DPR16X4). The figures come from the last runs in the run record
-"Out-of-context runs of tx_scheduler", and an earlier section of it breaks
-the LUTs down by part.
+and 2 and meets its EBR budget. It does not meet its LUT budget, with 2,958
+LUT equivalents in variant A and 3,053 in variant B (LUT4 plus two a CCU2C
+and two a DPR16X4). The figures are those of ``make scheduler-ooc``.
 
 .. list-table::
    :header-rows: 1
@@ -599,22 +597,65 @@ the LUTs down by part.
      - CCU2C
      - DPR16X4
      - DP16KD
+     - FF
      - Fmax seed 1, MHz
      - Fmax seed 2, MHz
    * - A
-     - 2,447
-     - 198
+     - 2,468
+     - 189
      - 56
      - 3
-     - 125.11
-     - 122.26
+     - 2,677
+     - 121.17
+     - 124.94
    * - B
-     - 2,510
-     - 201
+     - 2,549
+     - 190
      - 62
      - 3
-     - 131.49
-     - 127.91
+     - 2,685
+     - 124.92
+     - 127.49
+
+Each LUT4 and CCU2C of the variant A netlist was charged to the flip-flops,
+RAM write ports and outputs that it reaches through other logic, split
+evenly where it reaches several. The LUT RAM itself takes 112 LUT
+equivalents more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - LUT equivalents, A
+   * - reader, with the PDU end, block releases and descriptor reads
+     - 499
+   * - gearbox
+     - 307
+   * - header piece select
+     - 279
+   * - queue manager and sweeps
+     - 246
+   * - job decision (``job_next``)
+     - 239
+   * - window arithmetic and the resend PSH test
+     - 187
+   * - checksum adder and sums
+     - 153
+   * - sequence numbers of the front end and the job end
+     - 130
+   * - arbiter
+     - 129
+   * - word source and word queue
+     - 80
+   * - front end control, slots, events and the rest
+     - 596
+
+The job decision takes about one LUT for each bit of ``job_next``, because
+most of its fields have two or three sources. The header piece select
+takes about three quarters of a LUT for each of its 350 or so variable
+source bits, and the gearbox three LUTs a bit for its byte rotation and one
+for its output. Meeting the budget therefore needs a narrower word path or
+fewer header sources rather than local trimming.
 
 Verification
 ------------
