@@ -110,7 +110,7 @@ checksum and, with window scale, scale. Both checksum fields are zero in the
 checksum pass. The checksum adder keeps a 26-bit running sum, enough for
 190 words of four 16-bit lanes, and both sums are kept uncomplemented until
 the header builder writes them. The last word of a run clears the running
-sum and loads the run's total into a register of its own, so the adder needs
+sum and loads the run's total into a separate register, so the adder needs
 no select for the first word of a run.
 
 A run of the gearbox ends with the input word marked last. That is the
@@ -121,10 +121,9 @@ checksum pass straight from the gearbox without a mask. The gearbox rotates
 its input word in three steps of one, two and four lanes. A lane of its
 residue that still holds a byte for the next output word is kept by the
 lane's clock enable, and every other lane is loaded from the rotated word.
-The first seven
-words of a checksum pass are header (three for the IPv4 run and four for
-the 32 bytes ahead of the payload of a segment without options), and only
-the words after them go to the retention ring.
+The first seven words of a checksum pass are header (three for the IPv4 run
+and four for the 32 bytes ahead of the payload of a segment without
+options), and only the words after them go to the retention ring.
 
 Segment rule
 ------------
