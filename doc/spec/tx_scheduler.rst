@@ -107,18 +107,23 @@ port IP, remote MAC and remote IP. The checksum pass issues type (without
 the EtherType), fragment, port IP and remote IP, which are the 20 bytes of
 the IPv4 header, and then pseudo, port IP, remote IP, ports, acknowledgement,
 checksum and, with window scale, scale. Both checksum fields are zero in the
-checksum pass. The checksum adder keeps a 26-bit total, enough for 190 words
-of four 16-bit lanes, and both sums are kept uncomplemented until the header
-builder writes them.
+checksum pass. The checksum adder keeps a 26-bit running sum, enough for
+190 words of four 16-bit lanes, and both sums are kept uncomplemented until
+the header builder writes them. The last word of a run clears the running
+sum and loads the run's total into a separate register, so the adder needs
+no select for the first word of a run.
 
 A run of the gearbox ends with the input word marked last. That is the
 fourth piece of a checksum pass, and the last payload word of a segment or
 its last piece when it carries no payload. The gearbox sets the lanes past
 the last byte of a run to zero, so the checksum adder takes both runs of the
-checksum pass straight from the gearbox without a mask. The first seven
-words of a checksum pass are header (three for the IPv4 run and four for
-the 32 bytes ahead of the payload of a segment without options), and only
-the words after them go to the retention ring.
+checksum pass straight from the gearbox without a mask. The gearbox rotates
+its input word in three steps of one, two and four lanes. A lane of its
+residue that still holds a byte for the next output word is kept by the
+lane's clock enable, and every other lane is loaded from the rotated word.
+The first seven words of a checksum pass are header (three for the IPv4 run
+and four for the 32 bytes ahead of the payload of a segment without
+options), and only the words after them go to the retention ring.
 
 Segment rule
 ------------
@@ -407,7 +412,10 @@ bytes instead and is decided again once the executor has taken that job.
 Only a SYN-ACK that finds nothing left clears the flags, so no byte of the
 previous connection leaves with the new connection's sequence numbers. In
 between, the front end takes nothing but a retransmission whose data has
-arrived, and that one is dropped because its TCB is not synchronized.
+arrived, and that one is dropped because its TCB is not synchronized. The
+second decision uses the SYN-ACK request that the front end still holds,
+because the request register is loaded only from the control port and a
+slot decision masks its sequence number.
 
 Ports
 -----
@@ -541,7 +549,9 @@ report in flight, and the records are cleared by the sweep.
 
 The retry sweep clears the blocked flag of every connection once every
 ``RETRY_CYCLES`` cycles (4,096, 45.5 us), so a connection whose window has
-opened is tried again even without a wake.
+opened is tried again even without a wake. It walks the same index as the
+record sweep after reset, which is back at connection 0 when that sweep
+ends.
 
 Sizes
 -----
@@ -574,11 +584,9 @@ Resources
 The budget of the requirements is 8,000 LUTs and 16 EBR for four
 instances, about 2,000 LUTs and 4 EBR a port. Out of context, with its ports
 registered, the unit reaches its 120 MHz target in both variants on seeds 1
-and 2, meets its EBR budget and does not meet its LUT budget (2,955 LUT
-equivalents in variant A and 3,036 in variant B, counting two a CCU2C and
-two a DPR16X4). The figures come from the last runs in the run record
-"Out-of-context runs of tx_scheduler", and an earlier section of it breaks
-the LUTs down by part.
+and 2 and meets its EBR budget. It does not meet its LUT budget, with 2,958
+LUT equivalents in variant A and 3,053 in variant B (LUT4 plus two a CCU2C
+and two a DPR16X4). The figures are those of ``make scheduler-ooc``.
 
 .. list-table::
    :header-rows: 1
@@ -588,22 +596,65 @@ the LUTs down by part.
      - CCU2C
      - DPR16X4
      - DP16KD
+     - FF
      - Fmax seed 1, MHz
      - Fmax seed 2, MHz
    * - A
-     - 2,447
-     - 198
+     - 2,468
+     - 189
      - 56
      - 3
-     - 125.11
-     - 122.26
+     - 2,677
+     - 121.17
+     - 124.94
    * - B
-     - 2,510
-     - 201
+     - 2,549
+     - 190
      - 62
      - 3
-     - 131.49
-     - 127.91
+     - 2,685
+     - 124.92
+     - 127.49
+
+Each LUT4 and CCU2C of the variant A netlist was charged to the flip-flops,
+RAM write ports and outputs that it reaches through other logic, split
+evenly where it reaches several. The LUT RAM itself takes 112 LUT
+equivalents more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - LUT equivalents, A
+   * - reader, with the PDU end, block releases and descriptor reads
+     - 499
+   * - gearbox
+     - 307
+   * - header piece select
+     - 279
+   * - queue manager and sweeps
+     - 246
+   * - job decision (``job_next``)
+     - 239
+   * - window arithmetic and the resend PSH test
+     - 187
+   * - checksum adder and sums
+     - 153
+   * - sequence numbers of the front end and the job end
+     - 130
+   * - arbiter
+     - 129
+   * - word source and word queue
+     - 80
+   * - front end control, slots, events and the rest
+     - 596
+
+The job decision takes about one LUT for each bit of ``job_next``, because
+most of its fields have two or three sources. The header piece select
+takes about three quarters of a LUT for each of its 350 or so variable
+source bits, and the gearbox three LUTs a bit for its byte rotation and one
+for its output. Meeting the budget therefore needs a narrower word path or
+fewer header sources rather than local trimming.
 
 Verification
 ------------

@@ -170,8 +170,6 @@ module tx_scheduler
   logic op_done;
   logic op_write;
 
-  index_t init_index;
-
   // ring_open a cycle late, and a ring copy cut before its last word
   logic ring_held, retain_owed;
 
@@ -302,7 +300,8 @@ module tx_scheduler
   assign pdu_take = enqueue_op_grant;
 
   // init sweep after reset, then a periodic sweep that clears every
-  // blocked flag so that a connection waiting on its window is tried again
+  // blocked flag so that a connection waiting on its window is tried again.
+  // both walk the same index, which is back at zero when the init sweep ends
   logic sweeping;
   index_t sweep_index;
   logic [$clog2(RETRY_CYCLES)-1:0] retry_count;
@@ -310,7 +309,7 @@ module tx_scheduler
   always_comb begin
     sweep_op = '0;
     sweep_op.code = init_done ? OP_UPDATE : OP_CLEAR;
-    sweep_op.conn = init_done ? local_t'(sweep_index) : local_t'(init_index);
+    sweep_op.conn = local_t'(sweep_index);
     sweep_op.clear[FLAG_BLOCKED] = 1'b1;
     sweep_op_valid = sweeping;
   end
@@ -318,23 +317,19 @@ module tx_scheduler
   always_ff @(posedge clk) begin
     if (rst) begin
       init_done <= 1'b0;
-      init_index <= '0;
       sweeping <= 1'b0;
       sweep_index <= '0;
       retry_count <= '0;
     end else begin
-      if (!init_done && sweep_op_grant) begin
-        init_index <= init_index + 1'b1;
-        if (init_index == index_t'(N - 1))
-          init_done <= 1'b1;
-      end
       retry_count <= retry_count + 1'b1;
       if (init_done && retry_count == '1)
         sweeping <= 1'b1;
-      if (init_done && sweep_op_grant) begin
+      if (sweep_op_grant) begin
         sweep_index <= sweep_index + 1'b1;
-        if (sweep_index == index_t'(N - 1))
+        if (sweep_index == index_t'(N - 1)) begin
+          init_done <= 1'b1;
           sweeping <= 1'b0;
+        end
       end
     end
   end
@@ -548,19 +543,23 @@ module tx_scheduler
   logic [10:0] want, send_length;
   logic eligible;
   logic [11:0] control_length;
+  logic control_nonzero;
+  logic control_bytes;
   logic fetch_repeat;
 
   // sequence number of the job, from the request or the context. every
-  // holder is zero unless it belongs to the decision, and new data leaves at
-  // SND.MAX only when it equals SND.NXT. an ACK request carries the SND.NXT
-  // of its own time, which is masked because the context is newer
+  // holder but the control request is zero unless it belongs to the
+  // decision, and new data leaves at SND.MAX only when it equals SND.NXT. an
+  // ACK request carries the SND.NXT of its own time, which is masked because
+  // the context is newer
   logic [31:0] front_seq;
   logic [31:0] slot_seq_held;
   logic use_next;
+  logic use_request;
 
   always_ff @(posedge clk)
     front_seq <= reset_held.seq | slot_seq_held |
-                 (use_next ? front_context.snd_nxt : request_held.seq);
+                 (use_next ? front_context.snd_nxt : use_request ? request_held.seq : 32'd0);
 
   // decision outcome
   logic apply_update, apply_event, apply_fetch, apply_job, apply_error, apply_free;
@@ -606,8 +605,9 @@ module tx_scheduler
                           slot_state[1] != SLOT_FREE && slot_conn[1] == control.conn &&
                           slot_seq[1][19:0] == control.seq[19:0];
 
+  assign control_nonzero = control.length != 32'd0;
   assign control_usable = control_valid &&
-                          !(control.kind == CONTROL_RETRANSMIT && control.length != 32'd0 && !slot_free_now &&
+                          !(control.kind == CONTROL_RETRANSMIT && control_nonzero && !slot_free_now &&
                             !control_repeat);
 
   assign fetch_conn_busy = (slot_state[0] != SLOT_FREE && slot_conn[0] == front_conn) ||
@@ -634,7 +634,6 @@ module tx_scheduler
   // it then discards that work and runs again before it opens the new
   // connection, and nothing but a slot is taken in between
   logic control_again;
-  control_request_t again_request;
   logic old_work;
 
   assign offer_open = front_start && !slot_take && !winner_take && !control_again;
@@ -810,7 +809,7 @@ module tx_scheduler
             decide_job = exists;
           end
           CONTROL_RETRANSMIT: begin
-            decide_fetch = request_held.length != 32'd0 && !fetch_repeat;
+            decide_fetch = control_bytes && !fetch_repeat;
           end
           default: begin
             decide_job = exists;
@@ -920,7 +919,7 @@ module tx_scheduler
           if (front_start) begin
             need_query <= 1'b1;
             front_record <= '0;
-            request_held <= '0;
+            use_request <= 1'b0;
             arp_held <= '0;
             reset_held <= '0;
             slot_seq_held <= '0;
@@ -930,7 +929,9 @@ module tx_scheduler
             if (control_offer) begin
               source <= SOURCE_CONTROL;
               request_held <= control;
+              use_request <= 1'b1;
               fetch_repeat <= control_repeat;
+              control_bytes <= control_nonzero;
               use_next <= control.kind == CONTROL_ACK || control.kind > CONTROL_RETRANSMIT;
               front_conn <= control.conn;
               need_query <= !(control.kind == CONTROL_RST && control.quiet) &&
@@ -954,10 +955,12 @@ module tx_scheduler
               need_query <= !slot_error[take_pointer];
               front_state <= slot_error[take_pointer] ? FRONT_PREPARE : FRONT_READ;
             end else if (control_again) begin
+              // the SYN-ACK request is still held, since only a slot was
+              // taken in between
               control_again <= 1'b0;
               source <= SOURCE_CONTROL;
-              request_held <= again_request;
-              front_conn <= again_request.conn;
+              use_request <= 1'b1;
+              front_conn <= request_held.conn;
               front_state <= FRONT_READ;
             end else if (winner_take) begin
               source <= SOURCE_ARBITER;
@@ -1013,7 +1016,6 @@ module tx_scheduler
           decided_fetch_length <= decide_fetch_length;
           event_data <= '{conn: front_conn, kind: decide_rst ? TX_SENT : TX_BLOCKED, rst: decide_rst, default: '0};
           control_again <= decide_again;
-          again_request <= request_held;
           front_state <= FRONT_APPLY;
         end
 
@@ -1609,7 +1611,7 @@ module tx_scheduler
 
   // both checksum runs leave the gearbox with the masked bytes dropped and
   // the lanes past the end zero, so the adder takes no mask
-  logic sum_valid, sum_start, sum_last;
+  logic sum_valid, sum_last;
   logic [63:0] sum_data;
   logic sum_out_valid;
   logic [15:0] sum_out_sum;
@@ -1627,7 +1629,6 @@ module tx_scheduler
       sum_valid <= 1'b0;
     else
       sum_valid <= exec_state == EXEC_CHECK && gear_out_valid && gear_out_ready;
-    sum_start <= gear_out_first;
     sum_last <= gear_out_last;
     sum_data <= gear_out_data;
   end
@@ -1635,7 +1636,6 @@ module tx_scheduler
   tx_scheduler_checksum checksum (
     .clk, .rst,
     .in_valid(sum_valid),
-    .in_start(sum_start),
     .in_last(sum_last),
     .in_data(sum_data),
     .out_valid(sum_out_valid),
