@@ -487,15 +487,36 @@ module conn_state
   // life of each number, flipped when capsule_queue releases it. The verdict
   // and the closed report carry it, so that capsule_queue can drop payload
   // and reports of a life that it has already ended.
-  logic [N-1:0] life;
+  // The bits are kept four to a word in distributed ram, one copy read at
+  // the released number and one at the event's. The init sweep clears every
+  // word before any input is ready, which stands in for a reset.
+  localparam int LIFE_WORDS = N / 4;
+
+  (* ram_style = "distributed" *) logic [3:0] life_flip [LIFE_WORDS];
+  (* ram_style = "distributed" *) logic [3:0] life_read [LIFE_WORDS];
+  logic [INDEX_BITS-3:0] life_address;
+  logic [3:0] life_word, life_data;
+  logic life_write;
   logic event_life;
 
-  always_ff @(posedge clk) begin
-    if (rst)
-      life <= '0;
-    else if (reuse_valid && reuse_ready)
-      life[reuse_conn[INDEX_BITS-1:0]] <= !life[reuse_conn[INDEX_BITS-1:0]];
+  assign life_word = life_flip[reuse_conn[INDEX_BITS-1:2]];
+
+  always_comb begin
+    life_write = reuse_valid && reuse_ready;
+    life_address = reuse_conn[INDEX_BITS-1:2];
+    life_data = life_word ^ (4'd1 << reuse_conn[1:0]);
+    if (source_load[SRC_SCAN] && walk_kind == WALK_INIT) begin
+      life_write = 1'b1;
+      life_address = walk_index[INDEX_BITS-1:2];
+      life_data = '0;
+    end
   end
+
+  always_ff @(posedge clk)
+    if (life_write) begin
+      life_flip[life_address] <= life_data;
+      life_read[life_address] <= life_data;
+    end
 
   // output fifos
   logic control_full, window_full, closed_full, remove_full;
@@ -1965,7 +1986,7 @@ module conn_state
   // registered, because no event of a number pushes a verdict or a report
   // in the two cycles after its release
   always_ff @(posedge clk)
-    event_life <= life[conn[INDEX_BITS-1:0]];
+    event_life <= life_read[conn[INDEX_BITS-1:2]][conn[1:0]];
 
   assign source_clear = finish ? source_now : '0;
   assign free_push = finish && o_free;
