@@ -1117,11 +1117,7 @@ module conn_state
       carry_fin <= 1'b0;
       done_always <= 1'b0;
       done_tail <= 1'b0;
-      latch_pick <= '0;
-      pair_pick <= '0;
     end else begin
-      latch_pick <= 17'(1) << fetched.l;
-      pair_pick <= 32'(1) << fetched.pair;
       x_pick <= 4'(1) << fetched.x;
       y_pick <= 32'(1) << fetched.y;
       done_always <= fetched.done && fetched.jc == B_TRUE;
@@ -1130,6 +1126,19 @@ module conn_state
       carry_fixed <= fetched.op == OP_SUB || fetched.op == OP_INC;
       absolute <= fetched.op == OP_ABS_ADD;
       carry_fin <= fetched.op == OP_ADD_FIN;
+    end
+  end
+
+  // latches and pairs take no condition, so their selects alone enable them.
+  // The selects are cleared at the finish as well, so that the word fetched
+  // after the last one latches nothing.
+  always_ff @(posedge clk) begin
+    if (rst || !active || finish) begin
+      latch_pick <= '0;
+      pair_pick <= '0;
+    end else begin
+      latch_pick <= 17'(1) << fetched.l;
+      pair_pick <= 32'(1) << fetched.pair;
     end
   end
 
@@ -1865,43 +1874,42 @@ module conn_state
 
   always_ff @(posedge clk) begin
     r <= read_data;
-    if (active) begin
+    if (active)
       s <= sum;
-      if (enable && latch_pick[L_FL])
-        fl <= flags_t'(r);
-      if (enable && latch_pick[L_MSS])
-        mss <= r[10:0];
-      if (enable && latch_pick[L_OFFHI])
-        offset_high_zero <= s_high_zero;
-      if (enable && latch_pick[L_CSEQ])
-        control_seq <= s;
-      if (enable && latch_pick[L_CLEN])
-        control_length <= s_negative ? temp_x[10:0] : mss;
-      if (enable && latch_pick[L_CTX_UNA])
-        context_out.snd_una <= r;
-      if (enable && latch_pick[L_CTX_NXT])
-        context_out.snd_nxt <= r;
-      if (enable && latch_pick[L_CTX_MAX])
-        context_out.snd_max <= r;
-      if (enable && latch_pick[L_CTX_RCV_NXT])
-        context_out.rcv_nxt <= r;
-      if (enable && latch_pick[L_CTX_WND])
-        context_out.window <= r[15:0];
-      if (enable && latch_pick[L_CTX_IP])
-        context_out.remote_ip <= r;
-      if (enable && latch_pick[L_CTX_PORT_MAC])
-        {context_out.remote_port, context_out.remote_mac[47:32]} <= r;
-      if (enable && latch_pick[L_CTX_MAC_LO])
-        context_out.remote_mac[31:0] <= r;
-      if (enable && latch_pick[L_CTX_USABLE])
-        context_out.usable <= (s_negative || !(fl.state == TCP_ESTABLISHED || fl.state == TCP_CLOSE_WAIT)) ?
-                              '0 : window_t'(s);
-      for (int p = 0; p < 31; p++)
-        if (enable && pair_pick[p]) begin
-          pair_negative[p] <= s_negative;
-          pair_zero[p] <= s_zero;
-        end
-    end
+    if (enable && latch_pick[L_CSEQ])
+      control_seq <= s;
+    if (latch_pick[L_FL])
+      fl <= flags_t'(r);
+    if (latch_pick[L_MSS])
+      mss <= r[10:0];
+    if (latch_pick[L_OFFHI])
+      offset_high_zero <= s_high_zero;
+    if (latch_pick[L_CLEN])
+      control_length <= s_negative ? temp_x[10:0] : mss;
+    if (latch_pick[L_CTX_UNA])
+      context_out.snd_una <= r;
+    if (latch_pick[L_CTX_NXT])
+      context_out.snd_nxt <= r;
+    if (latch_pick[L_CTX_MAX])
+      context_out.snd_max <= r;
+    if (latch_pick[L_CTX_RCV_NXT])
+      context_out.rcv_nxt <= r;
+    if (latch_pick[L_CTX_WND])
+      context_out.window <= r[15:0];
+    if (latch_pick[L_CTX_IP])
+      context_out.remote_ip <= r;
+    if (latch_pick[L_CTX_PORT_MAC])
+      {context_out.remote_port, context_out.remote_mac[47:32]} <= r;
+    if (latch_pick[L_CTX_MAC_LO])
+      context_out.remote_mac[31:0] <= r;
+    if (latch_pick[L_CTX_USABLE])
+      context_out.usable <= (s_negative || !(fl.state == TCP_ESTABLISHED || fl.state == TCP_CLOSE_WAIT)) ?
+                            '0 : window_t'(s);
+    for (int p = 0; p < 31; p++)
+      if (pair_pick[p]) begin
+        pair_negative[p] <= s_negative;
+        pair_zero[p] <= s_zero;
+      end
     if (finish) begin
       context_out.conn <= conn;
       context_out.state <= fl.state;
