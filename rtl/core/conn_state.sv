@@ -158,12 +158,11 @@ module conn_state
   } flags_t;
 
   typedef enum logic [1:0] {
-    X_ZERO, X_R, X_TEMP, X_NOW
+    X_ZERO, X_R, X_TEMP
   } x_t;
 
   typedef enum logic [4:0] {
-    Y_ZERO, Y_R, Y_TEMP, Y_SEG_SEQ, Y_TX_SEQ, Y_SEG_ACK, Y_TX_ACK, Y_SEG_LEN, Y_TX_LEN,
-    Y_SPACE_LEN, Y_WIN, Y_MSS, Y_TX_FRAME, Y_GRANT_FRAME, Y_CANCEL_FRAME, Y_PDU, Y_RING, Y_FFFF,
+    Y_ZERO, Y_R, Y_TEMP, Y_SEG_SEQ, Y_TX_SEQ, Y_SEG_ACK, Y_TX_ACK, Y_LEN, Y_NOW, Y_WIN, Y_MSS, Y_TX_FRAME, Y_GRANT_FRAME, Y_CANCEL_FRAME, Y_PDU, Y_RING, Y_FFFF,
     Y_RTO_INIT, Y_RTO_MIN, Y_RTO_MAX, Y_RCV_INIT, Y_IP, Y_PORT_MAC, Y_MAC_LO, Y_HALF, Y_SHR2,
     Y_SHR3, Y_MSS_RAW, Y_MSS_DEFAULT, Y_MSS_LOCAL, Y_MSS_BIG
   } y_t;
@@ -718,7 +717,7 @@ module conn_state
       PC_SPACE: ;
       PC_SPACE + 9'd1: begin i.a = F_FLAGS; i.l = L_FL; end
       PC_SPACE + 9'd2: begin i.a = F_MSS; i.l = L_MSS; i.jc = B_NOT_SPACE; i.target = PC_FINISH; end
-      PC_SPACE + 9'd3: begin i.a = F_RCV_WND; i.x = X_R; i.y = Y_SPACE_LEN; i.ld = 1; i.temp = 0; end
+      PC_SPACE + 9'd3: begin i.a = F_RCV_WND; i.x = X_R; i.y = Y_LEN; i.ld = 1; i.temp = 0; end
       PC_SPACE + 9'd4: begin i.y = Y_FFFF; i.ld = 1; i.temp = 0; i.c = G_SAT16; end
       PC_SPACE + 9'd5: begin i.y = Y_TEMP; i.y_temp = 0; end
       PC_SPACE + 9'd6: begin i.wr = 1; i.wf = F_RCV_WND; i.jc = B_TRUE; i.target = PC_EPILOGUE; end
@@ -782,7 +781,7 @@ module conn_state
       PC_FIRE_WRITE + 9'd22: ;
       PC_SYN: begin i.jc = B_NO_TCB; i.target = PC_FINISH; end
       PC_SYN + 9'd1: begin i.a = F_SLOT; i.c = G_HAVE_TCB; i.l = L_CONN; end
-      PC_SYN + 9'd2: begin i.x = X_NOW; i.ld = 1; i.temp = 0; end
+      PC_SYN + 9'd2: begin i.y = Y_NOW; i.ld = 1; i.temp = 0; end
       PC_SYN + 9'd3: begin i.x = X_TEMP; i.op = OP_INC; i.x_temp = 0; i.wr = 1; i.wf = F_UNA; end
       PC_SYN + 9'd4: begin i.x = X_TEMP; i.op = OP_INC; i.x_temp = 0; i.wr = 1; i.wf = F_NXT; end
       PC_SYN + 9'd5: begin i.y = Y_TEMP; i.y_temp = 0; i.wr = 1; i.wf = F_MAX; end
@@ -818,7 +817,7 @@ module conn_state
       PC_SEGMENT + 9'd3: begin i.a = F_RCV_NXT; i.x = X_R; i.y = Y_SEG_SEQ; i.op = OP_SUB; i.ld = 1; i.temp = 0; end
       PC_SEGMENT + 9'd4: begin i.y = Y_TEMP; i.op = OP_SUB; i.ld = 1; i.temp = 0; i.y_temp = 0; i.l = L_PAIR; i.pair = P_OFF; i.jc = B_NOT_SYNC; i.target = PC_FINISH; end
       PC_SEGMENT + 9'd5: begin i.a = F_RCV_WND; i.x = X_R; i.y = Y_TEMP; i.op = OP_SUB; i.y_temp = 0; i.l = L_OFFHI; end
-      PC_SEGMENT + 9'd6: begin i.a = F_RCV_WND; i.x = X_R; i.y = Y_SEG_LEN; i.op = OP_SUB; i.l = L_PAIR; i.pair = P_WGT; end
+      PC_SEGMENT + 9'd6: begin i.a = F_RCV_WND; i.x = X_R; i.y = Y_LEN; i.op = OP_SUB; i.l = L_PAIR; i.pair = P_WGT; end
       PC_SEGMENT + 9'd7: begin i.a = F_UNA; i.x = X_R; i.y = Y_SEG_ACK; i.op = OP_SUB; i.ld = 1; i.temp = 0; i.l = L_PAIR; i.pair = P_FIT; end
       PC_SEGMENT + 9'd8: begin i.a = F_MAX; i.x = X_R; i.y = Y_SEG_ACK; i.op = OP_SUB; i.ld = 1; i.temp = 1; i.l = L_PAIR; i.pair = P_UNA; end
       PC_SEGMENT + 9'd9: begin i.a = F_NXT; i.x = X_R; i.y = Y_SEG_ACK; i.op = OP_SUB; i.l = L_PAIR; i.pair = P_MAX; end
@@ -851,9 +850,9 @@ module conn_state
       PC_DISPATCH + 9'd4: begin i.jc = B_TRUE; i.target = PC_DATA; end
       PC_DISPATCH + 9'd5: ;
       PC_RTT: ;
-      PC_RTT + 9'd1: begin i.a = F_RTT_START; i.x = X_NOW; i.y = Y_R; i.op = OP_SUB; i.ld = 1; i.temp = 3; end
+      PC_RTT + 9'd1: begin i.a = F_RTT_START; i.x = X_R; i.y = Y_NOW; i.op = OP_SUB; i.ld = 1; i.temp = 3; end
       PC_RTT + 9'd2: begin i.jc = B_RTT_AGAIN; i.target = PC_RTT_AGAIN; end
-      PC_RTT + 9'd3: ;
+      PC_RTT + 9'd3: begin i.y = Y_TEMP; i.op = OP_SUB; i.ld = 1; i.temp = 3; i.y_temp = 3; end
       PC_RTT + 9'd4: begin i.x = X_TEMP; i.y = Y_TEMP; i.ld = 1; i.temp = 3; i.x_temp = 3; i.y_temp = 3; end
       PC_RTT + 9'd5: begin i.x = X_TEMP; i.y = Y_TEMP; i.ld = 1; i.temp = 3; i.x_temp = 3; i.y_temp = 3; i.wr = 1; i.wf = F_RTTVAR; end
       PC_RTT + 9'd6: begin i.x = X_TEMP; i.y = Y_TEMP; i.x_temp = 3; i.y_temp = 3; end
@@ -911,15 +910,15 @@ module conn_state
       PC_GROW + 9'd7: begin i.c = G_CW_GROW; i.wr = 1; i.wf = F_CWND; i.jc = B_TRUE; i.target = PC_DATA; end
       PC_GROW + 9'd8: ;
       PC_DATA: ;
-      PC_DATA + 9'd1: begin i.a = F_RCV_NXT; i.x = X_R; i.y = Y_SEG_LEN; i.op = OP_ADD_FIN; end
-      PC_DATA + 9'd2: begin i.a = F_RCV_WND; i.x = X_R; i.y = Y_SEG_LEN; i.op = OP_SUB; i.c = G_DATA; i.wr = 1; i.wf = F_RCV_NXT; end
+      PC_DATA + 9'd1: begin i.a = F_RCV_NXT; i.x = X_R; i.y = Y_LEN; i.op = OP_ADD_FIN; end
+      PC_DATA + 9'd2: begin i.a = F_RCV_WND; i.x = X_R; i.y = Y_LEN; i.op = OP_SUB; i.c = G_DATA; i.wr = 1; i.wf = F_RCV_NXT; end
       PC_DATA + 9'd3: begin i.c = G_DATA; i.wr = 1; i.wf = F_RCV_WND; i.jc = B_TRUE; i.target = PC_EPILOGUE; end
       PC_DATA + 9'd4: ;
       PC_RECEIVED: begin i.y = Y_TEMP; i.op = OP_SUB; i.ld = 1; i.temp = 0; i.y_temp = 0; i.l = L_PAIR; i.pair = P_OFF; end
       PC_RECEIVED + 9'd1: begin i.x = X_TEMP; i.op = OP_INC; i.x_temp = 0; end
       PC_RECEIVED + 9'd2: begin i.a = F_UNA; i.x = X_R; i.y = Y_SEG_ACK; i.op = OP_SUB; i.ld = 1; i.temp = 1; i.l = L_PAIR; i.pair = P_SYNREP; end
       PC_RECEIVED + 9'd3: begin i.x = X_TEMP; i.op = OP_INC; i.x_temp = 1; end
-      PC_RECEIVED + 9'd4: begin i.a = F_RCV_WND; i.x = X_R; i.y = Y_SEG_LEN; i.op = OP_SUB; i.l = L_PAIR; i.pair = P_SYNACK; end
+      PC_RECEIVED + 9'd4: begin i.a = F_RCV_WND; i.x = X_R; i.y = Y_LEN; i.op = OP_SUB; i.l = L_PAIR; i.pair = P_SYNACK; end
       PC_RECEIVED + 9'd5: begin i.l = L_PAIR; i.pair = P_FIT; end
       PC_RECEIVED + 9'd6: begin i.jc = B_NOT_EST; i.target = PC_EPILOGUE; end
       PC_RECEIVED + 9'd7: ;
@@ -933,7 +932,7 @@ module conn_state
       PC_RECEIVED + 9'd15: ;
       PC_TX: ;
       PC_TX + 9'd1: begin i.a = F_FLAGS; i.y = Y_TX_SEQ; i.ld = 1; i.temp = 0; i.l = L_FL; end
-      PC_TX + 9'd2: begin i.a = F_MSS; i.x = X_TEMP; i.y = Y_TX_LEN; i.op = OP_ADD_FIN; i.ld = 1; i.temp = 0; i.x_temp = 0; i.l = L_MSS; i.jc = B_NO_TX; i.target = PC_FINISH; end
+      PC_TX + 9'd2: begin i.a = F_MSS; i.x = X_TEMP; i.y = Y_LEN; i.op = OP_ADD_FIN; i.ld = 1; i.temp = 0; i.x_temp = 0; i.l = L_MSS; i.jc = B_NO_TX; i.target = PC_FINISH; end
       PC_TX + 9'd3: begin i.y = Y_TX_FRAME; i.ld = 1; i.temp = 1; end
       PC_TX + 9'd4: begin i.x = X_TEMP; i.y = Y_PDU; i.ld = 1; i.temp = 1; i.x_temp = 1; end
       PC_TX + 9'd5: begin i.a = F_NXT; i.x = X_R; i.y = Y_TEMP; i.op = OP_SUB; i.y_temp = 0; end
@@ -944,7 +943,7 @@ module conn_state
       PC_TX + 9'd10: begin i.y = Y_TEMP; i.y_temp = 0; i.l = L_PAIR; i.pair = P_TXACK; end
       PC_TX + 9'd11: begin i.y = Y_TEMP; i.y_temp = 0; i.c = G_TX_NXT; i.wr = 1; i.wf = F_NXT; end
       PC_TX + 9'd12: begin i.y = Y_TEMP; i.y_temp = 0; i.c = G_TX_MAX; i.wr = 1; i.wf = F_MAX; end
-      PC_TX + 9'd13: begin i.x = X_NOW; i.c = G_RTT_START; i.wr = 1; i.wf = F_RTT_SEQ; end
+      PC_TX + 9'd13: begin i.y = Y_NOW; i.c = G_RTT_START; i.wr = 1; i.wf = F_RTT_SEQ; end
       PC_TX + 9'd14: begin i.a = F_RTO; i.x = X_R; i.c = G_RTT_START; i.wr = 1; i.wf = F_RTT_START; end
       PC_TX + 9'd15: begin i.c = G_TX_TIMER; i.wr = 1; i.wf = F_TIMER; i.jc = B_NOT_RELEASE; i.target = PC_EPILOGUE; end
       PC_TX + 9'd16: ;
@@ -1048,6 +1047,7 @@ module conn_state
 
   // datapath
   logic [31:0] r, s, temp_x, temp_y;
+  logic [30:0] half;
 
   // four temporaries in distributed ram, one copy per operand
   (* ram_style = "distributed" *) logic [31:0] temps_x [4];
@@ -1070,13 +1070,15 @@ module conn_state
 
   // event operands
   logic event_fin, has_length;
+  logic [15:0] event_length;
   window_t seg_window;
   logic window_over;
 
   always_comb begin
     event_fin = (kind == EV_TX) ? tx_held.fin : segment_held.fin;
-    has_length = (kind == EV_TX) ? tx_held.length != '0 :
-                 (kind == EV_SPACE) ? space_held.bytes != '0 : segment_held.payload_length != '0;
+    event_length = (kind == EV_TX) ? tx_held.length : (kind == EV_SPACE) ? space_held.bytes :
+                   segment_held.payload_length;
+    has_length = event_length != '0;
     window_over = |scaled[29:RING_BIT+1] || (scaled[RING_BIT] && |scaled[RING_BIT-1:0]);
     seg_window = window_over ? RING_BYTES : window_t'(scaled);
   end
@@ -1155,9 +1157,11 @@ module conn_state
       (y_ahead[Y_TX_SEQ] ? tx_held.seq : '0) |
       (y_ahead[Y_SEG_ACK] ? segment_held.ack : '0) |
       (y_ahead[Y_TX_ACK] ? tx_held.ack : '0) |
-      (y_ahead[Y_SEG_LEN] ? 32'(segment_held.payload_length) : '0) |
-      (y_ahead[Y_TX_LEN] ? 32'(tx_held.length) : '0) |
-      (y_ahead[Y_SPACE_LEN] ? 32'(space_held.bytes) : '0) |
+      (y_ahead[Y_LEN] ? 32'(event_length) : '0) |
+      (y_ahead[Y_NOW] ? now : '0) |
+      (y_ahead[Y_HALF] ? 32'(half) : '0) |
+      (y_ahead[Y_SHR2] ? read_data >> 2 : '0) |
+      (y_ahead[Y_SHR3] ? read_data >> 3 : '0) |
       (y_ahead[Y_WIN] ? 32'(seg_window) : '0) |
       (y_ahead[Y_MSS] ? 32'(mss) : '0) |
       (y_ahead[Y_TX_FRAME] ? 32'(tx_held.release_length) : '0) |
@@ -1180,13 +1184,8 @@ module conn_state
   end
 
   always_comb begin
-    x_value = (x_pick[X_R] ? r : '0) | (x_pick[X_TEMP] ? temp_x : '0) | (x_pick[X_NOW] ? now : '0);
-    y_value = (y_pick[Y_R] ? r : '0) |
-              (y_pick[Y_TEMP] ? temp_y : '0) |
-              (y_pick[Y_HALF] ? temp_y >> 1 : '0) |
-              (y_pick[Y_SHR2] ? r >> 2 : '0) |
-              (y_pick[Y_SHR3] ? r >> 3 : '0) |
-              y_static;
+    x_value = (x_pick[X_R] ? r : '0) | (x_pick[X_TEMP] ? temp_x : '0);
+    y_value = (y_pick[Y_R] ? r : '0) | (y_pick[Y_TEMP] ? temp_y : '0) | y_static;
     invert = invert_fixed || absolute && pair_negative[P_DELTA];
     carry = carry_fixed || carry_fin && event_fin || absolute && pair_negative[P_DELTA];
     {sum, carry_unused} = {x_value, 1'b1} + {invert ? ~y_value : y_value, carry};
@@ -1871,6 +1870,11 @@ module conn_state
       temps_x[u.temp] <= sum;
       temps_y[u.temp] <= sum;
     end
+
+  // half of temporary 1, the flight whenever a program halves it
+  always_ff @(posedge clk)
+    if (active && u.ld && enable && u.temp == 2'd1)
+      half <= sum[31:1];
 
   always_ff @(posedge clk) begin
     r <= read_data;

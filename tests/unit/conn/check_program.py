@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 """Check the program table of conn_state on every path: a field written by one
 instruction is not the operand of the next two, and the first instruction after
-an entry or a taken branch uses neither the RAM operand nor a held operand."""
+an entry or a taken branch uses neither the RAM operand nor a held operand.
+Only the conn and control sequence latches may take a condition, because every
+other latch is enabled by its select alone."""
 import re
 import sys
 
@@ -19,7 +21,7 @@ if len(prog) < 100:
     print("no program table found")
     sys.exit(1)
 # operands selected a cycle ahead, from the next word's select
-STATIC = {'Y_SEG_SEQ', 'Y_TX_SEQ', 'Y_SEG_ACK', 'Y_TX_ACK', 'Y_SEG_LEN', 'Y_TX_LEN', 'Y_SPACE_LEN', 'Y_WIN',
+STATIC = {'Y_SEG_SEQ', 'Y_TX_SEQ', 'Y_SEG_ACK', 'Y_TX_ACK', 'Y_LEN', 'Y_NOW', 'Y_HALF', 'Y_SHR2', 'Y_SHR3', 'Y_WIN',
           'Y_MSS', 'Y_TX_FRAME', 'Y_GRANT_FRAME', 'Y_CANCEL_FRAME', 'Y_PDU', 'Y_RING', 'Y_FFFF', 'Y_RTO_INIT',
           'Y_RTO_MIN', 'Y_RTO_MAX', 'Y_RCV_INIT', 'Y_IP', 'Y_PORT_MAC', 'Y_MAC_LO', 'Y_MSS_RAW',
           'Y_MSS_DEFAULT', 'Y_MSS_LOCAL', 'Y_MSS_BIG'}
@@ -68,6 +70,9 @@ def step(addr, recent, fresh, after_jump, trail):
             step(t, new_recent, False, False, trail + [addr])
 for e in entries:
     step(pc[e], ('', ''), True, True, [])
+for addr, f in sorted(prog.items()):
+    if f.get('l') not in (None, 'L_NONE', 'L_CONN', 'L_CSEQ') and f.get('c', 'G_TRUE') != 'G_TRUE':
+        errors.append(f"{addr}: latch {f['l']} under condition {f['c']}")
 for e in sorted(set(errors)):
     print(e)
 print(f"{len(prog)} instructions, {len(set(errors))} problems")
