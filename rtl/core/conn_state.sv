@@ -224,8 +224,11 @@ module conn_state
 
   // tick and counters
   logic [19:0] tick_count;
-  logic [31:0] now;
-  logic tick;
+  logic [31:0] now, now_next;
+  logic tick, tick_due;
+
+  assign tick_due = tick_count + 20'd1 >= config_in.tick_cycles;
+  assign now_next = tick_due ? now + 32'd1 : now;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -233,14 +236,9 @@ module conn_state
       now <= '0;
       tick <= 1'b0;
     end else begin
-      tick <= 1'b0;
-      if (tick_count + 20'd1 >= config_in.tick_cycles) begin
-        tick_count <= '0;
-        now <= now + 32'd1;
-        tick <= 1'b1;
-      end else begin
-        tick_count <= tick_count + 20'd1;
-      end
+      tick <= tick_due;
+      tick_count <= tick_due ? '0 : tick_count + 20'd1;
+      now <= now_next;
     end
   end
 
@@ -1147,45 +1145,95 @@ module conn_state
   // operands that hold still during an event are selected a cycle ahead, with
   // the select of the next word. The first word after an entry or a taken
   // branch gets the wrong one, so it must not use them.
+  // Every held operand has its own register, which its synchronous reset
+  // clears unless the next word selects it. The select then costs no logic
+  // and y_static is a plain or of them. A held operand is sampled two cycles
+  // before its use, so mss and half must have been loaded three instructions
+  // ahead, and the tick count is sampled as it will be one cycle later.
+  localparam int HELD = 19;
+  localparam y_t HELD_CODES [HELD] = '{Y_SEG_SEQ, Y_TX_SEQ, Y_SEG_ACK, Y_TX_ACK, Y_LEN, Y_NOW, Y_HALF, Y_MSS,
+                                       Y_TX_FRAME, Y_GRANT_FRAME, Y_CANCEL_FRAME, Y_RTO_INIT, Y_RTO_MIN,
+                                       Y_RTO_MAX, Y_RCV_INIT, Y_IP, Y_PORT_MAC, Y_MAC_LO, Y_MSS_RAW};
+
+  function automatic logic [31:0] held_value(y_t select);
+    case (select)
+      Y_SEG_SEQ: return segment_held.seq;
+      Y_TX_SEQ: return tx_held.seq;
+      Y_SEG_ACK: return segment_held.ack;
+      Y_TX_ACK: return tx_held.ack;
+      Y_LEN: return 32'(event_length);
+      Y_NOW: return now_next;
+      Y_HALF: return 32'(half);
+      Y_MSS: return 32'(mss);
+      Y_TX_FRAME: return 32'(tx_held.release_length);
+      Y_GRANT_FRAME: return 32'(grant_held.length);
+      Y_CANCEL_FRAME: return 32'(cancel_held.length);
+      Y_RTO_INIT: return 32'(config_in.rto_init);
+      Y_RTO_MIN: return 32'(config_in.rto_min);
+      Y_RTO_MAX: return 32'(config_in.rto_max);
+      Y_RCV_INIT: return 32'(config_in.rcv_window_init);
+      Y_IP: return segment_held.remote_ip;
+      Y_PORT_MAC: return {segment_held.remote_port, segment_held.remote_mac[47:32]};
+      Y_MAC_LO: return segment_held.remote_mac[31:0];
+      Y_MSS_RAW: return 32'(segment_held.mss);
+      default: return '0;
+    endcase
+  endfunction
+
+  logic [HELD-1:0][31:0] held;
+  logic [31:0] held_any;
+
+  always_ff @(posedge clk)
+    for (int k = 0; k < HELD; k++)
+      if (rst || !active || fetched.y_next != HELD_CODES[k])
+        held[k] <= '0;
+      else
+        held[k] <= held_value(HELD_CODES[k]);
+
+  always_comb begin
+    held_any = '0;
+    for (int k = 0; k < HELD; k++)
+      held_any = held_any | held[k];
+  end
+
+  // the window and the constants are selected a cycle ahead
   always_ff @(posedge clk) begin
     if (rst || !active)
       y_ahead <= '0;
     else
       y_ahead <= 32'(1) << fetched.y_next;
-    y_static <=
-      (y_ahead[Y_SEG_SEQ] ? segment_held.seq : '0) |
-      (y_ahead[Y_TX_SEQ] ? tx_held.seq : '0) |
-      (y_ahead[Y_SEG_ACK] ? segment_held.ack : '0) |
-      (y_ahead[Y_TX_ACK] ? tx_held.ack : '0) |
-      (y_ahead[Y_LEN] ? 32'(event_length) : '0) |
-      (y_ahead[Y_NOW] ? now : '0) |
-      (y_ahead[Y_HALF] ? 32'(half) : '0) |
-      (y_ahead[Y_SHR2] ? read_data >> 2 : '0) |
-      (y_ahead[Y_SHR3] ? read_data >> 3 : '0) |
+    y_static <= held_any |
       (y_ahead[Y_WIN] ? 32'(seg_window) : '0) |
-      (y_ahead[Y_MSS] ? 32'(mss) : '0) |
-      (y_ahead[Y_TX_FRAME] ? 32'(tx_held.release_length) : '0) |
-      (y_ahead[Y_GRANT_FRAME] ? 32'(grant_held.length) : '0) |
-      (y_ahead[Y_CANCEL_FRAME] ? 32'(cancel_held.length) : '0) |
       (y_ahead[Y_PDU] ? 32'(PDU_OVERHEAD) : '0) |
       (y_ahead[Y_RING] ? 32'(RING_BYTES) : '0) |
       (y_ahead[Y_FFFF] ? 32'h0000_FFFF : '0) |
-      (y_ahead[Y_RTO_INIT] ? 32'(config_in.rto_init) : '0) |
-      (y_ahead[Y_RTO_MIN] ? 32'(config_in.rto_min) : '0) |
-      (y_ahead[Y_RTO_MAX] ? 32'(config_in.rto_max) : '0) |
-      (y_ahead[Y_RCV_INIT] ? 32'(config_in.rcv_window_init) : '0) |
-      (y_ahead[Y_IP] ? segment_held.remote_ip : '0) |
-      (y_ahead[Y_PORT_MAC] ? {segment_held.remote_port, segment_held.remote_mac[47:32]} : '0) |
-      (y_ahead[Y_MAC_LO] ? segment_held.remote_mac[31:0] : '0) |
-      (y_ahead[Y_MSS_RAW] ? 32'(segment_held.mss) : '0) |
       (y_ahead[Y_MSS_DEFAULT] ? 32'(MSS_DEFAULT) : '0) |
       (y_ahead[Y_MSS_LOCAL] ? 32'(MSS_LOCAL) : '0) |
       (y_ahead[Y_MSS_BIG] ? 32'd1096 : '0);
   end
 
+  // the ram operand and its shifts, cleared the same way, with the select of
+  // the word itself
+  logic [31:0] r_y, r_shift2, r_shift3;
+
+  always_ff @(posedge clk) begin
+    if (rst || !active || fetched.y != Y_R)
+      r_y <= '0;
+    else
+      r_y <= read_data;
+    if (rst || !active || fetched.y != Y_SHR2)
+      r_shift2 <= '0;
+    else
+      r_shift2 <= read_data >> 2;
+    if (rst || !active || fetched.y != Y_SHR3)
+      r_shift3 <= '0;
+    else
+      r_shift3 <= read_data >> 3;
+  end
+
   always_comb begin
     x_value = (x_pick[X_R] ? r : '0) | (x_pick[X_TEMP] ? temp_x : '0);
-    y_value = (y_pick[Y_R] ? r : '0) | (y_pick[Y_TEMP] ? temp_y : '0) | y_static;
+    y_value = r_y | r_shift2 | r_shift3 | (y_pick[Y_TEMP] ? temp_y : '0) | y_static;
     invert = invert_fixed || absolute && pair_negative[P_DELTA];
     carry = carry_fixed || carry_fin && event_fin || absolute && pair_negative[P_DELTA];
     {sum, carry_unused} = {x_value, 1'b1} + {invert ? ~y_value : y_value, carry};

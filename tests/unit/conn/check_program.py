@@ -3,7 +3,9 @@
 instruction is not the operand of the next two, and the first instruction after
 an entry or a taken branch uses neither the RAM operand nor a held operand.
 Only the conn and control sequence latches may take a condition, because every
-other latch is enabled by its select alone."""
+other latch is enabled by its select alone. Held operands are sampled two
+cycles before use, so mss and half are loaded at least three instructions before
+an instruction that reads them."""
 import re
 import sys
 
@@ -21,14 +23,27 @@ if len(prog) < 100:
     print("no program table found")
     sys.exit(1)
 # operands selected a cycle ahead, from the next word's select
-STATIC = {'Y_SEG_SEQ', 'Y_TX_SEQ', 'Y_SEG_ACK', 'Y_TX_ACK', 'Y_LEN', 'Y_NOW', 'Y_HALF', 'Y_SHR2', 'Y_SHR3', 'Y_WIN',
+STATIC = {'Y_SEG_SEQ', 'Y_TX_SEQ', 'Y_SEG_ACK', 'Y_TX_ACK', 'Y_LEN', 'Y_NOW', 'Y_HALF', 'Y_WIN',
           'Y_MSS', 'Y_TX_FRAME', 'Y_GRANT_FRAME', 'Y_CANCEL_FRAME', 'Y_PDU', 'Y_RING', 'Y_FFFF', 'Y_RTO_INIT',
           'Y_RTO_MIN', 'Y_RTO_MAX', 'Y_RCV_INIT', 'Y_IP', 'Y_PORT_MAC', 'Y_MAC_LO', 'Y_MSS_RAW',
           'Y_MSS_DEFAULT', 'Y_MSS_LOCAL', 'Y_MSS_BIG'}
 entries = ['INIT', 'REQUEST', 'QUERY', 'GRANT', 'CANCEL', 'SPACE', 'TIMER', 'SYN', 'SEGMENT', 'TX']
 errors = []
 seen = set()
-# state: (address, recent writes (last two), fresh) where fresh means the
+# marks of one instruction: the field it writes, and mss or half when it loads
+# them
+def marks(f):
+    m = set()
+    if f.get('wr') == '1':
+        m.add(f.get('wf'))
+    if f.get('l') == 'L_MSS':
+        m.add('mss')
+    if f.get('ld') == '1' and f.get('temp') == '1':
+        m.add('half')
+    return frozenset(m)
+def near(name, recent):
+    return any(name in e for e in recent)
+# state: (address, marks of the last two instructions, fresh) where fresh means the
 # operand register holds a read for some other address
 def step(addr, recent, fresh, after_jump, trail):
     key = (addr, recent, fresh, after_jump)
@@ -42,10 +57,12 @@ def step(addr, recent, fresh, after_jump, trail):
     if uses_r(f):
         if fresh:
             errors.append(f"{addr}: operand used right after an entry or a jump ({' '.join(map(str, trail[-4:]))})")
-        if a in recent:
+        if near(a, recent):
             errors.append(f"{addr}: operand {a} written less than three instructions before ({' '.join(map(str, trail[-4:]))})")
-    w = (f.get('wf'),) if f.get('wr') == '1' else ()
-    new_recent = (tuple(recent[-1:]) + w)[-2:] if w else (tuple(recent[-1:]) + ('',))[-2:]
+    for name, y in (('mss', 'Y_MSS'), ('half', 'Y_HALF')):
+        if f.get('y') == y and near(name, recent):
+            errors.append(f"{addr}: {y} less than three instructions after its load ({' '.join(map(str, trail[-4:]))})")
+    new_recent = (tuple(recent[-1:]) + (marks(f),))[-2:]
     if f.get('done') == '1' and f.get('jc') == 'B_TRUE':
         return
     targets = []
@@ -60,16 +77,15 @@ def step(addr, recent, fresh, after_jump, trail):
         t = pc[f['target'].replace('PC_', '')]
         # the delay slot executes, then the target
         ds = prog.get(addr + 1, {})
-        if uses_r(ds) and ds.get('a') in new_recent:
+        if uses_r(ds) and near(ds.get('a'), new_recent):
             errors.append(f"{addr + 1}: delay-slot operand {ds.get('a')} written too recently")
-        dw = (ds.get('wf'),) if ds.get('wr') == '1' else ('',)
-        r2 = (tuple(new_recent[-1:]) + dw)[-2:]
+        r2 = (tuple(new_recent[-1:]) + (marks(ds),))[-2:]
         step(t, r2, True, True, trail + [addr, addr + 1])
     for t, _ in targets:
         if jc != 'B_FALSE' and jc != 'B_TRUE' or jc == 'B_FALSE':
             step(t, new_recent, False, False, trail + [addr])
 for e in entries:
-    step(pc[e], ('', ''), True, True, [])
+    step(pc[e], (frozenset(), frozenset()), True, True, [])
 for addr, f in sorted(prog.items()):
     if f.get('l') not in (None, 'L_NONE', 'L_CONN', 'L_CSEQ') and f.get('c', 'G_TRUE') != 'G_TRUE':
         errors.append(f"{addr}: latch {f['l']} under condition {f['c']}")
