@@ -1076,10 +1076,14 @@ module conn_state
     event_fin = (kind == EV_TX) ? tx_held.fin : segment_held.fin;
     event_length = (kind == EV_TX) ? tx_held.length : (kind == EV_SPACE) ? space_held.bytes :
                    segment_held.payload_length;
-    has_length = event_length != '0;
     window_over = |scaled[29:RING_BIT+1] || (scaled[RING_BIT] && |scaled[RING_BIT-1:0]);
     seg_window = window_over ? RING_BYTES : window_t'(scaled);
   end
+
+  // has_length is registered, so it follows the kind a cycle late. Every
+  // decision that reads it reads the flag word too, which is latched later.
+  always_ff @(posedge clk)
+    has_length <= event_length != '0;
 
   // the window scale is applied one bit a cycle from the pick on, and is
   // complete before the programs use it
@@ -1987,7 +1991,9 @@ module conn_state
       short_closing <= |(pick_onehot & ANSWERED) && (control_full || closed_full || remove_full);
       short_window <= |(pick_onehot & ANSWERED) && window_full;
       no_tcb <= pick_onehot[SRC_SEGMENT] && !segment_held.lookup_hit && free_empty;
-    end else if (active && enable && u.l == L_CONN) begin
+    end else if (latch_pick[L_CONN] && !no_tcb) begin
+      // the one word that latches conn is gated by G_HAVE_TCB, which is
+      // applied here from no_tcb to keep the gate select off this path
       conn <= local_t'(r[INDEX_BITS-1:0]);
     end
   end

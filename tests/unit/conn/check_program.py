@@ -2,8 +2,9 @@
 """Check the program table of conn_state on every path: a field written by one
 instruction is not the operand of the next two, and the first instruction after
 an entry or a taken branch uses neither the RAM operand nor a held operand.
-Only the conn and control sequence latches may take a condition, because every
-other latch is enabled by its select alone. Held operands are sampled two
+Only the control sequence latch takes any condition, and the conn latch takes
+G_HAVE_TCB, because the unit applies that one itself and enables every other
+latch by its select alone. Held operands are sampled two
 cycles before use, so mss and half are loaded at least three instructions before
 an instruction that reads them."""
 import re
@@ -87,8 +88,9 @@ def step(addr, recent, fresh, after_jump, trail):
 for e in entries:
     step(pc[e], (frozenset(), frozenset()), True, True, [])
 for addr, f in sorted(prog.items()):
-    if f.get('l') not in (None, 'L_NONE', 'L_CONN', 'L_CSEQ') and f.get('c', 'G_TRUE') != 'G_TRUE':
-        errors.append(f"{addr}: latch {f['l']} under condition {f['c']}")
+    wanted = {'L_CONN': 'G_HAVE_TCB'}.get(f.get('l'), 'G_TRUE')
+    if f.get('l') not in (None, 'L_NONE', 'L_CSEQ') and f.get('c', 'G_TRUE') != wanted:
+        errors.append(f"{addr}: latch {f['l']} under condition {f.get('c', 'G_TRUE')}")
 for e in sorted(set(errors)):
     print(e)
 print(f"{len(prog)} instructions, {len(set(errors))} problems")
