@@ -224,11 +224,10 @@ module conn_state
 
   // tick and counters
   logic [19:0] tick_count;
-  logic [31:0] now, now_next;
+  logic [31:0] now;
   logic tick, tick_due;
 
   assign tick_due = tick_count + 20'd1 >= config_in.tick_cycles;
-  assign now_next = tick_due ? now + 32'd1 : now;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -238,7 +237,8 @@ module conn_state
     end else begin
       tick <= tick_due;
       tick_count <= tick_due ? '0 : tick_count + 20'd1;
-      now <= now_next;
+      if (tick_due)
+        now <= now + 32'd1;
     end
   end
 
@@ -1153,7 +1153,8 @@ module conn_state
   // clears unless the next word selects it. The select then costs no logic
   // and y_static is a plain or of them. A held operand is sampled two cycles
   // before its use, so mss and half must have been loaded three instructions
-  // ahead, and the tick count is sampled as it will be one cycle later.
+  // ahead. The tick count may then be a tick behind, as if the word had run a
+  // cycle earlier.
   localparam int HELD = 19;
   localparam y_t HELD_CODES [HELD] = '{Y_SEG_SEQ, Y_TX_SEQ, Y_SEG_ACK, Y_TX_ACK, Y_LEN, Y_NOW, Y_HALF, Y_MSS,
                                        Y_TX_FRAME, Y_GRANT_FRAME, Y_CANCEL_FRAME, Y_RTO_INIT, Y_RTO_MIN,
@@ -1166,7 +1167,7 @@ module conn_state
       Y_SEG_ACK: return segment_held.ack;
       Y_TX_ACK: return tx_held.ack;
       Y_LEN: return 32'(event_length);
-      Y_NOW: return now_next;
+      Y_NOW: return now;
       Y_HALF: return 32'(half);
       Y_MSS: return 32'(mss);
       Y_TX_FRAME: return 32'(tx_held.release_length);
