@@ -1150,15 +1150,14 @@ module conn_state
   // the select of the next word. The first word after an entry or a taken
   // branch gets the wrong one, so it must not use them.
   // Every held operand has its own register, which its synchronous reset
-  // clears unless the next word selects it. The select then costs no logic
-  // and y_static is a plain or of them. A held operand is sampled two cycles
-  // before its use, so mss and half must have been loaded three instructions
-  // ahead. The tick count may then be a tick behind, as if the word had run a
-  // cycle earlier.
-  localparam int HELD = 19;
-  localparam y_t HELD_CODES [HELD] = '{Y_SEG_SEQ, Y_TX_SEQ, Y_SEG_ACK, Y_TX_ACK, Y_LEN, Y_NOW, Y_HALF, Y_MSS,
-                                       Y_TX_FRAME, Y_GRANT_FRAME, Y_CANCEL_FRAME, Y_RTO_INIT, Y_RTO_MIN,
-                                       Y_RTO_MAX, Y_RCV_INIT, Y_IP, Y_PORT_MAC, Y_MAC_LO, Y_MSS_RAW};
+  // clears unless the next word selects it, so that the select costs no
+  // logic and y_static is a plain or of them. The reset comes straight from
+  // the one-hot select register, to keep the microprogram decode off it.
+  localparam int HELD = 26;
+  localparam y_t HELD_CODES [HELD] = '{Y_SEG_SEQ, Y_TX_SEQ, Y_SEG_ACK, Y_TX_ACK, Y_LEN, Y_NOW, Y_HALF, Y_WIN,
+                                       Y_MSS, Y_TX_FRAME, Y_GRANT_FRAME, Y_CANCEL_FRAME, Y_PDU, Y_RING, Y_FFFF,
+                                       Y_RTO_INIT, Y_RTO_MIN, Y_RTO_MAX, Y_RCV_INIT, Y_IP, Y_PORT_MAC, Y_MAC_LO,
+                                       Y_MSS_RAW, Y_MSS_DEFAULT, Y_MSS_LOCAL, Y_MSS_BIG};
 
   function automatic logic [31:0] held_value(y_t select);
     case (select)
@@ -1169,10 +1168,14 @@ module conn_state
       Y_LEN: return 32'(event_length);
       Y_NOW: return now;
       Y_HALF: return 32'(half);
+      Y_WIN: return 32'(seg_window);
       Y_MSS: return 32'(mss);
       Y_TX_FRAME: return 32'(tx_held.release_length);
       Y_GRANT_FRAME: return 32'(grant_held.length);
       Y_CANCEL_FRAME: return 32'(cancel_held.length);
+      Y_PDU: return 32'(PDU_OVERHEAD);
+      Y_RING: return 32'(RING_BYTES);
+      Y_FFFF: return 32'h0000_FFFF;
       Y_RTO_INIT: return 32'(config_in.rto_init);
       Y_RTO_MIN: return 32'(config_in.rto_min);
       Y_RTO_MAX: return 32'(config_in.rto_max);
@@ -1181,40 +1184,31 @@ module conn_state
       Y_PORT_MAC: return {segment_held.remote_port, segment_held.remote_mac[47:32]};
       Y_MAC_LO: return segment_held.remote_mac[31:0];
       Y_MSS_RAW: return 32'(segment_held.mss);
+      Y_MSS_DEFAULT: return 32'(MSS_DEFAULT);
+      Y_MSS_LOCAL: return 32'(MSS_LOCAL);
+      Y_MSS_BIG: return 32'd1096;
       default: return '0;
     endcase
   endfunction
 
   logic [HELD-1:0][31:0] held;
-  logic [31:0] held_any;
 
-  always_ff @(posedge clk)
-    for (int k = 0; k < HELD; k++)
-      if (rst || !active || fetched.y_next != HELD_CODES[k])
-        held[k] <= '0;
-      else
-        held[k] <= held_value(HELD_CODES[k]);
-
-  always_comb begin
-    held_any = '0;
-    for (int k = 0; k < HELD; k++)
-      held_any = held_any | held[k];
-  end
-
-  // the window and the constants are selected a cycle ahead
   always_ff @(posedge clk) begin
     if (rst || !active)
       y_ahead <= '0;
     else
       y_ahead <= 32'(1) << fetched.y_next;
-    y_static <= held_any |
-      (y_ahead[Y_WIN] ? 32'(seg_window) : '0) |
-      (y_ahead[Y_PDU] ? 32'(PDU_OVERHEAD) : '0) |
-      (y_ahead[Y_RING] ? 32'(RING_BYTES) : '0) |
-      (y_ahead[Y_FFFF] ? 32'h0000_FFFF : '0) |
-      (y_ahead[Y_MSS_DEFAULT] ? 32'(MSS_DEFAULT) : '0) |
-      (y_ahead[Y_MSS_LOCAL] ? 32'(MSS_LOCAL) : '0) |
-      (y_ahead[Y_MSS_BIG] ? 32'd1096 : '0);
+    for (int k = 0; k < HELD; k++)
+      if (!y_ahead[HELD_CODES[k]])
+        held[k] <= '0;
+      else
+        held[k] <= held_value(HELD_CODES[k]);
+  end
+
+  always_comb begin
+    y_static = '0;
+    for (int k = 0; k < HELD; k++)
+      y_static = y_static | held[k];
   end
 
   // the ram operand and its shifts, cleared the same way, with the select of

@@ -4,9 +4,8 @@ instruction is not the operand of the next two, and the first instruction after
 an entry or a taken branch uses neither the RAM operand nor a held operand.
 Only the control sequence latch takes any condition, and the conn latch takes
 G_HAVE_TCB, because the unit applies that one itself and enables every other
-latch by its select alone. Held operands are sampled two
-cycles before use, so mss and half are loaded at least three instructions before
-an instruction that reads them."""
+latch by its select alone. Held operands are sampled a cycle before use, so the
+instruction before one that reads mss or half does not load it."""
 import re
 import sys
 
@@ -61,8 +60,8 @@ def step(addr, recent, fresh, after_jump, trail):
         if near(a, recent):
             errors.append(f"{addr}: operand {a} written less than three instructions before ({' '.join(map(str, trail[-4:]))})")
     for name, y in (('mss', 'Y_MSS'), ('half', 'Y_HALF')):
-        if f.get('y') == y and near(name, recent):
-            errors.append(f"{addr}: {y} less than three instructions after its load ({' '.join(map(str, trail[-4:]))})")
+        if f.get('y') == y and near(name, recent[-1:]):
+            errors.append(f"{addr}: {y} right after its load ({' '.join(map(str, trail[-4:]))})")
     new_recent = (tuple(recent[-1:]) + (marks(f),))[-2:]
     if f.get('done') == '1' and f.get('jc') == 'B_TRUE':
         return
