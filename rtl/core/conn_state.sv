@@ -162,7 +162,8 @@ module conn_state
   } x_t;
 
   typedef enum logic [4:0] {
-    Y_ZERO, Y_R, Y_TEMP, Y_SEG_SEQ, Y_TX_SEQ, Y_SEG_ACK, Y_TX_ACK, Y_LEN, Y_NOW, Y_WIN, Y_MSS, Y_TX_FRAME, Y_GRANT_FRAME, Y_CANCEL_FRAME, Y_PDU, Y_RING, Y_FFFF,
+    Y_ZERO, Y_R, Y_TEMP, Y_SEG_SEQ, Y_TX_SEQ, Y_SEG_ACK, Y_TX_ACK, Y_LEN, Y_NOW, Y_WIN, Y_MSS,
+    Y_TX_FRAME, Y_GRANT_FRAME, Y_CANCEL_FRAME, Y_PDU, Y_RING, Y_FFFF,
     Y_RTO_INIT, Y_RTO_MIN, Y_RTO_MAX, Y_RCV_INIT, Y_IP, Y_PORT_MAC, Y_MAC_LO, Y_HALF, Y_SHR2,
     Y_SHR3, Y_MSS_RAW, Y_MSS_DEFAULT, Y_MSS_LOCAL, Y_MSS_BIG
   } y_t;
@@ -483,10 +484,9 @@ module conn_state
 
   // life of each number, flipped when capsule_queue releases it. The verdict
   // and the closed report carry it, so that capsule_queue can drop payload
-  // and reports of a life that it has already ended.
-  // The bits are kept four to a word in distributed ram, one copy read at
-  // the released number and one at the event's. The init sweep clears every
-  // word before any input is ready, which stands in for a reset.
+  // and reports of a life that it has already ended. The bits sit four to a
+  // word in distributed ram, one copy read at the released number and one at
+  // the event's, and the init sweep clears them in place of a reset.
   localparam int LIFE_WORDS = N / 4;
 
   (* ram_style = "distributed" *) logic [3:0] life_flip [LIFE_WORDS];
@@ -1148,11 +1148,9 @@ module conn_state
 
   // operands that hold still during an event are selected a cycle ahead, with
   // the select of the next word. The first word after an entry or a taken
-  // branch gets the wrong one, so it must not use them.
-  // Every held operand has its own register, which its synchronous reset
-  // clears unless the next word selects it, so that the select costs no
-  // logic and y_static is a plain or of them. The reset comes straight from
-  // the one-hot select register, to keep the microprogram decode off it.
+  // branch gets the wrong one, so it must not use them. Each has a register
+  // of its own that its synchronous reset clears unless selected, so the
+  // select costs no lut and y_static is a plain or.
   localparam int HELD = 26;
   localparam y_t HELD_CODES [HELD] = '{Y_SEG_SEQ, Y_TX_SEQ, Y_SEG_ACK, Y_TX_ACK, Y_LEN, Y_NOW, Y_HALF, Y_WIN,
                                        Y_MSS, Y_TX_FRAME, Y_GRANT_FRAME, Y_CANCEL_FRAME, Y_PDU, Y_RING, Y_FFFF,
@@ -1211,8 +1209,8 @@ module conn_state
       y_static = y_static | held[k];
   end
 
-  // the ram operand and its shifts, cleared the same way, with the select of
-  // the word itself
+  // the ram operand and its shifts, cleared the same way by the word's own
+  // select
   logic [31:0] r_y, r_shift2, r_shift3;
 
   always_ff @(posedge clk) begin
@@ -1918,7 +1916,7 @@ module conn_state
       temps_y[u.temp] <= sum;
     end
 
-  // half of temporary 1, the flight whenever a program halves it
+  // half of temporary 1, which holds the flight wherever a program halves it
   always_ff @(posedge clk)
     if (active && u.ld && enable && u.temp == 2'd1)
       half <= sum[31:1];
