@@ -94,7 +94,12 @@ Engine
    * - operand register R
      - the RAM word read two instructions earlier
    * - temporaries
-     - four words in distributed RAM, one copy for each operand
+     - four words in distributed RAM, one copy for each operand, and half
+       of temporary 1 in a register that loads with it
+   * - held operands
+     - one register for each operand of the event, the tick count, half of
+       temporary 1, each register value and each constant, cleared by its
+       synchronous reset unless the next instruction selects it
    * - adder
      - X + Y or X - Y with a carry in, one per cycle, into the result
        register S
@@ -105,22 +110,32 @@ Engine
        written back once
 
 Each instruction names the field that it reads (the RAM read leaves two
-cycles ahead of use), the X operand (zero, R, a temporary or the tick
-count), the Y operand (R, a temporary, a right shift of either, an operand
-of the event, a register value or a constant), the operation, a temporary
-to load, a field to write with S, a latch, a condition and a branch. The
-condition gates the loads, the write and the latch of the instruction.
-Programs branch with one delay slot: the instruction after a taken branch
-still executes.
+cycles ahead of use), the X operand (zero, R or a temporary), the Y operand
+(R, R shifted right by two or three bits, a temporary or a held operand),
+the operation, a temporary to load, a field to write with S, a latch, a
+condition and a branch. The condition gates the loads and the write of the
+instruction and the latch of the control sequence number. Every other latch
+and every comparison pair takes no condition. Programs branch with one delay
+slot: the instruction after a taken branch still executes.
+
+The Y operand is an OR of registers, so that no select of it costs logic.
+A held operand is selected with the operand field of the next instruction,
+which every microprogram word carries, and its register is cleared by its
+synchronous reset when it is not selected. R and its two shifts are
+selected the same way with the instruction's own field, from the RAM word
+as it is registered into R.
 
 Decisions are made by logic that reads the flag word, the latched
-comparison pairs and the event's flags, and they are registered. A decision
+comparison pairs and the event's flags, and they are registered. The test
+whether the event has a length is registered as well, so it follows the
+event a cycle after the pick, before any decision that reads it can steer
+an instruction (every such decision also reads the flag word). A decision
 that depends on a comparison latched by instruction *k* can steer
 instruction *k* + 2 at the earliest. The sign and zero of S and the state
 compares of the flag word are not registered, so an instruction can load a
 temporary on the sign of the previous result.
 
-A program must keep three rules, which tests/unit/conn/check_program.py
+A program must keep these rules, which tests/unit/conn/check_program.py
 checks on every path of the program table:
 
 - A field written by instruction *k* is an operand of instruction *k* + 3
@@ -130,9 +145,17 @@ checks on every path of the program table:
 - The first instruction after a pick or a taken branch does not use R,
   because the read for it left for the instruction that would have followed
   in sequence.
-- The same instruction does not use an operand that the unit selects a
-  cycle ahead (an event operand, a register value or a constant), because
-  that selection also follows the sequence.
+- The same instruction does not use a held operand, because that selection
+  also follows the sequence. The held operand of the word after the delay
+  slot reaches the branch target instead, so the target's result is not
+  used unless the target ends the event.
+- The instruction right before one that reads the MSS or half of
+  temporary 1 does not load it, because a held operand is sampled in the
+  cycle before its use.
+- Only the latch of the control sequence number takes a condition, except
+  that the latch of the event's TCB number takes ``G_HAVE_TCB``, which the
+  unit applies itself from the empty free list. This keeps the condition
+  select out of the latch enables.
 
 Programs
 --------
@@ -399,15 +422,20 @@ Work that ``conn_state`` accepted before an abort can still reach
 abort that ``conn_state`` made itself may wait in the closed FIFO while a
 Close item or a termination makes ``capsule_queue`` abort the same
 connection, and payload or a FIN report may still be on its way from
-``rx_parser``. Every TCB therefore has a life bit, kept in a flip-flop apart
-from the TCB RAM, which is flipped when ``reuse`` is taken and which starts
-at 0 after a reset. Verdicts and closed reports carry the bit of their TCB,
-``rx_parser`` passes it on with the payload and the FIN report, and
-``capsule_queue``, which flips its own copy at Abort done, drops what
-carries the bit of a released life (capsule_queue chapter, Aborts). No event
-on a number pushes a verdict or a closed report in the two cycles after its
-release, because the TCB is not live then, so the bit is read from a
-register one cycle behind the flip-flops.
+``rx_parser``. Every TCB therefore has a life bit apart from the TCB RAM,
+which is flipped when ``reuse`` is taken. Verdicts and closed reports carry
+the bit of their TCB, ``rx_parser`` passes it on with the payload and the
+FIN report, and ``capsule_queue``, which flips its own copy at Abort done,
+drops what carries the bit of a released life (capsule_queue chapter,
+Aborts). No event on a number pushes a verdict or a closed report in the
+two cycles after its release, because the TCB is not live then, so the bit
+is read into a register one cycle behind the flip.
+
+The life bits are kept four to a word in two copies of a small distributed
+RAM, one read at ``reuse_conn`` for the flip and one at the event's TCB. A
+flip writes the word back into both. Distributed RAM has no reset, so the
+init sweep clears each word as it walks past, and every bit is 0 before any
+input is ready after a reset.
 
 The transmit side of a reused number is kept apart in the scheduler. The RST
 marks the scheduler's record of the connection dead, and only a SYN-ACK that
@@ -566,21 +594,27 @@ Sizes
      - 4
      - 10
    * - LUT4 / CCU2C / DPR16X4 per port (yosys ``synth_ecp5``)
-     - 1,542 / 68 / 50
-     - 1,577 / 70 / 50
+     - 1,284 / 71 / 52
+     - 1,331 / 74 / 54
    * - LUT equivalents (LUT4 + 2 CCU2C + 2 DPR16X4)
-     - 1,778
-     - 1,817
+     - 1,530
+     - 1,587
    * - LUT budget per port
      - 1,500
      - 1,500
+   * - flip-flops per port
+     - 2,015
+     - 2,023
    * - Fmax out of context, worse of seeds 1 and 2 (target 120 MHz)
-     - 126.97 MHz
-     - 123.02 MHz
+     - 132.98 MHz
+     - 126.42 MHz
 
-The figures come from the run record Out-of-context runs of conn_state and
-rx_parser.
+The figures come from ``make conn-ooc`` (yosys ``synth_ecp5 -nowidelut``
+on the unit alone, nextpnr seeds 1 and 2).
 
 The clock and the EBR budget are met in both variants. The LUT budget is
-not: the operand selects of the adder (about 30 inputs of up to 32 bits),
-the four output FIFOs and the condition selects take most of the logic.
+not, by 2 % in variant A and 6 % in variant B. Most of the LUTs are in
+the decision logic and in the OR of the Y operand, and the output FIFOs and
+the temporaries take 48 of the DPR16X4. The held operands, the selected
+copies of R and half of temporary 1 take about 580 flip-flops, which cost
+no LUTs.

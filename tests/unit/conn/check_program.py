@@ -5,7 +5,9 @@ an entry or a taken branch uses neither the RAM operand nor a held operand.
 Only the control sequence latch takes any condition, and the conn latch takes
 G_HAVE_TCB, because the unit applies that one itself and enables every other
 latch by its select alone. Held operands are sampled a cycle before use, so the
-instruction before one that reads mss or half does not load it."""
+instruction before one that reads mss or half does not load it. A held operand
+selected by the word after a delay slot reaches the branch target instead, so
+that target's result must not be used."""
 import re
 import sys
 
@@ -86,6 +88,20 @@ def step(addr, recent, fresh, after_jump, trail):
             step(t, new_recent, False, False, trail + [addr])
 for e in entries:
     step(pc[e], (frozenset(), frozenset()), True, True, [])
+# uses of the result of the instruction before
+S_LATCHES = {'L_CSEQ', 'L_OFFHI', 'L_CTX_USABLE', 'L_PAIR', 'L_CLEN'}
+S_GATES = {'G_NEG', 'G_POS', 'G_NOT_POS', 'G_NOT_NEG', 'G_ZERO', 'G_SAT16'}
+for addr, f in sorted(prog.items()):
+    jc = f.get('jc', 'B_FALSE')
+    if jc == 'B_FALSE' or f.get('done') == '1' or prog.get(addr + 2, {}).get('y') not in STATIC:
+        continue
+    t = pc[f['target'].replace('PC_', '')]
+    first, second = prog.get(t, {}), prog.get(t + 1, {})
+    if first.get('done') == '1':
+        continue
+    if first.get('ld') == '1' or first.get('l') in S_LATCHES or second.get('l') in S_LATCHES or \
+            second.get('c') in S_GATES or second.get('wr') == '1' and second.get('wsrc', 'W_S') == 'W_S':
+        errors.append(f"{t}: result used, but it carries the held operand of word {addr + 2}")
 for addr, f in sorted(prog.items()):
     wanted = {'L_CONN': 'G_HAVE_TCB'}.get(f.get('l'), 'G_TRUE')
     if f.get('l') not in (None, 'L_NONE', 'L_CSEQ') and f.get('c', 'G_TRUE') != wanted:
