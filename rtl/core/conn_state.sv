@@ -158,12 +158,12 @@ module conn_state
   } flags_t;
 
   typedef enum logic [1:0] {
-    X_ZERO, X_R, X_TEMP, X_NOW
+    X_ZERO, X_R, X_TEMP
   } x_t;
 
   typedef enum logic [4:0] {
-    Y_ZERO, Y_R, Y_TEMP, Y_SEG_SEQ, Y_TX_SEQ, Y_SEG_ACK, Y_TX_ACK, Y_SEG_LEN, Y_TX_LEN,
-    Y_SPACE_LEN, Y_WIN, Y_MSS, Y_TX_FRAME, Y_GRANT_FRAME, Y_CANCEL_FRAME, Y_PDU, Y_RING, Y_FFFF,
+    Y_ZERO, Y_R, Y_TEMP, Y_SEG_SEQ, Y_TX_SEQ, Y_SEG_ACK, Y_TX_ACK, Y_LEN, Y_NOW, Y_WIN, Y_MSS,
+    Y_TX_FRAME, Y_GRANT_FRAME, Y_CANCEL_FRAME, Y_PDU, Y_RING, Y_FFFF,
     Y_RTO_INIT, Y_RTO_MIN, Y_RTO_MAX, Y_RCV_INIT, Y_IP, Y_PORT_MAC, Y_MAC_LO, Y_HALF, Y_SHR2,
     Y_SHR3, Y_MSS_RAW, Y_MSS_DEFAULT, Y_MSS_LOCAL, Y_MSS_BIG
   } y_t;
@@ -226,7 +226,9 @@ module conn_state
   // tick and counters
   logic [19:0] tick_count;
   logic [31:0] now;
-  logic tick;
+  logic tick, tick_due;
+
+  assign tick_due = tick_count + 20'd1 >= config_in.tick_cycles;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -234,14 +236,10 @@ module conn_state
       now <= '0;
       tick <= 1'b0;
     end else begin
-      tick <= 1'b0;
-      if (tick_count + 20'd1 >= config_in.tick_cycles) begin
-        tick_count <= '0;
+      tick <= tick_due;
+      tick_count <= tick_due ? '0 : tick_count + 20'd1;
+      if (tick_due)
         now <= now + 32'd1;
-        tick <= 1'b1;
-      end else begin
-        tick_count <= tick_count + 20'd1;
-      end
     end
   end
 
@@ -486,16 +484,36 @@ module conn_state
 
   // life of each number, flipped when capsule_queue releases it. The verdict
   // and the closed report carry it, so that capsule_queue can drop payload
-  // and reports of a life that it has already ended.
-  logic [N-1:0] life;
+  // and reports of a life that it has already ended. The bits sit four to a
+  // word in distributed ram, one copy read at the released number and one at
+  // the event's, and the init sweep clears them in place of a reset.
+  localparam int LIFE_WORDS = N / 4;
+
+  (* ram_style = "distributed" *) logic [3:0] life_flip [LIFE_WORDS];
+  (* ram_style = "distributed" *) logic [3:0] life_read [LIFE_WORDS];
+  logic [INDEX_BITS-3:0] life_address;
+  logic [3:0] life_word, life_data;
+  logic life_write;
   logic event_life;
 
-  always_ff @(posedge clk) begin
-    if (rst)
-      life <= '0;
-    else if (reuse_valid && reuse_ready)
-      life[reuse_conn[INDEX_BITS-1:0]] <= !life[reuse_conn[INDEX_BITS-1:0]];
+  assign life_word = life_flip[reuse_conn[INDEX_BITS-1:2]];
+
+  always_comb begin
+    life_write = reuse_valid && reuse_ready;
+    life_address = reuse_conn[INDEX_BITS-1:2];
+    life_data = life_word ^ (4'd1 << reuse_conn[1:0]);
+    if (source_load[SRC_SCAN] && walk_kind == WALK_INIT) begin
+      life_write = 1'b1;
+      life_address = walk_index[INDEX_BITS-1:2];
+      life_data = '0;
+    end
   end
+
+  always_ff @(posedge clk)
+    if (life_write) begin
+      life_flip[life_address] <= life_data;
+      life_read[life_address] <= life_data;
+    end
 
   // output fifos
   logic control_full, window_full, closed_full, remove_full;
@@ -697,7 +715,7 @@ module conn_state
       PC_SPACE: ;
       PC_SPACE + 9'd1: begin i.a = F_FLAGS; i.l = L_FL; end
       PC_SPACE + 9'd2: begin i.a = F_MSS; i.l = L_MSS; i.jc = B_NOT_SPACE; i.target = PC_FINISH; end
-      PC_SPACE + 9'd3: begin i.a = F_RCV_WND; i.x = X_R; i.y = Y_SPACE_LEN; i.ld = 1; i.temp = 0; end
+      PC_SPACE + 9'd3: begin i.a = F_RCV_WND; i.x = X_R; i.y = Y_LEN; i.ld = 1; i.temp = 0; end
       PC_SPACE + 9'd4: begin i.y = Y_FFFF; i.ld = 1; i.temp = 0; i.c = G_SAT16; end
       PC_SPACE + 9'd5: begin i.y = Y_TEMP; i.y_temp = 0; end
       PC_SPACE + 9'd6: begin i.wr = 1; i.wf = F_RCV_WND; i.jc = B_TRUE; i.target = PC_EPILOGUE; end
@@ -761,7 +779,7 @@ module conn_state
       PC_FIRE_WRITE + 9'd22: ;
       PC_SYN: begin i.jc = B_NO_TCB; i.target = PC_FINISH; end
       PC_SYN + 9'd1: begin i.a = F_SLOT; i.c = G_HAVE_TCB; i.l = L_CONN; end
-      PC_SYN + 9'd2: begin i.x = X_NOW; i.ld = 1; i.temp = 0; end
+      PC_SYN + 9'd2: begin i.y = Y_NOW; i.ld = 1; i.temp = 0; end
       PC_SYN + 9'd3: begin i.x = X_TEMP; i.op = OP_INC; i.x_temp = 0; i.wr = 1; i.wf = F_UNA; end
       PC_SYN + 9'd4: begin i.x = X_TEMP; i.op = OP_INC; i.x_temp = 0; i.wr = 1; i.wf = F_NXT; end
       PC_SYN + 9'd5: begin i.y = Y_TEMP; i.y_temp = 0; i.wr = 1; i.wf = F_MAX; end
@@ -797,7 +815,7 @@ module conn_state
       PC_SEGMENT + 9'd3: begin i.a = F_RCV_NXT; i.x = X_R; i.y = Y_SEG_SEQ; i.op = OP_SUB; i.ld = 1; i.temp = 0; end
       PC_SEGMENT + 9'd4: begin i.y = Y_TEMP; i.op = OP_SUB; i.ld = 1; i.temp = 0; i.y_temp = 0; i.l = L_PAIR; i.pair = P_OFF; i.jc = B_NOT_SYNC; i.target = PC_FINISH; end
       PC_SEGMENT + 9'd5: begin i.a = F_RCV_WND; i.x = X_R; i.y = Y_TEMP; i.op = OP_SUB; i.y_temp = 0; i.l = L_OFFHI; end
-      PC_SEGMENT + 9'd6: begin i.a = F_RCV_WND; i.x = X_R; i.y = Y_SEG_LEN; i.op = OP_SUB; i.l = L_PAIR; i.pair = P_WGT; end
+      PC_SEGMENT + 9'd6: begin i.a = F_RCV_WND; i.x = X_R; i.y = Y_LEN; i.op = OP_SUB; i.l = L_PAIR; i.pair = P_WGT; end
       PC_SEGMENT + 9'd7: begin i.a = F_UNA; i.x = X_R; i.y = Y_SEG_ACK; i.op = OP_SUB; i.ld = 1; i.temp = 0; i.l = L_PAIR; i.pair = P_FIT; end
       PC_SEGMENT + 9'd8: begin i.a = F_MAX; i.x = X_R; i.y = Y_SEG_ACK; i.op = OP_SUB; i.ld = 1; i.temp = 1; i.l = L_PAIR; i.pair = P_UNA; end
       PC_SEGMENT + 9'd9: begin i.a = F_NXT; i.x = X_R; i.y = Y_SEG_ACK; i.op = OP_SUB; i.l = L_PAIR; i.pair = P_MAX; end
@@ -830,9 +848,9 @@ module conn_state
       PC_DISPATCH + 9'd4: begin i.jc = B_TRUE; i.target = PC_DATA; end
       PC_DISPATCH + 9'd5: ;
       PC_RTT: ;
-      PC_RTT + 9'd1: begin i.a = F_RTT_START; i.x = X_NOW; i.y = Y_R; i.op = OP_SUB; i.ld = 1; i.temp = 3; end
+      PC_RTT + 9'd1: begin i.a = F_RTT_START; i.x = X_R; i.y = Y_NOW; i.op = OP_SUB; i.ld = 1; i.temp = 3; end
       PC_RTT + 9'd2: begin i.jc = B_RTT_AGAIN; i.target = PC_RTT_AGAIN; end
-      PC_RTT + 9'd3: ;
+      PC_RTT + 9'd3: begin i.y = Y_TEMP; i.op = OP_SUB; i.ld = 1; i.temp = 3; i.y_temp = 3; end
       PC_RTT + 9'd4: begin i.x = X_TEMP; i.y = Y_TEMP; i.ld = 1; i.temp = 3; i.x_temp = 3; i.y_temp = 3; end
       PC_RTT + 9'd5: begin i.x = X_TEMP; i.y = Y_TEMP; i.ld = 1; i.temp = 3; i.x_temp = 3; i.y_temp = 3; i.wr = 1; i.wf = F_RTTVAR; end
       PC_RTT + 9'd6: begin i.x = X_TEMP; i.y = Y_TEMP; i.x_temp = 3; i.y_temp = 3; end
@@ -890,15 +908,15 @@ module conn_state
       PC_GROW + 9'd7: begin i.c = G_CW_GROW; i.wr = 1; i.wf = F_CWND; i.jc = B_TRUE; i.target = PC_DATA; end
       PC_GROW + 9'd8: ;
       PC_DATA: ;
-      PC_DATA + 9'd1: begin i.a = F_RCV_NXT; i.x = X_R; i.y = Y_SEG_LEN; i.op = OP_ADD_FIN; end
-      PC_DATA + 9'd2: begin i.a = F_RCV_WND; i.x = X_R; i.y = Y_SEG_LEN; i.op = OP_SUB; i.c = G_DATA; i.wr = 1; i.wf = F_RCV_NXT; end
+      PC_DATA + 9'd1: begin i.a = F_RCV_NXT; i.x = X_R; i.y = Y_LEN; i.op = OP_ADD_FIN; end
+      PC_DATA + 9'd2: begin i.a = F_RCV_WND; i.x = X_R; i.y = Y_LEN; i.op = OP_SUB; i.c = G_DATA; i.wr = 1; i.wf = F_RCV_NXT; end
       PC_DATA + 9'd3: begin i.c = G_DATA; i.wr = 1; i.wf = F_RCV_WND; i.jc = B_TRUE; i.target = PC_EPILOGUE; end
       PC_DATA + 9'd4: ;
       PC_RECEIVED: begin i.y = Y_TEMP; i.op = OP_SUB; i.ld = 1; i.temp = 0; i.y_temp = 0; i.l = L_PAIR; i.pair = P_OFF; end
       PC_RECEIVED + 9'd1: begin i.x = X_TEMP; i.op = OP_INC; i.x_temp = 0; end
       PC_RECEIVED + 9'd2: begin i.a = F_UNA; i.x = X_R; i.y = Y_SEG_ACK; i.op = OP_SUB; i.ld = 1; i.temp = 1; i.l = L_PAIR; i.pair = P_SYNREP; end
       PC_RECEIVED + 9'd3: begin i.x = X_TEMP; i.op = OP_INC; i.x_temp = 1; end
-      PC_RECEIVED + 9'd4: begin i.a = F_RCV_WND; i.x = X_R; i.y = Y_SEG_LEN; i.op = OP_SUB; i.l = L_PAIR; i.pair = P_SYNACK; end
+      PC_RECEIVED + 9'd4: begin i.a = F_RCV_WND; i.x = X_R; i.y = Y_LEN; i.op = OP_SUB; i.l = L_PAIR; i.pair = P_SYNACK; end
       PC_RECEIVED + 9'd5: begin i.l = L_PAIR; i.pair = P_FIT; end
       PC_RECEIVED + 9'd6: begin i.jc = B_NOT_EST; i.target = PC_EPILOGUE; end
       PC_RECEIVED + 9'd7: ;
@@ -912,7 +930,7 @@ module conn_state
       PC_RECEIVED + 9'd15: ;
       PC_TX: ;
       PC_TX + 9'd1: begin i.a = F_FLAGS; i.y = Y_TX_SEQ; i.ld = 1; i.temp = 0; i.l = L_FL; end
-      PC_TX + 9'd2: begin i.a = F_MSS; i.x = X_TEMP; i.y = Y_TX_LEN; i.op = OP_ADD_FIN; i.ld = 1; i.temp = 0; i.x_temp = 0; i.l = L_MSS; i.jc = B_NO_TX; i.target = PC_FINISH; end
+      PC_TX + 9'd2: begin i.a = F_MSS; i.x = X_TEMP; i.y = Y_LEN; i.op = OP_ADD_FIN; i.ld = 1; i.temp = 0; i.x_temp = 0; i.l = L_MSS; i.jc = B_NO_TX; i.target = PC_FINISH; end
       PC_TX + 9'd3: begin i.y = Y_TX_FRAME; i.ld = 1; i.temp = 1; end
       PC_TX + 9'd4: begin i.x = X_TEMP; i.y = Y_PDU; i.ld = 1; i.temp = 1; i.x_temp = 1; end
       PC_TX + 9'd5: begin i.a = F_NXT; i.x = X_R; i.y = Y_TEMP; i.op = OP_SUB; i.y_temp = 0; end
@@ -923,7 +941,7 @@ module conn_state
       PC_TX + 9'd10: begin i.y = Y_TEMP; i.y_temp = 0; i.l = L_PAIR; i.pair = P_TXACK; end
       PC_TX + 9'd11: begin i.y = Y_TEMP; i.y_temp = 0; i.c = G_TX_NXT; i.wr = 1; i.wf = F_NXT; end
       PC_TX + 9'd12: begin i.y = Y_TEMP; i.y_temp = 0; i.c = G_TX_MAX; i.wr = 1; i.wf = F_MAX; end
-      PC_TX + 9'd13: begin i.x = X_NOW; i.c = G_RTT_START; i.wr = 1; i.wf = F_RTT_SEQ; end
+      PC_TX + 9'd13: begin i.y = Y_NOW; i.c = G_RTT_START; i.wr = 1; i.wf = F_RTT_SEQ; end
       PC_TX + 9'd14: begin i.a = F_RTO; i.x = X_R; i.c = G_RTT_START; i.wr = 1; i.wf = F_RTT_START; end
       PC_TX + 9'd15: begin i.c = G_TX_TIMER; i.wr = 1; i.wf = F_TIMER; i.jc = B_NOT_RELEASE; i.target = PC_EPILOGUE; end
       PC_TX + 9'd16: ;
@@ -1027,6 +1045,7 @@ module conn_state
 
   // datapath
   logic [31:0] r, s, temp_x, temp_y;
+  logic [30:0] half;
 
   // four temporaries in distributed ram, one copy per operand
   (* ram_style = "distributed" *) logic [31:0] temps_x [4];
@@ -1049,16 +1068,22 @@ module conn_state
 
   // event operands
   logic event_fin, has_length;
+  logic [15:0] event_length;
   window_t seg_window;
   logic window_over;
 
   always_comb begin
     event_fin = (kind == EV_TX) ? tx_held.fin : segment_held.fin;
-    has_length = (kind == EV_TX) ? tx_held.length != '0 :
-                 (kind == EV_SPACE) ? space_held.bytes != '0 : segment_held.payload_length != '0;
+    event_length = (kind == EV_TX) ? tx_held.length : (kind == EV_SPACE) ? space_held.bytes :
+                   segment_held.payload_length;
     window_over = |scaled[29:RING_BIT+1] || (scaled[RING_BIT] && |scaled[RING_BIT-1:0]);
     seg_window = window_over ? RING_BYTES : window_t'(scaled);
   end
+
+  // has_length is registered, so it follows the kind a cycle late. Every
+  // decision that reads it reads the flag word too, which is latched later.
+  always_ff @(posedge clk)
+    has_length <= event_length != '0;
 
   // the window scale is applied one bit a cycle from the pick on, and is
   // complete before the programs use it
@@ -1096,11 +1121,7 @@ module conn_state
       carry_fin <= 1'b0;
       done_always <= 1'b0;
       done_tail <= 1'b0;
-      latch_pick <= '0;
-      pair_pick <= '0;
     end else begin
-      latch_pick <= 17'(1) << fetched.l;
-      pair_pick <= 32'(1) << fetched.pair;
       x_pick <= 4'(1) << fetched.x;
       y_pick <= 32'(1) << fetched.y;
       done_always <= fetched.done && fetched.jc == B_TRUE;
@@ -1112,51 +1133,104 @@ module conn_state
     end
   end
 
+  // latches and pairs take no condition, so their selects alone enable them.
+  // The selects are cleared at the finish as well, so that the word fetched
+  // after the last one latches nothing.
+  always_ff @(posedge clk) begin
+    if (rst || !active || finish) begin
+      latch_pick <= '0;
+      pair_pick <= '0;
+    end else begin
+      latch_pick <= 17'(1) << fetched.l;
+      pair_pick <= 32'(1) << fetched.pair;
+    end
+  end
+
   // operands that hold still during an event are selected a cycle ahead, with
   // the select of the next word. The first word after an entry or a taken
-  // branch gets the wrong one, so it must not use them.
+  // branch gets the wrong one, so it must not use them. Each has a register
+  // of its own that its synchronous reset clears unless selected, so the
+  // select costs no lut and y_static is a plain or.
+  localparam int HELD = 26;
+  localparam y_t HELD_CODES [HELD] = '{Y_SEG_SEQ, Y_TX_SEQ, Y_SEG_ACK, Y_TX_ACK, Y_LEN, Y_NOW, Y_HALF, Y_WIN,
+                                       Y_MSS, Y_TX_FRAME, Y_GRANT_FRAME, Y_CANCEL_FRAME, Y_PDU, Y_RING, Y_FFFF,
+                                       Y_RTO_INIT, Y_RTO_MIN, Y_RTO_MAX, Y_RCV_INIT, Y_IP, Y_PORT_MAC, Y_MAC_LO,
+                                       Y_MSS_RAW, Y_MSS_DEFAULT, Y_MSS_LOCAL, Y_MSS_BIG};
+
+  function automatic logic [31:0] held_value(y_t select);
+    case (select)
+      Y_SEG_SEQ: return segment_held.seq;
+      Y_TX_SEQ: return tx_held.seq;
+      Y_SEG_ACK: return segment_held.ack;
+      Y_TX_ACK: return tx_held.ack;
+      Y_LEN: return 32'(event_length);
+      Y_NOW: return now;
+      Y_HALF: return 32'(half);
+      Y_WIN: return 32'(seg_window);
+      Y_MSS: return 32'(mss);
+      Y_TX_FRAME: return 32'(tx_held.release_length);
+      Y_GRANT_FRAME: return 32'(grant_held.length);
+      Y_CANCEL_FRAME: return 32'(cancel_held.length);
+      Y_PDU: return 32'(PDU_OVERHEAD);
+      Y_RING: return 32'(RING_BYTES);
+      Y_FFFF: return 32'h0000_FFFF;
+      Y_RTO_INIT: return 32'(config_in.rto_init);
+      Y_RTO_MIN: return 32'(config_in.rto_min);
+      Y_RTO_MAX: return 32'(config_in.rto_max);
+      Y_RCV_INIT: return 32'(config_in.rcv_window_init);
+      Y_IP: return segment_held.remote_ip;
+      Y_PORT_MAC: return {segment_held.remote_port, segment_held.remote_mac[47:32]};
+      Y_MAC_LO: return segment_held.remote_mac[31:0];
+      Y_MSS_RAW: return 32'(segment_held.mss);
+      Y_MSS_DEFAULT: return 32'(MSS_DEFAULT);
+      Y_MSS_LOCAL: return 32'(MSS_LOCAL);
+      Y_MSS_BIG: return 32'd1096;
+      default: return '0;
+    endcase
+  endfunction
+
+  logic [HELD-1:0][31:0] held;
+
   always_ff @(posedge clk) begin
     if (rst || !active)
       y_ahead <= '0;
     else
       y_ahead <= 32'(1) << fetched.y_next;
-    y_static <=
-      (y_ahead[Y_SEG_SEQ] ? segment_held.seq : '0) |
-      (y_ahead[Y_TX_SEQ] ? tx_held.seq : '0) |
-      (y_ahead[Y_SEG_ACK] ? segment_held.ack : '0) |
-      (y_ahead[Y_TX_ACK] ? tx_held.ack : '0) |
-      (y_ahead[Y_SEG_LEN] ? 32'(segment_held.payload_length) : '0) |
-      (y_ahead[Y_TX_LEN] ? 32'(tx_held.length) : '0) |
-      (y_ahead[Y_SPACE_LEN] ? 32'(space_held.bytes) : '0) |
-      (y_ahead[Y_WIN] ? 32'(seg_window) : '0) |
-      (y_ahead[Y_MSS] ? 32'(mss) : '0) |
-      (y_ahead[Y_TX_FRAME] ? 32'(tx_held.release_length) : '0) |
-      (y_ahead[Y_GRANT_FRAME] ? 32'(grant_held.length) : '0) |
-      (y_ahead[Y_CANCEL_FRAME] ? 32'(cancel_held.length) : '0) |
-      (y_ahead[Y_PDU] ? 32'(PDU_OVERHEAD) : '0) |
-      (y_ahead[Y_RING] ? 32'(RING_BYTES) : '0) |
-      (y_ahead[Y_FFFF] ? 32'h0000_FFFF : '0) |
-      (y_ahead[Y_RTO_INIT] ? 32'(config_in.rto_init) : '0) |
-      (y_ahead[Y_RTO_MIN] ? 32'(config_in.rto_min) : '0) |
-      (y_ahead[Y_RTO_MAX] ? 32'(config_in.rto_max) : '0) |
-      (y_ahead[Y_RCV_INIT] ? 32'(config_in.rcv_window_init) : '0) |
-      (y_ahead[Y_IP] ? segment_held.remote_ip : '0) |
-      (y_ahead[Y_PORT_MAC] ? {segment_held.remote_port, segment_held.remote_mac[47:32]} : '0) |
-      (y_ahead[Y_MAC_LO] ? segment_held.remote_mac[31:0] : '0) |
-      (y_ahead[Y_MSS_RAW] ? 32'(segment_held.mss) : '0) |
-      (y_ahead[Y_MSS_DEFAULT] ? 32'(MSS_DEFAULT) : '0) |
-      (y_ahead[Y_MSS_LOCAL] ? 32'(MSS_LOCAL) : '0) |
-      (y_ahead[Y_MSS_BIG] ? 32'd1096 : '0);
+    for (int k = 0; k < HELD; k++)
+      if (!y_ahead[HELD_CODES[k]])
+        held[k] <= '0;
+      else
+        held[k] <= held_value(HELD_CODES[k]);
   end
 
   always_comb begin
-    x_value = (x_pick[X_R] ? r : '0) | (x_pick[X_TEMP] ? temp_x : '0) | (x_pick[X_NOW] ? now : '0);
-    y_value = (y_pick[Y_R] ? r : '0) |
-              (y_pick[Y_TEMP] ? temp_y : '0) |
-              (y_pick[Y_HALF] ? temp_y >> 1 : '0) |
-              (y_pick[Y_SHR2] ? r >> 2 : '0) |
-              (y_pick[Y_SHR3] ? r >> 3 : '0) |
-              y_static;
+    y_static = '0;
+    for (int k = 0; k < HELD; k++)
+      y_static = y_static | held[k];
+  end
+
+  // the ram operand and its shifts, cleared the same way by the word's own
+  // select
+  logic [31:0] r_y, r_shift2, r_shift3;
+
+  always_ff @(posedge clk) begin
+    if (rst || !active || fetched.y != Y_R)
+      r_y <= '0;
+    else
+      r_y <= read_data;
+    if (rst || !active || fetched.y != Y_SHR2)
+      r_shift2 <= '0;
+    else
+      r_shift2 <= read_data >> 2;
+    if (rst || !active || fetched.y != Y_SHR3)
+      r_shift3 <= '0;
+    else
+      r_shift3 <= read_data >> 3;
+  end
+
+  always_comb begin
+    x_value = (x_pick[X_R] ? r : '0) | (x_pick[X_TEMP] ? temp_x : '0);
+    y_value = r_y | r_shift2 | r_shift3 | (y_pick[Y_TEMP] ? temp_y : '0) | y_static;
     invert = invert_fixed || absolute && pair_negative[P_DELTA];
     carry = carry_fixed || carry_fin && event_fin || absolute && pair_negative[P_DELTA];
     {sum, carry_unused} = {x_value, 1'b1} + {invert ? ~y_value : y_value, carry};
@@ -1842,45 +1916,49 @@ module conn_state
       temps_y[u.temp] <= sum;
     end
 
+  // half of temporary 1, which holds the flight wherever a program halves it
+  always_ff @(posedge clk)
+    if (active && u.ld && enable && u.temp == 2'd1)
+      half <= sum[31:1];
+
   always_ff @(posedge clk) begin
     r <= read_data;
-    if (active) begin
+    if (active)
       s <= sum;
-      if (enable && latch_pick[L_FL])
-        fl <= flags_t'(r);
-      if (enable && latch_pick[L_MSS])
-        mss <= r[10:0];
-      if (enable && latch_pick[L_OFFHI])
-        offset_high_zero <= s_high_zero;
-      if (enable && latch_pick[L_CSEQ])
-        control_seq <= s;
-      if (enable && latch_pick[L_CLEN])
-        control_length <= s_negative ? temp_x[10:0] : mss;
-      if (enable && latch_pick[L_CTX_UNA])
-        context_out.snd_una <= r;
-      if (enable && latch_pick[L_CTX_NXT])
-        context_out.snd_nxt <= r;
-      if (enable && latch_pick[L_CTX_MAX])
-        context_out.snd_max <= r;
-      if (enable && latch_pick[L_CTX_RCV_NXT])
-        context_out.rcv_nxt <= r;
-      if (enable && latch_pick[L_CTX_WND])
-        context_out.window <= r[15:0];
-      if (enable && latch_pick[L_CTX_IP])
-        context_out.remote_ip <= r;
-      if (enable && latch_pick[L_CTX_PORT_MAC])
-        {context_out.remote_port, context_out.remote_mac[47:32]} <= r;
-      if (enable && latch_pick[L_CTX_MAC_LO])
-        context_out.remote_mac[31:0] <= r;
-      if (enable && latch_pick[L_CTX_USABLE])
-        context_out.usable <= (s_negative || !(fl.state == TCP_ESTABLISHED || fl.state == TCP_CLOSE_WAIT)) ?
-                              '0 : window_t'(s);
-      for (int p = 0; p < 31; p++)
-        if (enable && pair_pick[p]) begin
-          pair_negative[p] <= s_negative;
-          pair_zero[p] <= s_zero;
-        end
-    end
+    if (enable && latch_pick[L_CSEQ])
+      control_seq <= s;
+    if (latch_pick[L_FL])
+      fl <= flags_t'(r);
+    if (latch_pick[L_MSS])
+      mss <= r[10:0];
+    if (latch_pick[L_OFFHI])
+      offset_high_zero <= s_high_zero;
+    if (latch_pick[L_CLEN])
+      control_length <= s_negative ? temp_x[10:0] : mss;
+    if (latch_pick[L_CTX_UNA])
+      context_out.snd_una <= r;
+    if (latch_pick[L_CTX_NXT])
+      context_out.snd_nxt <= r;
+    if (latch_pick[L_CTX_MAX])
+      context_out.snd_max <= r;
+    if (latch_pick[L_CTX_RCV_NXT])
+      context_out.rcv_nxt <= r;
+    if (latch_pick[L_CTX_WND])
+      context_out.window <= r[15:0];
+    if (latch_pick[L_CTX_IP])
+      context_out.remote_ip <= r;
+    if (latch_pick[L_CTX_PORT_MAC])
+      {context_out.remote_port, context_out.remote_mac[47:32]} <= r;
+    if (latch_pick[L_CTX_MAC_LO])
+      context_out.remote_mac[31:0] <= r;
+    if (latch_pick[L_CTX_USABLE])
+      context_out.usable <= (s_negative || !(fl.state == TCP_ESTABLISHED || fl.state == TCP_CLOSE_WAIT)) ?
+                            '0 : window_t'(s);
+    for (int p = 0; p < 31; p++)
+      if (pair_pick[p]) begin
+        pair_negative[p] <= s_negative;
+        pair_zero[p] <= s_zero;
+      end
     if (finish) begin
       context_out.conn <= conn;
       context_out.state <= fl.state;
@@ -1906,7 +1984,9 @@ module conn_state
       short_closing <= |(pick_onehot & ANSWERED) && (control_full || closed_full || remove_full);
       short_window <= |(pick_onehot & ANSWERED) && window_full;
       no_tcb <= pick_onehot[SRC_SEGMENT] && !segment_held.lookup_hit && free_empty;
-    end else if (active && enable && u.l == L_CONN) begin
+    end else if (latch_pick[L_CONN] && !no_tcb) begin
+      // the one word that latches conn is gated by G_HAVE_TCB, which is
+      // applied here from no_tcb to keep the gate select off this path
       conn <= local_t'(r[INDEX_BITS-1:0]);
     end
   end
@@ -1965,7 +2045,7 @@ module conn_state
   // registered, because no event of a number pushes a verdict or a report
   // in the two cycles after its release
   always_ff @(posedge clk)
-    event_life <= life[conn[INDEX_BITS-1:0]];
+    event_life <= life_read[conn[INDEX_BITS-1:2]][conn[1:0]];
 
   assign source_clear = finish ? source_now : '0;
   assign free_push = finish && o_free;

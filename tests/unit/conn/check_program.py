@@ -1,7 +1,13 @@
 #!/usr/bin/env python3
 """Check the program table of conn_state on every path: a field written by one
 instruction is not the operand of the next two, and the first instruction after
-an entry or a taken branch uses neither the RAM operand nor a held operand."""
+an entry or a taken branch uses neither the RAM operand nor a held operand.
+Only the control sequence latch takes any condition, and the conn latch takes
+G_HAVE_TCB, because the unit applies that one itself and enables every other
+latch by its select alone. Held operands are sampled a cycle before use, so the
+instruction before one that reads mss or half does not load it. A held operand
+selected by the word after a delay slot reaches the branch target instead, so
+that target's result must not be used."""
 import re
 import sys
 
@@ -19,14 +25,27 @@ if len(prog) < 100:
     print("no program table found")
     sys.exit(1)
 # operands selected a cycle ahead, from the next word's select
-STATIC = {'Y_SEG_SEQ', 'Y_TX_SEQ', 'Y_SEG_ACK', 'Y_TX_ACK', 'Y_SEG_LEN', 'Y_TX_LEN', 'Y_SPACE_LEN', 'Y_WIN',
+STATIC = {'Y_SEG_SEQ', 'Y_TX_SEQ', 'Y_SEG_ACK', 'Y_TX_ACK', 'Y_LEN', 'Y_NOW', 'Y_HALF', 'Y_WIN',
           'Y_MSS', 'Y_TX_FRAME', 'Y_GRANT_FRAME', 'Y_CANCEL_FRAME', 'Y_PDU', 'Y_RING', 'Y_FFFF', 'Y_RTO_INIT',
           'Y_RTO_MIN', 'Y_RTO_MAX', 'Y_RCV_INIT', 'Y_IP', 'Y_PORT_MAC', 'Y_MAC_LO', 'Y_MSS_RAW',
           'Y_MSS_DEFAULT', 'Y_MSS_LOCAL', 'Y_MSS_BIG'}
 entries = ['INIT', 'REQUEST', 'QUERY', 'GRANT', 'CANCEL', 'SPACE', 'TIMER', 'SYN', 'SEGMENT', 'TX']
 errors = []
 seen = set()
-# state: (address, recent writes (last two), fresh) where fresh means the
+# marks of one instruction: the field it writes, and mss or half when it loads
+# them
+def marks(f):
+    m = set()
+    if f.get('wr') == '1':
+        m.add(f.get('wf'))
+    if f.get('l') == 'L_MSS':
+        m.add('mss')
+    if f.get('ld') == '1' and f.get('temp') == '1':
+        m.add('half')
+    return frozenset(m)
+def near(name, recent):
+    return any(name in e for e in recent)
+# state: (address, marks of the last two instructions, fresh) where fresh means the
 # operand register holds a read for some other address
 def step(addr, recent, fresh, after_jump, trail):
     key = (addr, recent, fresh, after_jump)
@@ -40,10 +59,12 @@ def step(addr, recent, fresh, after_jump, trail):
     if uses_r(f):
         if fresh:
             errors.append(f"{addr}: operand used right after an entry or a jump ({' '.join(map(str, trail[-4:]))})")
-        if a in recent:
+        if near(a, recent):
             errors.append(f"{addr}: operand {a} written less than three instructions before ({' '.join(map(str, trail[-4:]))})")
-    w = (f.get('wf'),) if f.get('wr') == '1' else ()
-    new_recent = (tuple(recent[-1:]) + w)[-2:] if w else (tuple(recent[-1:]) + ('',))[-2:]
+    for name, y in (('mss', 'Y_MSS'), ('half', 'Y_HALF')):
+        if f.get('y') == y and near(name, recent[-1:]):
+            errors.append(f"{addr}: {y} right after its load ({' '.join(map(str, trail[-4:]))})")
+    new_recent = (tuple(recent[-1:]) + (marks(f),))[-2:]
     if f.get('done') == '1' and f.get('jc') == 'B_TRUE':
         return
     targets = []
@@ -58,16 +79,33 @@ def step(addr, recent, fresh, after_jump, trail):
         t = pc[f['target'].replace('PC_', '')]
         # the delay slot executes, then the target
         ds = prog.get(addr + 1, {})
-        if uses_r(ds) and ds.get('a') in new_recent:
+        if uses_r(ds) and near(ds.get('a'), new_recent):
             errors.append(f"{addr + 1}: delay-slot operand {ds.get('a')} written too recently")
-        dw = (ds.get('wf'),) if ds.get('wr') == '1' else ('',)
-        r2 = (tuple(new_recent[-1:]) + dw)[-2:]
+        r2 = (tuple(new_recent[-1:]) + (marks(ds),))[-2:]
         step(t, r2, True, True, trail + [addr, addr + 1])
     for t, _ in targets:
         if jc != 'B_FALSE' and jc != 'B_TRUE' or jc == 'B_FALSE':
             step(t, new_recent, False, False, trail + [addr])
 for e in entries:
-    step(pc[e], ('', ''), True, True, [])
+    step(pc[e], (frozenset(), frozenset()), True, True, [])
+# uses of the result of the instruction before
+S_LATCHES = {'L_CSEQ', 'L_OFFHI', 'L_CTX_USABLE', 'L_PAIR', 'L_CLEN'}
+S_GATES = {'G_NEG', 'G_POS', 'G_NOT_POS', 'G_NOT_NEG', 'G_ZERO', 'G_SAT16'}
+for addr, f in sorted(prog.items()):
+    jc = f.get('jc', 'B_FALSE')
+    if jc == 'B_FALSE' or f.get('done') == '1' or prog.get(addr + 2, {}).get('y') not in STATIC:
+        continue
+    t = pc[f['target'].replace('PC_', '')]
+    first, second = prog.get(t, {}), prog.get(t + 1, {})
+    if first.get('done') == '1':
+        continue
+    if first.get('ld') == '1' or first.get('l') in S_LATCHES or second.get('l') in S_LATCHES or \
+            second.get('c') in S_GATES or second.get('wr') == '1' and second.get('wsrc', 'W_S') == 'W_S':
+        errors.append(f"{t}: result used, but it carries the held operand of word {addr + 2}")
+for addr, f in sorted(prog.items()):
+    wanted = {'L_CONN': 'G_HAVE_TCB'}.get(f.get('l'), 'G_TRUE')
+    if f.get('l') not in (None, 'L_NONE', 'L_CSEQ') and f.get('c', 'G_TRUE') != wanted:
+        errors.append(f"{addr}: latch {f['l']} under condition {f.get('c', 'G_TRUE')}")
 for e in sorted(set(errors)):
     print(e)
 print(f"{len(prog)} instructions, {len(set(errors))} problems")
