@@ -38,8 +38,8 @@ UNITS = {
 PLANTS = {
     "arp_target": ("rx_parser", "arp_reply_request", r"arp_ok <= arp_ok && low_ip_match;", "arp_ok <= arp_ok;"),
     "realign": ("rx_parser", "open_lookup_and_deliver",
-                r"out_word.data <= deliver_shift ? {read_data[47:0], deliver_previous[63:48]} :",
-                "out_word.data <= !deliver_shift ? {read_data[47:0], deliver_previous[63:48]} :"),
+                r"emit_word.data = deliver_shift ? {read_data[47:0], deliver_previous[63:48]} :",
+                "emit_word.data = !deliver_shift ? {read_data[47:0], deliver_previous[63:48]} :"),
     "tcp_sum": ("rx_parser", "bad_checksum_dropped", r"tcp_sum_ok <= tcp_sum == 16'hFFFF;", "tcp_sum_ok <= 1'b1;"),
     "mac_error": ("rx_parser", "bad_checksum_dropped", r"frame_good = !mac_error && !frame_long &&",
                   "frame_good = !frame_long &&"),
