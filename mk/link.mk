@@ -109,9 +109,21 @@ $(LINK_BUILD)/tb/tb_link_rx: $(LINK_RTL) $(LINK_SIM_MODELS) $(LINK_TB)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_link_rx \
 	  -Mdir $(@D)/obj -j 2 -o ../tb_link_rx $(LINK_RTL) $(LINK_SIM_MODELS) $(LINK_TB)
 
-# the planted run sends a Ready with a bad CRC where the test expects a Credit,
-# and must fail
-link-sim: $(LINK_BUILD)/tb/tb_link_rx
+# a copy of link_credit that leaves resend_pending low when the retrain walk
+# keeps an Abort, so that link_up rises before the Abort is sent
+LINK_PLANT := $(LINK_BUILD)/plant_resend
+
+$(LINK_PLANT)/tb_link_rx: $(LINK_RTL) $(LINK_SIM_MODELS) $(LINK_TB)
+	mkdir -p $(@D)
+	sed "/resend_pending <= 1'b1;/d" rtl/shell/link_credit.sv > $(@D)/link_credit.sv
+	! cmp -s rtl/shell/link_credit.sv $(@D)/link_credit.sv
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_link_rx \
+	  -Mdir $(@D)/obj -j 2 -o ../tb_link_rx $(subst rtl/shell/link_credit.sv,$(@D)/link_credit.sv,$(LINK_RTL)) \
+	  $(LINK_SIM_MODELS) $(LINK_TB)
+
+# the planted runs send a Ready with a bad CRC where the test expects a Credit,
+# and run the planted link_credit, and each must fail
+link-sim: $(LINK_BUILD)/tb/tb_link_rx $(LINK_PLANT)/tb_link_rx
 	timeout 120 $< > $(LINK_BUILD)/tb/pass.log || true
 	tail -n 3 $(LINK_BUILD)/tb/pass.log
 	grep -q "^PASS tb_link_rx" $(LINK_BUILD)/tb/pass.log
@@ -120,6 +132,10 @@ link-sim: $(LINK_BUILD)/tb/tb_link_rx
 	grep -q "^FAIL" $(LINK_BUILD)/tb/planted.log
 	! grep -q "^PASS" $(LINK_BUILD)/tb/planted.log
 	echo "link-sim: planted bad Ready caught"
+	timeout 120 $(LINK_PLANT)/tb_link_rx > $(LINK_PLANT)/run.log 2>&1 || true
+	grep -q "resend_pending out of step" $(LINK_PLANT)/run.log
+	! grep -q "^PASS" $(LINK_PLANT)/run.log
+	echo "link-sim: planted resend_pending caught"
 
 # out-of-context place and route of the core-clock units; the lane and
 # return-pair units hold ECP5 I/O cells, which nextpnr places only at pins,

@@ -311,8 +311,11 @@ second cycle.
 ``command_ready`` follows the link state by one cycle, so it can still be
 high in the cycle in which ``link_retrain`` rises and ``link_up`` falls. A
 word shown in that cycle belongs to a Command that the retrain cuts, and it
-is dropped. ``link_up`` itself is decoded from two state flops, because
-``capsule_queue`` decides its next forward on it in the same cycle.
+is dropped. ``link_up`` is not a register of its own, because
+``capsule_queue`` decides its next forward on it in the same cycle. It is
+one LUT on the two state flops and on ``resend_pending``, a register of the
+credit manager that is loaded with every change of the count of kept Aborts
+still to send, so the path into ``capsule_queue`` starts at flip-flops.
 
 .. list-table::
    :header-rows: 1

@@ -122,23 +122,49 @@ Free blocks are kept in a 32-bit bitmap. The lowest free block is isolated
 with the carry chain and encoded into a spare register, which the engine
 takes when it starts a block, so that allocation adds no logic to the
 write path. The spare is refilled in the cycle after it was taken. The
-engine's copy of the spare flag is a register of its own, so that the stall
-logic is fed by a short net, and the response mark, the chain write and the
-free count follow a take one cycle later to keep the take signal's fan-out
-small. The delay is safe because a block is handed over at least two cycles
-after its last write and cannot come back sooner. Released
-blocks are set in the bitmap at one a cycle, in the same cycle as an
-allocation if need be. A bitmap was chosen over a free list because it takes
-an allocation and a release in one cycle without sharing a RAM port, and
-because it shows a release of a block that is already free.
+engine and the allocator each have a spare flag of their own, so that the
+stall logic and the refill are both fed by short nets. The allocator's copy
+(``spare_wanted``) is held inverted, because yosys merges two equal
+flip-flops even when they carry ``keep``. The response mark, the chain write
+and the free count follow a take one cycle later to keep the take signal's
+fan-out small.
+
+A block given back on ``txb_free_valid`` is registered at the allocator's
+input and set in the bitmap in the next cycle, one a cycle and in the same
+cycle as an allocation if need be. No net then runs from the scheduler into
+the bitmap logic, so the placer keeps the allocator beside the engine even
+when the port's scheduler is placed far away, and the single-cycle loop from
+the spare flag through the take back to the spare stays short. The late
+release is safe for three reasons:
+
+* A block is never given back within two cycles of its take, because it is
+  handed over at least two cycles after its last write. The release
+  therefore finds the delayed response mark written.
+* A block that stays out of the bitmap for one more cycle can only delay a
+  refill. The credit manager takes the same release from the scheduler, and
+  the next frame that it grants reaches the builder only after a Credit on
+  the return pair and the array's answer, far more than one cycle later.
+* The response count falls one cycle later, which can only delay a response
+  request.
+
+``free_error`` rises, and ``free_blocks`` counts a release, two cycles
+after the release. In simulation the allocator stops the run with an error
+if a block is given back in the cycle of its take or in the cycle after it.
+
+A bitmap was chosen over a free list because it takes an allocation and a
+release in one cycle without sharing a RAM port, and because it shows a
+release of a block that is already free.
 
 The blocks of a PDU are chained in a next-block table of 32 entries of 5
 bits in distributed RAM (4 TRELLIS_DPR16X4), written by the engine and read
-by the scheduler. Chained blocks were chosen over contiguous ones because a
-grant reserves a block count, not a place. Contiguous placement fails on
-ordinary traffic: one-block responses in blocks 8, 17 and 26 leave 29 free
-blocks with no run longer than 8, so a granted 9-block frame could not be
-placed. The chain costs no EBR.
+by the scheduler. The table is kept in the TXB module, apart from the
+allocator, and its write enable, address and data come from registers, so
+that it can be placed beside the scheduler, whose chain read runs through it
+in the same cycle, while the allocator stays with the engine. Chained blocks
+were chosen over contiguous ones because a grant reserves a block count, not
+a place. Contiguous placement fails on ordinary traffic: one-block responses
+in blocks 8, 17 and 26 leave 29 free blocks with no run longer than 8, so a
+granted 9-block frame could not be placed. The chain costs no EBR.
 
 Credits and the response reserve
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -314,29 +340,29 @@ Resources
      - 32
      - 0
      - 0
-   * - block allocator and chain table
-     - 309
-     - 93
+   * - block allocator
+     - 290
+     - 100
      - 0
-     - 4
+     - 0
    * - input slots, payload stage, PDU engine and write port
      - 1,230
      - 1,133
      - 0
      - 0
-   * - TXB
-     - 0
+   * - TXB and chain table
+     - 21
      - 0
      - 4
-     - 0
+     - 4
    * - one port
-     - 1,934
-     - 1,258
+     - 1,936
+     - 1,265
      - 4
      - 4
    * - four ports
-     - 7,736
-     - 5,032
+     - 7,744
+     - 5,060
      - 16
      - 16
    * - budget, four ports
@@ -345,13 +371,16 @@ Resources
      - 16
      -
 
-The LUT4 and FF figures are yosys ``synth_ecp5 -nowidelut`` counts, the one
-port figures from the run record Out-of-context runs of the registered builder, router and parser hand-offs and the
-parts from separate syntheses of ``crc32c_64`` and ``pdu_builder_alloc``. The
-unit also uses 47 CCU2C carry cells, so one port comes to 2,036 LUT
-equivalents (a CCU2C and a distributed RAM cell counted as two). Placed and
-routed alone at 120 MHz it reaches 134.14 MHz on the worse of two seeds
-(same run record). The input slots cost 276 flip-flops and no LUT4. The
+The LUT4 and FF figures are yosys ``synth_ecp5 -nowidelut`` counts. The one
+port figures come from a synthesis of ``pdu_builder`` and the parts from
+separate syntheses of ``crc32c_64`` and ``pdu_builder_alloc``, the engine row
+is that of the run record Out-of-context runs of the registered builder,
+router and parser hand-offs, and the TXB row (the chain table's read
+multiplexer and write decode) is what remains. The unit also uses 47 CCU2C
+carry cells, so one port comes to 2,038 LUT equivalents (a CCU2C and a
+distributed RAM cell counted as two). Placed and routed alone at 120 MHz it
+reaches 127.39 MHz on the worse of two seeds (run record Placement spread of
+the PDU allocator and of link_up). The input slots cost 276 flip-flops and no LUT4. The
 general ``crc32c_64`` with all eight byte counts would take about 1,270 LUT4,
 which is why the last word is fed a byte at a time.
 

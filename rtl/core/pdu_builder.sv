@@ -157,6 +157,9 @@ module pdu_builder
   logic       response_room;
   logic       response_claim;
   logic       empty;
+  logic       chain_write;
+  logic [4:0] chain_address;
+  logic [4:0] chain_data;
 
   // digest engine
   logic        crc_valid;
@@ -392,8 +395,9 @@ module pdu_builder
     .take_response(kind != KIND_DATA),
     .response_claim,
     .response_room,
-    .chain_block(txb_chain_block),
-    .chain_next(txb_chain_next),
+    .chain_write,
+    .chain_address,
+    .chain_data,
     .release_valid(txb_free_valid),
     .release_block(txb_free_block),
     .release_error(free_error),
@@ -606,7 +610,12 @@ module pdu_builder
     .write_data(write_word),
     .read_enable(txb_read_enable),
     .read_address(txb_read_address),
-    .read_data(txb_read_data)
+    .read_data(txb_read_data),
+    .chain_write,
+    .chain_address,
+    .chain_data,
+    .chain_block(txb_chain_block),
+    .chain_next(txb_chain_next)
   );
 
 endmodule

@@ -16,9 +16,12 @@ module pdu_builder_alloc #(
   input  logic       response_claim,
   output logic       response_room,
 
-  // chain read and block release from tx_scheduler
-  input  logic [4:0] chain_block,
-  output logic [4:0] chain_next,
+  // chain table write
+  output logic       chain_write,
+  output logic [4:0] chain_address,
+  output logic [4:0] chain_data,
+
+  // block release from tx_scheduler
   input  logic       release_valid,
   input  logic [4:0] release_block,
   output logic       release_error,
@@ -32,7 +35,6 @@ module pdu_builder_alloc #(
   logic [31:0] free;
   logic [31:0] response_held;
   logic [COUNT_BITS-1:0] responses;
-  logic [4:0] chain [32];
 
   logic [31:0] lowest;
   logic [4:0] lowest_block;
@@ -41,16 +43,20 @@ module pdu_builder_alloc #(
   logic release_response;
 
   // the allocator keeps its own copy of spare_valid, so that the engine's stall logic is fed
-  // by a short net. keep stops synthesis from merging the two
-  (* keep *) logic spare_held;
+  // by a short net. the copy is held inverted because synthesis merges equal flip-flops even
+  // under keep
+  logic spare_wanted;
 
-  // response marks, chain writes and the free count follow a take one cycle later, which is
-  // safe because a block is never given back within two cycles of its take
+  // response marks, chain writes and the free count follow a take one cycle later
   logic       taken;
   logic       mark;
   logic [4:0] taken_block;
-  logic       link;
-  logic [4:0] link_after;
+
+  // a release is registered on the way in, so that the bitmap logic has no net from
+  // tx_scheduler and is placed with the engine. a block is never given back within two cycles
+  // of its take, so the release still finds the response mark written
+  logic       returned_valid;
+  logic [4:0] returned_block;
 
   // lowest free block, isolated with the carry chain and then encoded
   assign lowest = free & ~(free - 32'd1);
@@ -63,23 +69,22 @@ module pdu_builder_alloc #(
   end
 
   // the spare is refilled in the cycle after it was taken, so a take in that cycle waits
-  assign refill = !spare_held && free != '0;
-  assign empty = !spare_held && free == '0;
+  assign refill = spare_wanted && free != '0;
+  assign empty = spare_wanted && free == '0;
 
   // a block that is free already, or is the spare, cannot be released
-  assign release_good = release_valid && !free[release_block] &&
-                        !(spare_held && spare_block == release_block);
-  assign release_response = release_good && response_held[release_block];
+  assign release_good = returned_valid && !free[returned_block] &&
+                        !(!spare_wanted && spare_block == returned_block);
+  assign release_response = release_good && response_held[returned_block];
 
   assign response_room = responses < COUNT_BITS'(RESPONSE_BLOCKS);
 
-  assign chain_next = chain[chain_block];
+  assign chain_data = taken_block;
 
   always_ff @(posedge clk) begin
     taken_block <= spare_block;
-    link_after <= take_after;
-    if (link)
-      chain[link_after] <= taken_block;
+    chain_address <= take_after;
+    returned_block <= release_block;
   end
 
   always_ff @(posedge clk) begin
@@ -88,33 +93,35 @@ module pdu_builder_alloc #(
       response_held <= '0;
       responses <= '0;
       spare_valid <= 1'b0;
-      spare_held <= 1'b0;
+      spare_wanted <= 1'b1;
       spare_block <= '0;
       release_error <= 1'b0;
+      returned_valid <= 1'b0;
       taken <= 1'b0;
       mark <= 1'b0;
-      link <= 1'b0;
+      chain_write <= 1'b0;
     end else begin
-      release_error <= release_valid && !release_good;
+      returned_valid <= release_valid;
+      release_error <= returned_valid && !release_good;
       taken <= take;
       mark <= take && take_response;
-      link <= take && take_linked;
+      chain_write <= take && take_linked;
 
       if (refill) begin
         spare_valid <= 1'b1;
-        spare_held <= 1'b1;
+        spare_wanted <= 1'b0;
         spare_block <= lowest_block;
       end else if (take) begin
         spare_valid <= 1'b0;
-        spare_held <= 1'b0;
+        spare_wanted <= 1'b1;
       end
 
-      free <= (refill ? free & (free - 32'd1) : free) | (release_good ? 32'(1) << release_block : '0);
+      free <= (refill ? free & (free - 32'd1) : free) | (release_good ? 32'(1) << returned_block : '0);
 
       if (mark)
         response_held[taken_block] <= 1'b1;
       if (release_response)
-        response_held[release_block] <= 1'b0;
+        response_held[returned_block] <= 1'b0;
 
       responses <= responses + COUNT_BITS'(response_claim) - COUNT_BITS'(release_response);
     end
@@ -126,5 +133,15 @@ module pdu_builder_alloc #(
     else
       free_count <= free_count + 6'(release_good) - 6'(taken);
   end
+
+`ifndef SYNTHESIS
+  logic [31:0] taken_last;
+
+  always @(posedge clk) begin
+    taken_last <= !rst && take ? 32'(1) << spare_block : '0;
+    if (!rst && release_valid && ((take && spare_block == release_block) || taken_last[release_block]))
+      $error("pdu_builder_alloc: block %0d given back within two cycles of its take", release_block);
+  end
+`endif
 
 endmodule

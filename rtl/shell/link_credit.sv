@@ -325,12 +325,15 @@ module link_credit
   logic walking;
   logic clearing;
   logic [CONN_BITS:0] walk;
+
+  // resend_pending is a register loaded with every change of resend_count, so that link_up in
+  // link_rx is one LUT from flip-flops and still falls and rises in the same cycles
   logic [CONN_BITS:0] resend_count;
+
   logic [1:0] window_port;
   logic window_any;
 
   assign port = conn[8:7];
-  assign resend_pending = resend_count != '0;
   assign flush_done = flush && engine == ENGINE_FLUSHED;
 
   always_comb begin
@@ -500,6 +503,7 @@ module link_credit
       walking <= 1'b1;
       clearing <= 1'b1;
       resend_count <= '0;
+      resend_pending <= 1'b0;
       table_write <= 1'b0;
       table_address <= '0;
       table_data <= '0;
@@ -560,6 +564,7 @@ module link_credit
               walk <= '0;
               walking <= 1'b1;
               resend_count <= '0;
+              resend_pending <= 1'b0;
               engine <= ENGINE_WALK;
             end
           end else if (done_waiting && !abort_first) begin
@@ -611,6 +616,7 @@ module link_credit
             request.length <= '0;
             if (resend_count != '0)
               resend_count <= resend_count - 1'b1;
+            resend_pending <= resend_count > 1;
             engine <= ENGINE_IDLE;
           end else begin
             conn <= work_out[CONN_BITS-1:0];
@@ -785,6 +791,7 @@ module link_credit
             work_push <= 1'b1;
             work_in <= {1'b1, conn};
             resend_count <= resend_count + 1'b1;
+            resend_pending <= 1'b1;
           end
           if (!clearing && entry.granted != '0) begin
             adjust[port] <= 1'b1;
@@ -802,5 +809,11 @@ module link_credit
       endcase
     end
   end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst && resend_pending != (resend_count != '0))
+      $error("link_credit: resend_pending out of step with resend_count");
+`endif
 
 endmodule

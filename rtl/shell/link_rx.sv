@@ -135,6 +135,7 @@ module link_rx
   logic flush, framer_flushed, credit_flushed;
   logic training, receiver_locked, retrain_send, retrain_sent;
   link_state_t state;
+  logic state_up;
   logic resend_pending;
 
   always_comb begin
@@ -167,18 +168,20 @@ module link_rx
     .retrain_send(retrain_send),
     .retrain_sent(retrain_sent),
     .state(state),
+    .state_up(state_up),
     .epoch(link_epoch),
     .link_retrain(link_retrain),
     .cause(loss_cause)
   );
 
   // Kept Aborts go out before any command, so capsule_queue sees the link up
-  // only once they have been sent. link_up is decoded rather than registered,
-  // so that it falls in the cycle in which link_retrain rises, before
-  // capsule_queue can decide another forward on it.
+  // only once they have been sent. link_up is one LUT on the state_up and
+  // resend_pending flip-flops rather than a register of its own, so that it
+  // falls in the cycle in which link_retrain rises, before capsule_queue can
+  // decide another forward on it.
   logic commands_open;
 
-  assign commands_open = state == LINK_UP && !resend_pending;
+  assign commands_open = state_up && !resend_pending;
   assign link_up = commands_open;
   assign link_state = state;
   assign slots_valid = slots_seen;

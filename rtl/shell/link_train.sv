@@ -41,6 +41,7 @@ module link_train
 
   // state
   output link_state_t state,
+  output logic        state_up,
   output epoch_t      epoch,
   output logic        link_retrain,
   output logic [LOSS_CAUSES-1:0] cause
@@ -138,6 +139,7 @@ module link_train
   always_ff @(posedge clk)
     if (rst) begin
       state <= LINK_FLUSH;
+      state_up <= 1'b0;
       epoch <= '0;
       link_retrain <= 1'b0;
       cause <= '0;
@@ -182,8 +184,10 @@ module link_train
         end
 
         LINK_WAIT_SLOTS: begin
-          if (slots_seen)
+          if (slots_seen) begin
             state <= LINK_UP;
+            state_up <= 1'b1;
+          end
           else if (lost != '0 || (timer == '0 && !retrain_send)) begin
             cause <= lost | (lost == '0 ? LOSS_CAUSES'(1) << LOSS_SLOTS : '0);
             link_retrain <= 1'b1;
@@ -200,9 +204,16 @@ module link_train
             search <= lost[LOSS_MARKER] || lost[LOSS_CLOCK];
             timer <= SEARCH_CYCLES[$bits(timer)-1:0];
             state <= LINK_FLUSH;
+            state_up <= 1'b0;
           end
         end
       endcase
     end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst && state_up != (state == LINK_UP))
+      $error("link_train: state_up out of step with state");
+`endif
 
 endmodule

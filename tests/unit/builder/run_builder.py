@@ -55,6 +55,21 @@ RTL_PLANTS = {
 }
 
 
+def run_plant(runner, build_dir, test, results, extra_env=None):
+    """Run one planted test and say whether it failed. An RTL assertion stops the simulator,
+    which the runner reports as an error after the results file is written."""
+    results.unlink(missing_ok=True)
+    try:
+        runner.test(hdl_toplevel="builder_tb", test_module="test_builder", test_dir=HERE, build_dir=build_dir,
+                    testcase=test, extra_env=extra_env or {}, results_xml=str(results))
+    except RuntimeError as error:
+        print(f"simulator stopped: {error}")
+    if not results.exists():
+        return False
+    total, failed = get_results(results)
+    return total == 1 and failed == 1
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default=os.environ.get("BUILD", "build"))
@@ -84,11 +99,7 @@ def main():
 
     missed = []
     for plant, test in PLANTS.items():
-        results = runner.test(hdl_toplevel="builder_tb", test_module="test_builder", test_dir=HERE,
-                              build_dir=build / "sim", testcase=test, extra_env={"BUILDER_PLANT": plant},
-                              results_xml=str(build / f"plant_{plant}.xml"))
-        total, failed = get_results(results)
-        caught = total == 1 and failed == 1
+        caught = run_plant(runner, build / "sim", test, build / f"plant_{plant}.xml", {"BUILDER_PLANT": plant})
         print(f"plant {plant:8s} {test:30s} {'caught' if caught else 'MISSED'}")
         if not caught:
             missed.append(plant)
@@ -107,11 +118,7 @@ def main():
                      build_args=["-Wno-fatal", "-Wno-WIDTHEXPAND", "-Wno-WIDTHTRUNC", "--x-assign", "unique",
                                  "--x-initial", "unique"],
                      always=True)
-        results = runner.test(hdl_toplevel="builder_tb", test_module="test_builder", test_dir=HERE,
-                              build_dir=build / f"plant_{plant}" / "sim", testcase=test,
-                              results_xml=str(build / f"plant_{plant}.xml"))
-        total, failed = get_results(results)
-        caught = total == 1 and failed == 1
+        caught = run_plant(runner, build / f"plant_{plant}" / "sim", test, build / f"plant_{plant}.xml")
         print(f"plant {plant:8s} {test:30s} {'caught' if caught else 'MISSED'}")
         if not caught:
             missed.append(plant)

@@ -465,6 +465,18 @@ module tb_link_rx;
         fail($sformatf("link up with link_state %0d", link_state));
     end
 
+  // link_up against the decode of resend_count that it replaces, and the
+  // cycles in which kept Aborts hold it low
+  int resend_cycles = 0;
+
+  always @(posedge clk)
+    if (!rst) begin
+      if (link_up != (link_state == LINK_UP && dut.credit.resend_count == '0))
+        fail("link_up differs from its decode of resend_count");
+      if (link_state == LINK_UP && dut.credit.resend_count != '0)
+        resend_cycles++;
+    end
+
   int retrains = 0;
   always @(posedge clk)
     if (link_retrain) begin
@@ -1071,6 +1083,44 @@ module tb_link_rx;
       wait_up();
       $display("lock time-out: %0d new searches without lock, then trained, epoch %0d", searches,
                link_epoch);
+    end
+
+    // An Abort without its Abort done is kept across a retrain and sent
+    // again, and link_up stays low in the Up state until it has gone.
+    begin
+      int dones_before;
+
+      keep_markers = 1'b1;
+      retrains_before = retrains;
+      dones_before = abort_dones_seen;
+      @(negedge clk);
+      abort_valid = 1'b1;
+      abort_conn = {2'd2, 7'd44};
+      do @(posedge clk); while (!abort_ready);
+      @(negedge clk);
+      abort_valid = 1'b0;
+      read_message(words);
+      if (words[0] != {MSG_ABORT, link_epoch, 11'd0, 2'd2, 7'd44, 28'd0})
+        fail($sformatf("kept Abort: expected Abort for connection 300, got %h", words[0]));
+      retrain_request = 1'b1;
+      @(posedge clk);
+      retrain_request = 1'b0;
+      keep_markers = 1'b0;
+      array_train(64);
+      wait_up();
+      keep_markers = 1'b1;
+      read_message(words);
+      if (words[0] != {MSG_ABORT, link_epoch, 11'd0, 2'd2, 7'd44, 28'd0})
+        fail($sformatf("kept Abort: expected the Abort again after the retrain, got %h", words[0]));
+      send_item('{{ITEM_ABORT_DONE, array_epoch, 11'd0, 2'd2, 7'd44, 28'd0}});
+      idle(200);
+      if (retrains != retrains_before + 1 || abort_dones_seen != dones_before + 1)
+        fail($sformatf("kept Abort: %0d retrains, %0d Abort done", retrains - retrains_before,
+                       abort_dones_seen - dones_before));
+      if (resend_cycles == 0)
+        fail("kept Abort: link_up was never held low in the Up state");
+      $display("kept Abort sent again after the retrain, %0d cycles up with kept Aborts to send",
+               resend_cycles);
     end
 
     if (states_seen != 4'hf)
