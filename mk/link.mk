@@ -65,8 +65,8 @@ $(LINK_BUILD)/model/%.fail: $(LINK_BUILD)/model/%.verifier tests/cases/link/trac
 # unit testbench: lanes with per-lane and per-side skew, training, Ready,
 # Credit, data frames of every tail length with payload stalls, completion,
 # Close, Abort and Abort done, command, CRC errors, marker loss, the Slots
-# time-out, frames held behind a stalled router up to an overflow, and the
-# TXB blocks of one port running out
+# time-out, frames held behind a stalled router up to an overflow, the TXB
+# blocks of one port running out, and an Abort kept across a retrain
 LINK_RTL := rtl/common/nvmetcp_pkg.sv rtl/shell/link_pkg.sv rtl/common/crc32_64.sv \
   rtl/common/cdc_fifo.sv rtl/common/cdc_fifo_reset.sv rtl/common/reset_sync.sv \
   rtl/common/sync_bit.sv rtl/shell/link_lane.sv rtl/shell/link_side.sv rtl/shell/link_train.sv \

@@ -508,9 +508,9 @@ the figures below (run record: Link receiver out-of-context).
      - 0
      - 4
    * - ``link_credit``
-     - 1,031
+     - 1,039
      - 102
-     - 612
+     - 613
      - 57
      - 3
    * - ``link_return_tx`` with its FIFO

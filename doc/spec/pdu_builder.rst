@@ -395,7 +395,9 @@ would grant them, 27 blocks in all, except where a test says otherwise. Each
 test has a planted input that must make it fail, and ``make builder-test``
 runs both. Three more plants are changed copies of the RTL (the order flag
 of the input slots, the delayed response mark and the delayed free count),
-each built apart and run on the test that must catch it. ``make
+each built apart and run on the test that must catch it. The copy whose
+delayed response mark takes the wrong block also writes a wrong chain, and
+the allocator's release check stops its run. ``make
 builder-ports`` checks the port rule of Ports on the synthesized netlist, and
 fails as it must on a small module with a ready passed back through logic
 and on a router copy whose ``payload_ready`` follows ``data_ready``.
