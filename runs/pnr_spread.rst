@@ -20,11 +20,10 @@ the placer found room between the credit manager and ``capsule_queue``.
 On seed 3 (11.57 ns) the path ran from the allocator's spare flag of port 2,
 placed at tile (120,9), through the builder engine at (33,24) into
 ``header_word``. The allocator (417 cells) was placed next to the port's
-``tx_scheduler`` around (110,30), because the scheduler's release inputs
-fed the bitmap logic directly and the scheduler's chain read ran through
-the allocator's next-block table in the same cycle. The single-cycle loop
-from the spare flag through the take back to the spare then spanned the
-chip. The ``keep`` attribute on the allocator's copy of the spare flag had
+``tx_scheduler`` around (110,30), which fed the bitmap logic directly with
+its releases and read the allocator's next-block table in the same cycle.
+The single-cycle loop from the spare flag through the take back to the
+spare then spanned the chip. The ``keep`` attribute on the allocator's copy of the spare flag had
 no effect: yosys 0.69 merges two equal flip-flops even when the signal or
 the ``always_ff`` block carries ``keep``, which a four-line module shows
 (one TRELLIS_FF in every variant).
@@ -43,8 +42,8 @@ Fixes
   input, which is safe because a block is never given back within two
   cycles of its take (the builder chapter, Block allocation).
 * The next-block table moved into the TXB module with registered write
-  inputs, so that it can be placed beside the scheduler while the allocator
-  stays with the engine. The scheduler's pins are unchanged.
+  inputs, so that it can be placed beside the scheduler wherever the
+  allocator is placed. The scheduler's pins are unchanged.
 * The allocator's spare flag is held inverted (``spare_wanted``), so that
   synthesis keeps it apart from the engine's ``spare_valid``.
 
@@ -73,7 +72,7 @@ planted copy of ``link_credit`` that leaves ``resend_pending`` low makes
    * - ``make builder-ports``
      - pass
    * - top-level CI suite, variant A
-     - PENDING
+     - 57 pass, ``test_close_burst[A]`` fails as listed in the known misses
    * - top-level CI suite, variant B
      - PENDING
 
@@ -130,9 +129,78 @@ through the share address and the ``arrived`` distributed RAM into the
 Full design
 -----------
 
-PENDING
+``make -j2 build/flow/A/seed1/report.json build/flow/A/seed3/report.json
+SHELL_LOCKED=0 PNR_LIMIT=75m`` placed and routed variant A on the two seeds
+that had failed, with nextpnr-ecp5 0.11.1, ``--placer static``, router1 and
+the project LPF, while top-level simulations shared the machine. Both seeds
+routed (router1 894 s and 814 s). Hold has no violation on any clock.
+
+.. list-table:: Variant A, Fmax in MHz
+   :header-rows: 1
+
+   * - Clock (target)
+     - ``c32c06b`` seed 1
+     - ``c32c06b`` seed 3
+     - after, seed 1
+     - after, seed 3
+   * - ``clk_core`` (90)
+     - 81.57
+     - 86.40
+     - 91.76
+     - 90.74
+   * - ``clk_sdram`` (133.33)
+     - not recorded
+     - not recorded
+     - 121.11 FAIL
+     - 131.51 FAIL
+   * - right SCLK (150)
+     - not recorded
+     - not recorded
+     - 160.41
+     - 149.41 FAIL
+   * - every other clock
+     - not recorded
+     - not recorded
+     - met
+     - met
+
+Neither ``clk_core`` path of ``c32c06b`` is the worst any more. The worst
+``clk_core`` path of both seeds is now inside the credit manager::
+
+   seed 1: shell.link.credit.op -> share_address -> arrived (DPR16X4) -> seen_written -> seen.WD
+           2.02 ns logic, 8.88 ns routing, 10.90 ns
+   seed 3: shell.link.framer.ready_conn (20,86) -> arrived (DPR16X4) -> arrived_count -> arrived.WD
+           1.84 ns logic, 9.19 ns routing, 11.02 ns
+
+The ``clk_sdram`` misses are one net each across the die: an SDRAM command
+stage flip-flop at (102,5) to a pad-side cell at (8,92) on seed 1 (7.86 ns),
+and ``rst_sdram`` from (5,38) to (117,90) on seed 3 (6.92 ns). The right
+SCLK miss of seed 3 is the return pair's read-side reset
+(``sclk_right_rst``, 3.94 ns of routing). None of these cells changed, and
+the shell was placed freely.
+
+The allocator is still placed apart from its engine in most ports. Median
+cell positions of port 2 on seed 1 are (34,65) for the engine, (98,71) for
+the allocator, (102,37) for the next-block table and (110,28) for the
+scheduler, and both spare flags (``spare_valid`` and ``spare_wanted``) sit
+with the allocator in every port of both seeds. The allocator's medians are
+23 to 64 tiles from the engine's. The paths from ``spare_valid`` into the
+engine's work selection therefore still carry one long net, and they met
+timing on these two seeds only because no second long net follows them in
+the same cycle.
 
 Not run
 -------
 
-PENDING
+* Seeds 2 and 4 of variant A and every seed of variant B were not placed
+  and routed, and the ``make flow-pnr-A`` summary, ecppack and the crossing
+  check were not run on these two seeds (``scripts/pnr_summary.py`` was, and
+  reports them not met because of ``clk_sdram``).
+* The ``clk_sdram`` and right SCLK figures of ``c32c06b`` were not at hand,
+  so whether those misses are new is not known.
+* ``make builder-ooc`` ran only its ``pdu_builder`` line. The router and
+  window fork lines, which place units that did not change, were not run.
+* ``make link-ooc`` stopped at ``link_credit``, which fails 120 MHz before
+  and after, so the synthesis-only units after it were counted by hand
+  (``link_rx`` flattened 3,058 LUT4 and 2,670 FF before, 3,063 and 2,672
+  after).

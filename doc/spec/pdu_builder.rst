@@ -122,8 +122,8 @@ Free blocks are kept in a 32-bit bitmap. The lowest free block is isolated
 with the carry chain and encoded into a spare register, which the engine
 takes when it starts a block, so that allocation adds no logic to the
 write path. The spare is refilled in the cycle after it was taken. The
-engine and the allocator each have a spare flag of their own, so that the
-stall logic and the refill are both fed by short nets. The allocator's copy
+engine and the allocator each have a spare flag of their own, so that each
+flag can be placed beside its own logic. The allocator's copy
 (``spare_wanted``) is held inverted, because yosys merges two equal
 flip-flops even when they carry ``keep``. The response mark, the chain write
 and the free count follow a take one cycle later to keep the take signal's
@@ -131,11 +131,10 @@ fan-out small.
 
 A block given back on ``txb_free_valid`` is registered at the allocator's
 input and set in the bitmap in the next cycle, one a cycle and in the same
-cycle as an allocation if need be. No net then runs from the scheduler into
-the bitmap logic, so the placer keeps the allocator beside the engine even
-when the port's scheduler is placed far away, and the single-cycle loop from
-the spare flag through the take back to the spare stays short. The late
-release is safe for three reasons:
+cycle as an allocation if need be. Every net from the scheduler into the
+allocator then ends at a flip-flop, so a scheduler placed far away adds no
+routing to the allocator's own paths. The late release is safe for three
+reasons:
 
 * A block is never given back within two cycles of its take, because it is
   handed over at least two cycles after its last write. The release
@@ -160,7 +159,7 @@ bits in distributed RAM (4 TRELLIS_DPR16X4), written by the engine and read
 by the scheduler. The table is kept in the TXB module, apart from the
 allocator, and its write enable, address and data come from registers, so
 that it can be placed beside the scheduler, whose chain read runs through it
-in the same cycle, while the allocator stays with the engine. Chained blocks
+in the same cycle, wherever the allocator is placed. Chained blocks
 were chosen over contiguous ones because a grant reserves a block count, not
 a place. Contiguous placement fails on ordinary traffic: one-block responses
 in blocks 8, 17 and 26 leave 29 free blocks with no run longer than 8, so a
