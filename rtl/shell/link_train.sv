@@ -187,8 +187,7 @@ module link_train
           if (slots_seen) begin
             state <= LINK_UP;
             state_up <= 1'b1;
-          end
-          else if (lost != '0 || (timer == '0 && !retrain_send)) begin
+          end else if (lost != '0 || (timer == '0 && !retrain_send)) begin
             cause <= lost | (lost == '0 ? LOSS_CAUSES'(1) << LOSS_SLOTS : '0);
             link_retrain <= 1'b1;
             flush <= 1'b1;
