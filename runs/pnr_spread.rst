@@ -83,27 +83,28 @@ wrong chain, and the release check stops the run.
 Results
 -------
 
-.. list-table:: ``pdu_builder`` alone in its port ring at 120 MHz (``run_ooc.sh``, seeds 1 and 2)
+.. list-table:: ``pdu_builder`` alone in its port ring at 120 MHz (``run_ooc.sh``)
    :header-rows: 1
 
    * - Version
      - LUT4
      - FF
-     - Fmax seed 1 / 2, MHz
+     - Fmax seed 1 / 2 / 3 / 4, MHz
    * - ``c32c06b``
      - 1,934
      - 1,258
-     - 142.17 / 134.14
+     - 142.17 / 134.14 / 133.37 / 134.79
    * - after
      - 1,936
      - 1,265
-     - 127.39 / 136.35
+     - 127.39 / 136.35 / 136.93 / 141.64
 
-The worst path of every one of the four runs is the CRC update (from
-``word_index``, ``state`` or ``header_word`` through the input select and
-the CRC trees into the CRC register, 1.26 ns of logic), which the change
+Seeds 1 and 2 are ``make builder-ooc``, seeds 3 and 4 the same script run
+by hand. The worst path of each run of seeds 1 and 2 is the CRC update
+(from ``word_index``, ``state`` or ``header_word`` through the input select
+and the CRC trees into the CRC register, 1.26 ns of logic), which the change
 does not touch. The fall on seed 1 is placement noise (6.18 ns of routing
-against 5.39 ns).
+against 5.39 ns), as seeds 3 and 4 show.
 
 .. list-table:: ``link_credit`` alone (``make link-ooc``, seed 1, 120 MHz)
    :header-rows: 1

@@ -378,7 +378,7 @@ router and parser hand-offs, and the TXB row (the chain table's read
 multiplexer and write decode) is what remains. The unit also uses 47 CCU2C
 carry cells, so one port comes to 2,038 LUT equivalents (a CCU2C and a
 distributed RAM cell counted as two). Placed and routed alone at 120 MHz it
-reaches 127.39 MHz on the worse of two seeds (run record Placement spread of
+reaches 127.39 MHz on the worst of four seeds (run record Placement spread of
 the PDU allocator and of link_up). The input slots cost 276 flip-flops and no LUT4. The
 general ``crc32c_64`` with all eight byte counts would take about 1,270 LUT4,
 which is why the last word is fed a byte at a time.
