@@ -58,7 +58,10 @@ had no case with a kept Abort while the state was Up, so a case was added
 (an Abort without its Abort done, then a retrain). ``link_up`` is then held
 low for 2 cycles in the Up state and matches the old decode in each. A
 planted copy of ``link_credit`` that leaves ``resend_pending`` low makes
-``make link-sim`` fail.
+``make link-sim`` fail. The top-level suites (``tests/top/run_top.py
+--suite ci --jobs 2 --wall-limit 300``) ran at commit ``cb9d247``, whose RTL
+differs from the final one only in the layout of one line, with the
+simulation checks built in.
 
 .. list-table::
    :header-rows: 1
@@ -74,7 +77,10 @@ planted copy of ``link_credit`` that leaves ``resend_pending`` low makes
    * - top-level CI suite, variant A
      - 57 pass, ``test_close_burst[A]`` fails as listed in the known misses
    * - top-level CI suite, variant B
-     - PENDING
+     - 54 pass, ``test_reuse_while_reset_queued[B]``,
+       ``test_connect_beside_reads[B]``,
+       ``test_abort_done_burst_after_phy_loss[B]`` and ``test_close_burst[B]``
+       fail as listed in the known misses
 
 The plant ``mark_block`` (the delayed response mark taken from the wrong
 block) now makes the scheduler stand-in of the builder testbench follow a
