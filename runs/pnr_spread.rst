@@ -59,8 +59,8 @@ had no case with a kept Abort while the state was Up, so a case was added
 low for 2 cycles in the Up state and matches the old decode in each. A
 planted copy of ``link_credit`` that leaves ``resend_pending`` low makes
 ``make link-sim`` fail. The top-level suites (``tests/top/run_top.py
---suite ci --jobs 2 --wall-limit 300``) ran at commit ``cb9d247``, whose RTL
-differs from the final one only in the layout of one line, with the
+--suite ci --jobs 2 --wall-limit 300``) ran on RTL that differs from the
+final one only in the layout of one line of ``link_train``, with the
 simulation checks built in.
 
 .. list-table::
