@@ -72,8 +72,10 @@ simulation checks built in.
      - pass
    * - ``make builder-test`` (9 tests, 11 plants)
      - 9 pass, every plant caught
-   * - ``make builder-ports``
+   * - ``make builder-ports``, ``make link-handoff``, ``make lint``
      - pass
+   * - ``make scheduler-test`` (unchanged unit, its own chain table model)
+     - 23 and 4 tests pass, every plant caught
    * - top-level CI suite, variant A
      - 57 pass, ``test_close_burst[A]`` fails as listed in the known misses
    * - top-level CI suite, variant B
