@@ -10,12 +10,12 @@ routing between units placed far apart.
 Causes
 ------
 
-On seed 1 (12.26 ns, 2.19 ns of logic) the path started at the credit
+On seed 1 (12.26 ns) the path started at the credit
 manager's ``resend_count``, ran through three LUTs in ``link_rx`` that
 decoded ``link_up`` (state Up and no kept Abort left to send), and then
-through about eight LUT levels of ``capsule_queue`` into ``budget[0]``. The
-shell's share was a 10-bit compare and the state decode, each placed where
-the placer found room between the credit manager and ``capsule_queue``.
+through about eight LUT levels of ``capsule_queue`` into ``budget[0]``, with
+2.19 ns of logic. The shell's share was a 10-bit compare and the state
+decode.
 
 On seed 3 (11.57 ns) the path ran from the allocator's spare flag of port 2,
 placed at tile (120,9), through the builder engine at (33,24) into
@@ -23,10 +23,10 @@ placed at tile (120,9), through the builder engine at (33,24) into
 ``tx_scheduler`` around (110,30), which fed the bitmap logic directly with
 its releases and read the allocator's next-block table in the same cycle.
 The single-cycle loop from the spare flag through the take back to the
-spare then spanned the chip. The ``keep`` attribute on the allocator's copy of the spare flag had
-no effect: yosys 0.69 merges two equal flip-flops even when the signal or
-the ``always_ff`` block carries ``keep``, which a four-line module shows
-(one TRELLIS_FF in every variant).
+spare then spanned the chip. The ``keep`` attribute on the allocator's copy
+of the spare flag had no effect. yosys 0.69 merges two equal flip-flops even
+when the signal or the ``always_ff`` block carries ``keep``, as a module of
+two equal registers shows (one TRELLIS_FF with ``keep`` on either or both).
 
 Fixes
 -----
