@@ -81,3 +81,5 @@ and routed designs stay in ``build/`` and are never committed.
      - release run of both variants after the defect fixes, with the pin move that lets ecppack pack
    * - ``pnr_fifth.rst``
      - core reset copies, after which every seed of both variants routes
+   * - ``pnr_spread.rst``
+     - ``link_up`` from flip-flops and the PDU allocator kept with its engine
