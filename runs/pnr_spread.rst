@@ -24,9 +24,10 @@ placed at tile (120,9), through the builder engine at (33,24) into
 its releases and read the allocator's next-block table in the same cycle.
 The single-cycle loop from the spare flag through the take back to the
 spare then spanned the chip. The ``keep`` attribute on the allocator's copy
-of the spare flag had no effect. yosys 0.69 merges two equal flip-flops even
-when the signal or the ``always_ff`` block carries ``keep``, as a module of
-two equal registers shows (one TRELLIS_FF with ``keep`` on either or both).
+of the spare flag had no effect, because yosys 0.69 merges two equal
+flip-flops when only the signal carries ``keep``. With ``keep`` on the
+``always_ff`` block each copy stays, as the 19 core reset copies in the
+netlist show.
 
 Fixes
 -----

@@ -124,8 +124,8 @@ takes when it starts a block, so that allocation adds no logic to the
 write path. The spare is refilled in the cycle after it was taken. The
 engine and the allocator each have a spare flag of their own, so that each
 flag can be placed beside its own logic. The allocator's copy
-(``spare_wanted``) is held inverted, because yosys merges two equal
-flip-flops even when they carry ``keep``. The response mark, the chain write
+(``spare_wanted``) is held inverted, so that synthesis cannot merge the
+two. The response mark, the chain write
 and the free count follow a take one cycle later to keep the take signal's
 fan-out small.
 

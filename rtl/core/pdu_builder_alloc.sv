@@ -43,8 +43,7 @@ module pdu_builder_alloc #(
   logic release_response;
 
   // the allocator keeps its own copy of spare_valid, so that the engine's stall logic is fed
-  // by a short net. the copy is held inverted because synthesis merges equal flip-flops even
-  // under keep
+  // by a short net. the copy is held inverted, so that synthesis cannot merge the two
   logic spare_wanted;
 
   // response marks, chain writes and the free count follow a take one cycle later
