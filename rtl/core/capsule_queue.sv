@@ -697,42 +697,46 @@ module capsule_queue
   assign window_any = window_pick && window_held_valid[window_port];
 
   logic acknowledged;
-  assign acknowledged = |{window_done, closed_ready, completion_ready, close_ready, event_ready,
-                          delivered_ready};
+  assign acknowledged = |{window_done, closed_ready, completion_ready, event_ready, delivered_ready};
 
-  // abort done items wait here, so that the tag walk of each one does not
-  // hold the frames behind it on the link. one is taken every eight cycles
-  // at most, because the credit manager queues the same items and needs up
-  // to seven cycles for each.
-  localparam int DONE_DEPTH = 32;
+  // abort done and close items are taken as they arrive and wait here in
+  // link order, so that no tag walk or abort holds the frames behind them on
+  // the link. the array sends at most one of each kind per number before the
+  // engine has served it, so 1,024 entries never fill.
+  (* no_rw_check *) logic [9:0] item_queue [1024];
+  logic [10:0] item_head, item_tail;
+  logic [9:0] item_word;
+  logic item_waiting, item_taken;
+  logic item_close;
+  conn_t item_conn;
 
-  conn_t done_queue [DONE_DEPTH];
-  logic [5:0] done_head, done_tail;
-  logic [2:0] done_pace;
-  logic done_waiting;
-  conn_t done_conn;
+  assign {item_close, item_conn} = item_word;
 
-  assign done_waiting = done_head != done_tail;
-  assign done_conn = done_queue[done_head[4:0]];
-
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     if (abort_done_valid && abort_done_ready)
-      done_queue[done_tail[4:0]] <= abort_done_conn;
+      item_queue[item_tail[9:0]] <= {1'b0, abort_done_conn};
+    else if (close_valid && close_ready)
+      item_queue[item_tail[9:0]] <= {1'b1, close_conn};
+    item_word <= item_queue[item_head[9:0]];
+  end
 
+  // the head word is read a cycle after the head moves, so the entry is
+  // offered only from the cycle after that
   always_ff @(posedge clk)
     if (rst) begin
-      done_tail <= '0;
-      done_pace <= '0;
+      item_head <= '0;
+      item_tail <= '0;
+      item_waiting <= 1'b0;
       abort_done_ready <= 1'b0;
+      close_ready <= 1'b0;
     end else begin
-      abort_done_ready <= 1'b0;
-      if (done_pace != 3'd0)
-        done_pace <= done_pace - 3'd1;
-      if (abort_done_valid && abort_done_ready) begin
-        done_tail <= done_tail + 6'd1;
-        done_pace <= 3'd7;
-      end else if (abort_done_valid && ready && done_pace == 3'd0 && done_tail - done_head != 6'(DONE_DEPTH))
-        abort_done_ready <= 1'b1;
+      abort_done_ready <= abort_done_valid && ready && !abort_done_ready && item_tail - item_head != 11'd1024;
+      close_ready <= close_valid && ready && !close_ready && item_tail - item_head != 11'd1024;
+      if (abort_done_valid && abort_done_ready || close_valid && close_ready)
+        item_tail <= item_tail + 11'd1;
+      if (item_taken)
+        item_head <= item_head + 11'd1;
+      item_waiting <= item_head != item_tail && !item_taken;
     end
 
   // read addresses follow the state
@@ -1032,7 +1036,7 @@ module capsule_queue
       job_word4 <= '0;
       job_word5 <= '0;
       done_index <= '0;
-      done_head <= '0;
+      item_taken <= 1'b0;
       walk_chunk <= '0;
       walk_count <= '0;
       retrain_pending <= 1'b0;
@@ -1133,7 +1137,6 @@ module capsule_queue
       closed_ready <= '0;
       completion_ready <= 1'b0;
       completion_reject <= 1'b0;
-      close_ready <= 1'b0;
       event_ready <= 1'b0;
       delivered_ready <= 1'b0;
       stream_start <= 1'b0;
@@ -1180,10 +1183,10 @@ module capsule_queue
       closed_ready <= '0;
       completion_ready <= 1'b0;
       completion_reject <= 1'b0;
-      close_ready <= 1'b0;
       event_ready <= 1'b0;
       delivered_ready <= 1'b0;
       stream_start <= 1'b0;
+      item_taken <= 1'b0;
 
       // outputs held until taken
       response_valid <= response_valid & ~response_ready;
@@ -1258,14 +1261,15 @@ module capsule_queue
             job_reset <= 1'b0;
             job_event <= 1'b1;
             state <= S_EVENT_READ;
-          end else if (done_waiting && stream == STREAM_IDLE && !stream_start && !control_valid) begin
-            job_conn <= done_conn;
-            job_port <= done_conn[8:7];
-            done_head <= done_head + 6'd1;
+          end else if (item_waiting && !item_close && stream == STREAM_IDLE && !stream_start && !control_valid) begin
+            job_conn <= item_conn;
+            job_port <= item_conn[8:7];
+            item_taken <= 1'b1;
             state <= S_DONE_READ;
-          end else if (close_valid && !control_valid) begin
-            job_conn <= close_conn;
-            job_port <= close_conn[8:7];
+          end else if (item_waiting && item_close && !control_valid) begin
+            job_conn <= item_conn;
+            job_port <= item_conn[8:7];
+            item_taken <= 1'b1;
             job_reset <= 1'b1;
             job_event <= 1'b0;
             state <= S_ABORT_READ;
@@ -1497,9 +1501,7 @@ module capsule_queue
         // dropped, because it would abort the number's next connection
         S_ABORT_ENTRY: begin
           if (conn_held.aborting || !job_reset && job_life != conn_held.life) begin
-            if (job_reset)
-              close_ready <= 1'b1;
-            else
+            if (!job_reset)
               closed_ready[job_port] <= 1'b1;
             state <= S_IDLE;
           end else begin
@@ -1556,7 +1558,6 @@ module capsule_queue
                 retry_push = !job_entry.retry;
               end else
                 give_teardown = 1'b1;
-              close_ready <= 1'b1;
             end else if (job_event)
               event_ready <= 1'b1;
             else

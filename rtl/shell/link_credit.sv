@@ -174,25 +174,37 @@ module link_credit
       delivered_tail <= delivered_tail + 1'b1;
 
   // Abort done is a one-cycle pulse of capsule_queue's handshake and may come
-  // while the engine is busy, so it waits in a queue of its own as well.
-  conn_t done_events [EVENT_DEPTH];
-  logic [EW:0] done_head, done_tail;
+  // while the engine is busy, so it waits in a queue of its own as well. The
+  // array answers each Abort once and the engine sends the next Abort of a
+  // number only after serving its Abort done, so at most one Abort done per
+  // connection is queued and the queue (one EBR) never fills. Its output is
+  // registered, and an entry is offered from the cycle after that register
+  // has read it.
+  localparam int DONE_DEPTH = 2 * CONNS;
+  localparam int DW = $clog2(DONE_DEPTH);
+  (* no_rw_check *) conn_t done_events [DONE_DEPTH];
+  logic [DW:0] done_head, done_tail, done_written;
   logic done_waiting, done_full;
   conn_t done_now;
 
-  assign done_waiting = done_head != done_tail;
-  assign done_full = done_tail - done_head == (EW+1)'(EVENT_DEPTH);
-  assign done_now = done_events[done_head[EW-1:0]];
+  assign done_waiting = done_head != done_written;
+  assign done_full = done_tail - done_head == (DW+1)'(DONE_DEPTH);
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     if (abort_done_valid && !done_full)
-      done_events[done_tail[EW-1:0]] <= abort_done_conn;
+      done_events[done_tail[DW-1:0]] <= abort_done_conn;
+    done_now <= done_events[done_head[DW-1:0]];
+  end
 
   always_ff @(posedge clk)
-    if (rst)
+    if (rst) begin
       done_tail <= '0;
-    else if (abort_done_valid && !done_full)
-      done_tail <= done_tail + 1'b1;
+      done_written <= '0;
+    end else begin
+      if (abort_done_valid && !done_full)
+        done_tail <= done_tail + 1'b1;
+      done_written <= done_tail;
+    end
 
   // The framer releases a data frame or an Abort done only while its queue
   // has three free entries. One report of the frame before may still be
@@ -203,7 +215,7 @@ module link_credit
       done_room <= 1'b0;
     end else begin
       delivered_room <= delivered_tail - delivered_head <= (EW+1)'(EVENT_DEPTH - 3);
-      done_room <= done_tail - done_head <= (EW+1)'(EVENT_DEPTH - 3);
+      done_room <= done_tail - done_head <= (DW+1)'(DONE_DEPTH - 3);
     end
 
   // An Abort and one window event of each port are taken into registers of
@@ -213,7 +225,7 @@ module link_credit
   // the order in which they arrived.
   logic abort_held;
   conn_t abort_kept;
-  logic [EW:0] abort_mark;
+  logic [DW:0] abort_mark;
   logic abort_first;
   logic abort_taken;
   logic [PORTS-1:0] window_held;

@@ -48,7 +48,7 @@ PLANTS = {
 }
 
 # tests without a planted input of their own
-UNPLANTED = ["abort_done_behind_tag_scan"]
+UNPLANTED = ["abort_done_behind_tag_scan", "close_and_abort_done_bursts"]
 
 # tests that need the connection count of variant B
 VARIANT_B = ["icreq_through_small_window"]

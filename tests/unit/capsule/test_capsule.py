@@ -432,6 +432,54 @@ async def abort_done_behind_tag_scan(dut):
     assert sorted(harness.reuses[0]) == [3, 4, 5], f"reuse {harness.reuses[0]}"
     assert [r for _, r in harness.responses[2] if r["kind"] == pdu.RESPONSE_CAPSULE], "no CapsuleResp on port 2"
 
+@cocotb.test(timeout_time=3000, timeout_unit="us")
+async def close_and_abort_done_bursts(dut):
+    # Close items for 64 numbers and then their Abort done items arrive back to back; each is taken within a few
+    # cycles whatever the count, and a Close that crossed its number's Abort is dropped
+    harness = Harness(dut, seed=37)
+    await harness.start()
+    await harness.link_up()
+    crossed = conn_number(3, 9)
+    await harness.closed(crossed)
+    await harness.clocks(300)
+    assert harness.aborts == [crossed], f"abort requests {harness.aborts}"
+    harness.aborts.clear()
+
+    closed = [conn_number(port, local) for port in (0, 1) for local in range(32)]
+    start = cocotb.utils.get_sim_time("ns")
+    for conn in closed:
+        await harness.close(conn)
+    await harness.close(crossed)
+    taken = (cocotb.utils.get_sim_time("ns") - start) / 10
+    assert taken <= 4 * 65, f"65 Close items took {taken:.0f} cycles"
+
+    for _ in range(100000):
+        if len(harness.aborts) >= len(closed):
+            break
+        await RisingEdge(dut.clk)
+    await harness.clocks(500)
+    assert sorted(harness.aborts) == closed, f"{len(harness.aborts)} abort requests after 64 Close items"
+    for port in (0, 1):
+        assert sorted(local for local, _ in harness.teardowns[port]) == list(range(32)), harness.teardowns[port]
+    assert not harness.teardowns[3], f"teardown for the crossed Close {harness.teardowns[3]}"
+
+    start = cocotb.utils.get_sim_time("ns")
+    for conn in closed + [crossed]:
+        await harness.abort_done(conn)
+    taken = (cocotb.utils.get_sim_time("ns") - start) / 10
+    assert taken <= 4 * 65, f"65 Abort done items took {taken:.0f} cycles"
+
+    for _ in range(100000):
+        if sum(len(harness.reuses[port]) for port in (0, 1, 3)) >= 65:
+            break
+        await RisingEdge(dut.clk)
+    await harness.clocks(500)
+    for port in (0, 1):
+        assert sorted(harness.reuses[port]) == list(range(32)), f"reuse {harness.reuses[port]}"
+    assert harness.reuses[3] == [9], f"reuse {harness.reuses[3]}"
+    assert len(harness.aborts) == 64, f"{len(harness.aborts)} abort requests, the crossed Close was not dropped"
+
+
 @cocotb.test()
 async def reset_aborts_every_number(dut):
     harness = Harness(dut, seed=18)
@@ -451,6 +499,13 @@ async def reset_aborts_every_number(dut):
     for conn in expected:
         if conn != skipped:
             await harness.abort_done(conn)
+    # the items are taken at once and served at the engine's pace
+    answered = len(expected) - (skipped is not None)
+    for waited in range(4000):
+        if sum(len(reuses) for reuses in harness.reuses) >= answered:
+            break
+        await RisingEdge(dut.clk)
+    dut._log.info(f"last reuse {waited} cycles after the last Abort done was taken")
     await harness.clocks(100)
     if skipped is None:
         assert sorted(harness.reuses[1]) == list(range(32)), harness.reuses[1]

@@ -609,6 +609,79 @@ module tb_link_rx;
              room_waits);
   endtask
 
+  // Abort done items of 100 numbers arrive back to back while the engine
+  // waits on a cancel, and none may wait at the head of the frame buffer. An
+  // Abort of one of those numbers, taken before the engine has served its
+  // Abort done, must still be served after it, so a Ready of the number gets
+  // no Credit.
+  int done_holds = 0;
+  int credits_to_aborted = 0;
+  always @(posedge clk) begin
+    if (dut.framer.releasing == 3'd1 && dut.framer.head_valid && !dut.framer.take
+        && dut.framer.head_word[63:56] == ITEM_ABORT_DONE)
+      done_holds++;
+    if (dut.credit.request_valid && dut.credit.request_ready && !dut.credit.request.abort_message
+        && dut.credit.request.conn == {2'd3, 7'd7})
+      credits_to_aborted++;
+  end
+
+  task automatic done_flood_behind_cancel();
+    logic [63:0] words [$];
+    int retrains_before;
+    int dones_before;
+
+    idle(200);
+    retrains_before = retrains;
+    dones_before = abort_dones_seen;
+    done_holds = 0;
+    credits_to_aborted = 0;
+
+    send_ready({2'd1, 7'd5}, 12'd8, 1'b0);
+    read_message(words);
+    if (words[0] != {MSG_CREDIT, link_epoch, 11'd0, 2'd1, 7'd5, 16'd0, 12'd8})
+      fail($sformatf("done flood: expected Credit for connection 133, got %h", words[0]));
+    @(negedge clk);
+    abort_valid = 1'b1;
+    abort_conn = {2'd1, 7'd5};
+    do @(posedge clk); while (!abort_ready);
+    @(negedge clk);
+    abort_valid = 1'b0;
+    read_message(words);
+    if (words[0] != {MSG_ABORT, link_epoch, 11'd0, 2'd1, 7'd5, 28'd0})
+      fail($sformatf("done flood: expected Abort for connection 133, got %h", words[0]));
+
+    cancel_open[1] = 1'b0;
+    keep_markers = 1'b0;
+    send_item('{{ITEM_ABORT_DONE, array_epoch, 11'd0, 2'd1, 7'd5, 28'd0}});
+    for (int k = 0; k < 100; k++)
+      send_item('{{ITEM_ABORT_DONE, array_epoch, 11'd0, 2'd3, 7'(k), 28'd0}});
+    send_marker();
+    keep_markers = 1'b1;
+    idle(100);
+
+    @(negedge clk);
+    abort_valid = 1'b1;
+    abort_conn = {2'd3, 7'd7};
+    do @(posedge clk); while (!abort_ready);
+    @(negedge clk);
+    abort_valid = 1'b0;
+    send_ready({2'd3, 7'd7}, 12'd8, 1'b0);
+    idle(200);
+    cancel_open[1] = 1'b1;
+    read_message(words);
+    if (words[0] != {MSG_ABORT, link_epoch, 11'd0, 2'd3, 7'd7, 28'd0})
+      fail($sformatf("done flood: expected Abort for connection 391, got %h", words[0]));
+    idle(2000);
+
+    if (abort_dones_seen != dones_before + 101 || done_holds != 0 || retrains != retrains_before)
+      fail($sformatf("done flood: %0d Abort done, %0d cycles held at the head, %0d retrains, cause %b",
+                     abort_dones_seen - dones_before, done_holds, retrains - retrains_before, loss_cause));
+    if (credits_to_aborted != 0)
+      fail("done flood: Credit for an aborted connection, its Abort was served before its Abort done");
+    $display("done flood: %0d Abort done taken, %0d cycles held at the head, %0d Credits after the Abort",
+             abort_dones_seen - dones_before, done_holds, credits_to_aborted);
+  endtask
+
   // scenario
   initial begin
     logic [63:0] words [$];
@@ -1042,6 +1115,7 @@ module tb_link_rx;
     end
 
     burst_during_command();
+    done_flood_behind_cancel();
 
     // lock time-out: the array goes silent, the marker loss retrains, and
     // with only idle words the lanes find no boundary, so training must ask
