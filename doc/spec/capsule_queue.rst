@@ -541,18 +541,26 @@ pending, and an abort that comes from an event answers the event before it
 waits to send its own request. The ``reuse`` report of an Abort done waits
 until its fresh mark has been taken, without holding the engine.
 
-Abort done items are taken from ``link_rx`` into a queue of 32 entries in
-distributed RAM as they arrive, at most one every eight cycles, and the
-engine serves the queue at its own pace. The tag walk of an Abort done takes
-about 260 cycles, and a PHY loss can bring one Abort done for every connection
-of the port in a row. Taken in link order, they would hold the frames and
-completions of the other ports behind them until the frame buffer of
-``link_rx`` overflowed and the link retrained. Because the array sends
-nothing for a connection after its Abort done, no item behind it on the link
-depends on it. The pace keeps the credit manager's own queue of Abort done
-events (16 entries) from filling, because it takes up to seven cycles for
-each. A full queue holds ``abort_done_ready`` low, so more than 32 Abort done
-items waiting at once stall the link as before.
+Abort done and Close items are taken from ``link_rx`` as they arrive, at most
+one every two cycles, into one queue of 1,024 entries (one EBR), and the
+engine serves the queue in link order at its own pace. The tag walk of an
+Abort done takes about 260 cycles and a Close takes about as long as sending
+its Abort, while a PHY loss can bring one Abort done for every connection of
+the port in a row and the array may close every connection at once. Taken
+by the engine, they would hold the frames and completions of the other
+ports behind them until the frame buffer of ``link_rx`` overflowed and the
+link retrained. Because the array sends nothing for a connection after its
+Abort done, no item behind it on the link depends on it. The image sends at
+most one Abort per number until its Abort done, and the array sends at most
+one Close per connection, so at most 512 items of each kind wait at once
+and the queue never fills. ``abort_done_ready`` and ``close_ready`` would
+stay low while it is full.
+
+Link order keeps a Close that crossed its number's Abort ahead of that
+Abort's Abort done, so the Close meets an aborting connection and is
+dropped. An Abort done waits at the head of the queue until the streamer is
+idle, and a Close or an Abort done is started only when no control request
+is pending, as above. The items behind it wait as well.
 
 At Abort done the engine walks the port's 64 tags and frees every valid tag of
 the connection, returning its slot and descriptor and its remaining read bytes
@@ -883,12 +891,17 @@ Resources
    * - port rings, retry lists, request queues and free tags (two ports)
      - 1
      - 2,048 x 9 (512 x 7, 512 x 7, 512 x 9 and 256 x 6)
+   * - Abort done and Close queue
+     - 1
+     - 1,024 x 10
    * - total
-     - 38
+     - 39
      - budget 32
 
-The Abort done queue (32 x 9) is meant for distributed RAM, six
-TRELLIS_DPR16X4 cells, and uses no EBR.
+The Abort done and Close queue is held in EBR because in distributed RAM
+its 10,240 bits would take 160 DPR16X4 and a 64-way read multiplexer, about
+530 LUT equivalents, while the device has about 70 EBR to spare and no
+LUTs. It costs one EBR above the unit's budget.
 
 The pool takes the 2,048 x 9 mode (8 EBR per 2,048 words), so its ninth bits
 come free. The receive context, the command table and the connection table
@@ -929,6 +942,11 @@ see a break of the rule.
        of a FIFO that is not empty. The write goes to the tail, which shares
        the head's address only when the FIFO is full and nothing more can be
        written.
+   * - Abort done and Close queue
+     - the tail shares the head's address only when the queue is empty or
+       full. Nothing is written while it is full, and an entry written into
+       an empty queue is offered only after the head has been read again in
+       the next cycle.
    * - outstanding command table, reject lists
      - the router reads and writes for one frame at a time, and the engine's
        reads and writes wait as described under Outstanding command table.

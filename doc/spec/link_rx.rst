@@ -181,11 +181,12 @@ testbench holds seven frames of 960 bytes (847 words) behind a stopped
 router and expects an overflow loss at the eighth.
 
 Abort done and Close items are two link words long and take one buffer word
-each. The link can deliver one every 2.4 cycles, while the release and
-``capsule_queue`` take an Abort done in at least 10 cycles, and in about 260
-when ``capsule_queue`` frees tags of the connection. A burst therefore piles
-up in the buffer. The 512 Abort done items that answer the boot Aborts of
-variant B take at most 512 words, which is within the 766 words above.
+each. The link can deliver one every 2.4 cycles, while the release hands
+one on in about six cycles, and ``capsule_queue`` and the credit manager
+queue every item that the contract allows (capsule_queue chapter, Aborts).
+A burst therefore piles up in the buffer only at the release pace. The 512
+Abort done items that answer the boot Aborts of variant B take at most 512
+words, which is within the 766 words above.
 
 Credit manager
 ~~~~~~~~~~~~~~
@@ -212,17 +213,23 @@ The oldest announced frame's slot is the low bit of the engine's count less
 the announced frames, and the entry keeps it as ``head``. A grant moves
 ``head`` to the other slot.
 
-Delivered and Abort done events wait for the engine in two queues of 16
-events each, in distributed RAM. Abort done is seen as the one-cycle
-handshake in which ``capsule_queue`` takes it, which may come while the engine
-is busy, so it is queued as well. A connection's announced and granted
-frames are separate fields of its entry, so the order between the queues does
-not matter. Neither queue can fill, because the framer releases a data frame
-only while the delivered queue has three free entries, and an Abort done only
-while the Abort done queue has three. The flag is registered, so it is one
-cycle late, and the router can still hold the report of the frame before,
-which uses the other two entries. An item held this way waits at the head of
-the frame buffer, and the items behind it wait as well. An Abort request and one window event of each port are taken
+Delivered events wait for the engine in a queue of 16 events in
+distributed RAM. Abort done is seen as the one-cycle handshake in which
+``capsule_queue`` takes it, which may come while the engine is busy, so it
+waits in a queue of its own, 1,024 entries in one EBR. The array answers
+each Abort once, and the engine sends the next Abort of a number only after
+it has served that number's Abort done, so at most 512 Abort done events are
+queued at once. A connection's announced and granted frames are separate
+fields of its entry, so the order between the queues does not matter.
+Neither queue can fill, because the framer releases a data frame only while
+the delivered queue has three free entries, and an Abort done only while the
+Abort done queue has three. The flag is registered, so it is one cycle late,
+and the router can still hold the report of the frame before, which uses the
+other two entries. A data frame held this way waits at the head of the frame
+buffer, and the items behind it wait as well. The Abort done queue holds
+more than the contract allows, so it never holds the framer. Its output is
+registered, and an entry is offered to the engine from the cycle after the
+register has read it. An Abort request and one window event of each port are taken
 into holding registers, whose readies are registered, and wait there for
 the engine. A grant's reservation and a give-back never fall in one cycle, so
 the free-block counter of each port takes them as one signed adjustment
@@ -531,18 +538,20 @@ LUT4 count misses it by 568, and by 1,210 when each carry and distributed
 RAM cell is counted as two LUTs. The Ready counts and their scan take 42 of
 the distributed RAM cells and about 240 LUT4.
 
-The frame buffer takes 4 EBR, and the credit table, the length slots and the
-work queue 1 each. The credit table holds 512 entries of 32 bits, the length
+The frame buffer takes 4 EBR, and the credit table, the length slots, the
+work queue and the Abort done queue 1 each. The credit table holds 512 entries of 32 bits, the length
 slots 512 words of 32 bits (16,384 bits each) and the work queue 1,024
 entries of 10 bits (10,240 bits). In distributed RAM, where one DPR16X4
 holds 64 bits in six LUT4 sites, each of the first two would take 256
 DPR16X4 (1,536 LUT4 sites) and a 32-way read multiplexer of 32 bits (about
 350 LUT4), and the work queue 160 DPR16X4 (960 sites) and a 64-way
 multiplexer of 10 bits (about 210 LUT4). That is about 4,900 LUT4 for 3 EBR,
-more than the whole budget of the unit, so all three stay in EBR. A queue
-for every Ready the array may send at once (1,024 of 21 bits) would not fit
-one EBR, which is why Ready items are kept per connection. The specification's
-budget of 8 EBR is met with a frame buffer of 8 KiB (1,024 words, 4 EBR, 7
+more than the whole budget of the unit, so all three stay in EBR. The Abort
+done queue (1,024 entries of 9 bits) would take 144 DPR16X4 and a 64-way
+multiplexer of 9 bits, about 480 LUT equivalents, so it takes the eighth
+EBR. A queue for every Ready the array may send at once (1,024 of 21 bits)
+would not fit one EBR, which is why Ready items are kept per connection. The specification's
+budget of 8 EBR is met with a frame buffer of 8 KiB (1,024 words, 4 EBR, 8
 in all), which the drain rate above allows, in place of a buffer of
 16 KiB.
 
