@@ -705,27 +705,30 @@ module capsule_queue
   // engine has served it, so 1,024 entries never fill.
   (* no_rw_check *) logic [9:0] item_queue [1024];
   logic [10:0] item_head, item_tail;
-  logic [9:0] item_word;
-  logic item_waiting, item_taken;
+  logic [9:0] item_read, item_word;
+  logic item_present, item_waiting, item_taken;
   logic item_close;
   conn_t item_conn;
 
   assign {item_close, item_conn} = item_word;
 
+  // the EBR output comes late in the cycle and only feeds a register
   always_ff @(posedge clk) begin
     if (abort_done_valid && abort_done_ready)
       item_queue[item_tail[9:0]] <= {1'b0, abort_done_conn};
     else if (close_valid && close_ready)
       item_queue[item_tail[9:0]] <= {1'b1, close_conn};
-    item_word <= item_queue[item_head[9:0]];
+    item_read <= item_queue[item_head[9:0]];
+    item_word <= item_read;
   end
 
-  // the head word is read a cycle after the head moves, so the entry is
-  // offered only from the cycle after that
+  // the head entry is offered two cycles after the head moves or a write
+  // fills an empty queue, once it has passed both registers
   always_ff @(posedge clk)
     if (rst) begin
       item_head <= '0;
       item_tail <= '0;
+      item_present <= 1'b0;
       item_waiting <= 1'b0;
       abort_done_ready <= 1'b0;
       close_ready <= 1'b0;
@@ -736,7 +739,8 @@ module capsule_queue
         item_tail <= item_tail + 11'd1;
       if (item_taken)
         item_head <= item_head + 11'd1;
-      item_waiting <= item_head != item_tail && !item_taken;
+      item_present <= item_head != item_tail && !item_taken;
+      item_waiting <= item_present && !item_taken;
     end
 
   // read addresses follow the state
