@@ -524,19 +524,31 @@ record yet.
        lets the array answer every Abort back to back (up to 512 after a
        core reset in variant B) and send every granted frame at once.
      - serious
-     - Fixed in part, the contract kept. The framer releases a data frame or an
+     - Fixed, the contract kept. The framer releases a data frame or an
        Abort done only while its event queue has three free entries, so the
        items wait in the frame buffer, and the engine leaves its message in
        the request register and goes on (link_rx chapter, Credit manager).
-       Cost 10 CCU2C and 1 FF, no EBR.
+       Cost 10 CCU2C and 1 FF, no EBR. Bursts beyond the queues of that fix
+       still held the frame buffer, because ``capsule_queue`` took a Close
+       only as fast as it sent the Abort and kept 32 Abort done items. It
+       now takes both kinds as they arrive into one queue of 1,024 entries
+       in EBR and serves them in link order (capsule_queue chapter, Aborts),
+       and the credit manager's Abort done queue holds 1,024 entries in EBR.
+       The contract allows at most 512 of each kind at once, so neither
+       queue holds the framer. Cost 14 LUT equivalents in A and 68 in B, 40
+       FF and 2 EBR (116 in A and 140 in B against budgets of 114 and 138).
      - Link unit bench, 48 Abort done items and 20 frames back to back
        while an Abort waits behind a Command of 1,024 bytes of in-capsule
        data and a cancel is held for 400 cycles, passing and seen to fail
-       before the fix. The top-level ``test_abort_done_burst_after_core_reset`` passes in both
-       variants and ``test_abort_done_burst_after_phy_loss`` in A. A burst of
-       more Abort done items than ``capsule_queue``'s queue holds (that test
-       in B, 128 items) or of about 96 Closes (``test_close_burst``) with
-       data frames behind it still overflows the frame buffer (listed misses)
+       before the fix. The link unit bench with 101 Abort done items while
+       a cancel is held, and the capsule queue unit bench
+       ``close_and_abort_done_bursts`` (65 Close items and then 65 Abort
+       done items, each taken within four cycles an item), passing and
+       seen to fail before the second fix. The top-level
+       ``test_abort_done_burst_after_core_reset`` and ``test_close_burst``
+       pass in both variants and ``test_abort_done_burst_after_phy_loss``
+       in A. In B that test takes its 128 Abort done items without loss of
+       lock, and then the reopened port answers no SYN (listed miss)
    * - U19
      - After a PHY loss on a port whose 12 connections have forwarded
        reads, the array answers the 12 Aborts with Abort done items in a
@@ -549,7 +561,8 @@ record yet.
      - Fixed. Abort done items are taken into a queue of 32 entries as they
        arrive, at most one every eight cycles, and the engine serves the
        queue at its own pace (capsule_queue chapter, Aborts). More than 32
-       Abort done items waiting at once still hold the link.
+       Abort done items waiting at once still held the link, until the
+       queue grew to 1,024 items of both kinds (U18).
      - Capsule queue unit bench ``abort_done_behind_tag_scan``, passing,
        seen to fail before the fix. ``test_phy_loss_sweep_beside_traffic``
        passes in both variants
