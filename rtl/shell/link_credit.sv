@@ -184,10 +184,9 @@ module link_credit
   localparam int DW = $clog2(DONE_DEPTH);
   (* no_rw_check *) conn_t done_events [DONE_DEPTH];
   logic [DW:0] done_head, done_tail, done_written;
-  logic done_waiting, done_full;
+  logic done_full;
   conn_t done_now;
 
-  assign done_waiting = done_head != done_written;
   assign done_full = done_tail - done_head == (DW+1)'(DONE_DEPTH);
 
   always_ff @(posedge clk) begin
@@ -226,13 +225,25 @@ module link_credit
   logic abort_held;
   conn_t abort_kept;
   logic [DW:0] abort_mark;
-  logic abort_first;
   logic abort_taken;
   logic [PORTS-1:0] window_held;
   window_event_t window_kept [PORTS];
   logic [PORTS-1:0] window_taken;
 
-  assign abort_first = abort_held && done_head == abort_mark;
+  // The pointer compares are registered, so both flags are a cycle late.
+  // The engine never comes back to idle within four cycles of taking an
+  // Abort done, and the Abort waits for its own flag, which is first
+  // computed a cycle after the Abort is held.
+  logic done_first, abort_clear;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      done_first <= 1'b0;
+      abort_clear <= 1'b0;
+    end else begin
+      done_first <= done_head != done_written && !(abort_held && done_head == abort_mark);
+      abort_clear <= abort_held && !abort_taken && (done_head == done_written || done_head == abort_mark);
+    end
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -485,14 +496,13 @@ module link_credit
   always_comb begin
     abort_taken = 1'b0;
     window_taken = '0;
-    scan_take = engine == ENGINE_IDLE && !flush && !(done_waiting && !abort_first) && !abort_held
+    scan_take = engine == ENGINE_IDLE && !flush && !done_first && !abort_held
              && !window_any && !delivered_waiting && scan_valid;
     if (engine == ENGINE_IDLE) begin
       if (flush)
-        abort_taken = !delivered_waiting && !(done_waiting && !abort_first)
-                    && abort_held;
-      else if (!(done_waiting && !abort_first)) begin
-        abort_taken = abort_held;
+        abort_taken = !delivered_waiting && !done_first && abort_clear;
+      else if (!done_first) begin
+        abort_taken = abort_clear;
         if (!abort_held && window_any)
           window_taken[window_port] = 1'b1;
       end
@@ -555,17 +565,19 @@ module link_credit
               delivered_head <= delivered_head + 1'b1;
               table_address <= delivered_now[CONN_BITS+11:12];
               engine <= ENGINE_READ;
-            end else if (done_waiting && !abort_first) begin
+            end else if (done_first) begin
               op <= OP_ABORT_DONE;
               conn <= done_now;
               done_head <= done_head + 1'b1;
               table_address <= done_now;
               engine <= ENGINE_READ;
             end else if (abort_held) begin
-              op <= OP_ABORT;
-              conn <= abort_kept;
-              table_address <= abort_kept;
-              engine <= ENGINE_READ;
+              if (abort_clear) begin
+                op <= OP_ABORT;
+                conn <= abort_kept;
+                table_address <= abort_kept;
+                engine <= ENGINE_READ;
+              end
             end else begin
               work_head <= '0;
               work_tail <= '0;
@@ -574,17 +586,19 @@ module link_credit
               resend_count <= '0;
               engine <= ENGINE_WALK;
             end
-          end else if (done_waiting && !abort_first) begin
+          end else if (done_first) begin
             op <= OP_ABORT_DONE;
             conn <= done_now;
             done_head <= done_head + 1'b1;
             table_address <= done_now;
             engine <= ENGINE_READ;
           end else if (abort_held) begin
-            op <= OP_ABORT;
-            conn <= abort_kept;
-            table_address <= abort_kept;
-            engine <= ENGINE_READ;
+            if (abort_clear) begin
+              op <= OP_ABORT;
+              conn <= abort_kept;
+              table_address <= abort_kept;
+              engine <= ENGINE_READ;
+            end
           end else if (window_any) begin
             op <= OP_WINDOW;
             conn <= {window_port, window_kept[window_port].conn};
