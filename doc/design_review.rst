@@ -535,7 +535,7 @@ record yet.
        in EBR and serves them in link order (capsule_queue chapter, Aborts),
        and the credit manager's Abort done queue holds 1,024 entries in EBR.
        The contract allows at most 512 of each kind at once, so neither
-       queue holds the framer. Cost 14 LUT equivalents in A and 68 in B, 40
+       queue holds the framer. Cost 50 LUT equivalents in A and 104 in B, 51
        FF and 2 EBR (116 in A and 140 in B against budgets of 114 and 138).
      - Link unit bench, 48 Abort done items and 20 frames back to back
        while an Abort waits behind a Command of 1,024 bytes of in-capsule
