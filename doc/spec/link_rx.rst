@@ -512,11 +512,11 @@ the figures below (run record: Link receiver out-of-context).
      - 0
      - 4
    * - ``link_credit``
-     - 1,031
-     - 102
-     - 612
-     - 57
-     - 3
+     - 1,099
+     - 114
+     - 648
+     - 54
+     - 4
    * - ``link_return_tx`` with its FIFO
      - 341
      - 20
@@ -524,18 +524,20 @@ the figures below (run record: Link receiver out-of-context).
      - 2
      - 0
    * - ``link_rx``, flattened
-     - 3,068
-     - 230
-     - 2,670
-     - 91
-     - 7
+     - 3,142
+     - 242
+     - 2,706
+     - 88
+     - 8
 
 The ``link_side`` and ``link_credit`` rows come from a synthesis of that
 part alone, and the other part rows from one of the whole unit that keeps
 the hierarchy, which maps a little differently. The specification's budget
 for the link receiver is 2,500 LUTs and 8 EBR. The EBR budget is met. The
-LUT4 count misses it by 568, and by 1,210 when each carry and distributed
-RAM cell is counted as two LUTs. The Ready counts and their scan take 42 of
+LUT4 count misses it by 642, and by 1,302 when each carry and distributed
+RAM cell is counted as two LUTs. The ``link_credit`` and ``link_rx`` rows
+include the Abort done queue in EBR (``make link-ooc``), which added 68 LUT4
+and 12 CCU2C to the credit manager and took 3 DPR16X4 away. The Ready counts and their scan take 42 of
 the distributed RAM cells and about 240 LUT4.
 
 The frame buffer takes 4 EBR, and the credit table, the length slots, the
