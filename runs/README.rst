@@ -79,3 +79,5 @@ and routed designs stay in ``build/`` and are never committed.
      - top-level tests of the defect cases U1 to U20, before and after their fixes
    * - ``pnr_fourth.rst``
      - release run of both variants after the defect fixes, with the pin move that lets ecppack pack
+   * - ``link_bursts_queues.rst``
+     - Abort done and Close queues in EBR, with their cost and the burst tests
