@@ -83,3 +83,5 @@ and routed designs stay in ``build/`` and are never committed.
      - core reset copies, after which every seed of both variants routes
    * - ``pnr_spread.rst``
      - ``link_up`` from flip-flops and the PDU allocator kept with its engine
+   * - ``link_bursts_queues.rst``
+     - Abort done and Close queues in EBR, with their cost and the burst tests

@@ -174,25 +174,36 @@ module link_credit
       delivered_tail <= delivered_tail + 1'b1;
 
   // Abort done is a one-cycle pulse of capsule_queue's handshake and may come
-  // while the engine is busy, so it waits in a queue of its own as well.
-  conn_t done_events [EVENT_DEPTH];
-  logic [EW:0] done_head, done_tail;
-  logic done_waiting, done_full;
+  // while the engine is busy, so it waits in a queue of its own as well. The
+  // array answers each Abort once and the engine sends the next Abort of a
+  // number only after serving its Abort done, so at most one Abort done per
+  // connection is queued and the queue (one EBR) never fills. Its output is
+  // registered, and an entry is offered from the cycle after that register
+  // has read it.
+  localparam int DONE_DEPTH = 2 * CONNS;
+  localparam int DW = $clog2(DONE_DEPTH);
+  (* no_rw_check *) conn_t done_events [DONE_DEPTH];
+  logic [DW:0] done_head, done_tail, done_written;
+  logic done_full;
   conn_t done_now;
 
-  assign done_waiting = done_head != done_tail;
-  assign done_full = done_tail - done_head == (EW+1)'(EVENT_DEPTH);
-  assign done_now = done_events[done_head[EW-1:0]];
+  assign done_full = done_tail - done_head == (DW+1)'(DONE_DEPTH);
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     if (abort_done_valid && !done_full)
-      done_events[done_tail[EW-1:0]] <= abort_done_conn;
+      done_events[done_tail[DW-1:0]] <= abort_done_conn;
+    done_now <= done_events[done_head[DW-1:0]];
+  end
 
   always_ff @(posedge clk)
-    if (rst)
+    if (rst) begin
       done_tail <= '0;
-    else if (abort_done_valid && !done_full)
-      done_tail <= done_tail + 1'b1;
+      done_written <= '0;
+    end else begin
+      if (abort_done_valid && !done_full)
+        done_tail <= done_tail + 1'b1;
+      done_written <= done_tail;
+    end
 
   // The framer releases a data frame or an Abort done only while its queue
   // has three free entries. One report of the frame before may still be
@@ -203,7 +214,7 @@ module link_credit
       done_room <= 1'b0;
     end else begin
       delivered_room <= delivered_tail - delivered_head <= (EW+1)'(EVENT_DEPTH - 3);
-      done_room <= done_tail - done_head <= (EW+1)'(EVENT_DEPTH - 3);
+      done_room <= done_tail - done_head <= (DW+1)'(DONE_DEPTH - 3);
     end
 
   // An Abort and one window event of each port are taken into registers of
@@ -213,14 +224,26 @@ module link_credit
   // the order in which they arrived.
   logic abort_held;
   conn_t abort_kept;
-  logic [EW:0] abort_mark;
-  logic abort_first;
+  logic [DW:0] abort_mark;
   logic abort_taken;
   logic [PORTS-1:0] window_held;
   window_event_t window_kept [PORTS];
   logic [PORTS-1:0] window_taken;
 
-  assign abort_first = abort_held && done_head == abort_mark;
+  // The pointer compares are registered, so both flags are a cycle late.
+  // The engine never comes back to idle within four cycles of taking an
+  // Abort done, and the Abort waits for its own flag, which is first
+  // computed a cycle after the Abort is held.
+  logic done_first, abort_clear;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      done_first <= 1'b0;
+      abort_clear <= 1'b0;
+    end else begin
+      done_first <= done_head != done_written && !(abort_held && done_head == abort_mark);
+      abort_clear <= abort_held && !abort_taken && (done_head == done_written || done_head == abort_mark);
+    end
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -476,14 +499,13 @@ module link_credit
   always_comb begin
     abort_taken = 1'b0;
     window_taken = '0;
-    scan_take = engine == ENGINE_IDLE && !flush && !(done_waiting && !abort_first) && !abort_held
+    scan_take = engine == ENGINE_IDLE && !flush && !done_first && !abort_held
              && !window_any && !delivered_waiting && scan_valid;
     if (engine == ENGINE_IDLE) begin
       if (flush)
-        abort_taken = !delivered_waiting && !(done_waiting && !abort_first)
-                    && abort_held;
-      else if (!(done_waiting && !abort_first)) begin
-        abort_taken = abort_held;
+        abort_taken = !delivered_waiting && !done_first && abort_clear;
+      else if (!done_first) begin
+        abort_taken = abort_clear;
         if (!abort_held && window_any)
           window_taken[window_port] = 1'b1;
       end
@@ -547,17 +569,19 @@ module link_credit
               delivered_head <= delivered_head + 1'b1;
               table_address <= delivered_now[CONN_BITS+11:12];
               engine <= ENGINE_READ;
-            end else if (done_waiting && !abort_first) begin
+            end else if (done_first) begin
               op <= OP_ABORT_DONE;
               conn <= done_now;
               done_head <= done_head + 1'b1;
               table_address <= done_now;
               engine <= ENGINE_READ;
             end else if (abort_held) begin
-              op <= OP_ABORT;
-              conn <= abort_kept;
-              table_address <= abort_kept;
-              engine <= ENGINE_READ;
+              if (abort_clear) begin
+                op <= OP_ABORT;
+                conn <= abort_kept;
+                table_address <= abort_kept;
+                engine <= ENGINE_READ;
+              end
             end else begin
               work_head <= '0;
               work_tail <= '0;
@@ -567,17 +591,19 @@ module link_credit
               resend_pending <= 1'b0;
               engine <= ENGINE_WALK;
             end
-          end else if (done_waiting && !abort_first) begin
+          end else if (done_first) begin
             op <= OP_ABORT_DONE;
             conn <= done_now;
             done_head <= done_head + 1'b1;
             table_address <= done_now;
             engine <= ENGINE_READ;
           end else if (abort_held) begin
-            op <= OP_ABORT;
-            conn <= abort_kept;
-            table_address <= abort_kept;
-            engine <= ENGINE_READ;
+            if (abort_clear) begin
+              op <= OP_ABORT;
+              conn <= abort_kept;
+              table_address <= abort_kept;
+              engine <= ENGINE_READ;
+            end
           end else if (window_any) begin
             op <= OP_WINDOW;
             conn <= {window_port, window_kept[window_port].conn};
