@@ -199,9 +199,14 @@ module capsule_queue
   assign chain_push_address = init_fill ? fill_index[CHUNK_BITS-1:0] :
                               stream_push_pending ? stream_push_chunk : walk_push_chunk;
 
-  always_ff @(posedge clk) begin
+  // the two ports are written from blocks of their own, so that synthesis
+  // gives neither write priority over the other. they never write one entry
+  // in the same cycle.
+  always_ff @(posedge clk)
     if (chain_store)
       chain[chain_store_chunk] <= chain_store_next;
+
+  always_ff @(posedge clk) begin
     if (chain_push || chain_link)
       chain[chain_other_address] <= chain_push ? rest_head : link_next;
     else
@@ -385,7 +390,6 @@ module capsule_queue
   logic [TAG_INDEX_BITS:0] tag_tail [PORTS];
   logic [6:0] slots [PORTS];
   logic [7:0] descriptors [PORTS];
-  logic [31:0] budget [PORTS];
   logic [7:0] retry_head [PORTS];
   logic [7:0] retry_tail [PORTS];
   logic [6:0] reject_head [PORTS];
@@ -434,16 +438,17 @@ module capsule_queue
   assign ring_address = {1'b0, ring_write ? ring_write_address : ring_read_address};
   assign other_write = request_write || tag_free_write;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk)
     if (ring_write)
       lists[ring_address] <= 9'(ring_write_data);
     else
       ring_read_data <= local_t'(lists[ring_address]);
+
+  always_ff @(posedge clk)
     if (other_write)
       lists[other_address] <= request_write ? request_write_data : 9'(tag_free_write_data);
     else
       other_read_data <= lists[other_address];
-  end
 
   assign request_read_data = other_read_data;
   assign tag_free_read_data = other_read_data[TAG_INDEX_BITS-1:0];
@@ -539,6 +544,7 @@ module capsule_queue
   logic [63:0] stream_header;
   logic [CHUNK_BITS-1:0] stream_start_chunk;
   logic [10:0] stream_start_length;
+  logic [7:0] stream_tail_keep;
 
   assign stream_advance = stream == STREAM_SEND && (stream_flush || link_retrain || command_ready);
   assign stream_push = stream_advance && stream_chunk_done;
@@ -581,6 +587,27 @@ module capsule_queue
   // count changes and comes back within four cycles.
   logic [PORTS-1:0] under_budget;
   logic [1:0] budget_scan;
+
+  // the port counts sit in a small lut ram with one adder for all ports. a
+  // change is applied a cycle after its decision, and the scan and the adder
+  // read copies of their own. the ram is cleared during init.
+  logic [31:0] budget [PORTS];
+  logic budget_apply, budget_apply_subtract, budget_write;
+  logic [1:0] budget_apply_port, budget_write_port;
+  logic [24:0] budget_apply_operand;
+  logic [31:0] budget_scan_value, budget_base, budget_write_value;
+  logic [32:0] budget_sum;
+
+  assign budget_scan_value = budget[budget_scan];
+  assign budget_base = budget[budget_apply_port];
+  assign budget_sum = {budget_base, 1'b1} + {{7{budget_apply_subtract}}, budget_apply_operand, budget_apply_subtract};
+  assign budget_write = budget_apply || state == S_INIT;
+  assign budget_write_port = state == S_INIT ? init_index[1:0] : budget_apply_port;
+  assign budget_write_value = state == S_INIT ? '0 : budget_sum[32:1];
+
+  always_ff @(posedge clk)
+    if (budget_write)
+      budget[budget_write_port] <= budget_write_value;
 
   logic [PORTS-1:0] port_can_forward;
   logic forward_found;
@@ -837,13 +864,16 @@ module capsule_queue
   assign chain_link = link_pending && !chain_push && !stream_link_read && !walk_step && !refill;
   assign refill_start = !free_valid && rest_count != '0 && !refill && !chain_push && !chain_link && !stream_link_read && !walk_step;
 
-  // at most one user has the port in a cycle, so its address is an and-or of
-  // the users. a cycle without a user reads an unused entry.
-  assign chain_other_address = ({CHUNK_BITS{chain_push}} & chain_push_address) |
-                               ({CHUNK_BITS{chain_link}} & link_chunk) |
-                               ({CHUNK_BITS{refill_start}} & rest_head) |
-                               ({CHUNK_BITS{stream_link_read}} & stream_chunk) |
-                               ({CHUNK_BITS{walk_step}} & walk_chunk);
+  // the address follows the users' priority from their first terms only,
+  // which is enough because a user that is not granted leaves the port idle
+  // or to a user that comes earlier. a cycle without a user reads an unused
+  // entry.
+  logic walk_wants;
+  assign walk_wants = state == S_WALK && walk_count != 5'd0 && !stream_push_pending && !walk_push_pending;
+  assign chain_other_address = stream_link_read ? stream_chunk :
+                               walk_wants ? walk_chunk :
+                               init_fill || stream_push_pending || walk_push_pending ? chain_push_address :
+                               link_pending ? link_chunk : rest_head;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -929,6 +959,8 @@ module capsule_queue
             stream_port <= job_port;
             stream_conn <= job_conn;
             freed_chunks <= capsule_chunks(stream_start_length);
+            for (int i = 0; i < 8; i++)
+              stream_tail_keep[i] <= stream_start_length[2:0] == 3'd0 || 3'(i) < stream_start_length[2:0];
             command_valid <= !link_retrain;
             command_word.data <= stream_header;
             command_word.keep <= 8'hff;
@@ -946,7 +978,9 @@ module capsule_queue
         STREAM_DATA: begin
           stream_link <= chain_read_data;
           command_valid <= !(stream_flush || link_retrain);
-          command_word.data <= pool_read_data[63:0];
+          // the pool keeps whatever followed the data in the last word
+          for (int i = 0; i < 8; i++)
+            command_word.data[8*i +: 8] <= stream_left != 9'd1 || stream_tail_keep[i] ? pool_read_data[8*i +: 8] : 8'h00;
           command_word.sof <= 1'b0;
           command_word.eof <= stream_left == 9'd1;
           stream <= STREAM_SEND;
@@ -978,6 +1012,10 @@ module capsule_queue
       endcase
     end
   end
+
+  logic entry_from_table;
+  assign entry_from_table = state inside {S_RETIRE, S_EVENT_ENTRY, S_DELIVER_ENTRY, S_WINDOW_ENTRY, S_FORWARD_ENTRY,
+                                          S_FREE_ENTRY, S_RETRY_ENTRY};
 
   // every output register of a port is loaded from one shared value built
   // below, so the four copies cost flip-flops and no logic
@@ -1066,6 +1104,10 @@ module capsule_queue
       settled <= 1'b0;
       budget_scan <= '0;
       under_budget <= '0;
+      budget_apply <= 1'b0;
+      budget_apply_subtract <= 1'b0;
+      budget_apply_port <= '0;
+      budget_apply_operand <= '0;
       share_change_held <= '0;
       request_push_held <= 1'b0;
       grant_open_held <= 1'b0;
@@ -1077,7 +1119,6 @@ module capsule_queue
         tag_tail[p] <= '0;
         slots[p] <= '0;
         descriptors[p] <= 8'(DESCRIPTORS_PER_PORT);
-        budget[p] <= '0;
         shared_free[p] <= 8'(PORT_SHARE);
         grant_stop[p] <= '0;
         request_head[p] <= '0;
@@ -1149,7 +1190,9 @@ module capsule_queue
       grant_open = 1'b0;
       share_change = '0;
       give_reuse = 1'b0;
-      entry = job_entry;
+      // the states that work on the entry just read take it from conn_held,
+      // the others from job_entry, through one shared select
+      entry = entry_from_table ? conn_held : job_entry;
       respond = 1'b0;
       respond_kind = RESPONSE_CAPSULE;
       respond_made = 1'b1;
@@ -1356,7 +1399,6 @@ module capsule_queue
 
         // free one tag after a completion or a retrain
         S_RETIRE: begin
-          entry = conn_held;
           if (!tag_pending) begin
             tag_pending <= 1'b1;
             tag_pending_address <= job_tag;
@@ -1585,7 +1627,6 @@ module capsule_queue
             state <= S_EVENT_ENTRY;
         end
         S_EVENT_ENTRY: begin
-          entry = conn_held;
           job_entry <= conn_held;
           walk_chunk <= rx_event.first_chunk;
           walk_count <= rx_event.chunks;
@@ -1758,7 +1799,6 @@ module capsule_queue
             state <= S_DELIVER_ENTRY;
         end
         S_DELIVER_ENTRY: begin
-          entry = conn_held;
           entry.undelivered = undelivered_next;
           budget_change = !entry.window_closed;
           conn_write <= 1'b1;
@@ -1775,7 +1815,6 @@ module capsule_queue
             state <= S_WINDOW_ENTRY;
         end
         S_WINDOW_ENTRY: begin
-          entry = conn_held;
           if (!entry.aborting && entry.window_closed == job_open) begin
             budget_change = 1'b1;
             entry.window_closed = !job_open;
@@ -1806,7 +1845,6 @@ module capsule_queue
             state <= S_FORWARD_ENTRY;
         end
         S_FORWARD_ENTRY: begin
-          entry = conn_held;
           job_entry <= conn_held;
           if (!eligible(entry)) begin
             entry.in_ring = 1'b0;
@@ -1933,7 +1971,6 @@ module capsule_queue
             state <= S_FREE_ENTRY;
         end
         S_FREE_ENTRY: begin
-          entry = conn_held;
           job_entry <= conn_held;
           open_ack <= free_then_ack;
           if (5'(entry.reserved) > job_free_chunks) begin
@@ -2070,7 +2107,6 @@ module capsule_queue
             state <= S_RETRY_ENTRY;
         end
         S_RETRY_ENTRY: begin
-          entry = conn_held;
           entry.retry = 1'b0;
           if (entry.ic_owed) begin
             entry.ic_owed = 1'b0;
@@ -2246,14 +2282,17 @@ module capsule_queue
         end
       end
 
-      // one adder each for the budget and the slots of the job's port
+      // budget scan and change, and one adder for the slots of the job's port
       budget_scan <= budget_scan + 2'd1;
-      under_budget[budget_scan] <= budget[budget_scan][31:24] == 8'd0 && budget[budget_scan][23:0] < forward_budget;
-      if (budget_change) begin
-        budget[job_port] <= count_add ? budget[job_port] + 32'(count_operand)
-                                      : budget[job_port] - 32'(count_operand);
+      under_budget[budget_scan] <= budget_scan_value[31:24] == 8'd0 && budget_scan_value[23:0] < forward_budget;
+      budget_apply <= budget_change;
+      budget_apply_port <= job_port;
+      budget_apply_subtract <= !count_add;
+      budget_apply_operand <= count_add ? count_operand : ~count_operand;
+      if (budget_change)
         under_budget[job_port] <= 1'b0;
-      end
+      if (budget_apply)
+        under_budget[budget_apply_port] <= 1'b0;
       if (slot_change)
         slots[job_port] <= slot_return ? slots[job_port] + 7'd1 : slots[job_port] - 7'd1;
 
@@ -2276,9 +2315,16 @@ module capsule_queue
       descriptors_given <= descriptor_give;
       descriptors_released <= descriptor_release;
       descriptors_taken <= descriptor_take;
-      for (int p = 0; p < PORTS; p++)
-        descriptors[p] <= descriptors[p] + 8'(descriptors_given[p]) + 8'(descriptors_released[p]) -
-                          8'(descriptors_taken[p]);
+      for (int p = 0; p < PORTS; p++) begin
+        logic [7:0] step;
+        case ({descriptors_given[p], descriptors_released[p], descriptors_taken[p]})
+          3'b001: step = 8'hff;
+          3'b010, 3'b100, 3'b111: step = 8'd1;
+          3'b110: step = 8'd2;
+          default: step = 8'd0;
+        endcase
+        descriptors[p] <= descriptors[p] + step;
+      end
     end
   end
 

@@ -51,6 +51,7 @@ module capsule_queue_rx
   typedef enum logic [2:0] {
     PHASE_INIT,
     PHASE_IDLE,
+    PHASE_FETCH,
     PHASE_LOAD,
     PHASE_RUN,
     PHASE_PARK,
@@ -87,6 +88,7 @@ module capsule_queue_rx
   logic header_digest, data_digest;
   section_t section;
   logic [13:0] remaining;
+  logic remaining_big;
   logic [7:0] pad;
   logic [13:0] data_length;
   logic [31:0] crc;
@@ -132,9 +134,14 @@ module capsule_queue_rx
   // step needs only an eight-byte and a one-byte form
   // compares against constants are written out as bit tests so that they stay
   // off the carry chains of the take path
-  logic remaining_big, remaining_one, remaining_fits;
+  logic remaining_one, remaining_fits;
 
-  assign remaining_big = remaining[13:3] != '0;
+  // remaining_big is a register loaded beside remaining, because the piece
+  // size and the pool stall hang from it
+  function automatic logic wide(input logic [13:0] value);
+    return value[13:3] != '0;
+  endfunction
+
   assign remaining_one = remaining == 14'd1;
   assign remaining_fits = remaining[13:4] == '0 && (!remaining[3] || remaining[2:0] == 3'd0);
   assign bytewise = section == SECTION_DATA && data_digest && !drop && !remaining_big;
@@ -290,15 +297,20 @@ module capsule_queue_rx
 
   assign crc_now = crc_restart ? CRC_INIT : crc_fold ? crc_next : crc;
 
-  // digests are compared in the cycle after they are taken, which keeps the
-  // compare out of the take path. nothing is taken in that cycle.
+  // digests are compared in the cycle after they are taken and the result
+  // is used in the cycle after that (check_ripe), which keeps the compare out
+  // of the take path and off the event register. nothing is taken meanwhile.
   logic check_pending, check_digest, check_header, check_last;
   logic [31:0] check_crc, check_received;
-  logic check_bad;
+  logic check_bad, check_ripe;
   logic check_go;
 
-  assign check_bad = check_digest && (check_crc ^ check_received) != 32'hffffffff;
-  assign check_go = check_pending && !event_valid;
+  assign check_go = check_pending && check_ripe && !event_valid;
+
+  always_ff @(posedge clk) begin
+    check_bad <= check_digest && (check_crc ^ check_received) != 32'hffffffff;
+    check_ripe <= !rst && check_pending && !check_go;
+  end
 
   // digest errors for the statistics
   always_ff @(posedge clk)
@@ -315,16 +327,10 @@ module capsule_queue_rx
   logic tail_written;
   logic capsule_first_word;
   logic [CHUNK_BITS-1:0] write_chunk;
-  logic [63:0] piece_masked;
 
   assign writes_pool = (section == SECTION_SQE || section == SECTION_DATA) && !drop && !(bytewise && tail_written);
   assign capsule_first_word = section == SECTION_SQE && remaining == 14'd64;
   assign write_chunk = chunk_full ? free_chunk : current_chunk;
-
-  always_comb begin
-    for (int i = 0; i < 8; i++)
-      piece_masked[8*i +: 8] = (4'(i) < need) ? piece[8*i +: 8] : 8'h00;
-  end
 
   // take one piece
   logic running;
@@ -412,7 +418,7 @@ module capsule_queue_rx
 
   assign feed = in_valid[port] && in_ready[port];
   assign count_next = stage_count + 2'(feed) - 2'(accept);
-  assign feed_open = (phase == PHASE_LOAD || running) && !last_in && !(feed && in_word[port].eof) &&
+  assign feed_open = (phase == PHASE_FETCH || phase == PHASE_LOAD || running) && !last_in && !(feed && in_word[port].eof) &&
                      3'(stage_count) + 3'(feed) <= 3'd2;
 
   always_ff @(posedge clk) begin
@@ -464,14 +470,16 @@ module capsule_queue_rx
 
   assign data_digest_tail = data_digest && data_length != 14'd0 ? 3'd4 : 3'd0;
 
+  // the sections after the current one, as one sum of masked lengths
+  logic [3:0] rest_digests;
+  logic rest_pad, rest_data;
+
   always_comb begin
-    case (section)
-      SECTION_SQE: rest_sections = (header_digest ? 14'd4 : 14'd0) + 14'(pad) + data_length + 14'(data_digest_tail);
-      SECTION_HEADER_DIGEST: rest_sections = 14'(pad) + data_length + 14'(data_digest_tail);
-      SECTION_PAD: rest_sections = data_length + 14'(data_digest_tail);
-      SECTION_DATA: rest_sections = 14'(data_digest_tail);
-      default: rest_sections = '0;
-    endcase
+    rest_pad = section == SECTION_SQE || section == SECTION_HEADER_DIGEST;
+    rest_data = rest_pad || section == SECTION_PAD;
+    rest_digests = (section == SECTION_SQE && header_digest ? 4'd4 : 4'd0) +
+                   (rest_data || section == SECTION_DATA ? 4'(data_digest_tail) : 4'd0);
+    rest_sections = (rest_data ? data_length : 14'd0) + (rest_pad ? 14'(pad) : 14'd0) + 14'(rest_digests);
     rest_sum = rest_whole - 15'(available);
     rest_now = rest_sum[14] ? 9'(rest_sum) : rest_sum[13:8] != '0 ? 9'd255 : {1'b0, rest_sum[7:0]};
   end
@@ -544,6 +552,9 @@ module capsule_queue_rx
   // the held bytes start at 16 less their count. the low bits are negated
   // bit by bit, which keeps a carry chain off the context table's output.
   logic [2:0] held_start;
+  logic load_fresh, load_stale, load_remaining_big;
+  logic [3:0] load_position;
+  logic [4:0] load_available;
 
   assign held_start = {table_read.held_count[2] ^ (table_read.held_count[1] || table_read.held_count[0]),
                        table_read.held_count[1] ^ table_read.held_count[0], table_read.held_count[0]};
@@ -628,7 +639,9 @@ module capsule_queue_rx
 
   assign pool_write = emit && writes_pool;
   assign pool_address = {write_chunk, chunk_full ? 3'd0 : word};
-  assign pool_data[63:0] = piece_masked;
+  // the bytes of a last data word beyond the data are not cleared here, the
+  // streamer sends them as zero
+  assign pool_data[63:0] = piece;
   assign pool_data[71:64] = pool_address[2:0] == 3'd4 ? {3'b000, header_digest, data_digest, data_length[10:8]} : data_length[7:0];
   assign free_pop = pool_write && chunk_full;
   assign chain_write = free_pop && !capsule_first_word;
@@ -664,6 +677,7 @@ module capsule_queue_rx
       available <= '0;
       section <= SECTION_COMMON;
       remaining <= '0;
+      remaining_big <= 1'b0;
       pad <= '0;
       data_length <= '0;
       crc <= CRC_INIT;
@@ -747,8 +761,19 @@ module capsule_queue_rx
             conn <= read_address;
             segment_life <= in_life[next_port];
             got_eof <= 1'b0;
-            phase <= PHASE_LOAD;
+            phase <= PHASE_FETCH;
           end
+        end
+
+        // the context is decoded here and loaded in the next phase, so that
+        // no logic lies between the block ram output and the window
+        PHASE_FETCH: begin
+          load_fresh <= fresh;
+          load_stale <= stale;
+          load_position <= fresh || table_read.held_count == 3'd0 ? 4'd8 : {1'b1, held_start};
+          load_available <= fresh ? 5'd0 : 5'(table_read.held_count);
+          load_remaining_big <= wide(table_read.remaining);
+          phase <= PHASE_LOAD;
         end
 
         // table_read holds the connection's context here
@@ -766,18 +791,19 @@ module capsule_queue_rx
           decode_age <= '0;
           decoded <= 1'b0;
           tail_written <= 1'b0;
-          mode <= stale ? MODE_DEAD : fresh ? MODE_WAIT_IC : table_read.mode;
-          mode_kept <= !stale;
+          mode <= load_stale ? MODE_DEAD : load_fresh ? MODE_WAIT_IC : table_read.mode;
+          mode_kept <= !load_stale;
           header_digest <= table_read.header_digest;
           data_digest <= table_read.data_digest;
           high <= {table_read.held, 8'h00};
-          position <= fresh || table_read.held_count == 3'd0 ? 4'd8 : {1'b1, held_start};
-          available <= fresh ? 5'd0 : 5'(table_read.held_count);
-          section <= fresh ? SECTION_COMMON : table_read.section;
+          position <= load_position;
+          available <= load_available;
+          section <= load_fresh ? SECTION_COMMON : table_read.section;
           remaining <= table_read.remaining;
+          remaining_big <= load_remaining_big;
           pad <= table_read.pad;
           data_length <= table_read.data_length;
-          crc <= fresh ? CRC_INIT : table_read.crc;
+          crc <= load_fresh ? CRC_INIT : table_read.crc;
           first_chunk <= table_read.first_chunk;
           current_chunk <= table_read.current_chunk;
           word <= table_read.word;
@@ -828,8 +854,10 @@ module capsule_queue_rx
           end
 
           if (emit) begin
-            if (section != SECTION_COMMON)
+            if (section != SECTION_COMMON) begin
               remaining <= remaining - 14'(take_size);
+              remaining_big <= wide(remaining - 14'(take_size));
+            end
 
             if (pool_write) begin
               word <= chunk_full ? 3'd1 : word + 3'd1;
@@ -857,10 +885,12 @@ module capsule_queue_rx
                 end else if (header_is_ic) begin
                   section <= SECTION_IC;
                   remaining <= 14'd120;
+                  remaining_big <= 1'b1;
                 end else if (header_is_term) begin
                   if (term_well_formed) begin
                     section <= SECTION_SKIP;
                     remaining <= skip_held;
+                    remaining_big <= wide(skip_held);
                   end else begin
                     mode <= MODE_DEAD;
                     raise = 1'b1;
@@ -869,6 +899,7 @@ module capsule_queue_rx
                 end else begin
                   section <= SECTION_SQE;
                   remaining <= 14'd64;
+                  remaining_big <= 1'b1;
                   data_length <= data_length_held;
                   pad <= pad_held;
                   drop <= too_long;
@@ -908,6 +939,7 @@ module capsule_queue_rx
                 if (last_piece) begin
                   section <= section_after_sqe;
                   remaining <= remaining_after_sqe;
+                  remaining_big <= wide(remaining_after_sqe);
                   if (!header_digest) begin
                     crc_restart <= 1'b1;
                     crc_fold <= 1'b0;
@@ -935,6 +967,7 @@ module capsule_queue_rx
                 else begin
                   section <= section_after_digest;
                   remaining <= remaining_after_digest;
+                  remaining_big <= wide(remaining_after_digest);
                 end
               end
 
@@ -942,6 +975,7 @@ module capsule_queue_rx
                 if (last_piece) begin
                   section <= SECTION_DATA;
                   remaining <= data_length;
+                  remaining_big <= wide(data_length);
                 end
               end
 
@@ -951,6 +985,7 @@ module capsule_queue_rx
                   if (data_digest) begin
                     section <= SECTION_DATA_DIGEST;
                     remaining <= 14'd4;
+                    remaining_big <= 1'b0;
                   end else begin
                     section <= SECTION_COMMON;
                     crc_restart <= 1'b1;
