@@ -46,8 +46,13 @@ are saved in the context so that they end at byte 7 of a word. On the next
 segment of the connection they are loaded into ``high`` at that place, so
 the new segment's first word follows them without a shift. When the held
 bytes lie wholly in ``low``, ``low`` is first copied to ``high``, which lets
-the one funnel serve both cases. A segment therefore costs about four
-cycles beyond its words (idle, load, park and save).
+the one funnel serve both cases. The context read at the segment's start is
+decoded in a fetch phase (fresh and stale tests, start position and byte
+count of the held bytes) and loaded in the next phase, so that no logic lies
+between the block RAM output and the window registers. Nothing else reads or
+writes the context in between, so the registered decode stays current. A
+segment therefore costs about five cycles beyond its words (idle, fetch,
+load, park and save).
 
 The common header is decoded from a registered copy of the piece, and the
 results are registered again, so a common header is taken three cycles after
@@ -62,7 +67,9 @@ C2HTermReq. A good ICReq sets the connection's digest settings, which come from
 its DGST byte, and is answered with an ICResp request.
 
 The SQE and the in-capsule data of a CapsuleCmd are written into the pool as
-they arrive. The header digest covers the common header and the SQE and is
+they arrive. The bytes of the last data word that follow the data are
+written with whatever followed the data in the window, and the streamer
+sends them as zero. The header digest covers the common header and the SQE and is
 compared with the received digest, and the data digest covers the data
 without padding. Both are CRC32C with the running value kept in the context,
 so that a digest may span segments. The CRC step has an eight-byte and a
@@ -74,7 +81,10 @@ folded in. The last bytes
 of the data of a capsule whose data digest is checked are therefore taken
 one a cycle (at most seven cycles), after the last pool word has been written
 whole. A received digest is compared in the cycle after it is taken, and
-nothing is taken in that cycle. The data of a capsule with more than 1,024
+the registered result is used in the cycle after that, to keep the 32-bit
+compare off the event register. Nothing is taken in those two cycles, so the
+digest registers cannot change under the compare. The end of every PDU that
+is checked this way costs one cycle more than a compare used at once. The data of a capsule with more than 1,024
 bytes of it is read and dropped.
 
 When the common header of a capsule that is stored is taken, its chunk count
@@ -277,10 +287,16 @@ waits for the reads of other connections of its port. Note that a port
 that is over its budget with only reads queued is tried again and again at
 the lowest priority of the engine. This costs engine cycles only, because
 every other job goes first and a connection's own capsules keep their
-order. The
-budget compare is made for one port a cycle. A port's result is cleared
-whenever its count changes and is made again within four cycles, so a stale
-result can only delay a command. The test ``connect_over_budget`` forwards
+order.
+
+The four port counts are kept in a LUT RAM of 4 x 32 bits with one adder
+for all ports. A change is applied in the cycle after its decision, from
+registered operands, and the next change of the same port reads the value
+that the first one wrote. The budget compare is made for one port a cycle
+from a second copy of the RAM. A port's result is cleared when its count
+change is decided and again when it is applied, and it is made again within
+four cycles after that, so a stale result can only delay a command. The RAM
+is cleared during the engine's init. The test ``connect_over_budget`` forwards
 a Connect on a port whose count is above the budget. A port's slot count is capped at 64, its
 number of tags, which changes nothing because a port never holds more
 commands than tags.

@@ -1192,7 +1192,7 @@ module capsule_queue
       give_reuse = 1'b0;
       // the states that work on the entry just read take it from conn_held,
       // the others from job_entry, through one shared select
-      entry = entry_from_table ? conn_held : job_entry;
+      entry = job_entry;
       respond = 1'b0;
       respond_kind = RESPONSE_CAPSULE;
       respond_made = 1'b1;
@@ -1399,6 +1399,7 @@ module capsule_queue
 
         // free one tag after a completion or a retrain
         S_RETIRE: begin
+          entry = conn_held;
           if (!tag_pending) begin
             tag_pending <= 1'b1;
             tag_pending_address <= job_tag;
@@ -1627,6 +1628,7 @@ module capsule_queue
             state <= S_EVENT_ENTRY;
         end
         S_EVENT_ENTRY: begin
+          entry = conn_held;
           job_entry <= conn_held;
           walk_chunk <= rx_event.first_chunk;
           walk_count <= rx_event.chunks;
@@ -1799,6 +1801,7 @@ module capsule_queue
             state <= S_DELIVER_ENTRY;
         end
         S_DELIVER_ENTRY: begin
+          entry = conn_held;
           entry.undelivered = undelivered_next;
           budget_change = !entry.window_closed;
           conn_write <= 1'b1;
@@ -1815,6 +1818,7 @@ module capsule_queue
             state <= S_WINDOW_ENTRY;
         end
         S_WINDOW_ENTRY: begin
+          entry = conn_held;
           if (!entry.aborting && entry.window_closed == job_open) begin
             budget_change = 1'b1;
             entry.window_closed = !job_open;
@@ -1845,6 +1849,7 @@ module capsule_queue
             state <= S_FORWARD_ENTRY;
         end
         S_FORWARD_ENTRY: begin
+          entry = conn_held;
           job_entry <= conn_held;
           if (!eligible(entry)) begin
             entry.in_ring = 1'b0;
@@ -1971,6 +1976,7 @@ module capsule_queue
             state <= S_FREE_ENTRY;
         end
         S_FREE_ENTRY: begin
+          entry = conn_held;
           job_entry <= conn_held;
           open_ack <= free_then_ack;
           if (5'(entry.reserved) > job_free_chunks) begin
@@ -2107,6 +2113,7 @@ module capsule_queue
             state <= S_RETRY_ENTRY;
         end
         S_RETRY_ENTRY: begin
+          entry = conn_held;
           entry.retry = 1'b0;
           if (entry.ic_owed) begin
             entry.ic_owed = 1'b0;
