@@ -596,6 +596,8 @@ module capsule_queue
   logic [1:0] budget_apply_port, budget_write_port;
   logic [24:0] budget_apply_operand;
   logic [31:0] budget_scan_value, budget_base, budget_write_value;
+  logic slot_apply, slot_apply_return;
+  logic [1:0] slot_apply_port;
   logic [32:0] budget_sum;
 
   assign budget_scan_value = budget[budget_scan];
@@ -608,6 +610,14 @@ module capsule_queue
   always_ff @(posedge clk)
     if (budget_write)
       budget[budget_write_port] <= budget_write_value;
+
+  // the budget and retrain part of the forward decision is registered a cycle
+  // ahead. the walk before the decision changes no count, and a retrain or a
+  // link loss of the decision cycle is looked at directly.
+  logic forward_held;
+
+  always_ff @(posedge clk)
+    forward_held <= retrain_pending || link_retrain || (read_length != 24'd0 && !under_budget[job_port]);
 
   logic [PORTS-1:0] port_can_forward;
   logic forward_found;
@@ -1105,6 +1115,9 @@ module capsule_queue
       budget_scan <= '0;
       under_budget <= '0;
       budget_apply <= 1'b0;
+      slot_apply <= 1'b0;
+      slot_apply_port <= '0;
+      slot_apply_return <= 1'b0;
       budget_apply_subtract <= 1'b0;
       budget_apply_port <= '0;
       budget_apply_operand <= '0;
@@ -1889,7 +1902,7 @@ module capsule_queue
         // a command without read bytes is not held by the port budget, so a
         // connect or a write never waits for another connection's reads
         S_FORWARD_DECIDE: begin
-          if (retrain_pending || link_retrain || !link_up || (read_length != 24'd0 && !under_budget[job_port])) begin
+          if (forward_held || link_retrain || !link_up) begin
             ring_push = 1'b1;
             state <= S_IDLE;
           end else if (!tag_pending) begin
@@ -2289,7 +2302,7 @@ module capsule_queue
         end
       end
 
-      // budget scan and change, and one adder for the slots of the job's port
+      // budget scan and change
       budget_scan <= budget_scan + 2'd1;
       under_budget[budget_scan] <= budget_scan_value[31:24] == 8'd0 && budget_scan_value[23:0] < forward_budget;
       budget_apply <= budget_change;
@@ -2300,8 +2313,15 @@ module capsule_queue
         under_budget[job_port] <= 1'b0;
       if (budget_apply)
         under_budget[budget_apply_port] <= 1'b0;
-      if (slot_change)
-        slots[job_port] <= slot_return ? slots[job_port] + 7'd1 : slots[job_port] - 7'd1;
+
+      // a slot change is applied a cycle after its decision too. the
+      // streamer keeps the port from forwarding in that cycle, and a retrain
+      // or Slots in the decision cycle drops the change as it did at once.
+      slot_apply <= slot_change && !link_retrain && !slots_valid;
+      slot_apply_port <= job_port;
+      slot_apply_return <= slot_return;
+      if (slot_apply)
+        slots[slot_apply_port] <= slot_apply_return ? slots[slot_apply_port] + 7'd1 : slots[slot_apply_port] - 7'd1;
 
       // link state, after the jobs so that a retrain or Slots wins. a port
       // never uses more slots than its tags, so its share is capped at that.

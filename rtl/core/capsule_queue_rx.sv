@@ -854,9 +854,12 @@ module capsule_queue_rx
           end
 
           if (emit) begin
+            // a piece of a section with 8 bytes or more left is 8 bytes, and
+            // a smaller one never leaves 8, so the piece size stays off the
+            // carry chain
             if (section != SECTION_COMMON) begin
-              remaining <= remaining - 14'(take_size);
-              remaining_big <= wide(remaining - 14'(take_size));
+              remaining <= remaining_big ? remaining - 14'd8 : 14'(remaining[2:0] - take_size[2:0]);
+              remaining_big <= remaining[13:4] != '0;
             end
 
             if (pool_write) begin
