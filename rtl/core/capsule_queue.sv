@@ -778,12 +778,20 @@ module capsule_queue
 
   // operands of the job's port, registered a cycle ahead. every state that
   // uses one follows a state of the same job that changes neither.
+  // the limits of a header event are registered the same way, the shared one
+  // as the room left under the limit and the reservation as a table over
+  // the connection's reserved count
   logic share_fits;
   logic signed [7:0] share_taken;
+  logic [5:0] event_shared_room;
+  logic [7:0] event_reserve_fits;
 
   always_ff @(posedge clk) begin
     share_fits <= !request_waiting[job_port] && shared_free[job_port] >= $signed({3'b000, rx_event.reserved});
     share_taken <= -8'(rx_event.reserved);
+    event_shared_room <= 6'(7'(SHARED_HELD_MAX) - 7'(rx_event.reserved));
+    for (int r = 0; r < 8; r++)
+      event_reserve_fits[r] <= rx_event.reserved <= 5'(3'(RESERVE) - 3'(r));
   end
 
   // byte counts of the job. the port budget and the connection's undelivered
@@ -822,16 +830,11 @@ module capsule_queue
   end
 
   always_comb begin
+    // every job sets job_conn before its first read
     conn_read_address = job_conn;
-    case (state)
-      S_DELIVER_READ: conn_read_address = delivered_conn;
-      S_EVENT_READ: conn_read_address = rx_event.conn;
-      default: ;
-    endcase
 
     engine_tag_address = {1'b0, job_tag};
     case (state)
-      S_COMPLETION_READ: engine_tag_address = {1'b0, completion_tag};
       S_DONE_TAG: engine_tag_address = {1'b0, job_port, done_index};
       S_REJECT_READ: engine_tag_address = {1'b1, job_port, reject_head[job_port][5:0]};
       default: ;
@@ -858,9 +861,10 @@ module capsule_queue
       other_address = {3'b110, tag_free_read_address};
   end
 
-  // init stops while its last tag table write is held
+  // init stops while its last tag table write may be held. any router access
+  // counts, which keeps the tag compare of the hold off the init step
   logic init_step;
-  assign init_step = !tag_pending || tag_engine_write;
+  assign init_step = !tag_pending || (!update_valid && !lookup_valid);
 
   // the stack is filled by a count of its own, which never stops and ends
   // well before the engine's init
@@ -1307,6 +1311,7 @@ module capsule_queue
             state <= S_DELIVER_READ;
           end else if (completion_valid && !response_busy[completion_tag[7:6]] && !drained_busy[completion_tag[7:6]]) begin
             job_sweep <= 1'b0;
+            job_tag <= completion_tag;
             state <= S_COMPLETION_READ;
           end else if (event_valid) begin
             job_conn <= rx_event.conn;
@@ -1389,10 +1394,8 @@ module capsule_queue
         end
 
         S_COMPLETION_READ: begin
-          if (!lookup_valid && !update_valid && !tag_pending) begin
-            job_tag <= completion_tag;
+          if (!lookup_valid && !update_valid && !tag_pending)
             state <= S_COMPLETION_ENTRY;
-          end
         end
         S_COMPLETION_ENTRY: begin
           job_tag_entry <= tag_read_data;
@@ -1668,10 +1671,10 @@ module capsule_queue
             EVENT_HEADER: begin
               if (!entry.aborting) begin
                 reserved_after = 3'(RESERVE) - entry.reserved;
-                if (share_fits && 7'(entry.shared) + 7'(rx_event.reserved) <= 7'(SHARED_HELD_MAX)) begin
+                if (share_fits && entry.shared <= event_shared_room) begin
                   entry.shared = entry.shared + 6'(rx_event.reserved);
                   share_change = share_taken;
-                end else if (rx_event.reserved <= 5'(reserved_after))
+                end else if (event_reserve_fits[entry.reserved])
                   entry.reserved = entry.reserved + 3'(rx_event.reserved);
                 else begin
                   entry.reserved = 3'(RESERVE);
