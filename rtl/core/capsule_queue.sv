@@ -596,6 +596,9 @@ module capsule_queue
   logic [1:0] budget_apply_port, budget_write_port;
   logic [24:0] budget_apply_operand;
   logic [31:0] budget_scan_value, budget_base, budget_write_value;
+  logic [31:0] budget_scan_held;
+  logic [1:0] budget_scan_port;
+  logic budget_scan_stale;
   logic slot_apply, slot_apply_return;
   logic [1:0] slot_apply_port;
   logic [32:0] budget_sum;
@@ -790,8 +793,11 @@ module capsule_queue
     share_fits <= !request_waiting[job_port] && shared_free[job_port] >= $signed({3'b000, rx_event.reserved});
     share_taken <= -8'(rx_event.reserved);
     event_shared_room <= 6'(7'(SHARED_HELD_MAX) - 7'(rx_event.reserved));
-    for (int r = 0; r < 8; r++)
-      event_reserve_fits[r] <= rx_event.reserved <= 5'(3'(RESERVE) - 3'(r));
+    for (int r = 0; r < 8; r++) begin
+      logic [2:0] after;
+      after = 3'(RESERVE) - 3'(r);
+      event_reserve_fits[r] <= rx_event.reserved <= 5'(after);
+    end
   end
 
   // byte counts of the job. the port budget and the connection's undelivered
@@ -815,16 +821,15 @@ module capsule_queue
   always_comb begin
     count_operand = 25'(job_remaining);
     count_add = 1'b0;
-    undelivered_base = conn_held.undelivered;
+    undelivered_base = job_entry.undelivered;
     if (count_deliver)
       count_operand = 25'(delivered_bytes);
     else if (count_window) begin
-      count_operand = conn_held.undelivered;
+      count_operand = job_entry.undelivered;
       count_add = job_open;
     end else if (count_forward) begin
       count_operand = 25'(read_length);
       count_add = 1'b1;
-      undelivered_base = job_entry.undelivered;
     end
     undelivered_next = count_add ? undelivered_base + count_operand : undelivered_base - count_operand;
   end
@@ -843,7 +848,7 @@ module capsule_queue
 
     pool_read_address = {stream_chunk, stream_word};
     case (state)
-      S_FORWARD_ENTRY: pool_read_address = {conn_held.head, 3'd0};
+      S_FORWARD_ENTRY: pool_read_address = {job_entry.head, 3'd0};
       S_FORWARD_WORD0: pool_read_address = {job_entry.head, 3'd4};
       S_FORWARD_WORD4: pool_read_address = {job_entry.head, 3'd5};
       default: ;
@@ -1027,9 +1032,14 @@ module capsule_queue
     end
   end
 
-  logic entry_from_table;
-  assign entry_from_table = state inside {S_RETIRE, S_EVENT_ENTRY, S_DELIVER_ENTRY, S_WINDOW_ENTRY, S_FORWARD_ENTRY,
-                                          S_FREE_ENTRY, S_RETRY_ENTRY};
+  // job_entry takes the entry from the block ram in the cycle in which
+  // conn_held does, so that the jobs below start from job_entry alone. the
+  // load is the last assignment of job_entry, which keeps the ram output one
+  // lut from the register.
+  logic table_load;
+  assign table_load = state == S_RETIRE_WAIT ||
+                      settled && state inside {S_EVENT_READ, S_DELIVER_READ, S_WINDOW_READ, S_FORWARD_WAIT,
+                                               S_FREE_READ, S_GRANT_WAIT, S_RETRY_WAIT, S_REJECT_WAIT};
 
   // every output register of a port is loaded from one shared value built
   // below, so the four copies cost flip-flops and no logic
@@ -1119,6 +1129,8 @@ module capsule_queue
       budget_scan <= '0;
       under_budget <= '0;
       budget_apply <= 1'b0;
+      budget_scan_stale <= 1'b1;
+      budget_scan_port <= '0;
       slot_apply <= 1'b0;
       slot_apply_port <= '0;
       slot_apply_return <= 1'b0;
@@ -1207,8 +1219,6 @@ module capsule_queue
       grant_open = 1'b0;
       share_change = '0;
       give_reuse = 1'b0;
-      // the states that work on the entry just read take it from conn_held,
-      // the others from job_entry, through one shared select
       entry = job_entry;
       respond = 1'b0;
       respond_kind = RESPONSE_CAPSULE;
@@ -1415,7 +1425,6 @@ module capsule_queue
 
         // free one tag after a completion or a retrain
         S_RETIRE: begin
-          entry = conn_held;
           if (!tag_pending) begin
             tag_pending <= 1'b1;
             tag_pending_address <= job_tag;
@@ -1644,8 +1653,6 @@ module capsule_queue
             state <= S_EVENT_ENTRY;
         end
         S_EVENT_ENTRY: begin
-          entry = conn_held;
-          job_entry <= conn_held;
           walk_chunk <= rx_event.first_chunk;
           walk_count <= rx_event.chunks;
           walk_return <= S_EVENT_ACK;
@@ -1710,7 +1717,7 @@ module capsule_queue
                 conn_write <= 1'b1;
                 conn_write_address <= job_conn;
                 conn_write_data <= entry;
-                state <= conn_held.queued == 7'd0 ? S_EVENT_ACK : S_EVENT_LINK;
+                state <= job_entry.queued == 7'd0 ? S_EVENT_ACK : S_EVENT_LINK;
               end
             end
             // answered later from the port's reject list
@@ -1817,7 +1824,6 @@ module capsule_queue
             state <= S_DELIVER_ENTRY;
         end
         S_DELIVER_ENTRY: begin
-          entry = conn_held;
           entry.undelivered = undelivered_next;
           budget_change = !entry.window_closed;
           conn_write <= 1'b1;
@@ -1834,7 +1840,6 @@ module capsule_queue
             state <= S_WINDOW_ENTRY;
         end
         S_WINDOW_ENTRY: begin
-          entry = conn_held;
           if (!entry.aborting && entry.window_closed == job_open) begin
             budget_change = 1'b1;
             entry.window_closed = !job_open;
@@ -1865,8 +1870,6 @@ module capsule_queue
             state <= S_FORWARD_ENTRY;
         end
         S_FORWARD_ENTRY: begin
-          entry = conn_held;
-          job_entry <= conn_held;
           if (!eligible(entry)) begin
             entry.in_ring = 1'b0;
             conn_write <= 1'b1;
@@ -1992,8 +1995,6 @@ module capsule_queue
             state <= S_FREE_ENTRY;
         end
         S_FREE_ENTRY: begin
-          entry = conn_held;
-          job_entry <= conn_held;
           open_ack <= free_then_ack;
           if (5'(entry.reserved) > job_free_chunks) begin
             free_reserved <= entry.reserved - 3'(job_free_chunks);
@@ -2037,9 +2038,8 @@ module capsule_queue
             state <= S_GRANT_CHECK;
         end
         S_GRANT_CHECK: begin
-          job_entry <= conn_held;
-          grant_short <= shared_free[job_port] < $signed({3'b000, conn_held.need}) ||
-                         7'(conn_held.reserved) + 7'(conn_held.shared) + 7'(conn_held.need) >
+          grant_short <= shared_free[job_port] < $signed({3'b000, job_entry.need}) ||
+                         7'(job_entry.reserved) + 7'(job_entry.shared) + 7'(job_entry.need) >
                          7'(RESERVE + SHARED_HELD_MAX);
           state <= S_GRANT_ENTRY;
         end
@@ -2129,7 +2129,6 @@ module capsule_queue
             state <= S_RETRY_ENTRY;
         end
         S_RETRY_ENTRY: begin
-          entry = conn_held;
           entry.retry = 1'b0;
           if (entry.ic_owed) begin
             entry.ic_owed = 1'b0;
@@ -2171,7 +2170,6 @@ module capsule_queue
           conn_write <= 1'b1;
           conn_write_address <= job_conn;
           conn_write_data <= entry;
-          job_entry <= conn_held;
           job_entry.retry <= entry.retry;
           job_entry.in_ring <= entry.in_ring;
           job_entry.ic_owed <= entry.ic_owed;
@@ -2180,7 +2178,7 @@ module capsule_queue
           job_entry.reuse_owed <= entry.reuse_owed;
           job_entry.open_owed <= 1'b0;
           open_ack <= 1'b0;
-          state <= entry.aborting || entry.retry || !conn_held.open_owed ? S_IDLE : S_OPEN;
+          state <= entry.aborting || entry.retry || !job_entry.open_owed ? S_IDLE : S_OPEN;
         end
 
         // oldest rejected capsule
@@ -2200,7 +2198,7 @@ module capsule_queue
         end
         S_REJECT_ANSWER: begin
           reject_head[job_port] <= reject_head[job_port] + 7'd1;
-          if (!conn_held.aborting) begin
+          if (!job_entry.aborting) begin
             descriptor_take[job_port] = 1'b1;
             respond = 1'b1;
             respond_kind = RESPONSE_CAPSULE;
@@ -2306,8 +2304,14 @@ module capsule_queue
       end
 
       // budget scan and change
+      // the scan compares a count read in the cycle before. a count written
+      // in the read cycle makes that result stale, and it is dropped.
       budget_scan <= budget_scan + 2'd1;
-      under_budget[budget_scan] <= budget_scan_value[31:24] == 8'd0 && budget_scan_value[23:0] < forward_budget;
+      budget_scan_held <= budget_scan_value;
+      budget_scan_port <= budget_scan;
+      budget_scan_stale <= budget_apply && budget_apply_port == budget_scan;
+      if (!budget_scan_stale)
+        under_budget[budget_scan_port] <= budget_scan_held[31:24] == 8'd0 && budget_scan_held[23:0] < forward_budget;
       budget_apply <= budget_change;
       budget_apply_port <= job_port;
       budget_apply_subtract <= !count_add;
@@ -2325,6 +2329,9 @@ module capsule_queue
       slot_apply_return <= slot_return;
       if (slot_apply)
         slots[slot_apply_port] <= slot_apply_return ? slots[slot_apply_port] + 7'd1 : slots[slot_apply_port] - 7'd1;
+
+      if (table_load)
+        job_entry <= conn_read_data;
 
       // link state, after the jobs so that a retrain or Slots wins. a port
       // never uses more slots than its tags, so its share is capped at that.

@@ -48,7 +48,7 @@ module capsule_queue_rx
 
   localparam logic [31:0] CRC_INIT = 32'hffffffff;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     PHASE_INIT,
     PHASE_IDLE,
     PHASE_FETCH,
@@ -56,7 +56,8 @@ module capsule_queue_rx
     PHASE_RUN,
     PHASE_PARK,
     PHASE_SAVE,
-    PHASE_CONTROL
+    PHASE_CONTROL,
+    PHASE_RELEASE
   } phase_t;
 
   phase_t phase;
@@ -533,7 +534,7 @@ module capsule_queue_rx
 
   // a connection ended from outside while one of its capsules was being
   // written gives back the chunks that the capsule holds
-  logic release_pending;
+  logic release_pending, release_found;
   logic release_needed;
   conn_t release_conn;
   logic [CHUNK_BITS-1:0] release_first;
@@ -776,14 +777,19 @@ module capsule_queue_rx
           phase <= PHASE_LOAD;
         end
 
-        // table_read holds the connection's context here
+        // table_read holds the connection's context here. the release test
+        // is registered and acted on in the next phase, to keep it off the
+        // block ram output.
         PHASE_CONTROL: begin
-          if (release_needed) begin
+          release_found <= release_needed;
+          release_conn <= conn;
+          release_first <= table_read.first_chunk;
+          release_chunks <= table_read.chunks_written;
+          phase <= PHASE_RELEASE;
+        end
+        PHASE_RELEASE: begin
+          if (release_found)
             release_pending <= 1'b1;
-            release_conn <= conn;
-            release_first <= table_read.first_chunk;
-            release_chunks <= table_read.chunks_written;
-          end
           phase <= PHASE_IDLE;
         end
 
