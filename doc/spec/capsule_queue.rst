@@ -202,6 +202,13 @@ has left never holds up the smaller requests behind it. Note that a pass
 gives no fairness within a port, so a large request can wait while smaller
 ones of the same port are served.
 
+The limits of a header event (the share's free chunks, the room under the
+connection's shared limit, and a table of the reservation test over the
+connection's reserved count) are registered from the event while the
+engine reads the connection's entry. The event is held until it is
+answered, and no other job runs in between, so they are current when the
+entry is decided.
+
 A chunk count is kept per connection, not per capsule, because any chunk of
 the pool serves any capsule. The count of a capsule given back therefore
 need not be the one it was charged, only the sum is kept. A port's request
@@ -225,6 +232,15 @@ refill is under way. The walk steps only while no push waits, and the
 streamer gives back at most one chunk every three cycles, so at most two
 pushes wait at once. After a reset the stack is filled by a count of its
 own, one chunk a cycle, before the engine's init ends.
+
+The address of the other port is chosen from the first term of each user's
+grant in the order above, so the grant logic stays off the block RAM
+address. A user that is not granted in a cycle leaves the port to one that
+comes earlier or to no user at all, and a cycle without a user reads an
+entry whose data is not used. The two ports of the chain table, and those
+of the table of rings and lists, are written from separate processes, so
+synthesis gives neither write priority over the other and builds no
+address compare between them. Their writes never meet on one entry.
 
 Receive window
 ~~~~~~~~~~~~~~
@@ -292,11 +308,22 @@ order.
 The four port counts are kept in a LUT RAM of 4 x 32 bits with one adder
 for all ports. A change is applied in the cycle after its decision, from
 registered operands, and the next change of the same port reads the value
-that the first one wrote. The budget compare is made for one port a cycle
-from a second copy of the RAM. A port's result is cleared when its count
-change is decided and again when it is applied, and it is made again within
-four cycles after that, so a stale result can only delay a command. The RAM
-is cleared during the engine's init. The test ``connect_over_budget`` forwards
+that the first one wrote. The budget compare is made for one port a cycle,
+on a count read from a second copy of the RAM in the cycle before. A port's
+result is cleared when its count change is decided and again when it is
+applied, a result whose count was written in its read cycle is dropped, and
+the result is made again within five cycles, so a stale result can only
+delay a command. The RAM is cleared during the engine's init.
+
+A port's slot count also changes in the cycle after the decision. This is
+safe because a forward leaves the streamer busy for longer than that, so no
+other forward of the port is chosen before the count is right, and a late
+slot that comes back only delays a forward. A change decided in the cycle of
+a retrain or a Slots item is dropped, as the new count replaces it. The
+budget and retrain part of the forward decision is registered one cycle
+ahead, in the last cycle of the walk to the capsule's last chunk, in which
+no count changes. A retrain or a link loss in the decision cycle itself is
+tested directly. The test ``connect_over_budget`` forwards
 a Connect on a port whose count is above the budget. A port's slot count is capped at 64, its
 number of tags, which changes nothing because a port never holds more
 commands than tags.
@@ -556,6 +583,12 @@ Close item or an Abort done is started only when no control request is
 pending, and an abort that comes from an event answers the event before it
 waits to send its own request. The ``reuse`` report of an Abort done waits
 until its fresh mark has been taken, without holding the engine.
+
+A control request takes three cycles of the reassembly engine. In the
+first the context is read, in the second its mode is written and the test
+for a half-written capsule is registered, and in the third the chunk
+return is raised from that register. The test uses the context as read
+in the first cycle, before the mode is written.
 
 Abort done items are taken from ``link_rx`` into a queue of 32 entries in
 distributed RAM as they arrive, at most one every eight cycles, and the

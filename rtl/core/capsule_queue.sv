@@ -788,11 +788,13 @@ module capsule_queue
   logic signed [7:0] share_taken;
   logic [5:0] event_shared_room;
   logic [7:0] event_reserve_fits;
+  logic reject_room;
 
   always_ff @(posedge clk) begin
     share_fits <= !request_waiting[job_port] && shared_free[job_port] >= $signed({3'b000, rx_event.reserved});
     share_taken <= -8'(rx_event.reserved);
     event_shared_room <= 6'(7'(SHARED_HELD_MAX) - 7'(rx_event.reserved));
+    reject_room <= !reject_full[job_port];
     for (int r = 0; r < 8; r++) begin
       logic [2:0] after;
       after = 3'(RESERVE) - 3'(r);
@@ -1270,6 +1272,10 @@ module capsule_queue
       if (chain_link)
         link_pending <= 1'b0;
 
+      // the write data follows job_entry unless a state sets it, so that no
+      // decision of a job enables the whole register
+      conn_write_data <= entry;
+
       case (state)
         // after a reset every connection number of the variant is aborting
         // until the array has answered its Abort
@@ -1722,7 +1728,7 @@ module capsule_queue
             end
             // answered later from the port's reject list
             EVENT_REJECT: begin
-              if (entry.aborting || (!tag_pending && !reject_full[job_port])) begin
+              if (entry.aborting || (!tag_pending && reject_room)) begin
                 if (!entry.aborting) begin
                   tag_pending <= 1'b1;
                   tag_pending_address <= {1'b1, job_port, reject_tail[job_port][5:0]};
