@@ -358,7 +358,8 @@ module capsule_queue
     S_REJECT_ANSWER
   } state_t;
 
-  state_t state, walk_return;
+  (* fsm_encoding = "one-hot" *) state_t state;
+  state_t walk_return;
   conn_t job_conn;
   logic [1:0] job_port;
   logic job_reset;
@@ -1975,7 +1976,16 @@ module capsule_queue
           if (walk_count == 5'd0) begin
             walk_keep <= 1'b0;
             walk_to_tail <= 1'b0;
-            state <= walk_return;
+            // constant next states, so that synthesis can recode the state
+            // register one-hot
+            case (walk_return)
+              S_FLUSH_WALK: state <= S_FLUSH_WALK;
+              S_FLUSH: state <= S_FLUSH;
+              S_EVENT_ACK: state <= S_EVENT_ACK;
+              S_FREE_READ: state <= S_FREE_READ;
+              S_FORWARD_DECIDE: state <= S_FORWARD_DECIDE;
+              default: state <= S_IDLE;
+            endcase
           end else if (walk_step) begin
             if (!walk_to_tail || walk_chunk == job_entry.tail)
               walk_count <= walk_count - 5'd1;

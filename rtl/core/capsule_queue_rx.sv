@@ -345,8 +345,23 @@ module capsule_queue_rx
   logic [4:0] window_end;
   logic accept;
   logic [3:0] in_bytes;
-  word_t current;
-  word_t stage_word [4];
+  // the fifo keeps a word's byte count in place of its keep, so that the
+  // count comes straight from the lut ram
+  typedef struct packed {
+    logic [63:0] data;
+    logic [3:0] bytes;
+    logic eof;
+  } stage_t;
+
+  function automatic logic [3:0] keep_bytes(input logic [7:0] keep);
+    keep_bytes = 4'd0;
+    for (int i = 0; i < 8; i++)
+      if (keep[i])
+        keep_bytes = 4'(i + 1);
+  endfunction
+
+  stage_t current;
+  stage_t stage_word [4];
   logic [1:0] stage_read, stage_write;
   logic [1:0] stage_count;
   logic stage_valid;
@@ -402,12 +417,7 @@ module capsule_queue_rx
   assign available_next = !(accept && mode != MODE_DEAD) ? left :
                           emit ? available_word - 5'(take_size) : available_word;
 
-  always_comb begin
-    in_bytes = 4'd0;
-    for (int i = 0; i < 8; i++)
-      if (current.keep[i])
-        in_bytes = 4'(i + 1);
-  end
+  assign in_bytes = current.bytes;
 
   // the chosen port's words pass a small fifo, so that in_ready is a
   // flip-flop. the fifo takes nothing after a segment's last word, and the
@@ -448,7 +458,7 @@ module capsule_queue_rx
         in_ready[port] <= feed_open;
     end
     if (feed)
-      stage_word[stage_write] <= in_word[port];
+      stage_word[stage_write] <= '{data: in_word[port].data, bytes: keep_bytes(in_word[port].keep), eof: in_word[port].eof};
   end
 
   always_ff @(posedge clk) begin
