@@ -21,7 +21,9 @@ Reassembly
 One engine serves the four ports. It takes one TCP segment at a time, chosen
 round robin over the ports that have a segment waiting, and works at one
 input word per cycle. The words of the chosen port pass a FIFO of four
-entries, so that ``rx_ready`` comes from a flip-flop. The ready is made
+entries in LUT RAM, so that ``rx_ready`` comes from a flip-flop. The FIFO
+keeps each word's byte count in place of its ``keep``, so that the count
+enters the take path straight from the RAM. The ready is made
 without the word that the engine takes in the same cycle, so the FIFO holds
 up to three words to keep one word a cycle. It takes nothing after the
 segment's last word, and the next segment is chosen from the ports' own

@@ -90,6 +90,17 @@ module capsule_queue_rx
   section_t section;
   logic [13:0] remaining;
   logic remaining_big;
+
+  // decoded section, loaded beside section for the take path
+  logic [3:0] section_flags, load_section_flags;
+  logic section_common, section_data, section_stored, section_event;
+
+  function automatic logic [3:0] flags_of(input section_t value);
+    return {value == SECTION_COMMON || value == SECTION_IC || value == SECTION_SKIP,
+            value == SECTION_SQE || value == SECTION_DATA, value == SECTION_DATA, value == SECTION_COMMON};
+  endfunction
+
+  assign {section_event, section_stored, section_data, section_common} = section_flags;
   logic [7:0] pad;
   logic [13:0] data_length;
   logic [31:0] crc;
@@ -145,10 +156,10 @@ module capsule_queue_rx
 
   assign remaining_one = remaining == 14'd1;
   assign remaining_fits = remaining[13:4] == '0 && (!remaining[3] || remaining[2:0] == 3'd0);
-  assign bytewise = section == SECTION_DATA && data_digest && !drop && !remaining_big;
-  assign need = (section == SECTION_COMMON || remaining_big) ? 4'd8 : remaining[3:0];
+  assign bytewise = section_data && data_digest && !drop && !remaining_big;
+  assign need = (section_common || remaining_big) ? 4'd8 : remaining[3:0];
   assign take_size = bytewise ? 4'd1 : need;
-  assign last_piece = section == SECTION_COMMON || (bytewise ? remaining_one : remaining_fits);
+  assign last_piece = section_common || (bytewise ? remaining_one : remaining_fits);
 
   // header decode, three cycles behind the piece. the head of the window stays
   // put until the common header is taken, so the decode stays valid.
@@ -329,7 +340,7 @@ module capsule_queue_rx
   logic capsule_first_word;
   logic [CHUNK_BITS-1:0] write_chunk;
 
-  assign writes_pool = (section == SECTION_SQE || section == SECTION_DATA) && !drop && !(bytewise && tail_written);
+  assign writes_pool = section_stored && !drop && !(bytewise && tail_written);
   assign capsule_first_word = section == SECTION_SQE && remaining == 14'd64;
   assign write_chunk = chunk_full ? free_chunk : current_chunk;
 
@@ -381,7 +392,7 @@ module capsule_queue_rx
 
   assign running = phase == PHASE_RUN;
   assign current = stage_word[stage_read];
-  assign may_event = section == SECTION_COMMON || section == SECTION_IC || section == SECTION_SKIP;
+  assign may_event = section_event;
   assign stall = check_pending || (event_valid && may_event) || (writes_pool && chunk_full && !free_valid);
   // need is at most 8, so the compare needs only the low three bits of
   // available, and it is written out so that it stays off a carry chain
@@ -390,7 +401,7 @@ module capsule_queue_rx
                                 (available[2] == need[2] && ((available[1] && !need[1]) ||
                                                              (available[1] == need[1] && (available[0] || !need[0]))))));
   assign emit = running && mode != MODE_DEAD && !position[3] && enough && !stall &&
-                (section != SECTION_COMMON || decoded);
+                (!section_common || decoded);
   assign take = emit ? take_size : 4'd0;
   assign position_taken = 5'(position) + 5'(take_size);
   assign left_taken = available - 5'(take_size);
@@ -398,7 +409,8 @@ module capsule_queue_rx
   // the tests of the take path that follow the piece size are written out
   // as bit tests, so that no carry chain lies behind emit. position is below
   // 8 whenever a piece is taken.
-  assign take_empties = available == 5'(take_size);
+  assign take_empties = bytewise ? available == 5'd1 :
+                        (section_common || remaining_big) ? available == 5'd8 : available == 5'(remaining[3:0]);
   assign take_crosses = take_size[3] || (position[2] && take_size[2]) ||
                         ((position[2] || take_size[2]) &&
                          ((position[1] && take_size[1]) || ((position[1] || take_size[1]) && position[0] && take_size[0])));
@@ -687,6 +699,7 @@ module capsule_queue_rx
       position <= '0;
       available <= '0;
       section <= SECTION_COMMON;
+      section_flags <= flags_of(SECTION_COMMON);
       remaining <= '0;
       remaining_big <= 1'b0;
       pad <= '0;
@@ -784,6 +797,7 @@ module capsule_queue_rx
           load_position <= fresh || table_read.held_count == 3'd0 ? 4'd8 : {1'b1, held_start};
           load_available <= fresh ? 5'd0 : 5'(table_read.held_count);
           load_remaining_big <= wide(table_read.remaining);
+          load_section_flags <= flags_of(fresh ? SECTION_COMMON : table_read.section);
           phase <= PHASE_LOAD;
         end
 
@@ -815,6 +829,7 @@ module capsule_queue_rx
           position <= load_position;
           available <= load_available;
           section <= load_fresh ? SECTION_COMMON : table_read.section;
+          section_flags <= load_section_flags;
           remaining <= table_read.remaining;
           remaining_big <= load_remaining_big;
           pad <= table_read.pad;
@@ -903,11 +918,13 @@ module capsule_queue_rx
                   raise_field = 32'(header_fei);
                 end else if (header_is_ic) begin
                   section <= SECTION_IC;
+                  section_flags <= flags_of(SECTION_IC);
                   remaining <= 14'd120;
                   remaining_big <= 1'b1;
                 end else if (header_is_term) begin
                   if (term_well_formed) begin
                     section <= SECTION_SKIP;
+                    section_flags <= flags_of(SECTION_SKIP);
                     remaining <= skip_held;
                     remaining_big <= wide(skip_held);
                   end else begin
@@ -917,6 +934,7 @@ module capsule_queue_rx
                   end
                 end else begin
                   section <= SECTION_SQE;
+                  section_flags <= flags_of(SECTION_SQE);
                   remaining <= 14'd64;
                   remaining_big <= 1'b1;
                   data_length <= data_length_held;
@@ -944,6 +962,7 @@ module capsule_queue_rx
                   raise_field = ic_fei;
                 end else if (last_piece) begin
                   section <= SECTION_COMMON;
+                  section_flags <= flags_of(SECTION_COMMON);
                   mode <= MODE_RUN;
                   crc_restart <= 1'b1;
                   crc_fold <= 1'b0;
@@ -957,6 +976,7 @@ module capsule_queue_rx
                   cid <= piece[31:16];
                 if (last_piece) begin
                   section <= section_after_sqe;
+                  section_flags <= flags_of(section_after_sqe);
                   remaining <= remaining_after_sqe;
                   remaining_big <= wide(remaining_after_sqe);
                   if (!header_digest) begin
@@ -964,6 +984,7 @@ module capsule_queue_rx
                     crc_fold <= 1'b0;
                     if (data_length == 14'd0) begin
                       section <= SECTION_COMMON;
+                      section_flags <= flags_of(SECTION_COMMON);
                       check_pending <= 1'b1;
                       check_digest <= 1'b0;
                       check_last <= 1'b1;
@@ -981,10 +1002,12 @@ module capsule_queue_rx
                 check_received <= piece[31:0];
                 crc_restart <= 1'b1;
                 crc_fold <= 1'b0;
-                if (data_length == 14'd0)
+                if (data_length == 14'd0) begin
                   section <= SECTION_COMMON;
-                else begin
+                  section_flags <= flags_of(SECTION_COMMON);
+                end else begin
                   section <= section_after_digest;
+                  section_flags <= flags_of(section_after_digest);
                   remaining <= remaining_after_digest;
                   remaining_big <= wide(remaining_after_digest);
                 end
@@ -993,6 +1016,7 @@ module capsule_queue_rx
               SECTION_PAD: begin
                 if (last_piece) begin
                   section <= SECTION_DATA;
+                  section_flags <= flags_of(SECTION_DATA);
                   remaining <= data_length;
                   remaining_big <= wide(data_length);
                 end
@@ -1003,10 +1027,12 @@ module capsule_queue_rx
                   tail_written <= 1'b0;
                   if (data_digest) begin
                     section <= SECTION_DATA_DIGEST;
+                    section_flags <= flags_of(SECTION_DATA_DIGEST);
                     remaining <= 14'd4;
                     remaining_big <= 1'b0;
                   end else begin
                     section <= SECTION_COMMON;
+                    section_flags <= flags_of(SECTION_COMMON);
                     crc_restart <= 1'b1;
                     crc_fold <= 1'b0;
                     check_pending <= 1'b1;
@@ -1019,6 +1045,7 @@ module capsule_queue_rx
 
               SECTION_DATA_DIGEST: begin
                 section <= SECTION_COMMON;
+                section_flags <= flags_of(SECTION_COMMON);
                 crc_restart <= 1'b1;
                 crc_fold <= 1'b0;
                 check_pending <= 1'b1;
