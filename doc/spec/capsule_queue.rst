@@ -961,8 +961,9 @@ see a break of the rule.
    * - Table
      - Why no read that is used meets a write of its address
    * - receive context
-     - written only in the init, control and save phases and read for use
-       only in the idle phase
+     - written only in the init, control and save phases, and a read whose
+       data is used is made in the idle or fetch phase, in which nothing is
+       written
    * - connection table, CQE dword 2
      - written in the cycle after the state that decides the write, and every
        state that uses a read follows a state that decides none

@@ -784,10 +784,14 @@ module capsule_queue
   // uses one follows a state of the same job that changes neither.
   // the limits of a header event are registered the same way, the shared one
   // as the room left under the limit and the reservation as a table over
-  // the connection's reserved count
+  // the connection's reserved count. so are the busy flags of the port's
+  // space and drained registers. the state before their use loads neither
+  // register, so a flag can be stale only as busy, which owes the output to
+  // a retry.
   logic share_fits;
   logic signed [7:0] share_taken;
   logic [5:0] event_shared_room;
+  logic space_blocked, drained_blocked;
   logic [7:0] event_reserve_fits;
   logic reject_room;
 
@@ -796,6 +800,8 @@ module capsule_queue
     share_taken <= -8'(rx_event.reserved);
     event_shared_room <= 6'(7'(SHARED_HELD_MAX) - 7'(rx_event.reserved));
     reject_room <= !reject_full[job_port];
+    space_blocked <= space_busy[job_port];
+    drained_blocked <= drained_busy[job_port];
     for (int r = 0; r < 8; r++) begin
       logic [2:0] after;
       after = 3'(RESERVE) - 3'(r);
@@ -1781,7 +1787,7 @@ module capsule_queue
               if (!entry.aborting && rx_event.life == entry.life) begin
                 entry.fin = 1'b1;
                 if (drained_now(entry)) begin
-                  if (drained_busy[job_port]) begin
+                  if (drained_blocked) begin
                     retry_push = !entry.retry;
                     entry.retry = 1'b1;
                     entry.open_owed = 1'b1;
@@ -2105,7 +2111,7 @@ module capsule_queue
         // a busy space or drained register leaves the window where it is, and
         // a retry moves it once the port's registers are free
         S_OPEN_GIVE: begin
-          if (space_busy[job_port] || drained_busy[job_port]) begin
+          if (space_blocked || drained_blocked) begin
             retry_push = !entry.retry;
             entry.retry = 1'b1;
             entry.open_owed = 1'b1;

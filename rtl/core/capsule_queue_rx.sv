@@ -1093,8 +1093,12 @@ module capsule_queue_rx
         default: phase <= PHASE_IDLE;
       endcase
 
-      if (raise) begin
+      // no event is raised while one is held, so the register follows the
+      // raise values until it holds an event, which keeps the raise decision
+      // off its enable
+      if (raise)
         event_valid <= 1'b1;
+      if (!event_valid) begin
         event_out.kind <= raise_kind;
         event_out.conn <= raise_release ? release_conn : space_raise ? space_conn :
                           raise_fin ? {fin_port, fin_conn[fin_port]} : conn;
