@@ -206,10 +206,14 @@ ones of the same port are served.
 
 The limits of a header event (the share's free chunks, the room under the
 connection's shared limit, and a table of the reservation test over the
-connection's reserved count) are registered from the event while the
-engine reads the connection's entry. The event is held until it is
-answered, and no other job runs in between, so they are current when the
-entry is decided.
+connection's reserved count) and the room in the port's reject list are
+registered from the event while the engine reads the connection's entry.
+The event is held until it is answered, and no other job runs in between,
+so they are current when the entry is decided. The busy flags of the port's
+space and drained registers, which the FIN event and the window move test,
+are registered in the same way. The state before each test loads neither
+register, so a flag can be stale only as busy, and the output is then owed
+to a retry as for a register that is really busy.
 
 A chunk count is kept per connection, not per capsule, because any chunk of
 the pool serves any capsule. The count of a capsule given back therefore
@@ -406,7 +410,9 @@ an entry in one cycle and writes it back, with the new offset, three cycles
 later. The queue engine's own writes wait in a one-entry buffer while the
 router writes the table or reads the tag that the buffer holds. The engine
 reads the table only in a cycle in which the router neither reads nor writes
-it and its own buffer is empty.
+it and its own buffer is empty. During the engine's init, which writes every
+tag entry through the buffer, a step waits while the router reads or writes
+any tag, so that the tag compare of the buffer stays off the init step.
 
 Connection table
 ~~~~~~~~~~~~~~~~

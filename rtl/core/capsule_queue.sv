@@ -1154,7 +1154,10 @@ module capsule_queue
         ring_head[p] <= '0;
         ring_tail[p] <= '0;
         tag_head[p] <= '0;
-        tag_tail[p] <= '0;
+        // every tag is free from the reset on. init writes them into the
+        // lists before anything reads one, and a tail set here keeps the init
+        // off the tails' reset logic
+        tag_tail[p] <= (TAG_INDEX_BITS + 1)'(TAGS_PER_PORT);
         slots[p] <= '0;
         descriptors[p] <= 8'(DESCRIPTORS_PER_PORT);
         shared_free[p] <= 8'(PORT_SHARE);
@@ -1305,11 +1308,8 @@ module capsule_queue
             tag_pending_data.valid <= 1'b0;
           end
           init_index <= init_index + 10'd1;
-          if (init_index == 10'(INIT_LAST)) begin
-            for (int p = 0; p < PORTS; p++)
-              tag_tail[p] <= (TAG_INDEX_BITS + 1)'(TAGS_PER_PORT);
+          if (init_index == 10'(INIT_LAST))
             state <= S_IDLE;
-          end
         end
 
         // a ready pulse of the last cycle is seen by its source only now, so the
