@@ -993,14 +993,15 @@ see a break of the rule.
        A reject list entry is read only at the head of a list that is not
        empty, while the write goes to its tail.
 
-The logic of ``capsule_queue`` and ``frame_router`` together is 5,720 LUT4,
-462 CCU2C, 19 DPR16X4 and 38 EBR in variant A (5,648 LUT4, 459 CCU2C, 19
-DPR16X4 and 38 EBR in variant B at run 11h) against a budget of 3,000 LUT4
-and 32 EBR for this unit, and variant A reaches 103.59 MHz (seed 1) and
-99.83 MHz (seed 2) out of context against the 120 MHz target (run 11i of the
-run record Out-of-context runs of capsule_queue: port isolation). Neither budget
-nor the timing target is met. The input FIFO of the reassembly engine is
-mapped to the 19 LUT RAM cells.
+The logic of ``capsule_queue`` and ``frame_router`` together, synthesized
+out of context through ``capsule_tb`` in variant A, is 5,512 LUT4, 455
+CCU2C, 40 DPR16X4, 4,174 flip-flops and 38 EBR (6,502 LUT equivalents,
+against 6,772 before the changes for timing and size described above). The
+budget of 3,000 LUT equivalents and 32 EBR for this unit is not met. Variant
+A reaches 121.82 MHz (seed 1) and 120.06 MHz (seed 2) out of context against
+the 120 MHz target, with no margin to spare on seed 2. The LUT RAM holds the
+input FIFO of the reassembly engine (18 cells), the Abort done queue (6) and
+two copies of the port counts (16).
 
 Departures from the resources chapter
 -------------------------------------
