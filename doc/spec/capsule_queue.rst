@@ -86,7 +86,8 @@ whole. A received digest is compared in the cycle after it is taken, and
 the registered result is used in the cycle after that, to keep the 32-bit
 compare off the event register. Nothing is taken in those two cycles, so the
 digest registers cannot change under the compare. The end of every PDU that
-is checked this way costs one cycle more than a compare used at once. The data of a capsule with more than 1,024
+is checked this way costs one cycle more than a compare used at once.
+The data of a capsule with more than 1,024
 bytes of it is read and dropped.
 
 When the common header of a capsule that is stored is taken, its chunk count
@@ -319,7 +320,9 @@ on a count read from a second copy of the RAM in the cycle before. A port's
 result is cleared when its count change is decided and again when it is
 applied, a result whose count was written in its read cycle is dropped, and
 the result is made again within five cycles, so a stale result can only
-delay a command. The RAM is cleared during the engine's init.
+delay a command. The RAM is cleared during the engine's init. The test
+``connect_over_budget`` forwards a Connect on a port whose count is above
+the budget.
 
 A port's slot count also changes in the cycle after the decision. This is
 safe because a forward leaves the streamer busy for longer than that, so no
@@ -329,8 +332,7 @@ a retrain or a Slots item is dropped, as the new count replaces it. The
 budget and retrain part of the forward decision is registered one cycle
 ahead, in the last cycle of the walk to the capsule's last chunk, in which
 no count changes. A retrain or a link loss in the decision cycle itself is
-tested directly. The test ``connect_over_budget`` forwards
-a Connect on a port whose count is above the budget. A port's slot count is capped at 64, its
+tested directly. A port's slot count is capped at 64, its
 number of tags, which changes nothing because a port never holds more
 commands than tags.
 
