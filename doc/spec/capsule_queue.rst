@@ -1001,7 +1001,11 @@ CCU2C, 40 DPR16X4, 4,174 flip-flops and 38 EBR (6,502 LUT equivalents,
 against 6,772 before the changes for timing and size described above). The
 budget of 3,000 LUT equivalents and 32 EBR for this unit is not met. Variant
 A reaches 121.82 MHz (seed 1) and 120.06 MHz (seed 2) out of context against
-the 120 MHz target, with no margin to spare on seed 2. The LUT RAM holds the
+the 120 MHz target, with no margin to spare on seed 2. Variant B (the same
+testbench with ``CONNECTIONS_PER_PORT`` at 128) is 5,528 LUT4, 458 CCU2C and
+40 DPR16X4 and reaches 121.18 MHz (seed 1) but only 118.37 MHz (seed 2). The
+path that misses runs from the section flags of the reassembly engine
+through the take decision into the enable of ``high``. The LUT RAM holds the
 input FIFO of the reassembly engine (18 cells), the Abort done queue (6) and
 two copies of the port counts (16).
 
