@@ -21,7 +21,9 @@ Reassembly
 One engine serves the four ports. It takes one TCP segment at a time, chosen
 round robin over the ports that have a segment waiting, and works at one
 input word per cycle. The words of the chosen port pass a FIFO of four
-entries, so that ``rx_ready`` comes from a flip-flop. The ready is made
+entries in LUT RAM, so that ``rx_ready`` comes from a flip-flop. The FIFO
+keeps each word's byte count in place of its ``keep``, so that the count
+enters the take path straight from the RAM. The ready is made
 without the word that the engine takes in the same cycle, so the FIFO holds
 up to three words to keep one word a cycle. It takes nothing after the
 segment's last word, and the next segment is chosen from the ports' own
@@ -46,8 +48,13 @@ are saved in the context so that they end at byte 7 of a word. On the next
 segment of the connection they are loaded into ``high`` at that place, so
 the new segment's first word follows them without a shift. When the held
 bytes lie wholly in ``low``, ``low`` is first copied to ``high``, which lets
-the one funnel serve both cases. A segment therefore costs about four
-cycles beyond its words (idle, load, park and save).
+the one funnel serve both cases. The context read at the segment's start is
+decoded in a fetch phase (fresh and stale tests, start position and byte
+count of the held bytes) and loaded in the next phase, so that no logic lies
+between the block RAM output and the window registers. Nothing else reads or
+writes the context in between, so the registered decode stays current. A
+segment therefore costs about five cycles beyond its words (idle, fetch,
+load, park and save).
 
 The common header is decoded from a registered copy of the piece, and the
 results are registered again, so a common header is taken three cycles after
@@ -62,7 +69,9 @@ C2HTermReq. A good ICReq sets the connection's digest settings, which come from
 its DGST byte, and is answered with an ICResp request.
 
 The SQE and the in-capsule data of a CapsuleCmd are written into the pool as
-they arrive. The header digest covers the common header and the SQE and is
+they arrive. The bytes of the last data word that follow the data are
+written with whatever followed the data in the window, and the streamer
+sends them as zero. The header digest covers the common header and the SQE and is
 compared with the received digest, and the data digest covers the data
 without padding. Both are CRC32C with the running value kept in the context,
 so that a digest may span segments. The CRC step has an eight-byte and a
@@ -74,7 +83,11 @@ folded in. The last bytes
 of the data of a capsule whose data digest is checked are therefore taken
 one a cycle (at most seven cycles), after the last pool word has been written
 whole. A received digest is compared in the cycle after it is taken, and
-nothing is taken in that cycle. The data of a capsule with more than 1,024
+the registered result is used in the cycle after that, to keep the 32-bit
+compare off the event register. Nothing is taken in those two cycles, so the
+digest registers cannot change under the compare. The end of every PDU that
+is checked this way costs one cycle more than a compare used at once.
+The data of a capsule with more than 1,024
 bytes of it is read and dropped.
 
 When the common header of a capsule that is stored is taken, its chunk count
@@ -192,6 +205,17 @@ has left never holds up the smaller requests behind it. Note that a pass
 gives no fairness within a port, so a large request can wait while smaller
 ones of the same port are served.
 
+The limits of a header event (the share's free chunks, the room under the
+connection's shared limit, and a table of the reservation test over the
+connection's reserved count) and the room in the port's reject list are
+registered from the event while the engine reads the connection's entry.
+The event is held until it is answered, and no other job runs in between,
+so they are current when the entry is decided. The busy flags of the port's
+space and drained registers, which the FIN event and the window move test,
+are registered in the same way. The state before each test loads neither
+register, so a flag can be stale only as busy, and the output is then owed
+to a retry as for a register that is really busy.
+
 A chunk count is kept per connection, not per capsule, because any chunk of
 the pool serves any capsule. The count of a capsule given back therefore
 need not be the one it was charged, only the sum is kept. A port's request
@@ -215,6 +239,15 @@ refill is under way. The walk steps only while no push waits, and the
 streamer gives back at most one chunk every three cycles, so at most two
 pushes wait at once. After a reset the stack is filled by a count of its
 own, one chunk a cycle, before the engine's init ends.
+
+The address of the other port is chosen from the first term of each user's
+grant in the order above, so the grant logic stays off the block RAM
+address. A user that is not granted in a cycle leaves the port to one that
+comes earlier or to no user at all, and a cycle without a user reads an
+entry whose data is not used. The two ports of the chain table, and those
+of the table of rings and lists, are written from separate processes, so
+synthesis gives neither write priority over the other and builds no
+address compare between them. Their writes never meet on one entry.
 
 Receive window
 ~~~~~~~~~~~~~~
@@ -277,11 +310,29 @@ waits for the reads of other connections of its port. Note that a port
 that is over its budget with only reads queued is tried again and again at
 the lowest priority of the engine. This costs engine cycles only, because
 every other job goes first and a connection's own capsules keep their
-order. The
-budget compare is made for one port a cycle. A port's result is cleared
-whenever its count changes and is made again within four cycles, so a stale
-result can only delay a command. The test ``connect_over_budget`` forwards
-a Connect on a port whose count is above the budget. A port's slot count is capped at 64, its
+order.
+
+The four port counts are kept in a LUT RAM of 4 x 32 bits with one adder
+for all ports. A change is applied in the cycle after its decision, from
+registered operands, and the next change of the same port reads the value
+that the first one wrote. The budget compare is made for one port a cycle,
+on a count read from a second copy of the RAM in the cycle before. A port's
+result is cleared when its count change is decided and again when it is
+applied, a result whose count was written in its read cycle is dropped, and
+the result is made again within five cycles, so a stale result can only
+delay a command. The RAM is cleared during the engine's init. The test
+``connect_over_budget`` forwards a Connect on a port whose count is above
+the budget.
+
+A port's slot count also changes in the cycle after the decision. This is
+safe because a forward leaves the streamer busy for longer than that, so no
+other forward of the port is chosen before the count is right, and a late
+slot that comes back only delays a forward. A change decided in the cycle of
+a retrain or a Slots item is dropped, as the new count replaces it. The
+budget and retrain part of the forward decision is registered one cycle
+ahead, in the last cycle of the walk to the capsule's last chunk, in which
+no count changes. A retrain or a link loss in the decision cycle itself is
+tested directly. A port's slot count is capped at 64, its
 number of tags, which changes nothing because a port never holds more
 commands than tags.
 
@@ -361,7 +412,9 @@ an entry in one cycle and writes it back, with the new offset, three cycles
 later. The queue engine's own writes wait in a one-entry buffer while the
 router writes the table or reads the tag that the buffer holds. The engine
 reads the table only in a cycle in which the router neither reads nor writes
-it and its own buffer is empty.
+it and its own buffer is empty. During the engine's init, which writes every
+tag entry through the buffer, a step waits while the router reads or writes
+any tag, so that the tag compare of the buffer stays off the init step.
 
 Connection table
 ~~~~~~~~~~~~~~~~
@@ -540,6 +593,12 @@ Close item or an Abort done is started only when no control request is
 pending, and an abort that comes from an event answers the event before it
 waits to send its own request. The ``reuse`` report of an Abort done waits
 until its fresh mark has been taken, without holding the engine.
+
+A control request takes three cycles of the reassembly engine. In the
+first the context is read, in the second its mode is written and the test
+for a half-written capsule is registered, and in the third the chunk
+return is raised from that register. The test uses the context as read
+in the first cycle, before the mode is written.
 
 Abort done and Close items are taken from ``link_rx`` as they arrive, at most
 one every two cycles, into one queue of 1,024 entries (one EBR), and the
@@ -923,8 +982,9 @@ see a break of the rule.
    * - Table
      - Why no read that is used meets a write of its address
    * - receive context
-     - written only in the init, control and save phases and read for use
-       only in the idle phase
+     - written only in the init, control and save phases, and a read whose
+       data is used is made in the idle or fetch phase, in which nothing is
+       written
    * - connection table, CQE dword 2
      - written in the cycle after the state that decides the write, and every
        state that uses a read follows a state that decides none
@@ -953,14 +1013,20 @@ see a break of the rule.
        A reject list entry is read only at the head of a list that is not
        empty, while the write goes to its tail.
 
-The logic of ``capsule_queue`` and ``frame_router`` together is 5,720 LUT4,
-462 CCU2C, 19 DPR16X4 and 38 EBR in variant A (5,648 LUT4, 459 CCU2C, 19
-DPR16X4 and 38 EBR in variant B at run 11h) against a budget of 3,000 LUT4
-and 32 EBR for this unit, and variant A reaches 103.59 MHz (seed 1) and
-99.83 MHz (seed 2) out of context against the 120 MHz target (run 11i of the
-run record Out-of-context runs of capsule_queue: port isolation). Neither budget
-nor the timing target is met. The input FIFO of the reassembly engine is
-mapped to the 19 LUT RAM cells.
+The logic of ``capsule_queue`` and ``frame_router`` together, synthesized
+out of context through ``capsule_tb`` in variant A at commit ``385eb89``,
+before the Abort done and Close queue moved into EBR, is 5,512 LUT4, 455
+CCU2C, 40 DPR16X4, 4,174 flip-flops and 38 EBR (6,502 LUT equivalents,
+against 6,772 before the changes for timing and size described above). The
+budget of 3,000 LUT equivalents and 32 EBR for this unit is not met. Variant
+A reaches 121.82 MHz (seed 1) and 120.06 MHz (seed 2) out of context against
+the 120 MHz target, with no margin to spare on seed 2. Variant B (the same
+testbench with ``CONNECTIONS_PER_PORT`` at 128) is 5,528 LUT4, 458 CCU2C and
+40 DPR16X4 and reaches 121.18 MHz (seed 1) but only 118.37 MHz (seed 2). The
+path that misses runs from the section flags of the reassembly engine
+through the take decision into the enable of ``high``. The LUT RAM holds the
+input FIFO of the reassembly engine (18 cells), the Abort done queue (6) and
+two copies of the port counts (16).
 
 Departures from the resources chapter
 -------------------------------------
@@ -982,6 +1048,6 @@ part and window caps, and departs from it in its memories:
   other table) and the memory of the port rings, the retry lists, the
   request queues and the free tags.
 
-With the pool at 24 EBR the unit uses 38 EBR, which is what the device's
-114 (A) and 138 (B) EBR leave for this unit beside the others, and 6 more
-than the unit's budget of 32.
+With the pool at 24 EBR the unit uses 39 EBR, 7 more than the unit's
+budget of 32 and one more than the 114 (A) and 138 (B) EBR of the
+requirements leave for it beside the others.

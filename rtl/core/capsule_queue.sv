@@ -199,9 +199,14 @@ module capsule_queue
   assign chain_push_address = init_fill ? fill_index[CHUNK_BITS-1:0] :
                               stream_push_pending ? stream_push_chunk : walk_push_chunk;
 
-  always_ff @(posedge clk) begin
+  // the two ports are written from blocks of their own, so that synthesis
+  // gives neither write priority over the other. they never write one entry
+  // in the same cycle.
+  always_ff @(posedge clk)
     if (chain_store)
       chain[chain_store_chunk] <= chain_store_next;
+
+  always_ff @(posedge clk) begin
     if (chain_push || chain_link)
       chain[chain_other_address] <= chain_push ? rest_head : link_next;
     else
@@ -353,7 +358,8 @@ module capsule_queue
     S_REJECT_ANSWER
   } state_t;
 
-  state_t state, walk_return;
+  (* fsm_encoding = "one-hot" *) state_t state;
+  state_t walk_return;
   conn_t job_conn;
   logic [1:0] job_port;
   logic job_reset;
@@ -385,7 +391,6 @@ module capsule_queue
   logic [TAG_INDEX_BITS:0] tag_tail [PORTS];
   logic [6:0] slots [PORTS];
   logic [7:0] descriptors [PORTS];
-  logic [31:0] budget [PORTS];
   logic [7:0] retry_head [PORTS];
   logic [7:0] retry_tail [PORTS];
   logic [6:0] reject_head [PORTS];
@@ -434,16 +439,17 @@ module capsule_queue
   assign ring_address = {1'b0, ring_write ? ring_write_address : ring_read_address};
   assign other_write = request_write || tag_free_write;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk)
     if (ring_write)
       lists[ring_address] <= 9'(ring_write_data);
     else
       ring_read_data <= local_t'(lists[ring_address]);
+
+  always_ff @(posedge clk)
     if (other_write)
       lists[other_address] <= request_write ? request_write_data : 9'(tag_free_write_data);
     else
       other_read_data <= lists[other_address];
-  end
 
   assign request_read_data = other_read_data;
   assign tag_free_read_data = other_read_data[TAG_INDEX_BITS-1:0];
@@ -539,6 +545,7 @@ module capsule_queue
   logic [63:0] stream_header;
   logic [CHUNK_BITS-1:0] stream_start_chunk;
   logic [10:0] stream_start_length;
+  logic [7:0] stream_tail_keep;
 
   assign stream_advance = stream == STREAM_SEND && (stream_flush || link_retrain || command_ready);
   assign stream_push = stream_advance && stream_chunk_done;
@@ -581,6 +588,40 @@ module capsule_queue
   // count changes and comes back within four cycles.
   logic [PORTS-1:0] under_budget;
   logic [1:0] budget_scan;
+
+  // the port counts sit in a small lut ram with one adder for all ports. a
+  // change is applied a cycle after its decision, and the scan and the adder
+  // read copies of their own. the ram is cleared during init.
+  logic [31:0] budget [PORTS];
+  logic budget_apply, budget_apply_subtract, budget_write;
+  logic [1:0] budget_apply_port, budget_write_port;
+  logic [24:0] budget_apply_operand;
+  logic [31:0] budget_scan_value, budget_base, budget_write_value;
+  logic [31:0] budget_scan_held;
+  logic [1:0] budget_scan_port;
+  logic budget_scan_stale;
+  logic slot_apply, slot_apply_return;
+  logic [1:0] slot_apply_port;
+  logic [32:0] budget_sum;
+
+  assign budget_scan_value = budget[budget_scan];
+  assign budget_base = budget[budget_apply_port];
+  assign budget_sum = {budget_base, 1'b1} + {{7{budget_apply_subtract}}, budget_apply_operand, budget_apply_subtract};
+  assign budget_write = budget_apply || state == S_INIT;
+  assign budget_write_port = state == S_INIT ? init_index[1:0] : budget_apply_port;
+  assign budget_write_value = state == S_INIT ? '0 : budget_sum[32:1];
+
+  always_ff @(posedge clk)
+    if (budget_write)
+      budget[budget_write_port] <= budget_write_value;
+
+  // the budget and retrain part of the forward decision is registered a cycle
+  // ahead. the walk before the decision changes no count, and a retrain or a
+  // link loss of the decision cycle is looked at directly.
+  logic forward_held;
+
+  always_ff @(posedge clk)
+    forward_held <= retrain_pending || link_retrain || (read_length != 24'd0 && !under_budget[job_port]);
 
   logic [PORTS-1:0] port_can_forward;
   logic forward_found;
@@ -749,12 +790,31 @@ module capsule_queue
 
   // operands of the job's port, registered a cycle ahead. every state that
   // uses one follows a state of the same job that changes neither.
+  // the limits of a header event are registered the same way, the shared one
+  // as the room left under the limit and the reservation as a table over
+  // the connection's reserved count. so are the busy flags of the port's
+  // space and drained registers. the state before their use loads neither
+  // register, so a flag can be stale only as busy, which owes the output to
+  // a retry.
   logic share_fits;
   logic signed [7:0] share_taken;
+  logic [5:0] event_shared_room;
+  logic space_blocked, drained_blocked;
+  logic [7:0] event_reserve_fits;
+  logic reject_room;
 
   always_ff @(posedge clk) begin
     share_fits <= !request_waiting[job_port] && shared_free[job_port] >= $signed({3'b000, rx_event.reserved});
     share_taken <= -8'(rx_event.reserved);
+    event_shared_room <= 6'(7'(SHARED_HELD_MAX) - 7'(rx_event.reserved));
+    reject_room <= !reject_full[job_port];
+    space_blocked <= space_busy[job_port];
+    drained_blocked <= drained_busy[job_port];
+    for (int r = 0; r < 8; r++) begin
+      logic [2:0] after;
+      after = 3'(RESERVE) - 3'(r);
+      event_reserve_fits[r] <= rx_event.reserved <= 5'(after);
+    end
   end
 
   // byte counts of the job. the port budget and the connection's undelivered
@@ -778,31 +838,25 @@ module capsule_queue
   always_comb begin
     count_operand = 25'(job_remaining);
     count_add = 1'b0;
-    undelivered_base = conn_held.undelivered;
+    undelivered_base = job_entry.undelivered;
     if (count_deliver)
       count_operand = 25'(delivered_bytes);
     else if (count_window) begin
-      count_operand = conn_held.undelivered;
+      count_operand = job_entry.undelivered;
       count_add = job_open;
     end else if (count_forward) begin
       count_operand = 25'(read_length);
       count_add = 1'b1;
-      undelivered_base = job_entry.undelivered;
     end
     undelivered_next = count_add ? undelivered_base + count_operand : undelivered_base - count_operand;
   end
 
   always_comb begin
+    // every job sets job_conn before its first read
     conn_read_address = job_conn;
-    case (state)
-      S_DELIVER_READ: conn_read_address = delivered_conn;
-      S_EVENT_READ: conn_read_address = rx_event.conn;
-      default: ;
-    endcase
 
     engine_tag_address = {1'b0, job_tag};
     case (state)
-      S_COMPLETION_READ: engine_tag_address = {1'b0, completion_tag};
       S_DONE_TAG: engine_tag_address = {1'b0, job_port, done_index};
       S_REJECT_READ: engine_tag_address = {1'b1, job_port, reject_head[job_port][5:0]};
       default: ;
@@ -811,7 +865,7 @@ module capsule_queue
 
     pool_read_address = {stream_chunk, stream_word};
     case (state)
-      S_FORWARD_ENTRY: pool_read_address = {conn_held.head, 3'd0};
+      S_FORWARD_ENTRY: pool_read_address = {job_entry.head, 3'd0};
       S_FORWARD_WORD0: pool_read_address = {job_entry.head, 3'd4};
       S_FORWARD_WORD4: pool_read_address = {job_entry.head, 3'd5};
       default: ;
@@ -829,9 +883,10 @@ module capsule_queue
       other_address = {3'b110, tag_free_read_address};
   end
 
-  // init stops while its last tag table write is held
+  // init stops while its last tag table write may be held. any router access
+  // counts, which keeps the tag compare of the hold off the init step
   logic init_step;
-  assign init_step = !tag_pending || tag_engine_write;
+  assign init_step = !tag_pending || (!update_valid && !lookup_valid);
 
   // the stack is filled by a count of its own, which never stops and ends
   // well before the engine's init
@@ -845,13 +900,16 @@ module capsule_queue
   assign chain_link = link_pending && !chain_push && !stream_link_read && !walk_step && !refill;
   assign refill_start = !free_valid && rest_count != '0 && !refill && !chain_push && !chain_link && !stream_link_read && !walk_step;
 
-  // at most one user has the port in a cycle, so its address is an and-or of
-  // the users. a cycle without a user reads an unused entry.
-  assign chain_other_address = ({CHUNK_BITS{chain_push}} & chain_push_address) |
-                               ({CHUNK_BITS{chain_link}} & link_chunk) |
-                               ({CHUNK_BITS{refill_start}} & rest_head) |
-                               ({CHUNK_BITS{stream_link_read}} & stream_chunk) |
-                               ({CHUNK_BITS{walk_step}} & walk_chunk);
+  // the address follows the users' priority from their first terms only,
+  // which is enough because a user that is not granted leaves the port idle
+  // or to a user that comes earlier. a cycle without a user reads an unused
+  // entry.
+  logic walk_wants;
+  assign walk_wants = state == S_WALK && walk_count != 5'd0 && !stream_push_pending && !walk_push_pending;
+  assign chain_other_address = stream_link_read ? stream_chunk :
+                               walk_wants ? walk_chunk :
+                               init_fill || stream_push_pending || walk_push_pending ? chain_push_address :
+                               link_pending ? link_chunk : rest_head;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -937,6 +995,8 @@ module capsule_queue
             stream_port <= job_port;
             stream_conn <= job_conn;
             freed_chunks <= capsule_chunks(stream_start_length);
+            for (int i = 0; i < 8; i++)
+              stream_tail_keep[i] <= stream_start_length[2:0] == 3'd0 || 3'(i) < stream_start_length[2:0];
             command_valid <= !link_retrain;
             command_word.data <= stream_header;
             command_word.keep <= 8'hff;
@@ -954,7 +1014,9 @@ module capsule_queue
         STREAM_DATA: begin
           stream_link <= chain_read_data;
           command_valid <= !(stream_flush || link_retrain);
-          command_word.data <= pool_read_data[63:0];
+          // the pool keeps whatever followed the data in the last word
+          for (int i = 0; i < 8; i++)
+            command_word.data[8*i +: 8] <= stream_left != 9'd1 || stream_tail_keep[i] ? pool_read_data[8*i +: 8] : 8'h00;
           command_word.sof <= 1'b0;
           command_word.eof <= stream_left == 9'd1;
           stream <= STREAM_SEND;
@@ -986,6 +1048,15 @@ module capsule_queue
       endcase
     end
   end
+
+  // job_entry takes the entry from the block ram in the cycle in which
+  // conn_held does, so that the jobs below start from job_entry alone. the
+  // load is the last assignment of job_entry, which keeps the ram output one
+  // lut from the register.
+  logic table_load;
+  assign table_load = state == S_RETIRE_WAIT ||
+                      settled && state inside {S_EVENT_READ, S_DELIVER_READ, S_WINDOW_READ, S_FORWARD_WAIT,
+                                               S_FREE_READ, S_GRANT_WAIT, S_RETRY_WAIT, S_REJECT_WAIT};
 
   // every output register of a port is loaded from one shared value built
   // below, so the four copies cost flip-flops and no logic
@@ -1074,6 +1145,15 @@ module capsule_queue
       settled <= 1'b0;
       budget_scan <= '0;
       under_budget <= '0;
+      budget_apply <= 1'b0;
+      budget_scan_stale <= 1'b1;
+      budget_scan_port <= '0;
+      slot_apply <= 1'b0;
+      slot_apply_port <= '0;
+      slot_apply_return <= 1'b0;
+      budget_apply_subtract <= 1'b0;
+      budget_apply_port <= '0;
+      budget_apply_operand <= '0;
       share_change_held <= '0;
       request_push_held <= 1'b0;
       grant_open_held <= 1'b0;
@@ -1082,10 +1162,12 @@ module capsule_queue
         ring_head[p] <= '0;
         ring_tail[p] <= '0;
         tag_head[p] <= '0;
-        tag_tail[p] <= '0;
+        // every tag is free from the reset on. init writes them into the
+        // lists before anything reads one, and a tail set here keeps the init
+        // off the tails' reset logic
+        tag_tail[p] <= (TAG_INDEX_BITS + 1)'(TAGS_PER_PORT);
         slots[p] <= '0;
         descriptors[p] <= 8'(DESCRIPTORS_PER_PORT);
-        budget[p] <= '0;
         shared_free[p] <= 8'(PORT_SHARE);
         grant_stop[p] <= '0;
         request_head[p] <= '0;
@@ -1207,6 +1289,10 @@ module capsule_queue
       if (chain_link)
         link_pending <= 1'b0;
 
+      // the write data follows job_entry unless a state sets it, so that no
+      // decision of a job enables the whole register
+      conn_write_data <= entry;
+
       case (state)
         // after a reset every connection number of the variant is aborting
         // until the array has answered its Abort
@@ -1229,11 +1315,8 @@ module capsule_queue
             tag_pending_data.valid <= 1'b0;
           end
           init_index <= init_index + 10'd1;
-          if (init_index == 10'(INIT_LAST)) begin
-            for (int p = 0; p < PORTS; p++)
-              tag_tail[p] <= (TAG_INDEX_BITS + 1)'(TAGS_PER_PORT);
+          if (init_index == 10'(INIT_LAST))
             state <= S_IDLE;
-          end
         end
 
         // a ready pulse of the last cycle is seen by its source only now, so the
@@ -1258,6 +1341,7 @@ module capsule_queue
             state <= S_DELIVER_READ;
           end else if (completion_valid && !response_busy[completion_tag[7:6]] && !drained_busy[completion_tag[7:6]]) begin
             job_sweep <= 1'b0;
+            job_tag <= completion_tag;
             state <= S_COMPLETION_READ;
           end else if (event_valid) begin
             job_conn <= rx_event.conn;
@@ -1341,10 +1425,8 @@ module capsule_queue
         end
 
         S_COMPLETION_READ: begin
-          if (!lookup_valid && !update_valid && !tag_pending) begin
-            job_tag <= completion_tag;
+          if (!lookup_valid && !update_valid && !tag_pending)
             state <= S_COMPLETION_ENTRY;
-          end
         end
         S_COMPLETION_ENTRY: begin
           job_tag_entry <= tag_read_data;
@@ -1364,7 +1446,6 @@ module capsule_queue
 
         // free one tag after a completion or a retrain
         S_RETIRE: begin
-          entry = conn_held;
           if (!tag_pending) begin
             tag_pending <= 1'b1;
             tag_pending_address <= job_tag;
@@ -1590,8 +1671,6 @@ module capsule_queue
             state <= S_EVENT_ENTRY;
         end
         S_EVENT_ENTRY: begin
-          entry = conn_held;
-          job_entry <= conn_held;
           walk_chunk <= rx_event.first_chunk;
           walk_count <= rx_event.chunks;
           walk_return <= S_EVENT_ACK;
@@ -1617,10 +1696,10 @@ module capsule_queue
             EVENT_HEADER: begin
               if (!entry.aborting) begin
                 reserved_after = 3'(RESERVE) - entry.reserved;
-                if (share_fits && 7'(entry.shared) + 7'(rx_event.reserved) <= 7'(SHARED_HELD_MAX)) begin
+                if (share_fits && entry.shared <= event_shared_room) begin
                   entry.shared = entry.shared + 6'(rx_event.reserved);
                   share_change = share_taken;
-                end else if (rx_event.reserved <= 5'(reserved_after))
+                end else if (event_reserve_fits[entry.reserved])
                   entry.reserved = entry.reserved + 3'(rx_event.reserved);
                 else begin
                   entry.reserved = 3'(RESERVE);
@@ -1656,12 +1735,12 @@ module capsule_queue
                 conn_write <= 1'b1;
                 conn_write_address <= job_conn;
                 conn_write_data <= entry;
-                state <= conn_held.queued == 7'd0 ? S_EVENT_ACK : S_EVENT_LINK;
+                state <= job_entry.queued == 7'd0 ? S_EVENT_ACK : S_EVENT_LINK;
               end
             end
             // answered later from the port's reject list
             EVENT_REJECT: begin
-              if (entry.aborting || (!tag_pending && !reject_full[job_port])) begin
+              if (entry.aborting || (!tag_pending && reject_room)) begin
                 if (!entry.aborting) begin
                   tag_pending <= 1'b1;
                   tag_pending_address <= {1'b1, job_port, reject_tail[job_port][5:0]};
@@ -1713,7 +1792,7 @@ module capsule_queue
               if (!entry.aborting && rx_event.life == entry.life) begin
                 entry.fin = 1'b1;
                 if (drained_now(entry)) begin
-                  if (drained_busy[job_port]) begin
+                  if (drained_blocked) begin
                     retry_push = !entry.retry;
                     entry.retry = 1'b1;
                     entry.open_owed = 1'b1;
@@ -1763,7 +1842,6 @@ module capsule_queue
             state <= S_DELIVER_ENTRY;
         end
         S_DELIVER_ENTRY: begin
-          entry = conn_held;
           entry.undelivered = undelivered_next;
           budget_change = !entry.window_closed;
           conn_write <= 1'b1;
@@ -1780,7 +1858,6 @@ module capsule_queue
             state <= S_WINDOW_ENTRY;
         end
         S_WINDOW_ENTRY: begin
-          entry = conn_held;
           if (!entry.aborting && entry.window_closed == job_open) begin
             budget_change = 1'b1;
             entry.window_closed = !job_open;
@@ -1811,8 +1888,6 @@ module capsule_queue
             state <= S_FORWARD_ENTRY;
         end
         S_FORWARD_ENTRY: begin
-          entry = conn_held;
-          job_entry <= conn_held;
           if (!eligible(entry)) begin
             entry.in_ring = 1'b0;
             conn_write <= 1'b1;
@@ -1851,7 +1926,7 @@ module capsule_queue
         // a command without read bytes is not held by the port budget, so a
         // connect or a write never waits for another connection's reads
         S_FORWARD_DECIDE: begin
-          if (retrain_pending || link_retrain || !link_up || (read_length != 24'd0 && !under_budget[job_port])) begin
+          if (forward_held || link_retrain || !link_up) begin
             ring_push = 1'b1;
             state <= S_IDLE;
           end else if (!tag_pending) begin
@@ -1912,7 +1987,16 @@ module capsule_queue
           if (walk_count == 5'd0) begin
             walk_keep <= 1'b0;
             walk_to_tail <= 1'b0;
-            state <= walk_return;
+            // constant next states, so that synthesis can recode the state
+            // register one-hot
+            case (walk_return)
+              S_FLUSH_WALK: state <= S_FLUSH_WALK;
+              S_FLUSH: state <= S_FLUSH;
+              S_EVENT_ACK: state <= S_EVENT_ACK;
+              S_FREE_READ: state <= S_FREE_READ;
+              S_FORWARD_DECIDE: state <= S_FORWARD_DECIDE;
+              default: state <= S_IDLE;
+            endcase
           end else if (walk_step) begin
             if (!walk_to_tail || walk_chunk == job_entry.tail)
               walk_count <= walk_count - 5'd1;
@@ -1938,8 +2022,6 @@ module capsule_queue
             state <= S_FREE_ENTRY;
         end
         S_FREE_ENTRY: begin
-          entry = conn_held;
-          job_entry <= conn_held;
           open_ack <= free_then_ack;
           if (5'(entry.reserved) > job_free_chunks) begin
             free_reserved <= entry.reserved - 3'(job_free_chunks);
@@ -1983,9 +2065,8 @@ module capsule_queue
             state <= S_GRANT_CHECK;
         end
         S_GRANT_CHECK: begin
-          job_entry <= conn_held;
-          grant_short <= shared_free[job_port] < $signed({3'b000, conn_held.need}) ||
-                         7'(conn_held.reserved) + 7'(conn_held.shared) + 7'(conn_held.need) >
+          grant_short <= shared_free[job_port] < $signed({3'b000, job_entry.need}) ||
+                         7'(job_entry.reserved) + 7'(job_entry.shared) + 7'(job_entry.need) >
                          7'(RESERVE + SHARED_HELD_MAX);
           state <= S_GRANT_ENTRY;
         end
@@ -2035,7 +2116,7 @@ module capsule_queue
         // a busy space or drained register leaves the window where it is, and
         // a retry moves it once the port's registers are free
         S_OPEN_GIVE: begin
-          if (space_busy[job_port] || drained_busy[job_port]) begin
+          if (space_blocked || drained_blocked) begin
             retry_push = !entry.retry;
             entry.retry = 1'b1;
             entry.open_owed = 1'b1;
@@ -2075,7 +2156,6 @@ module capsule_queue
             state <= S_RETRY_ENTRY;
         end
         S_RETRY_ENTRY: begin
-          entry = conn_held;
           entry.retry = 1'b0;
           if (entry.ic_owed) begin
             entry.ic_owed = 1'b0;
@@ -2117,7 +2197,6 @@ module capsule_queue
           conn_write <= 1'b1;
           conn_write_address <= job_conn;
           conn_write_data <= entry;
-          job_entry <= conn_held;
           job_entry.retry <= entry.retry;
           job_entry.in_ring <= entry.in_ring;
           job_entry.ic_owed <= entry.ic_owed;
@@ -2126,7 +2205,7 @@ module capsule_queue
           job_entry.reuse_owed <= entry.reuse_owed;
           job_entry.open_owed <= 1'b0;
           open_ack <= 1'b0;
-          state <= entry.aborting || entry.retry || !conn_held.open_owed ? S_IDLE : S_OPEN;
+          state <= entry.aborting || entry.retry || !job_entry.open_owed ? S_IDLE : S_OPEN;
         end
 
         // oldest rejected capsule
@@ -2146,7 +2225,7 @@ module capsule_queue
         end
         S_REJECT_ANSWER: begin
           reject_head[job_port] <= reject_head[job_port] + 7'd1;
-          if (!conn_held.aborting) begin
+          if (!job_entry.aborting) begin
             descriptor_take[job_port] = 1'b1;
             respond = 1'b1;
             respond_kind = RESPONSE_CAPSULE;
@@ -2251,16 +2330,35 @@ module capsule_queue
         end
       end
 
-      // one adder each for the budget and the slots of the job's port
+      // budget scan and change
+      // the scan compares a count read in the cycle before. a count written
+      // in the read cycle makes that result stale, and it is dropped.
       budget_scan <= budget_scan + 2'd1;
-      under_budget[budget_scan] <= budget[budget_scan][31:24] == 8'd0 && budget[budget_scan][23:0] < forward_budget;
-      if (budget_change) begin
-        budget[job_port] <= count_add ? budget[job_port] + 32'(count_operand)
-                                      : budget[job_port] - 32'(count_operand);
+      budget_scan_held <= budget_scan_value;
+      budget_scan_port <= budget_scan;
+      budget_scan_stale <= budget_apply && budget_apply_port == budget_scan;
+      if (!budget_scan_stale)
+        under_budget[budget_scan_port] <= budget_scan_held[31:24] == 8'd0 && budget_scan_held[23:0] < forward_budget;
+      budget_apply <= budget_change;
+      budget_apply_port <= job_port;
+      budget_apply_subtract <= !count_add;
+      budget_apply_operand <= count_add ? count_operand : ~count_operand;
+      if (budget_change)
         under_budget[job_port] <= 1'b0;
-      end
-      if (slot_change)
-        slots[job_port] <= slot_return ? slots[job_port] + 7'd1 : slots[job_port] - 7'd1;
+      if (budget_apply)
+        under_budget[budget_apply_port] <= 1'b0;
+
+      // a slot change is applied a cycle after its decision too. the
+      // streamer keeps the port from forwarding in that cycle, and a retrain
+      // or Slots in the decision cycle drops the change as it did at once.
+      slot_apply <= slot_change && !link_retrain && !slots_valid;
+      slot_apply_port <= job_port;
+      slot_apply_return <= slot_return;
+      if (slot_apply)
+        slots[slot_apply_port] <= slot_apply_return ? slots[slot_apply_port] + 7'd1 : slots[slot_apply_port] - 7'd1;
+
+      if (table_load)
+        job_entry <= conn_read_data;
 
       // link state, after the jobs so that a retrain or Slots wins. a port
       // never uses more slots than its tags, so its share is capped at that.
@@ -2281,9 +2379,16 @@ module capsule_queue
       descriptors_given <= descriptor_give;
       descriptors_released <= descriptor_release;
       descriptors_taken <= descriptor_take;
-      for (int p = 0; p < PORTS; p++)
-        descriptors[p] <= descriptors[p] + 8'(descriptors_given[p]) + 8'(descriptors_released[p]) -
-                          8'(descriptors_taken[p]);
+      for (int p = 0; p < PORTS; p++) begin
+        logic [7:0] step;
+        case ({descriptors_given[p], descriptors_released[p], descriptors_taken[p]})
+          3'b001: step = 8'hff;
+          3'b010, 3'b100, 3'b111: step = 8'd1;
+          3'b110: step = 8'd2;
+          default: step = 8'd0;
+        endcase
+        descriptors[p] <= descriptors[p] + step;
+      end
     end
   end
 

@@ -48,14 +48,16 @@ module capsule_queue_rx
 
   localparam logic [31:0] CRC_INIT = 32'hffffffff;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     PHASE_INIT,
     PHASE_IDLE,
+    PHASE_FETCH,
     PHASE_LOAD,
     PHASE_RUN,
     PHASE_PARK,
     PHASE_SAVE,
-    PHASE_CONTROL
+    PHASE_CONTROL,
+    PHASE_RELEASE
   } phase_t;
 
   phase_t phase;
@@ -87,6 +89,18 @@ module capsule_queue_rx
   logic header_digest, data_digest;
   section_t section;
   logic [13:0] remaining;
+  logic remaining_big;
+
+  // decoded section, loaded beside section for the take path
+  logic [3:0] section_flags, load_section_flags;
+  logic section_common, section_data, section_stored, section_event;
+
+  function automatic logic [3:0] flags_of(input section_t value);
+    return {value == SECTION_COMMON || value == SECTION_IC || value == SECTION_SKIP,
+            value == SECTION_SQE || value == SECTION_DATA, value == SECTION_DATA, value == SECTION_COMMON};
+  endfunction
+
+  assign {section_event, section_stored, section_data, section_common} = section_flags;
   logic [7:0] pad;
   logic [13:0] data_length;
   logic [31:0] crc;
@@ -132,15 +146,20 @@ module capsule_queue_rx
   // step needs only an eight-byte and a one-byte form
   // compares against constants are written out as bit tests so that they stay
   // off the carry chains of the take path
-  logic remaining_big, remaining_one, remaining_fits;
+  logic remaining_one, remaining_fits;
 
-  assign remaining_big = remaining[13:3] != '0;
+  // remaining_big is a register loaded beside remaining, because the piece
+  // size and the pool stall hang from it
+  function automatic logic wide(input logic [13:0] value);
+    return value[13:3] != '0;
+  endfunction
+
   assign remaining_one = remaining == 14'd1;
   assign remaining_fits = remaining[13:4] == '0 && (!remaining[3] || remaining[2:0] == 3'd0);
-  assign bytewise = section == SECTION_DATA && data_digest && !drop && !remaining_big;
-  assign need = (section == SECTION_COMMON || remaining_big) ? 4'd8 : remaining[3:0];
+  assign bytewise = section_data && data_digest && !drop && !remaining_big;
+  assign need = (section_common || remaining_big) ? 4'd8 : remaining[3:0];
   assign take_size = bytewise ? 4'd1 : need;
-  assign last_piece = section == SECTION_COMMON || (bytewise ? remaining_one : remaining_fits);
+  assign last_piece = section_common || (bytewise ? remaining_one : remaining_fits);
 
   // header decode, three cycles behind the piece. the head of the window stays
   // put until the common header is taken, so the decode stays valid.
@@ -290,15 +309,20 @@ module capsule_queue_rx
 
   assign crc_now = crc_restart ? CRC_INIT : crc_fold ? crc_next : crc;
 
-  // digests are compared in the cycle after they are taken, which keeps the
-  // compare out of the take path. nothing is taken in that cycle.
+  // digests are compared in the cycle after they are taken and the result
+  // is used in the cycle after that (check_ripe), which keeps the compare out
+  // of the take path and off the event register. nothing is taken meanwhile.
   logic check_pending, check_digest, check_header, check_last;
   logic [31:0] check_crc, check_received;
-  logic check_bad;
+  logic check_bad, check_ripe;
   logic check_go;
 
-  assign check_bad = check_digest && (check_crc ^ check_received) != 32'hffffffff;
-  assign check_go = check_pending && !event_valid;
+  assign check_go = check_pending && check_ripe && !event_valid;
+
+  always_ff @(posedge clk) begin
+    check_bad <= check_digest && (check_crc ^ check_received) != 32'hffffffff;
+    check_ripe <= !rst && check_pending && !check_go;
+  end
 
   // digest errors for the statistics
   always_ff @(posedge clk)
@@ -315,16 +339,10 @@ module capsule_queue_rx
   logic tail_written;
   logic capsule_first_word;
   logic [CHUNK_BITS-1:0] write_chunk;
-  logic [63:0] piece_masked;
 
-  assign writes_pool = (section == SECTION_SQE || section == SECTION_DATA) && !drop && !(bytewise && tail_written);
+  assign writes_pool = section_stored && !drop && !(bytewise && tail_written);
   assign capsule_first_word = section == SECTION_SQE && remaining == 14'd64;
   assign write_chunk = chunk_full ? free_chunk : current_chunk;
-
-  always_comb begin
-    for (int i = 0; i < 8; i++)
-      piece_masked[8*i +: 8] = (4'(i) < need) ? piece[8*i +: 8] : 8'h00;
-  end
 
   // take one piece
   logic running;
@@ -338,8 +356,23 @@ module capsule_queue_rx
   logic [4:0] window_end;
   logic accept;
   logic [3:0] in_bytes;
-  word_t current;
-  word_t stage_word [4];
+  // the fifo keeps a word's byte count in place of its keep, so that the
+  // count comes straight from the lut ram
+  typedef struct packed {
+    logic [63:0] data;
+    logic [3:0] bytes;
+    logic eof;
+  } stage_t;
+
+  function automatic logic [3:0] keep_bytes(input logic [7:0] keep);
+    keep_bytes = 4'd0;
+    for (int i = 0; i < 8; i++)
+      if (keep[i])
+        keep_bytes = 4'(i + 1);
+  endfunction
+
+  stage_t current;
+  stage_t stage_word [4];
   logic [1:0] stage_read, stage_write;
   logic [1:0] stage_count;
   logic stage_valid;
@@ -359,7 +392,7 @@ module capsule_queue_rx
 
   assign running = phase == PHASE_RUN;
   assign current = stage_word[stage_read];
-  assign may_event = section == SECTION_COMMON || section == SECTION_IC || section == SECTION_SKIP;
+  assign may_event = section_event;
   assign stall = check_pending || (event_valid && may_event) || (writes_pool && chunk_full && !free_valid);
   // need is at most 8, so the compare needs only the low three bits of
   // available, and it is written out so that it stays off a carry chain
@@ -368,7 +401,7 @@ module capsule_queue_rx
                                 (available[2] == need[2] && ((available[1] && !need[1]) ||
                                                              (available[1] == need[1] && (available[0] || !need[0]))))));
   assign emit = running && mode != MODE_DEAD && !position[3] && enough && !stall &&
-                (section != SECTION_COMMON || decoded);
+                (!section_common || decoded);
   assign take = emit ? take_size : 4'd0;
   assign position_taken = 5'(position) + 5'(take_size);
   assign left_taken = available - 5'(take_size);
@@ -376,7 +409,8 @@ module capsule_queue_rx
   // the tests of the take path that follow the piece size are written out
   // as bit tests, so that no carry chain lies behind emit. position is below
   // 8 whenever a piece is taken.
-  assign take_empties = available == 5'(take_size);
+  assign take_empties = bytewise ? available == 5'd1 :
+                        (section_common || remaining_big) ? available == 5'd8 : available == 5'(remaining[3:0]);
   assign take_crosses = take_size[3] || (position[2] && take_size[2]) ||
                         ((position[2] || take_size[2]) &&
                          ((position[1] && take_size[1]) || ((position[1] || take_size[1]) && position[0] && take_size[0])));
@@ -395,12 +429,7 @@ module capsule_queue_rx
   assign available_next = !(accept && mode != MODE_DEAD) ? left :
                           emit ? available_word - 5'(take_size) : available_word;
 
-  always_comb begin
-    in_bytes = 4'd0;
-    for (int i = 0; i < 8; i++)
-      if (current.keep[i])
-        in_bytes = 4'(i + 1);
-  end
+  assign in_bytes = current.bytes;
 
   // the chosen port's words pass a small fifo, so that in_ready is a
   // flip-flop. the fifo takes nothing after a segment's last word, and the
@@ -412,7 +441,7 @@ module capsule_queue_rx
 
   assign feed = in_valid[port] && in_ready[port];
   assign count_next = stage_count + 2'(feed) - 2'(accept);
-  assign feed_open = (phase == PHASE_LOAD || running) && !last_in && !(feed && in_word[port].eof) &&
+  assign feed_open = (phase == PHASE_FETCH || phase == PHASE_LOAD || running) && !last_in && !(feed && in_word[port].eof) &&
                      3'(stage_count) + 3'(feed) <= 3'd2;
 
   always_ff @(posedge clk) begin
@@ -441,7 +470,7 @@ module capsule_queue_rx
         in_ready[port] <= feed_open;
     end
     if (feed)
-      stage_word[stage_write] <= in_word[port];
+      stage_word[stage_write] <= '{data: in_word[port].data, bytes: keep_bytes(in_word[port].keep), eof: in_word[port].eof};
   end
 
   always_ff @(posedge clk) begin
@@ -464,14 +493,16 @@ module capsule_queue_rx
 
   assign data_digest_tail = data_digest && data_length != 14'd0 ? 3'd4 : 3'd0;
 
+  // the sections after the current one, as one sum of masked lengths
+  logic [3:0] rest_digests;
+  logic rest_pad, rest_data;
+
   always_comb begin
-    case (section)
-      SECTION_SQE: rest_sections = (header_digest ? 14'd4 : 14'd0) + 14'(pad) + data_length + 14'(data_digest_tail);
-      SECTION_HEADER_DIGEST: rest_sections = 14'(pad) + data_length + 14'(data_digest_tail);
-      SECTION_PAD: rest_sections = data_length + 14'(data_digest_tail);
-      SECTION_DATA: rest_sections = 14'(data_digest_tail);
-      default: rest_sections = '0;
-    endcase
+    rest_pad = section == SECTION_SQE || section == SECTION_HEADER_DIGEST;
+    rest_data = rest_pad || section == SECTION_PAD;
+    rest_digests = (section == SECTION_SQE && header_digest ? 4'd4 : 4'd0) +
+                   (rest_data || section == SECTION_DATA ? 4'(data_digest_tail) : 4'd0);
+    rest_sections = (rest_data ? data_length : 14'd0) + (rest_pad ? 14'(pad) : 14'd0) + 14'(rest_digests);
     rest_sum = rest_whole - 15'(available);
     rest_now = rest_sum[14] ? 9'(rest_sum) : rest_sum[13:8] != '0 ? 9'd255 : {1'b0, rest_sum[7:0]};
   end
@@ -525,7 +556,7 @@ module capsule_queue_rx
 
   // a connection ended from outside while one of its capsules was being
   // written gives back the chunks that the capsule holds
-  logic release_pending;
+  logic release_pending, release_found;
   logic release_needed;
   conn_t release_conn;
   logic [CHUNK_BITS-1:0] release_first;
@@ -544,6 +575,9 @@ module capsule_queue_rx
   // the held bytes start at 16 less their count. the low bits are negated
   // bit by bit, which keeps a carry chain off the context table's output.
   logic [2:0] held_start;
+  logic load_fresh, load_stale, load_remaining_big;
+  logic [3:0] load_position;
+  logic [4:0] load_available;
 
   assign held_start = {table_read.held_count[2] ^ (table_read.held_count[1] || table_read.held_count[0]),
                        table_read.held_count[1] ^ table_read.held_count[0], table_read.held_count[0]};
@@ -628,7 +662,9 @@ module capsule_queue_rx
 
   assign pool_write = emit && writes_pool;
   assign pool_address = {write_chunk, chunk_full ? 3'd0 : word};
-  assign pool_data[63:0] = piece_masked;
+  // the bytes of a last data word beyond the data are not cleared here, the
+  // streamer sends them as zero
+  assign pool_data[63:0] = piece;
   assign pool_data[71:64] = pool_address[2:0] == 3'd4 ? {3'b000, header_digest, data_digest, data_length[10:8]} : data_length[7:0];
   assign free_pop = pool_write && chunk_full;
   assign chain_write = free_pop && !capsule_first_word;
@@ -663,7 +699,9 @@ module capsule_queue_rx
       position <= '0;
       available <= '0;
       section <= SECTION_COMMON;
+      section_flags <= flags_of(SECTION_COMMON);
       remaining <= '0;
+      remaining_big <= 1'b0;
       pad <= '0;
       data_length <= '0;
       crc <= CRC_INIT;
@@ -747,18 +785,35 @@ module capsule_queue_rx
             conn <= read_address;
             segment_life <= in_life[next_port];
             got_eof <= 1'b0;
-            phase <= PHASE_LOAD;
+            phase <= PHASE_FETCH;
           end
         end
 
-        // table_read holds the connection's context here
+        // the context is decoded here and loaded in the next phase, so that
+        // no logic lies between the block ram output and the window
+        PHASE_FETCH: begin
+          load_fresh <= fresh;
+          load_stale <= stale;
+          load_position <= fresh || table_read.held_count == 3'd0 ? 4'd8 : {1'b1, held_start};
+          load_available <= fresh ? 5'd0 : 5'(table_read.held_count);
+          load_remaining_big <= wide(table_read.remaining);
+          load_section_flags <= flags_of(fresh ? SECTION_COMMON : table_read.section);
+          phase <= PHASE_LOAD;
+        end
+
+        // table_read holds the connection's context here. the release test
+        // is registered and acted on in the next phase, to keep it off the
+        // block ram output.
         PHASE_CONTROL: begin
-          if (release_needed) begin
+          release_found <= release_needed;
+          release_conn <= conn;
+          release_first <= table_read.first_chunk;
+          release_chunks <= table_read.chunks_written;
+          phase <= PHASE_RELEASE;
+        end
+        PHASE_RELEASE: begin
+          if (release_found)
             release_pending <= 1'b1;
-            release_conn <= conn;
-            release_first <= table_read.first_chunk;
-            release_chunks <= table_read.chunks_written;
-          end
           phase <= PHASE_IDLE;
         end
 
@@ -766,18 +821,20 @@ module capsule_queue_rx
           decode_age <= '0;
           decoded <= 1'b0;
           tail_written <= 1'b0;
-          mode <= stale ? MODE_DEAD : fresh ? MODE_WAIT_IC : table_read.mode;
-          mode_kept <= !stale;
+          mode <= load_stale ? MODE_DEAD : load_fresh ? MODE_WAIT_IC : table_read.mode;
+          mode_kept <= !load_stale;
           header_digest <= table_read.header_digest;
           data_digest <= table_read.data_digest;
           high <= {table_read.held, 8'h00};
-          position <= fresh || table_read.held_count == 3'd0 ? 4'd8 : {1'b1, held_start};
-          available <= fresh ? 5'd0 : 5'(table_read.held_count);
-          section <= fresh ? SECTION_COMMON : table_read.section;
+          position <= load_position;
+          available <= load_available;
+          section <= load_fresh ? SECTION_COMMON : table_read.section;
+          section_flags <= load_section_flags;
           remaining <= table_read.remaining;
+          remaining_big <= load_remaining_big;
           pad <= table_read.pad;
           data_length <= table_read.data_length;
-          crc <= fresh ? CRC_INIT : table_read.crc;
+          crc <= load_fresh ? CRC_INIT : table_read.crc;
           first_chunk <= table_read.first_chunk;
           current_chunk <= table_read.current_chunk;
           word <= table_read.word;
@@ -828,8 +885,13 @@ module capsule_queue_rx
           end
 
           if (emit) begin
-            if (section != SECTION_COMMON)
-              remaining <= remaining - 14'(take_size);
+            // a piece of a section with 8 bytes or more left is 8 bytes, and
+            // a smaller one never leaves 8, so the piece size stays off the
+            // carry chain
+            if (section != SECTION_COMMON) begin
+              remaining <= remaining_big ? remaining - 14'd8 : 14'(remaining[2:0] - take_size[2:0]);
+              remaining_big <= remaining[13:4] != '0;
+            end
 
             if (pool_write) begin
               word <= chunk_full ? 3'd1 : word + 3'd1;
@@ -856,11 +918,15 @@ module capsule_queue_rx
                   raise_field = 32'(header_fei);
                 end else if (header_is_ic) begin
                   section <= SECTION_IC;
+                  section_flags <= flags_of(SECTION_IC);
                   remaining <= 14'd120;
+                  remaining_big <= 1'b1;
                 end else if (header_is_term) begin
                   if (term_well_formed) begin
                     section <= SECTION_SKIP;
+                    section_flags <= flags_of(SECTION_SKIP);
                     remaining <= skip_held;
+                    remaining_big <= wide(skip_held);
                   end else begin
                     mode <= MODE_DEAD;
                     raise = 1'b1;
@@ -868,7 +934,9 @@ module capsule_queue_rx
                   end
                 end else begin
                   section <= SECTION_SQE;
+                  section_flags <= flags_of(SECTION_SQE);
                   remaining <= 14'd64;
+                  remaining_big <= 1'b1;
                   data_length <= data_length_held;
                   pad <= pad_held;
                   drop <= too_long;
@@ -894,6 +962,7 @@ module capsule_queue_rx
                   raise_field = ic_fei;
                 end else if (last_piece) begin
                   section <= SECTION_COMMON;
+                  section_flags <= flags_of(SECTION_COMMON);
                   mode <= MODE_RUN;
                   crc_restart <= 1'b1;
                   crc_fold <= 1'b0;
@@ -907,12 +976,15 @@ module capsule_queue_rx
                   cid <= piece[31:16];
                 if (last_piece) begin
                   section <= section_after_sqe;
+                  section_flags <= flags_of(section_after_sqe);
                   remaining <= remaining_after_sqe;
+                  remaining_big <= wide(remaining_after_sqe);
                   if (!header_digest) begin
                     crc_restart <= 1'b1;
                     crc_fold <= 1'b0;
                     if (data_length == 14'd0) begin
                       section <= SECTION_COMMON;
+                      section_flags <= flags_of(SECTION_COMMON);
                       check_pending <= 1'b1;
                       check_digest <= 1'b0;
                       check_last <= 1'b1;
@@ -930,18 +1002,23 @@ module capsule_queue_rx
                 check_received <= piece[31:0];
                 crc_restart <= 1'b1;
                 crc_fold <= 1'b0;
-                if (data_length == 14'd0)
+                if (data_length == 14'd0) begin
                   section <= SECTION_COMMON;
-                else begin
+                  section_flags <= flags_of(SECTION_COMMON);
+                end else begin
                   section <= section_after_digest;
+                  section_flags <= flags_of(section_after_digest);
                   remaining <= remaining_after_digest;
+                  remaining_big <= wide(remaining_after_digest);
                 end
               end
 
               SECTION_PAD: begin
                 if (last_piece) begin
                   section <= SECTION_DATA;
+                  section_flags <= flags_of(SECTION_DATA);
                   remaining <= data_length;
+                  remaining_big <= wide(data_length);
                 end
               end
 
@@ -950,9 +1027,12 @@ module capsule_queue_rx
                   tail_written <= 1'b0;
                   if (data_digest) begin
                     section <= SECTION_DATA_DIGEST;
+                    section_flags <= flags_of(SECTION_DATA_DIGEST);
                     remaining <= 14'd4;
+                    remaining_big <= 1'b0;
                   end else begin
                     section <= SECTION_COMMON;
+                    section_flags <= flags_of(SECTION_COMMON);
                     crc_restart <= 1'b1;
                     crc_fold <= 1'b0;
                     check_pending <= 1'b1;
@@ -965,6 +1045,7 @@ module capsule_queue_rx
 
               SECTION_DATA_DIGEST: begin
                 section <= SECTION_COMMON;
+                section_flags <= flags_of(SECTION_COMMON);
                 crc_restart <= 1'b1;
                 crc_fold <= 1'b0;
                 check_pending <= 1'b1;
@@ -1012,8 +1093,12 @@ module capsule_queue_rx
         default: phase <= PHASE_IDLE;
       endcase
 
-      if (raise) begin
+      // no event is raised while one is held, so the register follows the
+      // raise values until it holds an event, which keeps the raise decision
+      // off its enable
+      if (raise)
         event_valid <= 1'b1;
+      if (!event_valid) begin
         event_out.kind <= raise_kind;
         event_out.conn <= raise_release ? release_conn : space_raise ? space_conn :
                           raise_fin ? {fin_port, fin_conn[fin_port]} : conn;
