@@ -14,7 +14,8 @@ module reset_sync #(
   // asserted at once, released on the STAGES-th edge after rst_in falls
   (* async_reg = "true" *) logic [STAGES-1:0] chain = '1;
 
-  always_ff @(posedge clk or posedge rst_in)
+  // keep here too, or synthesis folds the last stage into one of the copies
+  (* keep *) always_ff @(posedge clk or posedge rst_in)
     if (rst_in)
       chain <= '1;
     else
