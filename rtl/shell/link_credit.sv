@@ -369,21 +369,34 @@ module link_credit
       end
   end
 
-  // Ready scan. One port of each count RAM serves the scan, except in the
-  // decide steps that reset or read the engine's own connection.
+  // Ready scan. One read port of each count RAM serves the scan, except in
+  // the late read step of an engine event that resets or reads the engine's
+  // own connection.
   logic [1:0] ready_count;
   logic [1:0] ready_delta;
   logic engine_port;
   logic [5:0] share_address;
   logic [15:0] arrived_share;
   logic [15:0] seen_share;
-  logic [1:0] arrived_field;
-  logic [1:0] seen_field;
   logic scan_take;
+  logic engine_reset;
   logic seen_write;
-  logic [2:0] seen_slot;
-  logic [1:0] seen_value;
-  logic [15:0] seen_written;
+
+  // The write of the engine's counts is registered and lands a cycle after
+  // the step that decides it. A scan load of that word in the same cycle
+  // takes the written word, or it would see a stale count.
+  logic seen_pending;
+  logic [5:0] seen_pending_word;
+  logic [15:0] seen_pending_data;
+  logic seen_bypass;
+
+  // the engine's own connection, read in its late read step
+  logic [1:0] ready_hits;
+  logic ready_hit;
+  logic [1:0] conn_arrived;
+  logic [15:0] conn_seen;
+  logic conn_seen_low;
+  logic [15:0] conn_written;
 
   logic [5:0] scan_word;
   logic scan_loaded;
@@ -391,41 +404,72 @@ module link_credit
   logic [15:0] loaded_arrived;
   logic [15:0] loaded_seen;
   logic [7:0] dirty;
+  logic [7:0] dirty_below;
   logic [2:0] dirty_first;
+  logic [15:0] loaded_taken;
   logic scan_valid;
   conn_t scan_conn;
   logic [1:0] scan_arrived;
   logic [1:0] scan_seen;
+  logic [15:0] scan_written;
 
-  assign engine_port = engine == ENGINE_WALK_DECIDE
-                    || engine == ENGINE_DECIDE && (op == OP_ABORT || op == OP_ABORT_DONE);
   assign share_address = engine_port ? conn[8:3] : scan_word;
   assign arrived_share = arrived[share_address];
   assign seen_share = seen[share_address];
-  assign arrived_field = arrived_share[2 * conn[2:0] +: 2];
-  assign seen_field = seen_share[2 * conn[2:0] +: 2];
+  assign seen_bypass = seen_pending && seen_pending_word == share_address;
 
   // the engine's counts catch up when it takes a scan result, and are set
   // to the arrived counts where every Ready of the connection is dropped
-  always_comb begin
-    seen_write = 1'b0;
-    seen_slot = conn[2:0];
-    seen_value = arrived_field;
-    if (engine == ENGINE_WALK_DECIDE || engine == ENGINE_DECIDE && op == OP_ABORT_DONE)
-      seen_write = 1'b1;
-    else if (scan_take) begin
-      seen_write = 1'b1;
-      seen_slot = scan_conn[2:0];
-      seen_value = scan_arrived;
-    end
-    seen_written = seen_share;
-    seen_written[2 * seen_slot +: 2] = seen_value;
-  end
+  assign engine_reset = engine == ENGINE_WALK_DECIDE || engine == ENGINE_DECIDE && op == OP_ABORT_DONE;
+  assign seen_write = engine_reset || scan_take;
 
   always_ff @(posedge clk)
-    if (seen_write)
-      seen[share_address] <= seen_written;
+    if (rst)
+      seen_pending <= 1'b0;
+    else
+      seen_pending <= seen_write;
 
+  always_ff @(posedge clk) begin
+    if (engine_reset) begin
+      seen_pending_word <= conn[8:3];
+      seen_pending_data <= conn_written;
+    end else begin
+      seen_pending_word <= scan_conn[8:3];
+      seen_pending_data <= scan_written;
+    end
+    if (seen_pending)
+      seen[seen_pending_word] <= seen_pending_data;
+  end
+
+  // The port is the engine's in the late read step, and the words it reads
+  // are in the loaded registers in the last read step. A Ready of the
+  // connection in either step is counted on top, so that the decide step
+  // sees every Ready written before it, as a read in that step would.
+  assign ready_hit = ready_push && ready_conn == conn;
+
+  always_ff @(posedge clk)
+    if (rst)
+      engine_port <= 1'b0;
+    else
+      engine_port <= engine == ENGINE_WALK_READ
+                  || engine == ENGINE_READ && (op == OP_ABORT || op == OP_ABORT_DONE);
+
+  always_ff @(posedge clk) begin
+    ready_hits <= 2'(ready_hit);
+    if (engine == ENGINE_READ_LAST || engine == ENGINE_WALK_READ_LAST) begin
+      conn_arrived <= loaded_arrived[2 * conn[2:0] +: 2] + ready_hits + 2'(ready_hit);
+      conn_seen <= loaded_seen;
+      conn_seen_low <= loaded_seen[2 * conn[2:0]];
+    end
+  end
+
+  always_comb begin
+    conn_written = conn_seen;
+    conn_written[2 * conn[2:0] +: 2] = conn_arrived;
+  end
+
+  // The first dirty slot and every slot below it take the arrived count,
+  // which equals the engine's in the slots below.
   always_comb begin
     dirty_first = '0;
     for (int k = 0; k < 8; k++)
@@ -433,6 +477,13 @@ module link_credit
     for (int k = 7; k >= 0; k--)
       if (dirty[k])
         dirty_first = 3'(k);
+    for (int k = 0; k < 8; k++) begin
+      dirty_below[k] = 1'b0;
+      for (int j = 0; j < k; j++)
+        dirty_below[k] |= dirty[j];
+    end
+    for (int k = 0; k < 8; k++)
+      loaded_taken[2 * k +: 2] = dirty_below[k] ? loaded_seen[2 * k +: 2] : loaded_arrived[2 * k +: 2];
   end
 
   // Words are loaded in one cycle and searched in the next. Any write of
@@ -447,7 +498,7 @@ module link_credit
     end else begin
       loaded_word <= scan_word;
       loaded_arrived <= arrived_share;
-      loaded_seen <= seen_share;
+      loaded_seen <= seen_bypass ? seen_pending_data : seen_share;
       scan_loaded <= !engine_port && !seen_write && !flush && !scan_valid;
       if (scan_take) begin
         scan_valid <= 1'b0;
@@ -459,6 +510,7 @@ module link_credit
         scan_conn <= {loaded_word, dirty_first};
         scan_arrived <= loaded_arrived[2 * dirty_first +: 2];
         scan_seen <= loaded_seen[2 * dirty_first +: 2];
+        scan_written <= loaded_taken;
         scan_word <= loaded_word;
       end else if (!scan_valid && !engine_port) begin
         scan_word <= scan_word + 1'b1;
@@ -689,14 +741,14 @@ module link_credit
             OP_ABORT: begin
               next.aborting = 1'b1;
               next.announced = '0;
-              next.head = seen_field[0];
+              next.head = conn_seen_low;
               work_push <= 1'b1;
               work_in <= {1'b1, conn};
             end
             OP_ABORT_DONE: begin
               next = '0;
               next.queued = entry.queued;
-              next.head = arrived_field[0];
+              next.head = conn_arrived[0];
               if (entry.granted != '0) begin
                 adjust[port] <= 1'b1;
                 adjust_blocks <= granted_blocks;
@@ -809,7 +861,7 @@ module link_credit
         ENGINE_WALK_DECIDE: begin
           next = '0;
           next.aborting = !clearing && entry.aborting;
-          next.head = arrived_field[0];
+          next.head = conn_arrived[0];
           table_write <= 1'b1;
           table_data <= next;
           engine <= ENGINE_WALK;
