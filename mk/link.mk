@@ -137,6 +137,39 @@ link-sim: $(LINK_BUILD)/tb/tb_link_rx $(LINK_PLANT)/tb_link_rx
 	! grep -q "^PASS" $(LINK_PLANT)/run.log
 	echo "link-sim: planted resend_pending caught"
 
+# link_credit alone: Ready items that meet an Abort done in the count RAMs.
+# Each planted copy removes one bypass of those reads and must fail.
+LINK_CREDIT_TB := tests/unit/link/tb_link_credit.sv
+LINK_CREDIT_PLANTS := seen_bypass ready_hits
+link_credit_edit_seen_bypass := s/seen_bypass ? seen_pending_data : seen_share/seen_share/
+link_credit_edit_ready_hits := s/ + ready_hits + 2.(ready_hit);/;/
+.PHONY: link-credit-sim
+link-test: link-credit-sim
+
+$(LINK_BUILD)/credit/%/tb_link_credit: rtl/common/nvmetcp_pkg.sv rtl/shell/link_pkg.sv rtl/shell/link_credit.sv \
+                                        $(LINK_CREDIT_TB)
+	mkdir -p $(@D)
+	sed "$(link_credit_edit_$*)" rtl/shell/link_credit.sv > $(@D)/link_credit.sv
+	$(if $(link_credit_edit_$*),! cmp -s rtl/shell/link_credit.sv $(@D)/link_credit.sv)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_link_credit \
+	  -Mdir $(@D)/obj -j 2 -o ../tb_link_credit rtl/common/nvmetcp_pkg.sv rtl/shell/link_pkg.sv \
+	  $(@D)/link_credit.sv $(LINK_CREDIT_TB)
+
+link-credit-sim: $(LINK_BUILD)/credit/pass/tb_link_credit \
+                 $(foreach p,$(LINK_CREDIT_PLANTS),$(LINK_BUILD)/credit/$(p)/tb_link_credit)
+	timeout 120 $< > $(LINK_BUILD)/credit/pass/run.log 2>&1 || true
+	tail -n 6 $(LINK_BUILD)/credit/pass/run.log
+	grep -q "^PASS tb_link_credit" $(LINK_BUILD)/credit/pass/run.log
+	! grep -q "^FAIL" $(LINK_BUILD)/credit/pass/run.log
+	for plant in $(LINK_CREDIT_PLANTS); do \
+	  timeout 120 $(LINK_BUILD)/credit/$$plant/tb_link_credit > $(LINK_BUILD)/credit/$$plant/run.log 2>&1; \
+	  grep "^FAIL" $(LINK_BUILD)/credit/$$plant/run.log | head -n 3; \
+	  if grep -q "^PASS" $(LINK_BUILD)/credit/$$plant/run.log \
+	     || ! grep -q "^FAIL" $(LINK_BUILD)/credit/$$plant/run.log; then \
+	    echo "link-credit-sim: planted $$plant not caught"; exit 1; fi; \
+	  echo "link-credit-sim: planted $$plant caught"; \
+	done
+
 # out-of-context place and route of the core-clock units; the lane and
 # return-pair units hold ECP5 I/O cells, which nextpnr places only at pins,
 # so they are synthesized for their cell counts alone
