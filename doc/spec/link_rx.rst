@@ -213,6 +213,24 @@ The oldest announced frame's slot is the low bit of the engine's count less
 the announced frames, and the entry keeps it as ``head``. A grant moves
 ``head`` to the other slot.
 
+The count RAMs are read without a register, so their reads and the write of
+the engine's count are placed between flip-flops to meet the clock. The
+engine reads its own connection's counts (walk, Abort and Abort done) in the
+second of its three read steps, through the scan's read port and load
+registers, and registers the connection's two counts in the third. A Ready of
+the connection taken in either of those steps is added to the arrived count,
+so the decide step sees every Ready written before it, exactly as a read in
+the decide step would. The engine takes the port in one cycle per event, as
+before, and adds no cycle to it. The write of the engine's count is
+registered and lands in the cycle after the decide step or the take of a
+scan result. A scan result carries the whole word to be written, which is
+safe because any write voids a held result. A scan load of the word that is
+being written in that cycle takes the written word in place of the RAM's,
+since the scan pointer can stay on the word that the engine has just reset.
+The engine's next read comes at least two cycles after the write, so it
+needs no such bypass. None of these stages changes a cycle at the unit's
+ports.
+
 Delivered events wait for the engine in a queue of 16 events in
 distributed RAM. Abort done is seen as the one-cycle handshake in which
 ``capsule_queue`` takes it, which may come while the engine is busy, so it
@@ -515,9 +533,9 @@ the figures below (run record: Link receiver out-of-context).
      - 0
      - 4
    * - ``link_credit``
-     - 1,099
+     - 1,135
      - 114
-     - 648
+     - 709
      - 54
      - 4
    * - ``link_return_tx`` with its FIFO
@@ -527,9 +545,9 @@ the figures below (run record: Link receiver out-of-context).
      - 2
      - 0
    * - ``link_rx``, flattened
-     - 3,142
+     - 3,234
      - 242
-     - 2,706
+     - 2,768
      - 88
      - 8
 
@@ -537,11 +555,14 @@ The ``link_side`` and ``link_credit`` rows come from a synthesis of that
 part alone, and the other part rows from one of the whole unit that keeps
 the hierarchy, which maps a little differently. The specification's budget
 for the link receiver is 2,500 LUTs and 8 EBR. The EBR budget is met. The
-LUT4 count misses it by 642, and by 1,302 when each carry and distributed
+LUT4 count misses it by 734, and by 1,394 when each carry and distributed
 RAM cell is counted as two LUTs. The ``link_credit`` and ``link_rx`` rows
 include the Abort done queue in EBR (``make link-ooc``), which added 68 LUT4
-and 12 CCU2C to the credit manager and took 3 DPR16X4 away. The Ready counts and their scan take 42 of
-the distributed RAM cells and about 240 LUT4.
+and 12 CCU2C to the credit manager and took 3 DPR16X4 away. The registered
+reads and write of the Ready counts (Credit manager) added 51 LUT4 and 60
+flip-flops to the credit manager, and 80 LUT4 and 60 flip-flops to the
+flattened unit. The Ready counts and their scan take 42 of the distributed
+RAM cells and about 290 LUT4.
 
 The frame buffer takes 4 EBR, and the credit table, the length slots, the
 work queue and the Abort done queue 1 each. The credit table holds 512 entries of 32 bits, the length
