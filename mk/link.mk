@@ -140,9 +140,9 @@ link-sim: $(LINK_BUILD)/tb/tb_link_rx $(LINK_PLANT)/tb_link_rx
 # link_credit alone: Ready items that meet an Abort done in the count RAMs.
 # Each planted copy removes one bypass of those reads and must fail.
 LINK_CREDIT_TB := tests/unit/link/tb_link_credit.sv
-LINK_CREDIT_PLANTS := seen_bypass ready_hits
+LINK_CREDIT_PLANTS := seen_bypass ready_hit
 link_credit_edit_seen_bypass := s/seen_bypass ? seen_pending_data : seen_share/seen_share/
-link_credit_edit_ready_hits := s/ + ready_hits + 2.(ready_hit);/;/
+link_credit_edit_ready_hit := s/ + 2.(ready_hit_late) + 2.(ready_hit);/;/
 .PHONY: link-credit-sim
 link-test: link-credit-sim
 

@@ -229,7 +229,10 @@ being written in that cycle takes the written word in place of the RAM's,
 since the scan pointer can stay on the word that the engine has just reset.
 The engine's next read comes at least two cycles after the write, so it
 needs no such bypass. None of these stages changes a cycle at the unit's
-ports.
+ports. The testbench of the credit manager alone (``make link-credit-sim``)
+offers a Ready together with its Abort done at twelve scan pointer
+positions, and a Ready in each step of an Abort done. Each bypass removed
+makes it fail.
 
 Delivered events wait for the engine in a queue of 16 events in
 distributed RAM. Abort done is seen as the one-cycle handshake in which

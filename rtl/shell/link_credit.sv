@@ -391,7 +391,7 @@ module link_credit
   logic seen_bypass;
 
   // the engine's own connection, read in its late read step
-  logic [1:0] ready_hits;
+  logic ready_hit_late;
   logic ready_hit;
   logic [1:0] conn_arrived;
   logic [15:0] conn_seen;
@@ -455,9 +455,9 @@ module link_credit
                   || engine == ENGINE_READ && (op == OP_ABORT || op == OP_ABORT_DONE);
 
   always_ff @(posedge clk) begin
-    ready_hits <= 2'(ready_hit);
+    ready_hit_late <= ready_hit;
     if (engine == ENGINE_READ_LAST || engine == ENGINE_WALK_READ_LAST) begin
-      conn_arrived <= loaded_arrived[2 * conn[2:0] +: 2] + ready_hits + 2'(ready_hit);
+      conn_arrived <= loaded_arrived[2 * conn[2:0] +: 2] + 2'(ready_hit_late) + 2'(ready_hit);
       conn_seen <= loaded_seen;
       conn_seen_low <= loaded_seen[2 * conn[2:0]];
     end
