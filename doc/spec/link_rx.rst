@@ -536,7 +536,7 @@ the figures below (run record: Link receiver out-of-context).
      - 0
      - 4
    * - ``link_credit``
-     - 1,135
+     - 1,137
      - 114
      - 709
      - 54
@@ -548,7 +548,7 @@ the figures below (run record: Link receiver out-of-context).
      - 2
      - 0
    * - ``link_rx``, flattened
-     - 3,234
+     - 3,231
      - 242
      - 2,768
      - 88
@@ -558,12 +558,12 @@ The ``link_side`` and ``link_credit`` rows come from a synthesis of that
 part alone, and the other part rows from one of the whole unit that keeps
 the hierarchy, which maps a little differently. The specification's budget
 for the link receiver is 2,500 LUTs and 8 EBR. The EBR budget is met. The
-LUT4 count misses it by 734, and by 1,394 when each carry and distributed
+LUT4 count misses it by 731, and by 1,391 when each carry and distributed
 RAM cell is counted as two LUTs. The ``link_credit`` and ``link_rx`` rows
 include the Abort done queue in EBR (``make link-ooc``), which added 68 LUT4
 and 12 CCU2C to the credit manager and took 3 DPR16X4 away. The registered
-reads and write of the Ready counts (Credit manager) added 51 LUT4 and 60
-flip-flops to the credit manager, and 80 LUT4 and 60 flip-flops to the
+reads and write of the Ready counts (Credit manager) added 53 LUT4 and 60
+flip-flops to the credit manager, and 77 LUT4 and 60 flip-flops to the
 flattened unit. The Ready counts and their scan take 42 of the distributed
 RAM cells and about 290 LUT4.
 
