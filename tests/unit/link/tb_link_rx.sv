@@ -692,6 +692,10 @@ module tb_link_rx;
       fail("done flood: Credit for an aborted connection, its Abort was served before its Abort done");
     $display("done flood: %0d Abort done taken, %0d cycles held at the head, %0d Credits after the Abort",
              abort_dones_seen - dones_before, done_holds, credits_to_aborted);
+
+    // answer the last Abort, or every later retrain sends it again
+    send_item('{{ITEM_ABORT_DONE, array_epoch, 11'd0, 2'd3, 7'd7, 28'd0}});
+    idle(200);
   endtask
 
   // scenario
