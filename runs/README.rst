@@ -79,6 +79,8 @@ and routed designs stay in ``build/`` and are never committed.
      - top-level tests of the defect cases U1 to U20, before and after their fixes
    * - ``pnr_fourth.rst``
      - release run of both variants after the defect fixes, with the pin move that lets ecppack pack
+   * - ``units_size_timing.rst``
+     - LUT cuts and out-of-context timing of the scheduler, connection state, capsule queue and credit manager
    * - ``pnr_fifth.rst``
      - core reset copies, after which every seed of both variants routes
    * - ``pnr_spread.rst``
