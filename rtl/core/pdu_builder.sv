@@ -150,12 +150,21 @@ module pdu_builder
   logic [63:0] digest_bytes;
   logic [2:0]  digest_left;
 
-  // allocator
+  // spare slots, take registers and response reserve
   logic       spare_valid;
   logic [4:0] spare_block;
+  logic       second_valid;
+  logic [4:0] second_block;
   logic       take;
+  logic       taken;
+  logic [4:0] taken_block;
+  logic       taken_response;
+  logic       fill_valid;
+  logic [4:0] fill_block;
+  logic       response_freed;
   logic       response_room;
   logic       response_claim;
+  logic [$clog2(RESPONSE_BLOCKS + 1)-1:0] responses;
   logic       empty;
   logic       chain_write;
   logic [4:0] chain_address;
@@ -283,6 +292,45 @@ module pdu_builder
                         !(payload.eof && pending_valid);
   assign take = touches && !stall && (needs_block || state == BUILD_PAD);
 
+  // the engine takes from its own two spare slots, which the allocator fills from a register.
+  // every net between the two leaves a flip-flop, so the allocator can be placed far away.
+  // a fill reaches the slots three cycles after the take that made room for it
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      spare_valid <= 1'b0;
+      second_valid <= 1'b0;
+    end else if (take) begin
+      spare_valid <= second_valid || fill_valid;
+      second_valid <= second_valid && fill_valid;
+    end else if (!spare_valid) begin
+      spare_valid <= fill_valid;
+    end else if (fill_valid) begin
+      second_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take || !spare_valid)
+      spare_block <= take && second_valid ? second_block : fill_block;
+    if (take || !second_valid)
+      second_block <= fill_block;
+  end
+
+  // take and chain write, registered before they travel
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      taken <= 1'b0;
+      chain_write <= 1'b0;
+    end else begin
+      taken <= take;
+      chain_write <= take && blocks_used != 4'd0;
+    end
+    taken_block <= spare_block;
+    taken_response <= kind != KIND_DATA;
+    chain_address <= current_block;
+    chain_data <= spare_block;
+  end
+
   // input slots, so that neither ready depends on the engine
   frame_context_t    context_slot;
   response_request_t response_slot;
@@ -334,8 +382,18 @@ module pdu_builder
   assign context_go = state == BUILD_IDLE && context_held && spare_valid && !response_go;
   assign response_claim = response_go;
 
+  // response reserve, counted down a cycle after the allocator sees a response block return
+  assign response_room = responses < $bits(responses)'(RESPONSE_BLOCKS);
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      responses <= '0;
+    else
+      responses <= responses + $bits(responses)'(response_claim) - $bits(responses)'(response_freed);
+  end
+
   always_ff @(posedge clk)
-    overrun <= !rst && empty && ((touches && (needs_block || state == BUILD_PAD)) ||
+    overrun <= !rst && empty && !spare_valid && ((touches && (needs_block || state == BUILD_PAD)) ||
                                  (state == BUILD_IDLE && context_held && !response_go));
 
   // digest engine input, the header words and then the payload words unshifted. the engine
@@ -382,22 +440,15 @@ module pdu_builder
     .out_crc(crc_out)
   );
 
-  pdu_builder_alloc #(
-    .RESPONSE_BLOCKS(RESPONSE_BLOCKS)
-  ) alloc (
+  pdu_builder_alloc alloc (
     .clk,
     .rst,
-    .spare_valid,
-    .spare_block,
-    .take,
-    .take_linked(blocks_used != 4'd0),
-    .take_after(current_block),
-    .take_response(kind != KIND_DATA),
-    .response_claim,
-    .response_room,
-    .chain_write,
-    .chain_address,
-    .chain_data,
+    .fill_valid,
+    .fill_block,
+    .taken,
+    .taken_block,
+    .taken_response,
+    .response_freed,
     .release_valid(txb_free_valid),
     .release_block(txb_free_block),
     .release_error(free_error),

@@ -1,25 +1,18 @@
-module pdu_builder_alloc #(
-  parameter int RESPONSE_BLOCKS = 5
-) (
+module pdu_builder_alloc (
   input  logic       clk,
   input  logic       rst,
 
-  // next block, taken out of the bitmap ahead of use
-  output logic       spare_valid,
-  output logic [4:0] spare_block,
-  input  logic       take,
-  input  logic       take_linked,
-  input  logic [4:0] take_after,
-  input  logic       take_response,
+  // blocks sent ahead to the engine's two spare slots
+  output logic       fill_valid,
+  output logic [4:0] fill_block,
 
-  // response reserve
-  input  logic       response_claim,
-  output logic       response_room,
+  // take, registered in the engine
+  input  logic       taken,
+  input  logic [4:0] taken_block,
+  input  logic       taken_response,
 
-  // chain table write
-  output logic       chain_write,
-  output logic [4:0] chain_address,
-  output logic [4:0] chain_data,
+  // response block given back
+  output logic       response_freed,
 
   // block release from tx_scheduler
   input  logic       release_valid,
@@ -30,30 +23,21 @@ module pdu_builder_alloc #(
   output logic [5:0] free_count
 );
 
-  localparam int COUNT_BITS = $clog2(RESPONSE_BLOCKS + 1);
-
   logic [31:0] free;
+  logic [31:0] used;
   logic [31:0] response_held;
-  logic [COUNT_BITS-1:0] responses;
+  logic [1:0]  held;
 
   logic [31:0] lowest;
-  logic [4:0] lowest_block;
-  logic refill;
-  logic release_good;
-  logic release_response;
-
-  // the allocator keeps its own copy of spare_valid, so that the engine's stall logic is fed
-  // by a short net. the copy is held inverted, so that synthesis cannot merge the two
-  logic spare_wanted;
-
-  // response marks, chain writes and the free count follow a take one cycle later
-  logic       taken;
-  logic       mark;
-  logic [4:0] taken_block;
+  logic [4:0]  lowest_block;
+  logic        refill;
+  logic        mark;
+  logic        release_good;
+  logic        release_response;
 
   // a release is registered on the way in, so that the bitmap logic has no net from
-  // tx_scheduler and is placed with the engine. a block is never given back within two cycles
-  // of its take, so the release still finds the response mark written
+  // tx_scheduler. a block is never given back in the cycle of its take, so the release
+  // still finds the block marked used
   logic       returned_valid;
   logic [4:0] returned_block;
 
@@ -67,64 +51,52 @@ module pdu_builder_alloc #(
         lowest_block = lowest_block | 5'(i);
   end
 
-  // the spare is refilled in the cycle after it was taken, so a take in that cycle waits
-  assign refill = spare_wanted && free != '0;
-  assign empty = spare_wanted && free == '0;
+  // held counts the blocks sent to the engine and not yet taken, fills in flight included,
+  // so the two spare slots never overflow
+  assign refill = (held != 2'd2 || taken) && free != '0;
+  assign mark = taken && taken_response;
 
-  // a block that is free already, or is the spare, cannot be released
-  assign release_good = returned_valid && !free[returned_block] &&
-                        !(!spare_wanted && spare_block == returned_block);
+  // only a block in a PDU can be released
+  assign release_good = returned_valid && used[returned_block];
   assign release_response = release_good && response_held[returned_block];
 
-  assign response_room = responses < COUNT_BITS'(RESPONSE_BLOCKS);
-
-  assign chain_data = taken_block;
-
-  always_ff @(posedge clk) begin
-    taken_block <= spare_block;
-    chain_address <= take_after;
+  always_ff @(posedge clk)
     returned_block <= release_block;
-  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       free <= '1;
+      used <= '0;
       response_held <= '0;
-      responses <= '0;
-      spare_valid <= 1'b0;
-      spare_wanted <= 1'b1;
-      spare_block <= '0;
+      held <= '0;
+      fill_valid <= 1'b0;
+      response_freed <= 1'b0;
       release_error <= 1'b0;
       returned_valid <= 1'b0;
-      taken <= 1'b0;
-      mark <= 1'b0;
-      chain_write <= 1'b0;
+      empty <= 1'b0;
     end else begin
       returned_valid <= release_valid;
       release_error <= returned_valid && !release_good;
-      taken <= take;
-      mark <= take && take_response;
-      chain_write <= take && take_linked;
+      response_freed <= release_response;
 
-      if (refill) begin
-        spare_valid <= 1'b1;
-        spare_wanted <= 1'b0;
-        spare_block <= lowest_block;
-      end else if (take) begin
-        spare_valid <= 1'b0;
-        spare_wanted <= 1'b1;
-      end
+      fill_valid <= refill;
+      held <= held + 2'(refill) - 2'(taken);
 
       free <= (refill ? free & (free - 32'd1) : free) | (release_good ? 32'(1) << returned_block : '0);
+      used <= (used | (taken ? 32'(1) << taken_block : '0)) & ~(release_good ? 32'(1) << returned_block : '0);
 
       if (mark)
         response_held[taken_block] <= 1'b1;
       if (release_response)
         response_held[returned_block] <= 1'b0;
 
-      responses <= responses + COUNT_BITS'(response_claim) - COUNT_BITS'(release_response);
+      // nothing in the bitmap, in flight or in the engine's slots
+      empty <= free == '0 && !release_good && (held == 2'd0 || (held == 2'd1 && taken));
     end
   end
+
+  always_ff @(posedge clk)
+    fill_block <= lowest_block;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -137,9 +109,9 @@ module pdu_builder_alloc #(
   logic [31:0] taken_last;
 
   always @(posedge clk) begin
-    taken_last <= !rst && take ? 32'(1) << spare_block : '0;
-    if (!rst && release_valid && ((take && spare_block == release_block) || taken_last[release_block]))
-      $error("pdu_builder_alloc: block %0d given back within two cycles of its take", release_block);
+    taken_last <= !rst && taken ? 32'(1) << taken_block : '0;
+    if (!rst && returned_valid && ((taken && taken_block == returned_block) || taken_last[returned_block]))
+      $error("pdu_builder_alloc: block %0d given back within two cycles of its take", returned_block);
   end
 `endif
 
