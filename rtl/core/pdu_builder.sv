@@ -293,8 +293,8 @@ module pdu_builder
   assign take = touches && !stall && (needs_block || state == BUILD_PAD);
 
   // the engine takes from its own two spare slots, which the allocator fills from a register.
-  // every net between the two leaves a flip-flop, so the allocator can be placed far away.
-  // a fill reaches the slots three cycles after the take that made room for it
+  // every net between the two leaves a flip-flop and passes at most one LUT, so the allocator
+  // can be placed far away. a take is refilled four cycles later
   always_ff @(posedge clk) begin
     if (rst) begin
       spare_valid <= 1'b0;
@@ -382,14 +382,20 @@ module pdu_builder
   assign context_go = state == BUILD_IDLE && context_held && spare_valid && !response_go;
   assign response_claim = response_go;
 
-  // response reserve, counted down a cycle after the allocator sees a response block return
+  // response reserve, counted down two cycles after the allocator sees a response block return.
+  // the allocator's pulse is registered here first, so its net ends at a flip-flop
+  logic response_returned;
+
   assign response_room = responses < $bits(responses)'(RESPONSE_BLOCKS);
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
+      response_returned <= 1'b0;
       responses <= '0;
-    else
-      responses <= responses + $bits(responses)'(response_claim) - $bits(responses)'(response_freed);
+    end else begin
+      response_returned <= response_freed;
+      responses <= responses + $bits(responses)'(response_claim) - $bits(responses)'(response_returned);
+    end
   end
 
   always_ff @(posedge clk)

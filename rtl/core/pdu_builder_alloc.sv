@@ -32,12 +32,18 @@ module pdu_builder_alloc (
   logic [4:0]  lowest_block;
   logic        refill;
   logic        mark;
+
+  // the engine's take is registered again on arrival, so the long net from the engine ends at
+  // a flip-flop. the allocator therefore sees a take two cycles after it was made
+  logic       recorded;
+  logic [4:0] recorded_block;
+  logic       recorded_response;
   logic        release_good;
   logic        release_response;
 
   // a release is registered on the way in, so that the bitmap logic has no net from
-  // tx_scheduler. a block is never given back in the cycle of its take, so the release
-  // still finds the block marked used
+  // tx_scheduler. a block is never given back within two cycles of its take, so the release
+  // still finds the block marked used and its response mark written
   logic       returned_valid;
   logic [4:0] returned_block;
 
@@ -51,17 +57,20 @@ module pdu_builder_alloc (
         lowest_block = lowest_block | 5'(i);
   end
 
-  // held counts the blocks sent to the engine and not yet taken, fills in flight included,
-  // so the two spare slots never overflow
-  assign refill = (held != 2'd2 || taken) && free != '0;
-  assign mark = taken && taken_response;
+  // held counts the blocks sent to the engine and not yet recorded as taken, fills in flight
+  // included, so the two spare slots never overflow
+  assign refill = (held != 2'd2 || recorded) && free != '0;
+  assign mark = recorded && recorded_response;
 
   // only a block in a PDU can be released
   assign release_good = returned_valid && used[returned_block];
   assign release_response = release_good && response_held[returned_block];
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     returned_block <= release_block;
+    recorded_block <= taken_block;
+    recorded_response <= taken_response;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -73,25 +82,27 @@ module pdu_builder_alloc (
       response_freed <= 1'b0;
       release_error <= 1'b0;
       returned_valid <= 1'b0;
+      recorded <= 1'b0;
       empty <= 1'b0;
     end else begin
       returned_valid <= release_valid;
+      recorded <= taken;
       release_error <= returned_valid && !release_good;
       response_freed <= release_response;
 
       fill_valid <= refill;
-      held <= held + 2'(refill) - 2'(taken);
+      held <= held + 2'(refill) - 2'(recorded);
 
       free <= (refill ? free & (free - 32'd1) : free) | (release_good ? 32'(1) << returned_block : '0);
-      used <= (used | (taken ? 32'(1) << taken_block : '0)) & ~(release_good ? 32'(1) << returned_block : '0);
+      used <= (used | (recorded ? 32'(1) << recorded_block : '0)) & ~(release_good ? 32'(1) << returned_block : '0);
 
       if (mark)
-        response_held[taken_block] <= 1'b1;
+        response_held[recorded_block] <= 1'b1;
       if (release_response)
         response_held[returned_block] <= 1'b0;
 
       // nothing in the bitmap, in flight or in the engine's slots
-      empty <= free == '0 && !release_good && (held == 2'd0 || (held == 2'd1 && taken));
+      empty <= free == '0 && !release_good && (held == 2'd0 || (held == 2'd1 && recorded));
     end
   end
 
@@ -102,7 +113,7 @@ module pdu_builder_alloc (
     if (rst)
       free_count <= 6'd32;
     else
-      free_count <= free_count + 6'(release_good) - 6'(taken);
+      free_count <= free_count + 6'(release_good) - 6'(recorded);
   end
 
 `ifndef SYNTHESIS

@@ -48,9 +48,9 @@ PLANTS = {
 RTL_PLANTS = {
     "context_first": ("rtl/core/pdu_builder.sv", "response_room && spare_valid &&\n                       !context_first;",
                       "response_room && spare_valid;", "response_behind_waiting_context"),
-    "mark_block": ("rtl/core/pdu_builder_alloc.sv", "taken_block <= spare_block;",
-                   "taken_block <= lowest_block;", "allocator_free_and_reuse"),
-    "free_count": ("rtl/core/pdu_builder_alloc.sv", "6'(release_good) - 6'(taken);",
+    "mark_data": ("rtl/core/pdu_builder_alloc.sv", "assign mark = recorded && recorded_response;",
+                  "assign mark = recorded;", "allocator_free_and_reuse"),
+    "free_count": ("rtl/core/pdu_builder_alloc.sv", "6'(release_good) - 6'(recorded);",
                    "6'(release_good) - 6'(mark);", "txb_full_backpressure"),
 }
 

@@ -196,6 +196,19 @@ async def allocator_free_and_reuse(dut):
     assert harness.release_errors == 0
     assert int(dut.free_blocks.value) == TXB_BLOCKS, f"{int(dut.free_blocks.value)} blocks free at the end"
 
+    # every response block was counted back, so the reserve again takes exactly five
+    harness.hold_release = True
+    reserve = [Response(conn=n, kind=RESPONSE_CAPSULE, cqe=nvme_tcp.make_cqe(cid=0x200 + n)) for n in range(7)]
+    sender = cocotb.start_soon(harness.send_responses(reserve))
+    await harness.clocks(200)
+    taken = sum(response.taken is not None for response in reserve)
+    assert taken == 6, f"{taken} responses taken into the reserve after reuse"
+    harness.hold_release = False
+    await sender
+    responses += reserve
+    await harness.drain(len(frames) + len(responses))
+    harness.check(frames, responses)
+
     # a second release of a free block is flagged and changes nothing
     harness.release_twice = len(harness.delivered)
     frame = Frame(conn=3, cid=7, offset=0, data=random_bytes(harness, 600), last=True)
