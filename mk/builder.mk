@@ -10,10 +10,10 @@ FORK_SOURCES := rtl/common/nvmetcp_pkg.sv rtl/core/window_fork.sv
 BUILDER_PORTS := $(BUILD)/builder/ports
 HANDSHAKES := --registered '*_ready' --registered '*_valid'
 
-.PHONY: builder-test builder-ports builder-fork builder-router builder-ooc
+.PHONY: builder-test builder-ports builder-boundary builder-fork builder-router builder-ooc
 
 # the planted inputs must each make their test fail
-builder-test: builder-ports builder-fork builder-router
+builder-test: builder-ports builder-boundary builder-fork builder-router
 	timeout 600 $(PYTHON) tests/unit/builder/run_builder.py --build $(BUILD)
 	timeout 900 $(PYTHON) tests/unit/builder/run_builder.py --build $(BUILD) --plants
 
@@ -41,6 +41,17 @@ builder-ports:
 	yosys -q -p "read_slang $(filter-out rtl/core/frame_router.sv,$(ROUTER_SOURCES)) $(BUILDER_PORTS)/frame_router_plant.sv --top frame_router; synth_ecp5 -nowidelut -top frame_router -json $(BUILDER_PORTS)/frame_router_plant.json"
 	! $(PYTHON) tests/unit/builder/check_ports.py $(BUILDER_PORTS)/frame_router_plant.json --top frame_router \
 	  $(HANDSHAKES) --allow 'rst:*'
+
+# every net between the engine and its allocator leaves a flip-flop and passes at most one LUT,
+# and a copy that hands the take over unregistered must fail
+builder-boundary:
+	@mkdir -p $(BUILDER_PORTS)
+	yosys -q -p "read_slang --keep-hierarchy $(BUILDER_SOURCES) --top pdu_builder; synth_ecp5 -nowidelut -noflatten -top pdu_builder -json $(BUILDER_PORTS)/pdu_builder_hierarchy.json"
+	$(PYTHON) tests/unit/builder/check_boundary.py $(BUILDER_PORTS)/pdu_builder_hierarchy.json --parent pdu_builder --instance alloc
+	sed 's/    .taken,/    .taken(take),/' rtl/core/pdu_builder.sv > $(BUILDER_PORTS)/pdu_builder_plant.sv
+	grep -q '.taken(take),' $(BUILDER_PORTS)/pdu_builder_plant.sv
+	yosys -q -p "read_slang --keep-hierarchy $(filter-out rtl/core/pdu_builder.sv,$(BUILDER_SOURCES)) $(BUILDER_PORTS)/pdu_builder_plant.sv --top pdu_builder; synth_ecp5 -nowidelut -noflatten -top pdu_builder -json $(BUILDER_PORTS)/pdu_builder_plant.json"
+	! $(PYTHON) tests/unit/builder/check_boundary.py $(BUILDER_PORTS)/pdu_builder_plant.json --parent pdu_builder --instance alloc
 
 builder-fork:
 	timeout 600 tests/unit/builder/run_fork.sh
