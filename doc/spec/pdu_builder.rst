@@ -20,8 +20,8 @@ each enter an input slot of one entry first, so that ``context_ready`` and
 Between PDUs the engine takes the request in its slot if the response
 reserve has room (see Block allocation), and the context in its slot
 otherwise. A context that entered its slot before the request arrived is
-taken first (see Order). Work is taken only while the allocator holds a
-block ready.
+taken first (see Order). Work is taken only while the engine holds a spare
+block (see Block allocation).
 
 A C2HData PDU is written in stream order. The three header words are formed
 from the frame context when it is taken (field values as the NVMe/TCP
@@ -118,16 +118,29 @@ is undefined.
 Block allocation
 ----------------
 
-Free blocks are kept in a 32-bit bitmap. The lowest free block is isolated
-with the carry chain and encoded into a spare register, which the engine
-takes when it starts a block, so that allocation adds no logic to the
-write path. The spare is refilled in the cycle after it was taken. The
-engine and the allocator each have a spare flag of their own, so that each
-flag can be placed beside its own logic. The allocator's copy
-(``spare_wanted``) is held inverted, so that synthesis cannot merge the
-two. The response mark, the chain write
-and the free count follow a take one cycle later to keep the take signal's
-fan-out small.
+Free blocks are kept in a 32-bit bitmap in the allocator. The lowest free
+block is isolated with the carry chain, encoded and sent to the engine as a
+registered fill. The engine keeps two spare slots of its own and takes the
+first one when it starts a block, so allocation adds no logic to the write
+path and the engine's stall and take logic reads only its own flip-flops.
+The engine registers each take with its block and kind, and the allocator
+registers them again on arrival. Every net between the engine and the
+allocator therefore leaves a flip-flop and passes at most one LUT before the
+next flip-flop, so the allocator can be placed far from the engine and a long
+net costs only its own routing delay. ``make builder-boundary`` checks this
+rule on the synthesized netlist.
+
+The allocator counts the blocks that it has sent and not yet seen taken,
+fills in flight included, and sends another whenever that count is below two
+or a take arrives, so the slots never overflow. A block taken in cycle *t* is
+recorded by the allocator in cycle *t* + 2 and replaced in the slots in cycle
+*t* + 4. Two slots cover this round trip, because takes are at least four
+cycles apart (a PDU has its take cycle and three header words before the
+next PDU can be taken, and a block holds 32 words).
+
+A block counts as used from the cycle in which its take is recorded until it
+is given back, and only a used block can be given back. The response mark
+and the free count follow the recorded take as well.
 
 A block given back on ``txb_free_valid`` is registered at the allocator's
 input and set in the bitmap in the next cycle, one a cycle and in the same
@@ -137,18 +150,20 @@ routing to the allocator's own paths. The late release is safe for three
 reasons:
 
 * A block is never given back within two cycles of its take, because it is
-  handed over at least two cycles after its last write. The release
-  therefore finds the delayed response mark written.
+  handed over at least two cycles after its last write. The release, which
+  the allocator sees one cycle later, therefore finds the block's used bit
+  and response mark written.
 * A block that stays out of the bitmap for one more cycle can only delay a
   refill. The credit manager takes the same release from the scheduler, and
   the next frame that it grants reaches the builder only after a Credit on
   the return pair and the array's answer, far more than one cycle later.
-* The response count falls one cycle later, which can only delay a response
-  request.
+* The response count falls three cycles after the release, which can only
+  delay a response request.
 
-``free_error`` rises, and ``free_blocks`` counts a release, two cycles
-after the release. In simulation the allocator stops the run with an error
-if a block is given back in the cycle of its take or in the cycle after it.
+``free_error`` rises, and ``free_blocks`` counts a release, two cycles after
+the release. ``free_blocks`` counts a take three cycles after it. In
+simulation the allocator stops the run with an error if a block is given
+back in the cycle of its take or in the cycle after it.
 
 A bitmap was chosen over a free list because it takes an allocation and a
 release in one cycle without sharing a RAM port, and because it shows a
@@ -156,14 +171,14 @@ release of a block that is already free.
 
 The blocks of a PDU are chained in a next-block table of 32 entries of 5
 bits in distributed RAM (4 TRELLIS_DPR16X4), written by the engine and read
-by the scheduler. The table is kept in the TXB module, apart from the
-allocator, and its write enable, address and data come from registers, so
-that it can be placed beside the scheduler, whose chain read runs through it
-in the same cycle, wherever the allocator is placed. Chained blocks
-were chosen over contiguous ones because a grant reserves a block count, not
-a place. Contiguous placement fails on ordinary traffic: one-block responses
-in blocks 8, 17 and 26 leave 29 free blocks with no run longer than 8, so a
-granted 9-block frame could not be placed. The chain costs no EBR.
+by the scheduler. The table is kept in the TXB module, and its write enable,
+address and data come from the engine's registers, so that it can be placed
+beside the scheduler, whose chain read runs through it in the same cycle.
+Chained blocks were chosen over contiguous ones because a grant reserves a
+block count, not a place. Contiguous placement fails on ordinary traffic:
+one-block responses in blocks 8, 17 and 26 leave 29 free blocks with no run
+longer than 8, so a granted 9-block frame could not be placed. The chain
+costs no EBR.
 
 Credits and the response reserve
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -173,7 +188,8 @@ are not credited. ``RESPONSE_BLOCKS`` (default 5) of the 32 blocks are
 therefore held for responses. A response request is taken only while fewer
 than ``RESPONSE_BLOCKS`` response PDUs are in TXB, and the credit manager
 must count ``32 - RESPONSE_BLOCKS`` = 27 blocks per port, not 32. The
-allocator marks each response block and counts it back when it is released.
+engine counts a response PDU when it takes the request, and the allocator
+marks each response block and reports it back when it is released.
 
 The completion descriptors cannot set the reserve, because a port holds 64
 of them (see the resources chapter) and a one-block response per descriptor
@@ -307,10 +323,14 @@ Every valid/ready pair transfers when both are high at a clock edge.
 Every ready and ``pdu_valid`` is a single register gated only by ``rst``,
 and no input reaches an output through logic except the chain read, whose
 next block is a distributed RAM read in the same cycle. ``overrun`` is
-registered and follows its cause by one cycle. ``overrun`` means that the
-credits did not hold. The engine then waits for a
+registered and rises when the engine waits for a block with both spare slots
+empty and the allocator reports no block in the bitmap, in flight or in a
+slot. Because the allocator sees a take two cycles late, ``overrun`` follows
+its cause by one to three cycles. ``overrun`` means that the credits did not
+hold. The engine then waits for a
 block, with ``data_ready`` low, and completes the PDU when one is freed. A
-block given back twice is ignored. A frame whose payload ends early or late
+block given back twice, or given back while it waits in a spare slot, is
+ignored. A frame whose payload ends early or late
 is written as it arrives and handed over with the length of its context.
 
 Reset
@@ -340,13 +360,13 @@ Resources
      - 0
      - 0
    * - block allocator
-     - 290
-     - 100
+     - 366
+     - 126
      - 0
      - 0
-   * - input slots, payload stage, PDU engine and write port
-     - 1,230
-     - 1,133
+   * - input slots, payload stage, PDU engine, spare slots and write port
+     - 1,227
+     - 1,162
      - 0
      - 0
    * - TXB and chain table
@@ -355,13 +375,13 @@ Resources
      - 4
      - 4
    * - one port
-     - 1,936
-     - 1,265
+     - 2,009
+     - 1,320
      - 4
      - 4
    * - four ports
-     - 7,744
-     - 5,060
+     - 8,036
+     - 5,280
      - 16
      - 16
    * - budget, four ports
@@ -372,14 +392,14 @@ Resources
 
 The LUT4 and FF figures are yosys ``synth_ecp5 -nowidelut`` counts. The one
 port figures come from a synthesis of ``pdu_builder`` and the parts from
-separate syntheses of ``crc32c_64`` and ``pdu_builder_alloc``, the engine row
-is that of the run record Out-of-context runs of the registered builder,
-router and parser hand-offs, and the TXB row (the chain table's read
-multiplexer and write decode) is what remains. The unit also uses 47 CCU2C
-carry cells, so one port comes to 2,038 LUT equivalents (a CCU2C and a
+separate syntheses of ``crc32c_64`` and ``pdu_builder_alloc``, the TXB row
+(the chain table's read multiplexer and write decode) is that of the run
+record Out-of-context runs of the registered builder, router and parser
+hand-offs, and the engine row is what remains. The unit also uses 47 CCU2C
+carry cells, so one port comes to 2,111 LUT equivalents (a CCU2C and a
 distributed RAM cell counted as two). Placed and routed alone at 120 MHz it
-reaches 127.39 MHz on the worst of four seeds (run record Placement spread of
-the PDU allocator and of link_up). The input slots cost 276 flip-flops and no LUT4. The
+reaches 127.75 MHz on the worse of two seeds, limited inside the engine by
+the digest engine's input. The input slots cost 276 flip-flops and no LUT4. The
 general ``crc32c_64`` with all eight byte counts would take about 1,270 LUT4,
 which is why the last word is fed a byte at a time.
 
@@ -393,13 +413,18 @@ classes of the Python model. Frames wait for credits as the credit manager
 would grant them, 27 blocks in all, except where a test says otherwise. Each
 test has a planted input that must make it fail, and ``make builder-test``
 runs both. Three more plants are changed copies of the RTL (the order flag
-of the input slots, the delayed response mark and the delayed free count),
-each built apart and run on the test that must catch it. The copy whose
-delayed response mark takes the wrong block also writes a wrong chain, and
-the allocator's release check stops its run. ``make
+of the input slots, the response mark and the free count), each built apart
+and run on the test that must catch it. The copy that marks data blocks as
+response blocks counts the reserve down when they are released, so the
+reserve no longer takes exactly five requests after reuse. A copy that marks
+the wrong block is not caught, because every mark is counted back once its
+block is released and the count comes out even. ``make
 builder-ports`` checks the port rule of Ports on the synthesized netlist, and
 fails as it must on a small module with a ready passed back through logic
-and on a router copy whose ``payload_ready`` follows ``data_ready``.
+and on a router copy whose ``payload_ready`` follows ``data_ready``. ``make
+builder-boundary`` checks the engine and allocator boundary of Block
+allocation on a netlist synthesized with its hierarchy kept, and fails as it
+must on a copy that hands the take to the allocator without its register.
 
 .. list-table::
    :header-rows: 1
@@ -428,8 +453,9 @@ and on a router copy whose ``payload_ready`` follows ``data_ready``.
      - blocks given back at once
    * - ``allocator_free_and_reuse``
      - all 32 blocks in use at once, then 160 PDUs with blocks held back at
-       random, every block used, ``free_blocks`` back at 32, and a block
-       given back twice flagged
+       random, every block used, ``free_blocks`` back at 32, the reserve
+       again taking exactly 5 responses, and a block given back twice
+       flagged
      - one block never given back
    * - ``response_after_data``
      - each CapsuleResp offered as its command's last frame word is taken is
