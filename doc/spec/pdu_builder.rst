@@ -391,11 +391,10 @@ Resources
      -
 
 The LUT4 and FF figures are yosys ``synth_ecp5 -nowidelut`` counts. The one
-port figures come from a synthesis of ``pdu_builder`` and the parts from
-separate syntheses of ``crc32c_64`` and ``pdu_builder_alloc``, the TXB row
-(the chain table's read multiplexer and write decode) is that of the run
-record Out-of-context runs of the registered builder, router and parser
-hand-offs, and the engine row is what remains. The unit also uses 47 CCU2C
+port figures come from a synthesis of ``pdu_builder``, and the CRC and
+allocator rows from separate syntheses of ``crc32c_64`` and
+``pdu_builder_alloc``. The TXB row is an estimate of the chain table's read
+multiplexer and write decode, and the engine row is what remains. The unit also uses 47 CCU2C
 carry cells, so one port comes to 2,111 LUT equivalents (a CCU2C and a
 distributed RAM cell counted as two). Placed and routed alone at 120 MHz it
 reaches 127.75 MHz on the worse of two seeds, limited inside the engine by
