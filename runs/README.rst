@@ -83,6 +83,8 @@ and routed designs stay in ``build/`` and are never committed.
      - LUT cuts and out-of-context timing of the scheduler, connection state, capsule queue and credit manager
    * - ``pnr_fifth.rst``
      - core reset copies, after which every seed of both variants routes
+   * - ``pnr_sixth.rst``
+     - release run after the unit changes: the committed seed of A meets every clock
    * - ``pnr_spread.rst``
      - ``link_up`` from flip-flops and the PDU allocator kept with its engine
    * - ``link_bursts_queues.rst``

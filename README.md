@@ -20,7 +20,7 @@ are built from one SystemVerilog source:
 | `make test` | the CI suite, six stages at a time (this is what `.ci/run` calls) |
 | `make model` | the Murphi models of the storage-link protocol and of the connection-state pipeline (outside CI, about 7 minutes) |
 | `make full` | full-size runs: place and route of both variants on four seeds, out-of-context unit timing, planted-fault runs of the unit benches, long top-level runs (outside CI) |
-| `make flow-pnr-A`, `make flow-pnr-B` | place and route of one variant on four seeds with the shell site lock, a summary that fails unless every clock is met, hold too, on the committed seed and one other, the clock-crossing check and ecppack of every seed (`SHELL_LOCKED=0` places the shell freely, as the release runs of `runs/pnr_third.rst` and `runs/pnr_fourth.rst` did) |
+| `make flow-pnr-A`, `make flow-pnr-B` | place and route of one variant on four seeds with the shell site lock, a summary that fails unless every clock is met, hold too, on the committed seed and one other, the clock-crossing check and ecppack of every seed (`SHELL_LOCKED=0` places the shell freely, as the release runs of `runs/pnr_third.rst` to `runs/pnr_sixth.rst` did; `SEEDS="1 2 3 4 5"` gives five seeds) |
 | `make handoff-check-A`, `make handoff-check-B` | the netlist trace of combinational paths through unit ports and of the longest chains across units |
 | `make top-full`, `make top-rates`, `make top-icarus`, `make netlist-smoke-A`, `make coverage-A` | the full-size top-level suite, the rate runs, the four-state run and the smoke test on the synthesized netlist, line coverage (outside CI) |
 
@@ -48,14 +48,13 @@ Verilator and Icarus.
 ## Status
 
 Figures are from the run records named with them, and each record names its
-commit. The synthesis and place-and-route figures are from commit `e130b09`
-(`runs/pnr_fourth.rst`), and its RTL is that of the final tree. The
-top-level test figures are from the final tree (`runs/top_fifth.rst` and
-the CI run below). The full-size suite figures are from commit `562bbf4`
-(`runs/top_fourth.rst`), and the netlist, four-state and coverage figures
-from commit `82fa1c5` with the cell models of `f228ddc`
-(`runs/netlist_smoke.rst`, `runs/four_state.rst`, `runs/coverage.rst`);
-none of those three has been run on the final tree.
+commit. The synthesis and place-and-route figures are from commit `fc5dfb2`
+(`runs/pnr_sixth.rst`), and its RTL is that of the final tree. The
+top-level CI and unit bench figures are from the same commit. The full-size
+suite figures are from commit `562bbf4` (`runs/top_fourth.rst`), and the
+netlist, four-state and coverage figures from commit `82fa1c5` with the cell
+models of `f228ddc` (`runs/netlist_smoke.rst`, `runs/four_state.rst`,
+`runs/coverage.rst`); none of those three has been run on the final tree.
 
 ### Met
 
@@ -65,58 +64,56 @@ none of those three has been run on the final tree.
   configurations, with both rules it replaced shown failing
   (`runs/model_link.rst`), and the sequential connection-state engine, with
   each weakened interlock shown losing an update (`runs/model_conn.rst`).
-  Neither has been run since the defect fixes of `runs/top_fifth.rst`.
+  Both passed again at commit `c32c06b` (the models do not follow the RTL).
 - The Python model passes 271 unit tests written from the specification and
   published check values, and the scoreboard enforces only rules that the
   specification states (`runs/top_third.rst`).
 - The LPF passes its check against the Trellis package database, and 15
   planted bad LPFs are rejected, among them a pin whose tile has no IOLOGIC
   settings in the database. 176 of 259 pins are used.
-- The bitstream packs: ecppack writes the routed seed of
-  `runs/pnr_fourth.rst` and that of its check run, since `sdram_a[12]`
-  moved from AD3 to AB3.
+- The bitstream packs: ecppack writes every routed seed of
+  `runs/pnr_sixth.rst`.
 - Every unit exists at full size in RTL and passes its own unit bench, and
   each bench is seen to fail on planted inputs. CI also plants five faults
   drawn by `scripts/faults.py` (constraints, flow settings and three RTL
   units) and fails unless each is caught.
-- Block RAM: 114 EBR in variant A and 138 in B, exactly the budgets.
 - The shell takes no parameter and is synthesized once, and both variants
   hold the same shell cells under the same names (`flow-netlist-check` in
   CI).
 - Every clock is on a global line, and both variants place and route with
-  the real LPF and no allow-fail option. On the routed seed of
-  `runs/pnr_fourth.rst` every clock but `clk_core` meets its target, hold
-  shows no violation, and the crossing check finds all 1,345 crossing arcs
-  listed, synchronized and within their bounds.
+  the real LPF and no allow-fail option: nine of ten seeds routed in
+  `runs/pnr_sixth.rst`, after the core reset became one copy for each group
+  of units (`runs/pnr_fifth.rst`). On the committed seed of variant A every
+  clock is met (`clk_core` 98.38 MHz against 90), hold shows no violation,
+  and the crossing check finds all 1,351 crossing arcs listed, synchronized
+  and within their bounds.
 - The read path runs end to end on the real top level in both variants and
   is checked byte for byte against the Python model. The twenty defect
   cases U1 to U20 of the review table each have a top-level test that
-  failed before its fix (`runs/top_fifth.rst`).
-- `.ci/run` in a clean clone with an empty HOME ran the 31 stages of
-  `make test`, all passing, in 18 min 31 s at commit `2567026`, the tree of
-  these figures apart from documents. The top-level CI suites passed 57
-  tests in A and 54 in B, with 1 and 4 listed misses
-  (`tests/top/known_misses.txt`).
-- Out of context, `rgmii_mac`, `rx_parser`, `conn_state`, `pdu_builder`,
-  `frame_router`, `tx_scheduler`, `reg_bus` and `link_rx` met their clocks
-  on two seeds or more before the defect fixes (unit run records), and the
-  right SCLK side of `link_rx` reached 231 MHz (`runs/ooc_link_handoff.rst`).
+  failed before its fix (`runs/top_fifth.rst`). The Abort done and Close
+  bursts that the contract allows are taken without loss of lock.
+- At `fc5dfb2` the top-level CI suites passed 58 tests in A and 56 in B,
+  with 2 listed misses in B (`tests/top/known_misses.txt`), and every unit
+  bench of `make test` passed. `.ci/run` in a clean clone with an empty HOME
+  last ran at `2567026` (31 stages passing in 18 min 31 s).
+- Out of context, `conn_state`, `tx_scheduler`, the credit manager and
+  `capsule_queue` (variant A) met 120 MHz on two seeds after their changes
+  (`runs/units_size_timing.rst`), and `rgmii_mac`, `rx_parser`,
+  `pdu_builder`, `frame_router`, `reg_bus` and the rest of `link_rx` did so
+  at their last runs (unit run records).
 
 ### Open
 
-- Timing and routing: `clk_core` reaches 83.24 MHz against 90 MHz on the
-  only seed that routed (A seed 3), and the other seven seeds, among them
-  the committed seed of both variants, did not finish routing within
-  90 minutes (`runs/pnr_fourth.rst`). The release check therefore fails: it
-  needs every clock met on the committed seed and one other.
-- LUTs: 55,008 LUT equivalents in A and 56,364 in B against the 48,700
-  estimate.
+- Timing: the release check needs every clock met on the committed seed and
+  one other. In A only the committed seed met every clock; in B none did.
+  B seeds 1 and 4 missed `clk_core` by 0.2 and 0.3 MHz, and the right
+  SCLK, the right pad clock and, on two B seeds, one crossing bound were
+  missed elsewhere (`runs/pnr_sixth.rst`, known issue 3).
+- LUTs: 53,371 LUT equivalents in A and 53,646 in B against the 48,700
+  estimate, and 116 and 140 EBR against 114 and 138 (known issue 1).
 - The shell site lock does not route yet, so the release runs place the
   shell freely, the shell placements of the two variants differ and the
   shell comparison (`flow-shell-check`) fails.
-- Storage link bursts beyond the image's queues (more than 32 Abort done
-  items, or about 96 Closes, with data frames behind them) still make the
-  link retrain (known issue 28, listed misses).
 - Line coverage, the netlist smoke test and the four-state run have not
   been run on the final tree; at `82fa1c5` coverage was below 90% in
   `capsule_queue`, `pdu_builder` and `link_rx`.
@@ -129,19 +126,24 @@ Each item is open, with its reason. Figures name their run record.
 
 Size and resources
 
-1. Both variants are above the 48,700-LUT estimate: 55,008 LUT equivalents
-   in variant A and 56,364 in variant B after synthesis at commit `e130b09`
-   (`runs/pnr_fourth.rst`), up from 53,058 and 53,440 at `562bbf4`, mostly
-   from the defect fixes (the life bit of every number, the MDIO poll, the
-   credit manager's Ready slots and the queues for Abort done items). At
-   `562bbf4` the units above their budgets were `capsule_queue` (5,756 LUT4,
-   467 carry cells and 19 distributed RAM cells against 3,000, and 38 EBR
-   against its own 32), `conn_state` (1,778 LUT equivalents a port in A and
-   1,817 in B against 1,500), `tx_scheduler` (2,955 in A and 3,036 in B
-   against about 2,000), `link_rx` (about 3,400 against 2,500, since then
-   about 3,070 LUT4 for the credit manager's Ready slots) and `rx_parser`
-   (1,841 against 1,800). The shell boundary costs about 100 LUT equivalents
-   (`runs/pnr_shell_lock.rst`).
+1. Both variants are above the 48,700-LUT estimate: 53,371 LUT equivalents
+   in variant A and 53,646 in variant B after synthesis at commit `fc5dfb2`
+   (`runs/pnr_sixth.rst`), down from 55,040 and 56,403 at `c32c06b`
+   (`runs/units_size_timing.rst`). The units above their budgets are
+   `capsule_queue` (about 6,500 LUT equivalents against 3,000, and 39 EBR
+   against its own 32), `conn_state` (about 1,530 a port in A and 1,590 in
+   B out of context against 1,500, and about 500 more flip-flops a port
+   than before, one register for each held operand), `tx_scheduler` (2,958
+   a port in A and 3,053 in B against about 2,000) and `link_rx` (731 LUT4
+   over its 2,500). What is left in the scheduler is mostly one LUT per bit
+   for each of two or three sources (job decision, header select, gearbox).
+   The shell boundary costs about 100 LUT equivalents
+   (`runs/pnr_shell_lock.rst`). Block RAM is 116 EBR in A and 140 in B,
+   two above the requirements' 114 and 138: the Abort done and Close queue
+   of `capsule_queue` and the credit manager's Abort done queue take one
+   EBR each, because in distributed RAM each would cost about 500 LUT
+   equivalents, and the device has about 70 EBR to spare and no LUTs
+   (capsule_queue chapter, Resources).
 2. `capsule_queue` keeps its chunk links in a chain table of its own, not in
    the ninth bits of the pool words as the resources chapter describes. The
    flush walk is now bounded and a broken chain raises `pool_error`, but
@@ -150,69 +152,78 @@ Size and resources
 
 Timing
 
-3. `clk_core` is not met: 83.24 MHz on A seed 3 against 90 MHz
-   (`runs/pnr_fourth.rst`), after 76.35 to 84.18 MHz at `562bbf4`. Every
-   other clock is met on that seed, `clk_sdram` too since its
-   outputs and ready flags come from flip-flops. The worst `clk_core` path
-   stays in one port's PDU builder: the allocator's `spare_held` flip-flop
-   is placed about 60 tiles from the rest of the allocator, and its net and
-   the `take` net back to it carry 9 of the 12 ns. This was the second of
-   the closure attempts; no RTL change for timing went into it.
-4. Routing does not converge: seven of the eight seeds of
-   `runs/pnr_fourth.rst`, among them the committed seed 1 of both variants,
-   were stopped after 90 minutes of router1 with 18,944 to 259,868 arcs
-   left, most of them no longer gaining. A preliminary run at `cb30363`
-   stalled at about 250,000 arcs on A seed 1,
-   and router2 on that placement reached 2,000 overused wires after 40
-   iterations and then diverged. The committed seed must route for the
-   release check to pass.
+3. Timing is met on one seed only: A seed 1 (committed) meets every clock
+   in `runs/pnr_sixth.rst`, but no second seed of A and no seed of B does.
+   B seeds 1 and 4 reach 89.81 and 89.66 MHz on `clk_core`, A seeds 2 and
+   4 and B seed 5 miss the right SCLK (136 to 148 MHz against 150), and B
+   seed 5 misses the right pad clock (287 MHz against 300). The `clk_core`
+   misses are spread over several units (parser, connection state, builder)
+   and are mostly routing across a spread placement. The right SCLK is
+   limited by the right side's own reset, whose flops spread over the
+   side's receivers, and the pad clock miss is a reset synchronizer whose
+   two stages were placed apart. Two changes made after this run were not
+   taken into it, because no place and route could follow in time: a
+   faster take decision in the reassembly engine (branch work at `6ee9871`,
+   `capsule_tb` 123.33 and 126.49 MHz on seeds 1 and 2 in A but 115.73 and
+   118.99 on seeds 3 and 4) and a PHY-loss sweep that is not queued again
+   when the in-band status bounces after the RXC returns (`822cedf`, below).
+4. Routing: B seed 2 of `runs/pnr_sixth.rst` did not route within
+   110 minutes; the other nine seeds routed in 18 to 48 minutes of router1.
+   The runs before the core reset copies routed one seed of eight
+   (`runs/pnr_fourth.rst`).
 5. The shell site lock does not route (review case S6): with every shell
    cell bound, nextpnr's static placer left core flip-flops that must share
    a slice with a locked shell LUT unplaced, and the router stopped
    (`runs/pnr_shell_lock.rst`). The release runs place without the lock
    (`SHELL_LOCKED=0`), so `flow-shell-check` fails. The floorplan regions of
    the plan are not applied (floorplan).
-6. Out of context, `capsule_queue` reaches 107.9 and 108.3 MHz against its
-   120 MHz target (`runs/ooc_capsule_isolation.rst`); its remaining paths are
-   the digest compare into the event register, the chain port address, the
-   context table output into the segment load and the idle job choice.
-   `rx_parser` keeps 12% of margin, not a third. `sdram_ctrl` met 177 MHz on
-   three of four seeds at its last run (`runs/ooc_shell2.rst`).
-7. A netlist trace of `562bbf4` (`make handoff-check-A`) still finds
-   chains of 10 to 12 LUT levels from `sdram_ctrl`'s retention ready and
-   return outputs into each port's scheduler and 11 levels from `link_rx`'s
-   `link_up` into `capsule_queue`: those outputs come from logic behind
-   registers, and the consumers use them deep in their own logic.
-   `pdu_builder`, `conn_state`, `tx_scheduler`, `window_fork` and `reg_bus`
-   report paths from `rst` to their outputs, which the check does not yet
-   allow. The builder's chain read is combinational and the scheduler's
-   `retain_valid` is decoded from registered state.
+6. Out of context, `capsule_queue` (through `capsule_tb`) reached 121.82
+   and 120.06 MHz in A and 121.18 and 118.37 MHz in B against its 120 MHz
+   target before the Abort done and Close queue moved into block RAM, and
+   112.60 and 117.98 MHz in A on the merged tree at `42ec153`, with its
+   worst path in the reassembly engine's take decision (10 LUT levels,
+   `runs/units_size_timing.rst`). `tx_scheduler` keeps 1% of margin on
+   seed 1 of A (121.17 MHz). The credit manager's new worst path out of
+   context is the work queue's block RAM output, which has no output
+   register, into the pop decode (7.4 to 7.7 ns against 8.33 ns).
+   `rx_parser` keeps 12% of margin, not a third. `sdram_ctrl` met 177 MHz
+   on three of four seeds at its last run (`runs/ooc_shell2.rst`).
+7. A netlist trace of `562bbf4` (`make handoff-check-A`) found chains of
+   10 to 12 LUT levels from `sdram_ctrl`'s retention ready and return
+   outputs into each port's scheduler, and paths from `rst` to the outputs
+   of `pdu_builder`, `conn_state`, `tx_scheduler`, `window_fork` and
+   `reg_bus`, which the check does not yet allow. It has not been run since
+   `link_up` became one LUT on two flip-flops and the builder's engine and
+   allocator were cut at flip-flops (`runs/pnr_spread.rst`, pdu_builder
+   chapter), which it would now show.
 8. Hold is checked only as nextpnr sees it: global clocks get no insertion
    delay, unrelated clock pairs, paths from and to pins and a fast corner
    are not analysed, and clocks derived through logic are modelled wrongly
    (`runs/hold_check.rst`). The I/O timing budgets cover the pins.
 9. The crossing check bounds each crossing of the plan in the routed
-   delays, and on the routed seed of `runs/pnr_fourth.rst` it finds 1,345
-   crossing arcs and no failure. The `clk_core` to pad clock copy reset
-   request bound (3.33 ns) has not been checked on a routed design. Core PLL lock loss now
-   reaches the domain resets through a synchronizer on `clk_core` itself,
-   so it no longer asserts them asynchronously, and transmit and SDRAM PLL
-   lock loss takes three core cycles.
+   delays. On B seeds 4 and 5 of `runs/pnr_sixth.rst` the arc from the right
+   pad clock's reset synchronizer into the right side's SCLK reset
+   synchronizer was 3.48 to 3.87 ns against its 3.33 ns bound; the other
+   seeds pass with 1,351 crossing arcs. Core PLL lock loss reaches the
+   domain resets through a synchronizer on `clk_core` itself, and transmit
+   and SDRAM PLL lock loss takes three core cycles.
 Verification
 
-11. The top-level CI suites at `2567026` pass 57 tests in variant A and 54
-    in B. The listed misses are `test_close_burst` in both variants and
-    `test_abort_done_burst_after_phy_loss[B]` (known issue 28), and
-    `test_connect_beside_reads[B]` and `test_reuse_while_reset_queued[B]`
-    (known issue 20). The full-size suite was last run at `562bbf4`, where it
-    failed `test_reads_digests_on` and `test_reads_digests_off` at full size
-    in both variants (read completions not seen within 4,000 us with six
-    128 KiB and 4 KiB reads in flight a port; the cause, test time-out or
-    image, is not analysed) and `test_ready_latency_full[B]` (listed). Of
-    the full-size tests added since, `test_one_segment_after_timeout` and
-    `test_idle_after_timeouts_stays_open` were run alone and pass in both
-    variants, and `test_old_pdus_not_sent_on_reuse` passes in A without
-    reaching its race and is a listed miss in B (its setup).
+11. The top-level CI suites at `fc5dfb2` pass 58 tests in variant A and 56
+    in B. The listed misses are `test_connect_beside_reads[B]` and
+    `test_reuse_while_reset_queued[B]` (known issue 20).
+    `test_abort_done_burst_after_phy_loss[B]` now passes, but its earlier
+    failure had a cause in `conn_state` that is not mended on the final
+    tree: after the RXC returns, the MAC's in-band status falls for about
+    1.1 us after the receive reset, and that second drop queues another
+    PHY-loss sweep of every TCB, during which the port takes no frame (about
+    23 us in B). A fix that queues a sweep only when a segment was taken
+    since the last one passed both CI suites on its branch (`822cedf`) but
+    is not merged, because it came after the release run. The full-size
+    suite was last run at `562bbf4`, where it failed
+    `test_reads_digests_on` and `test_reads_digests_off` at full size in
+    both variants (the cause, test time-out or image, is not analysed) and
+    `test_ready_latency_full[B]` (listed).
 12. Line coverage of the CI suite of variant A at `82fa1c5` is 90% or more
     in 16 units, but `capsule_queue` has 81.5%, `pdu_builder` 88.8% and
     `link_rx` 89.98% (`runs/coverage.rst`). Causes are written for 65 of the
@@ -315,17 +326,19 @@ Function
     or more Ready items on one connection before the scan reaches it is not
     detected, and the scan adds up to about 130 cycles from Ready to Credit
     when many connections wait. Link CRC errors counts losses of lock caused
-    by a bad CRC, not bad items. Abort done and Close items leave the frame
-    buffer in link order: Abort done items wait in a 32-entry queue of
-    `capsule_queue` (each then takes a 64-tag walk of about 260 cycles) and
-    a Close takes about as long as sending its Abort, so a burst of more
-    Abort done items than that queue holds (a PHY loss on a variant B port
-    with more than 32 busy connections) or of about 96 Closes, with data
-    frames behind it, overflows the frame buffer and the link retrains
-    (`test_abort_done_burst_after_phy_loss`, `test_close_burst`). A design
-    with a pending bit per number took every such burst but cost about
-    6,000 LUT4 as flip-flop vectors and was taken out again; it is to be
-    redone in distributed RAM.
+    by a bad CRC, not bad items. Abort done and Close items wait in link
+   order in a 1,024-entry queue of `capsule_queue`, and the credit manager's
+   Abort done queue holds 1,024 entries, so the bursts of
+   `test_close_burst` and `test_abort_done_burst_after_phy_loss` pass. The
+   framer still hands on about one item every six cycles while the link can
+   bring one every 2.4, so a burst of about 500 items with data frames close
+   behind could still overflow the frame buffer; no test sends one. A held
+   Abort waits for every Abort done queued before it (up to about 28 us for
+   512), and a second Abort in that time stops `capsule_queue`'s engine.
+   Because the queue is served in order, a Close behind a full backlog of
+   Abort done items can wait about 1.5 ms. An Abort done taken in the last
+   cycles before a retrain's flush walk may be served after the walk, which
+   would send that Abort again.
 29. The SDRAM controller gives retention writes strict priority, so
     retransmission reads get nothing while writes saturate the SDRAM, and a
     stalled read consumer holds up the other ports' reads.
@@ -354,3 +367,31 @@ Flow and CI
     in `mk/flow.mk`, or the synthesis of the core stops with a Yosys error.
     The pool table of `scripts/rates.py` still gives the Connect capsules
     that fit the shared chunks before they were split by port.
+
+Found by reading the changed units
+
+35. `tx_scheduler`'s running checksum is cleared only by the last word of a
+    run or by reset, so a checksum pass cut short without its last word
+    would corrupt the next sum; no such path exists now. The SYN-ACK's
+    second run relies on the held request staying untouched between its
+    decision and the run, which holds because no control offer is made
+    meanwhile.
+36. `conn_state` registers `has_length` a cycle late, which is safe only
+    because every decision that reads it also reads the flag word, latched
+    later. Its life bits in distributed RAM are right only because the init
+    sweep runs before any input is taken.
+37. In `pdu_builder` a response mark on the wrong block would go unnoticed,
+    because every mark is counted back when its block is released; no test
+    releases blocks selectively. A block is replaced in the engine's spare
+    slots four cycles after its take, and two slots suffice only because
+    takes are at least four cycles apart. `overrun`, the response count and
+    `free_blocks` now follow their causes by up to three cycles. A released
+    block is reusable a cycle later, which is safe only because its next
+    frame needs a Credit round trip first.
+38. The credit manager's own count reads need no bypass only because each
+    comes at least two cycles after its last count write, by the order of
+    its steps; no assertion checks it.
+39. The cycles added to `capsule_queue` for timing (a fetch phase per
+    segment, one cycle per PDU end check and per control request, slot and
+    budget changes a cycle late) are covered only by the existing tests, not
+    aimed at by new ones.
