@@ -95,7 +95,8 @@ models of `f228ddc` (`runs/netlist_smoke.rst`, `runs/four_state.rst`,
 - At `fc5dfb2` the top-level CI suites passed 58 tests in A and 56 in B,
   with 2 listed misses in B (`tests/top/known_misses.txt`), and every unit
   bench of `make test` passed. `.ci/run` in a clean clone with an empty HOME
-  last ran at `2567026` (31 stages passing in 18 min 31 s).
+  ran the 31 stages of `make test`, all passing, in about 15 min 40 s at
+  commit `d065f61`, the tree of these figures apart from documents.
 - Out of context, `conn_state`, `tx_scheduler`, the credit manager and
   `capsule_queue` (variant A) met 120 MHz on two seeds after their changes
   (`runs/units_size_timing.rst`), and `rgmii_mac`, `rx_parser`,
