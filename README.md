@@ -164,10 +164,10 @@ Timing
    side's receivers, and the pad clock miss is a reset synchronizer whose
    two stages were placed apart. Two changes made after this run were not
    taken into it, because no place and route could follow in time: a
-   faster take decision in the reassembly engine (branch work at `6ee9871`,
+   faster take decision in the reassembly engine (not in this tree;
    `capsule_tb` 123.33 and 126.49 MHz on seeds 1 and 2 in A but 115.73 and
    118.99 on seeds 3 and 4) and a PHY-loss sweep that is not queued again
-   when the in-band status bounces after the RXC returns (`822cedf`, below).
+   when the in-band status bounces after the RXC returns (item 11).
 4. Routing: B seed 2 of `runs/pnr_sixth.rst` did not route within
    110 minutes; the other nine seeds routed in 18 to 48 minutes of router1.
    The runs before the core reset copies routed one seed of eight
@@ -219,8 +219,8 @@ Verification
     1.1 us after the receive reset, and that second drop queues another
     PHY-loss sweep of every TCB, during which the port takes no frame (about
     23 us in B). A fix that queues a sweep only when a segment was taken
-    since the last one passed both CI suites on its branch (`822cedf`) but
-    is not merged, because it came after the release run. The full-size
+    since the last one passed both CI suites but is not in this tree,
+    because it came after the release run. The full-size
     suite was last run at `562bbf4`, where it failed
     `test_reads_digests_on` and `test_reads_digests_off` at full size in
     both variants (the cause, test time-out or image, is not analysed) and
