@@ -169,7 +169,8 @@ Global registers
      - ``OPEN_CONNECTIONS``
      - [8p+7:8p] for port p
      - RO
-     - 0
+     - 0, then every TCB of the port until its number's Abort done after
+       the reset (32 in variant A, 128 in variant B)
      - TCBs in use on each port. A connection counts from the SYN that
        opens it until its TCB is free again, after its RST has left and its
        Abort done has come.

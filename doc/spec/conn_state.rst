@@ -562,8 +562,8 @@ types are those of the common package and of ``conn_state_pkg``.
    * - ``open_count``
      - out
      - 8 bits
-     - TCBs not on the free list, registered, 0 until the init sweep has
-       left the engine
+     - TCBs not on the free list, registered. 0 at reset, then each TCB
+       counts from the init sweep's visit until its number's Abort done
    * - ``busy``
      - out
      - level
