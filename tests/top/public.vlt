@@ -21,3 +21,4 @@ public_flat_rd -module "link_framer" -var "committed"
 public_flat_rd -module "link_framer" -var "to_read"
 public_flat_rd -module "link_train" -var "cause"
 public_flat_rd -module "tx_scheduler" -var "read_sink"
+public_flat_rd -module "clk_rst" -var "domain_request"
