@@ -399,8 +399,15 @@ the SDRAM controller, each MAC, ``capsule_queue``, the rest of the core, and
 the receive units and the transmit units of each port). Synthesis is told
 to keep the copies, and no reset net then spans the device. In the same
 way the SDRAM reset has a copy for the pin registers at the bottom edge, and
-the right link side's SCLK reset a copy for the return transmitter, whose
-pins are on another edge than the side's receivers.
+each link side's SCLK reset has a copy for each lane, one for the crossing
+FIFO and one that the right side gives the return transmitter, whose pins
+are on another edge than the side's receivers.
+
+The MDIO masters take their copy of the core reset synchronously and only
+between frames. A frame in progress runs to its end with its result
+dropped, because a cut frame would shorten an MDC phase below the 160 ns of
+IEEE 802.3 clause 22 and complete a write at the PHY with the ones of a
+released MDIO.
 
 .. list-table:: Reset request flops
    :header-rows: 1

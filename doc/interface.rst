@@ -268,14 +268,18 @@ and those of ports 1 and 3 to address 1. A read takes 65 MDC periods
 starts at most 26 us after it is written. The BMSR link status bit (bit 2)
 latches low, and a single read of 0 is taken as link down, so a short loss
 between two reads also counts. An address without a PHY reads 0xFFFF and
-shows link up. A core reset can cut a frame, so the first frame after it
-starts with 64 MDC clocks with MDIO released, in which a PHY ends the cut
-frame, and it takes 52 us.
+shows link up. A core reset that meets a frame lets it finish, with every
+MDC phase at full length and the frame's result dropped, and takes effect
+after it. The first frame after a reset starts with 64 MDC clocks with MDIO
+released, in which a PHY ends a frame cut by the configuration of the
+device, and it takes 52 us.
 
 ``STATUS`` bit p is 1 while the RGMII in-band status of port p shows link up
 (RXD bit 0 between frames) and the last BMSR read of its PHY showed link.
 It is 0 after a core reset until the first in-band status arrives, and
-the BMSR side counts as up until the first read. ``IRQ_STATUS`` bit p is set
+the BMSR side counts as up until the first read. A reset of the port's
+receive domain alone changes neither side, because it is no report of the
+PHY, so the bit keeps its value until the next in-band status. ``IRQ_STATUS`` bit p is set
 when ``STATUS`` bit p changes. A PHY must therefore send the in-band status
 between frames and answer clause 22 reads of the BMSR at its address.
 

@@ -34,7 +34,8 @@ Domains
      - ``reset_n``, ``pll_core`` lock loss
      - All protocol state is lost, that is TCBs, capsule pool, tags, TXB,
        credits, epoch, registers, statistics and retention rings. The link
-       trains again, and the array sees training words and retrains.
+       trains again, and the array sees training words and retrains. An
+       MDIO frame in progress is finished first.
      - all lost without a segment
    * - ``tx`` (``clk_tx``)
      - ``pll_tx`` lock loss
@@ -45,7 +46,9 @@ Domains
    * - ``rx[i]`` (``rgmii_rxc[i]``)
      - ``SOFT_RESET``
      - Port *i*'s RX FIFO empties, and a frame being written or read is
-       dropped. Frames that arrive during the reset are lost.
+       dropped. Frames that arrive during the reset are lost. The port's
+       in-band link status keeps its value until the PHY's next status
+       byte, so the port stays up.
      - kept, TCP repeats the lost frames
    * - ``rx[i]`` (``rgmii_rxc[i]``)
      - RXC of port *i* missing

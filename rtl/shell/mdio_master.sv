@@ -3,7 +3,10 @@ module mdio_master #(
   parameter int HALF_PERIOD = 18
 ) (
   input  logic        clk,
+  // reset of the MDIO sampler at once, of the frame engine between frames
+  // verilator lint_off SYNCASYNCNET
   input  logic        rst,
+  // verilator lint_on SYNCASYNCNET
 
   input  logic        request_valid,
   output logic        request_ready,
@@ -18,9 +21,9 @@ module mdio_master #(
   // BMSR link status of PHY addresses 0 and 1 from the last poll read
   output logic [1:0]  phy_link_down,
 
-  output logic        mdc,
-  output logic        mdio_out,
-  output logic        mdio_oe,
+  output logic        mdc = 1'b0,
+  output logic        mdio_out = 1'b1,
+  output logic        mdio_oe = 1'b0,
   input  logic        mdio_in
 );
 
@@ -36,23 +39,28 @@ module mdio_master #(
   logic [DIVIDER_BITS-1:0] divider;
   logic [6:0] bit_count;
   logic [63:0] shift;
-  logic busy;
+  logic busy = 1'b0;
   logic reading;
   logic mdio_sampled;
   logic polling;
   logic poll_address;
   logic [6:0] flush_left;
+  // frame in progress when a reset came, finished with its result dropped
+  logic cut = 1'b0;
 
   sync_bit mdio_sync (.clk(clk), .rst(rst), .d(mdio_in), .q(mdio_sampled));
 
-  assign request_ready = !busy;
+  assign request_ready = !busy && !cut && !rst;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  // A reset that meets a frame lets it run to its end and takes effect
+  // after it, because cutting it would shorten an MDC phase below 160 ns and
+  // complete a write at the PHY with the ones of a released MDIO. The engine
+  // is therefore reset synchronously.
+  always_ff @(posedge clk)
+    if ((rst || cut) && !busy) begin
       divider <= '0;
       bit_count <= '0;
       shift <= '0;
-      busy <= 1'b0;
       reading <= 1'b0;
       mdc <= 1'b0;
       mdio_out <= 1'b1;
@@ -63,8 +71,11 @@ module mdio_master #(
       poll_address <= 1'b0;
       phy_link_down <= '0;
       flush_left <= 7'(FRAME_BITS);
+      cut <= 1'b0;
     end else begin
       response_valid <= 1'b0;
+      if (rst)
+        cut <= 1'b1;
       if (!busy) begin
         divider <= '0;
         mdc <= 1'b0;
@@ -97,8 +108,9 @@ module mdio_master #(
           if (reading && bit_count >= 7'(DATA_FIRST) && bit_count < 7'(FRAME_BITS))
             response_data <= {response_data[14:0], mdio_sampled};
         end else if (flush_left != '0) begin
-          // a reset can cut a frame, so the first frame after it starts with
-          // 64 clocks with MDIO released, in which a PHY ends the cut frame
+          // a configuration of the device can cut a frame, so the first
+          // frame after a reset starts with 64 clocks with MDIO released, in
+          // which a PHY ends the cut frame
           flush_left <= flush_left - 7'd1;
           mdio_oe <= flush_left == 7'd1;
         end else begin
@@ -111,11 +123,11 @@ module mdio_master #(
           if (bit_count == 7'(FRAME_BITS)) begin
             busy <= 1'b0;
             mdio_oe <= 1'b0;
-            response_valid <= !polling;
+            response_valid <= !polling && !cut && !rst;
           end
 
           // link status is latching low, so one low read counts as down
-          if (bit_count == 7'(FRAME_BITS) && polling) begin
+          if (bit_count == 7'(FRAME_BITS) && polling && !cut && !rst) begin
             phy_link_down[poll_address] <= !response_data[2];
             poll_address <= !poll_address;
           end

@@ -153,6 +153,7 @@ module rgmii_mac
   logic rx_toggle_error;
   logic rx_toggle_overflow;
   logic [3:0] inband_status;
+  logic inband_seen;
 
   rgmii_rx receiver (
     .clk(clk_rx),
@@ -170,7 +171,8 @@ module rgmii_mac
     .toggle_fcs_error(rx_toggle_fcs_error),
     .toggle_error(rx_toggle_error),
     .toggle_overflow(rx_toggle_overflow),
-    .inband_status(inband_status)
+    .inband_status(inband_status),
+    .inband_seen(inband_seen)
   );
 
   logic [WORD_BITS-1:0] rx_fifo_out;
@@ -499,14 +501,16 @@ module rgmii_mac
       tx_drops <= tx_drops + 32'(drop_pulse) + 32'(event_pulse[5]);
     end
 
-  // in-band link status, sent across whenever the handshake is free
+  // In-band link status, sent across whenever the handshake is free. A
+  // receive reset is no report of the PHY, so the core keeps the last status
+  // until a status byte has been seen after it.
   logic [3:0] status_core;
 
   toggle_sync #(.WIDTH(4)) status_sync (
     .src_clk(clk_rx),
     .src_rst(rst_rx),
     .src_data(inband_status),
-    .src_valid(1'b1),
+    .src_valid(inband_seen),
     .src_ready(),
     .dst_clk(clk_core),
     .dst_rst(rst_core),

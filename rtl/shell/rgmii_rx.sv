@@ -19,7 +19,8 @@ module rgmii_rx
   output logic                 toggle_fcs_error,
   output logic                 toggle_error,
   output logic                 toggle_overflow,
-  output logic [3:0]           inband_status
+  output logic [3:0]           inband_status,
+  output logic                 inband_seen
 );
 
   typedef enum logic [2:0] {
@@ -132,14 +133,17 @@ module rgmii_rx
       pending_sof <= 1'b0;
       first_word <= 1'b0;
       inband_status <= '0;
+      inband_seen <= 1'b0;
     end else begin
       if (fifo_valid && !fifo_ready)
         overflow <= 1'b1;
 
       case (state)
         WAIT_IDLE, IDLE, PREAMBLE: begin
-          if (state != PREAMBLE && !rx_dv && !rx_er)
+          if (state != PREAMBLE && !rx_dv && !rx_er) begin
             inband_status <= rx_byte[3:0];
+            inband_seen <= 1'b1;
+          end
           if (!rx_dv)
             state <= IDLE;
           else if (start_error)

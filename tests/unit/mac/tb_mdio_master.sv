@@ -119,16 +119,23 @@ module tb_mdio_master;
       fail("MDIO moved within 10 ns after MDC rose");
   end
 
-  // a reset cuts the MDC period in which it comes
-  always @(posedge rst)
-    last_rise = -1000.0;
+  // every phase at least 160 ns, across resets too
+  real last_fall = -1000.0;
 
   always @(posedge mdc) begin
     if (mdio_oe && $realtime - last_change < 10.0)
       fail("MDIO moved within 10 ns before MDC rose");
     if (last_rise > 0.0 && $realtime - last_rise < 399.0 && $realtime - last_rise > 0.0)
       fail($sformatf("MDC period %0.1f ns", $realtime - last_rise));
+    if ($realtime - last_fall < 160.0)
+      fail($sformatf("MDC low for %0.1f ns", $realtime - last_fall));
     last_rise = $realtime;
+  end
+
+  always @(negedge mdc) begin
+    if ($realtime - last_rise < 160.0)
+      fail($sformatf("MDC high for %0.1f ns", $realtime - last_rise));
+    last_fall = $realtime;
   end
 
   always @(posedge clk)
@@ -237,15 +244,43 @@ module tb_mdio_master;
     if (responses != requests)
       fail($sformatf("%0d responses to %0d requests with the poll", responses, requests));
 
-    // a reset in the data phase of a read by PHY 1, then a read at once
+    // a reset in the data phase of a read by PHY 1, in an MDC high phase,
+    // then a read at once
     wait (position == 20 && header[11:10] == 2'b10 && header[9:5] == PHY_ADDRESS);
-    @(posedge clk);
+    @(posedge mdc);
+    repeat (3) @(posedge clk);
     rst <= 1'b1;
     repeat (4) @(posedge clk);
     rst <= 1'b0;
     access(1'b0, PHY_ADDRESS, 5'd3, 16'h0000, value);
     if (value !== 16'h0dd1)
-      fail($sformatf("register 3 read %h after a reset that cut a frame, expected 0dd1", value));
+      fail($sformatf("register 3 read %h after a reset in a read frame, expected 0dd1", value));
+    if (responses != requests)
+      fail($sformatf("%0d responses to %0d requests across a reset", responses, requests));
+
+    // a write met by a long reset in its data phase still writes what it carries
+    request_valid <= 1'b1;
+    request_write <= 1'b1;
+    request_phy <= PHY_ADDRESS;
+    request_register <= 5'd4;
+    request_data <= 16'h0de1;
+    @(posedge clk);
+    while (!request_ready)
+      @(posedge clk);
+    request_valid <= 1'b0;
+    requests = requests - 1;
+    wait (position == 20 && header[11:10] == 2'b01);
+    @(negedge mdc);
+    repeat (5) @(posedge clk);
+    rst <= 1'b1;
+    repeat (FRAME_CYCLES) @(posedge clk);
+    rst <= 1'b0;
+    access(1'b0, PHY_ADDRESS, 5'd4, 16'h0000, value);
+    if (value !== 16'h0de1)
+      fail($sformatf("register 4 read %h after a reset in a write frame, expected 0de1", value));
+    if (responses != requests)
+      fail($sformatf("%0d responses to %0d requests, a write met by a reset must give none", responses,
+                     requests));
 
     if (errors == 0)
       $display("PASS tb_mdio_master");
