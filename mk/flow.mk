@@ -84,8 +84,10 @@ $(LOCK_PLACED): flow-synth-A $(FLOORPLAN_SCRIPT)
 $(SHELL_LOCK): $(LOCK_PLACED) scripts/shell_lock.py
 	$(PYTHON) scripts/shell_lock.py write $< $@
 
-# SHELL_LOCKED=0 places the whole design freely, as the release runs do
-# while a locked design does not route (the floorplan, Shell lock)
+# SHELL_LOCKED=0 places the design without the lock, as the release runs do
+# while a locked design does not route (the floorplan, Shell lock). The right
+# link side is then still held at the right edge, as in the lock placement,
+# because spread over the device its reset and pad clock paths miss.
 SHELL_LOCKED ?= 1
 LEFTOVER_SCRIPT := flow/place_leftovers.py
 ifeq ($(SHELL_LOCKED),1)
@@ -93,10 +95,14 @@ PNR_DEPS := $(SHELL_LOCK) $(FLOORPLAN_SCRIPT) $(LEFTOVER_SCRIPT)
 PNR_ENV = env FLOORPLAN_LOCK_IN=$(SHELL_LOCK)
 PNR_PLACE := --pre-place $(FLOORPLAN_SCRIPT) --pre-route $(LEFTOVER_SCRIPT)
 else
-PNR_DEPS :=
-PNR_ENV :=
-PNR_PLACE :=
+PNR_DEPS := $(FLOORPLAN_SCRIPT)
+PNR_ENV := env FLOORPLAN_RIGHT_LINK=1
+PNR_PLACE := --pre-place $(FLOORPLAN_SCRIPT)
 endif
+
+# the seed whose bitstream is released, met with one other for the release check
+COMMITTED_SEED_A ?= 1
+COMMITTED_SEED_B ?= 1
 
 define pnr_seed
 $$(FLOW)/$(1)/seed$(2)/report.json: flow-synth-$(1) $$(PNR_DEPS)
@@ -114,7 +120,8 @@ $(foreach variant,A B,$(foreach seed,$(SEEDS),$(eval $(call pnr_seed,$(variant),
 # every seed is summarized and checked, and the target fails if any of them failed
 flow-pnr-A flow-pnr-B: flow-pnr-%: $(foreach seed,$(SEEDS),$(FLOW)/%/seed$(seed)/report.json)
 	status=0; \
-	$(PYTHON) scripts/pnr_summary.py --variant $* $(foreach seed,$(SEEDS),$(FLOW)/$*/seed$(seed)) || status=1; \
+	$(PYTHON) scripts/pnr_summary.py --variant $* --committed $(COMMITTED_SEED_$*) \
+	  $(foreach seed,$(SEEDS),$(FLOW)/$*/seed$(seed)) || status=1; \
 	for seed in $(SEEDS); do \
 	  ecppack --compress $(FLOW)/$*/seed$$seed/design.config $(FLOW)/$*/seed$$seed/plasencia_$*.bit || status=1; \
 	  $(PYTHON) scripts/check_crossings.py --report $(FLOW)/$*/seed$$seed/report.json \
@@ -126,8 +133,9 @@ flow-pnr-A flow-pnr-B: flow-pnr-%: $(foreach seed,$(SEEDS),$(FLOW)/%/seed$(seed)
 FULL_TARGETS += flow-shell-check
 TEST_TARGETS += flow-netlist-check flow-crossings-test flow-lock-test flow-partner-test
 
-flow-shell-check: $(FLOW)/A/seed1/report.json $(FLOW)/B/seed1/report.json
-	$(PYTHON) scripts/shell_lock.py compare $(FLOW)/A/seed1/routed.json $(FLOW)/B/seed1/routed.json
+flow-shell-check: $(FLOW)/A/seed$(COMMITTED_SEED_A)/report.json $(FLOW)/B/seed$(COMMITTED_SEED_B)/report.json
+	$(PYTHON) scripts/shell_lock.py compare $(FLOW)/A/seed$(COMMITTED_SEED_A)/routed.json \
+	  $(FLOW)/B/seed$(COMMITTED_SEED_B)/routed.json
 
 flow-netlist-check: flow-synth-A flow-synth-B
 	$(PYTHON) scripts/shell_lock.py netlist $(FLOW)/A/synth.json $(FLOW)/B/synth.json

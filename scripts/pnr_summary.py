@@ -5,7 +5,6 @@ import os
 import re
 import sys
 
-COMMITTED_SEED = "seed1"
 
 FMAX = re.compile(r"Max frequency for clock\s+'([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)")
 ROUTED = re.compile(r"^Info: (Routing complete\.|Router2 time|Finished routing)", re.M)
@@ -104,8 +103,10 @@ def main():
     parser.add_argument("--variant")
     parser.add_argument("--hold", metavar="LOG", help="report hold of one nextpnr log only")
     parser.add_argument("--expect-violation", action="store_true")
+    parser.add_argument("--committed", default="1", help="the committed seed of the variant")
     parser.add_argument("seeds", nargs="*")
     args = parser.parse_args()
+    committed = f"seed{args.committed}"
 
     if args.hold:
         return hold_only(args.hold, args.expect_violation)
@@ -120,7 +121,7 @@ def main():
         except ValueError as error:
             print(f"pnr_summary: {error}")
             failed_reading = True
-    if COMMITTED_SEED not in results:
+    if committed not in results:
         print("pnr_summary: the committed seed could not be read, so the variant fails")
         return 1
 
@@ -137,16 +138,16 @@ def main():
         print(f"  {seed}: {'met' if clean else 'NOT MET'}; {routed}; {clocks}")
         for line in hold_lines(result["clocks"], hold):
             print(f"    {line}")
-    usage = results[COMMITTED_SEED]["usage"]
+    usage = results[committed]["usage"]
     for cell in ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "TRELLIS_IO", "EHXPLLL"):
         print(f"  {cell}: {usage.get(cell, 'not reported')}")
 
-    others = [seed for seed in met if seed != COMMITTED_SEED and met[seed]]
+    others = [seed for seed in met if seed != committed and met[seed]]
     if failed_reading:
         print(f"variant {args.variant}: a seed could not be read, so the variant fails")
         return 1
-    if met[COMMITTED_SEED] and others:
-        print(f"variant {args.variant}: timing met on {COMMITTED_SEED} and {', '.join(others)}")
+    if met[committed] and others:
+        print(f"variant {args.variant}: timing met on {committed} and {', '.join(others)}")
         return 0
     print(f"variant {args.variant}: timing not met on the committed seed and one other")
     return 1

@@ -44,16 +44,25 @@ module link_side #(
     .CLKO(sclk)
   );
 
-  // the exported reset is a copy of its own, because the return transmitter
-  // on this clock is placed at other pins than the side's receivers
+  // The exported reset is a copy of its own, because the return transmitter
+  // on this clock is placed at other pins than the side's receivers. Each
+  // lane and the crossing get a copy too, so that no reset net spans the
+  // side's pins and the FIFO.
   logic side_rst;
+  logic [5:0] side_rst_copy;
+  logic [3:0] lane_rst;
+  logic crossing_rst;
 
-  reset_sync #(.COPIES(1)) sclk_reset (
+  reset_sync #(.COPIES(6)) sclk_reset (
     .clk(sclk),
     .rst_in(side_reset),
     .rst_out(side_rst),
-    .rst_copy(sclk_rst)
+    .rst_copy(side_rst_copy)
   );
+
+  assign sclk_rst = side_rst_copy[0];
+  assign lane_rst = side_rst_copy[4:1];
+  assign crossing_rst = side_rst_copy[5];
 
   logic search_sclk;
 
@@ -76,7 +85,7 @@ module link_side #(
     ) lane (
       .eclk(eclk),
       .sclk(sclk),
-      .rst(side_rst),
+      .rst(lane_rst[i]),
       .pad(lane_pad[i]),
       .search(search_sclk),
       .byte_data(lane_byte[i]),
@@ -183,7 +192,7 @@ module link_side #(
     .REGISTERED_FULL(1'b1)
   ) crossing (
     .wr_clk(sclk),
-    .wr_rst(side_rst),
+    .wr_rst(crossing_rst),
     .wr_data(write_data),
     .wr_valid(write_valid),
     .wr_ready(write_ready),
