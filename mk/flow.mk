@@ -65,52 +65,42 @@ flow-pack-A flow-pack-B: flow-pack-%: flow-synth-%
 # run is stopped after this time and then counts as failed.
 PNR_LIMIT ?= 3h
 
-# The shell is placed once, in variant A with seed 1 and the right link side
-# held at the right edge, and every run of both variants binds each shell cell
-# to its site from that placement before it places the core. The lock is
-# remade only when the shell netlist, the LPF or the hook changes.
-FLOORPLAN_SCRIPT := flow/floorplan.py
-SHELL_LOCK := $(FLOW)/shell.lock
-LOCK_PLACED := $(FLOW)/lock/placed.json
-
-$(LOCK_PLACED): flow-synth-A $(FLOORPLAN_SCRIPT)
-	mkdir -p $(FLOW)/lock
-	$(CACHED) --stamp $(FLOW)/lock/place.stamp --inputs $(FLOW)/shell/synth.json $(LPF) $(FLOORPLAN_SCRIPT) \
-	  --outputs $@ -- \
-	  env FLOORPLAN_RIGHT_LINK=1 timeout $(PNR_LIMIT) \
-	  nextpnr-ecp5 $(DEVICE) --json $(FLOW)/A/synth.json --lpf $(LPF) --placer static --seed 1 \
-	    --pre-place $(FLOORPLAN_SCRIPT) --no-route --write $@ --log $(FLOW)/lock/place.log
-
-$(SHELL_LOCK): $(LOCK_PLACED) scripts/shell_lock.py
-	$(PYTHON) scripts/shell_lock.py write $< $@
-
-# SHELL_LOCKED=0 places the design without the lock, as the release runs do
-# while a locked design does not route (the floorplan, Shell lock). The right
-# link side is then still held at the right edge, as in the lock placement,
-# because spread over the device its reset and pad clock paths miss.
-SHELL_LOCKED ?= 1
-LEFTOVER_SCRIPT := flow/place_leftovers.py
-ifeq ($(SHELL_LOCKED),1)
-PNR_DEPS := $(SHELL_LOCK) $(FLOORPLAN_SCRIPT) $(LEFTOVER_SCRIPT)
-PNR_ENV = env FLOORPLAN_LOCK_IN=$(SHELL_LOCK)
-PNR_PLACE := --pre-place $(FLOORPLAN_SCRIPT) --pre-route $(LEFTOVER_SCRIPT)
-else
-PNR_DEPS := $(FLOORPLAN_SCRIPT)
-PNR_ENV := env FLOORPLAN_RIGHT_LINK=1
-PNR_PLACE := --pre-place $(FLOORPLAN_SCRIPT)
-endif
-
 # the seed whose bitstream is released, met with one other for the release check
 COMMITTED_SEED_A ?= 1
 COMMITTED_SEED_B ?= 1
 
+# The shell is placed once, by the committed seed of variant A, which is
+# placed without the lock and with the right link side held at the right
+# edge. Every other run of both variants binds each shell cell to its site
+# from that routed design before it places the core, so the released
+# bitstreams of both variants hold the same shell. SHELL_LOCKED=0 places
+# every run as the committed seed of A is placed.
+SHELL_LOCKED ?= 1
+FLOORPLAN_SCRIPT := flow/floorplan.py
+LEFTOVER_SCRIPT := flow/place_leftovers.py
+SHELL_LOCK := $(FLOW)/shell.lock
+
+$(SHELL_LOCK): $(FLOW)/A/seed$(COMMITTED_SEED_A)/report.json scripts/shell_lock.py
+	$(PYTHON) scripts/shell_lock.py write $(FLOW)/A/seed$(COMMITTED_SEED_A)/routed.json $@
+
+FREE_DEPS := $(FLOORPLAN_SCRIPT)
+FREE_ENV := env FLOORPLAN_RIGHT_LINK=1
+FREE_PLACE := --pre-place $(FLOORPLAN_SCRIPT)
+LOCKED_DEPS := $(SHELL_LOCK) $(FLOORPLAN_SCRIPT) $(LEFTOVER_SCRIPT)
+LOCKED_ENV := env FLOORPLAN_LOCK_IN=$(SHELL_LOCK)
+LOCKED_PLACE := --pre-place $(FLOORPLAN_SCRIPT) --pre-route $(LEFTOVER_SCRIPT)
+pnr_mode = $(if $(filter 1,$(SHELL_LOCKED)),$(if $(filter A$(COMMITTED_SEED_A),$(1)$(2)),FREE,LOCKED),FREE)
+
 define pnr_seed
-$$(FLOW)/$(1)/seed$(2)/report.json: flow-synth-$(1) $$(PNR_DEPS)
+PNR_DEPS_$(1)$(2) := $$($(call pnr_mode,$(1),$(2))_DEPS)
+PNR_ENV_$(1)$(2) := $$($(call pnr_mode,$(1),$(2))_ENV)
+PNR_PLACE_$(1)$(2) := $$($(call pnr_mode,$(1),$(2))_PLACE)
+$$(FLOW)/$(1)/seed$(2)/report.json: flow-synth-$(1) $$(PNR_DEPS_$(1)$(2))
 	mkdir -p $$(FLOW)/$(1)/seed$(2)
 	$$(CACHED) --stamp $$(FLOW)/$(1)/seed$(2)/pnr.stamp \
-	  --inputs $$(FLOW)/$(1)/synth.json $$(LPF) $$(PNR_DEPS) --outputs $$@ -- \
-	  $$(PNR_ENV) timeout $$(PNR_LIMIT) nextpnr-ecp5 $$(DEVICE) --json $$(FLOW)/$(1)/synth.json --lpf $$(LPF) \
-	    --placer static $$(PNR_PLACE) --seed $(2) --report $$@ --detailed-timing-report \
+	  --inputs $$(FLOW)/$(1)/synth.json $$(LPF) $$(PNR_DEPS_$(1)$(2)) --outputs $$@ -- \
+	  $$(PNR_ENV_$(1)$(2)) timeout $$(PNR_LIMIT) nextpnr-ecp5 $$(DEVICE) --json $$(FLOW)/$(1)/synth.json --lpf $$(LPF) \
+	    --placer static $$(PNR_PLACE_$(1)$(2)) --seed $(2) --report $$@ --detailed-timing-report \
 	    --write $$(FLOW)/$(1)/seed$(2)/routed.json --textcfg $$(FLOW)/$(1)/seed$(2)/design.config \
 	    --log $$(FLOW)/$(1)/seed$(2)/pnr.log; \
 	  echo $$$$? > $$(FLOW)/$(1)/seed$(2)/rc
