@@ -9,7 +9,7 @@ review of the plan, and T1 to T10 those of a review of the reworked
 ``conn_state`` (a sequential engine in place of the pipelined update) and
 ``capsule_queue`` (the chunk pool with reservations and the FIN and drained
 reports), made from the requirements and the changed chapters, and of the
-top-level tests that followed. U1 to U20 are defects found by running the
+top-level tests that followed. U1 to U22 are defects found by running the
 image at the top level through its pins, the QSPI bus and the storage link.
 Each U case has a top-level test that failed before its fix. Tests in
 ``tests/top/`` are top-level testbench cases.
@@ -581,3 +581,33 @@ record yet.
        ``test_idle_after_timeouts_stays_open``, passing in both variants,
        both seen to fail before the fix (the unit case also with the stop
        taken out, plant ``idle_timer``)
+   * - U21
+     - A ``SOFT_RESET`` of ``rx[i]`` was taken as PHY link down. The
+       receiver resets its in-band status to 0, which the MAC passed to
+       ``clk_core`` at once, so the port went down until the PHY's next
+       status byte. Its connections were aborted, ARP requests after the
+       reset went unanswered, and after an RXC loss the same drop queued a
+       second PHY-loss sweep, so the port dropped frames for about 5 us
+       after ``STATUS`` first showed it up.
+     - serious
+     - Fixed. The in-band status reaches ``clk_core`` only once a status
+       byte has been seen after the receive reset, and the core keeps the
+       last status until then (interface document, PHY status; Resets
+       chapter, Domains).
+     - ``test_rx_soft_reset_keeps_connection``,
+       ``test_rx_soft_reset_then_arp``,
+       ``test_rxc_return_answers_ended_host``, passing in both variants,
+       each seen to fail in both before the fix
+   * - U22
+     - A core reset cut the MDC phase in which it landed (high phases of
+       20 to 43 ns against 160 ns), and a write frame cut this way was
+       completed at the PHY with the ones of a released MDIO.
+     - serious
+     - Fixed. A frame in progress runs to its end with its result dropped,
+       and the reset takes effect on the MDIO master between frames (clock
+       and reset plan, Resets).
+     - MDIO master bench (``make mac-mdio``): every MDC phase across a
+       reset in a high phase and a reset in a write frame, passing, seen to
+       fail before the fix; top-level
+       ``test_mdc_phases_across_core_resets``, passing in both variants,
+       seen to fail in both before the fix
