@@ -108,28 +108,32 @@ need. No LUTs were counted for this separately.
 Lock placement
 --------------
 
-``make`` builds ``build/flow/shell.lock`` from a placement of variant A
-with ``--placer static --seed 1 --no-route`` and the hook
-``flow/floorplan.py``. In this run only, the hook holds the logic of the
+The shell is placed by the committed seed of variant A
+(``COMMITTED_SEED_A``), which is placed and routed without the lock and with
+the hook ``flow/floorplan.py``. In this run the hook holds the logic of the
 right link side (``shell.link.right``, ``shell.link.return_tx`` and the
-right clock monitor and reset, 1,681 logic cells) in the rectangle
+right clock monitor and reset, about 1,660 logic cells) in the rectangle
 x 110 to 124, y 44 to 80, beside the right link pins and edge clock.
-Without it the static placer spread part of the right lanes across the
-device, and the right SCLK missed 150 MHz (``runs/pnr_second.rst``).
-``scripts/shell_lock.py write`` then writes one line per shell cell with its
-name, type and site. A carry cell that the packer adds
+Without it the static placer spreads the right side over the device, and
+the right SCLK and the right pad clock miss (``runs/pnr_second.rst``,
+``runs/pnr_sixth.rst``). ``scripts/shell_lock.py write`` then writes one line
+per shell cell of that routed design, with its name, type and site, to
+``build/flow/shell.lock``. A carry cell that the packer adds
 (``$nextpnr_CCU2C_<n>``) has a number that differs between netlists, so it is
 named by the nearest named cell of its chain and its distance from it.
 
-The lock depends on the shell netlist, the LPF and the hook, not on the
-core, so a core change does not move the shell. It is a build product and
-is not committed.
+The lock is taken from a routed design whose every clock is met, so the
+shell paths that it fixes are known to close. It therefore depends on the
+core of variant A as well as on the shell netlist and the LPF, and any
+change of either is placed and closed again in both variants. It is a build
+product and is not committed. ``SHELL_LOCKED=0`` places every run as the
+committed seed of A is placed.
 
 Applying the lock
 -----------------
 
-Every run of ``flow-pnr-A`` and ``flow-pnr-B`` passes the lock to the hook
-(``FLOORPLAN_LOCK_IN``), which binds each shell cell to its site with user
+Every other run of ``flow-pnr-A`` and every run of ``flow-pnr-B`` passes the
+lock to the hook (``FLOORPLAN_LOCK_IN``), which binds each shell cell to its site with user
 strength after packing and before placement: the I/O cells, IOLOGIC and
 gearing, the PLLs, global buffers, edge clock cells and dividers, the block
 RAMs of the MAC FIFOs, the link frame buffer and the SDRAM controller, and
