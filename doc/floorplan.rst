@@ -110,13 +110,15 @@ Lock placement
 
 The shell is placed by the committed seed of variant A
 (``COMMITTED_SEED_A``), which is placed and routed without the lock and with
-the hook ``flow/floorplan.py``. In this run the hook holds the logic of the
-right link side (``shell.link.right``, ``shell.link.return_tx`` and the
-right clock monitor and reset, about 1,660 logic cells) in the rectangle
-x 110 to 124, y 44 to 80, beside the right link pins and edge clock.
-Without it the static placer spreads the right side over the device, and
-the right SCLK and the right pad clock miss (``runs/pnr_second.rst``,
-``runs/pnr_sixth.rst``). ``scripts/shell_lock.py write`` then writes one line
+the hook ``flow/floorplan.py``. In this run the hook holds the logic of each
+link side in a rectangle beside its pins and edge clock: the right side
+(``shell.link.right``, ``shell.link.return_tx`` and the right clock monitor
+and reset, about 1,660 logic cells) in x 110 to 124, y 44 to 80, and the
+left side (``shell.link.left`` and the left clock monitor and reset) in
+x 2 to 16, y 44 to 80. Without them the static placer spreads a side over
+the device, and its SCLK misses 150 MHz on the reset copies of its lanes
+(``runs/pnr_second.rst``, ``runs/pnr_sixth.rst``, ``runs/pnr_seventh.rst``).
+``scripts/shell_lock.py write`` then writes one line
 per shell cell of that routed design, with its name, type and site, to
 ``build/flow/shell.lock``. A carry cell that the packer adds
 (``$nextpnr_CCU2C_<n>``) has a number that differs between netlists, so it is

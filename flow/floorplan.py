@@ -3,12 +3,15 @@ import re
 
 # nextpnr passes no arguments to a hook, so the settings come from the
 # environment: FLOORPLAN_LOCK_IN names the shell lock to bind, and
-# FLOORPLAN_RIGHT_LINK=1 keeps the right link side at the right edge in the
+# FLOORPLAN_LINK_SIDES=1 keeps each link side at its own edge in the
 # placement that the lock is written from
 
-# inclusive tile rectangle (x0, y0, x1, y1) beside the right link pins and edge clock
+# inclusive tile rectangles (x0, y0, x1, y1) beside each side's link pins and edge clock
 RIGHT_LINK_AREA = (110, 44, 124, 80)
 RIGHT_LINK_CELLS = re.compile(r"^shell\.(link\.right\.|link\.return_tx\.|clocks\.link_r_)")
+LEFT_LINK_AREA = (2, 44, 16, 80)
+LEFT_LINK_CELLS = re.compile(r"^shell\.(link\.left\.|clocks\.link_l_)")
+LINK_SIDES = (("left_link", LEFT_LINK_AREA, LEFT_LINK_CELLS), ("right_link", RIGHT_LINK_AREA, RIGHT_LINK_CELLS))
 
 SHELL_INSTANCE = "shell."
 LOGIC_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD")
@@ -85,19 +88,19 @@ def macro_members(ctx, cell):
     return list(members.values())
 
 
-def keep_right_link(ctx):
-    x0, y0, x1, y1 = RIGHT_LINK_AREA
-    ctx.createRectangularRegion("right_link", x0, y0, x1, y1)
-    constrained = 0
-    for name, cell in ctx.cells:
-        if cell.type not in LOGIC_TYPES:
-            continue
-        key = lock_key(cell)
-        if key is None or not RIGHT_LINK_CELLS.search(key.split("@")[0]):
-            continue
-        ctx.constrainCellToRegion(name, "right_link")
-        constrained += 1
-    print(f"floorplan: {constrained} right link cells kept in x {x0} to {x1}, y {y0} to {y1}")
+def keep_link_sides(ctx):
+    for region, (x0, y0, x1, y1), pattern in LINK_SIDES:
+        ctx.createRectangularRegion(region, x0, y0, x1, y1)
+        constrained = 0
+        for name, cell in ctx.cells:
+            if cell.type not in LOGIC_TYPES:
+                continue
+            key = lock_key(cell)
+            if key is None or not pattern.search(key.split("@")[0]):
+                continue
+            ctx.constrainCellToRegion(name, region)
+            constrained += 1
+        print(f"floorplan: {constrained} {region.replace('_', ' ')} cells kept in x {x0} to {x1}, y {y0} to {y1}")
 
 
 def read_lock(path):
@@ -232,8 +235,8 @@ def move_data_to_bypass(ctx):
 
 
 def main(ctx):
-    if os.environ.get("FLOORPLAN_RIGHT_LINK") == "1":
-        keep_right_link(ctx)
+    if os.environ.get("FLOORPLAN_LINK_SIDES") == "1":
+        keep_link_sides(ctx)
     if os.environ.get("FLOORPLAN_LOCK_IN"):
         apply_lock(ctx, os.environ["FLOORPLAN_LOCK_IN"])
 

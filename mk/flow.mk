@@ -70,8 +70,7 @@ COMMITTED_SEED_A ?= 1
 COMMITTED_SEED_B ?= 1
 
 # The shell is placed once, by the committed seed of variant A, which is
-# placed without the lock and with the right link side held at the right
-# edge. Every other run of both variants binds each shell cell to its site
+# placed without the lock and with each link side held at its own edge. Every other run of both variants binds each shell cell to its site
 # from that routed design before it places the core, so the released
 # bitstreams of both variants hold the same shell. SHELL_LOCKED=0 places
 # every run as the committed seed of A is placed.
@@ -84,7 +83,7 @@ $(SHELL_LOCK): $(FLOW)/A/seed$(COMMITTED_SEED_A)/report.json scripts/shell_lock.
 	$(PYTHON) scripts/shell_lock.py write $(FLOW)/A/seed$(COMMITTED_SEED_A)/routed.json $@
 
 FREE_DEPS := $(FLOORPLAN_SCRIPT)
-FREE_ENV := env FLOORPLAN_RIGHT_LINK=1
+FREE_ENV := env FLOORPLAN_LINK_SIDES=1
 FREE_PLACE := --pre-place $(FLOORPLAN_SCRIPT)
 LOCKED_DEPS := $(SHELL_LOCK) $(FLOORPLAN_SCRIPT) $(LEFTOVER_SCRIPT)
 LOCKED_ENV := env FLOORPLAN_LOCK_IN=$(SHELL_LOCK)

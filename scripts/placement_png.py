@@ -56,7 +56,7 @@ def floorplan_rectangles():
     spec = importlib.util.spec_from_file_location("floorplan", path)
     floorplan = importlib.util.module_from_spec(spec)
     spec.loader.exec_module(floorplan)
-    return [(floorplan.RIGHT_LINK_AREA, OUTLINE)]
+    return [(area, OUTLINE) for _, area, _ in floorplan.LINK_SIDES]
 
 
 def draw_outline(pixels, rectangle, rgb, scale):
