@@ -109,8 +109,8 @@ Lock placement
 --------------
 
 The shell is placed by the committed seed of variant A
-(``COMMITTED_SEED_A``), which is placed and routed without the lock and with
-the hook ``flow/floorplan.py``. In this run the hook holds the logic of each
+(``COMMITTED_SEED_A``). Every seed of variant A is placed and routed without
+the lock and with the hook ``flow/floorplan.py``, which holds the logic of each
 link side in a rectangle beside its pins and edge clock: the right side
 (``shell.link.right``, ``shell.link.return_tx`` and the right clock monitor
 and reset, about 1,660 logic cells) in x 110 to 124, y 44 to 80, and the
@@ -128,14 +128,14 @@ The lock is taken from a routed design whose every clock is met, so the
 shell paths that it fixes are known to close. It therefore depends on the
 core of variant A as well as on the shell netlist and the LPF, and any
 change of either is placed and closed again in both variants. It is a build
-product and is not committed. ``SHELL_LOCKED=0`` places every run as the
-committed seed of A is placed.
+product and is not committed. ``SHELL_LOCKED=0`` places variant B as
+variant A is placed.
 
 Applying the lock
 -----------------
 
-Every other run of ``flow-pnr-A`` and every run of ``flow-pnr-B`` passes the
-lock to the hook (``FLOORPLAN_LOCK_IN``), which binds each shell cell to its site with user
+Every run of ``flow-pnr-B`` passes the lock to the hook
+(``FLOORPLAN_LOCK_IN``), which binds each shell cell to its site with user
 strength after packing and before placement: the I/O cells, IOLOGIC and
 gearing, the PLLs, global buffers, edge clock cells and dividers, the block
 RAMs of the MAC FIFOs, the link frame buffer and the SDRAM controller, and

@@ -69,11 +69,11 @@ PNR_LIMIT ?= 3h
 COMMITTED_SEED_A ?= 1
 COMMITTED_SEED_B ?= 1
 
-# The shell is placed once, by the committed seed of variant A, which is
-# placed without the lock and with each link side held at its own edge. Every other run of both variants binds each shell cell to its site
-# from that routed design before it places the core, so the released
-# bitstreams of both variants hold the same shell. SHELL_LOCKED=0 places
-# every run as the committed seed of A is placed.
+# Variant A is placed without the lock, with each link side held at its own
+# edge, and its committed seed places the shell. Every run of variant B binds
+# each shell cell to its site from that routed design before it places the
+# core, so the released bitstreams of both variants hold the same shell.
+# SHELL_LOCKED=0 places variant B as variant A is placed.
 SHELL_LOCKED ?= 1
 FLOORPLAN_SCRIPT := flow/floorplan.py
 LEFTOVER_SCRIPT := flow/place_leftovers.py
@@ -88,7 +88,7 @@ FREE_PLACE := --pre-place $(FLOORPLAN_SCRIPT)
 LOCKED_DEPS := $(SHELL_LOCK) $(FLOORPLAN_SCRIPT) $(LEFTOVER_SCRIPT)
 LOCKED_ENV := env FLOORPLAN_LOCK_IN=$(SHELL_LOCK)
 LOCKED_PLACE := --pre-place $(FLOORPLAN_SCRIPT) --pre-route $(LEFTOVER_SCRIPT)
-pnr_mode = $(if $(filter 1,$(SHELL_LOCKED)),$(if $(filter A$(COMMITTED_SEED_A),$(1)$(2)),FREE,LOCKED),FREE)
+pnr_mode = $(if $(and $(filter 1,$(SHELL_LOCKED)),$(filter B,$(1))),LOCKED,FREE)
 
 define pnr_seed
 PNR_DEPS_$(1)$(2) := $$($(call pnr_mode,$(1),$(2))_DEPS)
