@@ -43,9 +43,14 @@ module pdu_builder_alloc (
 
   // a release is registered on the way in, so that the bitmap logic has no net from
   // tx_scheduler. a block is never given back within two cycles of its take, so the release
-  // still finds the block marked used and its response mark written
+  // still finds the block marked used and its response mark written.
+  // the block number is also registered as two one-hot halves of one LUT each, so that
+  // every bitmap bit decides its own release and only the counters wait for the or
   logic       returned_valid;
   logic [4:0] returned_block;
+  logic [3:0] returned_low;
+  logic [7:0] returned_high;
+  logic [31:0] returning;
 
   // lowest free block, isolated with the carry chain and then encoded
   assign lowest = free & ~(free - 32'd1);
@@ -63,11 +68,16 @@ module pdu_builder_alloc (
   assign mark = recorded && recorded_response;
 
   // only a block in a PDU can be released
-  assign release_good = returned_valid && used[returned_block];
-  assign release_response = release_good && response_held[returned_block];
+  always_comb
+    for (int i = 0; i < 32; i++)
+      returning[i] = returned_low[i % 4] && returned_high[i / 4] && used[i];
+
+  assign release_good = |returning;
+  assign release_response = |(returning & response_held);
 
   always_ff @(posedge clk) begin
     returned_block <= release_block;
+    returned_high <= 8'(1) << release_block[4:2];
     recorded_block <= taken_block;
     recorded_response <= taken_response;
   end
@@ -82,10 +92,12 @@ module pdu_builder_alloc (
       response_freed <= 1'b0;
       release_error <= 1'b0;
       returned_valid <= 1'b0;
+      returned_low <= '0;
       recorded <= 1'b0;
       empty <= 1'b0;
     end else begin
       returned_valid <= release_valid;
+      returned_low <= release_valid ? 4'(1) << release_block[1:0] : '0;
       recorded <= taken;
       release_error <= returned_valid && !release_good;
       response_freed <= release_response;
@@ -93,13 +105,9 @@ module pdu_builder_alloc (
       fill_valid <= refill;
       held <= held + 2'(refill) - 2'(recorded);
 
-      free <= (refill ? free & (free - 32'd1) : free) | (release_good ? 32'(1) << returned_block : '0);
-      used <= (used | (recorded ? 32'(1) << recorded_block : '0)) & ~(release_good ? 32'(1) << returned_block : '0);
-
-      if (mark)
-        response_held[recorded_block] <= 1'b1;
-      if (release_response)
-        response_held[returned_block] <= 1'b0;
+      free <= (refill ? free & (free - 32'd1) : free) | returning;
+      used <= (used | (recorded ? 32'(1) << recorded_block : '0)) & ~returning;
+      response_held <= (response_held | (mark ? 32'(1) << recorded_block : '0)) & ~(returning & response_held);
 
       // nothing in the bitmap, in flight or in the engine's slots
       empty <= free == '0 && !release_good && (held == 2'd0 || (held == 2'd1 && recorded));
