@@ -131,7 +131,7 @@ module rx_parser
   assign from_w4 = |word_count[7:2];
 
   // header fields, taken as the words pass
-  logic mac_to_us, mac_broadcast, type_ip, type_arp, ip_ok, arp_ok, ip_configured;
+  logic mac_to_us, mac_broadcast, type_ip, type_arp, ip_ok, arp_ok;
   logic [47:0] remote_mac;
   logic [31:0] remote_ip, arp_ip;
   logic [3:0] ihl;
@@ -160,7 +160,7 @@ module rx_parser
 
   // checksums: the ip one over the ip header, the tcp one over the addresses,
   // the segment and a seed for protocol and tcp length
-  logic ip_sum_valid, tcp_sum_valid, ip_sum_ok, tcp_sum_ok, tcp_sum_wait;
+  logic ip_sum_valid, tcp_sum_valid, ip_sum_ok, tcp_sum_ok, ip_sum_next, tcp_sum_next, tcp_sum_wait;
   logic [15:0] ip_sum, tcp_sum;
   logic [7:0] ip_keep, tcp_keep;
   logic [15:0] seed_low;
@@ -209,18 +209,35 @@ module rx_parser
     .out_checksum()
   );
 
-  // frame verdict of the receive side
-  logic frame_good, is_arp, is_tcp, keep_buffer, finish_drop, finish_take;
+  // frame verdict of the receive side. it is registered from the next values of the
+  // checksum flags and from header fields that the last word wrote a cycle or more before
+  // RX_FINISH, so it holds in RX_FINISH what the fields give in that cycle. an arp frame is
+  // never a tcp one.
+  logic frame_good, arp_header, tcp_header;
+  logic frame_take, arp_frame, frame_options, frame_payload;
+  logic keep_buffer, finish_drop, finish_take;
   logic decide_idle;
 
   always_comb begin
+    ip_sum_next = ip_sum_valid ? ip_sum == 16'hFFFF : ip_sum_ok && !(accept && w0);
+    tcp_sum_next = tcp_sum_valid ? tcp_sum == 16'hFFFF : tcp_sum_ok && !(accept && w0);
     frame_good = !mac_error && !frame_long && !frame_short;
-    is_arp = frame_good && type_arp && arp_ok && (mac_to_us || mac_broadcast) && ip_configured;
-    is_tcp = frame_good && type_ip && ip_ok && mac_to_us && ip_configured && frame_fits &&
-             data_offset >= 4'd5 && !payload_length[16] && ip_sum_ok && tcp_sum_ok;
-    keep_buffer = is_tcp && (payload_length != 17'd0 || (flags[1] && data_offset > 4'd5));
-    finish_drop = rx_state == RX_FINISH && !is_arp && !is_tcp;
-    finish_take = rx_state == RX_FINISH && (is_arp || is_tcp) && decide_idle && !remove_valid;
+    arp_header = frame_good && type_arp && arp_ok && (mac_to_us || mac_broadcast);
+    tcp_header = frame_good && type_ip && ip_ok && mac_to_us && frame_fits && data_offset >= 4'd5 &&
+                 !payload_length[16];
+  end
+
+  always_ff @(posedge clk) begin
+    frame_take <= port_ip != 32'd0 && (arp_header || tcp_header && ip_sum_next && tcp_sum_next);
+    arp_frame <= arp_header;
+    frame_options <= flags[1] && data_offset > 4'd5;
+    frame_payload <= payload_length != 17'd0 || (flags[1] && data_offset > 4'd5);
+  end
+
+  always_comb begin
+    keep_buffer = !arp_frame && frame_payload;
+    finish_drop = rx_state == RX_FINISH && !frame_take;
+    finish_take = rx_state == RX_FINISH && frame_take && decide_idle && !remove_valid;
   end
 
   always_ff @(posedge clk) begin
@@ -243,10 +260,6 @@ module rx_parser
           word_count <= word_count + 8'd1;
         if (word_count == LAST_WORD)
           too_long <= 1'b1;
-        if (w0) begin
-          ip_sum_ok <= 1'b0;
-          tcp_sum_ok <= 1'b0;
-        end
         if (in_word.eof) begin
           word_count <= '0;
           too_long <= 1'b0;
@@ -254,10 +267,8 @@ module rx_parser
         end
       end
 
-      if (ip_sum_valid)
-        ip_sum_ok <= ip_sum == 16'hFFFF;
-      if (tcp_sum_valid)
-        tcp_sum_ok <= tcp_sum == 16'hFFFF;
+      ip_sum_ok <= ip_sum_next;
+      tcp_sum_ok <= tcp_sum_next;
 
       case (rx_state)
         RX_SETTLE:
@@ -282,7 +293,6 @@ module rx_parser
 
   // field capture needs no reset: every flag is set on its own word
   always_ff @(posedge clk) begin
-    ip_configured <= port_ip != 32'd0;
     if (accept) begin
       previous_high <= in_word.data[63:32];
       if (w0)
@@ -603,6 +613,14 @@ module rx_parser
         end
 
         D_IDLE: begin
+          // options from byte 34 + 4 ihl up to the payload. the walk is read only in D_WALK,
+          // so it is loaded in every idle cycle, which keeps the frame verdict off its enables
+          walk_word <= 8'((7'd34 + 7'({ihl, 2'b00})) >> 3);
+          walk_lane <= ihl[0] ? 3'd6 : 3'd2;
+          walk_left <= 6'({data_offset - 4'd5, 2'b00});
+          walk_wait <= 2'd2;
+          walk_drain <= 1'b0;
+          option_state <= OPTION_KIND;
           probe_issued <= '0;
           probe_compared <= '0;
           probe_found <= 1'b0;
@@ -636,17 +654,10 @@ module rx_parser
             wscale_present <= 1'b0;
             mss_value <= '0;
             wscale_value <= '0;
-            if (is_arp) begin
+            if (arp_frame) begin
               arp_valid <= 1'b1;
               decide_state <= D_ARP;
-            end else if (flags[1] && data_offset > 4'd5) begin
-              // options from byte 34 + 4 ihl up to the payload
-              walk_word <= 8'((7'd34 + 7'({ihl, 2'b00})) >> 3);
-              walk_lane <= ihl[0] ? 3'd6 : 3'd2;
-              walk_left <= 6'({data_offset - 4'd5, 2'b00});
-              walk_wait <= 2'd2;
-              walk_drain <= 1'b0;
-              option_state <= OPTION_KIND;
+            end else if (frame_options) begin
               decide_state <= D_WALK;
             end else begin
               decide_state <= D_LOOKUP;

@@ -40,7 +40,7 @@ PLANTS = {
     "realign": ("rx_parser", "open_lookup_and_deliver",
                 r"emit_word.data = deliver_shift ? {read_data[47:0], deliver_previous[63:48]} :",
                 "emit_word.data = !deliver_shift ? {read_data[47:0], deliver_previous[63:48]} :"),
-    "tcp_sum": ("rx_parser", "bad_checksum_dropped", r"tcp_sum_ok <= tcp_sum == 16'hFFFF;", "tcp_sum_ok <= 1'b1;"),
+    "tcp_sum": ("rx_parser", "bad_checksum_dropped", r"tcp_sum_valid ? tcp_sum == 16'hFFFF :", "tcp_sum_valid ? 1'b1 :"),
     "mac_error": ("rx_parser", "bad_checksum_dropped", r"frame_good = !mac_error && !frame_long &&",
                   "frame_good = !frame_long &&"),
     "reset_seq": ("rx_parser", "no_connection_reset", r"reset_seq <= flags[4] ? ack : 32'd0;",
