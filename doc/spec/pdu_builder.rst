@@ -146,7 +146,10 @@ A block given back on ``txb_free_valid`` is registered at the allocator's
 input and set in the bitmap in the next cycle, one a cycle and in the same
 cycle as an allocation if need be. Every net from the scheduler into the
 allocator then ends at a flip-flop, so a scheduler placed far away adds no
-routing to the allocator's own paths. The late release is safe for three
+routing to the allocator's own paths. The block number is registered as two
+one-hot groups (4 and 8 bits, one LUT each), so every bit of the bitmap
+decides its own release from its used bit and two group bits, and only the
+free count and the error and response flags wait for the OR of all 32. The late release is safe for three
 reasons:
 
 * A block is never given back within two cycles of its take, because it is
@@ -360,12 +363,12 @@ Resources
      - 0
      - 0
    * - block allocator
-     - 366
-     - 126
+     - 290
+     - 133
      - 0
      - 0
    * - input slots, payload stage, PDU engine, spare slots and write port
-     - 1,227
+     - 1,280
      - 1,162
      - 0
      - 0
@@ -375,13 +378,13 @@ Resources
      - 4
      - 4
    * - one port
-     - 2,009
-     - 1,320
+     - 1,986
+     - 1,327
      - 4
      - 4
    * - four ports
-     - 8,036
-     - 5,280
+     - 7,944
+     - 5,308
      - 16
      - 16
    * - budget, four ports
@@ -395,9 +398,9 @@ port figures come from a synthesis of ``pdu_builder``, and the CRC and
 allocator rows from separate syntheses of ``crc32c_64`` and
 ``pdu_builder_alloc``. The TXB row is an estimate of the chain table's read
 multiplexer and write decode, and the engine row is what remains. The unit also uses 47 CCU2C
-carry cells, so one port comes to 2,111 LUT equivalents (a CCU2C and a
+carry cells, so one port comes to 2,088 LUT equivalents (a CCU2C and a
 distributed RAM cell counted as two). Placed and routed alone at 120 MHz it
-reaches 127.75 MHz on the worse of two seeds, limited inside the engine by
+reaches 132.73 MHz on the worse of two seeds, limited inside the engine by
 the digest engine's input. The input slots cost 276 flip-flops and no LUT4. The
 general ``crc32c_64`` with all eight byte counts would take about 1,270 LUT4,
 which is why the last word is fed a byte at a time.

@@ -40,7 +40,12 @@ After the last word the receive stage waits for the TCP sum (5 cycles),
 takes its verdict and hands the frame to the decision stage when that stage
 is free. Only then is the next frame accepted (``in_ready`` low), and the
 MAC's receive FIFO absorbs the wait. A frame that fails a check is dropped
-and counted at once (``drop_pulse``) and its words are released.
+and counted at once (``drop_pulse``) and its words are released. The
+verdict is a register, loaded in every cycle from the header fields and from
+the value that the checksum flags take at the next edge. The last word
+writes the fields at least one cycle before the verdict is read, so the
+register holds the same verdict as the fields and flags of that cycle, and
+the hand-over decision starts at a flip-flop.
 
 Frame checks
 ------------
@@ -209,9 +214,9 @@ read-first bypass behind the EBR.
 
 The logic figures and the out-of-context Fmax are in the run record
 Out-of-context runs of rx_parser, and those of the parser with its output
-skid (1,841 LUT equivalents, 41 above the budget, and 134.28 MHz on the worse
-of two seeds) in the run
-record Out-of-context runs of the registered builder, router and parser hand-offs.
+skid and registered verdict (1,835 LUT equivalents, 35 above the budget, and
+134.16 MHz on the worse of two seeds) in the run record Register cuts on the
+core clock paths.
 
 Rates
 -----
