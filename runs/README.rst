@@ -89,3 +89,6 @@ and routed designs stay in ``build/`` and are never committed.
      - ``link_up`` from flip-flops and the PDU allocator kept with its engine
    * - ``link_bursts_queues.rst``
      - Abort done and Close queues in EBR, with their cost and the burst tests
+   * - ``ooc_core_paths.rst``
+     - registered frame verdict of the parser and one-hot release of the PDU allocator, on the paths that
+       limited ``clk_core``
