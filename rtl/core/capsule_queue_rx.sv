@@ -279,13 +279,6 @@ module capsule_queue_rx
     skip_held <= plen - 14'd8;
   end
 
-  // icreq parameters that the image does not support
-  logic ic_bad;
-  logic [31:0] ic_fei;
-
-  assign ic_bad = remaining == 14'd120 && (piece[15:0] != 16'd0 || piece[23:16] != 8'd0);
-  assign ic_fei = piece[15:0] != 16'd0 ? 32'd8 : 32'd10;
-
   // crc step, the running value is reset whenever a digest starts. a piece
   // is folded in, or the value reset, in the cycle after the piece is taken,
   // to keep the funnel and the xor matrix in separate cycles. crc_now is the
@@ -308,6 +301,14 @@ module capsule_queue_rx
   );
 
   assign crc_now = crc_restart ? CRC_INIT : crc_fold ? crc_next : crc;
+
+  // icreq parameters that the image does not support, tested on the
+  // registered copy of the icreq's first piece (crc_piece)
+  logic ic_bad;
+  logic [31:0] ic_fei;
+
+  assign ic_bad = crc_piece[15:0] != 16'd0 || crc_piece[23:16] != 8'd0;
+  assign ic_fei = crc_piece[15:0] != 16'd0 ? 32'd8 : 32'd10;
 
   // digests are compared in the cycle after they are taken and the result
   // is used in the cycle after that (check_ripe), which keeps the compare out
@@ -346,8 +347,6 @@ module capsule_queue_rx
 
   // take one piece
   logic running;
-  logic may_event;
-  logic stall;
   logic emit;
   logic [3:0] take;
   logic [4:0] position_sum;
@@ -390,18 +389,35 @@ module capsule_queue_rx
   logic end_at_8, end_at_16;
   logic [4:0] available_word, available_next;
 
+  // the take decision is made a cycle ahead (plan) from the outcomes of this
+  // cycle's emit and accept. a piece that ends a section and every icreq
+  // piece are followed by a cycle without a take, so the plan never follows
+  // a section change. only the pool stall is left to the cycle itself,
+  // because free_valid can rise at any time.
+  logic plan, plan_free;
+  logic plan_next, plan_free_next;
+  logic turn, check_clear;
+  logic decode_step, decoded_next;
+  logic ic_check;
+  logic [3:0] need_after;
+  logic bytewise_after, tail_after;
+  logic [4:0] left_word;
+  logic plan_hold, plan_accept, plan_take, plan_take_accept;
+
   assign running = phase == PHASE_RUN;
   assign current = stage_word[stage_read];
-  assign may_event = section_event;
-  assign stall = check_pending || (event_valid && may_event) || (writes_pool && chunk_full && !free_valid);
+
   // need is at most 8, so the compare needs only the low three bits of
   // available, and it is written out so that it stays off a carry chain
-  assign enough = available[4] || available[3] ||
-                  (!need[3] && ((available[2] && !need[2]) ||
-                                (available[2] == need[2] && ((available[1] && !need[1]) ||
-                                                             (available[1] == need[1] && (available[0] || !need[0]))))));
-  assign emit = running && mode != MODE_DEAD && !position[3] && enough && !stall &&
-                (!section_common || decoded);
+  function automatic logic covers(input logic [4:0] count, input logic [3:0] size);
+    return count[4] || count[3] ||
+           (!size[3] && ((count[2] && !size[2]) ||
+                         (count[2] == size[2] && ((count[1] && !size[1]) ||
+                                                  (count[1] == size[1] && (count[0] || !size[0]))))));
+  endfunction
+
+  assign enough = covers(available, need);
+  assign emit = plan && !(plan_free && !free_valid);
   assign take = emit ? take_size : 4'd0;
   assign position_taken = 5'(position) + 5'(take_size);
   assign left_taken = available - 5'(take_size);
@@ -426,8 +442,50 @@ module capsule_queue_rx
                   (mode == MODE_DEAD || (emit ? take_empties : available == 5'd0) ||
                    (shift ? end_at_16 : end_at_8));
   assign available_word = available + 5'(in_bytes);
+  assign left_word = available_word - 5'(take_size);
   assign available_next = !(accept && mode != MODE_DEAD) ? left :
-                          emit ? available_word - 5'(take_size) : available_word;
+                          emit ? left_word : available_word;
+
+  // plan for each outcome of emit and accept. a piece that does not end its
+  // section is 8 bytes, or one byte of a data tail, so need after it is
+  // simple.
+  assign turn = last_piece || section == SECTION_IC;
+  assign decode_step = section_common && !emit && mode != MODE_DEAD && !position[3] && (available[4] || available[3]);
+  assign decoded_next = decode_step && decode_age >= 2'd2;
+  assign need_after = bytewise ? {1'b0, remaining[2:0] - 3'd1} : remaining[13:4] != '0 ? 4'd8 : {1'b0, remaining[2:0]};
+  assign plan_hold = enough && (!section_common || decoded_next);
+  assign plan_accept = available != 5'd0 && covers(available_word, need) && (!section_common || decoded_next);
+  assign plan_take = !turn && covers(left_taken, need_after);
+  assign plan_take_accept = !turn && !take_empties && covers(left_word, need_after);
+  assign check_clear = !check_pending || (check_go && !(check_header && check_bad) && !(check_last && section_event));
+  assign plan_next = running && mode != MODE_DEAD && check_clear && !ic_check &&
+                     !(section_event && event_valid && !event_ready) &&
+                     (emit ? (accept ? plan_take_accept : plan_take) : (accept ? plan_accept : plan_hold));
+
+  // pool stall of the planned piece
+  assign bytewise_after = section_data && data_digest && !drop && remaining[13:4] == '0;
+  assign tail_after = tail_written || bytewise;
+  assign plan_free_next = writes_pool && (emit ? !chunk_full && word == 3'd7 && !(bytewise_after && tail_after) : chunk_full);
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      plan <= 1'b0;
+      plan_free <= 1'b0;
+      ic_check <= 1'b0;
+    end else begin
+      plan <= plan_next;
+      plan_free <= plan_free_next;
+      ic_check <= emit && section == SECTION_IC && remaining == 14'd120;
+    end
+
+`ifndef SYNTHESIS
+  // every test of a take decided in its own cycle
+  always @(posedge clk)
+    if (!rst && emit && !(running && mode != MODE_DEAD && !position[3] && enough && !check_pending &&
+                          !(event_valid && section_event) && (!section_common || decoded) &&
+                          !(writes_pool && chunk_full && !free_valid)))
+      $error("capsule_queue_rx: piece taken that its own cycle would not take");
+`endif
 
   assign in_bytes = current.bytes;
 
@@ -857,9 +915,9 @@ module capsule_queue_rx
           position <= (accept && (emit ? take_empties : available == 5'd0)) ? 4'd8 : {1'b0, position_sum[2:0]};
           available <= available_next;
 
-          if (section == SECTION_COMMON && !emit && mode != MODE_DEAD && !position[3] && available >= 5'd8) begin
+          if (decode_step) begin
             decode_age <= decode_age == 2'd3 ? 2'd3 : decode_age + 2'd1;
-            decoded <= decode_age >= 2'd2;
+            decoded <= decoded_next;
           end else begin
             decode_age <= '0;
             decoded <= 1'b0;
@@ -881,6 +939,19 @@ module capsule_queue_rx
               raise_capsule = 1'b1;
               raise_kind = drop || check_bad ? EVENT_REJECT : EVENT_CAPSULE;
               raise_status = drop ? STATUS_SGL_LENGTH : STATUS_TRANSIENT;
+            end
+          end
+
+          // the icreq's first piece is taken alone, so nothing is taken
+          // while it is tested
+          if (ic_check) begin
+            header_digest <= crc_piece[24];
+            data_digest <= crc_piece[25];
+            if (ic_bad) begin
+              mode <= MODE_DEAD;
+              raise = 1'b1;
+              raise_status = FES_PARAMETER;
+              raise_field = ic_fei;
             end
           end
 
@@ -951,16 +1022,7 @@ module capsule_queue_rx
               end
 
               SECTION_IC: begin
-                if (remaining == 14'd120) begin
-                  header_digest <= piece[24];
-                  data_digest <= piece[25];
-                end
-                if (ic_bad) begin
-                  mode <= MODE_DEAD;
-                  raise = 1'b1;
-                  raise_status = FES_PARAMETER;
-                  raise_field = ic_fei;
-                end else if (last_piece) begin
+                if (last_piece) begin
                   section <= SECTION_COMMON;
                   section_flags <= flags_of(SECTION_COMMON);
                   mode <= MODE_RUN;
