@@ -293,6 +293,15 @@ def log_rate(log, start_ns, end_ns):
     return (level(log, end_ns) - level(log, start_ns)) / ((end_ns - start_ns) * 1e-9) / 1e6
 
 
+def span_rate(log, start_ns, end_ns):
+    # from the first to the last entry inside the window, so that no part of a segment is counted
+    inside = [entry for entry in log if start_ns <= entry[0] <= end_ns]
+    if len(inside) < 2 or inside[-1][0] == inside[0][0]:
+        return 0.0
+    (first_ns, first_total), (last_ns, last_total) = inside[0], inside[-1]
+    return (last_total - first_total) / ((last_ns - first_ns) * 1e-9) / 1e6
+
+
 class Meter:
     """Goodput and wire rate of each port over a window, from what its hosts received."""
 
@@ -308,4 +317,12 @@ class Meter:
         await self.top.bench.wait(settle_us)
         return {port: (log_rate(self.top.hosts[port].read_log, self.start_ns, end_ns),
                        log_rate(self.top.hosts[port].wire_log, self.start_ns, end_ns))
+                for port in self.ports}
+
+    async def spans(self, window_us):
+        # TCP stream and wire rates between the ends of the first and last segments and frames of the window
+        await self.top.bench.wait(window_us)
+        end_ns = cocotb.utils.get_sim_time("ns")
+        return {port: (span_rate(self.top.hosts[port].stream_log, self.start_ns, end_ns),
+                       span_rate(self.top.hosts[port].wire_log, self.start_ns, end_ns))
                 for port in self.ports}

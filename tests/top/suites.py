@@ -35,8 +35,9 @@ FULL = ["test_ready_latency_full", "test_port_isolation_large_reads_full", "test
         "test_stalled_port_rates_full", "test_one_segment_after_timeout", "test_idle_after_timeouts_stays_open",
         "test_old_pdus_not_sent_on_reuse"]
 
-# four ports at once at 1 KiB, 4 KiB and 128 KiB reads; TOP_RATE_WINDOW_US sets the measured window
-RATES = ["test_rate_128k", "test_rate_4k", "test_rate_1k"]
+# four ports at once at 1 KiB, 4 KiB and 128 KiB reads (TOP_RATE_WINDOW_US sets their window), and two ports
+# at 4 KiB with four connections each
+RATES = ["test_rate_128k", "test_rate_4k", "test_rate_1k", "test_rate_4k_two_ports"]
 
 ICARUS = ["test_no_unknown_after_reset"]
 
