@@ -581,3 +581,22 @@ record yet.
        ``test_idle_after_timeouts_stays_open``, passing in both variants,
        both seen to fail before the fix (the unit case also with the stop
        taken out, plant ``idle_timer``)
+   * - U23
+     - The README gave 105.8 MB/s (B) and 110.8 MB/s (A) as the least
+       4 KiB goodput of two ports with four connections each, eight reads
+       outstanding, both digests and 2 us of array latency, in a 150 us
+       window after 80 us of load. Measured as the stream between segment
+       ends times the read's share, 16 runs with different start times gave
+       104.8 and 109.1 MB/s. The window holds the start of the load, in which
+       B's one-capsule receive window costs a pure ACK for each capsule, and
+       each waits behind one or two data frames.
+     - minor
+     - Figures restated: 104.8 to 108.5 MB/s in B and 109.1 to 113.1 MB/s
+       in A (run record "4 KiB goodput of two loaded ports"). No commit
+       since ``b417760`` lowered them.
+       Deciding new data only while the scheduler's executor is idle
+       shortened the window updates but lowered B's figure, and was not
+       kept.
+     - ``test_rate_4k_two_ports`` (rates suite) at the restated bounds,
+       passing in both variants, seen to fail at the former bounds on one
+       run of B and five of A

@@ -89,3 +89,5 @@ and routed designs stay in ``build/`` and are never committed.
      - ``link_up`` from flip-flops and the PDU allocator kept with its engine
    * - ``link_bursts_queues.rst``
      - Abort done and Close queues in EBR, with their cost and the burst tests
+   * - ``rates_4k.rst``
+     - 4 KiB goodput of two loaded ports at the present and earlier commits

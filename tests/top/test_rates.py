@@ -12,8 +12,8 @@ from storage_array import FRAME_BYTES
 GOODPUT_MB_S = {1024: 110.2, 4096: 113.8, 131072: 114.5}
 WINDOW_US = float(os.environ.get("TOP_RATE_WINDOW_US", "2000"))
 
-# lower bounds of the two-port 4 KiB runs in each variant
-TWO_PORT_GOODPUT_MB_S = {"A": 110.8, "B": 105.8}
+# least goodput of the two-port 4 KiB runs in each variant
+TWO_PORT_GOODPUT_MB_S = {"A": 109.1, "B": 104.8}
 
 
 class PureAcks:

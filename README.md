@@ -258,10 +258,16 @@ Verification
     rates chapter's 110.2 MB/s; variant B at 1 KiB does not fill the wire.
     For 4 KiB reads, two ports with four connections each and eight reads
     outstanding per connection, both digests and 2 us of array latency give
-    110.8 to 111.7 MB/s in variant A and 105.8 to 107.2 MB/s in variant B in
-    150 us windows, below the rates chapter's 113.8 MB/s. In B the TCP
-    stream is 108 to 110 MB/s, so the wire is not full. The long runs have
-    not been run.
+    109.1 to 113.1 MB/s in variant A and 104.8 to 108.5 MB/s in variant B
+    in a 150 us window after 80 us of load (`test_rate_4k_two_ports`, 16
+    runs each, `runs/rates_4k.rst`), below the rates chapter's 113.8 MB/s.
+    The wire is full in both variants. The window still holds the start of
+    the load, in which each connection of B sends its eight read capsules
+    one window update at a time, and each update is a pure ACK that waits
+    behind one or two data frames, so B sends 12 to 20 pure ACKs a port in
+    the window and A 3 to 10. A figure from one window of about four reads
+    a port moves by up to 4 MB/s with the start time of the load. The long
+    runs have not been run.
 
 Function
 
