@@ -212,9 +212,10 @@ Window 0 of the B run at offset 0 holds 16 to 18 pure ACKs a port, against
 4 to 5 in each of the next two windows. Variant A takes two capsules a
 window, and its window holds 3 to 10 pure ACKs.
 
-A round trip is set by the data ahead of the update. A port records, for
-each capsule, the time from its send to the first frame of its connection
-that opens the window again (B, offset 0, ports 0 and 1):
+A round trip is set by the data ahead of the update. An instrumented copy
+of the test, which is not committed, recorded for each capsule the time
+from its send to the first frame of its connection that opens the window
+again (B, offset 0, ports 0 and 1):
 
 .. list-table::
    :header-rows: 1
@@ -234,16 +235,16 @@ that opens the window again (B, offset 0, ports 0 and 1):
 
 The update waits for the frame on the wire, the frame committed in the
 2 KiB transmit FIFO behind it, and often for the segment that the
-scheduler has already decided. Once the start is over, 150 us windows of
-the same run give 111.7 to 113.3 MB/s in B, and 112.2 to 113.3 MB/s in the
-two later windows of an A run.
+scheduler has already decided. The same copy measured eight windows in a
+row, and the seven after the start give 111.7 to 113.3 MB/s in B. In A the
+two windows after the start give 112.2 to 113.3 MB/s.
 
 A window holds about four reads a port, so a figure moves with where the
 pure ACKs and short segments fall. In the B run at offset 0 the stream of
 port 0 summed over fixed bounds of 80 to 230 us is 101.9 MB/s against
 110.1 MB/s between segment ends. The testbench's ``Meter.measure`` counts
-read data and interpolates it at the window's edges, and gives 99.7 and
-104.0 MB/s for the run in which the test reads 107.7 and 108.0 MB/s, so
+read data and interpolates it at the window's edges, and in the
+instrumented copy it gives 99.7 and 104.0 MB/s for the run in which the test reads 107.7 and 108.0 MB/s, so
 the test does not use it.
 
 Change tried and not kept
@@ -254,14 +255,18 @@ executor is idle, so that no decided segment waits ahead of a window
 update. The scheduler unit bench passed (810 cycles per full segment
 against 791), and the start-up latency above fell from 21.3 to 17.6 us.
 The test's figure fell, though: in B the worst port of 12 runs was 104.0 to
-105.9 MB/s against 104.8 to 107.9 MB/s at the same offsets, with as many
+105.9 MB/s against 104.8 to 107.7 MB/s at the same offsets, with as many
 pure ACKs and a lower stream. The change was taken out and no RTL was
 changed.
+
+With the test's bounds restated, the top-level CI suites passed 58 tests
+in A and 56 in B, with the 2 listed misses of B (``make top-test-A``,
+``make top-test-B``).
 
 Not run
 -------
 
 The window was not moved past the start of the load, and the figures are
 those of one window. Other read sizes, port counts and array latencies
-were not run. ``81eda72`` was run on offsets 0 to 7 only and the old
-commits on B only, apart from ``b417760`` in A.
+were not run. The older commits were run on offsets 0 to 7 only, and in
+B only apart from ``b417760``.
