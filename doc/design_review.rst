@@ -9,7 +9,7 @@ review of the plan, and T1 to T10 those of a review of the reworked
 ``conn_state`` (a sequential engine in place of the pipelined update) and
 ``capsule_queue`` (the chunk pool with reservations and the FIN and drained
 reports), made from the requirements and the changed chapters, and of the
-top-level tests that followed. U1 to U22 are defects found by running the
+top-level tests that followed. U1 to U23 are defects found by running the
 image at the top level through its pins, the QSPI bus and the storage link.
 Each U case has a top-level test that failed before its fix. Tests in
 ``tests/top/`` are top-level testbench cases.
@@ -611,3 +611,22 @@ record yet.
        fail before the fix; top-level
        ``test_mdc_phases_across_core_resets``, passing in both variants,
        seen to fail in both before the fix
+   * - U23
+     - The README gave 105.8 MB/s (B) and 110.8 MB/s (A) as the least
+       4 KiB goodput of two ports with four connections each, eight reads
+       outstanding, both digests and 2 us of array latency, in a 150 us
+       window after 80 us of load. Measured as the stream between segment
+       ends times the read's share, 16 runs with different start times gave
+       104.8 and 109.1 MB/s. The window holds the start of the load, in which
+       B's one-capsule receive window costs a pure ACK for each capsule, and
+       each waits behind one or two data frames.
+     - minor
+     - Figures restated: 104.8 to 108.5 MB/s in B and 109.1 to 113.1 MB/s
+       in A (run record "4 KiB goodput of two loaded ports"). No commit
+       since ``b417760`` lowered them.
+       Deciding new data only while the scheduler's executor is idle
+       shortened the window updates but lowered B's figure, and was not
+       kept.
+     - ``test_rate_4k_two_ports`` (rates suite) at the restated bounds,
+       passing in both variants, seen to fail at the former bounds on one
+       run of B and five of A

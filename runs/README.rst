@@ -92,3 +92,5 @@ and routed designs stay in ``build/`` and are never committed.
    * - ``ooc_core_paths.rst``
      - registered frame verdict of the parser and one-hot release of the PDU allocator, on the paths that
        limited ``clk_core``
+   * - ``rates_4k.rst``
+     - 4 KiB goodput of two loaded ports at the present and earlier commits
