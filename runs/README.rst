@@ -89,3 +89,5 @@ and routed designs stay in ``build/`` and are never committed.
      - ``link_up`` from flip-flops and the PDU allocator kept with its engine
    * - ``link_bursts_queues.rst``
      - Abort done and Close queues in EBR, with their cost and the burst tests
+   * - ``ooc_capsule_take.rst``
+     - the reassembly engine's take decision planned a cycle ahead, out of context in both variants

@@ -43,6 +43,21 @@ the section's remaining bytes at its end. A word of the segment is taken
 while the bytes left in the window end exactly at the start of ``high``, and
 ``high`` moves to ``low`` when ``low`` has been used up.
 
+Whether a piece is taken is decided a cycle ahead and held in a register
+(``plan``), so the window, section and pool enables of a piece start at a
+flip-flop. The plan is formed for each outcome of the current cycle (piece
+taken or not, word taken or not) from registered values. Every piece that
+ends a section, and every piece of an ICReq, is followed by a cycle in which
+nothing is taken, so the plan never has to follow a change of section. Only
+the pool stall (a capsule that needs a new chunk while none is free) is
+tested in the cycle of the piece itself. The cycle after a section is lost
+only where no digest check or event wait covers it, which is after the
+common header, after the SQE when a header digest follows, after the
+padding, and after the data when a data digest follows. A read capsule
+therefore costs one cycle more without a header digest and two with one.
+The ICReq parameters are tested on a registered copy of its first piece in
+the cycle after that piece is taken.
+
 Bytes that do not fill a piece at the end of a segment (never more than 7)
 are saved in the context so that they end at byte 7 of a word. On the next
 segment of the connection they are loaded into ``high`` at that place, so

@@ -97,11 +97,12 @@ models of `f228ddc` (`runs/netlist_smoke.rst`, `runs/four_state.rst`,
   bench of `make test` passed. `.ci/run` in a clean clone with an empty HOME
   ran the 31 stages of `make test`, all passing, in about 15 min 40 s at
   commit `d065f61`, the tree of these figures apart from documents.
-- Out of context, `conn_state`, `tx_scheduler`, the credit manager and
-  `capsule_queue` (variant A) met 120 MHz on two seeds after their changes
-  (`runs/units_size_timing.rst`), and `rgmii_mac`, `rx_parser`,
-  `pdu_builder`, `frame_router`, `reg_bus` and the rest of `link_rx` did so
-  at their last runs (unit run records).
+- Out of context, `conn_state`, `tx_scheduler` and the credit manager met
+  120 MHz on two seeds after their changes (`runs/units_size_timing.rst`),
+  `capsule_queue` did so in both variants after its take decision was
+  planned a cycle ahead (`runs/ooc_capsule_take.rst`), and `rgmii_mac`,
+  `rx_parser`, `pdu_builder`, `frame_router`, `reg_bus` and the rest of
+  `link_rx` did so at their last runs (unit run records).
 
 ### Open
 
@@ -163,11 +164,10 @@ Timing
    limited by the right side's own reset, whose flops spread over the
    side's receivers, and the pad clock miss is a reset synchronizer whose
    two stages were placed apart. Two changes made after this run were not
-   taken into it, because no place and route could follow in time: a
-   faster take decision in the reassembly engine (not in this tree;
-   `capsule_tb` 123.33 and 126.49 MHz on seeds 1 and 2 in A but 115.73 and
-   118.99 on seeds 3 and 4) and a PHY-loss sweep that is not queued again
-   when the in-band status bounces after the RXC returns (item 11).
+   taken into it, because no place and route could follow in time: the
+   take decision of the reassembly engine planned a cycle ahead
+   (`runs/ooc_capsule_take.rst`) and a PHY-loss sweep that is not queued
+   again when the in-band status bounces after the RXC returns (item 11).
 4. Routing: B seed 2 of `runs/pnr_sixth.rst` did not route within
    110 minutes; the other nine seeds routed in 18 to 48 minutes of router1.
    The runs before the core reset copies routed one seed of eight
@@ -178,12 +178,13 @@ Timing
    (`runs/pnr_shell_lock.rst`). The release runs place without the lock
    (`SHELL_LOCKED=0`), so `flow-shell-check` fails. The floorplan regions of
    the plan are not applied (floorplan).
-6. Out of context, `capsule_queue` (through `capsule_tb`) reached 121.82
-   and 120.06 MHz in A and 121.18 and 118.37 MHz in B against its 120 MHz
-   target before the Abort done and Close queue moved into block RAM, and
-   112.60 and 117.98 MHz in A on the merged tree at `42ec153`, with its
-   worst path in the reassembly engine's take decision (10 LUT levels,
-   `runs/units_size_timing.rst`). `tx_scheduler` keeps 1% of margin on
+6. Out of context, `capsule_queue` (through `capsule_tb`) reached 127.08
+   and 122.16 MHz in A and 126.42 and 124.18 MHz in B on seeds 1 and 2
+   against its 120 MHz target once the reassembly engine's take decision was
+   planned a cycle ahead (`runs/ooc_capsule_take.rst`), so seed 2 of A
+   keeps under 2% of margin. Its worst paths are now the unregistered block
+   RAM outputs of the pool and the list table (4.26 ns clock to output)
+   through three or four LUT levels. `tx_scheduler` keeps 1% of margin on
    seed 1 of A (121.17 MHz). The credit manager's new worst path out of
    context is the work queue's block RAM output, which has no output
    register, into the pop decode (7.4 to 7.7 ns against 8.33 ns).
@@ -213,15 +214,17 @@ Verification
 11. The top-level CI suites at `fc5dfb2` pass 58 tests in variant A and 56
     in B. The listed misses are `test_connect_beside_reads[B]` and
     `test_reuse_while_reset_queued[B]` (known issue 20).
-    `test_abort_done_burst_after_phy_loss[B]` now passes, but its earlier
-    failure had a cause in `conn_state` that is not mended on the final
-    tree: after the RXC returns, the MAC's in-band status falls for about
-    1.1 us after the receive reset, and that second drop queues another
-    PHY-loss sweep of every TCB, during which the port takes no frame (about
-    23 us in B). A fix that queues a sweep only when a segment was taken
-    since the last one passed both CI suites but is not in this tree,
-    because it came after the release run. The full-size
-    suite was last run at `562bbf4`, where it failed
+    `test_abort_done_burst_after_phy_loss[B]` fails again, and is listed,
+    since the reassembly engine's take was planned a cycle ahead
+    (`runs/ooc_capsule_take.rst`), because of a cause in `conn_state` that
+    is not mended: after the RXC returns, the MAC's in-band status falls for
+    about 1.1 us after the receive reset, and that second drop queues another
+    PHY-loss sweep of every TCB, during which the port drops every frame
+    (24 us in B). The test's SYN now lands in that sweep, where before it
+    came 1.5 us after it. A fix that queues a sweep only when a segment was
+    taken since the last one passed both CI suites but is not in this tree,
+    because it came after the release run. The full-size suite was last run
+    at `562bbf4`, where it failed
     `test_reads_digests_on` and `test_reads_digests_off` at full size in
     both variants (the cause, test time-out or image, is not analysed) and
     `test_ready_latency_full[B]` (listed).
@@ -394,5 +397,5 @@ Found by reading the changed units
     its steps; no assertion checks it.
 39. The cycles added to `capsule_queue` for timing (a fetch phase per
     segment, one cycle per PDU end check and per control request, slot and
-    budget changes a cycle late) are covered only by the existing tests, not
-    aimed at by new ones.
+    budget changes a cycle late, a cycle without a take after each section
+    end) are covered only by the existing tests, not aimed at by new ones.
