@@ -97,3 +97,5 @@ and routed designs stay in ``build/`` and are never committed.
    * - ``pnr_seventh.rst``
      - right link side held at its edge, which meets the right SCLK on every seed, and the first locked
        variant B that routes, with the shell of a routed A seed
+   * - ``ooc_capsule_take.rst``
+     - the reassembly engine's take decision planned a cycle ahead, out of context in both variants
