@@ -6,7 +6,7 @@ DEVICE := --85k --package CABGA554 --speed 8
 PRIMITIVES := EHXPLLL IDDRX1F ODDRX1F IDDRX2F ODDRX2F ECLKSYNCB CLKDIVF DELAYF DELAYG DCCA BB
 CONNECTIONS_A := 32
 CONNECTIONS_B := 128
-SEEDS := 1 2 3 4
+SEEDS := 1 2 3 4 5 6
 CACHED := $(PYTHON) scripts/cached.py
 
 .PHONY: flow-check flow-synth-A flow-synth-B flow-pack-A flow-pack-B flow-pnr-A flow-pnr-B
@@ -66,7 +66,7 @@ flow-pack-A flow-pack-B: flow-pack-%: flow-synth-%
 PNR_LIMIT ?= 3h
 
 # the seed whose bitstream is released, met with one other for the release check
-COMMITTED_SEED_A ?= 1
+COMMITTED_SEED_A ?= 4
 COMMITTED_SEED_B ?= 1
 
 # Variant A is placed without the lock, with each link side held at its own

@@ -19,8 +19,8 @@ are built from one SystemVerilog source:
 |---|---|
 | `make test` | the CI suite, six stages at a time (this is what `.ci/run` calls) |
 | `make model` | the Murphi models of the storage-link protocol and of the connection-state pipeline (outside CI, about 7 minutes) |
-| `make full` | full-size runs: place and route of both variants on four seeds, out-of-context unit timing, planted-fault runs of the unit benches, long top-level runs (outside CI) |
-| `make flow-pnr-A`, `make flow-pnr-B` | place and route of one variant on four seeds with the shell site lock, a summary that fails unless every clock is met, hold too, on the committed seed and one other, the clock-crossing check and ecppack of every seed (`SHELL_LOCKED=0` places the shell freely, as the release runs of `runs/pnr_third.rst` to `runs/pnr_sixth.rst` did; `SEEDS="1 2 3 4 5"` gives five seeds) |
+| `make full` | full-size runs: place and route of both variants on six seeds, out-of-context unit timing, planted-fault runs of the unit benches, long top-level runs (outside CI) |
+| `make flow-pnr-A`, `make flow-pnr-B` | place and route of one variant on six seeds (`SEEDS`), a summary that fails unless every clock is met, hold too, on the committed seed (`COMMITTED_SEED_A`, `COMMITTED_SEED_B`) and one other, the clock-crossing check and ecppack of every seed. Variant A is placed with each link side held at its edge, and variant B is bound to the shell of A's committed seed (`SHELL_LOCKED=0` places B as A is placed); `make flow-shell-check` compares the shells of the two committed seeds |
 | `make handoff-check-A`, `make handoff-check-B` | the netlist trace of combinational paths through unit ports and of the longest chains across units |
 | `make top-full`, `make top-rates`, `make top-icarus`, `make netlist-smoke-A`, `make coverage-A` | the full-size top-level suite, the rate runs, the four-state run and the smoke test on the synthesized netlist, line coverage (outside CI) |
 
@@ -128,16 +128,16 @@ Each item is open, with its reason. Figures name their run record.
 
 Size and resources
 
-1. Both variants are above the 48,700-LUT estimate: 53,371 LUT equivalents
-   in variant A and 53,646 in variant B after synthesis at commit `fc5dfb2`
-   (`runs/pnr_sixth.rst`), down from 55,040 and 56,403 at `c32c06b`
+1. Both variants are above the 48,700-LUT estimate: 53,062 LUT equivalents
+   in variant A and 53,478 in variant B after synthesis at commit `6b886b8`
+   (`runs/pnr_eighth.rst`), down from 55,040 and 56,403 at `c32c06b`
    (`runs/units_size_timing.rst`). The units above their budgets are
    `capsule_queue` (about 6,500 LUT equivalents against 3,000, and 39 EBR
    against its own 32), `conn_state` (about 1,530 a port in A and 1,590 in
    B out of context against 1,500, and about 500 more flip-flops a port
    than before, one register for each held operand), `tx_scheduler` (2,958
-   a port in A and 3,053 in B against about 2,000) and `link_rx` (731 LUT4
-   over its 2,500). What is left in the scheduler is mostly one LUT per bit
+   a port in A and 3,053 in B against about 2,000), `link_rx` (731 LUT4
+   over its 2,500) and `rx_parser` (1,835 against 1,800). What is left in the scheduler is mostly one LUT per bit
    for each of two or three sources (job decision, header select, gearbox).
    The shell boundary costs about 100 LUT equivalents
    (`runs/pnr_shell_lock.rst`). Block RAM is 116 EBR in A and 140 in B,
@@ -188,8 +188,15 @@ Timing
    seed 1 of A (121.17 MHz). The credit manager's new worst path out of
    context is the work queue's block RAM output, which has no output
    register, into the pop decode (7.4 to 7.7 ns against 8.33 ns).
-   `rx_parser` keeps 12% of margin, not a third. `sdram_ctrl` met 177 MHz
-   on three of four seeds at its last run (`runs/ooc_shell2.rst`).
+   `rx_parser` met 137.04 and 134.16 MHz and `pdu_builder` 132.73 and
+   139.04 MHz after their register cuts (`runs/ooc_core_paths.rst`).
+   `sdram_ctrl` met 177 MHz on three of four seeds at its last run
+   (`runs/ooc_shell2.rst`). In the whole core of variant A the deepest path
+   from `conn_state`'s instruction state `s` is still 10 nets, through the
+   64-way gate select into the write enables; two register cuts tried there
+   gave no shorter path. Whole-core synthesis makes paths deeper than the
+   out-of-context runs show, because the mapper relaxes every path shorter
+   than the deepest, so only register cuts shorten a path reliably.
 7. A netlist trace of `562bbf4` (`make handoff-check-A`) found chains of
    10 to 12 LUT levels from `sdram_ctrl`'s retention ready and return
    outputs into each port's scheduler, and paths from `rst` to the outputs
@@ -211,23 +218,26 @@ Timing
    and SDRAM PLL lock loss takes three core cycles.
 Verification
 
-11. The top-level CI suites at `fc5dfb2` pass 58 tests in variant A and 56
-    in B. The listed misses are `test_connect_beside_reads[B]` and
-    `test_reuse_while_reset_queued[B]` (known issue 20).
-    `test_abort_done_burst_after_phy_loss[B]` fails again, and is listed,
-    since the reassembly engine's take was planned a cycle ahead
-    (`runs/ooc_capsule_take.rst`), because of a cause in `conn_state` that
-    is not mended: after the RXC returns, the MAC's in-band status falls for
-    about 1.1 us after the receive reset, and that second drop queues another
-    PHY-loss sweep of every TCB, during which the port drops every frame
-    (24 us in B). The test's SYN now lands in that sweep, where before it
-    came 1.5 us after it. A fix that queues a sweep only when a segment was
-    taken since the last one passed both CI suites but is not in this tree,
-    because it came after the release run. The full-size suite was last run
-    at `562bbf4`, where it failed
-    `test_reads_digests_on` and `test_reads_digests_off` at full size in
-    both variants (the cause, test time-out or image, is not analysed) and
-    `test_ready_latency_full[B]` (listed).
+11. The top-level CI suites pass 62 tests in variant A and 60 in B at
+    `b654129` (`.ci/run` in a clean clone). The listed misses are
+    `test_connect_beside_reads[B]` and `test_reuse_while_reset_queued[B]`
+    (known issue 20). The full-size suite was last run at `562bbf4`, where
+    it failed `test_reads_digests_on` and `test_reads_digests_off` at full
+    size in both variants (the cause, test time-out or image, is not
+    analysed) and `test_ready_latency_full[B]` (listed). Testbench
+    weaknesses: the storage array model rejects a return-pair word cut by a
+    `reset_n` during link training ("unknown type 0x00"), so
+    `test_mdc_phases_across_core_resets` runs without the array model and
+    with 500 ns resets only (a reset longer than a frame is run only by the
+    MDIO bench); `test_rx_soft_reset_then_arp` requires answers only from
+    400 ns after the write, while the receive reset ends 280 to 320 ns after
+    it; no test checks the link bit of `IRQ_STATUS` across a receive reset;
+    and the MDC test finds a core reset by the name of `clk_rst`'s
+    `domain_request`. The 150 us window of `test_rate_4k_two_ports` holds
+    about four reads a port, so its figure moves by up to 4 MB/s with the
+    start time, and `Meter.measure`, used by the four-port rate tests,
+    interpolates at the window edges, which is small at their 2,000 us
+    window but large at 150 to 200 us.
 12. Line coverage of the CI suite of variant A at `82fa1c5` is 90% or more
     in 16 units, but `capsule_queue` has 81.5%, `pdu_builder` 88.8% and
     `link_rx` 89.98% (`runs/coverage.rst`). Causes are written for 65 of the
@@ -294,9 +304,12 @@ Function
     missing PHY or a stuck-high MDIO line reads link up, and after a reset
     the BMSR side counts as up until its first read. A SYN already in the
     parser when a port goes down can still get a SYN-ACK before the sweep
-    frees its TCB without a segment. An asynchronous core reset shortens the
-    MDC period in which it lands. `OPEN_CONNECTIONS` counts a TCB until it
-    is free again, that is until its number's Abort done.
+    frees its TCB without a segment. A core reset lets an MDIO frame in
+    progress run to its end, so MDC keeps toggling for up to 26 us while the
+    rest of the image is held in reset, and the MDIO master's `mdc`,
+    `mdio_out`, `mdio_oe` and `busy` take their power-up values from the
+    device's initial values, not from a reset. `OPEN_CONNECTIONS` counts a
+    TCB until it is free again, that is until its number's Abort done.
 22. Remaining teardown weaknesses found by reading: a PDU still being built
     inside `pdu_builder` when a SYN-ACK reuses its number is not seen by the
     SYN-ACK's check and would be queued on the new connection (the life bit
