@@ -263,6 +263,11 @@ With the test's bounds restated, the top-level CI suites passed 58 tests
 in A and 56 in B, with the 2 listed misses of B (``make top-test-A``,
 ``make top-test-B``).
 
+At ``6b886b8``, with the planned reassembly take and the registered parser
+verdict, the test passed at start offset 0 with 112.5 and 111.7 MB/s in A
+and 107.9 and 107.4 MB/s in B (6 and 13 to 18 pure ACKs a port). Other
+offsets were not run at that commit.
+
 Not run
 -------
 

@@ -73,7 +73,7 @@ def main():
     parser.add_argument("routed")
     parser.add_argument("png")
     parser.add_argument("--scale", type=int, default=4)
-    parser.add_argument("--floorplan", action="store_true", help="outline the right link area of flow/floorplan.py")
+    parser.add_argument("--floorplan", action="store_true", help="outline the link side areas of flow/floorplan.py")
     args = parser.parse_args()
     with open(args.routed) as f:
         design = json.load(f)
