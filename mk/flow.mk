@@ -67,7 +67,7 @@ PNR_LIMIT ?= 3h
 
 # the seed whose bitstream is released, met with one other for the release check
 COMMITTED_SEED_A ?= 4
-COMMITTED_SEED_B ?= 1
+COMMITTED_SEED_B ?= 2
 
 # Variant A is placed without the lock, with each link side held at its own
 # edge, and its committed seed places the shell. Every run of variant B binds

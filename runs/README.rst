@@ -99,3 +99,6 @@ and routed designs stay in ``build/`` and are never committed.
        variant B that routes, with the shell of a routed A seed
    * - ``ooc_capsule_take.rst``
      - the reassembly engine's take decision planned a cycle ahead, out of context in both variants
+   * - ``pnr_eighth.rst``
+     - release run: A placed freely, B bound to the shell of A's committed seed; B meets the release check
+       and the shell comparison passes, A meets every clock on its committed seed only

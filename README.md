@@ -48,13 +48,12 @@ Verilator and Icarus.
 ## Status
 
 Figures are from the run records named with them, and each record names its
-commit. The synthesis and place-and-route figures are from commit `fc5dfb2`
-(`runs/pnr_sixth.rst`), and its RTL is that of the final tree. The
-top-level CI and unit bench figures are from the same commit. The full-size
-suite figures are from commit `562bbf4` (`runs/top_fourth.rst`), and the
-netlist, four-state and coverage figures from commit `82fa1c5` with the cell
-models of `f228ddc` (`runs/netlist_smoke.rst`, `runs/four_state.rst`,
-`runs/coverage.rst`); none of those three has been run on the final tree.
+commit. The synthesis, place-and-route, netlist smoke and four-state figures
+are from commit `6b886b8` (`runs/pnr_eighth.rst`), and its RTL is that of
+the final tree. The CI figures are from commit `936f146`, the same RTL.
+The full-size suite figures are from commit `562bbf4`
+(`runs/top_fourth.rst`) and the coverage figures from `82fa1c5`
+(`runs/coverage.rst`); neither has been run on the final tree.
 
 ### Met
 
@@ -72,7 +71,7 @@ models of `f228ddc` (`runs/netlist_smoke.rst`, `runs/four_state.rst`,
   planted bad LPFs are rejected, among them a pin whose tile has no IOLOGIC
   settings in the database. 176 of 259 pins are used.
 - The bitstream packs: ecppack writes every routed seed of
-  `runs/pnr_sixth.rst`.
+  `runs/pnr_eighth.rst`.
 - Every unit exists at full size in RTL and passes its own unit bench, and
   each bench is seen to fail on planted inputs. CI also plants five faults
   drawn by `scripts/faults.py` (constraints, flow settings and three RTL
@@ -81,22 +80,28 @@ models of `f228ddc` (`runs/netlist_smoke.rst`, `runs/four_state.rst`,
   hold the same shell cells under the same names (`flow-netlist-check` in
   CI).
 - Every clock is on a global line, and both variants place and route with
-  the real LPF and no allow-fail option: nine of ten seeds routed in
-  `runs/pnr_sixth.rst`, after the core reset became one copy for each group
-  of units (`runs/pnr_fifth.rst`). On the committed seed of variant A every
-  clock is met (`clk_core` 98.38 MHz against 90), hold shows no violation,
-  and the crossing check finds all 1,351 crossing arcs listed, synchronized
-  and within their bounds.
+  the real LPF and no allow-fail option. In `runs/pnr_eighth.rst` variant
+  B, bound to the shell of A's committed seed, meets every clock with no
+  hold violation on its committed seed 2 and on seed 5 (`clk_core` 93.6
+  and 90.1 MHz against 90), and A meets every clock on its committed seed
+  4 (93.5 MHz). The shells of the two committed seeds are the same, all
+  27,457 shell cells on the same site (`flow-shell-check`), and the
+  crossing check finds all 1,371 crossing arcs of every seed listed,
+  synchronized and within their bounds.
+- `test_smoke` passes on the synthesized netlist of A, and the four-state
+  run (`make top-icarus`) shows no unknown control output after reset, at
+  `6b886b8` (`runs/pnr_eighth.rst`).
 - The read path runs end to end on the real top level in both variants and
-  is checked byte for byte against the Python model. The twenty defect
-  cases U1 to U20 of the review table each have a top-level test that
-  failed before its fix (`runs/top_fifth.rst`). The Abort done and Close
+  is checked byte for byte against the Python model. The defect cases U1
+  to U22 of the review table each have a top-level test that failed before
+  its fix (`runs/top_fifth.rst`, review table), and U23 restates the 4 KiB
+  two-port figures, which its rate test checks (`runs/rates_4k.rst`). The Abort done and Close
   bursts that the contract allows are taken without loss of lock.
-- At `fc5dfb2` the top-level CI suites passed 58 tests in A and 56 in B,
-  with 2 listed misses in B (`tests/top/known_misses.txt`), and every unit
-  bench of `make test` passed. `.ci/run` in a clean clone with an empty HOME
-  ran the 31 stages of `make test`, all passing, in about 15 min 40 s at
-  commit `d065f61`, the tree of these figures apart from documents.
+- `.ci/run` in a clean clone with an empty HOME ran the 31 stages of `make
+  test`, all passing, in 21 min 37 s at commit `936f146` on a loaded
+  machine: the top-level CI suites passed 62 tests in A and 60 in B, with
+  2 listed misses in B (`tests/top/known_misses.txt`), and every unit
+  bench passed.
 - Out of context, `conn_state`, `tx_scheduler` and the credit manager met
   120 MHz on two seeds after their changes (`runs/units_size_timing.rst`),
   `capsule_queue` did so in both variants after its take decision was
@@ -107,18 +112,14 @@ models of `f228ddc` (`runs/netlist_smoke.rst`, `runs/four_state.rst`,
 ### Open
 
 - Timing: the release check needs every clock met on the committed seed and
-  one other. In A only the committed seed met every clock; in B none did.
-  B seeds 1 and 4 missed `clk_core` by 0.2 and 0.3 MHz, and the right
-  SCLK, the right pad clock and, on two B seeds, one crossing bound were
-  missed elsewhere (`runs/pnr_sixth.rst`, known issue 3).
-- LUTs: 53,371 LUT equivalents in A and 53,646 in B against the 48,700
+  one other. Variant B meets it. In variant A only the committed seed meets
+  every clock, and the other five seeds miss `clk_core` (68.4 to 87.8 MHz)
+  (`runs/pnr_eighth.rst`, known issue 3).
+- LUTs: 53,062 LUT equivalents in A and 53,478 in B against the 48,700
   estimate, and 116 and 140 EBR against 114 and 138 (known issue 1).
-- The shell site lock does not route yet, so the release runs place the
-  shell freely, the shell placements of the two variants differ and the
-  shell comparison (`flow-shell-check`) fails.
-- Line coverage, the netlist smoke test and the four-state run have not
-  been run on the final tree; at `82fa1c5` coverage was below 90% in
-  `capsule_queue`, `pdu_builder` and `link_rx`.
+- Line coverage has not been run on the final tree; at `82fa1c5` it was
+  below 90% in `capsule_queue`, `pdu_builder` and `link_rx`. The netlist
+  smoke stage fails its cell-settings check (known issue 13).
 - Long rate runs have not been run; short runs put 4 KiB and 1 KiB goodput
   below the rates chapter's figures.
 
@@ -154,30 +155,34 @@ Size and resources
 
 Timing
 
-3. Timing is met on one seed only: A seed 1 (committed) meets every clock
-   in `runs/pnr_sixth.rst`, but no second seed of A and no seed of B does.
-   B seeds 1 and 4 reach 89.81 and 89.66 MHz on `clk_core`, A seeds 2 and
-   4 and B seed 5 miss the right SCLK (136 to 148 MHz against 150), and B
-   seed 5 misses the right pad clock (287 MHz against 300). The `clk_core`
-   misses are spread over several units (parser, connection state, builder)
-   and are mostly routing across a spread placement. The right SCLK is
-   limited by the right side's own reset, whose flops spread over the
-   side's receivers, and the pad clock miss is a reset synchronizer whose
-   two stages were placed apart. Two changes made after this run were not
-   taken into it, because no place and route could follow in time: the
-   take decision of the reassembly engine planned a cycle ahead
-   (`runs/ooc_capsule_take.rst`) and a PHY-loss sweep that is not queued
-   again when the in-band status bounces after the RXC returns (item 11).
-4. Routing: B seed 2 of `runs/pnr_sixth.rst` did not route within
-   110 minutes; the other nine seeds routed in 18 to 48 minutes of router1.
-   The runs before the core reset copies routed one seed of eight
-   (`runs/pnr_fourth.rst`).
-5. The shell site lock does not route (review case S6): with every shell
-   cell bound, nextpnr's static placer left core flip-flops that must share
-   a slice with a locked shell LUT unplaced, and the router stopped
-   (`runs/pnr_shell_lock.rst`). The release runs place without the lock
-   (`SHELL_LOCKED=0`), so `flow-shell-check` fails. The floorplan regions of
-   the plan are not applied (floorplan).
+3. Variant A meets every clock on its committed seed 4 only
+   (`runs/pnr_eighth.rst`): its other five seeds reach 68.4 to 87.8 MHz on
+   `clk_core` against 90, and seed 5 also misses `clk_tx` (124.1 MHz).
+   Variant B meets on seeds 2 and 5 of six with the shell bound, and on one
+   of four routed seeds when placed freely. In the last three runs
+   `clk_core` was met on 9 of 33 routed seeds. The worst paths are routing
+   across a stretched placement (8 to 12 ns of routing against 1 to 2.7 ns
+   of logic), in which one unit's cells lie 40 to 60 tiles apart, and they
+   move between units with the seed: `conn_state`'s `request_open` (worst
+   on three seeds of A), whose ready goes to `capsule_queue` and whose next
+   value takes that unit's valid back through `source_next`; the builder's
+   spare slot into its take; the scheduler's retention request into the
+   SDRAM controller's FIFO; `conn_state`'s microcode block RAM output.
+   Register cuts at each of these, of the kind that moved the parser and
+   the allocator off the list, are the next step; more seeds were not run.
+   nextpnr's heap placer could not legalize the design
+   (`runs/pnr_seventh.rst`).
+4. Routing: every seed of A and every locked seed of B routed in 34 to 48
+   minutes of router1, but two free seeds of B did not route within 110
+   minutes and two more took 85 and 88 minutes (`runs/pnr_eighth.rst`). A
+   seed that misses a clock leaves no stamp (nextpnr exits with an error),
+   so `make flow-pnr-A` after a run places every such seed again.
+5. The shell lock is written from the routed committed seed of A and binds
+   variant B (floorplan, Lock placement), so it now routes and the shell
+   comparison passes. Variant A's other seeds are placed freely, with only
+   the link sides held, and any change to the core of A moves the shell, so
+   both variants must be closed again after it. The floorplan regions of
+   the plan are not applied beyond the two link sides.
 6. Out of context, `capsule_queue` (through `capsule_tb`) reached 127.08
    and 122.16 MHz in A and 126.42 and 124.18 MHz in B on seeds 1 and 2
    against its 120 MHz target once the reassembly engine's take decision was
@@ -210,16 +215,15 @@ Timing
    are not analysed, and clocks derived through logic are modelled wrongly
    (`runs/hold_check.rst`). The I/O timing budgets cover the pins.
 9. The crossing check bounds each crossing of the plan in the routed
-   delays. On B seeds 4 and 5 of `runs/pnr_sixth.rst` the arc from the right
-   pad clock's reset synchronizer into the right side's SCLK reset
-   synchronizer was 3.48 to 3.87 ns against its 3.33 ns bound; the other
-   seeds pass with 1,351 crossing arcs. Core PLL lock loss reaches the
-   domain resets through a synchronizer on `clk_core` itself, and transmit
-   and SDRAM PLL lock loss takes three core cycles.
+   delays and passes every seed of `runs/pnr_seventh.rst` and
+   `runs/pnr_eighth.rst` (1,371 crossing arcs), since the link sides are
+   held at their edges. Core PLL lock loss reaches the domain resets
+   through a synchronizer on `clk_core` itself, and transmit and SDRAM PLL
+   lock loss takes three core cycles.
 Verification
 
 11. The top-level CI suites pass 62 tests in variant A and 60 in B at
-    `b654129` (`.ci/run` in a clean clone). The listed misses are
+    `936f146` (`.ci/run` in a clean clone). The listed misses are
     `test_connect_beside_reads[B]` and `test_reuse_while_reset_queued[B]`
     (known issue 20). The full-size suite was last run at `562bbf4`, where
     it failed `test_reads_digests_on` and `test_reads_digests_off` at full
@@ -243,12 +247,13 @@ Verification
     `link_rx` 89.98% (`runs/coverage.rst`). Causes are written for 65 of the
     660 uncovered lines. The full suite and variant B have not been run with
     coverage, and the figures predate the changes of this release.
-13. The netlist smoke test and the four-state run are of `82fa1c5`, not of
-    the present tree. The four-state run is a full-size target
+13. The netlist smoke test and the four-state run passed at `6b886b8` in
+    variant A only, and `make netlist-smoke-A` fails as a stage, because its
+    cell-settings check does not cover `WRITEMODE_B="NORMAL"` of two
+    `capsule_queue` block RAMs. The four-state run is a full-size target
     (`top-icarus`, about 13 minutes after synthesis), not a CI stage, and it
     runs on the netlist because Icarus 13 rejects constructs of the RTL. The
-    cell check does not cover `WRITEMODE_B="NORMAL"` of two `capsule_queue`
-    block RAMs. The cell models follow Yosys's mapping, so they are checked
+    cell models follow Yosys's mapping, so they are checked
     against Yosys, not against the device.
 14. The ECP5 primitive models are zero-delay, so metastability is never
     exercised; the reset-handshake ordering of the dual-clock FIFO rests on
