@@ -102,3 +102,6 @@ and routed designs stay in ``build/`` and are never committed.
    * - ``pnr_eighth.rst``
      - release run: A placed freely, B bound to the shell of A's committed seed; B meets the release check
        and the shell comparison passes, A meets every clock on its committed seed only
+   * - ``ooc_release_cuts.rst``
+     - the request offer of ``conn_state``, the two-half key compare of the parser and the builder's kept
+       spare flag, on the ``clk_core`` paths of the eighth run

@@ -210,7 +210,12 @@ ends. Its ready is a flip-flop that is set in the cycle after the register
 empties, so a source can be taken every second cycle at most. The three
 requests of ``capsule_queue`` share one register, and only one of their
 readies is high at a time, chosen from the valids of the cycle before in the
-order teardown, drained, reuse. The valid of every output FIFO is a
+order teardown, drained, reuse. ``capsule_queue`` holds each valid until its
+ready, so an offered request is always taken, and the cycle after an offer
+is closed without reading the load; the next offer thus depends on the
+valids and the register alone, and a simulation assertion in the unit checks
+that every offer is taken. The readies leave from a kept copy of the offer
+register, so that the copy read by the input register stays beside it. The valid of every output FIFO is a
 flip-flop as well, and no input reaches an output through logic except
 ``rst``, which gates every ready so that nothing is taken in the first cycle
 of a reset. tests/unit/conn/check_ports.py checks both rules on the
@@ -594,26 +599,27 @@ Sizes
      - 4
      - 10
    * - LUT4 / CCU2C / DPR16X4 per port (yosys ``synth_ecp5``)
-     - 1,284 / 71 / 52
-     - 1,331 / 74 / 54
+     - 1,315 / 71 / 52
+     - 1,332 / 74 / 54
    * - LUT equivalents (LUT4 + 2 CCU2C + 2 DPR16X4)
-     - 1,530
-     - 1,587
+     - 1,561
+     - 1,588
    * - LUT budget per port
      - 1,500
      - 1,500
    * - flip-flops per port
-     - 2,015
-     - 2,023
+     - 2,018
+     - 2,026
    * - Fmax out of context, worse of seeds 1 and 2 (target 120 MHz)
-     - 132.98 MHz
-     - 126.42 MHz
+     - 132.08 MHz
+     - 132.24 MHz
 
 The figures come from ``make conn-ooc`` (yosys ``synth_ecp5 -nowidelut``
-on the unit alone, nextpnr seeds 1 and 2).
+on the unit alone, nextpnr seeds 1 and 2), run record Release cuts on the
+core clock paths.
 
 The clock and the EBR budget are met in both variants. The LUT budget is
-not, by 2 % in variant A and 6 % in variant B. Most of the LUTs are in
+not, by 4 % in variant A and 6 % in variant B. Most of the LUTs are in
 the decision logic and in the OR of the Y operand, and the output FIFOs and
 the temporaries take 48 of the DPR16X4. The held operands, the selected
 copies of R and half of temporary 1 take about 580 flip-flops, which cost

@@ -123,6 +123,10 @@ block is isolated with the carry chain, encoded and sent to the engine as a
 registered fill. The engine keeps two spare slots of its own and takes the
 first one when it starts a block, so allocation adds no logic to the write
 path and the engine's stall and take logic reads only its own flip-flops.
+The stall and take logic reads a kept copy of the first slot's valid flag,
+which is loaded as the flag is, so that the loop from the flag through the
+take stays beside the engine wherever the flag's other readers pull it; a
+simulation assertion checks that the two never differ.
 The engine registers each take with its block and kind, and the allocator
 registers them again on arrival. Every net between the engine and the
 allocator therefore leaves a flip-flop and passes at most one LUT before the
@@ -368,8 +372,8 @@ Resources
      - 0
      - 0
    * - input slots, payload stage, PDU engine, spare slots and write port
-     - 1,280
-     - 1,162
+     - 1,259
+     - 1,163
      - 0
      - 0
    * - TXB and chain table
@@ -378,13 +382,13 @@ Resources
      - 4
      - 4
    * - one port
-     - 1,986
-     - 1,327
+     - 1,965
+     - 1,328
      - 4
      - 4
    * - four ports
-     - 7,944
-     - 5,308
+     - 7,860
+     - 5,312
      - 16
      - 16
    * - budget, four ports
@@ -398,9 +402,10 @@ port figures come from a synthesis of ``pdu_builder``, and the CRC and
 allocator rows from separate syntheses of ``crc32c_64`` and
 ``pdu_builder_alloc``. The TXB row is an estimate of the chain table's read
 multiplexer and write decode, and the engine row is what remains. The unit also uses 47 CCU2C
-carry cells, so one port comes to 2,088 LUT equivalents (a CCU2C and a
+carry cells, so one port comes to 2,067 LUT equivalents (a CCU2C and a
 distributed RAM cell counted as two). Placed and routed alone at 120 MHz it
-reaches 132.73 MHz on the worse of two seeds, limited inside the engine by
+reaches 130.41 MHz on the worse of two seeds (run record Release cuts on the
+core clock paths), limited inside the engine by
 the digest engine's input. The input slots cost 276 flip-flops and no LUT4. The
 general ``crc32c_64`` with all eight byte counts would take about 1,270 LUT4,
 which is why the last word is fed a byte at a time.

@@ -120,8 +120,9 @@ XOR of its six bytes, and a key is held in one of the 16 entries from its
 home onwards (linear probing, wrapping at 256).
 
 * Lookup reads one entry a cycle until it finds the key or has read all 16.
-  Each read is compared two cycles after its address, so a lookup ends at
-  the latest 19 cycles after it starts. The first free entry met is
+  Each read is compared with the key in two registered halves of 24 bits two
+  cycles after its address and decided in the next cycle, so a lookup ends
+  at the latest 20 cycles after it starts. The first free entry met is
   remembered.
 * Insertion happens when ``conn_state`` accepts an opening SYN, into the
   remembered entry.
@@ -214,9 +215,9 @@ read-first bypass behind the EBR.
 
 The logic figures and the out-of-context Fmax are in the run record
 Out-of-context runs of rx_parser, and those of the parser with its output
-skid and registered verdict (1,835 LUT equivalents, 35 above the budget, and
-134.16 MHz on the worse of two seeds) in the run record Register cuts on the
-core clock paths.
+skid, registered verdict and two-half key compare (1,816 LUT equivalents, 16
+above the budget, and 137.25 MHz on the worse of two seeds) in the run record
+Release cuts on the core clock paths.
 
 Rates
 -----

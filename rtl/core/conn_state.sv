@@ -261,8 +261,17 @@ module conn_state
   // every ready is a flip-flop, high from the cycle after its register
   // empties. The three capsule_queue requests share one register, so one of
   // them is offered at a time, chosen from the valids of the cycle before.
+  // capsule_queue holds each valid until its ready, so an offer is always
+  // taken, and the cycle after an offer is closed without looking at the
+  // load: the next offer depends on no load.
   logic [SOURCES-1:0] source_next, source_open;
-  logic [2:0] request_offer, request_open;
+  logic [2:0] request_offer;
+  // a kept copy of request_open drives the three readies, so that the
+  // copy read by the input register stays beside it and the one read by
+  // capsule_queue can sit beside that unit; both are kept, or synthesis
+  // merges them back into one
+  (* keep *) logic [2:0] request_open;
+  (* keep *) logic [2:0] request_ready;
 
   assign source_next = (source_valid & ~source_clear) | source_load;
 
@@ -279,14 +288,18 @@ module conn_state
   always_ff @(posedge clk) begin
     if (rst) begin
       source_open <= '0;
-      request_open <= '0;
       busy <= 1'b1;
     end else begin
       source_open <= init_done ? ~source_next : '0;
-      request_open <= (init_done && !source_next[SRC_REQUEST]) ? request_offer : '0;
       busy <= !init_done;
     end
   end
+
+  logic [2:0] request_next;
+  assign request_next = (!rst && init_done && request_open == '0 &&
+                         !(source_valid[SRC_REQUEST] && !source_clear[SRC_REQUEST])) ? request_offer : '0;
+  (* keep *) always_ff @(posedge clk) request_open <= request_next;
+  (* keep *) always_ff @(posedge clk) request_ready <= request_next;
 
   // the reset is the one input that reaches a ready through a gate, so that
   // nothing is taken in the first cycle of a reset
@@ -296,9 +309,16 @@ module conn_state
   assign grant_ready = source_open[SRC_GRANT] && !rst;
   assign cancel_ready = source_open[SRC_CANCEL] && !rst;
   assign space_ready = source_open[SRC_SPACE] && !rst;
-  assign teardown_ready = request_open[0] && !rst;
-  assign drained_ready = request_open[1] && !rst;
-  assign reuse_ready = request_open[2] && !rst;
+  assign teardown_ready = request_ready[0] && !rst;
+  assign drained_ready = request_ready[1] && !rst;
+  assign reuse_ready = request_ready[2] && !rst;
+
+`ifndef SYNTHESIS
+  // the offer rule above holds only while every offer is taken
+  always @(posedge clk)
+    if (!rst && (request_open != '0 && !source_load[SRC_REQUEST] || request_ready != request_open))
+      $error("conn_state: request offer %b not taken or its copy %b differs", request_open, request_ready);
+`endif
 
   // scan walker: init, sweeps and timer ticks
   typedef enum logic [1:0] {
@@ -321,8 +341,8 @@ module conn_state
   assign source_load[SRC_GRANT] = grant_valid && grant_ready;
   assign source_load[SRC_CANCEL] = cancel_valid && cancel_ready;
   assign source_load[SRC_SPACE] = space_valid && space_ready;
-  assign source_load[SRC_REQUEST] = teardown_valid && teardown_ready || drained_valid && drained_ready ||
-                                    reuse_valid && reuse_ready;
+  assign source_load[SRC_REQUEST] = !rst && (teardown_valid && request_open[0] || drained_valid && request_open[1] ||
+                                            reuse_valid && request_open[2]);
   assign source_load[SRC_SCAN] = walk_active && !source_valid[SRC_SCAN];
 
   always_ff @(posedge clk) begin
@@ -499,7 +519,7 @@ module conn_state
   assign life_word = life_flip[reuse_conn[INDEX_BITS-1:2]];
 
   always_comb begin
-    life_write = reuse_valid && reuse_ready;
+    life_write = reuse_valid && request_open[2] && !rst;
     life_address = reuse_conn[INDEX_BITS-1:2];
     life_data = life_word ^ (4'd1 << reuse_conn[1:0]);
     if (source_load[SRC_SCAN] && walk_kind == WALK_INIT) begin

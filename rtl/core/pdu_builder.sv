@@ -152,6 +152,7 @@ module pdu_builder
 
   // spare slots, take registers and response reserve
   logic       spare_valid;
+  (* keep *) logic spare_here;
   logic [4:0] spare_block;
   logic       second_valid;
   logic [4:0] second_block;
@@ -274,21 +275,21 @@ module pdu_builder
       end
       BUILD_TAIL, BUILD_BODY: begin
         touches = 1'b1;
-        stall = (needs_block && !spare_valid) || (finish && pending_valid);
+        stall = (needs_block && !spare_here) || (finish && pending_valid);
       end
       BUILD_DATA: begin
         touches = payload_valid;
-        stall = (needs_block && !spare_valid) || (payload.eof && pending_valid);
+        stall = (needs_block && !spare_here) || (payload.eof && pending_valid);
       end
       BUILD_PAD: begin
         touches = 1'b1;
-        stall = !spare_valid || pending_valid;
+        stall = !spare_here || pending_valid;
       end
       default: ;
     endcase
   end
 
-  assign payload_take = state == BUILD_DATA && payload_valid && !(needs_block && !spare_valid) &&
+  assign payload_take = state == BUILD_DATA && payload_valid && !(needs_block && !spare_here) &&
                         !(payload.eof && pending_valid);
   assign take = touches && !stall && (needs_block || state == BUILD_PAD);
 
@@ -308,6 +309,24 @@ module pdu_builder
       second_valid <= 1'b1;
     end
   end
+
+  // a kept copy of spare_valid for the take decision, so that the loop from
+  // the flag through take and back stays beside the engine, wherever the
+  // other readers of the flag pull spare_valid
+  (* keep *) always_ff @(posedge clk) begin
+    if (rst)
+      spare_here <= 1'b0;
+    else if (take)
+      spare_here <= second_valid || fill_valid;
+    else if (!spare_here)
+      spare_here <= fill_valid;
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (spare_here != spare_valid)
+      $error("pdu_builder: spare_here %b differs from spare_valid %b", spare_here, spare_valid);
+`endif
 
   always_ff @(posedge clk) begin
     if (take || !spare_valid)

@@ -435,9 +435,11 @@ module rx_parser
   logic [15:0] mss_value;
   logic [3:0] wscale_value;
 
-  // lookup probes: address, read, register, compare
-  logic probe_issue, probe_read, probe_compare, probe_found, probe_room, remove_mode;
-  logic [7:0] probe_address, probe_read_slot, probe_compare_slot, hit_slot, free_slot;
+  // lookup probes: address, read, register, compare in two halves, decide
+  logic probe_issue, probe_read, probe_compare, probe_check, probe_found, probe_room, remove_mode;
+  logic [7:0] probe_address, probe_read_slot, probe_compare_slot, probe_check_slot, hit_slot, free_slot;
+  logic probe_check_used, probe_key_high, probe_key_low, probe_conn_equal;
+  local_t probe_check_conn;
   logic [4:0] probe_issued, probe_compared;
   logic [64:0] probe_entry;
   logic probe_match, probe_done;
@@ -446,8 +448,7 @@ module rx_parser
   assign probe_issue = (decide_state == D_LOOKUP || decide_state == D_REMOVE) && probe_issued != 5'(PROBES) &&
                        !probe_found;
   assign probe_done = probe_found || probe_compared == 5'(PROBES);
-  assign probe_match = probe_entry[64] && (remove_mode ? probe_entry[6:0] == remove.conn :
-                                           probe_entry[63:16] == {decide_ip, decide_remote_port});
+  assign probe_match = probe_check_used && (remove_mode ? probe_conn_equal : probe_key_high && probe_key_low);
 
   // delivery
   logic deliver_busy, deliver_primed, deliver_first, deliver_inflight, deliver_shift;
@@ -533,6 +534,7 @@ module rx_parser
       remove_ready <= 1'b0;
       probe_read <= 1'b0;
       probe_compare <= 1'b0;
+      probe_check <= 1'b0;
       option_valid <= 1'b0;
       deliver_busy <= 1'b0;
       deliver_inflight <= 1'b0;
@@ -543,6 +545,7 @@ module rx_parser
       remove_ready <= 1'b0;
       probe_read <= probe_issue;
       probe_compare <= probe_read;
+      probe_check <= probe_compare;
       option_valid <= 1'b0;
 
       // probe pipeline
@@ -553,15 +556,23 @@ module rx_parser
       probe_read_slot <= probe_address;
       probe_compare_slot <= probe_read_slot;
       probe_entry <= read_data[64:0];
-      if (probe_compare && !probe_found) begin
+      // the 48-bit key is compared in two registered halves, so that the
+      // decision below reads three flip-flops
+      probe_check_slot <= probe_compare_slot;
+      probe_check_used <= probe_entry[64];
+      probe_check_conn <= probe_entry[6:0];
+      probe_key_high <= probe_entry[63:40] == decide_ip[31:8];
+      probe_key_low <= probe_entry[39:16] == {decide_ip[7:0], decide_remote_port};
+      probe_conn_equal <= probe_entry[6:0] == remove.conn;
+      if (probe_check && !probe_found) begin
         probe_compared <= probe_compared + 5'd1;
         if (probe_match) begin
           probe_found <= 1'b1;
-          hit_slot <= probe_compare_slot;
-          hit_conn <= probe_entry[6:0];
-        end else if (!probe_entry[64] && !probe_room) begin
+          hit_slot <= probe_check_slot;
+          hit_conn <= probe_check_conn;
+        end else if (!probe_check_used && !probe_room) begin
           probe_room <= 1'b1;
-          free_slot <= probe_compare_slot;
+          free_slot <= probe_check_slot;
         end
       end
 
