@@ -10,8 +10,8 @@ module cells_bench;
   reg [15:0] second = 16'd0;
   reg [7:0] control = 8'd0;
 
-  wire [238:0] expected;
-  wire [238:0] observed;
+  wire [256:0] expected;
+  wire [256:0] observed;
 
   cells_check reference (
     .clk(clk), .reset(reset), .first(first), .second(second), .control(control),
@@ -21,7 +21,8 @@ module cells_bench;
     .byte_read_falling(expected[142:134]), .pair_read(expected[178:143]), .nibble_read(expected[182:179]),
     .pair_bits_read(expected[184:183]), .cleared_read(expected[193:185]), .selected(expected[194]),
     .reset_read(expected[203:195]), .held_read(expected[212:204]), .inverted(expected[220:213]),
-    .shared_first(expected[229:221]), .shared_second(expected[238:230])
+    .shared_first(expected[229:221]), .shared_second(expected[238:230]),
+    .twin_read(expected[256:239])
   );
 
   cells_check_netlist netlist (
@@ -32,7 +33,8 @@ module cells_bench;
     .byte_read_falling(observed[142:134]), .pair_read(observed[178:143]), .nibble_read(observed[182:179]),
     .pair_bits_read(observed[184:183]), .cleared_read(observed[193:185]), .selected(observed[194]),
     .reset_read(observed[203:195]), .held_read(observed[212:204]), .inverted(observed[220:213]),
-    .shared_first(observed[229:221]), .shared_second(observed[238:230])
+    .shared_first(observed[229:221]), .shared_second(observed[238:230]),
+    .twin_read(observed[256:239])
   );
 
 

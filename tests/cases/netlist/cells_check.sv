@@ -25,6 +25,7 @@ module cells_check (
   output reg [7:0]  inverted,
   output reg [8:0]  shared_first,
   output reg [8:0]  shared_second,
+  output reg [17:0] twin_read,
   output            selected
 );
 
@@ -222,6 +223,28 @@ module cells_check (
 
   always @(posedge clk)
     shared_first <= {first[8:1], control[0]};
+
+  // a write-only port beside a port that writes or reads, from blocks of
+  // their own, which synthesis maps with WRITEMODE_B="NORMAL" (the chain
+  // table of capsule_queue is built so). Both may write in one cycle, or
+  // synthesis merges them into one port, but never one entry: the first
+  // writes even entries only, the second odd ones
+  (* no_rw_check *) reg [17:0] twin [0:1023];
+  wire [9:0] twin_other = control[6] ? second[9:0] : {first[3:0], second[5:0]};
+
+  initial
+    for (i = 0; i < 1024; i = i + 1)
+      twin[i] = i * 18'h1D5;
+
+  always @(posedge clk)
+    if (control[4] && !control[5])
+      twin[{first[9:1], 1'b0}] <= {second[1:0], second};
+
+  always @(posedge clk)
+    if ((control[5] || control[7]) && twin_other[0])
+      twin[twin_other] <= control[5] ? {first[1:0], first} : {second, first[15:14]};
+    else
+      twin_read <= twin[twin_other];
 
   // wide select
   wire [31:0] table_bits = {first, second};

@@ -40,6 +40,8 @@ PLANTS = [
      "if (enable_a && !WIDE && (!WEA || WRITEMODE_A != \"NORMAL\"))"),
     ("DP16KD.v", "if (enable_a && !WIDE && (!WEA || WRITEMODE_A == \"READBEFOREWRITE\"))",
      "if (enable_a && !WIDE && (!WEA || WRITEMODE_A != \"WRITETHROUGH\"))"),
+    ("DP16KD.v", "memory[address_b[13:4]] <= merge_word(DATA_WIDTH_B, address_b, data_b);",
+     "memory[address_b[13:4]] <= merge_word(DATA_WIDTH_B, address_b, data_a);"),
     ("DP16KD.v", "memory[16 * row + k] = value[20 * k +: 18];", "memory[16 * row + k] = value[18 * k +: 18];"),
     ("DP16KD.v", "wire clear_b = RESETMODE == \"ASYNC\" && RSTB;\n", "wire clear_b = 1'b0;\n"),
     ("PFUMX.v", "assign Z = C0 ? ALUT : BLUT;", "assign Z = C0 ? BLUT : ALUT;"),
