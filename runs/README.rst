@@ -105,3 +105,6 @@ and routed designs stay in ``build/`` and are never committed.
    * - ``ooc_release_cuts.rst``
      - the request offer of ``conn_state``, the two-half key compare of the parser and the builder's kept
        spare flag, on the ``clk_core`` paths of the eighth run
+   * - ``pnr_ninth.rst``
+     - release run after the core clock cuts: A placed freely, B bound to the shell of A's committed seed;
+       both variants meet the release check and the shell comparison passes

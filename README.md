@@ -49,8 +49,10 @@ Verilator and Icarus.
 
 Figures are from the run records named with them, and each record names its
 commit. The synthesis, place-and-route, netlist smoke and four-state figures
-are from commit `6b886b8` (`runs/pnr_eighth.rst`), and its RTL is that of
-the final tree. The CI figures are from commit `936f146`, the same RTL.
+are from commit `6f49412` (`runs/pnr_ninth.rst`), and its RTL is that of
+the final tree. The CI figures are from commit `936f146`, whose RTL
+predates the core clock cuts of `6f49412`; the unit benches and the CI
+suites of both variants ran on those cuts (`runs/ooc_release_cuts.rst`).
 The full-size suite figures are from commit `562bbf4`
 (`runs/top_fourth.rst`) and the coverage figures from `82fa1c5`
 (`runs/coverage.rst`); neither has been run on the final tree.
@@ -71,7 +73,7 @@ The full-size suite figures are from commit `562bbf4`
   planted bad LPFs are rejected, among them a pin whose tile has no IOLOGIC
   settings in the database. 176 of 259 pins are used.
 - The bitstream packs: ecppack writes every routed seed of
-  `runs/pnr_eighth.rst`.
+  `runs/pnr_ninth.rst`.
 - Every unit exists at full size in RTL and passes its own unit bench, and
   each bench is seen to fail on planted inputs. CI also plants five faults
   drawn by `scripts/faults.py` (constraints, flow settings and three RTL
@@ -80,17 +82,19 @@ The full-size suite figures are from commit `562bbf4`
   hold the same shell cells under the same names (`flow-netlist-check` in
   CI).
 - Every clock is on a global line, and both variants place and route with
-  the real LPF and no allow-fail option. In `runs/pnr_eighth.rst` variant
-  B, bound to the shell of A's committed seed, meets every clock with no
-  hold violation on its committed seed 2 and on seed 5 (`clk_core` 93.6
-  and 90.1 MHz against 90), and A meets every clock on its committed seed
-  4 (93.5 MHz). The shells of the two committed seeds are the same, all
-  27,457 shell cells on the same site (`flow-shell-check`), and the
-  crossing check finds all 1,371 crossing arcs of every seed listed,
-  synchronized and within their bounds.
-- `test_smoke` passes on the synthesized netlist of A, and the four-state
+  the real LPF and no allow-fail option. Both meet the release check in
+  `runs/pnr_ninth.rst`: every clock and no hold violation on the committed
+  seed and at least one other. Variant A meets on its committed seed 6 and
+  on seeds 3 and 7 (`clk_core` 91.7, 91.5 and 91.2 MHz against 90), and
+  variant B, bound to the shell of A's committed seed, on its committed
+  seed 5 and on seeds 2 and 6 (94.2, 96.6 and 92.9 MHz). The shells of the
+  two committed seeds are the same, all 27,457 shell cells on the same
+  site, and the crossing check finds all 1,371 crossing arcs of every
+  routed seed listed, synchronized and within their bounds.
+- `test_smoke` passes on the synthesized netlists of both variants, every
+  cell setting of both netlists is in the cell check, and the four-state
   run (`make top-icarus`) shows no unknown control output after reset, at
-  `6b886b8` (`runs/pnr_eighth.rst`).
+  `6f49412` (`runs/pnr_ninth.rst`).
 - The read path runs end to end on the real top level in both variants and
   is checked byte for byte against the Python model. The defect cases U1
   to U22 of the review table each have a top-level test that failed before
@@ -111,15 +115,13 @@ The full-size suite figures are from commit `562bbf4`
 
 ### Open
 
-- Timing: the release check needs every clock met on the committed seed and
-  one other. Variant B meets it. In variant A only the committed seed meets
-  every clock, and the other five seeds miss `clk_core` (68.4 to 87.8 MHz)
-  (`runs/pnr_eighth.rst`, known issue 3).
-- LUTs: 53,062 LUT equivalents in A and 53,478 in B against the 48,700
+- Timing margin: the release check is met, but `clk_core` keeps 1.3 to 7 %
+  of margin on the seeds that meet it, and most seeds miss it (known issue
+  3).
+- LUTs: 53,115 LUT equivalents in A and 53,393 in B against the 48,700
   estimate, and 116 and 140 EBR against 114 and 138 (known issue 1).
 - Line coverage has not been run on the final tree; at `82fa1c5` it was
-  below 90% in `capsule_queue`, `pdu_builder` and `link_rx`. The netlist
-  smoke stage fails its cell-settings check (known issue 13).
+  below 90% in `capsule_queue`, `pdu_builder` and `link_rx`.
 - Long rate runs have not been run; short runs put 4 KiB and 1 KiB goodput
   below the rates chapter's figures.
 
@@ -129,16 +131,16 @@ Each item is open, with its reason. Figures name their run record.
 
 Size and resources
 
-1. Both variants are above the 48,700-LUT estimate: 53,062 LUT equivalents
-   in variant A and 53,478 in variant B after synthesis at commit `6b886b8`
-   (`runs/pnr_eighth.rst`), down from 55,040 and 56,403 at `c32c06b`
+1. Both variants are above the 48,700-LUT estimate: 53,115 LUT equivalents
+   in variant A and 53,393 in variant B after synthesis at commit `6f49412`
+   (`runs/pnr_ninth.rst`), down from 55,040 and 56,403 at `c32c06b`
    (`runs/units_size_timing.rst`). The units above their budgets are
    `capsule_queue` (about 6,500 LUT equivalents against 3,000, and 39 EBR
-   against its own 32), `conn_state` (about 1,530 a port in A and 1,590 in
+   against its own 32), `conn_state` (about 1,560 a port in A and 1,590 in
    B out of context against 1,500, and about 500 more flip-flops a port
    than before, one register for each held operand), `tx_scheduler` (2,958
    a port in A and 3,053 in B against about 2,000), `link_rx` (731 LUT4
-   over its 2,500) and `rx_parser` (1,835 against 1,800). What is left in the scheduler is mostly one LUT per bit
+   over its 2,500) and `rx_parser` (1,816 against 1,800). What is left in the scheduler is mostly one LUT per bit
    for each of two or three sources (job decision, header select, gearbox).
    The shell boundary costs about 100 LUT equivalents
    (`runs/pnr_shell_lock.rst`). Block RAM is 116 EBR in A and 140 in B,
@@ -155,28 +157,30 @@ Size and resources
 
 Timing
 
-3. Variant A meets every clock on its committed seed 4 only
-   (`runs/pnr_eighth.rst`): its other five seeds reach 68.4 to 87.8 MHz on
-   `clk_core` against 90, and seed 5 also misses `clk_tx` (124.1 MHz).
-   Variant B meets on seeds 2 and 5 of six with the shell bound, and on one
-   of four routed seeds when placed freely. In the last three runs
-   `clk_core` was met on 9 of 33 routed seeds. The worst paths are routing
-   across a stretched placement (8 to 12 ns of routing against 1 to 2.7 ns
-   of logic), in which one unit's cells lie 40 to 60 tiles apart, and they
-   move between units with the seed: `conn_state`'s `request_open` (worst
-   on three seeds of A), whose ready goes to `capsule_queue` and whose next
-   value takes that unit's valid back through `source_next`; the builder's
-   spare slot into its take; the scheduler's retention request into the
-   SDRAM controller's FIFO; `conn_state`'s microcode block RAM output.
-   Register cuts at each of these, of the kind that moved the parser and
-   the allocator off the list, are the next step; more seeds were not run.
-   nextpnr's heap placer could not legalize the design
-   (`runs/pnr_seventh.rst`).
-4. Routing: every seed of A and every locked seed of B routed in 34 to 48
-   minutes of router1, but two free seeds of B did not route within 110
-   minutes and two more took 85 and 88 minutes (`runs/pnr_eighth.rst`). A
-   seed that misses a clock leaves no stamp (nextpnr exits with an error),
-   so `make flow-pnr-A` after a run places every such seed again.
+3. `clk_core` has little margin. In `runs/pnr_ninth.rst` the seeds that
+   meet it reach 91.2 to 91.7 MHz in A and 92.9 to 96.6 MHz in B against
+   90, and it is missed on four of seven routed seeds of A (84.6 to 88.0
+   MHz) and five of eight of B (80.0 to 87.8 MHz); A seed 4 also misses
+   `rgmii_rxc[1]` (116.1 MHz), with one receive register placed 80 tiles
+   from its receiver. B seed 2 meets `clk_tx` with 0.5 % of margin. The
+   worst paths are routing across a stretched placement (8 to 11 ns of
+   routing against 1.4 to 2.6 ns of logic), and they move between units
+   with the seed: the scheduler's slot error into its job decision,
+   `conn_state`'s instruction state into `half`, the builder's payload
+   valid into its pending register, the scheduler's retention request into
+   the SDRAM controller's FIFO, the parser's `probe_found` reset. The three
+   loops cut in `runs/ooc_release_cuts.rst` were the worst path of no seed
+   after the cuts, against four of five failing A seeds before. nextpnr's
+   heap placer could not legalize the design (`runs/pnr_seventh.rst`).
+4. Routing: every routed seed took 21 to 48 minutes of router1, but seed 8
+   of A did not finish the static placer's strict legalisation within the
+   120-minute limit (`runs/pnr_ninth.rst`), so `make flow-pnr-A` with that
+   seed fails. A seed that misses a clock leaves no stamp (nextpnr exits
+   with an error), so `make flow-pnr-A` after a run places every such seed
+   again. The nextpnr command, with `PNR_LIMIT`, is part of each seed's
+   stamp, so a later make target that depends on a seed (for example
+   `flow-shell-check`) must be given the same `PNR_LIMIT`, or it places
+   that seed again.
 5. The shell lock is written from the routed committed seed of A and binds
    variant B (floorplan, Lock placement), so it now routes and the shell
    comparison passes. Variant A's other seeds are placed freely, with only
@@ -193,8 +197,9 @@ Timing
    seed 1 of A (121.17 MHz). The credit manager's new worst path out of
    context is the work queue's block RAM output, which has no output
    register, into the pop decode (7.4 to 7.7 ns against 8.33 ns).
-   `rx_parser` met 137.04 and 134.16 MHz and `pdu_builder` 132.73 and
-   139.04 MHz after their register cuts (`runs/ooc_core_paths.rst`).
+   `rx_parser` met 137.25 MHz and `pdu_builder` 130.41 MHz on the worse of
+   two seeds after their last register cuts, and `conn_state` 132.08 MHz in
+   A and 132.24 MHz in B (`runs/ooc_release_cuts.rst`).
    `sdram_ctrl` met 177 MHz on three of four seeds at its last run
    (`runs/ooc_shell2.rst`). In the whole core of variant A the deepest path
    from `conn_state`'s instruction state `s` is still 10 nets, through the
@@ -202,21 +207,23 @@ Timing
    gave no shorter path. Whole-core synthesis makes paths deeper than the
    out-of-context runs show, because the mapper relaxes every path shorter
    than the deepest, so only register cuts shorten a path reliably.
-7. A netlist trace of `562bbf4` (`make handoff-check-A`) found chains of
-   10 to 12 LUT levels from `sdram_ctrl`'s retention ready and return
-   outputs into each port's scheduler, and paths from `rst` to the outputs
-   of `pdu_builder`, `conn_state`, `tx_scheduler`, `window_fork` and
-   `reg_bus`, which the check does not yet allow. It has not been run since
-   `link_up` became one LUT on two flip-flops and the builder's engine and
-   allocator were cut at flip-flops (`runs/pnr_spread.rst`, pdu_builder
-   chapter), which it would now show.
+7. The netlist trace `make handoff-check-A` fails at `6f49412`
+   (`runs/pnr_ninth.rst`): every unit's input-to-output paths are the `rst`
+   gates of its readies and valids, which the check does not yet allow,
+   besides `pdu_builder`'s `txb_chain_block` to `txb_chain_next` (2 LUTs)
+   and `reg_bus`'s `window_default` to `config_out` (1 LUT). Its longest
+   cross-unit chains are 10 LUT levels, from `conn_state`'s control FIFO
+   into the scheduler's `reset_valid` and from the scheduler's retention
+   request into the SDRAM controller's FIFO. `make handoff-check-B` was not
+   run.
 8. Hold is checked only as nextpnr sees it: global clocks get no insertion
    delay, unrelated clock pairs, paths from and to pins and a fast corner
    are not analysed, and clocks derived through logic are modelled wrongly
    (`runs/hold_check.rst`). The I/O timing budgets cover the pins.
 9. The crossing check bounds each crossing of the plan in the routed
-   delays and passes every seed of `runs/pnr_seventh.rst` and
-   `runs/pnr_eighth.rst` (1,371 crossing arcs), since the link sides are
+   delays and passes every routed seed of `runs/pnr_seventh.rst`,
+   `runs/pnr_eighth.rst` and `runs/pnr_ninth.rst` (1,371 crossing arcs),
+   since the link sides are
    held at their edges. Core PLL lock loss reaches the domain resets
    through a synchronizer on `clk_core` itself, and transmit and SDRAM PLL
    lock loss takes three core cycles.
@@ -247,10 +254,11 @@ Verification
     `link_rx` 89.98% (`runs/coverage.rst`). Causes are written for 65 of the
     660 uncovered lines. The full suite and variant B have not been run with
     coverage, and the figures predate the changes of this release.
-13. The netlist smoke test and the four-state run passed at `6b886b8` in
-    variant A only, and `make netlist-smoke-A` fails as a stage, because its
-    cell-settings check does not cover `WRITEMODE_B="NORMAL"` of two
-    `capsule_queue` block RAMs. The four-state run is a full-size target
+13. The netlist smoke test passed at `6f49412` in both variants, and the
+    four-state run in variant A only. The smoke test's cell-settings check
+    of that run was taken from `d9e1037`, which added the block RAM mode
+    (`WRITEMODE_B="NORMAL"`) that the earlier check lacked; the stage itself
+    was not run again at `d9e1037`. The four-state run is a full-size target
     (`top-icarus`, about 13 minutes after synthesis), not a CI stage, and it
     runs on the netlist because Icarus 13 rejects constructs of the RTL. The
     cell models follow Yosys's mapping, so they are checked
