@@ -50,9 +50,7 @@ Verilator and Icarus.
 Figures are from the run records named with them, and each record names its
 commit. The synthesis, place-and-route, netlist smoke and four-state figures
 are from commit `6f49412` (`runs/pnr_ninth.rst`), and its RTL is that of
-the final tree. The CI figures are from commit `936f146`, whose RTL
-predates the core clock cuts of `6f49412`; the unit benches and the CI
-suites of both variants ran on those cuts (`runs/ooc_release_cuts.rst`).
+the final tree. The CI figures are from commit `589bb27`, the same RTL.
 The full-size suite figures are from commit `562bbf4`
 (`runs/top_fourth.rst`) and the coverage figures from `82fa1c5`
 (`runs/coverage.rst`); neither has been run on the final tree.
@@ -102,7 +100,7 @@ The full-size suite figures are from commit `562bbf4`
   two-port figures, which its rate test checks (`runs/rates_4k.rst`). The Abort done and Close
   bursts that the contract allows are taken without loss of lock.
 - `.ci/run` in a clean clone with an empty HOME ran the 31 stages of `make
-  test`, all passing, in 21 min 37 s at commit `936f146` on a loaded
+  test`, all passing, in 18 min 4 s at commit `589bb27` on a loaded
   machine: the top-level CI suites passed 62 tests in A and 60 in B, with
   2 listed misses in B (`tests/top/known_misses.txt`), and every unit
   bench passed.
@@ -230,7 +228,7 @@ Timing
 Verification
 
 11. The top-level CI suites pass 62 tests in variant A and 60 in B at
-    `936f146` (`.ci/run` in a clean clone). The listed misses are
+    `589bb27` (`.ci/run` in a clean clone). The listed misses are
     `test_connect_beside_reads[B]` and `test_reuse_while_reset_queued[B]`
     (known issue 20). The full-size suite was last run at `562bbf4`, where
     it failed `test_reads_digests_on` and `test_reads_digests_off` at full
