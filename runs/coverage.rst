@@ -136,6 +136,75 @@ Ready, Abort done and window operations of the ``link_credit`` engine) and ``con
 (70 lines). These need a reading of each branch against the tests, which
 has not been done.
 
+CI suite at ``6f49412``
+-----------------------
+
+``make coverage-A COVERAGE_SUITE=ci`` ran in a clean clone of commit
+``589bb27`` (RTL of ``6f49412``). All 62 tests passed with coverage, and
+every unit but ``crc32_64`` reached 90%. ``crc32_64`` stays at 25.7%,
+because its 26 uncovered lines are the table functions of the cause above
+and the report counts them, so the target failed on that unit alone.
+
+.. list-table:: CI suite, variant A, ``6f49412``
+   :header-rows: 1
+
+   * - Unit
+     - Lines
+     - Hit
+     - Percent
+   * - ``capsule_queue``
+     - 2,000
+     - 1,856
+     - 92.8
+   * - ``conn_state``
+     - 1,276
+     - 1,209
+     - 94.7
+   * - ``crc32_64``
+     - 35
+     - 9
+     - 25.7
+   * - ``frame_router``
+     - 109
+     - 105
+     - 96.3
+   * - ``link_rx``
+     - 1,077
+     - 1,011
+     - 93.9
+   * - ``pdu_builder``
+     - 375
+     - 350
+     - 93.3
+   * - ``reg_bus``
+     - 279
+     - 267
+     - 95.7
+   * - ``rgmii_mac``
+     - 419
+     - 395
+     - 94.3
+   * - ``rx_parser``
+     - 479
+     - 465
+     - 97.1
+   * - ``sdram_ctrl``
+     - 689
+     - 675
+     - 98.0
+   * - ``tx_scheduler``
+     - 1,116
+     - 1,070
+     - 95.9
+   * - ``window_fork``
+     - 39
+     - 38
+     - 97.4
+
+The other units are at 100%. Of the 443 uncovered lines, 379 have no cause
+written yet, 117 of them in ``capsule_queue``, 66 in ``link_rx`` and 65 in
+``conn_state``.
+
 Not run
 -------
 

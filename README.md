@@ -51,9 +51,9 @@ Figures are from the run records named with them, and each record names its
 commit. The synthesis, place-and-route, netlist smoke and four-state figures
 are from commit `6f49412` (`runs/pnr_ninth.rst`), and its RTL is that of
 the final tree. The CI figures are from commit `589bb27`, the same RTL.
-The full-size suite figures are from commit `562bbf4`
-(`runs/top_fourth.rst`) and the coverage figures from `82fa1c5`
-(`runs/coverage.rst`); neither has been run on the final tree.
+The coverage figures are from `589bb27` (`runs/coverage.rst`, CI suite
+of variant A). The full-size suite figures are from commit `562bbf4`
+(`runs/top_fourth.rst`) and have not been run on the final tree.
 
 ### Met
 
@@ -118,8 +118,9 @@ The full-size suite figures are from commit `562bbf4`
   3).
 - LUTs: 53,115 LUT equivalents in A and 53,393 in B against the 48,700
   estimate, and 116 and 140 EBR against 114 and 138 (known issue 1).
-- Line coverage has not been run on the final tree; at `82fa1c5` it was
-  below 90% in `capsule_queue`, `pdu_builder` and `link_rx`.
+- Line coverage has been run on the CI suite of variant A only; every unit
+  reaches 90% except `crc32_64`, whose table functions the report counts
+  (known issue 12).
 - Long rate runs have not been run; short runs put 4 KiB and 1 KiB goodput
   below the rates chapter's figures.
 
@@ -247,11 +248,13 @@ Verification
     start time, and `Meter.measure`, used by the four-port rate tests,
     interpolates at the window edges, which is small at their 2,000 us
     window but large at 150 to 200 us.
-12. Line coverage of the CI suite of variant A at `82fa1c5` is 90% or more
-    in 16 units, but `capsule_queue` has 81.5%, `pdu_builder` 88.8% and
-    `link_rx` 89.98% (`runs/coverage.rst`). Causes are written for 65 of the
-    660 uncovered lines. The full suite and variant B have not been run with
-    coverage, and the figures predate the changes of this release.
+12. Line coverage of the CI suite of variant A at `6f49412` is 90% or more
+    in every unit (`capsule_queue` 92.8%, `pdu_builder` 93.3%, `link_rx`
+    93.9%, the others higher) except `crc32_64` (25.7%), whose uncovered
+    lines are its elaboration-time table functions, which the report still
+    counts, so `make coverage-A` fails on that unit (`runs/coverage.rst`).
+    379 of the 443 uncovered lines have no cause written. The full suite and
+    variant B have not been run with coverage.
 13. The netlist smoke test passed at `6f49412` in both variants, and the
     four-state run in variant A only. The smoke test's cell-settings check
     of that run was taken from `d9e1037`, which added the block RAM mode
