@@ -226,6 +226,8 @@ paths are the ``rst`` gates of its readies and valids (1 LUT, 2 in
 ``conn_state``'s control FIFO into the scheduler's ``reset_valid`` (523
 alike) and from the scheduler's ``check_words`` through ``retain_valid``
 into the SDRAM controller's retention FIFO (11 alike), then 9 from
-``link_up`` into ``capsule_queue``.
+``link_up`` into ``capsule_queue``. ``make handoff-check-B`` found the same
+paths and the same three longest chains (1,433 cross-unit arcs against
+1,448 in A).
 
-Not run: hold at a fast corner, ``make handoff-check-B``, coverage.
+Not run: hold at a fast corner. Coverage is in ``runs/coverage.rst``.

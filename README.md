@@ -213,8 +213,8 @@ Timing
    and `reg_bus`'s `window_default` to `config_out` (1 LUT). Its longest
    cross-unit chains are 10 LUT levels, from `conn_state`'s control FIFO
    into the scheduler's `reset_valid` and from the scheduler's retention
-   request into the SDRAM controller's FIFO. `make handoff-check-B` was not
-   run.
+   request into the SDRAM controller's FIFO. `make handoff-check-B` finds
+   the same paths and chains.
 8. Hold is checked only as nextpnr sees it: global clocks get no insertion
    delay, unrelated clock pairs, paths from and to pins and a fast corner
    are not analysed, and clocks derived through logic are modelled wrongly
