@@ -63,7 +63,7 @@ of variant A). The full-size suite figures are from commit `562bbf4`
   configurations, with both rules it replaced shown failing
   (`runs/model_link.rst`), and the sequential connection-state engine, with
   each weakened interlock shown losing an update (`runs/model_conn.rst`).
-  Both passed again at commit `c32c06b` (the models do not follow the RTL).
+  Both passed again at commit `580b6b7` (the models do not follow the RTL).
 - The Python model passes 271 unit tests written from the specification and
   published check values, and the scoreboard enforces only rules that the
   specification states (`runs/top_third.rst`).
