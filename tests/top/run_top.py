@@ -20,6 +20,7 @@ HERE = Path(__file__).resolve().parent
 ROOT = HERE.parents[1]
 TOP_FILE = ROOT / "rtl" / "top" / "plasencia_top.sv"
 CONNECTIONS = {"A": 32, "B": 128}
+SUITES = ("models", "ci", "full", "icarus", "plants", "rates")
 
 STANDIN_RTL = ["rtl/common/reset_sync.sv", "rtl/common/sync_bit.sv", "rtl/common/toggle_sync.sv",
                "rtl/common/cdc_fifo.sv", "rtl/common/cdc_fifo_reset.sv", "rtl/shell/rgmii_pkg.sv",
@@ -161,7 +162,8 @@ def read_results(path):
     return outcome
 
 
-def known_misses(path, variant):
+def known_misses(path, variant, suite):
+    # name[A] or name[B,full]: the miss holds only for every variant and suite named in its brackets
     misses = {}
     if not path.exists():
         return misses
@@ -171,8 +173,13 @@ def known_misses(path, variant):
             continue
         name, _, reason = line.partition(" ")
         if "[" in name:
-            name, _, tag = name.partition("[")
-            if tag.rstrip("]") != variant:
+            name, _, tags = name.partition("[")
+            tags = tags.rstrip("]").split(",")
+            unknown = [tag for tag in tags if tag not in CONNECTIONS and tag not in SUITES]
+            if unknown:
+                sys.exit(f"run_top.py: {path}: unknown tag {unknown[0]!r} in {line[:60]!r}")
+            if any(tag != variant for tag in tags if tag in CONNECTIONS) or \
+                    any(tag != suite for tag in tags if tag in SUITES):
                 continue
         misses[name] = reason.strip()
     return misses
@@ -202,7 +209,7 @@ def report(names, outcome, misses, variant):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--variant", choices=("A", "B"), default="A")
-    parser.add_argument("--suite", choices=("models", "ci", "full", "icarus", "plants", "rates"), default="ci")
+    parser.add_argument("--suite", choices=SUITES, default="ci")
     parser.add_argument("--build", default=os.environ.get("BUILD", "build"))
     parser.add_argument("--tests", default="", help="comma-separated subset")
     parser.add_argument("--jobs", type=int, default=int(os.environ.get("TOP_JOBS", "2")),
@@ -247,7 +254,7 @@ def main():
     log = build / "build.log"
     log.write_text("")
     names = [name for name in args.tests.split(",") if name] or suites.tests(args.suite)
-    misses = {} if args.no_known or args.suite == "plants" else known_misses(Path(args.known), args.variant)
+    misses = {} if args.no_known or args.suite == "plants" else known_misses(Path(args.known), args.variant, args.suite)
 
     outcome = {}
     netlist_json = None
