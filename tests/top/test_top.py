@@ -42,8 +42,13 @@ async def interleaved_reads(dut, header_digest, data_digest):
     for port in range(4):
         for index in range(2):
             conns.append(await top.open(port, index, header_digest, data_digest))
-    count = 6 if top.full else 3
-    tasks = run_parallel(top.reads(conn, sizes(top, 4096, 131072, count), depth=3) for conn in conns)
+    reads = sizes(top, 4096, 131072, 6 if top.full else 3)
+
+    # the last reads of a connection can wait behind most of the port's 811,008 bytes at full size, so every
+    # wait is allowed the time that the port needs for both connections' reads at 100 MB/s, below the
+    # specification's split goodput of 114.5 MB/s for 128 KiB reads
+    timeout_us = max(4000, 2 * sum(reads) / LINE_RATE_MB_S)
+    tasks = run_parallel(top.reads(conn, reads, depth=3, timeout_us=timeout_us) for conn in conns)
     await join(tasks)
     statistics = await top.finish()
     assert statistics["pdus"] > 0
