@@ -11,6 +11,7 @@ from nvmetcp_model import ethernet as eth
 from nvmetcp_model import link
 from nvmetcp_model import nvme_tcp as nvme
 from nvmetcp_model.ethernet import RST, SYN
+from test_teardown import spread_port
 
 SEQ = 1 << 32
 
@@ -571,8 +572,16 @@ async def test_old_pdus_not_sent_on_reuse(dut):
     loads = [Load(top, conn, 4096, depth=2) for conn in busy]
     commands = [old.read(16384) for _ in range(4)]
 
-    # every other number of the port is held, so the one released next is the old host's
-    await gather(top.handshake(port, index) for index in range(13, 13 + per_port - len(busy) - 1))
+    # every other number of the port is held, so the one released next is the old host's. The fillers take
+    # ports of distinct lookup homes and open eight at a time, because 115 hosts of default ports share 11
+    # homes and meet the collision rule, and their SYNs back to back outrun the event rate of conn_state on a
+    # loaded port, so that the receive FIFO drops some of them
+    fillers = range(13, 13 + per_port - len(busy) - 1)
+    for first in range(fillers.start, fillers.stop, 8):
+        group = range(first, min(first + 8, fillers.stop))
+        filled = await gather(top.handshake(port, index, source_port=spread_port(index)) for index in group)
+        refused = [conn.index for conn in filled if not conn.established.is_set()]
+        assert not refused, f"SYN of fillers {refused} refused on port {port}"
     await all_acked(top, [old], "the old host's read capsules")
     await top.bench.wait_for(lambda: old.data_bytes > 4096, 2000, "read data of the old host")
     forwarded = sum(returns.forwarded(old, command) for command in commands)
