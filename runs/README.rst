@@ -105,3 +105,5 @@ and routed designs stay in ``build/`` and are never committed.
    * - ``ooc_release_cuts.rst``
      - the request offer of ``conn_state``, the two-half key compare of the parser and the builder's kept
        spare flag, on the ``clk_core`` paths of the eighth run
+   * - ``top_sixth.rst``
+     - full-size suites of both variants at the tree of the release run, and the causes of their failures
