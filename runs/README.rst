@@ -108,3 +108,5 @@ and routed designs stay in ``build/`` and are never committed.
    * - ``pnr_ninth.rst``
      - release run after the core clock cuts: A placed freely, B bound to the shell of A's committed seed;
        both variants meet the release check and the shell comparison passes
+   * - ``top_sixth.rst``
+     - full-size suites of both variants at the tree of the release run, and the causes of their failures
