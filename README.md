@@ -50,10 +50,10 @@ Verilator and Icarus.
 Figures are from the run records named with them, and each record names its
 commit. The synthesis, place-and-route, netlist smoke and four-state figures
 are from commit `6f49412` (`runs/pnr_ninth.rst`), and its RTL is that of
-the final tree. The CI figures are from commit `589bb27`, the same RTL.
+the final tree. The CI figures are from commit `d52a288`, the same RTL.
 The coverage figures are from `589bb27` (`runs/coverage.rst`, CI suite
-of variant A). The full-size suite figures are from commit `562bbf4`
-(`runs/top_fourth.rst`) and have not been run on the final tree.
+of variant A), and the full-size suite figures from `d9e1037`
+(`runs/top_sixth.rst`), the same RTL.
 
 ### Met
 
@@ -100,7 +100,7 @@ of variant A). The full-size suite figures are from commit `562bbf4`
   two-port figures, which its rate test checks (`runs/rates_4k.rst`). The Abort done and Close
   bursts that the contract allows are taken without loss of lock.
 - `.ci/run` in a clean clone with an empty HOME ran the 31 stages of `make
-  test`, all passing, in 18 min 4 s at commit `589bb27` on a loaded
+  test`, all passing, in 19 min 53 s at commit `d52a288` on a loaded
   machine: the top-level CI suites passed 62 tests in A and 60 in B, with
   2 listed misses in B (`tests/top/known_misses.txt`), and every unit
   bench passed.
@@ -229,12 +229,19 @@ Timing
 Verification
 
 11. The top-level CI suites pass 62 tests in variant A and 60 in B at
-    `589bb27` (`.ci/run` in a clean clone). The listed misses are
+    `d52a288` (`.ci/run` in a clean clone). The listed misses are
     `test_connect_beside_reads[B]` and `test_reuse_while_reset_queued[B]`
-    (known issue 20). The full-size suite was last run at `562bbf4`, where
-    it failed `test_reads_digests_on` and `test_reads_digests_off` at full
-    size in both variants (the cause, test time-out or image, is not
-    analysed) and `test_ready_latency_full[B]` (listed). Testbench
+    (known issue 20). The full-size suites at `d9e1037`, the release RTL,
+    passed 75 of 78 tests in A and 72 in B (`runs/top_sixth.rst`). Their
+    digest-read failures came from a per-read limit below what the rates
+    chapter allows (each port moves 811,008 bytes in about 7 ms at 115 to
+    116 MB/s), and the limit is now the port's bytes at 100 MB/s; both
+    tests then passed in A and B. The other failures are image faults,
+    listed as full-size misses: `test_reuse_while_reset_queued[A,full]`
+    (known issue 40) and `test_close_burst[B,full]` (known issue 28).
+    `test_old_pdus_not_sent_on_reuse[B]` now fails at the Connect behind
+    data (known issue 20). The full-size suites were not run again as a
+    whole after these test changes. Testbench
     weaknesses: the storage array model rejects a return-pair word cut by a
     `reset_n` during link training ("unknown type 0x00"), so
     `test_mdc_phases_across_core_resets` runs without the array model and
@@ -304,7 +311,8 @@ Function
     chapter).
 20. In variant B a Connect beside a busy connection of its port completes
     too slowly for its test (`test_connect_beside_reads[B]`,
-    `test_reuse_while_reset_queued[B]`): each 76-byte piece of the Connect
+    `test_reuse_while_reset_queued[B]`, and at full size
+    `test_old_pdus_not_sent_on_reuse[B]`): each 76-byte piece of the Connect
     waits for an ACK behind the other connection's data.
 21. PHY loss and port state: a port is up only while its RXC runs, its
     in-band status and its last BMSR read show link and it is enabled. After
@@ -349,9 +357,14 @@ Function
 25. 512-byte reads cannot hold line rate on four ports; the smallest
     line-rate read size is 1 KiB (rates chapter).
 26. The receive parser's lookup hash is an XOR of the key, so a host can
-    pick colliding ports and fill a run of 16 entries; its decide stage
-    serves one frame at a time, and it decides no further frame while a FIN
-    report waits.
+    pick colliding ports and fill a run of 16 entries; ordinary sequential
+    source ports (40000 + i) did so in variant B, where 19 to 32 of 128 SYNs
+    were answered with RST while connections were free
+    (`runs/top_sixth.rst`). Its decide stage serves one frame at a time, and
+    it decides no further frame while a FIN report waits. SYNs back to back
+    on a loaded port outrun `conn_state`'s event rate and are dropped at the
+    receive FIFO, counted only as receive overflows, so a host that does not
+    resend its SYN gets no answer.
 27. The initial sequence number is a counter, not RFC 6528; challenge ACKs
     are not rate limited; in LAST-ACK a timeout resends one segment.
 28. The link lanes have fixed DELAYF taps with no eye centring, lane skew is
@@ -369,7 +382,10 @@ Function
    `test_close_burst` and `test_abort_done_burst_after_phy_loss` pass. The
    framer still hands on about one item every six cycles while the link can
    bring one every 2.4, so a burst of about 500 items with data frames close
-   behind could still overflow the frame buffer; no test sends one. A held
+   behind overflows the frame buffer: the full-size form of
+   `test_close_burst[B]` (512 Close items with a 64 KiB read in flight on
+   each port) loses lock with cause overflow 10.3 us after the burst, and
+   is a listed miss (`runs/top_sixth.rst`). A held
    Abort waits for every Abort done queued before it (up to about 28 us for
    512), and a second Abort in that time stops `capsule_queue`'s engine.
    Because the queue is served in order, a Close behind a full backlog of
@@ -432,3 +448,13 @@ Found by reading the changed units
     segment, one cycle per PDU end check and per control request, slot and
     budget changes a cycle late, a cycle without a take after each section
     end) are covered only by the existing tests, not aimed at by new ones.
+40. Forwarding under the port budget is not fair. A read refused by the
+    budget goes back to the tail of the port's ring, and the budget opens
+    for 9 to 12 cycles after a frame brings the count under it, less than
+    an attempt of about 15 cycles, so one connection can lose any number of
+    turns to a busy one. At full size in variant A a reused connection's
+    4 KiB read waited 5.3 ms in `capsule_queue` while four 128 KiB reads of
+    the other connection were forwarded, two of them sent after it
+    (`test_reuse_while_reset_queued[A,full]`, listed miss,
+    `runs/top_sixth.rst`). The tail rule of the capsule_queue chapter allows
+    this, against the round robin that the resources chapter states.
