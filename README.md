@@ -98,7 +98,9 @@ of variant A), and the full-size suite figures from `d9e1037`
   to U22 of the review table each have a top-level test that failed before
   its fix (`runs/top_fifth.rst`, review table), and U23 restates the 4 KiB
   two-port figures, which its rate test checks (`runs/rates_4k.rst`). The Abort done and Close
-  bursts that the contract allows are taken without loss of lock.
+  bursts of the CI suites are taken without loss of lock; at full size a
+  512-item Close burst with reads in flight loses lock in variant B (known
+  issue 28).
 - `.ci/run` in a clean clone with an empty HOME ran the 31 stages of `make
   test`, all passing, in 19 min 53 s at commit `d52a288` on a loaded
   machine: the top-level CI suites passed 62 tests in A and 60 in B, with
@@ -121,6 +123,9 @@ of variant A), and the full-size suite figures from `d9e1037`
 - Line coverage has been run on the CI suite of variant A only; every unit
   reaches 90% except `crc32_64`, whose table functions the report counts
   (known issue 12).
+- Two image faults found by the full-size suites are open: unfair
+  forwarding under the port budget (known issue 40) and the Close burst
+  that overflows the link frame buffer in variant B (known issue 28).
 - Long rate runs have not been run; short runs put 4 KiB and 1 KiB goodput
   below the rates chapter's figures.
 
