@@ -315,17 +315,30 @@ and takes the head of the chosen port's ring, so connections within a port
 are also served round robin. The port is chosen in one idle cycle and taken
 in the next, so that the counts changed by the last job have settled. A port is eligible while the link is up and no
 retrain is being settled, it has a free tag, an array command slot and a
-completion descriptor, and its response and space registers and its drained
-report are free. The port's forwarding count is checked only once the head
+completion descriptor, its response and space registers and its drained
+report are free, and it is not parked or its count is below the budget.
+The port's forwarding count is checked only once the head
 capsule has been read. A command with a read length is forwarded only while
-the count is below ``forward_budget``, and otherwise its connection goes back
-to the tail of the ring. A command without one (a Fabrics Connect, a write)
-adds nothing to the count and is forwarded whatever the count, so it never
-waits for the reads of other connections of its port. Note that a port
-that is over its budget with only reads queued is tried again and again at
-the lowest priority of the engine. This costs engine cycles only, because
-every other job goes first and a connection's own capsules keep their
-order.
+the count is below ``forward_budget``. A command without one (a Fabrics
+Connect, a write) adds nothing to the count and is forwarded whatever the
+count, so it never waits for the reads of other connections of its port.
+
+A connection whose read is refused by the budget goes back to the tail of
+the ring, so the ring keeps its order. The first connection refused since
+the port's last forward is marked. When the mark comes back to the head and
+no connection has joined the ring since it last passed, every connection in
+the ring holds a refused read. The mark then stays at the head and the port
+is parked, which means that it is not chosen again until its count is below
+the budget. The connection refused first is therefore tried first when the
+budget opens, and the connections of a port are served round robin under
+the budget too. A forward clears the mark, and so does a marked connection
+that leaves the ring because it is no longer eligible. A connection that joins the ring,
+or an abort of one of the port's connections, unparks the port and sends
+the mark round once more. While it goes round, the budget can open for a
+connection ahead of it, so the order is kept to within one pass of the
+ring. A parked port that is tried on a stale budget result (see below) and
+refused again stays parked with the mark at the head. Parking also keeps an
+over-budget port from taking engine cycles.
 
 The four port counts are kept in a LUT RAM of 4 x 32 bits with one adder
 for all ports. A change is applied in the cycle after its decision, from

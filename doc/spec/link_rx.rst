@@ -155,7 +155,8 @@ The buffer is released in link order, so a Completion or Abort done leaves
 only after every frame that arrived before it has been taken by the frame
 router. The word at the head of the buffer waits in a register, with the
 next word held at the EBR output, so the EBR output (4.26 ns from the clock)
-drives nothing but that register. Ready items go to the
+drives nothing but that register. Words are read ahead whenever the register or the
+EBR output is free and a committed word is there. Ready items go to the
 credit manager and Slots to the training state machine, once their CRC has
 passed. A Receive error item causes loss of lock.
 
@@ -181,12 +182,20 @@ testbench holds seven frames of 960 bytes (847 words) behind a stopped
 router and expects an overflow loss at the eighth.
 
 Abort done and Close items are two link words long and take one buffer word
-each. The link can deliver one every 2.4 cycles, while the release hands
-one on in about six cycles, and ``capsule_queue`` and the credit manager
-queue every item that the contract allows (capsule_queue chapter, Aborts).
-A burst therefore piles up in the buffer only at the release pace. The 512
-Abort done items that answer the boot Aborts of variant B take at most 512
-words, which is within the 766 words above.
+each, and the link can deliver one every 2.4 cycles. The release reads words
+ahead of the item that it hands on, so a header follows the last word of
+the item before it without a gap. An Abort done or Close leaves from an
+output register with a spare behind it while the release goes on, and
+``capsule_queue`` takes one every two cycles (capsule_queue chapter,
+Aborts), so a burst of these items leaves the buffer faster than the link
+delivers it and holds only a few words. Every other item waits until the
+output register and the spare are empty, so the items still leave in link
+order. The frames that arrive behind a burst therefore find the buffer as
+store and forward leaves it, also when the array closes every connection
+of the variant at once (512 Close items in B) with data frames behind the
+burst at the full link rate. The credit manager takes an Abort done only
+while its queue has three free entries, which covers the output register,
+the spare and its own flag, which is a cycle late.
 
 Credit manager
 ~~~~~~~~~~~~~~
@@ -245,8 +254,9 @@ fields of its entry, so the order between the queues does not matter.
 Neither queue can fill, because the framer releases a data frame only while
 the delivered queue has three free entries, and an Abort done only while the
 Abort done queue has three. The flag is registered, so it is one cycle late,
-and the router can still hold the report of the frame before, which uses the
-other two entries. A data frame held this way waits at the head of the frame
+and the router can still hold the report of the frame before, or the
+framer's output register an Abort done, which uses the other two entries.
+The framer takes an Abort done only with its spare register empty. A data frame held this way waits at the head of the frame
 buffer, and the items behind it wait as well. The Abort done queue holds
 more than the contract allows, so it never holds the framer. Its output is
 registered, and an entry is offered to the engine from the cycle after the
@@ -530,9 +540,9 @@ the figures below (run record: Link receiver out-of-context).
      - 0
      - 0
    * - ``link_framer`` with its ``crc32_64``
-     - 1,093
-     - 66
-     - 702
+     - 1,094
+     - 61
+     - 723
      - 0
      - 4
    * - ``link_credit``
@@ -548,9 +558,9 @@ the figures below (run record: Link receiver out-of-context).
      - 2
      - 0
    * - ``link_rx``, flattened
-     - 3,231
-     - 242
-     - 2,768
+     - 3,215
+     - 237
+     - 2,791
      - 88
      - 8
 
@@ -558,7 +568,7 @@ The ``link_side`` and ``link_credit`` rows come from a synthesis of that
 part alone, and the other part rows from one of the whole unit that keeps
 the hierarchy, which maps a little differently. The specification's budget
 for the link receiver is 2,500 LUTs and 8 EBR. The EBR budget is met. The
-LUT4 count misses it by 731, and by 1,391 when each carry and distributed
+LUT4 count misses it by 715, and by 1,365 when each carry and distributed
 RAM cell is counted as two LUTs. The ``link_credit`` and ``link_rx`` rows
 include the Abort done queue in EBR (``make link-ooc``), which added 68 LUT4
 and 12 CCU2C to the credit manager and took 3 DPR16X4 away. The registered

@@ -618,10 +618,24 @@ module capsule_queue
   // the budget and retrain part of the forward decision is registered a cycle
   // ahead. the walk before the decision changes no count, and a retrain or a
   // link loss of the decision cycle is looked at directly.
-  logic forward_held;
+  logic forward_stopped, budget_held;
 
-  always_ff @(posedge clk)
-    forward_held <= retrain_pending || link_retrain || (read_length != 24'd0 && !under_budget[job_port]);
+  always_ff @(posedge clk) begin
+    forward_stopped <= retrain_pending || link_retrain;
+    budget_held <= read_length != 24'd0 && !under_budget[job_port];
+  end
+
+  // the first connection refused by a port's budget since the port's last
+  // forward is marked. when the rotation brings the mark back to the head
+  // with no other push in between, every connection in the ring is a
+  // refused read, so the mark stays at the head and the port is parked
+  // until its count falls under the budget. the ring keeps its order, and
+  // the connection refused first is tried first when the budget opens.
+  logic [PORTS-1:0] mark_valid, mark_dirty, parked;
+  local_t mark_conn [PORTS];
+  logic forward_is_mark;
+  logic mark_touch;
+  logic [1:0] mark_touch_port;
 
   logic [PORTS-1:0] port_can_forward;
   logic forward_found;
@@ -637,7 +651,8 @@ module capsule_queue
       port_can_forward[p] = link_up && !retrain_pending && stream == STREAM_IDLE && !stream_start &&
                             ring_head[p] != ring_tail[p] && tag_head[p] != tag_tail[p] &&
                             slots[p] != 7'd0 && descriptors[p] != 8'd0 &&
-                            !space_busy[p] && !response_busy[p] && !drained_busy[p];
+                            !space_busy[p] && !response_busy[p] && !drained_busy[p] &&
+                            (!parked[p] || under_budget[p]);
     forward_found = 1'b0;
     forward_port = last_forward_port;
     for (int i = 1; i <= PORTS; i++) begin
@@ -1064,6 +1079,7 @@ module capsule_queue
   always_ff @(posedge clk) begin
     logic [PORTS-1:0] descriptor_take, descriptor_give;
     logic ring_push, retry_push;
+    logic refused, unpark;
     logic request_push, grant_open;
     logic signed [7:0] share_change;
     logic give_reuse;
@@ -1158,7 +1174,14 @@ module capsule_queue
       request_push_held <= 1'b0;
       grant_open_held <= 1'b0;
       share_port <= '0;
+      mark_valid <= '0;
+      mark_dirty <= '0;
+      parked <= '0;
+      forward_is_mark <= 1'b0;
+      mark_touch <= 1'b0;
+      mark_touch_port <= '0;
       for (int p = 0; p < PORTS; p++) begin
+        mark_conn[p] <= '0;
         ring_head[p] <= '0;
         ring_tail[p] <= '0;
         tag_head[p] <= '0;
@@ -1234,6 +1257,8 @@ module capsule_queue
       descriptor_give = '0;
       ring_push = 1'b0;
       retry_push = 1'b0;
+      refused = 1'b0;
+      unpark = 1'b0;
       request_push = 1'b0;
       grant_open = 1'b0;
       share_change = '0;
@@ -1592,6 +1617,7 @@ module capsule_queue
           end else begin
             job_entry <= conn_held;
             job_entry.aborting <= 1'b1;
+            unpark = 1'b1;
             state <= S_FLUSH;
           end
         end
@@ -1778,6 +1804,7 @@ module capsule_queue
                 dword_write_address <= job_conn;
                 dword_write_data <= {rx_event.status[2:0], rx_event.field};
                 entry.aborting = 1'b1;
+                unpark = 1'b1;
                 job_entry.aborting <= 1'b1;
                 job_entry.retry <= 1'b1;
                 job_entry.term_owed <= entry.term_owed;
@@ -1874,21 +1901,25 @@ module capsule_queue
         end
 
         // forward the head capsule of the next connection in the port's ring
-        S_FORWARD_RING: begin
-          ring_head[job_port] <= ring_head[job_port] + 8'd1;
-          state <= S_FORWARD_CONN;
-        end
+        // the head leaves the ring only when the decision is made
+        S_FORWARD_RING: state <= S_FORWARD_CONN;
         S_FORWARD_CONN: begin
           job_conn <= {job_port, ring_read_data};
           state <= S_FORWARD_WAIT;
         end
         S_FORWARD_WAIT: begin
+          forward_is_mark <= mark_valid[job_port] && mark_conn[job_port] == job_conn[6:0];
           settled <= !settled;
           if (settled)
             state <= S_FORWARD_ENTRY;
         end
         S_FORWARD_ENTRY: begin
           if (!eligible(entry)) begin
+            ring_head[job_port] <= ring_head[job_port] + 8'd1;
+            if (forward_is_mark) begin
+              mark_valid[job_port] <= 1'b0;
+              parked[job_port] <= 1'b0;
+            end
             entry.in_ring = 1'b0;
             conn_write <= 1'b1;
             conn_write_address <= job_conn;
@@ -1926,10 +1957,29 @@ module capsule_queue
         // a command without read bytes is not held by the port budget, so a
         // connect or a write never waits for another connection's reads
         S_FORWARD_DECIDE: begin
-          if (forward_held || link_retrain || !link_up) begin
+          if (forward_stopped || link_retrain || !link_up) begin
+            ring_head[job_port] <= ring_head[job_port] + 8'd1;
             ring_push = 1'b1;
             state <= S_IDLE;
+          end else if (budget_held) begin
+            refused = 1'b1;
+            if (forward_is_mark && !mark_dirty[job_port])
+              parked[job_port] <= 1'b1;
+            else begin
+              ring_head[job_port] <= ring_head[job_port] + 8'd1;
+              ring_push = 1'b1;
+              if (!mark_valid[job_port]) begin
+                mark_valid[job_port] <= 1'b1;
+                mark_conn[job_port] <= job_conn[6:0];
+                mark_dirty[job_port] <= 1'b0;
+              end else if (forward_is_mark)
+                mark_dirty[job_port] <= 1'b0;
+            end
+            state <= S_IDLE;
           end else if (!tag_pending) begin
+            ring_head[job_port] <= ring_head[job_port] + 8'd1;
+            mark_valid[job_port] <= 1'b0;
+            parked[job_port] <= 1'b0;
             entry.head = walk_chunk;
             entry.queued = entry.queued - 7'd1;
             descriptor_take[job_port] = 1'b1;
@@ -2261,7 +2311,19 @@ module capsule_queue
 `ifndef SYNTHESIS
       if (ring_push && retry_push)
         $error("capsule_queue: ring and retry push in one cycle");
+      if (state == S_FORWARD_CONN && parked[job_port] && (!mark_valid[job_port] || ring_read_data != mark_conn[job_port]))
+        $error("capsule_queue: parked port %0d without its mark at the head", job_port);
 `endif
+
+      // a connection that joins the ring, or one that is aborted, unparks
+      // its port and sends the mark round once more. this is applied a cycle
+      // late, which only delays the port's next forward.
+      mark_touch <= (ring_push && !refused) || unpark;
+      mark_touch_port <= job_port;
+      if (mark_touch) begin
+        mark_dirty[mark_touch_port] <= 1'b1;
+        parked[mark_touch_port] <= 1'b0;
+      end
 
       // ring and retry pushes are written a cycle after their decision. no
       // ring is read within two cycles of a decision, because a forward or a

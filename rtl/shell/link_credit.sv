@@ -206,8 +206,10 @@ module link_credit
     end
 
   // The framer releases a data frame or an Abort done only while its queue
-  // has three free entries. One report of the frame before may still be
-  // on its way, and the flag is a cycle late, so neither queue can fill.
+  // has three free entries. One report of the frame before, or the Abort
+  // done in the framer's output register, may still be on its way, the
+  // framer takes a new one only with its spare register empty, and the flag
+  // is a cycle late, so neither queue can fill.
   always_ff @(posedge clk)
     if (rst) begin
       delivered_room <= 1'b0;

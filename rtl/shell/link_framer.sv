@@ -402,7 +402,8 @@ module link_framer
   // frame buffer read side: the head word waits in a register, with the next
   // one held at the EBR output, until the release engine takes it in link
   // order. The EBR output drives nothing but that register, because it comes
-  // late in the cycle.
+  // late in the cycle. Words are read ahead of the release, so a header
+  // follows the last word of the item before it without a gap.
   typedef enum logic [2:0] {
     RELEASE_IDLE,
     RELEASE_HEADER,
@@ -414,7 +415,6 @@ module link_framer
 
   release_t releasing;
   pointer_t read_pointer;
-  logic [8:0] to_read;
   logic [63:0] read_data;
   logic read_enable;
   logic read_valid;
@@ -428,13 +428,27 @@ module link_framer
   logic payload_final;
   logic [7:0] payload_keep;
   logic head_valid_next;
+  logic out_free, spare_valid, spare_close, slots_empty, take_single;
+  conn_t out_conn, spare_conn;
+
+  // Abort done and Close items leave from an output register with a spare
+  // behind it while the release goes on, so one leaves every two cycles at
+  // the pace of capsule_queue. Every other item waits until both are empty,
+  // so the items still leave in link order. The release looks only at
+  // registers here, to keep the core's readies off the EBR read enable.
+  assign out_free = !(abort_done_valid && !abort_done_ready) && !(close_valid && !close_ready);
+  assign slots_empty = !spare_valid && !abort_done_valid && !close_valid;
+  assign take_single = take && releasing == RELEASE_HEADER && head_word[63:56] != ITEM_DATA
+                    && head_word[63:56] != ITEM_COMPLETION;
 
   assign move = read_valid && (!head_valid || take);
   assign head_valid_next = move || (head_valid && !take);
   // A flush clears the write side at once, but the frame or item being
   // released was committed before it and stays in the buffer, so its rest is
-  // read without the committed pointer.
-  assign read_enable = to_read != '0 && (read_pointer != committed || flush) && (!read_valid || move);
+  // read without the committed pointer. What is read beyond it is dropped
+  // when the release returns to idle.
+  assign read_enable = (read_pointer != committed || flush) && (!read_valid || move)
+                    && !(releasing == RELEASE_IDLE && flush);
 
   always_ff @(posedge clk)
     if (read_enable)
@@ -444,8 +458,10 @@ module link_framer
     take = 1'b0;
     case (releasing)
       RELEASE_HEADER:
-        take = head_valid && (head_word[63:56] == ITEM_DATA ? delivered_room
-                              : head_word[63:56] == ITEM_ABORT_DONE ? done_room : 1'b1);
+        take = head_valid && !flush
+            && (head_word[63:56] == ITEM_DATA ? delivered_room && slots_empty
+                : head_word[63:56] == ITEM_COMPLETION ? slots_empty
+                : head_word[63:56] == ITEM_ABORT_DONE ? done_room && !spare_valid : !spare_valid);
       RELEASE_BODY: take = head_valid;
       RELEASE_PAYLOAD: take = head_valid && payload_ready;
       default: ;
@@ -466,15 +482,14 @@ module link_framer
   assign payload_word.eof = payload_final;
 
   assign completion_tag = item[47:40];
-  assign abort_done_conn = item[36:28];
-  assign close_conn = item[36:28];
+  assign abort_done_conn = out_conn;
+  assign close_conn = out_conn;
 
   always_ff @(posedge clk)
     if (rst) begin
       releasing <= RELEASE_IDLE;
       read_pointer <= '0;
       head <= '0;
-      to_read <= '0;
       read_valid <= 1'b0;
       head_valid <= 1'b0;
       item <= '0;
@@ -488,35 +503,46 @@ module link_framer
       completion_cqe <= '0;
       abort_done_valid <= 1'b0;
       close_valid <= 1'b0;
+      out_conn <= '0;
+      spare_valid <= 1'b0;
+      spare_close <= 1'b0;
+      spare_conn <= '0;
     end else begin
       if (read_enable) begin
         read_pointer <= read_pointer + 1'b1;
-        to_read <= to_read - 1'b1;
-      end
+        read_valid <= 1'b1;
+      end else if (move)
+        read_valid <= 1'b0;
       if (take)
         head <= head + 1'b1;
-      if (read_enable)
-        read_valid <= 1'b1;
-      else if (move)
-        read_valid <= 1'b0;
       if (move) begin
         head_word <= read_data;
         head_valid <= 1'b1;
       end else if (take)
         head_valid <= 1'b0;
 
+      // single-word items
+      if (out_free) begin
+        abort_done_valid <= spare_valid ? !spare_close : take_single && head_word[63:56] == ITEM_ABORT_DONE;
+        close_valid <= spare_valid ? spare_close : take_single && head_word[63:56] != ITEM_ABORT_DONE;
+        out_conn <= spare_valid ? spare_conn : head_word[36:28];
+        spare_valid <= 1'b0;
+      end else if (take_single)
+        spare_valid <= 1'b1;
+      if (take_single) begin
+        spare_close <= head_word[63:56] != ITEM_ABORT_DONE;
+        spare_conn <= head_word[36:28];
+      end
+
       case (releasing)
         RELEASE_IDLE:
           if (flush) begin
             read_pointer <= '0;
             head <= '0;
-            to_read <= '0;
             read_valid <= 1'b0;
             head_valid <= 1'b0;
-          end else if (read_pointer != committed) begin
-            to_read <= 9'd1;
+          end else
             releasing <= RELEASE_HEADER;
-          end
         RELEASE_HEADER:
           if (take) begin
             item <= head_word;
@@ -526,23 +552,15 @@ module link_framer
                 releasing <= RELEASE_FRAME;
               end
               ITEM_COMPLETION: begin
-                to_read <= 9'd2;
                 payload_left <= 9'd2;
                 releasing <= RELEASE_BODY;
               end
-              ITEM_ABORT_DONE: begin
-                abort_done_valid <= 1'b1;
-                releasing <= RELEASE_ITEM;
-              end
-              default: begin
-                close_valid <= 1'b1;
-                releasing <= RELEASE_ITEM;
-              end
+              default: ;
             endcase
-          end
+          end else if (flush)
+            releasing <= RELEASE_IDLE;
         RELEASE_FRAME:
           if (frame_ready) begin
-            to_read <= payload_words(item[15:4]);
             payload_left <= payload_words(item[15:4]);
             payload_first <= 1'b1;
             payload_final <= payload_words(item[15:4]) == 9'd1;
@@ -556,7 +574,6 @@ module link_framer
           if (frame_reject) begin
             head <= head + pointer_t'(payload_left);
             read_pointer <= head + pointer_t'(payload_left);
-            to_read <= '0;
             read_valid <= 1'b0;
             head_valid <= 1'b0;
             payload_valid <= 1'b0;
@@ -570,7 +587,7 @@ module link_framer
               payload_keep <= payload_left == 9'd2 ? last_keep(item[6:4]) : 8'hFF;
               if (payload_left == 9'd1) begin
                 payload_valid <= 1'b0;
-                releasing <= RELEASE_IDLE;
+                releasing <= RELEASE_HEADER;
               end
             end
           end
@@ -585,16 +602,13 @@ module link_framer
             end
           end
         default:
-          if ((completion_valid && completion_ready) || (abort_done_valid && abort_done_ready)
-              || (close_valid && close_ready)) begin
+          if (completion_valid && completion_ready) begin
             completion_valid <= 1'b0;
-            abort_done_valid <= 1'b0;
-            close_valid <= 1'b0;
-            releasing <= RELEASE_IDLE;
+            releasing <= RELEASE_HEADER;
           end
       endcase
     end
 
-  assign flush_done = flush && releasing == RELEASE_IDLE;
+  assign flush_done = flush && releasing == RELEASE_IDLE && slots_empty;
 
 endmodule

@@ -57,11 +57,17 @@ async def reads_until(top, conn, sizes, stop, commands, depth=3):
         await Timer(1, "us")
 
 
+def unread(framer):
+    # words of the frame being released that are not yet read from the buffer
+    words = (value(framer.head) + value(framer.payload_left) - value(framer.read_pointer)) % (2 * BUFFER_WORDS)
+    return words if words <= BUFFER_WORDS else 0
+
+
 async def watch_flush(framer, flushes):
     while True:
         await RisingEdge(framer.flush)
         flushes.append({"time": cocotb.utils.get_sim_time("ns"), "releasing": value(framer.releasing),
-                        "read_pointer": value(framer.read_pointer), "to_read": value(framer.to_read),
+                        "read_pointer": value(framer.read_pointer), "unread": unread(framer),
                         "committed": value(framer.committed)})
 
 
@@ -90,7 +96,7 @@ async def test_receive_error_in_wrapped_release(dut):
                              "loss of lock after the Receive error")
     flush = next(flush for flush in flushes if flush["time"] > sent_ns)
     index = flush["read_pointer"] % BUFFER_WORDS
-    assert flush["releasing"] == RELEASE_PAYLOAD and index + flush["to_read"] > BUFFER_WORDS, (
+    assert flush["releasing"] == RELEASE_PAYLOAD and index + flush["unread"] > BUFFER_WORDS, (
         f"the loss of lock did not meet the release of a wrapping frame: {flush}, frame at {start} "
         f"to {start + words}")
 
@@ -104,7 +110,7 @@ async def test_receive_error_in_wrapped_release(dut):
             f"STATUS {status:#010x}, array {top.array.state}, "
             f"{outstanding} of {len(commands)} reads outstanding, release state {value(framer.releasing)} "
             f"read pointer {value(framer.read_pointer)} committed {value(framer.committed)} "
-            f"words to read {value(framer.to_read)} ({error})") from None
+            f"words to read {unread(framer)} ({error})") from None
 
     # every forwarded command answered, with data or with the transient transport error
     try:

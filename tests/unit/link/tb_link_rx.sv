@@ -488,7 +488,9 @@ module tb_link_rx;
   // items held at the head of the frame buffer for lack of event queue room
   int room_waits = 0;
   always @(posedge clk)
-    if (dut.framer.releasing == 3'd1 && dut.framer.head_valid && !dut.framer.take)
+    if (dut.framer.releasing == 3'd1 && dut.framer.head_valid && !dut.framer.take
+        && (dut.framer.head_word[63:56] == ITEM_DATA ? !dut.framer.delivered_room
+            : dut.framer.head_word[63:56] == ITEM_ABORT_DONE && !dut.framer.done_room))
       room_waits++;
 
   // a Command queued in stream_words is sent by its own process
@@ -629,7 +631,7 @@ module tb_link_rx;
   int done_holds = 0;
   int credits_to_aborted = 0;
   always @(posedge clk) begin
-    if (dut.framer.releasing == 3'd1 && dut.framer.head_valid && !dut.framer.take
+    if (dut.framer.releasing == 3'd1 && dut.framer.head_valid && !dut.framer.done_room
         && dut.framer.head_word[63:56] == ITEM_ABORT_DONE)
       done_holds++;
     if (dut.credit.request_valid && dut.credit.request_ready && !dut.credit.request.abort_message
