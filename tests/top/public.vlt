@@ -18,7 +18,8 @@ public_flat_rd -module "link_framer" -var "flush"
 public_flat_rd -module "link_framer" -var "releasing"
 public_flat_rd -module "link_framer" -var "read_pointer"
 public_flat_rd -module "link_framer" -var "committed"
-public_flat_rd -module "link_framer" -var "to_read"
+public_flat_rd -module "link_framer" -var "head"
+public_flat_rd -module "link_framer" -var "payload_left"
 public_flat_rd -module "link_train" -var "cause"
 public_flat_rd -module "tx_scheduler" -var "read_sink"
 public_flat_rd -module "clk_rst" -var "domain_request"
