@@ -39,9 +39,10 @@ class Read:
 
 
 class Burst:
-    def __init__(self, kind, count):
+    def __init__(self, kind, count, ahead=0):
         self.kind = kind
         self.count = count
+        self.ahead = ahead
         self.indices = []
         self.idle = None
 
@@ -51,8 +52,9 @@ class Burst:
 
     def __str__(self):
         gaps = sum(1 for words in self.idle or [] if words)
-        return (f"{self.kind} burst of {self.count} items, link items {self.indices[:1]} to {self.indices[-1:]}, "
-                f"{gaps} gaps of {sum(self.idle or [])} idle words in all")
+        ahead = f" behind {self.ahead} held frames or completions" if self.ahead else ""
+        return (f"{self.kind} burst of {self.count} items{ahead}, link items {self.indices[:1]} to "
+                f"{self.indices[-1:]}, {gaps} gaps of {sum(self.idle or [])} idle words in all")
 
 
 class Array:
@@ -94,7 +96,9 @@ class Array:
         self.sent_items = []
         self.hold_abort_done = False
         self.held_abort_done = []
+        self.held_frames = None
         self.bursts = []
+        self.command_log = []
 
         # fault options, all off unless a test sets them
         self.stored = 0
@@ -142,6 +146,8 @@ class Array:
         self.announced.clear()
         self.burst = []
         self.held_abort_done.clear()
+        if self.held_frames is not None:
+            self.held_frames = []
         locked = bool(self.link.counters()["return_locked"]) and not self.refuse_lock
         self.link.set_mode("training", locked=locked)
         # items still queued on the link carry the old epoch and are dropped, as the array drops its frames
@@ -209,6 +215,7 @@ class Array:
 
     def _command(self, message):
         self.commands_seen += 1
+        self.command_log.append((cocotb.utils.get_sim_time("ns"), message.connection))
         sqe = nvme.Sqe.decode(message.sqe)
         outstanding = len(self.commands)
         if outstanding >= self.slots:
@@ -237,7 +244,7 @@ class Array:
             self.corrupt_completion -= 1
             words[1] ^= 1 << 9
         self.completions += 1
-        self.send_words(words)
+        self.deliver(command.connection, words)
 
     async def _media(self, command, generation):
         await Timer(self.latency_us, "us")
@@ -299,7 +306,7 @@ class Array:
             self.corrupt_data -= 1
             words[2 + len(words) // 2 - 1] ^= 1 << 33
         self.frames += 1
-        self.send_words(words)
+        self.deliver(message.connection, words)
         command.frames_sent += 1
         if last and self.commands.get(command.tag) is command:
             self._complete(command)
@@ -313,6 +320,16 @@ class Array:
     def send_words(self, words):
         self.outgoing.put_nowait((self.generation, [list(words)], None))
 
+    def deliver(self, connection, words):
+        if self.held_frames is None:
+            self.send_words(words)
+        else:
+            self.held_frames.append((connection, list(words)))
+
+    def hold_frames(self):
+        """Keep granted data frames and completions back until the next burst, which follows them directly."""
+        self.held_frames = []
+
     def close(self, connection):
         self.send(link.Close(self.epoch, connection))
 
@@ -324,10 +341,13 @@ class Array:
         return self.link.written - 1
 
     def send_burst(self, kind, items):
-        # one queue entry, so that no other item can come between two of the burst
-        burst = Burst(kind, len(items))
+        # one queue entry, so that no other item can come between two of the burst or between the held frames
+        # and the burst
+        held, self.held_frames = self.held_frames or [], None
+        burst = Burst(kind, len(items), len(held))
         self.bursts.append(burst)
-        self.outgoing.put_nowait((self.generation, [link.encode(item) for item in items], burst))
+        words = [frame for _, frame in held] + [link.encode(item) for item in items]
+        self.outgoing.put_nowait((self.generation, words, burst))
         return burst
 
     def release_abort_done(self):
@@ -360,7 +380,7 @@ class Array:
                     burst.indices.append(index)
 
     async def burst_sent(self, burst, timeout_us=2000):
-        await self.bench.wait_for(lambda: len(burst.indices) == burst.count
+        await self.bench.wait_for(lambda: len(burst.indices) == burst.ahead + burst.count
                                   and self.link.counters()["items_sent"] > burst.indices[-1],
                                   timeout_us, f"{burst.kind} burst of {burst.count} items on the link")
         burst.idle = [self.link.idle_ahead(index) for index in burst.indices[1:]]
