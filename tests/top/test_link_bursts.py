@@ -2,7 +2,9 @@
 from collections import Counter
 
 import cocotb
+from cocotb.triggers import Timer
 
+from bench import LINK_SLOTS
 from environment import Load, Top, caught, join, run_parallel
 from nvmetcp_model import link
 
@@ -71,6 +73,50 @@ async def held_answers(top, numbers, what, timeout_us=400):
     assert set(counts) == set(numbers), (f"Aborts for {len(counts)} numbers, missing "
                                          f"{[f'{number:#05x}' for number in sorted(set(numbers) - set(counts))[:8]]}, "
                                          f"unexpected {[f'{number:#05x}' for number in sorted(set(counts) - set(numbers))[:8]]}")
+
+
+async def fill_ports(top, count, group=1):
+    # hosts of one port open a group at a time, the four ports at once
+    async def fill(port):
+        conns = []
+        for first in range(0, count, group):
+            indices = range(first, min(first + group, count))
+            conns += await join(run_parallel(top.open(port, index, source_port=spread_port(index))
+                                             for index in indices))
+        return conns
+
+    return [conn for port_conns in await join(run_parallel(fill(port) for port in range(4))) for conn in port_conns]
+
+
+async def closed_once(top, conns, numbers, mark):
+    await top.bench.wait_for(lambda: all(conn.reset for conn in conns), 2000, "RST to every closed host",
+                             check_every=5)
+    await top.bench.wait_for(lambda: all(top.model_connection(conn).abort == "done" for conn in conns), 400,
+                             "Abort done for every closed connection")
+    await top.bench.wait(20)
+    aborts = Counter(message.connection for message in top.array.messages[mark:]
+                     if isinstance(message, link.Abort))
+    assert set(aborts) == set(numbers) and max(aborts.values()) == 1, \
+        f"Aborts after the Close burst: {len(aborts)} numbers of {len(numbers)}, most for one {max(aborts.values())}"
+
+
+def items_behind(top, burst, most=8):
+    # read while the link slots still hold the records
+    link_end = top.bench.link
+    sent = link_end.counters()["items_sent"]
+    return [(f"{kind:#04x}", link_end.idle_ahead(index)) for kind, index, _ in top.array.sent_items
+            if burst.indices[-1] < index < sent and index >= link_end.written - LINK_SLOTS][:most]
+
+
+async def read_outcome(top, commands, timeout_us=2000):
+    # a plain Timer, because the bench errors that follow a loss of lock have been reported already
+    waited = 0
+    while waited < timeout_us and not all(command.done.is_set() for command in commands):
+        await Timer(5, "us")
+        waited += 5
+    failed = sum(1 for command in commands if command.done.is_set() and command.status)
+    open_reads = sum(1 for command in commands if not command.done.is_set())
+    return f"{failed} of {len(commands)} reads ended with an error status, {open_reads} without a completion"
 
 
 async def serve_every_port(top, index, ports=range(4), table=2):
@@ -170,10 +216,7 @@ async def test_close_burst(dut):
     size = top.board.config.connections_per_port
     count = size if top.full else min(size, 32)
 
-    async def fill(port):
-        return [await top.open(port, index, source_port=spread_port(index)) for index in range(count)]
-
-    conns = [conn for port_conns in await join(run_parallel(fill(port) for port in range(4))) for conn in port_conns]
+    conns = await fill_ports(top, count)
     commands = [conn.read(65536) for conn in conns[::count]]
     await top.bench.wait_for(lambda: all(command.received > 0 for command in commands), 2000, "first read data")
     lock = Lock(top)
@@ -185,17 +228,55 @@ async def test_close_burst(dut):
     await top.array.burst_sent(burst)
     check_burst(top, burst, len(numbers))
     await lock.settle("Close burst")
-    await top.bench.wait_for(lambda: all(conn.reset for conn in conns), 2000, "RST to every closed host",
-                             check_every=5)
-    await top.bench.wait_for(lambda: all(top.model_connection(conn).abort == "done" for conn in conns), 400,
-                             "Abort done for every closed connection")
-    await top.bench.wait(20)
-    aborts = Counter(message.connection for message in top.array.messages[mark:]
-                     if isinstance(message, link.Abort))
-    assert set(aborts) == set(numbers) and max(aborts.values()) == 1, \
-        f"Aborts after the Close burst: {len(aborts)} numbers of {len(numbers)}, most for one {max(aborts.values())}"
+    await closed_once(top, conns, numbers, mark)
     await lock.check("Close burst")
 
     await serve_every_port(top, count % size)
     await lock.check("reads that followed")
+    await top.finish()
+
+
+@cocotb.test(timeout_time=800, timeout_unit="ms")
+async def test_close_burst_behind_reads(dut):
+    # Close for every host of each port but the first, which has two 64 KiB reads in flight
+    top = Top(dut)
+    await top.bring_up()
+    count = min(64, top.board.config.connections_per_port)
+    conns = await fill_ports(top, count, group=4)
+    readers = conns[::count]
+    closed = [conn for conn in conns if conn not in readers]
+    commands = [conn.read(65536) for conn in readers for _ in range(2)]
+    await top.bench.wait_for(lambda: all(command.received > 0 for command in commands), 2000,
+                             "first data of every read")
+    lock = Lock(top)
+    await lock.mark()
+
+    # The frames granted meanwhile go out just ahead of the burst, so that the frame router is busy as the
+    # Close items arrive. Frames granted while the burst is on the link follow it directly.
+    reader_numbers = {top.model_connection(conn).number for conn in readers}
+    top.array.hold_frames()
+    await top.bench.wait_for(lambda: reader_numbers <= {number for number, _ in top.array.held_frames}, 100,
+                             "a granted frame of every reader")
+    numbers = [top.model_connection(conn).number for conn in closed]
+    mark = len(top.array.messages)
+    burst = top.array.close_burst(numbers)
+    await top.array.burst_sent(burst)
+    check_burst(top, burst, len(numbers))
+    await Timer(15, "us")
+    top.log.info(f"link items after the burst (type, idle words ahead): {items_behind(top, burst)}")
+    try:
+        await lock.settle("Close burst")
+    except AssertionError as error:
+        raise AssertionError(f"{error}; {await read_outcome(top, commands)}") from None
+    await closed_once(top, closed, numbers, mark)
+    await lock.check("Close burst")
+
+    await top.bench.wait_for(lambda: all(command.done.is_set() for command in commands), 2000,
+                             "completion of every read")
+    failed = [f"port {conn.port} cid {command.cid:#x} status {command.status:#06x}"
+              for conn, command in zip([conn for conn in readers for _ in range(2)], commands) if command.status]
+    assert not failed, f"{len(failed)} of {len(commands)} reads ended with an error status: {failed}"
+    for command in commands:
+        assert command.received == command.length, f"read cid {command.cid:#x} got {command.received}"
+    await lock.check("reads")
     await top.finish()
