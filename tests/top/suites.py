@@ -27,6 +27,7 @@ CI = ["test_smoke", "test_reads_digests_on", "test_reads_digests_off", "test_rea
       "test_digest_error_counters", "test_open_connections_register",
       "test_connect_before_boot_abort_done", "test_close_beside_host_reset", "test_capsule_beside_close_or_phy_loss",
       "test_abort_done_burst_after_phy_loss", "test_abort_done_burst_after_core_reset", "test_close_burst",
+      "test_close_burst_behind_reads", "test_budget_round_robin",
       "test_rx_soft_reset_keeps_connection", "test_rx_soft_reset_then_arp", "test_rxc_return_answers_ended_host",
       "test_mdc_phases_across_core_resets"]
 
