@@ -108,7 +108,7 @@ def items_behind(top, burst, most=8):
             if burst.indices[-1] < index < sent and index >= link_end.written - LINK_SLOTS][:most]
 
 
-async def read_outcome(top, commands, timeout_us=2000):
+async def read_outcome(top, commands, timeout_us=400):
     # a plain Timer, because the bench errors that follow a loss of lock have been reported already
     waited = 0
     while waited < timeout_us and not all(command.done.is_set() for command in commands):
