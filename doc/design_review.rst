@@ -9,7 +9,7 @@ review of the plan, and T1 to T10 those of a review of the reworked
 ``conn_state`` (a sequential engine in place of the pipelined update) and
 ``capsule_queue`` (the chunk pool with reservations and the FIN and drained
 reports), made from the requirements and the changed chapters, and of the
-top-level tests that followed. U1 to U23 are defects found by running the
+top-level tests that followed. U1 to U25 are defects found by running the
 image at the top level through its pins, the QSPI bus and the storage link.
 Each U case has a top-level test that failed before its fix. Tests in
 ``tests/top/`` are top-level testbench cases.
@@ -630,3 +630,51 @@ record yet.
      - ``test_rate_4k_two_ports`` (rates suite) at the restated bounds,
        passing in both variants, seen to fail at the former bounds on one
        run of B and five of A
+   * - U24
+     - Under the forwarding budget the connections of a port were not served
+       round robin. With ``FORWARD_BUDGET`` at 4,096, ``COMMAND_CAP`` at 8
+       and 2 us from Command to the array's first Ready, connection X of
+       port 0 kept eight 8 KiB reads queued and connection Y of the same
+       port sent one 1 KiB read at a time. Of sixteen such reads, six in A
+       were passed by 2 to 6 reads of X after their capsule was taken and
+       waited up to 502 us, and three in B were passed by 3 and waited up
+       to 263 us. At full size a
+       4 KiB read waited 5.3 ms behind 128 KiB reads. A refused read went
+       back to the tail of the ring and was tried again and again, and the
+       budget opened for fewer cycles than one attempt, so the connection
+       whose attempt reached its decision in that moment won.
+     - serious
+     - Fixed. The first connection refused since the port's last forward is
+       marked, and when the mark comes back to the head with every
+       connection in the ring refused, the port is parked with the mark at
+       the head until its count is under the budget (capsule_queue chapter,
+       Forwarding).
+     - ``test_budget_round_robin`` (sixteen 1 KiB reads of a second host
+       at gaps of 5 to 40 us), passing in both variants with one Command of
+       the busy host ahead of each read, seen to fail before the fix (six
+       reads passed by 2 to 6 Commands in A, three by 3 in B); the
+       full-size ``test_reuse_while_reset_queued[A]``, passing, seen to fail
+       before the fix
+   * - U25
+     - A burst of Close items with data frames close to it overflowed the
+       link frame buffer in variant B. With 64 connections on each port,
+       two 64 KiB reads on one connection of each port and one Close item
+       for each of the other 252 connections back to back, the link lost
+       lock with cause overflow 10.2 us after the burst, and the second
+       read of each port got no completion. At full size, 512 Close items
+       with a 64 KiB read in flight on each port lost lock 10.3 us after
+       the burst. The release handed on one Close in about six cycles
+       while the link delivers one every 2.4 cycles, and the frames that
+       arrived with the burst piled up until a header found fewer than 257
+       free words.
+     - serious
+     - Fixed. The release reads ahead of the item that it hands on, and an
+       Abort done or Close leaves from an output register with a spare
+       behind it while the release goes on, one every two cycles at the
+       pace of ``capsule_queue`` (link receiver chapter, Framing and the frame
+       buffer).
+     - ``test_close_burst_behind_reads`` (64 hosts a port, or 32 in A,
+       frames right ahead of and behind the burst), passing in both
+       variants, seen to fail in B before the fix (overflow loss 10.2 us
+       after the burst); the full-size ``test_close_burst[B]`` (512 Close
+       items), passing, seen to fail before the fix
