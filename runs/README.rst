@@ -110,3 +110,6 @@ and routed designs stay in ``build/`` and are never committed.
        both variants meet the release check and the shell comparison passes
    * - ``top_sixth.rst``
      - full-size suites of both variants at the tree of the release run, and the causes of their failures
+   * - ``top_seventh.rst``
+     - forwarding under the port budget and Close bursts behind frames: tests that failed before the
+       mends, the mends, and the units out of context after them

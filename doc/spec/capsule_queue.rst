@@ -1042,19 +1042,19 @@ see a break of the rule.
        empty, while the write goes to its tail.
 
 The logic of ``capsule_queue`` and ``frame_router`` together, synthesized
-out of context through ``capsule_tb`` in variant A at commit ``385eb89``,
-before the Abort done and Close queue moved into EBR, is 5,512 LUT4, 455
-CCU2C, 40 DPR16X4, 4,174 flip-flops and 38 EBR (6,502 LUT equivalents,
-against 6,772 before the changes for timing and size described above). The
-budget of 3,000 LUT equivalents and 32 EBR for this unit is not met. Variant
-A reaches 121.82 MHz (seed 1) and 120.06 MHz (seed 2) out of context against
-the 120 MHz target, with no margin to spare on seed 2. Variant B (the same
-testbench with ``CONNECTIONS_PER_PORT`` at 128) is 5,528 LUT4, 458 CCU2C and
-40 DPR16X4 and reaches 121.18 MHz (seed 1) but only 118.37 MHz (seed 2). The
-path that misses runs from the section flags of the reassembly engine
-through the take decision into the enable of ``high``. The LUT RAM holds the
-input FIFO of the reassembly engine (18 cells), the Abort done queue (6) and
-two copies of the port counts (16).
+out of context through ``capsule_tb`` in variant A at commit ``b068a49``, is
+5,610 LUT4, 466 CCU2C, 34 DPR16X4, 4,234 flip-flops and 39 EBR (6,610 LUT
+equivalents). The budget of 3,000 LUT equivalents and 32 EBR for this unit
+is not met. Variant A reaches 119.49 MHz (seed 1) and 119.73 MHz (seed 2)
+out of context against the 120 MHz target. Variant B (the same testbench
+with ``CONNECTIONS_PER_PORT`` at 128) is 5,622 LUT4, 468 CCU2C and 34
+DPR16X4 and reaches 118.09 MHz (seed 1) and 116.01 MHz (seed 2). The paths
+that miss run from the section flags of the reassembly engine into its
+context table and header checks, and from the queue engine's idle dispatch
+into the Abort request (run record Forwarding under the port budget and
+Close bursts behind frames). The LUT RAM holds the
+input FIFO of the reassembly engine (18 cells) and two copies of the port
+counts (16).
 
 Departures from the resources chapter
 -------------------------------------
