@@ -2,7 +2,7 @@ Floorplan
 =========
 
 The shell is placed once, and both variants use its sites. One placement of
-variant A (seed 1, the project LPF, static placer) fixes the site of every
+variant A (its committed seed, the project LPF, static placer) fixes the site of every
 shell cell, and every place-and-route run of both variants, on every seed,
 binds the shell cells to those sites before it places the core. The core is
 placed freely around them, so variant B's extra block RAM moves only core
@@ -109,7 +109,12 @@ Lock placement
 --------------
 
 The shell is placed by the committed seed of variant A
-(``COMMITTED_SEED_A``). Every seed of variant A is placed and routed without
+(``COMMITTED_SEED_A``). Variant B's core routes around that shell with less
+wire to spare than A's, so a shell whose clocks meet with a few percent in A
+can miss in B. The committed seed of A is therefore chosen for the margin of
+its shell clocks as well as of ``clk_core`` (run record Tenth place and
+route, where B bound to a shell with 4 % of ``clk_tx`` margin missed that
+clock on six of eight seeds). Every seed of variant A is placed and routed without
 the lock and with the hook ``flow/floorplan.py``, which holds the logic of each
 link side in a rectangle beside its pins and edge clock: the right side
 (``shell.link.right``, ``shell.link.return_tx`` and the right clock monitor
@@ -239,7 +244,7 @@ synthesized netlists and fails on any cell name, cell type or port that
 differs. ``make flow-lock-test`` (CI) sees it fail on a renamed and a
 retyped cell (``tests/cases/flow``), and sees the placement compare fail on
 a shell cell moved by one row. ``make flow-shell-check`` compares the shell
-sites of the routed designs of variant A and B, seed 1, and fails on any
+sites of the routed designs of the committed seeds of variant A and B, and fails on any
 cell that is missing from one of them or sits on another site.
 
 ``make flow-partner-test`` (CI) runs the lock on a small design

@@ -66,8 +66,8 @@ flow-pack-A flow-pack-B: flow-pack-%: flow-synth-%
 PNR_LIMIT ?= 3h
 
 # the seed whose bitstream is released, met with one other for the release check
-COMMITTED_SEED_A ?= 6
-COMMITTED_SEED_B ?= 5
+COMMITTED_SEED_A ?= 2
+COMMITTED_SEED_B ?= 3
 
 # Variant A is placed without the lock, with each link side held at its own
 # edge, and its committed seed places the shell. Every run of variant B binds

@@ -113,3 +113,6 @@ and routed designs stay in ``build/`` and are never committed.
    * - ``top_seventh.rst``
      - forwarding under the port budget and Close bursts behind frames: tests that failed before the
        mends, the mends, and the units out of context after them
+   * - ``pnr_tenth.rst``
+     - release run after the mends under load: A placed freely, B bound first to A 4's shell (no seed met,
+       ``clk_tx``) and then to A 2's; both variants meet the release check and the shell comparison passes

@@ -49,11 +49,13 @@ Verilator and Icarus.
 
 Figures are from the run records named with them, and each record names its
 commit. The synthesis, place-and-route, netlist smoke and four-state figures
-are from commit `6f49412` (`runs/pnr_ninth.rst`), and its RTL is that of
-the final tree. The CI figures are from commit `d52a288`, the same RTL.
+are from commit `b068a49` (`runs/pnr_tenth.rst`), and its RTL is that of
+the final tree. The CI figures are from commit `48ee998`, the same RTL.
 The coverage figures are from `589bb27` (`runs/coverage.rst`, CI suite
-of variant A), and the full-size suite figures from `d9e1037`
-(`runs/top_sixth.rst`), the same RTL.
+of variant A) and the full-size suite figures from `d9e1037`
+(`runs/top_sixth.rst`), both at the RTL before `b068a49`; the two
+full-size tests that failed there were run again at `b068a49`
+(`runs/top_seventh.rst`).
 
 ### Met
 
@@ -71,7 +73,7 @@ of variant A), and the full-size suite figures from `d9e1037`
   planted bad LPFs are rejected, among them a pin whose tile has no IOLOGIC
   settings in the database. 176 of 259 pins are used.
 - The bitstream packs: ecppack writes every routed seed of
-  `runs/pnr_ninth.rst`.
+  `runs/pnr_tenth.rst`.
 - Every unit exists at full size in RTL and passes its own unit bench, and
   each bench is seen to fail on planted inputs. CI also plants five faults
   drawn by `scripts/faults.py` (constraints, flow settings and three RTL
@@ -81,51 +83,55 @@ of variant A), and the full-size suite figures from `d9e1037`
   CI).
 - Every clock is on a global line, and both variants place and route with
   the real LPF and no allow-fail option. Both meet the release check in
-  `runs/pnr_ninth.rst`: every clock and no hold violation on the committed
-  seed and at least one other. Variant A meets on its committed seed 6 and
-  on seeds 3 and 7 (`clk_core` 91.7, 91.5 and 91.2 MHz against 90), and
-  variant B, bound to the shell of A's committed seed, on its committed
-  seed 5 and on seeds 2 and 6 (94.2, 96.6 and 92.9 MHz). The shells of the
-  two committed seeds are the same, all 27,457 shell cells on the same
-  site, and the crossing check finds all 1,371 crossing arcs of every
-  routed seed listed, synchronized and within their bounds.
+  `runs/pnr_tenth.rst`: every clock and no hold violation on the committed
+  seed and at least one other. Variant A meets on its committed seed 2 and
+  on seeds 1, 4, 6, 7 and 8 (`clk_core` 92.3 MHz on seed 2, 90.7 to 94.1
+  on the others, against 90), and variant B, bound to the shell of A's
+  committed seed, on its committed seed 3 and on seeds 2, 7 and 8 (93.2,
+  92.4, 90.9 and 91.4 MHz). The shells of the two committed seeds are the
+  same, all 27,476 shell cells on the same site, and the crossing check
+  finds all 1,371 crossing arcs of every routed seed listed, synchronized
+  and within their bounds.
 - `test_smoke` passes on the synthesized netlists of both variants, every
   cell setting of both netlists is in the cell check, and the four-state
   run (`make top-icarus`) shows no unknown control output after reset, at
-  `6f49412` (`runs/pnr_ninth.rst`).
+  `b068a49` (`runs/pnr_tenth.rst`, known issue 13).
 - The read path runs end to end on the real top level in both variants and
   is checked byte for byte against the Python model. The defect cases U1
-  to U22 of the review table each have a top-level test that failed before
-  its fix (`runs/top_fifth.rst`, review table), and U23 restates the 4 KiB
-  two-port figures, which its rate test checks (`runs/rates_4k.rst`). The Abort done and Close
-  bursts of the CI suites are taken without loss of lock; at full size a
-  512-item Close burst with reads in flight loses lock in variant B (known
-  issue 28).
+  to U22, U24 and U25 of the review table each have a top-level test that
+  failed before its fix (`runs/top_fifth.rst`, `runs/top_seventh.rst`,
+  review table), and U23 restates the 4 KiB two-port figures, which its
+  rate test checks (`runs/rates_4k.rst`). Under the port budget the
+  connections of a port are served round robin
+  (`test_budget_round_robin`), and the Abort done and Close bursts of the
+  CI suites, a Close burst with frames right behind it and, at full size,
+  512 Close items with reads in flight are taken without loss of lock.
 - `.ci/run` in a clean clone with an empty HOME ran the 31 stages of `make
-  test`, all passing, in 19 min 53 s at commit `d52a288` on a loaded
-  machine: the top-level CI suites passed 62 tests in A and 60 in B, with
+  test`, all passing, in 19 min 6 s at commit `48ee998` on a loaded
+  machine: the top-level CI suites passed 64 tests in A and 62 in B, with
   2 listed misses in B (`tests/top/known_misses.txt`), and every unit
   bench passed.
 - Out of context, `conn_state`, `tx_scheduler` and the credit manager met
   120 MHz on two seeds after their changes (`runs/units_size_timing.rst`),
-  `capsule_queue` did so in both variants after its take decision was
-  planned a cycle ahead (`runs/ooc_capsule_take.rst`), and `rgmii_mac`,
-  `rx_parser`, `pdu_builder`, `frame_router`, `reg_bus` and the rest of
-  `link_rx` did so at their last runs (unit run records).
+  `link_framer` reached 140.4 MHz after its read-ahead release
+  (`runs/top_seventh.rst`), and `rgmii_mac`, `rx_parser`, `pdu_builder`,
+  `frame_router`, `reg_bus` and the rest of `link_rx` did so at their last
+  runs (unit run records). `capsule_queue` now misses 120 MHz by up to
+  3.3 % (known issue 6).
 
 ### Open
 
-- Timing margin: the release check is met, but `clk_core` keeps 1.3 to 7 %
-  of margin on the seeds that meet it, and most seeds miss it (known issue
-  3).
-- LUTs: 53,115 LUT equivalents in A and 53,393 in B against the 48,700
+- Timing margin: the release check is met, but `clk_core` keeps 0.8 to
+  4.5 % of margin on the seeds that meet it, two seeds of A and four of B
+  miss it, and B met nothing when bound to the shell of A's seed 4 (known
+  issue 3).
+- LUTs: 53,202 LUT equivalents in A and 53,570 in B against the 48,700
   estimate, and 116 and 140 EBR against 114 and 138 (known issue 1).
 - Line coverage has been run on the CI suite of variant A only; every unit
   reaches 90% except `crc32_64`, whose table functions the report counts
   (known issue 12).
-- Two image faults found by the full-size suites are open: unfair
-  forwarding under the port budget (known issue 40) and the Close burst
-  that overflows the link frame buffer in variant B (known issue 28).
+- The full-size suites have not been run as a whole since the mends of
+  `b068a49` (known issue 11).
 - Long rate runs have not been run; short runs put 4 KiB and 1 KiB goodput
   below the rates chapter's figures.
 
@@ -135,15 +141,15 @@ Each item is open, with its reason. Figures name their run record.
 
 Size and resources
 
-1. Both variants are above the 48,700-LUT estimate: 53,115 LUT equivalents
-   in variant A and 53,393 in variant B after synthesis at commit `6f49412`
-   (`runs/pnr_ninth.rst`), down from 55,040 and 56,403 at `c32c06b`
+1. Both variants are above the 48,700-LUT estimate: 53,202 LUT equivalents
+   in variant A and 53,570 in variant B after synthesis at commit `b068a49`
+   (`runs/pnr_tenth.rst`), down from 55,040 and 56,403 at `c32c06b`
    (`runs/units_size_timing.rst`). The units above their budgets are
-   `capsule_queue` (about 6,500 LUT equivalents against 3,000, and 39 EBR
+   `capsule_queue` (about 6,600 LUT equivalents against 3,000, and 39 EBR
    against its own 32), `conn_state` (about 1,560 a port in A and 1,590 in
    B out of context against 1,500, and about 500 more flip-flops a port
    than before, one register for each held operand), `tx_scheduler` (2,958
-   a port in A and 3,053 in B against about 2,000), `link_rx` (731 LUT4
+   a port in A and 3,053 in B against about 2,000), `link_rx` (715 LUT4
    over its 2,500) and `rx_parser` (1,816 against 1,800). What is left in the scheduler is mostly one LUT per bit
    for each of two or three sources (job decision, header select, gearbox).
    The shell boundary costs about 100 LUT equivalents
@@ -161,43 +167,47 @@ Size and resources
 
 Timing
 
-3. `clk_core` has little margin. In `runs/pnr_ninth.rst` the seeds that
-   meet it reach 91.2 to 91.7 MHz in A and 92.9 to 96.6 MHz in B against
-   90, and it is missed on four of seven routed seeds of A (84.6 to 88.0
-   MHz) and five of eight of B (80.0 to 87.8 MHz); A seed 4 also misses
-   `rgmii_rxc[1]` (116.1 MHz), with one receive register placed 80 tiles
-   from its receiver. B seed 2 meets `clk_tx` with 0.5 % of margin. The
-   worst paths are routing across a stretched placement (8 to 11 ns of
-   routing against 1.4 to 2.6 ns of logic), and they move between units
-   with the seed: the scheduler's slot error into its job decision,
-   `conn_state`'s instruction state into `half`, the builder's payload
-   valid into its pending register, the scheduler's retention request into
-   the SDRAM controller's FIFO, the parser's `probe_found` reset. The three
-   loops cut in `runs/ooc_release_cuts.rst` were the worst path of no seed
-   after the cuts, against four of five failing A seeds before. nextpnr's
-   heap placer could not legalize the design (`runs/pnr_seventh.rst`).
-4. Routing: every routed seed took 21 to 48 minutes of router1, but seed 8
+3. `clk_core` has little margin. In `runs/pnr_tenth.rst` the seeds that
+   meet it reach 90.7 to 94.1 MHz in A and 90.9 to 93.2 MHz in B against
+   90, and it is missed on two of eight seeds of A (84.8 and 85.3 MHz) and
+   four of eight of B bound to A 2's shell (72.1 to 87.5 MHz). Bound to the
+   shell of A's seed 4, no seed of B met: six missed `clk_tx` (121.7 to
+   124.7 MHz against 125), because that shell spreads port 0's transmitter
+   across 50 columns and B's core leaves less wire for it, and the best
+   `clk_core` was 91.8 MHz. The worst paths are routing across a stretched
+   placement (8.7 to 12.1 ns of routing against 1.4 to 2.5 ns of logic),
+   and they move between units with the seed: the scheduler's front
+   connection into its context, the scheduler's retention request into the
+   SDRAM controller's FIFO, `conn_state`'s held operands, the parser's
+   `deliver_primed`. nextpnr's heap placer could not legalize the design
+   (`runs/pnr_seventh.rst`).
+4. Routing: router1 took 28 to 65 minutes a seed of A and 18 to 28 of B in
+   `runs/pnr_tenth.rst`, beside other runs, and every seed placed; seed 8
    of A did not finish the static placer's strict legalisation within the
-   120-minute limit (`runs/pnr_ninth.rst`), so `make flow-pnr-A` with that
-   seed fails. A seed that misses a clock leaves no stamp (nextpnr exits
-   with an error), so `make flow-pnr-A` after a run places every such seed
-   again. The nextpnr command, with `PNR_LIMIT`, is part of each seed's
-   stamp, so a later make target that depends on a seed (for example
-   `flow-shell-check`) must be given the same `PNR_LIMIT`, or it places
-   that seed again.
+   120-minute limit in `runs/pnr_ninth.rst`. A seed that misses a clock
+   leaves no stamp (nextpnr exits with an error), so `make flow-pnr-A`
+   after a run places every such seed again. The nextpnr command, with
+   `PNR_LIMIT`, is part of each seed's stamp, so a later make target that
+   depends on a seed (for example `flow-shell-check`) must be given the
+   same `PNR_LIMIT`, or it places that seed again.
 5. The shell lock is written from the routed committed seed of A and binds
    variant B (floorplan, Lock placement), so it now routes and the shell
    comparison passes. Variant A's other seeds are placed freely, with only
    the link sides held, and any change to the core of A moves the shell, so
-   both variants must be closed again after it. The floorplan regions of
-   the plan are not applied beyond the two link sides.
-6. Out of context, `capsule_queue` (through `capsule_tb`) reached 127.08
-   and 122.16 MHz in A and 126.42 and 124.18 MHz in B on seeds 1 and 2
-   against its 120 MHz target once the reassembly engine's take decision was
-   planned a cycle ahead (`runs/ooc_capsule_take.rst`), so seed 2 of A
-   keeps under 2% of margin. Its worst paths are now the unregistered block
-   RAM outputs of the pool and the list table (4.26 ns clock to output)
-   through three or four LUT levels. `tx_scheduler` keeps 1% of margin on
+   both variants must be closed again after it. Which seed of A gives the
+   shell decides whether B closes at all (known issue 3), so the committed
+   seed of A is chosen for its shell-clock margins as well as its
+   `clk_core`. The floorplan regions of the plan are not applied beyond the
+   two link sides.
+6. Out of context, `capsule_queue` (through `capsule_tb`) misses its
+   120 MHz target at `b068a49`: 119.49 and 119.73 MHz in A and 118.09 and
+   116.01 MHz in B on seeds 1 and 2 (`runs/top_seventh.rst`), against
+   127.08 to 122.16 MHz after its take decision was planned a cycle ahead
+   (`runs/ooc_capsule_take.rst`). Its worst paths run from the reassembly
+   engine's section flags into its context table and header checks, from
+   the queue engine's idle dispatch into the Abort request and from the
+   connection entry into its write data; none passes through the park
+   flags added for the port budget. `tx_scheduler` keeps 1% of margin on
    seed 1 of A (121.17 MHz). The credit manager's new worst path out of
    context is the work queue's block RAM output, which has no output
    register, into the pop decode (7.4 to 7.7 ns against 8.33 ns).
@@ -211,42 +221,38 @@ Timing
    gave no shorter path. Whole-core synthesis makes paths deeper than the
    out-of-context runs show, because the mapper relaxes every path shorter
    than the deepest, so only register cuts shorten a path reliably.
-7. The netlist trace `make handoff-check-A` fails at `6f49412`
-   (`runs/pnr_ninth.rst`): every unit's input-to-output paths are the `rst`
+7. The netlist trace `make handoff-check-A` fails at `b068a49`
+   (`runs/pnr_tenth.rst`): every unit's input-to-output paths are the `rst`
    gates of its readies and valids, which the check does not yet allow,
    besides `pdu_builder`'s `txb_chain_block` to `txb_chain_next` (2 LUTs)
    and `reg_bus`'s `window_default` to `config_out` (1 LUT). Its longest
-   cross-unit chains are 10 LUT levels, from `conn_state`'s control FIFO
-   into the scheduler's `reset_valid` and from the scheduler's retention
-   request into the SDRAM controller's FIFO. `make handoff-check-B` finds
+   cross-unit chains are 11 LUT levels from the scheduler's retention
+   request into the SDRAM controller's FIFO and 10 from `conn_state`'s
+   control FIFO into the scheduler's `reset_valid`. `make handoff-check-B` finds
    the same paths and chains.
 8. Hold is checked only as nextpnr sees it: global clocks get no insertion
    delay, unrelated clock pairs, paths from and to pins and a fast corner
    are not analysed, and clocks derived through logic are modelled wrongly
    (`runs/hold_check.rst`). The I/O timing budgets cover the pins.
 9. The crossing check bounds each crossing of the plan in the routed
-   delays and passes every routed seed of `runs/pnr_seventh.rst`,
-   `runs/pnr_eighth.rst` and `runs/pnr_ninth.rst` (1,371 crossing arcs),
+   delays and passes every routed seed of `runs/pnr_seventh.rst` to
+   `runs/pnr_tenth.rst` (1,371 crossing arcs),
    since the link sides are
    held at their edges. Core PLL lock loss reaches the domain resets
    through a synchronizer on `clk_core` itself, and transmit and SDRAM PLL
    lock loss takes three core cycles.
 Verification
 
-11. The top-level CI suites pass 62 tests in variant A and 60 in B at
-    `d52a288` (`.ci/run` in a clean clone). The listed misses are
+11. The top-level CI suites pass 64 tests in variant A and 62 in B at
+    `48ee998` (`.ci/run` in a clean clone). The listed misses are
     `test_connect_beside_reads[B]` and `test_reuse_while_reset_queued[B]`
-    (known issue 20). The full-size suites at `d9e1037`, the release RTL,
-    passed 75 of 78 tests in A and 72 in B (`runs/top_sixth.rst`). Their
-    digest-read failures came from a per-read limit below what the rates
-    chapter allows (each port moves 811,008 bytes in about 7 ms at 115 to
-    116 MB/s), and the limit is now the port's bytes at 100 MB/s; both
-    tests then passed in A and B. The other failures are image faults,
-    listed as full-size misses: `test_reuse_while_reset_queued[A,full]`
-    (known issue 40) and `test_close_burst[B,full]` (known issue 28).
-    `test_old_pdus_not_sent_on_reuse[B]` now fails at the Connect behind
-    data (known issue 20). The full-size suites were not run again as a
-    whole after these test changes. Testbench
+    (known issue 20). The full-size suites at `d9e1037` passed 75 of 78
+    tests in A and 72 in B (`runs/top_sixth.rst`). Their two image faults
+    were mended at `b068a49`, where the full-size
+    `test_reuse_while_reset_queued[A]` and `test_close_burst[B]` pass
+    (`runs/top_seventh.rst`). `test_old_pdus_not_sent_on_reuse[B]` fails
+    at the Connect behind data (known issue 20). The full-size suites have
+    not been run as a whole since `d9e1037`. Testbench
     weaknesses: the storage array model rejects a return-pair word cut by a
     `reset_n` during link training ("unknown type 0x00"), so
     `test_mdc_phases_across_core_resets` runs without the array model and
@@ -259,19 +265,28 @@ Verification
     about four reads a port, so its figure moves by up to 4 MB/s with the
     start time, and `Meter.measure`, used by the four-port rate tests,
     interpolates at the window edges, which is small at their 2,000 us
-    window but large at 150 to 200 us.
+    window but large at 150 to 200 us. `test_budget_round_robin` starts its
+    count 4 us after the last byte of the small capsule, not at the moment
+    the image queues it. When `test_close_burst_behind_reads` failed in B
+    before the framer's mend, the scoreboard also reported Aborts of
+    numbers with no ended connection and second Aborts after the retrain;
+    those reports were not analysed, and they may be a scoreboard gap for
+    Close items lost at a loss of lock or an image fault.
 12. Line coverage of the CI suite of variant A at `6f49412` is 90% or more
     in every unit (`capsule_queue` 92.8%, `pdu_builder` 93.3%, `link_rx`
     93.9%, the others higher) except `crc32_64` (25.7%), whose uncovered
     lines are its elaboration-time table functions, which the report still
     counts, so `make coverage-A` fails on that unit (`runs/coverage.rst`).
     379 of the 443 uncovered lines have no cause written. The full suite and
-    variant B have not been run with coverage.
-13. The netlist smoke test passed at `6f49412` in both variants, and the
-    four-state run in variant A only. The smoke test's cell-settings check
-    of that run was taken from `d9e1037`, which added the block RAM mode
-    (`WRITEMODE_B="NORMAL"`) that the earlier check lacked; the stage itself
-    was not run again at `d9e1037`. The four-state run is a full-size target
+    variant B have not been run with coverage, and coverage has not been
+    taken again since `capsule_queue` and `link_framer` changed at
+    `b068a49`.
+13. The netlist smoke test and the cell-settings check of its netlist
+    passed at `b068a49` in both variants, and the four-state run in variant
+    A only (`runs/pnr_tenth.rst`). The first cell check of B in that run
+    stopped with Yosys failing and writing nothing to its log, while other
+    runs shared the machine; run again alone on the same netlist it passed,
+    and the cause is not known. The four-state run is a full-size target
     (`top-icarus`, about 13 minutes after synthesis), not a CI stage, and it
     runs on the netlist because Icarus 13 rejects constructs of the RTL. The
     cell models follow Yosys's mapping, so they are checked
@@ -383,14 +398,14 @@ Function
     when many connections wait. Link CRC errors counts losses of lock caused
     by a bad CRC, not bad items. Abort done and Close items wait in link
    order in a 1,024-entry queue of `capsule_queue`, and the credit manager's
-   Abort done queue holds 1,024 entries, so the bursts of
-   `test_close_burst` and `test_abort_done_burst_after_phy_loss` pass. The
-   framer still hands on about one item every six cycles while the link can
-   bring one every 2.4, so a burst of about 500 items with data frames close
-   behind overflows the frame buffer: the full-size form of
-   `test_close_burst[B]` (512 Close items with a 64 KiB read in flight on
-   each port) loses lock with cause overflow 10.3 us after the burst, and
-   is a listed miss (`runs/top_sixth.rst`). A held
+   Abort done queue holds 1,024 entries. The framer hands them on one every
+   two cycles, the pace of `capsule_queue`'s ready, against one every 2.4
+   cycles on the link, so the margin is about a sixth; a consumer that
+   slows below that pace makes a burst pile up in the frame buffer again.
+   Only Close bursts have been run with frames right behind them
+   (`test_close_burst_behind_reads`, and at full size `test_close_burst[B]`,
+   both passing at `b068a49`, `runs/top_seventh.rst`); an Abort done burst
+   with frames behind it has not. A held
    Abort waits for every Abort done queued before it (up to about 28 us for
    512), and a second Abort in that time stops `capsule_queue`'s engine.
    Because the queue is served in order, a Close behind a full backlog of
@@ -453,13 +468,11 @@ Found by reading the changed units
     segment, one cycle per PDU end check and per control request, slot and
     budget changes a cycle late, a cycle without a take after each section
     end) are covered only by the existing tests, not aimed at by new ones.
-40. Forwarding under the port budget is not fair. A read refused by the
-    budget goes back to the tail of the port's ring, and the budget opens
-    for 9 to 12 cycles after a frame brings the count under it, less than
-    an attempt of about 15 cycles, so one connection can lose any number of
-    turns to a busy one. At full size in variant A a reused connection's
-    4 KiB read waited 5.3 ms in `capsule_queue` while four 128 KiB reads of
-    the other connection were forwarded, two of them sent after it
-    (`test_reuse_while_reset_queued[A,full]`, listed miss,
-    `runs/top_sixth.rst`). The tail rule of the capsule_queue chapter allows
-    this, against the round robin that the resources chapter states.
+40. Under the port budget, `capsule_queue` keeps the ring order of the
+    refused connections only to within one pass of the ring after a
+    connection joins it or one of the port's connections is aborted, since
+    the mark then goes round once more and the budget can open for a
+    connection ahead of it (capsule_queue chapter, Forwarding). No test
+    aims at a join during that pass. A small read still waits for the
+    port's count to fall under the budget once more (about 130 us behind
+    8 KiB reads at a 4,096-byte budget in `test_budget_round_robin`).
