@@ -79,8 +79,21 @@ cycles.
 
 The full-size ``test_reuse_while_reset_queued[A]``, which failed at
 ``d9e1037`` with a 4 KiB read held 5.3 ms under the budget, passes at
-``b068a49``. Both full-size misses were taken off the list. The other full-size
-tests were not run again.
+``b068a49``. Both full-size misses were taken off the list.
+
+Full-size suites
+----------------
+
+Both full-size suites then ran at ``5a7c52d`` (RTL of ``b068a49``) in a clean
+clone, beside the CI run of the same commit, 80 tests a variant::
+
+   python3 tests/top/run_top.py --build build --suite full --variant A --jobs 3
+   python3 tests/top/run_top.py --build build --suite full --variant B --jobs 3
+
+Variant A passed 80 tests in 36 minutes. Variant B passed 77 in 39 minutes,
+and its three listed misses failed as listed, at the Connect behind data
+(``test_connect_beside_reads``, ``test_reuse_while_reset_queued``,
+``test_old_pdus_not_sent_on_reuse``).
 
 Out of context
 --------------

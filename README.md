@@ -51,11 +51,10 @@ Figures are from the run records named with them, and each record names its
 commit. The synthesis, place-and-route, netlist smoke and four-state figures
 are from commit `b068a49` (`runs/pnr_tenth.rst`), and its RTL is that of
 the final tree. The CI figures are from commit `48ee998`, the same RTL.
-The coverage figures are from `589bb27` (`runs/coverage.rst`, CI suite
-of variant A) and the full-size suite figures from `d9e1037`
-(`runs/top_sixth.rst`), both at the RTL before `b068a49`; the two
-full-size tests that failed there were run again at `b068a49`
-(`runs/top_seventh.rst`).
+The full-size suite figures are from `5a7c52d`, the same RTL
+(`runs/top_seventh.rst`). The coverage figures are from `589bb27`
+(`runs/coverage.rst`, CI suite of variant A), at the RTL before
+`b068a49`.
 
 ### Met
 
@@ -111,6 +110,9 @@ full-size tests that failed there were run again at `b068a49`
   machine: the top-level CI suites passed 64 tests in A and 62 in B, with
   2 listed misses in B (`tests/top/known_misses.txt`), and every unit
   bench passed.
+  It passed again at `5a7c52d` (21 min 13 s, beside the full-size suites).
+- The full-size suites pass at `5a7c52d`: 80 tests in A, and 77 in B with
+  its 3 listed misses (`runs/top_seventh.rst`).
 - Out of context, `conn_state`, `tx_scheduler` and the credit manager met
   120 MHz on two seeds after their changes (`runs/units_size_timing.rst`),
   `link_framer` reached 140.4 MHz after its read-ahead release
@@ -130,8 +132,6 @@ full-size tests that failed there were run again at `b068a49`
 - Line coverage has been run on the CI suite of variant A only; every unit
   reaches 90% except `crc32_64`, whose table functions the report counts
   (known issue 12).
-- The full-size suites have not been run as a whole since the mends of
-  `b068a49` (known issue 11).
 - Long rate runs have not been run; short runs put 4 KiB and 1 KiB goodput
   below the rates chapter's figures.
 
@@ -246,13 +246,10 @@ Verification
 11. The top-level CI suites pass 64 tests in variant A and 62 in B at
     `48ee998` (`.ci/run` in a clean clone). The listed misses are
     `test_connect_beside_reads[B]` and `test_reuse_while_reset_queued[B]`
-    (known issue 20). The full-size suites at `d9e1037` passed 75 of 78
-    tests in A and 72 in B (`runs/top_sixth.rst`). Their two image faults
-    were mended at `b068a49`, where the full-size
-    `test_reuse_while_reset_queued[A]` and `test_close_burst[B]` pass
-    (`runs/top_seventh.rst`). `test_old_pdus_not_sent_on_reuse[B]` fails
-    at the Connect behind data (known issue 20). The full-size suites have
-    not been run as a whole since `d9e1037`. Testbench
+    (known issue 20). The full-size suites at `5a7c52d` pass all 80 tests
+    in A and 77 in B, whose three listed misses, with
+    `test_old_pdus_not_sent_on_reuse[B]`, fail at the Connect behind data
+    (known issue 20, `runs/top_seventh.rst`). Testbench
     weaknesses: the storage array model rejects a return-pair word cut by a
     `reset_n` during link training ("unknown type 0x00"), so
     `test_mdc_phases_across_core_resets` runs without the array model and
